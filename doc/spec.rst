@@ -1,0 +1,353 @@
+Matera-DCC specification
+========================
+
+Matera-DCC serves the translation misses of one eight-core cluster and fills the in-package DRAM cache one 4 KB page
+at a time. A page-table entry (PTE) names a DRAM-cache frame directly once the page is cached, so a core that hits in
+its TLB reaches the cache without a tag lookup. The block walks the page tables, allocates frames, moves pages between
+off-package memory and the cache, keeps the reverse map from frame to page, and evicts frames in the background with
+shootdowns where a TLB still holds them. The scheme follows "A Fully Associative, Tagless DRAM Cache" (sections Cache
+operations and Cache organization). The chip carries eight copies, one for each cluster.
+
+Ports, registers, formats and resets are defined in ``doc/interface.rst``. This note describes the design behind them.
+
+System rules
+------------
+
+The block relies on these rules of the system. A test that breaks one is not a test of the block.
+
+* A cacheable page has exactly one PTE, reachable from exactly one block. Software marks a page non-cacheable (NC)
+  when more than one PTE maps it, in any slot or cluster, and when a process runs in more than one cluster. Before a
+  process moves to another cluster, software has its cached pages evicted (INV_COMMAND 3). One physical page
+  therefore never gets two frames, and a frame number is only ever used in the block that allocated it.
+* Software changes the PTE of a cached page (VC set) only through the evict-page sequence (INV_COMMAND 3, then the
+  change, then INV_COMMAND 4). A PTE with VC clear can be changed at any time, followed by INV_COMMAND 1 for its key.
+* The memory stop orders every later read or write of a page behind earlier writes to that page, in memory and in
+  the cache.
+* The cores, the memory stop and the page-table path are reset with the block's core domain.
+
+Units
+-----
+
+=============  ==========================================================================  ========
+module         job                                                                          cells
+=============  ==========================================================================  ========
+``dcc_miss``   eight port registers, round-robin arbiter, ``MISS_ENTRIES`` fully            10,000
+               associative table with merge, response selection and port registers
+``dcc_walker`` PTE cache (three SRAMs), lookup pipeline, walk engine (one walk per          9,000
+               entry), PTE-cache fill and invalidate
+``dcc_ptport`` page-table port arbiter and response register
+``dcc_alloc``  free-frame queue (SRAM ring and four-entry head), fill sequencer             8,000
+``dcc_rmap``   reverse-map cache (two SRAM banks), residence and dirty bits in flip-flops,  with
+               residence-set and clear pipelines, entry fetch and writeback                 evict
+``dcc_evict``  hand sweep, eviction sequencer, evict-page command
+``dcc_mover``  staging ring (four two-port SRAMs), SEC-DED decode and encode, credits,      12,000
+               poison flags, memory commands
+``dcc_order``  lock table, drain check, shootdown engine                                    5,000
+``dcc_regs``   register file and counters on ``core_clk``                                   3,000
+``dcc_ahb``    AHB-Lite slave on ``fab_clk``, request/acknowledge crossing                  with regs
+=============  ==========================================================================  ========
+
+Every unit runs on ``core_clk`` except ``dcc_ahb``. The core reset after its synchronizer (``core_reset``, active
+high) resets every core-domain flip-flop that needs a value. Flip-flops have synchronous resets.
+
+Hit path
+--------
+
+A miss that hits the PTE cache on a cached page is answered in seven cycles:
+
+=====  =================================================================================================
+stage  work
+=====  =================================================================================================
+0      handshake; the request enters port ``c``'s register (``miss_req_ready`` is high when it is empty)
+1      round-robin pick of one full port register; the winner is registered with four copies of its key
+2      compare with every entry (slot and VPN); merge into a matching entry or allocate a free one; the
+       eviction notice is passed to the residence-clear queue; a new entry's lookup is registered
+3      PTE-cache index (VPN bits 7:0) to the tag and both data SRAMs
+4      SRAM read; tag compare of both ways (valid, slot, VPN bits 35:8); way select; PTE registered
+5      flag decode, lock check of the frame in the lock table, result written to the entry
+6      response selection: one done entry answers all its waiters; responses registered onto the ports
+=====  =================================================================================================
+
+Stage 2 is the long path. The key is registered in four copies at stage 1, each driving the comparators of one
+group of entries. The match vector, the lowest free entry and the merge or allocate decision are computed in the
+cycle, and the entry is written at its end, so a duplicate in the next cycle matches it. A port register is emptied
+when its miss wins arbitration and is merged or allocated. A miss that can do neither (table full, or its key matches
+an entry that takes no new waiters) stays in stage 1 and blocks arbitration for one cycle, then returns to its port
+register, which keeps it until it wins again.
+
+Miss-table entry: state (free, lookup pending, waiting, done), slot, VPN, stale and closed flags, a waiter bit, a
+3-bit tag and a write bit for each port, and the result (PFN, NC, fault, W, frame valid). An entry takes a new
+waiter while it is pending or waiting and not stale, or done and not closed. A done entry is freed once all its
+waiters are answered.
+
+Response selection picks the oldest done entry that has waiters (round robin over entries is used; the order is
+free). All its waiters are answered in one cycle. A write waiter on a page with W clear gets a fault. The response
+stage sends a residence set ``{frame, core mask, dirty}`` for each entry answered with a frame. It does not answer when
+the residence-set queue is full.
+
+Walker and PTE cache
+--------------------
+
+The PTE cache has 256 sets of two ways. The tag SRAM word holds both ways, each ``{valid, slot[2:0], vpn[35:8]}``
+(32 bits, way 0 in the low half). Data SRAM ``u_pte_data0`` holds way 0's PTE and ``u_pte_data1`` way 1's. LRU bits
+are flip-flops (one for each set), updated on every hit and fill. The cache holds only final PTEs: P with NC, or P
+with VC and PU clear.
+
+All three SRAMs are read in every cycle that a lookup enters stage 3. Lookups come from new entries (stage 2) and from
+replays; new entries win. A fill or an invalidate of a set takes two SRAM cycles: a read of the tag word, then a
+write of the tag word and the data SRAM of the way written. Lookups to that set are held between the two, and any
+lookup holding the SRAMs in those cycles waits, so each fill or invalidate costs two lookup cycles. The way written
+by a fill is the way that already holds the key, else an invalid way, else the LRU way.
+
+A lookup that misses starts a walk with tag = entry number. The walk engine keeps for each entry: level, table PPN,
+the leaf PTE address once known, and a stale flag. Walks issue one page-table read each through ``dcc_ptport``, the
+oldest ready walk first. At the leaf:
+
+* P clear, or a response error: fault.
+* PU set, or the leaf address locked in the lock table: replay (the entry's lookup is taken again after the lock is
+  released).
+* NC: answer with the PPN; fill the PTE cache unless stale.
+* VC: answer with the frame (lock check by frame as at stage 5); fill the PTE cache unless stale.
+* otherwise: hand the entry to ``dcc_alloc`` with the leaf address and PTE, unless stale.
+
+A stale walk answers nothing and fills nothing: its entry replays. A walk becomes stale when an INV_COMMAND or root
+write matches its key or slot, or when a lock is taken on its leaf PTE address.
+
+An eviction's PTE-cache update ignores the slot. In the VPN's set it invalidates each way whose VPN matches and whose
+stored PTE has VC set and names the evicted frame. Matching by ``{slot, vpn}`` would let a slot reused by another
+process either lose its new entry or keep the old frame.
+
+Allocation
+----------
+
+``dcc_alloc`` runs up to four fills at once, one for each fill slot. A fill of entry ``e`` for page ``P`` with leaf
+PTE address ``a``:
+
+1. take frame ``F`` from the head of the free queue (it waits while the queue is empty or ``CONTROL.ENABLE`` is clear);
+2. lock ``{F, a}`` in ``dcc_order``; the lock marks walks with leaf address ``a`` stale;
+3. write the PTE with PU added, and wait for the response;
+4. ask ``dcc_mover`` to fill ``P`` into ``F``, and wait until its last beat has been sent;
+5. install ``F``'s reverse-map entry ``{P, a, slot, vpn}`` with no residence bits and clean;
+6. write the final PTE (VC, frame ``F``, PU clear), and wait for the response;
+7. fill the PTE cache with the final PTE, unlock, and answer entry ``e`` with ``F``.
+
+A page-table error in steps 3 or 6 answers the entry with a fault, returns ``F`` to the free queue and unlocks.
+
+The free-frame queue is a 256-entry ring in the 256x32 SRAM with a four-entry flip-flop head. The head is refilled
+from the SRAM whenever it has room, so a fill never waits on the SRAM port. The queue level (up to 260) goes to the
+evictor.
+
+Reverse map and residence bits
+------------------------------
+
+The reverse-map cache holds 512 entries in two banks, one for each value of frame bit 0, each direct-mapped by frame
+bits 8:1, with frame bits 19:9 as the tag. The SRAM word is:
+
+=========  ======================================
+bits       field
+=========  ======================================
+35:0       PPN
+80:36      leaf PTE word address
+83:81      slot
+110:84     VPN bits 35:9
+121:111    tag (frame bits 19:9)
+122        valid
+127:123    zero
+=========  ======================================
+
+The residence bits (eight for each of the 512 entries) and a dirty bit for each entry are flip-flops. A miss in the
+cache writes the old entry back to memory (two page-table writes, with its residence and dirty bits) if it is valid,
+then fetches the new one (two reads). Frames are allocated in hand order, so recently filled frames fall in different
+entries.
+
+A residence set ``{F, mask, dirty}`` reads ``F``'s bank for a tag check, then ORs the mask (and dirty) into the
+flip-flops. If the entry holds another frame, the entry is replaced first. Sets are never dropped: a full set queue
+stops the response stage. A clear ``{F, core}`` waits in an eight-entry queue for a cycle in which ``F``'s bank is free,
+then does the same tag check and clears the bit. A clear is dropped (and counted) when its queue is full, or when the
+entry holds another frame, which only leaves a bit set. A set cancels every older clear for the same frame and core,
+queued or in its tag check, so a clear never undoes a later answer.
+
+Eviction
+--------
+
+The evictor runs while ``CONTROL.ENABLE`` is set and the free queue holds fewer than the high water mark, and starts
+whenever it falls below the low mark. Its hand sweeps frames 0 to ``FRAME_COUNT``-1 in order and wraps. For each frame
+it reads the reverse-map entry:
+
+* invalid: the frame is free; it is marked queued and pushed to the free queue;
+* queued: skipped;
+* valid with no residence bit: evicted;
+* valid with residence bits: skipped. If a full sweep evicts nothing, the next valid frame after the hand is evicted
+  with shootdowns.
+
+An eviction of frame ``F`` (page ``P``, leaf address ``a``):
+
+1. lock ``{F, a}``; the lock closes every done miss-table entry naming ``F`` to new waiters and marks walks of ``a``
+   stale;
+2. drain: wait until no answer naming ``F`` is in walker stages 5 and 6, in a done entry, or in the residence-set
+   queue or pipeline;
+3. read ``F``'s residence and dirty bits; if any residence bit is set, send one shootdown to those cores and wait for
+   every acknowledgment;
+4. read the PTE, write it with PU added;
+5. if dirty, ask ``dcc_mover`` to write ``F`` back to ``P`` and wait until its last beat has been sent;
+6. write the final PTE (VC clear, PPN ``P``, PU clear);
+7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
+
+The evict-page command (INV_COMMAND 3) runs the same steps on EVICT_FRAME, with PU left set in step 6 and the lock
+kept until INV_COMMAND 4 names the page's ``{slot, vpn}``.
+
+Page mover
+----------
+
+The mover takes commands ``{fill or writeback, frame, PPN, id}`` from a two-entry queue and reports ``id`` done when
+the last outbound beat of that command has been sent. It issues the read command and the write command of each page
+on ``mem_cmd``, and can start the next page's read while the current page streams out, so it sustains one page per
+128 cycles.
+
+Inbound beats are registered at the port, decoded by four (72,64) SEC-DED decoders in two stages (syndrome, then
+correction), and written to the staging ring: four two-port 128x64 SRAMs, one lane each, addressed by beat. Outbound
+beats are read from the ring as soon as they are written and an outbound credit is held, encoded again in one stage,
+and registered onto ``mem_out``. Each beat read out of the ring returns one inbound credit. A poisoned lane is marked
+in the 128 x 4 poison flip-flops beside the ring, goes out with check bits 0 and 1 inverted, and is logged in
+ECC_LOG with ``IRQ_STATUS`` set.
+
+Ordering unit
+-------------
+
+The lock table holds eight entries ``{frame, PTE address, slot, vpn, owner}``. It answers three queries in the same
+cycle: is a frame locked (stage 5 and walk answers naming a frame), is a PTE address locked (walk responses), and is
+a key locked by an evict-page command. Each new lock is broadcast for one cycle ``{frame, address}``. The drain check
+ORs the busy signals of the walker, the miss table and the residence pipeline for the draining frame. The shootdown
+engine drives ``sd_req_valid`` for one cycle and collects ``sd_ack`` into a mask until it equals the request mask.
+
+Registers and crossing
+----------------------
+
+``dcc_ahb`` decodes the AHB-Lite address phase on ``fab_clk``. Fabric registers answer at once. A core register access
+raises a request level, held with its address, write data and direction stable, that crosses to ``core_clk`` through a
+two-flop synchronizer. ``dcc_regs`` acts on the request (a read or a write, and for commands the marking), then raises
+an acknowledgment level with the read data held stable, which crosses back the same way. The fabric side ends the
+transfer and lowers its request, and the core side lowers the acknowledgment. While the core domain is in reset, its
+reset state crosses to the fabric side, and an access gets ERROR. Each side treats the other's reset as an abort:
+the fabric side ends an access with ERROR when the core domain enters reset, and the core side acts on a request
+only after it has seen the request low once since its own reset.
+
+Internal interfaces
+-------------------
+
+All internal signals are ``core_clk``, active high. ``E`` is ``$clog2(MISS_ENTRIES)`` (5 for 17 to 32 entries).
+
+Miss table to walker:
+
+=====================  =====  ==========================================================
+signal                 width  meaning
+=====================  =====  ==========================================================
+``lookup_valid``       1      a lookup request (new entry or replay)
+``lookup_ready``       1      walker takes it this cycle
+``lookup_entry``       E      entry number, also the walk tag
+``lookup_slot``        3
+``lookup_vpn``         36
+=====================  =====  ==========================================================
+
+Walker and allocator to miss table (two result channels, each one a cycle):
+
+==========================  =====  ==========================================================
+signal                      width  meaning
+==========================  =====  ==========================================================
+``result_valid``            1      the entry is done (walker stage 5 or walk end)
+``result_entry``            E
+``result_pfn``              36     frame (zero-extended) or PPN
+``result_nc``               1
+``result_fault``            1
+``result_writable``         1      W of the PTE
+``result_hit``              1      answered from the PTE cache (for the HITS counter)
+``replay_valid``            1      the entry must be looked up again
+``replay_entry``            E
+``fill_result_valid``       1      from ``dcc_alloc``: the fill of the entry is done
+``fill_result_entry``       E
+``fill_result_frame``       20
+``fill_result_writable``    1
+``fill_result_fault``       1
+==========================  =====  ==========================================================
+
+Stale marking, locks and drain:
+
+==========================  =====  ==========  ==========================================================
+signal                      width  from        meaning
+==========================  =====  ==========  ==========================================================
+``inv_key_valid``           1      regs        INV_COMMAND 1: ``inv_slot``, ``inv_vpn``
+``inv_all_valid``           1      regs        INV_COMMAND 2
+``root_write_valid``        1      regs        ROOT_HI written: ``root_write_slot``
+``inv_done``                1      walker      marking finished (one cycle after a command)
+``walk_stale``              ENT    walker      one bit for each entry whose walk became stale this cycle
+``lock_event_valid``        1      order       a new lock: ``lock_event_frame``, ``lock_event_addr``
+``frame_query``             20     walker      stage 5 frame; ``frame_locked`` answers in the cycle
+``addr_query``              45     walker      walk leaf address; ``addr_locked`` answers in the cycle
+``drain_frame``             20     order       frame being drained
+``walker_frame_busy``       1      walker      stage 5 or 6 names ``drain_frame``
+``miss_frame_busy``         1      miss        a done entry with waiters names ``drain_frame``
+``rmap_frame_busy``         1      rmap        a residence set for ``drain_frame`` is queued or in flight
+``unlock_valid``            1      order       a lock was released (replays may retry)
+==========================  =====  ==========  ==========================================================
+
+Walker to allocator, and PTE-cache updates:
+
+==========================  =====  ==========================================================
+signal                      width  meaning
+==========================  =====  ==========================================================
+``alloc_valid/ready``       1      an entry needs a frame
+``alloc_entry``             E
+``alloc_slot``, ``_vpn``    3, 36
+``alloc_pte_addr``          45
+``alloc_pte``               64     leaf PTE as read
+``ptec_fill_valid/ready``   1      from ``dcc_alloc``: fill ``{slot, vpn}`` with ``ptec_fill_pte``
+``ptec_evict_valid/ready``  1      from ``dcc_evict``: invalidate ways of ``ptec_evict_vpn`` naming
+                                   ``ptec_evict_frame``
+==========================  =====  ==========================================================
+
+Page-table clients (``dcc_ptport``). Each client has ``*_pt_req_valid``, ``*_pt_req_ready``, ``*_pt_req_addr``,
+``*_pt_req_write``, ``*_pt_req_wdata`` and ``*_pt_req_tag``; every client sees the registered response
+``pt_rsp_valid_q``, ``pt_rsp_tag_q``, ``pt_rsp_rdata_q``, ``pt_rsp_err_q`` and takes the tags it owns. The arbiter
+registers the request onto the port. Priority is fixed: reverse map, evictor, allocator, walker.
+
+=========  ==========
+client     tags
+=========  ==========
+walker     0 to 31
+alloc      32 to 39
+evict      40 to 43
+rmap       48 to 51
+=========  ==========
+
+Mover commands (from ``dcc_alloc`` and ``dcc_evict``, arbitrated inside ``dcc_mover``): ``*_move_valid/ready``,
+``*_move_writeback``, ``*_move_frame`` (20), ``*_move_ppn`` (36), ``*_move_id`` (3); done: ``move_done_valid``,
+``move_done_id``, ``move_done_poisoned``. Ids 0 to 3 are fill slots, 4 and 5 the evictor.
+
+Reverse map (``dcc_rmap``):
+
+=============================  ==========  ==================================================================
+signal                         from        meaning
+=============================  ==========  ==================================================================
+``res_set_valid/ready``        miss        ``res_set_frame`` (20), ``res_set_mask`` (8), ``res_set_dirty``
+``res_clear_valid``            miss        ``res_clear_frame``, ``res_clear_core`` (3); never stalls
+``install_valid/ready``        alloc       ``install_frame``, ``_ppn``, ``_pte_addr``, ``_slot``, ``_vpn``; then
+                                           ``install_done``
+``rmap_lookup_valid/ready``    evict       ``rmap_lookup_frame``; answer ``rmap_lookup_done`` with
+                                           ``rmap_state`` (0 invalid, 1 queued, 2 valid), ``rmap_ppn``,
+                                           ``rmap_pte_addr``, ``rmap_slot``, ``rmap_vpn``, ``rmap_residence``,
+                                           ``rmap_dirty``
+``rmap_update_valid/ready``    evict       ``rmap_update_frame``, ``rmap_update_state`` (0 or 1); then
+                                           ``rmap_update_done``
+=============================  ==========  ==================================================================
+
+Free queue (inside ``dcc_alloc``): ``free_push_valid/ready``, ``free_push_frame`` from the evictor; ``free_level`` (9)
+to the evictor.
+
+Order unit requests (from ``dcc_alloc`` and ``dcc_evict``): ``*_lock_valid/ready`` with ``*_lock_frame``,
+``*_lock_addr``, ``*_lock_slot``, ``*_lock_vpn`` returns ``*_lock_index`` (3); ``*_unlock_valid`` with
+``*_unlock_index``; from the evictor ``drain_valid/done`` and ``shootdown_valid/done`` with ``shootdown_mask``.
+
+Registers to units: ``enable``, ``frame_count`` (21), ``rmap_base`` (45), ``water_low``, ``water_high`` (9 each),
+``root_ppn`` (8 x 36), ``init_done`` (from walker and rmap), evict-page ``evict_page_valid`` with ``evict_page_frame``
+and ``evict_page_busy``, ``release_valid`` with ``release_slot``, ``release_vpn``, counter events (one-cycle pulses)
+and the ECC log from the mover.
