@@ -76,7 +76,8 @@ word    bits     field
 1       47:45    slot
 1       55:48    residence bits, one for each core
 1       56       dirty: a write miss was answered with this frame
-1       63:57    zero
+1       57       queued: the frame is in the free queue or being filled (valid clear)
+1       63:58    zero
 ======  =======  ======================================================
 
 Miss ports
@@ -110,7 +111,11 @@ Rules for a core:
 * A core that replaces a TLB entry naming frame ``F`` sends ``F`` as an eviction notice with its next miss. A TLB entry
   that a shootdown removes gives no notice. A notice is optional: a core that sends none only keeps its residence bit
   set longer.
-* A core handles responses and shootdowns in the order of the cycles in which they arrive.
+* A core handles responses and shootdowns in the order of the cycles in which they arrive. A response naming a frame
+  always arrives at least one cycle before any shootdown naming that frame.
+* A notice is older than a response naming its frame if the miss carrying it was first presented (valid high) no
+  later than the cycle in which the response arrived. The block ignores such a notice, because the core replaced its
+  entry before it was given the frame again. A notice on a miss first presented after the response clears the bit.
 
 Outcomes of a miss on ``{ctx, vpn}``, by the leaf PTE:
 
@@ -201,7 +206,8 @@ signal              dir  width  meaning
 ``mem_out_credit``  in   1      one-cycle pulse: one more outbound beat can be sent
 ==================  ===  =====  ================================================================
 
-A page is 128 beats, beat 0 at the lowest address. The stop returns the beats of reads in command order. The block
+A page is 128 beats, beat 0 at the lowest address. The block sustains one page every 128 cycles when the stop
+answers a read within 120 cycles of its command and returns an outbound credit within 26 cycles of the beat. The stop returns the beats of reads in command order. The block
 sends the beats of writes in command order, each write's beats after its command transfer. Credits count beats.
 After a core-domain reset the stop holds 128 inbound credits and the block holds 32 outbound credits. The block
 returns one inbound credit for each beat that leaves its staging buffer, and the stop returns one outbound credit for
@@ -224,7 +230,8 @@ any             1               one bit in error, corrected (position ``s``; ``s
 nonzero         0               uncorrectable: the lane is poisoned
 ==============  ==============  ===========================================================
 
-On the way out, every lane is encoded again from its (corrected) data. A poisoned lane then has check bits 0 and 1
+An uncorrectable lane keeps its data as received. On the way out, every lane is encoded again from its (corrected)
+data. A poisoned lane then has check bits 0 and 1
 inverted, which every SEC-DED decoder of this code reports as uncorrectable, whatever the data.
 
 AHB-Lite register port
@@ -250,7 +257,8 @@ The port is an AHB-Lite slave on ``fab_clk``. An access is one NONSEQ or SEQ tra
 ``ahb_ready`` high. A fabric-domain register answers with no wait state. A core-domain register access crosses to
 ``core_clk`` and inserts wait states until the core side has acted (typically 8 to 12 ``fab_clk`` cycles). An access with
 ``ahb_size`` other than 2, to an unmapped offset, or to a core-domain register while the core domain is in reset gets
-the two-cycle ERROR response and changes nothing.
+the two-cycle ERROR response and changes nothing. After a core-domain reset ends, core registers answer ERROR
+until STATUS bit 0 is set, up to three ``fab_clk`` cycles later.
 
 Registers
 ---------
@@ -276,7 +284,7 @@ offset   name             domain  access  fields
                                           3: evict frame EVICT_FRAME; 4: release the lock of ``{slot, vpn}``
 0x12C    COMMAND_STATUS   core    RO      bit 0: evict-page busy; bit 1: the last evicted frame held no page
 0x130    EVICT_FRAME      core    RW      bits 19:0: frame for command 3
-0x140+8s ROOT_LO[s]       core    RW      root table PPN bits 31:0 of slot ``s``
+0x140+8s ROOT_LO[s]       core    RW      root table PPN bits 31:0 of slot ``s`` (reset 0)
 0x144+8s ROOT_HI[s]       core    RW      bits 3:0: root table PPN bits 35:32; a write commits the root
 0x180    IRQ_STATUS       core    RW1C    bit 0: uncorrectable ECC error logged
 0x184    ECC_LOG          core    RO      bits 19:0 frame or PPN of the page, bits 26:20 beat, bits 30:27 lanes,
@@ -292,17 +300,21 @@ offset   name             domain  access  fields
 0x1D8    CLEARS_DROPPED   core    RO      residence clears dropped on a full queue
 =======  ===============  ======  ======  ================================================================
 
-Counters are 32 bits, wrap, and are cleared by a write of any value.
+The event counters (0x1C0 to 0x1D8) are 32 bits, wrap, and are cleared by a write of any value. ECC_CORRECTED
+and ECC_POISONED saturate and are cleared only by the core-domain reset. ECC_LOG holds the first poisoned beat
+since IRQ_STATUS was last cleared.
 
 Command registers:
 
 * A ROOT_HI write commits ``{ROOT_HI, ROOT_LO}`` as slot ``s``'s root. Every walk and miss-table entry of slot ``s``
   is marked stale before the write completes, so a miss accepted after the write completes uses the new root.
 * INV_COMMAND 1 removes ``{slot, vpn}`` from the PTE cache and marks every walk and entry of that key stale before
-  the write completes. Command 2 does the same for every key. Command 4 also releases an evict-page lock on the key.
-* INV_COMMAND 3 (evict page) evicts frame EVICT_FRAME, which software has read from the page's PTE. The page is
+  the write completes. Command 2 does the same for every key. Command 4 does what command 1 does and also releases an
+  evict-page lock on the key.
+* INV_COMMAND 3 (evict page) evicts the frame that EVICT_FRAME holds when the command is written, which software
+  has read from the page's PTE. The page is
   written back if dirty, its PTE gets ``VC=0`` and keeps ``PU=1``, and the PTE stays locked (misses on it wait) until
-  command 4 names the page's ``{slot, vpn}``. Software uses it before it changes the PTE of a cached page: command 3,
+  command 4 names the ``{slot, vpn}`` that the frame's reverse-map entry recorded at its fill. Software uses it before it changes the PTE of a cached page: command 3,
   poll COMMAND_STATUS until not busy, change the PTE, then command 4. The write of command 3 completes at once.
   Command 3 while busy is ignored. If the frame holds no page, the command only sets COMMAND_STATUS bit 1.
 

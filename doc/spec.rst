@@ -59,7 +59,8 @@ A miss that hits the PTE cache on a cached page is answered in seven cycles:
 stage  work
 =====  =================================================================================================
 0      handshake; the request enters port ``c``'s register (``miss_req_ready`` is high when it is empty)
-1      round-robin pick of one full port register; the winner is registered with four copies of its key
+1      round-robin pick of one full port register; the winner is registered with one copy of its key for
+       each group of eight entries
 2      compare with every entry (slot and VPN); merge into a matching entry or allocate a free one; the
        eviction notice is passed to the residence-clear queue; a new entry's lookup is registered
 3      PTE-cache index (VPN bits 7:0) to the tag and both data SRAMs
@@ -68,17 +69,28 @@ stage  work
 6      response selection: one done entry answers all its waiters; responses registered onto the ports
 =====  =================================================================================================
 
-Stage 2 is the long path. The key is registered in four copies at stage 1, each driving the comparators of one
-group of entries. The match vector, the lowest free entry and the merge or allocate decision are computed in the
-cycle, and the entry is written at its end, so a duplicate in the next cycle matches it. A port register is emptied
-when its miss wins arbitration and is merged or allocated. A miss that can do neither (table full, or its key matches
-an entry that takes no new waiters) stays in stage 1 and blocks arbitration for one cycle, then returns to its port
-register, which keeps it until it wins again.
+Stage 2 is the long path. The key is registered at stage 1 in one copy for each group of eight entries (three for
+24 entries), each copy driving the comparators of its group. The match vector, the lowest free entry and the merge or
+allocate decision are computed in the cycle, and the entry is written at its end, so a duplicate in the next cycle
+matches it. A port register keeps its miss until the miss is merged or allocated, and takes no part in arbitration
+while its miss is in stages 1 and 2. A miss that can do neither (table full, or its key matches an entry that takes no
+new waiters) is dropped from stage 2, and its port register competes again from the next cycle. A port therefore
+takes a new miss at most every third cycle, which leaves eight ports well above one miss a cycle.
 
-Miss-table entry: state (free, lookup pending, waiting, done), slot, VPN, stale and closed flags, a waiter bit, a
-3-bit tag and a write bit for each port, and the result (PFN, NC, fault, W, frame valid). An entry takes a new
-waiter while it is pending or waiting and not stale, or done and not closed. A done entry is freed once all its
-waiters are answered.
+An INV_COMMAND 1 key takes stage 1 in place of a miss in the cycle of the command, so the stage 2 comparators find the
+entries to mark stale. ROOT_HI writes and INV_COMMAND 2 mark entries one cycle after the command.
+
+Miss-table entry: state (free, lookup pending, waiting, done), slot, VPN, a stale flag, a waiter bit, a 3-bit tag
+and a write bit for each port, and the result (PFN, NC, fault, W). An entry takes a new waiter unless it is stale, or
+it is done and names the frame under drain (between ``drain_valid`` and ``drain_done``). The stale flag is cleared
+when the walker takes the entry's next lookup, and a marking in that same cycle wins. A done entry is freed once all
+its waiters are answered. A miss that merges into a done entry in the cycle it is answered keeps the entry for
+itself.
+
+A replay waits for ``unlock_valid`` unless a lock was released, or the entry was marked stale, since its lookup was
+taken. In that case it is looked up again at once, because the release it waits for may already have passed. A new
+entry's lookup goes straight to the lookup register, unless replays are waiting and the previous lookup was also a new
+entry, so replays are not starved.
 
 Response selection picks the oldest done entry that has waiters (round robin over entries is used; the order is
 free). All its waiters are answered in one cycle. A write waiter on a page with W clear gets a fault. The response
@@ -99,9 +111,16 @@ write of the tag word and the data SRAM of the way written. Lookups to that set 
 lookup holding the SRAMs in those cycles waits, so each fill or invalidate costs two lookup cycles. The way written
 by a fill is the way that already holds the key, else an invalid way, else the LRU way.
 
-A lookup that misses starts a walk with tag = entry number. The walk engine keeps for each entry: level, table PPN,
-the leaf PTE address once known, and a stale flag. Walks issue one page-table read each through ``dcc_ptport``, the
-oldest ready walk first. At the leaf:
+A lookup that misses starts a walk with tag = entry number. The walk engine keeps for each entry its state, level
+and table PPN. The key is read from the miss-table entry, the leaf PTE address is ``{table PPN, VPN bits 8:0}``, and
+the stale flag is the entry's. Walks issue one page-table read each through ``dcc_ptport``, in round-robin order. The
+root is read from ``ROOT[slot]`` when level 0 is issued.
+
+Leaf responses, and walks ended by a fault at a table level, do not answer directly. A leaf response waits in an
+eight-entry queue, and leaf reads are issued only while the queue has room for their responses. From the queue a walk
+end passes stages 3 to 5 like a PTE-cache fill, ahead of lookups and behind invalidates and allocator fills: its set is
+read at stage 3 and, for an NC or VC leaf, written from stage 5. Its result, replay or allocation therefore uses the
+stage 5 channel, and the lock checks are made at stage 5. At the leaf:
 
 * P clear, or a response error: fault.
 * PU set, or the leaf address locked in the lock table: replay (the entry's lookup is taken again after the lock is
@@ -111,7 +130,13 @@ oldest ready walk first. At the leaf:
 * otherwise: hand the entry to ``dcc_alloc`` with the leaf address and PTE, unless stale.
 
 A stale walk answers nothing and fills nothing: its entry replays. A walk becomes stale when an INV_COMMAND or root
-write matches its key or slot, or when a lock is taken on its leaf PTE address.
+write matches its key or slot, or when a lock is taken on its leaf PTE address. The lock match compares address bits
+19:0 only, since a false match costs no more than a replay.
+
+Lookups wait while an INV_COMMAND 1 or 2 is open. INV_COMMAND 1 invalidates the key's way like an eviction's update,
+in the stage 3 to 5 slot of a fill, and INV_COMMAND 2 repeats the tag sweep that follows reset. ``inv_done`` is
+raised when the miss table and the walker have marked their entries and the PTE cache has been updated: two cycles
+after a root write, and after the PTE-cache update for the two commands.
 
 An eviction's PTE-cache update ignores the slot. In the VPN's set it invalidates each way whose VPN matches and whose
 stored PTE has VC set and names the evicted frame. Matching by ``{slot, vpn}`` would let a slot reused by another
@@ -131,11 +156,17 @@ PTE address ``a``:
 6. write the final PTE (VC, frame ``F``, PU clear), and wait for the response;
 7. fill the PTE cache with the final PTE, unlock, and answer entry ``e`` with ``F``.
 
-A page-table error in steps 3 or 6 answers the entry with a fault, returns ``F`` to the free queue and unlocks.
+A page-table error in step 3 answers the entry with a fault, returns ``F`` to the free queue and unlocks. An error in
+step 6 answers with a fault and unlocks, but leaves ``F`` installed: the evictor later takes it back and rewrites the
+PTE with PU clear, whereas a frame returned at once would leave PU set in the PTE and make every miss on the page
+replay for ever. The page-table tags are 32 + slot for the PU write and 36 + slot for the final write. Shared resources
+(free-queue head, lock, page-table client, mover, install, PTE-cache fill, result) go to the lowest waiting slot. One
+install is in flight at a time, and its fields stay on the port until ``install_done``.
 
 The free-frame queue is a 256-entry ring in the 256x32 SRAM with a four-entry flip-flop head. The head is refilled
-from the SRAM whenever it has room, so a fill never waits on the SRAM port. The queue level (up to 260) goes to the
-evictor.
+from the SRAM whenever it has room, so a fill never waits on the SRAM port. A push goes straight into the head only
+while the ring is empty and no refill read is in flight, so frames leave in the order they were pushed. A push waits
+(``free_push_ready`` low) in a cycle that refills the head. The queue level (up to 260) goes to the evictor.
 
 Reverse map and residence bits
 ------------------------------
@@ -152,20 +183,41 @@ bits       field
 110:84     VPN bits 35:9
 121:111    tag (frame bits 19:9)
 122        valid
-127:123    zero
+123        queued: the frame is in the free queue or being filled
+124        present: the word holds a frame's entry (cleared by the tag sweep)
+127:125    zero
 =========  ======================================
 
 The residence bits (eight for each of the 512 entries) and a dirty bit for each entry are flip-flops. A miss in the
-cache writes the old entry back to memory (two page-table writes, with its residence and dirty bits) if it is valid,
-then fetches the new one (two reads). Frames are allocated in hand order, so recently filled frames fall in different
-entries.
+cache writes the old entry back to memory (two page-table writes, with its residence and dirty bits) if it is valid
+or queued, then fetches the new one (two reads). An install or an update overwrites the whole entry and fetches
+nothing. Frames are allocated in hand order, so recently filled frames fall in different entries. After a core reset
+the tag sweep clears both banks in 256 cycles, then ``rmap_init_done`` rises; no set, clear or engine request is
+served before.
+
+The queued state is kept in memory too (word 1 bit 57), because the hand must not push a frame a second time when it
+passes it again before it has been allocated. A fetch that fails marks the entry queued, which takes the frame out of
+service rather than reuse a frame whose page is unknown.
+
+Each bank has its own three-stage pipeline for sets and clears: stage A picks an access (tag sweep, then the engine,
+then a set, then a clear), stage B registers the tag check on the SRAM output, stage C writes the flip-flops. Lookups,
+updates, installs and every replacement go through one engine that handles one request at a time (priority: a set
+that missed, an install, an update, a lookup). The engine holds its slot from its read to its write, so sets and
+clears of that slot wait and the flip-flops that it writes back do not change under it. Page-table tags are 48 and 49
+for the write-back of words 0 and 1, 50 and 51 for the fetch.
 
 A residence set ``{F, mask, dirty}`` reads ``F``'s bank for a tag check, then ORs the mask (and dirty) into the
 flip-flops. If the entry holds another frame, the entry is replaced first. Sets are never dropped: a full set queue
-stops the response stage. A clear ``{F, core}`` waits in an eight-entry queue for a cycle in which ``F``'s bank is free,
-then does the same tag check and clears the bit. A clear is dropped (and counted) when its queue is full, or when the
-entry holds another frame, which only leaves a bit set. A set cancels every older clear for the same frame and core,
-queued or in its tag check, so a clear never undoes a later answer.
+stops the response stage. The four-entry set pool keeps a set until its tag check hits; a set that misses waits for
+the engine to bring its frame's entry in, then checks again. A clear ``{F, core}`` waits in an eight-entry queue for a
+cycle in which ``F``'s bank is free, then does the same tag check and clears the bit. A clear is dropped (and counted)
+when its queue is full, or when the entry holds another frame, which only leaves a bit set. A set cancels every older
+clear for the same frame and core, queued or in its tag check, so a clear never undoes a later answer. A clear that
+arrives in the same cycle as such a set is older than it (the answer has not reached the core yet) and is cancelled
+too. A notice that is still in the miss unit when a shootdown of its frame is acknowledged was sent before the
+shootdown, so the miss unit drops it on ``shootdown_ack``; otherwise it could reach the clear queue after the frame's
+next fill and its set, and clear a bit that a later answer needs. Notices already in the clear queue need no such
+care, because the bits are cleared at step 7 of the eviction and any later set cancels them.
 
 Eviction
 --------
@@ -178,12 +230,13 @@ it reads the reverse-map entry:
 * queued: skipped;
 * valid with no residence bit: evicted;
 * valid with residence bits: skipped. If a full sweep evicts nothing, the next valid frame after the hand is evicted
-  with shootdowns.
+  with shootdowns. If that forced sweep finds no valid frame either (every frame is queued), the hand stops until the
+  queue level falls below its value at that moment.
 
 An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 
-1. lock ``{F, a}``; the lock closes every done miss-table entry naming ``F`` to new waiters and marks walks of ``a``
-   stale;
+1. lock ``{F, a}``; the lock marks walks of ``a`` stale, and from the start of the drain no done miss-table entry
+   naming ``F`` takes new waiters;
 2. drain: wait until no answer naming ``F`` is in walker stages 5 and 6, in a done entry, or in the residence-set
    queue or pipeline;
 3. read ``F``'s residence and dirty bits; if any residence bit is set, send one shootdown to those cores and wait for
@@ -194,7 +247,13 @@ An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
 
 The evict-page command (INV_COMMAND 3) runs the same steps on EVICT_FRAME, with PU left set in step 6 and the lock
-kept until INV_COMMAND 4 names the page's ``{slot, vpn}``.
+kept until INV_COMMAND 4 names the page's ``{slot, vpn}``. The command runs whether or not ``CONTROL.ENABLE`` is set,
+between two frames of the sweep. At step 7 the evictor unlocks with ``evict_unlock_keep``: the lock entry then drops
+its frame (the frame is free again) and keeps its PTE address and key until the release.
+
+A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on. The
+page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5
+for the evict-page command.
 
 Page mover
 ----------
@@ -216,9 +275,13 @@ Ordering unit
 
 The lock table holds eight entries ``{frame, PTE address, slot, vpn, owner}``. It answers three queries in the same
 cycle: is a frame locked (stage 5 and walk answers naming a frame), is a PTE address locked (walk responses), and is
-a key locked by an evict-page command. Each new lock is broadcast for one cycle ``{frame, address}``. The drain check
-ORs the busy signals of the walker, the miss table and the residence pipeline for the draining frame. The shootdown
-engine drives ``sd_req_valid`` for one cycle and collects ``sd_ack`` into a mask until it equals the request mask.
+a key locked by an evict-page command (matched by INV_COMMAND 4). Each new lock is broadcast for one cycle
+``{frame, address}``, in the first cycle in which the queries see it. The drain check ORs the busy signals of the
+walker, the miss table and the residence pipeline for the draining frame into a register, and the drain ends after two
+quiet samples in a row, so a one-cycle gap where an answer passes from one unit to the next is not taken as quiet.
+Every unit must still hand an answer on without a gap. The shootdown engine drives ``sd_req_valid`` for one cycle and
+collects ``sd_ack`` (registered at the port) into a mask until it equals the request mask. The acknowledgment register
+of the cycle after the request still holds the port value of the request cycle, so that cycle is not counted.
 
 Registers and crossing
 ----------------------
@@ -245,8 +308,9 @@ signal                 width  meaning
 ``lookup_valid``       1      a lookup request (new entry or replay)
 ``lookup_ready``       1      walker takes it this cycle
 ``lookup_entry``       E      entry number, also the walk tag
-``lookup_slot``        3
-``lookup_vpn``         36
+``entry_slot``         3xENT  keys of all entries; the walker reads the key of ``lookup_entry``
+``entry_vpn``          36xENT and of walk ends from them
+``entry_stale``        ENT    stale flags of all entries
 =====================  =====  ==========================================================
 
 Walker and allocator to miss table (two result channels, each one a cycle):
@@ -260,7 +324,8 @@ signal                      width  meaning
 ``result_nc``               1
 ``result_fault``            1
 ``result_writable``         1      W of the PTE
-``result_hit``              1      answered from the PTE cache (for the HITS counter)
+``result_hit``              1      answered from the PTE cache (to ``dcc_regs`` as ``event_hit``, one pulse
+                                   for each entry)
 ``replay_valid``            1      the entry must be looked up again
 ``replay_entry``            E
 ``fill_result_valid``       1      from ``dcc_alloc``: the fill of the entry is done
@@ -278,14 +343,15 @@ signal                      width  from        meaning
 ``inv_key_valid``           1      regs        INV_COMMAND 1: ``inv_slot``, ``inv_vpn``
 ``inv_all_valid``           1      regs        INV_COMMAND 2
 ``root_write_valid``        1      regs        ROOT_HI written: ``root_write_slot``
-``inv_done``                1      walker      marking finished (one cycle after a command)
+``inv_done``                1      walker      marking and PTE-cache update finished
 ``walk_stale``              ENT    walker      one bit for each entry whose walk became stale this cycle
-``lock_event_valid``        1      order       a new lock: ``lock_event_frame``, ``lock_event_addr``
+``lock_event_valid``        1      order       a new lock: ``lock_event_addr`` (to the walker)
 ``frame_query``             20     walker      stage 5 frame; ``frame_locked`` answers in the cycle
 ``addr_query``              45     walker      walk leaf address; ``addr_locked`` answers in the cycle
 ``drain_frame``             20     order       frame being drained
-``walker_frame_busy``       1      walker      stage 5 or 6 names ``drain_frame``
-``miss_frame_busy``         1      miss        a done entry with waiters names ``drain_frame``
+``walker_frame_busy``       1      walker      stage 5 names ``drain_frame`` (stage 6 is the done entry)
+``miss_frame_busy``         1      miss        a done entry, or the residence-set register, names
+                                               ``drain_frame``
 ``rmap_frame_busy``         1      rmap        a residence set for ``drain_frame`` is queued or in flight
 ``unlock_valid``            1      order       a lock was released (replays may retry)
 ==========================  =====  ==========  ==========================================================
@@ -307,8 +373,10 @@ signal                      width  meaning
 
 Page-table clients (``dcc_ptport``). Each client has ``*_pt_req_valid``, ``*_pt_req_ready``, ``*_pt_req_addr``,
 ``*_pt_req_write``, ``*_pt_req_wdata`` and ``*_pt_req_tag``; every client sees the registered response
-``pt_rsp_valid_q``, ``pt_rsp_tag_q``, ``pt_rsp_rdata_q``, ``pt_rsp_err_q`` and takes the tags it owns. The arbiter
-registers the request onto the port. Priority is fixed: reverse map, evictor, allocator, walker.
+``pt_rsp_valid_q``, ``pt_rsp_tag_q``, ``pt_rsp_rdata_q``, ``pt_rsp_err_q`` and takes the tags it owns. The walker
+only reads and has no write or write data. The arbiter registers the request onto the port behind a skid register, so
+``pt_req_ready`` reaches only the two port registers and a client's ready depends on flip-flops alone. Priority is
+fixed: reverse map, evictor, allocator, walker.
 
 =========  ==========
 client     tags
@@ -321,7 +389,9 @@ rmap       48 to 51
 
 Mover commands (from ``dcc_alloc`` and ``dcc_evict``, arbitrated inside ``dcc_mover``): ``*_move_valid/ready``,
 ``*_move_writeback``, ``*_move_frame`` (20), ``*_move_ppn`` (36), ``*_move_id`` (3); done: ``move_done_valid``,
-``move_done_id``, ``move_done_poisoned``. Ids 0 to 3 are fill slots, 4 and 5 the evictor.
+``move_done_id``, ``move_done_poisoned``. Ids 0 to 3 are fill slots, 4 and 5 the evictor. The mover also reports, in
+the cycle after each beat's correction, ``ecc_corrected`` (4) and ``ecc_poisoned`` (4) as lane masks, with
+``ecc_page`` (20, the frame of a fill or PPN bits 19:0 of a writeback), ``ecc_beat`` (7) and ``ecc_writeback``.
 
 Reverse map (``dcc_rmap``):
 
@@ -330,24 +400,73 @@ signal                         from        meaning
 =============================  ==========  ==================================================================
 ``res_set_valid/ready``        miss        ``res_set_frame`` (20), ``res_set_mask`` (8), ``res_set_dirty``
 ``res_clear_valid``            miss        ``res_clear_frame``, ``res_clear_core`` (3); never stalls
-``install_valid/ready``        alloc       ``install_frame``, ``_ppn``, ``_pte_addr``, ``_slot``, ``_vpn``; then
-                                           ``install_done``
-``rmap_lookup_valid/ready``    evict       ``rmap_lookup_frame``; answer ``rmap_lookup_done`` with
-                                           ``rmap_state`` (0 invalid, 1 queued, 2 valid), ``rmap_ppn``,
+``install_valid/ready``        alloc       ``install_frame``, ``_ppn``, ``_pte_addr``, ``_slot``, ``_vpn``, held
+                                           until ``install_done``
+``rmap_lookup_valid/ready``    evict       ``rmap_lookup_frame``, held until ``rmap_lookup_done``, which comes
+                                           with ``rmap_state`` (0 invalid, 1 queued, 2 valid), ``rmap_ppn``,
                                            ``rmap_pte_addr``, ``rmap_slot``, ``rmap_vpn``, ``rmap_residence``,
-                                           ``rmap_dirty``
-``rmap_update_valid/ready``    evict       ``rmap_update_frame``, ``rmap_update_state`` (0 or 1); then
-                                           ``rmap_update_done``
+                                           ``rmap_dirty`` (valid in the cycle of the done pulse)
+``rmap_update_valid/ready``    evict       ``rmap_update_frame``, held until ``rmap_update_done``: the entry
+                                           becomes queued, its residence and dirty bits clear
+``drain_frame``                order       ``rmap_frame_busy`` answers for it, in the cycle
+``rmap_init_done``             (to regs)   tag sweep finished
+``event_clear_dropped``        (to regs)   one-cycle pulse for each clear dropped on a full queue
 =============================  ==========  ==================================================================
 
 Free queue (inside ``dcc_alloc``): ``free_push_valid/ready``, ``free_push_frame`` from the evictor; ``free_level`` (9)
 to the evictor.
 
 Order unit requests (from ``dcc_alloc`` and ``dcc_evict``): ``*_lock_valid/ready`` with ``*_lock_frame``,
-``*_lock_addr``, ``*_lock_slot``, ``*_lock_vpn`` returns ``*_lock_index`` (3); ``*_unlock_valid`` with
-``*_unlock_index``; from the evictor ``drain_valid/done`` and ``shootdown_valid/done`` with ``shootdown_mask``.
+``*_lock_addr``, ``*_lock_slot``, ``*_lock_vpn`` returns ``*_lock_index`` (3) in the grant cycle; ``*_unlock_valid``
+with ``*_unlock_index``; from the evictor ``drain_valid/done`` and ``shootdown_valid/done`` with ``shootdown_mask``.
+More signals of ``dcc_order``:
 
-Registers to units: ``enable``, ``frame_count`` (21), ``rmap_base`` (45), ``water_low``, ``water_high`` (9 each),
-``root_ppn`` (8 x 36), ``init_done`` (from walker and rmap), evict-page ``evict_page_valid`` with ``evict_page_frame``
-and ``evict_page_busy``, ``release_valid`` with ``release_slot``, ``release_vpn``, counter events (one-cycle pulses)
-and the ECC log from the mover.
+==========================================  ==========  ===========================================================
+signal                                      from        meaning
+==========================================  ==========  ===========================================================
+``evict_unlock_keep``                       evict       with ``evict_unlock_valid``: evict-page, keep the address
+                                                        and key locked until ``release_valid`` names the key
+``release_valid``, ``release_slot``,        regs        INV_COMMAND 4: frees the kept lock of that key
+``release_vpn``
+``drain_valid``, ``drain_done``             evict       one-cycle pulses; the drain frame is the frame of the
+                                                        evictor's last lock, held on ``drain_frame``. The miss
+                                                        table watches both pulses.
+``shootdown_valid``, ``shootdown_done``     evict       one-cycle pulses; ``sd_req_frame`` is ``drain_frame``
+``shootdown_ack`` (8)                       (to miss)   acknowledgments taken in this cycle for ``sd_req_frame``:
+                                                        the miss unit voids those cores' notices for that frame
+                                                        still in its port registers and stages 1 and 2
+``event_shootdown``                         (to regs)   one-cycle pulse for each shootdown sent
+==========================================  ==========  ===========================================================
+
+A lock request waits (ready low) while its frame is locked by another entry; the evictor's request wins over the
+allocator's in one cycle. Lock, unlock, drain and shootdown handshakes are one-cycle pulses from the requester's
+state, and every answer (``lock_event_*``, ``unlock_valid``, ``drain_done``, ``shootdown_done``, ``sd_req_*``) comes
+from a register.
+
+Registers to units (``dcc_regs``):
+
+===========================================  ==========  ===========================================================
+signal                                       dir         meaning
+===========================================  ==========  ===========================================================
+``enable``, ``frame_count`` (21),            out         CONTROL.ENABLE, FRAME_COUNT, RMAP_BASE_HI and _LO,
+``rmap_base`` (45), ``water_low``,                       WATER_MARKS
+``water_high`` (9 each)
+``root_ppn`` (8 x 36)                        out         committed roots, slot ``s`` in bits ``36s +: 36``
+``inv_slot``, ``inv_vpn``,                   out         the key of INV_VPN_LO/HI, for commands 1 and 4
+``release_slot``, ``release_vpn``
+``release_valid``                            out         INV_COMMAND 4, in the cycle of its ``inv_key_valid``
+``evict_page_valid``, ``evict_page_frame``   out         INV_COMMAND 3 (not sent while busy)
+``evict_page_busy``                          in (evict)  high from the cycle after ``evict_page_valid`` to the end
+``evict_page_empty``                         in (evict)  level: the last commanded frame held no page
+``walker_init_done``, ``rmap_init_done``     in          tag memories cleared; INIT_STATUS is their AND
+``event_hit``, ``event_walk``,               in          one-cycle pulses, one count each
+``event_fill``, ``event_writeback``,
+``event_eviction``, ``event_shootdown``,
+``event_clear_dropped``
+``irq_status``                               out         IRQ_STATUS bit 0, to ``dcc_ahb``
+===========================================  ==========  ===========================================================
+
+Register crossing (``dcc_ahb`` to ``dcc_regs``): ``reg_request`` (level), ``reg_address`` (6, word offset from
+0x100), ``reg_write`` and ``reg_write_data`` (32), held while the request is high; back ``reg_acknowledge`` (level)
+and ``reg_read_data`` (32), held while the acknowledgment is high. ``dcc_ahb`` also takes ``core_reset`` and
+``irq_status`` and synchronizes them to ``fab_clk``.

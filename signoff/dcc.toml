@@ -26,3 +26,9 @@ sdc = ["constraints/dcc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dcc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched after global placement; scan_en is low in functional mode"

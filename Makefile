@@ -1,0 +1,138 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# SETTINGS
+THREADS ?= 8
+OUT ?= build/dcc
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL ?= $(DESIGN_FILES)
+SDC ?= constraints/dcc_func.sdc
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+STAMPS := $(OUT)/stamps
+CELLS := build/dcc/cells
+FLOW_ENV := FLOW_DIR=flow OUT=$(OUT) CELLS=$(CELLS) SDC=$(SDC) THREADS=$(THREADS)
+
+# Every stage is redone when the content of its inputs changes, not their dates. A stage's stamp holds
+# a hash of its inputs and is rewritten only when that hash changes; the stage's output depends on it.
+# $(1): files, $(2): settings that are not files
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) || echo missing; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1): stage name, $(2): command; the log and the stage's wall time go under $(OUT)/logs
+define run
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	( $(2) ) > $(OUT)/logs/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(OUT)/logs/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(OUT)/logs/$(1).log; echo "== $(1) failed, see $(OUT)/logs/$(1).log"; exit 1; fi
+endef
+
+openroad_stage = $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/$(1).tcl
+
+# APPROVED CELLS
+KIT_VIEWS = $(sort $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib*))
+
+$(CELLS)/stamp: FORCE
+	$(call stamp,flow/cells.py $(KIT_VIEWS))
+
+$(CELLS)/dont_use.txt: $(CELLS)/stamp
+	$(call run,cells,$(PYTHON) flow/cells.py --platform $(PLATFORM) --out $(CELLS))
+
+.PHONY: cells
+cells: $(CELLS)/dont_use.txt
+
+# SYNTHESIS
+$(STAMPS)/synth: $(CELLS)/dont_use.txt FORCE
+	$(call stamp,$(RTL) flow/synth.tcl flow/settings.tcl $(CELLS)/synthesis.txt,$(RTL))
+
+$(OUT)/synth.v: $(STAMPS)/synth
+	$(call run,synth,TMPDIR=/tmp TERM=xterm $(FLOW_ENV) RTL="$(RTL)" $(YOSYS) -c flow/synth.tcl)
+
+.PHONY: synth
+synth: $(OUT)/synth.v
+
+# FLOORPLAN, POWER GRID, SCAN, PLACEMENT
+FLOW_COMMON := flow/load.tcl flow/settings.tcl $(SDC) $(CELLS)/dont_use.txt
+
+$(STAMPS)/floorplan: $(OUT)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON))
+$(OUT)/floorplan.odb: $(STAMPS)/floorplan
+	$(call run,floorplan,$(call openroad_stage,floorplan))
+
+$(STAMPS)/pdn: $(OUT)/floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+$(OUT)/pdn.odb: $(STAMPS)/pdn
+	$(call run,pdn,$(call openroad_stage,pdn))
+
+$(STAMPS)/scan: $(OUT)/pdn.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON))
+$(OUT)/scan.odb: $(STAMPS)/scan
+	$(call run,scan,$(call openroad_stage,scan))
+
+$(STAMPS)/global_place: $(OUT)/scan.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(FLOW_COMMON))
+$(OUT)/global_place.odb: $(STAMPS)/global_place
+	$(call run,global_place,$(call openroad_stage,global_place))
+
+$(STAMPS)/detail_place: $(OUT)/global_place.odb FORCE
+	$(call stamp,$< flow/detail_place.tcl $(FLOW_COMMON))
+$(OUT)/place.odb: $(STAMPS)/detail_place
+	$(call run,detail_place,$(call openroad_stage,detail_place))
+
+.PHONY: floorplan pdn scan global-place place
+floorplan: $(OUT)/floorplan.odb
+pdn: $(OUT)/pdn.odb
+scan: $(OUT)/scan.odb
+global-place: $(OUT)/global_place.odb
+place: $(OUT)/place.odb
+
+# FLOW CHECKS
+.PHONY: check-flow check-cells check-floorplan
+check-flow: check-cells check-floorplan
+
+check-cells: $(OUT)/place.odb
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --odb $(OUT)/place.odb \
+	  --report $(OUT)/reports/check_cells.txt
+
+check-floorplan: $(OUT)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(OUT)/place.odb --flow-reports $(OUT)/reports \
+	  --report $(OUT)/reports/check_floorplan.txt
+
+# Each check must be seen to fail on a bad input, and when it cannot run.
+CASES := $(OUT)/check-tests
+
+.PHONY: check-tests
+check-tests: $(OUT)/place.odb $(CELLS)/dont_use.txt
+	@mkdir -p $(CASES)
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --netlist tests/cases/cells_bad.v \
+	  > $(CASES)/cells_bad.txt; test $$? -eq 1
+	grep -q "^FAIL off-list instances: 2" $(CASES)/cells_bad.txt
+	grep -q "^FAIL SLVT share" $(CASES)/cells_bad.txt
+	grep -q "^FAIL flops, latches and clock gates" $(CASES)/cells_bad.txt
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --odb $(CASES)/missing.odb; test $$? -eq 2
+	CHECK_ODB=$(OUT)/place.odb BAD_ODB=$(CASES)/floorplan_bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl \
+	  > $(CASES)/floorplan_bad.log 2>&1
+	$(PYTHON) scripts/check_floorplan.py --odb $(CASES)/floorplan_bad.odb > $(CASES)/floorplan_bad.txt; test $$? -eq 1
+	grep -q "^FAIL macro .*orientation R90" $(CASES)/floorplan_bad.txt
+	grep -q "^FAIL pin sides: .*miss_req_valid\[0\] on \['south'\]" $(CASES)/floorplan_bad.txt
+	grep -q "^FAIL keep-out holds no cell" $(CASES)/floorplan_bad.txt
+	grep -q "^FAIL keep-out routing blockage M2" $(CASES)/floorplan_bad.txt
+	grep -q "^FAIL scan chain 3: .*ends at none" $(CASES)/floorplan_bad.txt
+	head -c 1000 $(CASES)/floorplan_bad.txt > $(CASES)/truncated.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(CASES)/truncated.odb; test $$? -eq 2
+	@echo "check-tests: every check failed on its bad input and when it could not run"
+
+# SIGN-OFF, EARLY
+.PHONY: early
+early: $(OUT)/place.odb
+	signoff run signoff/dcc.toml --early $(OUT)/place.odb

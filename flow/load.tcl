@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $threads
+
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+suppress_message STA 1212
+
+# PHYSICAL VIEWS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# TIMING VIEWS
+# Standard cells first, so that the SDC is read in their ps and fF.
+# The SRAMs have one typical view, which stands in at every corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set vt_names {L LVT R RVT SL SLVT}
+foreach vt $vt_flavours {
+  set name [dict get $vt_names $vt]
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${name}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# APPROVED CELLS
+# Everything off the approved list, and every SLVT sequential cell, is kept from the resizer and the tree builder.
+proc apply_dont_use {} {
+  set names [split [string trim [read [open $::env(CELLS)/dont_use.txt]]] "\n"]
+  if {[llength $names] < 100} {
+    error "dont_use list from $::env(CELLS) is implausibly short"
+  }
+  set_dont_use [get_lib_cells $names]
+}
+
+# DESIGN
+proc load_design {odb} {
+  read_db $odb
+  read_sdc $::env(SDC)
+  apply_dont_use
+  set_rc
+}
+
+# PARASITIC ESTIMATES
+proc set_rc {} {
+  source $::platform/setRC.tcl
+  # The platform's clock wire estimate (51 ohm/um) is M4's; the tree is routed on M5 and above.
+  set_wire_rc -clock -layer M5
+  # M8 and M9 carry only supply straps, but the drop analysis needs their resistance.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}

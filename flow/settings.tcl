@@ -1,0 +1,44 @@
+# DESIGN
+set design_name dcc
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeregfile_128x64}
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set vt_flavours {L R SL}
+
+# SYNTHESIS
+set synth_period 1250                                 ;# ps, core_clk
+set synth_abc_driver BUFx2_ASAP7_75t_L
+set synth_abc_load 3.9                                ;# fF, four BUFx2 inputs
+set synth_tie_high {TIEHIx1_ASAP7_75t_L H}
+set synth_tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# FLOORPLAN
+set utilization 0.54                                  ;# cells and macros over the core less the keep-out
+set aspect_ratio 1.4                                  ;# height over width
+set core_margin 1.08                                  ;# um, die edge to rows on every side
+set keepout_size 25.0                                 ;# um square at the die's north-east corner
+set keepout_layers {M1 M2 M3 M4}
+set macro_halo 2.0                                    ;# um of rows cut around each SRAM
+set pair_channel 14.0                                 ;# um between SRAMs whose pin edges face each other
+set stack_gap 1.08                                    ;# um between the stacked staging SRAMs
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25                                   ;# um, the kit allows 30
+set pin_layer_vertical_edges M4
+set pin_layer_horizontal_edges M5
+
+# POWER GRID
+set supply_layers {M8 M9}
+
+# SCAN
+set async_inputs {core_rst_n fab_rst_n}               ;# a chain never ends on a flop that these reach
+set scan_chains {core_clk 7 fab_clk 1}                ;# chains on each clock, scan_in/scan_out bits in this order
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0                                    ;# ps
+set td_reweight_overflow 40                           ;# one timing-driven pass, at 40% overflow
+set unit_report_slack 100                             ;# ps, endpoints counted by unit below this slack
+
+# ROUTING
+set signal_layers {M1 M7}
+set clock_layers {M4 M7}

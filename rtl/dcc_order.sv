@@ -1,0 +1,314 @@
+// Ordering unit: pending-update lock table, drain check and shootdown engine.
+module dcc_order (
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        scan_en,
+
+  // LOCKS FROM THE ALLOCATOR
+  input  logic        alloc_lock_valid,
+  output logic        alloc_lock_ready,
+  input  logic [19:0] alloc_lock_frame,
+  input  logic [44:0] alloc_lock_addr,
+  input  logic [2:0]  alloc_lock_slot,
+  input  logic [35:0] alloc_lock_vpn,
+  output logic [2:0]  alloc_lock_index,
+  input  logic        alloc_unlock_valid,
+  input  logic [2:0]  alloc_unlock_index,
+
+  // LOCKS FROM THE EVICTOR
+  input  logic        evict_lock_valid,
+  output logic        evict_lock_ready,
+  input  logic [19:0] evict_lock_frame,
+  input  logic [44:0] evict_lock_addr,
+  input  logic [2:0]  evict_lock_slot,
+  input  logic [35:0] evict_lock_vpn,
+  output logic [2:0]  evict_lock_index,
+  input  logic        evict_unlock_valid,
+  input  logic [2:0]  evict_unlock_index,
+  input  logic        evict_unlock_keep,     // evict-page: keep the address lock until released
+
+  // EVICT-PAGE RELEASE (INV_COMMAND 4)
+  input  logic        release_valid,
+  input  logic [2:0]  release_slot,
+  input  logic [35:0] release_vpn,
+
+  // QUERIES, ANSWERED IN THE CYCLE
+  input  logic [19:0] frame_query,
+  output logic        frame_locked,
+  input  logic [44:0] addr_query,
+  output logic        addr_locked,
+
+  // BROADCASTS
+  output logic        lock_event_valid,
+  output logic [19:0] lock_event_frame,
+  output logic [44:0] lock_event_addr,
+  output logic        unlock_valid,
+
+  // DRAIN
+  input  logic        drain_valid,
+  output logic        drain_done,
+  output logic [19:0] drain_frame,
+  input  logic        walker_frame_busy,
+  input  logic        miss_frame_busy,
+  input  logic        rmap_frame_busy,
+
+  // SHOOTDOWNS
+  input  logic        shootdown_valid,
+  input  logic [7:0]  shootdown_mask,
+  output logic        shootdown_done,
+  output logic [7:0]  sd_req_valid,
+  output logic [19:0] sd_req_frame,
+  input  logic [7:0]  sd_ack,
+  output logic [7:0]  shootdown_ack,        // acknowledgments taken this cycle for sd_req_frame
+  output logic        event_shootdown
+);
+
+  localparam int LOCKS = 8;
+
+  // LOCK TABLE
+  logic [LOCKS-1:0] lock_valid;
+  logic [LOCKS-1:0] lock_frame_valid;      // cleared when an evict-page lock is kept
+  logic [LOCKS-1:0] lock_kept;
+  logic [19:0]      lock_frame [LOCKS];
+  logic [44:0]      lock_addr [LOCKS];
+  logic [2:0]       lock_slot [LOCKS];
+  logic [35:0]      lock_vpn [LOCKS];
+
+  // QUERIES
+  logic [LOCKS-1:0] frame_match;
+  logic [LOCKS-1:0] addr_match;
+  logic [LOCKS-1:0] alloc_conflict;
+  logic [LOCKS-1:0] evict_conflict;
+  logic [LOCKS-1:0] release_match;
+
+  always_comb begin
+    for (int i = 0; i < LOCKS; i++) begin
+      frame_match[i]    = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == frame_query);
+      addr_match[i]     = lock_valid[i] & (lock_addr[i] == addr_query);
+      alloc_conflict[i] = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
+      evict_conflict[i] = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
+      release_match[i]  = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
+                          & (lock_vpn[i] == release_vpn);
+    end
+  end
+
+  assign frame_locked = |frame_match;
+  assign addr_locked  = |addr_match;
+
+  // FREE ENTRY
+  logic [2:0] free_index;
+  logic       table_full;
+
+  always_comb begin
+    free_index = '0;
+    for (int i = LOCKS - 1; i >= 0; i--) begin
+      if (!lock_valid[i]) begin
+        free_index = 3'(i);
+      end
+    end
+  end
+
+  assign table_full = &lock_valid;
+
+  // GRANT, EVICTOR FIRST
+  // A lock waits while its frame is locked by another owner; two locks on one PTE address
+  // cannot meet, because a page with VC set is never allocated and one with VC clear is never evicted.
+  logic evict_grant;
+  logic alloc_grant;
+
+  assign evict_lock_ready = ~table_full & ~(|evict_conflict);
+  assign alloc_lock_ready = ~table_full & ~(|alloc_conflict) & ~(evict_lock_valid & evict_lock_ready);
+  assign evict_grant      = evict_lock_valid & evict_lock_ready;
+  assign alloc_grant      = alloc_lock_valid & alloc_lock_ready;
+  assign evict_lock_index = free_index;
+  assign alloc_lock_index = free_index;
+
+  logic        grant;
+  logic [19:0] grant_frame;
+  logic [44:0] grant_addr;
+  logic [2:0]  grant_slot;
+  logic [35:0] grant_vpn;
+
+  assign grant       = evict_grant | alloc_grant;
+  assign grant_frame = evict_grant ? evict_lock_frame : alloc_lock_frame;
+  assign grant_addr  = evict_grant ? evict_lock_addr : alloc_lock_addr;
+  assign grant_slot  = evict_grant ? evict_lock_slot : alloc_lock_slot;
+  assign grant_vpn   = evict_grant ? evict_lock_vpn : alloc_lock_vpn;
+
+  // ENTRY STATE
+  logic [LOCKS-1:0] entry_free;
+  logic [LOCKS-1:0] entry_keep;
+
+  always_comb begin
+    for (int i = 0; i < LOCKS; i++) begin
+      entry_free[i] = (alloc_unlock_valid & (alloc_unlock_index == 3'(i)))
+                      | (evict_unlock_valid & ~evict_unlock_keep & (evict_unlock_index == 3'(i)))
+                      | (release_valid & release_match[i]);
+      entry_keep[i] = evict_unlock_valid & evict_unlock_keep & (evict_unlock_index == 3'(i));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lock_valid       <= '0;
+      lock_frame_valid <= '0;
+      lock_kept        <= '0;
+    end else begin
+      for (int i = 0; i < LOCKS; i++) begin
+        if (grant && free_index == 3'(i)) begin
+          lock_valid[i]       <= 1'b1;
+          lock_frame_valid[i] <= 1'b1;
+          lock_kept[i]        <= 1'b0;
+        end else if (entry_free[i]) begin
+          lock_valid[i]       <= 1'b0;
+          lock_frame_valid[i] <= 1'b0;
+          lock_kept[i]        <= 1'b0;
+        end else if (entry_keep[i]) begin
+          lock_frame_valid[i] <= 1'b0;
+          lock_kept[i]        <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ENTRY KEYS, ONE GATED GROUP EACH
+  for (genvar i = 0; i < LOCKS; i++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = grant & (free_index == 3'(i));
+
+    dcc_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [19:0] frame_q;
+    logic [44:0] addr_q;
+    logic [2:0]  slot_q;
+    logic [35:0] vpn_q;
+
+    always_ff @(posedge entry_clk) begin
+      frame_q <= grant_frame;
+      addr_q  <= grant_addr;
+      slot_q  <= grant_slot;
+      vpn_q   <= grant_vpn;
+    end
+
+    assign lock_frame[i] = frame_q;
+    assign lock_addr[i]  = addr_q;
+    assign lock_slot[i]  = slot_q;
+    assign lock_vpn[i]   = vpn_q;
+  end
+
+  // BROADCASTS
+  // The event rises in the first cycle in which the new entry answers queries.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lock_event_valid <= 1'b0;
+      unlock_valid     <= 1'b0;
+    end else begin
+      lock_event_valid <= grant;
+      unlock_valid     <= |(entry_free | entry_keep);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (grant) begin
+      lock_event_frame <= grant_frame;
+      lock_event_addr  <= grant_addr;
+    end
+  end
+
+  // DRAIN
+  // The evictor's lock names the frame. Busy is sampled in a register, and the drain ends
+  // after two quiet samples, so a one-cycle hand-over gap between units is not taken as quiet.
+  logic       busy_q;
+  logic       drain_active;
+  logic [1:0] quiet_count;
+
+  always_ff @(posedge core_clk) begin
+    if (evict_grant) begin
+      drain_frame <= evict_lock_frame;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      busy_q       <= 1'b0;
+      drain_active <= 1'b0;
+      quiet_count  <= '0;
+      drain_done   <= 1'b0;
+    end else begin
+      busy_q     <= walker_frame_busy | miss_frame_busy | rmap_frame_busy;
+      drain_done <= 1'b0;
+      if (drain_valid) begin
+        drain_active <= 1'b1;
+        quiet_count  <= '0;
+      end else if (drain_active) begin
+        if (busy_q) begin
+          quiet_count <= '0;
+        end else if (quiet_count == 2'd2) begin
+          drain_active <= 1'b0;
+          drain_done   <= 1'b1;
+        end else begin
+          quiet_count <= quiet_count + 2'd1;
+        end
+      end
+    end
+  end
+
+  // SHOOTDOWN ENGINE
+  // The acknowledgment register still holds the port value of the request cycle in the first
+  // cycle after a request, which no core can have sent for it, so that cycle is skipped.
+  logic [7:0] ack_q;
+  logic [7:0] shoot_mask;
+  logic [7:0] shoot_acked;
+  logic       shoot_first;
+  logic       shoot_active;
+  logic [7:0] shoot_acked_next;
+
+  assign shoot_acked_next = shoot_acked | (ack_q & shoot_mask);
+
+  // A taken acknowledgment voids that core's notices for the frame still on their way to the
+  // clear queue, because they were sent before the shootdown and would clear a later set.
+  assign shootdown_ack = (shoot_active & ~shoot_first) ? (ack_q & shoot_mask & ~shoot_acked) : 8'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ack_q           <= '0;
+      sd_req_valid    <= '0;
+      shoot_first     <= 1'b0;
+      shoot_active    <= 1'b0;
+      shoot_acked     <= '0;
+      shootdown_done  <= 1'b0;
+      event_shootdown <= 1'b0;
+    end else begin
+      ack_q           <= sd_ack;
+      sd_req_valid    <= shootdown_valid ? shootdown_mask : 8'd0;
+      event_shootdown <= shootdown_valid;
+      shootdown_done  <= 1'b0;
+      shoot_first     <= shootdown_valid;
+      if (shootdown_valid) begin
+        shoot_active <= 1'b1;
+        shoot_acked  <= '0;
+      end else if (shoot_active && !shoot_first) begin
+        shoot_acked <= shoot_acked_next;
+        if (shoot_acked_next == shoot_mask) begin
+          shoot_active   <= 1'b0;
+          shootdown_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (shootdown_valid) begin
+      shoot_mask   <= shootdown_mask;
+      sd_req_frame <= drain_frame;
+    end
+  end
+
+endmodule

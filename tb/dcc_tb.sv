@@ -1,0 +1,3587 @@
+module dcc_tb;
+
+  // PORTS
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         fab_clk;
+  logic         fab_rst_n;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic [7:0]   miss_req_valid;
+  logic [7:0]   miss_req_ready;
+  logic [23:0]  miss_req_ctx;
+  logic [287:0] miss_req_vpn;
+  logic [23:0]  miss_req_tag;
+  logic [7:0]   miss_req_write;
+  logic [7:0]   miss_req_evict_valid;
+  logic [159:0] miss_req_evict_frame;
+  logic [7:0]   miss_rsp_valid;
+  logic [23:0]  miss_rsp_tag;
+  logic [287:0] miss_rsp_pfn;
+  logic [7:0]   miss_rsp_nc;
+  logic [7:0]   miss_rsp_fault;
+  logic [7:0]   sd_req_valid;
+  logic [19:0]  sd_req_frame;
+  logic [7:0]   sd_ack;
+  logic         pt_req_valid;
+  logic         pt_req_ready;
+  logic [44:0]  pt_req_addr;
+  logic         pt_req_write;
+  logic [63:0]  pt_req_wdata;
+  logic [5:0]   pt_req_tag;
+  logic         pt_rsp_valid;
+  logic [5:0]   pt_rsp_tag;
+  logic [63:0]  pt_rsp_rdata;
+  logic         pt_rsp_err;
+  logic         mem_cmd_valid;
+  logic         mem_cmd_ready;
+  logic         mem_cmd_write;
+  logic         mem_cmd_cache;
+  logic [35:0]  mem_cmd_page;
+  logic         mem_in_valid;
+  logic [255:0] mem_in_data;
+  logic [31:0]  mem_in_ecc;
+  logic         mem_in_credit;
+  logic         mem_out_valid;
+  logic [255:0] mem_out_data;
+  logic [31:0]  mem_out_ecc;
+  logic         mem_out_credit;
+  logic         ahb_sel;
+  logic [11:0]  ahb_addr;
+  logic [1:0]   ahb_trans;
+  logic         ahb_write;
+  logic [2:0]   ahb_size;
+  logic [31:0]  ahb_wdata;
+  logic         ahb_ready;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic         fab_irq;
+
+  dcc dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .fab_clk             (fab_clk),
+    .fab_rst_n           (fab_rst_n),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .miss_req_valid      (miss_req_valid),
+    .miss_req_ready      (miss_req_ready),
+    .miss_req_ctx        (miss_req_ctx),
+    .miss_req_vpn        (miss_req_vpn),
+    .miss_req_tag        (miss_req_tag),
+    .miss_req_write      (miss_req_write),
+    .miss_req_evict_valid(miss_req_evict_valid),
+    .miss_req_evict_frame(miss_req_evict_frame),
+    .miss_rsp_valid      (miss_rsp_valid),
+    .miss_rsp_tag        (miss_rsp_tag),
+    .miss_rsp_pfn        (miss_rsp_pfn),
+    .miss_rsp_nc         (miss_rsp_nc),
+    .miss_rsp_fault      (miss_rsp_fault),
+    .sd_req_valid        (sd_req_valid),
+    .sd_req_frame        (sd_req_frame),
+    .sd_ack              (sd_ack),
+    .pt_req_valid        (pt_req_valid),
+    .pt_req_ready        (pt_req_ready),
+    .pt_req_addr         (pt_req_addr),
+    .pt_req_write        (pt_req_write),
+    .pt_req_wdata        (pt_req_wdata),
+    .pt_req_tag          (pt_req_tag),
+    .pt_rsp_valid        (pt_rsp_valid),
+    .pt_rsp_tag          (pt_rsp_tag),
+    .pt_rsp_rdata        (pt_rsp_rdata),
+    .pt_rsp_err          (pt_rsp_err),
+    .mem_cmd_valid       (mem_cmd_valid),
+    .mem_cmd_ready       (mem_cmd_ready),
+    .mem_cmd_write       (mem_cmd_write),
+    .mem_cmd_cache       (mem_cmd_cache),
+    .mem_cmd_page        (mem_cmd_page),
+    .mem_in_valid        (mem_in_valid),
+    .mem_in_data         (mem_in_data),
+    .mem_in_ecc          (mem_in_ecc),
+    .mem_in_credit       (mem_in_credit),
+    .mem_out_valid       (mem_out_valid),
+    .mem_out_data        (mem_out_data),
+    .mem_out_ecc         (mem_out_ecc),
+    .mem_out_credit      (mem_out_credit),
+    .ahb_sel             (ahb_sel),
+    .ahb_addr            (ahb_addr),
+    .ahb_trans           (ahb_trans),
+    .ahb_write           (ahb_write),
+    .ahb_size            (ahb_size),
+    .ahb_wdata           (ahb_wdata),
+    .ahb_ready           (ahb_ready),
+    .ahb_rdata           (ahb_rdata),
+    .ahb_readyout        (ahb_readyout),
+    .ahb_resp            (ahb_resp),
+    .fab_irq             (fab_irq)
+  );
+
+  // A single slave sits on the bus, so HREADY is its own HREADYOUT.
+  assign ahb_ready = ahb_readyout;
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_STATUS         = 12'h004;
+  localparam logic [11:0] REG_IRQ_ENABLE     = 12'h008;
+  localparam logic [11:0] REG_CONTROL        = 12'h100;
+  localparam logic [11:0] REG_FRAME_COUNT    = 12'h104;
+  localparam logic [11:0] REG_RMAP_BASE_LO   = 12'h108;
+  localparam logic [11:0] REG_RMAP_BASE_HI   = 12'h10C;
+  localparam logic [11:0] REG_WATER_MARKS    = 12'h110;
+  localparam logic [11:0] REG_INIT_STATUS    = 12'h114;
+  localparam logic [11:0] REG_INV_VPN_LO     = 12'h120;
+  localparam logic [11:0] REG_INV_VPN_HI     = 12'h124;
+  localparam logic [11:0] REG_INV_COMMAND    = 12'h128;
+  localparam logic [11:0] REG_COMMAND_STATUS = 12'h12C;
+  localparam logic [11:0] REG_EVICT_FRAME    = 12'h130;
+  localparam logic [11:0] REG_ROOT_LO        = 12'h140;
+  localparam logic [11:0] REG_ROOT_HI        = 12'h144;
+  localparam logic [11:0] REG_IRQ_STATUS     = 12'h180;
+  localparam logic [11:0] REG_ECC_LOG        = 12'h184;
+  localparam logic [11:0] REG_ECC_CORRECTED  = 12'h188;
+  localparam logic [11:0] REG_ECC_POISONED   = 12'h18C;
+  localparam logic [11:0] REG_HITS           = 12'h1C0;
+  localparam logic [11:0] REG_WALKS          = 12'h1C4;
+  localparam logic [11:0] REG_FILLS          = 12'h1C8;
+  localparam logic [11:0] REG_WRITEBACKS     = 12'h1CC;
+  localparam logic [11:0] REG_EVICTIONS      = 12'h1D0;
+  localparam logic [11:0] REG_SHOOTDOWNS     = 12'h1D4;
+  localparam logic [11:0] REG_CLEARS_DROPPED = 12'h1D8;
+
+  // OUTCOMES AND LIMITS
+  localparam int KIND_FAULT = 0;
+  localparam int KIND_NC    = 1;
+  localparam int KIND_FRAME = 2;
+  localparam int OUTCOMES   = 6;
+  localparam int TLB_MAX    = 64;
+  localparam int POOL_MAX   = 512;
+localparam int WRITES_MAX = 256;
+  localparam int READS_MAX  = 64;
+  localparam logic [44:0] RMAP_BASE = 45'h0_0C00_0000;
+
+  // RUN CONTROL
+  string       test_name;
+  int          trace_frame;
+  int          seed;
+  real         period_ns;
+  longint      cycle;
+  longint      fab_cycle;
+  int          errors;
+
+  // SEC-DED
+  logic [63:0] ecc_mask [7];
+
+  // PAGE DATA
+  // Every lane names its page, version, lane and beat under a fixed per-lane scramble, so the memory stop can
+  // tell which page any written beat belongs to without keeping page images.
+  logic [63:0] lane_scramble [512];
+
+  // content: {valid, page, version}
+  typedef logic [55:0] content_t;
+
+  // PAGE TABLES
+  logic [63:0] pt_mem [logic [44:0]];
+  logic [35:0] leaf_page [logic [44:0]];
+  bit          table_ppn [logic [35:0]];
+  logic [35:0] next_table;
+  logic [35:0] next_data_page;
+  logic [35:0] next_nc_page;
+  logic [35:0] root_sw [8];
+  logic [35:0] root_old [8];
+  bit          root_window [8];
+  logic [18:0] page_version [logic [35:0]];
+
+  // CONFIGURATION OF THE MODELS
+  int cfg_frame_count;
+  int pt_ready_pct;
+  int pt_latency_min;
+  int pt_latency_max;
+  int stop_cmd_ready_pct;
+  int stop_gap_pct;
+  int stop_drain_pct;
+  int stop_commit_max;
+  int ack_min;
+  int ack_max;
+  bit notices_on;
+
+  // FRAME TRACKING
+  bit          frame_live [logic [19:0]];
+  logic [35:0] frame_page [logic [19:0]];
+  int          frame_holders [logic [19:0]];
+  logic [35:0] frame_holder_page [logic [19:0]];
+  bit          frame_filled [logic [19:0]];
+  int          writebacks_of [logic [35:0]];
+
+  // SHOOTDOWN TRACKING
+  logic [7:0]  sd_wait_mask;
+  logic [19:0] sd_frame;
+  bit          sd_last_cycle;
+  int          shootdowns_seen;
+  int          shootdowns_of [logic [19:0]];
+  logic [7:0]  shootdown_mask_of [logic [19:0]];
+
+  // CORE MODELS
+  bit          tlb_valid [8][TLB_MAX];
+  logic [38:0] tlb_key [8][TLB_MAX];
+  bit          tlb_nc [8][TLB_MAX];
+  logic [35:0] tlb_pfn [8][TLB_MAX];
+  logic [35:0] tlb_page [8][TLB_MAX];
+  longint      tlb_stamp [8][TLB_MAX];
+  int          tlb_size [8];
+  int          tlb_index [logic [41:0]];
+  longint      tlb_clock;
+
+  bit          notice_valid [8];
+  logic [19:0] notice_frame [8];
+  int          late_notices;
+
+  bit          inf_valid [8][8];
+  logic [38:0] inf_key [8][8];
+  bit          inf_write [8][8];
+  bit          inf_strict [8][8];
+  bit          inf_directed [8][8];
+  longint      inf_accept [8][8];
+  int          inf_count [8][8];
+  int          inf_kind [8][8][OUTCOMES];
+  logic [35:0] inf_value [8][8][OUTCOMES];
+  bit          inflight_key [logic [41:0]];
+  int          inflight_total;
+
+  bit          req_active [8];
+  logic [38:0] req_key [8];
+  bit          req_write [8];
+  int          req_tag [8];
+  bit          req_evict_valid [8];
+  logic [19:0] req_evict_frame [8];
+  bit          req_strict [8];
+  bit          req_directed [8];
+
+  bit          dir_pending [8];
+  bit          dir_busy [8];
+  logic [38:0] dir_key [8];
+  bit          dir_write [8];
+  bit          dir_strict [8];
+  longint      dir_accept [8];
+  longint      dir_rsp_cycle [8];
+  logic [35:0] dir_pfn [8];
+  bit          dir_nc [8];
+  bit          dir_fault [8];
+
+  bit          gen_on [8];
+  int          gen_budget [8];
+  int          gen_idle_pct;
+  int          gen_write_pct;
+  int          gen_max_inflight [8];
+  int          pool_size [8];
+  int          pool_cursor [8];
+  logic [38:0] pool_key [8][POOL_MAX];
+  bit          pool_write [8][POOL_MAX];
+
+  longint      ack_due [8];
+  logic [7:0]  ack_driven;
+  logic [7:0]  spurious_ack;
+
+  longint      accepts_total;
+  longint      responses_total;
+  longint      accept_cycles [$];
+  longint      response_cycles [$];
+  bit          record_accepts;
+  bit          record_responses;
+  longint      port_gaps;
+  int          rsp_kind_count [3];
+
+  // PAGE-TABLE PATH MODEL
+  bit          pto_valid [64];
+  bit          pto_write [64];
+  logic [44:0] pto_addr [64];
+  logic [63:0] pto_data [64];
+  bit          pto_err [64];
+  longint      pto_due [64];
+  bit          pto_held [64];
+  int          pto_hold_slot [64];
+  bit          hold_on [4];
+  logic [44:0] hold_addr [4];
+  int          hold_hits [4];
+  bit          hold_set [logic [44:0]];
+  bit          perr_on;
+  logic [44:0] perr_addr;
+  int          pt_reads;
+  int          pt_writes;
+  int          walk_reads;
+  int          fill_starts;
+  int          evict_starts;
+  int          evict_page_completions;
+  logic [44:0] evict_page_leaf;
+
+  // MEMORY STOP MODEL
+  content_t     stop_mem [logic [36:0]];
+  logic [511:0] stop_poison [logic [36:0]];
+  logic [71:0]  stop_poison_raw [logic [45:0]];
+  longint       stop_seq;
+  int           stop_in_credits;
+  int           stop_out_outstanding;
+  int           stop_out_buffer;
+
+  bit           wr_used [WRITES_MAX];
+  longint       wr_seq [WRITES_MAX];
+  logic [36:0]  wr_key [WRITES_MAX];
+  bit           wr_store [WRITES_MAX];
+  int           wr_beats [WRITES_MAX];
+  bit           wr_complete [WRITES_MAX];
+  content_t     wr_content [WRITES_MAX];
+  logic [511:0] wr_pmask [WRITES_MAX];
+  longint       wr_commit_at [WRITES_MAX];
+  bit           wr_bad [WRITES_MAX];
+  logic [63:0]  wr_raw [logic [16:0]];
+  int           wr_list [$];
+  int           wr_beat_queue [$];
+
+  longint       rd_seq [READS_MAX];
+  logic [36:0]  rd_key [READS_MAX];
+  int           rd_head;
+  int           rd_count;
+  bit           rs_active;
+  int           rs_beat;
+  content_t     rs_content;
+  logic [511:0] rs_pmask;
+  logic [36:0]  rs_key;
+
+  logic [511:0] read_poison [logic [35:0]];
+  logic [63:0]  read_poison_raw [logic [44:0]];
+
+  bit           inj_used [16];
+  logic [36:0]  inj_key [16];
+  int           inj_beat [16];
+  int           inj_lane [16];
+  logic [71:0]  inj_flip [16];
+  longint       stop_no_read_cycles;
+  longint       stop_ordered_cycles;
+  longint       stop_no_credit_cycles;
+  longint       stop_full_out_cycles;
+  int           inj_singles;
+  int           inj_doubles;
+
+  int           fills_seen;
+  int           writebacks_seen;
+  int           pages_done;
+  longint       page_done_cycle [$];
+  int           fill_frames_in_order [$];
+
+  // DRIVES FOR THE NEXT CORE CYCLE
+  logic [7:0]   d_miss_valid;
+  logic [23:0]  d_miss_ctx;
+  logic [287:0] d_miss_vpn;
+  logic [23:0]  d_miss_tag;
+  logic [7:0]   d_miss_write;
+  logic [7:0]   d_evict_valid;
+  logic [159:0] d_evict_frame;
+  logic [7:0]   d_sd_ack;
+  logic         d_pt_ready;
+  logic         d_pt_rsp_valid;
+  logic [5:0]   d_pt_rsp_tag;
+  logic [63:0]  d_pt_rsp_rdata;
+  logic         d_pt_rsp_err;
+  logic         d_cmd_ready;
+  logic         d_in_valid;
+  logic [255:0] d_in_data;
+  logic [31:0]  d_in_ecc;
+  logic         d_out_credit;
+
+  // RESET PINS, SET BY THE TEST AND APPLIED FROM MODULE SCOPE
+  logic         core_rst_level;
+  logic         fab_rst_level;
+
+  // RESET OBSERVATION
+  int           core_low_edges;
+  int           core_high_edges;
+  int           fab_low_edges;
+  int           fab_high_edges;
+  bit           core_models_in_reset;
+
+  // A failed page-table read: every miss whose walk passes the word, now or while the failure is recent, may fault.
+  logic [44:0] perr_recent_addr [4];
+  longint      perr_recent_until [4];
+  int          perr_recent_next;
+
+  // CORE-CLOCK STEP OF EVERY MODEL
+  longint watchdog_cycles;
+  bit     core_reset_seen;
+
+  always @(negedge core_clk) core_rst_n <= core_rst_level;
+  always @(negedge fab_clk) fab_rst_n <= fab_rst_level;
+
+  // FABRIC-CLOCK CHECKS
+  bit fab_reset_seen;
+
+  // AHB-LITE MASTER
+  // One process drives the bus; callers hand it a request and wait, so the bus sequence exists once in the model.
+  bit          ahb_go;
+  bit          ahb_done;
+  bit          ahb_op_write;
+  logic [11:0] ahb_op_address;
+  logic [31:0] ahb_op_wdata;
+  logic [2:0]  ahb_op_size;
+  bit          ahb_op_now;
+  logic [31:0] ahb_op_rdata;
+  bit          ahb_op_error;
+  int          ahb_op_kind;
+  logic [11:0] ahb_op_second;
+  logic [31:0] ahb_op_rdata_second;
+
+  // STATE AT START
+  localparam logic [35:0] RESET_VPN  = 36'h0_0ABC_DEF1;
+  localparam logic [35:0] RESET_PAGE = 36'h9_0000_0042;
+
+  logic [38:0] leaf_key [logic [44:0]];
+
+  // Class methods are compiled once, whereas module functions and tasks would be copied into every call and make
+  // the bench slow to compile.
+  class Bench;
+
+    static function void fail(string message);
+      errors++;
+      $display("[%0t] cycle %0d ERROR %s", $time, cycle, message);
+      if (errors >= 20) begin
+        $display("too many errors");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    static function int unsigned rnd(int unsigned n);
+      if (n <= 1) return 0;
+      return $urandom_range(n - 1, 0);
+    endfunction
+
+    static function bit chance(int percent);
+      return rnd(100) < percent;
+    endfunction
+
+    static function void ecc_setup();
+      int position;
+      int bit_index;
+      for (int j = 0; j < 7; j++) ecc_mask[j] = '0;
+      bit_index = 0;
+      for (position = 3; position < 72; position++) begin
+        if ((position & (position - 1)) != 0) begin
+          for (int j = 0; j < 7; j++) begin
+            if (position[j]) ecc_mask[j][bit_index] = 1'b1;
+          end
+          bit_index++;
+        end
+      end
+    endfunction
+
+    static function logic [7:0] ecc_encode(logic [63:0] data);
+      logic [7:0] check;
+      for (int j = 0; j < 7; j++) check[j] = ^(data & ecc_mask[j]);
+      check[7] = (^data) ^ (^check[6:0]);
+      return check;
+    endfunction
+
+    // 0 clean, 1 one bit in error, 2 uncorrectable
+    static function int ecc_status(logic [63:0] data, logic [7:0] check);
+      logic [7:0] expected;
+      logic [6:0] syndrome;
+      logic       parity;
+      expected = ecc_encode(data);
+      syndrome = expected[6:0] ^ check[6:0];
+      parity = (^data) ^ (^check);
+      if (parity) return 1;
+      if (syndrome != 0) return 2;
+      return 0;
+    endfunction
+
+    static function logic [63:0] mix64(logic [63:0] x);
+      logic [63:0] z;
+      z = x + 64'h9E37_79B9_7F4A_7C15;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return z ^ (z >> 31);
+    endfunction
+
+    static function logic [63:0] lane_word(logic [35:0] page, logic [18:0] version, int beat, int lane);
+      logic [63:0] plain;
+      plain = {page, version, lane[1:0], beat[6:0]};
+      return plain ^ lane_scramble[{beat[6:0], lane[1:0]}];
+    endfunction
+
+    static function content_t make_content(logic [35:0] page, logic [18:0] version);
+      return {1'b1, page, version};
+    endfunction
+
+    static function logic [63:0] pt_read(logic [44:0] address);
+      if (pt_mem.exists(address)) return pt_mem[address];
+      return 64'd0;
+    endfunction
+
+    static function logic [35:0] new_table();
+      logic [35:0] ppn;
+      ppn = next_table;
+      next_table = next_table + 1;
+      table_ppn[ppn] = 1'b1;
+      return ppn;
+    endfunction
+
+    static function logic [44:0] leaf_address(logic [35:0] root, logic [35:0] vpn, bit create);
+      logic [35:0] level_table;
+      logic [44:0] address;
+      logic [63:0] entry;
+      level_table = root;
+      for (int level = 0; level < 3; level++) begin
+        address = {level_table, vpn[35 - 9 * level -: 9]};
+        entry = pt_read(address);
+        if (!entry[0]) begin
+          if (!create) return '1;
+          entry = {16'd0, new_table(), 12'h001};
+          pt_mem[address] = entry;
+        end
+        level_table = entry[47:12];
+      end
+      return {level_table, vpn[8:0]};
+    endfunction
+
+    static function logic [63:0] leaf_pte(logic [35:0] ppn, bit writable, bit noncacheable);
+      return {16'h0000, ppn, 7'd0, 1'b0, 1'b0, noncacheable, writable, 1'b1};
+    endfunction
+
+    // Map a page under a root; returns the leaf address.
+    static function logic [44:0] map_page(logic [35:0] root, logic [35:0] vpn, logic [63:0] pte);
+      logic [44:0] address;
+      address = leaf_address(root, vpn, 1'b1);
+      pt_mem[address] = pte;
+      if (pte[0] && !pte[2]) leaf_page[address] = pte[47:12];
+      else if (leaf_page.exists(address)) leaf_page.delete(address);
+      return address;
+    endfunction
+
+    static function logic [35:0] new_data_page();
+      logic [35:0] page;
+      page = next_data_page;
+      next_data_page = next_data_page + 1;
+      return page;
+    endfunction
+
+    static function logic [35:0] new_nc_page();
+      logic [35:0] page;
+      page = next_nc_page;
+      next_nc_page = next_nc_page + 1;
+      return page;
+    endfunction
+
+    static function logic [38:0] make_key(int ctx, logic [35:0] vpn);
+      return {ctx[2:0], vpn};
+    endfunction
+
+    static function logic [35:0] hit_vpn(int core, int index);
+      logic [35:0] vpn;
+      vpn = 36'h100_0000 | (36'(core) << 20) | (36'(index) << 8) | 36'((core * 64 + index) & 8'hFF);
+      return vpn;
+    endfunction
+
+    // Outcome of a miss from a PTE: kind and value (PPN for NC, logical page for a frame).
+    static function void pte_outcome(logic [63:0] pte, logic [35:0] page, bit write, output int kind,
+                                        output logic [35:0] value);
+      value = '0;
+      if (!pte[0] || (write && !pte[1])) begin
+        kind = KIND_FAULT;
+      end else if (pte[2]) begin
+        kind = KIND_NC;
+        value = pte[47:12];
+      end else begin
+        kind = KIND_FRAME;
+        value = page;
+      end
+    endfunction
+
+    static function void walk_outcome(logic [35:0] root, logic [38:0] key, bit write, output int kind,
+                                         output logic [35:0] value);
+      logic [44:0] address;
+      address = leaf_address(root, key[35:0], 1'b0);
+      if (address == '1) begin
+        kind = KIND_FAULT;
+        value = '0;
+        return;
+      end
+      pte_outcome(pt_read(address), leaf_page.exists(address) ? leaf_page[address] : 36'd0, write, kind, value);
+    endfunction
+
+    // Word read at a level of a key's walk, or all ones where the walk stops earlier.
+    static function logic [44:0] walk_word(logic [38:0] key, int level);
+      logic [35:0] level_table;
+      logic [63:0] entry;
+      level_table = root_sw[key[38:36]];
+      for (int l = 0; l < level; l++) begin
+        entry = pt_read({level_table, key[35 - 9 * l -: 9]});
+        if (!entry[0]) return '1;
+        level_table = entry[47:12];
+      end
+      return {level_table, key[35 - 9 * level -: 9]};
+    endfunction
+
+    static function logic [44:0] key_leaf(logic [38:0] key);
+      return leaf_address(root_sw[key[38:36]], key[35:0], 1'b0);
+    endfunction
+
+    // OUTCOME BOOKKEEPING
+    static function void add_outcome(int core, int tag, int kind, logic [35:0] value);
+      for (int i = 0; i < inf_count[core][tag]; i++) begin
+        if (inf_kind[core][tag][i] == kind && inf_value[core][tag][i] == value) return;
+      end
+      if (inf_count[core][tag] >= OUTCOMES) begin
+        fail($sformatf("core %0d tag %0d: too many acceptable outcomes", core, tag));
+        return;
+      end
+      inf_kind[core][tag][inf_count[core][tag]] = kind;
+      inf_value[core][tag][inf_count[core][tag]] = value;
+      inf_count[core][tag]++;
+    endfunction
+
+    static function void expect_from_tables(int core, int tag);
+      int          kind;
+      logic [35:0] value;
+      logic [38:0] key;
+      logic [44:0] address;
+      key = inf_key[core][tag];
+      walk_outcome(root_sw[key[38:36]], key, inf_write[core][tag], kind, value);
+      add_outcome(core, tag, kind, value);
+      if (root_window[key[38:36]]) begin
+        walk_outcome(root_old[key[38:36]], key, inf_write[core][tag], kind, value);
+        add_outcome(core, tag, kind, value);
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (perr_recent_until[i] >= cycle && path_has(key, perr_recent_addr[i])) add_outcome(core, tag, KIND_FAULT, '0);
+      end
+    endfunction
+
+    // Software changed a level_table: every miss in flight may now also get the new outcome; a strict miss only that.
+    static function void refresh_inflight();
+      for (int c = 0; c < 8; c++) begin
+        for (int t = 0; t < 8; t++) begin
+          if (inf_valid[c][t]) begin
+            if (inf_strict[c][t]) inf_count[c][t] = 0;
+            expect_from_tables(c, t);
+          end
+        end
+      end
+    endfunction
+
+    static function bit path_has(logic [38:0] key, logic [44:0] address);
+      logic [35:0] level_table;
+      logic [63:0] entry;
+      level_table = root_sw[key[38:36]];
+      for (int level = 0; level < 4; level++) begin
+        if ({level_table, key[35 - 9 * level -: 9]} == address) return 1'b1;
+        entry = pt_read({level_table, key[35 - 9 * level -: 9]});
+        if (!entry[0]) return 1'b0;
+        level_table = entry[47:12];
+      end
+      return 1'b0;
+    endfunction
+
+    static function void allow_fault_through(logic [44:0] address, longint expiry);
+      perr_recent_addr[perr_recent_next] = address;
+      perr_recent_until[perr_recent_next] = expiry;
+      perr_recent_next = (perr_recent_next + 1) % 4;
+      for (int c = 0; c < 8; c++) begin
+        for (int t = 0; t < 8; t++) begin
+          if (inf_valid[c][t] && path_has(inf_key[c][t], address)) add_outcome(c, t, KIND_FAULT, '0);
+        end
+      end
+    endfunction
+
+    // MEMORY STOP: LOGICAL CONTENT
+    static function content_t stored_content(logic [36:0] key);
+      if (stop_mem.exists(key)) return stop_mem[key];
+      if (!key[36]) return make_content(key[35:0], 19'd0);
+      return '0;
+    endfunction
+
+    // Latest content written to a page, counting writes that have not reached the array yet.
+    static function content_t latest_content(logic [36:0] key, output bit incomplete);
+      longint   best;
+      content_t content;
+      incomplete = 1'b0;
+      best = -1;
+      content = stored_content(key);
+      foreach (wr_list[i]) begin
+        if (wr_key[wr_list[i]] == key && wr_seq[wr_list[i]] > best) begin
+          best = wr_seq[wr_list[i]];
+          content = wr_content[wr_list[i]];
+          incomplete = !wr_complete[wr_list[i]];
+        end
+      end
+      return content;
+    endfunction
+
+    static function int new_write_record();
+      for (int i = 0; i < WRITES_MAX; i++) begin
+        if (!wr_used[i]) begin
+          wr_used[i] = 1'b1;
+          wr_beats[i] = 0;
+          wr_complete[i] = 1'b0;
+          wr_store[i] = 1'b0;
+          wr_content[i] = '0;
+          wr_pmask[i] = '0;
+          wr_bad[i] = 1'b0;
+          wr_commit_at[i] = 0;
+          wr_list.push_back(i);
+          return i;
+        end
+      end
+      fail("memory stop: write records exhausted");
+      return 0;
+    endfunction
+
+    // A core store into a frame it holds.
+    static function void core_store(logic [19:0] frame, logic [35:0] page);
+      int index;
+      page_version[page] = page_version.exists(page) ? page_version[page] + 19'd1 : 19'd1;
+      index = new_write_record();
+      stop_seq++;
+      wr_seq[index] = stop_seq;
+      wr_key[index] = {1'b1, 16'd0, frame};
+      wr_store[index] = 1'b1;
+      wr_complete[index] = 1'b1;
+      wr_content[index] = make_content(page, page_version[page]);
+      wr_commit_at[index] = cycle + rnd(stop_commit_max + 1);
+    endfunction
+
+    // SCOREBOARD OF A FRAME ANSWER
+    static function string frame_problem(logic [19:0] frame, logic [35:0] page);
+      content_t content;
+      bit       incomplete;
+      if (cfg_frame_count > 0 && int'(frame) >= cfg_frame_count) return $sformatf("frame %0h beyond FRAME_COUNT", frame);
+      if (!frame_live.exists(frame) || !frame_live[frame]) return $sformatf("frame %0h holds no page now", frame);
+      if (frame_page[frame] != page) return $sformatf("frame %0h holds page %0h", frame, frame_page[frame]);
+      content = latest_content({1'b1, 16'd0, frame}, incomplete);
+      if (incomplete) return $sformatf("frame %0h is still being written", frame);
+      if (content[54:19] != page) return $sformatf("frame %0h data is page %0h", frame, content[54:19]);
+      if (content[18:0] != (page_version.exists(page) ? page_version[page] : 19'd0))
+        return $sformatf("frame %0h data is version %0d of page %0h, latest %0d", frame, content[18:0], page,
+                         page_version.exists(page) ? page_version[page] : 19'd0);
+      return "";
+    endfunction
+
+    // TLB
+    static function void tlb_remove(int core, int index, bit notice);
+      logic [19:0] frame;
+      if (!tlb_valid[core][index]) return;
+      tlb_valid[core][index] = 1'b0;
+      tlb_index.delete({core[2:0], tlb_key[core][index]});
+      if (!tlb_nc[core][index]) begin
+        frame = tlb_pfn[core][index][19:0];
+        frame_holders[frame] = frame_holders[frame] - 1;
+        if (trace_frame == int'(frame)) $display("cycle %0d: trace: core %0d drops frame %0h%s", cycle, core, frame,
+                                                 notice ? " with a notice" : "");
+        // Only the latest replacement rides on the next miss; older ones are dropped, which is allowed.
+        if (notice && notices_on) begin
+          notice_valid[core] = 1'b1;
+          notice_frame[core] = frame;
+        end
+      end
+    endfunction
+
+    static function void tlb_drop_key(int core, logic [38:0] key, bit notice);
+      if (tlb_index.exists({core[2:0], key})) tlb_remove(core, tlb_index[{core[2:0], key}], notice);
+    endfunction
+
+    static function void tlb_install(int core, logic [38:0] key, bit nc, logic [35:0] pfn, logic [35:0] page);
+      int     victim;
+      longint oldest;
+      logic [19:0] frame;
+      if (tlb_index.exists({core[2:0], key})) tlb_remove(core, tlb_index[{core[2:0], key}], 1'b1);
+      victim = -1;
+      oldest = 0;
+      for (int i = 0; i < tlb_size[core]; i++) begin
+        if (!tlb_valid[core][i]) begin
+          victim = i;
+          break;
+        end
+        if (victim < 0 || tlb_stamp[core][i] < oldest) begin
+          victim = i;
+          oldest = tlb_stamp[core][i];
+        end
+      end
+      tlb_remove(core, victim, 1'b1);
+      tlb_valid[core][victim] = 1'b1;
+      tlb_key[core][victim] = key;
+      tlb_nc[core][victim] = nc;
+      tlb_pfn[core][victim] = pfn;
+      tlb_page[core][victim] = page;
+      tlb_clock++;
+      tlb_stamp[core][victim] = tlb_clock;
+      tlb_index[{core[2:0], key}] = victim;
+      if (!nc) begin
+        frame = pfn[19:0];
+        if (!frame_holders.exists(frame)) frame_holders[frame] = 0;
+        if (frame_holders[frame] > 0 && frame_holder_page[frame] != page)
+          fail($sformatf("frame %0h names page %0h for core %0d while another TLB maps it to page %0h", frame, page,
+                         core, frame_holder_page[frame]));
+        frame_holders[frame] = frame_holders[frame] + 1;
+        frame_holder_page[frame] = page;
+        if (notice_valid[core] && notice_frame[core] == frame) notice_valid[core] = 1'b0;
+        if (trace_frame == int'(frame)) $display("cycle %0d: trace: core %0d holds frame %0h for page %0h", cycle, core,
+                                                 frame, page);
+        if (req_active[core] && req_evict_valid[core] && req_evict_frame[core] == frame) begin
+          late_notices++;
+          if (miss_req_ready[core])
+            $display("cycle %0d: core %0d is answered with frame %0h in the cycle its miss with a notice for it is taken",
+                     cycle, core, frame);
+          else
+            $display("cycle %0d: core %0d is answered with frame %0h while its miss with a notice for it waits at the port",
+                     cycle, core, frame);
+        end
+      end
+    endfunction
+
+    static function int holders_of(logic [19:0] frame);
+      if (!frame_holders.exists(frame)) return 0;
+      return frame_holders[frame];
+    endfunction
+
+    // RESPONSES
+    static function void handle_response(int core, int tag, logic [35:0] pfn, bit nc, bit fault);
+      logic [38:0] key;
+      bit          matched;
+      int          kind;
+      logic [35:0] page;
+      string       problem;
+      string       expected;
+      if (!inf_valid[core][tag]) begin
+        fail($sformatf("core %0d: response with tag %0d, which has no miss in flight", core, tag));
+        return;
+      end
+      key = inf_key[core][tag];
+      matched = 1'b0;
+      problem = "";
+      expected = "";
+      kind = fault ? KIND_FAULT : (nc ? KIND_NC : KIND_FRAME);
+      page = '0;
+      for (int i = 0; i < inf_count[core][tag] && !matched; i++) begin
+        expected = {expected, $sformatf(" kind%0d:%0h", inf_kind[core][tag][i], inf_value[core][tag][i])};
+        case (inf_kind[core][tag][i])
+          KIND_FAULT: matched = fault && !nc && pfn == '0;
+          KIND_NC: matched = nc && !fault && pfn == inf_value[core][tag][i];
+          default: begin
+            if (!nc && !fault && pfn[35:20] == '0) begin
+              problem = frame_problem(pfn[19:0], inf_value[core][tag][i]);
+              if (problem == "") begin
+                matched = 1'b1;
+                page = inf_value[core][tag][i];
+              end
+            end
+          end
+        endcase
+      end
+      if (!matched) begin
+        fail($sformatf("core %0d tag %0d key %0d:%0h %s: got fault=%0d nc=%0d pfn=%0h; expected%s %s", core, tag,
+                       key[38:36], key[35:0], inf_write[core][tag] ? "write" : "read", fault, nc, pfn, expected,
+                       problem));
+      end
+      rsp_kind_count[kind]++;
+      inf_valid[core][tag] = 1'b0;
+      inflight_key.delete({core[2:0], key});
+      inflight_total--;
+      responses_total++;
+      if (record_responses) response_cycles.push_back(cycle);
+      if (inf_directed[core][tag]) begin
+        dir_busy[core] = 1'b0;
+        dir_rsp_cycle[core] = cycle;
+        dir_pfn[core] = pfn;
+        dir_nc[core] = nc;
+        dir_fault[core] = fault;
+      end
+      if (fault || !matched) return;
+      tlb_install(core, key, nc, pfn, nc ? pfn : page);
+      if (!nc && inf_write[core][tag]) core_store(pfn[19:0], page);
+    endfunction
+
+    // SHOOTDOWNS
+    static function void handle_shootdown(logic [7:0] mask, logic [19:0] frame);
+      if (sd_last_cycle) fail("sd_req_valid high in two consecutive cycles");
+      if (sd_wait_mask != 0)
+        fail($sformatf("shootdown of frame %0h sent while the one of frame %0h waits for %b", frame, sd_frame,
+                       sd_wait_mask));
+      for (int c = 0; c < 8; c++) begin
+        if (mask[c]) begin
+          for (int i = 0; i < TLB_MAX; i++) begin
+            if (tlb_valid[c][i] && !tlb_nc[c][i] && tlb_pfn[c][i][19:0] == frame) tlb_remove(c, i, 1'b0);
+          end
+          ack_due[c] = cycle + ack_min + rnd(ack_max - ack_min + 1);
+        end
+      end
+      if (holders_of(frame) != 0) fail($sformatf("shootdown of frame %0h misses a core that holds it", frame));
+      if (trace_frame == int'(frame)) $display("cycle %0d: trace: shootdown of frame %0h to %b", cycle, frame, mask);
+      sd_wait_mask = mask;
+      sd_frame = frame;
+      shootdowns_seen++;
+      shootdowns_of[frame] = shootdowns_of.exists(frame) ? shootdowns_of[frame] + 1 : 1;
+      shootdown_mask_of[frame] = mask;
+      frame_live[frame] = 1'b0;
+    endfunction
+
+    // MISS REQUESTS
+    static function int free_tag(int core);
+      for (int t = 0; t < 8; t++) begin
+        if (!inf_valid[core][t] && !(req_active[core] && req_tag[core] == t)) return t;
+      end
+      return -1;
+    endfunction
+
+    static function int inflight_of(int core);
+      int count;
+      count = 0;
+      for (int t = 0; t < 8; t++) count += inf_valid[core][t];
+      return count;
+    endfunction
+
+    static function void issue(int core, logic [38:0] key, bit write, bit strict, bit directed);
+      int tag;
+      tag = free_tag(core);
+      req_active[core] = 1'b1;
+      req_key[core] = key;
+      req_write[core] = write;
+      req_tag[core] = tag;
+      req_strict[core] = strict;
+      req_directed[core] = directed;
+      req_evict_valid[core] = 1'b0;
+      req_evict_frame[core] = '0;
+      if (notice_valid[core]) begin
+        req_evict_valid[core] = 1'b1;
+        req_evict_frame[core] = notice_frame[core];
+        notice_valid[core] = 1'b0;
+        if (trace_frame == int'(notice_frame[core]))
+          $display("cycle %0d: trace: core %0d presents a notice for frame %0h", cycle, core, notice_frame[core]);
+      end
+    endfunction
+
+    static function void accept(int core);
+      int tag;
+      tag = req_tag[core];
+      if (req_evict_valid[core] && trace_frame == int'(req_evict_frame[core]))
+        $display("cycle %0d: trace: core %0d notice for frame %0h accepted", cycle, core, req_evict_frame[core]);
+      inf_valid[core][tag] = 1'b1;
+      inf_key[core][tag] = req_key[core];
+      inf_write[core][tag] = req_write[core];
+      inf_strict[core][tag] = req_strict[core];
+      inf_directed[core][tag] = req_directed[core];
+      inf_accept[core][tag] = cycle;
+      inf_count[core][tag] = 0;
+      expect_from_tables(core, tag);
+      inflight_key[{core[2:0], req_key[core]}] = 1'b1;
+      inflight_total++;
+      accepts_total++;
+      if (record_accepts) accept_cycles.push_back(cycle);
+      if (req_directed[core]) dir_accept[core] = cycle;
+      req_active[core] = 1'b0;
+    endfunction
+
+    static function void generate_request(int core);
+      logic [38:0] key;
+      int          index;
+      if (free_tag(core) < 0) return;
+      if (dir_pending[core]) begin
+        if (inflight_key.exists({core[2:0], dir_key[core]})) return;
+        tlb_drop_key(core, dir_key[core], 1'b1);
+        issue(core, dir_key[core], dir_write[core], dir_strict[core], 1'b1);
+        dir_pending[core] = 1'b0;
+        dir_busy[core] = 1'b1;
+        return;
+      end
+      if (!gen_on[core] || gen_budget[core] == 0 || pool_size[core] == 0) return;
+      if (inflight_of(core) >= gen_max_inflight[core]) return;
+      if (gen_idle_pct > 0 && chance(gen_idle_pct)) return;
+      for (int k = 0; k < 16 && k < pool_size[core]; k++) begin
+        index = (pool_cursor[core] + k) % pool_size[core];
+        key = pool_key[core][index];
+        if (!tlb_index.exists({core[2:0], key}) && !inflight_key.exists({core[2:0], key})) begin
+          pool_cursor[core] = (index + 1) % pool_size[core];
+          issue(core, key, gen_write_pct < 0 ? pool_write[core][index] : chance(gen_write_pct), 1'b0, 1'b0);
+          if (gen_budget[core] > 0) gen_budget[core]--;
+          return;
+        end
+      end
+    endfunction
+
+    // PAGE-TABLE PATH
+    static function bit in_rmap(logic [44:0] address);
+      return address >= RMAP_BASE && address < RMAP_BASE + 45'(2 * cfg_frame_count);
+    endfunction
+
+    static function void check_leaf_write(logic [44:0] address, logic [63:0] data);
+      logic [63:0] old;
+      logic [35:0] page;
+      logic [19:0] frame;
+      logic [63:0] filled;
+      old = pt_read(address);
+      page = leaf_page[address];
+      if (!old[4] && data == (old | 64'h10)) begin
+        if (old[3]) begin
+          frame = old[31:12];
+          if (holders_of(frame) != 0)
+            fail($sformatf("eviction of frame %0h (page %0h) starts while %0d TLB entries hold it", frame, page,
+                           holders_of(frame)));
+          if (sd_wait_mask != 0 && sd_frame == frame)
+            fail($sformatf("eviction of frame %0h goes on before every acknowledgment", frame));
+          frame_live[frame] = 1'b0;
+          evict_starts++;
+          if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h starts", cycle, frame);
+        end else begin
+          fill_starts++;
+        end
+        return;
+      end
+      filled = old | 64'h08;
+      filled[4] = 1'b0;
+      filled[47:12] = {16'd0, data[31:12]};
+      if (old[4] && !old[3] && data == filled) begin
+        frame = data[31:12];
+        if (!frame_live.exists(frame) || !frame_live[frame] || frame_page[frame] != page)
+          fail($sformatf("final PTE of page %0h names frame %0h, which does not hold it", page, frame));
+        return;
+      end
+      filled = old & ~64'h18;
+      filled[47:12] = page;
+      if (old[4] && old[3] && (data == filled || data == (filled | 64'h10))) begin
+        if (data[4]) begin
+          evict_page_completions++;
+          evict_page_leaf = address;
+        end
+        return;
+      end
+      fail($sformatf("illegal write of leaf PTE %0h (page %0h): %016h over %016h", address, page, data, old));
+    endfunction
+
+    static function void check_rmap_write(logic [44:0] address, logic [63:0] data);
+      logic [44:0] offset;
+      logic [19:0] frame;
+      offset = address - RMAP_BASE;
+      frame = offset[20:1];
+      if (offset[0]) begin
+        if (data[63:58] != 0) fail($sformatf("reverse-map word 1 of frame %0h has bits 63:58 set: %016h", frame, data));
+      end else if (data[63] && frame_live.exists(frame) && frame_live[frame] && data[35:0] != frame_page[frame]) begin
+        fail($sformatf("reverse-map entry of frame %0h names page %0h, frame holds %0h", frame, data[35:0],
+                       frame_page[frame]));
+      end
+    endfunction
+
+    static function void pt_accept(int tag, logic [44:0] address, bit write, logic [63:0] data);
+      int latency;
+      if (pto_valid[tag]) fail($sformatf("page-table tag %0d reused while outstanding", tag));
+      pto_valid[tag] = 1'b1;
+      pto_write[tag] = write;
+      pto_addr[tag] = address;
+      pto_err[tag] = 1'b0;
+      pto_held[tag] = 1'b0;
+      pto_hold_slot[tag] = -1;
+      if (write) begin
+        pt_writes++;
+        if (in_rmap(address)) check_rmap_write(address, data);
+        else if (leaf_page.exists(address)) check_leaf_write(address, data);
+        else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
+        pt_mem[address] = data;
+        pto_data[tag] = '0;
+      end else begin
+        pt_reads++;
+        if (tag < 32) walk_reads++;
+        if (!in_rmap(address) && !table_ppn.exists(address[44:9]))
+          fail($sformatf("page-table read of %0h, outside every level_table and the reverse map", address));
+        pto_data[tag] = pt_read(address);
+        if (tag < 32) begin
+          for (int h = 0; h < 4; h++) begin
+            if (hold_on[h] && (hold_addr[h] == address || (h == 3 && hold_set.exists(address)))) begin
+              pto_held[tag] = 1'b1;
+              pto_hold_slot[tag] = h;
+              hold_hits[h]++;
+            end
+          end
+          if (perr_on && perr_addr == address) begin
+            perr_on = 1'b0;
+            pto_err[tag] = 1'b1;
+            pto_data[tag] = '0;
+            allow_fault_through(address, cycle + pt_latency_max + 200);
+          end
+        end
+      end
+      latency = pt_latency_min + rnd(pt_latency_max - pt_latency_min + 1);
+      pto_due[tag] = cycle + latency;
+    endfunction
+
+    static function void pt_step();
+      int pick;
+      int seen;
+      if (pt_req_valid && pt_req_ready) pt_accept(pt_req_tag, pt_req_addr, pt_req_write, pt_req_wdata);
+      pick = -1;
+      seen = 0;
+      for (int t = 0; t < 64; t++) begin
+        if (pto_valid[t] && !pto_held[t] && pto_due[t] <= cycle) begin
+          seen++;
+          if (rnd(seen) == 0) pick = t;
+        end
+      end
+      d_pt_rsp_valid = 1'b0;
+      d_pt_rsp_tag = '0;
+      d_pt_rsp_rdata = '0;
+      d_pt_rsp_err = 1'b0;
+      if (pick >= 0) begin
+        d_pt_rsp_valid = 1'b1;
+        d_pt_rsp_tag = pick[5:0];
+        d_pt_rsp_rdata = pto_data[pick];
+        d_pt_rsp_err = pto_err[pick];
+        pto_valid[pick] = 1'b0;
+      end
+      d_pt_ready = chance(pt_ready_pct);
+    endfunction
+
+    static function void pt_release(int slot);
+      hold_on[slot] = 1'b0;
+      for (int t = 0; t < 64; t++) begin
+        if (pto_valid[t] && pto_held[t] && pto_hold_slot[t] == slot) begin
+          pto_held[t] = 1'b0;
+          pto_due[t] = cycle + 1;
+        end
+      end
+    endfunction
+
+    // MEMORY STOP: COMMANDS
+    static function void stop_command(bit write, bit cache, logic [35:0] page);
+      logic [36:0] key;
+      int          index;
+      key = {cache, page};
+      stop_seq++;
+      if (cache) begin
+        if (page[35:20] != 0 || (cfg_frame_count > 0 && int'(page) >= cfg_frame_count))
+          fail($sformatf("memory command names frame %0h, beyond FRAME_COUNT", page));
+        if (holders_of(page[19:0]) != 0)
+          fail($sformatf("%s of frame %0h while %0d TLB entries hold it", write ? "fill" : "writeback read",
+                         page[19:0], holders_of(page[19:0])));
+        if (sd_wait_mask != 0 && sd_frame == page[19:0])
+          fail($sformatf("frame %0h moved before every shootdown acknowledgment", page[19:0]));
+      end
+      if (write) begin
+        index = new_write_record();
+        wr_seq[index] = stop_seq;
+        wr_key[index] = key;
+        wr_beat_queue.push_back(index);
+      end else begin
+        if (rd_count >= READS_MAX) begin
+          fail("memory stop: read queue overflow");
+          return;
+        end
+        rd_seq[(rd_head + rd_count) % READS_MAX] = stop_seq;
+        rd_key[(rd_head + rd_count) % READS_MAX] = key;
+        rd_count++;
+      end
+    endfunction
+
+    // MEMORY STOP: OUTBOUND BEATS
+    static function void finish_write(int index);
+      logic [35:0]  page;
+      logic [18:0]  version;
+      logic [511:0] expected_poison;
+      logic [36:0]  key;
+      content_t     content;
+      key = wr_key[index];
+      content = wr_content[index];
+      wr_complete[index] = 1'b1;
+      wr_commit_at[index] = cycle + rnd(stop_commit_max + 1);
+      pages_done++;
+      page_done_cycle.push_back(cycle);
+      if (!content[55]) begin
+        fail($sformatf("write of %s %0h carries no readable lane", key[36] ? "frame" : "page", key[35:0]));
+        return;
+      end
+      page = content[54:19];
+      version = content[18:0];
+      expected_poison = read_poison.exists(page) ? read_poison[page] : '0;
+      if (wr_pmask[index] != expected_poison)
+        fail($sformatf("write of page %0h: poisoned lanes %0h, source had %0h", page, wr_pmask[index],
+                       expected_poison));
+      for (int b = 0; b < 128; b++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (wr_pmask[index][4 * b + l] && read_poison_raw.exists({page, b[6:0], l[1:0]}) &&
+              wr_raw[{index[7:0], b[6:0], l[1:0]}] != read_poison_raw[{page, b[6:0], l[1:0]}])
+            fail($sformatf("page %0h beat %0d lane %0d: poisoned data changed on the way", page, b, l));
+        end
+      end
+      if (version != (page_version.exists(page) ? page_version[page] : 19'd0))
+        fail($sformatf("%s of page %0h carries version %0d, latest is %0d", key[36] ? "fill" : "writeback", page,
+                       version, page_version.exists(page) ? page_version[page] : 19'd0));
+      if (key[36]) begin
+        fills_seen++;
+        if (trace_frame == int'(key[19:0])) $display("cycle %0d: trace: frame %0h filled with page %0h", cycle, key[19:0], page);
+        frame_live[key[19:0]] = 1'b1;
+        frame_page[key[19:0]] = page;
+        frame_filled[key[19:0]] = 1'b1;
+        fill_frames_in_order.push_back(int'(key[19:0]));
+      end else begin
+        writebacks_seen++;
+        writebacks_of[page] = writebacks_of.exists(page) ? writebacks_of[page] + 1 : 1;
+        if (page != key[35:0]) fail($sformatf("writeback to page %0h carries page %0h", key[35:0], page));
+      end
+    endfunction
+
+    static function void stop_receive_beat(logic [255:0] data, logic [31:0] ecc);
+      int          index;
+      int          beat;
+      int          status;
+      logic [63:0] lane;
+      logic [7:0]  check;
+      logic [63:0] plain;
+      content_t    id;
+      stop_out_outstanding++;
+      stop_out_buffer++;
+      if (stop_out_outstanding > 32) fail("mem_out beat sent without an outbound credit");
+      if (wr_beat_queue.size() == 0) begin
+        fail("mem_out beat with no write command");
+        return;
+      end
+      index = wr_beat_queue[0];
+      beat = wr_beats[index];
+      for (int l = 0; l < 4; l++) begin
+        lane = data[64 * l +: 64];
+        check = ecc[8 * l +: 8];
+        status = ecc_status(lane, check);
+        if (status == 0) begin
+          plain = lane ^ lane_scramble[{beat[6:0], l[1:0]}];
+          id = make_content(plain[63:28], plain[27:9]);
+          if (plain[8:7] != l[1:0] || plain[6:0] != beat[6:0]) begin
+            if (!wr_bad[index])
+              fail($sformatf("write of %0h beat %0d lane %0d carries beat %0d lane %0d", wr_key[index][35:0], beat,
+                             l, plain[6:0], plain[8:7]));
+            wr_bad[index] = 1'b1;
+          end else if (!wr_content[index][55]) begin
+            wr_content[index] = id;
+          end else if (wr_content[index] != id && !wr_bad[index]) begin
+            fail($sformatf("write of %0h mixes pages: beat %0d lane %0d is %0h v%0d, earlier %0h v%0d",
+                           wr_key[index][35:0], beat, l, id[54:19], id[18:0], wr_content[index][54:19],
+                           wr_content[index][18:0]));
+            wr_bad[index] = 1'b1;
+          end
+        end else if (status == 2) begin
+          if (check != (ecc_encode(lane) ^ 8'h03))
+            fail($sformatf("write of %0h beat %0d lane %0d: uncorrectable check bits %02h, poison pattern is %02h",
+                           wr_key[index][35:0], beat, l, check, ecc_encode(lane) ^ 8'h03));
+          wr_pmask[index][4 * beat + l] = 1'b1;
+          wr_raw[{index[7:0], beat[6:0], l[1:0]}] = lane;
+        end else begin
+          fail($sformatf("write of %0h beat %0d lane %0d leaves with a single-bit error", wr_key[index][35:0], beat, l));
+        end
+      end
+      wr_beats[index] = beat + 1;
+      if (wr_beats[index] == 128) begin
+        void'(wr_beat_queue.pop_front());
+        finish_write(index);
+      end
+    endfunction
+
+    // MEMORY STOP: WRITES REACH THE ARRAY
+    static function bit older_write_pending(logic [36:0] key, longint seq, int except);
+      foreach (wr_list[i]) begin
+        if (wr_list[i] != except && wr_key[wr_list[i]] == key && wr_seq[wr_list[i]] < seq) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function bit older_read_pending(logic [36:0] key, longint seq);
+      for (int i = 0; i < rd_count; i++) begin
+        if (rs_active && i == 0) continue;
+        if (rd_key[(rd_head + i) % READS_MAX] == key && rd_seq[(rd_head + i) % READS_MAX] < seq) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function void commit_write(int index);
+      logic [36:0] key;
+      key = wr_key[index];
+      stop_mem[key] = wr_content[index];
+      if (!wr_store[index]) begin
+        if (stop_poison.exists(key)) begin
+          for (int b = 0; b < 512; b++) begin
+            if (stop_poison[key][b]) stop_poison_raw.delete({key, b[8:0]});
+          end
+          stop_poison.delete(key);
+        end
+        if (wr_pmask[index] != 0) begin
+          stop_poison[key] = wr_pmask[index];
+          for (int b = 0; b < 512; b++) begin
+            if (wr_pmask[index][b])
+              stop_poison_raw[{key, b[8:0]}] = {ecc_encode(wr_raw[{index[7:0], b[8:2], b[1:0]}]) ^ 8'h03,
+                                                wr_raw[{index[7:0], b[8:2], b[1:0]}]};
+          end
+        end
+      end
+      for (int b = 0; b < 512; b++) begin
+        if (wr_pmask[index][b]) wr_raw.delete({index[7:0], b[8:2], b[1:0]});
+      end
+      wr_used[index] = 1'b0;
+    endfunction
+
+    static function void stop_commit_step();
+      int index;
+      for (int i = 0; i < wr_list.size(); i++) begin
+        index = wr_list[i];
+        if (wr_complete[index] && cycle >= wr_commit_at[index] && !older_write_pending(wr_key[index], wr_seq[index], index)
+            && !older_read_pending(wr_key[index], wr_seq[index])) begin
+          commit_write(index);
+          wr_list.delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    // MEMORY STOP: INBOUND BEATS
+    static function void stop_start_read();
+      logic [36:0] key;
+      content_t    content;
+      key = rd_key[rd_head];
+      if (older_write_pending(key, rd_seq[rd_head], -1)) return;
+      content = stored_content(key);
+      if (!content[55]) fail($sformatf("read of frame %0h, which was never filled", key[19:0]));
+      rs_active = 1'b1;
+      rs_beat = 0;
+      rs_key = key;
+      rs_content = content;
+      rs_pmask = stop_poison.exists(key) ? stop_poison[key] : '0;
+      read_poison[content[54:19]] = rs_pmask;
+      for (int b = 0; b < 512; b++) begin
+        if (rs_pmask[b]) read_poison_raw[{content[54:19], b[8:0]}] = stop_poison_raw[{key, b[8:0]}][63:0];
+      end
+    endfunction
+
+    static function void stop_send_beat();
+      logic [71:0] word;
+      logic [35:0] page;
+      int          flips;
+      page = rs_content[54:19];
+      for (int l = 0; l < 4; l++) begin
+        if (rs_pmask[4 * rs_beat + l]) begin
+          word = stop_poison_raw[{rs_key, rs_beat[6:0], l[1:0]}];
+        end else begin
+          word[63:0] = lane_word(page, rs_content[18:0], rs_beat, l);
+          word[71:64] = ecc_encode(word[63:0]);
+        end
+        for (int i = 0; i < 16; i++) begin
+          if (inj_used[i] && inj_key[i] == rs_key && inj_beat[i] == rs_beat && inj_lane[i] == l) begin
+            inj_used[i] = 1'b0;
+            word = word ^ inj_flip[i];
+            flips = $countones(inj_flip[i]);
+            if (flips == 1) inj_singles++;
+            else begin
+              inj_doubles++;
+              read_poison[page][4 * rs_beat + l] = 1'b1;
+              read_poison_raw[{page, rs_beat[6:0], l[1:0]}] = word[63:0];
+            end
+          end
+        end
+        d_in_data[64 * l +: 64] = word[63:0];
+        d_in_ecc[8 * l +: 8] = word[71:64];
+      end
+      d_in_valid = 1'b1;
+      stop_in_credits--;
+      rs_beat++;
+      if (rs_beat == 128) begin
+        rs_active = 1'b0;
+        rd_head = (rd_head + 1) % READS_MAX;
+        rd_count--;
+      end
+    endfunction
+
+    static function void stop_step();
+      if (mem_in_credit) begin
+        stop_in_credits++;
+        if (stop_in_credits > 128) fail("mem_in_credit returned beyond the 128 the stop can hold");
+      end
+      if (mem_cmd_valid && mem_cmd_ready) stop_command(mem_cmd_write, mem_cmd_cache, mem_cmd_page);
+      if (mem_out_valid) stop_receive_beat(mem_out_data, mem_out_ecc);
+      d_out_credit = 1'b0;
+      if (stop_out_buffer > 0 && chance(stop_drain_pct)) begin
+        stop_out_buffer--;
+        stop_out_outstanding--;
+        d_out_credit = 1'b1;
+      end
+      stop_commit_step();
+      d_in_valid = 1'b0;
+      d_in_data = '0;
+      d_in_ecc = '0;
+      if (!rs_active && rd_count > 0) stop_start_read();
+      if (rd_count == 0) stop_no_read_cycles++;
+      else if (!rs_active) stop_ordered_cycles++;
+      else if (stop_in_credits == 0) stop_no_credit_cycles++;
+      if (stop_out_outstanding >= 32) stop_full_out_cycles++;
+      if (rs_active && stop_in_credits > 0 && !chance(stop_gap_pct)) stop_send_beat();
+      d_cmd_ready = chance(stop_cmd_ready_pct);
+    endfunction
+
+    static function void inject(bit cache, logic [35:0] page, int beat, int lane, int bit_a, int bit_b);
+      for (int i = 0; i < 16; i++) begin
+        if (!inj_used[i]) begin
+          inj_used[i] = 1'b1;
+          inj_key[i] = {cache, page};
+          inj_beat[i] = beat;
+          inj_lane[i] = lane;
+          inj_flip[i] = '0;
+          inj_flip[i][bit_a] = 1'b1;
+          if (bit_b >= 0) inj_flip[i][bit_b] = 1'b1;
+          return;
+        end
+      end
+      fail("too many injections");
+    endfunction
+
+    // CORE-DOMAIN RESET OF THE MODELS
+    // The cores, the memory stop and the page-table path reset with the block: work in flight is lost, memory keeps
+    // what reached it.
+    static function void models_reset();
+      for (int c = 0; c < 8; c++) begin
+        for (int i = 0; i < TLB_MAX; i++) tlb_valid[c][i] = 1'b0;
+        for (int t = 0; t < 8; t++) inf_valid[c][t] = 1'b0;
+        req_active[c] = 1'b0;
+        notice_valid[c] = 1'b0;
+        ack_due[c] = -1;
+        if (dir_busy[c]) begin
+          dir_busy[c] = 1'b0;
+          dir_rsp_cycle[c] = -1;
+        end
+      end
+      tlb_index.delete();
+      inflight_key.delete();
+      frame_holders.delete();
+      inflight_total = 0;
+      sd_wait_mask = '0;
+      sd_last_cycle = 1'b0;
+      ack_driven = '0;
+      for (int t = 0; t < 64; t++) pto_valid[t] = 1'b0;
+      for (int h = 0; h < 4; h++) hold_on[h] = 1'b0;
+      perr_on = 1'b0;
+
+      rd_count = 0;
+      rs_active = 1'b0;
+      wr_beat_queue.delete();
+      for (int i = 0; i < wr_list.size(); i++) begin
+        if (!wr_complete[wr_list[i]]) begin
+          wr_used[wr_list[i]] = 1'b0;
+          wr_list.delete(i);
+          i--;
+        end
+      end
+      while (wr_list.size() > 0) begin
+        int oldest;
+        oldest = 0;
+        foreach (wr_list[i]) if (wr_seq[wr_list[i]] < wr_seq[wr_list[oldest]]) oldest = i;
+        commit_write(wr_list[oldest]);
+        wr_list.delete(oldest);
+      end
+      wr_raw.delete();
+      stop_in_credits = 128;
+      stop_out_outstanding = 0;
+      stop_out_buffer = 0;
+      for (int i = 0; i < 16; i++) inj_used[i] = 1'b0;
+
+      frame_live.delete();
+      foreach (page_version[page]) begin
+        content_t content;
+        content = stored_content({1'b0, page});
+        page_version[page] = content[18:0];
+      end
+    endfunction
+
+    static function void check_core_outputs_quiet(string when);
+      if (miss_req_ready != 0 || miss_rsp_valid != 0 || sd_req_valid != 0 || pt_req_valid || mem_cmd_valid ||
+          mem_in_credit || mem_out_valid)
+        fail($sformatf("%s: ready %b rsp %b sd %b pt %b cmd %b credit %b out %b", when, miss_req_ready,
+                       miss_rsp_valid, sd_req_valid, pt_req_valid, mem_cmd_valid, mem_in_credit, mem_out_valid));
+    endfunction
+
+    static function void drive_junk();
+      d_miss_valid = 8'($urandom);
+      d_miss_ctx = 24'($urandom);
+      d_miss_vpn = {9{$urandom}};
+      d_miss_tag = 24'($urandom);
+      d_miss_write = 8'($urandom);
+      d_evict_valid = 8'($urandom);
+      d_evict_frame = {5{$urandom}};
+      d_sd_ack = 8'($urandom);
+      d_pt_ready = 1'($urandom);
+      d_pt_rsp_valid = 1'($urandom);
+      d_pt_rsp_tag = 6'($urandom);
+      d_pt_rsp_rdata = {$urandom, $urandom};
+      d_pt_rsp_err = 1'($urandom);
+      d_cmd_ready = 1'($urandom);
+      d_in_valid = 1'($urandom);
+      d_in_data = {8{$urandom}};
+      d_in_ecc = $urandom;
+      d_out_credit = 1'($urandom);
+    endfunction
+
+    static function void core_step();
+      if (!core_rst_n) begin
+        core_low_edges++;
+        core_high_edges = 0;
+        if (!core_models_in_reset) models_reset();
+        core_models_in_reset = 1'b1;
+        core_reset_seen = 1'b1;
+        if (core_low_edges >= 4) check_core_outputs_quiet("core domain in reset");
+        drive_junk();
+        return;
+      end
+      core_high_edges++;
+      core_low_edges = 0;
+      core_models_in_reset = 1'b0;
+      if (core_reset_seen && core_high_edges <= 2) check_core_outputs_quiet("core domain leaving reset");
+
+      for (int c = 0; c < 8; c++) begin
+        if (miss_rsp_valid[c])
+          handle_response(c, miss_rsp_tag[3 * c +: 3], miss_rsp_pfn[36 * c +: 36], miss_rsp_nc[c], miss_rsp_fault[c]);
+      end
+      if (sd_req_valid != 0) handle_shootdown(sd_req_valid, sd_req_frame);
+      sd_last_cycle = sd_req_valid != 0;
+      sd_wait_mask = sd_wait_mask & ~ack_driven;
+
+      d_sd_ack = spurious_ack;
+      spurious_ack = '0;
+      for (int c = 0; c < 8; c++) begin
+        if (ack_due[c] >= 0 && ack_due[c] <= cycle) begin
+          d_sd_ack[c] = 1'b1;
+          ack_due[c] = -1;
+        end
+      end
+      ack_driven = d_sd_ack;
+
+      for (int c = 0; c < 8; c++) begin
+        if (req_active[c] && miss_req_ready[c]) accept(c);
+        if (!req_active[c]) generate_request(c);
+        d_miss_valid[c] = req_active[c];
+        if (record_responses && response_cycles.size() > 0 && response_cycles.size() < 1025 && !req_active[c])
+          port_gaps++;
+        d_miss_ctx[3 * c +: 3] = req_key[c][38:36];
+        d_miss_vpn[36 * c +: 36] = req_key[c][35:0];
+        d_miss_tag[3 * c +: 3] = req_tag[c][2:0];
+        d_miss_write[c] = req_write[c];
+        d_evict_valid[c] = req_active[c] && req_evict_valid[c];
+        d_evict_frame[20 * c +: 20] = req_evict_frame[c];
+      end
+
+      pt_step();
+      stop_step();
+    endfunction
+
+    static task ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                input logic [2:0] size, input bit now, output logic [31:0] rdata, output bit error);
+      ahb_op_write = write;
+      ahb_op_address = address;
+      ahb_op_wdata = wdata;
+      ahb_op_size = size;
+      ahb_op_now = now;
+      ahb_done = 1'b0;
+      ahb_go = 1'b1;
+      wait (ahb_done);
+      rdata = ahb_op_rdata;
+      error = ahb_op_error;
+    endtask
+
+    static task reg_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] rdata;
+      bit          error;
+      ahb_transfer(1'b1, address, data, 3'd2, 1'b0, rdata, error);
+      if (error) fail($sformatf("AHB write of %08h to %03h answered ERROR", data, address));
+    endtask
+
+    static task reg_read(logic [11:0] address, output logic [31:0] data);
+      bit error;
+      ahb_transfer(1'b0, address, '0, 3'd2, 1'b0, data, error);
+      if (error) fail($sformatf("AHB read of %03h answered ERROR", address));
+    endtask
+
+    static task reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) != (value & mask))
+        fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+    endtask
+
+    static task reg_expect_error(bit write, logic [11:0] address, logic [2:0] size, string what);
+      logic [31:0] data;
+      bit          error;
+      ahb_transfer(write, address, 32'hFFFF_FFFF, size, 1'b0, data, error);
+      if (!error) fail($sformatf("%s: %s of %03h size %0d answered OKAY", what, write ? "write" : "read", address, size));
+    endtask
+
+    // SOFTWARE
+    static task core_cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    // Core registers answer ERROR until STATUS shows the core domain out of reset.
+    static task wait_core_status();
+      logic [31:0] data;
+      int          polls;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, data);
+        polls++;
+        if (polls > 50) begin
+          fail("STATUS never showed the core domain out of reset");
+          return;
+        end
+      end while (!data[0]);
+    endtask
+
+    static task wait_init();
+      logic [31:0] data;
+      int          polls;
+      wait_core_status();
+      polls = 0;
+      do begin
+        reg_read(REG_INIT_STATUS, data);
+        polls++;
+        if (polls > 200) begin
+          fail("INIT_STATUS never rose");
+          return;
+        end
+      end while (!data[0]);
+    endtask
+
+    static task set_root(int slot, logic [35:0] ppn);
+      root_old[slot] = root_sw[slot];
+      root_window[slot] = 1'b1;
+      root_sw[slot] = ppn;
+      refresh_inflight();
+      reg_write(REG_ROOT_LO + 12'(8 * slot), ppn[31:0]);
+      reg_write(REG_ROOT_HI + 12'(8 * slot), {28'd0, ppn[35:32]});
+      root_window[slot] = 1'b0;
+    endtask
+
+    static task sw_init(int frame_count, int low, int high, bit enable, logic [7:0] slots);
+      wait_init();
+      cfg_frame_count = frame_count;
+      for (logic [44:0] a = RMAP_BASE; a < RMAP_BASE + 45'(2 * frame_count); a++) begin
+        if (pt_mem.exists(a)) pt_mem.delete(a);
+      end
+      reg_write(REG_RMAP_BASE_LO, RMAP_BASE[31:0]);
+      reg_write(REG_RMAP_BASE_HI, {19'd0, RMAP_BASE[44:32]});
+      reg_write(REG_FRAME_COUNT, frame_count);
+      reg_write(REG_WATER_MARKS, {7'd0, 9'(high), 7'd0, 9'(low)});
+      for (int s = 0; s < 8; s++) begin
+        if (slots[s]) begin
+          reg_write(REG_ROOT_LO + 12'(8 * s), root_sw[s][31:0]);
+          reg_write(REG_ROOT_HI + 12'(8 * s), {28'd0, root_sw[s][35:32]});
+        end
+      end
+      reg_write(REG_CONTROL, {31'd0, enable});
+    endtask
+
+    static task set_inv_key(logic [38:0] key);
+      reg_write(REG_INV_VPN_LO, key[31:0]);
+      reg_write(REG_INV_VPN_HI, {21'd0, key[38:36], 4'd0, key[35:32]});
+    endtask
+
+    static task invalidate_key(logic [38:0] key);
+      set_inv_key(key);
+      reg_write(REG_INV_COMMAND, 32'd1);
+    endtask
+
+    static task wait_evict_done(string what);
+      logic [31:0] data;
+      int          polls;
+      polls = 0;
+      do begin
+        reg_read(REG_COMMAND_STATUS, data);
+        polls++;
+        if (polls > 300) begin
+          fail($sformatf("%s: evict-page command still busy", what));
+          return;
+        end
+      end while (data[0]);
+    endtask
+
+    // Evict-page sequence of software: command 3, wait, change the PTE, command 4.
+    static task change_cached_pte(logic [38:0] key, logic [63:0] new_pte, output longint release_cycle);
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      leaf = key_leaf(key);
+      pte = pt_read(leaf);
+      if (!pte[3]) fail($sformatf("key %0d:%0h is not cached", key[38:36], key[35:0]));
+      reg_write(REG_EVICT_FRAME, {12'd0, pte[31:12]});
+      reg_write(REG_INV_COMMAND, 32'd3);
+      wait_evict_done("evict page");
+      reg_read(REG_COMMAND_STATUS, status);
+      if (status[1]) fail("evict page: COMMAND_STATUS says the frame held no page");
+      pte = pt_read(leaf);
+      if (pte[3] || !pte[4] || pte[47:12] != leaf_page[leaf])
+        fail($sformatf("evict page: PTE reads %016h after the command", pte));
+      pt_mem[leaf] = new_pte;
+      if (new_pte[0] && !new_pte[2]) leaf_page[leaf] = new_pte[47:12];
+      else leaf_page.delete(leaf);
+      refresh_inflight();
+      release_cycle = cycle;
+      set_inv_key(key);
+      reg_write(REG_INV_COMMAND, 32'd4);
+    endtask
+
+    // DIRECTED MISSES
+    static task miss_start(int core, logic [38:0] key, bit write, bit strict);
+      int waited;
+      waited = 0;
+      while (dir_pending[core] || dir_busy[core]) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("core %0d: directed miss never started", core));
+          return;
+        end
+      end
+      dir_key[core] = key;
+      dir_write[core] = write;
+      dir_strict[core] = strict;
+      dir_pending[core] = 1'b1;
+      dir_rsp_cycle[core] = -1;
+      dir_accept[core] = -1;
+    endtask
+
+    static task miss_wait(int core, int limit);
+      int waited;
+      waited = 0;
+      while (dir_pending[core] || dir_busy[core]) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("core %0d: no response to its miss on %0d:%0h within %0d cycles", core, dir_key[core][38:36],
+                         dir_key[core][35:0], limit));
+          return;
+        end
+      end
+    endtask
+
+    static task miss(int core, logic [38:0] key, bit write);
+      miss_start(core, key, write, 1'b0);
+      miss_wait(core, 20000);
+    endtask
+
+    // Drop a key from a core's TLB; the notice rides on the core's next miss.
+    static task forget(int core, logic [38:0] key, logic [38:0] carrier);
+      tlb_drop_key(core, key, 1'b1);
+      miss(core, carrier, 1'b0);
+    endtask
+
+    static function void dump_inflight();
+      logic [44:0] leaf;
+      int          shown;
+      shown = 0;
+      for (int c = 0; c < 8; c++) begin
+        for (int t = 0; t < 8; t++) begin
+          if (inf_valid[c][t] && shown < 12) begin
+            leaf = key_leaf(inf_key[c][t]);
+            $display("  in flight: core %0d tag %0d key %0d:%0h since cycle %0d, leaf %0h PTE %016h", c, t,
+                     inf_key[c][t][38:36], inf_key[c][t][35:0], inf_accept[c][t], leaf, pt_read(leaf));
+            shown++;
+          end
+        end
+      end
+      for (int t = 0; t < 64; t++) begin
+        if (pto_valid[t]) $display("  page-table tag %0d outstanding for %0h since %0d%s", t, pto_addr[t], pto_due[t], pto_held[t] ? ", held" : "");
+      end
+      $display("  memory stop: %0d reads queued, %0d writes waiting for beats, %0d inbound credits", rd_count,
+               wr_beat_queue.size(), stop_in_credits);
+    endfunction
+
+    static task wait_quiet(int limit);
+      int waited;
+      bit busy;
+      waited = 0;
+      do begin
+        busy = inflight_total != 0 || wr_beat_queue.size() != 0 || rd_count != 0 || sd_wait_mask != 0;
+        for (int c = 0; c < 8; c++) busy |= req_active[c] || dir_pending[c] || dir_busy[c];
+        for (int c = 0; c < 8; c++) busy |= gen_on[c] && gen_budget[c] != 0;
+        for (int t = 0; t < 64; t++) busy |= pto_valid[t];
+        if (busy) begin
+          @(negedge core_clk);
+          waited++;
+          if (waited > limit) begin
+            fail($sformatf("traffic did not drain within %0d cycles (%0d misses in flight)", limit, inflight_total));
+            dump_inflight();
+            return;
+          end
+        end
+      end while (busy);
+    endtask
+
+    // Wait until nothing moves at the memory and page-table ports for a while.
+    static task wait_still(int still, int limit);
+      int quiet;
+      int waited;
+      quiet = 0;
+      waited = 0;
+      while (quiet < still) begin
+        @(negedge core_clk);
+        waited++;
+        if (pt_req_valid || mem_cmd_valid || mem_out_valid || mem_in_valid || rd_count != 0 || inflight_total != 0)
+          quiet = 0;
+        else quiet++;
+        if (waited > limit) begin
+          fail($sformatf("block still busy after %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    static task generators(int budget);
+      for (int c = 0; c < 8; c++) begin
+        gen_budget[c] = budget;
+        gen_on[c] = pool_size[c] > 0;
+      end
+    endtask
+
+    static task stop_generators();
+      for (int c = 0; c < 8; c++) gen_on[c] = 1'b0;
+    endtask
+
+    static function void set_tlb_size(int size);
+      for (int c = 0; c < 8; c++) tlb_size[c] = size;
+    endfunction
+
+    static function void model_speed(int pt_ready, int pt_min, int pt_max, int cmd_ready, int gap, int drain,
+                                        int commit, int ack_lo, int ack_hi);
+      pt_ready_pct = pt_ready;
+      pt_latency_min = pt_min;
+      pt_latency_max = pt_max;
+      stop_cmd_ready_pct = cmd_ready;
+      stop_gap_pct = gap;
+      stop_drain_pct = drain;
+      stop_commit_max = commit;
+      ack_min = ack_lo;
+      ack_max = ack_hi;
+    endfunction
+
+    static function logic [35:0] frame_of(logic [38:0] key);
+      logic [63:0] pte;
+      pte = pt_read(key_leaf(key));
+      return pte[3] ? {16'd0, pte[31:12]} : '1;
+    endfunction
+
+    static function void init_state();
+      cycle = 0;
+      fab_cycle = 0;
+      errors = 0;
+      watchdog_cycles = 0;
+      next_table = 36'h1_0000;
+      next_data_page = 36'h20_0000;
+      next_nc_page = 36'h80_0000;
+      cfg_frame_count = 0;
+      notices_on = 1'b1;
+      gen_idle_pct = 0;
+      gen_write_pct = -1;
+      tlb_clock = 0;
+      late_notices = 0;
+      inflight_total = 0;
+      accepts_total = 0;
+      responses_total = 0;
+      record_accepts = 1'b0;
+      record_responses = 1'b0;
+      port_gaps = 0;
+      sd_wait_mask = '0;
+      sd_frame = '0;
+      sd_last_cycle = 1'b0;
+      shootdowns_seen = 0;
+      ack_driven = '0;
+      spurious_ack = '0;
+      perr_on = 1'b0;
+      perr_addr = '0;
+      perr_recent_next = 0;
+      pt_reads = 0;
+      pt_writes = 0;
+      walk_reads = 0;
+      fill_starts = 0;
+      evict_starts = 0;
+      evict_page_completions = 0;
+      stop_seq = 0;
+      stop_in_credits = 128;
+      stop_out_outstanding = 0;
+      stop_out_buffer = 0;
+      rd_head = 0;
+      rd_count = 0;
+      rs_active = 1'b0;
+      rs_beat = 0;
+      rs_content = '0;
+      rs_pmask = '0;
+      rs_key = '0;
+      inj_singles = 0;
+      stop_no_read_cycles = 0;
+      stop_ordered_cycles = 0;
+      stop_no_credit_cycles = 0;
+      stop_full_out_cycles = 0;
+      inj_doubles = 0;
+      fills_seen = 0;
+      writebacks_seen = 0;
+      pages_done = 0;
+      core_low_edges = 0;
+      core_high_edges = 0;
+      fab_low_edges = 0;
+      fab_high_edges = 0;
+      core_models_in_reset = 1'b0;
+      core_reset_seen = 1'b0;
+      fab_reset_seen = 1'b0;
+      for (int i = 0; i < 3; i++) rsp_kind_count[i] = 0;
+      for (int i = 0; i < 4; i++) begin
+        hold_on[i] = 1'b0;
+        hold_addr[i] = '0;
+        hold_hits[i] = 0;
+        perr_recent_addr[i] = '0;
+        perr_recent_until[i] = -1;
+      end
+      for (int t = 0; t < 64; t++) begin
+        pto_valid[t] = 1'b0;
+        pto_held[t] = 1'b0;
+        pto_hold_slot[t] = -1;
+      end
+      for (int i = 0; i < WRITES_MAX; i++) wr_used[i] = 1'b0;
+      for (int i = 0; i < 16; i++) inj_used[i] = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        tlb_size[c] = 8;
+        notice_valid[c] = 1'b0;
+        notice_frame[c] = '0;
+        req_active[c] = 1'b0;
+        req_key[c] = '0;
+        req_write[c] = 1'b0;
+        req_tag[c] = 0;
+        req_evict_valid[c] = 1'b0;
+        req_evict_frame[c] = '0;
+        req_strict[c] = 1'b0;
+        req_directed[c] = 1'b0;
+        dir_pending[c] = 1'b0;
+        dir_busy[c] = 1'b0;
+        dir_key[c] = '0;
+        dir_write[c] = 1'b0;
+        dir_strict[c] = 1'b0;
+        dir_accept[c] = -1;
+        dir_rsp_cycle[c] = -1;
+        dir_pfn[c] = '0;
+        dir_nc[c] = 1'b0;
+        dir_fault[c] = 1'b0;
+        gen_on[c] = 1'b0;
+        gen_budget[c] = 0;
+        gen_max_inflight[c] = 8;
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        ack_due[c] = -1;
+        root_window[c] = 1'b0;
+        for (int i = 0; i < TLB_MAX; i++) begin
+          tlb_valid[c][i] = 1'b0;
+          tlb_stamp[c][i] = 0;
+        end
+        for (int t = 0; t < 8; t++) begin
+          inf_valid[c][t] = 1'b0;
+          inf_count[c][t] = 0;
+        end
+      end
+      model_speed(100, 2, 8, 100, 0, 100, 16, 1, 8);
+
+      ecc_setup();
+      for (int i = 0; i < 512; i++) lane_scramble[i] = mix64(64'(i) * 64'h0000_0001_0000_0007 + 64'h5EED);
+
+      table_ppn[36'd0] = 1'b1;
+      void'(map_page(36'd0, RESET_VPN, leaf_pte(RESET_PAGE, 1'b1, 1'b1)));
+      for (int s = 0; s < 8; s++) begin
+        root_sw[s] = new_table();
+        root_old[s] = root_sw[s];
+      end
+
+      d_miss_valid = '0;
+      d_miss_ctx = '0;
+      d_miss_vpn = '0;
+      d_miss_tag = '0;
+      d_miss_write = '0;
+      d_evict_valid = '0;
+      d_evict_frame = '0;
+      d_sd_ack = '0;
+      d_pt_ready = 1'b0;
+      d_pt_rsp_valid = 1'b0;
+      d_pt_rsp_tag = '0;
+      d_pt_rsp_rdata = '0;
+      d_pt_rsp_err = 1'b0;
+      d_cmd_ready = 1'b0;
+      d_in_valid = 1'b0;
+      d_in_data = '0;
+      d_in_ecc = '0;
+      d_out_credit = 1'b0;
+    endfunction
+
+    // PAGE SETUP
+    static function logic [38:0] add_page(int ctx, logic [35:0] vpn, bit writable);
+      logic [44:0] leaf;
+      leaf = map_page(root_sw[ctx], vpn, leaf_pte(new_data_page(), writable, 1'b0));
+      leaf_key[leaf] = make_key(ctx, vpn);
+      return make_key(ctx, vpn);
+    endfunction
+
+    static function logic [38:0] add_nc_page(int ctx, logic [35:0] vpn);
+      void'(map_page(root_sw[ctx], vpn, leaf_pte(new_nc_page(), 1'b1, 1'b1)));
+      return make_key(ctx, vpn);
+    endfunction
+
+    static function void pool_add(int core, logic [38:0] key, bit write);
+      pool_key[core][pool_size[core]] = key;
+      pool_write[core][pool_size[core]] = write;
+      pool_size[core]++;
+    endfunction
+
+    // Block-owned PTE state is cleared by software after a core reset, because the block lost its locks and frames.
+    static function void clear_block_state_in_tables();
+      foreach (leaf_page[leaf]) begin
+        logic [63:0] pte;
+        pte = pt_read(leaf);
+        pte[4:3] = 2'b00;
+        pte[47:12] = leaf_page[leaf];
+        pt_mem[leaf] = pte;
+      end
+    endfunction
+
+    static task power_on();
+      core_rst_level = 1'b0;
+      fab_rst_level = 1'b0;
+      core_cycles(10);
+      fab_rst_level = 1'b1;
+      core_rst_level = 1'b1;
+      core_cycles(2);
+    endtask
+
+    static task restart(int frame_count, int low, int high, bit enable);
+      stop_generators();
+      core_rst_level = 1'b0;
+      core_cycles(6);
+      clear_block_state_in_tables();
+      core_rst_level = 1'b1;
+      core_cycles(2);
+      sw_init(frame_count, low, high, enable, 8'hFF);
+    endtask
+
+    // Software evicts whatever page frame F holds, leaves the PTE as it was, and releases the lock.
+    static task evict_frame(logic [19:0] frame, output bit held_page);
+      logic [31:0] status;
+      logic [44:0] locked;
+      evict_page_leaf = '1;
+      reg_write(REG_EVICT_FRAME, {12'd0, frame});
+      reg_write(REG_INV_COMMAND, 32'd3);
+      wait_evict_done("evict frame");
+      reg_read(REG_COMMAND_STATUS, status);
+      held_page = !status[1];
+      if (!held_page) return;
+      locked = evict_page_leaf;
+      if (locked == '1 || !leaf_key.exists(locked)) begin
+        fail($sformatf("evict frame %0h: no PTE was left locked by the command", frame));
+        return;
+      end
+      pt_mem[locked] = pt_read(locked) & ~64'h10;
+      refresh_inflight();
+      set_inv_key(leaf_key[locked]);
+      reg_write(REG_INV_COMMAND, 32'd4);
+    endtask
+
+    static task read_counter(logic [11:0] address, output int value);
+      logic [31:0] data;
+      reg_read(address, data);
+      value = data;
+    endtask
+
+    static task check_counters(string what);
+      int fills;
+      int writebacks;
+      int shootdowns;
+      int evictions;
+      read_counter(REG_FILLS, fills);
+      read_counter(REG_WRITEBACKS, writebacks);
+      read_counter(REG_SHOOTDOWNS, shootdowns);
+      read_counter(REG_EVICTIONS, evictions);
+      if (evictions < writebacks_seen)
+        fail($sformatf("%s: EVICTIONS reads %0d, fewer than the %0d writebacks seen", what, evictions, writebacks_seen));
+      if (fills != fills_seen) fail($sformatf("%s: FILLS reads %0d, %0d fills seen", what, fills, fills_seen));
+      if (writebacks != writebacks_seen)
+        fail($sformatf("%s: WRITEBACKS reads %0d, %0d writebacks seen", what, writebacks, writebacks_seen));
+      if (shootdowns != shootdowns_seen)
+        fail($sformatf("%s: SHOOTDOWNS reads %0d, %0d shootdowns seen", what, shootdowns, shootdowns_seen));
+    endtask
+
+    // WORKLOAD: SUSTAINED FILLS AND WRITEBACKS
+    static task test_workload();
+      longint idle [4];
+      int     start;
+      int     page_cycles;
+      int     fills;
+      int     waited;
+      longint first;
+      longint last;
+      watchdog_cycles = 60000;
+      model_speed(100, 2, 6, 100, 0, 100, 16, 1, 6);
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 24; j++) pool_add(c, add_page(c, 36'h2_0000 + 36'(c * 'h1000 + j * 'h21), 1'b1), 1'b1);
+      end
+      set_tlb_size(2);
+      power_on();
+      sw_init(32, 4, 8, 1'b1, 8'hFF);
+      generators(-1);
+
+      waited = 0;
+      while (writebacks_seen == 0 && waited < 40000) begin
+        core_cycles(1);
+        waited++;
+      end
+      start = pages_done;
+      idle[0] = stop_no_read_cycles;
+      idle[1] = stop_ordered_cycles;
+      idle[2] = stop_no_credit_cycles;
+      idle[3] = stop_full_out_cycles;
+      while (pages_done < start + 33 && waited < 50000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (pages_done < start + 33) begin
+        fail($sformatf("workload: only %0d pages moved", pages_done));
+        return;
+      end
+      first = page_done_cycle[start];
+      last = page_done_cycle[start + 32];
+      page_cycles = int'((last - first + 31) / 32);
+      fills = fills_seen;
+      $display("workload: pages %0d to %0d of the run completed at cycles %0d and %0d", start + 1, start + 33, first,
+               last);
+      $display("FIGURE page_cycles %0d", page_cycles);
+      $display("workload: over the window the stop had no read to serve in %0d cycles, held a read behind a write in %0d, had no inbound credit in %0d; the block had no outbound credit in %0d",
+               stop_no_read_cycles - idle[0], stop_ordered_cycles - idle[1], stop_no_credit_cycles - idle[2],
+               stop_full_out_cycles - idle[3]);
+
+      core_cycles(2000);
+      stop_generators();
+      wait_quiet(30000);
+      wait_still(400, 30000);
+      $display("workload: %0d fills, %0d writebacks, %0d shootdowns, %0d misses answered", fills_seen, writebacks_seen,
+               shootdowns_seen, responses_total);
+      if (writebacks_seen < 16) fail("workload: too few writebacks for a mix");
+      check_counters("workload");
+    endtask
+
+    // HITS: PTE-CACHE HITS TO CACHED PAGES ON EVERY PORT
+    static task hit_stream(string figure);
+      int     hits_before;
+      int     walks_before;
+      int     hits_after;
+      int     walks_after;
+      int     waited;
+      longint span;
+      read_counter(REG_HITS, hits_before);
+      read_counter(REG_WALKS, walks_before);
+      response_cycles.delete();
+      port_gaps = 0;
+      record_responses = 1'b1;
+      generators(140);
+      waited = 0;
+      while (response_cycles.size() < 1025 && waited < 40000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (response_cycles.size() < 1025) begin
+        fail($sformatf("%s: only %0d responses", figure, response_cycles.size()));
+        return;
+      end
+      span = response_cycles[1024] - response_cycles[0];
+      $display("%s: a port had no miss to present in %0d port-cycles of the window", figure, port_gaps);
+      $display("FIGURE %s %0d", figure, span);
+      wait_quiet(40000);
+      record_responses = 1'b0;
+      read_counter(REG_HITS, hits_after);
+      read_counter(REG_WALKS, walks_after);
+      $display("%s: HITS +%0d, WALKS +%0d over %0d responses", figure, hits_after - hits_before,
+               walks_after - walks_before, response_cycles.size());
+      if (hits_after - hits_before + walks_after - walks_before < response_cycles.size())
+        fail($sformatf("%s: HITS and WALKS count fewer misses than were answered", figure));
+    endtask
+
+    static task test_hits();
+      logic [38:0] key;
+      longint      latency;
+      int          frames_seen [int];
+      watchdog_cycles = 140000;
+      model_speed(100, 2, 6, 100, 0, 100, 8, 1, 4);
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 64; j++) pool_add(c, add_page(c, hit_vpn(c, j), 1'b1), 1'b0);
+      end
+      set_tlb_size(32);
+      gen_write_pct = 0;
+      power_on();
+      sw_init(1024, 16, 64, 1'b1, 8'hFF);
+
+      generators(64);
+      wait_quiet(120000);
+      if (fills_seen != 512) fail($sformatf("hits: %0d fills for 512 pages", fills_seen));
+      foreach (fill_frames_in_order[i]) frames_seen[fill_frames_in_order[i]] = 1;
+      for (int f = 0; f < 512; f++) begin
+        if (!frames_seen.exists(f)) begin
+          fail($sformatf("hits: frame %0d was not among the first 512 filled (frames go in hand order)", f));
+          break;
+        end
+      end
+      generators(64);
+      wait_quiet(20000);
+      wait_still(60, 20000);
+
+      key = pool_key[0][pool_cursor[0]];
+      if (tlb_index.exists({3'd0, key})) fail("hits: lone-hit page is still in the TLB");
+      miss_start(0, key, 1'b0, 1'b0);
+      miss_wait(0, 2000);
+      latency = dir_rsp_cycle[0] - dir_accept[0];
+      $display("hits: lone hit answered %0d cycles after the handshake", latency);
+      $display("FIGURE hit_latency %0d", latency);
+      core_cycles(20);
+
+      hit_stream("hit_cycles");
+    endtask
+
+    // RATES: WALK-HEAVY ACCEPTANCE AND HITS ON SCATTERED FRAMES
+    static task test_rates();
+      int          perm [4096];
+      int          swap;
+      int          pick;
+      int          waited;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [35:0] page;
+      logic [35:0] vpn;
+      int          frame;
+      longint      span;
+      watchdog_cycles = 60000;
+      model_speed(100, 2, 6, 100, 0, 100, 8, 1, 4);
+      for (int i = 0; i < 4096; i++) perm[i] = i;
+      for (int i = 4095; i > 0; i--) begin
+        pick = rnd(i + 1);
+        swap = perm[i];
+        perm[i] = perm[pick];
+        perm[pick] = swap;
+      end
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 576; j++) pool_add(c, add_page(c, hit_vpn(c, j), 1'b1), 1'b0);
+      end
+      set_tlb_size(32);
+      gen_write_pct = 0;
+      power_on();
+      sw_init(8192, 16, 64, 1'b0, 8'hFF);
+
+      // Pages left cached by earlier operation: PTE with VC, reverse-map entry in memory, frame data. The first 512
+      // pages of each core sit in frames in hand order, the last 64 in scattered frames above them.
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 576; j++) begin
+          vpn = hit_vpn(c, j);
+          leaf = key_leaf(make_key(c, vpn));
+          page = leaf_page[leaf];
+          frame = j < 512 ? c * 512 + j : 4096 + perm[c * 64 + j - 512];
+          pte = pt_read(leaf);
+          pte[3] = 1'b1;
+          pte[47:12] = 36'(frame);
+          pt_mem[leaf] = pte;
+          pt_mem[RMAP_BASE + 45'(2 * frame)] = {1'b1, vpn[35:9], page};
+          pt_mem[RMAP_BASE + 45'(2 * frame + 1)] = {7'd0, 1'b0, 8'd0, 3'(c), leaf};
+          stop_mem[{1'b1, 16'd0, 20'(frame)}] = make_content(page, 19'd0);
+          frame_live[20'(frame)] = 1'b1;
+          frame_page[20'(frame)] = page;
+        end
+      end
+
+      // DR-9: every core steps through 512 cached pages of its own, so every miss walks
+      for (int c = 0; c < 8; c++) pool_size[c] = 512;
+      accept_cycles.delete();
+      record_accepts = 1'b1;
+      generators(48);
+      waited = 0;
+      while (accept_cycles.size() < 320 && waited < 20000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (accept_cycles.size() < 320) begin
+        fail($sformatf("rates: only %0d misses accepted in the walk-heavy stream", accept_cycles.size()));
+        return;
+      end
+      span = accept_cycles[319] - accept_cycles[64];
+      $display("rates: walk-heavy stream accepts 255 misses in %0d cycles (%0.3f a cycle)", span,
+               255.0 / real'(span));
+      $display("FIGURE walk_accepts_per_kcycle %0d", 255000 / span);
+      wait_quiet(30000);
+      record_accepts = 1'b0;
+
+      // DR-10: 512 PTE-cache hits on pages in scattered frames
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 64; j++) pool_key[c][j] = pool_key[c][512 + j];
+        pool_size[c] = 64;
+        pool_cursor[c] = 0;
+      end
+      generators(64);
+      wait_quiet(30000);
+      hit_stream("scattered_hit_cycles");
+    endtask
+
+    // Two fabric-register reads with the second address phase in the first data phase.
+    static task ahb_busy_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] rdata;
+      bit          error;
+      ahb_op_kind = 1;
+      ahb_transfer(1'b1, address, data, 3'd2, 1'b0, rdata, error);
+      ahb_op_kind = 0;
+      if (error) fail("BUSY transfer not answered with a zero-wait OKAY");
+    endtask
+
+    // Two fabric-register reads with the second address phase in the first data phase.
+    static task ahb_read_pair(logic [11:0] first, logic [11:0] second, output logic [31:0] data_first,
+                              output logic [31:0] data_second);
+      bit error;
+      ahb_op_second = second;
+      ahb_op_kind = 2;
+      ahb_transfer(1'b0, first, '0, 3'd2, 1'b0, data_first, error);
+      ahb_op_kind = 0;
+      data_second = ahb_op_rdata_second;
+      if (error) fail("pipelined read answered ERROR");
+    endtask
+
+    static task check_rw(logic [11:0] address, logic [31:0] mask, logic [31:0] restore);
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, 32'hFFFF_FFFF, mask, "read-write mask");
+      reg_write(address, 32'h0);
+      reg_expect(address, 32'hFFFF_FFFF, 32'h0, "read-write zero");
+      reg_write(address, restore);
+    endtask
+
+    static task test_regs();
+      logic [11:0] unmapped [12];
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [38:0] key;
+      logic [38:0] other;
+      logic [35:0] new_root;
+      logic [31:0] status;
+      int          value;
+      longint      release_cycle;
+      watchdog_cycles = 40000;
+      unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h134, 12'h13C, 12'h190, 12'h1DC, 12'h1E0,
+                   12'h200, 12'hFFC};
+      power_on();
+
+      // core domain held in reset: fabric registers answer, core registers give ERROR
+      core_rst_level = 1'b0;
+      core_cycles(8);
+      reg_expect(REG_ID, '1, 32'h0DCC_0100, "ID during core reset");
+      reg_expect(REG_STATUS, 32'h1, 32'h0, "STATUS during core reset");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      reg_expect(REG_IRQ_ENABLE, '1, 32'h1, "IRQ_ENABLE during core reset");
+      reg_expect_error(1'b0, REG_FRAME_COUNT, 3'd2, "core register during core reset");
+      reg_expect_error(1'b1, REG_CONTROL, 3'd2, "core register during core reset");
+      core_rst_level = 1'b1;
+      core_cycles(4);
+      wait_init();
+      reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS after core reset");
+      reg_expect(REG_IRQ_ENABLE, '1, 32'h1, "IRQ_ENABLE kept over a core reset");
+      reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after reset");
+      reg_expect(REG_WATER_MARKS, '1, 32'h0040_0010, "WATER_MARKS after reset");
+      reg_expect(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after reset");
+      reg_expect(REG_COMMAND_STATUS, '1, 32'h0, "COMMAND_STATUS after reset");
+      reg_expect(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after reset");
+      reg_expect(REG_ECC_LOG, '1, 32'h0, "ECC_LOG after reset");
+      for (logic [11:0] a = REG_HITS; a <= REG_CLEARS_DROPPED; a += 4) reg_expect(a, '1, 32'h0, "counter after reset");
+      for (int s = 0; s < 8; s++) begin
+        reg_expect(REG_ROOT_LO + 12'(8 * s), '1, 32'h0, "ROOT_LO after reset");
+        reg_expect(REG_ROOT_HI + 12'(8 * s), '1, 32'h0, "ROOT_HI after reset");
+      end
+
+      // masks of read-write registers
+      check_rw(REG_IRQ_ENABLE, 32'h1, 32'h0);
+      check_rw(REG_FRAME_COUNT, 32'h1F_FFFF, 32'h0);
+      check_rw(REG_CONTROL, 32'h1, 32'h0);
+      check_rw(REG_RMAP_BASE_LO, 32'hFFFF_FFFF, 32'h0);
+      check_rw(REG_RMAP_BASE_HI, 32'h1FFF, 32'h0);
+      check_rw(REG_WATER_MARKS, 32'h01FF_01FF, 32'h0040_0010);
+      check_rw(REG_INV_VPN_LO, 32'hFFFF_FFFF, 32'h0);
+      check_rw(REG_INV_VPN_HI, 32'h70F, 32'h0);
+      check_rw(REG_EVICT_FRAME, 32'hF_FFFF, 32'h0);
+      check_rw(REG_ROOT_LO + 12'h18, 32'hFFFF_FFFF, 32'h0);
+      check_rw(REG_ROOT_HI + 12'h18, 32'hF, 32'h0);
+
+      // read-only registers ignore writes
+      reg_write(REG_ID, 32'h1234_5678);
+      reg_expect(REG_ID, '1, 32'h0DCC_0100, "ID after a write");
+      reg_write(REG_STATUS, 32'h0);
+      reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS after a write");
+      reg_write(REG_INIT_STATUS, 32'h0);
+      reg_expect(REG_INIT_STATUS, 32'h1, 32'h1, "INIT_STATUS after a write");
+      reg_write(REG_ECC_LOG, 32'hFFFF_FFFF);
+      reg_expect(REG_ECC_LOG, '1, 32'h0, "ECC_LOG after a write");
+
+      // unmapped offsets and sizes other than 32 bits
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_write(REG_FRAME_COUNT, 32'h5);
+      foreach (unmapped[i]) begin
+        reg_expect_error(1'b0, unmapped[i], 3'd2, "unmapped read");
+        reg_expect_error(1'b1, unmapped[i], 3'd2, "unmapped write");
+      end
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        reg_expect_error(1'b0, REG_ID, 3'(size), "fabric read of a bad size");
+        reg_expect_error(1'b1, REG_IRQ_ENABLE, 3'(size), "fabric write of a bad size");
+        reg_expect_error(1'b1, REG_FRAME_COUNT, 3'(size), "core write of a bad size");
+      end
+      reg_expect(REG_IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE after refused writes");
+      reg_expect(REG_FRAME_COUNT, '1, 32'h5, "FRAME_COUNT after refused writes");
+      ahb_busy_write(REG_IRQ_ENABLE, 32'h1);
+      reg_expect(REG_IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE after a BUSY transfer");
+      ahb_read_pair(REG_ID, REG_STATUS, first, second);
+      if (first != 32'h0DCC_0100 || second[0] != 1'b1)
+        fail($sformatf("pipelined fabric reads gave %08h and %08h", first, second));
+
+      // counters count and clear on a write
+      key = add_nc_page(2, 36'h3_3301);
+      sw_init(8, 1, 2, 1'b1, 8'hFF);
+      miss(0, key, 1'b0);
+      miss(1, key, 1'b0);
+      read_counter(REG_WALKS, value);
+      if (value < 1) fail("WALKS did not count the walk");
+      read_counter(REG_HITS, value);
+      if (value < 1) fail("HITS did not count the PTE-cache hit");
+      reg_write(REG_WALKS, 32'h55);
+      reg_write(REG_HITS, 32'h0);
+      reg_expect(REG_WALKS, '1, 32'h0, "WALKS after a write");
+      reg_expect(REG_HITS, '1, 32'h0, "HITS after a write");
+
+      // a root commits on the ROOT_HI write only
+      key = add_nc_page(4, 36'h4_4402);
+      new_root = new_table() + 36'h1_0000_0000;
+      table_ppn[new_root] = 1'b1;
+      other = make_key(4, 36'h4_4402);
+      void'(map_page(new_root, 36'h4_4402, leaf_pte(new_nc_page(), 1'b1, 1'b1)));
+      reg_write(REG_ROOT_LO + 12'h20, new_root[31:0]);
+      miss_start(2, key, 1'b0, 1'b1);
+      miss_wait(2, 3000);
+      set_root(4, new_root);
+      invalidate_key(other);
+      miss_start(3, other, 1'b0, 1'b1);
+      miss_wait(3, 3000);
+
+      // evict-page command: a frame with no page, and a second command while busy
+      reg_write(REG_EVICT_FRAME, 32'h6);
+      reg_write(REG_INV_COMMAND, 32'd3);
+      wait_evict_done("evict of an empty frame");
+      reg_expect(REG_COMMAND_STATUS, 32'h3, 32'h2, "evict of an empty frame");
+      key = add_page(5, 36'h5_5503, 1'b1);
+      other = add_page(5, 36'h5_5604, 1'b1);
+      miss(4, key, 1'b1);
+      miss(5, other, 1'b1);
+      new_root = frame_of(key);
+      reg_write(REG_EVICT_FRAME, {12'd0, new_root[19:0]});
+      reg_write(REG_INV_COMMAND, 32'd3);
+      new_root = frame_of(other);
+      reg_write(REG_EVICT_FRAME, {12'd0, new_root[19:0]});
+      reg_write(REG_INV_COMMAND, 32'd3);
+      wait_evict_done("evict while busy");
+      if (frame_of(other) == '1) fail("an evict-page command issued while busy was carried out");
+      pt_mem[key_leaf(key)] = pt_read(key_leaf(key)) & ~64'h10;
+      set_inv_key(key);
+      reg_write(REG_INV_COMMAND, 32'd4);
+      miss(4, key, 1'b0);
+      wait_quiet(5000);
+    endtask
+
+    // RESETS OF EACH DOMAIN ALONE
+    static task stress_pools(int slots, int keys_per_slot);
+      logic [38:0] keys [8][64];
+      bit          writable;
+      int          choice;
+      logic [35:0] vpn;
+      for (int s = 0; s < slots; s++) begin
+        for (int k = 0; k < keys_per_slot; k++) begin
+          vpn = 36'h7_0000 + 36'(s * 'h10000) + 36'((k / 4) * 'h100) + 36'((k % 4) * 'h40 + (k / 16));
+          choice = rnd(20);
+          if (choice < 14) keys[s][k] = add_page(s, vpn, choice < 12);
+          else if (choice < 17) keys[s][k] = add_nc_page(s, vpn);
+          else if (choice < 19) begin
+            void'(map_page(root_sw[s], vpn, leaf_pte(new_data_page(), 1'b1, 1'b0) & ~64'h1));
+            keys[s][k] = make_key(s, vpn);
+          end else keys[s][k] = make_key(s, vpn | 36'h8_0000_0000);
+        end
+      end
+      for (int c = 0; c < 8; c++) begin
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        for (int k = 0; k < keys_per_slot; k++) begin
+          if ((k + c) % 3 != 0) pool_add(c, keys[(c / 2) % slots][(k + 5 * c) % keys_per_slot], 1'b0);
+        end
+      end
+    endtask
+
+    static task core_reset_pulse(int length);
+      logic [35:0] roots [8];
+      logic [31:0] data;
+      longint      released;
+      core_rst_level = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        roots[s] = root_sw[s];
+        root_sw[s] = '0;
+      end
+      fork
+        core_cycles(length);
+        begin
+          logic [31:0] data;
+          bit          error;
+          core_cycles(8);
+          reg_expect(REG_ID, '1, 32'h0DCC_0100, "ID during core reset");
+          reg_expect(REG_STATUS, 32'h1, 32'h0, "STATUS during core reset");
+          reg_expect_error(1'b0, REG_HITS, 3'd2, "core register during core reset");
+          reg_expect_error(1'b1, REG_CONTROL, 3'd2, "core register during core reset");
+          if (fab_irq) fail("fab_irq still high during core reset");
+        end
+      join
+      clear_block_state_in_tables();
+      miss_start(0, make_key(0, RESET_VPN), 1'b0, 1'b1);
+      released = cycle;
+      core_rst_level = 1'b1;
+      core_cycles(1);
+      wait_core_status();
+      reg_read(REG_INIT_STATUS, data);
+      if (data[0]) fail($sformatf("INIT_STATUS high %0d cycles after the core reset, before the tag memories are cleared",
+                                  cycle - released));
+      miss_wait(0, 3000);
+      $display("resets: first miss after core reset accepted at edge %0d and answered at edge %0d after the release",
+               dir_accept[0] - released, dir_rsp_cycle[0] - released);
+      if (dir_rsp_cycle[0] - released < 256) fail("a miss was answered before the tag memories were cleared");
+      reg_expect(REG_INIT_STATUS, 32'h1, 32'h1, "INIT_STATUS after the tag clear");
+      for (int s = 0; s < 8; s++) root_sw[s] = roots[s];
+    endtask
+
+    static task test_resets();
+      logic [38:0] key;
+      logic [35:0] page;
+      logic [31:0] data;
+      logic [31:0] marks;
+      bit          error;
+      longint      answered_before;
+      int          value;
+      watchdog_cycles = 70000;
+      model_speed(80, 1, 20, 70, 10, 70, 40, 0, 20);
+      stress_pools(4, 24);
+      set_tlb_size(4);
+      gen_write_pct = 40;
+      gen_idle_pct = 30;
+      key = add_page(6, 36'h6_6601, 1'b1);
+      page = leaf_page[key_leaf(key)];
+      power_on();
+      sw_init(16, 2, 6, 1'b1, 8'hFF);
+
+      // raise fab_irq with a poisoned fill
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      inject(1'b0, page, 9, 1, 3, 17);
+      miss(7, key, 1'b0);
+      core_cycles(20);
+      if (!fab_irq) fail("resets: fab_irq not raised by a poisoned fill");
+
+      // core domain reset in mid-traffic
+      generators(-1);
+      core_cycles(3000);
+      answered_before = responses_total;
+      $display("resets: core reset at cycle %0d with %0d misses in flight", cycle, inflight_total);
+      stop_generators();
+      core_reset_pulse(60);
+      reg_expect(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after core reset");
+      reg_expect(REG_FILLS, '1, 32'h0, "FILLS after core reset");
+      fills_seen = 0;
+      writebacks_seen = 0;
+      shootdowns_seen = 0;
+      sw_init(16, 2, 6, 1'b1, 8'hFF);
+      generators(-1);
+      core_cycles(3000);
+
+      // fabric domain reset in mid-traffic, with a core-register write crossing
+      reg_read(REG_WATER_MARKS, marks);
+      fork
+        begin
+          ahb_transfer(1'b1, REG_WATER_MARKS, 32'h0005_0001, 3'd2, 1'b0, data, error);
+        end
+        begin
+          repeat (4) @(posedge fab_clk);
+          fab_rst_level = 1'b0;
+        end
+      join
+      answered_before = responses_total;
+      ahb_transfer(1'b1, REG_IRQ_ENABLE, 32'h1, 3'd2, 1'b0, data, error);
+      repeat (200) @(posedge fab_clk);
+      fab_rst_level = 1'b1;
+      repeat (2) @(posedge fab_clk);
+      ahb_transfer(1'b0, REG_ID, '0, 3'd2, 1'b1, data, error);
+      if (error || data != 32'h0DCC_0100)
+        fail($sformatf("resets: first access after fabric reset read %08h resp %0d", data, error));
+      if (responses_total == answered_before) fail("resets: no miss answered while the fabric domain was in reset");
+      @(negedge core_clk);
+      reg_expect(REG_IRQ_ENABLE, '1, 32'h0, "IRQ_ENABLE after fabric reset");
+      reg_read(REG_WATER_MARKS, data);
+      if (data != marks && data != 32'h0005_0001)
+        fail($sformatf("resets: WATER_MARKS reads %08h after an abandoned write", data));
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd6, 7'd0, 9'd2});
+      reg_expect(REG_FRAME_COUNT, '1, 32'd16, "FRAME_COUNT after fabric reset");
+
+      // fabric reset again; a core-register access in its first cycle
+      @(posedge fab_clk);
+      fab_rst_level = 1'b0;
+      repeat (5) @(posedge fab_clk);
+      fab_rst_level = 1'b1;
+      repeat (2) @(posedge fab_clk);
+      ahb_transfer(1'b0, REG_FRAME_COUNT, '0, 3'd2, 1'b1, data, error);
+      if (error || data != 32'd16)
+        fail($sformatf("resets: core register read in the first cycle after fabric reset gave %08h resp %0d", data,
+                       error));
+      @(negedge core_clk);
+      core_cycles(1000);
+
+      // core reset again with the shootdown and memory ports busy
+      for (int i = 0; i < 5000 && sd_wait_mask == 0 && !rs_active; i++) core_cycles(1);
+      stop_generators();
+      $display("resets: second core reset at cycle %0d with %0d misses in flight", cycle, inflight_total);
+      core_reset_pulse(12);
+      sw_init(16, 2, 6, 1'b1, 8'hFF);
+      fills_seen = 0;
+      writebacks_seen = 0;
+      shootdowns_seen = 0;
+      generators(30);
+      wait_quiet(40000);
+      wait_still(300, 20000);
+      check_counters("resets");
+    endtask
+
+    // SEC-DED ON THE FILL AND WRITEBACK STREAMS
+    static task expect_log(logic [19:0] page, int beat, logic [3:0] lanes, bit writeback, string what);
+      logic [31:0] expected;
+      int          waited;
+      expected = {writeback, lanes, 7'(beat), page};
+      reg_expect(REG_ECC_LOG, '1, expected, what);
+      reg_expect(REG_IRQ_STATUS, '1, 32'h1, what);
+      waited = 0;
+      while (!fab_irq && waited < 40) begin
+        @(posedge fab_clk);
+        waited++;
+      end
+      if (!fab_irq) fail($sformatf("%s: fab_irq not raised", what));
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      reg_expect(REG_IRQ_STATUS, '1, 32'h0, {what, ", cleared"});
+      repeat (6) @(posedge fab_clk);
+      if (fab_irq) fail($sformatf("%s: fab_irq still high after IRQ_STATUS was cleared", what));
+      @(negedge core_clk);
+    endtask
+
+    static task test_ecc();
+      logic [38:0] keys [10];
+      logic [35:0] pages [10];
+      logic [38:0] carrier;
+      logic [35:0] frame;
+      logic [31:0] data;
+      int          corrected;
+      int          poisoned;
+      int          value;
+      longint      release_cycle;
+      watchdog_cycles = 50000;
+      model_speed(90, 1, 10, 80, 10, 80, 30, 1, 10);
+      for (int i = 0; i < 10; i++) begin
+        keys[i] = add_page(1, 36'h1_1100 + 36'(i * 'h101), 1'b1);
+        pages[i] = leaf_page[key_leaf(keys[i])];
+      end
+      carrier = add_nc_page(1, 36'h1_9000);
+      power_on();
+      sw_init(32, 4, 8, 1'b1, 8'hFF);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      read_counter(REG_ECC_CORRECTED, corrected);
+      read_counter(REG_ECC_POISONED, poisoned);
+
+      // single-bit errors in data and check bits are corrected
+      inject(1'b0, pages[0], 0, 0, 0, -1);
+      inject(1'b0, pages[0], 1, 1, 63, -1);
+      inject(1'b0, pages[0], 64, 2, 64, -1);
+      inject(1'b0, pages[0], 65, 3, 71, -1);
+      inject(1'b0, pages[0], 127, 3, 30, -1);
+      inject(1'b0, pages[0], 100, 2, 70, -1);
+      miss(1, keys[0], 1'b0);
+      read_counter(REG_ECC_CORRECTED, value);
+      if (value - corrected != 6) fail($sformatf("ecc: ECC_CORRECTED rose by %0d for 6 single-bit errors", value - corrected));
+      corrected = value;
+      reg_expect(REG_IRQ_STATUS, '1, 32'h0, "ecc: single-bit errors");
+      if (fab_irq) fail("ecc: fab_irq raised by corrected errors");
+
+      // double-bit error in a fill: beat 100, lane 2
+      inject(1'b0, pages[1], 100, 2, 5, 40);
+      miss(2, keys[1], 1'b0);
+      frame = frame_of(keys[1]);
+      expect_log(frame[19:0], 100, 4'b0100, 1'b0, "ecc: fill with a double-bit error");
+
+      // poison on several data words: other lanes, beats, bit pairs, and three lanes of one beat
+      inject(1'b0, pages[2], 0, 0, 0, 1);
+      miss(3, keys[2], 1'b0);
+      frame = frame_of(keys[2]);
+      expect_log(frame[19:0], 0, 4'b0001, 1'b0, "ecc: double error in data bits 0 and 1");
+      inject(1'b0, pages[3], 127, 3, 62, 71);
+      miss(3, keys[3], 1'b1);
+      frame = frame_of(keys[3]);
+      expect_log(frame[19:0], 127, 4'b1000, 1'b0, "ecc: double error in a data and a check bit");
+      inject(1'b0, pages[4], 57, 1, 64, 65);
+      miss(4, keys[4], 1'b0);
+      frame = frame_of(keys[4]);
+      expect_log(frame[19:0], 57, 4'b0010, 1'b0, "ecc: double error in check bits 0 and 1");
+      inject(1'b0, pages[5], 33, 0, 10, 20);
+      inject(1'b0, pages[5], 33, 1, 30, 50);
+      inject(1'b0, pages[5], 33, 3, 7, 66);
+      miss(5, keys[5], 1'b0);
+      frame = frame_of(keys[5]);
+      expect_log(frame[19:0], 33, 4'b1011, 1'b0, "ecc: double errors in three lanes of one beat");
+      read_counter(REG_ECC_POISONED, value);
+      if (value - poisoned != 7) fail($sformatf("ecc: ECC_POISONED rose by %0d for 7 poisoned lanes", value - poisoned));
+      poisoned = value;
+
+      // double-bit error in a writeback, then the poisoned page filled again
+      miss(6, keys[6], 1'b1);
+      frame = frame_of(keys[6]);
+      forget(6, keys[6], carrier);
+      inject(1'b1, frame, 17, 0, 3, 60);
+      inject(1'b1, frame, 90, 2, 12, -1);
+      change_cached_pte(keys[6], leaf_pte(pages[6], 1'b1, 1'b0), release_cycle);
+      expect_log(pages[6][19:0], 17, 4'b0001, 1'b1, "ecc: writeback with a double-bit error");
+      if (!writebacks_of.exists(pages[6])) fail("ecc: the dirty page was not written back");
+      miss(7, keys[6], 1'b0);
+      frame = frame_of(keys[6]);
+      expect_log(frame[19:0], 17, 4'b0001, 1'b0, "ecc: refill of a poisoned page");
+      read_counter(REG_ECC_CORRECTED, value);
+      if (value - corrected != 1) fail($sformatf("ecc: ECC_CORRECTED rose by %0d for 1 writeback error", value - corrected));
+
+      // the interrupt follows IRQ_ENABLE
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      inject(1'b0, pages[7], 2, 2, 44, 45);
+      miss(1, keys[7], 1'b0);
+      reg_expect(REG_IRQ_STATUS, '1, 32'h1, "ecc: status with the interrupt disabled");
+      repeat (8) @(posedge fab_clk);
+      if (fab_irq) fail("ecc: fab_irq high with IRQ_ENABLE clear");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      repeat (8) @(posedge fab_clk);
+      if (!fab_irq) fail("ecc: fab_irq low with IRQ_STATUS and IRQ_ENABLE set");
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      wait_quiet(10000);
+    endtask
+
+    // DR-1: AN ANSWER NAMING F IN FLIGHT WHILE F IS EVICTED
+    static task test_evict_race();
+      localparam int OFFSETS = 36;
+      logic [38:0] keys [OFFSETS];
+      logic [38:0] carriers [8];
+      logic [35:0] frame;
+      logic [35:0] page;
+      longint      command_cycle;
+      longint      release_cycle;
+      int          early;
+      int          late;
+      int          shot;
+      watchdog_cycles = 70000;
+      model_speed(100, 3, 3, 100, 0, 100, 8, 2, 12);
+      for (int d = 0; d < OFFSETS; d++) keys[d] = add_page(3, 36'h3_0000 + 36'(d * 'h103), 1'b1);
+      for (int c = 0; c < 8; c++) carriers[c] = add_nc_page(3, 36'h3_F000 + 36'(c));
+      set_tlb_size(4);
+      power_on();
+      sw_init(64, 4, 8, 1'b1, 8'hFF);
+      early = 0;
+      late = 0;
+      shot = 0;
+
+      for (int d = 0; d < OFFSETS; d++) begin
+        miss(0, keys[d], 1'b1);
+        frame = frame_of(keys[d]);
+        page = leaf_page[key_leaf(keys[d])];
+        forget(0, keys[d], carriers[0]);
+        core_cycles(20);
+        reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
+        command_cycle = cycle;
+        fork
+          reg_write(REG_INV_COMMAND, 32'd3);
+          begin
+            core_cycles(d);
+            miss_start(3, keys[d], 1'b0, 1'b0);
+            core_cycles(1 + d % 3);
+            miss_start(5, keys[d], 1'b0, 1'b0);
+          end
+        join
+        wait_evict_done("DR-1");
+        if (!writebacks_of.exists(page)) fail($sformatf("DR-1 offset %0d: dirty page not written back", d));
+        pt_mem[key_leaf(keys[d])] = leaf_pte(page, 1'b1, 1'b0);
+        refresh_inflight();
+        release_cycle = cycle;
+        set_inv_key(keys[d]);
+        reg_write(REG_INV_COMMAND, 32'd4);
+        miss_wait(3, 5000);
+        miss_wait(5, 5000);
+        if (dir_pfn[3] == frame && dir_rsp_cycle[3] < release_cycle) early++;
+        else late++;
+        if (shootdowns_of.exists(frame[19:0])) begin
+          shot++;
+          shootdowns_of.delete(frame[19:0]);
+        end
+        $display("DR-1 offset %0d: core 3 answered %0d cycles after the command with frame %0h (evicted %0h)%s", d,
+                 dir_rsp_cycle[3] - command_cycle, dir_pfn[3], frame,
+                 dir_rsp_cycle[3] > release_cycle ? ", after the release" : "");
+        forget(3, keys[d], carriers[3]);
+        forget(5, keys[d], carriers[5]);
+      end
+      $display("DR-1: %0d answers left before the lock, %0d waited for the release, %0d shootdowns", early, late, shot);
+      if (early == 0 || late == 0) fail("DR-1: the sweep did not cover both sides of the lock");
+      wait_quiet(10000);
+    endtask
+
+    // DR-2, SLOT REUSE AND PTE CHANGES
+    static task held_leaf_miss(int core, logic [38:0] key, int slot, bit strict);
+      int waited;
+      hold_on[slot] = 1'b1;
+      hold_addr[slot] = key_leaf(key);
+      hold_hits[slot] = 0;
+      miss_start(core, key, 1'b0, strict);
+      waited = 0;
+      while (hold_hits[slot] == 0 && waited < 4000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (hold_hits[slot] == 0) fail($sformatf("leaf read of %0d:%0h never came", key[38:36], key[35:0]));
+    endtask
+
+    static task test_stale();
+      logic [38:0] v;
+      logic [38:0] others [6];
+      logic [38:0] carrier;
+      logic [35:0] frame;
+      logic [35:0] page;
+      logic [35:0] root_a;
+      logic [35:0] root_b;
+      logic [44:0] leaf_a;
+      logic [38:0] moved;
+      longint      release_cycle;
+      longint      command_cycle;
+      int          hits_before;
+      int          hits_after;
+      int          writebacks;
+      watchdog_cycles = 90000;
+      model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
+      set_tlb_size(8);
+      carrier = add_nc_page(7, 36'h7_7000);
+      power_on();
+      sw_init(4, 1, 1, 1'b1, 8'hFF);
+
+      // DR-2: an evict-page command during an outstanding leaf read, the response released before and after command 4
+      for (int variant = 0; variant < 2; variant++) begin
+        v = add_page(1, 36'h1_2000 + 36'(variant), 1'b1);
+        page = leaf_page[key_leaf(v)];
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        forget(0, v, carrier);
+        invalidate_key(v);
+        held_leaf_miss(1, v, 0, 1'b0);
+        reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
+        reg_write(REG_INV_COMMAND, 32'd3);
+        wait_evict_done("DR-2 evict page");
+        if (variant == 0) begin
+          pt_release(0);
+          core_cycles(40);
+          if (!dir_busy[1]) fail("DR-2: a miss on an evict-page lock was answered before command 4");
+        end
+        pt_mem[key_leaf(v)] = leaf_pte(page, 1'b1, 1'b0);
+        refresh_inflight();
+        set_inv_key(v);
+        reg_write(REG_INV_COMMAND, 32'd4);
+        if (variant == 1) begin
+          core_cycles(30);
+          pt_release(0);
+        end
+        miss_wait(1, 5000);
+        forget(1, v, carrier);
+      end
+
+      // DR-2: the background evictor takes the frame during the leaf read, and the frame is reused
+      restart(4, 1, 1, 1'b1);
+      v = add_page(1, 36'h1_3000, 1'b1);
+      for (int i = 0; i < 4; i++) others[i] = add_page(2, 36'h2_3000 + 36'(i * 'h11), 1'b1);
+      miss(0, v, 1'b1);
+      frame = frame_of(v);
+      forget(0, v, carrier);
+      invalidate_key(v);
+      held_leaf_miss(1, v, 0, 1'b0);
+      writebacks = writebacks_seen;
+      for (int i = 0; i < 4; i++) miss(2 + i, others[i], 1'b0);
+      if (writebacks_seen == writebacks) $display("DR-2: note: the evictor did not write the held page back");
+      if (frame_live.exists(frame[19:0]) && frame_live[frame[19:0]] && frame_page[frame[19:0]] != page)
+        $display("DR-2: frame %0h now holds page %0h; releasing the stale leaf read", frame, frame_page[frame[19:0]]);
+      pt_release(0);
+      miss_wait(1, 20000);
+
+      // DR-2: an invalidate and a root write during outstanding leaf reads
+      restart(4, 1, 1, 1'b1);
+      v = add_nc_page(2, 36'h2_4000);
+      held_leaf_miss(3, v, 1, 1'b1);
+      pt_mem[key_leaf(v)] = leaf_pte(new_nc_page(), 1'b1, 1'b1);
+      refresh_inflight();
+      invalidate_key(v);
+      pt_release(1);
+      miss_wait(3, 3000);
+      miss_start(4, v, 1'b0, 1'b1);
+      miss_wait(4, 3000);
+
+      v = add_nc_page(6, 36'h6_4000);
+      root_b = new_table();
+      void'(map_page(root_b, 36'h6_4000, leaf_pte(new_nc_page(), 1'b1, 1'b1)));
+      held_leaf_miss(3, v, 1, 1'b1);
+      root_old[6] = root_sw[6];
+      root_sw[6] = root_b;
+      refresh_inflight();
+      reg_write(REG_ROOT_LO + 12'h30, root_b[31:0]);
+      reg_write(REG_ROOT_HI + 12'h30, {28'd0, root_b[35:32]});
+      pt_release(1);
+      miss_wait(3, 3000);
+      miss_start(4, v, 1'b0, 1'b1);
+      miss_wait(4, 3000);
+
+      // slot reuse: B takes slot 3 from A; evicting A's frame must leave B's PTE-cache entry alone
+      restart(4, 1, 1, 1'b1);
+      root_a = root_sw[3];
+      v = add_page(3, 36'h3_5000, 1'b1);
+      leaf_a = key_leaf(v);
+      miss(0, v, 1'b1);
+      frame = frame_of(v);
+      forget(0, v, carrier);
+      root_b = new_table();
+      leaf_key[map_page(root_b, 36'h3_5000, leaf_pte(new_data_page(), 1'b1, 1'b0))] = v;
+      leaf_key.delete(leaf_a);
+      set_root(3, root_b);
+      reg_write(REG_INV_COMMAND, 32'd2);
+      miss(1, v, 1'b0);
+      // the evictor takes A's frame, the only one no TLB holds, once two more pages need frames
+      for (int i = 0; i < 2; i++) others[i] = add_page(4, 36'h4_5000 + 36'(i * 'h13), 1'b1);
+      for (int i = 0; i < 2; i++) miss(2 + i, others[i], 1'b0);
+      core_cycles(200);
+      if (pt_read(leaf_a) & 64'h18) fail($sformatf("slot reuse: A's frame %0h was not evicted", frame));
+      read_counter(REG_HITS, hits_before);
+      miss_start(4, v, 1'b0, 1'b1);
+      miss_wait(4, 3000);
+      read_counter(REG_HITS, hits_after);
+      if (hits_after != hits_before + 1)
+        fail("slot reuse: B's miss after the eviction of A's frame was not a PTE-cache hit");
+
+      // slot reuse, converse: A runs in slot 5 and its entry {5, v} names A's frame, which the evictor then reuses
+      restart(4, 1, 1, 1'b1);
+      for (int i = 0; i < 4; i++) others[i] = add_page(4, 36'h4_6000 + 36'(i * 'h13), 1'b1);
+      root_sw[3] = root_a;
+      set_root(3, root_a);
+      leaf_key[leaf_a] = v;
+      pt_mem[leaf_a] = leaf_pte(leaf_page[leaf_a], 1'b1, 1'b0);
+      miss(0, v, 1'b0);
+      frame = frame_of(v);
+      forget(0, v, carrier);
+      set_root(5, root_a);
+      set_root(3, root_b);
+      reg_write(REG_INV_COMMAND, 32'd2);
+      moved = make_key(5, 36'h3_5000);
+      leaf_key[leaf_a] = moved;
+      miss(0, moved, 1'b0);
+      if (dir_pfn[0] != frame) $display("slot reuse: note: A's miss in slot 5 got frame %0h, not %0h", dir_pfn[0], frame);
+      forget(0, moved, carrier);
+      for (int i = 0; i < 4; i++) miss(2 + i, others[i], 1'b0);
+      if (!(frame_live.exists(frame[19:0]) && frame_live[frame[19:0]] && frame_page[frame[19:0]] != leaf_page[leaf_a]))
+        $display("slot reuse: note: frame %0h was not reused by another page", frame);
+      miss_start(0, moved, 1'b0, 1'b1);
+      miss_wait(0, 20000);
+
+      // changing the PTE of a cached page: written back, misses wait for command 4, new owner not overwritten
+      restart(4, 1, 1, 1'b1);
+      v = add_page(1, 36'h1_7000, 1'b1);
+      others[0] = add_page(2, 36'h2_7000, 1'b1);
+      page = leaf_page[key_leaf(v)];
+      miss(0, v, 1'b1);
+      frame = frame_of(v);
+      writebacks = writebacks_of.exists(page) ? writebacks_of[page] : 0;
+      reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
+      reg_write(REG_INV_COMMAND, 32'd3);
+      miss_start(1, v, 1'b0, 1'b1);
+      wait_evict_done("PTE change");
+      if (!writebacks_of.exists(page) || writebacks_of[page] == writebacks)
+        fail("PTE change: the old page was not written back");
+      pt_mem[key_leaf(v)] = leaf_pte(new_data_page(), 1'b1, 1'b0);
+      leaf_page[key_leaf(v)] = pt_read(key_leaf(v)) >> 12;
+      leaf_page[key_leaf(others[0])] = page;
+      pt_mem[key_leaf(others[0])] = leaf_pte(page, 1'b1, 1'b0);
+      refresh_inflight();
+      core_cycles(40);
+      if (!dir_busy[1]) fail("PTE change: a miss was answered before command 4");
+      command_cycle = cycle;
+      set_inv_key(v);
+      reg_write(REG_INV_COMMAND, 32'd4);
+      miss_wait(1, 5000);
+      if (dir_rsp_cycle[1] < command_cycle) fail("PTE change: miss answered before command 4");
+      miss(2, others[0], 1'b1);
+      miss(3, others[0], 1'b0);
+      for (int i = 1; i < 4; i++) begin
+        others[i] = add_page(4, 36'h4_7000 + 36'(i), 1'b1);
+        miss(4 + i, others[i], 1'b1);
+      end
+      wait_quiet(10000);
+      wait_still(200, 10000);
+
+      // memory ordering: writes reach the stop's array late, and a refill right after a writeback must wait for it
+      stop_commit_max = 400;
+      writebacks = stop_ordered_cycles;
+      v = add_page(1, 36'h1_8000, 1'b1);
+      page = leaf_page[key_leaf(v)];
+      for (int round = 0; round < 3; round++) begin
+        miss(0, v, 1'b1);
+        change_cached_pte(v, leaf_pte(page, 1'b1, 1'b0), release_cycle);
+        miss(1, v, 1'b0);
+        forget(1, v, carrier);
+      end
+      if (stop_ordered_cycles == writebacks) fail("memory ordering: no read ever waited behind a delayed write");
+      $display("memory ordering: reads waited %0d cycles behind delayed writes", stop_ordered_cycles - writebacks);
+      stop_commit_max = 8;
+      wait_quiet(10000);
+    endtask
+
+    // DR-4: TWO WALKS INTO ONE PTE-CACHE SET, AND A PTE UPDATE AFTER A FILL
+    static task test_ptecache();
+      logic [38:0] p;
+      logic [38:0] q;
+      logic [38:0] x;
+      logic [38:0] y;
+      logic [38:0] z;
+      logic [38:0] c_key;
+      logic [38:0] carrier;
+      logic [35:0] frame;
+      int          hits_before;
+      int          hits_after;
+      int          order;
+      int          gap;
+      longint      release_cycle;
+      watchdog_cycles = 60000;
+      model_speed(100, 2, 5, 100, 0, 100, 8, 1, 6);
+      set_tlb_size(8);
+      carrier = add_nc_page(7, 36'h7_7700);
+      power_on();
+      sw_init(16, 2, 4, 1'b1, 8'hFF);
+
+      for (int trial = 0; trial < 14; trial++) begin
+        order = trial / 7;
+        gap = trial % 7;
+        p = add_nc_page(2, 36'h1_0000 | 36'(trial + 'h40));
+        q = add_nc_page(2, 36'h2_0000 | 36'(trial + 'h40));
+        x = add_nc_page(2, 36'h3_0000 | 36'(trial + 'h40));
+        y = add_nc_page(2, 36'h4_0000 | 36'(trial + 'h40));
+        miss(0, p, 1'b0);
+        miss(0, q, 1'b0);
+        held_leaf_miss(1, x, 0, 1'b1);
+        held_leaf_miss(2, y, 1, 1'b1);
+        pt_release(order);
+        core_cycles(gap);
+        pt_release(1 - order);
+        miss_wait(1, 2000);
+        miss_wait(2, 2000);
+        read_counter(REG_HITS, hits_before);
+        miss_start(3, x, 1'b0, 1'b1);
+        miss_start(4, y, 1'b0, 1'b1);
+        miss_wait(3, 2000);
+        miss_wait(4, 2000);
+        read_counter(REG_HITS, hits_after);
+        if (hits_after != hits_before + 2)
+          fail($sformatf("DR-4 trial %0d: %0d of the two filled walks hit afterwards", trial, hits_after - hits_before));
+        miss_start(5, p, 1'b0, 1'b1);
+        miss_start(6, q, 1'b0, 1'b1);
+        miss_wait(5, 2000);
+        miss_wait(6, 2000);
+      end
+
+      // a PTE update (eviction) after two walk fills took the cached page's way, then the same with the walk
+      // fill landing at offsets around the evict-page command
+      for (int trial = 0; trial < 12; trial++) begin
+        c_key = add_page(2, 36'h5_0000 | 36'(trial + 'h80), 1'b1);
+        y = add_nc_page(2, 36'h6_0000 | 36'(trial + 'h80));
+        z = add_nc_page(2, 36'h7_0000 | 36'(trial + 'h80));
+        miss(0, c_key, 1'b1);
+        frame = frame_of(c_key);
+        forget(0, c_key, carrier);
+        miss(1, y, 1'b0);
+        if (trial == 0) begin
+          miss(2, z, 1'b0);
+          change_cached_pte(c_key, leaf_pte(leaf_page[key_leaf(c_key)], 1'b1, 1'b0), release_cycle);
+        end else begin
+          held_leaf_miss(2, z, 2, 1'b1);
+          reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
+          fork
+            reg_write(REG_INV_COMMAND, 32'd3);
+            begin
+              core_cycles(3 * trial);
+              pt_release(2);
+            end
+          join
+          miss_wait(2, 3000);
+          wait_evict_done("DR-4 update");
+          pt_mem[key_leaf(c_key)] = leaf_pte(leaf_page[key_leaf(c_key)], 1'b1, 1'b0);
+          set_inv_key(c_key);
+          reg_write(REG_INV_COMMAND, 32'd4);
+        end
+        read_counter(REG_HITS, hits_before);
+        miss_start(3, y, 1'b0, 1'b1);
+        miss_start(4, z, 1'b0, 1'b1);
+        miss_wait(3, 2000);
+        miss_wait(4, 2000);
+        read_counter(REG_HITS, hits_after);
+        if (hits_after != hits_before + 2)
+          fail($sformatf("DR-4 update trial %0d: %0d of two entries hit after the eviction", trial,
+                         hits_after - hits_before));
+        miss_start(5, c_key, 1'b0, 1'b1);
+        miss_wait(5, 5000);
+        for (int k = 1; k < 6; k++) begin
+          if (k != 0) tlb_drop_key(k, y, 1'b1);
+          tlb_drop_key(k, z, 1'b1);
+          tlb_drop_key(k, c_key, 1'b1);
+        end
+      end
+      wait_quiet(10000);
+    endtask
+
+    // DR-8 AND RESIDENCE SET AGAINST A QUEUED CLEAR
+    static task test_forced();
+      logic [38:0] keys [8][3];
+      logic [38:0] v;
+      logic [38:0] fillers [8];
+      logic [38:0] busy_keys [8][8];
+      logic [35:0] frame;
+      logic [35:0] busy_frame;
+      int          shootdowns;
+      int          count;
+      longint      release_cycle;
+      watchdog_cycles = 90000;
+      model_speed(100, 2, 8, 100, 5, 90, 20, 5, 60);
+      for (int c = 0; c < 8; c++) begin
+        for (int k = 0; k < 3; k++) keys[c][k] = add_page(c, 36'h8_0000 + 36'(c * 'h100 + k * 'h7), 1'b1);
+      end
+      set_tlb_size(64);
+      notices_on = 1'b0;
+      power_on();
+      sw_init(8, 1, 2, 1'b1, 8'hFF);
+
+      // acknowledgments with no shootdown outstanding are ignored
+      spurious_ack = 8'hFF;
+      core_cycles(4);
+
+      // every frame held by a TLB: evictions go through shootdowns and acknowledgments
+      for (int k = 0; k < 3; k++) begin
+        for (int c = 0; c < 8; c++) miss_start(c, keys[c][k], k != 1, 1'b0);
+        for (int c = 0; c < 8; c++) miss_wait(c, 30000);
+      end
+      ack_min = 250;
+      ack_max = 300;
+      for (int c = 0; c < 8; c++) miss_start(c, keys[c][0], 1'b0, 1'b0);
+      for (int c = 0; c < 8; c++) miss_wait(c, 60000);
+      ack_min = 5;
+      ack_max = 60;
+      wait_quiet(20000);
+      wait_still(300, 20000);
+      read_counter(REG_SHOOTDOWNS, shootdowns);
+      $display("DR-8: %0d shootdowns for %0d fills in 8 frames", shootdowns_seen, fills_seen);
+      if (shootdowns_seen < 8) fail("DR-8: evictions of held frames did not use shootdowns");
+      check_counters("DR-8");
+
+      // a clear queued behind a busy bank must not erase the newer residence set
+      restart(64, 16, 32, 1'b1);
+      notices_on = 1'b1;
+      set_tlb_size(4);
+      model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+      v = add_page(0, 36'h9_0000, 1'b1);
+      for (int c = 0; c < 8; c++) fillers[c] = add_nc_page(c, 36'h9_F000 + 36'(c));
+      for (int c = 1; c < 8; c++) begin
+        for (int k = 0; k < 8; k++) busy_keys[c][k] = add_page(c, 36'hA_0000 + 36'(c * 'h100 + k * 'h9), 1'b1);
+      end
+      for (int c = 1; c < 8; c++) begin
+        for (int k = 0; k < 8; k++) miss(c, busy_keys[c][k], 1'b0);
+      end
+      count = 0;
+      for (int trial = 0; trial < 12; trial++) begin
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        for (int c = 1; c < 8; c++) begin
+          pool_size[c] = 0;
+          pool_cursor[c] = 0;
+          for (int k = 0; k < 8; k++) begin
+            busy_frame = frame_of(busy_keys[c][k]);
+            if (busy_frame != '1 && busy_frame[0] == frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
+          end
+          gen_budget[c] = -1;
+          gen_on[c] = pool_size[c] > 0;
+        end
+        pool_size[0] = 1;
+        pool_cursor[0] = 0;
+        pool_key[0][0] = fillers[0];
+        core_cycles(60);
+        tlb_drop_key(0, v, 1'b1);
+        gen_budget[0] = 1;
+        gen_on[0] = 1'b1;
+        core_cycles(trial);
+        miss_start(0, v, 1'b0, 1'b0);
+        miss_wait(0, 3000);
+        gen_on[0] = 1'b0;
+        tlb_drop_key(0, fillers[0], 1'b0);
+        core_cycles(40);
+        for (int c = 1; c < 8; c++) gen_on[c] = 1'b0;
+        wait_quiet(5000);
+        if (!tlb_index.exists({3'd0, v})) fail("case 4: core 0 does not hold the page after its miss");
+        shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
+        change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
+        if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0] ||
+            (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
+          fail($sformatf("case 4 trial %0d: frame %0h evicted without a shootdown to core 0", trial, frame));
+        else count++;
+      end
+      $display("case 4: %0d of 12 evictions shot core 0 down", count);
+      read_counter(REG_CLEARS_DROPPED, count);
+      $display("case 4: CLEARS_DROPPED %0d", count);
+      wait_quiet(10000);
+
+      // a notice for F that reaches the block while F is evicted and refilled, before the core is answered with F
+      // again: the new answer's residence set must survive the clear
+      restart(4, 1, 1, 1'b1);
+      set_tlb_size(8);
+      count = 0;
+      for (int trial = 0; trial < 10; trial++) begin
+        v = add_page(0, 36'h9_1000 + 36'(trial * 'h11), 1'b1);
+        busy_keys[5][0] = add_page(5, 36'h9_2000 + 36'(trial * 'h11), 1'b1);
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        tlb_drop_key(0, v, 1'b1);
+        reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
+        fork
+          reg_write(REG_INV_COMMAND, 32'd3);
+          begin
+            core_cycles(25 * trial);
+            miss_start(0, fillers[0], 1'b0, 1'b0);
+          end
+        join
+        wait_evict_done("case 4 clear during eviction");
+        pt_mem[key_leaf(v)] = leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0);
+        refresh_inflight();
+        set_inv_key(v);
+        reg_write(REG_INV_COMMAND, 32'd4);
+        miss_wait(0, 3000);
+        tlb_drop_key(0, fillers[0], 1'b0);
+        miss(5, busy_keys[5][0], 1'b0);
+        miss_start(0, v, 1'b0, 1'b0);
+        if (trial % 2 == 1) miss_start(6, v, 1'b0, 1'b0);
+        miss_wait(0, 3000);
+        miss_wait(6, 3000);
+        if (dir_pfn[0] == frame) count++;
+        if (trial % 2 == 1) forget(6, v, fillers[6]);
+        core_cycles(30);
+        change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
+        tlb_drop_key(5, busy_keys[5][0], 1'b1);
+        miss(5, fillers[5], 1'b0);
+      end
+      $display("case 4: %0d of 10 refills landed in the frame whose clear was in flight", count);
+      wait_quiet(10000);
+
+      // a notice for F waits at a full port while the core is answered with F for a new page
+      restart(2, 1, 1, 1'b1);
+      set_tlb_size(8);
+      v = add_page(0, 36'h9_3000, 1'b0);
+      busy_keys[7][0] = add_page(7, 36'h9_3100, 1'b1);
+      busy_keys[0][1] = add_page(0, 36'h9_3200, 1'b1);
+      miss(0, v, 1'b0);
+      frame = frame_of(v);
+      reg_write(REG_WATER_MARKS, 32'h0);
+      miss(7, busy_keys[7][0], 1'b0);
+      miss_start(0, busy_keys[0][1], 1'b0, 1'b0);
+      hold_set.delete();
+      hold_on[3] = 1'b1;
+      hold_hits[3] = 0;
+      for (int c = 1; c < 7; c++) begin
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        for (int k = 0; k < 8; k++) begin
+          busy_keys[c][k] = add_nc_page(c, 36'h9_4000 + 36'(c * 'h100 + k));
+          hold_set[key_leaf(busy_keys[c][k])] = 1'b1;
+          pool_add(c, busy_keys[c][k], 1'b0);
+        end
+        gen_budget[c] = 8;
+        gen_on[c] = 1'b1;
+      end
+      core_cycles(400);
+      pool_size[0] = 2;
+      pool_cursor[0] = 0;
+      pool_key[0][0] = fillers[0];
+      pool_key[0][1] = add_nc_page(0, 36'h9_3300);
+      gen_budget[0] = 1;
+      gen_on[0] = 1'b1;
+      core_cycles(100);
+      tlb_drop_key(0, v, 1'b1);
+      gen_budget[0] = 1;
+      core_cycles(100);
+      if (!req_active[0] || !req_evict_valid[0])
+        $display("late notice: note: core 0's miss with the notice was taken; %0d misses in flight, %0d leaf reads held",
+                 inflight_total, hold_hits[3]);
+      change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b0, 1'b0), release_cycle);
+      miss_wait(0, 5000);
+      $display("late notice: core 0 answered with frame %0h, its notice for frame %0h %s", dir_pfn[0], frame,
+               req_active[0] ? "still waits" : "was taken");
+      pt_release(3);
+      hold_set.delete();
+      wait_quiet(5000);
+      shootdown_mask_of.delete(frame[19:0]);
+      change_cached_pte(busy_keys[0][1], leaf_pte(leaf_page[key_leaf(busy_keys[0][1])], 1'b1, 1'b0), release_cycle);
+      if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+        fail("late notice: the frame was evicted again without a shootdown to the core that holds it");
+      wait_quiet(10000);
+    endtask
+
+    // STRESS: RANDOM TRAFFIC, LATENCIES, EVICTIONS AND SOFTWARE COMMANDS
+    static task test_stress();
+      logic [38:0] key;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [35:0] frame;
+      bit          held;
+      int          core;
+      int          frames;
+      longint      release_cycle;
+      watchdog_cycles = 60000;
+      frames = seed % 2 == 0 ? 12 : 24;
+      model_speed(70, 1, 30, 60, 20, 60, 60, 0, 40);
+      stress_pools(4, 40);
+      for (int c = 0; c < 8; c++) tlb_size[c] = 3 + c % 4;
+      gen_write_pct = 40;
+      gen_idle_pct = 20;
+      power_on();
+      sw_init(frames, frames / 8, frames / 4, 1'b1, 8'hFF);
+      generators(-1);
+      for (int round = 0; round < 14; round++) begin
+        core_cycles(1000 + rnd(800));
+        core = rnd(8);
+        key = pool_key[core][rnd(pool_size[core])];
+        leaf = key_leaf(key);
+        case (round % 7)
+          0: invalidate_key(key);
+          1: reg_write(REG_INV_COMMAND, 32'd2);
+          2: set_root(key[38:36], root_sw[key[38:36]]);
+          3: begin
+            frame = rnd(frames);
+            evict_frame(frame[19:0], held);
+          end
+          4: begin
+            pte = pt_read(leaf);
+            if (leaf != '1 && pte[0] && pte[2]) begin
+              pt_mem[leaf] = leaf_pte(new_nc_page(), pte[1], 1'b1);
+              refresh_inflight();
+              invalidate_key(key);
+            end
+          end
+          5: begin
+            perr_addr = walk_word(key, rnd(3));
+            perr_on = perr_addr != '1;
+          end
+          default: begin
+            for (int i = 0; i < 4; i++) inject(1'b0, leaf_page.exists(leaf) ? leaf_page[leaf] : '0, rnd(128), rnd(4),
+                                               rnd(72), -1);
+          end
+        endcase
+      end
+      stop_generators();
+      wait_quiet(30000);
+      wait_still(400, 30000);
+      $display("stress: %0d misses answered (%0d faults, %0d NC, %0d frames), %0d fills, %0d writebacks, %0d shootdowns",
+               responses_total, rsp_kind_count[KIND_FAULT], rsp_kind_count[KIND_NC], rsp_kind_count[KIND_FRAME],
+               fills_seen, writebacks_seen, shootdowns_seen);
+      check_counters("stress");
+    endtask
+
+  endclass
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    Bench::core_step();
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      Bench::fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // The models' drives reach the ports a little after the edge, as the bus drives do.
+  always @(posedge core_clk) begin
+    #(period_ns / 8.0);
+    miss_req_valid <= d_miss_valid;
+    miss_req_ctx <= d_miss_ctx;
+    miss_req_vpn <= d_miss_vpn;
+    miss_req_tag <= d_miss_tag;
+    miss_req_write <= d_miss_write;
+    miss_req_evict_valid <= d_evict_valid;
+    miss_req_evict_frame <= d_evict_frame;
+    sd_ack <= d_sd_ack;
+    pt_req_ready <= d_pt_ready;
+    pt_rsp_valid <= d_pt_rsp_valid;
+    pt_rsp_tag <= d_pt_rsp_tag;
+    pt_rsp_rdata <= d_pt_rsp_rdata;
+    pt_rsp_err <= d_pt_rsp_err;
+    mem_cmd_ready <= d_cmd_ready;
+    mem_in_valid <= d_in_valid;
+    mem_in_data <= d_in_data;
+    mem_in_ecc <= d_in_ecc;
+    mem_out_credit <= d_out_credit;
+  end
+
+  always @(posedge fab_clk) begin
+    fab_cycle = fab_cycle + 1;
+    if (!fab_rst_n) begin
+      fab_low_edges++;
+      fab_high_edges = 0;
+      fab_reset_seen = 1'b1;
+    end else begin
+      fab_high_edges++;
+      fab_low_edges = 0;
+    end
+    if ((!fab_rst_n && fab_low_edges >= 4) || (fab_rst_n && fab_reset_seen && fab_high_edges <= 2)) begin
+      if (!ahb_readyout || ahb_resp)
+        Bench::fail($sformatf("AHB port answers during fabric reset: readyout %b resp %b", ahb_readyout, ahb_resp));
+    end
+    if (!core_rst_n && core_low_edges >= 16 && fab_irq) Bench::fail("fab_irq high while the core domain is in reset");
+  end
+
+  // The bus is driven from module scope only, because Verilator does not wake continuous logic on writes made
+  // inside class methods. Inputs change a little after the clock edge so that no flop in the design samples them
+  // in the cycle they are driven.
+  initial begin
+    int waits;
+    bit error_first;
+    ahb_go = 1'b0;
+    ahb_done = 1'b0;
+    ahb_op_kind = 0;
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    miss_req_valid <= '0;
+    miss_req_ctx <= '0;
+    miss_req_vpn <= '0;
+    miss_req_tag <= '0;
+    miss_req_write <= '0;
+    miss_req_evict_valid <= '0;
+    miss_req_evict_frame <= '0;
+    sd_ack <= '0;
+    pt_req_ready <= 1'b0;
+    pt_rsp_valid <= 1'b0;
+    pt_rsp_tag <= '0;
+    pt_rsp_rdata <= '0;
+    pt_rsp_err <= 1'b0;
+    mem_cmd_ready <= 1'b0;
+    mem_in_valid <= 1'b0;
+    mem_in_data <= '0;
+    mem_in_ecc <= '0;
+    mem_out_credit <= 1'b0;
+    ahb_sel <= 1'b0;
+    ahb_addr <= '0;
+    ahb_trans <= '0;
+    ahb_write <= 1'b0;
+    ahb_size <= 3'd2;
+    ahb_wdata <= '0;
+    forever begin
+      wait (ahb_go);
+      if (!ahb_op_now) @(posedge fab_clk);
+      #(period_ns / 8.0);
+      ahb_sel <= 1'b1;
+      ahb_trans <= ahb_op_kind == 1 ? 2'd1 : 2'd2;
+      ahb_addr <= ahb_op_address;
+      ahb_write <= ahb_op_write;
+      ahb_size <= ahb_op_size;
+      @(posedge fab_clk);
+      #(period_ns / 8.0);
+      if (ahb_op_kind == 2) begin
+        ahb_addr <= ahb_op_second;
+      end else begin
+        ahb_sel <= 1'b0;
+        ahb_trans <= 2'd0;
+        ahb_write <= 1'b0;
+      end
+      ahb_wdata <= ahb_op_wdata;
+      waits = 0;
+      error_first = 1'b0;
+      forever begin
+        @(posedge fab_clk);
+        if (ahb_readyout || ahb_op_kind == 1) break;
+        if (ahb_resp) error_first = 1'b1;
+        waits++;
+        if (waits > 400) begin
+          Bench::fail($sformatf("AHB access to %03h: no HREADYOUT after 400 cycles", ahb_op_address));
+          break;
+        end
+      end
+      ahb_op_rdata = ahb_rdata;
+      ahb_op_error = ahb_resp;
+      if (ahb_op_kind == 1) ahb_op_error = !ahb_readyout || ahb_resp;
+      if (ahb_op_error && !error_first && fab_rst_n && ahb_op_kind != 1)
+        Bench::fail($sformatf("AHB ERROR to %03h is not a two-cycle response", ahb_op_address));
+      if (ahb_op_kind == 2) begin
+        #(period_ns / 8.0);
+        ahb_sel <= 1'b0;
+        ahb_trans <= 2'd0;
+        do @(posedge fab_clk); while (!ahb_readyout);
+        ahb_op_rdata_second = ahb_rdata;
+        ahb_op_error |= ahb_resp;
+      end
+      if (!ahb_op_now) @(negedge core_clk);
+      ahb_go = 1'b0;
+      ahb_done = 1'b1;
+    end
+  end
+
+  // RUN
+  initial begin
+    Bench::init_state();
+    core_rst_level = 1'b0;
+    fab_rst_level = 1'b0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    core_clk = 1'b0;
+    fab_clk = 1'b0;
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    trace_frame = -1;
+    void'($value$plusargs("trace_frame=%d", trace_frame));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(period_ns * 0.3);
+        forever #(period_ns) fab_clk = ~fab_clk;
+      end
+    join_none
+    $display("test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, period_ns, 2.0 * period_ns);
+    case (test_name)
+      "workload": Bench::test_workload();
+      "hits": Bench::test_hits();
+      "rates": Bench::test_rates();
+      "regs": Bench::test_regs();
+      "resets": Bench::test_resets();
+      "ecc": Bench::test_ecc();
+      "evict_race": Bench::test_evict_race();
+      "stale": Bench::test_stale();
+      "ptecache": Bench::test_ptecache();
+      "forced": Bench::test_forced();
+      "stress": Bench::test_stress();
+      default: Bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    Bench::core_cycles(10);
+    $display("test %s done at cycle %0d: %0d misses accepted, %0d answered, %0d page-table reads, %0d writes",
+             test_name, cycle, accepts_total, responses_total, pt_reads, pt_writes);
+    if (late_notices > 0)
+      $display("%0d answers named a frame whose notice was still waiting at the same core's port", late_notices);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
