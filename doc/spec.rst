@@ -199,12 +199,16 @@ The queued state is kept in memory too (word 1 bit 57), because the hand must no
 passes it again before it has been allocated. A fetch that fails marks the entry queued, which takes the frame out of
 service rather than reuse a frame whose page is unknown.
 
-Each bank has its own three-stage pipeline for sets and clears: stage A picks an access (tag sweep, then the engine,
-then a set, then a clear), stage B registers the tag check on the SRAM output, stage C writes the flip-flops. Lookups,
-updates, installs and every replacement go through one engine that handles one request at a time (priority: a set
-that missed, an install, an update, a lookup). The engine holds its slot from its read to its write, so sets and
-clears of that slot wait and the flip-flops that it writes back do not change under it. Page-table tags are 48 and 49
-for the write-back of words 0 and 1, 50 and 51 for the fetch.
+Each bank has its own three-stage pipeline: stage A picks an access (tag sweep, then the engine, then a set, then a
+clear), stage B registers the tag check on the SRAM output together with the slot's nine flip-flops (read through a
+one-hot AND-OR, with the value that stage C writes in the same cycle forwarded), and stage C computes the new value and
+writes it. Each slot's nine flip-flops sit behind their own clock gate, opened only for the slot that stage C writes,
+and take the new value from a bus shared by the bank, so a slot carries no logic of its own. Lookups, updates,
+installs and every replacement go through one engine that handles one request at a time (priority: a set that missed,
+an install, an update, a lookup). Its SRAM reads and writes, and its flip-flop reads and writes, go down the same bank
+pipeline. The engine holds its slot from its read to its write, so sets and clears of that slot wait and the
+flip-flops that it writes back do not change under it. Page-table tags are 48 and 49 for the write-back of words 0 and
+1, 50 and 51 for the fetch.
 
 A residence set ``{F, mask, dirty}`` reads ``F``'s bank for a tag check, then ORs the mask (and dirty) into the
 flip-flops. If the entry holds another frame, the entry is replaced first. Sets are never dropped: a full set queue
@@ -218,6 +222,12 @@ too. A notice that is still in the miss unit when a shootdown of its frame is ac
 shootdown, so the miss unit drops it on ``shootdown_ack``; otherwise it could reach the clear queue after the frame's
 next fill and its set, and clear a bit that a later answer needs. Notices already in the clear queue need no such
 care, because the bits are cleared at step 7 of the eviction and any later set cancels them.
+
+For the same reason the miss unit drops core ``c``'s waiting notice for ``F`` when a response names ``F`` to core
+``c``. The notice can be in the port register, in stages 1 and 2, or still on the pins with ready low, and it was
+written by the core before that response arrived. To keep the late ``miss_req`` inputs off the comparator, each port
+registers the notice on its pins and the frame of its response, and compares the two registered copies in the next
+cycle. A miss that is still waiting keeps a sticky flag that voids its notice when the handshake takes it.
 
 Eviction
 --------

@@ -130,6 +130,8 @@ module dcc_miss #(
   logic [7:0]  port_evict_valid;
   logic [19:0] port_evict_frame [8];
   logic [7:0]  notice_void;
+  logic [7:0]  pin_notice_void;
+  logic [7:0]  rsp_frame_valid;
 
   assign port_load = miss_req_valid & miss_req_ready;
   assign port_full_next = (port_full & ~port_consume) | port_load;
@@ -162,16 +164,73 @@ module dcc_miss #(
     assign port_tag[p] = tag_q;
     assign port_write[p] = write_q;
     assign port_evict_frame[p] = evict_frame_q;
-    assign notice_void[p] = shootdown_ack[p] & (evict_frame_q == sd_req_frame);
+
+    // NOTICES OLDER THAN A RESPONSE
+    // A notice for a frame whose response has reached the core would clear the newer bit, so it is voided. A notice
+    // on the pins is compared a cycle later, against registered copies of itself and of the response, which keeps
+    // the late request inputs off the comparator. The request is stable while it waits, so the copy stays exact.
+    logic [19:0] pin_frame_q;
+    logic [19:0] rsp_frame_q;
+    logic        pin_notice_q;     // the pins carried a notice last cycle
+    logic        pin_taken_q;      // and it was taken into the port register
+    logic        rsp_named_q;      // the response last cycle named a frame
+    logic        pin_hit;
+    logic        wait_void_q;      // the notice still on the pins is older than a response
+    logic        pin_clk;
+    logic        rsp_copy_clk;
+
+    dcc_clock_gate u_pin_gate (
+      .clk         (core_clk),
+      .enable      (miss_req_valid[p] & miss_req_evict_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      pin_frame_q <= miss_req_evict_frame[20*p +: 20];
+    end
+
+    dcc_clock_gate u_rsp_copy_gate (
+      .clk         (core_clk),
+      .enable      (rsp_frame_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (rsp_copy_clk)
+    );
+
+    always_ff @(posedge rsp_copy_clk) begin
+      rsp_frame_q <= miss_rsp_pfn[36*p +: 20];
+    end
+
+    assign pin_hit = pin_notice_q & rsp_named_q & (pin_frame_q == rsp_frame_q);
+    assign pin_notice_void[p] = wait_void_q | (pin_hit & ~pin_taken_q);
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        pin_notice_q <= 1'b0;
+        pin_taken_q <= 1'b0;
+        rsp_named_q <= 1'b0;
+        wait_void_q <= 1'b0;
+      end else begin
+        pin_notice_q <= miss_req_valid[p] & miss_req_evict_valid[p];
+        pin_taken_q <= port_load[p];
+        rsp_named_q <= rsp_frame_valid[p];
+        wait_void_q <= pin_notice_void[p] & ~port_load[p];
+      end
+    end
+
+    // A notice still waiting here when its core acknowledges a shootdown of the frame was sent before the
+    // shootdown, so after the frame's next fill it would clear a bit that a later answer needs.
+    assign notice_void[p] = (shootdown_ack[p] & (evict_frame_q == sd_req_frame))
+                          | (rsp_frame_valid[p] & (evict_frame_q == miss_rsp_pfn[36*p +: 20]))
+                          | (pin_hit & pin_taken_q);
   end
 
-  // A notice still waiting here when its core acknowledges a shootdown of the frame was sent before the shootdown.
-  // It is dropped, because after the frame's next fill it would clear a bit that a later answer needs.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       port_evict_valid <= '0;
     end else begin
-      port_evict_valid <= (port_load & miss_req_evict_valid) | (~port_load & port_evict_valid & ~notice_void);
+      port_evict_valid <= (port_load & miss_req_evict_valid & ~pin_notice_void)
+                        | (~port_load & port_evict_valid & ~notice_void);
     end
   end
 
@@ -184,7 +243,6 @@ module dcc_miss #(
   logic [35:0] win_vpn;
   logic [2:0]  win_tag;
   logic        win_write;
-  logic        win_evict_valid;
   logic [19:0] win_evict_frame;
 
   assign arb_request = port_full & ~port_inflight & {8{~inv_key_valid}};
@@ -205,14 +263,12 @@ module dcc_miss #(
     win_vpn = '0;
     win_tag = '0;
     win_write = 1'b0;
-    win_evict_valid = 1'b0;
     win_evict_frame = '0;
     for (int p = 0; p < 8; p++) begin
       win_slot |= {3{arb_grant[p]}} & port_slot[p];
       win_vpn |= {36{arb_grant[p]}} & port_vpn[p];
       win_tag |= {3{arb_grant[p]}} & port_tag[p];
       win_write |= arb_grant[p] & port_write[p];
-      win_evict_valid |= arb_grant[p] & port_evict_valid[p];
       win_evict_frame |= {20{arb_grant[p]}} & port_evict_frame[p];
     end
   end
@@ -224,7 +280,6 @@ module dcc_miss #(
   logic [35:0] s1_vpn [GROUPS];
   logic [2:0]  s1_tag;
   logic        s1_write;
-  logic        s1_evict_valid;
   logic [19:0] s1_evict_frame;
   logic        s1_clk;
 
@@ -250,7 +305,6 @@ module dcc_miss #(
   always_ff @(posedge s1_clk) begin
     s1_tag <= win_tag;
     s1_write <= win_write;
-    s1_evict_valid <= win_evict_valid & ~(|(arb_grant & notice_void));
     s1_evict_frame <= win_evict_frame;
   end
 
@@ -332,15 +386,12 @@ module dcc_miss #(
   end
 
   // EVICTION NOTICE TO THE RESIDENCE-CLEAR QUEUE
-  logic s1_notice_void;
-
-  assign s1_notice_void = (|(shootdown_ack & s1_port)) & (s1_evict_frame == sd_req_frame);
-
+  // The port register keeps the miss through stage 2, so its notice flag, voided in this cycle, is the one taken.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       res_clear_valid <= 1'b0;
     end else begin
-      res_clear_valid <= consume & s1_evict_valid & ~s1_notice_void;
+      res_clear_valid <= consume & (|(s1_port & port_evict_valid & ~notice_void));
     end
   end
 
@@ -636,6 +687,7 @@ module dcc_miss #(
   end
 
   assign deny = sel_write & {8{~sel_writable}};
+  assign rsp_frame_valid = miss_rsp_valid & ~miss_rsp_nc & ~miss_rsp_fault;
   assign rsp_fire = {8{answer_any}} & sel_waiter;
 
   // RESPONSE PORT REGISTERS
