@@ -256,10 +256,21 @@ An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 6. write the final PTE (VC clear, PPN ``P``, PU clear);
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
 
+Two evictions overlap. The front end sweeps and takes a victim through steps 1 to 4, then hands it to the back end,
+which runs steps 5 to 7 while the front end sweeps on and takes the next victim up to step 4. The front end waits
+with its victim locked until the back end is free, so the evictor holds at most two locks and one writeback in the
+mover. Without the overlap the mover idles while the evictor sweeps and takes its next victim, which takes longer
+than a page when every frame holds residence bits. The sweep skips the frame that the back end holds, and the water
+marks count that frame as free already, so the front end does not evict one frame too many. The back end goes first
+at the shared page-table client, reverse-map update, free-queue push and unlock. A skipped frame costs
+five cycles, because a lookup that hits the reverse-map cache answers in the cycle after its tag check and the next
+lookup follows at once.
+
 The evict-page command (INV_COMMAND 3) runs the same steps on EVICT_FRAME, with PU left set in step 6 and the lock
 kept until INV_COMMAND 4 names the page's ``{slot, vpn}``. The command runs whether or not ``CONTROL.ENABLE`` is set,
-between two frames of the sweep. At step 7 the evictor unlocks with ``evict_unlock_keep``: the lock entry then drops
-its frame (the frame is free again) and keeps its PTE address and key until the release.
+between two frames of the sweep, once the back end is free. At step 7 the evictor unlocks with
+``evict_unlock_keep``: the lock entry then drops its frame (the frame is free again) and keeps its PTE address and key
+until the release.
 
 A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on. The
 page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5

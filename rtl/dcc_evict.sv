@@ -86,6 +86,9 @@ module dcc_evict (
   output logic         event_eviction
 );
 
+  // The front end finds a victim and takes it through steps 1 to 4; the back end takes steps 5
+  // to 7. The next eviction's lookups, lock, drain and shootdown run while the back end writes
+  // the previous victim back, so the mover gets its next writeback while a page streams.
   typedef enum logic [4:0] {
     EV_IDLE,
     EV_LOOKUP,          // read the entry at the hand (or the commanded frame)
@@ -104,33 +107,49 @@ module dcc_evict (
     EV_PTE_READ_WAIT,
     EV_PTE_MARK,
     EV_PTE_MARK_WAIT,
-    EV_MOVE,            // 5: write the page back if dirty
-    EV_MOVE_WAIT,
-    EV_PTE_FINAL,       // 6: final PTE
-    EV_PTE_FINAL_WAIT,
-    EV_PTEC,            // 7: PTE-cache invalidate, mark queued, push, unlock
-    EV_QUEUE,
-    EV_QUEUE_WAIT,
-    EV_PUSH,
-    EV_UNLOCK,
+    EV_HAND_OVER,       // wait for the back end to take the victim
     EV_ABORT            // page-table error: unlock and leave the frame as it is
   } evict_step_t;
+
+  typedef enum logic [3:0] {
+    BACK_IDLE,
+    BACK_MOVE,          // 5: write the page back if dirty
+    BACK_MOVE_WAIT,
+    BACK_FINAL,         // 6: final PTE
+    BACK_FINAL_WAIT,
+    BACK_PTEC,          // 7: PTE-cache invalidate, mark queued, push, unlock
+    BACK_QUEUE,
+    BACK_QUEUE_WAIT,
+    BACK_PUSH,
+    BACK_UNLOCK,
+    BACK_ABORT          // page-table error: unlock and leave the frame as it is
+  } back_step_t;
 
   localparam logic [1:0] STATE_INVALID = 2'd0;
   localparam logic [1:0] STATE_VALID   = 2'd2;
 
   evict_step_t step;
+  back_step_t  back_step;
 
   // WATER MARKS
-  // The sweep starts below the low mark and runs until the high mark.
-  logic running;
+  // The sweep starts below the low mark and runs until the high mark. The frame in the back end
+  // counts as free already, so the front end does not take a victim too many; the high mark is
+  // also checked in the cycle of a hand-over, ahead of the running flag.
+  logic       back_pending;
+  logic [9:0] level_ahead;
+  logic       below_high;
+  logic       running;
+
+  assign back_pending = (back_step != BACK_IDLE) & (back_step != BACK_UNLOCK) & (back_step != BACK_ABORT);
+  assign level_ahead  = {1'b0, free_level} + {9'd0, back_pending};
+  assign below_high   = level_ahead < {1'b0, water_high};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       running <= 1'b0;
-    end else if (!enable || free_level >= water_high) begin
+    end else if (!enable || !below_high) begin
       running <= 1'b0;
-    end else if (free_level < water_low) begin
+    end else if (level_ahead < {1'b0, water_low}) begin
       running <= 1'b1;
     end
   end
@@ -150,14 +169,18 @@ module dcc_evict (
   logic [20:0] sweep_count;
   logic        forced;
   logic        parked;
-  logic [8:0]  parked_level;
+  logic [9:0]  parked_level;
   logic [20:0] hand_next;
+  logic [19:0] hand_wrapped;
+  logic        sweep_wraps;
   logic        sweep_go;
 
-  assign hand_next = {1'b0, hand} + 21'd1;
-  assign sweep_go  = running & (frame_count != 21'd0) & ~(parked & (free_level >= parked_level));
+  assign hand_next    = {1'b0, hand} + 21'd1;
+  assign hand_wrapped = (hand_next >= frame_count) ? 20'd0 : hand_next[19:0];
+  assign sweep_wraps  = (sweep_count + 21'd1) >= frame_count;
+  assign sweep_go     = running & below_high & (frame_count != 21'd0) & ~(parked & (level_ahead >= parked_level));
 
-  // VICTIM
+  // FRONT-END VICTIM
   logic [19:0] victim_frame;
   logic [35:0] victim_ppn;
   logic [44:0] victim_addr;
@@ -169,94 +192,139 @@ module dcc_evict (
   logic [2:0]  victim_lock;
   logic        victim_command;
 
-  // Step outcomes that finish a frame.
-  logic finish;
-  logic finish_found;
+  // BACK-END VICTIM
+  // The final PTE carries the PPN for the writeback in bits 47:12.
+  logic [19:0] back_frame;
+  logic [44:0] back_addr;
+  logic [35:0] back_vpn;
+  logic [63:0] back_pte;
+  logic [2:0]  back_lock;
+  logic        back_command;
+  logic        back_busy;
+
+  assign back_busy = back_step != BACK_IDLE;
 
   // LOOKUP DECISION
+  // The frame that the back end still holds is skipped like a queued one.
+  logic own_frame;
   logic take_victim;
+  logic take_free;
+  logic lookup_end;
+  logic sweep_on;
 
-  assign take_victim = (rmap_state == STATE_VALID)
+  assign own_frame   = back_busy & (victim_frame == back_frame);
+  assign take_victim = (rmap_state == STATE_VALID) & ~own_frame
                        & (victim_command | forced | (rmap_residence == 8'd0));
+  assign take_free   = ~victim_command & (rmap_state == STATE_INVALID);
+  assign lookup_end  = (step == EV_LOOKUP_WAIT) & rmap_lookup_done;
+
+  // A skipped frame goes straight to the next lookup, except at the end of a sweep and when a
+  // command waits, which pass through EV_IDLE.
+  assign sweep_on = ~victim_command & ~command_pending & sweep_go & ~sweep_wraps;
+
+  // HAND-OVER
+  logic hand_over;
+
+  assign hand_over = (step == EV_HAND_OVER) & ~back_busy;
 
   // PAGE-TABLE ACCESSES
-  // Tag 40 reads the PTE, 41 writes it with PU added, 42 writes the final PTE.
-  logic       rsp_mine;
-  logic       pt_grant;
-  logic [1:0] pt_which;
+  // Tag 40 reads the PTE, 41 writes it with PU added, 42 writes the final PTE. The back end
+  // goes first; each tag has at most one request outstanding.
+  logic front_pt_valid;
+  logic back_pt_valid;
+  logic front_pt_grant;
+  logic back_pt_grant;
+  logic rsp_read;
+  logic rsp_mark;
+  logic rsp_final;
 
-  always_comb begin
-    case (step)
-      EV_PTE_READ,
-      EV_PTE_READ_WAIT: pt_which = 2'd0;
-      EV_PTE_MARK,
-      EV_PTE_MARK_WAIT: pt_which = 2'd1;
-      default:          pt_which = 2'd2;
-    endcase
-  end
+  assign front_pt_valid     = (step == EV_PTE_READ) | (step == EV_PTE_MARK);
+  assign back_pt_valid      = back_step == BACK_FINAL;
+  assign evict_pt_req_valid = front_pt_valid | back_pt_valid;
+  assign evict_pt_req_addr  = back_pt_valid ? back_addr : victim_addr;
+  assign evict_pt_req_write = back_pt_valid | (step == EV_PTE_MARK);
+  assign evict_pt_req_wdata = back_pt_valid ? back_pte : (victim_pte | 64'h10);
+  assign evict_pt_req_tag   = {4'b1010, back_pt_valid, ~back_pt_valid & (step == EV_PTE_MARK)};
+  assign front_pt_grant     = front_pt_valid & ~back_pt_valid & evict_pt_req_ready;
+  assign back_pt_grant      = back_pt_valid & evict_pt_req_ready;
+  assign rsp_read           = pt_rsp_valid_q & (pt_rsp_tag_q == 6'd40);
+  assign rsp_mark           = pt_rsp_valid_q & (pt_rsp_tag_q == 6'd41);
+  assign rsp_final          = pt_rsp_valid_q & (pt_rsp_tag_q == 6'd42);
 
-  assign evict_pt_req_valid = (step == EV_PTE_READ) | (step == EV_PTE_MARK) | (step == EV_PTE_FINAL);
-  assign evict_pt_req_addr  = victim_addr;
-  assign evict_pt_req_write = step != EV_PTE_READ;
-  assign evict_pt_req_tag   = {4'b1010, pt_which};
-  assign pt_grant           = evict_pt_req_valid & evict_pt_req_ready;
-  assign rsp_mine           = pt_rsp_valid_q & (pt_rsp_tag_q == {4'b1010, pt_which});
+  // REVERSE-MAP ACCESSES
+  // One update at a time: the back end's mark goes first, and neither starts while the other
+  // waits for its done.
+  logic front_update_valid;
+  logic back_update_valid;
 
-  // Final PTE: VC clear, the PPN in bits 47:12, PU kept for the evict-page command.
-  always_comb begin
-    if (step == EV_PTE_MARK) begin
-      evict_pt_req_wdata = victim_pte | 64'h10;
-    end else begin
-      evict_pt_req_wdata = (victim_pte & ~64'h0000_FFFF_FFFF_F018) | {16'd0, victim_ppn, 12'd0}
-                           | {59'd0, victim_command, 4'd0};
-    end
-  end
+  assign back_update_valid  = (back_step == BACK_QUEUE) & (step != EV_MARK_FREE_WAIT);
+  assign front_update_valid = (step == EV_MARK_FREE) & (back_step != BACK_QUEUE) & (back_step != BACK_QUEUE_WAIT);
+  assign rmap_update_valid  = front_update_valid | back_update_valid;
+  assign rmap_update_frame  = back_update_valid ? back_frame : victim_frame;
+  assign rmap_lookup_valid  = (step == EV_LOOKUP) | (step == EV_RESIDENCE);
+  assign rmap_lookup_frame  = victim_frame;
 
-  // HANDSHAKES
-  assign rmap_lookup_valid = (step == EV_LOOKUP) | (step == EV_RESIDENCE);
-  assign rmap_lookup_frame = victim_frame;
-  assign rmap_update_valid = (step == EV_MARK_FREE) | (step == EV_QUEUE);
-  assign rmap_update_frame = victim_frame;
+  // FREE QUEUE
+  logic back_push;
+  logic front_push_grant;
+  logic back_push_grant;
 
-  assign free_push_valid = (step == EV_PUSH_FREE) | (step == EV_PUSH);
-  assign free_push_frame = victim_frame;
+  assign back_push        = back_step == BACK_PUSH;
+  assign free_push_valid  = back_push | (step == EV_PUSH_FREE);
+  assign free_push_frame  = back_push ? back_frame : victim_frame;
+  assign back_push_grant  = back_push & free_push_ready;
+  assign front_push_grant = (step == EV_PUSH_FREE) & ~back_push & free_push_ready;
+
+  // ORDERING UNIT
+  logic back_unlock;
+  logic front_unlock;
+
+  assign back_unlock  = (back_step == BACK_UNLOCK) | (back_step == BACK_ABORT);
+  assign front_unlock = (step == EV_ABORT) & ~back_unlock;
 
   assign evict_lock_valid   = step == EV_LOCK;
   assign evict_lock_frame   = victim_frame;
   assign evict_lock_addr    = victim_addr;
   assign evict_lock_slot    = victim_slot;
   assign evict_lock_vpn     = victim_vpn;
-  assign evict_unlock_valid = (step == EV_UNLOCK) | (step == EV_ABORT);
-  assign evict_unlock_index = victim_lock;
-  assign evict_unlock_keep  = (step == EV_UNLOCK) & victim_command;
+  assign evict_unlock_valid = back_unlock | (step == EV_ABORT);
+  assign evict_unlock_index = back_unlock ? back_lock : victim_lock;
+  assign evict_unlock_keep  = (back_step == BACK_UNLOCK) & back_command;
 
   assign drain_valid     = step == EV_DRAIN;
   assign shootdown_valid = step == EV_SHOOT;
   assign shootdown_mask  = victim_residence;
 
-  assign evict_move_valid     = step == EV_MOVE;
+  // MOVER AND PTE CACHE
+  assign evict_move_valid     = back_step == BACK_MOVE;
   assign evict_move_writeback = 1'b1;
-  assign evict_move_frame     = victim_frame;
-  assign evict_move_ppn       = victim_ppn;
-  assign evict_move_id        = {2'b10, victim_command};
+  assign evict_move_frame     = back_frame;
+  assign evict_move_ppn       = back_pte[47:12];
+  assign evict_move_id        = {2'b10, back_command};
 
-  assign ptec_evict_valid = step == EV_PTEC;
-  assign ptec_evict_vpn   = victim_vpn;
-  assign ptec_evict_frame = victim_frame;
+  assign ptec_evict_valid = back_step == BACK_PTEC;
+  assign ptec_evict_vpn   = back_vpn;
+  assign ptec_evict_frame = back_frame;
 
-  assign event_eviction = step == EV_UNLOCK;
+  assign event_eviction = back_step == BACK_UNLOCK;
 
-  assign finish       = (step == EV_UNLOCK) | (step == EV_ABORT) | ((step == EV_PUSH_FREE) & free_push_ready)
-                        | ((step == EV_LOOKUP_WAIT) & rmap_lookup_done & ~take_victim
-                           & (victim_command | (rmap_state != STATE_INVALID)));
-  assign finish_found = (step == EV_UNLOCK) | (step == EV_PUSH_FREE);
+  // Front-end outcomes that finish a frame of the sweep or the command.
+  logic finish;
+  logic finish_found;
+  logic lookup_skip;
+  logic back_finish;
 
-  // SEQUENCER
+  assign lookup_skip  = lookup_end & ~take_victim & ~take_free;
+  assign finish       = hand_over | front_unlock | front_push_grant | lookup_skip;
+  assign finish_found = hand_over | front_push_grant;
+  assign back_finish  = back_unlock;
+
+  // FRONT-END SEQUENCER
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      step            <= EV_IDLE;
-      command_pending <= 1'b0;
-      command_active  <= 1'b0;
+      step             <= EV_IDLE;
+      command_pending  <= 1'b0;
+      command_active   <= 1'b0;
       evict_page_empty <= 1'b0;
     end else begin
       if (evict_page_valid && !evict_page_busy) begin
@@ -265,10 +333,13 @@ module dcc_evict (
 
       case (step)
         EV_IDLE: begin
+          // A command waits for the back end, so it never names the frame held there.
           if (command_pending) begin
-            command_pending <= 1'b0;
-            command_active  <= 1'b1;
-            step            <= EV_LOOKUP;
+            if (!back_busy) begin
+              command_pending <= 1'b0;
+              command_active  <= 1'b1;
+              step            <= EV_LOOKUP;
+            end
           end else if (sweep_go) begin
             step <= EV_LOOKUP;
           end
@@ -282,15 +353,17 @@ module dcc_evict (
           if (rmap_lookup_done) begin
             if (take_victim) begin
               step <= EV_LOCK;
-            end else if (!victim_command && rmap_state == STATE_INVALID) begin
+            end else if (take_free) begin
               step <= EV_MARK_FREE;
+            end else if (sweep_on) begin
+              step <= EV_LOOKUP;
             end else begin
               step <= EV_IDLE;
             end
           end
         end
         EV_MARK_FREE: begin
-          if (rmap_update_ready) begin
+          if (front_update_valid && rmap_update_ready) begin
             step <= EV_MARK_FREE_WAIT;
           end
         end
@@ -300,7 +373,7 @@ module dcc_evict (
           end
         end
         EV_PUSH_FREE: begin
-          if (free_push_ready) begin
+          if (front_push_grant) begin
             step <= EV_IDLE;
           end
         end
@@ -342,76 +415,42 @@ module dcc_evict (
           end
         end
         EV_PTE_READ: begin
-          if (pt_grant) begin
+          if (front_pt_grant) begin
             step <= EV_PTE_READ_WAIT;
           end
         end
         EV_PTE_READ_WAIT: begin
-          if (rsp_mine) begin
-            step <= pt_rsp_err_q ? EV_ABORT : EV_PTE_MARK;
+          if (rsp_read) begin
+            if (pt_rsp_err_q) begin
+              step <= EV_ABORT;
+            end else begin
+              step <= EV_PTE_MARK;
+            end
           end
         end
         EV_PTE_MARK: begin
-          if (pt_grant) begin
+          if (front_pt_grant) begin
             step <= EV_PTE_MARK_WAIT;
           end
         end
         EV_PTE_MARK_WAIT: begin
-          if (rsp_mine) begin
+          if (rsp_mark) begin
             if (pt_rsp_err_q) begin
               step <= EV_ABORT;
-            end else if (victim_dirty) begin
-              step <= EV_MOVE;
             end else begin
-              step <= EV_PTE_FINAL;
+              step <= EV_HAND_OVER;
             end
           end
         end
-        EV_MOVE: begin
-          if (evict_move_ready) begin
-            step <= EV_MOVE_WAIT;
+        EV_HAND_OVER: begin
+          if (hand_over) begin
+            step <= EV_IDLE;
           end
-        end
-        EV_MOVE_WAIT: begin
-          if (move_done_valid && move_done_id == evict_move_id) begin
-            step <= EV_PTE_FINAL;
-          end
-        end
-        EV_PTE_FINAL: begin
-          if (pt_grant) begin
-            step <= EV_PTE_FINAL_WAIT;
-          end
-        end
-        EV_PTE_FINAL_WAIT: begin
-          if (rsp_mine) begin
-            step <= pt_rsp_err_q ? EV_ABORT : EV_PTEC;
-          end
-        end
-        EV_PTEC: begin
-          if (ptec_evict_ready) begin
-            step <= EV_QUEUE;
-          end
-        end
-        EV_QUEUE: begin
-          if (rmap_update_ready) begin
-            step <= EV_QUEUE_WAIT;
-          end
-        end
-        EV_QUEUE_WAIT: begin
-          if (rmap_update_done) begin
-            step <= EV_PUSH;
-          end
-        end
-        EV_PUSH: begin
-          if (free_push_ready) begin
-            step <= EV_UNLOCK;
-          end
-        end
-        EV_UNLOCK: begin
-          step <= EV_IDLE;
         end
         EV_ABORT: begin
-          step <= EV_IDLE;
+          if (front_unlock) begin
+            step <= EV_IDLE;
+          end
         end
         default: begin
           step <= EV_IDLE;
@@ -419,10 +458,86 @@ module dcc_evict (
       endcase
 
       // A commanded frame that holds no page only reports it.
-      if (finish && victim_command) begin
+      if (victim_command && finish && !hand_over) begin
         command_active   <= 1'b0;
-        evict_page_empty <= (step == EV_LOOKUP_WAIT);
+        evict_page_empty <= lookup_skip;
       end
+      if (back_command && back_finish) begin
+        command_active   <= 1'b0;
+        evict_page_empty <= 1'b0;
+      end
+    end
+  end
+
+  // BACK-END SEQUENCER
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      back_step <= BACK_IDLE;
+    end else begin
+      case (back_step)
+        BACK_IDLE: begin
+          if (hand_over) begin
+            if (victim_dirty) begin
+              back_step <= BACK_MOVE;
+            end else begin
+              back_step <= BACK_FINAL;
+            end
+          end
+        end
+        BACK_MOVE: begin
+          if (evict_move_ready) begin
+            back_step <= BACK_MOVE_WAIT;
+          end
+        end
+        BACK_MOVE_WAIT: begin
+          if (move_done_valid && move_done_id == evict_move_id) begin
+            back_step <= BACK_FINAL;
+          end
+        end
+        BACK_FINAL: begin
+          if (back_pt_grant) begin
+            back_step <= BACK_FINAL_WAIT;
+          end
+        end
+        BACK_FINAL_WAIT: begin
+          if (rsp_final) begin
+            if (pt_rsp_err_q) begin
+              back_step <= BACK_ABORT;
+            end else begin
+              back_step <= BACK_PTEC;
+            end
+          end
+        end
+        BACK_PTEC: begin
+          if (ptec_evict_ready) begin
+            back_step <= BACK_QUEUE;
+          end
+        end
+        BACK_QUEUE: begin
+          if (back_update_valid && rmap_update_ready) begin
+            back_step <= BACK_QUEUE_WAIT;
+          end
+        end
+        BACK_QUEUE_WAIT: begin
+          if (rmap_update_done) begin
+            back_step <= BACK_PUSH;
+          end
+        end
+        BACK_PUSH: begin
+          if (back_push_grant) begin
+            back_step <= BACK_UNLOCK;
+          end
+        end
+        BACK_UNLOCK: begin
+          back_step <= BACK_IDLE;
+        end
+        BACK_ABORT: begin
+          back_step <= BACK_IDLE;
+        end
+        default: begin
+          back_step <= BACK_IDLE;
+        end
+      endcase
     end
   end
 
@@ -434,15 +549,15 @@ module dcc_evict (
       forced      <= 1'b0;
       parked      <= 1'b0;
     end else begin
-      if (parked && free_level < parked_level) begin
+      if (parked && level_ahead < parked_level) begin
         parked <= 1'b0;
       end
       if (finish && !victim_command) begin
-        hand <= (hand_next >= frame_count) ? 20'd0 : hand_next[19:0];
+        hand <= hand_wrapped;
         if (finish_found) begin
           sweep_count <= '0;
           forced      <= 1'b0;
-        end else if (sweep_count + 21'd1 >= frame_count) begin
+        end else if (sweep_wraps) begin
           sweep_count <= '0;
           forced      <= 1'b1;
           parked      <= forced;
@@ -454,8 +569,8 @@ module dcc_evict (
   end
 
   always_ff @(posedge core_clk) begin
-    if (finish && !victim_command && !finish_found && sweep_count + 21'd1 >= frame_count && forced) begin
-      parked_level <= free_level;
+    if (finish && !victim_command && !finish_found && sweep_wraps && forced) begin
+      parked_level <= level_ahead;
     end
   end
 
@@ -464,7 +579,7 @@ module dcc_evict (
   logic victim_load;
   logic victim_clk;
 
-  assign victim_load = (step == EV_LOOKUP_WAIT) & rmap_lookup_done;
+  assign victim_load = lookup_end;
 
   dcc_clock_gate u_victim_gate (
     .clk         (core_clk),
@@ -485,6 +600,9 @@ module dcc_evict (
       victim_command <= command_pending;
       victim_frame   <= command_pending ? command_frame : hand;
     end
+    if (lookup_end && !take_victim && !take_free && sweep_on) begin
+      victim_frame <= hand_wrapped;
+    end
     if (step == EV_RESIDENCE_WAIT && rmap_lookup_done) begin
       victim_residence <= rmap_residence;
       victim_dirty     <= rmap_dirty;
@@ -492,12 +610,33 @@ module dcc_evict (
     if (step == EV_LOCK && evict_lock_ready) begin
       victim_lock <= evict_lock_index;
     end
-    if (step == EV_PTE_READ_WAIT && rsp_mine) begin
+    if (step == EV_PTE_READ_WAIT && rsp_read) begin
       victim_pte <= pt_rsp_rdata_q;
     end
     if (evict_page_valid && !evict_page_busy) begin
       command_frame <= evict_page_frame;
     end
+  end
+
+  // BACK-END REGISTERS
+  // Final PTE: VC clear, the PPN in bits 47:12, PU kept for the evict-page command.
+  logic back_clk;
+
+  dcc_clock_gate u_back_gate (
+    .clk         (core_clk),
+    .enable      (hand_over),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_frame   <= victim_frame;
+    back_addr    <= victim_addr;
+    back_vpn     <= victim_vpn;
+    back_pte     <= (victim_pte & ~64'h0000_FFFF_FFFF_F018) | {16'd0, victim_ppn, 12'd0}
+                    | {59'd0, victim_command, 4'd0};
+    back_lock    <= victim_lock;
+    back_command <= victim_command;
   end
 
 endmodule

@@ -111,6 +111,7 @@ module dcc_order (
   assign table_full = &lock_valid;
 
   // GRANT, EVICTOR FIRST
+  // Timing: a requester's frame reaches its ready through eight 20-bit compares in the cycle.
   // A lock waits while its frame is locked by another owner; two locks on one PTE address
   // cannot meet, because a page with VC set is never allocated and one with VC clear is never evicted.
   logic evict_grant;

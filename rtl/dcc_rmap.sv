@@ -111,7 +111,7 @@ module dcc_rmap (
     end
   end
 
-  // ENGINE STATE (declared early for the slot hold)
+  // ENGINE STATE
   typedef enum logic [3:0] {
     ENG_IDLE,
     ENG_READ,          // read the slot
@@ -142,7 +142,7 @@ module dcc_rmap (
   logic [8:0]   engine_slot;
 
   assign engine_hold = engine_step != ENG_IDLE;
-  assign engine_slot = {engine_frame[8:1], engine_frame[0]};
+  assign engine_slot = engine_frame[8:0];
 
   // RESIDENCE-SET POOL
   // A set stays in the pool until its tag check hits, so the drain sees it all the way.
@@ -185,9 +185,9 @@ module dcc_rmap (
   end
 
   // BANK PIPELINES
-  // Stage A picks one access for each bank, stage B registers the tag check, stage C writes the
-  // flip-flops. An engine write to the SRAM takes stage A and carries its flip-flop write down to
-  // stage C, so each bank's flip-flops have a single write port.
+  // Stage A picks one access for each bank, stage B registers the tag check and the slot's
+  // flip-flops, stage C writes them. An engine access takes stage A and carries its flip-flop read
+  // or write down to stage C, so each bank's flip-flops have one read and one write port.
   logic [1:0]   bank_enable;
   logic [1:0]   bank_write;
   logic [7:0]   bank_address [2];
@@ -436,7 +436,8 @@ module dcc_rmap (
   // Each slot holds {dirty, residence[7:0]}. Stage B reads the slot of its access, with the value
   // that stage C writes in the same cycle forwarded, and registers it. Stage C computes the new
   // value once for the bank and drives it to every slot; only the written slot's clock gate opens,
-  // so a slot needs no logic of its own besides the gate.
+  // so a slot needs no logic of its own besides the gate. Timing: the new value fans out to the
+  // 2,304 flip-flops of a bank, and the stage B read is a 256-way AND-OR; both end in flip-flops.
   logic [8:0] slot_value [2][256];
   logic [8:0] b_read [2];
   logic [8:0] c_old [2];
@@ -610,7 +611,8 @@ module dcc_rmap (
   assign rsp_which         = pt_rsp_tag_q[1:0];
 
   // Entry word address: the base plus twice the frame, plus the word. The sum is registered one
-  // state ahead of the request that uses it.
+  // state ahead of the request that uses it. Timing: from the tag check through the 45-bit adder
+  // is the engine's longest path.
   logic [19:0] address_frame;
   logic        address_word;
   logic        address_load;
@@ -682,8 +684,14 @@ module dcc_rmap (
           engine_step <= ENG_CHECK;
         end
         ENG_CHECK: begin
-          if (engine_hit) begin
-            engine_step <= ((engine_op == OP_LOOKUP) | (engine_op == OP_FETCH)) ? ENG_DONE : ENG_WRITE;
+          // A lookup that hits answers at once; its word and snapshot stay in the engine registers.
+          if (engine_hit && engine_op == OP_LOOKUP) begin
+            engine_step      <= ENG_IDLE;
+            rmap_lookup_done <= 1'b1;
+          end else if (engine_hit && engine_op == OP_FETCH) begin
+            engine_step <= ENG_DONE;
+          end else if (engine_hit) begin
+            engine_step <= ENG_WRITE;
           end else if (old_live) begin
             engine_step <= ENG_WB0;
           end else if ((engine_op == OP_LOOKUP) | (engine_op == OP_FETCH)) begin
@@ -698,8 +706,10 @@ module dcc_rmap (
           end
         end
         ENG_WB1: begin
-          if (pt_grant) begin
-            engine_step <= ((engine_op == OP_LOOKUP) | (engine_op == OP_FETCH)) ? ENG_FETCH0 : ENG_WRITE;
+          if (pt_grant && ((engine_op == OP_LOOKUP) || (engine_op == OP_FETCH))) begin
+            engine_step <= ENG_FETCH0;
+          end else if (pt_grant) begin
+            engine_step <= ENG_WRITE;
           end
         end
         ENG_FETCH0: begin
