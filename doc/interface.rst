@@ -318,6 +318,9 @@ Command registers:
   poll COMMAND_STATUS until not busy, change the PTE, then command 4. The write of command 3 completes at once.
   Command 3 while busy is ignored. If the frame holds no page, the command only sets COMMAND_STATUS bit 1.
 
+Water marks. Software keeps ``low < high < FRAME_COUNT`` and ``high`` at most 260 (the queue's depth). With a high
+mark at or above the frame count the evictor would keep evicting held frames.
+
 Interrupt. ``fab_irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, carried to ``fab_clk`` by a synchronizer, so it follows
 the status by up to three ``fab_clk`` cycles.
 

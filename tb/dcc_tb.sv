@@ -361,8 +361,8 @@ localparam int WRITES_MAX = 256;
   longint       stop_ordered_cycles;
   longint       stop_no_credit_cycles;
   longint       stop_full_out_cycles;
-  int           inj_singles;
-  int           inj_doubles;
+  int           stop_corrected_lanes;
+  int           stop_poisoned_lanes;
 
   int           fills_seen;
   int           writebacks_seen;
@@ -1355,29 +1355,51 @@ localparam int WRITES_MAX = 256;
 
     static function void stop_send_beat();
       logic [71:0] word;
+      logic [71:0] flips;
+      logic [71:0] error;
       logic [35:0] page;
-      int          flips;
+      int          slot;
       page = rs_content[54:19];
       for (int l = 0; l < 4; l++) begin
-        if (rs_pmask[4 * rs_beat + l]) begin
+        slot = 4 * rs_beat + l;
+        if (rs_pmask[slot]) begin
           word = stop_poison_raw[{rs_key, rs_beat[6:0], l[1:0]}];
         end else begin
           word[63:0] = lane_word(page, rs_content[18:0], rs_beat, l);
           word[71:64] = ecc_encode(word[63:0]);
         end
+
+        // injections on one word act together
+        flips = '0;
         for (int i = 0; i < 16; i++) begin
           if (inj_used[i] && inj_key[i] == rs_key && inj_beat[i] == rs_beat && inj_lane[i] == l) begin
             inj_used[i] = 1'b0;
-            word = word ^ inj_flip[i];
-            flips = $countones(inj_flip[i]);
-            if (flips == 1) inj_singles++;
-            else begin
-              inj_doubles++;
-              read_poison[page][4 * rs_beat + l] = 1'b1;
-              read_poison_raw[{page, rs_beat[6:0], l[1:0]}] = word[63:0];
-            end
+            flips = flips ^ inj_flip[i];
           end
         end
+        word = word ^ flips;
+
+        // outcome from the bits in error against the code word of the stored data
+        error = rs_pmask[slot] ? flips ^ {8'h03, 64'd0} : flips;
+        case ($countones(error))
+          0, 1: begin
+            if (error != 0) stop_corrected_lanes++;
+            if (rs_pmask[slot]) begin
+              if ((word[63:0] ^ error[63:0]) != lane_word(page, rs_content[18:0], rs_beat, l))
+                fail($sformatf("injection corrects poisoned page %0h beat %0d lane %0d to data the page never held",
+                               page, rs_beat, l));
+              read_poison[page][slot] = 1'b0;
+              read_poison_raw.delete({page, rs_beat[6:0], l[1:0]});
+            end
+          end
+          2: begin
+            stop_poisoned_lanes++;
+            read_poison[page][slot] = 1'b1;
+            read_poison_raw[{page, rs_beat[6:0], l[1:0]}] = word[63:0];
+          end
+          default: fail($sformatf("page %0h beat %0d lane %0d sent with %0d bits in error", page, rs_beat, l,
+                                  $countones(error)));
+        endcase
         d_in_data[64 * l +: 64] = word[63:0];
         d_in_ecc[8 * l +: 8] = word[71:64];
       end
@@ -1433,6 +1455,37 @@ localparam int WRITES_MAX = 256;
       fail("too many injections");
     endfunction
 
+    // Random single-bit errors may share a word, which then carries a double-bit error. A third flip on one word, or a
+    // flip on a lane that memory already holds poisoned, is drawn again because SEC-DED may miscorrect it.
+    static function void inject_single(logic [35:0] page);
+      int beat;
+      int lane;
+      int position;
+      int pending;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        position = rnd(72);
+        lane = rnd(4);
+        beat = rnd(128);
+        pending = 0;
+        for (int i = 0; i < 16; i++) begin
+          if (inj_used[i] && inj_key[i] == {1'b0, page} && inj_beat[i] == beat && inj_lane[i] == lane) pending++;
+        end
+        if (pending < 2 && !lane_poisoned({1'b0, page}, 4 * beat + lane)) begin
+          inject(1'b0, page, beat, lane, position, -1);
+          return;
+        end
+      end
+      fail("stress: no word left for an injection");
+    endfunction
+
+    static function bit lane_poisoned(logic [36:0] key, int slot);
+      if (stop_poison.exists(key) && stop_poison[key][slot]) return 1'b1;
+      foreach (wr_list[i]) begin
+        if (wr_key[wr_list[i]] == key && wr_pmask[wr_list[i]][slot]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // CORE-DOMAIN RESET OF THE MODELS
     // The cores, the memory stop and the page-table path reset with the block: work in flight is lost, memory keeps
     // what reached it.
@@ -1481,6 +1534,8 @@ localparam int WRITES_MAX = 256;
       stop_out_outstanding = 0;
       stop_out_buffer = 0;
       for (int i = 0; i < 16; i++) inj_used[i] = 1'b0;
+      stop_corrected_lanes = 0;
+      stop_poisoned_lanes = 0;
 
       frame_live.delete();
       foreach (page_version[page]) begin
@@ -1910,12 +1965,12 @@ localparam int WRITES_MAX = 256;
       rs_content = '0;
       rs_pmask = '0;
       rs_key = '0;
-      inj_singles = 0;
+      stop_corrected_lanes = 0;
       stop_no_read_cycles = 0;
       stop_ordered_cycles = 0;
       stop_no_credit_cycles = 0;
       stop_full_out_cycles = 0;
-      inj_doubles = 0;
+      stop_poisoned_lanes = 0;
       fills_seen = 0;
       writebacks_seen = 0;
       pages_done = 0;
@@ -3346,6 +3401,7 @@ localparam int WRITES_MAX = 256;
       bit          held;
       int          core;
       int          frames;
+      int          value;
       longint      release_cycle;
       watchdog_cycles = 60000;
       frames = seed % 2 == 0 ? 12 : 24;
@@ -3383,8 +3439,7 @@ localparam int WRITES_MAX = 256;
             perr_on = perr_addr != '1;
           end
           default: begin
-            for (int i = 0; i < 4; i++) inject(1'b0, leaf_page.exists(leaf) ? leaf_page[leaf] : '0, rnd(128), rnd(4),
-                                               rnd(72), -1);
+            for (int i = 0; i < 4; i++) inject_single(leaf_page.exists(leaf) ? leaf_page[leaf] : '0);
           end
         endcase
       end
@@ -3395,6 +3450,14 @@ localparam int WRITES_MAX = 256;
                responses_total, rsp_kind_count[KIND_FAULT], rsp_kind_count[KIND_NC], rsp_kind_count[KIND_FRAME],
                fills_seen, writebacks_seen, shootdowns_seen);
       check_counters("stress");
+      read_counter(REG_ECC_CORRECTED, value);
+      if (value != stop_corrected_lanes)
+        fail($sformatf("stress: ECC_CORRECTED reads %0d, %0d lanes sent with one bit in error", value, stop_corrected_lanes));
+      read_counter(REG_ECC_POISONED, value);
+      if (value != stop_poisoned_lanes)
+        fail($sformatf("stress: ECC_POISONED reads %0d, %0d lanes sent uncorrectable", value, stop_poisoned_lanes));
+      reg_expect(REG_IRQ_STATUS, '1, 32'(stop_poisoned_lanes > 0), "stress: IRQ_STATUS");
+      $display("stress: %0d lanes corrected, %0d poisoned", stop_corrected_lanes, stop_poisoned_lanes);
     endtask
 
   endclass
