@@ -159,9 +159,10 @@ PTE address ``a``:
 A page-table error in step 3 answers the entry with a fault, returns ``F`` to the free queue and unlocks. An error in
 step 6 answers with a fault and unlocks, but leaves ``F`` installed: the evictor later takes it back and rewrites the
 PTE with PU clear, whereas a frame returned at once would leave PU set in the PTE and make every miss on the page
-replay for ever. The page-table tags are 32 + slot for the PU write and 36 + slot for the final write. Shared resources
-(free-queue head, lock, page-table client, mover, install, PTE-cache fill, result) go to the lowest waiting slot. One
-install is in flight at a time, and its fields stay on the port until ``install_done``.
+replay for ever. The page-table tags are 32 + slot for the PU write and 36 + slot for the final write. The free-queue
+head and the mover go round robin over the waiting slots, because both stay scarce under load and a fixed order would
+starve the highest slot. The other shared resources (lock, page-table client, install, PTE-cache fill, result) go to
+the lowest waiting slot. One install is in flight at a time, and its fields stay on the port until ``install_done``.
 
 The free-frame queue is a 256-entry ring in the 256x32 SRAM with a four-entry flip-flop head. The head is refilled
 from the SRAM whenever it has room, so a fill never waits on the SRAM port. A push goes straight into the head only

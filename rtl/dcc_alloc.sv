@@ -159,11 +159,38 @@ module dcc_alloc #(
   logic [1:0] return_pick;
   logic [1:0] done_pick;
 
+  logic [FILLS-1:0] frame_onehot;
+  logic [FILLS-1:0] move_onehot;
+  logic             move_grant;
+
+  // Frames and the mover go round robin over the waiting slots. They are the resources that stay scarce under load,
+  // and with the lowest slot first a slot freed by a finished fill takes the next walk and competes again at once,
+  // so the highest waiting slot would never be served.
+  dcc_round_robin #(
+    .WIDTH (FILLS)
+  ) u_frame_arbiter (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .request    (want_frame),
+    .advance    (pop),
+    .grant      (frame_onehot)
+  );
+
+  dcc_round_robin #(
+    .WIDTH (FILLS)
+  ) u_move_arbiter (
+    .core_clk   (core_clk),
+    .core_reset (core_reset),
+    .request    (want_move),
+    .advance    (move_grant),
+    .grant      (move_onehot)
+  );
+
   assign idle_pick    = lowest(want_idle);
-  assign frame_pick   = lowest(want_frame);
+  assign frame_pick   = lowest(frame_onehot);
   assign lock_pick    = lowest(want_lock);
   assign pt_pick      = lowest(want_pt);
-  assign move_pick    = lowest(want_move);
+  assign move_pick    = lowest(move_onehot);
   assign install_pick = lowest(want_install);
   assign ptec_pick    = lowest(want_ptec);
   assign return_pick  = lowest(want_return);
@@ -315,8 +342,6 @@ module dcc_alloc #(
   assign rsp_slot           = pt_rsp_tag_q[1:0];
 
   // MOVER
-  logic move_grant;
-
   assign alloc_move_valid     = |want_move;
   assign alloc_move_writeback = 1'b0;
   assign alloc_move_frame     = slot_frame[move_pick];

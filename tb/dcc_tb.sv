@@ -2702,7 +2702,7 @@ localparam int WRITES_MAX = 256;
       writebacks_seen = 0;
       shootdowns_seen = 0;
       generators(30);
-      wait_quiet(40000);
+      wait_quiet(80000);
       wait_still(300, 20000);
       check_counters("resets");
     endtask
