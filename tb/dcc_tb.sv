@@ -199,6 +199,9 @@ localparam int WRITES_MAX = 256;
   int pt_ready_pct;
   int pt_latency_min;
   int pt_latency_max;
+  int pt_stall_pct;
+  int pt_stall_length;
+  int pt_stall_left;
   int stop_cmd_ready_pct;
   int stop_gap_pct;
   int stop_drain_pct;
@@ -315,6 +318,8 @@ localparam int WRITES_MAX = 256;
   int          evict_starts;
   int          evict_page_completions;
   logic [44:0] evict_page_leaf;
+  logic [3:0]  fill_tags_used;
+  logic [5:0]  fill_mark_tag [logic [44:0]];
 
   // MEMORY STOP MODEL
   content_t     stop_mem [logic [36:0]];
@@ -357,6 +362,8 @@ localparam int WRITES_MAX = 256;
   int           inj_beat [16];
   int           inj_lane [16];
   logic [71:0]  inj_flip [16];
+  bit           sweep_on;
+  logic [36:0]  sweep_key;
   longint       stop_no_read_cycles;
   longint       stop_ordered_cycles;
   longint       stop_no_credit_cycles;
@@ -1012,7 +1019,7 @@ localparam int WRITES_MAX = 256;
       return address >= RMAP_BASE && address < RMAP_BASE + 45'(2 * cfg_frame_count);
     endfunction
 
-    static function void check_leaf_write(logic [44:0] address, logic [63:0] data);
+    static function void check_leaf_write(logic [44:0] address, logic [63:0] data, int tag);
       logic [63:0] old;
       logic [35:0] page;
       logic [19:0] frame;
@@ -1022,6 +1029,7 @@ localparam int WRITES_MAX = 256;
       if (!old[4] && data == (old | 64'h10)) begin
         if (old[3]) begin
           frame = old[31:12];
+          if (tag != 41) fail($sformatf("eviction marks the PTE of page %0h with tag %0d, not 41", page, tag));
           if (holders_of(frame) != 0)
             fail($sformatf("eviction of frame %0h (page %0h) starts while %0d TLB entries hold it", frame, page,
                            holders_of(frame)));
@@ -1032,6 +1040,10 @@ localparam int WRITES_MAX = 256;
           if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h starts", cycle, frame);
         end else begin
           fill_starts++;
+          if (tag < 32 || tag > 35)
+            fail($sformatf("fill marks the PTE of page %0h with tag %0d, not 32 to 35", page, tag));
+          fill_tags_used[tag % 4] = 1'b1;
+          fill_mark_tag[address] = 6'(tag);
         end
         return;
       end
@@ -1042,11 +1054,15 @@ localparam int WRITES_MAX = 256;
         frame = data[31:12];
         if (!frame_live.exists(frame) || !frame_live[frame] || frame_page[frame] != page)
           fail($sformatf("final PTE of page %0h names frame %0h, which does not hold it", page, frame));
+        if (fill_mark_tag.exists(address) && tag != fill_mark_tag[address] + 4)
+          fail($sformatf("final PTE of page %0h written with tag %0d after the mark with tag %0d", page, tag,
+                         fill_mark_tag[address]));
         return;
       end
       filled = old & ~64'h18;
       filled[47:12] = page;
       if (old[4] && old[3] && (data == filled || data == (filled | 64'h10))) begin
+        if (tag != 42) fail($sformatf("eviction writes the final PTE of page %0h with tag %0d, not 42", page, tag));
         if (data[4]) begin
           evict_page_completions++;
           evict_page_leaf = address;
@@ -1081,7 +1097,7 @@ localparam int WRITES_MAX = 256;
       if (write) begin
         pt_writes++;
         if (in_rmap(address)) check_rmap_write(address, data);
-        else if (leaf_page.exists(address)) check_leaf_write(address, data);
+        else if (leaf_page.exists(address)) check_leaf_write(address, data, tag);
         else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
         pt_mem[address] = data;
         pto_data[tag] = '0;
@@ -1134,7 +1150,15 @@ localparam int WRITES_MAX = 256;
         d_pt_rsp_err = pto_err[pick];
         pto_valid[pick] = 1'b0;
       end
-      d_pt_ready = chance(pt_ready_pct);
+      if (pt_stall_left > 0) begin
+        pt_stall_left--;
+        d_pt_ready = 1'b0;
+      end else if (pt_stall_pct > 0 && chance(pt_stall_pct)) begin
+        pt_stall_left = pt_stall_length;
+        d_pt_ready = 1'b0;
+      end else begin
+        d_pt_ready = chance(pt_ready_pct);
+      end
     endfunction
 
     static function void pt_release(int slot);
@@ -1377,6 +1401,7 @@ localparam int WRITES_MAX = 256;
             flips = flips ^ inj_flip[i];
           end
         end
+        if (sweep_on && rs_key == sweep_key && rs_beat < 72) flips[rs_beat] = ~flips[rs_beat];
         word = word ^ flips;
 
         // outcome from the bits in error against the code word of the stored data
@@ -1954,6 +1979,12 @@ localparam int WRITES_MAX = 256;
       fill_starts = 0;
       evict_starts = 0;
       evict_page_completions = 0;
+      fill_tags_used = '0;
+      pt_stall_pct = 0;
+      pt_stall_length = 0;
+      pt_stall_left = 0;
+      sweep_on = 1'b0;
+      sweep_key = '0;
       stop_seq = 0;
       stop_in_credits = 128;
       stop_out_outstanding = 0;
@@ -2216,11 +2247,24 @@ localparam int WRITES_MAX = 256;
       $display("workload: %0d fills, %0d writebacks, %0d shootdowns, %0d misses answered", fills_seen, writebacks_seen,
                shootdowns_seen, responses_total);
       if (writebacks_seen < 16) fail("workload: too few writebacks for a mix");
+      if (fill_tags_used != 4'hF)
+        fail($sformatf("workload: fills marked PTEs with tags 32 to 35 of mask %b only, never four fills at once",
+                       fill_tags_used));
       check_counters("workload");
+
+      // clean evictions while the page-table path stops for a while now and then, so that both halves of the
+      // evictor ask for it at once
+      pt_stall_pct = 2;
+      pt_stall_length = 40;
+      gen_write_pct = 0;
+      generators(12);
+      wait_quiet(30000);
+      wait_still(200, 20000);
+      check_counters("workload, clean evictions");
     endtask
 
     // HITS: PTE-CACHE HITS TO CACHED PAGES ON EVERY PORT
-    static task hit_stream(string figure);
+    static task hit_stream(string figure, int limit);
       int     hits_before;
       int     walks_before;
       int     hits_after;
@@ -2245,6 +2289,8 @@ localparam int WRITES_MAX = 256;
       span = response_cycles[1024] - response_cycles[0];
       $display("%s: a port had no miss to present in %0d port-cycles of the window", figure, port_gaps);
       $display("FIGURE %s %0d", figure, span);
+      if (limit > 0 && span > limit)
+        fail($sformatf("%s: 1025 responses took %0d cycles, not one a cycle", figure, span));
       wait_quiet(40000);
       record_responses = 1'b0;
       read_counter(REG_HITS, hits_after);
@@ -2259,6 +2305,9 @@ localparam int WRITES_MAX = 256;
       logic [38:0] key;
       longint      latency;
       int          frames_seen [int];
+      int          sweeps;
+      int          evictions;
+      int          waited;
       watchdog_cycles = 140000;
       model_speed(100, 2, 6, 100, 0, 100, 8, 1, 4);
       for (int c = 0; c < 8; c++) begin
@@ -2267,7 +2316,7 @@ localparam int WRITES_MAX = 256;
       set_tlb_size(32);
       gen_write_pct = 0;
       power_on();
-      sw_init(1024, 16, 64, 1'b1, 8'hFF);
+      sw_init(576, 16, 64, 1'b1, 8'hFF);
 
       generators(64);
       wait_quiet(120000);
@@ -2292,7 +2341,40 @@ localparam int WRITES_MAX = 256;
       $display("FIGURE hit_latency %0d", latency);
       core_cycles(20);
 
-      hit_stream("hit_cycles");
+      hit_stream("hit_cycles", 1075);
+
+      // every one of the 512 frames held by a core, then a sweep over all of them: each must show residence bits,
+      // so the only eviction is the forced one, through a shootdown
+      set_tlb_size(64);
+      for (int j = 0; j < 64; j++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (!tlb_index.exists({c[2:0], pool_key[c][j]})) miss_start(c, pool_key[c][j], 1'b0, 1'b0);
+        end
+      end
+      for (int c = 0; c < 8; c++) miss_wait(c, 4000);
+      wait_quiet(4000);
+      for (int f = 0; f < 512; f++) begin
+        if (holders_of(f) != 1) begin
+          fail($sformatf("hits: frame %0d is held by %0d cores before the sweep", f, holders_of(f)));
+          break;
+        end
+      end
+      sweeps = shootdowns_seen;
+      evictions = evict_starts;
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd260, 7'd0, 9'd259});
+      waited = 0;
+      while (shootdowns_seen == sweeps && waited < 20000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (shootdowns_seen == sweeps) fail("hits: no forced eviction after a sweep over held frames");
+      reg_write(REG_CONTROL, 32'h0);
+      wait_quiet(10000);
+      wait_still(200, 10000);
+      if (evict_starts - evictions != shootdowns_seen - sweeps)
+        fail($sformatf("hits: %0d evictions and %0d shootdowns in the sweep over held frames", evict_starts - evictions,
+                       shootdowns_seen - sweeps));
+      check_counters("hits");
     endtask
 
     // RATES: WALK-HEAVY ACCEPTANCE AND HITS ON SCATTERED FRAMES
@@ -2373,7 +2455,7 @@ localparam int WRITES_MAX = 256;
       end
       generators(64);
       wait_quiet(30000);
-      hit_stream("scattered_hit_cycles");
+      hit_stream("scattered_hit_cycles", 0);
     endtask
 
     // Two fabric-register reads with the second address phase in the first data phase.
@@ -2416,7 +2498,12 @@ localparam int WRITES_MAX = 256;
       logic [31:0] status;
       int          value;
       longint      release_cycle;
+      logic [38:0] kept [3];
+      int          release_order [3];
+      bit          released [3];
       watchdog_cycles = 40000;
+      release_order = '{1, 2, 0};
+      released = '{0, 0, 0};
       unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h134, 12'h13C, 12'h190, 12'h1DC, 12'h1E0,
                    12'h200, 12'hFFC};
       power_on();
@@ -2459,6 +2546,38 @@ localparam int WRITES_MAX = 256;
       check_rw(REG_EVICT_FRAME, 32'hF_FFFF, 32'h0);
       check_rw(REG_ROOT_LO + 12'h18, 32'hFFFF_FFFF, 32'h0);
       check_rw(REG_ROOT_HI + 12'h18, 32'hF, 32'h0);
+
+      // each write reaches its own register only
+      reg_write(REG_WATER_MARKS, 32'h0123_0045);
+      reg_write(REG_FRAME_COUNT, 32'h000A_5A5A);
+      reg_write(REG_RMAP_BASE_LO, 32'h1234_5678);
+      reg_write(REG_RMAP_BASE_HI, 32'h0000_0ABC);
+      reg_write(REG_INV_VPN_LO, 32'h89AB_CDEF);
+      reg_write(REG_INV_VPN_HI, 32'h0000_0509);
+      reg_write(REG_EVICT_FRAME, 32'h000C_3A96);
+      reg_write(REG_ROOT_LO + 12'h18, 32'h1357_9BDF);
+      reg_write(REG_ROOT_HI + 12'h18, 32'h0000_0006);
+      reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_HITS, 32'hFFFF_FFFF);
+      reg_expect(REG_WATER_MARKS, '1, 32'h0123_0045, "WATER_MARKS after writes to other registers");
+      reg_expect(REG_FRAME_COUNT, '1, 32'h000A_5A5A, "FRAME_COUNT after writes to other registers");
+      reg_expect(REG_RMAP_BASE_LO, '1, 32'h1234_5678, "RMAP_BASE_LO after writes to other registers");
+      reg_expect(REG_RMAP_BASE_HI, '1, 32'h0000_0ABC, "RMAP_BASE_HI after writes to other registers");
+      reg_expect(REG_INV_VPN_LO, '1, 32'h89AB_CDEF, "INV_VPN_LO after writes to other registers");
+      reg_expect(REG_INV_VPN_HI, '1, 32'h0000_0509, "INV_VPN_HI after writes to other registers");
+      reg_expect(REG_EVICT_FRAME, '1, 32'h000C_3A96, "EVICT_FRAME after writes to other registers");
+      reg_expect(REG_ROOT_LO + 12'h18, '1, 32'h1357_9BDF, "ROOT_LO after writes to other registers");
+      reg_expect(REG_ROOT_HI + 12'h18, '1, 32'h0000_0006, "ROOT_HI after writes to other registers");
+      reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after writes to other registers");
+      reg_write(REG_WATER_MARKS, 32'h0040_0010);
+      reg_write(REG_FRAME_COUNT, 32'h0);
+      reg_write(REG_RMAP_BASE_LO, 32'h0);
+      reg_write(REG_RMAP_BASE_HI, 32'h0);
+      reg_write(REG_INV_VPN_LO, 32'h0);
+      reg_write(REG_INV_VPN_HI, 32'h0);
+      reg_write(REG_EVICT_FRAME, 32'h0);
+      reg_write(REG_ROOT_LO + 12'h18, 32'h0);
+      reg_write(REG_ROOT_HI + 12'h18, 32'h0);
 
       // read-only registers ignore writes
       reg_write(REG_ID, 32'h1234_5678);
@@ -2540,6 +2659,42 @@ localparam int WRITES_MAX = 256;
       set_inv_key(key);
       reg_write(REG_INV_COMMAND, 32'd4);
       miss(4, key, 1'b0);
+      wait_quiet(5000);
+
+      // kept locks in three lock entries, each released by its own {slot, vpn} and not by the slot with bit 1
+      // inverted; the allocator stays off so that nothing else holds a lock
+      kept[0] = add_page(6, 36'h6_6101, 1'b1);
+      kept[1] = add_page(3, 36'h6_6212, 1'b1);
+      kept[2] = add_page(7, 36'h6_6323, 1'b1);
+      for (int i = 0; i < 3; i++) miss(i, kept[i], 1'b0);
+      reg_write(REG_CONTROL, 32'h0);
+      wait_still(100, 5000);
+      for (int i = 0; i < 3; i++) begin
+        new_root = frame_of(kept[i]);
+        reg_write(REG_EVICT_FRAME, {12'd0, new_root[19:0]});
+        reg_write(REG_INV_COMMAND, 32'd3);
+        wait_evict_done("kept lock");
+        if (frame_of(kept[i]) != '1) fail($sformatf("kept lock %0d: the page is still cached", i));
+        pt_mem[key_leaf(kept[i])] = pt_read(key_leaf(kept[i])) & ~64'h10;
+      end
+      refresh_inflight();
+      reg_write(REG_CONTROL, 32'h1);
+      for (int i = 0; i < 3; i++) miss_start(i, kept[i], 1'b0, 1'b0);
+      core_cycles(200);
+      foreach (release_order[r]) begin
+        set_inv_key(kept[release_order[r]] ^ {3'b010, 36'd0});
+        reg_write(REG_INV_COMMAND, 32'd4);
+        core_cycles(300);
+        for (int i = 0; i < 3; i++) begin
+          if (released[i]) continue;
+          if (!dir_busy[i] || pt_read(key_leaf(kept[i])) != leaf_pte(leaf_page[key_leaf(kept[i])], 1'b1, 1'b0))
+            fail($sformatf("kept lock %0d: the page was filled again before the release of its own key", i));
+        end
+        set_inv_key(kept[release_order[r]]);
+        reg_write(REG_INV_COMMAND, 32'd4);
+        released[release_order[r]] = 1'b1;
+        miss_wait(release_order[r], 3000);
+      end
       wait_quiet(5000);
     endtask
 
@@ -2763,6 +2918,18 @@ localparam int WRITES_MAX = 256;
       corrected = value;
       reg_expect(REG_IRQ_STATUS, '1, 32'h0, "ecc: single-bit errors");
       if (fab_irq) fail("ecc: fab_irq raised by corrected errors");
+
+      // one bit in error at every code position of every lane: beat b carries position b in all four lanes
+      sweep_key = {1'b0, pages[8]};
+      sweep_on = 1'b1;
+      miss(2, keys[8], 1'b0);
+      sweep_on = 1'b0;
+      read_counter(REG_ECC_CORRECTED, value);
+      if (value - corrected != 288)
+        fail($sformatf("ecc: ECC_CORRECTED rose by %0d for 288 single-bit errors, one at every position",
+                       value - corrected));
+      corrected = value;
+      reg_expect(REG_IRQ_STATUS, '1, 32'h0, "ecc: single-bit errors at every position");
 
       // double-bit error in a fill: beat 100, lane 2
       inject(1'b0, pages[1], 100, 2, 5, 40);
@@ -3389,6 +3556,47 @@ localparam int WRITES_MAX = 256;
       change_cached_pte(busy_keys[0][1], leaf_pte(leaf_page[key_leaf(busy_keys[0][1])], 1'b1, 1'b0), release_cycle);
       if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
         fail("late notice: the frame was evicted again without a shootdown to the core that holds it");
+      wait_quiet(10000);
+
+      // a full miss table whose last entry takes a read from port 7 and then a write from port 0 on a read-only
+      // page: each waiter keeps its own write bit. Level 2 is held for the others, since only eight leaf reads
+      // are issued at a time.
+      restart(8, 1, 2, 1'b1);
+      v = add_page(7, 36'h9_5000, 1'b0);
+      hold_set.delete();
+      hold_set[key_leaf(v)] = 1'b1;
+      hold_on[3] = 1'b1;
+      hold_hits[3] = 0;
+      for (int c = 1; c < 6; c++) begin
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        for (int k = 0; k < 3; k++) begin
+          busy_keys[c][k] = add_nc_page(c, 36'h9_6000 + 36'(c * 'h100 + k));
+          hold_set[walk_word(busy_keys[c][k], 2)] = 1'b1;
+          pool_add(c, busy_keys[c][k], 1'b0);
+        end
+        gen_budget[c] = 3;
+        gen_on[c] = 1'b1;
+      end
+      count = 0;
+      while (hold_hits[3] < 15 && count < 2000) begin
+        core_cycles(1);
+        count++;
+      end
+      miss_start(7, v, 1'b0, 1'b0);
+      while (hold_hits[3] < 16 && count < 4000) begin
+        core_cycles(1);
+        count++;
+      end
+      if (hold_hits[3] < 16) fail($sformatf("full table: only %0d walk reads held", hold_hits[3]));
+      miss_start(0, v, 1'b1, 1'b0);
+      core_cycles(60);
+      pt_release(3);
+      hold_set.delete();
+      miss_wait(7, 5000);
+      miss_wait(0, 5000);
+      if (dir_fault[7] || !dir_fault[0])
+        fail($sformatf("full table: read of port 7 fault %0d, write of port 0 fault %0d", dir_fault[7], dir_fault[0]));
       wait_quiet(10000);
     endtask
 
