@@ -56,7 +56,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - high
      - The cores, the memory stop and the page-table path share the core-domain reset. While in reset the block
        drives every valid, ready and credit low and ignores every input. Only the fabric domain resets alone.
-     - ``+test=reset``
+     - ``+test=resets``
    * - DR-7
      - An uncorrectable beat is re-encoded on the way out and the error becomes silent.
      - high
@@ -68,18 +68,18 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
        full VPN.
      - high
      - Shootdowns name the frame. The SRAM word holds PPN, PTE address, slot, VPN bits 35 to 9, tag and valid.
-     - ``+test=evict_force``
+     - ``+test=forced``
    * - DR-9
      - PTE-cache fills come once a walk, so a walk-heavy stream spends up to half the lookup cycles on fills.
      - high
      - Two lookup cycles are budgeted for each fill. The walker takes a miss every cycle while hits need no fill.
-     - ``+test=walks`` (rate printed and recorded)
+     - ``+test=rates`` (walk acceptance printed as ``FIGURE walk_accepts_per_kcycle``)
    * - DR-10
      - Reverse-map conflicts put a hit stream onto the page-table port.
      - high
      - Frames are allocated in hand order. A set whose entry holds another frame replaces the entry first.
        Partial fix: the rate with scattered frames is measured.
-     - ``+test=walks`` (scattered-frame rate printed and recorded)
+     - ``+test=rates`` (``FIGURE scattered_hit_cycles``, 13,796 against 1,024 in order; recorded in R03)
    * - DR-11
      - Macro pins face east or west only, so the planned bands cannot face their logic, and SRAM inputs need hold
        buffers with no HB cells on the list.
@@ -97,7 +97,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - high
      - The eviction's update ignores the slot and invalidates each way whose VPN matches and whose PTE has VC set
        and names the evicted frame.
-     - ``+test=ptecache``
+     - ``+test=stale`` (slot reuse in both directions)
    * - R2-2
      - A process with threads in two clusters has one PTE walked by two blocks, and a frame number of one block is
        used in the other.
@@ -110,18 +110,18 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - high
      - Evict-page command (INV_COMMAND 3) that writes back and frees the frame and keeps the PTE locked until
        INV_COMMAND 4.
-     - ``+test=regs``
+     - ``+test=stale`` (write-back and release), ``+test=regs`` (command registers, release by slot)
    * - R2-4
      - A queued residence clear erases a newer residence set, so the frame is evicted without a shootdown.
      - high
      - A set cancels every older clear for the same frame and core, queued or in its tag check.
-     - ``+test=residence``
+     - ``+test=forced`` (12 trials, and a notice still waiting at the port)
    * - R2-5
      - A refill reads a page before its writeback has reached memory.
      - high
      - System rule: the memory stop orders later reads and writes of a page behind earlier writes to it. The
        bench's stop delays writes and keeps that rule.
-     - ``+test=workload``
+     - ``+test=stale``, ``+test=workload`` (the stop delays writes)
    * - R2-6
      - A fixed check pattern on a poisoned lane decodes as good or correctable for about 29% of data words.
      - high

@@ -28,24 +28,28 @@ The block relies on these rules of the system. A test that breaks one is not a t
 Units
 -----
 
-=============  ==========================================================================  ========
-module         job                                                                          cells
-=============  ==========================================================================  ========
-``dcc_miss``   eight port registers, round-robin arbiter, ``MISS_ENTRIES`` fully            10,000
-               associative table with merge, response selection and port registers
-``dcc_walker`` PTE cache (three SRAMs), lookup pipeline, walk engine (one walk per          9,000
-               entry), PTE-cache fill and invalidate
-``dcc_ptport`` page-table port arbiter and response register
-``dcc_alloc``  free-frame queue (SRAM ring and four-entry head), fill sequencer             8,000
-``dcc_rmap``   reverse-map cache (two SRAM banks), residence and dirty bits in flip-flops,  with
-               residence-set and clear pipelines, entry fetch and writeback                 evict
-``dcc_evict``  hand sweep, eviction sequencer, evict-page command
-``dcc_mover``  staging ring (four two-port SRAMs), SEC-DED decode and encode, credits,      12,000
-               poison flags, memory commands
-``dcc_order``  lock table, drain check, shootdown engine                                    5,000
-``dcc_regs``   register file and counters on ``core_clk``                                   3,000
-``dcc_ahb``    AHB-Lite slave on ``fab_clk``, request/acknowledge crossing                  with regs
-=============  ==========================================================================  ========
+===============  ==========================================================================  =========  =========
+module           job                                                                         planned    synthesized
+===============  ==========================================================================  =========  =========
+``dcc_miss``     eight port registers, round-robin arbiter, ``MISS_ENTRIES`` fully            10,000     11,812
+                 associative table with merge, response selection and port registers
+``dcc_walker``   PTE cache (three SRAMs), lookup pipeline, walk engine (one walk per          9,000      11,077
+                 entry), PTE-cache fill and invalidate
+``dcc_ptport``   page-table port arbiter and response register                                           1,292
+``dcc_alloc``    free-frame queue (SRAM ring and four-entry head), fill sequencer             8,000      4,538
+``dcc_rmap``     reverse-map cache (two SRAM banks), residence and dirty bits in flip-flops,  with       16,247
+                 residence-set and clear pipelines, entry fetch and writeback                 alloc
+``dcc_evict``    hand sweep, eviction sequencer, evict-page command                           with       1,793
+                                                                                              alloc
+``dcc_mover``    staging ring (four two-port SRAMs), SEC-DED decode and encode, credits,      12,000     7,076
+                 poison flags, memory commands
+``dcc_order``    lock table, drain check, shootdown engine                                    5,000      3,655
+``dcc_regs``     register file and counters on ``core_clk``                                   3,000      4,789
+``dcc_ahb``      AHB-Lite slave on ``fab_clk``, request/acknowledge crossing                  with regs  360
+===============  ==========================================================================  =========  =========
+
+Synthesized counts are from each unit mapped alone (run R01 in ``runs/``), with ``dcc_miss`` at 16 entries. The
+residence bits in flip-flops, which the design review added, are most of ``dcc_rmap``.
 
 Every unit runs on ``core_clk`` except ``dcc_ahb``. The core reset after its synchronizer (``core_reset``, active
 high) resets every core-domain flip-flop that needs a value. Flip-flops have synchronous resets.
@@ -316,6 +320,55 @@ transfer and lowers its request, and the core side lowers the acknowledgment. Wh
 reset state crosses to the fabric side, and an access gets ERROR. Each side treats the other's reset as an abort:
 the fabric side ends an access with ERROR when the core domain enters reset, and the core side acts on a request
 only after it has seen the request low once since its own reset.
+
+Clocking and resets
+-------------------
+
+``core_clk`` (1.25 ns) clocks every unit but ``dcc_ahb``, which runs on ``fab_clk`` (2.5 ns). The two are
+asynchronous. Only the request and acknowledge levels of the register crossing, the core domain's reset state and
+the interrupt level cross, each through a ``dcc_sync`` two-flop synchronizer, and the address and data buses that they
+qualify are held stable while they are sampled. Each reset pin passes a ``dcc_reset_sync`` in its own domain.
+
+Clock gating is by ``dcc_clock_gate`` (ICGx1) on every register group that loads under one enable: miss-table
+entries, walk state, residence slots, poison flags and the wide pipeline banks. Its test enable is ``scan_en``, so
+every gated flop shifts in scan mode. There are eight scan chains: seven on ``core_clk`` and one on ``fab_clk``. No
+chain ends on the first stage of a synchronizer.
+
+Every top-level input enters a flip-flop and every output leaves one, so each port budget leaves the rest of the
+period to one wire and one register. With the 625 ps budget of the miss ports and 38 ps of uncertainty, a miss input
+has 587 ps for its wire and the setup of its port register. The 440 ps memory budget leaves 772 ps.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times taller than wide, because the west and east edges carry almost all the pins
+(900 on the west, 810 on the east and 108 on the south). The core is sized at 54% starting utilization from the
+synthesized netlist (9,445 um2 of cells, scan flops and clock gates included) and the 6,390 um2 of macros, over the
+core less the keep-out. That needs 29,324 um2 of core outside the keep-out. The keep-out takes 572 um2 of the core
+and is not counted as usable, so the core is 145.8 x 205.2 um and the die 148.0 x 207.4 um (run R02). The outline is
+fixed at RTL freeze from the measured netlist.
+
+==================  =========================================================================================
+region              contents
+==================  =========================================================================================
+west band           miss ports, miss table and response registers, ordering unit and shootdown logic
+north band          the three PTE-cache SRAMs west of the keep-out, mirrored so two pin edges face one channel,
+                    with the walker between them
+south band          the two reverse-map banks mirrored about a 14 um channel, the free-queue SRAM, the reverse-map
+                    and residence logic, allocator and evictor; registers south-west beside the AHB pins
+east band           the four staging SRAMs south of the keep-out with their pin edges facing east, SEC-DED and
+                    credit logic between them and the ``mem_`` pins; ``pt_`` pins above them, below the keep-out
+keep-out            25 um square at the north-east corner, placement blockage and M1 to M4 routing blockages,
+                    no pins on its edges
+==================  =========================================================================================
+
+Every kit macro has its signal pins on one vertical edge (M4), so macros are placed in R0 or MY only. Each macro has a
+2 um halo, and every channel leaves room for the hold buffers that the SRAM inputs need (50 ps of hold, with no HB
+delay cells on the approved list).
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for power only. Signals use M1 to M7.
+The chip feeds the block from its bump array, modelled as each rail's bumps on a 40 um pitch with sources on the M9
+straps under each pad. Static drop must stay within 2% of the supply on each rail, with each SRAM taken as 3 mW.
 
 Internal interfaces
 -------------------
