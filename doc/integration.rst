@@ -29,14 +29,14 @@ These rules are not checked by the block. Breaking one corrupts data without any
 Clocks and resets
 -----------------
 
-=============  ==========  ===============================================================
-pin            frequency   notes
-=============  ==========  ===============================================================
-``core_clk``   800 MHz     all ``miss_``, ``sd_``, ``pt_`` and ``mem_`` ports
-``fab_clk``    400 MHz     AHB-Lite and ``fab_irq``; asynchronous to ``core_clk``
-``core_rst_n`` async       synchronized inside; hold low for at least four ``core_clk`` cycles
-``fab_rst_n``  async       synchronized inside; hold low for at least four ``fab_clk`` cycles
-=============  ==========  ===============================================================
+==============  ==========  ===============================================================
+pin             frequency   notes
+==============  ==========  ===============================================================
+``core_clk``    800 MHz     all ``miss_``, ``sd_``, ``pt_`` and ``mem_`` ports
+``fab_clk``     400 MHz     AHB-Lite and ``fab_irq``; asynchronous to ``core_clk``
+``core_rst_n``  async       synchronized inside; hold low for at least four ``core_clk`` cycles
+``fab_rst_n``   async       synchronized inside; hold low for at least four ``fab_clk`` cycles
+==============  ==========  ===============================================================
 
 In scan shift mode both clocks run at 100 MHz and ``scan_en`` is high. There are eight chains, seven on ``core_clk``
 and one on ``fab_clk``.

@@ -16,15 +16,15 @@ are sampled and driven on ``core_clk``.
 Addresses and formats
 ---------------------
 
-===================  ======  ==============================================================
-field                bits    meaning
-===================  ======  ==============================================================
-VPN                  36      virtual page number, virtual address bits 47 to 12
-PPN                  36      physical page number
-frame                20      DRAM-cache frame number (4 KB frames, 4 GB a block)
-slot (``ctx``)       3       context slot of the core's process
-word address         45      physical address bits 47 to 3 of a 64-bit word (``pt_req_addr``)
-===================  ======  ==============================================================
+==============  ====  ================================================================
+field           bits  meaning
+==============  ====  ================================================================
+VPN             36    virtual page number, virtual address bits 47 to 12
+PPN             36    physical page number
+frame           20    DRAM-cache frame number (4 KB frames, 4 GB a block)
+slot (``ctx``)  3     context slot of the core's process
+word address    45    physical address bits 47 to 3 of a 64-bit word (``pt_req_addr``)
+==============  ====  ================================================================
 
 Page tables are four-level radix tables of 512 64-bit entries. The walk of slot ``s`` starts at the table whose PPN is
 ``ROOT[s]``. Level ``L`` (0 to 3) reads the entry at word address ``{table_ppn, vpn[35-9L -: 9]}``. Levels 0 to 2 hold
@@ -32,27 +32,27 @@ table entries, level 3 holds the leaf PTE.
 
 Table entry (levels 0 to 2):
 
-=======  ==========================================
-bits     field
-=======  ==========================================
-0        P, next table present
-47:12    PPN of the next table
-others   ignored
-=======  ==========================================
+======  =====================
+bits    field
+======  =====================
+0       P, next table present
+47:12   PPN of the next table
+others  ignored
+======  =====================
 
 Leaf PTE (level 3):
 
-=======  ====  =====================================================================
-bits     name  meaning
-=======  ====  =====================================================================
-0        P     page present
-1        W     page writable
-2        NC    non-cacheable: the translation is the PPN, the page is never cached
-3        VC    valid-in-cache: bits 31:12 hold the frame, bits 47:32 are zero
-4        PU    pending update: the block is changing this mapping
-47:12    PPN   physical page (VC clear) or frame (VC set)
-others         kept as read when the block writes the entry back
-=======  ====  =====================================================================
+======  ====  ===================================================================
+bits    name  meaning
+======  ====  ===================================================================
+0       P     page present
+1       W     page writable
+2       NC    non-cacheable: the translation is the PPN, the page is never cached
+3       VC    valid-in-cache: bits 31:12 hold the frame, bits 47:32 are zero
+4       PU    pending update: the block is changing this mapping
+47:12   PPN   physical page (VC clear) or frame (VC set)
+others        kept as read when the block writes the entry back
+======  ====  ===================================================================
 
 The block writes a leaf PTE only while it holds that PTE's lock, and only in these three ways:
 
@@ -66,40 +66,40 @@ Reverse-map entry in memory. Frame ``F``'s entry is two words at word address ``
 ``RMAP_BASE + 2F + 1`` (word 1). Software clears the whole region (``2 * FRAME_COUNT`` words) to zero before it sets
 ``CONTROL.ENABLE``.
 
-======  =======  ======================================================
-word    bits     field
-======  =======  ======================================================
-0       35:0     PPN of the page held in the frame
-0       62:36    VPN bits 35 to 9
-0       63       valid: the frame holds a page
-1       44:0     word address of the page's leaf PTE (VPN bits 8 to 0 are its low bits)
-1       47:45    slot
-1       55:48    residence bits, one for each core
-1       56       dirty: a write miss was answered with this frame
-1       57       queued: the frame is in the free queue or being filled (valid clear)
-1       63:58    zero
-======  =======  ======================================================
+====  =====  ======================================================================
+word  bits   field
+====  =====  ======================================================================
+0     35:0   PPN of the page held in the frame
+0     62:36  VPN bits 35 to 9
+0     63     valid: the frame holds a page
+1     44:0   word address of the page's leaf PTE (VPN bits 8 to 0 are its low bits)
+1     47:45  slot
+1     55:48  residence bits, one for each core
+1     56     dirty: a write miss was answered with this frame
+1     57     queued: the frame is in the free queue or being filled (valid clear)
+1     63:58  zero
+====  =====  ======================================================================
 
 Miss ports
 ----------
 
-=========================  ===  =====  =====================================================================
-signal                     dir  width  meaning
-=========================  ===  =====  =====================================================================
-``miss_req_valid``         in   8      core ``c`` presents a miss
-``miss_req_ready``         out  8      the block takes core ``c``'s miss
-``miss_req_ctx``           in   8x3    slot
-``miss_req_vpn``           in   8x36   VPN
-``miss_req_tag``           in   8x3    core's own tag, returned with the response
-``miss_req_write``         in   8      the core will write the page
-``miss_req_evict_valid``   in   8      eviction notice rides on this miss
-``miss_req_evict_frame``   in   8x20   frame of the TLB entry that the core replaced
-``miss_rsp_valid``         out  8      response for core ``c``
-``miss_rsp_tag``           out  8x3    tag of the answered miss
-``miss_rsp_pfn``           out  8x36   frame (zero-extended) or, with ``nc``, the PPN
-``miss_rsp_nc``            out  8      non-cacheable page: ``pfn`` is the PPN
-``miss_rsp_fault``         out  8      no translation: ``pfn`` is zero
-=========================  ===  =====  =====================================================================
+========================  ===  =====  ==============================================
+signal                    dir  width  meaning
+========================  ===  =====  ==============================================
+``miss_req_valid``        in   8      core ``c`` presents a miss
+``miss_req_ready``        out  8      the block takes core ``c``'s miss
+``miss_req_ctx``          in   8x3    slot
+``miss_req_vpn``          in   8x36   VPN
+``miss_req_tag``          in   8x3    core's own tag, returned with the response
+``miss_req_write``        in   8      the core will write the page
+``miss_req_evict_valid``  in   8      eviction notice rides on this miss
+``miss_req_evict_frame``  in   8x20   frame of the TLB entry that the core replaced
+``miss_rsp_valid``        out  8      response for core ``c``
+``miss_rsp_tag``          out  8x3    tag of the answered miss
+``miss_rsp_pfn``          out  8x36   frame (zero-extended) or, with ``nc``, the PPN
+``miss_rsp_nc``           out  8      non-cacheable page: ``pfn`` is the PPN
+``miss_rsp_fault``        out  8      no translation: ``pfn`` is zero
+========================  ===  =====  ==============================================
 
 Rules for a core:
 
@@ -119,17 +119,17 @@ Rules for a core:
 
 Outcomes of a miss on ``{ctx, vpn}``, by the leaf PTE:
 
-==================================  ======================================================================
-leaf PTE                            response
-==================================  ======================================================================
-walk fails (P clear at any level,   ``fault=1``, ``nc=0``, ``pfn=0``
+=================================  =================================================================
+leaf PTE                           response
+=================================  =================================================================
+walk fails (P clear at any level,  ``fault=1``, ``nc=0``, ``pfn=0``
 or ``pt_rsp_err``)
-P, write miss, W clear              ``fault=1``
-P, NC                               ``nc=1``, ``pfn`` = PPN
-P, VC, PU clear                     ``pfn`` = frame
-P, VC clear, NC clear, PU clear     the block allocates a frame, fills it, and answers with the frame
-PU set                              held until the lock is released, then taken again from the walk
-==================================  ======================================================================
+P, write miss, W clear             ``fault=1``
+P, NC                              ``nc=1``, ``pfn`` = PPN
+P, VC, PU clear                    ``pfn`` = frame
+P, VC clear, NC clear, PU clear    the block allocates a frame, fills it, and answers with the frame
+PU set                             held until the lock is released, then taken again from the walk
+=================================  =================================================================
 
 Responses naming a frame are sent only after the frame holds the page. A write miss answered with a frame marks the
 frame dirty, so its eviction writes the page back.
@@ -146,13 +146,13 @@ no other traffic. With all eight ports presenting such misses every cycle, the b
 Shootdowns
 ----------
 
-=================  ===  =====  ================================================================
-signal             dir  width  meaning
-=================  ===  =====  ================================================================
-``sd_req_valid``   out  8      one-cycle pulse: core ``c`` must drop every TLB entry naming the frame
-``sd_req_frame``   out  20     the frame; valid in the cycle of any ``sd_req_valid`` pulse
-``sd_ack``         in   8      one-cycle pulse: core ``c`` holds no TLB entry naming the frame
-=================  ===  =====  ================================================================
+================  ===  =====  ======================================================================
+signal            dir  width  meaning
+================  ===  =====  ======================================================================
+``sd_req_valid``  out  8      one-cycle pulse: core ``c`` must drop every TLB entry naming the frame
+``sd_req_frame``  out  20     the frame; valid in the cycle of any ``sd_req_valid`` pulse
+``sd_ack``        in   8      one-cycle pulse: core ``c`` holds no TLB entry naming the frame
+================  ===  =====  ======================================================================
 
 One shootdown is in flight at a time. It is sent to exactly the cores whose residence bit for the frame is set, in
 one cycle, and it completes when each of them has acknowledged. A core acknowledges only after it has handled every
@@ -162,20 +162,20 @@ the frame's next fill. An acknowledgment with no shootdown outstanding for that 
 Page-table port
 ---------------
 
-=================  ===  =====  ================================================================
-signal             dir  width  meaning
-=================  ===  =====  ================================================================
-``pt_req_valid``   out  1      request
-``pt_req_ready``   in   1      the page-table path takes the request
-``pt_req_addr``    out  45     word address
-``pt_req_write``   out  1      write ``pt_req_wdata``; otherwise read
-``pt_req_wdata``   out  64     write data
-``pt_req_tag``     out  6      request tag
-``pt_rsp_valid``   in   1      response (no ready)
-``pt_rsp_tag``     in   6      tag of the answered request
-``pt_rsp_rdata``   in   64     read data (zero for a write)
-``pt_rsp_err``     in   1      the access failed
-=================  ===  =====  ================================================================
+================  ===  =====  ======================================
+signal            dir  width  meaning
+================  ===  =====  ======================================
+``pt_req_valid``  out  1      request
+``pt_req_ready``  in   1      the page-table path takes the request
+``pt_req_addr``   out  45     word address
+``pt_req_write``  out  1      write ``pt_req_wdata``; otherwise read
+``pt_req_wdata``  out  64     write data
+``pt_req_tag``    out  6      request tag
+``pt_rsp_valid``  in   1      response (no ready)
+``pt_rsp_tag``    in   6      tag of the answered request
+``pt_rsp_rdata``  in   64     read data (zero for a write)
+``pt_rsp_err``    in   1      the access failed
+================  ===  =====  ======================================
 
 Every request, read or write, gets exactly one response. Responses can come in any order and at any later cycle.
 The block never has two requests with one tag outstanding. The page-table path performs requests to one word in the
@@ -188,9 +188,9 @@ entries.
 Memory port
 -----------
 
-==================  ===  =====  ================================================================
+==================  ===  =====  ==================================================================================
 signal              dir  width  meaning
-==================  ===  =====  ================================================================
+==================  ===  =====  ==================================================================================
 ``mem_cmd_valid``   out  1      command
 ``mem_cmd_ready``   in   1      the memory stop takes the command
 ``mem_cmd_write``   out  1      the block sends the page on ``mem_out``; otherwise the stop sends it on ``mem_in``
@@ -204,7 +204,7 @@ signal              dir  width  meaning
 ``mem_out_data``    out  256    as ``mem_in_data``
 ``mem_out_ecc``     out  32     as ``mem_in_ecc``
 ``mem_out_credit``  in   1      one-cycle pulse: one more outbound beat can be sent
-==================  ===  =====  ================================================================
+==================  ===  =====  ==================================================================================
 
 A page is 128 beats, beat 0 at the lowest address. The block sustains one page every 128 cycles when the stop
 answers a read within 120 cycles of its command and returns an outbound credit within 26 cycles of the beat. The stop returns the beats of reads in command order. The block
@@ -222,13 +222,13 @@ Check bits. Each lane is a (72,64) SEC-DED word. Data bit ``i`` takes code posit
 bit ``j`` set. Check bit 7 is the XOR of all 64 data bits and check bits 0 to 6. On the way in, the block computes the
 syndrome ``s`` (check bits 0 to 6 recomputed, XOR received) and the overall parity ``p`` of all 72 bits:
 
-==============  ==============  ===========================================================
-``s``           ``p``           outcome
-==============  ==============  ===========================================================
-0               0               no error
-any             1               one bit in error, corrected (position ``s``; ``s=0`` is check bit 7)
-nonzero         0               uncorrectable: the lane is poisoned
-==============  ==============  ===========================================================
+=======  =====  ====================================================================
+``s``    ``p``  outcome
+=======  =====  ====================================================================
+0        0      no error
+any      1      one bit in error, corrected (position ``s``; ``s=0`` is check bit 7)
+nonzero  0      uncorrectable: the lane is poisoned
+=======  =====  ====================================================================
 
 An uncorrectable lane keeps its data as received. On the way out, every lane is encoded again from its (corrected)
 data. A poisoned lane then has check bits 0 and 1
@@ -237,21 +237,21 @@ inverted, which every SEC-DED decoder of this code reports as uncorrectable, wha
 AHB-Lite register port
 ----------------------
 
-==================  ===  =====  ================================================================
-signal              dir  width  meaning
-==================  ===  =====  ================================================================
-``ahb_sel``         in   1      HSEL
-``ahb_addr``        in   12     HADDR, byte address
-``ahb_trans``       in   2      HTRANS (IDLE 0, BUSY 1, NONSEQ 2, SEQ 3)
-``ahb_write``       in   1      HWRITE
-``ahb_size``        in   3      HSIZE; only 2 (32 bits) is supported
-``ahb_wdata``       in   32     HWDATA, in the data phase
-``ahb_ready``       in   1      HREADY of the bus
-``ahb_rdata``       out  32     HRDATA
-``ahb_readyout``    out  1      HREADYOUT
-``ahb_resp``        out  1      HRESP (OKAY 0, ERROR 1)
-``fab_irq``         out  1      interrupt, level, on ``fab_clk``
-==================  ===  =====  ================================================================
+================  ===  =====  ========================================
+signal            dir  width  meaning
+================  ===  =====  ========================================
+``ahb_sel``       in   1      HSEL
+``ahb_addr``      in   12     HADDR, byte address
+``ahb_trans``     in   2      HTRANS (IDLE 0, BUSY 1, NONSEQ 2, SEQ 3)
+``ahb_write``     in   1      HWRITE
+``ahb_size``      in   3      HSIZE; only 2 (32 bits) is supported
+``ahb_wdata``     in   32     HWDATA, in the data phase
+``ahb_ready``     in   1      HREADY of the bus
+``ahb_rdata``     out  32     HRDATA
+``ahb_readyout``  out  1      HREADYOUT
+``ahb_resp``      out  1      HRESP (OKAY 0, ERROR 1)
+``fab_irq``       out  1      interrupt, level, on ``fab_clk``
+================  ===  =====  ========================================
 
 The port is an AHB-Lite slave on ``fab_clk``. An access is one NONSEQ or SEQ transfer with ``ahb_sel`` and
 ``ahb_ready`` high. A fabric-domain register answers with no wait state. A core-domain register access crosses to
@@ -266,39 +266,39 @@ Registers
 Offsets are bytes. Fields not listed read as zero and ignore writes. Every core-domain register resets with the core
 domain.
 
-=======  ===============  ======  ======  ================================================================
-offset   name             domain  access  fields
-=======  ===============  ======  ======  ================================================================
-0x000    ID               fab     RO      0x0DCC0100
-0x004    STATUS           fab     RO      bit 0: core domain out of reset
-0x008    IRQ_ENABLE       fab     RW      bit 0: ECC interrupt enable (reset 0)
-0x100    CONTROL          core    RW      bit 0 ENABLE: allocation and eviction run (reset 0)
-0x104    FRAME_COUNT      core    RW      bits 20:0: frames 0 to FRAME_COUNT-1 are managed (reset 0)
-0x108    RMAP_BASE_LO     core    RW      word address bits 31:0 of frame 0's reverse-map entry
-0x10C    RMAP_BASE_HI     core    RW      bits 12:0: word address bits 44:32
-0x110    WATER_MARKS      core    RW      bits 8:0 low mark, bits 24:16 high mark (reset 16 and 64)
-0x114    INIT_STATUS      core    RO      bit 0: tag memories cleared after reset
-0x120    INV_VPN_LO       core    RW      VPN bits 31:0 of the next command
-0x124    INV_VPN_HI       core    RW      bits 3:0: VPN bits 35:32; bits 10:8: slot
-0x128    INV_COMMAND      core    WO      1: invalidate ``{slot, vpn}``; 2: invalidate every entry;
+========  ==============  ======  ======  ======================================================================
+offset    name            domain  access  fields
+========  ==============  ======  ======  ======================================================================
+0x000     ID              fab     RO      0x0DCC0100
+0x004     STATUS          fab     RO      bit 0: core domain out of reset
+0x008     IRQ_ENABLE      fab     RW      bit 0: ECC interrupt enable (reset 0)
+0x100     CONTROL         core    RW      bit 0 ENABLE: allocation and eviction run (reset 0)
+0x104     FRAME_COUNT     core    RW      bits 20:0: frames 0 to FRAME_COUNT-1 are managed (reset 0)
+0x108     RMAP_BASE_LO    core    RW      word address bits 31:0 of frame 0's reverse-map entry
+0x10C     RMAP_BASE_HI    core    RW      bits 12:0: word address bits 44:32
+0x110     WATER_MARKS     core    RW      bits 8:0 low mark, bits 24:16 high mark (reset 16 and 64)
+0x114     INIT_STATUS     core    RO      bit 0: tag memories cleared after reset
+0x120     INV_VPN_LO      core    RW      VPN bits 31:0 of the next command
+0x124     INV_VPN_HI      core    RW      bits 3:0: VPN bits 35:32; bits 10:8: slot
+0x128     INV_COMMAND     core    WO      1: invalidate ``{slot, vpn}``; 2: invalidate every entry;
                                           3: evict frame EVICT_FRAME; 4: release the lock of ``{slot, vpn}``
-0x12C    COMMAND_STATUS   core    RO      bit 0: evict-page busy; bit 1: the last evicted frame held no page
-0x130    EVICT_FRAME      core    RW      bits 19:0: frame for command 3
-0x140+8s ROOT_LO[s]       core    RW      root table PPN bits 31:0 of slot ``s`` (reset 0)
-0x144+8s ROOT_HI[s]       core    RW      bits 3:0: root table PPN bits 35:32; a write commits the root
-0x180    IRQ_STATUS       core    RW1C    bit 0: uncorrectable ECC error logged
-0x184    ECC_LOG          core    RO      bits 19:0 frame or PPN of the page, bits 26:20 beat, bits 30:27 lanes,
+0x12C     COMMAND_STATUS  core    RO      bit 0: evict-page busy; bit 1: the last evicted frame held no page
+0x130     EVICT_FRAME     core    RW      bits 19:0: frame for command 3
+0x140+8s  ROOT_LO[s]      core    RW      root table PPN bits 31:0 of slot ``s`` (reset 0)
+0x144+8s  ROOT_HI[s]      core    RW      bits 3:0: root table PPN bits 35:32; a write commits the root
+0x180     IRQ_STATUS      core    RW1C    bit 0: uncorrectable ECC error logged
+0x184     ECC_LOG         core    RO      bits 19:0 frame or PPN of the page, bits 26:20 beat, bits 30:27 lanes,
                                           bit 31 writeback (page is a PPN)
-0x188    ECC_CORRECTED    core    RO      corrected lanes (saturating)
-0x18C    ECC_POISONED     core    RO      poisoned lanes (saturating)
-0x1C0    HITS             core    RO      misses answered from the PTE cache
-0x1C4    WALKS            core    RO      walks started
-0x1C8    FILLS            core    RO      pages filled
-0x1CC    WRITEBACKS       core    RO      pages written back
-0x1D0    EVICTIONS        core    RO      frames evicted
-0x1D4    SHOOTDOWNS       core    RO      shootdowns sent
-0x1D8    CLEARS_DROPPED   core    RO      residence clears dropped on a full queue
-=======  ===============  ======  ======  ================================================================
+0x188     ECC_CORRECTED   core    RO      corrected lanes (saturating)
+0x18C     ECC_POISONED    core    RO      poisoned lanes (saturating)
+0x1C0     HITS            core    RO      misses answered from the PTE cache
+0x1C4     WALKS           core    RO      walks started
+0x1C8     FILLS           core    RO      pages filled
+0x1CC     WRITEBACKS      core    RO      pages written back
+0x1D0     EVICTIONS       core    RO      frames evicted
+0x1D4     SHOOTDOWNS      core    RO      shootdowns sent
+0x1D8     CLEARS_DROPPED  core    RO      residence clears dropped on a full queue
+========  ==============  ======  ======  ======================================================================
 
 The event counters (0x1C0 to 0x1D8) are 32 bits, wrap, and are cleared by a write of any value. ECC_CORRECTED
 and ECC_POISONED saturate and are cleared only by the core-domain reset. ECC_LOG holds the first poisoned beat
@@ -330,41 +330,41 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and must each be held low for at least four cycles of
 their own clock. Each domain sees its reset two of its clock's rising edges after the pin changes.
 
-==================  ===========================================================================================
-event               behaviour
-==================  ===========================================================================================
-core domain reset   every ``miss_``, ``sd_``, ``pt_`` and ``mem_`` valid, ready and credit output is low, every
-                    input on those ports is ignored, and all core-domain state is cleared. The cores, the memory
-                    stop and the page-table path are reset with the core domain, so credits start again at their
-                    reset counts on both ends. The fabric domain goes on: an access to a fabric register is
-                    answered, an access to a core register gets ERROR, and ``fab_irq`` falls. After the reset ends,
-                    the tag memories are cleared (256 cycles) and ``INIT_STATUS`` rises; misses are taken from the
-                    first cycle but answered only after that.
-fabric domain       the AHB port answers nothing while in reset (``ahb_readyout`` high, ``ahb_resp`` OKAY).
-reset               ``IRQ_ENABLE`` clears. An access to a core register that was crossing is abandoned, and the core
-                    side finishes or drops it by itself. The core domain goes on serving misses. An access in the
-                    first fabric cycle after the reset ends is taken normally.
-==================  ===========================================================================================
+=================  ================================================================================================
+event              behaviour
+=================  ================================================================================================
+core domain reset  every ``miss_``, ``sd_``, ``pt_`` and ``mem_`` valid, ready and credit output is low, every
+                   input on those ports is ignored, and all core-domain state is cleared. The cores, the memory
+                   stop and the page-table path are reset with the core domain, so credits start again at their
+                   reset counts on both ends. The fabric domain goes on: an access to a fabric register is
+                   answered, an access to a core register gets ERROR, and ``fab_irq`` falls. After the reset ends,
+                   the tag memories are cleared (256 cycles) and ``INIT_STATUS`` rises; misses are taken from the
+                   first cycle but answered only after that.
+fabric domain      the AHB port answers nothing while in reset (``ahb_readyout`` high, ``ahb_resp`` OKAY).
+reset              ``IRQ_ENABLE`` clears. An access to a core register that was crossing is abandoned, and the core
+                   side finishes or drops it by itself. The core domain goes on serving misses. An access in the
+                   first fabric cycle after the reset ends is taken normally.
+=================  ================================================================================================
 
 Ordering cases
 --------------
 
-==========================================  ==================================================================
-requests that meet                          outcome
-==========================================  ==================================================================
-two misses to one ``{ctx, vpn}``            merged, same outcome, answer order free
+=========================================  =================================================================
+requests that meet                         outcome
+=========================================  =================================================================
+two misses to one ``{ctx, vpn}``           merged, same outcome, answer order free
 (different cores)
-miss to a page whose frame is being         held until the eviction completes, then walked again, and
-evicted                                     answered with a new frame (or its PPN if NC by then)
-eviction of frame ``F`` and an answer       the answer leaves before the residence bits are read, so the
-naming ``F`` in flight                      shootdown covers that core, or the answer is held and replays
-shootdown of ``F`` and a new miss that      the miss waits for the eviction; no response names ``F`` for the
-would name ``F``                            old page after the shootdown
-eviction notice for ``F`` and a newer       the set wins: the notice's clear is cancelled
+miss to a page whose frame is being        held until the eviction completes, then walked again, and
+evicted                                    answered with a new frame (or its PPN if NC by then)
+eviction of frame ``F`` and an answer      the answer leaves before the residence bits are read, so the
+naming ``F`` in flight                     shootdown covers that core, or the answer is held and replays
+shootdown of ``F`` and a new miss that     the miss waits for the eviction; no response names ``F`` for the
+would name ``F``                           old page after the shootdown
+eviction notice for ``F`` and a newer      the set wins: the notice's clear is cancelled
 response naming ``F`` to the same core
-INV_COMMAND or ROOT write during a walk     the walk is stale, fills nothing, and its misses are walked again
-of that key or slot                         after the write completes
-two walks that fill one PTE-cache set       both ways end correct, in either order
-evict-page command and misses to the page   misses wait until command 4
-credits on a full staging buffer            the stop never sends more beats than it holds credits
-==========================================  ==================================================================
+INV_COMMAND or ROOT write during a walk    the walk is stale, fills nothing, and its misses are walked again
+of that key or slot                        after the write completes
+two walks that fill one PTE-cache set      both ways end correct, in either order
+evict-page command and misses to the page  misses wait until command 4
+credits on a full staging buffer           the stop never sends more beats than it holds credits
+=========================================  =================================================================

@@ -28,28 +28,27 @@ The block relies on these rules of the system. A test that breaks one is not a t
 Units
 -----
 
-===============  ==========================================================================  =========  =========
-module           job                                                                         planned    synthesized
-===============  ==========================================================================  =========  =========
-``dcc_miss``     eight port registers, round-robin arbiter, ``MISS_ENTRIES`` fully            10,000     11,812
-                 associative table with merge, response selection and port registers
-``dcc_walker``   PTE cache (three SRAMs), lookup pipeline, walk engine (one walk per          9,000      11,077
-                 entry), PTE-cache fill and invalidate
-``dcc_ptport``   page-table port arbiter and response register                                           1,292
-``dcc_alloc``    free-frame queue (SRAM ring and four-entry head), fill sequencer             8,000      4,538
-``dcc_rmap``     reverse-map cache (two SRAM banks), residence and dirty bits in flip-flops,  with       16,247
-                 residence-set and clear pipelines, entry fetch and writeback                 alloc
-``dcc_evict``    hand sweep, eviction sequencer, evict-page command                           with       1,793
-                                                                                              alloc
-``dcc_mover``    staging ring (four two-port SRAMs), SEC-DED decode and encode, credits,      12,000     7,076
-                 poison flags, memory commands
-``dcc_order``    lock table, drain check, shootdown engine                                    5,000      3,655
-``dcc_regs``     register file and counters on ``core_clk``                                   3,000      4,789
-``dcc_ahb``      AHB-Lite slave on ``fab_clk``, request/acknowledge crossing                  with regs  360
-===============  ==========================================================================  =========  =========
+==============  ===========================================================================  =======  ===========
+module          job                                                                          planned  synthesized
+==============  ===========================================================================  =======  ===========
+``dcc_miss``    eight port registers, round-robin arbiter, ``MISS_ENTRIES`` fully            10,000   11,812
+                associative table with merge, response selection and port registers
+``dcc_walker``  PTE cache (three SRAMs), lookup pipeline, walk engine (one walk per          9,000    11,077
+                entry), PTE-cache fill and invalidate
+``dcc_ptport``  page-table port arbiter and response register                                         1,292
+``dcc_alloc``   free-frame queue (SRAM ring and four-entry head), fill sequencer             8,000    4,538
+``dcc_rmap``    reverse-map cache (two SRAM banks), residence and dirty bits in flip-flops,  (alloc)  16,247
+                residence-set and clear pipelines, entry fetch and writeback
+``dcc_evict``   hand sweep, eviction sequencer, evict-page command                           (alloc)  1,793
+``dcc_mover``   staging ring (four two-port SRAMs), SEC-DED decode and encode, credits,      12,000   7,076
+                poison flags, memory commands
+``dcc_order``   lock table, drain check, shootdown engine                                    5,000    3,655
+``dcc_regs``    register file and counters on ``core_clk``                                   3,000    4,789
+``dcc_ahb``     AHB-Lite slave on ``fab_clk``, request/acknowledge crossing                  (regs)   360
+==============  ===========================================================================  =======  ===========
 
-Synthesized counts are from each unit mapped alone (run R01 in ``runs/``), with ``dcc_miss`` at 16 entries. The
-residence bits in flip-flops, which the design review added, are most of ``dcc_rmap``.
+Synthesized counts are from each unit mapped alone (run R01 in ``runs/``), with ``dcc_miss`` at 16 entries. The plan
+counts ``dcc_rmap`` and ``dcc_evict`` with ``dcc_alloc``, and ``dcc_ahb`` with ``dcc_regs``. The residence bits in flip-flops, which the design review added, are most of ``dcc_rmap``.
 
 Every unit runs on ``core_clk`` except ``dcc_ahb``. The core reset after its synchronizer (``core_reset``, active
 high) resets every core-domain flip-flop that needs a value. Flip-flops have synchronous resets.
@@ -179,19 +178,19 @@ Reverse map and residence bits
 The reverse-map cache holds 512 entries in two banks, one for each value of frame bit 0, each direct-mapped by frame
 bits 8:1, with frame bits 19:9 as the tag. The SRAM word is:
 
-=========  ======================================
-bits       field
-=========  ======================================
-35:0       PPN
-80:36      leaf PTE word address
-83:81      slot
-110:84     VPN bits 35:9
-121:111    tag (frame bits 19:9)
-122        valid
-123        queued: the frame is in the free queue or being filled
-124        present: the word holds a frame's entry (cleared by the tag sweep)
-127:125    zero
-=========  ======================================
+=======  ==================================================================
+bits     field
+=======  ==================================================================
+35:0     PPN
+80:36    leaf PTE word address
+83:81    slot
+110:84   VPN bits 35:9
+121:111  tag (frame bits 19:9)
+122      valid
+123      queued: the frame is in the free queue or being filled
+124      present: the word holds a frame's entry (cleared by the tag sweep)
+127:125  zero
+=======  ==================================================================
 
 The residence bits (eight for each of the 512 entries) and a dirty bit for each entry are flip-flops. A miss in the
 cache writes the old entry back to memory (two page-table writes, with its residence and dirty bits) if it is valid
@@ -348,19 +347,19 @@ core less the keep-out. That needs 29,324 um2 of core outside the keep-out. The 
 and is not counted as usable, so the core is 145.8 x 205.2 um and the die 148.0 x 207.4 um (run R02). The outline is
 fixed at RTL freeze from the measured netlist.
 
-==================  =========================================================================================
-region              contents
-==================  =========================================================================================
-west band           miss ports, miss table and response registers, ordering unit and shootdown logic
-north band          the three PTE-cache SRAMs west of the keep-out, mirrored so two pin edges face one channel,
-                    with the walker between them
-south band          the two reverse-map banks mirrored about a 14 um channel, the free-queue SRAM, the reverse-map
-                    and residence logic, allocator and evictor; registers south-west beside the AHB pins
-east band           the four staging SRAMs south of the keep-out with their pin edges facing east, SEC-DED and
-                    credit logic between them and the ``mem_`` pins; ``pt_`` pins above them, below the keep-out
-keep-out            25 um square at the north-east corner, placement blockage and M1 to M4 routing blockages,
-                    no pins on its edges
-==================  =========================================================================================
+==========  ==============================================================================================
+region      contents
+==========  ==============================================================================================
+west band   miss ports, miss table and response registers, ordering unit and shootdown logic
+north band  the three PTE-cache SRAMs west of the keep-out, mirrored so two pin edges face one channel,
+            with the walker between them
+south band  the two reverse-map banks mirrored about a 14 um channel, the free-queue SRAM, the reverse-map
+            and residence logic, allocator and evictor; registers south-west beside the AHB pins
+east band   the four staging SRAMs south of the keep-out with their pin edges facing east, SEC-DED and
+            credit logic between them and the ``mem_`` pins; ``pt_`` pins above them, below the keep-out
+keep-out    25 um square at the north-east corner, placement blockage and M1 to M4 routing blockages,
+            no pins on its edges
+==========  ==============================================================================================
 
 Every kit macro has its signal pins on one vertical edge (M4), so macros are placed in R0 or MY only. Each macro has a
 2 um halo, and every channel leaves room for the hold buffers that the SRAM inputs need (50 ps of hold, with no HB
@@ -377,65 +376,65 @@ All internal signals are ``core_clk``, active high. ``E`` is ``$clog2(MISS_ENTRI
 
 Miss table to walker:
 
-=====================  =====  ==========================================================
-signal                 width  meaning
-=====================  =====  ==========================================================
-``lookup_valid``       1      a lookup request (new entry or replay)
-``lookup_ready``       1      walker takes it this cycle
-``lookup_entry``       E      entry number, also the walk tag
-``entry_slot``         3xENT  keys of all entries; the walker reads the key of ``lookup_entry``
-``entry_vpn``          36xENT and of walk ends from them
-``entry_stale``        ENT    stale flags of all entries
-=====================  =====  ==========================================================
+================  ======  =================================================================
+signal            width   meaning
+================  ======  =================================================================
+``lookup_valid``  1       a lookup request (new entry or replay)
+``lookup_ready``  1       walker takes it this cycle
+``lookup_entry``  E       entry number, also the walk tag
+``entry_slot``    3xENT   keys of all entries; the walker reads the key of ``lookup_entry``
+``entry_vpn``     36xENT  and of walk ends from them
+``entry_stale``   ENT     stale flags of all entries
+================  ======  =================================================================
 
 Walker and allocator to miss table (two result channels, each one a cycle):
 
-==========================  =====  ==========================================================
-signal                      width  meaning
-==========================  =====  ==========================================================
-``result_valid``            1      the entry is done (walker stage 5 or walk end)
-``result_entry``            E
-``result_pfn``              36     frame (zero-extended) or PPN
-``result_nc``               1
-``result_fault``            1
-``result_writable``         1      W of the PTE
-``result_hit``              1      answered from the PTE cache (to ``dcc_regs`` as ``event_hit``, one pulse
-                                   for each entry)
-``replay_valid``            1      the entry must be looked up again
-``replay_entry``            E
-``fill_result_valid``       1      from ``dcc_alloc``: the fill of the entry is done
-``fill_result_entry``       E
-``fill_result_frame``       20
-``fill_result_writable``    1
-``fill_result_fault``       1
-==========================  =====  ==========================================================
+========================  =====  ========================================================================
+signal                    width  meaning
+========================  =====  ========================================================================
+``result_valid``          1      the entry is done (walker stage 5 or walk end)
+``result_entry``          E
+``result_pfn``            36     frame (zero-extended) or PPN
+``result_nc``             1
+``result_fault``          1
+``result_writable``       1      W of the PTE
+``result_hit``            1      answered from the PTE cache (to ``dcc_regs`` as ``event_hit``, one pulse
+                                 for each entry)
+``replay_valid``          1      the entry must be looked up again
+``replay_entry``          E
+``fill_result_valid``     1      from ``dcc_alloc``: the fill of the entry is done
+``fill_result_entry``     E
+``fill_result_frame``     20
+``fill_result_writable``  1
+``fill_result_fault``     1
+========================  =====  ========================================================================
 
 Stale marking, locks and drain:
 
-==========================  =====  ==========  ==========================================================
-signal                      width  from        meaning
-==========================  =====  ==========  ==========================================================
-``inv_key_valid``           1      regs        INV_COMMAND 1: ``inv_slot``, ``inv_vpn``
-``inv_all_valid``           1      regs        INV_COMMAND 2
-``root_write_valid``        1      regs        ROOT_HI written: ``root_write_slot``
-``inv_done``                1      walker      marking and PTE-cache update finished
-``walk_stale``              ENT    walker      one bit for each entry whose walk became stale this cycle
-``lock_event_valid``        1      order       a new lock: ``lock_event_addr`` (to the walker)
-``frame_query``             20     walker      stage 5 frame; ``frame_locked`` answers in the cycle
-``addr_query``              45     walker      walk leaf address; ``addr_locked`` answers in the cycle
-``drain_frame``             20     order       frame being drained
-``walker_frame_busy``       1      walker      stage 5 names ``drain_frame`` (stage 6 is the done entry)
-``miss_frame_busy``         1      miss        a done entry, or the residence-set register, names
-                                               ``drain_frame``
-``rmap_frame_busy``         1      rmap        a residence set for ``drain_frame`` is queued or in flight
-``unlock_valid``            1      order       a lock was released (replays may retry)
-==========================  =====  ==========  ==========================================================
+=====================  =====  ======  ==========================================================
+signal                 width  from    meaning
+=====================  =====  ======  ==========================================================
+``inv_key_valid``      1      regs    INV_COMMAND 1: ``inv_slot``, ``inv_vpn``
+``inv_all_valid``      1      regs    INV_COMMAND 2
+``root_write_valid``   1      regs    ROOT_HI written: ``root_write_slot``
+``inv_done``           1      walker  marking and PTE-cache update finished
+``walk_stale``         ENT    walker  one bit for each entry whose walk became stale this cycle
+``lock_event_valid``   1      order   a new lock: ``lock_event_addr`` (to the walker)
+``frame_query``        20     walker  stage 5 frame; ``frame_locked`` answers in the cycle
+``addr_query``         45     walker  walk leaf address; ``addr_locked`` answers in the cycle
+``drain_frame``        20     order   frame being drained
+``walker_frame_busy``  1      walker  stage 5 names ``drain_frame`` (stage 6 is the done entry)
+``miss_frame_busy``    1      miss    a done entry, or the residence-set register, names
+                                      ``drain_frame``
+``rmap_frame_busy``    1      rmap    a residence set for ``drain_frame`` is queued or in flight
+``unlock_valid``       1      order   a lock was released (replays may retry)
+=====================  =====  ======  ==========================================================
 
 Walker to allocator, and PTE-cache updates:
 
-==========================  =====  ==========================================================
+==========================  =====  ================================================================
 signal                      width  meaning
-==========================  =====  ==========================================================
+==========================  =====  ================================================================
 ``alloc_valid/ready``       1      an entry needs a frame
 ``alloc_entry``             E
 ``alloc_slot``, ``_vpn``    3, 36
@@ -444,7 +443,7 @@ signal                      width  meaning
 ``ptec_fill_valid/ready``   1      from ``dcc_alloc``: fill ``{slot, vpn}`` with ``ptec_fill_pte``
 ``ptec_evict_valid/ready``  1      from ``dcc_evict``: invalidate ways of ``ptec_evict_vpn`` naming
                                    ``ptec_evict_frame``
-==========================  =====  ==========================================================
+==========================  =====  ================================================================
 
 Page-table clients (``dcc_ptport``). Each client has ``*_pt_req_valid``, ``*_pt_req_ready``, ``*_pt_req_addr``,
 ``*_pt_req_write``, ``*_pt_req_wdata`` and ``*_pt_req_tag``; every client sees the registered response
@@ -453,14 +452,14 @@ only reads and has no write or write data. The arbiter registers the request ont
 ``pt_req_ready`` reaches only the two port registers and a client's ready depends on flip-flops alone. Priority is
 fixed: reverse map, evictor, allocator, walker.
 
-=========  ==========
-client     tags
-=========  ==========
-walker     0 to 31
-alloc      32 to 39
-evict      40 to 43
-rmap       48 to 51
-=========  ==========
+======  ========
+client  tags
+======  ========
+walker  0 to 31
+alloc   32 to 39
+evict   40 to 43
+rmap    48 to 51
+======  ========
 
 Mover commands (from ``dcc_alloc`` and ``dcc_evict``, arbitrated inside ``dcc_mover``): ``*_move_valid/ready``,
 ``*_move_writeback``, ``*_move_frame`` (20), ``*_move_ppn`` (36), ``*_move_id`` (3); done: ``move_done_valid``,
@@ -470,23 +469,23 @@ the cycle after each beat's correction, ``ecc_corrected`` (4) and ``ecc_poisoned
 
 Reverse map (``dcc_rmap``):
 
-=============================  ==========  ==================================================================
-signal                         from        meaning
-=============================  ==========  ==================================================================
-``res_set_valid/ready``        miss        ``res_set_frame`` (20), ``res_set_mask`` (8), ``res_set_dirty``
-``res_clear_valid``            miss        ``res_clear_frame``, ``res_clear_core`` (3); never stalls
-``install_valid/ready``        alloc       ``install_frame``, ``_ppn``, ``_pte_addr``, ``_slot``, ``_vpn``, held
-                                           until ``install_done``
-``rmap_lookup_valid/ready``    evict       ``rmap_lookup_frame``, held until ``rmap_lookup_done``, which comes
-                                           with ``rmap_state`` (0 invalid, 1 queued, 2 valid), ``rmap_ppn``,
-                                           ``rmap_pte_addr``, ``rmap_slot``, ``rmap_vpn``, ``rmap_residence``,
-                                           ``rmap_dirty`` (valid in the cycle of the done pulse)
-``rmap_update_valid/ready``    evict       ``rmap_update_frame``, held until ``rmap_update_done``: the entry
-                                           becomes queued, its residence and dirty bits clear
-``drain_frame``                order       ``rmap_frame_busy`` answers for it, in the cycle
-``rmap_init_done``             (to regs)   tag sweep finished
-``event_clear_dropped``        (to regs)   one-cycle pulse for each clear dropped on a full queue
-=============================  ==========  ==================================================================
+===========================  =========  =====================================================================
+signal                       from       meaning
+===========================  =========  =====================================================================
+``res_set_valid/ready``      miss       ``res_set_frame`` (20), ``res_set_mask`` (8), ``res_set_dirty``
+``res_clear_valid``          miss       ``res_clear_frame``, ``res_clear_core`` (3); never stalls
+``install_valid/ready``      alloc      ``install_frame``, ``_ppn``, ``_pte_addr``, ``_slot``, ``_vpn``, held
+                                        until ``install_done``
+``rmap_lookup_valid/ready``  evict      ``rmap_lookup_frame``, held until ``rmap_lookup_done``, which comes
+                                        with ``rmap_state`` (0 invalid, 1 queued, 2 valid), ``rmap_ppn``,
+                                        ``rmap_pte_addr``, ``rmap_slot``, ``rmap_vpn``, ``rmap_residence``,
+                                        ``rmap_dirty`` (valid in the cycle of the done pulse)
+``rmap_update_valid/ready``  evict      ``rmap_update_frame``, held until ``rmap_update_done``: the entry
+                                        becomes queued, its residence and dirty bits clear
+``drain_frame``              order      ``rmap_frame_busy`` answers for it, in the cycle
+``rmap_init_done``           (to regs)  tag sweep finished
+``event_clear_dropped``      (to regs)  one-cycle pulse for each clear dropped on a full queue
+===========================  =========  =====================================================================
 
 Free queue (inside ``dcc_alloc``): ``free_push_valid/ready``, ``free_push_frame`` from the evictor; ``free_level`` (9)
 to the evictor.
@@ -496,22 +495,22 @@ Order unit requests (from ``dcc_alloc`` and ``dcc_evict``): ``*_lock_valid/ready
 with ``*_unlock_index``; from the evictor ``drain_valid/done`` and ``shootdown_valid/done`` with ``shootdown_mask``.
 More signals of ``dcc_order``:
 
-==========================================  ==========  ===========================================================
-signal                                      from        meaning
-==========================================  ==========  ===========================================================
-``evict_unlock_keep``                       evict       with ``evict_unlock_valid``: evict-page, keep the address
-                                                        and key locked until ``release_valid`` names the key
-``release_valid``, ``release_slot``,        regs        INV_COMMAND 4: frees the kept lock of that key
+=======================================  =========  =========================================================
+signal                                   from       meaning
+=======================================  =========  =========================================================
+``evict_unlock_keep``                    evict      with ``evict_unlock_valid``: evict-page, keep the address
+                                                    and key locked until ``release_valid`` names the key
+``release_valid``, ``release_slot``,     regs       INV_COMMAND 4: frees the kept lock of that key
 ``release_vpn``
-``drain_valid``, ``drain_done``             evict       one-cycle pulses; the drain frame is the frame of the
-                                                        evictor's last lock, held on ``drain_frame``. The miss
-                                                        table watches both pulses.
-``shootdown_valid``, ``shootdown_done``     evict       one-cycle pulses; ``sd_req_frame`` is ``drain_frame``
-``shootdown_ack`` (8)                       (to miss)   acknowledgments taken in this cycle for ``sd_req_frame``:
-                                                        the miss unit voids those cores' notices for that frame
-                                                        still in its port registers and stages 1 and 2
-``event_shootdown``                         (to regs)   one-cycle pulse for each shootdown sent
-==========================================  ==========  ===========================================================
+``drain_valid``, ``drain_done``          evict      one-cycle pulses; the drain frame is the frame of the
+                                                    evictor's last lock, held on ``drain_frame``. The miss
+                                                    table watches both pulses.
+``shootdown_valid``, ``shootdown_done``  evict      one-cycle pulses; ``sd_req_frame`` is ``drain_frame``
+``shootdown_ack`` (8)                    (to miss)  acknowledgments taken in this cycle for ``sd_req_frame``:
+                                                    the miss unit voids those cores' notices for that frame
+                                                    still in its port registers and stages 1 and 2
+``event_shootdown``                      (to regs)  one-cycle pulse for each shootdown sent
+=======================================  =========  =========================================================
 
 A lock request waits (ready low) while its frame is locked by another entry; the evictor's request wins over the
 allocator's in one cycle. Lock, unlock, drain and shootdown handshakes are one-cycle pulses from the requester's
@@ -520,26 +519,26 @@ from a register.
 
 Registers to units (``dcc_regs``):
 
-===========================================  ==========  ===========================================================
-signal                                       dir         meaning
-===========================================  ==========  ===========================================================
-``enable``, ``frame_count`` (21),            out         CONTROL.ENABLE, FRAME_COUNT, RMAP_BASE_HI and _LO,
-``rmap_base`` (45), ``water_low``,                       WATER_MARKS
+==========================================  ==========  =========================================================
+signal                                      dir         meaning
+==========================================  ==========  =========================================================
+``enable``, ``frame_count`` (21),           out         CONTROL.ENABLE, FRAME_COUNT, RMAP_BASE_HI and _LO,
+``rmap_base`` (45), ``water_low``,                      WATER_MARKS
 ``water_high`` (9 each)
-``root_ppn`` (8 x 36)                        out         committed roots, slot ``s`` in bits ``36s +: 36``
-``inv_slot``, ``inv_vpn``,                   out         the key of INV_VPN_LO/HI, for commands 1 and 4
+``root_ppn`` (8 x 36)                       out         committed roots, slot ``s`` in bits ``36s +: 36``
+``inv_slot``, ``inv_vpn``,                  out         the key of INV_VPN_LO/HI, for commands 1 and 4
 ``release_slot``, ``release_vpn``
-``release_valid``                            out         INV_COMMAND 4, in the cycle of its ``inv_key_valid``
-``evict_page_valid``, ``evict_page_frame``   out         INV_COMMAND 3 (not sent while busy)
-``evict_page_busy``                          in (evict)  high from the cycle after ``evict_page_valid`` to the end
-``evict_page_empty``                         in (evict)  level: the last commanded frame held no page
-``walker_init_done``, ``rmap_init_done``     in          tag memories cleared; INIT_STATUS is their AND
-``event_hit``, ``event_walk``,               in          one-cycle pulses, one count each
+``release_valid``                           out         INV_COMMAND 4, in the cycle of its ``inv_key_valid``
+``evict_page_valid``, ``evict_page_frame``  out         INV_COMMAND 3 (not sent while busy)
+``evict_page_busy``                         in (evict)  high from the cycle after ``evict_page_valid`` to the end
+``evict_page_empty``                        in (evict)  level: the last commanded frame held no page
+``walker_init_done``, ``rmap_init_done``    in          tag memories cleared; INIT_STATUS is their AND
+``event_hit``, ``event_walk``,              in          one-cycle pulses, one count each
 ``event_fill``, ``event_writeback``,
 ``event_eviction``, ``event_shootdown``,
 ``event_clear_dropped``
-``irq_status``                               out         IRQ_STATUS bit 0, to ``dcc_ahb``
-===========================================  ==========  ===========================================================
+``irq_status``                              out         IRQ_STATUS bit 0, to ``dcc_ahb``
+==========================================  ==========  =========================================================
 
 Register crossing (``dcc_ahb`` to ``dcc_regs``): ``reg_request`` (level), ``reg_address`` (6, word offset from
 0x100), ``reg_write`` and ``reg_write_data`` (32), held while the request is high; back ``reg_acknowledge`` (level)

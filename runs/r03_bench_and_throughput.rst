@@ -39,7 +39,7 @@ stop idle cycles    1,314       0
 the bench's 2 to 6 cycles.
 
 Fill-slot starvation (commit 3d1e821)
----------------------------------
+-------------------------------------
 
 ``+test=resets +seed=2`` timed out draining. The misses were waiting in allocator fill slot 3, which lost every
 free frame to slots 0 to 2 under fixed priority for up to 10,000 cycles. The frame and mover picks are now round
