@@ -8,6 +8,7 @@ OUT ?= build/dcc
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL ?= $(DESIGN_FILES)
 SDC ?= constraints/dcc_func.sdc
+SLANG_ARGS ?=
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -52,11 +53,14 @@ $(CELLS)/dont_use.txt: $(CELLS)/stamp
 cells: $(CELLS)/dont_use.txt
 
 # SYNTHESIS
+# Synthesis depends only on the DESIGN and SYNTHESIS sections of the settings.
+SYNTH_SETTINGS = $(shell sed -n '/^\# DESIGN/,/^\# FLOORPLAN/p' flow/settings.tcl | sha256sum)
+
 $(STAMPS)/synth: $(CELLS)/dont_use.txt FORCE
-	$(call stamp,$(RTL) flow/synth.tcl flow/settings.tcl $(CELLS)/synthesis.txt,$(RTL))
+	$(call stamp,$(RTL) flow/synth.tcl $(CELLS)/synthesis.txt,$(RTL) $(SLANG_ARGS) $(SYNTH_SETTINGS))
 
 $(OUT)/synth.v: $(STAMPS)/synth
-	$(call run,synth,TMPDIR=/tmp TERM=xterm $(FLOW_ENV) RTL="$(RTL)" $(YOSYS) -c flow/synth.tcl)
+	$(call run,synth,TMPDIR=/tmp TERM=xterm $(FLOW_ENV) RTL="$(RTL)" SLANG_ARGS="$(SLANG_ARGS)" $(YOSYS) -c flow/synth.tcl)
 
 .PHONY: synth
 synth: $(OUT)/synth.v
@@ -97,7 +101,9 @@ global-place: $(OUT)/global_place.odb
 place: $(OUT)/place.odb
 
 # FLOW CHECKS
-.PHONY: check-flow check-cells check-floorplan
+.PHONY: flow-ci check-flow check-cells check-floorplan
+flow-ci: check-flow check-tests early
+
 check-flow: check-cells check-floorplan
 
 check-cells: $(OUT)/place.odb
@@ -130,9 +136,42 @@ check-tests: $(OUT)/place.odb $(CELLS)/dont_use.txt
 	grep -q "^FAIL scan chain 3: .*ends at none" $(CASES)/floorplan_bad.txt
 	head -c 1000 $(CASES)/floorplan_bad.txt > $(CASES)/truncated.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(CASES)/truncated.odb; test $$? -eq 2
+	$(FLOW_ENV) CASE=constraints CASE_ODB=$(OUT)/pdn.odb SDC=tests/cases/unmatched.sdc \
+	  $(OPENROAD) -no_init -exit tests/cases/flow_checks.tcl > $(CASES)/unmatched.log 2>&1; test $$? -eq 1
+	grep -q "gave warnings" $(CASES)/unmatched.log
+	$(FLOW_ENV) CASE=constraints CASE_ODB=$(OUT)/pdn.odb SDC=tests/cases/unconstrained.sdc \
+	  $(OPENROAD) -no_init -exit tests/cases/flow_checks.tcl > $(CASES)/unconstrained.log 2>&1; test $$? -eq 1
+	grep -q "check_setup is not clean" $(CASES)/unconstrained.log
+	$(FLOW_ENV) CASE=supply CASE_ODB=$(OUT)/pdn.odb SDC=$(SDC) \
+	  $(OPENROAD) -no_init -exit tests/cases/flow_checks.tcl > $(CASES)/supply.log 2>&1; test $$? -eq 1
+	grep -q "supply pins are not on their net" $(CASES)/supply.log
 	@echo "check-tests: every check failed on its bad input and when it could not run"
 
 # SIGN-OFF, EARLY
 .PHONY: early
 early: $(OUT)/place.odb
 	signoff run signoff/dcc.toml --early $(OUT)/place.odb
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(OUT)/place.odb
+	PICTURE_ODB=$(OUT)/place.odb PICTURE_LIST=$(OUT)/reports/instances.txt \
+	  $(OPENROAD) -no_init -exit scripts/dump_instances.tcl > $(OUT)/logs/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd instances=$(OUT)/reports/instances.txt \
+	  -rd image=$(abspath $(OUT))/reports/place.png
+
+# FUNCTION: MODEL TESTS AND SIGN-OFF OF THE RTL
+.PHONY: test-model signoff-function
+test-model:
+	$(PYTHON) -m pytest -q tests
+	$(PYTHON) model/secded.py --self-test
+
+signoff-function:
+	signoff run signoff/dcc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# PROTOCOL MODELS (outside CI)
+include model/model.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: test-model signoff-function flow-ci picture

@@ -2,8 +2,13 @@ source $::env(FLOW_DIR)/load.tcl
 load_design $out/global_place.odb
 
 # ELECTRICAL REPAIR
+# The functional SDC holds scan_en low and the resizer leaves a constant net alone, so the case analysis
+# is lifted while repair builds the scan enable's fanout tree, which shift mode needs.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $scan_enable_fanout [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # SETUP REPAIR
 # Clocks are still ideal here, so setup is repaired against the ideal tree at the slow corner.
@@ -14,6 +19,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supply
+check_constraints
 
 # REPORTS
 estimate_parasitics -placement
@@ -50,7 +58,9 @@ dict for {unit entry} $worst {
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-report_design_area > $reports/place_area.txt
+utl::redirectFileBegin $reports/place_area.txt
+report_design_area
+utl::redirectFileEnd
 
 write_db $out/place.odb
 write_verilog $out/place.v

@@ -2,12 +2,17 @@ source $::env(FLOW_DIR)/load.tcl
 
 read_verilog $out/synth.v
 link_design $design_name
-read_sdc $::env(SDC)
+read_constraints
+check_constraints
 apply_dont_use
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set site [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite asap7sc7p5t]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+    set site [$lib findSite asap7sc7p5t]
+    break
+  }
+}
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
@@ -34,12 +39,16 @@ foreach inst [$block getInsts] {
 set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
 set needed [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
 
-# Die width w from (w - 2m) * (1.4 w - 2m) = needed
+# Die width w from (w - 2m) * (1.4 w - 2m) = needed, until the outline is frozen
 set m $core_margin
-set a $aspect_ratio
-set b [expr {-2.0 * $m * (1.0 + $a)}]
-set c [expr {4.0 * $m * $m - $needed}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+if {[llength $frozen_die_width]} {
+  set die_width $frozen_die_width
+} else {
+  set a $aspect_ratio
+  set b [expr {-2.0 * $m * (1.0 + $a)}]
+  set c [expr {4.0 * $m * $m - $needed}]
+  set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+}
 set core_width [snap [expr {$die_width - 2 * $m}] $site_width]
 set core_height [snap [expr {$aspect_ratio * $die_width - 2 * $m}] [expr {2 * $row_height}]]
 set die_width [expr {$core_width + 2 * $m}]
@@ -105,7 +114,8 @@ proc place {inst x y orient} {
 # North band: the two PTE data ways face one channel, the tag faces the channel behind data1.
 lassign [macros_of fakeram_256x64] pte_data0 pte_data1 pte_tag
 lassign [macro_size $pte_tag] pte_width pte_height
-set north_y [expr {$core_top - $pte_height}]
+# place_macro moves a macro up by up to one M4 track to put its pins on tracks, so one track is left above.
+set north_y [expr {$core_top - $pte_height - 0.048}]
 set tag_x [expr {$keepout_left - $macro_halo - $pte_width}]
 set data1_x [expr {$tag_x - $pair_channel - $pte_width}]
 set data0_x [expr {$data1_x - $pair_channel - $pte_width}]
@@ -116,7 +126,7 @@ place $pte_tag $tag_x $north_y R0
 # East band: the staging SRAMs face east, with the SEC-DED logic between them and the mem_ pins.
 set staging [macros_of fakeregfile_128x64]
 lassign [macro_size [lindex $staging 0]] stage_width stage_height
-set east_channel [expr {0.15 * $core_width}]
+set east_channel [expr {$east_channel_share * $core_width}]
 set stage_x [expr {$core_right - $east_channel - $stage_width}]
 set stage_pitch [expr {$stage_height + $stack_gap}]
 set lane 0
@@ -243,6 +253,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # CHECKS AND CHECKPOINT
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MX MY R180} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] is [$inst getOrient] at [$box xMin] [$box yMin], not legal inside the core"
+  }
+}
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

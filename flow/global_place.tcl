@@ -4,7 +4,7 @@ load_design $out/scan.odb
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# Each timing-driven pass rebuffers the whole netlist (about eight minutes at 90,000 cells), so only one is run.
+# Each timing-driven pass rebuffers the whole netlist (eight minutes at 60,000 cells), so only one is run.
 global_placement -timing_driven -routability_driven -density $place_density \
   -timing_driven_net_reweight_overflow [list $td_reweight_overflow]
 
@@ -173,7 +173,8 @@ foreach {clock count} $scan_chains {
     error "no scan flop is clocked by $clock"
   }
   foreach chain [order_chains [dict get $flops_by_clock $clock] $count] {
-    # Move a synchronizer's first stage back from the end of the chain.
+    # A chain must not end on a synchronizer's first stage, so the nearest flop before it that takes no
+    # crossing is moved to the end instead.
     set last [expr {[llength $chain] - 1}]
     while {[takes_crossing [lindex $chain $last]]} {
       incr last -1
@@ -208,4 +209,10 @@ if {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
   error "scan_in\[$index\] exists, but the settings name only $index chains"
 }
 
+# CHECKS AND CHECKPOINT
+# The timing-driven pass and the stitching add and remove cells, whose supply pins need connecting.
+# Cells are not on their rails until detailed placement.
+global_connect
+check_supply 0
+check_constraints
 write_db $out/global_place.odb

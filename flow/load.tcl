@@ -42,10 +42,63 @@ proc apply_dont_use {} {
   set_dont_use [get_lib_cells $names]
 }
 
+# CONSTRAINTS
+# A warning while the SDC is read (a name that matches nothing) stops the flow, as does any finding of check_setup.
+proc read_constraints {} {
+  utl::redirectStringBegin
+  read_sdc $::env(SDC)
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "reading $::env(SDC) gave warnings"
+  }
+}
+
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose
+  set messages [utl::redirectStringEnd]
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    error "check_setup is not clean"
+  }
+}
+
+# SUPPLY
+# Every supply pin must be on its net, and with legal placement every net's shapes must reach the grid.
+proc check_supply {{legal 1}} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [dict get {POWER VDD GROUND VSS} $type]} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins are not on their net, for example [lrange $loose 0 4]"
+  }
+  if {!$legal} {
+    return
+  }
+  foreach net {VDD VSS} {
+    utl::redirectStringBegin
+    set failed [catch {check_power_grid -net $net} message]
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {$failed || ![regexp {PSM-0040} $messages] || [regexp {WARNING|ERROR} $messages]} {
+      error "the $net grid is not fully connected $message"
+    }
+  }
+}
+
 # DESIGN
 proc load_design {odb} {
   read_db $odb
-  read_sdc $::env(SDC)
+  read_constraints
   apply_dont_use
   set_rc
 }

@@ -37,7 +37,5 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # CHECKS AND CHECKPOINT
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+check_supply
 write_db $out/pdn.odb

@@ -43,5 +43,6 @@ if {[llength $plain]} {
   error "[llength $plain] flops have no scan twin, for example [lrange $plain 0 4]"
 }
 puts "SCAN replaced $swapped flops"
+check_supply 0
 
 write_db $out/scan.odb

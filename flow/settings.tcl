@@ -13,6 +13,7 @@ set synth_tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
+set frozen_die_width {}                               ;# um, set once the outline is fixed at RTL freeze
 set utilization 0.54                                  ;# cells and macros over the core less the keep-out
 set aspect_ratio 1.4                                  ;# height over width
 set core_margin 1.08                                  ;# um, die edge to rows on every side
@@ -21,6 +22,7 @@ set keepout_layers {M1 M2 M3 M4}
 set macro_halo 2.0                                    ;# um of rows cut around each SRAM
 set pair_channel 14.0                                 ;# um between SRAMs whose pin edges face each other
 set stack_gap 1.08                                    ;# um between the stacked staging SRAMs
+set east_channel_share 0.15                           ;# of the core width, staging SRAMs to the east edge
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25                                   ;# um, the kit allows 30
 set pin_layer_vertical_edges M4
@@ -36,7 +38,8 @@ set scan_chains {core_clk 7 fab_clk 1}                ;# chains on each clock, s
 # PLACEMENT
 set place_density 0.62
 set setup_margin 0                                    ;# ps
-set td_reweight_overflow 40                           ;# one timing-driven pass, at 40% overflow
+set scan_enable_fanout 24                             ;# loads of each buffer in the scan_en tree
+set td_reweight_overflow 20                           ;# one timing-driven pass, at 20% overflow
 set unit_report_slack 100                             ;# ps, endpoints counted by unit below this slack
 
 # ROUTING

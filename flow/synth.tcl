@@ -16,7 +16,7 @@ foreach macro $macro_masters {
 }
 
 # ELABORATION
-read_slang --top $design_name {*}$::env(RTL)
+read_slang --top $design_name {*}$::env(SLANG_ARGS) {*}$::env(RTL)
 hierarchy -check -top $design_name
 setattr -unset init
 

@@ -1,25 +1,27 @@
--- Matera-DCC message protocol: misses, walks, allocation, eviction, shootdowns and software commands.
-
 const
   CORES : 2;
   FRAMES : 2;
   ENTRIES : 2;
   VPNS : 2;
-  PTES : 3;
+  PTES : 3;                          -- page 0 and 1 of table 0, page 0 of table 1
   PAGES : 4;
   CHANNEL_DEPTH : 3;
 
   -- SCOPE
   CORE_DROPS : true;                 -- cores drop translations and send eviction notices
   CACHE_REPLACEMENT : true;          -- lookups can find their way replaced
-  PTE_CHANGES : true;                -- software changes PTEs
-  ROOT_WRITES : true;                -- software rewrites the context root
+  PTE_CHANGES : true;                -- software changes PTE 0
+  ROOT_WRITES : true;                -- software rewrites the context root once
+  FOREIGN_BLOCK : false;             -- a second block walks the PTE of page 1
+  CHANGE_CACHED_ONLY : false;        -- software changes only PTEs that have VC set
+  CHECK_CACHE_MATCHES_MEMORY : true; -- false lets a run go on to the failure that a stale way causes
 
-  -- RULE SWITCHES
-  -- The values below are the rules that the specification adopts. The make target model-counterexamples
-  -- sets one of them back to the rule of the plan and expects the named failure.
+  -- RULES
+  -- The values below are the rules that the specification adopts. Each counterexample run of
+  -- model/run_models.py changes one of them and expects the failure that it names.
   MARK_STALE : true;                 -- locks, invalidates and root writes mark walks and entries stale
   LEAF_READ_CHECKS_LOCK : true;      -- a leaf read issued while its PTE is locked is stale
+  ALLOCATION_FILLS : true;           -- an allocation fills its final PTE (updates if stale), its walk nothing
   UPDATE_MATCHES_CONTENT : true;     -- a PTE update writes only ways that hold the PTE it replaces
   SET_CANCELS_OLDER_CLEAR : true;    -- a residence set cancels queued clears of its core and frame
   STOP_ORDERS_PAGE_WRITES : true;    -- the memory stop orders any access to a page behind writes to it
@@ -27,8 +29,8 @@ const
   ACK_VOIDS_NOTICE : true;           -- a shootdown of F voids the core's pending notice for F
   ACK_CANCELS_SENT_NOTICE : true;    -- taking the acknowledgment voids notices for F on their way
   NOTICE_ON_SAME_PAGE : true;        -- a miss on V carries the pending notice of V's dropped entry
-  FOREIGN_BLOCK : false;             -- a second block walks the PTE of page 1
-  SHARED_PTE_NONCACHEABLE : true;    -- software marks that PTE non-cacheable
+  SHARED_PTE_NONCACHEABLE : true;    -- software marks the PTE that a second block walks non-cacheable
+  WAIT_FOR_PAGE_ENTRIES : false;     -- the evictor also waits for every entry of the page
 
 type
   Core : scalarset(CORES);
@@ -670,7 +672,12 @@ ruleset e : Entry do
       memory[entry[e].word.page].pendingCurrent := false;
       cachedWord(pte[entry[e].pte], f, false);
       frame[f].state := VALID;
-      if updates(cache[entry[e].vpn], entry[e].word) then
+      if !ALLOCATION_FILLS | entry[e].stale then
+        if updates(cache[entry[e].vpn], entry[e].word) then
+          cachedWord(cache[entry[e].vpn].word, f, false);
+        endif;
+      else
+        cache[entry[e].vpn].valid := true;
         cachedWord(cache[entry[e].vpn].word, f, false);
       endif;
       if entry[e].stale then
@@ -700,8 +707,10 @@ ruleset e : Entry; f : Frame do
     & frame[f].state = EMPTY
   ==>
   begin
-    cache[entry[e].vpn].valid := true;
-    cache[entry[e].vpn].word := entry[e].word;
+    if !ALLOCATION_FILLS then
+      cache[entry[e].vpn].valid := true;
+      cache[entry[e].vpn].word := entry[e].word;
+    endif;
     frame[f].state := FILLING;
     frame[f].page := entry[e].word.page;
     frame[f].pte := entry[e].pte;
@@ -803,6 +812,7 @@ end;
 
 rule "evictor reads residence bits"
   evictor.state = EV_PU & !answering(evictor.frame)
+  & !(WAIT_FOR_PAGE_ENTRIES & exists e : Entry do entry[e].state != FREE & entry[e].vpn = evictor.vpn end)
 ==>
 var m : Message;
 begin
@@ -896,9 +906,10 @@ end;
 
 ruleset a : Pte; p : Page do
 
+  -- Software reads the PTE and writes it in one step, which favours the rules that let it write directly.
   rule "software changes a PTE directly"
     PTE_CHANGES & !drain & software.state = SW_IDLE & command.state = CMD_IDLE & changeable(a)
-    & !pageInUse(p)
+    & !pageInUse(p) & !pte[a].pu & !(CHANGE_CACHED_ONLY & pte[a].kind = PHYSICAL)
     & (EVICT_PAGE_COMMAND = 0 | (EVICT_PAGE_COMMAND = 1 & pte[a].kind = PHYSICAL))
   ==>
   begin
@@ -969,11 +980,12 @@ begin
   software.state := SW_IDLE;
 end;
 
+-- The slot is reused once: the process of table 0 leaves it and the process of table 1 enters.
 rule "software writes the context root"
-  ROOT_WRITES & !drain & software.state = SW_IDLE & command.state = CMD_IDLE
+  ROOT_WRITES & !drain & table = 0 & software.state = SW_IDLE & command.state = CMD_IDLE
 ==>
 begin
-  table := 1 - table;
+  table := 1;
   for v : Vpn do
     undefine cache[v];
     cache[v].valid := false;
@@ -1060,6 +1072,8 @@ invariant "PTE in memory holds the software mapping"
   end;
 
 invariant "PTE cache matches memory"
+  CHECK_CACHE_MATCHES_MEMORY
+  ->
   forall v : Vpn do
     cache[v].valid & !pteLocked(leaf(table, v)) & !changing(leaf(table, v))
     ->

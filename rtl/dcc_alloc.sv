@@ -163,6 +163,8 @@ module dcc_alloc #(
   logic [FILLS-1:0] move_onehot;
   logic             move_grant;
 
+  logic pop;
+
   // Frames and the mover go round robin over the waiting slots. They are the resources that stay scarce under load,
   // and with the lowest slot first a slot freed by a finished fill takes the next walk and competes again at once,
   // so the highest waiting slot would never be served.
@@ -201,7 +203,6 @@ module dcc_alloc #(
   // only while the ring is empty and no refill read is in flight, so frames leave in push order.
   localparam int HEAD = 4;
 
-  logic        pop;
   logic        push_ready;
   logic        push_valid;
   logic [19:0] push_frame;

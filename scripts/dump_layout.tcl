@@ -1,4 +1,3 @@
-# Prints one record a line for the Python checks; every line they read starts with a record name.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -133,41 +132,42 @@ proc clock_root {iterm} {
   return unknown
 }
 
-# Buffers and inverters that the resizer put into a chain are followed; inverters are counted.
-proc next_flop {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set cells {}
+# Buffers and inverters that the resizer put into a chain are searched through, breadth first; the
+# inverters on the way are counted. The result is the next SI pin or else the scan output reached.
+proc next_flop {start} {
+  set queue [list [list $start 0]]
+  set seen {}
+  set port {}
+  while {[llength $queue] && [dict size $seen] < 20000} {
+    lassign [lindex $queue 0] net inversions
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]] && ![llength $port]} {
+        set port [list $inversions $bterm]
+      }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list $iterm $inversions NULL]
       }
-      lappend cells $iterm
-    }
-    if {[llength [$net getBTerms]]} {
-      return [list NULL $inversions $net]
-    }
-    set next NULL
-    foreach iterm $cells {
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        set next $iterm
-      }
-    }
-    if {$next eq "NULL"} {
-      return [list NULL $inversions NULL]
-    }
-    if {[string match "*INV*" [[[$next getInst] getMaster] getName]]} {
-      incr inversions
-    }
-    foreach output [[$next getInst] getITerms] {
-      if {[$output isOutputSignal]} {
-        set net [$output getNet]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV)} $master]} continue
+      set step [expr {[string match "*INV*" $master] ? 1 : 0}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [list [$output getNet] [expr {$inversions + $step}]]
+        }
       }
     }
   }
-  return [list NULL $inversions NULL]
+  if {[llength $port]} {
+    return [list NULL [lindex $port 0] [[lindex $port 1] getNet]]
+  }
+  return [list NULL 0 NULL]
 }
 
 foreach bterm [$block getBTerms] {
@@ -189,7 +189,11 @@ foreach bterm [$block getBTerms] {
   }
   set end none
   if {$port_net ne "NULL"} {
-    set end [[lindex [$port_net getBTerms] 0] getName]
+    foreach out [$port_net getBTerms] {
+      if {[string match {scan_out*} [$out getName]]} {
+        set end [$out getName]
+      }
+    }
   }
   puts "CHAINEND $chain $end $inversions"
 }
