@@ -172,6 +172,9 @@ signoff-function:
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
 
+# CLOCK TREE, ROUTING AND FINISH
+include flow/backend.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: test-model signoff-function flow-ci picture

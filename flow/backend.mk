@@ -1,0 +1,26 @@
+# CLOCK TREE, ROUTING, FINISH
+BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl
+# The stream needs a Python with the klayout module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(STAMPS)/cts: $(OUT)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(BACKEND_COMMON))
+$(OUT)/cts.odb: $(STAMPS)/cts
+	$(call run,cts,$(call openroad_stage,cts))
+
+$(STAMPS)/route: $(OUT)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(BACKEND_COMMON))
+$(OUT)/route.odb: $(STAMPS)/route
+	$(call run,route,$(call openroad_stage,route))
+
+# The GDS is streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
+$(STAMPS)/finish: $(OUT)/route.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON))
+$(OUT)/final.gds: $(STAMPS)/finish
+	$(call run,finish,$(call openroad_stage,finish) && \
+	  $(KLAYOUT_PYTHON) flow/stream.py --platform $(PLATFORM) --def $(OUT)/final.def --out $@)
+
+.PHONY: cts route finish
+cts: $(OUT)/cts.odb
+route: $(OUT)/route.odb
+finish: $(OUT)/final.gds

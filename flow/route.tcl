@@ -1,0 +1,68 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+load_design $out/cts.odb
+
+set block [ord::get_db_block]
+set reports $out/reports
+set cells_before [llength [$block getInsts]]
+
+# ROUTING LAYERS
+# M1 holds the cells' pins and rails, so global routing starts on M2, as in the kit's own flow.
+# M8 and M9 carry only the supply straps.
+set top_signal_layer [lindex $signal_layers 1]
+set_routing_layers -signal M2-$top_signal_layer -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $reports/global_route_pre_repair.txt
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# The same margins as after the tree, now against the routed wire lengths. Moved and added cells are
+# routed again incrementally.
+set hold_margin 10                                    ;# ps
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_connect
+check_supply
+
+estimate_parasitics -global_routing
+report_corners $reports/global_route_slack.txt
+set file [open $reports/global_route_slack.txt a]
+puts $file "cells added [expr {[llength [$block getInsts]] - $cells_before}]"
+close $file
+report_clock_skew -setup > $reports/global_route_skew.txt
+report_clock_skew -hold >> $reports/global_route_skew.txt
+report_clock_latency >> $reports/global_route_skew.txt
+write_db $out/global_route.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -verbose 1
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check finds nothing to repair and no diode is placed.
+check_antennas -report_file $reports/route_antenna.txt
+
+# REPORTS
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set source [open $reports/route_drc.rpt]
+  foreach line [split [read $source] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $source
+}
+set file [open $reports/route_summary.txt w]
+puts $file "drc markers $markers"
+close $file
+
+write_db $out/route.odb
