@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
 # LVT buffers from the approved list. load.tcl estimates the clock wires on M5.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# The double-spacing rule goes on the root nets only, and no dummy loads are added to balance the leaves.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load
 
-# REGISTER TREE LEAVES
+# REGISTER TREE NETS
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -59,31 +60,79 @@ proc buffered_from {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-proc has_register_clock {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set leaves {}
+set tree_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![has_register_clock $net]} continue
+  if {[$net getSigType] ne "CLOCK"} continue
   set driver [driver_of $net]
   if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
   set root [buffered_from $net]
-  if {$root ne ""} {
-    dict lappend leaves $root [list $net [lrange [$driver getAvgXY] 1 2]]
+  if {$root ne "" && [string match *${root}_regs [$net getName]]} {
+    dict lappend tree_nets $root [list $net [$driver getInst] [lrange [$driver getAvgXY] 1 2]]
   }
 }
 
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, so the SDC is read again now that it exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own, fed from the net that drives the register leaf buffer nearest to
-# its clock pin. A clock pin of an SRAM loads as much as 40 flops, so hung directly on a register leaf it
-# delayed every flop on that leaf by about 150 ps.
+# Each SRAM gets a leaf buffer of its own on the register tree. Its feed net is chosen by measured arrival so
+# that the SRAM is clocked 20 to 40 ps at SS ahead of the earliest register that drives its data and control
+# inputs, which the 50 ps hold of the SRAM inputs needs. The choice is measured and corrected twice.
 set sram_leaf_buffer BUFx8_ASAP7_75t_L
+set sram_lead 30                                      ;# ps at SS, aimed ahead of the earliest feeding register
+set sram_lead_window {20 40}
+set sram_buffer_delay 50                              ;# ps at SS, first guess of the leaf buffer's stage
+
+proc arrival_ps {pin_name scene} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    error "$pin_name names [llength $pin] pins"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $times] != 1} {
+    error "$pin_name has [dict size $times] clocks"
+  }
+  return [expr {[dict get [lindex [dict values $times] 0] $scene] * 1e12}]
+}
+
+proc feeding_clock_pins {name} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {![string match *clk [get_property $pin lib_pin_name]]} {
+      lappend inputs $pin
+    }
+  }
+  set pins {}
+  foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+    lappend pins "[get_full_name $cell]/CLK"
+  }
+  if {[llength $pins] == 0} {
+    error "no register feeds $name"
+  }
+  return $pins
+}
+
+proc feed_net {candidates x y wanted} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net inst location
+    if {[string match clknet_sram* [$net getName]]} continue
+    set error [expr {abs([arrival_ps [$inst getName]/Y ss] - $wanted)}]
+    set distance [ord::dbu_to_microns [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]]
+    set score [expr {$error + 0.1 * $distance}]          ;# 0.1 ps per um breaks ties towards short wires
+    if {$best eq "" || $score < [lindex $best 1]} {
+      set best [list $net $score]
+    }
+  }
+  return [lindex $best 0]
+}
+
 set sram_pins {}
 set sram_ports {}
 foreach entry $sram_clock_pins {
@@ -92,40 +141,76 @@ foreach entry $sram_clock_pins {
   dict set sram_ports [[$iterm getInst] getName] $port
 }
 
-set hung [open $reports/cts_sram_clocks.txt w]
+set sram_buffers {}
+set sram_count 0
 dict for {name iterms} $sram_pins {
-  set iterm [lindex $iterms 0]
   set port [dict get $sram_ports $name]
-  if {![dict exists $leaves $port]} {
-    error "no leaf net of the $port register tree was found"
+  if {![dict exists $tree_nets $port]} {
+    error "no net of the $port register tree was found"
   }
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf net location
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+  set feeders [feeding_clock_pins $name]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $feeders {arrival_ps $pin ss}]]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set parent [feed_net [dict get $tree_nets $port] $x $y [expr {$earliest - $sram_lead - $sram_buffer_delay}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_leaf_buffer] clkbuf_sram_$sram_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_sram_$sram_count]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+  incr sram_count
+  dict set sram_buffers $name [list $buffer $feeders]
+}
+
+# Measured stage delays replace the guess, and a buffer whose SRAM is outside the window moves to a better net.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moves 0
+  dict for {name entry} $sram_buffers {
+    lassign $entry buffer feeders
+    set clock_pin "$name/[[[lindex [dict get $sram_pins $name] 0] getMTerm] getName]"
+    set earliest [tcl::mathfunc::min {*}[lmap pin $feeders {arrival_ps $pin ss}]]
+    set lead [expr {$earliest - [arrival_ps $clock_pin ss]}]
+    if {$lead >= [lindex $sram_lead_window 0] && $lead <= [lindex $sram_lead_window 1]} continue
+    set input [$buffer findITerm A]
+    set stage [expr {[arrival_ps $clock_pin ss] - [arrival_ps "[[[driver_of [$input getNet]] getInst] getName]/Y" ss]}]
+    lassign [$buffer getLocation] x y
+    set parent [feed_net [dict get $tree_nets [dict get $sram_ports $name]] $x $y \
+      [expr {$earliest - $sram_lead - $stage}]]
+    if {$parent ne [$input getNet]} {
+      $input disconnect
+      $input connect $parent
+      incr moves
     }
   }
-  lassign $best leaf distance
-  set parent [[[[driver_of $leaf] getInst] findITerm A] getNet]
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $parent
-    lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+  if {$moves == 0} break
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set hung [open $reports/cts_sram_clocks.txt w]
+puts $hung [format "%-32s %-34s %8s %10s %10s %10s %8s %8s" sram feed_net feeders first_ss mean_ss sram_ss lead_ss lead_ff]
+dict for {name entry} $sram_buffers {
+  lassign $entry buffer feeders
+  set clock_pin "$name/[[[lindex [dict get $sram_pins $name] 0] getMTerm] getName]"
+  set times {}
+  foreach scene {ss ff} {
+    set arrivals [lmap pin $feeders {arrival_ps $pin $scene}]
+    dict set times $scene first [tcl::mathfunc::min {*}$arrivals]
+    dict set times $scene mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set times $scene sram [arrival_ps $clock_pin $scene]
   }
-  insert_buffer -buffer_cell $sram_leaf_buffer -net [get_nets [$parent getName]] -load_pins $pins \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_sram_[llength [$block getInsts]] -net_name clknet_sram_[llength [$block getInsts]]
-  puts $hung [format "%s fed from %s, beside leaf %s at %.1f um" $name [$parent getName] [$leaf getName] \
-    [ord::dbu_to_microns $distance]]
+  puts $hung [format "%-32s %-34s %8d %10.1f %10.1f %10.1f %8.1f %8.1f" $name [[[$buffer findITerm A] getNet] getName] \
+    [llength $feeders] [dict get $times ss first] [dict get $times ss mean] [dict get $times ss sram] \
+    [expr {[dict get $times ss first] - [dict get $times ss sram]}] \
+    [expr {[dict get $times ff first] - [dict get $times ff sram]}]]
 }
 close $hung
-
-# CONSTRAINTS AFTER THE TREE
-# Port budgets count from the registers' mean clock arrival, so the SDC is read again now that it exists.
-set ::clock_tree_built 1
 read_constraints
 check_constraints
 
@@ -148,7 +233,32 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold is repaired in steps of about a thousand buffers, at most six, and stopped early once a step gains less
+# than 2 ns of hold TNS over both corners, since the misses left then are ones that buffers do not mend.
+proc hold_tns {} {
+  expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] min]] +
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]]}
+}
+set hold_step_percent 1.5
+set hold_steps 6
+set hold_min_gain 2000                                ;# ps of hold TNS a step
+set hold_log [open $reports/cts_hold_steps.txt w]
+set tns [hold_tns]
+puts $hold_log [format "step 0 hold tns %.1f" $tns]
+for {set step 1} {$step <= $hold_steps} {incr step} {
+  set capped [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_step_percent -verbose} message]
+  if {$capped && ![string match *RSZ-0060* $message]} {
+    close $hold_log
+    error $message
+  }
+  set gain [expr {[hold_tns] - $tns}]
+  set tns [hold_tns]
+  puts $hold_log [format "step %d hold tns %.1f gain %.1f%s" $step $tns $gain [expr {$capped ? " (step cap)" : ""}]]
+  flush $hold_log
+  if {!$capped || $gain < $hold_min_gain} break
+}
+close $hold_log
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -11,10 +11,11 @@ R01    96444b5     synthesis            n/a       n/a    n/a    n/a       n/a   
 R02    dea6ec5     detailed placement   +84.9     0      n/r    n/r       n/r    10,926  floorplan, scan and placement flow
 R03    7c58edb     RTL bench            n/a       n/a    n/a    n/a       n/a    n/a     evictor split, notice rule, mutants
 R04    dea6ec5     clock tree           +14.2     0      -65.3  n/r       n/r    n/r     SRAM clock skew drives hold; GR stopped
+R05    2d1ebcb     clock tree           +4.3      0      -14.2  n/r       n/r    n/r     SRAMs clocked early; SI hold next
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
 placement parasitics.
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``. The placement picture
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``, ``r05_clock_tree_second.rst``. The placement picture
 is ``place.png``.
