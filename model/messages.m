@@ -21,14 +21,18 @@ const
   -- model/run_models.py changes one of them and expects the failure that it names.
   MARK_STALE : true;                 -- locks, invalidates and root writes mark walks and entries stale
   LEAF_READ_CHECKS_LOCK : true;      -- a leaf read issued while its PTE is locked is stale
-  ALLOCATION_FILLS : true;           -- an allocation fills its final PTE (updates if stale), its walk nothing
-  UPDATE_MATCHES_CONTENT : true;     -- a PTE update writes only ways that hold the PTE it replaces
+  ALLOCATION_FILLS : true;           -- an allocation fills its final PTE, its walk fills nothing
+  STALE_ALLOCATION_FILLS : false;    -- an allocation fills even when its entry was marked stale
+  EVICTION_INVALIDATES : true;       -- an eviction invalidates the ways it matches instead of writing them
+  UPDATE_MATCHES_CONTENT : true;     -- an update matches only ways that hold the PTE it replaces
+  ROOT_WRITE_INVALIDATES : true;     -- a root write removes the slot's ways from the PTE cache
   SET_CANCELS_OLDER_CLEAR : true;    -- a residence set cancels queued clears of its core and frame
   STOP_ORDERS_PAGE_WRITES : true;    -- the memory stop orders any access to a page behind writes to it
-  EVICT_PAGE_COMMAND : 2;            -- 0 none, 1 only when software sees VC, 2 before every PTE change
-  ACK_VOIDS_NOTICE : true;           -- a shootdown of F voids the core's pending notice for F
-  ACK_CANCELS_SENT_NOTICE : true;    -- taking the acknowledgment voids notices for F on their way
-  NOTICE_ON_SAME_PAGE : true;        -- a miss on V carries the pending notice of V's dropped entry
+  EVICT_PAGE_COMMAND : 2;            -- 0 none, 1 when software sees VC, 2 before every change, 3 by frame
+  NOTICE_NEXT_MISS_ONLY : true;      -- a miss carries one notice and the core drops its other notices
+  ACK_VOIDS_NOTICE : true;           -- a shootdown of F drops the core's unsent notice for F
+  ACK_CANCELS_SENT_NOTICE : true;    -- taking the acknowledgment voids the core's notice for F on its way
+  ANSWER_CANCELS_SENT_NOTICE : true; -- a response naming F voids the core's notice for F on its way
   SHARED_PTE_NONCACHEABLE : true;    -- software marks the PTE that a second block walks non-cacheable
   WAIT_FOR_PAGE_ENTRIES : false;     -- the evictor also waits for every entry of the page
 
@@ -65,11 +69,6 @@ type
   end;
 
   MissState : enum { IDLE, LIVE, DISCARD };
-
-  Notice : record
-    pending : boolean;
-    vpn : Vpn;
-  end;
 
   MessageKind : enum { RESPONSE, SHOOTDOWN };
 
@@ -139,14 +138,14 @@ type
     waiting : array [Core] of boolean;
   end;
 
-  CommandState : enum { CMD_IDLE, CMD_WAIT, CMD_EVICTING, CMD_HELD };
-  SoftwareState : enum { SW_IDLE, SW_COMMAND, SW_WRITTEN };
+  CommandState : enum { CMD_IDLE, CMD_WAIT, CMD_EVICTING, CMD_HELD, CMD_NO_PAGE };
+  SoftwareState : enum { SW_IDLE, SW_READ, SW_COMMAND, SW_WRITTEN };
 
 var
   -- CORES
   tlb : array [Core] of array [Vpn] of TlbEntry;
   miss : array [Core] of array [Vpn] of MissState;
-  notice : array [Core] of array [Frame] of Notice;
+  notice : array [Core] of array [Frame] of boolean;
   port : array [Core] of Request;
   channel : array [Core] of Channel;
   ack : array [Core] of boolean;
@@ -158,14 +157,14 @@ var
   setPending : array [Core] of array [Frame] of boolean;
   clearQueue : record valid : boolean; core : Core; frame : Frame; end;
   evictor : Evictor;
-  command : record state : CommandState; pte : Pte; end;
+  command : record state : CommandState; pte : Pte; frame : Frame; end;
 
   -- MEMORY AND SOFTWARE
   table : Table;
   pte : array [Pte] of PteWord;
   owner : array [Pte] of Page;
   memory : array [Page] of MemoryPage;
-  software : record state : SoftwareState; pte : Pte; end;
+  software : record state : SoftwareState; pte : Pte; frame : Frame; end;
   drain : boolean;
 
 -- HELPERS
@@ -201,7 +200,7 @@ begin
   endif;
 end;
 
--- The plan's update writes the way whose tag matches. The fixed update writes a way only when it holds the
+-- The plan's update takes the way whose tag matches. The fixed update takes a way only when it holds the
 -- mapping being replaced (the same frame for an eviction, the same physical page for an allocation).
 function updates(way : CacheWay; old : PteWord) : boolean;
 begin
@@ -250,14 +249,9 @@ begin
   return exists a : Pte do owner[a] = p end;
 end;
 
-function noticeFor(c : Core; v : Vpn) : boolean;
-begin
-  return exists f : Frame do notice[c][f].pending & notice[c][f].vpn = v end;
-end;
-
 function anyNotice(c : Core) : boolean;
 begin
-  return exists f : Frame do notice[c][f].pending end;
+  return exists f : Frame do notice[c][f] end;
 end;
 
 procedure physicalWord(var w : PteWord; p : Page; nc : boolean; pu : boolean);
@@ -332,8 +326,7 @@ end;
 procedure dropTranslation(c : Core; v : Vpn);
 begin
   if tlb[c][v].answer.cached then
-    notice[c][tlb[c][v].answer.frame].pending := true;
-    notice[c][tlb[c][v].answer.frame].vpn := v;
+    notice[c][tlb[c][v].answer.frame] := true;
   endif;
   undefine tlb[c][v];
   tlb[c][v].valid := false;
@@ -379,8 +372,7 @@ begin
       miss[c][v] := IDLE;
     end;
     for f : Frame do
-      undefine notice[c][f];
-      notice[c][f].pending := false;
+      notice[c][f] := false;
       setPending[c][f] := false;
     end;
     undefine port[c];
@@ -455,8 +447,7 @@ end;
 ruleset c : Core; v : Vpn; f : Frame do
 
   rule "core misses with a notice"
-    !drain & !tlb[c][v].valid & miss[c][v] = IDLE & !port[c].valid & notice[c][f].pending
-    & (!NOTICE_ON_SAME_PAGE | notice[c][f].vpn = v | !noticeFor(c, v))
+    !drain & !tlb[c][v].valid & miss[c][v] = IDLE & !port[c].valid & notice[c][f]
   ==>
   begin
     miss[c][v] := LIVE;
@@ -464,8 +455,11 @@ ruleset c : Core; v : Vpn; f : Frame do
     port[c].vpn := v;
     port[c].notice := true;
     port[c].frame := f;
-    undefine notice[c][f];
-    notice[c][f].pending := false;
+    for g : Frame do
+      if g = f | NOTICE_NEXT_MISS_ONLY then
+        notice[c][g] := false;
+      endif;
+    end;
   end;
 
 end;
@@ -495,8 +489,7 @@ ruleset c : Core do
           endif;
         end;
         if ACK_VOIDS_NOTICE then
-          undefine notice[c][m.frame];
-          notice[c][m.frame].pending := false;
+          notice[c][m.frame] := false;
         endif;
         ack[c] := true;
       endif;
@@ -672,11 +665,11 @@ ruleset e : Entry do
       memory[entry[e].word.page].pendingCurrent := false;
       cachedWord(pte[entry[e].pte], f, false);
       frame[f].state := VALID;
-      if !ALLOCATION_FILLS | entry[e].stale then
+      if !ALLOCATION_FILLS then
         if updates(cache[entry[e].vpn], entry[e].word) then
           cachedWord(cache[entry[e].vpn].word, f, false);
         endif;
-      else
+      elsif !entry[e].stale | STALE_ALLOCATION_FILLS then
         cache[entry[e].vpn].valid := true;
         cachedWord(cache[entry[e].vpn].word, f, false);
       endif;
@@ -738,6 +731,11 @@ ruleset e : Entry; c : Core do
 
     if entry[e].answer.cached then
       setPending[c][entry[e].answer.frame] := true;
+      if ANSWER_CANCELS_SENT_NOTICE & port[c].valid & port[c].notice
+         & port[c].frame = entry[e].answer.frame then
+        port[c].notice := false;
+        undefine port[c].frame;
+      endif;
       if SET_CANCELS_OLDER_CLEAR & clearQueue.valid & clearQueue.core = c
          & clearQueue.frame = entry[e].answer.frame then
         undefine clearQueue;
@@ -867,7 +865,12 @@ begin
   memory[evictor.page].pending := true;
   memory[evictor.page].pendingCurrent := frame[evictor.frame].current;
   if updates(cache[evictor.vpn], pte[evictor.pte]) then
-    physicalWord(cache[evictor.vpn].word, evictor.page, false, evictor.command);
+    if EVICTION_INVALIDATES then
+      undefine cache[evictor.vpn];
+      cache[evictor.vpn].valid := false;
+    else
+      physicalWord(cache[evictor.vpn].word, evictor.page, false, evictor.command);
+    endif;
   endif;
   physicalWord(pte[evictor.pte], evictor.page, false, evictor.command);
 
@@ -919,13 +922,18 @@ ruleset a : Pte; p : Page do
   end;
 
   rule "software writes the PTE after evict-page"
-    software.state = SW_COMMAND & command.state = CMD_HELD & software.pte = a & !pageInUse(p)
+    software.state = SW_COMMAND & (command.state = CMD_HELD | command.state = CMD_NO_PAGE)
+    & software.pte = a & !pageInUse(p)
   ==>
   begin
     if leaf(table, vpnOf(a)) = a then
       for c : Core do
         assert !tlb[c][vpnOf(a)].valid "translation left after evict-page";
       end;
+    endif;
+    if command.state = CMD_NO_PAGE then
+      undefine command;
+      command.state := CMD_IDLE;
     endif;
     softwareRemap(a, p);
     software.state := SW_WRITTEN;
@@ -946,10 +954,45 @@ ruleset a : Pte do
     command.pte := a;
   end;
 
+  rule "software reads the frame for evict-page"
+    EVICT_PAGE_COMMAND = 3 & PTE_CHANGES & !drain & software.state = SW_IDLE & command.state = CMD_IDLE
+    & changeable(a) & pte[a].kind = CACHED & !pte[a].pu
+  ==>
+  begin
+    software.state := SW_READ;
+    software.pte := a;
+    software.frame := pte[a].frame;
+  end;
+
+end;
+
+-- The command that names a frame evicts whatever page the frame holds when the command arrives.
+rule "software issues evict-page for the frame"
+  software.state = SW_READ
+==>
+begin
+  software.state := SW_COMMAND;
+  command.state := CMD_WAIT;
+  command.frame := software.frame;
+end;
+
+rule "block starts evict-page for a frame"
+  EVICT_PAGE_COMMAND = 3 & command.state = CMD_WAIT & evictor.state = EV_IDLE
+  & !(frame[command.frame].state = VALID & pteLocked(frame[command.frame].pte))
+==>
+begin
+  if frame[command.frame].state = VALID then
+    command.pte := frame[command.frame].pte;
+    startEviction(command.frame, true);
+    command.state := CMD_EVICTING;
+  else
+    command.state := CMD_NO_PAGE;
+  endif;
+  undefine command.frame;
 end;
 
 rule "block starts evict-page"
-  command.state = CMD_WAIT & evictor.state = EV_IDLE & !pteLocked(command.pte)
+  EVICT_PAGE_COMMAND != 3 & command.state = CMD_WAIT & evictor.state = EV_IDLE & !pteLocked(command.pte)
 ==>
 begin
   if pte[command.pte].kind = CACHED then
@@ -987,8 +1030,10 @@ rule "software writes the context root"
 begin
   table := 1;
   for v : Vpn do
-    undefine cache[v];
-    cache[v].valid := false;
+    if ROOT_WRITE_INVALIDATES then
+      undefine cache[v];
+      cache[v].valid := false;
+    endif;
     markStale(v);
   end;
   for c : Core do

@@ -9,7 +9,9 @@ const
   CORE_DROPS : true;                 -- cores drop translations and send eviction notices
   ROOT_WRITES : true;                -- slot 0 is reused once
   SPLIT_WALKS : true;                -- a leaf read and its response come in different cycles
+  OTHER_FILLS : true;                -- walks of pages outside the model fill this set
   CHECK_DRAIN : true;                -- the drain check, too slow for the largest scope
+  CHECK_CACHE_MATCHES_MEMORY : true; -- false lets a run go on to the failure that a stale way causes
 
   -- RULES
   -- The values below are the rules that the specification adopts. Each counterexample run of
@@ -17,8 +19,11 @@ const
   WAIT_FOR_ANSWERS : true;           -- the evictor reads residence bits only when no answer names F
   MARK_STALE : true;                 -- locks and root writes mark walks, entries and queued fills stale
   FILL_READS_SET : true;             -- a fill reads the set and writes both ways in the next cycle
-  ALLOCATION_FILLS : true;           -- an allocation fills its final PTE (updates if stale), its walk nothing
-  UPDATE_MATCHES_CONTENT : true;     -- a PTE update writes only ways that hold the PTE it replaces
+  ALLOCATION_FILLS : true;           -- an allocation fills its final PTE, its walk fills nothing
+  STALE_ALLOCATION_FILLS : false;    -- an allocation fills even when its entry was marked stale
+  EVICTION_INVALIDATES : true;       -- an eviction invalidates the ways it matches instead of writing them
+  UPDATE_MATCHES_CONTENT : true;     -- an update matches only ways that hold the PTE it replaces
+  ROOT_WRITE_SWEEPS : true;          -- a root write removes the slot's ways before it completes
   SET_CANCELS_OLDER_CLEAR : true;    -- a residence set cancels older clears of its core and frame
   WAIT_FOR_PAGE_ENTRIES : false;     -- the evictor also waits for every entry of the page
 
@@ -51,11 +56,6 @@ type
   end;
 
   MissState : enum { IDLE, LIVE, DISCARD };
-
-  Notice : record
-    pending : boolean;
-    key : Key;
-  end;
 
   Response : record
     valid : boolean;
@@ -97,7 +97,7 @@ type
     copy : TagWord;
   end;
 
-  JobKind : enum { NO_JOB, FILL_JOB, ALLOC_UPDATE_JOB, EVICT_UPDATE_JOB, SWEEP_JOB };
+  JobKind : enum { NO_JOB, FILL_JOB, OTHER_FILL_JOB, ALLOC_UPDATE_JOB, EVICT_UPDATE_JOB, SWEEP_JOB };
   Phase : enum { SEQ_IDLE, SEQ_READ, SEQ_WRITE };
 
   Sequencer : record
@@ -139,7 +139,7 @@ type
     -- cores
     tlb : array [Core] of array [Key] of Translation;
     miss : array [Core] of array [Key] of MissState;
-    notice : array [Core] of array [Frame] of Notice;
+    notice : array [Core] of array [Frame] of boolean;
     response : array [Core] of Response;
 
     -- miss table and hit path
@@ -154,6 +154,7 @@ type
     lru : Way;
     sequencer : Sequencer;
     fill : array [Entry] of Fill;
+    otherFill : boolean;             -- a fill of a page outside the model waits for the tag SRAM
     sweep : boolean;
 
     -- reverse map and residence bits
@@ -286,8 +287,8 @@ begin
   return lru;
 end;
 
--- The plan's update writes the way whose tag matches the key. The fixed update ignores the slot and writes
--- the ways of the page that hold the mapping it replaces (the same frame, or the same physical page).
+-- The plan's update takes the way whose tag matches the key. The fixed update ignores the slot and takes the
+-- ways of the page that hold the mapping it replaces (the same frame, or the same physical page).
 function updates(tag : Tag; data : Word; k : Key; old : Word) : boolean;
 begin
   if !tag.valid then
@@ -348,22 +349,16 @@ end;
 
 procedure dropTranslation(var x : State; c : Core; k : Key);
 begin
-  x.notice[c][x.tlb[c][k].frame].pending := true;
-  x.notice[c][x.tlb[c][k].frame].key := k;
+  x.notice[c][x.tlb[c][k].frame] := true;
   undefine x.tlb[c][k];
   x.tlb[c][k].valid := false;
 end;
 
--- A miss carries the pending notice of its own page first, else the lowest pending one.
-function noticeFrame(x : State; c : Core; k : Key) : 0..FRAMES;
+-- A miss carries one pending notice, and the core drops the others.
+function noticeFrame(x : State; c : Core) : 0..FRAMES;
 begin
   for f : Frame do
-    if x.notice[c][f].pending & x.notice[c][f].key = k then
-      return f;
-    endif;
-  end;
-  for f : Frame do
-    if x.notice[c][f].pending then
+    if x.notice[c][f] then
       return f;
     endif;
   end;
@@ -400,7 +395,8 @@ const
   EV_DROP : EV_WRITTEN + 1;               -- core and key (event - EV_DROP) drop a translation
   EV_ROOT : EV_DROP + CORES * KEYS;       -- software reuses slot 0
   EV_BANK : EV_ROOT + 1;                  -- other reverse-map traffic takes the bank of frame event - EV_BANK
-  EVENTS : EV_BANK + FRAMES;
+  EV_OTHER : EV_BANK + FRAMES;            -- a walk of a page outside the model fills this set
+  EVENTS : EV_OTHER + 1;
 
 type
   Arrival : 0..ARRIVALS;
@@ -450,8 +446,10 @@ begin
     return CORE_DROPS & x.tlb[(v - EV_DROP) / KEYS][(v - EV_DROP) % KEYS].valid;
   elsif v = EV_ROOT then
     return ROOT_WRITES & x.generation = 0;
-  else
+  elsif v < EV_OTHER then
     return x.clearQueue.valid & x.clearQueue.frame = v - EV_BANK;
+  else
+    return OTHER_FILLS & !x.otherFill;
   endif;
 end;
 
@@ -600,14 +598,24 @@ begin
       end;
       undefine s.fill[o.sequencer.index];
       s.fill[o.sequencer.index].valid := false;
+    case OTHER_FILL_JOB:
+      w := 0;
+      if o.tag[0].valid & (o.lru = 1 | !o.tag[1].valid) then
+        w := 1;
+      endif;
+      undefine s.tag[w];
+      s.tag[w].valid := false;
+      s.lru := 1 - w;
+      s.otherFill := false;
     case ALLOC_UPDATE_JOB:
       e := o.sequencer.index;
-      if !ALLOCATION_FILLS | o.entry[e].stale then
+      if !ALLOCATION_FILLS then
         for x : Way do
           if updates(o.tag[x], o.data[x], o.entry[e].key, o.entry[e].word) then
             cachedIn(s.data[x], o.entry[e].frame, false);
           endif;
         end;
+      elsif o.entry[e].stale & !STALE_ALLOCATION_FILLS then
       elsif FILL_READS_SET then
         w := victim(o.tag, o.lru, o.entry[e].key);
         s.tag[w].valid := true;
@@ -636,7 +644,12 @@ begin
       cachedIn(old, o.evictor.frame, false);
       for x : Way do
         if updates(o.tag[x], o.data[x], o.evictor.key, old) then
-          physical(s.data[x], o.evictor.pte, false);
+          if EVICTION_INVALIDATES then
+            undefine s.tag[x];
+            s.tag[x].valid := false;
+          else
+            physical(s.data[x], o.evictor.pte, false);
+          endif;
         endif;
       end;
     case SWEEP_JOB:
@@ -690,6 +703,9 @@ begin
             s.sequencer.index := i;
           endif;
         end;
+        if s.sequencer.job = NO_JOB & o.otherFill then
+          s.sequencer.job := OTHER_FILL_JOB;
+        endif;
       endif;
       if s.sequencer.job != NO_JOB then
         started := true;
@@ -725,10 +741,14 @@ begin
     k := (a - 1) % KEYS;
     s.miss[c][k] := LIVE;
 
-    n := noticeFrame(o, c, k);
+    n := noticeFrame(o, c);
+    for g : Frame do
+      s.notice[c][g] := false;
+    end;
+    if n != FRAMES & SET_CANCELS_OLDER_CLEAR & s.set1[c].valid & s.set1[c].frame = n then
+      n := FRAMES;
+    endif;
     if n != FRAMES then
-      undefine s.notice[c][n];
-      s.notice[c][n].pending := false;
       if !o.clearQueue.valid then
         s.clearQueue.valid := true;
         s.clearQueue.core := c;
@@ -880,8 +900,7 @@ begin
         s.tlb[c][j].valid := false;
       endif;
     end;
-    undefine s.notice[c][f];
-    s.notice[c][f].pending := false;
+    s.notice[c][f] := false;
     s.resident[f][c] := false;
     if s.clearQueue.valid & s.clearQueue.core = c & s.clearQueue.frame = f then
       undefine s.clearQueue;
@@ -906,9 +925,11 @@ begin
     s.evictor.state := EV_UPDATE;
   elsif v < EV_ROOT then
     dropTranslation(s, (v - EV_DROP) / KEYS, (v - EV_DROP) % KEYS);
+  elsif v = EV_OTHER then
+    s.otherFill := true;
   elsif v = EV_ROOT then
     s.generation := 1;
-    s.sweep := true;
+    s.sweep := ROOT_WRITE_SWEEPS;
     for j : Key do
       if slotOf(j) = 0 then
         markStale(s, j);
@@ -936,7 +957,7 @@ begin
       s.miss[c][k] := IDLE;
     end;
     for f : Frame do
-      s.notice[c][f].pending := false;
+      s.notice[c][f] := false;
     end;
     s.response[c].valid := false;
     s.set1[c].valid := false;
@@ -956,6 +977,7 @@ begin
   s.sequencer.phase := SEQ_IDLE;
   s.sequencer.job := NO_JOB;
   s.sweep := false;
+  s.otherFill := false;
   for f : Frame do
     s.rmap[f].state := EMPTY;
     for c : Core do
@@ -1021,6 +1043,8 @@ invariant "one way for a key"
   s.tag[0].valid & s.tag[1].valid -> s.tag[0].key != s.tag[1].key;
 
 invariant "PTE cache matches memory"
+  CHECK_CACHE_MATCHES_MEMORY
+  ->
   forall w : Way do
     s.tag[w].valid & !pteLocked(s, pteOf(s.tag[w].key, s.generation))
     & !(s.sweep & slotOf(s.tag[w].key) = 0)

@@ -11,7 +11,7 @@ R01    96444b5     synthesis            n/a       n/a    n/a    n/a       n/a   
 R02    dea6ec5     detailed placement   +84.9     0      n/r    n/r       n/r    10,926  floorplan, scan and placement flow
 R03    7c58edb     RTL bench            n/a       n/a    n/a    n/a       n/a    n/a     evictor split, notice rule, mutants
 R04    dea6ec5     clock tree           +14.2     0      -65.3  n/r       n/r    n/r     SRAM clock skew drives hold; GR stopped
-R05    2d1ebcb     clock tree           +4.3      0      -14.2  n/r       n/r    n/r     SRAMs clocked early; SI hold next
+R05    2d1ebcb     clock tree           +4.3      0      -13.4  n/r       n/r    n/r     SRAMs clocked early; SI hold next
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
