@@ -175,6 +175,9 @@ include model/model.mk
 # CLOCK TREE, ROUTING AND FINISH
 include flow/backend.mk
 
+# FOUR-STATE RESET CHECK
+include tests/xcheck/xcheck.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: test-model signoff-function flow-ci picture
+ci: test-model xcheck xcheck-bad signoff-function flow-ci picture
