@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who got only the requirements and
 the plan. Each worked concrete cases through it and reported only faults that it could show. A second review of the
-plan added six cases (R2-1 to R2-6). The table keeps each finding, the fix that the specification now carries, and
+plan added six cases (R2-1 to R2-6), and the protocol models added PM-1. The table keeps each finding, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -127,3 +127,14 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - high
      - Encode normally, then invert check bits 0 and 1, which always decodes as uncorrectable.
      - ``+test=ecc`` (several data words); ``model/secded.py --self-test``
+   * - PM-1
+     - The evict-page command names a frame, so it covers only a PTE that is cached when software reads it. If
+       software changes a PTE whose page the block is filling at that moment (VC clear, PU about to be set), the
+       block's PU write and final write are read-modify-writes of the old entry and overwrite the new mapping.
+       Found by the message model (``messages-evict-page-by-frame`` and ``messages-evict-page-only-when-cached``
+       fail; the variant that locks the PTE by key before every change passes).
+     - high
+     - Open. The fix is a command that locks a PTE by ``{slot, vpn}`` whether or not it is cached, waits for a fill
+       in flight, evicts a cached page, and holds the lock until INV_COMMAND 4. Until then software must not change
+       a PTE of a page that the block may be filling.
+     - protocol model ``messages.m``; no bench test yet

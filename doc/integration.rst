@@ -15,7 +15,9 @@ These rules are not checked by the block. Breaking one corrupts data without any
 * Before a process moves to another cluster, software evicts its cached pages with the evict-page command.
 * Software changes the PTE of a cached page (VC set) only by the evict-page sequence: INV_COMMAND 3 with the frame
   in EVICT_FRAME, wait until COMMAND_STATUS shows not busy, change the PTE, then INV_COMMAND 4 with its ``{slot, vpn}``.
-  A PTE with VC clear may be changed at any time and is then invalidated with INV_COMMAND 1.
+  A PTE with VC clear may be changed and is then invalidated with INV_COMMAND 1. Note that this races with a fill
+  that the block starts on the same page at that moment, and the fill's PTE writes can then overwrite the change.
+  The design review lists this as PM-1, still open.
 * Software clears the reverse-map region (``2 * FRAME_COUNT`` 64-bit words at RMAP_BASE) before it sets
   ``CONTROL.ENABLE``, and changes FRAME_COUNT and RMAP_BASE only while ENABLE is clear and the block is idle.
 * The memory stop orders every later read or write of a page behind earlier writes to that page, for DRAM-cache

@@ -20,7 +20,8 @@ The block relies on these rules of the system. A test that breaks one is not a t
   process moves to another cluster, software has its cached pages evicted (INV_COMMAND 3). One physical page
   therefore never gets two frames, and a frame number is only ever used in the block that allocated it.
 * Software changes the PTE of a cached page (VC set) only through the evict-page sequence (INV_COMMAND 3, then the
-  change, then INV_COMMAND 4). A PTE with VC clear can be changed at any time, followed by INV_COMMAND 1 for its key.
+  change, then INV_COMMAND 4). A PTE with VC clear can be changed and is then invalidated with INV_COMMAND 1 for its key. This races with a fill
+  that starts at the same moment (design review PM-1, open).
 * The memory stop orders every later read or write of a page behind earlier writes to that page, in memory and in
   the cache.
 * The cores, the memory stop and the page-table path are reset with the block's core domain.
