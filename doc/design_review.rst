@@ -138,3 +138,9 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
        in flight, evicts a cached page, and holds the lock until INV_COMMAND 4. Until then software must not change
        a PTE of a page that the block may be filling.
      - protocol model ``messages.m``; no bench test yet
+
+The protocol models found further cases, PM-2 to PM-9, each kept as a failing model variant and described in
+``doc/protocol_model.rst`` with the rule that the models adopt. Where that rule differs from the specification (leaf
+reads issued under a lock, root writes that keep the slot's ways, fills by a stale allocation, notices on a later
+miss, and the evict-page command by frame with PM-1), the RTL has not yet been checked against it by a bench test, and
+these items stay open.

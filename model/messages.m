@@ -17,8 +17,8 @@ const
   CHECK_CACHE_MATCHES_MEMORY : true; -- false lets a run go on to the failure that a stale way causes
 
   -- RULES
-  -- The values below are the rules that the specification adopts. Each counterexample run of
-  -- model/run_models.py changes one of them and expects the failure that it names.
+  -- The values below are the adopted rules. Each counterexample run of model/run_models.py changes one of them
+  -- and expects the failure that it names.
   MARK_STALE : true;                 -- locks, invalidates and root writes mark walks and entries stale
   LEAF_READ_CHECKS_LOCK : true;      -- a leaf read issued while its PTE is locked is stale
   ALLOCATION_FILLS : true;           -- an allocation fills its final PTE, its walk fills nothing
@@ -200,8 +200,8 @@ begin
   endif;
 end;
 
--- The plan's update takes the way whose tag matches. The fixed update takes a way only when it holds the
--- mapping being replaced (the same frame for an eviction, the same physical page for an allocation).
+-- Without UPDATE_MATCHES_CONTENT an update takes the way whose tag matches. With it, an update takes a way only
+-- when the way holds the mapping being replaced (the same frame, or the same physical page).
 function updates(way : CacheWay; old : PteWord) : boolean;
 begin
   if !way.valid then

@@ -14,8 +14,8 @@ const
   CHECK_CACHE_MATCHES_MEMORY : true; -- false lets a run go on to the failure that a stale way causes
 
   -- RULES
-  -- The values below are the rules that the specification adopts. Each counterexample run of
-  -- model/run_models.py changes one of them and expects the failure that it names.
+  -- The values below are the adopted rules. Each counterexample run of model/run_models.py changes one of them
+  -- and expects the failure that it names.
   WAIT_FOR_ANSWERS : true;           -- the evictor reads residence bits only when no answer names F
   MARK_STALE : true;                 -- locks and root writes mark walks, entries and queued fills stale
   FILL_READS_SET : true;             -- a fill reads the set and writes both ways in the next cycle
@@ -45,7 +45,7 @@ type
 
   Tag : record
     valid : boolean;
-    key : Key;
+    key : 0..KEYS;                   -- KEYS for a page outside the model
   end;
 
   TagWord : array [Way] of Tag;
@@ -272,10 +272,10 @@ begin
   return 2;
 end;
 
-function victim(tags : TagWord; lru : Way; k : Key) : Way;
+function victim(tags : TagWord; lru : Way; k : 0..KEYS) : Way;
 begin
   for w : Way do
-    if tags[w].valid & tags[w].key = k then
+    if tags[w].valid & tags[w].key = k & k != KEYS then
       return w;
     endif;
   end;
@@ -287,11 +287,11 @@ begin
   return lru;
 end;
 
--- The plan's update takes the way whose tag matches the key. The fixed update ignores the slot and takes the
--- ways of the page that hold the mapping it replaces (the same frame, or the same physical page).
+-- Without UPDATE_MATCHES_CONTENT an update takes the way whose tag matches the key. With it, an update ignores
+-- the slot and takes the ways of the page that hold the mapping it replaces (the same frame, or the same page).
 function updates(tag : Tag; data : Word; k : Key; old : Word) : boolean;
 begin
-  if !tag.valid then
+  if !tag.valid | tag.key = KEYS then
     return false;
   elsif !UPDATE_MATCHES_CONTENT then
     return tag.key = k;
@@ -599,12 +599,10 @@ begin
       undefine s.fill[o.sequencer.index];
       s.fill[o.sequencer.index].valid := false;
     case OTHER_FILL_JOB:
-      w := 0;
-      if o.tag[0].valid & (o.lru = 1 | !o.tag[1].valid) then
-        w := 1;
-      endif;
-      undefine s.tag[w];
-      s.tag[w].valid := false;
+      w := victim(o.tag, o.lru, KEYS);
+      s.tag[w].valid := true;
+      s.tag[w].key := KEYS;
+      undefine s.data[w];
       s.lru := 1 - w;
       s.otherFill := false;
     case ALLOC_UPDATE_JOB:
@@ -654,7 +652,7 @@ begin
       end;
     case SWEEP_JOB:
       for x : Way do
-        if o.tag[x].valid & slotOf(o.tag[x].key) = 0 then
+        if o.tag[x].valid & o.tag[x].key != KEYS & slotOf(o.tag[x].key) = 0 then
           undefine s.tag[x];
           s.tag[x].valid := false;
         endif;
@@ -1040,13 +1038,13 @@ invariant "translation is covered by a residence bit"
 -- PTE CACHE
 
 invariant "one way for a key"
-  s.tag[0].valid & s.tag[1].valid -> s.tag[0].key != s.tag[1].key;
+  s.tag[0].valid & s.tag[1].valid & s.tag[0].key != KEYS -> s.tag[0].key != s.tag[1].key;
 
 invariant "PTE cache matches memory"
   CHECK_CACHE_MATCHES_MEMORY
   ->
   forall w : Way do
-    s.tag[w].valid & !pteLocked(s, pteOf(s.tag[w].key, s.generation))
+    s.tag[w].valid & s.tag[w].key != KEYS & !pteLocked(s, pteOf(s.tag[w].key, s.generation))
     & !(s.sweep & slotOf(s.tag[w].key) = 0)
     ->
     sameWord(s.data[w], s.memory[pteOf(s.tag[w].key, s.generation)])

@@ -23,11 +23,11 @@ FOREIGN = {"VPNS": "2", "CORE_DROPS": "false", "CACHE_REPLACEMENT": "false",
            "PTE_CHANGES": "false", "ROOT_WRITES": "false", "FOREIGN_BLOCK": "true"}
 
 # PIPELINE MODEL SCOPES
-HITS = {"CORES": "1", "KEYS": "2", "CORE_DROPS": "true", "ROOT_WRITES": "false", "SPLIT_WALKS": "true"}
-SHARED = {"CORES": "2", "KEYS": "1", "CORE_DROPS": "true", "ROOT_WRITES": "false", "SPLIT_WALKS": "true"}
-FILLS = {"CORES": "1", "KEYS": "3", "CORE_DROPS": "true", "ROOT_WRITES": "false", "SPLIT_WALKS": "true",
+HITS = {"CORES": "1", "KEYS": "2", "CORE_DROPS": "true", "ROOT_WRITES": "false", "OTHER_FILLS": "false"}
+STALE = {"CORES": "2", "KEYS": "1", "CORE_DROPS": "true", "ROOT_WRITES": "false", "OTHER_FILLS": "true"}
+FILLS = {"CORES": "1", "KEYS": "3", "CORE_DROPS": "true", "ROOT_WRITES": "false", "OTHER_FILLS": "false",
          "CHECK_DRAIN": "false"}
-REUSE = {"CORES": "1", "KEYS": "2", "CORE_DROPS": "false", "ROOT_WRITES": "true", "SPLIT_WALKS": "true"}
+REUSE = {"CORES": "1", "KEYS": "2", "CORE_DROPS": "false", "ROOT_WRITES": "true", "OTHER_FILLS": "false"}
 
 
 def rule(scope, **changes):
@@ -44,7 +44,7 @@ RUNS = {
     "messages-root": ("messages", ROOT, None),
     "messages-foreign": ("messages", FOREIGN, None),
     "pipeline-hits": ("pipeline", HITS, None),
-    "pipeline-shared": ("pipeline", SHARED, None),
+    "pipeline-stale": ("pipeline", STALE, None),
     "pipeline-fills": ("pipeline", FILLS, None),
     "pipeline-reuse": ("pipeline", REUSE, None),
 
@@ -75,7 +75,7 @@ RUNS = {
         'invariant "PTE in memory holds the software mapping" failed'),
     "messages-case3-cached-pte-changed": (
         "messages", rule(SOFTWARE, EVICT_PAGE_COMMAND="0", CHANGE_CACHED_ONLY="true"),
-        'invariant "PTE in memory holds the software mapping" failed'),
+        'invariant "translation names the page\'s own frame" failed'),
     "messages-evict-page-only-when-cached": (
         "messages", rule(SOFTWARE, EVICT_PAGE_COMMAND="1"),
         'invariant "PTE in memory holds the software mapping" failed'),
@@ -104,7 +104,7 @@ RUNS = {
         "pipeline", rule(HITS, WAIT_FOR_ANSWERS="false"),
         "residence bits read without a core that holds the frame"),
     "pipeline-dr2-no-stale-mark": (
-        "pipeline", rule(FILLS, MARK_STALE="false"),
+        "pipeline", rule(STALE, MARK_STALE="false"),
         'invariant "translation names the frame of its page" failed'),
     "pipeline-dr4-one-cycle-fill": (
         "pipeline", rule(FILLS, FILL_READS_SET="false"),
