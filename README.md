@@ -34,7 +34,7 @@ The SRAMs have typical-only timing views from the kit, so every slack that runs 
 ## Status
 
 The design is placed, not routed, and **not signed off**. Closed so far: the full-size RTL of every unit with its ten
-SRAMs, the self-checking testbench (twelve runs, all passing, mutants and coverage met), the Murphi protocol models,
+SRAMs, the self-checking testbench (twelve runs, all passing, mutants and coverage met), the Murphi protocol models (whose open findings PM-1 to PM-9 are listed in `doc/design_review.rst`),
 the constraints of both modes, and the flow through scan insertion and detailed placement with `signoff run --early`
 passing. Open: clock tree, routing, the ECO stage, hand-off views, power and IR drop, the scan shift simulation, the
 four-state reset simulation, and a whole `signoff` run. Known design weaknesses are listed in `doc/design_review.rst`.
