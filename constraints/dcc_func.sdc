@@ -25,9 +25,12 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # DRIVERS AND LOADS
-set clock_reset_ports [get_ports {core_clk fab_clk core_rst_n fab_rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_reset_ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {miss_* sd_* pt_* mem_* ahb_* scan_*}]
+# Timing models are written without drivers, since write_timing_model adds a port's driver to every arc.
+if {![info exists ::timing_model_views]} {
+  set clock_reset_ports [get_ports {core_clk fab_clk core_rst_n fab_rst_n}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_reset_ports
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {miss_* sd_* pt_* mem_* ahb_* scan_*}]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

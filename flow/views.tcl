@@ -1,0 +1,74 @@
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+
+set view $::env(VIEW)
+set handoff $out/handoff
+file mkdir $handoff
+read_db $out/final.odb
+
+# Every net with a load must be annotated, because a net without parasitics is timed as ideal. Unused SRAM
+# outputs, unused inputs and open outputs have no load and no wires.
+proc read_parasitics {file} {
+  read_spef $file
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set messages [utl::redirectStringEnd]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^ (\S+)$} $messages] {
+    lappend names $name
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $messages -> count] || $count != [llength $names]
+      || ![regexp {Found 0 partially unannotated drivers} $messages]} {
+    puts $messages
+    error "$file leaves nets partly unannotated, or the report was not understood"
+  }
+  set block [ord::get_db_block]
+  set missing {}
+  foreach name $names {
+    set pin [$block findITerm $name]
+    set net [expr {$pin ne "NULL" ? [$pin getNet] : [[$block findBTerm $name] getNet]}]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "$file leaves [llength $missing] loaded nets unannotated, for example [lrange $missing 0 4]"
+  }
+}
+
+switch $view {
+  lef {
+    write_abstract_lef -bloat_occupied_layers $handoff/$design_name.lef
+  }
+  v {
+    write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/$design_name.v
+  }
+  spef {
+    # write_spef writes nothing, and returns without an error, when the database has no routed wires.
+    file delete $handoff/$design_name.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff/$design_name.spef
+    if {![file exists $handoff/$design_name.spef]} {
+      error "no parasitics were extracted from $out/final.odb"
+    }
+  }
+  sdc {
+    # The parasitics are read ahead of the SDC, so that the port budgets count from the extracted clock tree.
+    read_parasitics $handoff/$design_name.spef
+    read_constraints
+    check_constraints
+    write_sdc -no_timestamp $handoff/$design_name.sdc
+  }
+  lib {
+    # The SPEF is read once, ahead of the SDC. Read again just before write_timing_model, it left the output
+    # wires out of the model.
+    set ::timing_model_views 1
+    read_parasitics $handoff/$design_name.spef
+    read_constraints
+    check_constraints
+    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $handoff/${design_name}_$corner.lib
+  }
+  default {
+    error "VIEW is $view, not one of lef, v, spef, sdc and lib"
+  }
+}

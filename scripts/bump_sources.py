@@ -1,0 +1,138 @@
+import argparse
+import math
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    print("bump_sources: cannot run: no odb module; run it as 'openroad -python -no_init -exit scripts/bump_sources.py'",
+          file=sys.stderr)
+    sys.exit(2)
+
+# BUMP ARRAY
+# Each rail's bumps stand on a 40 um grid, the VSS grid offset from the VDD grid by half a pitch in both
+# directions, and each bump is joined to the straps under its 16 um square pad.
+PITCH = 40.0                                          # um, between two bumps of one rail
+PAD_SIZE = 16.0                                       # um
+LAYER = "M9"
+RAILS = ("VDD", "VSS")
+
+
+def fail_to_run(message):
+    print(f"bump_sources: cannot run: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def read_layout(path):
+    if not path.is_file():
+        fail_to_run(f"missing {path}")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(path))
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        fail_to_run(f"{path} holds no design")
+    block = chip.getBlock()
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    outline = tuple(value / units for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    straps = {}
+    for rail in RAILS:
+        net = block.findNet(rail)
+        if net is None:
+            fail_to_run(f"{path} has no net {rail}")
+        straps[rail] = sorted((wire.xMin() / units, wire.yMin() / units, wire.xMax() / units, wire.yMax() / units)
+                              for special in net.getSWires() for wire in special.getWires()
+                              if not wire.isVia() and wire.getTechLayer().getName() == LAYER)
+        if not straps[rail]:
+            fail_to_run(f"{rail} has no {LAYER} straps in {path}")
+        if any(right - left >= top - bottom for left, bottom, right, top in straps[rail]):
+            fail_to_run(f"the {LAYER} straps of {rail} are not vertical")
+    return units, outline, straps
+
+
+# GRID ORIGIN
+# The chip is taken to place the block with a VDD bump column over its westmost pair of VDD and VSS straps,
+# midway between the two, and with the bump rows centred on the die. Each pad then covers one strap of its
+# own rail. Another placement is given by --origin.
+def default_origin(outline, straps):
+    power = straps["VDD"][0]
+    power_x = (power[0] + power[2]) / 2
+    ground_x = min(((ground[0] + ground[2]) / 2 for ground in straps["VSS"]), key=lambda x: abs(x - power_x))
+    return (power_x + ground_x) / 2, (outline[1] + outline[3]) / 2
+
+
+def bump_centres(outline, origin, offset):
+    first_x, first_y = origin[0] + offset, origin[1] + offset
+    reach = PAD_SIZE / 2
+    columns = range(math.floor((outline[0] - reach - first_x) / PITCH), math.ceil((outline[2] + reach - first_x) / PITCH) + 1)
+    rows = range(math.floor((outline[1] - reach - first_y) / PITCH), math.ceil((outline[3] + reach - first_y) / PITCH) + 1)
+    return [(first_x + column * PITCH, first_y + row * PITCH) for row in rows for column in columns]
+
+
+# POINTS UNDER A PAD
+# Points are spaced by the strap width along each strap under the pad, so that the squares that sign-off
+# makes of them cover the strap where the pad touches it.
+def pad_points(bump, outline, straps, units):
+    half = PAD_SIZE / 2
+    pad = (max(bump[0] - half, outline[0]), max(bump[1] - half, outline[1]),
+           min(bump[0] + half, outline[2]), min(bump[1] + half, outline[3]))
+    points = []
+    for left, bottom, right, top in straps:
+        low_x, high_x = max(left, pad[0]), min(right, pad[2])
+        low_y, high_y = max(bottom, pad[1]), min(top, pad[3])
+        if high_x <= low_x or high_y <= low_y:
+            continue
+        x = (low_x + high_x) / 2
+        count = max(1, round((high_y - low_y) / (right - left)))
+        for step in range(count):
+            y = low_y + (step + 0.5) * (high_y - low_y) / count
+            points.append((round(x * units) / units, round(y * units) / units))
+    for x, y in points:
+        if not any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in straps):
+            fail_to_run(f"point ({x}, {y}) of the bump at {bump} lies on no strap")
+    return points
+
+
+def number(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the IR-drop sources of the bump array under the block.")
+    parser.add_argument("--odb", required=True, type=Path, help="a database with the supply grid, placed or final")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--origin", nargs=2, type=float, metavar=("X", "Y"),
+                        help="um, centre of a VDD bump; default: over the westmost strap pair, centred in y")
+    args = parser.parse_args()
+
+    units, outline, straps = read_layout(args.odb)
+    origin = tuple(args.origin) if args.origin else default_origin(outline, straps)
+
+    lines = ["# Generated by scripts/bump_sources.py ('make bump-sources'); do not edit.",
+             f"# {LAYER} points under each {number(PAD_SIZE)} um pad of a {number(PITCH)} um bump array per rail,"
+             f" VDD bumps at ({number(origin[0])}, {number(origin[1])}) plus multiples of the pitch,"
+             f" VSS bumps half a pitch off in x and y.",
+             "[power]"]
+    summary = []
+    for rail, offset in zip(RAILS, (0.0, PITCH / 2)):
+        rows, bumps, total = [], 0, 0
+        for bump in bump_centres(outline, origin, offset):
+            points = pad_points(bump, outline, straps[rail], units)
+            if not points:
+                continue
+            bumps += 1
+            total += len(points)
+            listed = ", ".join(f'["{LAYER}", {number(x)}, {number(y)}]' for x, y in points)
+            rows.append(f"  {listed},  # bump at ({number(bump[0])}, {number(bump[1])})")
+        if not bumps:
+            fail_to_run(f"no {rail} bump lies over a {rail} strap")
+        lines += [f"sources.{rail} = [", *rows, "]"]
+        summary.append(f"{rail} {bumps} bumps, {total} points")
+
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("\n".join(lines) + "\n")
+    print(f"bump_sources: {args.out}: {'; '.join(summary)}")
+
+
+main()
