@@ -13,14 +13,21 @@ $(STAMPS)/route: $(OUT)/cts.odb FORCE
 $(OUT)/route.odb: $(STAMPS)/route
 	$(call run,route,$(call openroad_stage,route))
 
+# The ECO stage repairs the last misses against extracted parasitics on the routed database.
+$(STAMPS)/eco: $(OUT)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON))
+$(OUT)/eco.odb: $(STAMPS)/eco
+	$(call run,eco,$(call openroad_stage,eco))
+
 # The GDS is streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
-$(STAMPS)/finish: $(OUT)/route.odb FORCE
+$(STAMPS)/finish: $(OUT)/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON))
 $(OUT)/final.gds: $(STAMPS)/finish
 	$(call run,finish,$(call openroad_stage,finish) && \
 	  $(KLAYOUT_PYTHON) flow/stream.py --platform $(PLATFORM) --def $(OUT)/final.def --out $@)
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
 finish: $(OUT)/final.gds

@@ -27,9 +27,10 @@ foreach inst [$block getInsts] {
 # LVT buffers from the approved list. load.tcl estimates the clock wires on M5.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-# The double-spacing rule goes on the root nets only, and no dummy loads are added to balance the leaves.
+# No clock net gets the double-spacing rule. On the 1,388 root nets of the gated subtrees it kept global routing
+# from converging (R05 to R06), and without it global routing has no overflow. No dummy loads are added.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # REGISTER TREE NETS
 proc driver_of {net} {
@@ -213,6 +214,109 @@ dict for {name entry} $sram_buffers {
 close $hung
 read_constraints
 check_constraints
+
+# SCAN CHAINS BY CLOCK LEAF
+# Flops that neighbour each other in a chain but hang on different leaves see the leaves' skew on their
+# scan hold path. Each chain keeps its flops and its last flop, so its scan output is untouched, but is
+# reordered so that the flops of one leaf net follow each other, the leaves in the order that the placed
+# chain first reached them.
+proc chain_flops {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set found [scan_successor $net "scan_out\[$index\]"]
+    if {$found eq "port"} break
+    if {$found eq "NULL"} {
+      error "chain $index breaks after [llength $flops] flops"
+    }
+    lappend flops $found
+    set net [[$found findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# The next flop's SI, or the scan output, on a net or behind the buffers that placement repair put on it.
+proc scan_successor {net port} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[is_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  for {set position 1} {$position < [llength $flops]} {incr position} {
+    if {[[[lindex $flops $position] findITerm CLK] getNet] ne [[[lindex $flops $position-1] findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set chain_count [expr {[llength $scan_chains] ? [tcl::mathop::+ {*}[lmap {clock count} $scan_chains {set count}]] : 0}]
+set chain_file [open $out/scan_chains_cts.txt w]
+set chain_report [open $reports/cts_scan_chains.txt w]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set flops [chain_flops $index]
+  set last [lindex $flops end]
+  set leaves {}
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $leaves] [list $last]]
+  if {[llength $order] != [llength $flops]} {
+    error "chain $index lost flops while reordering"
+  }
+  set before [leaf_changes $flops]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    puts $chain_file "$index [[$flop getMaster] getName] [$flop getName]"
+  }
+  puts $chain_report "chain $index length [llength $order] leaf changes $before -> [leaf_changes $order]"
+}
+close $chain_file
+
+# Buffers that fed only scan inputs now drive nothing.
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst] || [string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    incr unloaded
+  }
+}
+puts $chain_report "unloaded buffers removed $unloaded"
+close $chain_report
 
 # LEGALIZATION
 detailed_placement

@@ -66,3 +66,10 @@ puts $file "drc markers $markers"
 close $file
 
 write_db $out/route.odb
+
+# EXTRACTION
+# After the checkpoint, because extraction drops the router's patches. The ECO stage times on this SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+report_corners $reports/route_slack.txt
