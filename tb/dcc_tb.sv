@@ -322,6 +322,8 @@ localparam int WRITES_MAX = 256;
   logic [5:0]  fill_mark_tag [logic [44:0]];
 
   // MEMORY STOP MODEL
+  // A wide element of stop_poison or read_poison is read only inside an if on exists(). Verilator reads a wide operand
+  // ahead of its guard, which inserts the key with the array's default, and a random start fills that default.
   content_t     stop_mem [logic [36:0]];
   logic [511:0] stop_poison [logic [36:0]];
   logic [71:0]  stop_poison_raw [logic [45:0]];
@@ -1221,7 +1223,8 @@ localparam int WRITES_MAX = 256;
       end
       page = content[54:19];
       version = content[18:0];
-      expected_poison = read_poison.exists(page) ? read_poison[page] : '0;
+      expected_poison = '0;
+      if (read_poison.exists(page)) expected_poison = read_poison[page];
       if (wr_pmask[index] != expected_poison)
         fail($sformatf("write of page %0h: poisoned lanes %0h, source had %0h", page, wr_pmask[index],
                        expected_poison));
@@ -1370,7 +1373,8 @@ localparam int WRITES_MAX = 256;
       rs_beat = 0;
       rs_key = key;
       rs_content = content;
-      rs_pmask = stop_poison.exists(key) ? stop_poison[key] : '0;
+      rs_pmask = '0;
+      if (stop_poison.exists(key)) rs_pmask = stop_poison[key];
       read_poison[content[54:19]] = rs_pmask;
       for (int b = 0; b < 512; b++) begin
         if (rs_pmask[b]) read_poison_raw[{content[54:19], b[8:0]}] = stop_poison_raw[{key, b[8:0]}][63:0];
@@ -1504,7 +1508,9 @@ localparam int WRITES_MAX = 256;
     endfunction
 
     static function bit lane_poisoned(logic [36:0] key, int slot);
-      if (stop_poison.exists(key) && stop_poison[key][slot]) return 1'b1;
+      if (stop_poison.exists(key)) begin
+        if (stop_poison[key][slot]) return 1'b1;
+      end
       foreach (wr_list[i]) begin
         if (wr_key[wr_list[i]] == key && wr_pmask[wr_list[i]][slot]) return 1'b1;
       end
