@@ -102,7 +102,7 @@ place: $(OUT)/place.odb
 
 # FLOW CHECKS
 .PHONY: flow-ci check-flow check-cells check-floorplan
-flow-ci: check-flow check-tests early
+flow-ci: check-flow check-tests check-bump-sources early
 
 check-flow: check-cells check-floorplan
 
@@ -175,8 +175,37 @@ include model/model.mk
 # CLOCK TREE, ROUTING AND FINISH
 include flow/backend.mk
 
+# HAND-OFF VIEWS AND BUMP SOURCES
+include flow/views.mk
+
 # FOUR-STATE RESET CHECK
 include tests/xcheck/xcheck.mk
+
+# SCAN SHIFT SIMULATION
+include tests/scan/scan.mk
+
+# FULL SIGN-OFF
+# Rebuilds the block from its sources to GDS and the hand-off views, runs the sign-off command on the whole
+# block, then the project's own checks of what the command does not measure. Every step runs even where an
+# earlier one fails (-k), and the target fails if any did.
+FINAL_CHECKS := $(OUT)/reports/final_checks
+
+.PHONY: signoff signoff-run own-checks check-final-cells check-final-floorplan
+signoff:
+	$(MAKE) -k signoff-run own-checks handoff
+
+signoff-run: $(OUT)/final.gds
+	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc
+
+own-checks: check-final-cells check-final-floorplan scan-sim scan-sim-bad xcheck xcheck-bad
+
+check-final-cells: $(OUT)/final.odb
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --odb $(OUT)/final.odb \
+	  --report $(OUT)/reports/check_cells_final.txt
+
+check-final-floorplan: $(OUT)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(OUT)/final.odb --flow-reports $(OUT)/reports \
+	  --report $(OUT)/reports/check_floorplan_final.txt
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

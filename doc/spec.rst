@@ -342,11 +342,15 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.4 times taller than wide, because the west and east edges carry almost all the pins
-(900 on the west, 810 on the east and 108 on the south). The core is sized at 54% starting utilization from the
-synthesized netlist (9,445 um2 of cells, scan flops and clock gates included) and the 6,390 um2 of macros, over the
-core less the keep-out. That needs 29,324 um2 of core outside the keep-out. The keep-out takes 572 um2 of the core
-and is not counted as usable, so the core is 145.8 x 205.2 um and the die 148.0 x 207.4 um (run R02). The outline is
-fixed at RTL freeze from the measured netlist.
+(900 on the west, 810 on the east and 108 on the south). It was fixed at RTL freeze from the measured netlist, the
+synthesized netlist of run R02 (9,445 um2 of cells, scan flops and clock gates included), and the 6,390 um2 of
+macros. At 54% starting utilization these need 29,324 um2 of core.
+
+The keep-out is not counted as usable core, because no cell may be placed in it. Its part inside the core (23.9 x
+23.9 um, 572 um2) is therefore added to the 29,324 um2. With a 1.08 um margin from the die edge to the rows on every
+side, the die width w solves (w - 2.16) x (1.4 w - 2.16) = 29,896 um2, so w = 147.98 um. The core is then 145.8 x
+205.2 um (snapped to the site width and to row pairs), the die 147.96 x 207.36 um, and the starting utilization 53.96%.
+The frozen width is ``frozen_die_width`` in the flow settings.
 
 ==========  ==============================================================================================
 region      contents

@@ -218,8 +218,7 @@ check_constraints
 # SCAN CHAINS BY CLOCK LEAF
 # Flops that neighbour each other in a chain but hang on different leaves see the leaves' skew on their
 # scan hold path. Each chain keeps its flops and its last flop, so its scan output is untouched, but is
-# reordered so that the flops of one leaf net follow each other, the leaves in the order that the placed
-# chain first reached them.
+# reordered so that the flops of one leaf net follow each other.
 proc chain_flops {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -271,17 +270,76 @@ proc leaf_changes {flops} {
   return $changes
 }
 
+# Nearest neighbour over the leaves' centroids, from the chain's first flop, and nearest neighbour again over
+# the flops within each leaf.
+proc order_by_leaf {flops} {
+  set members {}
+  foreach flop $flops {
+    dict lappend members [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {leaf group} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    dict set centres $leaf [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  lassign [[lindex $flops 0] getLocation] here_x here_y
+  set order {}
+  while {[dict size $centres]} {
+    set best ""
+    set best_distance 0
+    dict for {leaf centre} $centres {
+      set distance [expr {abs([lindex $centre 0] - $here_x) + abs([lindex $centre 1] - $here_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set group [dict get $members $best]
+    dict unset centres $best
+    while {[llength $group]} {
+      set nearest 0
+      set nearest_distance -1
+      for {set index 0} {$index < [llength $group]} {incr index} {
+        lassign [[lindex $group $index] getLocation] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+      }
+      set flop [lindex $group $nearest]
+      lappend order $flop
+      lassign [$flop getLocation] here_x here_y
+      set group [lreplace $group $nearest $nearest]
+    }
+  }
+  return $order
+}
+
+proc chain_length {flops} {
+  set total 0
+  for {set position 1} {$position < [llength $flops]} {incr position} {
+    lassign [[lindex $flops $position] getLocation] x1 y1
+    lassign [[lindex $flops $position-1] getLocation] x0 y0
+    incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return [ord::dbu_to_microns $total]
+}
+
 set chain_count [expr {[llength $scan_chains] ? [tcl::mathop::+ {*}[lmap {clock count} $scan_chains {set count}]] : 0}]
 set chain_file [open $out/scan_chains_cts.txt w]
 set chain_report [open $reports/cts_scan_chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
   set flops [chain_flops $index]
   set last [lindex $flops end]
-  set leaves {}
-  foreach flop [lrange $flops 0 end-1] {
-    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
-  }
-  set order [concat {*}[dict values $leaves] [list $last]]
+  set order [order_by_leaf [lrange $flops 0 end-1]]
+  lappend order $last
   if {[llength $order] != [llength $flops]} {
     error "chain $index lost flops while reordering"
   }
@@ -294,7 +352,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous [[$flop findITerm QN] getNet]
     puts $chain_file "$index [[$flop getMaster] getName] [$flop getName]"
   }
-  puts $chain_report "chain $index length [llength $order] leaf changes $before -> [leaf_changes $order]"
+  puts $chain_report [format "chain %d length %d leaf changes %d -> %d length %.0f -> %.0f um" $index \
+    [llength $order] $before [leaf_changes $order] [chain_length $flops] [chain_length $order]]
 }
 close $chain_file
 

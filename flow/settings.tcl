@@ -13,7 +13,7 @@ set synth_tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
-set frozen_die_width {}                               ;# um, set once the outline is fixed at RTL freeze
+set frozen_die_width 147.96                           ;# um, fixed at RTL freeze from the measured netlist
 set utilization 0.54                                  ;# cells and macros over the core less the keep-out
 set aspect_ratio 1.4                                  ;# height over width
 set core_margin 1.08                                  ;# um, die edge to rows on every side

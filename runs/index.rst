@@ -12,10 +12,11 @@ R02    dea6ec5     detailed placement   +84.9     0      n/r    n/r       n/r   
 R03    7c58edb     RTL bench            n/a       n/a    n/a    n/a       n/a    n/a     evictor split, notice rule, mutants
 R04    dea6ec5     clock tree           +14.2     0      -65.3  n/r       n/r    n/r     SRAM clock skew drives hold; GR stopped
 R05    2d1ebcb     clock tree           +4.3      0      -13.4  n/r       n/r    n/r     SRAMs clocked early; SI hold next
+R06    f36785c     global route trial   +17.8     0      -2.2   0         n/r    n/r     no clock NDR; chains by clock leaf
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
 placement parasitics.
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``, ``r05_clock_tree_second.rst``. The placement picture
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``, ``r05_clock_tree_second.rst``, ``r06_clock_tree_third.rst``. The placement picture
 is ``place.png``.
