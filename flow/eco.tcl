@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
 }
 set hold_margin 5                                     ;# ps, the extracted wires are already in
 global_route -start_incremental
-# The repair is capped, because on one scan input it went on inserting buffers for 1,000 iterations
-# without moving the slack (R07).
-repair_timing -setup -setup_margin $setup_margin -max_iterations 600 -verbose
+# The repair is capped in passes and iterations, because after global routing it went on inserting buffers on
+# scan inputs for over 2,000 iterations without moving the slack (R07).
+repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 foreach inst [$block getInsts] {
