@@ -31,10 +31,14 @@ foreach inst [$block getInsts] {
 }
 set hold_margin 5                                     ;# ps, the extracted wires are already in
 global_route -start_incremental
-# The repair is capped in passes and iterations, because after global routing it went on inserting buffers on
-# scan inputs for over 2,000 iterations without moving the slack (R07).
+# Both repairs are capped, because against global-route parasitics they went on inserting a buffer an iteration
+# without moving the slack (R07). The hold buffer cap (about 760) ends such a run with RSZ-0060.
 repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 400 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+set capped [catch {repair_timing -hold -hold_margin $hold_margin -max_passes 100 -max_iterations 2000 \
+  -max_buffer_percent 1.0 -verbose} message]
+if {$capped && ![string match *RSZ-0060* $message]} {
+  error $message
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -5,7 +5,6 @@ load_design $out/cts.odb
 
 set block [ord::get_db_block]
 set reports $out/reports
-set cells_before [llength [$block getInsts]]
 
 # ROUTING LAYERS
 # M1 holds the cells' pins and rails, so global routing starts on M2, as in the kit's own flow.
@@ -17,26 +16,11 @@ set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_corners $reports/global_route_pre_repair.txt
-
-# HOLD REPAIR ON GLOBAL ROUTES
-# Hold only, with the margin of the tree stage. Setup was met with margin after the tree and is repaired on
-# extracted parasitics in the ECO stage: here setup repair kept inserting buffers on scan inputs for over
-# 2,000 iterations without moving the slack (R07). Moved and added cells are routed again incrementally.
-set hold_margin 10                                    ;# ps
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-global_connect
-check_supply
-
-estimate_parasitics -global_routing
 report_corners $reports/global_route_slack.txt
-set file [open $reports/global_route_slack.txt a]
-puts $file "cells added [expr {[llength [$block getInsts]] - $cells_before}]"
-close $file
+
+# No repair on global routes. Against global-route parasitics both setup and hold repair inserted a buffer an
+# iteration for over 1,600 iterations without moving the worst slack (R07), so the last misses are repaired on
+# extracted parasitics in the ECO stage instead.
 report_clock_skew -setup > $reports/global_route_skew.txt
 report_clock_skew -hold >> $reports/global_route_skew.txt
 report_clock_latency >> $reports/global_route_skew.txt
