@@ -153,12 +153,14 @@ early: $(OUT)/place.odb
 	signoff run signoff/dcc.toml --early $(OUT)/place.odb
 
 # LAYOUT PICTURE
+# PICTURE_STAGE=final draws the finished layout instead of the placed one.
+PICTURE_STAGE ?= place
 .PHONY: picture
-picture: $(OUT)/place.odb
-	PICTURE_ODB=$(OUT)/place.odb PICTURE_LIST=$(OUT)/reports/instances.txt \
+picture: $(OUT)/$(PICTURE_STAGE).odb
+	PICTURE_ODB=$< PICTURE_LIST=$(OUT)/reports/instances_$(PICTURE_STAGE).txt \
 	  $(OPENROAD) -no_init -exit scripts/dump_instances.tcl > $(OUT)/logs/picture.log 2>&1
-	klayout -zz -r scripts/layout_picture.py -rd instances=$(OUT)/reports/instances.txt \
-	  -rd image=$(abspath $(OUT))/reports/place.png
+	klayout -zz -r scripts/layout_picture.py -rd instances=$(OUT)/reports/instances_$(PICTURE_STAGE).txt \
+	  -rd image=$(abspath $(OUT))/reports/$(PICTURE_STAGE).png
 
 # FUNCTION: MODEL TESTS AND SIGN-OFF OF THE RTL
 .PHONY: test-model signoff-function

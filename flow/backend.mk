@@ -8,7 +8,12 @@ $(STAMPS)/cts: $(OUT)/place.odb FORCE
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(call openroad_stage,cts))
 
-$(STAMPS)/route: $(OUT)/cts.odb FORCE
+$(STAMPS)/global_route: $(OUT)/cts.odb FORCE
+	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON))
+$(OUT)/global_route.odb: $(STAMPS)/global_route
+	$(call run,global_route,$(call openroad_stage,global_route))
+
+$(STAMPS)/route: $(OUT)/global_route.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BACKEND_COMMON))
 $(OUT)/route.odb: $(STAMPS)/route
 	$(call run,route,$(call openroad_stage,route))
@@ -26,8 +31,9 @@ $(OUT)/final.gds: $(STAMPS)/finish
 	$(call run,finish,$(call openroad_stage,finish) && \
 	  $(KLAYOUT_PYTHON) flow/stream.py --platform $(PLATFORM) --def $(OUT)/final.def --out $@)
 
-.PHONY: cts route eco finish
+.PHONY: cts global-route route eco finish
 cts: $(OUT)/cts.odb
+global-route: $(OUT)/global_route.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 finish: $(OUT)/final.gds

@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 set hold_margin 5                                     ;# ps, the extracted wires are already in
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock [join $clock_layers -]
 global_route -start_incremental
 # Both repairs are capped, because against global-route parasitics they went on inserting a buffer an iteration
 # without moving the slack (R07). The hold buffer cap (about 760) ends such a run with RSZ-0060.
@@ -73,8 +74,7 @@ global_connect
 check_supply
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer [lindex $signal_layers 1] -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set source [open $reports/eco_drc.rpt]
