@@ -74,7 +74,32 @@ global_connect
 check_supply
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin beside a moved or added cell, although the pin's net was not
+# touched. Those nets lose their wires too and the route is run again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  set log $reports/eco_route_$attempt.log
+  utl::redirectFileBegin $log
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  utl::redirectFileEnd
+  if {!$failed} break
+  set source [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
+  close $source
+  if {$attempt == 3 || ![llength $pins]} {
+    error "detailed routing failed, see $log: $message"
+  }
+  foreach {line name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$name, which has no access point, was not found"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
   set source [open $reports/eco_drc.rpt]

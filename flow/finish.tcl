@@ -6,8 +6,10 @@ load_design $out/eco.odb
 set reports $out/reports
 
 # FILL
-# Plain fillers only, because decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decap cells added after routing can break spacing to the wires. Each gap takes a
+# filler of its neighbours' threshold-voltage implant, so every flavour is offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
 # FINAL CHECKS
