@@ -71,5 +71,25 @@ Floorplan constraints
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty timing views for each corner, the final netlist, SPEF and
-the SDC of each mode under ``build/handoff/``.
+``make handoff`` builds the views from the final database into ``build/dcc/handoff/``.
+
+================  ==================================================================================
+file              contents
+================  ==================================================================================
+``dcc.gds``       the layout, with the kit's cell layouts merged in
+``dcc.lef``       abstract: pins, and obstructions over every occupied layer
+``dcc.v``         final netlist, without filler and tap cells and without supply pins
+``dcc.spef``      parasitics extracted with the kit's rules
+``dcc.sdc``       the functional constraints as timed on the extracted tree
+``dcc_SS.lib``    timing model at SS (0.63 V, 100 C)
+``dcc_TT.lib``    timing model at TT
+``dcc_FF.lib``    timing model at FF
+================  ==================================================================================
+
+Each timing model is written in a session that loads only its corner's libraries, from the functional SDC without
+its driving cells, because write_timing_model would otherwise add the port drivers' delay to every arc and, with
+several corners loaded, give the fast model the slow clock-to-output. The SRAMs have only typical views, so every arc
+through a macro is an estimate. The clock arcs include the block's insertion delay. ``dcc.sdc`` names internal
+register pins as the reference of its port delays, so it serves only with the flat netlist.
+
+The block is flat, so there is no lower level whose timing or IR drop adds to the block's own.

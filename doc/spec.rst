@@ -334,6 +334,17 @@ entries, walk state, residence slots, poison flags and the wide pipeline banks. 
 every gated flop shifts in scan mode. There are eight scan chains: seven on ``core_clk`` and one on ``fab_clk``. No
 chain ends on the first stage of a synchronizer.
 
+Chains are stitched by location after global placement, in strips up and down the die. Once the clock tree exists,
+each chain is reordered so that the flops of one leaf net follow each other, with a nearest-neighbour path over the
+leaves. Neighbours in a chain then mostly share a leaf, so the scan hold path carries no leaf-to-leaf skew and needs
+no hold buffer (run R06). The final order is written beside the databases (``scan_chains_cts.txt``).
+
+The clock tree is built from LVT BUFx4, BUFx8 and BUFx12 cells, with no non-default rule on any clock net, because
+the double-spacing rule on the roots of the 512 reverse-map slot subtrees kept global routing from converging. Each
+SRAM's clock pin is taken off the tree before it is built and hung afterwards on a leaf buffer of its own, fed from
+the register-tree net whose arrival comes nearest 30 ps ahead of the SRAM's earliest feeding register. That covers
+part of the 50 ps hold that the SRAM inputs need, so fewer hold buffers stand in the SRAM pin channels.
+
 Every top-level input enters a flip-flop and every output leaves one, so each port budget leaves the rest of the
 period to one wire and one register. With the 625 ps budget of the miss ports and 38 ps of uncertainty, a miss input
 has 587 ps for its wire and the setup of its port register. The 440 ps memory budget leaves 772 ps.

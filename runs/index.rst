@@ -13,10 +13,11 @@ R03    7c58edb     RTL bench            n/a       n/a    n/a    n/a       n/a   
 R04    dea6ec5     clock tree           +14.2     0      -65.3  n/r       n/r    n/r     SRAM clock skew drives hold; GR stopped
 R05    2d1ebcb     clock tree           +4.3      0      -13.4  n/r       n/r    n/r     SRAMs clocked early; SI hold next
 R06    f36785c     global route trial   +17.8     0      -2.2   0         n/r    n/r     no clock NDR; chains by clock leaf
+R07    21f2413     GDS, sign-off run    -48.1     -285   -79.0  0         0      n/r     first full pass; ECO off the GDS path
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
 placement parasitics.
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``, ``r05_clock_tree_second.rst``, ``r06_clock_tree_third.rst``. The placement picture
-is ``place.png``.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``, ``r05_clock_tree_second.rst``, ``r06_clock_tree_third.rst``, ``r07_first_full_pass.rst``. The placement picture
+is ``place.png`` and the routed one ``layout.png``. R07's DRC column is the router's marker count.

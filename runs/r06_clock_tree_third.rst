@@ -49,6 +49,27 @@ chain        length  leaf changes, R05 to R06
 7 (fab)      89      69 to 10
 ===========  ======  =======================
 
+In this run the leaves followed each other in the order that the placed chain first reached them. That made the
+chain wiring two to six times longer, because a reverse-map slot's nine flops lie far apart. Commit 85c5b78 (used
+from R07 on) takes a nearest-neighbour path over the leaves' centres instead, from the chain's first flop, with the
+same leaf changes:
+
+=======  ==============  =====================  ================
+chain    placed (um)     first appearance (um)  nearest (um)
+=======  ==============  =====================  ================
+0        4,910           14,264                 10,670
+1        5,141           27,637                 21,020
+2        9,061           9,487                  6,986
+3        9,170           10,844                 8,162
+4        6,472           14,883                 11,068
+5        5,173           29,264                 22,313
+6        9,502           9,888                  7,435
+7        526             252                    174
+=======  ==============  =====================  ================
+
+The lengths are sums of flop-to-flop Manhattan steps. The nearest-neighbour order adds about 38 mm to a design
+whose global routes total 959 mm.
+
 A first version disconnected and reconnected each scan output. Where placement repair had put a buffer between
 the last flop and its scan output, the old port net stayed in the design under the port's name, which gave
 ``scan_out[2]`` and ``scan_out[7]`` two drivers and a loop in sign-off's structure and equivalence checks. The
