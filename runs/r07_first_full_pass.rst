@@ -89,5 +89,51 @@ chains of ``final.v`` in Icarus in 279 s::
   chain 7 fab_clk length 89 parity 1 cycles 2575 compared 2487 PASS (links hold 1 buffers, 0 inverters)
   SCAN PASS
 
-@@SIGNOFF@@
+Whole sign-off run
+------------------
+
+``signoff run signoff/dcc.toml -j 8`` on the final database and GDS took 32 minutes. Its verdict was
+``SIGNOFF FAIL dcc (not signed off): 23 passed; failed: rtl, ir, slack, clocks, electrical, record``, before
+``signoff/pending`` existed. Every miss now has a row there.
+
+=============  ========  ======================================================================================
+check          result    figure
+=============  ========  ======================================================================================
+lock, design   pass
+bench          pass      16 of 16 items; page_cycles 128, hit_cycles 1,024, hit_latency 7
+coverage       pass      the 90% bars on lines and branches met
+mutants        pass
+gatesim        pass      24 of 24 runs on the synthesized and final netlists
+equiv          pass      synthesized against final netlist
+rtl            fail      5,473 register next states and 300 macro inputs not matched, 194 RTL registers without
+                         a partner after synthesis merged them
+structure      pass
+crossings      pass      8 of 8
+placement      pass      cell area 11,989 um2, core 29,918 um2
+grid, macros   pass
+routing        pass      no marker, open or short; 762 mm of signal wire
+drc, lvs       pass      the flow's KLayout deck on 63 of 315 windows; no marker
+power          pass      74.1 mW on ``+test=workload`` (SRAMs at 3 mW, an estimate)
+ir             fail      3.14% on VDD and 2.98% on VSS against 2%, worst at the staging SRAMs
+parasitics     pass
+corners        pass
+slack          fail      setup -48.1 ps at SS (28 endpoints); hold -85.5 ps at SS, -79.7 ps at TT,
+                         -78.6 ps at FF (703 endpoints), in both modes
+clocks         fail      one port register 66.6 ps from the mean (62.5 allowed); 7 clock pins over 60 ps at TT
+electrical     fail      233 pins over the 320 ps slew limit at SS; 112 input ports without a buffer
+sdc            pass
+constrained    pass
+exceptions     pass
+goals          pass      the three bench figures within their bounds
+record         error     ``runs/signoff.csv`` does not exist yet
+=============  ========  ======================================================================================
+
+The rtl failure is a matching fault, not a functional one as far as the other checks show: the synthesized and final
+netlists are equivalent and every gate-level run passes, but synthesis merged registers that the RTL keeps apart
+(``alloc_vpn`` among them), so the check finds no partner for them and cannot prove what they feed. Keeping register
+names through synthesis is the next step there.
+
+The project's own checks and the hand-off views (``make own-checks handoff``) ran beside the sign-off run on the
+same database and all passed or were built.
+
 

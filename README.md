@@ -13,8 +13,8 @@ synthesis.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | WNS -48.1 ps, TNS -285.4 ps (routed, extracted, flow timer) | R07 |
-| hold | met at FF (8 ps uncertainty) | WNS -79.0 ps, TNS -8.17 ns at FF; -85.5 ps at SS | R07 |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | WNS -48.1 ps, 28 endpoints, TNS -296 ps | R07 sign-off run |
+| hold | met at SS, TT and FF (8 ps uncertainty) | WNS -78.6 ps at FF (703 endpoints), -85.5 ps at SS (148) | R07 sign-off run |
 | page throughput (`page_cycles`) | at most 128 cycles a page | 128 | R03, bench `+test=workload` |
 | hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | R03, bench `+test=hits` |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | R03, bench `+test=hits` |
@@ -23,13 +23,14 @@ synthesis.
 | keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, wire or pin there | R07, `scripts/check_floorplan.py` |
 | pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | R07 |
 | layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | R07 |
-| routing | no DRC marker | 0 router markers after detailed routing, 762 mm of wire | R07 |
-| scan | full scan, eight chains, a shift simulation through each | 16,316 scan flops, seven chains on `core_clk`, one on `fab_clk` | R07, `scripts/scan_shift.py` |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 762 mm of wire; sign-off routing, drc and lvs pass | R07 sign-off run |
+| scan | full scan, eight chains, a shift simulation through each | 16,316 scan flops, seven chains on `core_clk`, one on `fab_clk`; the shift simulation passes on all eight | R07, `scripts/scan_shift.py` |
 | off-list instances | 0 | 0 | R07, `scripts/check_cells.py` |
 | SLVT share | at most 32% | 0.00% (10 SLVT fillers, no SLVT logic) | R07 |
-| slew | Liberty limits | 233 pins over 320 ps, most on long scan links (flow report) | R07 |
-| static IR drop | at most 2% a rail | not yet measured | |
-| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 30 of 30, 20 of 20; coverage passed | CI |
+| slew | Liberty limits | 233 pins over 320 ps at SS, worst 589 ps on a scan input | R07 sign-off run |
+| static IR drop | at most 2% a rail | 3.14% VDD, 2.98% VSS (estimate, SRAMs at 3 mW) | R07 sign-off run |
+| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 30 of 30, 20 of 20 (R03); both checks pass | CI, R07 sign-off run |
+| power | on the sustained workload (`+test=workload`) | 74.1 mW (estimate, SRAMs at 3 mW) | R07 sign-off run |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
 so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is flat, so flat timing across a
@@ -38,12 +39,14 @@ hierarchy is the block's own timing: there is one level.
 ## Status
 
 The block is routed to GDS and **not signed off**. R07 is the first full pass: `make signoff` from a clean
-checkout reached the GDS and started a whole `signoff` run; its verdict and each miss are in `runs/r07_first_full_pass.rst`
-and `signoff/pending`. The open items are hold at both corners (the routed clock tree's skew in the reverse-map
-region and at the gated port registers), setup by 48 ps, slew on the scan links that the clock-tree stage made long,
-and the ECO stage, whose routing stops on pins without access points (DRT-1231) and which is therefore not yet on the
-path to the GDS. Known design weaknesses, among them the protocol-model findings PM-1 to PM-9, are listed in
-`doc/design_review.rst`.
+checkout reached the GDS, the hand-off views and a whole `signoff` run, whose verdict was SIGNOFF FAIL with 23 checks
+passed and rtl, ir, slack, clocks, electrical and record failed. Each miss now stands in `signoff/pending` with its
+figure, and `runs/r07_first_full_pass.rst` has the diagnosis. The project's own checks all passed on the final
+design. The open items are hold at every corner (the routed clock tree's skew in the reverse-map region), setup by
+48 ps, slew on the scan links that the chain reordering made long, port buffers, IR drop at the staging SRAMs, the
+rtl check's register matching, and the ECO stage, whose routing stops on pins without access points (DRT-1231) and
+which is therefore not yet on the path to the GDS. Known design weaknesses, among them the protocol-model findings
+PM-1 to PM-9, are listed in `doc/design_review.rst`.
 
 ## RTL freeze
 
