@@ -50,10 +50,10 @@ PM-1 to PM-9, are listed in `doc/design_review.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit dea6ec5, the last commit that changed `rtl/` or `design.json`. The outline is fixed from
-that netlist at 54% starting utilization and 1.4:1 (147.96 x 207.36 um die, derivation in `doc/spec.rst`, Floorplan),
-and `frozen_die_width` in `flow/settings.tcl` holds it. A later RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
+`design.json`. The outline is fixed from that netlist at 54% starting utilization and 1.4:1 (147.96 x 207.36 um
+die, derivation in `doc/spec.rst`, Floorplan), and `frozen_die_width` in `flow/settings.tcl` holds it. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Build and test
 
