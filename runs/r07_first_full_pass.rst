@@ -94,7 +94,9 @@ Whole sign-off run
 
 ``signoff run signoff/dcc.toml -j 8`` on the final database and GDS took 32 minutes. Its verdict was
 ``SIGNOFF FAIL dcc (not signed off): 23 passed; failed: rtl, ir, slack, clocks, electrical, record``, before
-``signoff/pending`` existed. Every miss now has a row there.
+``signoff/pending`` existed. Every miss now has a row there. A partial rerun with those rows
+(``--only slack,clocks,electrical,record``, 23 minutes) read OPEN for all four; the rows for rtl and ir have not been
+through a run yet.
 
 =============  ========  ======================================================================================
 check          result    figure
