@@ -336,8 +336,11 @@ chain ends on the first stage of a synchronizer.
 
 Chains are stitched by location after global placement, in strips up and down the die. Once the clock tree exists,
 each chain is reordered so that the flops of one leaf net follow each other, with a nearest-neighbour path over the
-leaves. Neighbours in a chain then mostly share a leaf, so the scan hold path carries no leaf-to-leaf skew and needs
-no hold buffer (run R06). The final order is written beside the databases (``scan_chains_cts.txt``).
+leaves. Neighbours in a chain then mostly share a leaf, so the scan hold path carries no leaf-to-leaf skew (run R06).
+A step to a leaf clocked later than the current one costs 1 um of path for each ps, so most links between leaves run
+from a later to an earlier clock, and their scan hold gains the skew instead of losing it. The first flop of a chain
+is a port register (it takes ``scan_in``), so it is chosen within 10 ps of its clock's mean arrival. The last flop,
+which drives ``scan_out``, is kept. The final order is written beside the databases (``scan_chains_cts.txt``).
 
 The clock tree is built from LVT BUFx4, BUFx8 and BUFx12 cells, with no non-default rule on any clock net, because
 the double-spacing rule on the roots of the 512 reverse-map slot subtrees kept global routing from converging. Each
@@ -346,7 +349,8 @@ the register-tree net whose arrival comes nearest 30 ps ahead of the SRAM's earl
 part of the 50 ps hold that the SRAM inputs need, so fewer hold buffers stand in the SRAM pin channels.
 
 Every top-level input enters a flip-flop and every output leaves one, so each port budget leaves the rest of the
-period to one wire and one register. With the 625 ps budget of the miss ports and 38 ps of uncertainty, a miss input
+period to one wire and one register. Each input except the clocks has a BUFx2 at its pin, so that no port meets
+logic directly and hold can be repaired behind it. With the 625 ps budget of the miss ports and 38 ps of uncertainty, a miss input
 has 587 ps for its wire and the setup of its port register. The 440 ps memory budget leaves 772 ps.
 
 Floorplan
@@ -381,9 +385,14 @@ Every kit macro has its signal pins on one vertical edge (M4), so macros are pla
 2 um halo, and every channel leaves room for the hold buffers that the SRAM inputs need (50 ps of hold, with no HB
 delay cells on the approved list).
 
-The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for power only. Signals use M1 to M7.
-The chip feeds the block from its bump array, modelled as each rail's bumps on a 40 um pitch with sources on the M9
-straps under each pad. Static drop must stay within 2% of the supply on each rail, with each SRAM taken as 3 mW.
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps
+at 10 um for power only. Signals use M1 to M7. The chip feeds the block from its bump array, modelled as each rail's
+bumps on a 40 um pitch with sources on the M9 straps under each pad, so each 16 um pad covers two straps of its rail.
+Static drop must stay within 2% of the supply on each rail, with each SRAM taken as 3 mW.
+
+Each SRAM's supply pins are M4 bars across its width, joined to the M5 straps above. The 8.36 um wide SRAMs (the
+staging buffer and the free-frame queue) sit under only one or two core straps, and in run R07 they dropped about
+10 mV below the cells beside them. They get M5 straps of their own at a 1.08 um pitch, tied to the M6 straps (run R08).
 
 Internal interfaces
 -------------------

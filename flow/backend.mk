@@ -18,15 +18,15 @@ $(STAMPS)/route: $(OUT)/global_route.odb FORCE
 $(OUT)/route.odb: $(STAMPS)/route
 	$(call run,route,$(call openroad_stage,route))
 
-# The ECO stage repairs the last misses against extracted parasitics on the routed database. Its routing stops
-# on pins without access points (DRT-1231, R07), so it is not yet on the path to the GDS.
+# The ECO stage repairs the last misses against extracted parasitics on the routed database, by threshold-voltage
+# swaps that leave the routing as it is.
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON))
 $(OUT)/eco.odb: $(STAMPS)/eco
 	$(call run,eco,$(call openroad_stage,eco))
 
 # The GDS is streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
-$(STAMPS)/finish: $(OUT)/route.odb FORCE
+$(STAMPS)/finish: $(OUT)/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON))
 $(OUT)/final.gds: $(STAMPS)/finish
 	$(call run,finish,$(call openroad_stage,finish) && \

@@ -270,15 +270,37 @@ proc leaf_changes {flops} {
   return $changes
 }
 
+# The net behind the scan input's port buffer, where the chain's first flop is joined.
+proc scan_source {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} break
+    set net [[[$iterm getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Clock arrival at SS of a flop found in the database, whose name holds escaped brackets.
+proc flop_arrival {flop} {
+  return [arrival_ps "[string map {\\ {}} [$flop getName]]/CLK" ss]
+}
+
 # Nearest neighbour over the leaves' centroids, from the chain's first flop, and nearest neighbour again over
-# the flops within each leaf.
-proc order_by_leaf {flops} {
+# the flops within each leaf. A step to a leaf clocked later than the current one costs extra distance, so
+# that most links run from a later to an earlier clock and their scan hold needs no buffer.
+set later_leaf_cost 1.0                               ;# um of distance for each ps of later clock at SS
+
+proc order_by_leaf {flops first} {
+  global later_leaf_cost
   set members {}
   foreach flop $flops {
     dict lappend members [[[$flop findITerm CLK] getNet] getName] $flop
   }
+  set arrivals {}
   set centres {}
   dict for {leaf group} $members {
+    dict set arrivals $leaf [flop_arrival [lindex $group 0]]
     set sum_x 0
     set sum_y 0
     foreach flop $group {
@@ -288,19 +310,28 @@ proc order_by_leaf {flops} {
     }
     dict set centres $leaf [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   }
-  lassign [[lindex $flops 0] getLocation] here_x here_y
+  lassign [$first getLocation] here_x here_y
+  set first_leaf [[[$first findITerm CLK] getNet] getName]
+  set here_arrival [dict get $arrivals $first_leaf]
+  set penalty [expr {$later_leaf_cost * [ord::microns_to_dbu 1.0]}]
   set order {}
   while {[dict size $centres]} {
     set best ""
     set best_distance 0
+    if {![llength $order]} {
+      set best $first_leaf
+    }
     dict for {leaf centre} $centres {
-      set distance [expr {abs([lindex $centre 0] - $here_x) + abs([lindex $centre 1] - $here_y)}]
+      if {$best eq $first_leaf} break
+      set later [expr {max(0.0, [dict get $arrivals $leaf] - $here_arrival)}]
+      set distance [expr {abs([lindex $centre 0] - $here_x) + abs([lindex $centre 1] - $here_y) + $penalty * $later}]
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
       }
     }
     set group [dict get $members $best]
+    set here_arrival [dict get $arrivals $best]
     dict unset centres $best
     while {[llength $group]} {
       set nearest 0
@@ -322,6 +353,45 @@ proc order_by_leaf {flops} {
   return $order
 }
 
+# The flop behind the scan input is a port register, so it must be clocked near the mean arrival of its
+# clock's registers. The chain starts at the flop nearest the scan input pin among those within 10 ps of that
+# mean at SS.
+set start_window 10.0                                 ;# ps
+
+proc chain_start {flops port mean} {
+  global start_window
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set arrivals [lmap flop $flops {flop_arrival $flop}]
+  set best ""
+  set best_distance 0
+  foreach flop $flops arrival $arrivals {
+    if {abs($arrival - $mean) > $start_window} continue
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return [expr {$best eq "" ? [lindex $flops 0] : $best}]
+}
+
+# Links whose capturing flop is clocked more than 5 ps after the launching one at SS.
+proc later_links {flops} {
+  set count 0
+  set previous ""
+  foreach flop $flops {
+    set arrival [flop_arrival $flop]
+    if {$previous ne "" && $arrival > $previous + 5.0} {
+      incr count
+    }
+    set previous $arrival
+  }
+  return $count
+}
+
 proc chain_length {flops} {
   set total 0
   for {set position 1} {$position < [llength $flops]} {incr position} {
@@ -335,16 +405,32 @@ proc chain_length {flops} {
 set chain_count [expr {[llength $scan_chains] ? [tcl::mathop::+ {*}[lmap {clock count} $scan_chains {set count}]] : 0}]
 set chain_file [open $out/scan_chains_cts.txt w]
 set chain_report [open $reports/cts_scan_chains.txt w]
+set chain_clocks {}
+foreach {clock count} $scan_chains {
+  lappend chain_clocks {*}[lrepeat $count $clock]
+}
+set clock_arrivals {}
+set chains {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set flops [chain_flops $index]
+  lappend chains $flops
+  foreach flop $flops {
+    dict lappend clock_arrivals [lindex $chain_clocks $index] [flop_arrival $flop]
+  }
+}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set flops [lindex $chains $index]
+  set arrivals [dict get $clock_arrivals [lindex $chain_clocks $index]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set last [lindex $flops end]
-  set order [order_by_leaf [lrange $flops 0 end-1]]
+  set first [chain_start [lrange $flops 0 end-1] "scan_in\[$index\]" $mean]
+  set order [order_by_leaf [lrange $flops 0 end-1] $first]
   lappend order $last
   if {[llength $order] != [llength $flops]} {
     error "chain $index lost flops while reordering"
   }
   set before [leaf_changes $flops]
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [scan_source "scan_in\[$index\]"]
   foreach flop $order {
     set si [$flop findITerm SI]
     $si disconnect
@@ -352,8 +438,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous [[$flop findITerm QN] getNet]
     puts $chain_file "$index [[$flop getMaster] getName] [$flop getName]"
   }
-  puts $chain_report [format "chain %d length %d leaf changes %d -> %d length %.0f -> %.0f um" $index \
-    [llength $order] $before [leaf_changes $order] [chain_length $flops] [chain_length $order]]
+  puts $chain_report [format "chain %d length %d leaf changes %d -> %d later links %d -> %d length %.0f -> %.0f um" \
+    $index [llength $order] $before [leaf_changes $order] [later_links $flops] [later_links $order] \
+    [chain_length $flops] [chain_length $order]]
+  puts $chain_report [format "chain %d first %s at %.1f ps, mean %.1f ps" $index [[lindex $order 0] getName] \
+    [flop_arrival [lindex $order 0]] $mean]
 }
 close $chain_file
 
@@ -376,6 +465,14 @@ while {$removed} {
 }
 puts $chain_report "unloaded buffers removed $unloaded"
 close $chain_report
+
+# ELECTRICAL REPAIR
+# The reordered chains have longer links than the placement stage repaired. scan_en is freed for the repair as
+# in the placement stage.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 detailed_placement

@@ -7,6 +7,11 @@ load_design $out/global_place.odb
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
+
+# PORT BUFFERS
+# Every input gets a buffer of its own at the pin, so that no port meets logic directly and hold repair has a
+# cell to work behind. The clock inputs are left to the tree.
+buffer_ports -inputs -buffer_cell $port_buffer
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

@@ -11,109 +11,135 @@ set reports $out/reports
 read_spef $out/route.spef
 report_corners $reports/eco_start_slack.txt
 
-# CELLS BEFORE REPAIR
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
-}
-set before [cell_states]
+# THRESHOLD-VOLTAGE ECO
+# Only the threshold-voltage flavour of a cell changes here. The flavours share one layout, so every pin and
+# wire stays where it was routed and the router is not run again. Inserted buffers needed incremental routing,
+# and that stopped on pins without access points (DRT-1231) in R07 and R08.
+set dont_use [split [string trim [read [open $::env(CELLS)/dont_use.txt]]] "\n"]
 
-# REPAIR
-# Setup and hold against the extracted wires, with the margins of the earlier stages. Every existing cell is
-# locked, so only new and resized cells move in legalization.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# The same cell in another flavour, if it is approved; empty otherwise.
+proc twin {master flavour} {
+  global dont_use
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+    return ""
   }
+  set name $stem$flavour
+  if {$name eq $master || $name in $dont_use || [[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
 }
-set hold_margin 5                                     ;# ps, the extracted wires are already in
+
+# Swaps an STA instance to another flavour; 0 where it has no approved twin.
+proc swap_flavour {inst flavour} {
+  set name [twin [get_property $inst ref_name] $flavour]
+  if {$name eq ""} {
+    return 0
+  }
+  replace_cell $inst [lindex [get_lib_cells */$name] 0]
+  return 1
+}
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# A swap marks the cell's nets for the global router, which must be set up for incremental work first, or the
+# callback crashes. No net is routed again.
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock [join $clock_layers -]
 global_route -start_incremental
-# Both repairs are capped, because against global-route parasitics they went on inserting a buffer an iteration
-# without moving the slack (R07). The hold buffer cap (about 760) ends such a run with RSZ-0060.
-repair_timing -setup -setup_margin $setup_margin -max_passes 100 -max_iterations 400 -verbose
-set capped [catch {repair_timing -hold -hold_margin $hold_margin -max_passes 100 -max_iterations 2000 \
-  -max_buffer_percent 1.0 -verbose} message]
-if {$capped && ![string match *RSZ-0060* $message]} {
-  error $message
+
+# SETUP
+# Faster flavours on the worst paths. Every other move of the resizer changes a footprint or a connection.
+set swap_only [list -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup {*}$swap_only -max_passes 100 -verbose
 }
-detailed_placement
+
+# HOLD
+# Cells on each failing hold path take the slower RVT flavour where the slow corner leaves room for it. Several
+# cells of one setup path can be slowed in one round, so a cell is slowed only where its setup slack at SS is
+# above 100 ps. With 60 ps, setup fell from 0 to -37.8 ps in the first round (R08 trial on the R07 database).
+set hold_setup_room 100.0                             ;# ps of setup slack through a cell to be slowed
+set hold_rounds 8
+set hold_swaps 0
+set hold_log [open $reports/eco_hold.txt w]
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  set candidates {}
+  foreach scene {ss ff} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 5000 \
+                   -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        dict set candidates [get_full_name $inst] $inst
+      }
+    }
+  }
+  # Every cell is judged before any is swapped, so that timing is updated once a round.
+  set chosen {}
+  foreach inst [dict values $candidates] {
+    if {![string match *_L [get_property $inst ref_name]]} continue
+    set room 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set room [expr {min($room, $slack)}]
+      }
+    }
+    if {$room >= $hold_setup_room} {
+      lappend chosen $inst
+    }
+  }
+  set swaps 0
+  foreach inst $chosen {
+    incr swaps [swap_flavour $inst R]
+  }
+  incr hold_swaps $swaps
+  puts $hold_log [format "round %d cells %d swapped %d hold wns/tns ss %.1f/%.1f ff %.1f/%.1f setup ss %.1f" \
+    $round [dict size $candidates] $swaps \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
+  flush $hold_log
+  if {$swaps == 0} break
+}
+close $hold_log
+
+# Setup paths that the hold swaps slowed get faster flavours back.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup {*}$swap_only -max_passes 100 -verbose
+}
+
+# LAYOUT UNCHANGED
+# Every cell must be where it was, with the same cell in the same or another flavour, or the routing is void.
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "the ECO added or removed cells"
+}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set before [dict get $masters_before [$inst getName]]
+  set after [[$inst getMaster] getName]
+  regsub {_(L|R|SL)$} $before {} stem_before
+  regsub {_(L|R|SL)$} $after {} stem_after
+  if {$stem_before ne $stem_after} {
+    error "[$inst getName] changed from $before to $after"
   }
 }
 
-# NETS TO ROUTE AGAIN
-# Nets of every new, resized or moved cell lose their wires; the router then routes them afresh.
-set touched {}
-set changed 0
+# REPORTS
+report_corners $reports/eco_slack.txt
+set flavours {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-global_connect
-check_supply
-
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin beside a moved or added cell, although the pin's net was not
-# touched. Those nets lose their wires too and the route is run again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  set log $reports/eco_route_$attempt.log
-  utl::redirectFileBegin $log
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  utl::redirectFileEnd
-  if {!$failed} break
-  set source [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $source]]
-  close $source
-  if {$attempt == 3 || ![llength $pins]} {
-    error "detailed routing failed, see $log: $message"
-  }
-  foreach {line name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$name, which has no access point, was not found"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set touched [[$iterm getNet] getName] [$iterm getNet]
-  }
-}
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set source [open $reports/eco_drc.rpt]
-  foreach line [split [read $source] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $source
 }
 set file [open $reports/eco_summary.txt w]
-puts $file "cells changed $changed"
-puts $file "nets rerouted [dict size $touched]"
-puts $file "drc markers $markers"
+puts $file "hold swaps to RVT $hold_swaps"
+puts $file "cells by flavour $flavours"
 close $file
 
 write_db $out/eco.odb

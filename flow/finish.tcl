@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_design $out/route.odb
+load_design $out/eco.odb
 
 set reports $out/reports
 

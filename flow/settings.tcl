@@ -30,6 +30,7 @@ set pin_layer_horizontal_edges M5
 
 # POWER GRID
 set supply_layers {M8 M9}
+set narrow_sram_width 10.0                            ;# um, SRAMs narrower than this get a denser M5 grid
 
 # SCAN
 set async_inputs {core_rst_n fab_rst_n}               ;# a chain never ends on a flop that these reach
@@ -39,9 +40,10 @@ set scan_chains {core_clk 7 fab_clk 1}                ;# chains on each clock, s
 set place_density 0.62
 set setup_margin 0                                    ;# ps
 set scan_enable_fanout 24                             ;# loads of each buffer in the scan_en tree
+set port_buffer BUFx2_ASAP7_75t_R
 set td_reweight_overflow 20                           ;# one timing-driven pass, at 20% overflow
 set unit_report_slack 100                             ;# ps, endpoints counted by unit below this slack
 
 # ROUTING
 set signal_layers {M1 M7}
-set clock_layers {M4 M7}
+set clock_layers {M2 M7}

@@ -20,6 +20,14 @@ read_slang --top $design_name {*}$::env(SLANG_ARGS) {*}$::env(RTL)
 hierarchy -check -top $design_name
 setattr -unset init
 
+# REGISTER ARRAYS
+# Arrays of registers become flops here, one for each element bit, so that each flop is named after its
+# element (b_frame[1][18]) as the RTL names it. Left to the memory passes of synth, the two words of a
+# two-entry array were widened into one word, and the second word's flops took the first word's name.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -top $design_name -flatten -noabc -run :fine
 synth -top $design_name -flatten -noabc -run fine:check
