@@ -66,14 +66,19 @@ set hold_setup_room 100.0                             ;# ps of setup slack throu
 set hold_rounds 8
 set hold_swaps 0
 set hold_log [open $reports/eco_hold.txt w]
+set top [sta::top_instance]
 for {set round 1} {$round <= $hold_rounds} {incr round} {
+  # A path's pins run from its endpoint back through the data path to the launching register's clock pin, and on
+  # through the clock tree. The capturing register and the clock tree are left alone.
   set candidates {}
   foreach scene {ss ff} {
     foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 5000 \
                    -endpoint_path_count 1] {
-      foreach pin [[$end path] pins] {
+      foreach pin [lrange [[$end path] pins] 1 end] {
         set inst [$pin instance]
+        if {$inst eq $top} break
         dict set candidates [get_full_name $inst] $inst
+        if {[string equal -nocase [get_property $pin lib_pin_name] clk]} break
       }
     }
   }
