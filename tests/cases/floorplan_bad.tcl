@@ -32,8 +32,13 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Chain 3 cut after its first flop
+# Chain 3 cut after its first flop, which sits behind the scan input's port buffer
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
+foreach iterm [$net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+    set net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
 foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     set qn [[[$iterm getInst] findITerm QN] getNet]
