@@ -14,13 +14,32 @@ set_routing_layers -signal M2-$top_signal_layer -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 
 # GLOBAL ROUTE
+global_route -congestion_report_file $reports/route_congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $reports/global_route_pre_repair.txt
+
+# REPAIR ON GLOBAL ROUTES
+# Some clock nets detour around the crowded west edge, which the placement estimate of the clock-tree stage does not
+# see: a reverse-map slot's root net ran 275 um for 45 um of span and came to hold -99.5 ps at FF (R08). Hold and
+# setup are therefore repaired against the global routes. In R07 the same repair spun on unbuffered input ports;
+# with port buffers it converges, and the hold buffers are capped (RSZ-0060 ends the step).
+set hold_margin 5                                     ;# ps
+set hold_buffer_percent 3.0
+set capped [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]
+if {$capped && ![string match *RSZ-0060* $message]} {
+  error $message
+}
+repair_timing -setup -setup_margin $setup_margin -max_passes 50 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+
+# The repaired netlist is routed again from the start, because incremental routing of the repair stopped with
+# GRT-0183 (heap underflow in 3D maze routing) in a trial on R08's database.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $reports/global_route_slack.txt
-
-# No repair on global routes. Against global-route parasitics both setup and hold repair inserted a buffer an
-# iteration for over 1,600 iterations without moving the worst slack (R07), so the last misses are repaired on
-# extracted parasitics in the ECO stage instead.
 report_clock_skew -setup > $reports/global_route_skew.txt
 report_clock_skew -hold >> $reports/global_route_skew.txt
 report_clock_latency >> $reports/global_route_skew.txt
