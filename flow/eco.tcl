@@ -12,9 +12,10 @@ read_spef $out/route.spef
 report_corners $reports/eco_start_slack.txt
 
 # THRESHOLD-VOLTAGE ECO
-# Only the threshold-voltage flavour of a cell changes here. The flavours share one layout, so every pin and
-# wire stays where it was routed and the router is not run again. Inserted buffers needed incremental routing,
-# and that stopped on pins without access points (DRT-1231) in R07 and R08.
+# Only the threshold-voltage flavour of a cell changes here. The kit draws the flavours alike but for the implant,
+# so every pin and wire stays where it was routed and the router is not run again. Inserted buffers needed
+# incremental routing, and that stopped on pins without access points (DRT-1231) in R07. The resizer is not used:
+# its flavour swaps left 142 nets without wires in R08, while swaps by replace_cell kept every wire.
 set dont_use [split [string trim [read [open $::env(CELLS)/dont_use.txt]]] "\n"]
 
 # The same cell in another flavour, if it is approved; empty otherwise.
@@ -30,16 +31,6 @@ proc twin {master flavour} {
   return $name
 }
 
-# Swaps an STA instance to another flavour; 0 where it has no approved twin.
-proc swap_flavour {inst flavour} {
-  set name [twin [get_property $inst ref_name] $flavour]
-  if {$name eq ""} {
-    return 0
-  }
-  replace_cell $inst [lindex [get_lib_cells */$name] 0]
-  return 1
-}
-
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -50,77 +41,99 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock [join $clock_layers -]
 global_route -start_incremental
 
-# SETUP
-# Faster flavours on the worst paths. Every other move of the resizer changes a footprint or a connection.
-set swap_only [list -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_size_down]
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup {*}$swap_only -max_passes 100 -verbose
-}
-
-# HOLD
-# Cells on each failing hold path take the slower RVT flavour where the slow corner leaves room for it. Several
-# cells of one setup path can be slowed in one round, so a cell is slowed only where its setup slack at SS is
-# above 100 ps. With 60 ps, setup fell from 0 to -37.8 ps in the first round (R08 trial on the R07 database).
-set hold_setup_room 100.0                             ;# ps of setup slack through a cell to be slowed
-set hold_rounds 8
-set hold_swaps 0
-set hold_log [open $reports/eco_hold.txt w]
+# SWAP ROUNDS
+# A path's pins run from its endpoint back through the data path to the launching register's clock pin, and on
+# through the clock tree. Only the data path's cells are swapped: not the capturing register, and not the clock
+# tree, whose slower buffers made hold worse in a trial (SS -85.5 to -100.8 ps on R07's database). A cell is
+# swapped only where the other check leaves it room, since several cells of one path can change in one round.
+# Every cell is judged before any is swapped, so that timing is updated once a round.
 set top [sta::top_instance]
-for {set round 1} {$round <= $hold_rounds} {incr round} {
-  # A path's pins run from its endpoint back through the data path to the launching register's clock pin, and on
-  # through the clock tree. The capturing register and the clock tree are left alone.
-  set candidates {}
-  foreach scene {ss ff} {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 5000 \
+
+proc path_cells {side scenes} {
+  global top
+  set cells {}
+  foreach scene $scenes {
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 -group_path_count 5000 \
                    -endpoint_path_count 1] {
       foreach pin [lrange [[$end path] pins] 1 end] {
         set inst [$pin instance]
         if {$inst eq $top} break
-        dict set candidates [get_full_name $inst] $inst
+        dict set cells [get_full_name $inst] $inst
         if {[string equal -nocase [get_property $pin lib_pin_name] clk]} break
       }
     }
   }
-  # Every cell is judged before any is swapped, so that timing is updated once a round.
-  set chosen {}
-  foreach inst [dict values $candidates] {
-    if {![string match *_L [get_property $inst ref_name]]} continue
-    set room 1e9
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack]} {
-        set room [expr {min($room, $slack)}]
-      }
-    }
-    if {$room >= $hold_setup_room} {
-      lappend chosen $inst
-    }
-  }
-  set swaps 0
-  foreach inst $chosen {
-    incr swaps [swap_flavour $inst R]
-  }
-  incr hold_swaps $swaps
-  puts $hold_log [format "round %d cells %d swapped %d hold wns/tns ss %.1f/%.1f ff %.1f/%.1f setup ss %.1f" \
-    $round [dict size $candidates] $swaps \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] min]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
-  flush $hold_log
-  if {$swaps == 0} break
+  return [dict values $cells]
 }
-close $hold_log
 
-# Setup paths that the hold swaps slowed get faster flavours back.
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup {*}$swap_only -max_passes 100 -verbose
+proc room {inst property} {
+  set room 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack]} {
+      set room [expr {min($room, $slack)}]
+    }
+  }
+  return $room
 }
+
+# moves: pairs of flavours, from and to. Returns the number of cells swapped.
+proc swap_round {side scenes moves other_room} {
+  set property [dict get {max slack_min min slack_max} $side]
+  set chosen {}
+  foreach inst [path_cells $side $scenes] {
+    set master [get_property $inst ref_name]
+    foreach {from to} $moves {
+      if {![string match *_$from $master]} continue
+      set name [twin $master $to]
+      if {$name ne "" && [room $inst $property] >= $other_room} {
+        lappend chosen $inst $name
+      }
+      break
+    }
+  }
+  foreach {inst name} $chosen {
+    replace_cell $inst [lindex [get_lib_cells */$name] 0]
+  }
+  return [expr {[llength $chosen] / 2}]
+}
+
+proc slack_line {} {
+  set line ""
+  foreach {scene side} {ss max ss min ff min} {
+    append line [format " %s %s %.1f/%.1f" $scene [dict get {max setup min hold} $side] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]]
+  }
+  return $line
+}
+
+# Setup: failing setup paths at SS get faster flavours (RVT to LVT, LVT to SLVT) where hold keeps 20 ps.
+# Hold: failing hold paths at SS and FF get RVT for LVT where setup at SS keeps 100 ps. With 60 ps, setup fell
+# from 0 to -37.8 ps in the first round (trial on R07's database).
+set setup_hold_room 20.0                              ;# ps of hold slack through a cell to be sped up
+set hold_setup_room 100.0                             ;# ps of setup slack through a cell to be slowed
+set rounds 8
+set swaps {setup 0 hold 0}
+set log [open $reports/eco_swaps.txt w]
+puts $log "start[slack_line]"
+foreach {step side scenes moves other_room} [list \
+    setup max ss {R L L SL} $setup_hold_room \
+    hold min {ss ff} {L R} $hold_setup_room \
+    setup max ss {R L L SL} $setup_hold_room] {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [swap_round $side $scenes $moves $other_room]
+    dict incr swaps $step $count
+    puts $log [format "%s round %d swapped %d%s" $step $round $count [slack_line]]
+    flush $log
+    if {$count == 0} break
+  }
+}
+close $log
 
 # LAYOUT UNCHANGED
-# Every cell must be where it was, with the same cell in the same or another flavour, or the routing is void.
+# Every cell must be where it was, with the same cell in the same or another flavour, and every net that joins two
+# pins must keep its wires, or the routing is void.
 if {[llength [$block getInsts]] != [dict size $masters_before]} {
   error "the ECO added or removed cells"
 }
@@ -133,6 +146,16 @@ foreach inst [$block getInsts] {
     error "[$inst getName] changed from $before to $after"
   }
 }
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets lost their wires, for example [lrange $unrouted 0 4]"
+}
 
 # REPORTS
 report_corners $reports/eco_slack.txt
@@ -143,7 +166,7 @@ foreach inst [$block getInsts] {
   }
 }
 set file [open $reports/eco_summary.txt w]
-puts $file "hold swaps to RVT $hold_swaps"
+puts $file "swaps $swaps"
 puts $file "cells by flavour $flavours"
 close $file
 
