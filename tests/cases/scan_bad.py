@@ -10,7 +10,7 @@ from pathlib import Path
 # Positions count from scan_in, in the order of the chain list.
 SI_CUT = (3, 1000)
 SI_SWAPS = [((2, 500), (2, 1500)), ((0, 40), (7, 40))]
-END_SWAP = ((7, -2), (7, -1))      # SI and QN exchanged, so chain 7 ends on the flop before its last
+END_FLOP = (7, "u_fab_reset_sync.stage1$_DFF_P_")   # SI and QN exchanged with the last flop's, so chain 7 ends on it
 LIST_DROP = (5, 700)
 
 
@@ -64,12 +64,14 @@ def main():
         net_a, net_b = pin(text, first, "SI"), pin(text, second, "SI")
         text = connect(connect(text, first, "SI", net_b), second, "SI", net_a)
         print(f"chains {chain_a} and {chain_b}: SI of {first} and {second} exchanged")
-    (chain, position_a), (_, position_b) = END_SWAP
-    first, second = chains[chain][position_a], chains[chain][position_b]
+    chain, first = END_FLOP
+    if first not in chains[chain]:
+        sys.exit(f"scan_bad: {first} is not in chain {chain}")
+    second = chains[chain][-1]
     for pin_name in ("SI", "QN"):
         net_a, net_b = pin(text, first, pin_name), pin(text, second, pin_name)
         text = connect(connect(text, first, pin_name, net_b), second, pin_name, net_a)
-    print(f"chain {chain}: {first} moved behind {second}")
+    print(f"chain {chain}: {first} exchanged with the last flop, {second}")
     (out / "netlist.v").write_text(text)
 
     # Chain list one flop short
