@@ -446,6 +446,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $chain_file
 
+# SCAN OUTPUT BUFFERS
+# The last flop of each chain drives its scan output directly, and a port must meet a buffer, not logic (R08).
+# Each scan output gets a buffer at its pin, on a net of its own.
+set scan_out_buffer [[ord::get_db] findMaster $port_buffer]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set net [$bterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
+  set buffer [odb::dbInst_create $block $scan_out_buffer scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_net_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Buffers that fed only scan inputs now drive nothing.
 set removed 1
 set unloaded 0
