@@ -65,7 +65,10 @@ Floorplan constraints
 
 * The north-east corner holds a 25 um square keep-out for the chip's process and thermal monitor. The block places no
   cell there and draws nothing on M1 to M4 there. No pin lies on its edges.
-* Signals use M1 to M7. M8 and M9 carry only the block's power grid, which the chip's bump array feeds.
+* Signals use M1 to M7. M8 and M9 carry only the block's power grid, which the chip's bump array feeds. The M9
+  straps (1.6 um wide) alternate VSS and VDD with a 10 um pitch for each rail, so a 16 um bump pad over the block
+  covers one or two straps of its rail. The drop figures assume each rail's bumps on a 40 um pitch, the VSS array
+  half a pitch off the VDD array in both directions (``signoff/dcc_power.toml`` lists the source points).
 * The static IR drop inside the block is within its share of the chip's 2% budget for each rail.
 
 Hand-off views

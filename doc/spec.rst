@@ -349,9 +349,10 @@ the register-tree net whose arrival comes nearest 30 ps ahead of the SRAM's earl
 part of the 50 ps hold that the SRAM inputs need, so fewer hold buffers stand in the SRAM pin channels.
 
 Every top-level input enters a flip-flop and every output leaves one, so each port budget leaves the rest of the
-period to one wire and one register. Each input except the clocks has a BUFx2 at its pin, so that no port meets
-logic directly and hold can be repaired behind it. With the 625 ps budget of the miss ports and 38 ps of uncertainty, a miss input
-has 587 ps for its wire and the setup of its port register. The 440 ps memory budget leaves 772 ps.
+period to one wire and one register. Each input except the clocks has a BUFx2 at its pin, and so does each scan
+output, so that no port meets logic directly and hold can be repaired behind an input. With the 625 ps budget of
+the miss ports and 38 ps of uncertainty, a miss input has 587 ps for its wire and the setup of its port register.
+The 440 ps memory budget leaves 772 ps.
 
 Floorplan
 ---------
@@ -387,7 +388,8 @@ delay cells on the approved list).
 
 The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps
 at 10 um for power only. Signals use M1 to M7. The chip feeds the block from its bump array, modelled as each rail's
-bumps on a 40 um pitch with sources on the M9 straps under each pad, so each 16 um pad covers two straps of its rail.
+bumps on a 40 um pitch with sources on the M9 straps under each pad, so each 16 um pad covers one or two straps of
+its rail.
 Static drop must stay within 2% of the supply on each rail, with each SRAM taken as 3 mW.
 
 Each SRAM's supply pins are M4 bars across its width, joined to the M5 straps above. The 8.36 um wide SRAMs (the

@@ -7,30 +7,37 @@ keeps the reverse map from frame to page with per-core residence bits, and evict
 shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 61,000 cells after
 synthesis.
 
-![Routed layout (R07), flip-flops coloured by unit](runs/layout.png)
+![Routed layout (R09), flip-flops coloured by unit](runs/layout.png)
 
 ## Targets and measured results
 
-| target | limit | measured | run |
+R08 is the last uninterrupted `make signoff` from a clean checkout (commit 8bb88d7). R09 repeats global routing and
+every later stage from R08's clock-tree checkpoint with two fixes (global-route repair and the ECO by
+`replace_cell`), and gives the best figures so far.
+
+| target | limit | R08 | R09 |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | WNS -48.1 ps, 28 endpoints, TNS -296 ps | R07 sign-off run |
-| hold | met at SS, TT and FF (8 ps uncertainty) | WNS -78.6 ps at FF (703 endpoints), -85.5 ps at SS (148) | R07 sign-off run |
-| page throughput (`page_cycles`) | at most 128 cycles a page | 128 | R03, bench `+test=workload` |
-| hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | R03, bench `+test=hits` |
-| hit latency (`hit_latency`) | at most 8 cycles | 7 | R03, bench `+test=hits` |
-| cells | about 47,000 planned, at most 94,000 | 61,123 after synthesis, 70,356 routed (taps and fill aside) | R01, R07 |
-| outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 53.96% | R02, R07 |
-| keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, wire or pin there | R07, `scripts/check_floorplan.py` |
-| pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | R07 |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | R07 |
-| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 762 mm of wire; sign-off routing, drc and lvs pass | R07 sign-off run |
-| scan | full scan, eight chains, a shift simulation through each | 16,316 scan flops, seven chains on `core_clk`, one on `fab_clk`; the shift simulation passes on all eight | R07, `scripts/scan_shift.py` |
-| off-list instances | 0 | 0 | R07, `scripts/check_cells.py` |
-| SLVT share | at most 32% | 0.00% (10 SLVT fillers, no SLVT logic) | R07 |
-| slew | Liberty limits | 233 pins over 320 ps at SS, worst 589 ps on a scan input | R07 sign-off run |
-| static IR drop | at most 2% a rail | 3.14% VDD, 2.98% VSS (estimate, SRAMs at 3 mW) | R07 sign-off run |
-| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 30 of 30, 20 of 20 (R03); both checks pass | CI, R07 sign-off run |
-| power | on the sustained workload (`+test=workload`) | 74.1 mW (estimate, SRAMs at 3 mW) | R07 sign-off run |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | -6.8 ps, 1 endpoint | -27.4 ps, 2 endpoints (port to clock-gate enable) |
+| hold | met at SS, TT and FF (8 ps uncertainty) | -94.8 ps at FF (166 endpoints, 2.27 ns) | -71.2 ps at FF (67 endpoints, 0.67 ns), -42.7 ps at SS (6) |
+| page throughput (`page_cycles`) | at most 128 cycles a page | 128 | 128 |
+| hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | 1,024 |
+| hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
+| cells | about 47,000 planned, at most 94,000 | 60,872 after synthesis, 70,034 placed (sign-off count) | 71,875 placed (sign-off count) |
+| outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 53.96% | same |
+| keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, wire or pin there (`scripts/check_floorplan.py`) | same |
+| pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | same |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | same |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 757 mm; drc passes; routing and lvs fail on 142 nets that the ECO left unrouted | 0 router markers, 783 mm; routing, drc and lvs pass |
+| scan | full scan, eight chains, a shift simulation through each | 16,315 scan flops, seven chains on `core_clk`, one on `fab_clk`; the shift simulation passes on all eight | the same chains; the shift simulation passes on all eight |
+| off-list instances | 0 | 0 (`scripts/check_cells.py`) | 0 |
+| SLVT share | at most 32% | 0.08% (no SLVT flop or clock gate) | 0.08% |
+| slew | Liberty limits | 215 pins over 320 ps at SS, worst 515 ps | 337 pins over 320 ps at SS, worst 544 ps |
+| port buffers | a buffer at each port | every input; 7 scan outputs without | same (the scan output buffers came after R09) |
+| clock pin slew | at most 60 ps at TT | 16 pins over, worst 103.6 ps | 60 pins over, worst 133.9 ps |
+| port skew | port registers within 62.5 ps of the mean | 40 over, worst 93.0 ps | 40 over, worst 113.5 ps |
+| static IR drop | at most 2% a rail | 0.93% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.94% VDD, 1.08% VSS (estimate) |
+| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 29 of 30 and 20 of 20; 97.3% lines, 95.9% branches | pass |
+| power | on the sustained workload (`+test=workload`) | 74.3 mW (estimate, SRAMs at 3 mW) | 74.5 mW (estimate) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
 so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is flat, so flat timing across a
@@ -38,15 +45,20 @@ hierarchy is the block's own timing: there is one level.
 
 ## Status
 
-The block is routed to GDS and **not signed off**. R07 is the first full pass: `make signoff` from a clean
-checkout reached the GDS, the hand-off views and a whole `signoff` run, whose verdict was SIGNOFF FAIL with 23 checks
-passed and rtl, ir, slack, clocks, electrical and record failed. Each miss now stands in `signoff/pending` with its
-figure, and `runs/r07_first_full_pass.rst` has the diagnosis. The project's own checks all passed on the final
-design. The open items are hold at every corner (the routed clock tree's skew in the reverse-map region), setup by
-48 ps, slew on the scan links that the chain reordering made long, port buffers, IR drop at the staging SRAMs, the
-rtl check's register matching, and the ECO stage, whose routing stops on pins without access points (DRT-1231) and
-which is therefore not yet on the path to the GDS. Known design weaknesses, among them the protocol-model findings
-PM-1 to PM-9, are listed in `doc/design_review.rst`.
+The block is routed to GDS and **not signed off**. R08, an uninterrupted `make signoff` from a clean checkout,
+reached GDS and a whole `signoff` run with the verdict SIGNOFF FAIL (20 checks passed): its ECO had left 142 nets
+without wires, so routing, lvs and parasitics failed and the SDC and Liberty hand-off views were not written. R09
+repeated the stages from global routing on, with the ECO fixed and hold repaired on the global routes, and its
+verdict was SIGNOFF OPEN: 24 checks passed, and rtl, slack, clocks, electrical and record are open, each miss on a
+row of `signoff/pending` with its figure. The records are `runs/r08_second_full_pass.rst` and
+`runs/r09_global_route_repair.rst`.
+
+Open items: hold (-71.2 ps at FF on 67 endpoints, scan links into reverse-map slots whose clock nets detour round
+the crowded west edge), setup on two port-to-clock-gate paths (-27.4 ps), slew on 337 pins after routing, port skew
+of the memory command registers, clock-pin slew in the reverse-map slot subtrees, the rtl check's register matching
+(low VPN bits that synthesis merges), and the seven scan-output buffers, which the flow adds since commit 068697a
+but no routed run has yet. No clean `make signoff` has yet ended with an OPEN verdict. Known design weaknesses,
+among them the protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
 
 ## RTL freeze
 
