@@ -76,8 +76,18 @@ Diagnosis
   because the repaired netlist is routed afresh and other clock nets detour. The detours themselves are the cause
   still to be removed (33 clock nets with guides over three times their span in R08).
 * **Setup** misses by 27.4 ps at two miss-port inputs that reach their port's clock-gate enable. The flow's own
-  timing after the ECO had +0.4 ps. The clock gate's check uses the gate's clock pin, which is earlier than the
-  flops' leaves, so this path has less time than the port's other inputs; it has not been traced further.
+  timing after the ECO had +0.4 ps. The clock gate's check is taken at the gate's clock pin, about 190 ps ahead
+  of the flops' leaves, with 74 ps of setup, and the path carries a hold buffer from the global-route repair
+  (33 ps) and the port buffer, a BUFx2 that drives 35 fF (92 ps)::
+
+      1.0687 v input external delay
+      1.1078 v hold12545/Y (BUFx2_ASAP7_75t_R)
+      1.2002 v input4522/Y (BUFx2_ASAP7_75t_R)
+      1.4200 v u_miss.g_port[1].u_port_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+     -0.0274   slack (VIOLATED)
+
+  A larger port buffer on the valid inputs, and hold repair that leaves clock-gate enables alone, are the next
+  fixes.
 * **Slew** grew from 215 to 337 pins. The extra global-route buffers and the longer second routing add nets whose
   routed length the clock-tree stage's repair never saw; no electrical repair runs after global routing yet.
 * **Clock-pin slew** grew from 16 to 60 pins, all in reverse-map slot subtrees, the same nets whose detours drive hold.
