@@ -389,8 +389,7 @@ delay cells on the approved list).
 The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps
 at 10 um for power only. Signals use M1 to M7. The chip feeds the block from its bump array, modelled as each rail's
 bumps on a 40 um pitch with sources on the M9 straps under each pad, so each 16 um pad covers one or two straps of
-its rail.
-Static drop must stay within 2% of the supply on each rail, with each SRAM taken as 3 mW.
+its rail. Static drop must stay within 2% of the supply on each rail, with each SRAM taken as 3 mW.
 
 Each SRAM's supply pins are M4 bars across its width, joined to the M5 straps above. The 8.36 um wide SRAMs (the
 staging buffer and the free-frame queue) sit under only one or two core straps, and in run R07 they dropped about
