@@ -11,7 +11,11 @@ set reports $out/reports
 # M8 and M9 carry only the supply straps.
 set top_signal_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_signal_layer -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+# M5 to M7 keep more of their tracks than the lower layers. With 0.25 on every layer, 33 clock nets detoured round
+# the crowded west edge and hold at global route was -107.5 / -99.5 ps (SS / FF). With 0.1 above M4, 5 nets did and
+# hold was -9.5 / -50.5 ps, with no overflow (trial on R08's clock tree).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$top_signal_layer 0.10
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion_first.rpt -verbose

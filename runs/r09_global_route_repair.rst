@@ -74,7 +74,19 @@ Diagnosis
   routing and the ECO sign-off's FF hold went from -94.8 ps on 166 endpoints to -71.2 ps on 67. The second global
   route does not follow the first: the trial on the same database gave -58.1 / -63.5 ps, the run -72.0 / -86.1 ps,
   because the repaired netlist is routed afresh and other clock nets detour. The detours themselves are the cause
-  still to be removed (33 clock nets with guides over three times their span in R08).
+  still to be removed (33 clock nets with guides over three times their span in R08). Two trials of global routing
+  alone on R08's clock tree, after this run, point at the upper layers:
+
+  =================================  ========  =============  ============  ==========  =========
+  layer adjustment                   detoured  slot 27 root   SS hold       FF hold     SS setup
+  =================================  ========  =============  ============  ==========  =========
+  0.25 on M2 to M7 (R08, R09)        33        275 um         -107.5 ps     -99.5 ps    -36.3 ps
+  0.1 on M5 to M7                    5         59 um          -9.5 ps       -50.5 ps    -38.2 ps
+  0.4 on M2 and M3                   59        193 um         -83.1 ps      -93.6 ps    -79.4 ps
+  =================================  ========  =============  ============  ==========  =========
+
+  With 0.1 on M5 to M7 there was no overflow, M6 and M7 were 11% used, and the wire came to 883 mm against 907 mm.
+  The global route stage now uses it (after R09). Detailed routing has not yet been run with it.
 * **Setup** misses by 27.4 ps at two miss-port inputs that reach their port's clock-gate enable. The flow's own
   timing after the ECO had +0.4 ps. The clock gate's check is taken at the gate's clock pin, about 190 ps ahead
   of the flops' leaves, with 74 ps of setup, and the path carries a hold buffer from the global-route repair
@@ -93,5 +105,5 @@ Diagnosis
 * **Clock-pin slew** grew from 16 to 60 pins, all in reverse-map slot subtrees, the same nets whose detours drive hold.
 * **Port skew** is unchanged in kind: the memory command registers are the latest sinks of the tree.
 
-Not checked: the scan output buffers (commit 068697a) in a routed run, and a clean ``make signoff`` with these
-fixes, which is the next run.
+Not checked: the scan output buffers (commit 068697a) and the upper-layer adjustment in a routed run, and a clean
+``make signoff`` with these fixes, which is the next run.

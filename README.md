@@ -54,8 +54,9 @@ row of `signoff/pending` with its figure. The records are `runs/r08_second_full_
 `runs/r09_global_route_repair.rst`.
 
 Open items: hold (-71.2 ps at FF on 67 endpoints, scan links into reverse-map slots whose clock nets detour round
-the crowded west edge), setup on two port-to-clock-gate paths (-27.4 ps), slew on 337 pins after routing, port skew
-of the memory command registers, clock-pin slew in the reverse-map slot subtrees, the rtl check's register matching
+the crowded west edge; a global-route trial with more of M5 to M7 kept for routing removed most detours, and the
+flow now uses it), setup on two port-to-clock-gate paths (-27.4 ps), slew on 337 pins after routing, port skew of
+the memory command registers, clock-pin slew in the reverse-map slot subtrees, the rtl check's register matching
 (low VPN bits that synthesis merges), and the seven scan-output buffers, which the flow adds since commit 068697a
 but no routed run has yet. No clean `make signoff` has yet ended with an OPEN verdict. Known design weaknesses,
 among them the protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
