@@ -61,10 +61,10 @@ cells after synthesis                      61,123                               
 clock-tree stage (placement parasitics)    setup +3.1, hold -2.1 / -4.8 ps       setup +2.0, hold +11.2 / +1.2 ps
 hold buffers at the clock-tree stage       6,523                                 6,496
 global route                               0 overflow, 959 mm, 13 min            0 overflow, 907 mm, 4 min
-global route, SS setup / SS hold / FF hold n/r                                   -36.3 / -107.5 / -99.5 ps
+global route, SS setup / hold, FF hold     n/r                                   -36.3 / -107.5 / -99.5 ps
 detailed route                             0 markers, 762 mm, 66 min             0 markers, 757 mm, 943,465 vias,
                                                                                  57 min
-extracted before the ECO                   setup -48.1, hold -85.5 / -79.0 ps   setup -43.5, hold -113.3 / -102.4
+extracted before the ECO                   setup -48.1, hold -85.5 / -79.0 ps    setup -43.5, hold -113.3 / -102.4
 ECO                                        off the GDS path                      setup +1.6, hold -89.3 / -94.3 ps,
                                                                                  761 cells to RVT, 64 to SLVT
 sign-off setup (SS)                        -48.1 ps, 28 endpoints                -6.8 ps, 1 endpoint

@@ -33,7 +33,7 @@ figure                                      R08                                 
 ==========================================  ==================================  ==================================
 global route, SS setup / SS hold / FF hold  -36.3 / -107.5 / -99.5 ps            -25.5 / -72.0 / -86.1 ps (second route)
 hold TNS at global route, SS / FF           -1.76 / -6.27 ns                    -0.39 / -3.13 ns
-hold buffers (clock tree plus global route) 6,496                               8,336
+hold buffers (tree and global route)        6,496                               8,336
 global route wire                           907 mm                              941 mm
 detailed route                              0 markers, 757 mm                   0 markers, 783 mm, 978,962 vias
 extracted before the ECO                    setup -43.5, hold -113.3 / -102.4   setup -39.1, hold -67.3 / -80.0 ps
@@ -86,7 +86,20 @@ Diagnosis
   =================================  ========  =============  ============  ==========  =========
 
   With 0.1 on M5 to M7 there was no overflow, M6 and M7 were 11% used, and the wire came to 883 mm against 907 mm.
-  The global route stage now uses it (after R09). Detailed routing has not yet been run with it.
+  The global route stage now uses it (commit f4728cb). The whole stage was then run at that commit on the clock
+  tree of the current flow (with the scan output buffers), which a stray ``make`` had rebuilt in R09's folder:
+
+  ===============================  ====================  ====================
+  global route stage               R09                   trial, f4728cb
+  ===============================  ====================  ====================
+  first route, SS / FF hold        -107.5 / -99.5 ps     -6.0 / -46.4 ps
+  second route, SS setup           -25.5 ps              -10.3 ps
+  second route, SS hold            -72.0 ps              +2.2 ps
+  second route, FF hold (TNS)      -86.1 ps (-3.13 ns)   -10.0 ps (-0.05 ns)
+  overflow, wire                   0, 941 mm             0, 904 mm
+  ===============================  ====================  ====================
+
+  Detailed routing has not yet been run with it.
 * **Setup** misses by 27.4 ps at two miss-port inputs that reach their port's clock-gate enable. The flow's own
   timing after the ECO had +0.4 ps. The clock gate's check is taken at the gate's clock pin, about 190 ps ahead
   of the flops' leaves, with 74 ps of setup, and the path carries a hold buffer from the global-route repair
