@@ -29,9 +29,34 @@ memory_collect
 memory_map
 
 # GENERIC SYNTHESIS
-synth -top $design_name -flatten -noabc -run :fine
-synth -top $design_name -flatten -noabc -run fine:check
-opt -purge
+# The steps of synth less its fsm pass, so that state registers keep the RTL's encoding. Every opt runs
+# with -keepdc, so that opt_merge leaves apart the flops that hold equal values (the low VPN bits and the
+# PTE address bits that repeat them), which equivalence with the RTL could not pair once merged. The
+# last opt_dff removes the constant flops that -keepdc keeps.
+hierarchy -check -top $design_name
+yosys proc
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+opt_dff
+opt -purge -keepdc
 
 # FLIP-FLOPS
 # Each flop is named after the register bit it holds, so that equivalence can pair them.
