@@ -348,6 +348,12 @@ SRAM's clock pin is taken off the tree before it is built and hung afterwards on
 the register-tree net whose arrival comes nearest 30 ps ahead of the SRAM's earliest feeding register. That covers
 part of the 50 ps hold that the SRAM inputs need, so fewer hold buffers stand in the SRAM pin channels.
 
+A register on a port path must be clocked within 62.5 ps of its clock's mean arrival, and the tree builder left the
+memory command registers as its latest sinks, 114 ps after the mean (run R09). Port registers on a leaf of the
+register tree that are more than 40 ps from the mean at SS therefore leave that leaf. Those of one leaf get a BUFx4
+of their own, fed from the register-tree net whose measured arrival brings them nearest the mean, and a leaf buffer
+left with no register is removed.
+
 Every top-level input enters a flip-flop and every output leaves one, so each port budget leaves the rest of the
 period to one wire and one register. Each input except the clocks has a BUFx2 at its pin, and so does each scan
 output, so that no port meets logic directly and hold can be repaired behind an input. With the 625 ps budget of

@@ -123,7 +123,7 @@ proc feed_net {candidates x y wanted} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net inst location
-    if {[string match clknet_sram* [$net getName]]} continue
+    if {[string match clknet_sram* [$net getName]] || [string match clknet_port* [$net getName]]} continue
     set error [expr {abs([arrival_ps [$inst getName]/Y ss] - $wanted)}]
     set distance [ord::dbu_to_microns [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]]
     set score [expr {$error + 0.1 * $distance}]          ;# 0.1 ps per um breaks ties towards short wires
@@ -210,6 +210,149 @@ dict for {name entry} $sram_buffers {
     [llength $feeders] [dict get $times ss first] [dict get $times ss mean] [dict get $times ss sram] \
     [expr {[dict get $times ss first] - [dict get $times ss sram]}] \
     [expr {[dict get $times ff first] - [dict get $times ff sram]}]]
+}
+close $hung
+read_constraints
+check_constraints
+
+# PORT REGISTERS NEAR THE MEAN ARRIVAL
+# A register on a port path must be clocked within 62.5 ps of its clock's mean arrival. The memory command
+# registers were the latest sinks of the tree, 114 ps after the mean at SS (R09). Port registers on a leaf of the
+# register tree more than 40 ps from the mean at SS leave that leaf, and those of one leaf get a leaf buffer of
+# their own, fed like the SRAMs' from the tree net whose measured arrival suits them.
+set port_window 40.0                                  ;# ps at SS
+set port_leaf_buffer BUFx4_ASAP7_75t_L
+set port_buffer_delay 35.0                            ;# ps at SS, first guess of the leaf buffer's stage
+
+set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+set port_flops {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_name $port]
+  if {$name in $clock_ports || $name in $async_inputs || [string match scan_* $name]} continue
+  foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells] {
+    dict set port_flops [get_full_name $cell] 1
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  if {[string match scan_* [get_name $port]]} continue
+  foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
+    dict set port_flops [get_full_name $cell] 1
+  }
+}
+
+# Port registers outside the window, by leaf net; those behind a clock gate stay where they are.
+proc late_port_leaves {} {
+  global port_flops port_window
+  set leaves {}
+  set gated 0
+  set means {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins corner_means
+    set mean [expr {[dict get $corner_means ss] * 1e12}]
+    dict set means $name $mean
+    dict for {pin corners} $pins {
+      set arrival [expr {[dict get $corners ss] * 1e12}]
+      if {abs($arrival - $mean) <= $port_window || ![dict exists $port_flops [get_full_name [$pin instance]]]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {[buffered_from $net] eq ""} {
+        incr gated
+        continue
+      }
+      dict lappend leaves [$net getName] [list $iterm $name $arrival]
+    }
+  }
+  return [list $leaves $gated $means]
+}
+
+# Mean arrival at SS of the registers on a port leaf buffer's net.
+proc leaf_mean {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend arrivals [arrival_ps "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" ss]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+lassign [late_port_leaves] port_leaves gated_port_flops port_means
+set port_buffers {}
+set port_count 0
+dict for {leaf_name entries} $port_leaves {
+  set root [buffered_from [$block findNet $leaf_name]]
+  set x 0
+  set y 0
+  foreach entry $entries {
+    lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $entries]}]
+  set y [expr {$y / [llength $entries]}]
+  set mean [dict get $port_means [lindex $entries 0 1]]
+  set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$mean - $port_buffer_delay}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_buffer] clkbuf_port_$port_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clknet_port_$port_count]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  foreach entry $entries {
+    [lindex $entry 0] connect $leaf
+  }
+  incr port_count
+  dict set port_buffers [$buffer getName] [list $root $mean $leaf_name [llength $entries] \
+    [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]]
+}
+
+# Measured stage delays replace the guess, as for the SRAMs.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moves 0
+  dict for {name entry} $port_buffers {
+    lassign $entry root mean
+    set buffer [$block findInst $name]
+    set input [$buffer findITerm A]
+    set output_net [[$buffer findITerm Y] getNet]
+    set arrival [leaf_mean $output_net]
+    if {abs($arrival - $mean) <= $port_window / 2} continue
+    set stage [expr {$arrival - [arrival_ps "[[[driver_of [$input getNet]] getInst] getName]/Y" ss]}]
+    lassign [$buffer getLocation] x y
+    set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$mean - $stage}]]
+    if {$parent ne [$input getNet]} {
+      $input disconnect
+      $input connect $parent
+      incr moves
+    }
+  }
+  if {$moves == 0} break
+}
+
+# A leaf buffer whose registers all left drives nothing now and is removed.
+set removed_leaves 0
+foreach leaf_name [dict keys $port_leaves] {
+  set old_leaf [$block findNet $leaf_name]
+  if {[llength [$old_leaf getITerms]] > 1} continue
+  odb::dbInst_destroy [[driver_of $old_leaf] getInst]
+  odb::dbNet_destroy $old_leaf
+  incr removed_leaves
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set hung [open $reports/cts_port_clocks.txt w]
+puts $hung "port registers [dict size $port_flops], outside the window behind clock gates $gated_port_flops"
+puts $hung "leaf buffers left without registers and removed $removed_leaves"
+puts $hung [format "%-18s %-34s %-34s %6s %10s %10s %10s" buffer feed_net old_leaf flops mean_ss before_ss after_ss]
+dict for {name entry} $port_buffers {
+  lassign $entry root mean leaf_name count before
+  set buffer [$block findInst $name]
+  puts $hung [format "%-18s %-34s %-34s %6d %10.1f %10.1f %10.1f" $name [[[$buffer findITerm A] getNet] getName] \
+    $leaf_name $count $mean $before [leaf_mean [[$buffer findITerm Y] getNet]]]
 }
 close $hung
 read_constraints
