@@ -7,37 +7,37 @@ keeps the reverse map from frame to page with per-core residence bits, and evict
 shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 61,000 cells after
 synthesis.
 
-![Routed layout (R09), flip-flops coloured by unit](runs/layout.png)
+![Routed layout (R10), flip-flops coloured by unit](runs/layout.png)
 
 ## Targets and measured results
 
-R08 is the last uninterrupted `make signoff` from a clean checkout (commit 8bb88d7). R09 repeats global routing and
-every later stage from R08's clock-tree checkpoint with two fixes (global-route repair and the ECO by
-`replace_cell`), and gives the best figures so far.
+R10 is the last uninterrupted `make signoff` from a clean checkout (commit 5ab3505) and gives the best figures so
+far. R09 was a partial run from R08's clock-tree checkpoint.
 
-| target | limit | R08 | R09 |
+| target | limit | R09 | R10 |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | -6.8 ps, 1 endpoint | -27.4 ps, 2 endpoints (port to clock-gate enable) |
-| hold | met at SS, TT and FF (8 ps uncertainty) | -94.8 ps at FF (166 endpoints, 2.27 ns) | -71.2 ps at FF (67 endpoints, 0.67 ns), -42.7 ps at SS (6) |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | -27.4 ps, 2 endpoints (port to clock-gate enable) | -13.6 ps, 1 endpoint (port to clock-gate enable) |
+| hold | met at SS, TT and FF (8 ps uncertainty) | -71.2 ps at FF (67 endpoints, 0.67 ns), -42.7 ps at SS (6) | -1.2 ps at FF (11 endpoints, 4.5 ps); met at SS and TT |
 | page throughput (`page_cycles`) | at most 128 cycles a page | 128 | 128 |
 | hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | 1,024 |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
-| cells | about 47,000 planned, at most 94,000 | 60,872 after synthesis, 70,034 placed (sign-off count) | 71,875 placed (sign-off count) |
+| cells | about 47,000 planned, at most 94,000 | 71,875 placed (sign-off count) | 60,872 after synthesis, 71,873 placed (sign-off count) |
 | outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 53.96% | same |
 | keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, wire or pin there (`scripts/check_floorplan.py`) | same |
 | pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | same |
 | layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | same |
-| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 757 mm; drc passes; routing and lvs fail on 142 nets that the ECO left unrouted | 0 router markers, 783 mm; routing, drc and lvs pass |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 783 mm; routing, drc and lvs pass | 0 router markers, 756 mm; routing, drc and lvs pass |
 | scan | full scan, eight chains, a shift simulation through each | 16,315 scan flops, seven chains on `core_clk`, one on `fab_clk`; the shift simulation passes on all eight | the same chains; the shift simulation passes on all eight |
 | off-list instances | 0 | 0 (`scripts/check_cells.py`) | 0 |
 | SLVT share | at most 32% | 0.08% (no SLVT flop or clock gate) | 0.08% |
-| slew | Liberty limits | 215 pins over 320 ps at SS, worst 515 ps | 337 pins over 320 ps at SS, worst 544 ps |
-| port buffers | a buffer at each port | every input; 7 scan outputs without | same (the scan output buffers came after R09) |
-| clock pin slew | at most 60 ps at TT | 16 pins over, worst 103.6 ps | 60 pins over, worst 133.9 ps |
-| port skew | port registers within 62.5 ps of the mean | 40 over, worst 93.0 ps | 40 over, worst 113.5 ps |
-| static IR drop | at most 2% a rail | 0.93% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.94% VDD, 1.08% VSS (estimate) |
-| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 29 of 30 and 20 of 20; 97.3% lines, 95.9% branches | pass |
-| power | on the sustained workload (`+test=workload`) | 74.3 mW (estimate, SRAMs at 3 mW) | 74.5 mW (estimate) |
+| slew | Liberty limits | 337 pins over 320 ps at SS, worst 544 ps | 148 pins over 320 ps at SS, worst 379 ps |
+| port buffers | a buffer at each port | every input; 7 scan outputs without | pass |
+| clock pin slew | at most 60 ps at TT | 60 pins over, worst 133.9 ps | pass, worst 47.3 ps |
+| port skew | port registers within 62.5 ps of the mean | 40 over, worst 113.5 ps | 40 over, worst 89.4 ps |
+| RTL match | final netlist equal to the RTL (rtl check) | 5,265 next states differ, 147 RTL registers unpaired | same (synthesis fixed after R10) |
+| static IR drop | at most 2% a rail | 0.94% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.96% VDD, 1.08% VSS (estimate) |
+| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 29 of 30 and 20 of 20; 97.3% lines, 95.9% branches | the same |
+| power | on the sustained workload (`+test=workload`) | 74.5 mW (estimate, SRAMs at 3 mW) | 74.5 mW (estimate) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
 so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is flat, so flat timing across a
@@ -45,21 +45,17 @@ hierarchy is the block's own timing: there is one level.
 
 ## Status
 
-The block is routed to GDS and **not signed off**. R08, an uninterrupted `make signoff` from a clean checkout,
-reached GDS and a whole `signoff` run with the verdict SIGNOFF FAIL (20 checks passed): its ECO had left 142 nets
-without wires, so routing, lvs and parasitics failed and the SDC and Liberty hand-off views were not written. R09
-repeated the stages from global routing on, with the ECO fixed and hold repaired on the global routes, and its
-verdict was SIGNOFF OPEN: 24 checks passed, and rtl, slack, clocks, electrical and record are open, each miss on a
-row of `signoff/pending` with its figure. The records are `runs/r08_second_full_pass.rst` and
-`runs/r09_global_route_repair.rst`.
+The block is routed to GDS and **not signed off**. R10, an uninterrupted `make signoff` from a clean checkout,
+reached GDS, the project's own checks passed and the hand-off views were built. Its `signoff` run ended SIGNOFF FAIL
+with 24 checks passed, only because the pending row for clock-pin slew had gone stale: that target is now met.
+With the pending rows rewritten from R10's figures, a second whole `signoff` run on the same build ended
+SIGNOFF OPEN (24 passed; open: rtl, slack, clocks, electrical, record). The record is `runs/r10_clean_full_pass.rst`.
 
-Open items: hold (-71.2 ps at FF on 67 endpoints, scan links into reverse-map slots whose clock nets detour round
-the crowded west edge; a global-route trial with more of M5 to M7 kept for routing removed most detours, and the
-flow now uses it), setup on two port-to-clock-gate paths (-27.4 ps), slew on 337 pins after routing, port skew of
-the memory command registers, clock-pin slew in the reverse-map slot subtrees, the rtl check's register matching
-(low VPN bits that synthesis merges), and the seven scan-output buffers, which the flow adds since commit 068697a
-but no routed run has yet. No clean `make signoff` has yet ended with an OPEN verdict. Known design weaknesses,
-among them the protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
+Open items, each on a row of `signoff/pending` with its figure: setup on one port-to-clock-gate path (-13.6 ps),
+hold at FF on 11 scan links into reverse-map slots (-1.2 ps), slew on 148 pins after routing, port skew of the
+memory command registers (89.4 ps), and the rtl check's register matching. Synthesis (commit 24e244b) and the
+clock tree (commit 5818079) have fixes for the last two since R10. Known design weaknesses, among them the
+protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
 
 ## RTL freeze
 
@@ -78,7 +74,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
 | `make signoff` | the whole block from a clean checkout: every stage to GDS, `signoff run signoff/dcc.toml`, the project's own checks (below) and the hand-off views; it takes hours |
-| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/` |
+| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC under `build/dcc/handoff/` |
 | `make model` | the Murphi protocol models (outside CI) |
 
