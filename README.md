@@ -54,8 +54,10 @@ SIGNOFF OPEN (24 passed; open: rtl, slack, clocks, electrical, record). The reco
 Open items, each on a row of `signoff/pending` with its figure: setup on one port-to-clock-gate path (-13.6 ps),
 hold at FF on 11 scan links into reverse-map slots (-1.2 ps), slew on 148 pins after routing, port skew of the
 memory command registers (89.4 ps), and the rtl check's register matching. Synthesis (commit 24e244b) and the
-clock tree (commit 5818079) have fixes for the last two since R10. Known design weaknesses, among them the
-protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
+clock tree (commit 5818079) have fixes for the last two since R10. R11, the run that carries them, was stopped in
+detailed routing (`runs/r11_rtl_match_and_port_clocks.rst`): its second global routing lost 90 ps of setup on a
+path that the repair before it had met, so a setup margin there is the next change. Known design weaknesses,
+among them the protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
 
 ## RTL freeze
 
