@@ -21,8 +21,9 @@ Results so far
 --------------
 
 Stage times: synthesis 98 s, global placement 285 s, detailed placement 111 s, clock tree 579 s, global route
-stage 870 s. Detailed routing shared the machine with R10's sign-off runs, a CI run and the trials, and was still
-in its 46th iteration, with one violation left in a stubborn tile, 2 h 30 min after it started.
+stage 870 s. Detailed routing shared the machine with R10's sign-off runs, a CI run and the trials. It was stopped
+in its 46th iteration, with one violation left in a stubborn tile, 2 h 38 min after it started, so that the results
+could land; R10's routing had ended after its 43rd iteration with none.
 
 =======================================  ==============================  ==============================
 figure                                   R10                             R11
