@@ -124,3 +124,9 @@ max = 1024
 [[goal]]
 figure = "bench_hit_latency"
 max = 8
+
+# OUTLINE
+# fixed at RTL freeze: a 147.96 x 207.36 um die, 1.4:1, from the measured netlist at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30681
