@@ -58,7 +58,7 @@ The block writes a leaf PTE only while it holds that PTE's lock, and only in the
 
 * ``{PU=1}`` added to the entry as read (start of a fill or an eviction);
 * fill complete: ``VC=1``, ``PU=0``, bits 47:12 = ``{16'b0, frame}``;
-* eviction complete: ``VC=0``, ``PU=0`` (or ``PU=1`` for an evict-page command), bits 47:12 = PPN.
+* eviction complete: ``VC=0``, ``PU=0`` (or ``PU=1`` under a PTE lock), bits 47:12 = PPN.
 
 Every other bit is written back as it was read.
 
@@ -108,9 +108,12 @@ Rules for a core:
 * The request must stay stable while valid is high and ready is low. The block may keep ready low for any number of
   cycles, for example while the miss table is full or the core domain is initializing.
 * Responses have no ready: a core takes a response in every cycle. Responses of one core can come in any order.
-* A core that replaces a TLB entry naming frame ``F`` sends ``F`` as an eviction notice with its next miss. A TLB entry
-  that a shootdown removes gives no notice. A notice is optional: a core that sends none only keeps its residence bit
-  set longer.
+* A core that replaces a TLB entry naming frame ``F`` may send ``F`` as an eviction notice with its next miss. A
+  notice is optional: a core that sends none only keeps its residence bit set longer.
+* A miss carries at most one notice. A core that has replaced several entries since its last miss sends one of their
+  frames and drops the other notices. A notice is never sent on a later miss than the next one.
+* A core drops an unsent notice for ``F`` when a shootdown of ``F`` arrives, and a TLB entry that a shootdown removes
+  gives no notice.
 * A core handles responses and shootdowns in the order of the cycles in which they arrive. A response naming a frame
   always arrives at least one cycle before any shootdown naming that frame.
 * A notice is older than a response naming its frame if the miss carrying it was first presented (valid high) no
@@ -281,9 +284,11 @@ offset    name            domain  access  fields
 0x120     INV_VPN_LO      core    RW      VPN bits 31:0 of the next command
 0x124     INV_VPN_HI      core    RW      bits 3:0: VPN bits 35:32; bits 10:8: slot
 0x128     INV_COMMAND     core    WO      1: invalidate ``{slot, vpn}``; 2: invalidate every entry;
-                                          3: evict frame EVICT_FRAME; 4: release the lock of ``{slot, vpn}``
-0x12C     COMMAND_STATUS  core    RO      bit 0: evict-page busy; bit 1: the last evicted frame held no page
-0x130     EVICT_FRAME     core    RW      bits 19:0: frame for command 3
+                                          3: lock the PTE of ``{slot, vpn}``; 4: release that lock
+0x12C     COMMAND_STATUS  core    RO      bit 0: PTE lock busy; bit 1: the locked PTE named no frame; bit 2: PTE
+                                          lock held
+0x130     LOCK_PTE_LO     core    RW      word address bits 31:0 of the leaf PTE for command 3
+0x134     LOCK_PTE_HI     core    RW      bits 12:0: word address bits 44:32
 0x140+8s  ROOT_LO[s]      core    RW      root table PPN bits 31:0 of slot ``s`` (reset 0)
 0x144+8s  ROOT_HI[s]      core    RW      bits 3:0: root table PPN bits 35:32; a write commits the root
 0x180     IRQ_STATUS      core    RW1C    bit 0: uncorrectable ECC error logged
@@ -307,16 +312,22 @@ since IRQ_STATUS was last cleared.
 Command registers:
 
 * A ROOT_HI write commits ``{ROOT_HI, ROOT_LO}`` as slot ``s``'s root. Every walk and miss-table entry of slot ``s``
-  is marked stale before the write completes, so a miss accepted after the write completes uses the new root.
+  is marked stale, and every PTE of slot ``s`` is removed from the PTE cache, before the write completes. A miss
+  accepted after the write completes therefore uses the new root.
 * INV_COMMAND 1 removes ``{slot, vpn}`` from the PTE cache and marks every walk and entry of that key stale before
-  the write completes. Command 2 does the same for every key. Command 4 does what command 1 does and also releases an
-  evict-page lock on the key.
-* INV_COMMAND 3 (evict page) evicts the frame that EVICT_FRAME holds when the command is written, which software
-  has read from the page's PTE. The page is
-  written back if dirty, its PTE gets ``VC=0`` and keeps ``PU=1``, and the PTE stays locked (misses on it wait) until
-  command 4 names the ``{slot, vpn}`` that the frame's reverse-map entry recorded at its fill. Software uses it before it changes the PTE of a cached page: command 3,
-  poll COMMAND_STATUS until not busy, change the PTE, then command 4. The write of command 3 completes at once.
-  Command 3 while busy is ignored. If the frame holds no page, the command only sets COMMAND_STATUS bit 1.
+  the write completes. Command 2 does the same for every key.
+* INV_COMMAND 3 locks the leaf PTE of ``{slot, vpn}``, whose word address software writes to LOCK_PTE beforehand.
+  The write completes at once and sets COMMAND_STATUS bit 0. The block waits until no fill or eviction holds a lock
+  on that PTE, takes the lock, removes the key from the PTE cache and reads the PTE. If the PTE has P and VC set, the
+  frame it names is evicted: its cores are shot down, the page is written back if dirty, and the PTE is written with
+  ``VC=0``, ``PU=1`` and the PPN. If VC is clear, the PTE is not written and bit 1 is set. Bit 0 then falls and bit 2
+  rises. From the lock to the release, misses on the key wait and no fill starts on the PTE.
+* INV_COMMAND 4 does what command 1 does, and also releases the PTE lock if its ``{slot, vpn}`` is the locked key.
+  Bit 2 falls before the write completes, and the waiting misses walk the PTE again.
+* Software changes a leaf PTE only under this lock, whether VC is set or not: command 3, poll COMMAND_STATUS until
+  bit 0 is clear, read the PTE, write the new PTE with PU and VC clear, then command 4. One PTE lock is held at a
+  time, and command 3 while bit 0 or bit 2 is set is ignored. A fill that started before the lock ends first, and
+  its frame is then evicted, so the mapping that software writes is never overwritten by the block.
 
 Water marks. Software keeps ``low < high < FRAME_COUNT`` and ``high`` at most 260 (the queue's depth). With a high
 mark at or above the frame count the evictor would keep evicting held frames.
@@ -365,6 +376,7 @@ response naming ``F`` to the same core
 INV_COMMAND or ROOT write during a walk    the walk is stale, fills nothing, and its misses are walked again
 of that key or slot                        after the write completes
 two walks that fill one PTE-cache set      both ways end correct, in either order
-evict-page command and misses to the page  misses wait until command 4
+PTE lock and misses to the page            misses wait until command 4, then walk the new PTE
+PTE lock and a fill of the same PTE        the lock waits for the fill, then evicts its frame
 credits on a full staging buffer           the stop never sends more beats than it holds credits
 =========================================  =================================================================
