@@ -17,11 +17,16 @@ The block relies on these rules of the system. A test that breaks one is not a t
 
 * A cacheable page has exactly one PTE, reachable from exactly one block. Software marks a page non-cacheable (NC)
   when more than one PTE maps it, in any slot or cluster, and when a process runs in more than one cluster. Before a
-  process moves to another cluster, software has its cached pages evicted (INV_COMMAND 3). One physical page
-  therefore never gets two frames, and a frame number is only ever used in the block that allocated it.
-* Software changes the PTE of a cached page (VC set) only through the evict-page sequence (INV_COMMAND 3, then the
-  change, then INV_COMMAND 4). A PTE with VC clear can be changed and is then invalidated with INV_COMMAND 1 for its key. This races with a fill
-  that starts at the same moment (design review PM-1, open).
+  process moves to another cluster, software locks and releases the PTE of each of its cached pages (INV_COMMAND 3
+  and 4), which evicts them. One physical page therefore never gets two frames, and a frame number is only ever used
+  in the block that allocated it.
+* Software changes a leaf PTE only under the PTE lock (INV_COMMAND 3, the change, INV_COMMAND 4), whether VC is set
+  or not. The lock is keyed by the PTE and waits for a fill in progress, so a PTE with VC clear cannot change under a
+  fill that has just read it (PM-1), and a frame that was evicted and refilled since software read the PTE is not
+  touched (PM-9).
+* A core sends at most one eviction notice on a miss and drops the others, and drops an unsent notice for a frame
+  when a shootdown of that frame arrives (PM-6, PM-8). The block voids a notice on its way when it takes that
+  core's acknowledgment of the frame or answers that core with the frame (PM-7).
 * The memory stop orders every later read or write of a page behind earlier writes to that page, in memory and in
   the cache.
 * The cores, the memory stop and the page-table path are reset with the block's core domain.
@@ -40,7 +45,7 @@ module          job                                                             
 ``dcc_alloc``   free-frame queue (SRAM ring and four-entry head), fill sequencer             8,000    4,538
 ``dcc_rmap``    reverse-map cache (two SRAM banks), residence and dirty bits in flip-flops,  (alloc)  16,247
                 residence-set and clear pipelines, entry fetch and writeback
-``dcc_evict``   hand sweep, eviction sequencer, evict-page command                           (alloc)  1,793
+``dcc_evict``   hand sweep, eviction sequencer, PTE-lock command                             (alloc)  1,793
 ``dcc_mover``   staging ring (four two-port SRAMs), SEC-DED decode and encode, credits,      12,000   7,076
                 poison flags, memory commands
 ``dcc_order``   lock table, drain check, shootdown engine                                    5,000    3,655
@@ -134,13 +139,17 @@ stage 5 channel, and the lock checks are made at stage 5. At the leaf:
 * otherwise: hand the entry to ``dcc_alloc`` with the leaf address and PTE, unless stale.
 
 A stale walk answers nothing and fills nothing: its entry replays. A walk becomes stale when an INV_COMMAND or root
-write matches its key or slot, or when a lock is taken on its leaf PTE address. The lock match compares address bits
-19:0 only, since a false match costs no more than a replay.
+write matches its key or slot, when a lock is taken on its leaf PTE address, or when its leaf read is issued while
+the lock table holds that address. The last case covers a leaf read issued after a lock's broadcast and before its
+PU write: the read returns the old PTE unmarked, and by the time it answers the lock can be gone and the frame
+free (PM-2). The lock match compares address bits 19:0 only, since a false match costs no more than a replay.
 
 Lookups wait while an INV_COMMAND 1 or 2 is open. INV_COMMAND 1 invalidates the key's way like an eviction's update,
 in the stage 3 to 5 slot of a fill, and INV_COMMAND 2 repeats the tag sweep that follows reset. ``inv_done`` is
-raised when the miss table and the walker have marked their entries and the PTE cache has been updated: two cycles
-after a root write, and after the PTE-cache update for the two commands.
+raised when the miss table and the walker have marked their entries and the PTE cache has been updated. A root write
+runs the same sweep as INV_COMMAND 2, but invalidates only the ways of its slot, and ``inv_done`` follows the sweep, so
+the AHB write completes after it (about 520 cycles). Without the sweep the slot's next process would hit ways that
+its predecessor filled (PM-3).
 
 An eviction's PTE-cache update ignores the slot. In the VPN's set it invalidates each way whose VPN matches and whose
 stored PTE has VC set and names the evicted frame. Matching by ``{slot, vpn}`` would let a slot reused by another
@@ -158,7 +167,13 @@ PTE address ``a``:
 4. ask ``dcc_mover`` to fill ``P`` into ``F``, and wait until its last beat has been sent;
 5. install ``F``'s reverse-map entry ``{P, a, slot, vpn}`` with no residence bits and clean;
 6. write the final PTE (VC, frame ``F``, PU clear), and wait for the response;
-7. fill the PTE cache with the final PTE, unlock, and answer entry ``e`` with ``F``.
+7. fill the PTE cache with the final PTE unless entry ``e`` was marked stale since step 2, unlock, and answer entry
+   ``e`` with ``F``.
+
+The walk that hands an entry to the allocator fills nothing, and the fill of step 7 comes after the final PTE write
+and before the unlock. A fill queued by the walk would otherwise land after the unlock with the PTE as read, over a
+way that already holds the final PTE (PM-5). A stale entry's waiters asked before the marking and still get ``F``,
+but its PTE may belong to another process by then, so it is not cached (PM-4).
 
 A page-table error in step 3 answers the entry with a fault, returns ``F`` to the free queue and unlocks. An error in
 step 6 answers with a fault and unlocks, but leaves ``F`` installed: the evictor later takes it back and rewrites the
@@ -271,11 +286,21 @@ at the shared page-table client, reverse-map update, free-queue push and unlock.
 five cycles, because a lookup that hits the reverse-map cache answers in the cycle after its tag check and the next
 lookup follows at once.
 
-The evict-page command (INV_COMMAND 3) runs the same steps on EVICT_FRAME, with PU left set in step 6 and the lock
-kept until INV_COMMAND 4 names the page's ``{slot, vpn}``. The command runs whether or not ``CONTROL.ENABLE`` is set,
-between two frames of the sweep, once the back end is free. At step 7 the evictor unlocks with
-``evict_unlock_keep``: the lock entry then drops its frame (the frame is free again) and keeps its PTE address and key
-until the release.
+The PTE-lock command (INV_COMMAND 3) names a PTE by its key ``{slot, vpn}`` and word address ``a`` (LOCK_PTE). The
+evictor runs it between two frames of the sweep, once the back end is free, whether or not ``CONTROL.ENABLE`` is set:
+
+1. lock ``{a, slot, vpn}`` with no frame; the request waits while ``a`` is locked by a fill or an eviction, and the
+   lock marks walks of ``a`` stale;
+2. remove the key from the PTE cache and mark its entries stale, as INV_COMMAND 1 does;
+3. read the PTE;
+4. if P and VC are set and NC is clear, evict the frame ``F`` that the PTE names by steps 2 to 7 above, with ``F``
+   added to the held lock, PU left set in step 6, and ``F`` dropped from the lock at step 7 (the frame is free
+   again); otherwise set the no-frame flag;
+5. drop the busy flag. The lock is kept until INV_COMMAND 4 names the key.
+
+The command keys the lock by the PTE and not by a frame, because software reads the frame before the command arrives.
+In between the frame can be evicted and refilled with another page (PM-9), or a fill can start on a PTE that software
+read with VC clear (PM-1). Waiting for the PTE's lock lets such a fill complete, and step 4 then evicts its frame.
 
 A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on. The
 page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5
@@ -299,9 +324,10 @@ ECC_LOG with ``IRQ_STATUS`` set.
 Ordering unit
 -------------
 
-The lock table holds eight entries ``{frame, PTE address, slot, vpn, owner}``. It answers three queries in the same
-cycle: is a frame locked (stage 5 and walk answers naming a frame), is a PTE address locked (walk responses), and is
-a key locked by an evict-page command (matched by INV_COMMAND 4). Each new lock is broadcast for one cycle
+The lock table holds eight entries ``{frame, frame valid, PTE address, slot, vpn, owner}``. A fill holds at most four,
+the evictor two and the PTE-lock command one. It answers four queries in the same cycle: is a frame locked (stage 5
+and walk answers naming a frame), is a PTE address locked (walk responses, and leaf reads at issue), is a PTE
+address locked for a new lock request, and is a key held by the PTE-lock command (matched by INV_COMMAND 4). Each new lock is broadcast for one cycle
 ``{frame, address}``, in the first cycle in which the queries see it. The drain check ORs the busy signals of the
 walker, the miss table and the residence pipeline for the draining frame into a register, and the drain ends after two
 quiet samples in a row, so a one-cycle gap where an answer passes from one unit to the next is not taken as quiet.
@@ -530,9 +556,10 @@ More signals of ``dcc_order``:
 =======================================  =========  =========================================================
 signal                                   from       meaning
 =======================================  =========  =========================================================
-``evict_unlock_keep``                    evict      with ``evict_unlock_valid``: evict-page, keep the address
-                                                    and key locked until ``release_valid`` names the key
-``release_valid``, ``release_slot``,     regs       INV_COMMAND 4: frees the kept lock of that key
+``evict_unlock_keep``                    evict      with ``evict_unlock_valid``: PTE lock, drop the frame and
+                                                    keep the address and key locked until ``release_valid``
+                                                    names the key
+``release_valid``, ``release_slot``,     regs       INV_COMMAND 4: frees the PTE lock of that key
 ``release_vpn``
 ``drain_valid``, ``drain_done``          evict      one-cycle pulses; the drain frame is the frame of the
                                                     evictor's last lock, held on ``drain_frame``. The miss
@@ -558,12 +585,14 @@ signal                                      dir         meaning
 ``rmap_base`` (45), ``water_low``,                      WATER_MARKS
 ``water_high`` (9 each)
 ``root_ppn`` (8 x 36)                       out         committed roots, slot ``s`` in bits ``36s +: 36``
-``inv_slot``, ``inv_vpn``,                  out         the key of INV_VPN_LO/HI, for commands 1 and 4
+``inv_slot``, ``inv_vpn``,                  out         the key of INV_VPN_LO/HI, for commands 1, 3 and 4
 ``release_slot``, ``release_vpn``
 ``release_valid``                           out         INV_COMMAND 4, in the cycle of its ``inv_key_valid``
-``evict_page_valid``, ``evict_page_frame``  out         INV_COMMAND 3 (not sent while busy)
-``evict_page_busy``                         in (evict)  high from the cycle after ``evict_page_valid`` to the end
-``evict_page_empty``                        in (evict)  level: the last commanded frame held no page
+``pte_lock_valid``, ``pte_lock_addr`` (45)  out         INV_COMMAND 3 with LOCK_PTE (not sent while busy or held)
+``pte_lock_busy``                           in (evict)  high from the cycle after ``pte_lock_valid`` until the
+                                                        lock is taken and any eviction is done
+``pte_lock_empty``                          in (evict)  level: the locked PTE named no frame
+``pte_lock_held``                           in (order)  the PTE lock is held, until ``release_valid`` frees it
 ``walker_init_done``, ``rmap_init_done``    in          tag memories cleared; INIT_STATUS is their AND
 ``event_hit``, ``event_walk``,              in          one-cycle pulses, one count each
 ``event_fill``, ``event_writeback``,
