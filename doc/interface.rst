@@ -58,7 +58,7 @@ The block writes a leaf PTE only while it holds that PTE's lock, and only in the
 
 * ``{PU=1}`` added to the entry as read (start of a fill or an eviction);
 * fill complete: ``VC=1``, ``PU=0``, bits 47:12 = ``{16'b0, frame}``;
-* eviction complete: ``VC=0``, ``PU=0`` (or ``PU=1`` under a PTE lock), bits 47:12 = PPN.
+* eviction complete: ``VC=0``, ``PU=0``, bits 47:12 = PPN.
 
 Every other bit is written back as it was read.
 
@@ -144,7 +144,9 @@ can get a later mapping.
 
 Hit latency. A lone miss whose PTE is in the PTE cache and whose page is cached is answered 7 cycles after the
 request transfer (``miss_rsp_valid`` high in the 7th rising edge after the handshake edge), and never later than 8 with
-no other traffic. With all eight ports presenting such misses every cycle, the block answers one miss every cycle.
+no other traffic. With all eight ports presenting such misses every cycle, the block answers one miss every cycle,
+as long as the frames answered hit the reverse-map cache. Frames that share a reverse-map entry (frame numbers equal in
+bits 8:0 and different above) each cost a replacement over the page-table port when they are answered in turn.
 
 Shootdowns
 ----------
@@ -158,7 +160,8 @@ signal            dir  width  meaning
 ================  ===  =====  ======================================================================
 
 One shootdown is in flight at a time. It is sent to exactly the cores whose residence bit for the frame is set, in
-one cycle, and it completes when each of them has acknowledged. A core acknowledges only after it has handled every
+one cycle, and it completes when each of them has acknowledged. An acknowledgment counts from the cycle after the
+``sd_req_valid`` pulse; one in the same cycle as the pulse is ignored. A core acknowledges only after it has handled every
 response that arrived before the shootdown. The block sends no response naming the frame between the shootdown and
 the frame's next fill. An acknowledgment with no shootdown outstanding for that core is ignored.
 
@@ -258,7 +261,8 @@ signal            dir  width  meaning
 
 The port is an AHB-Lite slave on ``fab_clk``. An access is one NONSEQ or SEQ transfer with ``ahb_sel`` and
 ``ahb_ready`` high. A fabric-domain register answers with no wait state. A core-domain register access crosses to
-``core_clk`` and inserts wait states until the core side has acted (typically 8 to 12 ``fab_clk`` cycles). An access with
+``core_clk`` and inserts wait states until the core side has acted (typically 8 to 12 ``fab_clk`` cycles, and about 270
+for a ROOT_HI write or INV_COMMAND 2, which sweep the PTE cache in 520 ``core_clk`` cycles). An access with
 ``ahb_size`` other than 2, to an unmapped offset, or to a core-domain register while the core domain is in reset gets
 the two-cycle ERROR response and changes nothing. After a core-domain reset ends, core registers answer ERROR
 until STATUS bit 0 is set, up to three ``fab_clk`` cycles later.
@@ -286,7 +290,7 @@ offset    name            domain  access  fields
 0x128     INV_COMMAND     core    WO      1: invalidate ``{slot, vpn}``; 2: invalidate every entry;
                                           3: lock the PTE of ``{slot, vpn}``; 4: release that lock
 0x12C     COMMAND_STATUS  core    RO      bit 0: PTE lock busy; bit 1: the locked PTE named no frame; bit 2: PTE
-                                          lock held
+                                          lock held; bit 3: page-table error in the command
 0x130     LOCK_PTE_LO     core    RW      word address bits 31:0 of the leaf PTE for command 3
 0x134     LOCK_PTE_HI     core    RW      bits 12:0: word address bits 44:32
 0x140+8s  ROOT_LO[s]      core    RW      root table PPN bits 31:0 of slot ``s`` (reset 0)
@@ -317,19 +321,29 @@ Command registers:
 * INV_COMMAND 1 removes ``{slot, vpn}`` from the PTE cache and marks every walk and entry of that key stale before
   the write completes. Command 2 does the same for every key.
 * INV_COMMAND 3 locks the leaf PTE of ``{slot, vpn}``, whose word address software writes to LOCK_PTE beforehand.
-  The write completes at once and sets COMMAND_STATUS bit 0. The block waits until no fill or eviction holds a lock
-  on that PTE, takes the lock, removes the key from the PTE cache and reads the PTE. If the PTE has P and VC set, the
-  frame it names is evicted: its cores are shot down, the page is written back if dirty, and the PTE is written with
-  ``VC=0``, ``PU=1`` and the PPN. If VC is clear, the PTE is not written and bit 1 is set. Bit 0 then falls and bit 2
-  rises. From the lock to the release, misses on the key wait and no fill starts on the PTE.
+  The block takes the key and the address in the cycle of the write. It first does what command 1 does, and the
+  write completes after that, with COMMAND_STATUS bit 0 set. The block then waits until no fill or eviction holds a
+  lock on that PTE, takes the lock (bit 2 rises) and reads the PTE. If the PTE has P and VC set and NC clear, the
+  frame it names is evicted: its cores are shot down, the page is written back if dirty, and the PTE is written
+  with ``VC=0``, ``PU=0`` and the PPN. Otherwise the PTE is not written and bit 1 is set. Bit 0 then falls. From the
+  lock to the release, misses on the PTE wait and no fill starts on it.
 * INV_COMMAND 4 does what command 1 does, and also releases the PTE lock if its ``{slot, vpn}`` is the locked key.
-  Bit 2 falls before the write completes, and the waiting misses walk the PTE again.
+  Bit 2 falls before the write completes, and the waiting misses walk the PTE again. Command 4 while bit 0 is set
+  does only what command 1 does.
+* COMMAND_STATUS bit 1 and bit 3 are cleared by the next command 3. Bit 3 is set when a page-table error (on the
+  PTE read or on a write of the eviction) ends the command. The lock is then kept, the PTE is left as the error left
+  it, and software must release the lock with command 4 without changing the PTE.
 * Software changes a leaf PTE only under this lock, whether VC is set or not: command 3, poll COMMAND_STATUS until
-  bit 0 is clear, read the PTE, write the new PTE with PU and VC clear, then command 4. One PTE lock is held at a
-  time, and command 3 while bit 0 or bit 2 is set is ignored. A fill that started before the lock ends first, and
-  its frame is then evicted, so the mapping that software writes is never overwritten by the block.
+  bit 0 is clear, check bit 3, read the PTE, write the new PTE with PU and VC clear, then command 4. One PTE lock is
+  held at a time, and command 3 while bit 0 or bit 2 is set is ignored. INV_VPN and LOCK_PTE can be written again
+  once command 3 has completed. A fill that started before the lock ends first, and its frame is then evicted, so
+  the block never overwrites the mapping that software writes. A fill that read the PTE before the lock but had not
+  yet locked it gives up and walks again after the release.
+* A page-table error on a PTE write of a fill or an eviction can leave PU set in that PTE. Misses on it then wait
+  until the frame is evicted, or until software rewrites the PTE under the PTE lock.
 
-Water marks. Software keeps ``low < high < FRAME_COUNT`` and ``high`` at most 260 (the queue's depth). With a high
+Water marks. Software keeps ``low < high < FRAME_COUNT`` and ``high`` at most 256, which leaves room in the 260-deep
+queue for the frames that failed fills return. With a high
 mark at or above the frame count the evictor would keep evicting held frames.
 
 Interrupt. ``fab_irq`` is ``IRQ_STATUS[0] & IRQ_ENABLE[0]``, carried to ``fab_clk`` by a synchronizer, so it follows
@@ -356,6 +370,11 @@ reset              ``IRQ_ENABLE`` clears. An access to a core register that was 
                    side finishes or drops it by itself. The core domain goes on serving misses. An access in the
                    first fabric cycle after the reset ends is taken normally.
 =================  ================================================================================================
+
+A core-domain reset writes nothing back. PTEs that name frames, PU bits of fills and evictions in progress,
+reverse-map entries held only in the block and the pages in dirty frames are left as they are. After a reset in
+traffic, software rewrites every leaf PTE that has VC or PU set to its page's PPN with VC and PU clear, and clears
+the reverse-map region, before it sets ``CONTROL.ENABLE``. The data in dirty frames is lost.
 
 Ordering cases
 --------------

@@ -20,6 +20,9 @@ The block relies on these rules of the system. A test that breaks one is not a t
   process moves to another cluster, software locks and releases the PTE of each of its cached pages (INV_COMMAND 3
   and 4), which evicts them. One physical page therefore never gets two frames, and a frame number is only ever used
   in the block that allocated it.
+* A cacheable PTE is reachable from exactly one key ``{slot, vpn}``, so two slots never share a table that holds
+  cacheable PTEs. A PTE reachable from several keys is NC, and after changing it software invalidates each of its
+  keys (INV_COMMAND 1, or 2). Otherwise two walks of one PTE under two keys could start two fills of one page.
 * Software changes a leaf PTE only under the PTE lock (INV_COMMAND 3, the change, INV_COMMAND 4), whether VC is set
   or not. The lock is keyed by the PTE and waits for a fill in progress, so a PTE with VC clear cannot change under a
   fill that has just read it (PM-1), and a frame that was evicted and refilled since software read the PTE is not
@@ -142,7 +145,13 @@ A stale walk answers nothing and fills nothing: its entry replays. A walk become
 write matches its key or slot, when a lock is taken on its leaf PTE address, or when its leaf read is issued while
 the lock table holds that address. The last case covers a leaf read issued after a lock's broadcast and before its
 PU write: the read returns the old PTE unmarked, and by the time it answers the lock can be gone and the frame
-free (PM-2). The lock match compares address bits 19:0 only, since a false match costs no more than a replay.
+free (PM-2). The broadcast of a new lock marks walks on a match of address bits 19:0 only, since a false match
+costs no more than a replay. The lock table's own address queries compare all 45 bits, because a walk that waits on
+a lock held by software would otherwise wait on an unrelated PTE until the release, and the core that must send the
+release can be the one that waits.
+
+A walk end that needs a frame while no fill slot is free is replayed, and the replay waits for ``unlock_valid``. The
+walk end must not hold stage 5, because the fills that would free a slot need stages 3 to 5 for their PTE-cache fill.
 
 Lookups wait while an INV_COMMAND 1 or 2 is open. INV_COMMAND 1 invalidates the key's way like an eviction's update,
 in the stage 3 to 5 slot of a fill, and INV_COMMAND 2 repeats the tag sweep that follows reset. ``inv_done`` is
@@ -162,18 +171,23 @@ Allocation
 PTE address ``a``:
 
 1. take frame ``F`` from the head of the free queue (it waits while the queue is empty or ``CONTROL.ENABLE`` is clear);
-2. lock ``{F, a}`` in ``dcc_order``; the lock marks walks with leaf address ``a`` stale;
+2. lock ``{F, a}`` in ``dcc_order``; the request waits while ``F`` or ``a`` is locked, and the lock marks walks with
+   leaf address ``a`` stale. If entry ``e`` was marked stale, or a lock on ``a`` was broadcast, since the walk handed
+   it over, the fill gives up: it unlocks, returns ``F`` to the free queue and replays the entry;
 3. write the PTE with PU added, and wait for the response;
 4. ask ``dcc_mover`` to fill ``P`` into ``F``, and wait until its last beat has been sent;
 5. install ``F``'s reverse-map entry ``{P, a, slot, vpn}`` with no residence bits and clean;
 6. write the final PTE (VC, frame ``F``, PU clear), and wait for the response;
-7. fill the PTE cache with the final PTE unless entry ``e`` was marked stale since step 2, unlock, and answer entry
-   ``e`` with ``F``.
+7. fill the PTE cache with the final PTE unless entry ``e`` is stale in the cycle of the fill's tag write, unlock,
+   and answer entry ``e`` with ``F``.
 
 The walk that hands an entry to the allocator fills nothing, and the fill of step 7 comes after the final PTE write
 and before the unlock. A fill queued by the walk would otherwise land after the unlock with the PTE as read, over a
 way that already holds the final PTE (PM-5). A stale entry's waiters asked before the marking and still get ``F``,
-but its PTE may belong to another process by then, so it is not cached (PM-4).
+but its PTE may belong to another process by then, so it is not cached (PM-4). The check is made when the tag word is
+written, because a root write's sweep can pass the set while the fill waits behind it. Step 2's check closes the gap
+between the walk's leaf read and the fill's lock, in which the PTE lock or a second walk of the same PTE could
+otherwise act on a PTE that the fill then writes back as it read it.
 
 A page-table error in step 3 answers the entry with a fault, returns ``F`` to the free queue and unlocks. An error in
 step 6 answers with a fault and unlocks, but leaves ``F`` installed: the evictor later takes it back and rewrites the
@@ -261,7 +275,7 @@ it reads the reverse-map entry:
 * valid with no residence bit: evicted;
 * valid with residence bits: skipped. If a full sweep evicts nothing, the next valid frame after the hand is evicted
   with shootdowns. If that forced sweep finds no valid frame either (every frame is queued), the hand stops until the
-  queue level falls below its value at that moment.
+  queue level falls below its value at that moment, or until a fill installs a frame.
 
 An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 
@@ -271,7 +285,8 @@ An eviction of frame ``F`` (page ``P``, leaf address ``a``):
    queue or pipeline;
 3. read ``F``'s residence and dirty bits; if any residence bit is set, send one shootdown to those cores and wait for
    every acknowledgment;
-4. read the PTE, write it with PU added;
+4. read the PTE; if it has VC set and names ``F``, or has PU set and VC clear with PPN ``P`` (a fill whose final
+   write failed), write it with PU added, and otherwise skip steps 4 to 6 and only free the frame;
 5. if dirty, ask ``dcc_mover`` to write ``F`` back to ``P`` and wait until its last beat has been sent;
 6. write the final PTE (VC clear, PPN ``P``, PU clear);
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
@@ -286,25 +301,27 @@ at the shared page-table client, reverse-map update, free-queue push and unlock.
 five cycles, because a lookup that hits the reverse-map cache answers in the cycle after its tag check and the next
 lookup follows at once.
 
-The PTE-lock command (INV_COMMAND 3) names a PTE by its key ``{slot, vpn}`` and word address ``a`` (LOCK_PTE). The
-evictor runs it between two frames of the sweep, once the back end is free, whether or not ``CONTROL.ENABLE`` is set:
+The PTE-lock command (INV_COMMAND 3) names a PTE by its key ``{slot, vpn}`` and word address ``a`` (LOCK_PTE).
+``dcc_regs`` first invalidates the key as INV_COMMAND 1 does, and completes the write. The evictor then runs the
+command between two frames of the sweep, once the back end is free, whether or not ``CONTROL.ENABLE`` is set:
 
 1. lock ``{a, slot, vpn}`` with no frame; the request waits while ``a`` is locked by a fill or an eviction, and the
    lock marks walks of ``a`` stale;
-2. remove the key from the PTE cache and mark its entries stale, as INV_COMMAND 1 does;
-3. read the PTE;
-4. if P and VC are set and NC is clear, evict the frame ``F`` that the PTE names by steps 2 to 7 above, with ``F``
-   added to the held lock, PU left set in step 6, and ``F`` dropped from the lock at step 7 (the frame is free
-   again); otherwise set the no-frame flag;
-5. drop the busy flag. The lock is kept until INV_COMMAND 4 names the key.
+2. read the PTE;
+3. if P and VC are set and NC is clear, evict the frame ``F`` that the PTE names by steps 1 to 7 above, with a lock
+   ``{F, a}`` of its own that passes the command's lock on ``a``. At step 7 the frame is marked invalid in the
+   reverse map and not pushed, so the hand pushes it when it passes. Otherwise set the no-frame flag;
+4. drop the busy flag. The lock is kept until INV_COMMAND 4 names the key.
 
 The command keys the lock by the PTE and not by a frame, because software reads the frame before the command arrives.
 In between the frame can be evicted and refilled with another page (PM-9), or a fill can start on a PTE that software
-read with VC clear (PM-1). Waiting for the PTE's lock lets such a fill complete, and step 4 then evicts its frame.
+read with VC clear (PM-1). Waiting for the PTE's lock lets such a fill complete, and step 3 then evicts its frame. The
+frame is not pushed because commands come at any rate, and pushes beyond the high water mark would fill the queue
+and stop the push. A page-table error in steps 2 or 3 sets the error flag and keeps the lock.
 
 A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on. The
 page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5
-for the evict-page command.
+for the PTE-lock command.
 
 Page mover
 ----------
@@ -324,8 +341,8 @@ ECC_LOG with ``IRQ_STATUS`` set.
 Ordering unit
 -------------
 
-The lock table holds eight entries ``{frame, frame valid, PTE address, slot, vpn, owner}``. A fill holds at most four,
-the evictor two and the PTE-lock command one. It answers four queries in the same cycle: is a frame locked (stage 5
+The lock table holds eight entries ``{frame, frame valid, PTE address, slot, vpn, owner}``. Fills hold at most four,
+the evictor two (the command's eviction among them) and the PTE-lock command one. It answers four queries in the same cycle: is a frame locked (stage 5
 and walk answers naming a frame), is a PTE address locked (walk responses, and leaf reads at issue), is a PTE
 address locked for a new lock request, and is a key held by the PTE-lock command (matched by INV_COMMAND 4). Each new lock is broadcast for one cycle
 ``{frame, address}``, in the first cycle in which the queries see it. The drain check ORs the busy signals of the
@@ -556,9 +573,8 @@ More signals of ``dcc_order``:
 =======================================  =========  =========================================================
 signal                                   from       meaning
 =======================================  =========  =========================================================
-``evict_unlock_keep``                    evict      with ``evict_unlock_valid``: PTE lock, drop the frame and
-                                                    keep the address and key locked until ``release_valid``
-                                                    names the key
+``command_lock_valid/ready``             evict      the PTE-lock command's lock ``{address, slot, vpn}`` with
+                                                    no frame; waits while the address is locked
 ``release_valid``, ``release_slot``,     regs       INV_COMMAND 4: frees the PTE lock of that key
 ``release_vpn``
 ``drain_valid``, ``drain_done``          evict      one-cycle pulses; the drain frame is the frame of the
@@ -592,6 +608,7 @@ signal                                      dir         meaning
 ``pte_lock_busy``                           in (evict)  high from the cycle after ``pte_lock_valid`` until the
                                                         lock is taken and any eviction is done
 ``pte_lock_empty``                          in (evict)  level: the locked PTE named no frame
+``pte_lock_error``                          in (evict)  level: a page-table error ended the command
 ``pte_lock_held``                           in (order)  the PTE lock is held, until ``release_valid`` frees it
 ``walker_init_done``, ``rmap_init_done``    in          tag memories cleared; INIT_STATUS is their AND
 ``event_hit``, ``event_walk``,              in          one-cycle pulses, one count each
