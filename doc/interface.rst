@@ -326,14 +326,17 @@ Command registers:
   lock on that PTE, takes the lock (bit 2 rises) and reads the PTE. If the PTE has P and VC set and NC clear, the
   frame it names is evicted: its cores are shot down, the page is written back if dirty, and the PTE is written
   with ``VC=0``, ``PU=0`` and the PPN. Otherwise the PTE is not written and bit 1 is set. Bit 0 then falls. From the
-  lock to the release, misses on the PTE wait and no fill starts on it.
+  lock to the release, misses on the PTE wait and no fill starts on it. The command runs whether or not
+  ``CONTROL.ENABLE`` is set.
 * INV_COMMAND 4 does what command 1 does, and also releases the PTE lock if its ``{slot, vpn}`` is the locked key.
   Bit 2 falls before the write completes, and the waiting misses walk the PTE again. Command 4 while bit 0 is set
   does only what command 1 does.
 * COMMAND_STATUS bit 1 and bit 3 are cleared by the next command 3. Bit 3 is set when a page-table error (on the
   PTE read or on a write of the eviction) ends the command. The lock is then kept, the PTE is left as the error left
   it, and software must release the lock with command 4 without changing the PTE.
-* Software changes a leaf PTE only under this lock, whether VC is set or not: command 3, poll COMMAND_STATUS until
+* Software changes a cacheable leaf PTE (NC clear before or after the change) only under this lock, whether VC is
+  set or not. An NC PTE that stays NC can be written directly and then invalidated with command 1 for each of its
+  keys. The sequence under the lock is: command 3, poll COMMAND_STATUS until
   bit 0 is clear, check bit 3, read the PTE, write the new PTE with PU and VC clear, then command 4. One PTE lock is
   held at a time, and command 3 while bit 0 or bit 2 is set is ignored. INV_VPN and LOCK_PTE can be written again
   once command 3 has completed. A fill that started before the lock ends first, and its frame is then evicted, so

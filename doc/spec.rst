@@ -23,8 +23,8 @@ The block relies on these rules of the system. A test that breaks one is not a t
 * A cacheable PTE is reachable from exactly one key ``{slot, vpn}``, so two slots never share a table that holds
   cacheable PTEs. A PTE reachable from several keys is NC, and after changing it software invalidates each of its
   keys (INV_COMMAND 1, or 2). Otherwise two walks of one PTE under two keys could start two fills of one page.
-* Software changes a leaf PTE only under the PTE lock (INV_COMMAND 3, the change, INV_COMMAND 4), whether VC is set
-  or not. The lock is keyed by the PTE and waits for a fill in progress, so a PTE with VC clear cannot change under a
+* Software changes a cacheable leaf PTE only under the PTE lock (INV_COMMAND 3, the change, INV_COMMAND 4), whether
+  VC is set or not. An NC PTE that stays NC is written directly and invalidated with INV_COMMAND 1. The lock is keyed by the PTE and waits for a fill in progress, so a PTE with VC clear cannot change under a
   fill that has just read it (PM-1), and a frame that was evicted and refilled since software read the PTE is not
   touched (PM-9).
 * A core sends at most one eviction notice on a miss and drops the others, and drops an unsent notice for a frame
