@@ -4,6 +4,7 @@ import argparse
 import gzip
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
@@ -181,8 +182,13 @@ def main():
         report.write(f"excluded by the flow: {len(flow_excluded)}\n")
         report.write(f"usable in the flow: {len(usable)}\n")
         report.write(f"synthesis set ({VTS[args.synth_vt]}, {args.synth_corner}): {len(synthesis)}\n\n")
-        families = sorted({CELL_NAME.match(name).group(1) for name, _ in removed})
-        report.write("removed families: " + " ".join(families) + "\n\n")
+        report.write("rule: every kit cell with LEF in the three Vt flavours and Liberty at SS, TT and FF is approved,\n"
+                     "except logic cells below x1 drive; fillers, decaps and taps are kept whatever their size\n\n")
+        by_family = Counter(DRIVE.match(CELL_NAME.match(name).group(1)).group(1) for name, _ in removed)
+        report.write(f"removed by family ({len(by_family)} families, {len(removed)} cells):\n")
+        for family, count in sorted(by_family.items()):
+            report.write(f"  {family:<12} {count}\n")
+        report.write("\n")
         for name, reason in removed + flow_excluded:
             report.write(f"{name}\t{reason}\n")
     print(f"cells.py: {len(approved)} approved, {len(removed)} removed, {len(usable)} usable, "
