@@ -4,7 +4,7 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 $(STAMPS)/cts: $(OUT)/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/cts.tcl flow/ports.tcl $(BACKEND_COMMON))
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(call openroad_stage,cts))
 

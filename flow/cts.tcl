@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/ports.tcl
 load_design $out/place.odb
 
 set block [ord::get_db_block]
@@ -224,21 +225,7 @@ set port_window 40.0                                  ;# ps at SS
 set port_leaf_buffer BUFx4_ASAP7_75t_L
 set port_buffer_delay 35.0                            ;# ps at SS, first guess of the leaf buffer's stage
 
-set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
-set port_flops {}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_name $port]
-  if {$name in $clock_ports || $name in $async_inputs || [string match scan_* $name]} continue
-  foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells] {
-    dict set port_flops [get_full_name $cell] 1
-  }
-}
-foreach port [get_ports -filter "direction == output"] {
-  if {[string match scan_* [get_name $port]]} continue
-  foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
-    dict set port_flops [get_full_name $cell] 1
-  }
-}
+set port_flops [port_registers]
 
 # Port registers outside the window, by leaf net; those behind a clock gate stay where they are.
 proc late_port_leaves {} {
