@@ -145,6 +145,44 @@ check-tests: $(OUT)/place.odb $(CELLS)/dont_use.txt
 	$(FLOW_ENV) CASE=supply CASE_ODB=$(OUT)/pdn.odb SDC=$(SDC) \
 	  $(OPENROAD) -no_init -exit tests/cases/flow_checks.tcl > $(CASES)/supply.log 2>&1; test $$? -eq 1
 	grep -q "supply pins are not on their net" $(CASES)/supply.log
+	$(FLOW_ENV) CASE=drivers CASE_ODB=$(OUT)/pdn.odb SDC=$(SDC) \
+	  $(OPENROAD) -no_init -exit tests/cases/flow_checks.tcl > $(CASES)/drivers.log 2>&1; test $$? -eq 1
+	grep -q "the constraints still set a driving cell: set_driving_cell" $(CASES)/drivers.log
+	head -c 1000 $(OUT)/place.odb > $(CASES)/cells_truncated.odb
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS)/approved.txt --odb $(CASES)/cells_truncated.odb; test $$? -eq 2
+	$(PYTHON) scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --netlist tests/cases/abstract_bad.v \
+	  > $(CASES)/abstract_bad.txt; test $$? -eq 1
+	grep -q "^FAIL pin edges and layers: .*miss_req_valid\[0\] on \['south'\], wanted west" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL pin edges and layers: .*mem_cmd_valid on M5, wanted M4" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL no pin on the keep-out's edges: 1 \['pt_req_valid'\]" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL every netlist port is a pin: .*\['fab_irq'\]" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL supply pin VSS" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL obstruction M6: 0 rectangles" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL obstruction M7" $(CASES)/abstract_bad.txt
+	grep -q "^FAIL keep-out open on M2" $(CASES)/abstract_bad.txt
+	head -c 600 tests/cases/abstract_bad.lef > $(CASES)/abstract_truncated.lef
+	$(PYTHON) scripts/check_abstract.py --lef $(CASES)/abstract_truncated.lef; test $$? -eq 2
+	rm -rf $(CASES)/handoff_bad && mkdir -p $(CASES)/handoff_bad/reports
+	$(PYTHON) scripts/port_timing.py --handoff $(CASES)/handoff_bad --run bad 2> $(CASES)/port_timing_missing.txt; test $$? -eq 2
+	grep -q "cannot run: missing .*dcc_SS.lib" $(CASES)/port_timing_missing.txt
+	printf 'library (dcc_SS) {\n  cell ("dcc") {\n    pin("core_clk") {\n      direction input;\n    }\n  }\n}\n' \
+	  > $(CASES)/handoff_bad/dcc_SS.lib
+	$(PYTHON) scripts/port_timing.py --handoff $(CASES)/handoff_bad --run bad 2> $(CASES)/port_timing_bad.txt; test $$? -eq 2
+	grep -q "line 4 is not understood: direction input;" $(CASES)/port_timing_bad.txt
+	printf 'corner SS\nclock core_clk registers 10 min 300.0 mean 350.0 max 400.0\nend\n' \
+	  > $(CASES)/handoff_bad/reports/clocks_SS.txt
+	$(PYTHON) scripts/clock_table.py --handoff $(CASES)/handoff_bad --run bad 2> $(CASES)/clock_table_bad.txt; test $$? -eq 2
+	grep -q "line 2 is not understood: clock core_clk registers 10" $(CASES)/clock_table_bad.txt
+	rm -rf $(CASES)/handoff && mkdir -p $(CASES)/handoff
+	ln -sf $(abspath $(OUT)/place.odb) $(CASES)/final.odb
+	$(FLOW_ENV) OUT=$(CASES) CORNER=SS VIEW=timing $(OPENROAD) -no_init -exit flow/views.tcl > $(CASES)/timing_missing.log 2>&1; \
+	  test $$? -ne 0
+	grep -q "dcc.spef" $(CASES)/timing_missing.log
+	echo "*SPEF garbage" > $(CASES)/handoff/dcc.spef
+	$(FLOW_ENV) OUT=$(CASES) CORNER=SS VIEW=timing $(OPENROAD) -no_init -exit flow/views.tcl > $(CASES)/timing_bad.log 2>&1; \
+	  test $$? -ne 0
+	grep -q "dcc.spef line 1, syntax error" $(CASES)/timing_bad.log
+	test ! -e $(CASES)/handoff/reports/ports_SS.txt
 	@echo "check-tests: every check failed on its bad input and when it could not run"
 
 # SIGN-OFF, EARLY

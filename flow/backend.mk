@@ -25,12 +25,14 @@ $(STAMPS)/eco: $(OUT)/route.odb FORCE
 $(OUT)/eco.odb: $(STAMPS)/eco
 	$(call run,eco,$(call openroad_stage,eco))
 
-# The GDS is streamed by KLayout from the final DEF, with the kit's cell layouts merged in.
+# The GDS is streamed by KLayout from the final DEF, with the kit's cell layouts merged in. The commit that built
+# the final database is written beside it, for the hand-off manifest.
 $(STAMPS)/finish: $(OUT)/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON))
 $(OUT)/final.gds: $(STAMPS)/finish
 	$(call run,finish,$(call openroad_stage,finish) && \
-	  $(KLAYOUT_PYTHON) flow/stream.py --platform $(PLATFORM) --def $(OUT)/final.def --out $@)
+	  $(KLAYOUT_PYTHON) flow/stream.py --platform $(PLATFORM) --def $(OUT)/final.def --out $@ && \
+	  echo "$$(git describe --always --dirty --abbrev=12) $$(git rev-parse HEAD)" > $(OUT)/final.commit)
 
 .PHONY: cts global-route route eco finish
 cts: $(OUT)/cts.odb

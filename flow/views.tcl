@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 
 set view $::env(VIEW)
 set handoff $out/handoff
-file mkdir $handoff
+file mkdir $handoff/reports
 read_db $out/final.odb
 
 # Every net with a load must be annotated, because a net without parasitics is timed as ideal. Unused SRAM
@@ -36,12 +36,22 @@ proc read_parasitics {file} {
   }
 }
 
+source $::env(FLOW_DIR)/ports.tcl
+source $::env(FLOW_DIR)/handoff.tcl
+
 switch $view {
   lef {
-    write_abstract_lef -bloat_occupied_layers $handoff/$design_name.lef
+    # The obstructions of the bloated abstract are redrawn, so that M1 to M4 stay open over the keep-out and M9
+    # carries only the supply pins.
+    write_abstract_lef -bloat_occupied_layers $handoff/${design_name}_bloated.lef
+    exec python3 scripts/abstract_lef.py --lef $handoff/${design_name}_bloated.lef \
+      --out $handoff/$design_name.lef --keepout-size $keepout_size --keepout-layers [join $keepout_layers ,] \
+      --signal-layers [join $signal_layers -] --supply-layers [join $supply_layers ,]
+    file delete $handoff/${design_name}_bloated.lef
   }
   v {
-    write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/$design_name.v
+    # Fill, taps and supply pins stay in, as in the layout, so that the chip's LVS can compare the two.
+    write_verilog -include_pwr_gnd $handoff/$design_name.v
   }
   spef {
     # write_spef writes nothing, and returns without an error, when the database has no routed wires.
@@ -56,8 +66,20 @@ switch $view {
     # The parasitics are read ahead of the SDC, so that the port budgets count from the extracted clock tree.
     read_parasitics $handoff/$design_name.spef
     read_constraints
-    check_constraints
-    write_sdc -no_timestamp $handoff/$design_name.sdc
+    if {$::env(MODE) eq "shift"} {
+      # With scan_en high no functional input of a flop or SRAM is timed, so every check but the one for
+      # unconstrained endpoints is run.
+      utl::redirectStringBegin
+      check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+      set messages [utl::redirectStringEnd]
+      if {[string trim $messages] ne ""} {
+        puts $messages
+        error "check_setup is not clean in shift mode"
+      }
+    } else {
+      check_constraints
+    }
+    write_sdc -no_timestamp $handoff/${design_name}_$::env(MODE).sdc
   }
   lib {
     # The SPEF is read once, ahead of the SDC. Read again just before write_timing_model, it left the output
@@ -66,9 +88,20 @@ switch $view {
     read_parasitics $handoff/$design_name.spef
     read_constraints
     check_constraints
+    check_no_drivers
     write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $handoff/${design_name}_$corner.lib
   }
+  timing {
+    # Clock arrivals and port timing at one corner, from the same constraints as the timing model.
+    set ::timing_model_views 1
+    read_parasitics $handoff/$design_name.spef
+    read_constraints
+    check_constraints
+    check_no_drivers
+    report_clock_arrivals $handoff/reports/clocks_$corner.txt
+    report_port_timing $handoff/reports/ports_$corner.txt
+  }
   default {
-    error "VIEW is $view, not one of lef, v, spef, sdc and lib"
+    error "VIEW is $view, not one of lef, v, spef, sdc, lib and timing"
   }
 }

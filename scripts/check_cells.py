@@ -13,15 +13,18 @@ from pathlib import Path
 SLVT_SHARE_MAX = 0.32
 
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
+VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "other": "other"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 DUMP = """read_db $::env(CHECK_ODB)
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  puts "CELL [$master getName] [expr {[$master isBlock] ? 1 : 0}]"
+  puts "CELL [$master getName] [expr {[$master isBlock] ? 1 : 0}] [$master getWidth] [$master getHeight]"
 }
+puts "DBU [[ord::get_db_block] getDbUnitsPerMicron]"
 puts END
 """
 
@@ -47,18 +50,26 @@ def cells_from_odb(odb, openroad, timeout):
         fail_to_run(f"the database dump failed ({done.returncode}): {done.stderr.strip()[-400:]}")
     cells = []
     macros = set()
+    sizes = {}
+    units = None
     ended = False
     for line in done.stdout.splitlines():
         if line.startswith("CELL "):
-            _, master, block = line.split()
+            fields = line.split()
+            if len(fields) != 5 or not fields[3].isdigit() or not fields[4].isdigit():
+                fail_to_run(f"unparsed line in the database dump: {line}")
+            _, master, block, width, height = fields
             cells.append(master)
+            sizes[master] = int(width) * int(height)
             if block == "1":
                 macros.add(master)
+        elif line.startswith("DBU "):
+            units = int(line.split()[1])
         elif line == "END":
             ended = True
-    if not ended:
+    if not ended or not units:
         fail_to_run("the database dump ended early")
-    return cells, macros
+    return cells, macros, {master: size / units ** 2 for master, size in sizes.items()}
 
 
 def cells_from_netlist(netlist, macro_names):
@@ -76,7 +87,7 @@ def cells_from_netlist(netlist, macro_names):
         if in_module and match and match.group(1) not in VERILOG_KEYWORDS:
             cells.append(match.group(1))
     macros = {name for name in cells if not CELL_NAME.match(name) and name in macro_names}
-    return cells, macros
+    return cells, macros, {}
 
 
 def main():
@@ -100,9 +111,9 @@ def main():
         fail_to_run(f"{args.approved} holds only {len(approved)} cells")
 
     if args.odb:
-        cells, macros = cells_from_odb(args.odb, args.openroad, args.timeout)
+        cells, macros, areas = cells_from_odb(args.odb, args.openroad, args.timeout)
     else:
-        cells, macros = cells_from_netlist(args.netlist, set(args.macros.split(",")))
+        cells, macros, areas = cells_from_netlist(args.netlist, set(args.macros.split(",")))
     standard = [name for name in cells if name not in macros]
     if not standard:
         fail_to_run("no standard cell found")
@@ -121,7 +132,33 @@ def main():
 
     lines = [
         f"instances {len(standard)} standard cells, {len(cells) - len(standard)} macros",
-        "by Vt " + ", ".join(f"{vt} {by_vt[vt]}" for vt in ("L", "R", "SL", "other") if by_vt[vt]),
+        "instances by Vt " + ", ".join(f"{VTS[vt]} {by_vt[vt]}" for vt in ("L", "R", "SL", "other") if by_vt[vt]),
+    ]
+    # Area needs the masters' sizes, which only the database gives.
+    if areas:
+        area_by_vt = Counter()
+        for name, count in counts.items():
+            match = CELL_NAME.match(name)
+            area_by_vt[match.group(2) if match else "other"] += count * areas[name]
+        logic = Counter()
+        logic_area = Counter()
+        for name, count in counts.items():
+            match = CELL_NAME.match(name)
+            if match and not PHYSICAL_ONLY.match(match.group(1)):
+                logic[match.group(2)] += count
+                logic_area[match.group(2)] += count * areas[name]
+        total_area = sum(area_by_vt.values())
+        total_logic_area = max(sum(logic_area.values()), 1e-9)
+        lines += [
+            "area by Vt " + ", ".join(f"{VTS[vt]} {area_by_vt[vt]:.1f} um2" for vt in ("L", "R", "SL", "other")
+                                      if area_by_vt[vt]) + f", {total_area:.1f} um2 in all",
+            "logic cells by Vt, without fill and taps " + ", ".join(f"{VTS[vt]} {logic[vt]}" for vt in ("L", "R", "SL")),
+            "logic cell area by Vt " + ", ".join(f"{VTS[vt]} {logic_area[vt]:.1f} um2" for vt in ("L", "R", "SL"))
+            + f", {total_logic_area:.1f} um2 in all",
+            f"NOTE SLVT share of the logic cells: {100 * logic['SL'] / max(1, sum(logic.values())):.2f}% by count, "
+            f"{100 * logic_area['SL'] / total_logic_area:.2f}% by area",
+        ]
+    lines += [
         f"{'PASS' if not off_list else 'FAIL'} off-list instances: {sum(off_list.values())}"
         + (f" {sorted(off_list.items())[:10]}" if off_list else ""),
         f"{'PASS' if share <= SLVT_SHARE_MAX else 'FAIL'} SLVT share: {100 * share:.2f}% "

@@ -15,4 +15,9 @@ switch $::env(CASE) {
     }
     check_supply
   }
+  drivers {
+    source $::env(FLOW_DIR)/handoff.tcl
+    load_design $::env(CASE_ODB)
+    check_no_drivers
+  }
 }

@@ -77,14 +77,17 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 
 | `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
 | `make signoff` | the whole block from a clean checkout: every stage to GDS, `signoff run signoff/dcc.toml`, the project's own checks (below) and the hand-off views; it takes hours |
 | `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/` |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC under `build/dcc/handoff/` |
+| `make handoff` | the views for chip integration under `build/dcc/handoff/`: GDS, netlist with supply pins and fill, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC for both modes, the approved cell list, reports of cells by Vt, clock arrivals and port timing, and a manifest naming the commits |
+| `make handoff-tables RUN=name` | the tables of `doc/integration.rst` from a hand-off folder |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The project's own checks cover what `signoff` does not measure: `scripts/check_cells.py` (off-list instances, SLVT
 share), `scripts/check_floorplan.py` (utilization, outline, keep-out, pin edges, macro orientation, routing layers,
 scan chains), `scripts/scan_shift.py` (a pattern shifted through every chain of the final netlist in Icarus) and the
-four-state reset check in Icarus (`make xcheck`). Each is seen to fail on a bad input (`make check-tests`,
-`make scan-sim-bad`, `make xcheck-bad`).
+four-state reset check in Icarus (`make xcheck`). The hand-off has its own: `scripts/check_abstract.py` (outline,
+pin edges and layers, keep-out and obstructions of the LEF), and the tables of `scripts/port_timing.py` and
+`scripts/clock_table.py`. Each is seen to fail on a bad input (`make check-tests`, `make scan-sim-bad`,
+`make xcheck-bad`).
 
 `build/` is a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
 
