@@ -1,11 +1,153 @@
 Matera-DCC integration notes
 ============================
 
-The chip carries eight copies of ``dcc``, one for each eight-core cluster. Each copy is a flat hard block with ten SRAM
-macros. This note lists what the chip must provide and what it gets.
+The chip carries eight copies of ``dcc``, one for each eight-core cluster. Each copy is a flat hard block of 147.96
+x 207.36 um with ten SRAM macros, on ``core_clk`` (800 MHz) and ``fab_clk`` (400 MHz), which are asynchronous to each
+other. These notes give the chip team what it needs to place, clock, power and test the copies, and how it checks
+that the hand-off views match the block.
 
-Requirements on the system
---------------------------
+The figures below come from run R10, whose views were rebuilt by ``make handoff`` at the commit of these notes from
+R10's final database (see Hand-off views). They will be replaced by the release run's figures. The tables under
+``doc/tables/`` are written by ``make handoff-tables`` from a hand-off folder and name their run.
+
+Pins
+----
+
+Every pin is on M4 on the west and east edges and on M5 on the south edge. The north edge carries no pin, and no pin
+lies on the edges of the keep-out. Every input except the clocks meets a BUFx2 at its pin and then a flip-flop, and
+every output leaves a flip-flop, so each budget leaves the rest of the period to the chip's wire.
+
+Budgets are the external delays of the block's constraints: an input delay is the time from the clock edge to the
+data at the pin, and an output delay is the time that the chip needs after the pin. Both count from the mean clock
+arrival at the block's registers on that clock, so the chip can treat the block as registers at its pins clocked
+with the insertion delay given under Clocking. In both modes each budget holds for inputs and outputs alike, and the hold
+budget is 0 ps.
+
+=========================  ======  ============  ===  ===  ============  =====
+interface                  edge    clock         in   out  functional    shift
+=========================  ======  ============  ===  ===  ============  =====
+miss (``miss_*``)          west    ``core_clk``  520  344  625 ps        4 ns
+shootdown (``sd_*``)       west    ``core_clk``  8    28   625 ps        4 ns
+page table (``pt_*``)      east    ``core_clk``  73   117  500 ps        4 ns
+memory (``mem_*``)         east    ``core_clk``  291  329  440 ps        4 ns
+AHB-Lite, ``fab_irq``      south   ``fab_clk``   52   35   1.0 ns        4 ns
+scan chains 0 to 6         south   ``core_clk``  7    7    625 ps        4 ns
+scan chain 7               south   ``fab_clk``   1    1    1.25 ns       4 ns
+``scan_en``                south   ``core_clk``  1         held low      4 ns
+clocks, resets             south                 4         asynchronous
+=========================  ======  ============  ===  ===  ============  =====
+
+The port registers are the flip-flops in the fan-out of a data input or the fan-in of an output, with scan, clocks
+and resets left out, as the clock-tree stage of the flow finds them. A register that serves two interfaces is counted
+under each. The table gives their number behind each interface and their clock arrivals (midway between early and
+late) at each corner. In R10, 21 clock gates also take a port input on their enable.
+
+.. include:: tables/clock_tree_interfaces.rst
+
+Clocking
+--------
+
+``core_clk`` (1.25 ns) clocks every unit but the AHB-Lite port, which runs on ``fab_clk`` (2.5 ns). In scan shift
+both clocks run at 100 MHz. The chip must deliver each clock to its pin with the insertion delay of the block's tree
+in mind: the table gives the register clock-pin arrivals at each corner (midway between early and late arrival,
+from the pin, with the routed parasitics), their skew, the skew over the port registers and the port register
+furthest from the mean of all registers. The last two columns are the clock tree path that the timing model states
+for the pin.
+
+.. include:: tables/clock_tree.rst
+
+The chip should balance its own registers that talk to a block's ports to the mean arrival of that block's clock at
+the corner it times, which the port registers of each interface follow (see Pins).
+
+The block was closed with 38 ps of setup uncertainty on ``core_clk``, 75 ps on ``fab_clk`` and 8 ps of hold
+uncertainty on both, with derates of 5% on cells and wires (10% on the SRAMs, whose views are typical only). The
+chip's own clock jitter and the skew between its tree and the block's pin must fit inside those figures, or the
+block's margins must be taken from the chip's.
+
+The two clocks are asynchronous, and the chip need not balance one against the other. Inside the block only the
+request and acknowledge levels of the register crossing, the core domain's reset state and the interrupt level
+cross, each through a two-flop ``dcc_sync`` synchronizer, and the address and data buses that they qualify are held
+stable while they are sampled. The block's constraints bound every crossing to 1.25 ns of wire and logic with clock
+latency ignored, and have no hold check between the clocks. The chip's constraints for a block must do the same.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each passes a ``dcc_reset_sync`` of two plain
+flip-flops in its own domain, so its clock must run while the reset is low, and each domain sees its reset two of
+its clock's rising edges after the pin changes, in both directions. Each reset must be held low for at least four
+cycles of its own clock. Either domain can be reset alone.
+
+==================  ===========================================  ===============================================
+event               ports in reset                               first cycles after
+==================  ===========================================  ===============================================
+core domain reset   every ``miss_``, ``sd_``, ``pt_`` and        the tag memories are cleared in 256 cycles, then
+                    ``mem_`` valid, ready and credit output is   INIT_STATUS rises; misses are taken from the
+                    low, and inputs on those ports are ignored.  first cycle but answered only after that.
+                    AHB-Lite answers fabric registers, gives     Credits start at 128 inbound (held by the stop)
+                    ERROR for core registers, and ``fab_irq``    and 32 outbound (held by the block). Core
+                    falls.                                       registers answer ERROR until STATUS bit 0 is
+                                                                 set, up to three ``fab_clk`` cycles later.
+fabric reset        AHB-Lite answers nothing (``ahb_readyout``   an access in the first fabric cycle after the
+                    high, ``ahb_resp`` OKAY) and IRQ_ENABLE      reset ends is taken normally. A core-register
+                    clears. The core domain goes on serving      access that was crossing is abandoned, and the
+                    misses.                                      core side finishes or drops it by itself.
+==================  ===========================================  ===============================================
+
+The cores, the memory stop and the page-table path must be reset with the block's core domain, because the credits
+on both ends restart at their reset counts.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9
+straps at 10 um that carry power only. The chip connects to the M9 straps, which run the whole height of the block
+(y = 1.071 to 206.289 um) and are the ``VDD`` and ``VSS`` pins of the abstract:
+
+====  =====  ======  ========================================  ======
+net   layer  width   x of the left edge                        straps
+====  =====  ======  ========================================  ======
+VSS   M9     1.6 um  4.28 um, then every 10 um to 144.28 um    15
+VDD   M9     1.6 um  7.48 um, then every 10 um to 137.48 um    14
+====  =====  ======  ========================================  ======
+
+The block's drop figures assume the chip's bump array feeds these straps with each rail's bumps on a 40 um pitch
+and 16 um pads, the VSS array half a pitch off the VDD array in both directions, and sources on the M9 straps under
+each pad (``signoff/dcc_power.toml`` lists the points, written by ``make bump-sources``). A different bump plan
+changes the block's drop and must be analysed again.
+
+==========================================  ==========  ==========
+figure (R10, estimate)                      VDD         VSS
+==========================================  ==========  ==========
+static drop inside the block                0.96%       1.08%
+left of the chip's 2% for the levels above  1.04%       0.92%
+==========================================  ==========  ==========
+
+The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 74.5 mW
+(R10, estimate). The levels above the M9 straps (bumps, package and board) must stay within what is left.
+
+Scan
+----
+
+The block is fully scanned with 16,315 scan flip-flops in eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7
+on ``fab_clk``, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode the tester holds
+``scan_en`` high, both clocks run at 100 MHz, and every port has a 4 ns budget. In functional operation the chip
+holds ``scan_en`` low. Every clock gate takes ``scan_en`` as its test enable, so every gated flip-flop shifts. The
+kit's scan flip-flop has only an inverted output, so each chain inverts at every stage.
+
+=====  ============  ======
+chain  clock         length
+=====  ============  ======
+0-6    ``core_clk``  2,318
+7      ``fab_clk``   89
+=====  ============  ======
+
+No chain ends on the first stage of a synchronizer. The first flip-flop of each chain is a port register near the
+mean clock arrival, and each scan output is driven by a buffer at its pin. The shift simulation (``make scan-sim``)
+passed on all eight chains of R10's final netlist.
+
+System rules
+------------
 
 These rules are not checked by the block. Breaking one corrupts data without any error.
 
@@ -13,86 +155,111 @@ These rules are not checked by the block. Breaking one corrupts data without any
   A process whose threads run in more than one cluster has all its pages marked NC, because its page table is walked
   by more than one block and frame numbers are local to a block.
 * Before a process moves to another cluster, software evicts its cached pages with the evict-page command.
-* Software changes the PTE of a cached page (VC set) only by the evict-page sequence: INV_COMMAND 3 with the frame
-  in EVICT_FRAME, wait until COMMAND_STATUS shows not busy, change the PTE, then INV_COMMAND 4 with its ``{slot, vpn}``.
-  A PTE with VC clear may be changed and is then invalidated with INV_COMMAND 1. Note that this races with a fill
-  that the block starts on the same page at that moment, and the fill's PTE writes can then overwrite the change.
-  The design review lists this as PM-1, still open.
+* Software changes the PTE of a cached page only as the Command registers paragraph of the Registers section of the
+  Matera-DCC interface describes.
 * Software clears the reverse-map region (``2 * FRAME_COUNT`` 64-bit words at RMAP_BASE) before it sets
   ``CONTROL.ENABLE``, and changes FRAME_COUNT and RMAP_BASE only while ENABLE is clear and the block is idle.
+* Software keeps the water marks at ``low < high < FRAME_COUNT`` and ``high`` at most 260.
 * The memory stop orders every later read or write of a page behind earlier writes to that page, for DRAM-cache
   frames and for off-package pages alike. The block has no write response and relies on this order when it refills
   a page soon after writing it back.
-* The cores, the memory stop and the page-table path share the block's core-domain reset. Credits restart at 128
-  inbound (held by the stop) and 32 outbound (held by the block).
+* The cores, the memory stop and the page-table path share the block's core-domain reset.
 * A core sends an eviction notice only for a TLB entry that it replaced, never for one that a shootdown removed, and
   handles responses and shootdowns in arrival order.
+* A core keeps a miss stable while valid is high and ready is low, never has two misses to one ``{ctx, vpn}`` or two
+  with one tag in flight, takes a response in every cycle, and acknowledges a shootdown only after it has handled
+  every response that arrived before it.
+* The page-table path answers every request exactly once, and performs requests to one word in the order it
+  accepted them.
+* The memory stop returns the beats of reads in command order and never sends more beats than it holds credits.
 
-Clocks and resets
------------------
+What rests on estimates
+-----------------------
 
-==============  ==========  ===============================================================
-pin             frequency   notes
-==============  ==========  ===============================================================
-``core_clk``    800 MHz     all ``miss_``, ``sd_``, ``pt_`` and ``mem_`` ports
-``fab_clk``     400 MHz     AHB-Lite and ``fab_irq``; asynchronous to ``core_clk``
-``core_rst_n``  async       synchronized inside; hold low for at least four ``core_clk`` cycles
-``fab_rst_n``   async       synchronized inside; hold low for at least four ``fab_clk`` cycles
-==============  ==========  ===============================================================
-
-In scan shift mode both clocks run at 100 MHz and ``scan_en`` is high. There are eight chains, seven on ``core_clk``
-and one on ``fab_clk``.
-
-Port timing
------------
-
-Every port is registered inside the block. Input and output budgets count from the mean clock arrival at the block's
-port registers, so the chip can treat the block as a register at each port with the insertion delay of the block's
-tree.
-
-=========================================  ==========  ======================
-ports                                      edge        external delay
-=========================================  ==========  ======================
-``miss_*``, ``sd_*``                       west        625 ps
-``mem_*``                                  east        440 ps
-``pt_*``                                   east        500 ps
-``ahb_*``, ``fab_irq``                     south       1.0 ns
-clocks, resets, ``scan_*``                 south       4 ns in shift mode
-=========================================  ==========  ======================
-
-Floorplan constraints
----------------------
-
-* The north-east corner holds a 25 um square keep-out for the chip's process and thermal monitor. The block places no
-  cell there and draws nothing on M1 to M4 there. No pin lies on its edges.
-* Signals use M1 to M7. M8 and M9 carry only the block's power grid, which the chip's bump array feeds. The M9
-  straps (1.6 um wide) alternate VSS and VDD with a 10 um pitch for each rail, so a 16 um bump pad over the block
-  covers one or two straps of its rail. The drop figures assume each rail's bumps on a 40 um pitch, the VSS array
-  half a pitch off the VDD array in both directions (``signoff/dcc_power.toml`` lists the source points).
-* The static IR drop inside the block is within its share of the chip's 2% budget for each rail.
+* The SRAMs have typical views only, which stand in at SS and FF. Every arc of the timing models that runs through a
+  macro, and every slack of the block through one, is an estimate.
+* The static drop and the power take each SRAM as 3 mW, and the drop rests on the bump plan above.
+* R10 is not signed off. Its open items are setup on one port-to-clock-gate path (-13.6 ps at SS), hold at FF on 11
+  scan links (-1.2 ps), slew on 148 pins, the skew of the memory command registers (89.4 ps against 62.5 ps) and the
+  rtl check's register matching. The flow has fixes for the last two that no routed run has measured yet.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database into ``build/dcc/handoff/``.
+``make handoff`` builds the views from the final database of a run into ``build/dcc/handoff/``. The file
+``manifest.txt`` there names the commit that wrote the views and the commit that built the database (recorded by
+the finish stage), and gives every file's checksum. R10's views in these notes were written at the commit of these
+notes from R10's final database, which commit 5ab3505 built.
 
-================  ==================================================================================
-file              contents
-================  ==================================================================================
-``dcc.gds``       the layout, with the kit's cell layouts merged in
-``dcc.lef``       abstract: pins, and obstructions over every occupied layer
-``dcc.v``         final netlist, without filler and tap cells and without supply pins
-``dcc.spef``      parasitics extracted with the kit's rules
-``dcc.sdc``       the functional constraints as timed on the extracted tree
-``dcc_SS.lib``    timing model at SS (0.63 V, 100 C)
-``dcc_TT.lib``    timing model at TT
-``dcc_FF.lib``    timing model at FF
-================  ==================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
 
-Each timing model is written in a session that loads only its corner's libraries, from the functional SDC without
-its driving cells, because write_timing_model would otherwise add the port drivers' delay to every arc and, with
-several corners loaded, give the fast model the slow clock-to-output. The SRAMs have only typical views, so every arc
-through a macro is an estimate. The clock arcs include the block's insertion delay. ``dcc.sdc`` names internal
-register pins as the reference of its port delays, so it serves only with the flat netlist.
+   * - file
+     - contents
+     - how the chip checks it
+   * - ``dcc.gds``
+     - the layout, with the kit's cell layouts merged in
+     - its own DRC and LVS of the chip, against ``dcc.v``
+   * - ``dcc.v``
+     - final netlist with ``VDD`` and ``VSS`` pins, fill and taps as placed
+     - LVS of ``dcc.gds`` against it, and the same ports as ``dcc.lef``
+   * - ``dcc.lef``
+     - abstract: outline, pins, obstructions on M1 to M8 with M1 to M4 left open over the keep-out, ``VDD`` and ``VSS`` on M9
+     - ``reports/abstract.txt``, and pin names against the GDS labels
+   * - ``dcc.spef``
+     - parasitics extracted from the final database with the kit's rules
+     - flat timing with ``dcc.v`` reproduces the block's own figures
+   * - ``dcc_func.sdc``, ``dcc_shift.sdc``
+     - the functional and shift constraints as timed on the extracted tree; their port delays name internal register pins, so they serve only with the flat netlist
+     - the port budgets under Pins
+   * - ``dcc_SS.lib``, ``dcc_TT.lib``, ``dcc_FF.lib``
+     - timing models, one session a corner, from the functional constraints without driving cells
+     - ``reports/port_timing.txt`` and ``reports/clock_tree.txt``, the tables here
+   * - ``dcc_cells.txt``
+     - the approved cell list, generated from the installed kit
+     - every cell of ``dcc.v`` is on it
+   * - ``reports/cells.txt``
+     - the rule that made the list, and the cells removed by family
+     - read beside the list
+   * - ``reports/vt.txt``
+     - instances and cell area by Vt, the SLVT share and the off-list instances
+     - SLVT at most 32%, no off-list instance
+   * - ``reports/clocks_*.txt``
+     - register clock arrivals at each corner, from the routed database and SPEF
+     - the model's clock tree path
+   * - ``reports/ports_*.txt``
+     - the block's own port timing at each corner
+     - the models, in the table below
+   * - ``manifest.txt``
+     - the commits of the views and the database, and every file's checksum
+     - the checksums of the files received
 
-The block is flat, so there is no lower level whose timing or IR drop adds to the block's own.
+The approved list holds every kit cell with layouts in the three Vt flavours and Liberty at SS, TT and FF, except
+logic cells below x1 drive (183 cells in 48 families). Fillers, decaps and taps are kept whatever their size. The
+flow further keeps SLVT flip-flops, latches and clock gates out of the design. R10's routed database has 0 off-list
+instances and an SLVT share of 0.08% by instance (294 of 380,645 with fill and taps) against the 32% cap.
+
+Each timing model is written in a session that loads only its corner's libraries, because with several corners
+loaded the fast model gets the slow clock-to-output. The session reads the functional constraints without their
+driving cells and stops if one remains, because ``write_timing_model`` adds a port's driver to every arc. The
+block's own figures beside the models come from a session of the same kind, with the same parasitics and
+constraints.
+
+The table gives, for each interface, the models' worst setup and hold at an input and their latest and earliest
+clock-to-output at 10 fF, beside the block's own. For an input, the block's figure is the data path from the pin
+plus the register's setup (or hold), less (or plus) the clock latency to that register. For an output it is the
+arrival at the pin. All count from the clock edge at the clock pin. The table is written by
+``scripts/port_timing.py`` from the Liberty views and the block's own port timing.
+
+.. include:: tables/port_timing.rst
+
+In R10 the models' setup and hold lie 5 to 29 ps below the block's own at every interface and corner. The block's
+figures carry the 5% derates of its constraints and the models carry none, which accounts for about that much on
+these paths, so a chip that times the models must apply its own derates. The models' earliest clock-to-output is 15
+to 81 ps later than the block's (81 ps on ``miss_*``, ``sd_*`` and ``pt_*`` at SS), and their latest is up to 62 ps
+later (AHB-Lite at SS). We have not found the cause. A model gives one clock-to-output for each edge of a pin, so hold
+at the chip against these models is optimistic by that much. Until the models are corrected, the chip should time the block's outputs for hold with
+the flat netlist and SPEF, or with a hold margin of the earliest-output difference of that interface and corner.
+``ahb_trans[0]`` has no arc in the models because the block does not read it (HTRANS[0] does not tell SEQ from
+NONSEQ for this slave).
