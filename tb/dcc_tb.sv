@@ -136,7 +136,8 @@ module dcc_tb;
   localparam logic [11:0] REG_INV_VPN_HI     = 12'h124;
   localparam logic [11:0] REG_INV_COMMAND    = 12'h128;
   localparam logic [11:0] REG_COMMAND_STATUS = 12'h12C;
-  localparam logic [11:0] REG_EVICT_FRAME    = 12'h130;
+  localparam logic [11:0] REG_LOCK_PTE_LO    = 12'h130;
+  localparam logic [11:0] REG_LOCK_PTE_HI    = 12'h134;
   localparam logic [11:0] REG_ROOT_LO        = 12'h140;
   localparam logic [11:0] REG_ROOT_HI        = 12'h144;
   localparam logic [11:0] REG_IRQ_STATUS     = 12'h180;
@@ -164,6 +165,11 @@ localparam int WRITES_MAX = 256;
 
   // RUN CONTROL
   string       test_name;
+  string       case_name;
+  string       case_current;
+  int          case_errors_start;
+  int          cases_run;
+  longint      case_start_cycle;
   int          trace_frame;
   int          seed;
   real         period_ns;
@@ -316,10 +322,15 @@ localparam int WRITES_MAX = 256;
   int          walk_reads;
   int          fill_starts;
   int          evict_starts;
-  int          evict_page_completions;
-  logic [44:0] evict_page_leaf;
   logic [3:0]  fill_tags_used;
   logic [5:0]  fill_mark_tag [logic [44:0]];
+  int          walk_reads_of [logic [44:0]];
+  longint      walk_read_cycle [logic [44:0]];
+  longint      evict_final_cycle [logic [44:0]];
+  logic [44:0] log_addr [$];               // leaf writes of the block, in order
+  int          log_tag [$];
+  logic [63:0] log_data [$];
+  longint      log_cycle [$];
 
   // MEMORY STOP MODEL
   // A wide element of stop_poison or read_poison is read only inside an if on exists(). Verilator reads a wide operand
@@ -374,6 +385,10 @@ localparam int WRITES_MAX = 256;
   int           stop_poisoned_lanes;
 
   int           fills_seen;
+  int           fills_of [logic [35:0]];
+  int           reads_commanded [logic [36:0]];
+  bit           stop_hold_on;              // beats of this read wait
+  logic [36:0]  stop_hold_key;
   int           writebacks_seen;
   int           pages_done;
   longint       page_done_cycle [$];
@@ -450,14 +465,41 @@ localparam int WRITES_MAX = 256;
   // the bench slow to compile.
   class Bench;
 
+    // A flood of errors in one case is cut short in the log, so that the cases after it still run and report.
     static function void fail(string message);
       errors++;
-      $display("[%0t] cycle %0d ERROR %s", $time, cycle, message);
-      if (errors >= 20) begin
+      if (errors - case_errors_start <= 20) $display("[%0t] cycle %0d ERROR %s%s", $time, cycle,
+                                                      case_current == "" ? "" : {case_current, ": "}, message);
+      if (errors - case_errors_start == 20) $display("case %s: further errors are counted but not shown", case_current);
+      if (errors >= 1000) begin
         $display("too many errors");
         $display("BENCH FAIL");
         $finish;
       end
+    endfunction
+
+    // CASES OF A RUN
+    static function bit want(string name);
+      return case_name == "" || case_name == name;
+    endfunction
+
+    static function void case_begin(string name, longint budget);
+      case_current = name;
+      cases_run++;
+      case_errors_start = errors;
+      case_start_cycle = cycle;
+      watchdog_cycles = cycle + budget;
+      $display("case %s: start at cycle %0d", name, cycle);
+    endfunction
+
+    static function void case_end();
+      if (errors == case_errors_start)
+        $display("case %s: PASS (%0d cycles)", case_current, cycle - case_start_cycle);
+      else
+        $display("case %s: FAIL (%0d errors, %0d cycles)", case_current, errors - case_errors_start,
+                 cycle - case_start_cycle);
+      case_current = "";
+      case_errors_start = errors;
     endfunction
 
     static function int unsigned rnd(int unsigned n);
@@ -920,6 +962,11 @@ localparam int WRITES_MAX = 256;
           for (int i = 0; i < TLB_MAX; i++) begin
             if (tlb_valid[c][i] && !tlb_nc[c][i] && tlb_pfn[c][i][19:0] == frame) tlb_remove(c, i, 1'b0);
           end
+          if (notice_valid[c] && notice_frame[c] == frame) begin
+            notice_valid[c] = 1'b0;
+            if (trace_frame == int'(frame))
+              $display("cycle %0d: trace: core %0d drops its unsent notice for frame %0h", cycle, c, frame);
+          end
           ack_due[c] = cycle + ack_min + rnd(ack_max - ack_min + 1);
         end
       end
@@ -1065,10 +1112,7 @@ localparam int WRITES_MAX = 256;
       filled[47:12] = page;
       if (old[4] && old[3] && (data == filled || data == (filled | 64'h10))) begin
         if (tag != 42) fail($sformatf("eviction writes the final PTE of page %0h with tag %0d, not 42", page, tag));
-        if (data[4]) begin
-          evict_page_completions++;
-          evict_page_leaf = address;
-        end
+        evict_final_cycle[address] = cycle;
         return;
       end
       fail($sformatf("illegal write of leaf PTE %0h (page %0h): %016h over %016h", address, page, data, old));
@@ -1099,13 +1143,23 @@ localparam int WRITES_MAX = 256;
       if (write) begin
         pt_writes++;
         if (in_rmap(address)) check_rmap_write(address, data);
-        else if (leaf_page.exists(address)) check_leaf_write(address, data, tag);
+        else if (leaf_page.exists(address)) begin
+          check_leaf_write(address, data, tag);
+          log_addr.push_back(address);
+          log_tag.push_back(tag);
+          log_data.push_back(data);
+          log_cycle.push_back(cycle);
+        end
         else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
         pt_mem[address] = data;
         pto_data[tag] = '0;
       end else begin
         pt_reads++;
-        if (tag < 32) walk_reads++;
+        if (tag < 32) begin
+          walk_reads++;
+          walk_reads_of[address] = walk_reads_of.exists(address) ? walk_reads_of[address] + 1 : 1;
+          walk_read_cycle[address] = cycle;
+        end
         if (!in_rmap(address) && !table_ppn.exists(address[44:9]))
           fail($sformatf("page-table read of %0h, outside every level_table and the reverse map", address));
         pto_data[tag] = pt_read(address);
@@ -1198,6 +1252,7 @@ localparam int WRITES_MAX = 256;
           fail("memory stop: read queue overflow");
           return;
         end
+        reads_commanded[key] = reads_commanded.exists(key) ? reads_commanded[key] + 1 : 1;
         rd_seq[(rd_head + rd_count) % READS_MAX] = stop_seq;
         rd_key[(rd_head + rd_count) % READS_MAX] = key;
         rd_count++;
@@ -1240,6 +1295,7 @@ localparam int WRITES_MAX = 256;
                        version, page_version.exists(page) ? page_version[page] : 19'd0));
       if (key[36]) begin
         fills_seen++;
+        fills_of[page] = fills_of.exists(page) ? fills_of[page] + 1 : 1;
         if (trace_frame == int'(key[19:0])) $display("cycle %0d: trace: frame %0h filled with page %0h", cycle, key[19:0], page);
         frame_live[key[19:0]] = 1'b1;
         frame_page[key[19:0]] = page;
@@ -1464,7 +1520,8 @@ localparam int WRITES_MAX = 256;
       else if (!rs_active) stop_ordered_cycles++;
       else if (stop_in_credits == 0) stop_no_credit_cycles++;
       if (stop_out_outstanding >= 32) stop_full_out_cycles++;
-      if (rs_active && stop_in_credits > 0 && !chance(stop_gap_pct)) stop_send_beat();
+      if (rs_active && stop_in_credits > 0 && !chance(stop_gap_pct) && !(stop_hold_on && rs_key == stop_hold_key))
+        stop_send_beat();
       d_cmd_ready = chance(stop_cmd_ready_pct);
     endfunction
 
@@ -1545,6 +1602,7 @@ localparam int WRITES_MAX = 256;
 
       rd_count = 0;
       rs_active = 1'b0;
+      stop_hold_on = 1'b0;
       wr_beat_queue.delete();
       for (int i = 0; i < wr_list.size(); i++) begin
         if (!wr_complete[wr_list[i]]) begin
@@ -1771,21 +1829,40 @@ localparam int WRITES_MAX = 256;
       reg_write(REG_INV_COMMAND, 32'd1);
     endtask
 
-    static task wait_evict_done(string what);
-      logic [31:0] data;
-      int          polls;
-      polls = 0;
-      do begin
-        reg_read(REG_COMMAND_STATUS, data);
-        polls++;
-        if (polls > 300) begin
-          fail($sformatf("%s: evict-page command still busy", what));
-          return;
-        end
-      end while (data[0]);
+    // PTE LOCK
+    static task lock_setup(logic [38:0] key, logic [44:0] leaf);
+      set_inv_key(key);
+      reg_write(REG_LOCK_PTE_LO, leaf[31:0]);
+      reg_write(REG_LOCK_PTE_HI, {19'd0, leaf[44:32]});
     endtask
 
-    // Evict-page sequence of software: command 3, wait, change the PTE, command 4.
+    static task lock_pte(logic [38:0] key, logic [44:0] leaf);
+      lock_setup(key, leaf);
+      reg_write(REG_INV_COMMAND, 32'd3);
+    endtask
+
+    // Poll until the command is no longer busy; the lock must then be held.
+    static task wait_lock(string what, output logic [31:0] status);
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_COMMAND_STATUS, status);
+        polls++;
+        if (polls > 300) begin
+          fail($sformatf("%s: PTE lock still busy after %0d polls", what, polls));
+          return;
+        end
+      end while (status[0]);
+      if (!status[2]) fail($sformatf("%s: COMMAND_STATUS reads %08h after the lock, bit 2 clear", what, status));
+    endtask
+
+    static task release_pte(logic [38:0] key, string what);
+      set_inv_key(key);
+      reg_write(REG_INV_COMMAND, 32'd4);
+      reg_expect(REG_COMMAND_STATUS, 32'h5, 32'h0, {what, ": after command 4"});
+    endtask
+
+    // Software's change of a cached page's PTE: lock, wait, the PTE now names the PPN with PU set, write, release.
     static task change_cached_pte(logic [38:0] key, logic [63:0] new_pte, output longint release_cycle);
       logic [44:0] leaf;
       logic [63:0] pte;
@@ -1793,21 +1870,39 @@ localparam int WRITES_MAX = 256;
       leaf = key_leaf(key);
       pte = pt_read(leaf);
       if (!pte[3]) fail($sformatf("key %0d:%0h is not cached", key[38:36], key[35:0]));
-      reg_write(REG_EVICT_FRAME, {12'd0, pte[31:12]});
-      reg_write(REG_INV_COMMAND, 32'd3);
-      wait_evict_done("evict page");
-      reg_read(REG_COMMAND_STATUS, status);
-      if (status[1]) fail("evict page: COMMAND_STATUS says the frame held no page");
+      lock_pte(key, leaf);
+      wait_lock("PTE change", status);
+      if (status[1]) fail("PTE change: COMMAND_STATUS says the locked PTE named no frame");
       pte = pt_read(leaf);
       if (pte[3] || !pte[4] || pte[47:12] != leaf_page[leaf])
-        fail($sformatf("evict page: PTE reads %016h after the command", pte));
+        fail($sformatf("PTE change: PTE reads %016h under the lock", pte));
       pt_mem[leaf] = new_pte;
       if (new_pte[0] && !new_pte[2]) leaf_page[leaf] = new_pte[47:12];
       else leaf_page.delete(leaf);
       refresh_inflight();
       release_cycle = cycle;
-      set_inv_key(key);
-      reg_write(REG_INV_COMMAND, 32'd4);
+      release_pte(key, "PTE change");
+    endtask
+
+    // Software locks a PTE, whatever it maps, and releases it with its mapping unchanged.
+    static task relock_pte(logic [38:0] key);
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      leaf = key_leaf(key);
+      if (leaf == '1) return;
+      lock_pte(key, leaf);
+      wait_lock("lock and release", status);
+      pte = pt_read(leaf);
+      if (!status[1] && (pte[3] || !pte[4] || !leaf_page.exists(leaf) || pte[47:12] != leaf_page[leaf]))
+        fail($sformatf("lock and release: PTE of %0d:%0h reads %016h after its frame was evicted", key[38:36],
+                       key[35:0], pte));
+      if (status[1] && (pte[3] || pte[4]))
+        fail($sformatf("lock and release: PTE of %0d:%0h reads %016h, and the lock says it named no frame",
+                       key[38:36], key[35:0], pte));
+      pt_mem[leaf] = pte & ~64'h10;
+      refresh_inflight();
+      release_pte(key, "lock and release");
     endtask
 
     // DIRECTED MISSES
@@ -1984,7 +2079,6 @@ localparam int WRITES_MAX = 256;
       walk_reads = 0;
       fill_starts = 0;
       evict_starts = 0;
-      evict_page_completions = 0;
       fill_tags_used = '0;
       pt_stall_pct = 0;
       pt_stall_length = 0;
@@ -2011,6 +2105,13 @@ localparam int WRITES_MAX = 256;
       fills_seen = 0;
       writebacks_seen = 0;
       pages_done = 0;
+      stop_hold_on = 1'b0;
+      stop_hold_key = '0;
+      case_name = "";
+      case_current = "";
+      case_errors_start = 0;
+      case_start_cycle = 0;
+      cases_run = 0;
       core_low_edges = 0;
       core_high_edges = 0;
       fab_low_edges = 0;
@@ -2142,6 +2243,24 @@ localparam int WRITES_MAX = 256;
       core_cycles(2);
     endtask
 
+    // Counts and logs that the cases read, emptied with the block's own counters at a core-domain reset.
+    static function void clear_counts();
+      fills_seen = 0;
+      writebacks_seen = 0;
+      shootdowns_seen = 0;
+      shootdowns_of.delete();
+      shootdown_mask_of.delete();
+      fills_of.delete();
+      reads_commanded.delete();
+      walk_reads_of.delete();
+      walk_read_cycle.delete();
+      evict_final_cycle.delete();
+      log_addr.delete();
+      log_tag.delete();
+      log_data.delete();
+      log_cycle.delete();
+    endfunction
+
     static task restart(int frame_count, int low, int high, bit enable);
       stop_generators();
       core_rst_level = 1'b0;
@@ -2150,28 +2269,6 @@ localparam int WRITES_MAX = 256;
       core_rst_level = 1'b1;
       core_cycles(2);
       sw_init(frame_count, low, high, enable, 8'hFF);
-    endtask
-
-    // Software evicts whatever page frame F holds, leaves the PTE as it was, and releases the lock.
-    static task evict_frame(logic [19:0] frame, output bit held_page);
-      logic [31:0] status;
-      logic [44:0] locked;
-      evict_page_leaf = '1;
-      reg_write(REG_EVICT_FRAME, {12'd0, frame});
-      reg_write(REG_INV_COMMAND, 32'd3);
-      wait_evict_done("evict frame");
-      reg_read(REG_COMMAND_STATUS, status);
-      held_page = !status[1];
-      if (!held_page) return;
-      locked = evict_page_leaf;
-      if (locked == '1 || !leaf_key.exists(locked)) begin
-        fail($sformatf("evict frame %0h: no PTE was left locked by the command", frame));
-        return;
-      end
-      pt_mem[locked] = pt_read(locked) & ~64'h10;
-      refresh_inflight();
-      set_inv_key(leaf_key[locked]);
-      reg_write(REG_INV_COMMAND, 32'd4);
     endtask
 
     static task read_counter(logic [11:0] address, output int value);
@@ -2504,13 +2601,12 @@ localparam int WRITES_MAX = 256;
       logic [31:0] status;
       int          value;
       longint      release_cycle;
+      logic [63:0] pte;
       logic [38:0] kept [3];
       int          release_order [3];
-      bit          released [3];
       watchdog_cycles = 40000;
       release_order = '{1, 2, 0};
-      released = '{0, 0, 0};
-      unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h134, 12'h13C, 12'h190, 12'h1DC, 12'h1E0,
+      unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h13C, 12'h190, 12'h1DC, 12'h1E0,
                    12'h200, 12'hFFC};
       power_on();
 
@@ -2549,7 +2645,8 @@ localparam int WRITES_MAX = 256;
       check_rw(REG_WATER_MARKS, 32'h01FF_01FF, 32'h0040_0010);
       check_rw(REG_INV_VPN_LO, 32'hFFFF_FFFF, 32'h0);
       check_rw(REG_INV_VPN_HI, 32'h70F, 32'h0);
-      check_rw(REG_EVICT_FRAME, 32'hF_FFFF, 32'h0);
+      check_rw(REG_LOCK_PTE_LO, 32'hFFFF_FFFF, 32'h0);
+      check_rw(REG_LOCK_PTE_HI, 32'h1FFF, 32'h0);
       check_rw(REG_ROOT_LO + 12'h18, 32'hFFFF_FFFF, 32'h0);
       check_rw(REG_ROOT_HI + 12'h18, 32'hF, 32'h0);
 
@@ -2560,7 +2657,8 @@ localparam int WRITES_MAX = 256;
       reg_write(REG_RMAP_BASE_HI, 32'h0000_0ABC);
       reg_write(REG_INV_VPN_LO, 32'h89AB_CDEF);
       reg_write(REG_INV_VPN_HI, 32'h0000_0509);
-      reg_write(REG_EVICT_FRAME, 32'h000C_3A96);
+      reg_write(REG_LOCK_PTE_LO, 32'h000C_3A96);
+      reg_write(REG_LOCK_PTE_HI, 32'h0000_1ABD);
       reg_write(REG_ROOT_LO + 12'h18, 32'h1357_9BDF);
       reg_write(REG_ROOT_HI + 12'h18, 32'h0000_0006);
       reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
@@ -2571,7 +2669,8 @@ localparam int WRITES_MAX = 256;
       reg_expect(REG_RMAP_BASE_HI, '1, 32'h0000_0ABC, "RMAP_BASE_HI after writes to other registers");
       reg_expect(REG_INV_VPN_LO, '1, 32'h89AB_CDEF, "INV_VPN_LO after writes to other registers");
       reg_expect(REG_INV_VPN_HI, '1, 32'h0000_0509, "INV_VPN_HI after writes to other registers");
-      reg_expect(REG_EVICT_FRAME, '1, 32'h000C_3A96, "EVICT_FRAME after writes to other registers");
+      reg_expect(REG_LOCK_PTE_LO, '1, 32'h000C_3A96, "LOCK_PTE_LO after writes to other registers");
+      reg_expect(REG_LOCK_PTE_HI, '1, 32'h0000_1ABD, "LOCK_PTE_HI after writes to other registers");
       reg_expect(REG_ROOT_LO + 12'h18, '1, 32'h1357_9BDF, "ROOT_LO after writes to other registers");
       reg_expect(REG_ROOT_HI + 12'h18, '1, 32'h0000_0006, "ROOT_HI after writes to other registers");
       reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after writes to other registers");
@@ -2581,7 +2680,8 @@ localparam int WRITES_MAX = 256;
       reg_write(REG_RMAP_BASE_HI, 32'h0);
       reg_write(REG_INV_VPN_LO, 32'h0);
       reg_write(REG_INV_VPN_HI, 32'h0);
-      reg_write(REG_EVICT_FRAME, 32'h0);
+      reg_write(REG_LOCK_PTE_LO, 32'h0);
+      reg_write(REG_LOCK_PTE_HI, 32'h0);
       reg_write(REG_ROOT_LO + 12'h18, 32'h0);
       reg_write(REG_ROOT_HI + 12'h18, 32'h0);
 
@@ -2644,62 +2744,64 @@ localparam int WRITES_MAX = 256;
       miss_start(3, other, 1'b0, 1'b1);
       miss_wait(3, 3000);
 
-      // evict-page command: a frame with no page, and a second command while busy
-      reg_write(REG_EVICT_FRAME, 32'h6);
-      reg_write(REG_INV_COMMAND, 32'd3);
-      wait_evict_done("evict of an empty frame");
-      reg_expect(REG_COMMAND_STATUS, 32'h3, 32'h2, "evict of an empty frame");
+      // PTE lock of a PTE with VC clear: nothing is written, bit 1 is set, and a miss on the key waits for command 4
       key = add_page(5, 36'h5_5503, 1'b1);
       other = add_page(5, 36'h5_5604, 1'b1);
-      miss(4, key, 1'b1);
+      pte = pt_read(key_leaf(key));
+      lock_pte(key, key_leaf(key));
+      wait_lock("lock of an uncached PTE", status);
+      if (status[2:0] != 3'b110)
+        fail($sformatf("lock of an uncached PTE: COMMAND_STATUS reads %08h, expected bits 2:0 at 110", status));
+      miss_start(4, key, 1'b1, 1'b0);
+      core_cycles(300);
+      if (!dir_busy[4]) fail("lock of an uncached PTE: a miss on the key was answered before command 4");
+      if (pt_read(key_leaf(key)) != pte)
+        fail($sformatf("lock of an uncached PTE: the PTE was written (%016h over %016h)", pt_read(key_leaf(key)), pte));
+      release_pte(key, "lock of an uncached PTE");
+      miss_wait(4, 3000);
+
+      // command 3 while the lock is busy, and again while it is held, is ignored
       miss(5, other, 1'b1);
-      new_root = frame_of(key);
-      reg_write(REG_EVICT_FRAME, {12'd0, new_root[19:0]});
+      lock_pte(key, key_leaf(key));
       reg_write(REG_INV_COMMAND, 32'd3);
-      new_root = frame_of(other);
-      reg_write(REG_EVICT_FRAME, {12'd0, new_root[19:0]});
-      reg_write(REG_INV_COMMAND, 32'd3);
-      wait_evict_done("evict while busy");
-      if (frame_of(other) == '1) fail("an evict-page command issued while busy was carried out");
+      wait_lock("lock while busy", status);
+      if (status[1]) fail("lock while busy: COMMAND_STATUS says the cached PTE named no frame");
+      lock_pte(other, key_leaf(other));
+      core_cycles(300);
+      if (frame_of(other) == '1) fail("a command 3 issued while a lock was held was carried out");
+      reg_expect(REG_COMMAND_STATUS, 32'h7, 32'h4, "lock while held");
       pt_mem[key_leaf(key)] = pt_read(key_leaf(key)) & ~64'h10;
-      set_inv_key(key);
-      reg_write(REG_INV_COMMAND, 32'd4);
+      refresh_inflight();
+      release_pte(key, "lock while busy");
+      core_cycles(300);
+      reg_expect(REG_COMMAND_STATUS, 32'h7, 32'h0, "ignored lock commands");
+      if (frame_of(other) == '1) fail("a command 3 issued while the lock was busy was carried out later");
       miss(4, key, 1'b0);
       wait_quiet(5000);
 
-      // kept locks in three lock entries, each released by its own {slot, vpn} and not by the slot with bit 1
-      // inverted; the allocator stays off so that nothing else holds a lock
+      // a kept lock is released by its own {slot, vpn} only, not by the slot with bit 1 inverted
       kept[0] = add_page(6, 36'h6_6101, 1'b1);
       kept[1] = add_page(3, 36'h6_6212, 1'b1);
       kept[2] = add_page(7, 36'h6_6323, 1'b1);
       for (int i = 0; i < 3; i++) miss(i, kept[i], 1'b0);
-      reg_write(REG_CONTROL, 32'h0);
-      wait_still(100, 5000);
-      for (int i = 0; i < 3; i++) begin
-        new_root = frame_of(kept[i]);
-        reg_write(REG_EVICT_FRAME, {12'd0, new_root[19:0]});
-        reg_write(REG_INV_COMMAND, 32'd3);
-        wait_evict_done("kept lock");
+      foreach (release_order[r]) begin
+        int i;
+        i = release_order[r];
+        lock_pte(kept[i], key_leaf(kept[i]));
+        wait_lock("kept lock", status);
         if (frame_of(kept[i]) != '1) fail($sformatf("kept lock %0d: the page is still cached", i));
         pt_mem[key_leaf(kept[i])] = pt_read(key_leaf(kept[i])) & ~64'h10;
-      end
-      refresh_inflight();
-      reg_write(REG_CONTROL, 32'h1);
-      for (int i = 0; i < 3; i++) miss_start(i, kept[i], 1'b0, 1'b0);
-      core_cycles(200);
-      foreach (release_order[r]) begin
-        set_inv_key(kept[release_order[r]] ^ {3'b010, 36'd0});
+        refresh_inflight();
+        miss_start(i, kept[i], 1'b0, 1'b0);
+        core_cycles(200);
+        set_inv_key(kept[i] ^ {3'b010, 36'd0});
         reg_write(REG_INV_COMMAND, 32'd4);
         core_cycles(300);
-        for (int i = 0; i < 3; i++) begin
-          if (released[i]) continue;
-          if (!dir_busy[i] || pt_read(key_leaf(kept[i])) != leaf_pte(leaf_page[key_leaf(kept[i])], 1'b1, 1'b0))
-            fail($sformatf("kept lock %0d: the page was filled again before the release of its own key", i));
-        end
-        set_inv_key(kept[release_order[r]]);
-        reg_write(REG_INV_COMMAND, 32'd4);
-        released[release_order[r]] = 1'b1;
-        miss_wait(release_order[r], 3000);
+        if (!dir_busy[i] || pt_read(key_leaf(kept[i])) != leaf_pte(leaf_page[key_leaf(kept[i])], 1'b1, 1'b0))
+          fail($sformatf("kept lock %0d: the page was filled again before the release of its own key", i));
+        reg_expect(REG_COMMAND_STATUS, 32'h4, 32'h4, "kept lock after the release of another key");
+        release_pte(kept[i], "kept lock");
+        miss_wait(i, 3000);
       end
       wait_quiet(5000);
     endtask
@@ -3002,63 +3104,221 @@ localparam int WRITES_MAX = 256;
       logic [38:0] carriers [8];
       logic [35:0] frame;
       logic [35:0] page;
+      logic [31:0] status;
       longint      command_cycle;
       longint      release_cycle;
       int          early;
       int          late;
       int          shot;
-      watchdog_cycles = 70000;
       model_speed(100, 3, 3, 100, 0, 100, 8, 2, 12);
       for (int d = 0; d < OFFSETS; d++) keys[d] = add_page(3, 36'h3_0000 + 36'(d * 'h103), 1'b1);
       for (int c = 0; c < 8; c++) carriers[c] = add_nc_page(3, 36'h3_F000 + 36'(c));
       set_tlb_size(4);
       power_on();
       sw_init(64, 4, 8, 1'b1, 8'hFF);
+
+      if (want("dr1")) begin
+        case_begin("dr1", 70000);
+        early = 0;
+        late = 0;
+        shot = 0;
+        for (int d = 0; d < OFFSETS; d++) begin
+          miss(0, keys[d], 1'b1);
+          frame = frame_of(keys[d]);
+          page = leaf_page[key_leaf(keys[d])];
+          forget(0, keys[d], carriers[0]);
+          core_cycles(20);
+          lock_setup(keys[d], key_leaf(keys[d]));
+          command_cycle = cycle;
+          fork
+            reg_write(REG_INV_COMMAND, 32'd3);
+            begin
+              core_cycles(d);
+              miss_start(3, keys[d], 1'b0, 1'b0);
+              core_cycles(1 + d % 3);
+              miss_start(5, keys[d], 1'b0, 1'b0);
+            end
+          join
+          wait_lock("DR-1", status);
+          if (status[1]) fail($sformatf("DR-1 offset %0d: the lock says the cached PTE named no frame", d));
+          if (!writebacks_of.exists(page)) fail($sformatf("DR-1 offset %0d: dirty page not written back", d));
+          pt_mem[key_leaf(keys[d])] = leaf_pte(page, 1'b1, 1'b0);
+          refresh_inflight();
+          release_cycle = cycle;
+          release_pte(keys[d], "DR-1");
+          miss_wait(3, 5000);
+          miss_wait(5, 5000);
+          if (dir_pfn[3] == frame && dir_rsp_cycle[3] < release_cycle) early++;
+          else late++;
+          if (shootdowns_of.exists(frame[19:0])) begin
+            shot++;
+            shootdowns_of.delete(frame[19:0]);
+          end
+          $display("DR-1 offset %0d: core 3 answered %0d cycles after the command with frame %0h (evicted %0h)%s", d,
+                   dir_rsp_cycle[3] - command_cycle, dir_pfn[3], frame,
+                   dir_rsp_cycle[3] > release_cycle ? ", after the release" : "");
+          forget(3, keys[d], carriers[3]);
+          forget(5, keys[d], carriers[5]);
+        end
+        $display("DR-1: %0d answers left before the lock, %0d waited for the release, %0d shootdowns", early, late, shot);
+        if (early == 0 || late == 0) fail("DR-1: the sweep did not cover both sides of the lock");
+        wait_quiet(10000);
+        case_end();
+      end
+
+      if (want("dr1_merge")) begin
+        case_begin("dr1_merge", 60000);
+        restart(64, 4, 8, 1'b1);
+        clear_counts();
+        dr1_merge(keys[0], carriers);
+        case_end();
+      end
+
+      if (want("drain")) begin
+        case_begin("drain", 30000);
+        drain_case();
+        case_end();
+      end
+    endtask
+
+    // DR-1, merge: core 1's miss on A follows core 0's by three to five cycles, so that it meets A's entry while it
+    // is done, in the cycles around the lock of A's PTE. Each core is answered F before the lock and shot down, or
+    // after the release.
+    static task dr1_merge(logic [38:0] a, logic [38:0] carriers [8]);
+      logic [44:0] leaf;
+      logic [35:0] frame;
+      logic [35:0] page;
+      logic [31:0] status;
+      longint      done_cycle;
+      longint      release_cycle;
+      int          early;
+      int          late;
+      leaf = key_leaf(a);
+      page = leaf_page[leaf];
       early = 0;
       late = 0;
-      shot = 0;
-
-      for (int d = 0; d < OFFSETS; d++) begin
-        miss(0, keys[d], 1'b1);
-        frame = frame_of(keys[d]);
-        page = leaf_page[key_leaf(keys[d])];
-        forget(0, keys[d], carriers[0]);
+      for (int d = 0; d < 36; d++) begin
+        miss(2, a, 1'b1);
+        frame = frame_of(a);
+        forget(2, a, carriers[2]);
         core_cycles(20);
-        reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
-        command_cycle = cycle;
+        shootdown_mask_of.delete(frame[19:0]);
+        lock_setup(a, leaf);
         fork
           reg_write(REG_INV_COMMAND, 32'd3);
           begin
             core_cycles(d);
-            miss_start(3, keys[d], 1'b0, 1'b0);
-            core_cycles(1 + d % 3);
-            miss_start(5, keys[d], 1'b0, 1'b0);
+            miss_start(0, a, 1'b0, 1'b0);
+            core_cycles(3 + d % 3);
+            miss_start(1, a, 1'b0, 1'b0);
           end
         join
-        wait_evict_done("DR-1");
-        if (!writebacks_of.exists(page)) fail($sformatf("DR-1 offset %0d: dirty page not written back", d));
-        pt_mem[key_leaf(keys[d])] = leaf_pte(page, 1'b1, 1'b0);
+        wait_lock("DR-1 merge", status);
+        done_cycle = cycle;
+        if (status[1]) fail($sformatf("DR-1 merge offset %0d: the lock says the cached PTE named no frame", d));
+        pt_mem[leaf] = leaf_pte(page, 1'b1, 1'b0);
         refresh_inflight();
         release_cycle = cycle;
-        set_inv_key(keys[d]);
-        reg_write(REG_INV_COMMAND, 32'd4);
-        miss_wait(3, 5000);
-        miss_wait(5, 5000);
-        if (dir_pfn[3] == frame && dir_rsp_cycle[3] < release_cycle) early++;
-        else late++;
-        if (shootdowns_of.exists(frame[19:0])) begin
-          shot++;
-          shootdowns_of.delete(frame[19:0]);
+        release_pte(a, "DR-1 merge");
+        miss_wait(0, 5000);
+        miss_wait(1, 5000);
+        for (int c = 0; c < 2; c++) begin
+          if (dir_rsp_cycle[c] < 0) continue;
+          if (dir_rsp_cycle[c] < done_cycle) begin
+            early++;
+            if (dir_pfn[c] != frame)
+              fail($sformatf("DR-1 merge offset %0d: core %0d answered %0h before the lock of a PTE naming %0h", d, c,
+                             dir_pfn[c], frame));
+            else if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][c])
+              fail($sformatf("DR-1 merge offset %0d: core %0d answered %0h at cycle %0d, and the eviction sent it no shootdown",
+                             d, c, frame, dir_rsp_cycle[c]));
+          end else if (dir_rsp_cycle[c] < release_cycle) begin
+            fail($sformatf("DR-1 merge offset %0d: core %0d answered %0h at cycle %0d, while the PTE lock was held (%0d to %0d)",
+                           d, c, dir_pfn[c], dir_rsp_cycle[c], done_cycle, release_cycle));
+          end else begin
+            late++;
+          end
         end
-        $display("DR-1 offset %0d: core 3 answered %0d cycles after the command with frame %0h (evicted %0h)%s", d,
-                 dir_rsp_cycle[3] - command_cycle, dir_pfn[3], frame,
-                 dir_rsp_cycle[3] > release_cycle ? ", after the release" : "");
-        forget(3, keys[d], carriers[3]);
-        forget(5, keys[d], carriers[5]);
+        $display("DR-1 merge offset %0d: cores 0 and 1 answered %0h at %0d and %0h at %0d; lock done at %0d, released at %0d",
+                 d, dir_pfn[0], dir_rsp_cycle[0], dir_pfn[1], dir_rsp_cycle[1], done_cycle, release_cycle);
+        forget(0, a, carriers[0]);
+        forget(1, a, carriers[1]);
       end
-      $display("DR-1: %0d answers left before the lock, %0d waited for the release, %0d shootdowns", early, late, shot);
-      if (early == 0 || late == 0) fail("DR-1: the sweep did not cover both sides of the lock");
+      $display("DR-1 merge: %0d answers before the lock, %0d after the release", early, late);
+      if (early == 0 || late == 0) fail("DR-1 merge: the sweep did not cover both sides of the lock");
       wait_quiet(10000);
+    endtask
+
+    // Three frames, each held by a core, and a fourth page asked for: the evictor must evict a held frame with a
+    // shootdown. Acknowledgments take 300 cycles, so the shootdown stays outstanding. Returns the victim's key.
+    static task force_slow_eviction(logic [38:0] keys [4], output logic [38:0] victim, output bit found);
+      int waited;
+      restart(3, 1, 2, 1'b1);
+      clear_counts();
+      ack_min = 300;
+      ack_max = 300;
+      for (int c = 0; c < 3; c++) miss(c, keys[c], 1'b1);
+      reg_write(REG_INV_COMMAND, 32'd2);
+      miss_start(3, keys[3], 1'b0, 1'b0);
+      waited = 0;
+      while (sd_wait_mask == 0 && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+      found = sd_wait_mask != 0;
+      victim = '1;
+      if (!found) return;
+      for (int c = 0; c < 3; c++) begin
+        if (frame_of(keys[c]) == {16'd0, sd_frame}) victim = keys[c];
+      end
+      found = victim != '1;
+    endtask
+
+    // Drain: a miss on the page of a frame whose eviction waits for a slow acknowledgment. The miss waits for the
+    // eviction and is answered from a new fill, and nothing waits for the miss in turn. In trial 1 the miss comes
+    // 150 cycles into the wait, in trial 2 from the core that was shot down.
+    static task drain_case();
+      logic [38:0] keys [4];
+      logic [38:0] victim;
+      logic [44:0] leaf;
+      logic [19:0] frame;
+      bit          found;
+      int          holder;
+      int          asker;
+      int          waited;
+      for (int trial = 0; trial < 3; trial++) begin
+        for (int k = 0; k < 4; k++) keys[k] = add_page(4, 36'h4_8000 + 36'(trial * 'h400 + k * 'h21), 1'b1);
+        force_slow_eviction(keys, victim, found);
+        if (!found) begin
+          fail($sformatf("drain trial %0d: no eviction of a held frame with a shootdown", trial));
+          continue;
+        end
+        frame = sd_frame;
+        holder = 0;
+        for (int c = 0; c < 8; c++) if (sd_wait_mask[c]) holder = c;
+        leaf = key_leaf(victim);
+        asker = trial == 2 ? holder : 4;
+        if (trial == 1) core_cycles(150);
+        miss_start(asker, victim, 1'b0, 1'b0);
+        waited = 0;
+        while (dir_accept[asker] < 0 && waited < 400) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (dir_accept[asker] < 0 || sd_wait_mask == 0)
+          fail($sformatf("drain trial %0d: core %0d's miss was not taken while the shootdown of %0h waited", trial,
+                         asker, frame));
+        miss_wait(asker, 3000);
+        if (!evict_final_cycle.exists(leaf) || dir_rsp_cycle[asker] <= evict_final_cycle[leaf])
+          fail($sformatf("drain trial %0d: core %0d answered %0h at cycle %0d, before the eviction of %0h wrote its PTE",
+                         trial, asker, dir_pfn[asker], dir_rsp_cycle[asker], frame));
+        $display("drain trial %0d: frame %0h shot down to %b, core %0d's miss answered %0h at cycle %0d", trial, frame,
+                 shootdown_mask_of[frame], asker, dir_pfn[asker], dir_rsp_cycle[asker]);
+        miss_wait(3, 3000);
+        ack_min = 1;
+        ack_max = 12;
+        wait_quiet(5000);
+      end
     endtask
 
     // DR-2, SLOT REUSE AND PTE CHANGES
@@ -3091,6 +3351,7 @@ localparam int WRITES_MAX = 256;
       int          hits_before;
       int          hits_after;
       int          writebacks;
+      logic [31:0] status;
       watchdog_cycles = 90000;
       model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
       set_tlb_size(8);
@@ -3098,178 +3359,491 @@ localparam int WRITES_MAX = 256;
       power_on();
       sw_init(4, 1, 1, 1'b1, 8'hFF);
 
-      // DR-2: an evict-page command during an outstanding leaf read, the response released before and after command 4
-      for (int variant = 0; variant < 2; variant++) begin
-        v = add_page(1, 36'h1_2000 + 36'(variant), 1'b1);
-        page = leaf_page[key_leaf(v)];
+      if (want("stale")) begin
+        case_begin("stale", 90000);
+        // DR-2: a PTE lock during an outstanding leaf read, the response released before and after command 4
+        for (int variant = 0; variant < 2; variant++) begin
+          v = add_page(1, 36'h1_2000 + 36'(variant), 1'b1);
+          page = leaf_page[key_leaf(v)];
+          miss(0, v, 1'b1);
+          frame = frame_of(v);
+          forget(0, v, carrier);
+          invalidate_key(v);
+          held_leaf_miss(1, v, 0, 1'b0);
+          lock_pte(v, key_leaf(v));
+          wait_lock("DR-2 lock", status);
+          if (variant == 0) begin
+            pt_release(0);
+            core_cycles(40);
+            if (!dir_busy[1]) fail("DR-2: a miss on a locked PTE was answered before command 4");
+          end
+          pt_mem[key_leaf(v)] = leaf_pte(page, 1'b1, 1'b0);
+          refresh_inflight();
+          release_pte(v, "DR-2");
+          if (variant == 1) begin
+            core_cycles(30);
+            pt_release(0);
+          end
+          miss_wait(1, 5000);
+          forget(1, v, carrier);
+        end
+
+        // DR-2: the background evictor takes the frame during the leaf read, and the frame is reused
+        restart(4, 1, 1, 1'b1);
+        v = add_page(1, 36'h1_3000, 1'b1);
+        for (int i = 0; i < 4; i++) others[i] = add_page(2, 36'h2_3000 + 36'(i * 'h11), 1'b1);
         miss(0, v, 1'b1);
         frame = frame_of(v);
         forget(0, v, carrier);
         invalidate_key(v);
         held_leaf_miss(1, v, 0, 1'b0);
-        reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
-        reg_write(REG_INV_COMMAND, 32'd3);
-        wait_evict_done("DR-2 evict page");
-        if (variant == 0) begin
-          pt_release(0);
-          core_cycles(40);
-          if (!dir_busy[1]) fail("DR-2: a miss on an evict-page lock was answered before command 4");
-        end
-        pt_mem[key_leaf(v)] = leaf_pte(page, 1'b1, 1'b0);
+        writebacks = writebacks_seen;
+        for (int i = 0; i < 4; i++) miss(2 + i, others[i], 1'b0);
+        if (writebacks_seen == writebacks) $display("DR-2: note: the evictor did not write the held page back");
+        if (frame_live.exists(frame[19:0]) && frame_live[frame[19:0]] && frame_page[frame[19:0]] != page)
+          $display("DR-2: frame %0h now holds page %0h; releasing the stale leaf read", frame, frame_page[frame[19:0]]);
+        pt_release(0);
+        miss_wait(1, 20000);
+
+        // DR-2: an invalidate and a root write during outstanding leaf reads
+        restart(4, 1, 1, 1'b1);
+        v = add_nc_page(2, 36'h2_4000);
+        held_leaf_miss(3, v, 1, 1'b1);
+        pt_mem[key_leaf(v)] = leaf_pte(new_nc_page(), 1'b1, 1'b1);
         refresh_inflight();
-        set_inv_key(v);
-        reg_write(REG_INV_COMMAND, 32'd4);
-        if (variant == 1) begin
-          core_cycles(30);
-          pt_release(0);
-        end
-        miss_wait(1, 5000);
-        forget(1, v, carrier);
-      end
+        invalidate_key(v);
+        pt_release(1);
+        miss_wait(3, 3000);
+        miss_start(4, v, 1'b0, 1'b1);
+        miss_wait(4, 3000);
 
-      // DR-2: the background evictor takes the frame during the leaf read, and the frame is reused
-      restart(4, 1, 1, 1'b1);
-      v = add_page(1, 36'h1_3000, 1'b1);
-      for (int i = 0; i < 4; i++) others[i] = add_page(2, 36'h2_3000 + 36'(i * 'h11), 1'b1);
-      miss(0, v, 1'b1);
-      frame = frame_of(v);
-      forget(0, v, carrier);
-      invalidate_key(v);
-      held_leaf_miss(1, v, 0, 1'b0);
-      writebacks = writebacks_seen;
-      for (int i = 0; i < 4; i++) miss(2 + i, others[i], 1'b0);
-      if (writebacks_seen == writebacks) $display("DR-2: note: the evictor did not write the held page back");
-      if (frame_live.exists(frame[19:0]) && frame_live[frame[19:0]] && frame_page[frame[19:0]] != page)
-        $display("DR-2: frame %0h now holds page %0h; releasing the stale leaf read", frame, frame_page[frame[19:0]]);
-      pt_release(0);
-      miss_wait(1, 20000);
+        v = add_nc_page(6, 36'h6_4000);
+        root_b = new_table();
+        void'(map_page(root_b, 36'h6_4000, leaf_pte(new_nc_page(), 1'b1, 1'b1)));
+        held_leaf_miss(3, v, 1, 1'b1);
+        root_old[6] = root_sw[6];
+        root_sw[6] = root_b;
+        refresh_inflight();
+        reg_write(REG_ROOT_LO + 12'h30, root_b[31:0]);
+        reg_write(REG_ROOT_HI + 12'h30, {28'd0, root_b[35:32]});
+        pt_release(1);
+        miss_wait(3, 3000);
+        miss_start(4, v, 1'b0, 1'b1);
+        miss_wait(4, 3000);
 
-      // DR-2: an invalidate and a root write during outstanding leaf reads
-      restart(4, 1, 1, 1'b1);
-      v = add_nc_page(2, 36'h2_4000);
-      held_leaf_miss(3, v, 1, 1'b1);
-      pt_mem[key_leaf(v)] = leaf_pte(new_nc_page(), 1'b1, 1'b1);
-      refresh_inflight();
-      invalidate_key(v);
-      pt_release(1);
-      miss_wait(3, 3000);
-      miss_start(4, v, 1'b0, 1'b1);
-      miss_wait(4, 3000);
-
-      v = add_nc_page(6, 36'h6_4000);
-      root_b = new_table();
-      void'(map_page(root_b, 36'h6_4000, leaf_pte(new_nc_page(), 1'b1, 1'b1)));
-      held_leaf_miss(3, v, 1, 1'b1);
-      root_old[6] = root_sw[6];
-      root_sw[6] = root_b;
-      refresh_inflight();
-      reg_write(REG_ROOT_LO + 12'h30, root_b[31:0]);
-      reg_write(REG_ROOT_HI + 12'h30, {28'd0, root_b[35:32]});
-      pt_release(1);
-      miss_wait(3, 3000);
-      miss_start(4, v, 1'b0, 1'b1);
-      miss_wait(4, 3000);
-
-      // slot reuse: B takes slot 3 from A; evicting A's frame must leave B's PTE-cache entry alone
-      restart(4, 1, 1, 1'b1);
-      root_a = root_sw[3];
-      v = add_page(3, 36'h3_5000, 1'b1);
-      leaf_a = key_leaf(v);
-      miss(0, v, 1'b1);
-      frame = frame_of(v);
-      forget(0, v, carrier);
-      root_b = new_table();
-      leaf_key[map_page(root_b, 36'h3_5000, leaf_pte(new_data_page(), 1'b1, 1'b0))] = v;
-      leaf_key.delete(leaf_a);
-      set_root(3, root_b);
-      reg_write(REG_INV_COMMAND, 32'd2);
-      miss(1, v, 1'b0);
-      // the evictor takes A's frame, the only one no TLB holds, once two more pages need frames
-      for (int i = 0; i < 2; i++) others[i] = add_page(4, 36'h4_5000 + 36'(i * 'h13), 1'b1);
-      for (int i = 0; i < 2; i++) miss(2 + i, others[i], 1'b0);
-      core_cycles(200);
-      if (pt_read(leaf_a) & 64'h18) fail($sformatf("slot reuse: A's frame %0h was not evicted", frame));
-      read_counter(REG_HITS, hits_before);
-      miss_start(4, v, 1'b0, 1'b1);
-      miss_wait(4, 3000);
-      read_counter(REG_HITS, hits_after);
-      if (hits_after != hits_before + 1)
-        fail("slot reuse: B's miss after the eviction of A's frame was not a PTE-cache hit");
-
-      // slot reuse, converse: A runs in slot 5 and its entry {5, v} names A's frame, which the evictor then reuses
-      restart(4, 1, 1, 1'b1);
-      for (int i = 0; i < 4; i++) others[i] = add_page(4, 36'h4_6000 + 36'(i * 'h13), 1'b1);
-      root_sw[3] = root_a;
-      set_root(3, root_a);
-      leaf_key[leaf_a] = v;
-      pt_mem[leaf_a] = leaf_pte(leaf_page[leaf_a], 1'b1, 1'b0);
-      miss(0, v, 1'b0);
-      frame = frame_of(v);
-      forget(0, v, carrier);
-      set_root(5, root_a);
-      set_root(3, root_b);
-      reg_write(REG_INV_COMMAND, 32'd2);
-      moved = make_key(5, 36'h3_5000);
-      leaf_key[leaf_a] = moved;
-      miss(0, moved, 1'b0);
-      if (dir_pfn[0] != frame) $display("slot reuse: note: A's miss in slot 5 got frame %0h, not %0h", dir_pfn[0], frame);
-      forget(0, moved, carrier);
-      for (int i = 0; i < 4; i++) miss(2 + i, others[i], 1'b0);
-      if (!(frame_live.exists(frame[19:0]) && frame_live[frame[19:0]] && frame_page[frame[19:0]] != leaf_page[leaf_a]))
-        $display("slot reuse: note: frame %0h was not reused by another page", frame);
-      miss_start(0, moved, 1'b0, 1'b1);
-      miss_wait(0, 20000);
-
-      // changing the PTE of a cached page: written back, misses wait for command 4, new owner not overwritten
-      restart(4, 1, 1, 1'b1);
-      v = add_page(1, 36'h1_7000, 1'b1);
-      others[0] = add_page(2, 36'h2_7000, 1'b1);
-      page = leaf_page[key_leaf(v)];
-      miss(0, v, 1'b1);
-      frame = frame_of(v);
-      writebacks = writebacks_of.exists(page) ? writebacks_of[page] : 0;
-      reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
-      reg_write(REG_INV_COMMAND, 32'd3);
-      miss_start(1, v, 1'b0, 1'b1);
-      wait_evict_done("PTE change");
-      if (!writebacks_of.exists(page) || writebacks_of[page] == writebacks)
-        fail("PTE change: the old page was not written back");
-      pt_mem[key_leaf(v)] = leaf_pte(new_data_page(), 1'b1, 1'b0);
-      leaf_page[key_leaf(v)] = pt_read(key_leaf(v)) >> 12;
-      leaf_page[key_leaf(others[0])] = page;
-      pt_mem[key_leaf(others[0])] = leaf_pte(page, 1'b1, 1'b0);
-      refresh_inflight();
-      core_cycles(40);
-      if (!dir_busy[1]) fail("PTE change: a miss was answered before command 4");
-      command_cycle = cycle;
-      set_inv_key(v);
-      reg_write(REG_INV_COMMAND, 32'd4);
-      miss_wait(1, 5000);
-      if (dir_rsp_cycle[1] < command_cycle) fail("PTE change: miss answered before command 4");
-      miss(2, others[0], 1'b1);
-      miss(3, others[0], 1'b0);
-      for (int i = 1; i < 4; i++) begin
-        others[i] = add_page(4, 36'h4_7000 + 36'(i), 1'b1);
-        miss(4 + i, others[i], 1'b1);
-      end
-      wait_quiet(10000);
-      wait_still(200, 10000);
-
-      // memory ordering: writes reach the stop's array late, and a refill right after a writeback must wait for it
-      stop_commit_max = 400;
-      writebacks = stop_ordered_cycles;
-      v = add_page(1, 36'h1_8000, 1'b1);
-      page = leaf_page[key_leaf(v)];
-      for (int round = 0; round < 3; round++) begin
+        // slot reuse: B takes slot 3 from A; evicting A's frame must leave B's PTE-cache entry alone
+        restart(4, 1, 1, 1'b1);
+        root_a = root_sw[3];
+        v = add_page(3, 36'h3_5000, 1'b1);
+        leaf_a = key_leaf(v);
         miss(0, v, 1'b1);
-        change_cached_pte(v, leaf_pte(page, 1'b1, 1'b0), release_cycle);
+        frame = frame_of(v);
+        forget(0, v, carrier);
+        root_b = new_table();
+        leaf_key[map_page(root_b, 36'h3_5000, leaf_pte(new_data_page(), 1'b1, 1'b0))] = v;
+        leaf_key.delete(leaf_a);
+        set_root(3, root_b);
+        reg_write(REG_INV_COMMAND, 32'd2);
         miss(1, v, 1'b0);
-        forget(1, v, carrier);
+        // the evictor takes A's frame, the only one no TLB holds, once two more pages need frames
+        for (int i = 0; i < 2; i++) others[i] = add_page(4, 36'h4_5000 + 36'(i * 'h13), 1'b1);
+        for (int i = 0; i < 2; i++) miss(2 + i, others[i], 1'b0);
+        core_cycles(200);
+        if (pt_read(leaf_a) & 64'h18) fail($sformatf("slot reuse: A's frame %0h was not evicted", frame));
+        read_counter(REG_HITS, hits_before);
+        miss_start(4, v, 1'b0, 1'b1);
+        miss_wait(4, 3000);
+        read_counter(REG_HITS, hits_after);
+        if (hits_after != hits_before + 1)
+          fail("slot reuse: B's miss after the eviction of A's frame was not a PTE-cache hit");
+
+        // slot reuse, converse: A runs in slot 5 and its entry {5, v} names A's frame, which the evictor then reuses
+        restart(4, 1, 1, 1'b1);
+        for (int i = 0; i < 4; i++) others[i] = add_page(4, 36'h4_6000 + 36'(i * 'h13), 1'b1);
+        root_sw[3] = root_a;
+        set_root(3, root_a);
+        leaf_key[leaf_a] = v;
+        pt_mem[leaf_a] = leaf_pte(leaf_page[leaf_a], 1'b1, 1'b0);
+        miss(0, v, 1'b0);
+        frame = frame_of(v);
+        forget(0, v, carrier);
+        set_root(5, root_a);
+        set_root(3, root_b);
+        reg_write(REG_INV_COMMAND, 32'd2);
+        moved = make_key(5, 36'h3_5000);
+        leaf_key[leaf_a] = moved;
+        miss(0, moved, 1'b0);
+        if (dir_pfn[0] != frame) $display("slot reuse: note: A's miss in slot 5 got frame %0h, not %0h", dir_pfn[0], frame);
+        forget(0, moved, carrier);
+        for (int i = 0; i < 4; i++) miss(2 + i, others[i], 1'b0);
+        if (!(frame_live.exists(frame[19:0]) && frame_live[frame[19:0]] && frame_page[frame[19:0]] != leaf_page[leaf_a]))
+          $display("slot reuse: note: frame %0h was not reused by another page", frame);
+        miss_start(0, moved, 1'b0, 1'b1);
+        miss_wait(0, 20000);
+
+        // changing the PTE of a cached page: written back, misses wait for command 4, new owner not overwritten
+        restart(4, 1, 1, 1'b1);
+        v = add_page(1, 36'h1_7000, 1'b1);
+        others[0] = add_page(2, 36'h2_7000, 1'b1);
+        page = leaf_page[key_leaf(v)];
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        writebacks = writebacks_of.exists(page) ? writebacks_of[page] : 0;
+        lock_pte(v, key_leaf(v));
+        miss_start(1, v, 1'b0, 1'b1);
+        wait_lock("PTE change", status);
+        if (status[1]) fail("PTE change: the lock says the cached PTE named no frame");
+        if (pt_read(key_leaf(v)) != (leaf_pte(page, 1'b1, 1'b0) | 64'h10))
+          fail($sformatf("PTE change: the PTE reads %016h under the lock, not the PPN with PU", pt_read(key_leaf(v))));
+        if (!writebacks_of.exists(page) || writebacks_of[page] == writebacks)
+          fail("PTE change: the old page was not written back");
+        pt_mem[key_leaf(v)] = leaf_pte(new_data_page(), 1'b1, 1'b0);
+        leaf_page[key_leaf(v)] = pt_read(key_leaf(v)) >> 12;
+        leaf_page[key_leaf(others[0])] = page;
+        pt_mem[key_leaf(others[0])] = leaf_pte(page, 1'b1, 1'b0);
+        refresh_inflight();
+        core_cycles(40);
+        if (!dir_busy[1]) fail("PTE change: a miss was answered before command 4");
+        command_cycle = cycle;
+        release_pte(v, "PTE change");
+        miss_wait(1, 5000);
+        if (dir_rsp_cycle[1] < command_cycle) fail("PTE change: miss answered before command 4");
+        miss(2, others[0], 1'b1);
+        miss(3, others[0], 1'b0);
+        for (int i = 1; i < 4; i++) begin
+          others[i] = add_page(4, 36'h4_7000 + 36'(i), 1'b1);
+          miss(4 + i, others[i], 1'b1);
+        end
+        wait_quiet(10000);
+        wait_still(200, 10000);
+
+        // memory ordering: writes reach the stop's array late, and a refill right after a writeback must wait for it
+        stop_commit_max = 400;
+        writebacks = stop_ordered_cycles;
+        v = add_page(1, 36'h1_8000, 1'b1);
+        page = leaf_page[key_leaf(v)];
+        for (int round = 0; round < 3; round++) begin
+          miss(0, v, 1'b1);
+          change_cached_pte(v, leaf_pte(page, 1'b1, 1'b0), release_cycle);
+          miss(1, v, 1'b0);
+          forget(1, v, carrier);
+        end
+        if (stop_ordered_cycles == writebacks) fail("memory ordering: no read ever waited behind a delayed write");
+        $display("memory ordering: reads waited %0d cycles behind delayed writes", stop_ordered_cycles - writebacks);
+        stop_commit_max = 8;
+        wait_quiet(10000);
+        case_end();
       end
-      if (stop_ordered_cycles == writebacks) fail("memory ordering: no read ever waited behind a delayed write");
-      $display("memory ordering: reads waited %0d cycles behind delayed writes", stop_ordered_cycles - writebacks);
-      stop_commit_max = 8;
-      wait_quiet(10000);
+
+      if (want("dr2_invalidate")) begin
+        case_begin("dr2_invalidate", 20000);
+        dr2_invalidate_case(carrier);
+        case_end();
+      end
+
+      if (want("pm3")) begin
+        case_begin("pm3", 20000);
+        pm3_case(carrier);
+        case_end();
+      end
+
+      if (want("pm4")) begin
+        case_begin("pm4", 20000);
+        pm4_case();
+        case_end();
+      end
+
+      if (want("pm1")) begin
+        case_begin("pm1", 20000);
+        pm1_case();
+        case_end();
+      end
+
+      if (want("pm9")) begin
+        case_begin("pm9", 30000);
+        pm9_case(carrier);
+        case_end();
+      end
+    endtask
+
+    // DR-2, invalidate: a leaf response held across an invalidate of its key. The walk reads the leaf again after
+    // the command, and the PTE cache then holds what that second read returned. Variant 0 has an NC PTE and
+    // INV_COMMAND 1, variant 1 a cached page and INV_COMMAND 1, variant 2 an NC PTE changed under the PTE lock.
+    static task dr2_invalidate_case(logic [38:0] carrier);
+      logic [38:0] v;
+      logic [44:0] leaf;
+      logic [31:0] status;
+      int          reads;
+      int          hits_before;
+      int          hits_after;
+      int          walks;
+      restart(8, 1, 2, 1'b1);
+      clear_counts();
+      for (int variant = 0; variant < 3; variant++) begin
+        if (variant == 1) begin
+          v = add_page(2, 36'h2_9500, 1'b1);
+          miss(0, v, 1'b1);
+          forget(0, v, carrier);
+          invalidate_key(v);
+        end else begin
+          v = add_nc_page(2, 36'h2_9600 + 36'(variant));
+        end
+        leaf = key_leaf(v);
+        held_leaf_miss(1, v, 1, 1'b1);
+        reads = walk_reads_of[leaf];
+        if (variant == 2) begin
+          lock_pte(v, leaf);
+          wait_lock("DR-2 invalidate", status);
+          if (!status[1]) fail("DR-2 invalidate: the lock of an NC PTE says it named a frame");
+          pt_mem[leaf] = leaf_pte(new_nc_page(), 1'b1, 1'b1);
+          refresh_inflight();
+          release_pte(v, "DR-2 invalidate");
+        end else begin
+          invalidate_key(v);
+        end
+        pt_release(1);
+        miss_wait(1, 3000);
+        if (walk_reads_of[leaf] == reads)
+          fail($sformatf("DR-2 invalidate variant %0d: the walk was not repeated; the leaf read held across the command answered core 1 at cycle %0d",
+                         variant, dir_rsp_cycle[1]));
+        read_counter(REG_HITS, hits_before);
+        walks = walk_reads;
+        miss_start(2, v, 1'b0, 1'b1);
+        miss_wait(2, 3000);
+        read_counter(REG_HITS, hits_after);
+        if (hits_after != hits_before + 1 || walk_reads != walks)
+          fail($sformatf("DR-2 invalidate variant %0d: the next miss was no PTE-cache hit (HITS +%0d, %0d walk reads)",
+                         variant, hits_after - hits_before, walk_reads - walks));
+        $display("DR-2 invalidate variant %0d: leaf read %0d times, answers pfn %0h and %0h", variant,
+                 walk_reads_of[leaf], dir_pfn[1], dir_pfn[2]);
+        tlb_drop_key(1, v, 1'b1);
+        tlb_drop_key(2, v, 1'b1);
+      end
+      wait_quiet(5000);
+    endtask
+
+    // PM-3: slot 0's page V is cached in F, and a root write moves slot 0 to a table that maps V elsewhere (variant
+    // 0 to an NC page, variant 1 to another data page). The next miss on V walks the new table.
+    static task pm3_case(logic [38:0] carrier);
+      logic [38:0] v;
+      logic [35:0] frame;
+      logic [35:0] root_new;
+      logic [44:0] level0;
+      int          hits_before;
+      int          hits_after;
+      restart(8, 1, 2, 1'b1);
+      clear_counts();
+      for (int variant = 0; variant < 2; variant++) begin
+        v = add_page(0, 36'h0_9100 + 36'(variant * 'h10), 1'b1);
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        forget(0, v, carrier);
+        root_new = new_table();
+        if (variant == 0) void'(map_page(root_new, v[35:0], leaf_pte(new_nc_page(), 1'b1, 1'b1)));
+        else leaf_key[map_page(root_new, v[35:0], leaf_pte(new_data_page(), 1'b1, 1'b0))] = v;
+        level0 = {root_new, v[35:27]};
+        set_root(0, root_new);
+        read_counter(REG_HITS, hits_before);
+        miss_start(1, v, 1'b0, 1'b1);
+        miss_wait(1, 3000);
+        read_counter(REG_HITS, hits_after);
+        if (!dir_fault[1] && !dir_nc[1] && dir_pfn[1] == frame)
+          fail($sformatf("PM-3 variant %0d: core 1's miss after the ROOT_HI write answered at cycle %0d with the old frame %0h",
+                         variant, dir_rsp_cycle[1], frame));
+        if (!walk_reads_of.exists(level0))
+          fail($sformatf("PM-3 variant %0d: no pt_req read of the new table (word %0h) after the ROOT_HI write", variant,
+                         level0));
+        if (hits_after != hits_before)
+          fail($sformatf("PM-3 variant %0d: HITS rose by %0d for the miss after the ROOT_HI write", variant,
+                         hits_after - hits_before));
+        tlb_drop_key(1, v, 1'b1);
+      end
+      wait_quiet(5000);
+    endtask
+
+    // PM-4: the fill of slot 0's page V waits at the memory stop while the root is written. Misses on V after the
+    // write, during and after the fill, walk the new table, which maps V to an NC page.
+    static task pm4_case();
+      logic [38:0] v;
+      logic [35:0] page;
+      logic [35:0] root_new;
+      logic [44:0] level0;
+      logic [63:0] pte_new;
+      int          waited;
+      restart(8, 1, 2, 1'b1);
+      clear_counts();
+      v = add_page(0, 36'h0_9200, 1'b1);
+      page = leaf_page[key_leaf(v)];
+      root_new = new_table();
+      pte_new = leaf_pte(new_nc_page(), 1'b1, 1'b1);
+      void'(map_page(root_new, v[35:0], pte_new));
+      level0 = {root_new, v[35:27]};
+      stop_hold_key = {1'b0, page};
+      stop_hold_on = 1'b1;
+      miss_start(0, v, 1'b0, 1'b0);
+      waited = 0;
+      while (!reads_commanded.exists({1'b0, page}) && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!reads_commanded.exists({1'b0, page})) fail("PM-4: the fill of V never read its page");
+      core_cycles(10);
+      set_root(0, root_new);
+      miss_start(1, v, 1'b0, 1'b1);
+      core_cycles(60);
+      stop_hold_on = 1'b0;
+      miss_wait(0, 3000);
+      miss_wait(1, 3000);
+      wait_quiet(3000);
+      miss_start(2, v, 1'b0, 1'b1);
+      miss_wait(2, 3000);
+      for (int c = 1; c < 3; c++) begin
+        if (dir_fault[c] || !dir_nc[c] || dir_pfn[c] != pte_new[47:12])
+          fail($sformatf("PM-4: core %0d's miss after the ROOT_HI write answered at cycle %0d fault=%0d nc=%0d pfn=%0h; the new table maps V to NC %0h",
+                         c, dir_rsp_cycle[c], dir_fault[c], dir_nc[c], dir_pfn[c], pte_new[47:12]));
+      end
+      if (!walk_reads_of.exists(level0)) fail("PM-4: no pt_req read of the new table after the ROOT_HI write");
+      $display("PM-4: core 0, which missed before the root write, answered fault=%0d nc=%0d pfn=%0h", dir_fault[0],
+               dir_nc[0], dir_pfn[0]);
+      wait_quiet(5000);
+    endtask
+
+    // PM-1: the PTE lock is asked for on a PTE with VC clear while a miss on it allocates, its fill held at the
+    // memory stop. The lock waits for the fill, then evicts the new frame, and the PTE written under the lock stays.
+    static task pm1_case();
+      logic [38:0] v;
+      logic [44:0] leaf;
+      logic [35:0] page;
+      logic [35:0] frame;
+      logic [63:0] pte;
+      logic [63:0] written;
+      logic [31:0] status;
+      int          waited;
+      int          fill_final;
+      int          evict_final;
+      int          first_log;
+      restart(8, 1, 2, 1'b1);
+      clear_counts();
+      v = add_page(1, 36'h1_9300, 1'b1);
+      leaf = key_leaf(v);
+      page = leaf_page[leaf];
+      stop_hold_key = {1'b0, page};
+      stop_hold_on = 1'b1;
+      miss_start(0, v, 1'b0, 1'b0);
+      waited = 0;
+      while (!reads_commanded.exists({1'b0, page}) && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!reads_commanded.exists({1'b0, page})) fail("PM-1: the fill of V never read its page");
+      pte = pt_read(leaf);
+      lock_pte(v, leaf);
+      for (int poll = 0; poll < 4; poll++) begin
+        reg_read(REG_COMMAND_STATUS, status);
+        if (status[2:0] != 3'b001)
+          fail($sformatf("PM-1: COMMAND_STATUS reads %08h while a fill holds the PTE, expected bit 0 alone", status));
+      end
+      if (pt_read(leaf) != pte) fail($sformatf("PM-1: the PTE changed to %016h before the fill ended", pt_read(leaf)));
+      stop_hold_on = 1'b0;
+      wait_lock("PM-1", status);
+      if (status[1]) fail("PM-1: COMMAND_STATUS bit 1 set, though the fill had written its frame into the PTE");
+      miss_wait(0, 3000);
+      pte = pt_read(leaf);
+      if (pte != (leaf_pte(page, 1'b1, 1'b0) | 64'h10))
+        fail($sformatf("PM-1: the PTE reads %016h under the lock, expected %016h (PPN, VC clear, PU set)", pte,
+                       leaf_pte(page, 1'b1, 1'b0) | 64'h10));
+      fill_final = -1;
+      evict_final = -1;
+      foreach (log_addr[i]) begin
+        if (log_addr[i] != leaf) continue;
+        if (log_data[i][3] && !log_data[i][4] && fill_final < 0) fill_final = i;
+        if (!log_data[i][3] && log_data[i][4] && log_tag[i] == 42) evict_final = i;
+      end
+      if (fill_final < 0 || evict_final < fill_final)
+        fail($sformatf("PM-1: the fill's final PTE write (log entry %0d) did not come before the lock's eviction (entry %0d)",
+                       fill_final, evict_final));
+      if (!dir_fault[0] && !dir_nc[0]) begin
+        frame = dir_pfn[0];
+        if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+          fail($sformatf("PM-1: core 0 was answered frame %0h at cycle %0d and not shot down by the lock's eviction",
+                         frame, dir_rsp_cycle[0]));
+      end
+      written = leaf_pte(new_nc_page(), 1'b1, 1'b1);
+      pt_mem[leaf] = written;
+      leaf_page.delete(leaf);
+      refresh_inflight();
+      first_log = log_addr.size();
+      release_pte(v, "PM-1");
+      miss_start(1, v, 1'b0, 1'b1);
+      miss_wait(1, 3000);
+      core_cycles(200);
+      if (pt_read(leaf) != written)
+        fail($sformatf("PM-1: the PTE written under the lock reads %016h after the release", pt_read(leaf)));
+      if (dir_fault[1] || !dir_nc[1] || dir_pfn[1] != written[47:12])
+        fail($sformatf("PM-1: the miss after the release answered fault=%0d nc=%0d pfn=%0h, expected NC %0h", dir_fault[1],
+                       dir_nc[1], dir_pfn[1], written[47:12]));
+      wait_quiet(5000);
+    endtask
+
+    // PM-9: software reads V's PTE naming F, the evictor evicts F and refills it with W, and V is then locked. The
+    // lock finds VC clear and evicts nothing, W keeps F, and V stays locked until its own release.
+    static task pm9_case(logic [38:0] carrier);
+      logic [38:0] v;
+      logic [38:0] w;
+      logic [38:0] filler;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [35:0] frame;
+      logic [31:0] status;
+      int          shootdowns;
+      int          first_log;
+      restart(3, 1, 2, 1'b1);
+      clear_counts();
+      v = add_page(1, 36'h1_9400, 1'b1);
+      leaf = key_leaf(v);
+      miss(0, v, 1'b1);
+      frame = frame_of(v);
+      forget(0, v, carrier);
+      w = '1;
+      for (int i = 0; i < 12 && w == '1; i++) begin
+        filler = add_page(2, 36'h2_9400 + 36'(i * 'h11), 1'b1);
+        miss(2 + i % 4, filler, 1'b0);
+        if (frame_of(filler) == frame) w = filler;
+      end
+      if (w == '1) begin
+        fail($sformatf("PM-9: frame %0h was not refilled with another page", frame));
+        return;
+      end
+      reg_write(REG_CONTROL, 32'h0);
+      wait_still(100, 5000);
+      pte = pt_read(leaf);
+      shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
+      first_log = log_addr.size();
+      lock_pte(v, leaf);
+      wait_lock("PM-9", status);
+      if (!status[1]) fail("PM-9: COMMAND_STATUS bit 1 clear after the lock of V, whose PTE names no frame");
+      if (pt_read(leaf) != pte) fail($sformatf("PM-9: V's PTE was written under the lock: %016h over %016h", pt_read(leaf), pte));
+      if ((shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) != shootdowns)
+        fail($sformatf("PM-9: frame %0h, which holds W, was shot down by the lock of V", frame));
+      if (frame_of(w) != frame) fail($sformatf("PM-9: W's PTE reads %016h, no longer naming frame %0h", pt_read(key_leaf(w)), frame));
+      for (int i = first_log; i < log_addr.size(); i++)
+        fail($sformatf("PM-9: leaf PTE %0h written at cycle %0d (%016h) after V was locked", log_addr[i], log_cycle[i], log_data[i]));
+      miss_start(6, w, 1'b0, 1'b1);
+      miss_wait(6, 3000);
+      if (dir_fault[6] || dir_nc[6] || dir_pfn[6] != frame)
+        fail($sformatf("PM-9: a miss on W during V's lock answered pfn=%0h at cycle %0d, W is in frame %0h", dir_pfn[6],
+                       dir_rsp_cycle[6], frame));
+      reg_write(REG_CONTROL, 32'h1);
+      miss_start(7, v, 1'b0, 1'b0);
+      core_cycles(300);
+      if (!dir_busy[7]) fail($sformatf("PM-9: a miss on V was answered at cycle %0d while V's PTE was locked", dir_rsp_cycle[7]));
+      if (pt_read(leaf) != pte) fail($sformatf("PM-9: V's PTE reads %016h while locked, was %016h", pt_read(leaf), pte));
+      reg_expect(REG_COMMAND_STATUS, 32'h4, 32'h4, "PM-9: lock held until the release");
+      pt_mem[leaf] = pte & ~64'h10;
+      refresh_inflight();
+      release_pte(v, "PM-9");
+      miss_wait(7, 5000);
+      wait_quiet(5000);
     endtask
 
     // DR-4: TWO WALKS INTO ONE PTE-CACHE SET, AND A PTE UPDATE AFTER A FILL
@@ -3287,6 +3861,7 @@ localparam int WRITES_MAX = 256;
       int          order;
       int          gap;
       longint      release_cycle;
+      logic [31:0] status;
       watchdog_cycles = 60000;
       model_speed(100, 2, 5, 100, 0, 100, 8, 1, 6);
       set_tlb_size(8);
@@ -3294,83 +3869,99 @@ localparam int WRITES_MAX = 256;
       power_on();
       sw_init(16, 2, 4, 1'b1, 8'hFF);
 
-      for (int trial = 0; trial < 14; trial++) begin
-        order = trial / 7;
-        gap = trial % 7;
-        p = add_nc_page(2, 36'h1_0000 | 36'(trial + 'h40));
-        q = add_nc_page(2, 36'h2_0000 | 36'(trial + 'h40));
-        x = add_nc_page(2, 36'h3_0000 | 36'(trial + 'h40));
-        y = add_nc_page(2, 36'h4_0000 | 36'(trial + 'h40));
-        miss(0, p, 1'b0);
-        miss(0, q, 1'b0);
-        held_leaf_miss(1, x, 0, 1'b1);
-        held_leaf_miss(2, y, 1, 1'b1);
-        pt_release(order);
-        core_cycles(gap);
-        pt_release(1 - order);
-        miss_wait(1, 2000);
-        miss_wait(2, 2000);
-        read_counter(REG_HITS, hits_before);
-        miss_start(3, x, 1'b0, 1'b1);
-        miss_start(4, y, 1'b0, 1'b1);
-        miss_wait(3, 2000);
-        miss_wait(4, 2000);
-        read_counter(REG_HITS, hits_after);
-        if (hits_after != hits_before + 2)
-          fail($sformatf("DR-4 trial %0d: %0d of the two filled walks hit afterwards", trial, hits_after - hits_before));
-        miss_start(5, p, 1'b0, 1'b1);
-        miss_start(6, q, 1'b0, 1'b1);
-        miss_wait(5, 2000);
-        miss_wait(6, 2000);
+      if (want("ptecache")) begin
+        case_begin("ptecache", 60000);
+        for (int trial = 0; trial < 14; trial++) begin
+          order = trial / 7;
+          gap = trial % 7;
+          p = add_nc_page(2, 36'h1_0000 | 36'(trial + 'h40));
+          q = add_nc_page(2, 36'h2_0000 | 36'(trial + 'h40));
+          x = add_nc_page(2, 36'h3_0000 | 36'(trial + 'h40));
+          y = add_nc_page(2, 36'h4_0000 | 36'(trial + 'h40));
+          miss(0, p, 1'b0);
+          miss(0, q, 1'b0);
+          held_leaf_miss(1, x, 0, 1'b1);
+          held_leaf_miss(2, y, 1, 1'b1);
+          pt_release(order);
+          core_cycles(gap);
+          pt_release(1 - order);
+          miss_wait(1, 2000);
+          miss_wait(2, 2000);
+          read_counter(REG_HITS, hits_before);
+          miss_start(3, x, 1'b0, 1'b1);
+          miss_start(4, y, 1'b0, 1'b1);
+          miss_wait(3, 2000);
+          miss_wait(4, 2000);
+          read_counter(REG_HITS, hits_after);
+          if (hits_after != hits_before + 2)
+            fail($sformatf("DR-4 trial %0d: %0d of the two filled walks hit afterwards", trial, hits_after - hits_before));
+          miss_start(5, p, 1'b0, 1'b1);
+          miss_start(6, q, 1'b0, 1'b1);
+          miss_wait(5, 2000);
+          miss_wait(6, 2000);
+        end
+
+        // a PTE update (eviction) after two walk fills took the cached page's way, then the same with the walk
+        // fill landing at offsets around the evict-page command
+        for (int trial = 0; trial < 12; trial++) begin
+          c_key = add_page(2, 36'h5_0000 | 36'(trial + 'h80), 1'b1);
+          y = add_nc_page(2, 36'h6_0000 | 36'(trial + 'h80));
+          z = add_nc_page(2, 36'h7_0000 | 36'(trial + 'h80));
+          miss(0, c_key, 1'b1);
+          frame = frame_of(c_key);
+          forget(0, c_key, carrier);
+          miss(1, y, 1'b0);
+          if (trial == 0) begin
+            miss(2, z, 1'b0);
+            change_cached_pte(c_key, leaf_pte(leaf_page[key_leaf(c_key)], 1'b1, 1'b0), release_cycle);
+          end else begin
+            held_leaf_miss(2, z, 2, 1'b1);
+            lock_setup(c_key, key_leaf(c_key));
+            fork
+              reg_write(REG_INV_COMMAND, 32'd3);
+              begin
+                core_cycles(3 * trial);
+                pt_release(2);
+              end
+            join
+            miss_wait(2, 3000);
+            wait_lock("DR-4 update", status);
+            pt_mem[key_leaf(c_key)] = leaf_pte(leaf_page[key_leaf(c_key)], 1'b1, 1'b0);
+            refresh_inflight();
+            release_pte(c_key, "DR-4 update");
+          end
+          read_counter(REG_HITS, hits_before);
+          miss_start(3, y, 1'b0, 1'b1);
+          miss_start(4, z, 1'b0, 1'b1);
+          miss_wait(3, 2000);
+          miss_wait(4, 2000);
+          read_counter(REG_HITS, hits_after);
+          if (hits_after != hits_before + 2)
+            fail($sformatf("DR-4 update trial %0d: %0d of two entries hit after the eviction", trial,
+                           hits_after - hits_before));
+          miss_start(5, c_key, 1'b0, 1'b1);
+          miss_wait(5, 5000);
+          for (int k = 1; k < 6; k++) begin
+            if (k != 0) tlb_drop_key(k, y, 1'b1);
+            tlb_drop_key(k, z, 1'b1);
+            tlb_drop_key(k, c_key, 1'b1);
+          end
+        end
+        wait_quiet(10000);
+        case_end();
       end
 
-      // a PTE update (eviction) after two walk fills took the cached page's way, then the same with the walk
-      // fill landing at offsets around the evict-page command
-      for (int trial = 0; trial < 12; trial++) begin
-        c_key = add_page(2, 36'h5_0000 | 36'(trial + 'h80), 1'b1);
-        y = add_nc_page(2, 36'h6_0000 | 36'(trial + 'h80));
-        z = add_nc_page(2, 36'h7_0000 | 36'(trial + 'h80));
-        miss(0, c_key, 1'b1);
-        frame = frame_of(c_key);
-        forget(0, c_key, carrier);
-        miss(1, y, 1'b0);
-        if (trial == 0) begin
-          miss(2, z, 1'b0);
-          change_cached_pte(c_key, leaf_pte(leaf_page[key_leaf(c_key)], 1'b1, 1'b0), release_cycle);
-        end else begin
-          held_leaf_miss(2, z, 2, 1'b1);
-          reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
-          fork
-            reg_write(REG_INV_COMMAND, 32'd3);
-            begin
-              core_cycles(3 * trial);
-              pt_release(2);
-            end
-          join
-          miss_wait(2, 3000);
-          wait_evict_done("DR-4 update");
-          pt_mem[key_leaf(c_key)] = leaf_pte(leaf_page[key_leaf(c_key)], 1'b1, 1'b0);
-          set_inv_key(c_key);
-          reg_write(REG_INV_COMMAND, 32'd4);
-        end
-        read_counter(REG_HITS, hits_before);
-        miss_start(3, y, 1'b0, 1'b1);
-        miss_start(4, z, 1'b0, 1'b1);
-        miss_wait(3, 2000);
-        miss_wait(4, 2000);
-        read_counter(REG_HITS, hits_after);
-        if (hits_after != hits_before + 2)
-          fail($sformatf("DR-4 update trial %0d: %0d of two entries hit after the eviction", trial,
-                         hits_after - hits_before));
-        miss_start(5, c_key, 1'b0, 1'b1);
-        miss_wait(5, 5000);
-        for (int k = 1; k < 6; k++) begin
-          if (k != 0) tlb_drop_key(k, y, 1'b1);
-          tlb_drop_key(k, z, 1'b1);
-          tlb_drop_key(k, c_key, 1'b1);
-        end
+      if (want("pm2")) begin
+        case_begin("pm2", 30000);
+        pm2_case();
+        case_end();
       end
-      wait_quiet(10000);
+
+      if (want("pm5")) begin
+        case_begin("pm5", 30000);
+        pm5_case();
+        case_end();
+      end
     endtask
 
     // DR-8 AND RESIDENCE SET AGAINST A QUEUED CLEAR
@@ -3383,227 +3974,557 @@ localparam int WRITES_MAX = 256;
       logic [35:0] busy_frame;
       int          shootdowns;
       int          count;
+      int          late;
       longint      release_cycle;
+      logic [31:0] status;
       watchdog_cycles = 90000;
       model_speed(100, 2, 8, 100, 5, 90, 20, 5, 60);
       for (int c = 0; c < 8; c++) begin
         for (int k = 0; k < 3; k++) keys[c][k] = add_page(c, 36'h8_0000 + 36'(c * 'h100 + k * 'h7), 1'b1);
       end
       set_tlb_size(64);
+      for (int c = 0; c < 8; c++) fillers[c] = add_nc_page(c, 36'h9_F000 + 36'(c));
       notices_on = 1'b0;
       power_on();
       sw_init(8, 1, 2, 1'b1, 8'hFF);
 
-      // acknowledgments with no shootdown outstanding are ignored
-      spurious_ack = 8'hFF;
-      core_cycles(4);
+      if (want("forced")) begin
+        case_begin("forced", 90000);
 
-      // every frame held by a TLB: evictions go through shootdowns and acknowledgments
-      for (int k = 0; k < 3; k++) begin
-        for (int c = 0; c < 8; c++) miss_start(c, keys[c][k], k != 1, 1'b0);
-        for (int c = 0; c < 8; c++) miss_wait(c, 30000);
-      end
-      ack_min = 250;
-      ack_max = 300;
-      for (int c = 0; c < 8; c++) miss_start(c, keys[c][0], 1'b0, 1'b0);
-      for (int c = 0; c < 8; c++) miss_wait(c, 60000);
-      ack_min = 5;
-      ack_max = 60;
-      wait_quiet(20000);
-      wait_still(300, 20000);
-      read_counter(REG_SHOOTDOWNS, shootdowns);
-      $display("DR-8: %0d shootdowns for %0d fills in 8 frames", shootdowns_seen, fills_seen);
-      if (shootdowns_seen < 8) fail("DR-8: evictions of held frames did not use shootdowns");
-      check_counters("DR-8");
+        // acknowledgments with no shootdown outstanding are ignored
+        spurious_ack = 8'hFF;
+        core_cycles(4);
 
-      // a clear queued behind a busy bank must not erase the newer residence set
-      restart(64, 16, 32, 1'b1);
-      notices_on = 1'b1;
-      set_tlb_size(4);
-      model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
-      v = add_page(0, 36'h9_0000, 1'b1);
-      for (int c = 0; c < 8; c++) fillers[c] = add_nc_page(c, 36'h9_F000 + 36'(c));
-      for (int c = 1; c < 8; c++) begin
-        for (int k = 0; k < 8; k++) busy_keys[c][k] = add_page(c, 36'hA_0000 + 36'(c * 'h100 + k * 'h9), 1'b1);
-      end
-      for (int c = 1; c < 8; c++) begin
-        for (int k = 0; k < 8; k++) miss(c, busy_keys[c][k], 1'b0);
-      end
-      count = 0;
-      for (int trial = 0; trial < 12; trial++) begin
-        miss(0, v, 1'b1);
-        frame = frame_of(v);
+        // every frame held by a TLB: evictions go through shootdowns and acknowledgments
+        for (int k = 0; k < 3; k++) begin
+          for (int c = 0; c < 8; c++) miss_start(c, keys[c][k], k != 1, 1'b0);
+          for (int c = 0; c < 8; c++) miss_wait(c, 30000);
+        end
+        ack_min = 250;
+        ack_max = 300;
+        for (int c = 0; c < 8; c++) miss_start(c, keys[c][0], 1'b0, 1'b0);
+        for (int c = 0; c < 8; c++) miss_wait(c, 60000);
+        ack_min = 5;
+        ack_max = 60;
+        wait_quiet(20000);
+        wait_still(300, 20000);
+        read_counter(REG_SHOOTDOWNS, shootdowns);
+        $display("DR-8: %0d shootdowns for %0d fills in 8 frames", shootdowns_seen, fills_seen);
+        if (shootdowns_seen < 8) fail("DR-8: evictions of held frames did not use shootdowns");
+        check_counters("DR-8");
+
+        // a clear queued behind a busy bank must not erase the newer residence set
+        restart(64, 16, 32, 1'b1);
+        notices_on = 1'b1;
+        set_tlb_size(4);
+        model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+        v = add_page(0, 36'h9_0000, 1'b1);
         for (int c = 1; c < 8; c++) begin
+          for (int k = 0; k < 8; k++) busy_keys[c][k] = add_page(c, 36'hA_0000 + 36'(c * 'h100 + k * 'h9), 1'b1);
+        end
+        for (int c = 1; c < 8; c++) begin
+          for (int k = 0; k < 8; k++) miss(c, busy_keys[c][k], 1'b0);
+        end
+        count = 0;
+        for (int trial = 0; trial < 12; trial++) begin
+          miss(0, v, 1'b1);
+          frame = frame_of(v);
+          for (int c = 1; c < 8; c++) begin
+            pool_size[c] = 0;
+            pool_cursor[c] = 0;
+            for (int k = 0; k < 8; k++) begin
+              busy_frame = frame_of(busy_keys[c][k]);
+              if (busy_frame != '1 && busy_frame[0] == frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
+            end
+            gen_budget[c] = -1;
+            gen_on[c] = pool_size[c] > 0;
+          end
+          pool_size[0] = 1;
+          pool_cursor[0] = 0;
+          pool_key[0][0] = fillers[0];
+          core_cycles(60);
+          tlb_drop_key(0, v, 1'b1);
+          gen_budget[0] = 1;
+          gen_on[0] = 1'b1;
+          core_cycles(trial);
+          miss_start(0, v, 1'b0, 1'b0);
+          miss_wait(0, 3000);
+          gen_on[0] = 1'b0;
+          tlb_drop_key(0, fillers[0], 1'b0);
+          core_cycles(40);
+          for (int c = 1; c < 8; c++) gen_on[c] = 1'b0;
+          wait_quiet(5000);
+          if (!tlb_index.exists({3'd0, v})) fail("case 4: core 0 does not hold the page after its miss");
+          shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
+          change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
+          if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0] ||
+              (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
+            fail($sformatf("case 4 trial %0d: frame %0h evicted without a shootdown to core 0", trial, frame));
+          else count++;
+        end
+        $display("case 4: %0d of 12 evictions shot core 0 down", count);
+        read_counter(REG_CLEARS_DROPPED, count);
+        $display("case 4: CLEARS_DROPPED %0d", count);
+        wait_quiet(10000);
+
+        // a notice for F that reaches the block while F is evicted and refilled, before the core is answered with F
+        // again: the new answer's residence set must survive the clear
+        restart(4, 1, 1, 1'b1);
+        set_tlb_size(8);
+        count = 0;
+        for (int trial = 0; trial < 10; trial++) begin
+          v = add_page(0, 36'h9_1000 + 36'(trial * 'h11), 1'b1);
+          busy_keys[5][0] = add_page(5, 36'h9_2000 + 36'(trial * 'h11), 1'b1);
+          miss(0, v, 1'b1);
+          frame = frame_of(v);
+          tlb_drop_key(0, v, 1'b1);
+          lock_setup(v, key_leaf(v));
+          fork
+            reg_write(REG_INV_COMMAND, 32'd3);
+            begin
+              core_cycles(25 * trial);
+              miss_start(0, fillers[0], 1'b0, 1'b0);
+            end
+          join
+          wait_lock("case 4 clear during eviction", status);
+          pt_mem[key_leaf(v)] = leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0);
+          refresh_inflight();
+          release_pte(v, "case 4 clear during eviction");
+          miss_wait(0, 3000);
+          tlb_drop_key(0, fillers[0], 1'b0);
+          miss(5, busy_keys[5][0], 1'b0);
+          miss_start(0, v, 1'b0, 1'b0);
+          if (trial % 2 == 1) miss_start(6, v, 1'b0, 1'b0);
+          miss_wait(0, 3000);
+          miss_wait(6, 3000);
+          if (dir_pfn[0] == frame) count++;
+          if (trial % 2 == 1) forget(6, v, fillers[6]);
+          core_cycles(30);
+          change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
+          tlb_drop_key(5, busy_keys[5][0], 1'b1);
+          miss(5, fillers[5], 1'b0);
+        end
+        $display("case 4: %0d of 10 refills landed in the frame whose clear was in flight", count);
+        wait_quiet(10000);
+        case_end();
+      end
+
+      // PM-7: a notice for F waits at a full port while F is shot down, refilled and answered to the core for a
+      // new page
+      if (want("pm7")) begin
+        case_begin("pm7", 40000);
+        model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+        restart(2, 1, 1, 1'b1);
+        notices_on = 1'b1;
+        late = late_notices;
+        set_tlb_size(8);
+        v = add_page(0, 36'h9_3000, 1'b0);
+        busy_keys[7][0] = add_page(7, 36'h9_3100, 1'b1);
+        busy_keys[0][1] = add_page(0, 36'h9_3200, 1'b1);
+        miss(0, v, 1'b0);
+        frame = frame_of(v);
+        reg_write(REG_WATER_MARKS, 32'h0);
+        miss(7, busy_keys[7][0], 1'b0);
+        miss_start(0, busy_keys[0][1], 1'b0, 1'b0);
+        hold_set.delete();
+        hold_on[3] = 1'b1;
+        hold_hits[3] = 0;
+        for (int c = 1; c < 7; c++) begin
           pool_size[c] = 0;
           pool_cursor[c] = 0;
           for (int k = 0; k < 8; k++) begin
-            busy_frame = frame_of(busy_keys[c][k]);
-            if (busy_frame != '1 && busy_frame[0] == frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
+            busy_keys[c][k] = add_nc_page(c, 36'h9_4000 + 36'(c * 'h100 + k));
+            hold_set[key_leaf(busy_keys[c][k])] = 1'b1;
+            pool_add(c, busy_keys[c][k], 1'b0);
           end
-          gen_budget[c] = -1;
-          gen_on[c] = pool_size[c] > 0;
+          gen_budget[c] = 8;
+          gen_on[c] = 1'b1;
         end
-        pool_size[0] = 1;
+        core_cycles(400);
+        pool_size[0] = 2;
         pool_cursor[0] = 0;
         pool_key[0][0] = fillers[0];
-        core_cycles(60);
-        tlb_drop_key(0, v, 1'b1);
+        pool_key[0][1] = add_nc_page(0, 36'h9_3300);
         gen_budget[0] = 1;
         gen_on[0] = 1'b1;
-        core_cycles(trial);
-        miss_start(0, v, 1'b0, 1'b0);
-        miss_wait(0, 3000);
-        gen_on[0] = 1'b0;
-        tlb_drop_key(0, fillers[0], 1'b0);
-        core_cycles(40);
-        for (int c = 1; c < 8; c++) gen_on[c] = 1'b0;
-        wait_quiet(5000);
-        if (!tlb_index.exists({3'd0, v})) fail("case 4: core 0 does not hold the page after its miss");
-        shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
-        change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
-        if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0] ||
-            (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
-          fail($sformatf("case 4 trial %0d: frame %0h evicted without a shootdown to core 0", trial, frame));
-        else count++;
-      end
-      $display("case 4: %0d of 12 evictions shot core 0 down", count);
-      read_counter(REG_CLEARS_DROPPED, count);
-      $display("case 4: CLEARS_DROPPED %0d", count);
-      wait_quiet(10000);
-
-      // a notice for F that reaches the block while F is evicted and refilled, before the core is answered with F
-      // again: the new answer's residence set must survive the clear
-      restart(4, 1, 1, 1'b1);
-      set_tlb_size(8);
-      count = 0;
-      for (int trial = 0; trial < 10; trial++) begin
-        v = add_page(0, 36'h9_1000 + 36'(trial * 'h11), 1'b1);
-        busy_keys[5][0] = add_page(5, 36'h9_2000 + 36'(trial * 'h11), 1'b1);
-        miss(0, v, 1'b1);
-        frame = frame_of(v);
+        core_cycles(100);
         tlb_drop_key(0, v, 1'b1);
-        reg_write(REG_EVICT_FRAME, {12'd0, frame[19:0]});
-        fork
-          reg_write(REG_INV_COMMAND, 32'd3);
-          begin
-            core_cycles(25 * trial);
-            miss_start(0, fillers[0], 1'b0, 1'b0);
-          end
-        join
-        wait_evict_done("case 4 clear during eviction");
-        pt_mem[key_leaf(v)] = leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0);
-        refresh_inflight();
-        set_inv_key(v);
-        reg_write(REG_INV_COMMAND, 32'd4);
-        miss_wait(0, 3000);
-        tlb_drop_key(0, fillers[0], 1'b0);
-        miss(5, busy_keys[5][0], 1'b0);
-        miss_start(0, v, 1'b0, 1'b0);
-        if (trial % 2 == 1) miss_start(6, v, 1'b0, 1'b0);
-        miss_wait(0, 3000);
-        miss_wait(6, 3000);
-        if (dir_pfn[0] == frame) count++;
-        if (trial % 2 == 1) forget(6, v, fillers[6]);
-        core_cycles(30);
-        change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
-        tlb_drop_key(5, busy_keys[5][0], 1'b1);
-        miss(5, fillers[5], 1'b0);
+        gen_budget[0] = 1;
+        core_cycles(100);
+        if (!req_active[0] || !req_evict_valid[0])
+          fail($sformatf("PM-7: core 0's miss with the notice was taken before the shootdown; %0d misses in flight, %0d leaf reads held",
+                         inflight_total, hold_hits[3]));
+        change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b0, 1'b0), release_cycle);
+        miss_wait(0, 5000);
+        $display("late notice: core 0 answered with frame %0h, its notice for frame %0h %s", dir_pfn[0], frame,
+                 req_active[0] ? "still waits" : "was taken");
+        if (late_notices == late || dir_pfn[0] != frame)
+          fail($sformatf("PM-7: core 0 was answered %0h at cycle %0d, not frame %0h while its miss with the notice waited",
+                         dir_pfn[0], dir_rsp_cycle[0], frame));
+        pt_release(3);
+        hold_set.delete();
+        wait_quiet(5000);
+        shootdown_mask_of.delete(frame[19:0]);
+        change_cached_pte(busy_keys[0][1], leaf_pte(leaf_page[key_leaf(busy_keys[0][1])], 1'b1, 1'b0), release_cycle);
+        if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+          fail("late notice: the frame was evicted again without a shootdown to the core that holds it");
+        wait_quiet(10000);
+        case_end();
       end
-      $display("case 4: %0d of 10 refills landed in the frame whose clear was in flight", count);
-      wait_quiet(10000);
-
-      // a notice for F waits at a full port while the core is answered with F for a new page
-      restart(2, 1, 1, 1'b1);
-      set_tlb_size(8);
-      v = add_page(0, 36'h9_3000, 1'b0);
-      busy_keys[7][0] = add_page(7, 36'h9_3100, 1'b1);
-      busy_keys[0][1] = add_page(0, 36'h9_3200, 1'b1);
-      miss(0, v, 1'b0);
-      frame = frame_of(v);
-      reg_write(REG_WATER_MARKS, 32'h0);
-      miss(7, busy_keys[7][0], 1'b0);
-      miss_start(0, busy_keys[0][1], 1'b0, 1'b0);
-      hold_set.delete();
-      hold_on[3] = 1'b1;
-      hold_hits[3] = 0;
-      for (int c = 1; c < 7; c++) begin
-        pool_size[c] = 0;
-        pool_cursor[c] = 0;
-        for (int k = 0; k < 8; k++) begin
-          busy_keys[c][k] = add_nc_page(c, 36'h9_4000 + 36'(c * 'h100 + k));
-          hold_set[key_leaf(busy_keys[c][k])] = 1'b1;
-          pool_add(c, busy_keys[c][k], 1'b0);
-        end
-        gen_budget[c] = 8;
-        gen_on[c] = 1'b1;
-      end
-      core_cycles(400);
-      pool_size[0] = 2;
-      pool_cursor[0] = 0;
-      pool_key[0][0] = fillers[0];
-      pool_key[0][1] = add_nc_page(0, 36'h9_3300);
-      gen_budget[0] = 1;
-      gen_on[0] = 1'b1;
-      core_cycles(100);
-      tlb_drop_key(0, v, 1'b1);
-      gen_budget[0] = 1;
-      core_cycles(100);
-      if (!req_active[0] || !req_evict_valid[0])
-        $display("late notice: note: core 0's miss with the notice was taken; %0d misses in flight, %0d leaf reads held",
-                 inflight_total, hold_hits[3]);
-      change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b0, 1'b0), release_cycle);
-      miss_wait(0, 5000);
-      $display("late notice: core 0 answered with frame %0h, its notice for frame %0h %s", dir_pfn[0], frame,
-               req_active[0] ? "still waits" : "was taken");
-      pt_release(3);
-      hold_set.delete();
-      wait_quiet(5000);
-      shootdown_mask_of.delete(frame[19:0]);
-      change_cached_pte(busy_keys[0][1], leaf_pte(leaf_page[key_leaf(busy_keys[0][1])], 1'b1, 1'b0), release_cycle);
-      if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
-        fail("late notice: the frame was evicted again without a shootdown to the core that holds it");
-      wait_quiet(10000);
 
       // a full miss table whose last entry takes a read from port 7 and then a write from port 0 on a read-only
       // page: each waiter keeps its own write bit. Level 2 is held for the others, since only eight leaf reads
       // are issued at a time.
-      restart(8, 1, 2, 1'b1);
-      v = add_page(7, 36'h9_5000, 1'b0);
-      hold_set.delete();
-      hold_set[key_leaf(v)] = 1'b1;
-      hold_on[3] = 1'b1;
-      hold_hits[3] = 0;
-      for (int c = 1; c < 6; c++) begin
-        pool_size[c] = 0;
-        pool_cursor[c] = 0;
-        for (int k = 0; k < 3; k++) begin
-          busy_keys[c][k] = add_nc_page(c, 36'h9_6000 + 36'(c * 'h100 + k));
-          hold_set[walk_word(busy_keys[c][k], 2)] = 1'b1;
-          pool_add(c, busy_keys[c][k], 1'b0);
+      if (want("full_table")) begin
+        case_begin("full_table", 20000);
+        model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+        restart(8, 1, 2, 1'b1);
+        v = add_page(7, 36'h9_5000, 1'b0);
+        hold_set.delete();
+        hold_set[key_leaf(v)] = 1'b1;
+        hold_on[3] = 1'b1;
+        hold_hits[3] = 0;
+        for (int c = 1; c < 6; c++) begin
+          pool_size[c] = 0;
+          pool_cursor[c] = 0;
+          for (int k = 0; k < 3; k++) begin
+            busy_keys[c][k] = add_nc_page(c, 36'h9_6000 + 36'(c * 'h100 + k));
+            hold_set[walk_word(busy_keys[c][k], 2)] = 1'b1;
+            pool_add(c, busy_keys[c][k], 1'b0);
+          end
+          gen_budget[c] = 3;
+          gen_on[c] = 1'b1;
         end
-        gen_budget[c] = 3;
-        gen_on[c] = 1'b1;
+        count = 0;
+        while (hold_hits[3] < 15 && count < 2000) begin
+          core_cycles(1);
+          count++;
+        end
+        miss_start(7, v, 1'b0, 1'b0);
+        while (hold_hits[3] < 16 && count < 4000) begin
+          core_cycles(1);
+          count++;
+        end
+        if (hold_hits[3] < 16) fail($sformatf("full table: only %0d walk reads held", hold_hits[3]));
+        miss_start(0, v, 1'b1, 1'b0);
+        core_cycles(60);
+        pt_release(3);
+        hold_set.delete();
+        miss_wait(7, 5000);
+        miss_wait(0, 5000);
+        if (dir_fault[7] || !dir_fault[0])
+          fail($sformatf("full table: read of port 7 fault %0d, write of port 0 fault %0d", dir_fault[7], dir_fault[0]));
+        wait_quiet(10000);
+        case_end();
       end
-      count = 0;
-      while (hold_hits[3] < 15 && count < 2000) begin
-        core_cycles(1);
-        count++;
+
+      if (want("pm6")) begin
+        case_begin("pm6", 20000);
+        pm6_case(fillers);
+        case_end();
       end
-      miss_start(7, v, 1'b0, 1'b0);
-      while (hold_hits[3] < 16 && count < 4000) begin
-        core_cycles(1);
-        count++;
+
+      if (want("pm8")) begin
+        case_begin("pm8", 20000);
+        pm8_case(fillers);
+        case_end();
       end
-      if (hold_hits[3] < 16) fail($sformatf("full table: only %0d walk reads held", hold_hits[3]));
-      miss_start(0, v, 1'b1, 1'b0);
-      core_cycles(60);
-      pt_release(3);
-      hold_set.delete();
-      miss_wait(7, 5000);
-      miss_wait(0, 5000);
-      if (dir_fault[7] || !dir_fault[0])
-        fail($sformatf("full table: read of port 7 fault %0d, write of port 0 fault %0d", dir_fault[7], dir_fault[0]));
-      wait_quiet(10000);
+    endtask
+
+    // PM-2: slots 0 and 1 share one root, so the keys {0, A} and {1, A} walk one leaf PTE. Slot 1's level-2 response
+    // is released at offsets around the lock that slot 0's allocation takes, and its leaf response is held until
+    // that allocation has ended. A gets exactly one fill and one frame.
+    static task pm2_case();
+      logic [38:0] a0;
+      logic [38:0] a1;
+      logic [44:0] leaf;
+      logic [35:0] page;
+      logic [35:0] root_saved;
+      longint      released;
+      longint      pu_cycle;
+      longint      leaf_cycle;
+      logic [38:0] keys [4];
+      logic [38:0] victim;
+      logic [19:0] frame;
+      bit          found;
+      int          first_log;
+      int          window;
+      int          waited;
+      restart(16, 2, 4, 1'b1);
+      clear_counts();
+      root_saved = root_sw[1];
+      set_root(1, root_sw[0]);
+      window = 0;
+      for (int d = 0; d < 16; d++) begin
+        a0 = add_page(0, 36'h5_9000 + 36'(d * 'h201), 1'b1);
+        a1 = make_key(1, a0[35:0]);
+        leaf = key_leaf(a0);
+        page = leaf_page[leaf];
+        first_log = log_addr.size();
+        hold_on[0] = 1'b1;
+        hold_addr[0] = leaf;
+        hold_hits[0] = 0;
+        miss_start(0, a0, 1'b0, 1'b1);
+        waited = 0;
+        while (hold_hits[0] == 0 && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        hold_on[1] = 1'b1;
+        hold_addr[1] = walk_word(a1, 2);
+        hold_hits[1] = 0;
+        miss_start(1, a1, 1'b0, 1'b1);
+        while (hold_hits[1] == 0 && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (hold_hits[0] == 0 || hold_hits[1] == 0) fail($sformatf("PM-2 offset %0d: the walks never reached the held reads", d));
+
+        // slot 0's leaf response starts the allocation; slot 1's leaf read is held in its turn
+        pt_release(0);
+        released = cycle;
+        hold_on[0] = 1'b1;
+        hold_hits[0] = 0;
+        core_cycles(d);
+        pt_release(1);
+        waited = 0;
+        while (dir_busy[0] && waited < 3000) begin
+          core_cycles(1);
+          waited++;
+        end
+        while (hold_hits[0] == 0 && dir_busy[1] && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+        leaf_cycle = hold_hits[0] > 0 ? walk_read_cycle[leaf] : -1;
+        pt_release(0);
+        miss_wait(0, 3000);
+        miss_wait(1, 3000);
+
+        pu_cycle = -1;
+        for (int i = first_log; i < log_addr.size(); i++) begin
+          if (log_addr[i] == leaf && log_tag[i] >= 32 && log_tag[i] < 36 && pu_cycle < 0) pu_cycle = log_cycle[i];
+        end
+        if (leaf_cycle > released && (pu_cycle < 0 || leaf_cycle < pu_cycle)) window++;
+        if (!fills_of.exists(page) || fills_of[page] != 1)
+          fail($sformatf("PM-2 offset %0d: page %0h was filled %0d times", d, page, fills_of.exists(page) ? fills_of[page] : 0));
+        if (dir_fault[0] || dir_fault[1] || dir_pfn[0] != dir_pfn[1])
+          fail($sformatf("PM-2 offset %0d: slot 0 answered pfn=%0h fault=%0d at cycle %0d, slot 1 pfn=%0h fault=%0d at cycle %0d",
+                         d, dir_pfn[0], dir_fault[0], dir_rsp_cycle[0], dir_pfn[1], dir_fault[1], dir_rsp_cycle[1]));
+        $display("PM-2 offset %0d: leaf response of slot 0 at %0d, PU write at %0d, slot 1's leaf read at %0d; frames %0h and %0h",
+                 d, released, pu_cycle, leaf_cycle, dir_pfn[0], dir_pfn[1]);
+        tlb_drop_key(0, a0, 1'b1);
+        tlb_drop_key(1, a1, 1'b1);
+      end
+      $display("PM-2: %0d of 16 offsets had slot 1's leaf read taken after the allocation began and before its PU write",
+               window);
+      set_root(1, root_saved);
+      wait_quiet(5000);
+
+      // the same under an eviction: the leaf read is taken while the shootdown of F waits, after the lock and before
+      // the PU write, and its response is held until the eviction has ended, or until F holds another page
+      for (int trial = 0; trial < 2; trial++) begin
+        for (int k = 0; k < 4; k++) keys[k] = add_page(5, 36'h5_A000 + 36'(trial * 'h400 + k * 'h21), 1'b1);
+        force_slow_eviction(keys, victim, found);
+        if (!found) begin
+          fail($sformatf("PM-2 eviction trial %0d: no eviction of a held frame with a shootdown", trial));
+          continue;
+        end
+        frame = sd_frame;
+        leaf = key_leaf(victim);
+        page = leaf_page[leaf];
+        hold_on[0] = 1'b1;
+        hold_addr[0] = leaf;
+        hold_hits[0] = 0;
+        miss_start(4, victim, 1'b0, 1'b0);
+        waited = 0;
+        while (hold_hits[0] == 0 && waited < 400) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (hold_hits[0] == 0 || sd_wait_mask == 0) begin
+          fail($sformatf("PM-2 eviction trial %0d: core 4's leaf read was not taken while the shootdown of %0h waited",
+                         trial, frame));
+        end
+        leaf_cycle = walk_read_cycle[leaf];
+        waited = 0;
+        while (!evict_final_cycle.exists(leaf) && waited < 3000) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (trial == 1) miss_wait(3, 3000);
+        core_cycles(20);
+        $display("PM-2 eviction trial %0d: frame %0h (page %0h), leaf read at %0d, final PTE at %0d, frame now %s %0h",
+                 trial, frame, page, leaf_cycle, evict_final_cycle.exists(leaf) ? evict_final_cycle[leaf] : -1,
+                 frame_live.exists(frame) && frame_live[frame] ? "holds" : "free, last",
+                 frame_page.exists(frame) ? frame_page[frame] : 36'h0);
+        pt_release(0);
+        miss_wait(4, 3000);
+        miss_wait(3, 3000);
+        if (!dir_fault[4] && !dir_nc[4] && dir_pfn[4] == {16'd0, frame} &&
+            !(fills_of.exists(page) && frame_live.exists(frame) && frame_live[frame] && frame_page[frame] == page))
+          fail($sformatf("PM-2 eviction trial %0d: core 4 answered %0h at cycle %0d from a leaf read taken at %0d before the PU write",
+                         trial, dir_pfn[4], dir_rsp_cycle[4], leaf_cycle));
+        ack_min = 1;
+        ack_max = 6;
+        wait_quiet(5000);
+      end
+    endtask
+
+    // PM-5: two misses on pages of one PTE-cache set allocate at once. A later miss on each from another core is
+    // answered from the PTE cache with the same frame.
+    static task pm5_case();
+      logic [38:0] keys [2];
+      logic [44:0] leaves [2];
+      int          mark [2];
+      int          final_write [2];
+      int          first_log;
+      int          hits_before;
+      int          hits_after;
+      int          walks;
+      int          overlapped;
+      restart(64, 4, 8, 1'b1);
+      clear_counts();
+      overlapped = 0;
+      for (int trial = 0; trial < 12; trial++) begin
+        keys[0] = add_page(3, 36'h6_1000 | 36'(trial + 'h20), 1'b1);
+        keys[1] = add_page(3, 36'h7_2000 | 36'(trial + 'h20), 1'b1);
+        first_log = log_addr.size();
+        miss_start(0, keys[0], 1'b0, 1'b1);
+        core_cycles(trial % 4);
+        miss_start(1, keys[1], 1'b0, 1'b1);
+        miss_wait(0, 3000);
+        miss_wait(1, 3000);
+        for (int k = 0; k < 2; k++) begin
+          leaves[k] = key_leaf(keys[k]);
+          mark[k] = -1;
+          final_write[k] = -1;
+          for (int i = first_log; i < log_addr.size(); i++) begin
+            if (log_addr[i] != leaves[k]) continue;
+            if (log_tag[i] >= 32 && log_tag[i] < 36 && mark[k] < 0) mark[k] = i;
+            if (log_data[i][3] && final_write[k] < 0) final_write[k] = i;
+          end
+        end
+        if (mark[0] >= 0 && mark[1] >= 0 && mark[0] < final_write[1] && mark[1] < final_write[0]) overlapped++;
+        for (int k = 0; k < 2; k++) begin
+          read_counter(REG_HITS, hits_before);
+          walks = walk_reads;
+          miss_start(2 + k, keys[k], 1'b0, 1'b1);
+          miss_wait(2 + k, 2000);
+          read_counter(REG_HITS, hits_after);
+          if (hits_after != hits_before + 1 || walk_reads != walks)
+            fail($sformatf("PM-5 trial %0d: the later miss of core %0d was no PTE-cache hit (HITS +%0d, %0d walk reads on pt_req)",
+                           trial, 2 + k, hits_after - hits_before, walk_reads - walks));
+          if (dir_pfn[2 + k] != dir_pfn[k])
+            fail($sformatf("PM-5 trial %0d: core %0d answered %0h at cycle %0d, core %0d had %0h", trial, 2 + k,
+                           dir_pfn[2 + k], dir_rsp_cycle[2 + k], k, dir_pfn[k]));
+        end
+        for (int c = 0; c < 4; c++) tlb_drop_key(c, keys[c % 2], 1'b1);
+      end
+      $display("PM-5: %0d of 12 trials had both allocations between their PU and final writes at once", overlapped);
+      if (overlapped == 0) fail("PM-5: no trial had both allocations in flight at once");
+      wait_quiet(5000);
+    endtask
+
+    // PM-6: core 0 drops its entry for F and takes a shootdown of F before its next miss, so the notice goes with
+    // it. F is then refilled and answered to core 0, and the next eviction of F shoots core 0 down.
+    static task pm6_case(logic [38:0] fillers [8]);
+      logic [38:0] v;
+      logic [38:0] w;
+      logic [38:0] candidate;
+      logic [35:0] frame;
+      logic [31:0] status;
+      model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+      restart(4, 1, 2, 1'b1);
+      clear_counts();
+      notices_on = 1'b1;
+      set_tlb_size(8);
+      v = add_page(0, 36'h9_7000, 1'b1);
+      miss(0, v, 1'b1);
+      frame = frame_of(v);
+      tlb_drop_key(0, v, 1'b1);
+      if (!notice_valid[0] || notice_frame[0] != frame[19:0])
+        fail($sformatf("PM-6: core 0 holds no notice for frame %0h after dropping its entry", frame));
+      lock_pte(v, key_leaf(v));
+      wait_lock("PM-6", status);
+      if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+        fail($sformatf("PM-6: the eviction of frame %0h sent core 0 no shootdown, though it never sent its notice", frame));
+      if (shootdown_mask_of.exists(frame[19:0]) && shootdown_mask_of[frame[19:0]][0] && notice_valid[0] &&
+          notice_frame[0] == frame[19:0])
+        fail($sformatf("PM-6: core 0 kept its unsent notice for frame %0h across the shootdown", frame));
+      pt_mem[key_leaf(v)] = pt_read(key_leaf(v)) & ~64'h10;
+      refresh_inflight();
+      release_pte(v, "PM-6");
+
+      w = '1;
+      for (int i = 0; i < 8 && w == '1; i++) begin
+        candidate = add_page(0, 36'h9_7100 + 36'(i * 'h11), 1'b1);
+        miss(0, candidate, 1'b0);
+        if (!dir_fault[0] && dir_pfn[0] == frame) w = candidate;
+      end
+      if (w == '1) begin
+        fail($sformatf("PM-6: frame %0h was not refilled for core 0", frame));
+        return;
+      end
+      miss(0, fillers[0], 1'b0);
+      if (req_evict_valid[0] && req_evict_frame[0] == frame[19:0])
+        fail($sformatf("PM-6: core 0's miss after the refill carried a notice for frame %0h", frame));
+      core_cycles(40);
+      shootdown_mask_of.delete(frame[19:0]);
+      lock_pte(w, key_leaf(w));
+      wait_lock("PM-6, second eviction", status);
+      if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+        fail($sformatf("PM-6: the eviction of frame %0h, which core 0 holds for another page, sent core 0 no shootdown",
+                       frame));
+      pt_mem[key_leaf(w)] = pt_read(key_leaf(w)) & ~64'h10;
+      refresh_inflight();
+      release_pte(w, "PM-6, second eviction");
+      wait_quiet(5000);
+    endtask
+
+    // PM-8: core 0 replaces two entries before its next miss, and only the later notice leaves. The eviction of the
+    // other frame must still shoot core 0 down.
+    static task pm8_case(logic [38:0] fillers [8]);
+      logic [38:0] v [2];
+      logic [38:0] carrier;
+      logic [35:0] frames [2];
+      logic [31:0] status;
+      model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+      restart(8, 1, 2, 1'b1);
+      clear_counts();
+      notices_on = 1'b1;
+      set_tlb_size(8);
+      carrier = add_nc_page(0, 36'h9_8F00);
+      for (int i = 0; i < 2; i++) begin
+        v[i] = add_page(0, 36'h9_8000 + 36'(i * 'h13), 1'b1);
+        miss(0, v[i], 1'b1);
+        frames[i] = frame_of(v[i]);
+      end
+      if (frames[0] == frames[1]) fail("PM-8: both pages are in one frame");
+      tlb_drop_key(0, v[0], 1'b1);
+      tlb_drop_key(0, v[1], 1'b1);
+      miss(0, fillers[0], 1'b0);
+      if (!req_evict_valid[0] || req_evict_frame[0] != frames[1][19:0])
+        fail($sformatf("PM-8: core 0's next miss carried notice %0d for frame %0h, expected the one for %0h",
+                       req_evict_valid[0], req_evict_frame[0], frames[1]));
+      miss(0, carrier, 1'b0);
+      if (req_evict_valid[0]) fail($sformatf("PM-8: core 0's second miss carried a notice for frame %0h", req_evict_frame[0]));
+      core_cycles(40);
+      for (int i = 0; i < 2; i++) begin
+        shootdown_mask_of.delete(frames[i][19:0]);
+        lock_pte(v[i], key_leaf(v[i]));
+        wait_lock("PM-8", status);
+        if (i == 0 && (!shootdown_mask_of.exists(frames[0][19:0]) || !shootdown_mask_of[frames[0][19:0]][0]))
+          fail($sformatf("PM-8: the eviction of frame %0h, whose notice core 0 dropped, sent core 0 no shootdown",
+                         frames[0]));
+        if (i == 1)
+          $display("PM-8: the eviction of frame %0h, whose notice core 0 sent, %s core 0", frames[1],
+                   shootdown_mask_of.exists(frames[1][19:0]) && shootdown_mask_of[frames[1][19:0]][0] ? "shot down" : "left out");
+        pt_mem[key_leaf(v[i])] = pt_read(key_leaf(v[i])) & ~64'h10;
+        refresh_inflight();
+        release_pte(v[i], "PM-8");
+      end
+      wait_quiet(5000);
     endtask
 
     // STRESS: RANDOM TRAFFIC, LATENCIES, EVICTIONS AND SOFTWARE COMMANDS
@@ -3611,8 +4532,6 @@ localparam int WRITES_MAX = 256;
       logic [38:0] key;
       logic [44:0] leaf;
       logic [63:0] pte;
-      logic [35:0] frame;
-      bit          held;
       int          core;
       int          frames;
       int          value;
@@ -3636,10 +4555,7 @@ localparam int WRITES_MAX = 256;
           0: invalidate_key(key);
           1: reg_write(REG_INV_COMMAND, 32'd2);
           2: set_root(key[38:36], root_sw[key[38:36]]);
-          3: begin
-            frame = rnd(frames);
-            evict_frame(frame[19:0], held);
-          end
+          3: relock_pte(key);
           4: begin
             pte = pt_read(leaf);
             if (leaf != '1 && pte[0] && pte[2]) begin
@@ -3837,20 +4753,30 @@ localparam int WRITES_MAX = 256;
       end
     join_none
     $display("test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, period_ns, 2.0 * period_ns);
+    void'($value$plusargs("case=%s", case_name));
     case (test_name)
-      "workload": Bench::test_workload();
-      "hits": Bench::test_hits();
-      "rates": Bench::test_rates();
-      "regs": Bench::test_regs();
-      "resets": Bench::test_resets();
-      "ecc": Bench::test_ecc();
       "evict_race": Bench::test_evict_race();
       "stale": Bench::test_stale();
       "ptecache": Bench::test_ptecache();
       "forced": Bench::test_forced();
-      "stress": Bench::test_stress();
-      default: Bench::fail($sformatf("unknown test %s", test_name));
+      default: begin
+        if (Bench::want(test_name)) begin
+          Bench::case_begin(test_name, 0);
+          case (test_name)
+            "workload": Bench::test_workload();
+            "hits": Bench::test_hits();
+            "rates": Bench::test_rates();
+            "regs": Bench::test_regs();
+            "resets": Bench::test_resets();
+            "ecc": Bench::test_ecc();
+            "stress": Bench::test_stress();
+            default: Bench::fail($sformatf("unknown test %s", test_name));
+          endcase
+          Bench::case_end();
+        end
+      end
     endcase
+    if (cases_run == 0) Bench::fail($sformatf("test %s has no case named %s", test_name, case_name));
     Bench::core_cycles(10);
     $display("test %s done at cycle %0d: %0d misses accepted, %0d answered, %0d page-table reads, %0d writes",
              test_name, cycle, accepts_total, responses_total, pt_reads, pt_writes);
