@@ -169,6 +169,7 @@ localparam int WRITES_MAX = 256;
   string       case_current;
   int          case_errors_start;
   int          cases_run;
+  int          demand_pages;
   longint      case_start_cycle;
   int          trace_frame;
   int          seed;
@@ -1841,7 +1842,7 @@ localparam int WRITES_MAX = 256;
       reg_write(REG_INV_COMMAND, 32'd3);
     endtask
 
-    // Poll until the command is no longer busy; the lock must then be held.
+    // Poll until the command is no longer busy, after which the lock must be held.
     static task wait_lock(string what, output logic [31:0] status);
       int polls;
       polls = 0;
@@ -2112,6 +2113,7 @@ localparam int WRITES_MAX = 256;
       case_errors_start = 0;
       case_start_cycle = 0;
       cases_run = 0;
+      demand_pages = 0;
       core_low_edges = 0;
       core_high_edges = 0;
       fab_low_edges = 0;
@@ -3902,7 +3904,7 @@ localparam int WRITES_MAX = 256;
         end
 
         // a PTE update (eviction) after two walk fills took the cached page's way, then the same with the walk
-        // fill landing at offsets around the evict-page command
+        // fill landing at offsets around the PTE lock
         for (int trial = 0; trial < 12; trial++) begin
           c_key = add_page(2, 36'h5_0000 | 36'(trial + 'h80), 1'b1);
           y = add_nc_page(2, 36'h6_0000 | 36'(trial + 'h80));
@@ -4280,7 +4282,7 @@ localparam int WRITES_MAX = 256;
         end
         if (hold_hits[0] == 0 || hold_hits[1] == 0) fail($sformatf("PM-2 offset %0d: the walks never reached the held reads", d));
 
-        // slot 0's leaf response starts the allocation; slot 1's leaf read is held in its turn
+        // slot 0's allocation starts, and slot 1's leaf read is held in its turn
         pt_release(0);
         released = cycle;
         hold_on[0] = 1'b1;
@@ -4426,105 +4428,127 @@ localparam int WRITES_MAX = 256;
       wait_quiet(5000);
     endtask
 
+    // Evict the page of a key, either through the PTE lock with the PTE left as it was, or by misses of cores 1 to 7
+    // on new pages until the evictor has taken it.
+    static task evict_page(logic [38:0] key, bit by_lock, string what);
+      logic [44:0] leaf;
+      logic [38:0] extra;
+      logic [31:0] status;
+      longint      last_final;
+      leaf = key_leaf(key);
+      last_final = evict_final_cycle.exists(leaf) ? evict_final_cycle[leaf] : -1;
+      if (by_lock) begin
+        lock_pte(key, leaf);
+        wait_lock(what, status);
+        pt_mem[leaf] = pt_read(leaf) & ~64'h10;
+        refresh_inflight();
+        release_pte(key, what);
+      end else begin
+        for (int i = 0; i < 40 && (evict_final_cycle.exists(leaf) ? evict_final_cycle[leaf] : -1) == last_final; i++) begin
+          extra = add_page(1 + i % 7, 36'hB_0000 + 36'(demand_pages * 'h13), 1'b0);
+          demand_pages++;
+          miss(1 + i % 7, extra, 1'b0);
+        end
+      end
+      if ((evict_final_cycle.exists(leaf) ? evict_final_cycle[leaf] : -1) == last_final)
+        fail($sformatf("%s: the page of %0d:%0h was not evicted", what, key[38:36], key[35:0]));
+    endtask
+
     // PM-6: core 0 drops its entry for F and takes a shootdown of F before its next miss, so the notice goes with
-    // it. F is then refilled and answered to core 0, and the next eviction of F shoots core 0 down.
+    // it. F is then refilled and answered to core 0, and the next eviction of F shoots core 0 down. Trial 0 evicts
+    // by demand for frames, trial 1 through the PTE lock.
     static task pm6_case(logic [38:0] fillers [8]);
       logic [38:0] v;
       logic [38:0] w;
       logic [38:0] candidate;
       logic [35:0] frame;
-      logic [31:0] status;
+      string       what;
       model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
-      restart(4, 1, 2, 1'b1);
-      clear_counts();
-      notices_on = 1'b1;
-      set_tlb_size(8);
-      v = add_page(0, 36'h9_7000, 1'b1);
-      miss(0, v, 1'b1);
-      frame = frame_of(v);
-      tlb_drop_key(0, v, 1'b1);
-      if (!notice_valid[0] || notice_frame[0] != frame[19:0])
-        fail($sformatf("PM-6: core 0 holds no notice for frame %0h after dropping its entry", frame));
-      lock_pte(v, key_leaf(v));
-      wait_lock("PM-6", status);
-      if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
-        fail($sformatf("PM-6: the eviction of frame %0h sent core 0 no shootdown, though it never sent its notice", frame));
-      if (shootdown_mask_of.exists(frame[19:0]) && shootdown_mask_of[frame[19:0]][0] && notice_valid[0] &&
-          notice_frame[0] == frame[19:0])
-        fail($sformatf("PM-6: core 0 kept its unsent notice for frame %0h across the shootdown", frame));
-      pt_mem[key_leaf(v)] = pt_read(key_leaf(v)) & ~64'h10;
-      refresh_inflight();
-      release_pte(v, "PM-6");
+      for (int trial = 0; trial < 2; trial++) begin
+        what = $sformatf("PM-6 trial %0d", trial);
+        restart(4, 1, 2, 1'b1);
+        clear_counts();
+        notices_on = 1'b1;
+        set_tlb_size(8);
+        v = add_page(0, 36'h9_7000 + 36'(trial * 'h400), 1'b1);
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        tlb_drop_key(0, v, 1'b1);
+        if (!notice_valid[0] || notice_frame[0] != frame[19:0])
+          fail($sformatf("%s: core 0 holds no notice for frame %0h after dropping its entry", what, frame));
+        evict_page(v, trial == 1, what);
+        if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+          fail($sformatf("%s: the eviction of frame %0h sent core 0 no shootdown, though it never sent its notice", what,
+                         frame));
+        else if (notice_valid[0] && notice_frame[0] == frame[19:0])
+          fail($sformatf("%s: core 0 kept its unsent notice for frame %0h across the shootdown", what, frame));
 
-      w = '1;
-      for (int i = 0; i < 8 && w == '1; i++) begin
-        candidate = add_page(0, 36'h9_7100 + 36'(i * 'h11), 1'b1);
-        miss(0, candidate, 1'b0);
-        if (!dir_fault[0] && dir_pfn[0] == frame) w = candidate;
+        w = '1;
+        for (int i = 0; i < 8 && w == '1; i++) begin
+          candidate = add_page(0, 36'h9_7100 + 36'(trial * 'h400 + i * 'h11), 1'b1);
+          miss(0, candidate, 1'b0);
+          if (!dir_fault[0] && dir_pfn[0] == frame) w = candidate;
+        end
+        if (w == '1) begin
+          fail($sformatf("%s: frame %0h was not refilled for core 0", what, frame));
+          continue;
+        end
+        miss(0, fillers[0], 1'b0);
+        if (req_evict_valid[0] && req_evict_frame[0] == frame[19:0])
+          fail($sformatf("%s: core 0's miss after the refill carried a notice for frame %0h", what, frame));
+        core_cycles(40);
+        shootdown_mask_of.delete(frame[19:0]);
+        evict_page(w, trial == 1, {what, ", second eviction"});
+        if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
+          fail($sformatf("%s: the eviction of frame %0h, which core 0 holds for another page, sent core 0 no shootdown",
+                         what, frame));
+        wait_quiet(5000);
       end
-      if (w == '1) begin
-        fail($sformatf("PM-6: frame %0h was not refilled for core 0", frame));
-        return;
-      end
-      miss(0, fillers[0], 1'b0);
-      if (req_evict_valid[0] && req_evict_frame[0] == frame[19:0])
-        fail($sformatf("PM-6: core 0's miss after the refill carried a notice for frame %0h", frame));
-      core_cycles(40);
-      shootdown_mask_of.delete(frame[19:0]);
-      lock_pte(w, key_leaf(w));
-      wait_lock("PM-6, second eviction", status);
-      if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
-        fail($sformatf("PM-6: the eviction of frame %0h, which core 0 holds for another page, sent core 0 no shootdown",
-                       frame));
-      pt_mem[key_leaf(w)] = pt_read(key_leaf(w)) & ~64'h10;
-      refresh_inflight();
-      release_pte(w, "PM-6, second eviction");
-      wait_quiet(5000);
     endtask
 
     // PM-8: core 0 replaces two entries before its next miss, and only the later notice leaves. The eviction of the
-    // other frame must still shoot core 0 down.
+    // other frame must still shoot core 0 down. Trial 0 evicts by demand for frames, trial 1 through the PTE lock.
     static task pm8_case(logic [38:0] fillers [8]);
       logic [38:0] v [2];
       logic [38:0] carrier;
       logic [35:0] frames [2];
-      logic [31:0] status;
+      string       what;
       model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
-      restart(8, 1, 2, 1'b1);
-      clear_counts();
-      notices_on = 1'b1;
-      set_tlb_size(8);
       carrier = add_nc_page(0, 36'h9_8F00);
-      for (int i = 0; i < 2; i++) begin
-        v[i] = add_page(0, 36'h9_8000 + 36'(i * 'h13), 1'b1);
-        miss(0, v[i], 1'b1);
-        frames[i] = frame_of(v[i]);
-      end
-      if (frames[0] == frames[1]) fail("PM-8: both pages are in one frame");
-      tlb_drop_key(0, v[0], 1'b1);
-      tlb_drop_key(0, v[1], 1'b1);
-      miss(0, fillers[0], 1'b0);
-      if (!req_evict_valid[0] || req_evict_frame[0] != frames[1][19:0])
-        fail($sformatf("PM-8: core 0's next miss carried notice %0d for frame %0h, expected the one for %0h",
-                       req_evict_valid[0], req_evict_frame[0], frames[1]));
-      miss(0, carrier, 1'b0);
-      if (req_evict_valid[0]) fail($sformatf("PM-8: core 0's second miss carried a notice for frame %0h", req_evict_frame[0]));
-      core_cycles(40);
-      for (int i = 0; i < 2; i++) begin
-        shootdown_mask_of.delete(frames[i][19:0]);
-        lock_pte(v[i], key_leaf(v[i]));
-        wait_lock("PM-8", status);
-        if (i == 0 && (!shootdown_mask_of.exists(frames[0][19:0]) || !shootdown_mask_of[frames[0][19:0]][0]))
-          fail($sformatf("PM-8: the eviction of frame %0h, whose notice core 0 dropped, sent core 0 no shootdown",
+      for (int trial = 0; trial < 2; trial++) begin
+        what = $sformatf("PM-8 trial %0d", trial);
+        restart(8, 1, 2, 1'b1);
+        clear_counts();
+        notices_on = 1'b1;
+        set_tlb_size(8);
+        for (int i = 0; i < 2; i++) begin
+          v[i] = add_page(0, 36'h9_8000 + 36'(trial * 'h400 + i * 'h13), 1'b1);
+          miss(0, v[i], 1'b1);
+          frames[i] = frame_of(v[i]);
+        end
+        if (frames[0] == frames[1]) fail($sformatf("%s: both pages are in one frame", what));
+        tlb_drop_key(0, v[0], 1'b1);
+        tlb_drop_key(0, v[1], 1'b1);
+        miss(0, fillers[0], 1'b0);
+        if (!req_evict_valid[0] || req_evict_frame[0] != frames[1][19:0])
+          fail($sformatf("%s: core 0's next miss carried notice %0d for frame %0h, expected the one for %0h", what,
+                         req_evict_valid[0], req_evict_frame[0], frames[1]));
+        miss(0, carrier, 1'b0);
+        if (req_evict_valid[0])
+          fail($sformatf("%s: core 0's second miss carried a notice for frame %0h", what, req_evict_frame[0]));
+        core_cycles(40);
+        evict_page(v[0], trial == 1, what);
+        if (!shootdown_mask_of.exists(frames[0][19:0]) || !shootdown_mask_of[frames[0][19:0]][0])
+          fail($sformatf("%s: the eviction of frame %0h, whose notice core 0 dropped, sent core 0 no shootdown", what,
                          frames[0]));
-        if (i == 1)
-          $display("PM-8: the eviction of frame %0h, whose notice core 0 sent, %s core 0", frames[1],
+        if (trial == 1) begin
+          shootdown_mask_of.delete(frames[1][19:0]);
+          evict_page(v[1], 1'b1, what);
+          $display("%s: the eviction of frame %0h, whose notice core 0 sent, %s core 0", what, frames[1],
                    shootdown_mask_of.exists(frames[1][19:0]) && shootdown_mask_of[frames[1][19:0]][0] ? "shot down" : "left out");
-        pt_mem[key_leaf(v[i])] = pt_read(key_leaf(v[i])) & ~64'h10;
-        refresh_inflight();
-        release_pte(v[i], "PM-8");
+        end
+        wait_quiet(5000);
       end
-      wait_quiet(5000);
     endtask
 
     // STRESS: RANDOM TRAFFIC, LATENCIES, EVICTIONS AND SOFTWARE COMMANDS
