@@ -155,6 +155,8 @@ module dcc #(
   logic                          frame_locked;
   logic [44:0]                   addr_query;
   logic                          addr_locked;
+  logic [44:0]                   leaf_query;
+  logic                          leaf_locked;
   logic                          walker_frame_busy;
   logic                          alloc_valid;
   logic                          alloc_ready;
@@ -414,6 +416,8 @@ module dcc #(
     .frame_locked        (frame_locked),
     .addr_query          (addr_query),
     .addr_locked         (addr_locked),
+    .leaf_query          (leaf_query),
+    .leaf_locked         (leaf_locked),
     .drain_frame         (drain_frame),
     .walker_frame_busy   (walker_frame_busy),
     .alloc_valid         (alloc_valid),
@@ -748,6 +752,8 @@ module dcc #(
     .frame_locked       (frame_locked),
     .addr_query         (addr_query),
     .addr_locked        (addr_locked),
+    .leaf_query         (leaf_query),
+    .leaf_locked        (leaf_locked),
     .lock_event_valid   (lock_event_valid),
     .lock_event_frame   (lock_event_frame),
     .lock_event_addr    (lock_event_addr),

@@ -37,6 +37,8 @@ module dcc_order (
   output logic        frame_locked,
   input  logic [44:0] addr_query,
   output logic        addr_locked,
+  input  logic [44:0] leaf_query,            // leaf read at issue
+  output logic        leaf_locked,
 
   // BROADCASTS
   output logic        lock_event_valid,
@@ -77,23 +79,26 @@ module dcc_order (
   // QUERIES
   logic [LOCKS-1:0] frame_match;
   logic [LOCKS-1:0] addr_match;
+  logic [LOCKS-1:0] leaf_match;
   logic [LOCKS-1:0] alloc_conflict;
   logic [LOCKS-1:0] evict_conflict;
   logic [LOCKS-1:0] release_match;
 
   always_comb begin
     for (int i = 0; i < LOCKS; i++) begin
-      frame_match[i]    = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == frame_query);
-      addr_match[i]     = lock_valid[i] & (lock_addr[i] == addr_query);
-      alloc_conflict[i] = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
-      evict_conflict[i] = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
-      release_match[i]  = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
-                          & (lock_vpn[i] == release_vpn);
+      frame_match[i]         = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == frame_query);
+      addr_match[i]          = lock_valid[i] & (lock_addr[i] == addr_query);
+      leaf_match[i]          = lock_valid[i] & (lock_addr[i] == leaf_query);
+      alloc_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
+      evict_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
+      release_match[i]       = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
+                               & (lock_vpn[i] == release_vpn);
     end
   end
 
-  assign frame_locked = |frame_match;
-  assign addr_locked  = |addr_match;
+  assign frame_locked  = |frame_match;
+  assign addr_locked   = |addr_match;
+  assign leaf_locked   = |leaf_match;
 
   // FREE ENTRY
   logic [2:0] free_index;

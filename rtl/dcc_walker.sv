@@ -49,6 +49,8 @@ module dcc_walker #(
   input  logic                    frame_locked,
   output logic [44:0]             addr_query,
   input  logic                    addr_locked,
+  output logic [44:0]             leaf_query,
+  input  logic                    leaf_locked,
   input  logic [19:0]             drain_frame,
   output logic                    walker_frame_busy,
 
@@ -668,6 +670,8 @@ module dcc_walker #(
   assign head_err = leaf_err[leaf_head];
 
   // WALK ISSUE
+  logic                    request_leaf;
+  logic [MISS_ENTRIES-1:0] issue_stale;
   logic [MISS_ENTRIES-1:0] issue_eligible;
   logic [MISS_ENTRIES-1:0] issue_grant;
   logic [MISS_ENTRIES-1:0] issue_onehot;
@@ -736,7 +740,17 @@ module dcc_walker #(
   always_ff @(posedge request_clk) begin
     walker_pt_req_addr <= {(issue_level == 2'd0) ? issue_root : issue_addr[44:9], issue_addr[8:0]};
     walker_pt_req_tag <= 6'(encode_entry(issue_grant));
+    request_leaf <= leaf_issue;
   end
+
+  // LEAF READ UNDER A LOCK
+  // A leaf read that waits in the request register while its address is locked returns the PTE as it was before
+  // the lock's PU write, or as software is about to change it, so its walk is stale. A lock taken later marks the
+  // walk by its broadcast below. The whole address is compared, because a walk that a held PTE lock matches by
+  // mistake would go stale at every try until the release.
+  assign leaf_query = walker_pt_req_addr;
+  assign issue_stale = {MISS_ENTRIES{walker_pt_req_valid & request_leaf & leaf_locked}}
+                     & decode_entry(walker_pt_req_tag[E-1:0]);
 
   // WALKS, ONE FOR EACH MISS-TABLE ENTRY
   logic                    lock_q;
@@ -820,7 +834,9 @@ module dcc_walker #(
     assign walk_level[e] = level_q;
     assign walk_fault[e] = fault_q;
     assign walk_ppn[e] = ppn_q;
-    assign walk_stale[e] = lock_q & (state_q != WALK_IDLE) & (level_q == 2'd3) & ({ppn_q[10:0], vpn_q[8:0]} == lock_addr_q);
+    assign walk_stale[e] = (lock_q & (state_q != WALK_IDLE) & (level_q == 2'd3)
+                            & ({ppn_q[10:0], vpn_q[8:0]} == lock_addr_q))
+                         | issue_stale[e];
   end
 
 endmodule
