@@ -406,6 +406,7 @@ module dcc #(
     .inv_vpn             (inv_vpn),
     .inv_all_valid       (inv_all_valid),
     .root_write_valid    (root_write_valid),
+    .root_write_slot     (root_write_slot),
     .inv_done            (inv_done),
     .walker_init_done    (walker_init_done),
     .event_walk          (event_walk),

@@ -34,6 +34,7 @@ module dcc_walker #(
   input  logic [35:0]             inv_vpn,
   input  logic                    inv_all_valid,
   input  logic                    root_write_valid,
+  input  logic [2:0]              root_write_slot,
   output logic                    inv_done,
   output logic                    walker_init_done,
   output logic                    event_walk,
@@ -132,7 +133,14 @@ module dcc_walker #(
   logic        inv_all_pending;
   logic [2:0]  inv_slot_q;
   logic [35:0] inv_vpn_q;
-  logic [1:0]  root_delay;
+
+  // SLOT SWEEP FOR A ROOT WRITE
+  logic        root_pending;
+  logic        root_active;
+  logic        root_busy;
+  logic [7:0]  root_set;
+  logic [2:0]  root_slot_q;
+  logic        root_done;
 
   // STAGE 4 AND 5 REGISTERS
   logic        s4_valid;
@@ -142,6 +150,7 @@ module dcc_walker #(
   logic        s4_fill;
   logic        s4_evict;
   logic        s4_invkey;
+  logic        s4_root;
   logic [E-1:0] s4_entry;
   logic [2:0]  s4_slot;
   logic [35:0] s4_vpn;
@@ -156,6 +165,7 @@ module dcc_walker #(
   logic        s5_fill;
   logic        s5_evict;
   logic        s5_invkey;
+  logic        s5_root;
   logic [E-1:0] s5_entry;
   logic [2:0]  s5_slot;
   logic [35:0] s5_vpn;
@@ -191,7 +201,8 @@ module dcc_walker #(
 
   // STAGE 3: SRAM PORT
   // A fill or invalidate reads its set here, skips a cycle and writes it from stage 5. One is in flight at a time,
-  // and a lookup to its set waits, so the write never loses a way that changed in between.
+  // and a lookup to its set waits, so the write never loses a way that changed in between. The slot sweep of a root
+  // write is the exception: it reads two sets in a row and writes both, since no other job or lookup runs meanwhile.
   logic                    class_open;
   logic                    src_inv;
   logic                    src_evict;
@@ -203,6 +214,7 @@ module dcc_walker #(
   logic                    take_fill;
   logic                    take_leaf;
   logic                    take_fault;
+  logic                    take_root;
   logic                    class_enter;
   logic                    head_needs_alloc;
   logic                    alloc_busy;
@@ -225,7 +237,7 @@ module dcc_walker #(
   assign fault_onehot = fault_vector & (~fault_vector + MISS_ENTRIES'(1));
   assign head_needs_alloc = head_pte[0] & ~head_pte[2] & ~head_pte[3] & ~head_pte[4] & ~head_err;
 
-  assign class_open = ~sweep_active & ~inv_all_pending & ~(s4_class | s5_class);
+  assign class_open = ~sweep_active & ~inv_all_pending & ~root_busy & ~(s4_class | s5_class);
   assign src_inv = inv_key_pending;
   assign src_evict = ptec_evict_valid;
   assign src_fill = ptec_fill_valid;
@@ -237,7 +249,8 @@ module dcc_walker #(
   assign take_fill = class_open & ~src_inv & ~src_evict & src_fill;
   assign take_leaf = class_open & ~src_inv & ~src_evict & ~src_fill & src_leaf;
   assign take_fault = class_open & ~src_inv & ~src_evict & ~src_fill & ~src_leaf & src_fault;
-  assign class_enter = take_inv | take_evict | take_fill | take_leaf | take_fault;
+  assign take_root = root_active & ~s5_sram_write;
+  assign class_enter = take_inv | take_evict | take_fill | take_leaf | take_fault | take_root;
 
   assign source_onehot = src_leaf ? decode_entry(head_entry) : fault_onehot;
 
@@ -257,7 +270,10 @@ module dcc_walker #(
   end
 
   always_comb begin
-    if (src_inv) begin
+    if (root_active) begin
+      class_slot = root_slot_q;
+      class_vpn = {28'b0, root_set};
+    end else if (src_inv) begin
       class_slot = inv_slot_q;
       class_vpn = inv_vpn_q;
     end else if (src_evict) begin
@@ -277,6 +293,7 @@ module dcc_walker #(
   assign lookup_ready = ~sweep_active
                       & ~inv_key_pending
                       & ~inv_all_pending
+                      & ~root_busy
                       & ~class_enter
                       & ~s5_sram_write
                       & ~(s4_class & (key_vpn[7:0] == s4_vpn[7:0]));
@@ -348,6 +365,7 @@ module dcc_walker #(
     s4_fill <= take_fill;
     s4_evict <= take_evict;
     s4_invkey <= take_inv;
+    s4_root <= take_root;
     s4_entry <= class_enter ? encode_entry(source_onehot) : lookup_entry;
     s4_slot <= class_enter ? class_slot : key_slot;
     s4_vpn <= class_enter ? class_vpn : key_vpn;
@@ -360,6 +378,7 @@ module dcc_walker #(
   logic [1:0]   way_valid;
   logic [1:0]   vpn_match;
   logic [1:0]   key_match;
+  logic [1:0]   slot_match;
   logic [1:0]   frame_match;
   logic [1:0]   clear_way;
   logic         hit;
@@ -378,6 +397,7 @@ module dcc_walker #(
     assign way_valid[w] = way_tag[31];
     assign vpn_match[w] = way_tag[31] & (way_tag[27:0] == s4_vpn[35:8]);
     assign key_match[w] = vpn_match[w] & (way_tag[30:28] == s4_slot);
+    assign slot_match[w] = way_tag[31] & (way_tag[30:28] == s4_slot);
   end
 
   assign frame_match[0] = vpn_match[0] & data0_rdata[3] & (data0_rdata[31:12] == ptec_evict_frame);
@@ -391,7 +411,7 @@ module dcc_walker #(
                   : lru[s4_vpn[7:0]];
   assign new_tag = {1'b1, s4_slot, s4_vpn[35:8]};
   assign fill_word = fill_way ? {new_tag, tag_rdata[31:0]} : {tag_rdata[63:32], new_tag};
-  assign clear_way = s4_invkey ? key_match : frame_match;
+  assign clear_way = s4_root ? slot_match : s4_invkey ? key_match : frame_match;
   assign clear_word = tag_rdata & ~{clear_way[1], 31'b0, clear_way[0], 31'b0};
 
   // Only final PTEs are cached: present with NC, or present with VC and PU clear.
@@ -413,7 +433,7 @@ module dcc_walker #(
       s5_data_write <= '0;
     end else begin
       s5_valid <= s4_valid;
-      s5_tag_write <= s4_valid & (write_fill | ((s4_evict | s4_invkey) & (|clear_way)));
+      s5_tag_write <= s4_valid & (write_fill | ((s4_evict | s4_invkey | s4_root) & (|clear_way)));
       s5_data_write[0] <= s4_valid & write_fill & ~fill_way;
       s5_data_write[1] <= s4_valid & write_fill & fill_way;
     end
@@ -433,6 +453,7 @@ module dcc_walker #(
     s5_fill <= s4_fill;
     s5_evict <= s4_evict;
     s5_invkey <= s4_invkey;
+    s5_root <= s4_root;
     s5_entry <= s4_entry;
     s5_slot <= s4_slot;
     s5_vpn <= s4_vpn;
@@ -552,14 +573,11 @@ module dcc_walker #(
     if (core_reset) begin
       inv_key_pending <= 1'b0;
       inv_all_pending <= 1'b0;
-      root_delay <= '0;
       sweep_active <= 1'b1;
       sweep_set <= '0;
       sweep_command <= 1'b0;
       init_done_q <= 1'b0;
     end else begin
-      root_delay <= {root_delay[0], root_write_valid};
-
       if (inv_key_valid) begin
         inv_key_pending <= 1'b1;
       end else if (s5_valid & s5_invkey) begin
@@ -594,8 +612,43 @@ module dcc_walker #(
     end
   end
 
+  // SLOT SWEEP
+  // A root write reads every set and clears the ways of its slot, two sets every four cycles at most. It starts when
+  // no job is in flight and holds lookups and jobs off until its last write, so no way of the slot filled before
+  // the write survives it. A fill that comes later finds its entry marked stale.
+  assign root_busy = root_pending | root_active;
+  assign root_done = s5_valid & s5_root & (s5_vpn[7:0] == 8'd255);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      root_pending <= 1'b0;
+      root_active <= 1'b0;
+      root_set <= '0;
+    end else begin
+      if (root_write_valid) begin
+        root_pending <= 1'b1;
+      end else if (root_pending & ~sweep_active & ~(s4_class | s5_class)) begin
+        root_pending <= 1'b0;
+        root_active <= 1'b1;
+        root_set <= '0;
+      end
+      if (take_root) begin
+        root_set <= root_set + 8'd1;
+        if (root_set == 8'd255) begin
+          root_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (root_write_valid) begin
+      root_slot_q <= root_write_slot;
+    end
+  end
+
   // The miss table marks its entries one cycle after a command; every completion below comes later than that.
-  assign inv_done = (s5_valid & s5_invkey) | (sweep_done & sweep_command) | root_delay[1];
+  assign inv_done = (s5_valid & s5_invkey) | (sweep_done & sweep_command) | root_done;
   assign walker_init_done = init_done_q;
 
   // LEAF QUEUE
