@@ -167,6 +167,7 @@ module dcc #(
   logic [63:0]                   alloc_pte;
   logic                          ptec_fill_valid;
   logic                          ptec_fill_ready;
+  logic [E-1:0]                  ptec_fill_entry;
   logic [2:0]                    ptec_fill_slot;
   logic [35:0]                   ptec_fill_vpn;
   logic [63:0]                   ptec_fill_pte;
@@ -430,6 +431,7 @@ module dcc #(
     .alloc_pte           (alloc_pte),
     .ptec_fill_valid     (ptec_fill_valid),
     .ptec_fill_ready     (ptec_fill_ready),
+    .ptec_fill_entry     (ptec_fill_entry),
     .ptec_fill_slot      (ptec_fill_slot),
     .ptec_fill_vpn       (ptec_fill_vpn),
     .ptec_fill_pte       (ptec_fill_pte),
@@ -545,6 +547,7 @@ module dcc #(
     .install_done         (install_done),
     .ptec_fill_valid      (ptec_fill_valid),
     .ptec_fill_ready      (ptec_fill_ready),
+    .ptec_fill_entry      (ptec_fill_entry),
     .ptec_fill_slot       (ptec_fill_slot),
     .ptec_fill_vpn        (ptec_fill_vpn),
     .ptec_fill_pte        (ptec_fill_pte),

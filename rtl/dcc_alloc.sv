@@ -67,6 +67,7 @@ module dcc_alloc #(
   // PTE-CACHE FILL
   output logic                            ptec_fill_valid,
   input  logic                            ptec_fill_ready,
+  output logic [$clog2(MISS_ENTRIES)-1:0] ptec_fill_entry,
   output logic [2:0]                      ptec_fill_slot,
   output logic [35:0]                     ptec_fill_vpn,
   output logic [63:0]                     ptec_fill_pte,
@@ -388,6 +389,7 @@ module dcc_alloc #(
 
   assign ptec_pte        = slot_pte[ptec_pick];
   assign ptec_fill_valid = |want_ptec;
+  assign ptec_fill_entry = slot_entry[ptec_pick];
   assign ptec_fill_slot  = slot_ctx[ptec_pick];
   assign ptec_fill_vpn   = slot_vpn[ptec_pick];
   assign ptec_fill_pte   = final_pte(ptec_pte, slot_frame[ptec_pick]);

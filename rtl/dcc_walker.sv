@@ -67,6 +67,7 @@ module dcc_walker #(
   // PTE-CACHE UPDATES, FIELDS HELD UNTIL READY
   input  logic                    ptec_fill_valid,
   output logic                    ptec_fill_ready,
+  input  logic [E-1:0]            ptec_fill_entry,
   input  logic [2:0]              ptec_fill_slot,
   input  logic [35:0]             ptec_fill_vpn,
   input  logic [63:0]             ptec_fill_pte,
@@ -195,9 +196,17 @@ module dcc_walker #(
   logic         head_err;
   logic         head_valid;
 
+  // An allocation's fill whose entry is stale in the cycle of its write writes nothing, because its PTE may belong
+  // to the slot's previous process. The SRAMs still take the cycle, as a read.
+  logic        fill_drop;
+  logic        tag_write_now;
+  logic [1:0]  data_write_now;
+
   assign s4_class = s4_valid & ~s4_lookup;
   assign s5_class = s5_valid & ~s5_lookup;
   assign s5_sram_write = s5_valid & (s5_tag_write | (|s5_data_write));
+  assign tag_write_now = s5_valid & s5_tag_write & ~fill_drop;
+  assign data_write_now = {2{s5_valid & ~fill_drop}} & s5_data_write;
 
   // STAGE 3: SRAM PORT
   // A fill or invalidate reads its set here, skips a cycle and writes it from stage 5. One is in flight at a time,
@@ -309,7 +318,7 @@ module dcc_walker #(
 
   assign write_set = s5_vpn[7:0];
   assign tag_enable = sweep_active | s5_tag_write | class_enter | lookup_take;
-  assign tag_write = sweep_active | (s5_valid & s5_tag_write);
+  assign tag_write = sweep_active | tag_write_now;
   assign tag_address = sweep_active ? sweep_set : (s5_valid & s5_tag_write) ? write_set : read_set;
   assign tag_wdata = sweep_active ? 64'b0 : s5_tag_word;
 
@@ -325,7 +334,7 @@ module dcc_walker #(
   dcc_sram_256x64 u_pte_data0 (
     .clk        (core_clk),
     .enable     ((s5_valid & s5_data_write[0]) | class_enter | lookup_take),
-    .write      (s5_valid & s5_data_write[0]),
+    .write      (data_write_now[0]),
     .address    ((s5_valid & s5_data_write[0]) ? write_set : read_set),
     .write_data (s5_pte),
     .read_data  (data0_rdata)
@@ -334,7 +343,7 @@ module dcc_walker #(
   dcc_sram_256x64 u_pte_data1 (
     .clk        (core_clk),
     .enable     ((s5_valid & s5_data_write[1]) | class_enter | lookup_take),
-    .write      (s5_valid & s5_data_write[1]),
+    .write      (data_write_now[1]),
     .address    ((s5_valid & s5_data_write[1]) ? write_set : read_set),
     .write_data (s5_pte),
     .read_data  (data1_rdata)
@@ -366,7 +375,7 @@ module dcc_walker #(
     s4_evict <= take_evict;
     s4_invkey <= take_inv;
     s4_root <= take_root;
-    s4_entry <= class_enter ? encode_entry(source_onehot) : lookup_entry;
+    s4_entry <= take_fill ? ptec_fill_entry : class_enter ? encode_entry(source_onehot) : lookup_entry;
     s4_slot <= class_enter ? class_slot : key_slot;
     s4_vpn <= class_enter ? class_vpn : key_vpn;
     s4_ppn <= key_ppn;
@@ -491,6 +500,7 @@ module dcc_walker #(
   assign pte_pu = s5_pte[4];
   assign names_frame = ~pte_nc & pte_vc;
   assign stale_now = |(entry_stale & decode_entry(s5_entry));
+  assign fill_drop = s5_fill & stale_now;
 
   assign frame_query = s5_pte[31:12];
   assign addr_query = s5_addr;
@@ -531,7 +541,7 @@ module dcc_walker #(
 
   // LRU
   always_ff @(posedge core_clk) begin
-    if (s5_valid & ((s5_lookup & s5_hit) | (|s5_data_write))) begin
+    if (s5_valid & ((s5_lookup & s5_hit) | (|data_write_now))) begin
       lru[write_set] <= ~s5_way;
     end
   end
