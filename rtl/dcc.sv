@@ -254,6 +254,7 @@ module dcc #(
   logic                          rmap_update_valid;
   logic                          rmap_update_ready;
   logic [19:0]                   rmap_update_frame;
+  logic                          rmap_update_invalid;
   logic                          rmap_update_done;
   logic                          rmap_frame_busy;
 
@@ -261,10 +262,16 @@ module dcc #(
   logic [20:0]                   frame_count;
   logic [8:0]                    water_low;
   logic [8:0]                    water_high;
-  logic                          evict_page_valid;
-  logic [19:0]                   evict_page_frame;
-  logic                          evict_page_busy;
-  logic                          evict_page_empty;
+  logic                          pte_lock_valid;
+  logic [44:0]                   pte_lock_addr;
+  logic [2:0]                    pte_lock_slot;
+  logic [35:0]                   pte_lock_vpn;
+  logic                          pte_lock_busy;
+  logic                          pte_lock_empty;
+  logic                          pte_lock_error;
+  logic                          pte_lock_held;
+  logic                          command_lock_valid;
+  logic                          command_lock_ready;
   logic                          evict_lock_valid;
   logic                          evict_lock_ready;
   logic [19:0]                   evict_lock_frame;
@@ -274,7 +281,6 @@ module dcc #(
   logic [2:0]                    evict_lock_index;
   logic                          evict_unlock_valid;
   logic [2:0]                    evict_unlock_index;
-  logic                          evict_unlock_keep;
   logic                          shootdown_valid;
   logic [7:0]                    shootdown_mask;
   logic                          shootdown_done;
@@ -596,6 +602,7 @@ module dcc #(
     .rmap_update_valid   (rmap_update_valid),
     .rmap_update_ready   (rmap_update_ready),
     .rmap_update_frame   (rmap_update_frame),
+    .rmap_update_invalid (rmap_update_invalid),
     .rmap_update_done    (rmap_update_done),
     .drain_frame         (drain_frame),
     .rmap_frame_busy     (rmap_frame_busy),
@@ -621,10 +628,13 @@ module dcc #(
     .water_low            (water_low),
     .water_high           (water_high),
     .free_level           (free_level),
-    .evict_page_valid     (evict_page_valid),
-    .evict_page_frame     (evict_page_frame),
-    .evict_page_busy      (evict_page_busy),
-    .evict_page_empty     (evict_page_empty),
+    .pte_lock_valid       (pte_lock_valid),
+    .pte_lock_addr        (pte_lock_addr),
+    .pte_lock_slot        (pte_lock_slot),
+    .pte_lock_vpn         (pte_lock_vpn),
+    .pte_lock_busy        (pte_lock_busy),
+    .pte_lock_empty       (pte_lock_empty),
+    .pte_lock_error       (pte_lock_error),
     .rmap_lookup_valid    (rmap_lookup_valid),
     .rmap_lookup_ready    (rmap_lookup_ready),
     .rmap_lookup_frame    (rmap_lookup_frame),
@@ -639,6 +649,7 @@ module dcc #(
     .rmap_update_valid    (rmap_update_valid),
     .rmap_update_ready    (rmap_update_ready),
     .rmap_update_frame    (rmap_update_frame),
+    .rmap_update_invalid  (rmap_update_invalid),
     .rmap_update_done     (rmap_update_done),
     .free_push_valid      (free_push_valid),
     .free_push_ready      (free_push_ready),
@@ -652,7 +663,8 @@ module dcc #(
     .evict_lock_index     (evict_lock_index),
     .evict_unlock_valid   (evict_unlock_valid),
     .evict_unlock_index   (evict_unlock_index),
-    .evict_unlock_keep    (evict_unlock_keep),
+    .command_lock_valid   (command_lock_valid),
+    .command_lock_ready   (command_lock_ready),
     .drain_valid          (drain_valid),
     .drain_done           (drain_done),
     .shootdown_valid      (shootdown_valid),
@@ -748,10 +760,12 @@ module dcc #(
     .evict_lock_index   (evict_lock_index),
     .evict_unlock_valid (evict_unlock_valid),
     .evict_unlock_index (evict_unlock_index),
-    .evict_unlock_keep  (evict_unlock_keep),
+    .command_lock_valid (command_lock_valid),
+    .command_lock_ready (command_lock_ready),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
     .release_vpn        (release_vpn),
+    .pte_lock_held      (pte_lock_held),
     .frame_query        (frame_query),
     .frame_locked       (frame_locked),
     .addr_query         (addr_query),
@@ -804,10 +818,14 @@ module dcc #(
     .root_write_valid    (root_write_valid),
     .root_write_slot     (root_write_slot),
     .inv_done            (inv_done),
-    .evict_page_valid    (evict_page_valid),
-    .evict_page_frame    (evict_page_frame),
-    .evict_page_busy     (evict_page_busy),
-    .evict_page_empty    (evict_page_empty),
+    .pte_lock_valid      (pte_lock_valid),
+    .pte_lock_addr       (pte_lock_addr),
+    .pte_lock_slot       (pte_lock_slot),
+    .pte_lock_vpn        (pte_lock_vpn),
+    .pte_lock_busy       (pte_lock_busy),
+    .pte_lock_empty      (pte_lock_empty),
+    .pte_lock_error      (pte_lock_error),
+    .pte_lock_held       (pte_lock_held),
     .release_valid       (release_valid),
     .release_slot        (release_slot),
     .release_vpn         (release_vpn),

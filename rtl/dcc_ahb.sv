@@ -78,7 +78,7 @@ module dcc_ahb (
   assign address_phase = ahb_sel && ahb_ready && ahb_trans[1];
   assign fabric_hit    = (ahb_addr[11:4] == 8'h00) && (ahb_addr[3:2] != 2'b11);
 
-  // Core offsets 0x100 to 0x114, 0x120 to 0x130, 0x140 to 0x17C, 0x180 to 0x18C and 0x1C0 to 0x1D8.
+  // Core offsets 0x100 to 0x114, 0x120 to 0x134, 0x140 to 0x17C, 0x180 to 0x18C and 0x1C0 to 0x1D8.
   always_comb begin
     core_hit = 1'b0;
     if (ahb_addr[11:8] == 4'h1) begin
@@ -86,7 +86,7 @@ module dcc_ahb (
         4'h0:    core_hit = 1'b1;
         4'h1:    core_hit = !ahb_addr[3];
         4'h2:    core_hit = 1'b1;
-        4'h3:    core_hit = ahb_addr[3:2] == 2'b00;
+        4'h3:    core_hit = !ahb_addr[3];
         4'h4, 4'h5, 4'h6, 4'h7: core_hit = 1'b1;
         4'h8:    core_hit = 1'b1;
         4'hC:    core_hit = 1'b1;

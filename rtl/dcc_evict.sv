@@ -1,4 +1,4 @@
-// Evictor: hand sweep over the frames, eviction sequence and the evict-page command.
+// Evictor: hand sweep over the frames, eviction sequence and the PTE-lock command.
 module dcc_evict (
   input  logic         core_clk,
   input  logic         core_reset,
@@ -9,11 +9,14 @@ module dcc_evict (
   input  logic [8:0]   water_high,
   input  logic [8:0]   free_level,
 
-  // EVICT-PAGE COMMAND
-  input  logic         evict_page_valid,
-  input  logic [19:0]  evict_page_frame,
-  output logic         evict_page_busy,
-  output logic         evict_page_empty,     // the last commanded frame held no page
+  // PTE-LOCK COMMAND, ITS ADDRESS AND KEY HELD BY THE REGISTERS
+  input  logic         pte_lock_valid,
+  input  logic [44:0]  pte_lock_addr,
+  input  logic [2:0]   pte_lock_slot,
+  input  logic [35:0]  pte_lock_vpn,
+  output logic         pte_lock_busy,
+  output logic         pte_lock_empty,       // the locked PTE named no frame
+  output logic         pte_lock_error,       // a page-table error ended the command
 
   // REVERSE MAP
   output logic         rmap_lookup_valid,
@@ -30,6 +33,7 @@ module dcc_evict (
   output logic         rmap_update_valid,
   input  logic         rmap_update_ready,
   output logic [19:0]  rmap_update_frame,
+  output logic         rmap_update_invalid,  // the entry becomes invalid instead of queued
   input  logic         rmap_update_done,
 
   // FREE QUEUE
@@ -47,7 +51,8 @@ module dcc_evict (
   input  logic [2:0]   evict_lock_index,
   output logic         evict_unlock_valid,
   output logic [2:0]   evict_unlock_index,
-  output logic         evict_unlock_keep,
+  output logic         command_lock_valid,
+  input  logic         command_lock_ready,
   output logic         drain_valid,
   input  logic         drain_done,
   output logic         shootdown_valid,
@@ -91,6 +96,9 @@ module dcc_evict (
   // the previous victim back, so the mover gets its next writeback while a page streams.
   typedef enum logic [4:0] {
     EV_IDLE,
+    EV_COMMAND_LOCK,    // command: lock the PTE address with no frame
+    EV_COMMAND_READ,    // command: read the PTE for the frame that it names
+    EV_COMMAND_READ_WAIT,
     EV_LOOKUP,          // read the entry at the hand (or the commanded frame)
     EV_LOOKUP_WAIT,
     EV_MARK_FREE,       // invalid entry: mark queued, then push
@@ -117,7 +125,7 @@ module dcc_evict (
     BACK_MOVE_WAIT,
     BACK_FINAL,         // 6: final PTE
     BACK_FINAL_WAIT,
-    BACK_PTEC,          // 7: PTE-cache invalidate, mark queued, push, unlock
+    BACK_PTEC,          // 7: PTE-cache invalidate, mark queued (invalid for the command), push, unlock
     BACK_QUEUE,
     BACK_QUEUE_WAIT,
     BACK_PUSH,
@@ -134,13 +142,16 @@ module dcc_evict (
   // WATER MARKS
   // The sweep starts below the low mark and runs until the high mark. The frame in the back end
   // counts as free already, so the front end does not take a victim too many; the high mark is
-  // also checked in the cycle of a hand-over, ahead of the running flag.
+  // also checked in the cycle of a hand-over, ahead of the running flag. The command's frame is
+  // not pushed and does not count.
   logic       back_pending;
   logic [9:0] level_ahead;
   logic       below_high;
   logic       running;
+  logic       back_command;
 
-  assign back_pending = (back_step != BACK_IDLE) & (back_step != BACK_UNLOCK) & (back_step != BACK_ABORT);
+  assign back_pending = (back_step != BACK_IDLE) & (back_step != BACK_UNLOCK) & (back_step != BACK_ABORT)
+                        & ~back_command;
   assign level_ahead  = {1'b0, free_level} + {9'd0, back_pending};
   assign below_high   = level_ahead < {1'b0, water_high};
 
@@ -154,12 +165,12 @@ module dcc_evict (
     end
   end
 
-  // EVICT-PAGE COMMAND
+  // PTE-LOCK COMMAND
   logic command_pending;
   logic command_active;
-  logic [19:0] command_frame;
+  logic command_start;
 
-  assign evict_page_busy = command_pending | command_active;
+  assign pte_lock_busy = command_pending | command_active;
 
   // HAND AND SWEEP
   // sweep_count counts the frames passed since a free frame was last found. A full sweep
@@ -199,7 +210,6 @@ module dcc_evict (
   logic [35:0] back_vpn;
   logic [63:0] back_pte;
   logic [2:0]  back_lock;
-  logic        back_command;
   logic        back_busy;
 
   assign back_busy = back_step != BACK_IDLE;
@@ -228,8 +238,8 @@ module dcc_evict (
   assign hand_over = (step == EV_HAND_OVER) & ~back_busy;
 
   // PAGE-TABLE ACCESSES
-  // Tag 40 reads the PTE, 41 writes it with PU added, 42 writes the final PTE. The back end
-  // goes first; each tag has at most one request outstanding.
+  // Tag 40 reads the PTE (the command's, and at step 4), 41 writes it with PU added, 42 writes
+  // the final PTE. The back end goes first; each tag has at most one request outstanding.
   logic front_pt_valid;
   logic back_pt_valid;
   logic front_pt_grant;
@@ -238,7 +248,7 @@ module dcc_evict (
   logic rsp_mark;
   logic rsp_final;
 
-  assign front_pt_valid     = (step == EV_PTE_READ) | (step == EV_PTE_MARK);
+  assign front_pt_valid     = (step == EV_COMMAND_READ) | (step == EV_PTE_READ) | (step == EV_PTE_MARK);
   assign back_pt_valid      = back_step == BACK_FINAL;
   assign evict_pt_req_valid = front_pt_valid | back_pt_valid;
   assign evict_pt_req_addr  = back_pt_valid ? back_addr : victim_addr;
@@ -259,8 +269,9 @@ module dcc_evict (
 
   assign back_update_valid  = (back_step == BACK_QUEUE) & (step != EV_MARK_FREE_WAIT);
   assign front_update_valid = (step == EV_MARK_FREE) & (back_step != BACK_QUEUE) & (back_step != BACK_QUEUE_WAIT);
-  assign rmap_update_valid  = front_update_valid | back_update_valid;
-  assign rmap_update_frame  = back_update_valid ? back_frame : victim_frame;
+  assign rmap_update_valid   = front_update_valid | back_update_valid;
+  assign rmap_update_frame   = back_update_valid ? back_frame : victim_frame;
+  assign rmap_update_invalid = back_update_valid & back_command;
   assign rmap_lookup_valid  = (step == EV_LOOKUP) | (step == EV_RESIDENCE);
   assign rmap_lookup_frame  = victim_frame;
 
@@ -283,13 +294,13 @@ module dcc_evict (
   assign front_unlock = (step == EV_ABORT) & ~back_unlock;
 
   assign evict_lock_valid   = step == EV_LOCK;
+  assign command_lock_valid = step == EV_COMMAND_LOCK;
   assign evict_lock_frame   = victim_frame;
   assign evict_lock_addr    = victim_addr;
   assign evict_lock_slot    = victim_slot;
   assign evict_lock_vpn     = victim_vpn;
   assign evict_unlock_valid = back_unlock | (step == EV_ABORT);
   assign evict_unlock_index = back_unlock ? back_lock : victim_lock;
-  assign evict_unlock_keep  = (back_step == BACK_UNLOCK) & back_command;
 
   assign drain_valid     = step == EV_DRAIN;
   assign shootdown_valid = step == EV_SHOOT;
@@ -319,29 +330,58 @@ module dcc_evict (
   assign finish_found = hand_over | front_push_grant;
   assign back_finish  = back_unlock;
 
+  // COMMAND PTE
+  // The frame is evicted when the PTE has P and VC set and NC clear. Otherwise the command ends
+  // with the lock held and no frame.
+  logic command_read_end;
+  logic command_names_frame;
+
+  assign command_read_end    = (step == EV_COMMAND_READ_WAIT) & rsp_read;
+  assign command_names_frame = pt_rsp_rdata_q[0] & ~pt_rsp_rdata_q[2] & pt_rsp_rdata_q[3];
+
   // FRONT-END SEQUENCER
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      step             <= EV_IDLE;
-      command_pending  <= 1'b0;
-      command_active   <= 1'b0;
-      evict_page_empty <= 1'b0;
+      step            <= EV_IDLE;
+      command_pending <= 1'b0;
+      command_active  <= 1'b0;
+      pte_lock_empty  <= 1'b0;
+      pte_lock_error  <= 1'b0;
     end else begin
-      if (evict_page_valid && !evict_page_busy) begin
+      if (pte_lock_valid && !pte_lock_busy) begin
         command_pending <= 1'b1;
+        pte_lock_empty  <= 1'b0;
+        pte_lock_error  <= 1'b0;
       end
 
       case (step)
         EV_IDLE: begin
-          // A command waits for the back end, so it never names the frame held there.
-          if (command_pending) begin
-            if (!back_busy) begin
-              command_pending <= 1'b0;
-              command_active  <= 1'b1;
-              step            <= EV_LOOKUP;
-            end
-          end else if (sweep_go) begin
+          // A command waits for the back end, so its eviction never meets another one.
+          if (command_start) begin
+            command_pending <= 1'b0;
+            command_active  <= 1'b1;
+            step            <= EV_COMMAND_LOCK;
+          end else if (!command_pending && sweep_go) begin
             step <= EV_LOOKUP;
+          end
+        end
+        EV_COMMAND_LOCK: begin
+          if (command_lock_ready) begin
+            step <= EV_COMMAND_READ;
+          end
+        end
+        EV_COMMAND_READ: begin
+          if (front_pt_grant) begin
+            step <= EV_COMMAND_READ_WAIT;
+          end
+        end
+        EV_COMMAND_READ_WAIT: begin
+          if (rsp_read) begin
+            if (!pt_rsp_err_q && command_names_frame) begin
+              step <= EV_LOOKUP;
+            end else begin
+              step <= EV_IDLE;
+            end
           end
         end
         EV_LOOKUP: begin
@@ -399,6 +439,9 @@ module dcc_evict (
           if (rmap_lookup_done) begin
             if (rmap_state != STATE_VALID) begin
               step <= EV_ABORT;
+              if (victim_command) begin
+                pte_lock_empty <= 1'b1;
+              end
             end else if (rmap_residence != 8'd0) begin
               step <= EV_SHOOT;
             end else begin
@@ -457,14 +500,28 @@ module dcc_evict (
         end
       endcase
 
-      // A commanded frame that holds no page only reports it.
+      // A command ends with its PTE read when the PTE names no frame, after the lookup when the
+      // frame holds no page, or with its eviction. A page-table error keeps the lock and is reported.
+      if (command_read_end && (pt_rsp_err_q || !command_names_frame)) begin
+        command_active <= 1'b0;
+        pte_lock_empty <= ~pt_rsp_err_q;
+        pte_lock_error <= pt_rsp_err_q;
+      end
       if (victim_command && finish && !hand_over) begin
-        command_active   <= 1'b0;
-        evict_page_empty <= lookup_skip;
+        command_active <= 1'b0;
+        if (lookup_skip) begin
+          pte_lock_empty <= 1'b1;
+        end
+      end
+      if (victim_command && pt_rsp_err_q && ((step == EV_PTE_READ_WAIT && rsp_read)
+                                             || (step == EV_PTE_MARK_WAIT && rsp_mark))) begin
+        pte_lock_error <= 1'b1;
       end
       if (back_command && back_finish) begin
-        command_active   <= 1'b0;
-        evict_page_empty <= 1'b0;
+        command_active <= 1'b0;
+        if (back_step == BACK_ABORT) begin
+          pte_lock_error <= 1'b1;
+        end
       end
     end
   end
@@ -519,8 +576,13 @@ module dcc_evict (
           end
         end
         BACK_QUEUE_WAIT: begin
+          // The command's frame is left invalid for the hand to push.
           if (rmap_update_done) begin
-            back_step <= BACK_PUSH;
+            if (back_command) begin
+              back_step <= BACK_UNLOCK;
+            end else begin
+              back_step <= BACK_PUSH;
+            end
           end
         end
         BACK_PUSH: begin
@@ -575,11 +637,13 @@ module dcc_evict (
   end
 
   // VICTIM REGISTERS
-  // The entry fields load at every lookup of the sweep, under one gate.
+  // The entry fields load at every lookup of the sweep, under one gate, and take the command's
+  // PTE address and key when a command starts.
   logic victim_load;
   logic victim_clk;
 
-  assign victim_load = lookup_end;
+  assign command_start = (step == EV_IDLE) & command_pending & ~back_busy;
+  assign victim_load   = lookup_end | command_start;
 
   dcc_clock_gate u_victim_gate (
     .clk         (core_clk),
@@ -590,15 +654,18 @@ module dcc_evict (
 
   always_ff @(posedge victim_clk) begin
     victim_ppn  <= rmap_ppn;
-    victim_addr <= rmap_pte_addr;
-    victim_slot <= rmap_slot;
-    victim_vpn  <= rmap_vpn;
+    victim_addr <= command_start ? pte_lock_addr : rmap_pte_addr;
+    victim_slot <= command_start ? pte_lock_slot : rmap_slot;
+    victim_vpn  <= command_start ? pte_lock_vpn : rmap_vpn;
   end
 
   always_ff @(posedge core_clk) begin
     if (step == EV_IDLE) begin
       victim_command <= command_pending;
-      victim_frame   <= command_pending ? command_frame : hand;
+      victim_frame   <= hand;
+    end
+    if (command_read_end) begin
+      victim_frame <= pt_rsp_rdata_q[31:12];
     end
     if (lookup_end && !take_victim && !take_free && sweep_on) begin
       victim_frame <= hand_wrapped;
@@ -613,13 +680,10 @@ module dcc_evict (
     if (step == EV_PTE_READ_WAIT && rsp_read) begin
       victim_pte <= pt_rsp_rdata_q;
     end
-    if (evict_page_valid && !evict_page_busy) begin
-      command_frame <= evict_page_frame;
-    end
   end
 
   // BACK-END REGISTERS
-  // Final PTE: VC clear, the PPN in bits 47:12, PU kept for the evict-page command.
+  // Final PTE: VC and PU clear, the PPN in bits 47:12.
   logic back_clk;
 
   dcc_clock_gate u_back_gate (
@@ -633,8 +697,7 @@ module dcc_evict (
     back_frame   <= victim_frame;
     back_addr    <= victim_addr;
     back_vpn     <= victim_vpn;
-    back_pte     <= (victim_pte & ~64'h0000_FFFF_FFFF_F018) | {16'd0, victim_ppn, 12'd0}
-                    | {59'd0, victim_command, 4'd0};
+    back_pte     <= (victim_pte & ~64'h0000_FFFF_FFFF_F018) | {16'd0, victim_ppn, 12'd0};
     back_lock    <= victim_lock;
     back_command <= victim_command;
   end

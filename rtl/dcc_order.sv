@@ -25,12 +25,14 @@ module dcc_order (
   output logic [2:0]  evict_lock_index,
   input  logic        evict_unlock_valid,
   input  logic [2:0]  evict_unlock_index,
-  input  logic        evict_unlock_keep,     // evict-page: keep the address lock until released
 
-  // EVICT-PAGE RELEASE (INV_COMMAND 4)
-  input  logic        release_valid,
+  // PTE-LOCK COMMAND, ON THE EVICTOR'S ADDRESS AND KEY
+  input  logic        command_lock_valid,
+  output logic        command_lock_ready,
+  input  logic        release_valid,         // INV_COMMAND 4
   input  logic [2:0]  release_slot,
   input  logic [35:0] release_vpn,
+  output logic        pte_lock_held,
 
   // QUERIES, ANSWERED IN THE CYCLE
   input  logic [19:0] frame_query,
@@ -69,8 +71,8 @@ module dcc_order (
 
   // LOCK TABLE
   logic [LOCKS-1:0] lock_valid;
-  logic [LOCKS-1:0] lock_frame_valid;      // cleared when an evict-page lock is kept
-  logic [LOCKS-1:0] lock_kept;
+  logic [LOCKS-1:0] lock_frame_valid;
+  logic [LOCKS-1:0] lock_kept;              // the PTE-lock command's, freed by its release
   logic [19:0]      lock_frame [LOCKS];
   logic [44:0]      lock_addr [LOCKS];
   logic [2:0]       lock_slot [LOCKS];
@@ -82,6 +84,7 @@ module dcc_order (
   logic [LOCKS-1:0] leaf_match;
   logic [LOCKS-1:0] alloc_conflict;
   logic [LOCKS-1:0] evict_conflict;
+  logic [LOCKS-1:0] command_conflict;
   logic [LOCKS-1:0] release_match;
 
   always_comb begin
@@ -91,6 +94,7 @@ module dcc_order (
       leaf_match[i]          = lock_valid[i] & (lock_addr[i] == leaf_query);
       alloc_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
       evict_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
+      command_conflict[i]    = lock_valid[i] & (lock_addr[i] == evict_lock_addr);
       release_match[i]       = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
                                & (lock_vpn[i] == release_vpn);
     end
@@ -99,6 +103,7 @@ module dcc_order (
   assign frame_locked  = |frame_match;
   assign addr_locked   = |addr_match;
   assign leaf_locked   = |leaf_match;
+  assign pte_lock_held = |(lock_valid & lock_kept);
 
   // FREE ENTRY
   logic [2:0] free_index;
@@ -116,16 +121,22 @@ module dcc_order (
   assign table_full = &lock_valid;
 
   // GRANT, EVICTOR FIRST
-  // Timing: a requester's frame reaches its ready through eight 20-bit compares in the cycle.
-  // A lock waits while its frame is locked by another owner; two locks on one PTE address
-  // cannot meet, because a page with VC set is never allocated and one with VC clear is never evicted.
+  // Timing: a requester's frame and address reach its ready through eight compares in the cycle.
+  // An eviction or a fill waits while its frame is locked, and the PTE-lock command while its
+  // address is. The eviction that the command starts locks the address a second time: a page
+  // with VC set is never allocated, and the command waits for fills.
   logic evict_grant;
+  logic command_grant;
   logic alloc_grant;
 
-  assign evict_lock_ready = ~table_full & ~(|evict_conflict);
-  assign alloc_lock_ready = ~table_full & ~(|alloc_conflict) & ~(evict_lock_valid & evict_lock_ready);
-  assign evict_grant      = evict_lock_valid & evict_lock_ready;
-  assign alloc_grant      = alloc_lock_valid & alloc_lock_ready;
+  assign evict_lock_ready   = ~table_full & ~(|evict_conflict);
+  assign command_lock_ready = ~table_full & ~(|command_conflict);
+  assign alloc_lock_ready   = ~table_full & ~(|alloc_conflict)
+                              & ~(evict_lock_valid & evict_lock_ready)
+                              & ~(command_lock_valid & command_lock_ready);
+  assign evict_grant        = evict_lock_valid & evict_lock_ready;
+  assign command_grant      = command_lock_valid & command_lock_ready;
+  assign alloc_grant        = alloc_lock_valid & alloc_lock_ready;
   assign evict_lock_index = free_index;
   assign alloc_lock_index = free_index;
 
@@ -134,23 +145,25 @@ module dcc_order (
   logic [44:0] grant_addr;
   logic [2:0]  grant_slot;
   logic [35:0] grant_vpn;
+  logic        grant_evictor;
 
-  assign grant       = evict_grant | alloc_grant;
-  assign grant_frame = evict_grant ? evict_lock_frame : alloc_lock_frame;
-  assign grant_addr  = evict_grant ? evict_lock_addr : alloc_lock_addr;
-  assign grant_slot  = evict_grant ? evict_lock_slot : alloc_lock_slot;
-  assign grant_vpn   = evict_grant ? evict_lock_vpn : alloc_lock_vpn;
+  // The evictor asks for one lock at a time, a frame lock or the command's.
+  assign grant_evictor = evict_grant | command_grant;
+  assign grant         = grant_evictor | alloc_grant;
+  assign grant_frame   = grant_evictor ? evict_lock_frame : alloc_lock_frame;
+  assign grant_addr    = grant_evictor ? evict_lock_addr : alloc_lock_addr;
+  assign grant_slot    = grant_evictor ? evict_lock_slot : alloc_lock_slot;
+  assign grant_vpn     = grant_evictor ? evict_lock_vpn : alloc_lock_vpn;
 
   // ENTRY STATE
+  // The command's entry has no frame and is freed only by the release that names its key.
   logic [LOCKS-1:0] entry_free;
-  logic [LOCKS-1:0] entry_keep;
 
   always_comb begin
     for (int i = 0; i < LOCKS; i++) begin
       entry_free[i] = (alloc_unlock_valid & (alloc_unlock_index == 3'(i)))
-                      | (evict_unlock_valid & ~evict_unlock_keep & (evict_unlock_index == 3'(i)))
+                      | (evict_unlock_valid & (evict_unlock_index == 3'(i)))
                       | (release_valid & release_match[i]);
-      entry_keep[i] = evict_unlock_valid & evict_unlock_keep & (evict_unlock_index == 3'(i));
     end
   end
 
@@ -163,15 +176,12 @@ module dcc_order (
       for (int i = 0; i < LOCKS; i++) begin
         if (grant && free_index == 3'(i)) begin
           lock_valid[i]       <= 1'b1;
-          lock_frame_valid[i] <= 1'b1;
-          lock_kept[i]        <= 1'b0;
+          lock_frame_valid[i] <= ~command_grant;
+          lock_kept[i]        <= command_grant;
         end else if (entry_free[i]) begin
           lock_valid[i]       <= 1'b0;
           lock_frame_valid[i] <= 1'b0;
           lock_kept[i]        <= 1'b0;
-        end else if (entry_keep[i]) begin
-          lock_frame_valid[i] <= 1'b0;
-          lock_kept[i]        <= 1'b1;
         end
       end
     end
@@ -217,7 +227,7 @@ module dcc_order (
       unlock_valid     <= 1'b0;
     end else begin
       lock_event_valid <= grant;
-      unlock_valid     <= |(entry_free | entry_keep);
+      unlock_valid     <= |entry_free;
     end
   end
 

@@ -30,10 +30,14 @@ module dcc_regs (
   output logic         root_write_valid,
   output logic [2:0]   root_write_slot,
   input  logic         inv_done,
-  output logic         evict_page_valid,
-  output logic [19:0]  evict_page_frame,
-  input  logic         evict_page_busy,
-  input  logic         evict_page_empty,   // level: the last commanded frame held no page
+  output logic         pte_lock_valid,
+  output logic [44:0]  pte_lock_addr,      // LOCK_PTE and the key, taken with command 3
+  output logic [2:0]   pte_lock_slot,
+  output logic [35:0]  pte_lock_vpn,
+  input  logic         pte_lock_busy,
+  input  logic         pte_lock_empty,     // level: the locked PTE named no frame
+  input  logic         pte_lock_error,     // level: a page-table error ended the command
+  input  logic         pte_lock_held,
   output logic         release_valid,
   output logic [2:0]   release_slot,
   output logic [35:0]  release_vpn,
@@ -68,7 +72,8 @@ module dcc_regs (
   localparam logic [5:0] INV_VPN_HI     = 6'h09;
   localparam logic [5:0] INV_COMMAND    = 6'h0A;
   localparam logic [5:0] COMMAND_STATUS = 6'h0B;
-  localparam logic [5:0] EVICT_FRAME    = 6'h0C;
+  localparam logic [5:0] LOCK_PTE_LO    = 6'h0C;
+  localparam logic [5:0] LOCK_PTE_HI    = 6'h0D;
   localparam logic [5:0] IRQ_STATUS     = 6'h20;
   localparam logic [5:0] ECC_LOG        = 6'h21;
   localparam logic [5:0] ECC_CORRECTED  = 6'h22;
@@ -133,7 +138,9 @@ module dcc_regs (
   logic root_lo_write;
   logic root_hi_write;
   logic marking_command;
-  logic evict_command;
+  logic lock_command;
+  logic lock_busy;
+  logic lock_accept;
 
   assign act_write       = (state_q == ACT) && hold_write_q;
   assign act_read        = (state_q == ACT) && !hold_write_q;
@@ -141,11 +148,25 @@ module dcc_regs (
   assign command_code    = hold_data_q[2:0];
   assign root_lo_write   = act_write && (hold_address_q[5:4] == 2'b01) && !hold_address_q[0];
   assign root_hi_write   = act_write && (hold_address_q[5:4] == 2'b01) && hold_address_q[0];
-  assign evict_command   = command_write && (command_code == 3'd3);
+  assign lock_command    = command_write && (command_code == 3'd3);
+  assign lock_accept     = lock_command && !lock_busy && !pte_lock_held;
   assign marking_command = root_hi_write
+                        || lock_accept
                         || (command_write && ((command_code == 3'd1)
                                            || (command_code == 3'd2)
                                            || (command_code == 3'd4)));
+
+  // Command 3 first invalidates its key as command 1 does. Its lock starts when that marking is done, as the
+  // write completes.
+  logic lock_mark_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lock_mark_q <= 1'b0;
+    end else if (state_q == ACT) begin
+      lock_mark_q <= lock_accept;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -201,8 +222,12 @@ module dcc_regs (
   logic [31:0] inv_vpn_lo_q;
   logic [3:0]  inv_vpn_hi_q;
   logic [2:0]  inv_slot_q;
+  logic [31:0] lock_pte_lo_q;
+  logic [12:0] lock_pte_hi_q;
   logic        rmap_lo_clk;
   logic        inv_lo_clk;
+  logic        lock_lo_clk;
+  logic        lock_key_clk;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -213,7 +238,7 @@ module dcc_regs (
       water_high       <= 9'd64;
       inv_vpn_hi_q     <= '0;
       inv_slot_q       <= '0;
-      evict_page_frame <= '0;
+      lock_pte_hi_q    <= '0;
     end else if (act_write) begin
       case (hold_address_q)
         CONTROL: begin
@@ -233,8 +258,8 @@ module dcc_regs (
           inv_vpn_hi_q <= hold_data_q[3:0];
           inv_slot_q   <= hold_data_q[10:8];
         end
-        EVICT_FRAME: begin
-          evict_page_frame <= hold_data_q[19:0];
+        LOCK_PTE_HI: begin
+          lock_pte_hi_q <= hold_data_q[12:0];
         end
         default: begin
         end
@@ -263,6 +288,32 @@ module dcc_regs (
 
   always_ff @(posedge inv_lo_clk) begin
     inv_vpn_lo_q <= core_reset ? 32'd0 : hold_data_q;
+  end
+
+  dcc_clock_gate u_lock_lo_gate (
+    .clk         (core_clk),
+    .enable      (core_reset || (act_write && (hold_address_q == LOCK_PTE_LO))),
+    .test_enable (scan_en),
+    .gated_clk   (lock_lo_clk)
+  );
+
+  always_ff @(posedge lock_lo_clk) begin
+    lock_pte_lo_q <= core_reset ? 32'd0 : hold_data_q;
+  end
+
+  // The PTE lock keeps its address and key from the write of command 3, so LOCK_PTE and INV_VPN can be written
+  // again while it runs.
+  dcc_clock_gate u_lock_key_gate (
+    .clk         (core_clk),
+    .enable      (lock_accept),
+    .test_enable (scan_en),
+    .gated_clk   (lock_key_clk)
+  );
+
+  always_ff @(posedge lock_key_clk) begin
+    pte_lock_addr <= {lock_pte_hi_q, lock_pte_lo_q};
+    pte_lock_slot <= inv_slot_q;
+    pte_lock_vpn  <= {inv_vpn_hi_q, inv_vpn_lo_q};
   end
 
   assign rmap_base    = {rmap_base_hi_q, rmap_base_lo_q};
@@ -310,9 +361,9 @@ module dcc_regs (
   end
 
   // COMMAND PULSES
-  logic evict_busy;
-
-  assign evict_busy = evict_page_busy || evict_page_valid;
+  // Command 3 is ignored while a PTE lock is busy or held. A release while it is busy is ignored, and command 4 then
+  // only invalidates, because the evictor still works under the lock.
+  assign lock_busy = pte_lock_busy || pte_lock_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -320,14 +371,14 @@ module dcc_regs (
       inv_all_valid    <= 1'b0;
       root_write_valid <= 1'b0;
       root_write_slot  <= '0;
-      evict_page_valid <= 1'b0;
+      pte_lock_valid   <= 1'b0;
       release_valid    <= 1'b0;
     end else begin
-      inv_key_valid    <= command_write && ((command_code == 3'd1) || (command_code == 3'd4));
+      inv_key_valid    <= (command_write && ((command_code == 3'd1) || (command_code == 3'd4))) || lock_accept;
       inv_all_valid    <= command_write && (command_code == 3'd2);
-      release_valid    <= command_write && (command_code == 3'd4);
+      release_valid    <= command_write && (command_code == 3'd4) && !lock_busy;
       root_write_valid <= root_hi_write;
-      evict_page_valid <= evict_command && !evict_busy;
+      pte_lock_valid   <= (state_q == MARK) && inv_done && lock_mark_q;
       if (root_hi_write) begin
         root_write_slot <= hold_address_q[3:1];
       end
@@ -443,8 +494,9 @@ module dcc_regs (
         INIT_STATUS:    read_value = {31'd0, init_done_q};
         INV_VPN_LO:     read_value = inv_vpn_lo_q;
         INV_VPN_HI:     read_value = {21'd0, inv_slot_q, 4'd0, inv_vpn_hi_q};
-        COMMAND_STATUS: read_value = {30'd0, evict_page_empty, evict_busy};
-        EVICT_FRAME:    read_value = {12'd0, evict_page_frame};
+        COMMAND_STATUS: read_value = {28'd0, pte_lock_error, pte_lock_held, pte_lock_empty, lock_busy};
+        LOCK_PTE_LO:    read_value = lock_pte_lo_q;
+        LOCK_PTE_HI:    read_value = {19'd0, lock_pte_hi_q};
         IRQ_STATUS:     read_value = {31'd0, irq_status};
         ECC_LOG:        read_value = ecc_log_q;
         ECC_CORRECTED:  read_value = ecc_corrected_q;

@@ -46,6 +46,7 @@ module dcc_rmap (
   input  logic         rmap_update_valid,
   output logic         rmap_update_ready,
   input  logic [19:0]  rmap_update_frame,
+  input  logic         rmap_update_invalid,  // the entry becomes invalid instead of queued
   output logic         rmap_update_done,
 
   // DRAIN
@@ -74,6 +75,7 @@ module dcc_rmap (
   localparam int W_VALID   = 122;
   localparam int W_QUEUED  = 123;
   localparam int W_PRESENT = 124;
+  localparam int W_FREED   = 125;     // made invalid here, memory still to be told
 
   function automatic logic [1:0] lowest4(input logic [3:0] request);
     lowest4 = 2'd0;
@@ -505,6 +507,7 @@ module dcc_rmap (
   // One lookup, update, install or fill at a time. It holds its slot against sets and clears
   // from its read until its write, so the flip-flop snapshot and the write-back agree.
   logic [127:0] engine_word;
+  logic         engine_invalid;
   logic [7:0]   engine_residence;
   logic         engine_dirty;
   logic [3:0]   tag_pending;          // tags 48 to 51 outstanding
@@ -544,7 +547,7 @@ module dcc_rmap (
   logic [19:0] old_frame;
 
   assign engine_hit = engine_word[W_PRESENT] & (engine_word[121:111] == engine_frame[19:9]);
-  assign old_live   = engine_word[W_PRESENT] & (engine_word[W_VALID] | engine_word[W_QUEUED]);
+  assign old_live   = engine_word[W_PRESENT] & (engine_word[W_VALID] | engine_word[W_QUEUED] | engine_word[W_FREED]);
   assign old_frame  = {engine_word[121:111], engine_frame[8:0]};
 
   // Bank access requests.
@@ -559,12 +562,14 @@ module dcc_rmap (
     end
   end
 
-  // Written word: an install, a queued entry, or the entry as fetched.
+  // Written word: an install, a queued entry, or the entry as fetched. An entry that an update makes invalid is
+  // written back as invalid when it leaves the cache, because memory still holds it as valid.
   always_comb begin
     case (engine_op)
       OP_INSTALL: engine_write_word = {3'd0, 1'b1, 1'b0, 1'b1, engine_frame[19:9], install_vpn[35:9],
                                        install_slot, install_pte_addr, install_ppn};
-      OP_UPDATE:  engine_write_word = {3'd0, 1'b1, 1'b1, 1'b0, engine_frame[19:9], 111'd0};
+      OP_UPDATE:  engine_write_word = {2'd0, engine_invalid, 1'b1, ~engine_invalid, 1'b0, engine_frame[19:9],
+                                       111'd0};
       default:    engine_write_word = engine_word;
     endcase
   end
@@ -760,8 +765,9 @@ module dcc_rmap (
 
   always_ff @(posedge core_clk) begin
     if (engine_step == ENG_IDLE && engine_start) begin
-      engine_op    <= start_op;
-      engine_frame <= start_frame;
+      engine_op      <= start_op;
+      engine_frame   <= start_frame;
+      engine_invalid <= rmap_update_invalid;
     end
     if (engine_step == ENG_READ_WAIT) begin
       engine_word <= bank_read_data[engine_frame[0]];
