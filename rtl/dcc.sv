@@ -120,6 +120,7 @@ module dcc #(
   logic [19:0]                   fill_result_frame;
   logic                          fill_result_writable;
   logic                          fill_result_fault;
+  logic                          fill_result_replay;
   logic                          inv_key_valid;
   logic [2:0]                    inv_slot;
   logic [35:0]                   inv_vpn;
@@ -360,6 +361,7 @@ module dcc #(
     .fill_result_frame    (fill_result_frame),
     .fill_result_writable (fill_result_writable),
     .fill_result_fault    (fill_result_fault),
+    .fill_result_replay   (fill_result_replay),
     .inv_key_valid        (inv_key_valid),
     .inv_slot             (inv_slot),
     .inv_vpn              (inv_vpn),
@@ -513,6 +515,7 @@ module dcc #(
     .alloc_vpn            (alloc_vpn),
     .alloc_pte_addr       (alloc_pte_addr),
     .alloc_pte            (alloc_pte),
+    .entry_stale          (entry_stale),
     .free_push_valid      (free_push_valid),
     .free_push_ready      (free_push_ready),
     .free_push_frame      (free_push_frame),
@@ -526,6 +529,8 @@ module dcc #(
     .alloc_lock_index     (alloc_lock_index),
     .alloc_unlock_valid   (alloc_unlock_valid),
     .alloc_unlock_index   (alloc_unlock_index),
+    .lock_event_valid     (lock_event_valid),
+    .lock_event_addr      (lock_event_addr),
     .alloc_pt_req_valid   (alloc_pt_req_valid),
     .alloc_pt_req_ready   (alloc_pt_req_ready),
     .alloc_pt_req_addr    (alloc_pt_req_addr),
@@ -561,7 +566,8 @@ module dcc #(
     .fill_result_entry    (fill_result_entry),
     .fill_result_frame    (fill_result_frame),
     .fill_result_writable (fill_result_writable),
-    .fill_result_fault    (fill_result_fault)
+    .fill_result_fault    (fill_result_fault),
+    .fill_result_replay   (fill_result_replay)
   );
 
   // REVERSE MAP

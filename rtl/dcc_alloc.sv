@@ -15,6 +15,7 @@ module dcc_alloc #(
   input  logic [35:0]                     alloc_vpn,
   input  logic [44:0]                     alloc_pte_addr,
   input  logic [63:0]                     alloc_pte,
+  input  logic [MISS_ENTRIES-1:0]         entry_stale,
 
   // FREE-QUEUE PUSH FROM THE EVICTOR
   input  logic                            free_push_valid,
@@ -32,6 +33,11 @@ module dcc_alloc #(
   input  logic [2:0]                      alloc_lock_index,
   output logic                            alloc_unlock_valid,
   output logic [2:0]                      alloc_unlock_index,
+  input  logic                            lock_event_valid,
+  // Only the low 20 address bits are compared, because a false match costs no more than a replay.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [44:0]                     lock_event_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // PAGE-TABLE CLIENT, TAGS 32 TO 39
   output logic                            alloc_pt_req_valid,
@@ -77,7 +83,8 @@ module dcc_alloc #(
   output logic [$clog2(MISS_ENTRIES)-1:0] fill_result_entry,
   output logic [19:0]                     fill_result_frame,
   output logic                            fill_result_writable,
-  output logic                            fill_result_fault
+  output logic                            fill_result_fault,
+  output logic                            fill_result_replay
 );
 
   localparam int E     = $clog2(MISS_ENTRIES);
@@ -96,8 +103,8 @@ module dcc_alloc #(
     STEP_FINAL,         // 6: write the final PTE
     STEP_FINAL_WAIT,
     STEP_PTEC,          // 7: fill the PTE cache
-    STEP_RETURN,        // frame back to the free queue after a failed mark
-    STEP_DONE           // unlock and answer
+    STEP_RETURN,        // frame back to the free queue after a failed mark or a lost PTE
+    STEP_DONE           // unlock and answer, or replay
   } step_t;
 
   // Final PTE of a fill: VC set, PU clear, the frame in bits 47:12, every other bit as read.
@@ -117,6 +124,10 @@ module dcc_alloc #(
   // SLOT STATE
   step_t            slot_step [FILLS];
   logic [FILLS-1:0] slot_fault;
+  logic [FILLS-1:0] slot_lost;        // a lock on the PTE address was broadcast since the hand-over
+  logic [FILLS-1:0] slot_stale;       // the entry is marked stale
+  logic [FILLS-1:0] slot_give_up;
+  logic [FILLS-1:0] slot_replay;      // given up before its lock
   logic [E-1:0]     slot_entry [FILLS];
   logic [2:0]       slot_ctx [FILLS];
   logic [35:0]      slot_vpn [FILLS];
@@ -136,11 +147,31 @@ module dcc_alloc #(
   logic [FILLS-1:0] want_return;
   logic [FILLS-1:0] want_done;
 
+  // GIVING UP
+  // The walk read the PTE before the fill locks it. A lock on that address in between, by another fill, an
+  // eviction or the PTE-lock command, may have changed the PTE, and a marking means the PTE may no longer be the
+  // key's, so the fill writes nothing: it takes no lock, returns its frame and its entry is walked again. Lock
+  // events are watched from the cycle after the walk's lock check, first on the walker's request and then in the
+  // slot. The entry's stale flag stays set until its next lookup, which does not come before the fill answers.
+  logic [FILLS-1:0] slot_event;
+  logic             request_event;
+  logic             request_lost;
+
+  assign request_event = lock_event_valid & (lock_event_addr[19:0] == alloc_pte_addr[19:0]);
+
+  always_comb begin
+    for (int i = 0; i < FILLS; i++) begin
+      slot_event[i]   = lock_event_valid & (lock_event_addr[19:0] == slot_addr[i][19:0]);
+      slot_stale[i]   = |(entry_stale & (MISS_ENTRIES'(1) << slot_entry[i]));
+      slot_give_up[i] = slot_lost[i] | slot_stale[i];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < FILLS; i++) begin
       want_idle[i]    = slot_step[i] == STEP_IDLE;
-      want_frame[i]   = slot_step[i] == STEP_FRAME;
-      want_lock[i]    = slot_step[i] == STEP_LOCK;
+      want_frame[i]   = (slot_step[i] == STEP_FRAME) & ~slot_give_up[i];
+      want_lock[i]    = (slot_step[i] == STEP_LOCK) & ~slot_give_up[i];
       want_pt[i]      = (slot_step[i] == STEP_MARK) | (slot_step[i] == STEP_FINAL);
       want_move[i]    = slot_step[i] == STEP_MOVE;
       want_install[i] = slot_step[i] == STEP_INSTALL;
@@ -314,6 +345,16 @@ module dcc_alloc #(
   assign alloc_ready = |want_idle;
   assign accept      = alloc_valid & alloc_ready;
 
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      request_lost <= 1'b0;
+    end else if (accept) begin
+      request_lost <= 1'b0;
+    end else if (alloc_valid & request_event) begin
+      request_lost <= 1'b1;
+    end
+  end
+
   // LOCK
   logic lock_grant;
 
@@ -404,7 +445,8 @@ module dcc_alloc #(
   assign fill_result_frame    = slot_frame[done_pick];
   assign fill_result_writable = slot_pte[done_pick][1];
   assign fill_result_fault    = slot_fault[done_pick];
-  assign alloc_unlock_valid   = done_any;
+  assign fill_result_replay   = slot_replay[done_pick];
+  assign alloc_unlock_valid   = done_any & ~slot_replay[done_pick];
   assign alloc_unlock_index   = slot_lock[done_pick];
 
   // STEP SEQUENCING
@@ -413,23 +455,38 @@ module dcc_alloc #(
       for (int i = 0; i < FILLS; i++) begin
         slot_step[i] <= STEP_IDLE;
       end
-      slot_fault <= '0;
+      slot_fault  <= '0;
+      slot_lost   <= '0;
+      slot_replay <= '0;
     end else begin
       for (int i = 0; i < FILLS; i++) begin
+        if (accept && idle_pick == 2'(i)) begin
+          slot_lost[i] <= request_lost | request_event;
+        end else if (slot_event[i] && (slot_step[i] == STEP_FRAME || slot_step[i] == STEP_LOCK)) begin
+          slot_lost[i] <= 1'b1;
+        end
+
         case (slot_step[i])
           STEP_IDLE: begin
             if (accept && idle_pick == 2'(i)) begin
-              slot_step[i]  <= STEP_FRAME;
-              slot_fault[i] <= 1'b0;
+              slot_step[i]   <= STEP_FRAME;
+              slot_fault[i]  <= 1'b0;
+              slot_replay[i] <= 1'b0;
             end
           end
           STEP_FRAME: begin
-            if (pop && frame_pick == 2'(i)) begin
+            if (slot_give_up[i]) begin
+              slot_step[i]   <= STEP_DONE;
+              slot_replay[i] <= 1'b1;
+            end else if (pop && frame_pick == 2'(i)) begin
               slot_step[i] <= STEP_LOCK;
             end
           end
           STEP_LOCK: begin
-            if (lock_grant && lock_pick == 2'(i)) begin
+            if (slot_give_up[i]) begin
+              slot_step[i]   <= STEP_RETURN;
+              slot_replay[i] <= 1'b1;
+            end else if (lock_grant && lock_pick == 2'(i)) begin
               slot_step[i] <= STEP_MARK;
             end
           end

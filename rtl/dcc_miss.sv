@@ -44,6 +44,7 @@ module dcc_miss #(
   input  logic [19:0]             fill_result_frame,
   input  logic                    fill_result_writable,
   input  logic                    fill_result_fault,
+  input  logic                    fill_result_replay,   // the allocation gave up before its lock
 
   // STALE MARKING, LOCKS AND DRAIN
   input  logic                    inv_key_valid,
@@ -478,8 +479,9 @@ module dcc_miss #(
   logic [MISS_ENTRIES-1:0] answer_onehot;
 
   assign result_onehot = {MISS_ENTRIES{result_valid}} & decode_entry(result_entry);
-  assign fill_onehot = {MISS_ENTRIES{fill_result_valid}} & decode_entry(fill_result_entry);
-  assign replay_onehot = {MISS_ENTRIES{replay_valid}} & decode_entry(replay_entry);
+  assign fill_onehot = {MISS_ENTRIES{fill_result_valid & ~fill_result_replay}} & decode_entry(fill_result_entry);
+  assign replay_onehot = ({MISS_ENTRIES{replay_valid}} & decode_entry(replay_entry))
+                       | ({MISS_ENTRIES{fill_result_valid & fill_result_replay}} & decode_entry(fill_result_entry));
 
   // MISS-TABLE ENTRIES
   for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_entry

@@ -83,6 +83,7 @@ module dcc_order (
   logic [LOCKS-1:0] addr_match;
   logic [LOCKS-1:0] leaf_match;
   logic [LOCKS-1:0] alloc_conflict;
+  logic [LOCKS-1:0] alloc_addr_conflict;
   logic [LOCKS-1:0] evict_conflict;
   logic [LOCKS-1:0] command_conflict;
   logic [LOCKS-1:0] release_match;
@@ -93,6 +94,7 @@ module dcc_order (
       addr_match[i]          = lock_valid[i] & (lock_addr[i] == addr_query);
       leaf_match[i]          = lock_valid[i] & (lock_addr[i] == leaf_query);
       alloc_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
+      alloc_addr_conflict[i] = lock_valid[i] & (lock_addr[i] == alloc_lock_addr);
       evict_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
       command_conflict[i]    = lock_valid[i] & (lock_addr[i] == evict_lock_addr);
       release_match[i]       = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
@@ -122,16 +124,16 @@ module dcc_order (
 
   // GRANT, EVICTOR FIRST
   // Timing: a requester's frame and address reach its ready through eight compares in the cycle.
-  // An eviction or a fill waits while its frame is locked, and the PTE-lock command while its
-  // address is. The eviction that the command starts locks the address a second time: a page
-  // with VC set is never allocated, and the command waits for fills.
+  // An eviction waits while its frame is locked, a fill while its frame or its PTE address is, and
+  // the PTE-lock command while its address is. The eviction that the command starts locks the
+  // address a second time: a page with VC set is never allocated, and the command waits for fills.
   logic evict_grant;
   logic command_grant;
   logic alloc_grant;
 
   assign evict_lock_ready   = ~table_full & ~(|evict_conflict);
   assign command_lock_ready = ~table_full & ~(|command_conflict);
-  assign alloc_lock_ready   = ~table_full & ~(|alloc_conflict)
+  assign alloc_lock_ready   = ~table_full & ~(|alloc_conflict) & ~(|alloc_addr_conflict)
                               & ~(evict_lock_valid & evict_lock_ready)
                               & ~(command_lock_valid & command_lock_ready);
   assign evict_grant        = evict_lock_valid & evict_lock_ready;
