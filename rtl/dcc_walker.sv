@@ -225,8 +225,6 @@ module dcc_walker #(
   logic                    take_fault;
   logic                    take_root;
   logic                    class_enter;
-  logic                    head_needs_alloc;
-  logic                    alloc_busy;
   logic [MISS_ENTRIES-1:0] fault_vector;
   logic [MISS_ENTRIES-1:0] fault_onehot;
   logic [MISS_ENTRIES-1:0] source_onehot;
@@ -244,13 +242,12 @@ module dcc_walker #(
   end
 
   assign fault_onehot = fault_vector & (~fault_vector + MISS_ENTRIES'(1));
-  assign head_needs_alloc = head_pte[0] & ~head_pte[2] & ~head_pte[3] & ~head_pte[4] & ~head_err;
 
   assign class_open = ~sweep_active & ~inv_all_pending & ~root_busy & ~(s4_class | s5_class);
   assign src_inv = inv_key_pending;
   assign src_evict = ptec_evict_valid;
   assign src_fill = ptec_fill_valid;
-  assign src_leaf = head_valid & ~(head_needs_alloc & alloc_busy);
+  assign src_leaf = head_valid;
   assign src_fault = |fault_vector;
 
   assign take_inv = class_open & src_inv;
@@ -489,6 +486,7 @@ module dcc_walker #(
   logic leaf_nc;
   logic leaf_vc;
   logic leaf_alloc;
+  logic leaf_alloc_wait;
   logic answer_fault;
   logic walk_start;
   logic walk_end;
@@ -511,7 +509,10 @@ module dcc_walker #(
   assign leaf_ok = leaf_live & ~s5_err & pte_present & ~pte_pu & ~addr_locked;
   assign leaf_nc = leaf_ok & pte_nc;
   assign leaf_vc = leaf_ok & names_frame;
-  assign leaf_alloc = leaf_ok & ~pte_nc & ~pte_vc;
+  // A walk end that needs a frame while the allocator's request register is still full is replayed, and its
+  // replay waits for an unlock. It must not wait here: the fills that free a slot need stages 3 to 5.
+  assign leaf_alloc = leaf_ok & ~pte_nc & ~pte_vc & ~alloc_valid;
+  assign leaf_alloc_wait = leaf_ok & ~pte_nc & ~pte_vc & alloc_valid;
   assign answer_fault = leaf_fault | (s5_fault & ~stale_now);
 
   assign result_valid = s5_valid & (answer_fault
@@ -527,7 +528,8 @@ module dcc_walker #(
   assign replay_valid = s5_valid & ((s5_lookup & stale_now)
                                   | ((s5_leaf | s5_fault) & stale_now)
                                   | (leaf_live & ~s5_err & pte_present & (pte_pu | addr_locked))
-                                  | ((lookup_hit | leaf_vc) & names_frame & frame_locked));
+                                  | ((lookup_hit | leaf_vc) & names_frame & frame_locked)
+                                  | leaf_alloc_wait);
   assign replay_entry = s5_entry;
 
   assign walk_start = s5_valid & s5_lookup & ~s5_hit & ~stale_now;
@@ -548,8 +550,6 @@ module dcc_walker #(
 
   // ALLOCATION REQUEST
   logic alloc_clk;
-
-  assign alloc_busy = alloc_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
