@@ -657,6 +657,7 @@ module dcc #(
     .rmap_update_frame    (rmap_update_frame),
     .rmap_update_invalid  (rmap_update_invalid),
     .rmap_update_done     (rmap_update_done),
+    .install_done         (install_done),
     .free_push_valid      (free_push_valid),
     .free_push_ready      (free_push_ready),
     .free_push_frame      (free_push_frame),

@@ -35,6 +35,7 @@ module dcc_evict (
   output logic [19:0]  rmap_update_frame,
   output logic         rmap_update_invalid,  // the entry becomes invalid instead of queued
   input  logic         rmap_update_done,
+  input  logic         install_done,
 
   // FREE QUEUE
   output logic         free_push_valid,
@@ -111,7 +112,7 @@ module dcc_evict (
     EV_RESIDENCE_WAIT,
     EV_SHOOT,           //    shootdown to the cores whose bit is set
     EV_SHOOT_WAIT,
-    EV_PTE_READ,        // 4: read the PTE, write it with PU added
+    EV_PTE_READ,        // 4: read the PTE, write it with PU added if it still names the frame
     EV_PTE_READ_WAIT,
     EV_PTE_MARK,
     EV_PTE_MARK_WAIT,
@@ -339,6 +340,15 @@ module dcc_evict (
   assign command_read_end    = (step == EV_COMMAND_READ_WAIT) & rsp_read;
   assign command_names_frame = pt_rsp_rdata_q[0] & ~pt_rsp_rdata_q[2] & pt_rsp_rdata_q[3];
 
+  // STEP 4 CHECK
+  // The PTE is written only if it names the frame with VC set, or holds its page with PU set and
+  // VC clear after a fill whose final write failed. Any other PTE has changed since the frame was
+  // filled, so the eviction only frees the frame.
+  logic pte_names_victim;
+
+  assign pte_names_victim = (pt_rsp_rdata_q[3] & (pt_rsp_rdata_q[31:12] == victim_frame))
+                          | (pt_rsp_rdata_q[4] & ~pt_rsp_rdata_q[3] & (pt_rsp_rdata_q[47:12] == victim_ppn));
+
   // FRONT-END SEQUENCER
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -466,8 +476,10 @@ module dcc_evict (
           if (rsp_read) begin
             if (pt_rsp_err_q) begin
               step <= EV_ABORT;
-            end else begin
+            end else if (pte_names_victim) begin
               step <= EV_PTE_MARK;
+            end else begin
+              step <= EV_HAND_OVER;
             end
           end
         end
@@ -534,7 +546,9 @@ module dcc_evict (
       case (back_step)
         BACK_IDLE: begin
           if (hand_over) begin
-            if (victim_dirty) begin
+            if (victim_reclaim) begin
+              back_step <= BACK_PTEC;
+            end else if (victim_dirty) begin
               back_step <= BACK_MOVE;
             end else begin
               back_step <= BACK_FINAL;
@@ -611,7 +625,8 @@ module dcc_evict (
       forced      <= 1'b0;
       parked      <= 1'b0;
     end else begin
-      if (parked && level_ahead < parked_level) begin
+      // A parked hand also goes on when a fill installs a frame, which it may then evict.
+      if (parked && (level_ahead < parked_level || install_done)) begin
         parked <= 1'b0;
       end
       if (finish && !victim_command) begin
@@ -641,6 +656,7 @@ module dcc_evict (
   // PTE address and key when a command starts.
   logic victim_load;
   logic victim_clk;
+  logic victim_reclaim;
 
   assign command_start = (step == EV_IDLE) & command_pending & ~back_busy;
   assign victim_load   = lookup_end | command_start;
@@ -666,6 +682,9 @@ module dcc_evict (
     end
     if (command_read_end) begin
       victim_frame <= pt_rsp_rdata_q[31:12];
+    end
+    if (step == EV_PTE_READ_WAIT && rsp_read) begin
+      victim_reclaim <= ~pte_names_victim;
     end
     if (lookup_end && !take_victim && !take_free && sweep_on) begin
       victim_frame <= hand_wrapped;
