@@ -150,15 +150,17 @@ costs no more than a replay. The lock table's own address queries compare all 45
 a lock held by software would otherwise wait on an unrelated PTE until the release, and the core that must send the
 release can be the one that waits.
 
-A walk end that needs a frame while no fill slot is free is replayed, and the replay waits for ``unlock_valid``. The
-walk end must not hold stage 5, because the fills that would free a slot need stages 3 to 5 for their PTE-cache fill.
+A walk end that needs a frame while no fill slot is free (the allocator's request register still holds the previous
+one) is replayed, and the replay waits for ``unlock_valid``. The walk end must not hold stage 5, because the fills
+that would free a slot need stages 3 to 5 for their PTE-cache fill.
 
 Lookups wait while an INV_COMMAND 1 or 2 is open. INV_COMMAND 1 invalidates the key's way like an eviction's update,
 in the stage 3 to 5 slot of a fill, and INV_COMMAND 2 repeats the tag sweep that follows reset. ``inv_done`` is
 raised when the miss table and the walker have marked their entries and the PTE cache has been updated. A root write
-runs the same sweep as INV_COMMAND 2, but invalidates only the ways of its slot, and ``inv_done`` follows the sweep, so
-the AHB write completes after it (about 520 cycles). Without the sweep the slot's next process would hit ways that
-its predecessor filled (PM-3).
+sweeps every set as INV_COMMAND 2 does, but through stages 3 to 5, so that it clears only the ways of its slot. It
+reads two sets in a row and writes both, at most 520 cycles in all, while lookups and other jobs wait.
+``inv_done`` follows its last write, so the AHB write completes after it. Without the sweep the slot's next process
+would hit ways that its predecessor filled (PM-3).
 
 An eviction's PTE-cache update ignores the slot. In the VPN's set it invalidates each way whose VPN matches and whose
 stored PTE has VC set and names the evicted frame. Matching by ``{slot, vpn}`` would let a slot reused by another
@@ -173,7 +175,8 @@ PTE address ``a``:
 1. take frame ``F`` from the head of the free queue (it waits while the queue is empty or ``CONTROL.ENABLE`` is clear);
 2. lock ``{F, a}`` in ``dcc_order``; the request waits while ``F`` or ``a`` is locked, and the lock marks walks with
    leaf address ``a`` stale. If entry ``e`` was marked stale, or a lock on ``a`` was broadcast, since the walk handed
-   it over, the fill gives up: it unlocks, returns ``F`` to the free queue and replays the entry;
+   it over, the fill gives up before it locks: it returns ``F`` to the free queue (or takes none, if it gives up at
+   step 1) and replays the entry, whose replay waits for ``unlock_valid``;
 3. write the PTE with PU added, and wait for the response;
 4. ask ``dcc_mover`` to fill ``P`` into ``F``, and wait until its last beat has been sent;
 5. install ``F``'s reverse-map entry ``{P, a, slot, vpn}`` with no residence bits and clean;
@@ -219,7 +222,8 @@ bits     field
 122      valid
 123      queued: the frame is in the free queue or being filled
 124      present: the word holds a frame's entry (cleared by the tag sweep)
-127:125  zero
+125      freed: made invalid by the PTE-lock command, written back to memory as invalid
+127:126  zero
 =======  ==================================================================
 
 The residence bits (eight for each of the 512 entries) and a dirty bit for each entry are flip-flops. A miss in the
@@ -482,6 +486,7 @@ signal                    width  meaning
 ``fill_result_frame``     20
 ``fill_result_writable``  1
 ``fill_result_fault``     1
+``fill_result_replay``    1      the fill gave up before its lock: the entry replays instead
 ========================  =====  ========================================================================
 
 Stale marking, locks and drain:
@@ -497,6 +502,8 @@ signal                 width  from    meaning
 ``lock_event_valid``   1      order   a new lock: ``lock_event_addr`` (to the walker)
 ``frame_query``        20     walker  stage 5 frame; ``frame_locked`` answers in the cycle
 ``addr_query``         45     walker  walk leaf address; ``addr_locked`` answers in the cycle
+``leaf_query``         45     walker  leaf read in the walker's request register; ``leaf_locked``
+                                      answers in the cycle
 ``drain_frame``        20     order   frame being drained
 ``walker_frame_busy``  1      walker  stage 5 names ``drain_frame`` (stage 6 is the done entry)
 ``miss_frame_busy``    1      miss    a done entry, or the residence-set register, names
@@ -516,6 +523,10 @@ signal                      width  meaning
 ``alloc_pte_addr``          45
 ``alloc_pte``               64     leaf PTE as read
 ``ptec_fill_valid/ready``   1      from ``dcc_alloc``: fill ``{slot, vpn}`` with ``ptec_fill_pte``
+``ptec_fill_entry``         E      the fill's entry, whose stale flag the walker checks at the tag write
+``entry_stale``             ENT    to ``dcc_alloc`` as well: a fill whose entry is stale gives up
+``lock_event_valid``        1      to ``dcc_alloc`` as well: a fill that sees a lock on its
+                                   ``lock_event_addr`` (bits 19:0) gives up
 ``ptec_evict_valid/ready``  1      from ``dcc_evict``: invalidate ways of ``ptec_evict_vpn`` naming
                                    ``ptec_evict_frame``
 ==========================  =====  ================================================================
@@ -557,6 +568,9 @@ signal                       from       meaning
                                         ``rmap_dirty`` (valid in the cycle of the done pulse)
 ``rmap_update_valid/ready``  evict      ``rmap_update_frame``, held until ``rmap_update_done``: the entry
                                         becomes queued, its residence and dirty bits clear
+``rmap_update_invalid``      evict      with ``rmap_update_valid``: the entry becomes invalid instead of
+                                        queued (the PTE-lock command's eviction)
+``install_done``             rmap       to ``dcc_alloc``, and to ``dcc_evict``, where it restarts a parked hand
 ``drain_frame``              order      ``rmap_frame_busy`` answers for it, in the cycle
 ``rmap_init_done``           (to regs)  tag sweep finished
 ``event_clear_dropped``      (to regs)  one-cycle pulse for each clear dropped on a full queue
@@ -573,8 +587,9 @@ More signals of ``dcc_order``:
 =======================================  =========  =========================================================
 signal                                   from       meaning
 =======================================  =========  =========================================================
-``command_lock_valid/ready``             evict      the PTE-lock command's lock ``{address, slot, vpn}`` with
-                                                    no frame; waits while the address is locked
+``command_lock_valid/ready``             evict      the PTE-lock command's lock ``{address, slot, vpn}`` on
+                                                    ``evict_lock_addr``, ``_slot`` and ``_vpn``, with no
+                                                    frame; waits while the address is locked
 ``release_valid``, ``release_slot``,     regs       INV_COMMAND 4: frees the PTE lock of that key
 ``release_vpn``
 ``drain_valid``, ``drain_done``          evict      one-cycle pulses; the drain frame is the frame of the
@@ -587,8 +602,8 @@ signal                                   from       meaning
 ``event_shootdown``                      (to regs)  one-cycle pulse for each shootdown sent
 =======================================  =========  =========================================================
 
-A lock request waits (ready low) while its frame is locked by another entry; the evictor's request wins over the
-allocator's in one cycle. Lock, unlock, drain and shootdown handshakes are one-cycle pulses from the requester's
+A lock request waits (ready low) while its frame is locked by another entry, and the allocator's also while its PTE
+address is locked; the evictor's request wins over the allocator's in one cycle. Lock, unlock, drain and shootdown handshakes are one-cycle pulses from the requester's
 state, and every answer (``lock_event_*``, ``unlock_valid``, ``drain_done``, ``shootdown_done``, ``sd_req_*``) comes
 from a register.
 
@@ -604,7 +619,10 @@ signal                                      dir         meaning
 ``inv_slot``, ``inv_vpn``,                  out         the key of INV_VPN_LO/HI, for commands 1, 3 and 4
 ``release_slot``, ``release_vpn``
 ``release_valid``                           out         INV_COMMAND 4, in the cycle of its ``inv_key_valid``
-``pte_lock_valid``, ``pte_lock_addr`` (45)  out         INV_COMMAND 3 with LOCK_PTE (not sent while busy or held)
+``pte_lock_valid``                          out         INV_COMMAND 3 once its marking is done (not sent while
+                                                        busy or held)
+``pte_lock_addr`` (45), ``pte_lock_slot``,  out         LOCK_PTE and the key, as they were at the write of
+``pte_lock_vpn``                                        command 3
 ``pte_lock_busy``                           in (evict)  high from the cycle after ``pte_lock_valid`` until the
                                                         lock is taken and any eviction is done
 ``pte_lock_empty``                          in (evict)  level: the locked PTE named no frame
