@@ -164,9 +164,8 @@ def fill_complete(pte, frame):
     return with_page((pte | PTE_VC) & ~PTE_PU, frame & FRAME_MASK)
 
 
-def eviction_complete(pte, ppn, keep_lock=False):
-    value = with_page(pte & ~(PTE_VC | PTE_PU), ppn)
-    return value | PTE_PU if keep_lock else value
+def eviction_complete(pte, ppn):
+    return with_page(pte & ~(PTE_VC | PTE_PU), ppn)
 
 
 def classify_leaf_write(old, new, ppn):
@@ -178,12 +177,17 @@ def classify_leaf_write(old, new, ppn):
         if frame <= FRAME_MASK and new == fill_complete(old, frame):
             return "fill complete"
         return None
-    if old & PTE_PU and old & PTE_VC:
-        if new == eviction_complete(old, ppn):
-            return "eviction complete"
-        if new == eviction_complete(old, ppn, keep_lock=True):
-            return "evict-page complete"
+    if old & PTE_PU and old & PTE_VC and new == eviction_complete(old, ppn):
+        return "eviction complete"
     return None
+
+
+def eviction_writes_pte(pte, frame, ppn):
+    """Step 4 of an eviction writes the PTE only if it names the frame with VC set, or holds the frame's page with PU
+    set and VC clear (a fill whose final write failed); otherwise the eviction only frees the frame."""
+    if pte & PTE_VC:
+        return (pte_page(pte) & FRAME_MASK) == frame
+    return bool(pte & PTE_PU) and pte_page(pte) == ppn
 
 
 # REVERSE MAP IN MEMORY
@@ -279,6 +283,13 @@ class PteCache:
     def invalidate_all(self):
         self.ways = [[None, None] for _ in range(self.SETS)]
 
+    def invalidate_slot(self, slot):
+        """A root write removes every way of its slot, so the slot's next process cannot hit its predecessor's PTEs."""
+        for ways in self.ways:
+            for way in (0, 1):
+                if ways[way] is not None and ways[way][0] == slot:
+                    ways[way] = None
+
     def evict_frame(self, vpn, frame):
         """An eviction's update ignores the slot: it drops each way of vpn whose PTE has VC set and names frame."""
         index = vpn & 0xFF
@@ -289,6 +300,113 @@ class PteCache:
             pte = entry[2]
             if pte & PTE_VC and pte_page(pte) == frame:
                 self.ways[index][way] = None
+
+
+# STALE WALKS AND ALLOCATIONS
+def walk_is_stale(marked, lock_taken_on_leaf, leaf_locked_at_issue):
+    """A walk answers, fills and allocates only if nothing made it stale: a marking of its key or slot, a lock taken
+    on its leaf address while it runs, or its leaf read issued while the lock table holds that address."""
+    return marked or lock_taken_on_leaf or leaf_locked_at_issue
+
+
+def allocation_proceeds(lock_broadcast_since_handover, entry_marked_stale):
+    """A fill whose entry was marked stale, or that saw a lock on its PTE address broadcast since the walk handed it
+    over, gives up before its own lock: it writes nothing, its frame goes back to the free queue and its entry is
+    walked again."""
+    return not (lock_broadcast_since_handover or entry_marked_stale)
+
+
+def allocation_fills(entry_stale_at_tag_write):
+    """The allocation fills the PTE cache after its final PTE write and before its unlock, unless its entry is stale
+    in the cycle of the tag write, since its PTE may belong to another process by then."""
+    return not entry_stale_at_tag_write
+
+
+# PTE LOCK (INV_COMMAND 3 AND 4)
+class PteLock:
+    """Software's PTE lock, without timing: COMMAND_STATUS bits and what the block does when it takes the lock."""
+
+    def __init__(self):
+        self.state = "idle"
+        self.key = None
+        self.address = None
+        self.no_frame = False
+        self.error = False
+
+    def status(self):
+        """COMMAND_STATUS: bit 0 busy, bit 1 the locked PTE named no frame, bit 2 held, bit 3 page-table error."""
+        return (int(self.state == "waiting") | (int(self.no_frame) << 1) | (int(self.state == "held") << 2)
+                | (int(self.error) << 3))
+
+    def command(self, slot, vpn, address):
+        """Command 3 with INV_VPN and LOCK_PTE, taken in the cycle of the write after the key is invalidated as
+        command 1 does; ignored while a PTE lock is busy or held. Bits 1 and 3 clear."""
+        if self.state != "idle":
+            return False
+        self.state = "waiting"
+        self.key = (slot, vpn)
+        self.address = address
+        self.no_frame = False
+        self.error = False
+        return True
+
+    def take(self, locked_addresses, pte, error=False):
+        """The block takes the lock once no fill or eviction holds the PTE address; pte is the entry it then reads,
+        and error a page-table error on that read or on a write of the eviction, which keeps the lock. Returns None
+        while it waits, ("evict", frame) when a P, VC, NC-clear PTE names a frame (the eviction leaves VC and PU
+        clear and the frame invalid, not pushed), ("error",) or ("no frame",)."""
+        if self.state != "waiting" or self.address in locked_addresses:
+            return None
+        self.state = "held"
+        if error:
+            self.error = True
+            return ("error",)
+        if pte & PTE_P and pte & PTE_VC and not pte & PTE_NC:
+            return ("evict", pte_page(pte) & FRAME_MASK)
+        self.no_frame = True
+        return ("no frame",)
+
+    def locks(self, address):
+        """From the lock to the release, walks of the address replay and no fill starts on it."""
+        return self.state == "held" and self.address == address
+
+    def release(self, slot, vpn):
+        """Command 4 releases a held lock of its key; while the command is busy it only invalidates."""
+        if self.state == "held" and self.key == (slot, vpn):
+            self.state = "idle"
+            self.key = None
+            self.address = None
+            return True
+        return False
+
+
+# EVICTION NOTICES
+class CoreNotices:
+    """A core's unsent eviction notices: one goes with each miss and the others are dropped (PM-8), and a shootdown
+    of a frame drops its unsent notice (PM-6)."""
+
+    def __init__(self):
+        self.pending = []
+
+    def replace(self, frame):
+        if frame not in self.pending:
+            self.pending.append(frame)
+
+    def shootdown(self, frame):
+        if frame in self.pending:
+            self.pending.remove(frame)
+
+    def next_miss(self):
+        """The notice that rides on the next miss, or None; the others are dropped."""
+        notice = self.pending[0] if self.pending else None
+        self.pending = []
+        return notice
+
+
+def notice_voided(frame, acknowledged_frames, answered_frames):
+    """The block voids a notice on its way when it takes that core's acknowledgment of the frame or answers that
+    core with the frame (PM-7)."""
+    return frame in acknowledged_frames or frame in answered_frames
 
 
 # FRAMES, FREE QUEUE AND EVICTOR
@@ -381,8 +499,9 @@ REGISTERS = {
     0x120: ("INV_VPN_LO", CORE, "RW", 0, 0xFFFFFFFF),
     0x124: ("INV_VPN_HI", CORE, "RW", 0, 0x70F),
     0x128: ("INV_COMMAND", CORE, "WO", 0, 0x0),
-    0x12C: ("COMMAND_STATUS", CORE, "RO", 0, 0x3),
-    0x130: ("EVICT_FRAME", CORE, "RW", 0, 0xFFFFF),
+    0x12C: ("COMMAND_STATUS", CORE, "RO", 0, 0xF),
+    0x130: ("LOCK_PTE_LO", CORE, "RW", 0, 0xFFFFFFFF),
+    0x134: ("LOCK_PTE_HI", CORE, "RW", 0, 0x1FFF),
     0x180: ("IRQ_STATUS", CORE, "RW1C", 0, 0x1),
     0x184: ("ECC_LOG", CORE, "RO", 0, 0xFFFFFFFF),
     0x188: ("ECC_CORRECTED", CORE, "RO", 0, 0xFFFFFFFF),
@@ -470,7 +589,7 @@ class RegisterFile:
         if code == 2:
             return ("invalidate all",)
         if code == 3:
-            return ("evict page", self.values[0x130])
+            return ("lock pte", slot, vpn, (self.values[0x134] << 32) | self.values[0x130])
         if code == 4:
             return ("release", slot, vpn)
         return ("none", code)

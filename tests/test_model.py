@@ -55,7 +55,7 @@ def test_leaf_writes_have_three_forms():
     locked = m.pending_update(done)
     assert m.classify_leaf_write(done, locked, 0x1234) == "eviction start"
     assert m.classify_leaf_write(locked, m.eviction_complete(locked, 0x1234), 0x1234) == "eviction complete"
-    assert m.classify_leaf_write(locked, m.eviction_complete(locked, 0x1234, True), 0x1234) == "evict-page complete"
+    assert m.classify_leaf_write(locked, m.eviction_complete(locked, 0x1234) | m.PTE_PU, 0x1234) is None
     assert m.classify_leaf_write(locked, m.eviction_complete(locked, 0x1235), 0x1234) is None
     assert m.classify_leaf_write(start, done ^ (1 << 7), 0x1234) is None
     assert m.classify_leaf_write(pte, m.fill_complete(pte, 5), 0x1234) is None
@@ -107,6 +107,73 @@ def test_pte_cache_fill_way_and_eviction_update():
     assert cache.lookup(3, vpn) == newer
 
 
+def test_root_write_removes_only_its_slot():
+    cache = m.PteCache()
+    vc = m.fill_complete(m.leaf_pte(0x10) | m.PTE_PU, 7)
+    nc = m.leaf_pte(0x20, noncacheable=True)
+    cache.fill(0, 0x41, vc)
+    cache.fill(1, 0x41, nc)
+    cache.fill(0, 0x7FF, nc)
+    cache.invalidate_slot(0)
+    assert cache.lookup(0, 0x41) is None and cache.lookup(0, 0x7FF) is None
+    assert cache.lookup(1, 0x41) == nc
+
+
+def test_stale_walks_and_allocations():
+    assert not m.walk_is_stale(False, False, False)
+    assert m.walk_is_stale(False, False, True)
+    assert m.walk_is_stale(False, True, False) and m.walk_is_stale(True, False, False)
+    assert m.allocation_proceeds(False, False)
+    assert not m.allocation_proceeds(True, False) and not m.allocation_proceeds(False, True)
+    assert m.allocation_fills(False) and not m.allocation_fills(True)
+
+
+def test_eviction_writes_only_a_pte_that_still_names_its_frame():
+    cached = m.fill_complete(m.leaf_pte(0x500) | m.PTE_PU, 0x42)
+    assert m.eviction_writes_pte(cached, 0x42, 0x500)
+    assert not m.eviction_writes_pte(m.fill_complete(m.leaf_pte(0x500) | m.PTE_PU, 0x43), 0x42, 0x500)
+    assert m.eviction_writes_pte(m.pending_update(m.leaf_pte(0x500)), 0x42, 0x500)
+    assert not m.eviction_writes_pte(m.leaf_pte(0x500), 0x42, 0x500)
+    assert not m.eviction_writes_pte(m.pending_update(m.leaf_pte(0x501)), 0x42, 0x500)
+
+
+def test_pte_lock_waits_evicts_and_releases():
+    lock = m.PteLock()
+    address = 0x1234_5678
+    cached = m.fill_complete(m.leaf_pte(0x500) | m.PTE_PU, 0x42)
+    assert lock.command(2, 0x99, address) and lock.status() == 0b001
+    assert not lock.command(2, 0x98, address + 1)
+    assert lock.take({address}, cached) is None and lock.status() == 0b001
+    assert lock.take(set(), cached) == ("evict", 0x42) and lock.status() == 0b100
+    assert lock.locks(address) and not lock.locks(address + 1)
+    assert not lock.command(2, 0x99, address)
+    assert not lock.release(2, 0x98) and lock.status() == 0b100
+    assert lock.release(2, 0x99) and lock.status() == 0 and not lock.locks(address)
+    assert lock.command(3, 0x10, address)
+    assert not lock.release(3, 0x10) and lock.status() == 0b001
+    assert lock.take(set(), m.leaf_pte(0x600)) == ("no frame",) and lock.status() == 0b110
+    assert lock.release(3, 0x10) and lock.status() == 0b010
+    lock.command(3, 0x10, address)
+    assert lock.status() == 0b001
+    assert lock.take(set(), m.leaf_pte(0x600, noncacheable=True) | m.PTE_VC) == ("no frame",)
+    lock.release(3, 0x10)
+    lock.command(3, 0x10, address)
+    assert lock.take(set(), cached, error=True) == ("error",) and lock.status() == 0b1100
+    assert lock.locks(address) and lock.release(3, 0x10) and lock.status() == 0b1000
+
+
+def test_notices_of_a_core_and_their_voiding():
+    core = m.CoreNotices()
+    core.replace(5)
+    core.replace(9)
+    assert core.next_miss() == 5 and core.next_miss() is None
+    core.replace(5)
+    core.shootdown(5)
+    assert core.next_miss() is None
+    assert m.notice_voided(5, {5}, set()) and m.notice_voided(5, set(), {5})
+    assert not m.notice_voided(5, {4}, {6})
+
+
 def test_free_order_and_forced_eviction():
     frames = m.Frames(4, low_mark=1, high_mark=2)
     steps = [frames.sweep_step() for _ in range(3)]
@@ -140,6 +207,14 @@ def test_register_access_rules():
     registers.access(0x124, True, wdata=0x305)
     registers.access(0x128, True, wdata=1)
     assert registers.commands[-1] == ("invalidate", 3, 0x500001234)
+    registers.access(0x130, True, wdata=0x89ABCDEF)
+    registers.access(0x134, True, wdata=0xFFFF_FFFF)
+    assert registers.access(0x134, False) == (m.OKAY, 0x1FFF)
+    registers.access(0x128, True, wdata=3)
+    assert registers.commands[-1] == ("lock pte", 3, 0x500001234, 0x1FFF_89ABCDEF)
+    registers.access(0x128, True, wdata=4)
+    assert registers.commands[-1] == ("release", 3, 0x500001234)
+    assert registers.access(0x138, False)[0] == m.ERROR
     registers.count(0x1C0, 5)
     registers.access(0x1C0, True, wdata=0x99)
     assert registers.access(0x1C0, False) == (m.OKAY, 0)
