@@ -603,9 +603,9 @@ signal                                   from       meaning
 =======================================  =========  =========================================================
 
 A lock request waits (ready low) while its frame is locked by another entry, and the allocator's also while its PTE
-address is locked; the evictor's request wins over the allocator's in one cycle. Lock, unlock, drain and shootdown handshakes are one-cycle pulses from the requester's
-state, and every answer (``lock_event_*``, ``unlock_valid``, ``drain_done``, ``shootdown_done``, ``sd_req_*``) comes
-from a register.
+address is locked; the evictor's request wins over the allocator's in one cycle. Lock, unlock, drain and shootdown
+handshakes are one-cycle pulses from the requester's state, and every answer (``lock_event_*``, ``unlock_valid``,
+``drain_done``, ``shootdown_done``, ``sd_req_*``) comes from a register.
 
 Registers to units (``dcc_regs``):
 
