@@ -1111,7 +1111,7 @@ localparam int WRITES_MAX = 256;
       end
       filled = old & ~64'h18;
       filled[47:12] = page;
-      if (old[4] && old[3] && (data == filled || data == (filled | 64'h10))) begin
+      if (old[4] && old[3] && data == filled) begin
         if (tag != 42) fail($sformatf("eviction writes the final PTE of page %0h with tag %0d, not 42", page, tag));
         evict_final_cycle[address] = cycle;
         return;
@@ -1842,8 +1842,7 @@ localparam int WRITES_MAX = 256;
       reg_write(REG_INV_COMMAND, 32'd3);
     endtask
 
-    // Poll until the command is no longer busy, after which the lock must be held.
-    static task wait_lock(string what, output logic [31:0] status);
+    static task wait_command(string what, output logic [31:0] status);
       int polls;
       polls = 0;
       do begin
@@ -1854,7 +1853,13 @@ localparam int WRITES_MAX = 256;
           return;
         end
       end while (status[0]);
+    endtask
+
+    // Poll until the command is no longer busy, after which the lock must be held with no page-table error.
+    static task wait_lock(string what, output logic [31:0] status);
+      wait_command(what, status);
       if (!status[2]) fail($sformatf("%s: COMMAND_STATUS reads %08h after the lock, bit 2 clear", what, status));
+      if (status[3]) fail($sformatf("%s: COMMAND_STATUS reads %08h after the lock, bit 3 (page-table error) set", what, status));
     endtask
 
     static task release_pte(logic [38:0] key, string what);
@@ -1863,7 +1868,8 @@ localparam int WRITES_MAX = 256;
       reg_expect(REG_COMMAND_STATUS, 32'h5, 32'h0, {what, ": after command 4"});
     endtask
 
-    // Software's change of a cached page's PTE: lock, wait, the PTE now names the PPN with PU set, write, release.
+    // Software's change of a cached page's PTE: lock, wait, the PTE now names the PPN with VC and PU clear, write,
+    // release.
     static task change_cached_pte(logic [38:0] key, logic [63:0] new_pte, output longint release_cycle);
       logic [44:0] leaf;
       logic [63:0] pte;
@@ -1875,7 +1881,7 @@ localparam int WRITES_MAX = 256;
       wait_lock("PTE change", status);
       if (status[1]) fail("PTE change: COMMAND_STATUS says the locked PTE named no frame");
       pte = pt_read(leaf);
-      if (pte[3] || !pte[4] || pte[47:12] != leaf_page[leaf])
+      if (pte[3] || pte[4] || pte[47:12] != leaf_page[leaf])
         fail($sformatf("PTE change: PTE reads %016h under the lock", pte));
       pt_mem[leaf] = new_pte;
       if (new_pte[0] && !new_pte[2]) leaf_page[leaf] = new_pte[47:12];
@@ -1895,7 +1901,7 @@ localparam int WRITES_MAX = 256;
       lock_pte(key, leaf);
       wait_lock("lock and release", status);
       pte = pt_read(leaf);
-      if (!status[1] && (pte[3] || !pte[4] || !leaf_page.exists(leaf) || pte[47:12] != leaf_page[leaf]))
+      if (!status[1] && (pte[3] || pte[4] || !leaf_page.exists(leaf) || pte[47:12] != leaf_page[leaf]))
         fail($sformatf("lock and release: PTE of %0d:%0h reads %016h after its frame was evicted", key[38:36],
                        key[35:0], pte));
       if (status[1] && (pte[3] || pte[4]))
@@ -2752,8 +2758,8 @@ localparam int WRITES_MAX = 256;
       pte = pt_read(key_leaf(key));
       lock_pte(key, key_leaf(key));
       wait_lock("lock of an uncached PTE", status);
-      if (status[2:0] != 3'b110)
-        fail($sformatf("lock of an uncached PTE: COMMAND_STATUS reads %08h, expected bits 2:0 at 110", status));
+      if (status[3:0] != 4'b0110)
+        fail($sformatf("lock of an uncached PTE: COMMAND_STATUS reads %08h, expected bits 3:0 at 0110", status));
       miss_start(4, key, 1'b1, 1'b0);
       core_cycles(300);
       if (!dir_busy[4]) fail("lock of an uncached PTE: a miss on the key was answered before command 4");
@@ -3495,8 +3501,9 @@ localparam int WRITES_MAX = 256;
         miss_start(1, v, 1'b0, 1'b1);
         wait_lock("PTE change", status);
         if (status[1]) fail("PTE change: the lock says the cached PTE named no frame");
-        if (pt_read(key_leaf(v)) != (leaf_pte(page, 1'b1, 1'b0) | 64'h10))
-          fail($sformatf("PTE change: the PTE reads %016h under the lock, not the PPN with PU", pt_read(key_leaf(v))));
+        if (pt_read(key_leaf(v)) != leaf_pte(page, 1'b1, 1'b0))
+          fail($sformatf("PTE change: the PTE reads %016h under the lock, not the PPN with VC and PU clear",
+                         pt_read(key_leaf(v))));
         if (!writebacks_of.exists(page) || writebacks_of[page] == writebacks)
           fail("PTE change: the old page was not written back");
         pt_mem[key_leaf(v)] = leaf_pte(new_data_page(), 1'b1, 1'b0);
@@ -3742,7 +3749,7 @@ localparam int WRITES_MAX = 256;
       lock_pte(v, leaf);
       for (int poll = 0; poll < 4; poll++) begin
         reg_read(REG_COMMAND_STATUS, status);
-        if (status[2:0] != 3'b001)
+        if (status[3:0] != 4'b0001)
           fail($sformatf("PM-1: COMMAND_STATUS reads %08h while a fill holds the PTE, expected bit 0 alone", status));
       end
       if (pt_read(leaf) != pte) fail($sformatf("PM-1: the PTE changed to %016h before the fill ended", pt_read(leaf)));
@@ -3751,15 +3758,15 @@ localparam int WRITES_MAX = 256;
       if (status[1]) fail("PM-1: COMMAND_STATUS bit 1 set, though the fill had written its frame into the PTE");
       miss_wait(0, 3000);
       pte = pt_read(leaf);
-      if (pte != (leaf_pte(page, 1'b1, 1'b0) | 64'h10))
-        fail($sformatf("PM-1: the PTE reads %016h under the lock, expected %016h (PPN, VC clear, PU set)", pte,
-                       leaf_pte(page, 1'b1, 1'b0) | 64'h10));
+      if (pte != leaf_pte(page, 1'b1, 1'b0))
+        fail($sformatf("PM-1: the PTE reads %016h under the lock, expected %016h (PPN, VC and PU clear)", pte,
+                       leaf_pte(page, 1'b1, 1'b0)));
       fill_final = -1;
       evict_final = -1;
       foreach (log_addr[i]) begin
         if (log_addr[i] != leaf) continue;
         if (log_data[i][3] && !log_data[i][4] && fill_final < 0) fill_final = i;
-        if (!log_data[i][3] && log_data[i][4] && log_tag[i] == 42) evict_final = i;
+        if (!log_data[i][3] && !log_data[i][4] && log_tag[i] == 42) evict_final = i;
       end
       if (fill_final < 0 || evict_final < fill_final)
         fail($sformatf("PM-1: the fill's final PTE write (log entry %0d) did not come before the lock's eviction (entry %0d)",
@@ -4233,94 +4240,86 @@ localparam int WRITES_MAX = 256;
       end
     endtask
 
-    // PM-2: slots 0 and 1 share one root, so the keys {0, A} and {1, A} walk one leaf PTE. Slot 1's level-2 response
-    // is released at offsets around the lock that slot 0's allocation takes, and its leaf response is held until
-    // that allocation has ended. A gets exactly one fill and one frame.
+    // PM-2: core 0's miss on A allocates with its fill held at the memory stop. INV_COMMAND 1 on A, issued at
+    // offsets after the leaf response, makes A's entry stale, and core 1 then misses on A, so that a second walk of
+    // A's PTE can meet the allocation's lock. A gets exactly one fill and one frame.
     static task pm2_case();
-      logic [38:0] a0;
-      logic [38:0] a1;
+      logic [38:0] a;
       logic [44:0] leaf;
       logic [35:0] page;
-      logic [35:0] root_saved;
       longint      released;
       longint      pu_cycle;
+      longint      final_cycle;
       longint      leaf_cycle;
       logic [38:0] keys [4];
       logic [38:0] victim;
       logic [19:0] frame;
       bit          found;
       int          first_log;
-      int          window;
+      int          reads_before;
+      int          in_lock;
       int          waited;
       restart(16, 2, 4, 1'b1);
       clear_counts();
-      root_saved = root_sw[1];
-      set_root(1, root_sw[0]);
-      window = 0;
+      in_lock = 0;
       for (int d = 0; d < 16; d++) begin
-        a0 = add_page(0, 36'h5_9000 + 36'(d * 'h201), 1'b1);
-        a1 = make_key(1, a0[35:0]);
-        leaf = key_leaf(a0);
+        a = add_page(0, 36'h5_9000 + 36'(d * 'h201), 1'b1);
+        leaf = key_leaf(a);
         page = leaf_page[leaf];
         first_log = log_addr.size();
         hold_on[0] = 1'b1;
         hold_addr[0] = leaf;
         hold_hits[0] = 0;
-        miss_start(0, a0, 1'b0, 1'b1);
+        stop_hold_key = {1'b0, page};
+        stop_hold_on = 1'b1;
+        miss_start(0, a, 1'b0, 1'b1);
         waited = 0;
         while (hold_hits[0] == 0 && waited < 2000) begin
           core_cycles(1);
           waited++;
         end
-        hold_on[1] = 1'b1;
-        hold_addr[1] = walk_word(a1, 2);
-        hold_hits[1] = 0;
-        miss_start(1, a1, 1'b0, 1'b1);
-        while (hold_hits[1] == 0 && waited < 4000) begin
-          core_cycles(1);
-          waited++;
-        end
-        if (hold_hits[0] == 0 || hold_hits[1] == 0) fail($sformatf("PM-2 offset %0d: the walks never reached the held reads", d));
+        if (hold_hits[0] == 0) fail($sformatf("PM-2 offset %0d: core 0's walk never reached its leaf read", d));
 
-        // slot 0's allocation starts, and slot 1's leaf read is held in its turn
+        // the allocation starts, the key is invalidated around its lock, and core 1 misses on the key
+        reads_before = walk_reads_of.exists(leaf) ? walk_reads_of[leaf] : 0;
         pt_release(0);
         released = cycle;
-        hold_on[0] = 1'b1;
-        hold_hits[0] = 0;
-        core_cycles(d);
-        pt_release(1);
-        waited = 0;
-        while (dir_busy[0] && waited < 3000) begin
+        core_cycles(2 * d);
+        invalidate_key(a);
+        miss_start(1, a, 1'b0, 1'b1);
+        leaf_cycle = -1;
+        for (int i = 0; i < 300; i++) begin
           core_cycles(1);
-          waited++;
+          if (leaf_cycle < 0 && walk_reads_of.exists(leaf) && walk_reads_of[leaf] > reads_before)
+            leaf_cycle = walk_read_cycle[leaf];
         end
-        while (hold_hits[0] == 0 && dir_busy[1] && waited < 4000) begin
-          core_cycles(1);
-          waited++;
-        end
-        leaf_cycle = hold_hits[0] > 0 ? walk_read_cycle[leaf] : -1;
-        pt_release(0);
+        stop_hold_on = 1'b0;
         miss_wait(0, 3000);
         miss_wait(1, 3000);
 
         pu_cycle = -1;
+        final_cycle = -1;
         for (int i = first_log; i < log_addr.size(); i++) begin
-          if (log_addr[i] == leaf && log_tag[i] >= 32 && log_tag[i] < 36 && pu_cycle < 0) pu_cycle = log_cycle[i];
+          if (log_addr[i] != leaf) continue;
+          if (log_tag[i] >= 32 && log_tag[i] < 36 && pu_cycle < 0) pu_cycle = log_cycle[i];
+          if (log_data[i][3] && final_cycle < 0) final_cycle = log_cycle[i];
         end
-        if (leaf_cycle > released && (pu_cycle < 0 || leaf_cycle < pu_cycle)) window++;
+        if (leaf_cycle >= 0 && pu_cycle >= 0 && leaf_cycle > released && (final_cycle < 0 || leaf_cycle < final_cycle))
+          in_lock++;
         if (!fills_of.exists(page) || fills_of[page] != 1)
           fail($sformatf("PM-2 offset %0d: page %0h was filled %0d times", d, page, fills_of.exists(page) ? fills_of[page] : 0));
         if (dir_fault[0] || dir_fault[1] || dir_pfn[0] != dir_pfn[1])
-          fail($sformatf("PM-2 offset %0d: slot 0 answered pfn=%0h fault=%0d at cycle %0d, slot 1 pfn=%0h fault=%0d at cycle %0d",
+          fail($sformatf("PM-2 offset %0d: core 0 answered pfn=%0h fault=%0d at cycle %0d, core 1 pfn=%0h fault=%0d at cycle %0d",
                          d, dir_pfn[0], dir_fault[0], dir_rsp_cycle[0], dir_pfn[1], dir_fault[1], dir_rsp_cycle[1]));
-        $display("PM-2 offset %0d: leaf response of slot 0 at %0d, PU write at %0d, slot 1's leaf read at %0d; frames %0h and %0h",
-                 d, released, pu_cycle, leaf_cycle, dir_pfn[0], dir_pfn[1]);
-        tlb_drop_key(0, a0, 1'b1);
-        tlb_drop_key(1, a1, 1'b1);
+        if (final_cycle >= 0 && dir_rsp_cycle[1] < final_cycle)
+          fail($sformatf("PM-2 offset %0d: core 1 answered at cycle %0d, before the final PTE write at %0d", d,
+                         dir_rsp_cycle[1], final_cycle));
+        $display("PM-2 offset %0d: leaf response at %0d, PU write at %0d, core 1 accepted at %0d, its leaf read at %0d, final PTE at %0d; frames %0h and %0h",
+                 d, released, pu_cycle, dir_accept[1], leaf_cycle, final_cycle, dir_pfn[0], dir_pfn[1]);
+        tlb_drop_key(0, a, 1'b1);
+        tlb_drop_key(1, a, 1'b1);
       end
-      $display("PM-2: %0d of 16 offsets had slot 1's leaf read taken after the allocation began and before its PU write",
-               window);
-      set_root(1, root_saved);
+      $display("PM-2: %0d of 16 offsets had core 1's leaf read taken while the allocation held the PTE", in_lock);
       wait_quiet(5000);
 
       // the same under an eviction: the leaf read is taken while the shootdown of F waits, after the lock and before
