@@ -317,6 +317,11 @@ localparam int WRITES_MAX = 256;
   int          hold_hits [4];
   bit          hold_set [logic [44:0]];
   bit          perr_on;
+  bit          perr_own_on;                // the block's next own access of this word and kind fails
+  logic [44:0] perr_own_addr;
+  bit          perr_own_write;
+  int          perr_own_min_tag;
+  longint      perr_own_cycle;
   logic [44:0] perr_addr;
   int          pt_reads;
   int          pt_writes;
@@ -1141,6 +1146,11 @@ localparam int WRITES_MAX = 256;
       pto_err[tag] = 1'b0;
       pto_held[tag] = 1'b0;
       pto_hold_slot[tag] = -1;
+      if (perr_own_on && tag >= perr_own_min_tag && address == perr_own_addr && write == perr_own_write) begin
+        perr_own_on = 1'b0;
+        perr_own_cycle = cycle;
+        pto_err[tag] = 1'b1;
+      end
       if (write) begin
         pt_writes++;
         if (in_rmap(address)) check_rmap_write(address, data);
@@ -1152,7 +1162,7 @@ localparam int WRITES_MAX = 256;
           log_cycle.push_back(cycle);
         end
         else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
-        pt_mem[address] = data;
+        if (!pto_err[tag]) pt_mem[address] = data;
         pto_data[tag] = '0;
       end else begin
         pt_reads++;
@@ -1163,7 +1173,7 @@ localparam int WRITES_MAX = 256;
         end
         if (!in_rmap(address) && !table_ppn.exists(address[44:9]))
           fail($sformatf("page-table read of %0h, outside every level_table and the reverse map", address));
-        pto_data[tag] = pt_read(address);
+        pto_data[tag] = pto_err[tag] ? 64'd0 : pt_read(address);
         if (tag < 32) begin
           for (int h = 0; h < 4; h++) begin
             if (hold_on[h] && (hold_addr[h] == address || (h == 3 && hold_set.exists(address)))) begin
@@ -1600,6 +1610,7 @@ localparam int WRITES_MAX = 256;
       for (int t = 0; t < 64; t++) pto_valid[t] = 1'b0;
       for (int h = 0; h < 4; h++) hold_on[h] = 1'b0;
       perr_on = 1'b0;
+      perr_own_on = 1'b0;
 
       rd_count = 0;
       rs_active = 1'b0;
@@ -2079,6 +2090,7 @@ localparam int WRITES_MAX = 256;
       ack_driven = '0;
       spurious_ack = '0;
       perr_on = 1'b0;
+      perr_own_on = 1'b0;
       perr_addr = '0;
       perr_recent_next = 0;
       pt_reads = 0;
@@ -2814,6 +2826,123 @@ localparam int WRITES_MAX = 256;
       wait_quiet(5000);
     endtask
 
+    // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction (variant 1).
+    // Bit 3 rises and bit 0 falls, the lock is kept with the PTE as the error left it until command 4, and the next
+    // command 3 clears bit 3.
+    static task rv8_case();
+      logic [38:0] v;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      logic [35:0] frame;
+      model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
+      set_tlb_size(8);
+      for (int variant = 0; variant < 2; variant++) begin
+        restart(8, 1, 2, 1'b1);
+        clear_counts();
+        v = add_page(5, 36'h5_8800 + 36'(variant), 1'b1);
+        leaf = key_leaf(v);
+        miss(0, v, 1'b0);
+        frame = frame_of(v);
+        pte = pt_read(leaf);
+        own_error(leaf, variant == 1, variant == 0 ? 32 : 41);
+        lock_pte(v, leaf);
+        wait_command("RV-8", status);
+        if (perr_own_cycle < 0) fail($sformatf("RV-8 variant %0d: the command's failing PTE access was never taken", variant));
+        perr_own_on = 1'b0;
+        if ((status[3:0] & (variant == 0 ? 4'b1101 : 4'b1111)) != 4'b1100)
+          fail($sformatf("RV-8 variant %0d: COMMAND_STATUS reads %08h after the page-table error, expected bit 3 and bit 2 set, bit 0 clear%s",
+                         variant, status, variant == 0 ? "" : " and bit 1 clear"));
+        if (pt_read(leaf) != pte)
+          fail($sformatf("RV-8 variant %0d: the PTE reads %016h after the error, was %016h", variant, pt_read(leaf), pte));
+        miss_start(1, v, 1'b0, 1'b0);
+        core_cycles(300);
+        if (!dir_busy[1]) fail($sformatf("RV-8 variant %0d: a miss on the PTE was answered at cycle %0d before command 4",
+                                         variant, dir_rsp_cycle[1]));
+        reg_expect(REG_COMMAND_STATUS, 32'hD, 32'hC, $sformatf("RV-8 variant %0d: lock kept after the error", variant));
+        release_pte(v, "RV-8");
+        miss_wait(1, 3000);
+        if (dir_fault[1] || dir_nc[1] || dir_pfn[1] != frame)
+          fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d pfn=%0h, the PTE names frame %0h",
+                         variant, dir_fault[1], dir_pfn[1], frame));
+
+        // the next command 3 clears bit 3 and evicts the page
+        lock_pte(v, leaf);
+        wait_lock("RV-8, next lock", status);
+        if (status[1]) fail($sformatf("RV-8 variant %0d: the next lock says the cached PTE named no frame", variant));
+        pte = pt_read(leaf);
+        if (pte[3] || pte[4] || pte[47:12] != leaf_page[leaf])
+          fail($sformatf("RV-8 variant %0d: the PTE reads %016h after the next lock", variant, pte));
+        release_pte(v, "RV-8, next lock");
+        wait_quiet(5000);
+      end
+    endtask
+
+    // RV-16: command 4 on the key while command 3 is busy behind a slow shootdown only invalidates, so the lock is
+    // still taken and held. INV_VPN is then written with another key, and command 4 on that key does not release it.
+    static task rv16_case();
+      logic [38:0] k;
+      logic [38:0] other;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
+      set_tlb_size(8);
+      restart(8, 1, 2, 1'b1);
+      clear_counts();
+      k = add_page(6, 36'h6_8900, 1'b1);
+      other = add_page(6, 36'h6_8A11, 1'b1);
+      leaf = key_leaf(k);
+      miss(0, k, 1'b0);
+      ack_min = 400;
+      ack_max = 400;
+      lock_pte(k, leaf);
+      set_inv_key(k);
+      reg_write(REG_INV_COMMAND, 32'd4);
+      reg_read(REG_COMMAND_STATUS, status);
+      if (!status[0]) fail($sformatf("RV-16: COMMAND_STATUS reads %08h after command 4, the command was no longer busy", status));
+      set_inv_key(other);
+      wait_lock("RV-16", status);
+      if (status[1]) fail("RV-16: the lock says the cached PTE named no frame");
+      pte = pt_read(leaf);
+      if (pte[3] || pte[4]) fail($sformatf("RV-16: the PTE reads %016h after the lock", pte));
+      miss_start(1, k, 1'b0, 1'b0);
+      core_cycles(300);
+      if (!dir_busy[1]) fail($sformatf("RV-16: a miss on the locked key was answered at cycle %0d", dir_rsp_cycle[1]));
+      reg_write(REG_INV_COMMAND, 32'd4);
+      core_cycles(200);
+      if (!dir_busy[1]) fail($sformatf("RV-16: command 4 on another key released the lock (miss answered at cycle %0d)",
+                                       dir_rsp_cycle[1]));
+      reg_expect(REG_COMMAND_STATUS, 32'h5, 32'h4, "RV-16: lock held after command 4 on another key");
+      release_pte(k, "RV-16");
+      miss_wait(1, 3000);
+      ack_min = 2;
+      ack_max = 10;
+      wait_quiet(5000);
+    endtask
+
+    static task test_regs_run();
+      if (want("regs")) begin
+        case_begin("regs", 40000);
+        test_regs();
+        case_end();
+      end else begin
+        power_on();
+      end
+
+      if (want("rv8")) begin
+        case_begin("rv8", 20000);
+        rv8_case();
+        case_end();
+      end
+
+      if (want("rv16")) begin
+        case_begin("rv16", 20000);
+        rv16_case();
+        case_end();
+      end
+    endtask
+
     // RESETS OF EACH DOMAIN ALONE
     static task stress_pools(int slots, int keys_per_slot);
       logic [38:0] keys [8][64];
@@ -3185,6 +3314,12 @@ localparam int WRITES_MAX = 256;
       if (want("drain")) begin
         case_begin("drain", 30000);
         drain_case();
+        case_end();
+      end
+
+      if (want("rv5")) begin
+        case_begin("rv5", 60000);
+        rv5_case();
         case_end();
       end
     endtask
@@ -3573,6 +3708,24 @@ localparam int WRITES_MAX = 256;
         pm9_case(carrier);
         case_end();
       end
+
+      if (want("rv1")) begin
+        case_begin("rv1", 30000);
+        rv1_case();
+        case_end();
+      end
+
+      if (want("rv6")) begin
+        case_begin("rv6", 20000);
+        rv6_case();
+        case_end();
+      end
+
+      if (want("rv9")) begin
+        case_begin("rv9", 30000);
+        rv9_case();
+        case_end();
+      end
     endtask
 
     // DR-2, invalidate: a leaf response held across an invalidate of its key. The walk reads the leaf again after
@@ -3855,6 +4008,209 @@ localparam int WRITES_MAX = 256;
       wait_quiet(5000);
     endtask
 
+    // RV-1: the fill of V has read V's PTE with VC clear and waits for a frame, with CONTROL.ENABLE clear (variant 0)
+    // or with the free queue empty behind a slow shootdown (variant 1). Software locks V, maps it to an NC page and
+    // releases. The fill gives up, the miss is answered with the NC page, and the PTE keeps what software wrote.
+    static task rv1_case();
+      logic [38:0] v;
+      logic [38:0] holders [3];
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [63:0] written;
+      logic [31:0] status;
+      int          first_log;
+      int          waited;
+      for (int variant = 0; variant < 2; variant++) begin
+        if (variant == 0) begin
+          restart(8, 1, 2, 1'b1);
+          wait_still(100, 5000);
+          reg_write(REG_CONTROL, 32'h0);
+        end else begin
+          restart(3, 1, 2, 1'b1);
+          ack_min = 2500;
+          ack_max = 2500;
+          for (int i = 0; i < 3; i++) holders[i] = add_page(3, 36'h3_9100 + 36'(i * 'h11), 1'b1);
+          for (int i = 0; i < 3; i++) miss(1 + i, holders[i], 1'b0);
+          waited = 0;
+          while (sd_wait_mask == 0 && waited < 2000) begin
+            core_cycles(1);
+            waited++;
+          end
+          if (sd_wait_mask == 0) fail("RV-1 variant 1: no shootdown holds the evictor while the queue is empty");
+        end
+        clear_counts();
+        v = add_page(1, 36'h1_9500 + 36'(variant), 1'b1);
+        leaf = key_leaf(v);
+        pte = pt_read(leaf);
+        first_log = log_addr.size();
+        miss_start(0, v, 1'b0, 1'b1);
+        waited = 0;
+        while (!walk_reads_of.exists(leaf) && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(100);
+        if (!walk_reads_of.exists(leaf) || !dir_busy[0])
+          fail($sformatf("RV-1 variant %0d: the miss on V did not wait for a frame after its leaf read", variant));
+        lock_pte(v, leaf);
+        wait_lock("RV-1", status);
+        if (!status[1]) fail($sformatf("RV-1 variant %0d: COMMAND_STATUS reads %08h, bit 1 clear for a PTE with VC clear", variant, status));
+        if (pt_read(leaf) != pte)
+          fail($sformatf("RV-1 variant %0d: V's PTE reads %016h under the lock, was %016h", variant, pt_read(leaf), pte));
+        written = leaf_pte(new_nc_page(), 1'b1, 1'b1);
+        pt_mem[leaf] = written;
+        leaf_page.delete(leaf);
+        refresh_inflight();
+        release_pte(v, "RV-1");
+        if (variant == 0) reg_write(REG_CONTROL, 32'h1);
+        miss_wait(0, 6000);
+        if (dir_fault[0] || !dir_nc[0] || dir_pfn[0] != written[47:12])
+          fail($sformatf("RV-1 variant %0d: the waiting miss answered fault=%0d nc=%0d pfn=%0h at cycle %0d, expected NC %0h",
+                         variant, dir_fault[0], dir_nc[0], dir_pfn[0], dir_rsp_cycle[0], written[47:12]));
+        miss_start(5, v, 1'b0, 1'b1);
+        miss_wait(5, 3000);
+        core_cycles(200);
+        if (pt_read(leaf) != written)
+          fail($sformatf("RV-1 variant %0d: the PTE written under the lock reads %016h after the release", variant, pt_read(leaf)));
+        for (int i = first_log; i < log_addr.size(); i++) begin
+          if (log_addr[i] == leaf)
+            fail($sformatf("RV-1 variant %0d: V's PTE written at cycle %0d with tag %0d (%016h)", variant, log_cycle[i],
+                           log_tag[i], log_data[i]));
+        end
+        ack_min = 2;
+        ack_max = 10;
+        wait_quiet(8000);
+      end
+    endtask
+
+    // A key of the same slot whose leaf PTE address equals the leaf address of a given key in bits 19:0 and differs
+    // above, through a leaf table of its own whose PPN differs in bit 30 + n.
+    static function logic [38:0] alias_page(logic [38:0] key, int n);
+      logic [44:0] leaf;
+      logic [44:0] level2;
+      logic [35:0] table_alias;
+      logic [35:0] vpn;
+      leaf = key_leaf(key);
+      level2 = walk_word(key, 2);
+      vpn = key[35:0] ^ (36'h200 << n);
+      table_alias = leaf[44:9] ^ (36'h4000_0000 << n);
+      table_ppn[table_alias] = 1'b1;
+      pt_mem[{level2[44:9], vpn[17:9]}] = {16'd0, table_alias, 12'h001};
+      return add_page(key[38:36], vpn, 1'b1);
+    endfunction
+
+    // RV-6: while software holds the PTE lock on A, misses on a page whose leaf address equals A's in bits 19:0 are
+    // answered without waiting for the release: first an uncached page (a fill), then a cached page walked again.
+    static task rv6_case();
+      logic [38:0] a;
+      logic [38:0] b;
+      logic [38:0] c;
+      logic [31:0] status;
+      logic [35:0] frame;
+      restart(16, 2, 4, 1'b1);
+      clear_counts();
+      a = add_page(2, 36'h2_4C05, 1'b1);
+      b = alias_page(a, 0);
+      c = alias_page(a, 1);
+      if (key_leaf(b) == key_leaf(a) || key_leaf(b) % 45'h10_0000 != key_leaf(a) % 45'h10_0000 ||
+          key_leaf(c) == key_leaf(a) || key_leaf(c) % 45'h10_0000 != key_leaf(a) % 45'h10_0000)
+        fail($sformatf("RV-6: leaf addresses %0h and %0h do not alias %0h", key_leaf(b), key_leaf(c), key_leaf(a)));
+      miss(4, c, 1'b0);
+      frame = frame_of(c);
+      invalidate_key(c);
+      lock_pte(a, key_leaf(a));
+      wait_lock("RV-6", status);
+      miss_start(3, a, 1'b0, 1'b1);
+      miss_start(1, b, 1'b0, 1'b1);
+      miss_wait(1, 1500);
+      if (dir_busy[1] || dir_fault[1] || dir_nc[1])
+        fail($sformatf("RV-6: the miss on page %0h, whose leaf %0h aliases the locked %0h, was not answered with a frame during the lock",
+                       b[35:0], key_leaf(b), key_leaf(a)));
+      miss_start(2, c, 1'b0, 1'b1);
+      miss_wait(2, 1500);
+      if (dir_busy[2] || dir_pfn[2] != frame)
+        fail($sformatf("RV-6: the miss on cached page %0h (leaf %0h) answered pfn=%0h at cycle %0d during the lock, expected %0h",
+                       c[35:0], key_leaf(c), dir_pfn[2], dir_rsp_cycle[2], frame));
+      if (!dir_busy[3]) fail($sformatf("RV-6: the miss on the locked page was answered at cycle %0d", dir_rsp_cycle[3]));
+      reg_expect(REG_COMMAND_STATUS, 32'h4, 32'h4, "RV-6: lock held while the aliases are answered");
+      release_pte(a, "RV-6");
+      miss_wait(3, 3000);
+      wait_quiet(5000);
+    endtask
+
+    static task own_error(logic [44:0] address, bit write, int min_tag);
+      perr_own_addr = address;
+      perr_own_write = write;
+      perr_own_min_tag = min_tag;
+      perr_own_cycle = -1;
+      perr_own_on = 1'b1;
+    endtask
+
+    // RV-9: the final PTE write of V's fill gets pt_rsp_err, so V's PTE keeps PU with the PPN and its frame F stays
+    // installed. Software remaps V under the PTE lock. The evictor then takes F back without writing V's PTE.
+    static task rv9_case();
+      logic [38:0] v;
+      logic [38:0] extra;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [63:0] written;
+      logic [35:0] page;
+      logic [19:0] frame;
+      logic [31:0] status;
+      int          first_log;
+      int          fills_before;
+      bit          refilled;
+      restart(4, 1, 2, 1'b1);
+      clear_counts();
+      v = add_page(1, 36'h1_9700, 1'b1);
+      leaf = key_leaf(v);
+      page = leaf_page[leaf];
+      allow_fault_through(leaf, cycle + 20000);
+      own_error(leaf, 1'b1, 36);
+      miss_start(0, v, 1'b0, 1'b0);
+      miss_wait(0, 3000);
+      if (perr_own_cycle < 0) begin
+        fail("RV-9: the fill's final PTE write was never taken");
+        perr_own_on = 1'b0;
+        return;
+      end
+      frame = '0;
+      foreach (log_addr[i]) if (log_addr[i] == leaf && log_data[i][3]) frame = log_data[i][31:12];
+      pte = pt_read(leaf);
+      if (!dir_fault[0]) fail($sformatf("RV-9: the miss whose final PTE write failed answered pfn=%0h nc=%0d", dir_pfn[0], dir_nc[0]));
+      if (pte != (leaf_pte(page, 1'b1, 1'b0) | 64'h10))
+        fail($sformatf("RV-9: the PTE reads %016h after the failed final write, expected the PPN with PU", pte));
+      lock_pte(v, leaf);
+      wait_lock("RV-9", status);
+      if (pt_read(leaf) != pte) fail($sformatf("RV-9: the lock wrote the PTE (%016h over %016h)", pt_read(leaf), pte));
+      written = leaf_pte(new_data_page(), 1'b1, 1'b0);
+      pt_mem[leaf] = written;
+      leaf_page[leaf] = written[47:12];
+      refresh_inflight();
+      first_log = log_addr.size();
+      release_pte(v, "RV-9");
+
+      // demand for frames until F is filled with another page
+      refilled = 1'b0;
+      for (int i = 0; i < 16 && !refilled; i++) begin
+        fills_before = fill_frames_in_order.size();
+        extra = add_page(2 + i % 5, 36'h2_9700 + 36'(i * 'h13), 1'b1);
+        miss(2 + i % 5, extra, 1'b0);
+        for (int f = fills_before; f < fill_frames_in_order.size(); f++) refilled |= fill_frames_in_order[f] == int'(frame);
+      end
+      if (!refilled) fail($sformatf("RV-9: frame %0h was not taken back and refilled", frame));
+      for (int i = first_log; i < log_addr.size(); i++) begin
+        if (log_addr[i] == leaf)
+          fail($sformatf("RV-9: V's remapped PTE written at cycle %0d with tag %0d (%016h)", log_cycle[i], log_tag[i], log_data[i]));
+      end
+      if (pt_read(leaf) != written)
+        fail($sformatf("RV-9: V's PTE reads %016h after the eviction of frame %0h, software wrote %016h", pt_read(leaf),
+                       frame, written));
+      miss_start(7, v, 1'b0, 1'b1);
+      miss_wait(7, 3000);
+      wait_quiet(5000);
+    endtask
+
     // DR-4: TWO WALKS INTO ONE PTE-CACHE SET, AND A PTE UPDATE AFTER A FILL
     static task test_ptecache();
       logic [38:0] p;
@@ -3969,6 +4325,12 @@ localparam int WRITES_MAX = 256;
       if (want("pm5")) begin
         case_begin("pm5", 30000);
         pm5_case();
+        case_end();
+      end
+
+      if (want("rv11")) begin
+        case_begin("rv11", 20000);
+        rv11_case();
         case_end();
       end
     endtask
@@ -4236,6 +4598,12 @@ localparam int WRITES_MAX = 256;
       if (want("pm8")) begin
         case_begin("pm8", 20000);
         pm8_case(fillers);
+        case_end();
+      end
+
+      if (want("rv12")) begin
+        case_begin("rv12", 20000);
+        rv12_case();
         case_end();
       end
     endtask
@@ -4551,6 +4919,147 @@ localparam int WRITES_MAX = 256;
     endtask
 
     // STRESS: RANDOM TRAFFIC, LATENCIES, EVICTIONS AND SOFTWARE COMMANDS
+    // RV-5: every page is locked and released with no change while the free queue stands at the high mark, so the
+    // frames that the lock frees have no room in the queue. Round 0 has a high mark of 8 and locks with
+    // CONTROL.ENABLE clear, round 1 a high mark of 256 with 40 pages. No command may hang, and each PTE reads the
+    // PPN with VC and PU clear under the lock.
+    static task rv5_case();
+      logic [38:0] pages [40];
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      int          count;
+      int          frames;
+      int          high;
+      int          evicted;
+      for (int round = 0; round < 2; round++) begin
+        count = round == 0 ? 24 : 40;
+        frames = round == 0 ? 48 : 300;
+        high = round == 0 ? 8 : 256;
+        restart(frames, high - 4, high, 1'b1);
+        clear_counts();
+        wait_still(200, 8000);
+        for (int i = 0; i < count; i++) pages[i] = add_page(4, 36'h4_C000 + 36'(round * 'h1000 + i * 'h25), 1'b1);
+        for (int i = 0; i < count; i += 8) begin
+          for (int c = 0; c < 8 && i + c < count; c++) miss_start(c, pages[i + c], c % 2 == 1, 1'b0);
+          for (int c = 0; c < 8 && i + c < count; c++) miss_wait(c, 5000);
+        end
+        wait_still(200, 8000);
+        if (round == 0) reg_write(REG_CONTROL, 32'h0);
+        evicted = 0;
+        for (int i = 0; i < count; i++) begin
+          leaf = key_leaf(pages[i]);
+          pte = pt_read(leaf);
+          if (!pte[3]) continue;
+          lock_pte(pages[i], leaf);
+          wait_lock($sformatf("RV-5 round %0d page %0d", round, i), status);
+          pte = pt_read(leaf);
+          if (status[1] || pte[3] || pte[4] || pte[47:12] != leaf_page[leaf])
+            fail($sformatf("RV-5 round %0d page %0d: COMMAND_STATUS %08h, PTE %016h under the lock, expected PPN %0h with VC and PU clear",
+                           round, i, status, pte, leaf_page[leaf]));
+          else evicted++;
+          release_pte(pages[i], "RV-5");
+        end
+        if (evicted < count / 2) fail($sformatf("RV-5 round %0d: only %0d of %0d pages were cached and evicted by the lock",
+                                                round, evicted, count));
+        if (round == 0) reg_write(REG_CONTROL, 32'h1);
+        for (int i = 0; i < count; i += 8) begin
+          for (int c = 0; c < 8 && i + c < count; c++) miss_start(c, pages[i + c], 1'b0, 1'b1);
+          for (int c = 0; c < 8 && i + c < count; c++) miss_wait(c, 5000);
+        end
+        $display("RV-5 round %0d: %0d pages locked and released at a high mark of %0d", round, evicted, high);
+        wait_quiet(8000);
+      end
+    endtask
+
+    // RV-11: four fills wait at the memory stop's command port, and a fifth miss needs a frame. Hits and NC misses of
+    // other pages are still answered meanwhile.
+    static task rv11_case();
+      logic [38:0] fills [5];
+      logic [38:0] cached [4];
+      logic [38:0] uncached [6];
+      int          starts;
+      int          waited;
+      int          late;
+      restart(64, 4, 8, 1'b1);
+      clear_counts();
+      for (int i = 0; i < 4; i++) cached[i] = add_page(2, 36'h2_B000 + 36'(i * 'h11), 1'b1);
+      for (int i = 0; i < 6; i++) uncached[i] = add_nc_page(2, 36'h2_B800 + 36'(i * 'h11));
+      for (int i = 0; i < 5; i++) fills[i] = add_page(2, 36'h2_BC00 + 36'(i * 'h11), 1'b1);
+      for (int i = 0; i < 4; i++) miss(i, cached[i], 1'b0);
+      wait_still(100, 5000);
+      starts = fill_starts;
+      stop_cmd_ready_pct = 0;
+      for (int i = 0; i < 4; i++) miss_start(i, fills[i], 1'b0, 1'b0);
+      waited = 0;
+      while (fill_starts < starts + 4 && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (fill_starts < starts + 4) fail($sformatf("RV-11: only %0d fills started while the stop held them", fill_starts - starts));
+      miss_start(4, fills[4], 1'b0, 1'b0);
+      core_cycles(100);
+      late = 0;
+      for (int round = 0; round < 3; round++) begin
+        for (int c = 5; c < 8; c++) miss_start(c, cached[(c + round) % 4], 1'b0, 1'b0);
+        for (int c = 5; c < 8; c++) begin
+          miss_wait(c, 300);
+          if (dir_busy[c]) late++;
+        end
+        for (int c = 5; c < 8; c++) miss_start(c, uncached[(c + round) % 6], 1'b0, 1'b0);
+        for (int c = 5; c < 8; c++) begin
+          miss_wait(c, 300);
+          if (dir_busy[c]) late++;
+        end
+      end
+      if (late > 0) fail($sformatf("RV-11: %0d hits and NC misses were not answered while four fills were held", late));
+      if (!dir_busy[4]) $display("RV-11: note: the fifth miss was answered at cycle %0d while the fills were held", dir_rsp_cycle[4]);
+      stop_cmd_ready_pct = 100;
+      for (int c = 0; c < 8; c++) miss_wait(c, 5000);
+      wait_quiet(5000);
+    endtask
+
+    // RV-12: FRAME_COUNT 4, four fills at once take every frame, so the sweep finds every frame queued. More
+    // allocations must then complete by evicting the frames that the fills installed.
+    static task rv12_case();
+      logic [38:0] keys [12];
+      int          starts;
+      int          waited;
+      restart(4, 1, 3, 1'b1);
+      clear_counts();
+      for (int i = 0; i < 12; i++) keys[i] = add_page(6, 36'h6_D000 + 36'(i * 'h17), 1'b1);
+      wait_still(100, 5000);
+      starts = fill_starts;
+      stop_cmd_ready_pct = 0;
+      for (int c = 0; c < 4; c++) miss_start(c, keys[c], 1'b0, 1'b0);
+      waited = 0;
+      while (fill_starts < starts + 4 && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (fill_starts < starts + 4) fail($sformatf("RV-12: only %0d of four fills started at once", fill_starts - starts));
+      core_cycles(100);
+      stop_cmd_ready_pct = 100;
+      for (int c = 0; c < 4; c++) miss_wait(c, 3000);
+      for (int round = 1; round < 3; round++) begin
+        for (int c = 0; c < 4; c++) miss_start(4 * (round % 2) + c, keys[4 * round + c], 1'b0, 1'b0);
+        waited = 0;
+        for (int c = 0; c < 4; c++) begin
+          while ((dir_pending[4 * (round % 2) + c] || dir_busy[4 * (round % 2) + c]) && waited < 6000) begin
+            core_cycles(1);
+            waited++;
+          end
+        end
+        if (waited >= 6000) begin
+          fail($sformatf("RV-12 round %0d: misses needing frames not answered within 6000 cycles (%0d shootdowns, %0d fills so far)",
+                         round, shootdowns_seen, fills_seen));
+          dump_inflight();
+          return;
+        end
+      end
+      wait_quiet(8000);
+    endtask
+
     static task test_stress();
       logic [38:0] key;
       logic [44:0] leaf;
@@ -4782,6 +5291,7 @@ localparam int WRITES_MAX = 256;
       "stale": Bench::test_stale();
       "ptecache": Bench::test_ptecache();
       "forced": Bench::test_forced();
+      "regs": Bench::test_regs_run();
       default: begin
         if (Bench::want(test_name)) begin
           Bench::case_begin(test_name, 0);
@@ -4789,7 +5299,6 @@ localparam int WRITES_MAX = 256;
             "workload": Bench::test_workload();
             "hits": Bench::test_hits();
             "rates": Bench::test_rates();
-            "regs": Bench::test_regs();
             "resets": Bench::test_resets();
             "ecc": Bench::test_ecc();
             "stress": Bench::test_stress();
