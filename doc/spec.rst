@@ -307,7 +307,8 @@ lookup follows at once.
 
 The PTE-lock command (INV_COMMAND 3) names a PTE by its key ``{slot, vpn}`` and word address ``a`` (LOCK_PTE).
 ``dcc_regs`` first invalidates the key as INV_COMMAND 1 does, and completes the write. The evictor then runs the
-command between two frames of the sweep, once the back end is free, whether or not ``CONTROL.ENABLE`` is set:
+command, whether or not ``CONTROL.ENABLE`` is set. It asks for the lock of step 1 at once, and runs the steps after
+it between two frames of the sweep, once the back end is free:
 
 1. lock ``{a, slot, vpn}`` with no frame; the request waits while ``a`` is locked by a fill or an eviction, and the
    lock marks walks of ``a`` stale;
@@ -320,8 +321,10 @@ command between two frames of the sweep, once the back end is free, whether or n
 The command keys the lock by the PTE and not by a frame, because software reads the frame before the command arrives.
 In between the frame can be evicted and refilled with another page (PM-9), or a fill can start on a PTE that software
 read with VC clear (PM-1). Waiting for the PTE's lock lets such a fill complete, and step 3 then evicts its frame. The
-frame is not pushed because commands come at any rate, and pushes beyond the high water mark would fill the queue
-and stop the push. A page-table error in steps 2 or 3 sets the error flag and keeps the lock.
+lock is taken without waiting for the front end, because a sweep eviction can hold the front end through a long
+shootdown, and a walk after the command's invalidate would otherwise start a fill that the command then evicts. The
+frame is not pushed because commands come at any rate, and pushes beyond the high water mark would fill the queue and
+stop the push. A page-table error in steps 2 or 3 sets the error flag and keeps the lock.
 
 A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on. The
 page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5
@@ -587,9 +590,9 @@ More signals of ``dcc_order``:
 =======================================  =========  =========================================================
 signal                                   from       meaning
 =======================================  =========  =========================================================
-``command_lock_valid/ready``             evict      the PTE-lock command's lock ``{address, slot, vpn}`` on
-                                                    ``evict_lock_addr``, ``_slot`` and ``_vpn``, with no
-                                                    frame; waits while the address is locked
+``command_lock_valid/ready``             evict      the PTE-lock command's lock ``{address, slot, vpn}``
+``command_lock_addr``, ``_slot``,        regs       (``pte_lock_addr``, ``_slot``, ``_vpn``) with no frame;
+``command_lock_vpn``                                waits while the address is locked, and goes first
 ``release_valid``, ``release_slot``,     regs       INV_COMMAND 4: frees the PTE lock of that key
 ``release_vpn``
 ``drain_valid``, ``drain_done``          evict      one-cycle pulses; the drain frame is the frame of the

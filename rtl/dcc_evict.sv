@@ -97,8 +97,7 @@ module dcc_evict (
   // the previous victim back, so the mover gets its next writeback while a page streams.
   typedef enum logic [4:0] {
     EV_IDLE,
-    EV_COMMAND_LOCK,    // command: lock the PTE address with no frame
-    EV_COMMAND_READ,    // command: read the PTE for the frame that it names
+    EV_COMMAND_READ,    // command: read the locked PTE for the frame that it names
     EV_COMMAND_READ_WAIT,
     EV_LOOKUP,          // read the entry at the hand (or the commanded frame)
     EV_LOOKUP_WAIT,
@@ -167,11 +166,26 @@ module dcc_evict (
   end
 
   // PTE-LOCK COMMAND
+  // The command's lock is asked for as soon as the command arrives, ahead of the front end, which may still be busy
+  // with a frame of the sweep. A walk that reads the PTE after the command's invalidate then finds it locked, and
+  // no fill starts on it while the command waits for the front end.
   logic command_pending;
+  logic command_locked;
   logic command_active;
   logic command_start;
 
-  assign pte_lock_busy = command_pending | command_active;
+  assign pte_lock_busy      = command_pending | command_active;
+  assign command_lock_valid = command_pending & ~command_locked;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      command_locked <= 1'b0;
+    end else if (command_lock_valid && command_lock_ready) begin
+      command_locked <= 1'b1;
+    end else if (command_start) begin
+      command_locked <= 1'b0;
+    end
+  end
 
   // HAND AND SWEEP
   // sweep_count counts the frames passed since a free frame was last found. A full sweep
@@ -295,7 +309,6 @@ module dcc_evict (
   assign front_unlock = (step == EV_ABORT) & ~back_unlock;
 
   assign evict_lock_valid   = step == EV_LOCK;
-  assign command_lock_valid = step == EV_COMMAND_LOCK;
   assign evict_lock_frame   = victim_frame;
   assign evict_lock_addr    = victim_addr;
   assign evict_lock_slot    = victim_slot;
@@ -370,14 +383,9 @@ module dcc_evict (
           if (command_start) begin
             command_pending <= 1'b0;
             command_active  <= 1'b1;
-            step            <= EV_COMMAND_LOCK;
+            step            <= EV_COMMAND_READ;
           end else if (!command_pending && sweep_go) begin
             step <= EV_LOOKUP;
-          end
-        end
-        EV_COMMAND_LOCK: begin
-          if (command_lock_ready) begin
-            step <= EV_COMMAND_READ;
           end
         end
         EV_COMMAND_READ: begin
@@ -658,7 +666,7 @@ module dcc_evict (
   logic victim_clk;
   logic victim_reclaim;
 
-  assign command_start = (step == EV_IDLE) & command_pending & ~back_busy;
+  assign command_start = (step == EV_IDLE) & command_pending & command_locked & ~back_busy;
   assign victim_load   = lookup_end | command_start;
 
   dcc_clock_gate u_victim_gate (

@@ -26,9 +26,12 @@ module dcc_order (
   input  logic        evict_unlock_valid,
   input  logic [2:0]  evict_unlock_index,
 
-  // PTE-LOCK COMMAND, ON THE EVICTOR'S ADDRESS AND KEY
+  // PTE-LOCK COMMAND
   input  logic        command_lock_valid,
   output logic        command_lock_ready,
+  input  logic [44:0] command_lock_addr,
+  input  logic [2:0]  command_lock_slot,
+  input  logic [35:0] command_lock_vpn,
   input  logic        release_valid,         // INV_COMMAND 4
   input  logic [2:0]  release_slot,
   input  logic [35:0] release_vpn,
@@ -96,7 +99,7 @@ module dcc_order (
       alloc_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
       alloc_addr_conflict[i] = lock_valid[i] & (lock_addr[i] == alloc_lock_addr);
       evict_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
-      command_conflict[i]    = lock_valid[i] & (lock_addr[i] == evict_lock_addr);
+      command_conflict[i]    = lock_valid[i] & (lock_addr[i] == command_lock_addr);
       release_match[i]       = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
                                & (lock_vpn[i] == release_vpn);
     end
@@ -122,17 +125,18 @@ module dcc_order (
 
   assign table_full = &lock_valid;
 
-  // GRANT, EVICTOR FIRST
+  // GRANT, COMMAND FIRST, THEN EVICTOR
   // Timing: a requester's frame and address reach its ready through eight compares in the cycle.
   // An eviction waits while its frame is locked, a fill while its frame or its PTE address is, and
   // the PTE-lock command while its address is. The eviction that the command starts locks the
   // address a second time: a page with VC set is never allocated, and the command waits for fills.
+  // One entry is granted in a cycle.
   logic evict_grant;
   logic command_grant;
   logic alloc_grant;
 
-  assign evict_lock_ready   = ~table_full & ~(|evict_conflict);
   assign command_lock_ready = ~table_full & ~(|command_conflict);
+  assign evict_lock_ready   = ~table_full & ~(|evict_conflict) & ~(command_lock_valid & command_lock_ready);
   assign alloc_lock_ready   = ~table_full & ~(|alloc_conflict) & ~(|alloc_addr_conflict)
                               & ~(evict_lock_valid & evict_lock_ready)
                               & ~(command_lock_valid & command_lock_ready);
@@ -147,15 +151,12 @@ module dcc_order (
   logic [44:0] grant_addr;
   logic [2:0]  grant_slot;
   logic [35:0] grant_vpn;
-  logic        grant_evictor;
 
-  // The evictor asks for one lock at a time, a frame lock or the command's.
-  assign grant_evictor = evict_grant | command_grant;
-  assign grant         = grant_evictor | alloc_grant;
-  assign grant_frame   = grant_evictor ? evict_lock_frame : alloc_lock_frame;
-  assign grant_addr    = grant_evictor ? evict_lock_addr : alloc_lock_addr;
-  assign grant_slot    = grant_evictor ? evict_lock_slot : alloc_lock_slot;
-  assign grant_vpn     = grant_evictor ? evict_lock_vpn : alloc_lock_vpn;
+  assign grant       = command_grant | evict_grant | alloc_grant;
+  assign grant_frame = evict_grant ? evict_lock_frame : alloc_lock_frame;
+  assign grant_addr  = command_grant ? command_lock_addr : evict_grant ? evict_lock_addr : alloc_lock_addr;
+  assign grant_slot  = command_grant ? command_lock_slot : evict_grant ? evict_lock_slot : alloc_lock_slot;
+  assign grant_vpn   = command_grant ? command_lock_vpn : evict_grant ? evict_lock_vpn : alloc_lock_vpn;
 
   // ENTRY STATE
   // The command's entry has no frame and is freed only by the release that names its key.
