@@ -4020,6 +4020,7 @@ localparam int WRITES_MAX = 256;
       logic [31:0] status;
       int          first_log;
       int          waited;
+      int          marks;
       for (int variant = 0; variant < 2; variant++) begin
         if (variant == 0) begin
           restart(8, 1, 2, 1'b1);
@@ -4050,8 +4051,11 @@ localparam int WRITES_MAX = 256;
           waited++;
         end
         core_cycles(100);
-        if (!walk_reads_of.exists(leaf) || !dir_busy[0])
-          fail($sformatf("RV-1 variant %0d: the miss on V did not wait for a frame after its leaf read", variant));
+        marks = 0;
+        for (int i = first_log; i < log_addr.size(); i++) marks += log_addr[i] == leaf;
+        if (!walk_reads_of.exists(leaf) || !dir_busy[0] || marks != 0)
+          fail($sformatf("RV-1 variant %0d: the miss on V did not wait for a frame after its leaf read (%0d writes of V's PTE)",
+                         variant, marks));
         lock_pte(v, leaf);
         wait_lock("RV-1", status);
         if (!status[1]) fail($sformatf("RV-1 variant %0d: COMMAND_STATUS reads %08h, bit 1 clear for a PTE with VC clear", variant, status));
