@@ -217,6 +217,7 @@ module dcc_evict (
   logic [63:0] victim_pte;
   logic [2:0]  victim_lock;
   logic        victim_command;
+  logic        victim_reclaim;       // step 4 found a PTE that no longer names the frame
 
   // BACK-END VICTIM
   // The final PTE carries the PPN for the writeback in bits 47:12.
@@ -664,7 +665,6 @@ module dcc_evict (
   // PTE address and key when a command starts.
   logic victim_load;
   logic victim_clk;
-  logic victim_reclaim;
 
   assign command_start = (step == EV_IDLE) & command_pending & command_locked & ~back_busy;
   assign victim_load   = lookup_end | command_start;
