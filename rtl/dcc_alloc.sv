@@ -152,7 +152,9 @@ module dcc_alloc #(
   // eviction or the PTE-lock command, may have changed the PTE, and a marking means the PTE may no longer be the
   // key's, so the fill writes nothing: it takes no lock, returns its frame and its entry is walked again. Lock
   // events are watched from the cycle after the walk's lock check, first on the walker's request and then in the
-  // slot. The entry's stale flag stays set until its next lookup, which does not come before the fill answers.
+  // slot, and a lock request waits out the event of its cycle, whose lock it cannot see yet. So the request never
+  // meets its address locked. The entry's stale flag stays set until its next lookup, which does not come before the
+  // fill answers.
   logic [FILLS-1:0] slot_event;
   logic             request_event;
   logic             request_lost;
@@ -171,7 +173,7 @@ module dcc_alloc #(
     for (int i = 0; i < FILLS; i++) begin
       want_idle[i]    = slot_step[i] == STEP_IDLE;
       want_frame[i]   = (slot_step[i] == STEP_FRAME) & ~slot_give_up[i];
-      want_lock[i]    = (slot_step[i] == STEP_LOCK) & ~slot_give_up[i];
+      want_lock[i]    = (slot_step[i] == STEP_LOCK) & ~slot_give_up[i] & ~slot_event[i];
       want_pt[i]      = (slot_step[i] == STEP_MARK) | (slot_step[i] == STEP_FINAL);
       want_move[i]    = slot_step[i] == STEP_MOVE;
       want_install[i] = slot_step[i] == STEP_INSTALL;

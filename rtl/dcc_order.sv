@@ -86,7 +86,6 @@ module dcc_order (
   logic [LOCKS-1:0] addr_match;
   logic [LOCKS-1:0] leaf_match;
   logic [LOCKS-1:0] alloc_conflict;
-  logic [LOCKS-1:0] alloc_addr_conflict;
   logic [LOCKS-1:0] evict_conflict;
   logic [LOCKS-1:0] command_conflict;
   logic [LOCKS-1:0] release_match;
@@ -97,7 +96,6 @@ module dcc_order (
       addr_match[i]          = lock_valid[i] & (lock_addr[i] == addr_query);
       leaf_match[i]          = lock_valid[i] & (lock_addr[i] == leaf_query);
       alloc_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
-      alloc_addr_conflict[i] = lock_valid[i] & (lock_addr[i] == alloc_lock_addr);
       evict_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
       command_conflict[i]    = lock_valid[i] & (lock_addr[i] == command_lock_addr);
       release_match[i]       = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
@@ -126,18 +124,19 @@ module dcc_order (
   assign table_full = &lock_valid;
 
   // GRANT, COMMAND FIRST, THEN EVICTOR
-  // Timing: a requester's frame and address reach its ready through eight compares in the cycle.
-  // An eviction waits while its frame is locked, a fill while its frame or its PTE address is, and
-  // the PTE-lock command while its address is. The eviction that the command starts locks the
-  // address a second time: a page with VC set is never allocated, and the command waits for fills.
-  // One entry is granted in a cycle.
+  // Timing: a requester's frame or address reaches its ready through eight compares in the cycle.
+  // An eviction or a fill waits while its frame is locked, and the PTE-lock command while its
+  // address is. A fill never asks while its PTE address is locked: it gives up on a lock broadcast
+  // since its walk, and holds its request in the cycle of a broadcast. The eviction that the
+  // command starts locks the address a second time: a page with VC set is never allocated, and
+  // the command waits for fills. One entry is granted in a cycle.
   logic evict_grant;
   logic command_grant;
   logic alloc_grant;
 
   assign command_lock_ready = ~table_full & ~(|command_conflict);
   assign evict_lock_ready   = ~table_full & ~(|evict_conflict) & ~(command_lock_valid & command_lock_ready);
-  assign alloc_lock_ready   = ~table_full & ~(|alloc_conflict) & ~(|alloc_addr_conflict)
+  assign alloc_lock_ready   = ~table_full & ~(|alloc_conflict)
                               & ~(evict_lock_valid & evict_lock_ready)
                               & ~(command_lock_valid & command_lock_ready);
   assign evict_grant        = evict_lock_valid & evict_lock_ready;
