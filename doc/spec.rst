@@ -605,10 +605,12 @@ signal                                   from       meaning
 ``event_shootdown``                      (to regs)  one-cycle pulse for each shootdown sent
 =======================================  =========  =========================================================
 
-A lock request waits (ready low) while its frame is locked by another entry, and the allocator's also while its PTE
-address is locked; the evictor's request wins over the allocator's in one cycle. Lock, unlock, drain and shootdown
-handshakes are one-cycle pulses from the requester's state, and every answer (``lock_event_*``, ``unlock_valid``,
-``drain_done``, ``shootdown_done``, ``sd_req_*``) comes from a register.
+A lock request waits (ready low) while its frame is locked by another entry, and the command's while its PTE address
+is locked; the command's request goes first, then the evictor's, then the allocator's, one in a cycle. The allocator
+never asks while its PTE address is locked: it gives up on a lock broadcast since its walk, and holds its request in
+the cycle of one. Lock, unlock, drain and shootdown handshakes are one-cycle pulses from the requester's state, and
+every answer (``lock_event_*``, ``unlock_valid``, ``drain_done``, ``shootdown_done``, ``sd_req_*``) comes from a
+register.
 
 Registers to units (``dcc_regs``):
 
