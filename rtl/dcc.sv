@@ -120,6 +120,7 @@ module dcc #(
   logic [19:0]                   fill_result_frame;
   logic                          fill_result_writable;
   logic                          fill_result_fault;
+  logic                          fill_result_replay;
   logic                          inv_key_valid;
   logic [2:0]                    inv_slot;
   logic [35:0]                   inv_vpn;
@@ -155,6 +156,8 @@ module dcc #(
   logic                          frame_locked;
   logic [44:0]                   addr_query;
   logic                          addr_locked;
+  logic [44:0]                   leaf_query;
+  logic                          leaf_locked;
   logic                          walker_frame_busy;
   logic                          alloc_valid;
   logic                          alloc_ready;
@@ -165,6 +168,7 @@ module dcc #(
   logic [63:0]                   alloc_pte;
   logic                          ptec_fill_valid;
   logic                          ptec_fill_ready;
+  logic [E-1:0]                  ptec_fill_entry;
   logic [2:0]                    ptec_fill_slot;
   logic [35:0]                   ptec_fill_vpn;
   logic [63:0]                   ptec_fill_pte;
@@ -251,6 +255,7 @@ module dcc #(
   logic                          rmap_update_valid;
   logic                          rmap_update_ready;
   logic [19:0]                   rmap_update_frame;
+  logic                          rmap_update_invalid;
   logic                          rmap_update_done;
   logic                          rmap_frame_busy;
 
@@ -258,10 +263,16 @@ module dcc #(
   logic [20:0]                   frame_count;
   logic [8:0]                    water_low;
   logic [8:0]                    water_high;
-  logic                          evict_page_valid;
-  logic [19:0]                   evict_page_frame;
-  logic                          evict_page_busy;
-  logic                          evict_page_empty;
+  logic                          pte_lock_valid;
+  logic [44:0]                   pte_lock_addr;
+  logic [2:0]                    pte_lock_slot;
+  logic [35:0]                   pte_lock_vpn;
+  logic                          pte_lock_busy;
+  logic                          pte_lock_empty;
+  logic                          pte_lock_error;
+  logic                          pte_lock_held;
+  logic                          command_lock_valid;
+  logic                          command_lock_ready;
   logic                          evict_lock_valid;
   logic                          evict_lock_ready;
   logic [19:0]                   evict_lock_frame;
@@ -271,7 +282,6 @@ module dcc #(
   logic [2:0]                    evict_lock_index;
   logic                          evict_unlock_valid;
   logic [2:0]                    evict_unlock_index;
-  logic                          evict_unlock_keep;
   logic                          shootdown_valid;
   logic [7:0]                    shootdown_mask;
   logic                          shootdown_done;
@@ -351,6 +361,7 @@ module dcc #(
     .fill_result_frame    (fill_result_frame),
     .fill_result_writable (fill_result_writable),
     .fill_result_fault    (fill_result_fault),
+    .fill_result_replay   (fill_result_replay),
     .inv_key_valid        (inv_key_valid),
     .inv_slot             (inv_slot),
     .inv_vpn              (inv_vpn),
@@ -404,6 +415,7 @@ module dcc #(
     .inv_vpn             (inv_vpn),
     .inv_all_valid       (inv_all_valid),
     .root_write_valid    (root_write_valid),
+    .root_write_slot     (root_write_slot),
     .inv_done            (inv_done),
     .walker_init_done    (walker_init_done),
     .event_walk          (event_walk),
@@ -414,6 +426,8 @@ module dcc #(
     .frame_locked        (frame_locked),
     .addr_query          (addr_query),
     .addr_locked         (addr_locked),
+    .leaf_query          (leaf_query),
+    .leaf_locked         (leaf_locked),
     .drain_frame         (drain_frame),
     .walker_frame_busy   (walker_frame_busy),
     .alloc_valid         (alloc_valid),
@@ -425,6 +439,7 @@ module dcc #(
     .alloc_pte           (alloc_pte),
     .ptec_fill_valid     (ptec_fill_valid),
     .ptec_fill_ready     (ptec_fill_ready),
+    .ptec_fill_entry     (ptec_fill_entry),
     .ptec_fill_slot      (ptec_fill_slot),
     .ptec_fill_vpn       (ptec_fill_vpn),
     .ptec_fill_pte       (ptec_fill_pte),
@@ -500,6 +515,7 @@ module dcc #(
     .alloc_vpn            (alloc_vpn),
     .alloc_pte_addr       (alloc_pte_addr),
     .alloc_pte            (alloc_pte),
+    .entry_stale          (entry_stale),
     .free_push_valid      (free_push_valid),
     .free_push_ready      (free_push_ready),
     .free_push_frame      (free_push_frame),
@@ -513,6 +529,8 @@ module dcc #(
     .alloc_lock_index     (alloc_lock_index),
     .alloc_unlock_valid   (alloc_unlock_valid),
     .alloc_unlock_index   (alloc_unlock_index),
+    .lock_event_valid     (lock_event_valid),
+    .lock_event_addr      (lock_event_addr),
     .alloc_pt_req_valid   (alloc_pt_req_valid),
     .alloc_pt_req_ready   (alloc_pt_req_ready),
     .alloc_pt_req_addr    (alloc_pt_req_addr),
@@ -540,6 +558,7 @@ module dcc #(
     .install_done         (install_done),
     .ptec_fill_valid      (ptec_fill_valid),
     .ptec_fill_ready      (ptec_fill_ready),
+    .ptec_fill_entry      (ptec_fill_entry),
     .ptec_fill_slot       (ptec_fill_slot),
     .ptec_fill_vpn        (ptec_fill_vpn),
     .ptec_fill_pte        (ptec_fill_pte),
@@ -547,7 +566,8 @@ module dcc #(
     .fill_result_entry    (fill_result_entry),
     .fill_result_frame    (fill_result_frame),
     .fill_result_writable (fill_result_writable),
-    .fill_result_fault    (fill_result_fault)
+    .fill_result_fault    (fill_result_fault),
+    .fill_result_replay   (fill_result_replay)
   );
 
   // REVERSE MAP
@@ -588,6 +608,7 @@ module dcc #(
     .rmap_update_valid   (rmap_update_valid),
     .rmap_update_ready   (rmap_update_ready),
     .rmap_update_frame   (rmap_update_frame),
+    .rmap_update_invalid (rmap_update_invalid),
     .rmap_update_done    (rmap_update_done),
     .drain_frame         (drain_frame),
     .rmap_frame_busy     (rmap_frame_busy),
@@ -613,10 +634,13 @@ module dcc #(
     .water_low            (water_low),
     .water_high           (water_high),
     .free_level           (free_level),
-    .evict_page_valid     (evict_page_valid),
-    .evict_page_frame     (evict_page_frame),
-    .evict_page_busy      (evict_page_busy),
-    .evict_page_empty     (evict_page_empty),
+    .pte_lock_valid       (pte_lock_valid),
+    .pte_lock_addr        (pte_lock_addr),
+    .pte_lock_slot        (pte_lock_slot),
+    .pte_lock_vpn         (pte_lock_vpn),
+    .pte_lock_busy        (pte_lock_busy),
+    .pte_lock_empty       (pte_lock_empty),
+    .pte_lock_error       (pte_lock_error),
     .rmap_lookup_valid    (rmap_lookup_valid),
     .rmap_lookup_ready    (rmap_lookup_ready),
     .rmap_lookup_frame    (rmap_lookup_frame),
@@ -631,7 +655,9 @@ module dcc #(
     .rmap_update_valid    (rmap_update_valid),
     .rmap_update_ready    (rmap_update_ready),
     .rmap_update_frame    (rmap_update_frame),
+    .rmap_update_invalid  (rmap_update_invalid),
     .rmap_update_done     (rmap_update_done),
+    .install_done         (install_done),
     .free_push_valid      (free_push_valid),
     .free_push_ready      (free_push_ready),
     .free_push_frame      (free_push_frame),
@@ -644,7 +670,8 @@ module dcc #(
     .evict_lock_index     (evict_lock_index),
     .evict_unlock_valid   (evict_unlock_valid),
     .evict_unlock_index   (evict_unlock_index),
-    .evict_unlock_keep    (evict_unlock_keep),
+    .command_lock_valid   (command_lock_valid),
+    .command_lock_ready   (command_lock_ready),
     .drain_valid          (drain_valid),
     .drain_done           (drain_done),
     .shootdown_valid      (shootdown_valid),
@@ -740,14 +767,21 @@ module dcc #(
     .evict_lock_index   (evict_lock_index),
     .evict_unlock_valid (evict_unlock_valid),
     .evict_unlock_index (evict_unlock_index),
-    .evict_unlock_keep  (evict_unlock_keep),
+    .command_lock_valid (command_lock_valid),
+    .command_lock_ready (command_lock_ready),
+    .command_lock_addr  (pte_lock_addr),
+    .command_lock_slot  (pte_lock_slot),
+    .command_lock_vpn   (pte_lock_vpn),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
     .release_vpn        (release_vpn),
+    .pte_lock_held      (pte_lock_held),
     .frame_query        (frame_query),
     .frame_locked       (frame_locked),
     .addr_query         (addr_query),
     .addr_locked        (addr_locked),
+    .leaf_query         (leaf_query),
+    .leaf_locked        (leaf_locked),
     .lock_event_valid   (lock_event_valid),
     .lock_event_frame   (lock_event_frame),
     .lock_event_addr    (lock_event_addr),
@@ -794,10 +828,14 @@ module dcc #(
     .root_write_valid    (root_write_valid),
     .root_write_slot     (root_write_slot),
     .inv_done            (inv_done),
-    .evict_page_valid    (evict_page_valid),
-    .evict_page_frame    (evict_page_frame),
-    .evict_page_busy     (evict_page_busy),
-    .evict_page_empty    (evict_page_empty),
+    .pte_lock_valid      (pte_lock_valid),
+    .pte_lock_addr       (pte_lock_addr),
+    .pte_lock_slot       (pte_lock_slot),
+    .pte_lock_vpn        (pte_lock_vpn),
+    .pte_lock_busy       (pte_lock_busy),
+    .pte_lock_empty      (pte_lock_empty),
+    .pte_lock_error      (pte_lock_error),
+    .pte_lock_held       (pte_lock_held),
     .release_valid       (release_valid),
     .release_slot        (release_slot),
     .release_vpn         (release_vpn),

@@ -34,6 +34,7 @@ module dcc_walker #(
   input  logic [35:0]             inv_vpn,
   input  logic                    inv_all_valid,
   input  logic                    root_write_valid,
+  input  logic [2:0]              root_write_slot,
   output logic                    inv_done,
   output logic                    walker_init_done,
   output logic                    event_walk,
@@ -49,6 +50,8 @@ module dcc_walker #(
   input  logic                    frame_locked,
   output logic [44:0]             addr_query,
   input  logic                    addr_locked,
+  output logic [44:0]             leaf_query,
+  input  logic                    leaf_locked,
   input  logic [19:0]             drain_frame,
   output logic                    walker_frame_busy,
 
@@ -64,6 +67,7 @@ module dcc_walker #(
   // PTE-CACHE UPDATES, FIELDS HELD UNTIL READY
   input  logic                    ptec_fill_valid,
   output logic                    ptec_fill_ready,
+  input  logic [E-1:0]            ptec_fill_entry,
   input  logic [2:0]              ptec_fill_slot,
   input  logic [35:0]             ptec_fill_vpn,
   input  logic [63:0]             ptec_fill_pte,
@@ -130,7 +134,14 @@ module dcc_walker #(
   logic        inv_all_pending;
   logic [2:0]  inv_slot_q;
   logic [35:0] inv_vpn_q;
-  logic [1:0]  root_delay;
+
+  // SLOT SWEEP FOR A ROOT WRITE
+  logic        root_pending;
+  logic        root_active;
+  logic        root_busy;
+  logic [7:0]  root_set;
+  logic [2:0]  root_slot_q;
+  logic        root_done;
 
   // STAGE 4 AND 5 REGISTERS
   logic        s4_valid;
@@ -140,6 +151,7 @@ module dcc_walker #(
   logic        s4_fill;
   logic        s4_evict;
   logic        s4_invkey;
+  logic        s4_root;
   logic [E-1:0] s4_entry;
   logic [2:0]  s4_slot;
   logic [35:0] s4_vpn;
@@ -154,6 +166,7 @@ module dcc_walker #(
   logic        s5_fill;
   logic        s5_evict;
   logic        s5_invkey;
+  logic        s5_root;
   logic [E-1:0] s5_entry;
   logic [2:0]  s5_slot;
   logic [35:0] s5_vpn;
@@ -183,13 +196,22 @@ module dcc_walker #(
   logic         head_err;
   logic         head_valid;
 
+  // An allocation's fill whose entry is stale in the cycle of its write writes nothing, because its PTE may belong
+  // to the slot's previous process. The SRAMs still take the cycle, as a read.
+  logic        fill_drop;
+  logic        tag_write_now;
+  logic [1:0]  data_write_now;
+
   assign s4_class = s4_valid & ~s4_lookup;
   assign s5_class = s5_valid & ~s5_lookup;
   assign s5_sram_write = s5_valid & (s5_tag_write | (|s5_data_write));
+  assign tag_write_now = s5_valid & s5_tag_write & ~fill_drop;
+  assign data_write_now = {2{s5_valid & ~fill_drop}} & s5_data_write;
 
   // STAGE 3: SRAM PORT
   // A fill or invalidate reads its set here, skips a cycle and writes it from stage 5. One is in flight at a time,
-  // and a lookup to its set waits, so the write never loses a way that changed in between.
+  // and a lookup to its set waits, so the write never loses a way that changed in between. The slot sweep of a root
+  // write is the exception: it reads two sets in a row and writes both, since no other job or lookup runs meanwhile.
   logic                    class_open;
   logic                    src_inv;
   logic                    src_evict;
@@ -201,9 +223,8 @@ module dcc_walker #(
   logic                    take_fill;
   logic                    take_leaf;
   logic                    take_fault;
+  logic                    take_root;
   logic                    class_enter;
-  logic                    head_needs_alloc;
-  logic                    alloc_busy;
   logic [MISS_ENTRIES-1:0] fault_vector;
   logic [MISS_ENTRIES-1:0] fault_onehot;
   logic [MISS_ENTRIES-1:0] source_onehot;
@@ -221,13 +242,12 @@ module dcc_walker #(
   end
 
   assign fault_onehot = fault_vector & (~fault_vector + MISS_ENTRIES'(1));
-  assign head_needs_alloc = head_pte[0] & ~head_pte[2] & ~head_pte[3] & ~head_pte[4] & ~head_err;
 
-  assign class_open = ~sweep_active & ~inv_all_pending & ~(s4_class | s5_class);
+  assign class_open = ~sweep_active & ~inv_all_pending & ~root_busy & ~(s4_class | s5_class);
   assign src_inv = inv_key_pending;
   assign src_evict = ptec_evict_valid;
   assign src_fill = ptec_fill_valid;
-  assign src_leaf = head_valid & ~(head_needs_alloc & alloc_busy);
+  assign src_leaf = head_valid;
   assign src_fault = |fault_vector;
 
   assign take_inv = class_open & src_inv;
@@ -235,7 +255,8 @@ module dcc_walker #(
   assign take_fill = class_open & ~src_inv & ~src_evict & src_fill;
   assign take_leaf = class_open & ~src_inv & ~src_evict & ~src_fill & src_leaf;
   assign take_fault = class_open & ~src_inv & ~src_evict & ~src_fill & ~src_leaf & src_fault;
-  assign class_enter = take_inv | take_evict | take_fill | take_leaf | take_fault;
+  assign take_root = root_active & ~s5_sram_write;
+  assign class_enter = take_inv | take_evict | take_fill | take_leaf | take_fault | take_root;
 
   assign source_onehot = src_leaf ? decode_entry(head_entry) : fault_onehot;
 
@@ -255,7 +276,10 @@ module dcc_walker #(
   end
 
   always_comb begin
-    if (src_inv) begin
+    if (root_active) begin
+      class_slot = root_slot_q;
+      class_vpn = {28'b0, root_set};
+    end else if (src_inv) begin
       class_slot = inv_slot_q;
       class_vpn = inv_vpn_q;
     end else if (src_evict) begin
@@ -275,6 +299,7 @@ module dcc_walker #(
   assign lookup_ready = ~sweep_active
                       & ~inv_key_pending
                       & ~inv_all_pending
+                      & ~root_busy
                       & ~class_enter
                       & ~s5_sram_write
                       & ~(s4_class & (key_vpn[7:0] == s4_vpn[7:0]));
@@ -290,7 +315,7 @@ module dcc_walker #(
 
   assign write_set = s5_vpn[7:0];
   assign tag_enable = sweep_active | s5_tag_write | class_enter | lookup_take;
-  assign tag_write = sweep_active | (s5_valid & s5_tag_write);
+  assign tag_write = sweep_active | tag_write_now;
   assign tag_address = sweep_active ? sweep_set : (s5_valid & s5_tag_write) ? write_set : read_set;
   assign tag_wdata = sweep_active ? 64'b0 : s5_tag_word;
 
@@ -306,7 +331,7 @@ module dcc_walker #(
   dcc_sram_256x64 u_pte_data0 (
     .clk        (core_clk),
     .enable     ((s5_valid & s5_data_write[0]) | class_enter | lookup_take),
-    .write      (s5_valid & s5_data_write[0]),
+    .write      (data_write_now[0]),
     .address    ((s5_valid & s5_data_write[0]) ? write_set : read_set),
     .write_data (s5_pte),
     .read_data  (data0_rdata)
@@ -315,7 +340,7 @@ module dcc_walker #(
   dcc_sram_256x64 u_pte_data1 (
     .clk        (core_clk),
     .enable     ((s5_valid & s5_data_write[1]) | class_enter | lookup_take),
-    .write      (s5_valid & s5_data_write[1]),
+    .write      (data_write_now[1]),
     .address    ((s5_valid & s5_data_write[1]) ? write_set : read_set),
     .write_data (s5_pte),
     .read_data  (data1_rdata)
@@ -346,7 +371,8 @@ module dcc_walker #(
     s4_fill <= take_fill;
     s4_evict <= take_evict;
     s4_invkey <= take_inv;
-    s4_entry <= class_enter ? encode_entry(source_onehot) : lookup_entry;
+    s4_root <= take_root;
+    s4_entry <= take_fill ? ptec_fill_entry : class_enter ? encode_entry(source_onehot) : lookup_entry;
     s4_slot <= class_enter ? class_slot : key_slot;
     s4_vpn <= class_enter ? class_vpn : key_vpn;
     s4_ppn <= key_ppn;
@@ -358,6 +384,7 @@ module dcc_walker #(
   logic [1:0]   way_valid;
   logic [1:0]   vpn_match;
   logic [1:0]   key_match;
+  logic [1:0]   slot_match;
   logic [1:0]   frame_match;
   logic [1:0]   clear_way;
   logic         hit;
@@ -376,6 +403,7 @@ module dcc_walker #(
     assign way_valid[w] = way_tag[31];
     assign vpn_match[w] = way_tag[31] & (way_tag[27:0] == s4_vpn[35:8]);
     assign key_match[w] = vpn_match[w] & (way_tag[30:28] == s4_slot);
+    assign slot_match[w] = way_tag[31] & (way_tag[30:28] == s4_slot);
   end
 
   assign frame_match[0] = vpn_match[0] & data0_rdata[3] & (data0_rdata[31:12] == ptec_evict_frame);
@@ -389,7 +417,7 @@ module dcc_walker #(
                   : lru[s4_vpn[7:0]];
   assign new_tag = {1'b1, s4_slot, s4_vpn[35:8]};
   assign fill_word = fill_way ? {new_tag, tag_rdata[31:0]} : {tag_rdata[63:32], new_tag};
-  assign clear_way = s4_invkey ? key_match : frame_match;
+  assign clear_way = s4_root ? slot_match : s4_invkey ? key_match : frame_match;
   assign clear_word = tag_rdata & ~{clear_way[1], 31'b0, clear_way[0], 31'b0};
 
   // Only final PTEs are cached: present with NC, or present with VC and PU clear.
@@ -411,7 +439,7 @@ module dcc_walker #(
       s5_data_write <= '0;
     end else begin
       s5_valid <= s4_valid;
-      s5_tag_write <= s4_valid & (write_fill | ((s4_evict | s4_invkey) & (|clear_way)));
+      s5_tag_write <= s4_valid & (write_fill | ((s4_evict | s4_invkey | s4_root) & (|clear_way)));
       s5_data_write[0] <= s4_valid & write_fill & ~fill_way;
       s5_data_write[1] <= s4_valid & write_fill & fill_way;
     end
@@ -431,6 +459,7 @@ module dcc_walker #(
     s5_fill <= s4_fill;
     s5_evict <= s4_evict;
     s5_invkey <= s4_invkey;
+    s5_root <= s4_root;
     s5_entry <= s4_entry;
     s5_slot <= s4_slot;
     s5_vpn <= s4_vpn;
@@ -457,6 +486,7 @@ module dcc_walker #(
   logic leaf_nc;
   logic leaf_vc;
   logic leaf_alloc;
+  logic leaf_alloc_wait;
   logic answer_fault;
   logic walk_start;
   logic walk_end;
@@ -468,6 +498,7 @@ module dcc_walker #(
   assign pte_pu = s5_pte[4];
   assign names_frame = ~pte_nc & pte_vc;
   assign stale_now = |(entry_stale & decode_entry(s5_entry));
+  assign fill_drop = s5_fill & stale_now;
 
   assign frame_query = s5_pte[31:12];
   assign addr_query = s5_addr;
@@ -478,7 +509,10 @@ module dcc_walker #(
   assign leaf_ok = leaf_live & ~s5_err & pte_present & ~pte_pu & ~addr_locked;
   assign leaf_nc = leaf_ok & pte_nc;
   assign leaf_vc = leaf_ok & names_frame;
-  assign leaf_alloc = leaf_ok & ~pte_nc & ~pte_vc;
+  // A walk end that needs a frame while the allocator's request register is still full is replayed, and its
+  // replay waits for an unlock. It must not wait here: the fills that free a slot need stages 3 to 5.
+  assign leaf_alloc = leaf_ok & ~pte_nc & ~pte_vc & ~alloc_valid;
+  assign leaf_alloc_wait = leaf_ok & ~pte_nc & ~pte_vc & alloc_valid;
   assign answer_fault = leaf_fault | (s5_fault & ~stale_now);
 
   assign result_valid = s5_valid & (answer_fault
@@ -494,7 +528,8 @@ module dcc_walker #(
   assign replay_valid = s5_valid & ((s5_lookup & stale_now)
                                   | ((s5_leaf | s5_fault) & stale_now)
                                   | (leaf_live & ~s5_err & pte_present & (pte_pu | addr_locked))
-                                  | ((lookup_hit | leaf_vc) & names_frame & frame_locked));
+                                  | ((lookup_hit | leaf_vc) & names_frame & frame_locked)
+                                  | leaf_alloc_wait);
   assign replay_entry = s5_entry;
 
   assign walk_start = s5_valid & s5_lookup & ~s5_hit & ~stale_now;
@@ -508,15 +543,13 @@ module dcc_walker #(
 
   // LRU
   always_ff @(posedge core_clk) begin
-    if (s5_valid & ((s5_lookup & s5_hit) | (|s5_data_write))) begin
+    if (s5_valid & ((s5_lookup & s5_hit) | (|data_write_now))) begin
       lru[write_set] <= ~s5_way;
     end
   end
 
   // ALLOCATION REQUEST
   logic alloc_clk;
-
-  assign alloc_busy = alloc_valid;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -550,14 +583,11 @@ module dcc_walker #(
     if (core_reset) begin
       inv_key_pending <= 1'b0;
       inv_all_pending <= 1'b0;
-      root_delay <= '0;
       sweep_active <= 1'b1;
       sweep_set <= '0;
       sweep_command <= 1'b0;
       init_done_q <= 1'b0;
     end else begin
-      root_delay <= {root_delay[0], root_write_valid};
-
       if (inv_key_valid) begin
         inv_key_pending <= 1'b1;
       end else if (s5_valid & s5_invkey) begin
@@ -592,8 +622,43 @@ module dcc_walker #(
     end
   end
 
+  // SLOT SWEEP
+  // A root write reads every set and clears the ways of its slot, two sets every four cycles at most. It starts when
+  // no job is in flight and holds lookups and jobs off until its last write, so no way of the slot filled before
+  // the write survives it. A fill that comes later finds its entry marked stale.
+  assign root_busy = root_pending | root_active;
+  assign root_done = s5_valid & s5_root & (s5_vpn[7:0] == 8'd255);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      root_pending <= 1'b0;
+      root_active <= 1'b0;
+      root_set <= '0;
+    end else begin
+      if (root_write_valid) begin
+        root_pending <= 1'b1;
+      end else if (root_pending & ~sweep_active & ~(s4_class | s5_class)) begin
+        root_pending <= 1'b0;
+        root_active <= 1'b1;
+        root_set <= '0;
+      end
+      if (take_root) begin
+        root_set <= root_set + 8'd1;
+        if (root_set == 8'd255) begin
+          root_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (root_write_valid) begin
+      root_slot_q <= root_write_slot;
+    end
+  end
+
   // The miss table marks its entries one cycle after a command; every completion below comes later than that.
-  assign inv_done = (s5_valid & s5_invkey) | (sweep_done & sweep_command) | root_delay[1];
+  assign inv_done = (s5_valid & s5_invkey) | (sweep_done & sweep_command) | root_done;
   assign walker_init_done = init_done_q;
 
   // LEAF QUEUE
@@ -668,6 +733,8 @@ module dcc_walker #(
   assign head_err = leaf_err[leaf_head];
 
   // WALK ISSUE
+  logic                    request_leaf;
+  logic [MISS_ENTRIES-1:0] issue_stale;
   logic [MISS_ENTRIES-1:0] issue_eligible;
   logic [MISS_ENTRIES-1:0] issue_grant;
   logic [MISS_ENTRIES-1:0] issue_onehot;
@@ -736,7 +803,17 @@ module dcc_walker #(
   always_ff @(posedge request_clk) begin
     walker_pt_req_addr <= {(issue_level == 2'd0) ? issue_root : issue_addr[44:9], issue_addr[8:0]};
     walker_pt_req_tag <= 6'(encode_entry(issue_grant));
+    request_leaf <= leaf_issue;
   end
+
+  // LEAF READ UNDER A LOCK
+  // A leaf read that waits in the request register while its address is locked returns the PTE as it was before
+  // the lock's PU write, or as software is about to change it, so its walk is stale. A lock taken later marks the
+  // walk by its broadcast below. The whole address is compared, because a walk that a held PTE lock matches by
+  // mistake would go stale at every try until the release.
+  assign leaf_query = walker_pt_req_addr;
+  assign issue_stale = {MISS_ENTRIES{walker_pt_req_valid & request_leaf & leaf_locked}}
+                     & decode_entry(walker_pt_req_tag[E-1:0]);
 
   // WALKS, ONE FOR EACH MISS-TABLE ENTRY
   logic                    lock_q;
@@ -820,7 +897,9 @@ module dcc_walker #(
     assign walk_level[e] = level_q;
     assign walk_fault[e] = fault_q;
     assign walk_ppn[e] = ppn_q;
-    assign walk_stale[e] = lock_q & (state_q != WALK_IDLE) & (level_q == 2'd3) & ({ppn_q[10:0], vpn_q[8:0]} == lock_addr_q);
+    assign walk_stale[e] = (lock_q & (state_q != WALK_IDLE) & (level_q == 2'd3)
+                            & ({ppn_q[10:0], vpn_q[8:0]} == lock_addr_q))
+                         | issue_stale[e];
   end
 
 endmodule
