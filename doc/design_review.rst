@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who got only the requirements and
 the plan. Each worked concrete cases through it and reported only faults that it could show. A second review of the
-plan added six cases (R2-1 to R2-6), and the protocol models added PM-1. The table keeps each finding, the fix that the specification now carries, and
-the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+plan added six cases (R2-1 to R2-6), and the protocol models added PM-1 to PM-9. The table keeps each finding, the
+fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - Locks are keyed by frame on the hit path and by PTE address on walk responses. After locking F the evictor
        drains walker stages 5 and 6, done entries and the residence-set pipeline before it reads the bits. A done
        entry whose frame is locked takes no new waiters.
-     - ``+test=evict_race``; protocol model ``pipeline.m``
+     - ``+test=evict_race`` (cases ``dr1``, ``dr1_merge`` and ``drain``); protocol model ``pipeline.m``
    * - DR-2
      - A walk whose leaf read is outstanding while an eviction or an invalidate changes the PTE fills the PTE cache
        with the old mapping and answers with a reused frame.
@@ -31,7 +31,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - Each walk keeps its key and leaf address. A new lock, invalidate or root write that matches marks the walk
        and the entries of that key stale. A stale walk fills nothing and its misses are walked again. The AHB write
        completes only after the marking.
-     - ``+test=stale``; protocol model ``messages.m``
+     - ``+test=stale`` (cases ``stale`` and ``dr2_invalidate``); protocol model ``messages.m``
    * - DR-3
      - Residence sets and clears as read-modify-writes of the reverse-map SRAM need four bank cycles a miss against
        two.
@@ -108,8 +108,8 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - Software changes the PTE of a cached page, and the stale reverse-map entry later writes the old frame back
        over the new owner and restores the old mapping.
      - high
-     - Evict-page command (INV_COMMAND 3) that writes back and frees the frame and keeps the PTE locked until
-       INV_COMMAND 4.
+     - PTE-lock command (INV_COMMAND 3), which writes back and frees the frame and keeps the PTE locked until
+       INV_COMMAND 4 (first by frame, now by PTE, see PM-1).
      - ``+test=stale`` (write-back and release), ``+test=regs`` (command registers, release by slot)
    * - R2-4
      - A queued residence clear erases a newer residence set, so the frame is evicted without a shootdown.
@@ -128,19 +128,185 @@ the test or run that covers it. Bench runs are named by their plusargs (``+test=
      - Encode normally, then invert check bits 0 and 1, which always decodes as uncorrectable.
      - ``+test=ecc`` (several data words); ``model/secded.py --self-test``
    * - PM-1
-     - The evict-page command names a frame, so it covers only a PTE that is cached when software reads it. If
-       software changes a PTE whose page the block is filling at that moment (VC clear, PU about to be set), the
-       block's PU write and final write are read-modify-writes of the old entry and overwrite the new mapping.
-       Found by the message model (``messages-evict-page-by-frame`` and ``messages-evict-page-only-when-cached``
-       fail; the variant that locks the PTE by key before every change passes).
+     - The evict-page command named a frame, so it covered only a PTE that was cached when software read it. A PTE
+       that software changed while the block was starting a fill on it (VC clear, PU about to be set) was
+       overwritten by the fill's PU write and final write, which write back the entry as read. Found by the message
+       model (``messages-evict-page-only-when-cached``).
      - high
-     - Open. The fix is a command that locks a PTE by ``{slot, vpn}`` whether or not it is cached, waits for a fill
-       in flight, evicts a cached page, and holds the lock until INV_COMMAND 4. Until then software must not change
-       a PTE of a page that the block may be filling.
-     - protocol model ``messages.m``; no bench test yet
+     - PTE-lock command (INV_COMMAND 3 with LOCK_PTE), keyed by ``{slot, vpn}`` and PTE address, for every PTE change.
+       It waits for a fill in flight, evicts the frame if VC is set and holds the lock until INV_COMMAND 4.
+     - ``+test=stale +case=pm1``
+   * - PM-2
+     - A leaf read issued after an eviction's lock broadcast and before its PU write returns the old PTE unmarked,
+       and its response passes the lock check after the unlock and caches a free frame (``messages-leaf-read-under-lock``).
+     - high
+     - The lock table is checked when a leaf read is issued, and a walk issued under a lock is stale.
+     - ``+test=ptecache +case=pm2``
+   * - PM-3
+     - A root write marked walks and entries but left the slot's PTE-cache ways, so the slot's next process hit its
+       predecessor's frame (``messages-root-write-keeps-ways``).
+     - high
+     - A root write sweeps the slot's ways out of the PTE cache before its AHB write completes.
+     - ``+test=stale +case=pm3``
+   * - PM-4
+     - An allocation whose entry was marked stale by a root write filled the PTE cache with the old process's PTE
+       (``messages-stale-allocation-fills``).
+     - high
+     - A fill whose entry is stale in the cycle of its tag write fills nothing (also RV-3).
+     - ``+test=stale +case=pm4``
+   * - PM-5
+     - With a walk fill followed by the allocation's update, the walk's fill could land after the unlock over the
+       final PTE (``pipeline-walk-fill-after-update``).
+     - high
+     - The walk that starts an allocation fills nothing, and the allocation fills the final PTE between the final
+       write and the unlock.
+     - ``+test=ptecache +case=pm5``
+   * - PM-6
+     - A core kept an unsent notice across a shootdown of its frame, sent it after the frame's refill had been
+       answered to it, and cleared the new residence bit (``messages-notice-kept-after-shootdown``).
+     - high
+     - Core rule: a shootdown of a frame drops the core's unsent notice for it. The block also voids a notice in
+       its port registers when it takes that core's acknowledgment.
+     - ``+test=forced +case=pm6``
+   * - PM-7
+     - A miss with a notice waited at the port while its frame was shot down, refilled and answered to the same core,
+       and its clear undid the new set (``messages-notice-sent-before-ack``).
+     - high
+     - The block voids a core's notice on its way when it takes that core's acknowledgment of the frame or answers
+       that core with the frame.
+     - ``+test=forced +case=pm7``
+   * - PM-8
+     - Two notices waited at a core, and the second left on a later miss after a response naming its frame
+       (``messages-notice-on-a-later-miss``).
+     - high
+     - Core rule: a miss carries at most one notice and the core drops the others.
+     - ``+test=forced +case=pm8``
+   * - PM-9
+     - Software read a frame from a PTE, the evictor evicted and refilled that frame with another page, and the
+       evict-page command by frame then found no page, so the PTE changed under a refill (``messages-evict-page-by-frame``).
+     - high
+     - The PTE-lock command names the PTE, not a frame, and reads the PTE under the lock.
+     - ``+test=stale +case=pm9``
 
-The protocol models found further cases, PM-2 to PM-9, each kept as a failing model variant and described in
-``doc/protocol_model.rst`` with the rule that the models adopt. Where that rule differs from the specification (leaf
-reads issued under a lock, root writes that keep the slot's ways, fills by a stale allocation, notices on a later
-miss, and the evict-page command by frame with PM-1), the RTL has not yet been checked against it by a bench test, and
-these items stay open.
+The PTE-lock change was reviewed in the same way, from the requirements and the changed specification alone. Its
+findings, RV-1 to RV-19, are below with the amendment that the specification now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-1
+     - A walk hands a VC-clear PTE to a fill that waits for a frame. The PTE lock finds no lock on the PTE, software
+       changes it and releases, and the fill then writes the PTE back as it was read.
+     - high
+     - A fill's lock request waits while its PTE address is locked, and the fill gives up (frame returned, entry
+       replayed) if its entry was marked stale or a lock on its PTE was broadcast since the hand-over.
+     - ``+test=stale +case=rv1``
+   * - RV-2
+     - Two slots share a root, two walks of one PTE under two keys both start fills, and one page gets two frames.
+     - high
+     - System rule: a cacheable PTE is reachable from exactly one key. The RV-1 check also gives up the second fill.
+     - system rule; ``+test=stale +case=rv1``
+   * - RV-3
+     - A fill waiting for a frame when ROOT_HI is written was not "marked since step 2" and cached the old process's
+       PTE after the sweep.
+     - high
+     - The stale check is made in the cycle of the fill's tag write, whenever the entry was marked.
+     - ``+test=stale +case=pm4``
+   * - RV-4
+     - Lock and release with no change, as the migration rule asks, left PU set, so every later miss on the page
+       replayed for ever.
+     - high
+     - The command's eviction writes PU clear. The lock table alone holds the misses until the release.
+     - ``+test=stale +case=stale``
+   * - RV-5
+     - Each command's eviction pushed its frame regardless of the water marks, and after about 200 commands the push
+       met a full queue and hung. A high mark of 260 did so after one.
+     - high
+     - The command marks its frame invalid in the reverse map and the hand pushes it later. The high mark is at most
+       256, which leaves room for the frames that failed fills return.
+     - ``+test=evict_race +case=rv5``
+   * - RV-6
+     - The held PTE lock matched address bits 19:0 only, so an unrelated page waited until the release, and the core
+       that must release could be the one waiting.
+     - high
+     - The lock table's address queries compare all 45 bits. The broadcast marking of walks stays at 20 bits, where a
+       false match costs one replay.
+     - ``+test=stale +case=rv6``
+   * - RV-7
+     - The command's eviction had no lock of its own, so the drain and the shootdown named the evictor's previous
+       frame.
+     - high
+     - The command's eviction takes its own ``{F, a}`` lock, which passes the command's lock on ``a``.
+     - ``+test=stale +case=pm1``
+   * - RV-8
+     - A page-table error during the command did not show in COMMAND_STATUS, and software remapped a live frame.
+     - high
+     - COMMAND_STATUS bit 3; the lock is kept and software releases it without changing the PTE.
+     - ``+test=regs +case=rv8``
+   * - RV-9
+     - An eviction wrote the PPN into a PTE that no longer named its frame (a frame left by a failed fill, after
+       software had remapped the page).
+     - high
+     - Eviction step 4 writes the PTE only if it names the frame with VC set, or is the failed fill's PU state.
+     - ``+test=stale +case=rv9``
+   * - RV-10
+     - PU left set by a page-table error holds misses with no bounded recovery.
+     - high
+     - Stated in the interface: the misses wait until the frame is evicted or software rewrites the PTE under the
+       lock. No hardware recovery.
+     - none; interface
+   * - RV-11
+     - A walk end that needs a frame with all four fill slots busy could hold stage 5, which the fills need for their
+       PTE-cache fill.
+     - high
+     - Such a walk end is replayed and waits for ``unlock_valid``.
+     - ``+test=ptecache +case=rv11``
+   * - RV-12
+     - With four frames or fewer, all being filled, the forced sweep stopped the hand for ever.
+     - high
+     - The hand also restarts when a fill installs a frame.
+     - ``+test=forced +case=rv12``
+   * - RV-13
+     - A core-domain reset in traffic leaves PTEs with VC or PU set and the reverse map out of date, with no stated
+       outcome.
+     - high
+     - Stated in the interface: nothing is written back, and software rewrites the PTEs and clears the reverse map
+       before ENABLE. Dirty frames are lost.
+     - none; interface
+   * - RV-14
+     - An NC PTE reachable from two keys kept the other key's old PPN in the PTE cache after a change under the lock.
+     - high
+     - System rule: software invalidates each key of such a PTE.
+     - none; system rule
+   * - RV-15
+     - Hits on frames that share a reverse-map entry cost a replacement each, so "one miss every cycle" fails.
+     - medium
+     - The interface qualifies the claim (same cause as DR-10).
+     - ``+test=rates`` (DR-10 figure)
+   * - RV-16
+     - Command 4 while the command was busy, or a new key written while it waited, had no defined outcome.
+     - medium
+     - The key and address are taken at the write. Command 4 while busy does only what command 1 does.
+     - ``+test=regs +case=rv16``
+   * - RV-17
+     - An acknowledgment in the cycle of the shootdown pulse was not counted, and the interface did not say so.
+     - medium
+     - Stated in the interface.
+     - existing bench core model (acknowledges later)
+   * - RV-18
+     - The two documents disagreed on COMMAND_STATUS bits and on the eviction condition.
+     - low
+     - One definition of each bit, and one condition, in both.
+     - ``+test=regs +case=rv16``
+   * - RV-19
+     - The AHB wait of a root write or INV_COMMAND 2 was given as 8 to 12 cycles, against about 270, and a removed
+       command was still named.
+     - low
+     - Corrected.
+     - none; documents

@@ -163,7 +163,9 @@ One shootdown is in flight at a time. It is sent to exactly the cores whose resi
 one cycle, and it completes when each of them has acknowledged. An acknowledgment counts from the cycle after the
 ``sd_req_valid`` pulse; one in the same cycle as the pulse is ignored. A core acknowledges only after it has handled every
 response that arrived before the shootdown. The block sends no response naming the frame between the shootdown and
-the frame's next fill. An acknowledgment with no shootdown outstanding for that core is ignored.
+the frame's next fill, unless a page-table error ends the eviction before the frame is freed. The frame then keeps
+its page, and misses on the page can be answered with it again. An acknowledgment
+with no shootdown outstanding for that core is ignored.
 
 Page-table port
 ---------------
