@@ -1090,6 +1090,12 @@ localparam int WRITES_MAX = 256;
                            holders_of(frame)));
           if (sd_wait_mask != 0 && sd_frame == frame)
             fail($sformatf("eviction of frame %0h goes on before every acknowledgment", frame));
+
+          // A failed PU write leaves the PTE naming the frame and the page in it, so the frame stays live.
+          if (pto_err[tag]) begin
+            if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h fails at its PU write", cycle, frame);
+            return;
+          end
           frame_live[frame] = 1'b0;
           evict_starts++;
           if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h starts", cycle, frame);
@@ -2826,26 +2832,34 @@ localparam int WRITES_MAX = 256;
       wait_quiet(5000);
     endtask
 
-    // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction (variant 1).
-    // Bit 3 rises and bit 0 falls, the lock is kept with the PTE as the error left it until command 4, and the next
-    // command 3 clears bit 3.
+    // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction, after a
+    // shootdown of core 0 (variant 1) or with no core holding the frame (variant 2). Bit 3 rises and bit 0 falls,
+    // the lock is kept with the PTE as the error left it until command 4, and the next command 3 clears bit 3.
     static task rv8_case();
       logic [38:0] v;
+      logic [38:0] carrier;
       logic [44:0] leaf;
       logic [63:0] pte;
       logic [31:0] status;
       logic [35:0] frame;
+      int          shootdowns;
       model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
       set_tlb_size(8);
-      for (int variant = 0; variant < 2; variant++) begin
+      notices_on = 1'b1;
+
+      // variants: error on the PTE read, on the PU write after a shootdown, on the PU write of a frame no core holds
+      for (int variant = 0; variant < 3; variant++) begin
         restart(8, 1, 2, 1'b1);
         clear_counts();
         v = add_page(5, 36'h5_8800 + 36'(variant), 1'b1);
+        carrier = add_nc_page(5, 36'h5_8900 + 36'(variant));
         leaf = key_leaf(v);
         miss(0, v, 1'b0);
         frame = frame_of(v);
+        if (variant == 2) forget(0, v, carrier);
+        shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
         pte = pt_read(leaf);
-        own_error(leaf, variant == 1, variant == 0 ? 32 : 41);
+        own_error(leaf, variant != 0, variant == 0 ? 32 : 41);
         lock_pte(v, leaf);
         wait_command("RV-8", status);
         if (perr_own_cycle < 0) fail($sformatf("RV-8 variant %0d: the command's failing PTE access was never taken", variant));
@@ -2855,6 +2869,10 @@ localparam int WRITES_MAX = 256;
                          variant, status, variant == 0 ? "" : " and bit 1 clear"));
         if (pt_read(leaf) != pte)
           fail($sformatf("RV-8 variant %0d: the PTE reads %016h after the error, was %016h", variant, pt_read(leaf), pte));
+        if (variant == 1 && (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
+          fail($sformatf("RV-8 variant 1: the eviction of frame %0h sent no shootdown to core 0", frame));
+        if (variant == 2 && (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) != shootdowns)
+          fail($sformatf("RV-8 variant 2: frame %0h was shot down, although no core held it", frame));
         miss_start(1, v, 1'b0, 1'b0);
         core_cycles(300);
         if (!dir_busy[1]) fail($sformatf("RV-8 variant %0d: a miss on the PTE was answered at cycle %0d before command 4",
@@ -2862,9 +2880,12 @@ localparam int WRITES_MAX = 256;
         reg_expect(REG_COMMAND_STATUS, 32'hD, 32'hC, $sformatf("RV-8 variant %0d: lock kept after the error", variant));
         release_pte(v, "RV-8");
         miss_wait(1, 3000);
-        if (dir_fault[1] || dir_nc[1] || dir_pfn[1] != frame)
-          fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d pfn=%0h, the PTE names frame %0h",
-                         variant, dir_fault[1], dir_pfn[1], frame));
+
+        // After a shootdown of the frame no answer may name it until its next fill, which the response check
+        // enforces, so variant 1 only asks for a frame here. Without a shootdown the PTE decides alone.
+        if (dir_fault[1] || dir_nc[1] || (variant != 1 && dir_pfn[1] != frame))
+          fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d nc=%0d pfn=%0h, the PTE names frame %0h",
+                         variant, dir_fault[1], dir_nc[1], dir_pfn[1], frame));
 
         // the next command 3 clears bit 3 and evicts the page
         lock_pte(v, leaf);
