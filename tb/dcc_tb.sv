@@ -4422,15 +4422,16 @@ localparam int WRITES_MAX = 256;
           for (int k = 0; k < 8; k++) miss(c, busy_keys[c][k], 1'b0);
         end
         count = 0;
+        late = 0;
         for (int trial = 0; trial < 12; trial++) begin
           miss(0, v, 1'b1);
-          frame = frame_of(v);
+          busy_frame = frame_of(v);
           for (int c = 1; c < 8; c++) begin
             pool_size[c] = 0;
             pool_cursor[c] = 0;
             for (int k = 0; k < 8; k++) begin
-              busy_frame = frame_of(busy_keys[c][k]);
-              if (busy_frame != '1 && busy_frame[0] == frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
+              frame = frame_of(busy_keys[c][k]);
+              if (frame != '1 && frame[0] == busy_frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
             end
             gen_budget[c] = -1;
             gen_on[c] = pool_size[c] > 0;
@@ -4445,20 +4446,30 @@ localparam int WRITES_MAX = 256;
           core_cycles(trial);
           miss_start(0, v, 1'b0, 1'b0);
           miss_wait(0, 3000);
+
+          // The notice may clear the bit and let the sweep evict the frame before the miss, which then gets
+          // another frame. Only an answer naming the noticed frame meets the clear.
+          frame = dir_pfn[0];
+          if (dir_fault[0] || dir_nc[0] || !tlb_index.exists({3'd0, v}))
+            fail($sformatf("case 4 trial %0d: core 0 was answered fault=%0d nc=%0d and holds no frame for the page",
+                           trial, dir_fault[0], dir_nc[0]));
+          if (frame == busy_frame) late++;
+          shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
           gen_on[0] = 1'b0;
           tlb_drop_key(0, fillers[0], 1'b0);
           core_cycles(40);
           for (int c = 1; c < 8; c++) gen_on[c] = 1'b0;
           wait_quiet(5000);
-          if (!tlb_index.exists({3'd0, v})) fail("case 4: core 0 does not hold the page after its miss");
-          shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
-          change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
+
+          // a forced sweep may evict the frame first, with its own shootdown, even while the lock is set up
+          relock_pte(v);
           if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0] ||
               (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
             fail($sformatf("case 4 trial %0d: frame %0h evicted without a shootdown to core 0", trial, frame));
           else count++;
         end
-        $display("case 4: %0d of 12 evictions shot core 0 down", count);
+        $display("case 4: %0d of 12 evictions shot core 0 down, %0d of 12 answers named the noticed frame", count, late);
+        if (late < 6) fail($sformatf("case 4: only %0d of 12 answers named the frame whose clear was in flight", late));
         read_counter(REG_CLEARS_DROPPED, count);
         $display("case 4: CLEARS_DROPPED %0d", count);
         wait_quiet(10000);
