@@ -316,6 +316,7 @@ localparam int WRITES_MAX = 256;
   logic [44:0] hold_addr [4];
   int          hold_hits [4];
   bit          hold_set [logic [44:0]];
+  bit          hold_write;                 // slot 2 holds the block's own writes to its address instead of walk reads
   bit          perr_on;
   bit          perr_own_on;                // the block's next own access of this word and kind fails
   logic [44:0] perr_own_addr;
@@ -1170,6 +1171,11 @@ localparam int WRITES_MAX = 256;
         else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
         if (!pto_err[tag]) pt_mem[address] = data;
         pto_data[tag] = '0;
+        if (hold_on[2] && hold_write && tag >= 32 && address == hold_addr[2]) begin
+          pto_held[tag] = 1'b1;
+          pto_hold_slot[tag] = 2;
+          hold_hits[2]++;
+        end
       end else begin
         pt_reads++;
         if (tag < 32) begin
@@ -1182,7 +1188,8 @@ localparam int WRITES_MAX = 256;
         pto_data[tag] = pto_err[tag] ? 64'd0 : pt_read(address);
         if (tag < 32) begin
           for (int h = 0; h < 4; h++) begin
-            if (hold_on[h] && (hold_addr[h] == address || (h == 3 && hold_set.exists(address)))) begin
+            if (hold_on[h] && !(h == 2 && hold_write) &&
+                (hold_addr[h] == address || (h == 3 && hold_set.exists(address)))) begin
               pto_held[tag] = 1'b1;
               pto_hold_slot[tag] = h;
               hold_hits[h]++;
@@ -1615,6 +1622,7 @@ localparam int WRITES_MAX = 256;
       ack_driven = '0;
       for (int t = 0; t < 64; t++) pto_valid[t] = 1'b0;
       for (int h = 0; h < 4; h++) hold_on[h] = 1'b0;
+      hold_write = 1'b0;
       perr_on = 1'b0;
       perr_own_on = 1'b0;
 
@@ -4521,18 +4529,38 @@ localparam int WRITES_MAX = 256;
       if (want("pm7")) begin
         case_begin("pm7", 40000);
         model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
-        restart(2, 1, 1, 1'b1);
+        restart(3, 1, 2, 1'b1);
         notices_on = 1'b1;
         late = late_notices;
-        set_tlb_size(8);
+        set_tlb_size(16);
         v = add_page(0, 36'h9_3000, 1'b0);
         busy_keys[7][0] = add_page(7, 36'h9_3100, 1'b1);
         busy_keys[0][1] = add_page(0, 36'h9_3200, 1'b1);
+        busy_keys[7][1] = add_page(7, 36'h9_3400, 1'b1);
+
+        // F holds core 0's page and core 7 holds another frame. The last frame stays in the queue at the low
+        // mark, so the hand rests.
+        shootdowns = shootdowns_seen;
         miss(0, v, 1'b0);
         frame = frame_of(v);
-        reg_write(REG_WATER_MARKS, 32'h0);
         miss(7, busy_keys[7][0], 1'b0);
+        core_cycles(100);
+        if (shootdowns_seen != shootdowns)
+          fail($sformatf("PM-7: %0d shootdowns before the notice", shootdowns_seen - shootdowns));
+
+        // core 0's miss on a new page and core 7's wait at their leaf reads
+        hold_on[0] = 1'b1;
+        hold_addr[0] = key_leaf(busy_keys[0][1]);
+        hold_hits[0] = 0;
+        hold_on[1] = 1'b1;
+        hold_addr[1] = key_leaf(busy_keys[7][1]);
+        hold_hits[1] = 0;
+        hold_on[2] = 1'b1;
+        hold_addr[2] = key_leaf(busy_keys[7][1]);
+        hold_hits[2] = 0;
+        hold_write = 1'b1;
         miss_start(0, busy_keys[0][1], 1'b0, 1'b0);
+        miss_start(7, busy_keys[7][1], 1'b0, 1'b0);
         hold_set.delete();
         hold_on[3] = 1'b1;
         hold_hits[3] = 0;
@@ -4544,7 +4572,7 @@ localparam int WRITES_MAX = 256;
             hold_set[key_leaf(busy_keys[c][k])] = 1'b1;
             pool_add(c, busy_keys[c][k], 1'b0);
           end
-          gen_budget[c] = 8;
+          gen_budget[c] = pool_size[c];
           gen_on[c] = 1'b1;
         end
         core_cycles(400);
@@ -4559,15 +4587,34 @@ localparam int WRITES_MAX = 256;
         gen_budget[0] = 1;
         core_cycles(100);
         if (!req_active[0] || !req_evict_valid[0])
-          fail($sformatf("PM-7: core 0's miss with the notice was taken before the shootdown; %0d misses in flight, %0d leaf reads held",
-                         inflight_total, hold_hits[3]));
+          fail($sformatf("PM-7: core 0's miss with the notice was taken before the shootdown; %0d misses in flight (%0d %0d %0d %0d %0d %0d %0d %0d), %0d leaf reads held",
+                         inflight_total, inflight_of(0), inflight_of(1), inflight_of(2), inflight_of(3), inflight_of(4),
+                         inflight_of(5), inflight_of(6), inflight_of(7), hold_hits[3]));
+        if (hold_hits[0] == 0 || hold_hits[1] == 0)
+          fail($sformatf("PM-7: leaf reads held: %0d of core 0's, %0d of core 7's", hold_hits[0], hold_hits[1]));
         change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b0, 1'b0), release_cycle);
+
+        // The command leaves F invalid for the hand. Core 7's fill takes the queued frame and waits at its PU
+        // write, which keeps its entry. The hand then starts and pushes F ahead of any frame that it evicts, and
+        // core 0's fill takes F while the table is still full.
+        pt_release(1);
+        count = 0;
+        while (hold_hits[2] == 0 && count < 3000) begin
+          core_cycles(1);
+          count++;
+        end
+        if (hold_hits[2] == 0) fail("PM-7: core 7's fill wrote no PU within 3000 cycles");
+        core_cycles(100);
+        pt_release(0);
         miss_wait(0, 5000);
         $display("late notice: core 0 answered with frame %0h, its notice for frame %0h %s", dir_pfn[0], frame,
                  req_active[0] ? "still waits" : "was taken");
         if (late_notices == late || dir_pfn[0] != frame)
           fail($sformatf("PM-7: core 0 was answered %0h at cycle %0d, not frame %0h while its miss with the notice waited",
                          dir_pfn[0], dir_rsp_cycle[0], frame));
+        pt_release(2);
+        hold_write = 1'b0;
+        miss_wait(7, 5000);
         pt_release(3);
         hold_set.delete();
         wait_quiet(5000);
