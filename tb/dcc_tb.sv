@@ -4118,7 +4118,7 @@ localparam int WRITES_MAX = 256;
 
     // A key of the same slot whose leaf PTE address equals the leaf address of a given key in bits 19:0 and differs
     // above, through a leaf table of its own whose PPN differs in bit 30 + n.
-    static function logic [38:0] alias_page(logic [38:0] key, int n);
+    static function logic [38:0] alias_page(logic [38:0] key, int n, int ppn_bit);
       logic [44:0] leaf;
       logic [44:0] level2;
       logic [35:0] table_alias;
@@ -4126,7 +4126,7 @@ localparam int WRITES_MAX = 256;
       leaf = key_leaf(key);
       level2 = walk_word(key, 2);
       vpn = key[35:0] ^ (36'h200 << n);
-      table_alias = leaf[44:9] ^ (36'h4000_0000 << n);
+      table_alias = leaf[44:9] ^ (36'd1 << ppn_bit);
       table_ppn[table_alias] = 1'b1;
       pt_mem[{level2[44:9], vpn[17:9]}] = {16'd0, table_alias, 12'h001};
       return add_page(key[38:36], vpn, 1'b1);
@@ -4134,17 +4134,20 @@ localparam int WRITES_MAX = 256;
 
     // RV-6: while software holds the PTE lock on A, misses on a page whose leaf address equals A's in bits 19:0 are
     // answered without waiting for the release: first an uncached page (a fill), then a cached page walked again.
+    // After the release a cached page whose leaf address differs from A's only in bit 30 is locked and evicted.
     static task rv6_case();
       logic [38:0] a;
       logic [38:0] b;
       logic [38:0] c;
+      logic [38:0] d;
       logic [31:0] status;
       logic [35:0] frame;
+      longint      release_cycle;
       restart(16, 2, 4, 1'b1);
       clear_counts();
       a = add_page(2, 36'h2_4C05, 1'b1);
-      b = alias_page(a, 0);
-      c = alias_page(a, 1);
+      b = alias_page(a, 0, 30);
+      c = alias_page(a, 1, 31);
       if (key_leaf(b) == key_leaf(a) || key_leaf(b) % 45'h10_0000 != key_leaf(a) % 45'h10_0000 ||
           key_leaf(c) == key_leaf(a) || key_leaf(c) % 45'h10_0000 != key_leaf(a) % 45'h10_0000)
         fail($sformatf("RV-6: leaf addresses %0h and %0h do not alias %0h", key_leaf(b), key_leaf(c), key_leaf(a)));
@@ -4168,6 +4171,12 @@ localparam int WRITES_MAX = 256;
       reg_expect(REG_COMMAND_STATUS, 32'h4, 32'h4, "RV-6: lock held while the aliases are answered");
       release_pte(a, "RV-6");
       miss_wait(3, 3000);
+      wait_quiet(5000);
+
+      // A's leaf table with word address bit 30 set: the command must read and evict d's PTE, not A's
+      d = alias_page(a, 2, 21);
+      miss(5, d, 1'b0);
+      change_cached_pte(d, leaf_pte(leaf_page[key_leaf(d)], 1'b1, 1'b0), release_cycle);
       wait_quiet(5000);
     endtask
 
