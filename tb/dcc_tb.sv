@@ -316,6 +316,7 @@ localparam int WRITES_MAX = 256;
   logic [44:0] hold_addr [4];
   int          hold_hits [4];
   bit          hold_set [logic [44:0]];
+  bit          hold_write;                 // slot 2 holds the block's own writes to its address instead of walk reads
   bit          perr_on;
   bit          perr_own_on;                // the block's next own access of this word and kind fails
   logic [44:0] perr_own_addr;
@@ -1090,6 +1091,12 @@ localparam int WRITES_MAX = 256;
                            holders_of(frame)));
           if (sd_wait_mask != 0 && sd_frame == frame)
             fail($sformatf("eviction of frame %0h goes on before every acknowledgment", frame));
+
+          // A failed PU write leaves the PTE naming the frame and the page in it, so the frame stays live.
+          if (pto_err[tag]) begin
+            if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h fails at its PU write", cycle, frame);
+            return;
+          end
           frame_live[frame] = 1'b0;
           evict_starts++;
           if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h starts", cycle, frame);
@@ -1164,6 +1171,11 @@ localparam int WRITES_MAX = 256;
         else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
         if (!pto_err[tag]) pt_mem[address] = data;
         pto_data[tag] = '0;
+        if (hold_on[2] && hold_write && tag >= 32 && address == hold_addr[2]) begin
+          pto_held[tag] = 1'b1;
+          pto_hold_slot[tag] = 2;
+          hold_hits[2]++;
+        end
       end else begin
         pt_reads++;
         if (tag < 32) begin
@@ -1176,7 +1188,8 @@ localparam int WRITES_MAX = 256;
         pto_data[tag] = pto_err[tag] ? 64'd0 : pt_read(address);
         if (tag < 32) begin
           for (int h = 0; h < 4; h++) begin
-            if (hold_on[h] && (hold_addr[h] == address || (h == 3 && hold_set.exists(address)))) begin
+            if (hold_on[h] && !(h == 2 && hold_write) &&
+                (hold_addr[h] == address || (h == 3 && hold_set.exists(address)))) begin
               pto_held[tag] = 1'b1;
               pto_hold_slot[tag] = h;
               hold_hits[h]++;
@@ -1609,6 +1622,7 @@ localparam int WRITES_MAX = 256;
       ack_driven = '0;
       for (int t = 0; t < 64; t++) pto_valid[t] = 1'b0;
       for (int h = 0; h < 4; h++) hold_on[h] = 1'b0;
+      hold_write = 1'b0;
       perr_on = 1'b0;
       perr_own_on = 1'b0;
 
@@ -2826,26 +2840,34 @@ localparam int WRITES_MAX = 256;
       wait_quiet(5000);
     endtask
 
-    // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction (variant 1).
-    // Bit 3 rises and bit 0 falls, the lock is kept with the PTE as the error left it until command 4, and the next
-    // command 3 clears bit 3.
+    // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction, after a
+    // shootdown of core 0 (variant 1) or with no core holding the frame (variant 2). Bit 3 rises and bit 0 falls,
+    // the lock is kept with the PTE as the error left it until command 4, and the next command 3 clears bit 3.
     static task rv8_case();
       logic [38:0] v;
+      logic [38:0] carrier;
       logic [44:0] leaf;
       logic [63:0] pte;
       logic [31:0] status;
       logic [35:0] frame;
+      int          shootdowns;
       model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
       set_tlb_size(8);
-      for (int variant = 0; variant < 2; variant++) begin
+      notices_on = 1'b1;
+
+      // variants: error on the PTE read, on the PU write after a shootdown, on the PU write of a frame no core holds
+      for (int variant = 0; variant < 3; variant++) begin
         restart(8, 1, 2, 1'b1);
         clear_counts();
         v = add_page(5, 36'h5_8800 + 36'(variant), 1'b1);
+        carrier = add_nc_page(5, 36'h5_8900 + 36'(variant));
         leaf = key_leaf(v);
         miss(0, v, 1'b0);
         frame = frame_of(v);
+        if (variant == 2) forget(0, v, carrier);
+        shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
         pte = pt_read(leaf);
-        own_error(leaf, variant == 1, variant == 0 ? 32 : 41);
+        own_error(leaf, variant != 0, variant == 0 ? 32 : 41);
         lock_pte(v, leaf);
         wait_command("RV-8", status);
         if (perr_own_cycle < 0) fail($sformatf("RV-8 variant %0d: the command's failing PTE access was never taken", variant));
@@ -2855,6 +2877,10 @@ localparam int WRITES_MAX = 256;
                          variant, status, variant == 0 ? "" : " and bit 1 clear"));
         if (pt_read(leaf) != pte)
           fail($sformatf("RV-8 variant %0d: the PTE reads %016h after the error, was %016h", variant, pt_read(leaf), pte));
+        if (variant == 1 && (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
+          fail($sformatf("RV-8 variant 1: the eviction of frame %0h sent no shootdown to core 0", frame));
+        if (variant == 2 && (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) != shootdowns)
+          fail($sformatf("RV-8 variant 2: frame %0h was shot down, although no core held it", frame));
         miss_start(1, v, 1'b0, 1'b0);
         core_cycles(300);
         if (!dir_busy[1]) fail($sformatf("RV-8 variant %0d: a miss on the PTE was answered at cycle %0d before command 4",
@@ -2862,9 +2888,12 @@ localparam int WRITES_MAX = 256;
         reg_expect(REG_COMMAND_STATUS, 32'hD, 32'hC, $sformatf("RV-8 variant %0d: lock kept after the error", variant));
         release_pte(v, "RV-8");
         miss_wait(1, 3000);
-        if (dir_fault[1] || dir_nc[1] || dir_pfn[1] != frame)
-          fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d pfn=%0h, the PTE names frame %0h",
-                         variant, dir_fault[1], dir_pfn[1], frame));
+
+        // After a shootdown of the frame no answer may name it until its next fill, which the response check
+        // enforces, so variant 1 only asks for a frame here. Without a shootdown the PTE decides alone.
+        if (dir_fault[1] || dir_nc[1] || (variant != 1 && dir_pfn[1] != frame))
+          fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d nc=%0d pfn=%0h, the PTE names frame %0h",
+                         variant, dir_fault[1], dir_nc[1], dir_pfn[1], frame));
 
         // the next command 3 clears bit 3 and evicts the page
         lock_pte(v, leaf);
@@ -4089,7 +4118,7 @@ localparam int WRITES_MAX = 256;
 
     // A key of the same slot whose leaf PTE address equals the leaf address of a given key in bits 19:0 and differs
     // above, through a leaf table of its own whose PPN differs in bit 30 + n.
-    static function logic [38:0] alias_page(logic [38:0] key, int n);
+    static function logic [38:0] alias_page(logic [38:0] key, int n, int ppn_bit);
       logic [44:0] leaf;
       logic [44:0] level2;
       logic [35:0] table_alias;
@@ -4097,7 +4126,7 @@ localparam int WRITES_MAX = 256;
       leaf = key_leaf(key);
       level2 = walk_word(key, 2);
       vpn = key[35:0] ^ (36'h200 << n);
-      table_alias = leaf[44:9] ^ (36'h4000_0000 << n);
+      table_alias = leaf[44:9] ^ (36'd1 << ppn_bit);
       table_ppn[table_alias] = 1'b1;
       pt_mem[{level2[44:9], vpn[17:9]}] = {16'd0, table_alias, 12'h001};
       return add_page(key[38:36], vpn, 1'b1);
@@ -4105,17 +4134,20 @@ localparam int WRITES_MAX = 256;
 
     // RV-6: while software holds the PTE lock on A, misses on a page whose leaf address equals A's in bits 19:0 are
     // answered without waiting for the release: first an uncached page (a fill), then a cached page walked again.
+    // After the release a cached page whose leaf address differs from A's only in bit 30 is locked and evicted.
     static task rv6_case();
       logic [38:0] a;
       logic [38:0] b;
       logic [38:0] c;
+      logic [38:0] d;
       logic [31:0] status;
       logic [35:0] frame;
+      longint      release_cycle;
       restart(16, 2, 4, 1'b1);
       clear_counts();
       a = add_page(2, 36'h2_4C05, 1'b1);
-      b = alias_page(a, 0);
-      c = alias_page(a, 1);
+      b = alias_page(a, 0, 30);
+      c = alias_page(a, 1, 31);
       if (key_leaf(b) == key_leaf(a) || key_leaf(b) % 45'h10_0000 != key_leaf(a) % 45'h10_0000 ||
           key_leaf(c) == key_leaf(a) || key_leaf(c) % 45'h10_0000 != key_leaf(a) % 45'h10_0000)
         fail($sformatf("RV-6: leaf addresses %0h and %0h do not alias %0h", key_leaf(b), key_leaf(c), key_leaf(a)));
@@ -4139,6 +4171,12 @@ localparam int WRITES_MAX = 256;
       reg_expect(REG_COMMAND_STATUS, 32'h4, 32'h4, "RV-6: lock held while the aliases are answered");
       release_pte(a, "RV-6");
       miss_wait(3, 3000);
+      wait_quiet(5000);
+
+      // A's leaf table with word address bit 30 set: the command must read and evict d's PTE, not A's
+      d = alias_page(a, 2, 21);
+      miss(5, d, 1'b0);
+      change_cached_pte(d, leaf_pte(leaf_page[key_leaf(d)], 1'b1, 1'b0), release_cycle);
       wait_quiet(5000);
     endtask
 
@@ -4401,15 +4439,16 @@ localparam int WRITES_MAX = 256;
           for (int k = 0; k < 8; k++) miss(c, busy_keys[c][k], 1'b0);
         end
         count = 0;
+        late = 0;
         for (int trial = 0; trial < 12; trial++) begin
           miss(0, v, 1'b1);
-          frame = frame_of(v);
+          busy_frame = frame_of(v);
           for (int c = 1; c < 8; c++) begin
             pool_size[c] = 0;
             pool_cursor[c] = 0;
             for (int k = 0; k < 8; k++) begin
-              busy_frame = frame_of(busy_keys[c][k]);
-              if (busy_frame != '1 && busy_frame[0] == frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
+              frame = frame_of(busy_keys[c][k]);
+              if (frame != '1 && frame[0] == busy_frame[0]) pool_add(c, busy_keys[c][k], 1'b0);
             end
             gen_budget[c] = -1;
             gen_on[c] = pool_size[c] > 0;
@@ -4424,20 +4463,30 @@ localparam int WRITES_MAX = 256;
           core_cycles(trial);
           miss_start(0, v, 1'b0, 1'b0);
           miss_wait(0, 3000);
+
+          // The notice may clear the bit and let the sweep evict the frame before the miss, which then gets
+          // another frame. Only an answer naming the noticed frame meets the clear.
+          frame = dir_pfn[0];
+          if (dir_fault[0] || dir_nc[0] || !tlb_index.exists({3'd0, v}))
+            fail($sformatf("case 4 trial %0d: core 0 was answered fault=%0d nc=%0d and holds no frame for the page",
+                           trial, dir_fault[0], dir_nc[0]));
+          if (frame == busy_frame) late++;
+          shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
           gen_on[0] = 1'b0;
           tlb_drop_key(0, fillers[0], 1'b0);
           core_cycles(40);
           for (int c = 1; c < 8; c++) gen_on[c] = 1'b0;
           wait_quiet(5000);
-          if (!tlb_index.exists({3'd0, v})) fail("case 4: core 0 does not hold the page after its miss");
-          shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
-          change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
+
+          // a forced sweep may evict the frame first, with its own shootdown, even while the lock is set up
+          relock_pte(v);
           if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0] ||
               (shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns)
             fail($sformatf("case 4 trial %0d: frame %0h evicted without a shootdown to core 0", trial, frame));
           else count++;
         end
-        $display("case 4: %0d of 12 evictions shot core 0 down", count);
+        $display("case 4: %0d of 12 evictions shot core 0 down, %0d of 12 answers named the noticed frame", count, late);
+        if (late < 6) fail($sformatf("case 4: only %0d of 12 answers named the frame whose clear was in flight", late));
         read_counter(REG_CLEARS_DROPPED, count);
         $display("case 4: CLEARS_DROPPED %0d", count);
         wait_quiet(10000);
@@ -4489,18 +4538,38 @@ localparam int WRITES_MAX = 256;
       if (want("pm7")) begin
         case_begin("pm7", 40000);
         model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
-        restart(2, 1, 1, 1'b1);
+        restart(3, 1, 2, 1'b1);
         notices_on = 1'b1;
         late = late_notices;
-        set_tlb_size(8);
+        set_tlb_size(16);
         v = add_page(0, 36'h9_3000, 1'b0);
         busy_keys[7][0] = add_page(7, 36'h9_3100, 1'b1);
         busy_keys[0][1] = add_page(0, 36'h9_3200, 1'b1);
+        busy_keys[7][1] = add_page(7, 36'h9_3400, 1'b1);
+
+        // F holds core 0's page and core 7 holds another frame. The last frame stays in the queue at the low
+        // mark, so the hand rests.
+        shootdowns = shootdowns_seen;
         miss(0, v, 1'b0);
         frame = frame_of(v);
-        reg_write(REG_WATER_MARKS, 32'h0);
         miss(7, busy_keys[7][0], 1'b0);
+        core_cycles(100);
+        if (shootdowns_seen != shootdowns)
+          fail($sformatf("PM-7: %0d shootdowns before the notice", shootdowns_seen - shootdowns));
+
+        // core 0's miss on a new page and core 7's wait at their leaf reads
+        hold_on[0] = 1'b1;
+        hold_addr[0] = key_leaf(busy_keys[0][1]);
+        hold_hits[0] = 0;
+        hold_on[1] = 1'b1;
+        hold_addr[1] = key_leaf(busy_keys[7][1]);
+        hold_hits[1] = 0;
+        hold_on[2] = 1'b1;
+        hold_addr[2] = key_leaf(busy_keys[7][1]);
+        hold_hits[2] = 0;
+        hold_write = 1'b1;
         miss_start(0, busy_keys[0][1], 1'b0, 1'b0);
+        miss_start(7, busy_keys[7][1], 1'b0, 1'b0);
         hold_set.delete();
         hold_on[3] = 1'b1;
         hold_hits[3] = 0;
@@ -4512,7 +4581,7 @@ localparam int WRITES_MAX = 256;
             hold_set[key_leaf(busy_keys[c][k])] = 1'b1;
             pool_add(c, busy_keys[c][k], 1'b0);
           end
-          gen_budget[c] = 8;
+          gen_budget[c] = pool_size[c];
           gen_on[c] = 1'b1;
         end
         core_cycles(400);
@@ -4527,15 +4596,34 @@ localparam int WRITES_MAX = 256;
         gen_budget[0] = 1;
         core_cycles(100);
         if (!req_active[0] || !req_evict_valid[0])
-          fail($sformatf("PM-7: core 0's miss with the notice was taken before the shootdown; %0d misses in flight, %0d leaf reads held",
-                         inflight_total, hold_hits[3]));
+          fail($sformatf("PM-7: core 0's miss with the notice was taken before the shootdown; %0d misses in flight (%0d %0d %0d %0d %0d %0d %0d %0d), %0d leaf reads held",
+                         inflight_total, inflight_of(0), inflight_of(1), inflight_of(2), inflight_of(3), inflight_of(4),
+                         inflight_of(5), inflight_of(6), inflight_of(7), hold_hits[3]));
+        if (hold_hits[0] == 0 || hold_hits[1] == 0)
+          fail($sformatf("PM-7: leaf reads held: %0d of core 0's, %0d of core 7's", hold_hits[0], hold_hits[1]));
         change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b0, 1'b0), release_cycle);
+
+        // The command leaves F invalid for the hand. Core 7's fill takes the queued frame and waits at its PU
+        // write, which keeps its entry. The hand then starts and pushes F ahead of any frame that it evicts, and
+        // core 0's fill takes F while the table is still full.
+        pt_release(1);
+        count = 0;
+        while (hold_hits[2] == 0 && count < 3000) begin
+          core_cycles(1);
+          count++;
+        end
+        if (hold_hits[2] == 0) fail("PM-7: core 7's fill wrote no PU within 3000 cycles");
+        core_cycles(100);
+        pt_release(0);
         miss_wait(0, 5000);
         $display("late notice: core 0 answered with frame %0h, its notice for frame %0h %s", dir_pfn[0], frame,
                  req_active[0] ? "still waits" : "was taken");
         if (late_notices == late || dir_pfn[0] != frame)
           fail($sformatf("PM-7: core 0 was answered %0h at cycle %0d, not frame %0h while its miss with the notice waited",
                          dir_pfn[0], dir_rsp_cycle[0], frame));
+        pt_release(2);
+        hold_write = 1'b0;
+        miss_wait(7, 5000);
         pt_release(3);
         hold_set.delete();
         wait_quiet(5000);
