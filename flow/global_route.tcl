@@ -17,33 +17,71 @@ set_routing_layers -signal M2-$top_signal_layer -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$top_signal_layer 0.10
 
+# Parasitics from the global routes. A net whose route misses one of its pins is timed on a broken tree, so the
+# estimate stops the stage instead of warning (EST-0026).
+proc estimate_from_routes {} {
+  utl::redirectStringBegin
+  set failed [catch {estimate_parasitics -global_routing} message]
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {$failed} {
+    error $message
+  }
+  set missing [regexp -all {EST-0026} $messages]
+  if {$missing} {
+    error "$missing pins have no global route"
+  }
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion_first.rpt -verbose
-estimate_parasitics -global_routing
+estimate_from_routes
 report_corners $reports/global_route_pre_repair.txt
 
 # REPAIR ON GLOBAL ROUTES
-# Some clock nets detour around the crowded west edge, which the placement estimate of the clock-tree stage does not
-# see: a reverse-map slot's root net ran 275 um for 45 um of span and came to hold -99.5 ps at FF (R08). Hold and
-# setup are therefore repaired against the global routes. In R07 the same repair spun on unbuffered input ports;
-# with port buffers it converges, and the hold buffers are capped (RSZ-0060 ends the step).
-set hold_margin 5                                     ;# ps
+# Only the nets that the repair and legalization change are routed again, and every other net keeps the route
+# that the repair was timed on. Routing the whole netlist again took back 90 ps of setup that the repair had met
+# (R11), and moved hold as far.
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+
+# Electrical repair first, on the routed wire lengths: 148 pins were over the slew limit after detailed routing
+# in R10, where only the placement estimates had been repaired.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+
+# Setup, then hold. Hold repair keeps the setup margin, so no hold buffer gives back what setup repair gained.
+repair_timing -setup -setup_margin $route_setup_margin -max_passes 50 -verbose
 set hold_buffer_percent 3.0
-set capped [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]
+set capped [catch {repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+  -max_buffer_percent $hold_buffer_percent -verbose} message]
 if {$capped && ![string match *RSZ-0060* $message]} {
   error $message
 }
-repair_timing -setup -setup_margin $setup_margin -max_passes 50 -verbose
+
+# Every cell is legalized, not only the new and resized ones. With the others locked, new cells moved up to 19 um
+# and setup fell from +10.3 to -113.7 ps once their nets were routed (trial on R11's clock tree).
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -verbose
 global_connect
 check_supply
 
-# The repaired netlist is routed again from the start, because incremental routing of the repair stopped with
-# GRT-0183 (heap underflow in 3D maze routing) in a trial on R08's database.
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+# REPORTS
+estimate_from_routes
 report_corners $reports/global_route_slack.txt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $reports/global_route_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $reports/global_route_hold.txt
+report_checks -path_delay min -scenes ss -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 >> $reports/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
+set file [open $reports/global_route_slack.txt a]
+puts $file "cells added [expr {[llength [$block getInsts]] - $cells_before}]"
+puts $file "slew violations [sta::max_slew_violation_count]"
+puts $file "capacitance violations [sta::max_capacitance_violation_count]"
+puts $file "fanout violations [sta::max_fanout_violation_count]"
+close $file
 report_clock_skew -setup > $reports/global_route_skew.txt
 report_clock_skew -hold >> $reports/global_route_skew.txt
 report_clock_latency >> $reports/global_route_skew.txt

@@ -48,3 +48,7 @@ set unit_report_slack 100                             ;# ps, endpoints counted b
 # ROUTING
 set signal_layers {M1 M7}
 set clock_layers {M2 M7}
+set route_setup_margin 10                             ;# ps, repair on the global routes
+set route_hold_margin 10                              ;# ps
+set route_slew_margin 20                              ;# percent of the Liberty limit
+set route_cap_margin 20                               ;# percent
