@@ -41,9 +41,14 @@ set place_density 0.62
 set setup_margin 0                                    ;# ps
 set scan_enable_fanout 24                             ;# loads of each buffer in the scan_en tree
 set port_buffer BUFx2_ASAP7_75t_R
+set driver_slew 60                                    ;# ps at SS, port buffers and clock-gate enable drivers
 set td_reweight_overflow 20                           ;# one timing-driven pass, at 20% overflow
 set unit_report_slack 100                             ;# ps, endpoints counted by unit below this slack
 
 # ROUTING
 set signal_layers {M1 M7}
 set clock_layers {M2 M7}
+set route_setup_margin 10                             ;# ps, repair on the global routes
+set route_hold_margin 10                              ;# ps
+set route_slew_margin 20                              ;# percent of the Liberty limit
+set route_cap_margin 20                               ;# percent
