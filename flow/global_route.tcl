@@ -51,7 +51,8 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -ver
 
 # Setup, then hold. Hold repair keeps the setup margin, so no hold buffer gives back what setup repair gained.
 repair_timing -setup -setup_margin $route_setup_margin -max_passes 50 -verbose
-set hold_buffer_percent 3.0
+# A cap of 3% ended the hold repair on R11's tree with -21.7 ps left at FF (RSZ-0060), so the cap is 5%.
+set hold_buffer_percent 5.0
 set capped [catch {repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
   -max_buffer_percent $hold_buffer_percent -verbose} message]
 if {$capped && ![string match *RSZ-0060* $message]} {
