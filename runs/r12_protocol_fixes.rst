@@ -1,5 +1,5 @@
 R12: the protocol fixes and the new netlist
-==========================================
+===========================================
 
 The Murphi models had found nine faults in the ordering rules (PM-1 to PM-9 in ``doc/protocol_model.rst``), and the
 RTL was changed after freeze to remove them, with the models and the bench tests as the reason. R12 measures the
