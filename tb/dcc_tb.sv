@@ -312,6 +312,11 @@ localparam int WRITES_MAX = 256;
   longint      pto_due [64];
   bit          pto_held [64];
   int          pto_hold_slot [64];
+  bit          pto_revive [64];           // an injected error here ends the eviction of pto_revive_frame
+  logic [19:0] pto_revive_frame [64];
+  bit          revive_due;                 // the error response reaches the port at the next edge
+  logic [19:0] revive_frame;
+  logic [35:0] revive_page;
   bit          hold_on [4];
   logic [44:0] hold_addr [4];
   int          hold_hits [4];
@@ -1153,10 +1158,12 @@ localparam int WRITES_MAX = 256;
       pto_err[tag] = 1'b0;
       pto_held[tag] = 1'b0;
       pto_hold_slot[tag] = -1;
+      pto_revive[tag] = 1'b0;
       if (perr_own_on && tag >= perr_own_min_tag && address == perr_own_addr && write == perr_own_write) begin
         perr_own_on = 1'b0;
         perr_own_cycle = cycle;
         pto_err[tag] = 1'b1;
+        note_eviction_error(tag, address);
       end
       if (write) begin
         pt_writes++;
@@ -1207,9 +1214,30 @@ localparam int WRITES_MAX = 256;
       pto_due[tag] = cycle + latency;
     endfunction
 
+    // An injected error on the PTE read, PU write or final write of an eviction ends it before the frame is freed.
+    // The frame keeps its page and may be named again from the error response on, never before it.
+    static function void note_eviction_error(int tag, logic [44:0] address);
+      logic [63:0] pte;
+      logic [19:0] frame;
+      if (tag < 40 || tag > 42 || !leaf_page.exists(address)) return;
+      pte = pt_read(address);
+      frame = pte[31:12];
+      if (!pte[3] || pte[2] || !frame_page.exists(frame) || frame_page[frame] != leaf_page[address]) return;
+      if (frame_live.exists(frame) && frame_live[frame]) return;
+      pto_revive[tag] = 1'b1;
+      pto_revive_frame[tag] = frame;
+    endfunction
+
     static function void pt_step();
       int pick;
       int seen;
+      if (revive_due && frame_page[revive_frame] == revive_page) begin
+        frame_live[revive_frame] = 1'b1;
+        if (trace_frame == int'(revive_frame))
+          $display("cycle %0d: trace: eviction of frame %0h ended by a page-table error, frame keeps page %0h", cycle,
+                   revive_frame, revive_page);
+      end
+      revive_due = 1'b0;
       if (pt_req_valid && pt_req_ready) pt_accept(pt_req_tag, pt_req_addr, pt_req_write, pt_req_wdata);
       pick = -1;
       seen = 0;
@@ -1229,6 +1257,11 @@ localparam int WRITES_MAX = 256;
         d_pt_rsp_rdata = pto_data[pick];
         d_pt_rsp_err = pto_err[pick];
         pto_valid[pick] = 1'b0;
+        if (pto_revive[pick] && leaf_page.exists(pto_addr[pick])) begin
+          revive_due = 1'b1;
+          revive_frame = pto_revive_frame[pick];
+          revive_page = leaf_page[pto_addr[pick]];
+        end
       end
       if (pt_stall_left > 0) begin
         pt_stall_left--;
@@ -1621,6 +1654,7 @@ localparam int WRITES_MAX = 256;
       sd_last_cycle = 1'b0;
       ack_driven = '0;
       for (int t = 0; t < 64; t++) pto_valid[t] = 1'b0;
+      revive_due = 1'b0;
       for (int h = 0; h < 4; h++) hold_on[h] = 1'b0;
       hold_write = 1'b0;
       perr_on = 1'b0;
@@ -2138,6 +2172,7 @@ localparam int WRITES_MAX = 256;
       fills_seen = 0;
       writebacks_seen = 0;
       pages_done = 0;
+      revive_due = 1'b0;
       stop_hold_on = 1'b0;
       stop_hold_key = '0;
       case_name = "";
@@ -2843,6 +2878,8 @@ localparam int WRITES_MAX = 256;
     // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction, after a
     // shootdown of core 0 (variant 1) or with no core holding the frame (variant 2). Bit 3 rises and bit 0 falls,
     // the lock is kept with the PTE as the error left it until command 4, and the next command 3 clears bit 3.
+    // The error ends the eviction before the frame is freed, so the frame keeps its page: the miss after command 4
+    // is answered with it, and in variant 1 core 0's store is read back and written back by the next lock.
     static task rv8_case();
       logic [38:0] v;
       logic [38:0] carrier;
@@ -2851,6 +2888,8 @@ localparam int WRITES_MAX = 256;
       logic [31:0] status;
       logic [35:0] frame;
       int          shootdowns;
+      int          writebacks;
+      logic [35:0] page;
       model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
       set_tlb_size(8);
       notices_on = 1'b1;
@@ -2862,9 +2901,11 @@ localparam int WRITES_MAX = 256;
         v = add_page(5, 36'h5_8800 + 36'(variant), 1'b1);
         carrier = add_nc_page(5, 36'h5_8900 + 36'(variant));
         leaf = key_leaf(v);
-        miss(0, v, 1'b0);
+        page = leaf_page[leaf];
+        miss(0, v, variant == 1);
         frame = frame_of(v);
         if (variant == 2) forget(0, v, carrier);
+        writebacks = writebacks_of.exists(page) ? writebacks_of[page] : 0;
         shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
         pte = pt_read(leaf);
         own_error(leaf, variant != 0, variant == 0 ? 32 : 41);
@@ -2889,19 +2930,23 @@ localparam int WRITES_MAX = 256;
         release_pte(v, "RV-8");
         miss_wait(1, 3000);
 
-        // After a shootdown of the frame no answer may name it until its next fill, which the response check
-        // enforces, so variant 1 only asks for a frame here. Without a shootdown the PTE decides alone.
-        if (dir_fault[1] || dir_nc[1] || (variant != 1 && dir_pfn[1] != frame))
+        // the response check also requires the frame to hold the page's latest data
+        if (dir_fault[1] || dir_nc[1] || dir_pfn[1] != frame)
           fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d nc=%0d pfn=%0h, the PTE names frame %0h",
                          variant, dir_fault[1], dir_nc[1], dir_pfn[1], frame));
+        if (variant == 1 && (writebacks_of.exists(page) ? writebacks_of[page] : 0) != writebacks)
+          fail($sformatf("RV-8 variant 1: page %0h was written back by the eviction that the error ended", page));
 
-        // the next command 3 clears bit 3 and evicts the page
+        // the next command 3 clears bit 3 and evicts the page, writing core 0's store back in variant 1
         lock_pte(v, leaf);
         wait_lock("RV-8, next lock", status);
         if (status[1]) fail($sformatf("RV-8 variant %0d: the next lock says the cached PTE named no frame", variant));
         pte = pt_read(leaf);
         if (pte[3] || pte[4] || pte[47:12] != leaf_page[leaf])
           fail($sformatf("RV-8 variant %0d: the PTE reads %016h after the next lock", variant, pte));
+        if (variant == 1 && (writebacks_of.exists(page) ? writebacks_of[page] : 0) != writebacks + 1)
+          fail($sformatf("RV-8 variant 1: the next lock wrote page %0h back %0d times, expected once", page,
+                         (writebacks_of.exists(page) ? writebacks_of[page] : 0) - writebacks));
         release_pte(v, "RV-8, next lock");
         wait_quiet(5000);
       end
