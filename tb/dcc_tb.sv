@@ -3574,7 +3574,7 @@ localparam int WRITES_MAX = 256;
       set_tlb_size(8);
       carrier = add_nc_page(7, 36'h7_7000);
       power_on();
-      sw_init(4, 1, 1, 1'b1, 8'hFF);
+      sw_init(4, 1, 2, 1'b1, 8'hFF);
 
       if (want("stale")) begin
         case_begin("stale", 90000);
@@ -3606,7 +3606,7 @@ localparam int WRITES_MAX = 256;
         end
 
         // DR-2: the background evictor takes the frame during the leaf read, and the frame is reused
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         v = add_page(1, 36'h1_3000, 1'b1);
         for (int i = 0; i < 4; i++) others[i] = add_page(2, 36'h2_3000 + 36'(i * 'h11), 1'b1);
         miss(0, v, 1'b1);
@@ -3623,7 +3623,7 @@ localparam int WRITES_MAX = 256;
         miss_wait(1, 20000);
 
         // DR-2: an invalidate and a root write during outstanding leaf reads
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         v = add_nc_page(2, 36'h2_4000);
         held_leaf_miss(3, v, 1, 1'b1);
         pt_mem[key_leaf(v)] = leaf_pte(new_nc_page(), 1'b1, 1'b1);
@@ -3649,7 +3649,7 @@ localparam int WRITES_MAX = 256;
         miss_wait(4, 3000);
 
         // slot reuse: B takes slot 3 from A; evicting A's frame must leave B's PTE-cache entry alone
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         root_a = root_sw[3];
         v = add_page(3, 36'h3_5000, 1'b1);
         leaf_a = key_leaf(v);
@@ -3675,7 +3675,7 @@ localparam int WRITES_MAX = 256;
           fail("slot reuse: B's miss after the eviction of A's frame was not a PTE-cache hit");
 
         // slot reuse, converse: A runs in slot 5 and its entry {5, v} names A's frame, which the evictor then reuses
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         for (int i = 0; i < 4; i++) others[i] = add_page(4, 36'h4_6000 + 36'(i * 'h13), 1'b1);
         root_sw[3] = root_a;
         set_root(3, root_a);
@@ -3699,7 +3699,7 @@ localparam int WRITES_MAX = 256;
         miss_wait(0, 20000);
 
         // changing the PTE of a cached page: written back, misses wait for command 4, new owner not overwritten
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         v = add_page(1, 36'h1_7000, 1'b1);
         others[0] = add_page(2, 36'h2_7000, 1'b1);
         page = leaf_page[key_leaf(v)];
@@ -4538,7 +4538,7 @@ localparam int WRITES_MAX = 256;
 
         // a notice for F that reaches the block while F is evicted and refilled, before the core is answered with F
         // again: the new answer's residence set must survive the clear
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         set_tlb_size(8);
         count = 0;
         for (int trial = 0; trial < 10; trial++) begin
