@@ -223,6 +223,8 @@ localparam int WRITES_MAX = 256;
   int          frame_holders [logic [19:0]];
   logic [35:0] frame_holder_page [logic [19:0]];
   bit          frame_filled [logic [19:0]];
+  logic [7:0]  frame_answered [logic [19:0]];  // cores answered with the frame since its fill
+  bit          page_dirty [logic [35:0]];      // a write miss was answered since the page's last writeback
   int          writebacks_of [logic [35:0]];
 
   // SHOOTDOWN TRACKING
@@ -334,6 +336,7 @@ localparam int WRITES_MAX = 256;
   int          walk_reads;
   int          fill_starts;
   int          evict_starts;
+  logic [19:0] evict_last_frame;
   logic [3:0]  fill_tags_used;
   logic [5:0]  fill_mark_tag [logic [44:0]];
   int          walk_reads_of [logic [44:0]];
@@ -803,6 +806,7 @@ localparam int WRITES_MAX = 256;
     static function void core_store(logic [19:0] frame, logic [35:0] page);
       int index;
       page_version[page] = page_version.exists(page) ? page_version[page] + 19'd1 : 19'd1;
+      page_dirty[page] = 1'b1;
       index = new_write_record();
       stop_seq++;
       wr_seq[index] = stop_seq;
@@ -959,6 +963,7 @@ localparam int WRITES_MAX = 256;
         dir_fault[core] = fault;
       end
       if (fault || !matched) return;
+      if (!nc) frame_answered[pfn[19:0]] = (frame_answered.exists(pfn[19:0]) ? frame_answered[pfn[19:0]] : 8'd0) | (8'd1 << core);
       tlb_install(core, key, nc, pfn, nc ? pfn : page);
       if (!nc && inf_write[core][tag]) core_store(pfn[19:0], page);
     endfunction
@@ -983,6 +988,9 @@ localparam int WRITES_MAX = 256;
         end
       end
       if (holders_of(frame) != 0) fail($sformatf("shootdown of frame %0h misses a core that holds it", frame));
+      if (mask & ~(frame_answered.exists(frame) ? frame_answered[frame] : 8'd0))
+        fail($sformatf("shootdown of frame %0h to %b names cores never answered with it since its fill (%b)", frame, mask,
+                       frame_answered.exists(frame) ? frame_answered[frame] : 8'd0));
       if (trace_frame == int'(frame)) $display("cycle %0d: trace: shootdown of frame %0h to %b", cycle, frame, mask);
       sd_wait_mask = mask;
       sd_frame = frame;
@@ -1104,6 +1112,7 @@ localparam int WRITES_MAX = 256;
           end
           frame_live[frame] = 1'b0;
           evict_starts++;
+          evict_last_frame = frame;
           if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h starts", cycle, frame);
         end else begin
           fill_starts++;
@@ -1143,6 +1152,17 @@ localparam int WRITES_MAX = 256;
       frame = offset[20:1];
       if (offset[0]) begin
         if (data[63:58] != 0) fail($sformatf("reverse-map word 1 of frame %0h has bits 63:58 set: %016h", frame, data));
+
+        // slot and residence of a frame that holds the page of the leaf it names
+        if (frame_live.exists(frame) && frame_live[frame] && leaf_page.exists(data[44:0]) &&
+            leaf_page[data[44:0]] == frame_page[frame] && leaf_key.exists(data[44:0])) begin
+          if (data[47:45] != leaf_key[data[44:0]][38:36])
+            fail($sformatf("reverse-map word 1 of frame %0h names slot %0d, its page is mapped in slot %0d", frame,
+                           data[47:45], leaf_key[data[44:0]][38:36]));
+          if (data[55:48] & ~(frame_answered.exists(frame) ? frame_answered[frame] : 8'd0))
+            fail($sformatf("reverse-map word 1 of frame %0h has residence %b, cores answered with it %b", frame,
+                           data[55:48], frame_answered.exists(frame) ? frame_answered[frame] : 8'd0));
+        end
       end else if (data[63] && frame_live.exists(frame) && frame_live[frame] && data[35:0] != frame_page[frame]) begin
         fail($sformatf("reverse-map entry of frame %0h names page %0h, frame holds %0h", frame, data[35:0],
                        frame_page[frame]));
@@ -1357,11 +1377,15 @@ localparam int WRITES_MAX = 256;
         frame_live[key[19:0]] = 1'b1;
         frame_page[key[19:0]] = page;
         frame_filled[key[19:0]] = 1'b1;
+        frame_answered[key[19:0]] = '0;
         fill_frames_in_order.push_back(int'(key[19:0]));
       end else begin
         writebacks_seen++;
         writebacks_of[page] = writebacks_of.exists(page) ? writebacks_of[page] + 1 : 1;
         if (page != key[35:0]) fail($sformatf("writeback to page %0h carries page %0h", key[35:0], page));
+        if (!page_dirty.exists(page) || !page_dirty[page])
+          fail($sformatf("writeback of page %0h, which no write miss has dirtied since its last writeback", page));
+        page_dirty[page] = 1'b0;
       end
     endfunction
 
@@ -1687,6 +1711,8 @@ localparam int WRITES_MAX = 256;
       stop_poisoned_lanes = 0;
 
       frame_live.delete();
+      frame_answered.delete();
+      page_dirty.delete();
       foreach (page_version[page]) begin
         content_t content;
         content = stored_content({1'b0, page});
@@ -2531,9 +2557,33 @@ localparam int WRITES_MAX = 256;
           break;
         end
       end
+
+      // Core c drops frame 303 with a notice, so the sweep must evict it first and without a shootdown. The high
+      // mark of 256 lies above the 64 frames still queued.
       sweeps = shootdowns_seen;
       evictions = evict_starts;
-      reg_write(REG_WATER_MARKS, {7'd0, 9'd260, 7'd0, 9'd259});
+      notices_on = 1'b1;
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 64; j++) begin
+          if (frame_of(pool_key[c][j]) == 36'd303 && tlb_index.exists({c[2:0], pool_key[c][j]})) begin
+            key = pool_key[c][j];
+            tlb_drop_key(c, key, 1'b1);
+            miss(c, add_nc_page(c, 36'h7_F300), 1'b0);
+          end
+        end
+      end
+      wait_quiet(4000);
+      if (holders_of(303) != 0) fail("hits: frame 303 is still held after its notice");
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd256, 7'd0, 9'd255});
+      waited = 0;
+      while (evict_starts == evictions && waited < 20000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (evict_starts == evictions || evict_last_frame != 20'd303 || shootdowns_seen != sweeps)
+        fail($sformatf("hits: the first eviction took frame %0d after %0d shootdowns, expected frame 303 without one",
+                       evict_starts == evictions ? -1 : int'(evict_last_frame), shootdowns_seen - sweeps));
+      evictions = evict_starts;
       waited = 0;
       while (shootdowns_seen == sweeps && waited < 20000) begin
         core_cycles(1);
@@ -2740,6 +2790,7 @@ localparam int WRITES_MAX = 256;
       reg_expect(REG_INV_VPN_HI, '1, 32'h0000_0509, "INV_VPN_HI after writes to other registers");
       reg_expect(REG_LOCK_PTE_LO, '1, 32'h000C_3A96, "LOCK_PTE_LO after writes to other registers");
       reg_expect(REG_LOCK_PTE_HI, '1, 32'h0000_1ABD, "LOCK_PTE_HI after writes to other registers");
+      reg_expect(REG_LOCK_PTE_HI, '1, 32'h0000_1ABD, "LOCK_PTE_HI after a read of itself");
       reg_expect(REG_ROOT_LO + 12'h18, '1, 32'h1357_9BDF, "ROOT_LO after writes to other registers");
       reg_expect(REG_ROOT_HI + 12'h18, '1, 32'h0000_0006, "ROOT_HI after writes to other registers");
       reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after writes to other registers");
@@ -4677,6 +4728,56 @@ localparam int WRITES_MAX = 256;
         if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
           fail("late notice: the frame was evicted again without a shootdown to the core that holds it");
         wait_quiet(10000);
+        case_end();
+      end
+
+      // A PTE-cache hit on a page whose frame a forced eviction is shooting down: the miss must wait for the
+      // eviction and never be answered with the frame. Core 3 holds the frame and acknowledges late, and cores 1
+      // and 2 hold the other two frames, so the sweep that their fills set off can only force.
+      if (want("sweep_hit")) begin
+        int walks;
+        int hits;
+        case_begin("sweep_hit", 20000);
+        model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+        restart(3, 1, 2, 1'b1);
+        notices_on = 1'b1;
+        set_tlb_size(16);
+        v = add_page(0, 36'h9_5013, 1'b1);
+        busy_keys[1][0] = add_page(1, 36'h9_5127, 1'b1);
+        busy_keys[2][0] = add_page(2, 36'h9_523B, 1'b1);
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        read_counter(REG_HITS, hits);
+        miss(3, v, 1'b0);
+        read_counter(REG_HITS, count);
+        if (count != hits + 1 || dir_pfn[3] != frame)
+          fail($sformatf("sweep hit: core 3 was answered %0h, %0d PTE-cache hits; expected frame %0h from the PTE cache",
+                         dir_pfn[3], count - hits, frame));
+        forget(0, v, fillers[0]);
+        ack_min = 400;
+        ack_max = 400;
+        shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
+        miss(1, busy_keys[1][0], 1'b0);
+        miss(2, busy_keys[2][0], 1'b0);
+        count = 0;
+        while ((shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns && count < 3000) begin
+          core_cycles(1);
+          count++;
+        end
+        if (count == 3000) fail($sformatf("sweep hit: setup: frame %0h was not shot down within 3000 cycles", frame));
+        read_counter(REG_WALKS, walks);
+        miss_start(4, v, 1'b0, 1'b0);
+        core_cycles(150);
+        read_counter(REG_WALKS, count);
+        if (!dir_busy[4]) fail($sformatf("sweep hit: core 4 was answered %0h at cycle %0d while the shootdown waited",
+                                         dir_pfn[4], dir_rsp_cycle[4]));
+        if (count != walks) fail($sformatf("sweep hit: setup: the miss walked (%0d walks) instead of hitting the PTE cache", count - walks));
+        miss_wait(4, 5000);
+        ack_min = 2;
+        ack_max = 10;
+        $display("sweep hit: frame %0h shot down to %b, core 4 answered %0h after the eviction", frame,
+                 shootdown_mask_of[frame[19:0]], dir_pfn[4]);
+        wait_quiet(5000);
         case_end();
       end
 
