@@ -223,6 +223,8 @@ localparam int WRITES_MAX = 256;
   int          frame_holders [logic [19:0]];
   logic [35:0] frame_holder_page [logic [19:0]];
   bit          frame_filled [logic [19:0]];
+  logic [7:0]  frame_answered [logic [19:0]];  // cores answered with the frame since its fill
+  bit          page_dirty [logic [35:0]];      // a write miss was answered since the page's last writeback
   int          writebacks_of [logic [35:0]];
 
   // SHOOTDOWN TRACKING
@@ -312,6 +314,11 @@ localparam int WRITES_MAX = 256;
   longint      pto_due [64];
   bit          pto_held [64];
   int          pto_hold_slot [64];
+  bit          pto_revive [64];           // an injected error here ends the eviction of pto_revive_frame
+  logic [19:0] pto_revive_frame [64];
+  bit          revive_due;                 // the error response reaches the port at the next edge
+  logic [19:0] revive_frame;
+  logic [35:0] revive_page;
   bit          hold_on [4];
   logic [44:0] hold_addr [4];
   int          hold_hits [4];
@@ -329,6 +336,7 @@ localparam int WRITES_MAX = 256;
   int          walk_reads;
   int          fill_starts;
   int          evict_starts;
+  logic [19:0] evict_last_frame;
   logic [3:0]  fill_tags_used;
   logic [5:0]  fill_mark_tag [logic [44:0]];
   int          walk_reads_of [logic [44:0]];
@@ -798,6 +806,7 @@ localparam int WRITES_MAX = 256;
     static function void core_store(logic [19:0] frame, logic [35:0] page);
       int index;
       page_version[page] = page_version.exists(page) ? page_version[page] + 19'd1 : 19'd1;
+      page_dirty[page] = 1'b1;
       index = new_write_record();
       stop_seq++;
       wr_seq[index] = stop_seq;
@@ -954,6 +963,7 @@ localparam int WRITES_MAX = 256;
         dir_fault[core] = fault;
       end
       if (fault || !matched) return;
+      if (!nc) frame_answered[pfn[19:0]] = (frame_answered.exists(pfn[19:0]) ? frame_answered[pfn[19:0]] : 8'd0) | (8'd1 << core);
       tlb_install(core, key, nc, pfn, nc ? pfn : page);
       if (!nc && inf_write[core][tag]) core_store(pfn[19:0], page);
     endfunction
@@ -978,6 +988,9 @@ localparam int WRITES_MAX = 256;
         end
       end
       if (holders_of(frame) != 0) fail($sformatf("shootdown of frame %0h misses a core that holds it", frame));
+      if (mask & ~(frame_answered.exists(frame) ? frame_answered[frame] : 8'd0))
+        fail($sformatf("shootdown of frame %0h to %b names cores never answered with it since its fill (%b)", frame, mask,
+                       frame_answered.exists(frame) ? frame_answered[frame] : 8'd0));
       if (trace_frame == int'(frame)) $display("cycle %0d: trace: shootdown of frame %0h to %b", cycle, frame, mask);
       sd_wait_mask = mask;
       sd_frame = frame;
@@ -1099,6 +1112,7 @@ localparam int WRITES_MAX = 256;
           end
           frame_live[frame] = 1'b0;
           evict_starts++;
+          evict_last_frame = frame;
           if (trace_frame == int'(frame)) $display("cycle %0d: trace: eviction of frame %0h starts", cycle, frame);
         end else begin
           fill_starts++;
@@ -1138,6 +1152,17 @@ localparam int WRITES_MAX = 256;
       frame = offset[20:1];
       if (offset[0]) begin
         if (data[63:58] != 0) fail($sformatf("reverse-map word 1 of frame %0h has bits 63:58 set: %016h", frame, data));
+
+        // slot and residence of a frame that holds the page of the leaf it names
+        if (frame_live.exists(frame) && frame_live[frame] && leaf_page.exists(data[44:0]) &&
+            leaf_page[data[44:0]] == frame_page[frame] && leaf_key.exists(data[44:0])) begin
+          if (data[47:45] != leaf_key[data[44:0]][38:36])
+            fail($sformatf("reverse-map word 1 of frame %0h names slot %0d, its page is mapped in slot %0d", frame,
+                           data[47:45], leaf_key[data[44:0]][38:36]));
+          if (data[55:48] & ~(frame_answered.exists(frame) ? frame_answered[frame] : 8'd0))
+            fail($sformatf("reverse-map word 1 of frame %0h has residence %b, cores answered with it %b", frame,
+                           data[55:48], frame_answered.exists(frame) ? frame_answered[frame] : 8'd0));
+        end
       end else if (data[63] && frame_live.exists(frame) && frame_live[frame] && data[35:0] != frame_page[frame]) begin
         fail($sformatf("reverse-map entry of frame %0h names page %0h, frame holds %0h", frame, data[35:0],
                        frame_page[frame]));
@@ -1153,10 +1178,12 @@ localparam int WRITES_MAX = 256;
       pto_err[tag] = 1'b0;
       pto_held[tag] = 1'b0;
       pto_hold_slot[tag] = -1;
+      pto_revive[tag] = 1'b0;
       if (perr_own_on && tag >= perr_own_min_tag && address == perr_own_addr && write == perr_own_write) begin
         perr_own_on = 1'b0;
         perr_own_cycle = cycle;
         pto_err[tag] = 1'b1;
+        note_eviction_error(tag, address);
       end
       if (write) begin
         pt_writes++;
@@ -1207,9 +1234,30 @@ localparam int WRITES_MAX = 256;
       pto_due[tag] = cycle + latency;
     endfunction
 
+    // An injected error on the PTE read, PU write or final write of an eviction ends it before the frame is freed.
+    // The frame keeps its page and may be named again from the error response on, never before it.
+    static function void note_eviction_error(int tag, logic [44:0] address);
+      logic [63:0] pte;
+      logic [19:0] frame;
+      if (tag < 40 || tag > 42 || !leaf_page.exists(address)) return;
+      pte = pt_read(address);
+      frame = pte[31:12];
+      if (!pte[3] || pte[2] || !frame_page.exists(frame) || frame_page[frame] != leaf_page[address]) return;
+      if (frame_live.exists(frame) && frame_live[frame]) return;
+      pto_revive[tag] = 1'b1;
+      pto_revive_frame[tag] = frame;
+    endfunction
+
     static function void pt_step();
       int pick;
       int seen;
+      if (revive_due && frame_page[revive_frame] == revive_page) begin
+        frame_live[revive_frame] = 1'b1;
+        if (trace_frame == int'(revive_frame))
+          $display("cycle %0d: trace: eviction of frame %0h ended by a page-table error, frame keeps page %0h", cycle,
+                   revive_frame, revive_page);
+      end
+      revive_due = 1'b0;
       if (pt_req_valid && pt_req_ready) pt_accept(pt_req_tag, pt_req_addr, pt_req_write, pt_req_wdata);
       pick = -1;
       seen = 0;
@@ -1229,6 +1277,11 @@ localparam int WRITES_MAX = 256;
         d_pt_rsp_rdata = pto_data[pick];
         d_pt_rsp_err = pto_err[pick];
         pto_valid[pick] = 1'b0;
+        if (pto_revive[pick] && leaf_page.exists(pto_addr[pick])) begin
+          revive_due = 1'b1;
+          revive_frame = pto_revive_frame[pick];
+          revive_page = leaf_page[pto_addr[pick]];
+        end
       end
       if (pt_stall_left > 0) begin
         pt_stall_left--;
@@ -1324,11 +1377,15 @@ localparam int WRITES_MAX = 256;
         frame_live[key[19:0]] = 1'b1;
         frame_page[key[19:0]] = page;
         frame_filled[key[19:0]] = 1'b1;
+        frame_answered[key[19:0]] = '0;
         fill_frames_in_order.push_back(int'(key[19:0]));
       end else begin
         writebacks_seen++;
         writebacks_of[page] = writebacks_of.exists(page) ? writebacks_of[page] + 1 : 1;
         if (page != key[35:0]) fail($sformatf("writeback to page %0h carries page %0h", key[35:0], page));
+        if (!page_dirty.exists(page) || !page_dirty[page])
+          fail($sformatf("writeback of page %0h, which no write miss has dirtied since its last writeback", page));
+        page_dirty[page] = 1'b0;
       end
     endfunction
 
@@ -1621,6 +1678,7 @@ localparam int WRITES_MAX = 256;
       sd_last_cycle = 1'b0;
       ack_driven = '0;
       for (int t = 0; t < 64; t++) pto_valid[t] = 1'b0;
+      revive_due = 1'b0;
       for (int h = 0; h < 4; h++) hold_on[h] = 1'b0;
       hold_write = 1'b0;
       perr_on = 1'b0;
@@ -1653,6 +1711,8 @@ localparam int WRITES_MAX = 256;
       stop_poisoned_lanes = 0;
 
       frame_live.delete();
+      frame_answered.delete();
+      page_dirty.delete();
       foreach (page_version[page]) begin
         content_t content;
         content = stored_content({1'b0, page});
@@ -2138,6 +2198,7 @@ localparam int WRITES_MAX = 256;
       fills_seen = 0;
       writebacks_seen = 0;
       pages_done = 0;
+      revive_due = 1'b0;
       stop_hold_on = 1'b0;
       stop_hold_key = '0;
       case_name = "";
@@ -2496,9 +2557,33 @@ localparam int WRITES_MAX = 256;
           break;
         end
       end
+
+      // Core c drops frame 303 with a notice, so the sweep must evict it first and without a shootdown. The high
+      // mark of 256 lies above the 64 frames still queued.
       sweeps = shootdowns_seen;
       evictions = evict_starts;
-      reg_write(REG_WATER_MARKS, {7'd0, 9'd260, 7'd0, 9'd259});
+      notices_on = 1'b1;
+      for (int c = 0; c < 8; c++) begin
+        for (int j = 0; j < 64; j++) begin
+          if (frame_of(pool_key[c][j]) == 36'd303 && tlb_index.exists({c[2:0], pool_key[c][j]})) begin
+            key = pool_key[c][j];
+            tlb_drop_key(c, key, 1'b1);
+            miss(c, add_nc_page(c, 36'h7_F300), 1'b0);
+          end
+        end
+      end
+      wait_quiet(4000);
+      if (holders_of(303) != 0) fail("hits: frame 303 is still held after its notice");
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd256, 7'd0, 9'd255});
+      waited = 0;
+      while (evict_starts == evictions && waited < 20000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (evict_starts == evictions || evict_last_frame != 20'd303 || shootdowns_seen != sweeps)
+        fail($sformatf("hits: the first eviction took frame %0d after %0d shootdowns, expected frame 303 without one",
+                       evict_starts == evictions ? -1 : int'(evict_last_frame), shootdowns_seen - sweeps));
+      evictions = evict_starts;
       waited = 0;
       while (shootdowns_seen == sweeps && waited < 20000) begin
         core_cycles(1);
@@ -2705,6 +2790,7 @@ localparam int WRITES_MAX = 256;
       reg_expect(REG_INV_VPN_HI, '1, 32'h0000_0509, "INV_VPN_HI after writes to other registers");
       reg_expect(REG_LOCK_PTE_LO, '1, 32'h000C_3A96, "LOCK_PTE_LO after writes to other registers");
       reg_expect(REG_LOCK_PTE_HI, '1, 32'h0000_1ABD, "LOCK_PTE_HI after writes to other registers");
+      reg_expect(REG_LOCK_PTE_HI, '1, 32'h0000_1ABD, "LOCK_PTE_HI after a read of itself");
       reg_expect(REG_ROOT_LO + 12'h18, '1, 32'h1357_9BDF, "ROOT_LO after writes to other registers");
       reg_expect(REG_ROOT_HI + 12'h18, '1, 32'h0000_0006, "ROOT_HI after writes to other registers");
       reg_expect(REG_CONTROL, '1, 32'h0, "CONTROL after writes to other registers");
@@ -2843,6 +2929,8 @@ localparam int WRITES_MAX = 256;
     // RV-8: pt_rsp_err on the PTE read of command 3 (variant 0) and on the PU write of its eviction, after a
     // shootdown of core 0 (variant 1) or with no core holding the frame (variant 2). Bit 3 rises and bit 0 falls,
     // the lock is kept with the PTE as the error left it until command 4, and the next command 3 clears bit 3.
+    // The error ends the eviction before the frame is freed, so the frame keeps its page: the miss after command 4
+    // is answered with it, and in variant 1 core 0's store is read back and written back by the next lock.
     static task rv8_case();
       logic [38:0] v;
       logic [38:0] carrier;
@@ -2851,6 +2939,8 @@ localparam int WRITES_MAX = 256;
       logic [31:0] status;
       logic [35:0] frame;
       int          shootdowns;
+      int          writebacks;
+      logic [35:0] page;
       model_speed(100, 2, 6, 100, 0, 100, 8, 2, 10);
       set_tlb_size(8);
       notices_on = 1'b1;
@@ -2862,9 +2952,11 @@ localparam int WRITES_MAX = 256;
         v = add_page(5, 36'h5_8800 + 36'(variant), 1'b1);
         carrier = add_nc_page(5, 36'h5_8900 + 36'(variant));
         leaf = key_leaf(v);
-        miss(0, v, 1'b0);
+        page = leaf_page[leaf];
+        miss(0, v, variant == 1);
         frame = frame_of(v);
         if (variant == 2) forget(0, v, carrier);
+        writebacks = writebacks_of.exists(page) ? writebacks_of[page] : 0;
         shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
         pte = pt_read(leaf);
         own_error(leaf, variant != 0, variant == 0 ? 32 : 41);
@@ -2889,19 +2981,23 @@ localparam int WRITES_MAX = 256;
         release_pte(v, "RV-8");
         miss_wait(1, 3000);
 
-        // After a shootdown of the frame no answer may name it until its next fill, which the response check
-        // enforces, so variant 1 only asks for a frame here. Without a shootdown the PTE decides alone.
-        if (dir_fault[1] || dir_nc[1] || (variant != 1 && dir_pfn[1] != frame))
+        // the response check also requires the frame to hold the page's latest data
+        if (dir_fault[1] || dir_nc[1] || dir_pfn[1] != frame)
           fail($sformatf("RV-8 variant %0d: the miss after command 4 answered fault=%0d nc=%0d pfn=%0h, the PTE names frame %0h",
                          variant, dir_fault[1], dir_nc[1], dir_pfn[1], frame));
+        if (variant == 1 && (writebacks_of.exists(page) ? writebacks_of[page] : 0) != writebacks)
+          fail($sformatf("RV-8 variant 1: page %0h was written back by the eviction that the error ended", page));
 
-        // the next command 3 clears bit 3 and evicts the page
+        // the next command 3 clears bit 3 and evicts the page, writing core 0's store back in variant 1
         lock_pte(v, leaf);
         wait_lock("RV-8, next lock", status);
         if (status[1]) fail($sformatf("RV-8 variant %0d: the next lock says the cached PTE named no frame", variant));
         pte = pt_read(leaf);
         if (pte[3] || pte[4] || pte[47:12] != leaf_page[leaf])
           fail($sformatf("RV-8 variant %0d: the PTE reads %016h after the next lock", variant, pte));
+        if (variant == 1 && (writebacks_of.exists(page) ? writebacks_of[page] : 0) != writebacks + 1)
+          fail($sformatf("RV-8 variant 1: the next lock wrote page %0h back %0d times, expected once", page,
+                         (writebacks_of.exists(page) ? writebacks_of[page] : 0) - writebacks));
         release_pte(v, "RV-8, next lock");
         wait_quiet(5000);
       end
@@ -3529,7 +3625,7 @@ localparam int WRITES_MAX = 256;
       set_tlb_size(8);
       carrier = add_nc_page(7, 36'h7_7000);
       power_on();
-      sw_init(4, 1, 1, 1'b1, 8'hFF);
+      sw_init(4, 1, 2, 1'b1, 8'hFF);
 
       if (want("stale")) begin
         case_begin("stale", 90000);
@@ -3561,7 +3657,7 @@ localparam int WRITES_MAX = 256;
         end
 
         // DR-2: the background evictor takes the frame during the leaf read, and the frame is reused
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         v = add_page(1, 36'h1_3000, 1'b1);
         for (int i = 0; i < 4; i++) others[i] = add_page(2, 36'h2_3000 + 36'(i * 'h11), 1'b1);
         miss(0, v, 1'b1);
@@ -3578,7 +3674,7 @@ localparam int WRITES_MAX = 256;
         miss_wait(1, 20000);
 
         // DR-2: an invalidate and a root write during outstanding leaf reads
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         v = add_nc_page(2, 36'h2_4000);
         held_leaf_miss(3, v, 1, 1'b1);
         pt_mem[key_leaf(v)] = leaf_pte(new_nc_page(), 1'b1, 1'b1);
@@ -3604,7 +3700,7 @@ localparam int WRITES_MAX = 256;
         miss_wait(4, 3000);
 
         // slot reuse: B takes slot 3 from A; evicting A's frame must leave B's PTE-cache entry alone
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         root_a = root_sw[3];
         v = add_page(3, 36'h3_5000, 1'b1);
         leaf_a = key_leaf(v);
@@ -3630,7 +3726,7 @@ localparam int WRITES_MAX = 256;
           fail("slot reuse: B's miss after the eviction of A's frame was not a PTE-cache hit");
 
         // slot reuse, converse: A runs in slot 5 and its entry {5, v} names A's frame, which the evictor then reuses
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         for (int i = 0; i < 4; i++) others[i] = add_page(4, 36'h4_6000 + 36'(i * 'h13), 1'b1);
         root_sw[3] = root_a;
         set_root(3, root_a);
@@ -3654,7 +3750,7 @@ localparam int WRITES_MAX = 256;
         miss_wait(0, 20000);
 
         // changing the PTE of a cached page: written back, misses wait for command 4, new owner not overwritten
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         v = add_page(1, 36'h1_7000, 1'b1);
         others[0] = add_page(2, 36'h2_7000, 1'b1);
         page = leaf_page[key_leaf(v)];
@@ -4493,7 +4589,7 @@ localparam int WRITES_MAX = 256;
 
         // a notice for F that reaches the block while F is evicted and refilled, before the core is answered with F
         // again: the new answer's residence set must survive the clear
-        restart(4, 1, 1, 1'b1);
+        restart(4, 1, 2, 1'b1);
         set_tlb_size(8);
         count = 0;
         for (int trial = 0; trial < 10; trial++) begin
@@ -4632,6 +4728,56 @@ localparam int WRITES_MAX = 256;
         if (!shootdown_mask_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][0])
           fail("late notice: the frame was evicted again without a shootdown to the core that holds it");
         wait_quiet(10000);
+        case_end();
+      end
+
+      // A PTE-cache hit on a page whose frame a forced eviction is shooting down: the miss must wait for the
+      // eviction and never be answered with the frame. Core 3 holds the frame and acknowledges late, and cores 1
+      // and 2 hold the other two frames, so the sweep that their fills set off can only force.
+      if (want("sweep_hit")) begin
+        int walks;
+        int hits;
+        case_begin("sweep_hit", 20000);
+        model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+        restart(3, 1, 2, 1'b1);
+        notices_on = 1'b1;
+        set_tlb_size(16);
+        v = add_page(0, 36'h9_5013, 1'b1);
+        busy_keys[1][0] = add_page(1, 36'h9_5127, 1'b1);
+        busy_keys[2][0] = add_page(2, 36'h9_523B, 1'b1);
+        miss(0, v, 1'b1);
+        frame = frame_of(v);
+        read_counter(REG_HITS, hits);
+        miss(3, v, 1'b0);
+        read_counter(REG_HITS, count);
+        if (count != hits + 1 || dir_pfn[3] != frame)
+          fail($sformatf("sweep hit: core 3 was answered %0h, %0d PTE-cache hits; expected frame %0h from the PTE cache",
+                         dir_pfn[3], count - hits, frame));
+        forget(0, v, fillers[0]);
+        ack_min = 400;
+        ack_max = 400;
+        shootdowns = shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0;
+        miss(1, busy_keys[1][0], 1'b0);
+        miss(2, busy_keys[2][0], 1'b0);
+        count = 0;
+        while ((shootdowns_of.exists(frame[19:0]) ? shootdowns_of[frame[19:0]] : 0) == shootdowns && count < 3000) begin
+          core_cycles(1);
+          count++;
+        end
+        if (count == 3000) fail($sformatf("sweep hit: setup: frame %0h was not shot down within 3000 cycles", frame));
+        read_counter(REG_WALKS, walks);
+        miss_start(4, v, 1'b0, 1'b0);
+        core_cycles(150);
+        read_counter(REG_WALKS, count);
+        if (!dir_busy[4]) fail($sformatf("sweep hit: core 4 was answered %0h at cycle %0d while the shootdown waited",
+                                         dir_pfn[4], dir_rsp_cycle[4]));
+        if (count != walks) fail($sformatf("sweep hit: setup: the miss walked (%0d walks) instead of hitting the PTE cache", count - walks));
+        miss_wait(4, 5000);
+        ack_min = 2;
+        ack_max = 10;
+        $display("sweep hit: frame %0h shot down to %b, core 4 answered %0h after the eviction", frame,
+                 shootdown_mask_of[frame[19:0]], dir_pfn[4]);
+        wait_quiet(5000);
         case_end();
       end
 
