@@ -18,8 +18,9 @@ $(STAMPS)/route: $(OUT)/global_route.odb FORCE
 $(OUT)/route.odb: $(STAMPS)/route
 	$(call run,route,$(call openroad_stage,route))
 
-# The ECO stage repairs the last misses against extracted parasitics on the routed database, by threshold-voltage
-# swaps that leave the routing as it is.
+# The ECO stage repairs the last misses against extracted parasitics on the routed database: threshold-voltage
+# swaps, larger drivers on slew misses and hold buffers. The nets of added or resized cells lose their wires and
+# are routed again, and the stage extracts its result into eco.spef.
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON))
 $(OUT)/eco.odb: $(STAMPS)/eco

@@ -12,24 +12,32 @@ foreach vt $vt_flavours {
 }
 set slow_libraries {}
 set fast_libraries {}
+set typical_libraries {}
 foreach library [get_libs *] {
   set name [get_name $library]
   if {[string match *_FF_* $name]} {
     lappend fast_libraries $name
   } elseif {[string match *_SS_* $name]} {
     lappend slow_libraries $name
+  } elseif {[string match *_TT_* $name]} {
+    lappend typical_libraries $name
   } else {
     lappend slow_libraries $name
     lappend fast_libraries $name
+    lappend typical_libraries $name
   }
 }
 define_scene ss -mode default -liberty $slow_libraries
 define_scene ff -mode default -liberty $fast_libraries
+# A stage that has read the typical libraries gets a TT scene as well.
+if {[llength $typical_libraries] > [llength $macro_masters]} {
+  define_scene tt -mode default -liberty $typical_libraries
+}
 
 # SLACK BY CORNER
-proc report_corners {file} {
+proc report_corners {file {scenes {ss ff}}} {
   set out [open $file w]
-  foreach scene {ss ff} {
+  foreach scene $scenes {
     foreach side {max min} {
       set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
       set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]

@@ -1,21 +1,56 @@
 source $::env(FLOW_DIR)/load.tcl
+
+# TYPICAL CORNER
+# Sign-off checks hold at TT too, so the ECO reads the typical libraries and times a third scene.
+foreach vt $vt_flavours {
+  set name [dict get $vt_names $vt]
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${name}_TT_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_TT_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_TT_nldm_220123.lib
+}
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
+set scenes {ss tt ff}
+
 load_design $out/route.odb
 
 set block [ord::get_db_block]
 set reports $out/reports
+set stage_start [clock seconds]
+set step_times {}
+proc step_done {step} {
+  global step_times stage_start
+  dict set step_times $step [expr {[clock seconds] - $stage_start}]
+}
+
+# Every net that joins two pins must have wires, before the ECO and after it.
+proc check_wires {} {
+  global block
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wires, for example [lrange $unrouted 0 4]"
+  }
+}
+check_wires
 
 # EXTRACTED TIMING
 # The routing stage extracted its database after saving it, because extraction drops the router's patches.
 read_spef $out/route.spef
-report_corners $reports/eco_start_slack.txt
+report_corners $reports/eco_start_slack.txt $scenes
+step_done timing
 
-# THRESHOLD-VOLTAGE ECO
-# Only the threshold-voltage flavour of a cell changes here. The kit draws the flavours alike but for the implant,
-# so every pin and wire stays where it was routed and the router is not run again. Inserted buffers needed
-# incremental routing, and that stopped on pins without access points (DRT-1231) in R07. The resizer is not used:
-# its flavour swaps left 142 nets without wires in R08, while swaps by replace_cell kept every wire.
+# THRESHOLD-VOLTAGE SWAPS
+# A swap changes only the implant, since the kit draws the flavours alike, so every pin and wire stays where it
+# was routed. The resizer is not used: its flavour swaps left 142 nets without wires in R08, while swaps by
+# replace_cell kept every wire.
 set dont_use [split [string trim [read [open $::env(CELLS)/dont_use.txt]]] "\n"]
 
 # The same cell in another flavour, if it is approved; empty otherwise.
@@ -36,12 +71,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# A swap marks the cell's nets for the global router, which must be set up for incremental work first, or the
-# callback crashes. No net is routed again.
+# Every edit marks its nets for the global router, which must be set up for incremental work first, or the
+# callback crashes. Nets keep their wires unless a cell on them is added, resized or moved.
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-[lindex $signal_layers 1] 0.10
 global_route -start_incremental
 
-# SWAP ROUNDS
 # A path's pins run from its endpoint back through the data path to the launching register's clock pin, and on
 # through the clock tree. Only the data path's cells are swapped: not the capturing register, and not the clock
 # tree, whose slower buffers made hold worse in a trial (SS -85.5 to -100.8 ps on R07's database). A cell is
@@ -99,66 +135,483 @@ proc swap_round {side scenes moves other_room} {
 }
 
 proc slack_line {} {
+  global scenes
   set line ""
-  foreach {scene side} {ss max ss min ff min} {
-    append line [format " %s %s %.1f/%.1f" $scene [dict get {max setup min hold} $side] \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]]
+  foreach scene $scenes {
+    foreach side {max min} {
+      if {$scene ne "ss" && $side eq "max"} continue
+      append line [format " %s %s %.1f/%.1f" $scene [dict get {max setup min hold} $side] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]]
+    }
   }
   return $line
 }
 
 # Setup: failing setup paths at SS get faster flavours (RVT to LVT, LVT to SLVT) where hold keeps 20 ps.
-# Hold: failing hold paths at SS and FF get RVT for LVT where setup at SS keeps 100 ps. With 60 ps, setup fell
-# from 0 to -37.8 ps in the first round (trial on R07's database).
+# Hold: failing hold paths get RVT for LVT where setup at SS keeps 100 ps. With 60 ps, setup fell from 0 to
+# -37.8 ps in the first round (trial on R07's database).
 set setup_hold_room 20.0                              ;# ps of hold slack through a cell to be sped up
 set hold_setup_room 100.0                             ;# ps of setup slack through a cell to be slowed
 set rounds 8
 set swaps {setup 0 hold 0}
 set log [open $reports/eco_swaps.txt w]
 puts $log "start[slack_line]"
-foreach {step side scenes moves other_room} [list \
+foreach {step side step_scenes moves other_room} [list \
     setup max ss {R L L SL} $setup_hold_room \
-    hold min {ss ff} {L R} $hold_setup_room \
+    hold min $scenes {L R} $hold_setup_room \
     setup max ss {R L L SL} $setup_hold_room] {
   for {set round 1} {$round <= $rounds} {incr round} {
-    set count [swap_round $side $scenes $moves $other_room]
+    set count [swap_round $side $step_scenes $moves $other_room]
     dict incr swaps $step $count
     puts $log [format "%s round %d swapped %d%s" $step $round $count [slack_line]]
     flush $log
     if {$count == 0} break
   }
 }
-close $log
+step_done swaps
 
-# LAYOUT UNCHANGED
-# Every cell must be where it was, with the same cell in the same or another flavour, and every net that joins two
-# pins must keep its wires, or the routing is void.
-if {[llength [$block getInsts]] != [dict size $masters_before]} {
-  error "the ECO added or removed cells"
+# SLEW REPAIR
+# The driver of every pin over its slew limit moves to the next drive strength of its own cell and flavour. A
+# larger cell has its pins elsewhere, so its nets are routed again below.
+proc drive_of {text} {
+  set value [string map {p .} $text]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return $value
 }
+
+set sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    if {$name in $dont_use || ![regexp {^(.+)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} $name -> stem drive flavour]} continue
+    dict lappend sizes $stem/$flavour [list [drive_of $drive] $name]
+  }
+}
+
+proc signal_pins {master} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend names [$mterm getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# The next larger approved drive of the same cell and flavour with the same pins; empty if there is none.
+proc larger {master} {
+  global sizes
+  if {![regexp {^(.+)x([0-9p]+)f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> stem drive flavour] ||
+      ![dict exists $sizes $stem/$flavour]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [lsort -real -index 0 [dict get $sizes $stem/$flavour]] {
+    lassign $candidate size name
+    set other [[ord::get_db] findMaster $name]
+    if {$size > [drive_of $drive] && [signal_pins $other] eq [signal_pins $master]} {
+      set best $name
+      break
+    }
+  }
+  return $best
+}
+
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] ||
+        [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "unparsed line in the slew report: $line"
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
+# The instance that drives a pin's net; empty for a port or a macro.
+proc driver_of {name} {
+  global block
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  if {![$iterm isOutputSignal]} {
+    set net [$iterm getNet]
+    set iterm ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set iterm $other
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  return $inst
+}
+
+set slew_rounds 4
+set resized {}
+set slew_left {}
+set slew_start [llength [slew_violators]]
+set log [open $reports/eco_slew.txt w]
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  set drivers {}
+  set slew_left {}
+  set violators [slew_violators]
+  puts $log "round $round pins over the limit [llength $violators]"
+  foreach name $violators {
+    set inst [driver_of $name]
+    if {$inst eq ""} {
+      lappend slew_left $name
+      continue
+    }
+    dict set drivers [$inst getName] $inst
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set bigger [larger [$inst getMaster]]
+    if {$bigger eq ""} {
+      lappend slew_left $name
+      continue
+    }
+    puts $log "round $round [$inst getName] [[$inst getMaster] getName] to $bigger"
+    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+      error "[$inst getName] could not become a $bigger"
+    }
+    dict set resized $name $bigger
+    incr count
+  }
+  if {$count == 0} break
+}
+foreach name $slew_left {
+  puts $log "left $name"
+}
+close $log
+step_done slew
+
+# HOLD BUFFERS
+# Scan links into the reverse-map slots hold only two flops, and a flavour swap gains too little on them, so
+# each endpoint still missing hold gets an RVT buffer ahead of its pin, one a round, where setup keeps room.
+# The flow's hold at FF read 10 ps worse than sign-off on R10, so the target is small.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_target 2.0                                   ;# ps, at every scene
+set buffer_setup_room 60.0                            ;# ps of setup slack at the endpoint
+set hold_rounds 6
+set hold_cap 400                                      ;# buffers at most
+if {$hold_cell in $dont_use} {
+  error "$hold_cell is not approved"
+}
+
+proc hold_endpoints {} {
+  global scenes hold_target top
+  set worst {}
+  foreach scene $scenes {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 5000 \
+                   -endpoint_path_count 1] {
+      set pin [$end pin]
+      if {[$pin instance] eq $top} continue
+      set name [get_full_name $pin]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 1]} {
+        dict set worst $name [list $pin $slack]
+      }
+    }
+  }
+  return $worst
+}
+
+set hold_buffers 0
+set hold_left {}
+set log [open $reports/eco_hold_buffers.txt w]
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  set chosen {}
+  set hold_left {}
+  dict for {name entry} [hold_endpoints] {
+    lassign $entry pin slack
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $buffer_setup_room || $hold_buffers >= $hold_cap} {
+      lappend hold_left "$name $slack"
+      continue
+    }
+    lappend chosen $pin $name $slack
+  }
+  foreach {pin name slack} $chosen {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    incr hold_buffers
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold_buffer_$hold_buffers \
+      -net_name hold_net_$hold_buffers -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts $log [format "round %d %s %.1f" $round $name $slack]
+  }
+  puts $log [format "round %d added %d%s" $round [expr {[llength $chosen] / 3}] [slack_line]]
+  flush $log
+  if {[llength $chosen] == 0} break
+}
+foreach item $hold_left {
+  puts $log "left $item"
+}
+close $log
+step_done hold
+
+# LEGALIZATION
+# Every cell that was there and kept its size is locked, so that only added and resized cells move and no other
+# wire loses its pin.
+set changed {}
 foreach inst [$block getInsts] {
-  set before [dict get $masters_before [$inst getName]]
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict exists $resized $name]} {
+    dict set changed $name $inst
+  }
+}
+set cells_added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
+set routed_again {}
+set edited_nets 0
+set split_pins {}
+set router_runs 0
+set markers 0
+if {[dict size $changed]} {
+  set placement {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set placement $name [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $changed $name]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed $name]} {
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    lassign [dict get $placement $name] status location orient
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "legalization moved $moved locked cells"
+  }
+  check_placement -verbose
+  step_done placement
+
+  # NETS ROUTED AGAIN
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set routed_again [$net getName] $net
+    }
+  }
+  set edited_nets [dict size $routed_again]
+
+  # PINS JOINED ACROSS A ROUTER WINDOW
+  # The detailed router's first pass works in windows of 7 by 7 gcells. Where a kept wire touches a scan flop's
+  # M2 pin bar on both sides of a window edge and the pin's access point lies on one side only, the window on
+  # the other side takes the pin in through that wire, finds no access point inside itself and stops with
+  # DRT-1231. On R10's routed database 534 pins are joined so, among them the three that stopped the router.
+  # Their nets lose their wires as well and are routed again on their old guides, which still fit, since no
+  # cell of theirs moved.
+  set grid [[$block getGCellGrid] getGridX]
+  set window_size [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
+  proc window {x y} {
+    global window_size
+    return [expr {$x / $window_size}],[expr {$y / $window_size}]
+  }
+  # A master's pin box placed with its instance: x0 y0 x1 y1.
+  proc pin_box {inst geometry} {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set xs [list [$geometry xMin] [$geometry xMax]]
+    set ys [list [$geometry yMin] [$geometry yMax]]
+    if {[$inst getOrient] in {MY R180}} {
+      set xs [list [expr {$width - [lindex $xs 1]}] [expr {$width - [lindex $xs 0]}]]
+    }
+    if {[$inst getOrient] in {MX R180}} {
+      set ys [list [expr {$height - [lindex $ys 1]}] [expr {$height - [lindex $ys 0]}]]
+    }
+    return [list [expr {$x + [lindex $xs 0]}] [expr {$y + [lindex $ys 0]}] [expr {$x + [lindex $xs 1]}] \
+      [expr {$y + [lindex $ys 1]}]]
+  }
+
+  set bars_by_net {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[window [$box xMin] [$box yMin]] eq [window [$box xMax] [$box yMax]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq "M2"} {
+            dict lappend bars_by_net [$net getName] [list $iterm [pin_box $inst $geometry]]
+          }
+        }
+      }
+    }
+  }
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set split_pins {}
+  dict for {name bars} $bars_by_net {
+    set net [$block findNet $name]
+    set wire_boxes {}
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set layers [list [[[$shape getTechVia] getBottomLayer] getName] [[[$shape getTechVia] getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {"M2" in $layers} {
+          lappend wire_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+    foreach bar $bars {
+      lassign $bar iterm pin
+      lassign $pin x0 y0 x1 y1
+      lassign [[$iterm getInst] getLocation] x y
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] dx dy
+        dict set access [window [expr {$x + $dx}] [expr {$y + $dy}]] 1
+      }
+      foreach wire_box $wire_boxes {
+        lassign $wire_box a0 b0 a1 b1
+        if {$a0 > $x1 || $x0 > $a1 || $b0 > $y1 || $y0 > $b1} continue
+        set low [window [expr {max($a0, $x0)}] [expr {max($b0, $y0)}]]
+        set high [window [expr {min($a1, $x1)}] [expr {min($b1, $y1)}]]
+        if {$low ne $high && !([dict exists $access $low] && [dict exists $access $high])} {
+          dict set split_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $net
+        }
+      }
+    }
+  }
+  dict for {name net} $split_pins {
+    dict set routed_again [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  step_done window_pins
+
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+  step_done global_route
+
+  # DETAILED ROUTE
+  # The router can stop with DRT-1231 (a pin without access point) on a net that keeps its wires. Such a net
+  # loses its wires too and the router runs again on its old guides.
+  set attempts 3
+  for {set router_runs 1} {$router_runs <= $attempts} {incr router_runs} {
+    set route_log $reports/eco_route_$router_runs.log
+    file delete $reports/eco_route_drc.rpt
+    if {![catch {tee -file $route_log {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1}} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [open $route_log]]]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $router_runs == $attempts} {
+      error "detailed routing failed, see $route_log: $message"
+    }
+    foreach {line name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $name, which is not a connected pin"
+      }
+      set net [$iterm getNet]
+      dict set routed_again [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {[file exists $reports/eco_route_drc.rpt]} {
+    set source [open $reports/eco_route_drc.rpt]
+    foreach line [split [read $source] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $source
+  }
+  if {$markers} {
+    error "detailed routing left $markers violations, see $reports/eco_route_drc.rpt"
+  }
+  step_done detailed_route
+}
+
+# LAYOUT CHECK
+# No cell may be lost or change its cell other than by flavour or by slew repair, every added cell must be
+# approved, and every net that joins two pins must have wires.
+dict for {name before} $masters_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the ECO removed $name"
+  }
   set after [[$inst getMaster] getName]
   regsub {_(L|R|SL)$} $before {} stem_before
   regsub {_(L|R|SL)$} $after {} stem_after
-  if {$stem_before ne $stem_after} {
-    error "[$inst getName] changed from $before to $after"
+  if {$stem_before ne $stem_after && !([dict exists $resized $name] && [dict get $resized $name] eq $after)} {
+    error "$name changed from $before to $after"
   }
 }
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]] && [[$inst getMaster] getName] in $dont_use} {
+    error "[$inst getName] is a [[$inst getMaster] getName], which is not approved"
   }
 }
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets lost their wires, for example [lrange $unrouted 0 4]"
-}
+check_wires
 
-# REPORTS
-report_corners $reports/eco_slack.txt
+write_db $out/eco.odb
+step_done checkpoint
+
+# EXTRACTED TIMING AFTER THE ECO
+# After the checkpoint, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
+report_corners $reports/eco_slack.txt $scenes
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+set violations {}
+foreach section {slew capacitance fanout} {
+  dict set violations $section 0
+}
+set section ""
+foreach line [split [read [open $reports/eco_electrical.txt]] "\n"] {
+  if {[regexp {^max (slew|capacitance|fanout)$} [string trim $line] -> section]} continue
+  if {[string match "*(VIOLATED)" $line]} {
+    if {$section eq ""} {
+      error "violation outside a section in $reports/eco_electrical.txt"
+    }
+    dict incr violations $section
+  }
+}
+step_done extraction
+
+# SUMMARY
 set flavours {}
 foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
@@ -167,7 +620,18 @@ foreach inst [$block getInsts] {
 }
 set file [open $reports/eco_summary.txt w]
 puts $file "swaps $swaps"
+puts $file "slew pins at start $slew_start"
+puts $file "resized [dict size $resized]"
+puts $file "slew pins left unrepaired [llength $slew_left]"
+puts $file "hold buffers $hold_buffers"
+puts $file "hold endpoints left [llength $hold_left]"
+puts $file "cells added $cells_added"
+puts $file "nets of added or resized cells $edited_nets"
+puts $file "pins joined across a router window [dict size $split_pins]"
+puts $file "nets routed again [dict size $routed_again]"
+puts $file "detailed route runs $router_runs"
+puts $file "router violations $markers"
+puts $file "violations after the ECO $violations"
 puts $file "cells by flavour $flavours"
+puts $file "seconds at end of step $step_times"
 close $file
-
-write_db $out/eco.odb
