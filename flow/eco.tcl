@@ -237,10 +237,11 @@ proc slew_violators {} {
   return $pins
 }
 
-# The instance that drives a pin's net; empty for a port or a macro.
+# The instance that drives a pin's net; empty for a port or a macro. The report prints names without the
+# escapes that the database keeps before brackets.
 proc driver_of {name} {
   global block
-  set iterm [$block findITerm $name]
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
   if {$iterm eq "NULL"} {
     return ""
   }
@@ -297,6 +298,7 @@ for {set round 1} {$round <= $slew_rounds} {incr round} {
   }
   if {$count == 0} break
 }
+puts $log "pins over the limit after the repair [llength [slew_violators]]"
 foreach name $slew_left {
   puts $log "left $name"
 }
@@ -529,7 +531,8 @@ if {[dict size $changed]} {
   for {set router_runs 1} {$router_runs <= $attempts} {incr router_runs} {
     set route_log $reports/eco_route_$router_runs.log
     file delete $reports/eco_route_drc.rpt
-    if {![catch {tee -file $route_log {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1}} message]} {
+    set command [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} {
       break
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [open $route_log]]]
