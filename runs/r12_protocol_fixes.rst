@@ -33,6 +33,21 @@ eviction shoots a core down and then meets a page-table error on its PU write, a
 again. The frame still held its page and the PTE still named it, so the interface now allows that answer after an
 eviction that an error ends (Shootdowns), and the case checks the amended rule.
 
+With the later bench cases for the surviving mutants, ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+at commit 688b3ad passed every item (run ``fn-main``):
+
+::
+
+  PASS  bench        16 of 16 items passed, 46 s
+  PASS  coverage     3 of 3 items passed, 48 s
+  PASS  mutants      2 of 2 items passed, 265 s
+  figures: bench_page_cycles=128 bench_hit_latency=7 bench_hit_cycles=1024 bench_walk_accepts_per_kcycle=44
+
+Line coverage is 97.4% and branch coverage 96.4%. 28 of 30 mutants and 19 of 20 control mutants are caught. Three
+survive without a test yet: the walker's fault flag of walk entry 14 stuck at 1, the allocator's replay flag of fill
+slot 2 stuck at 1, and the order unit's free flag of entry 5 inverted, which needs five PTE locks held at once.
+The forced case's second part never reaches its hazard (0 of 10 tries), so that ordering is not exercised.
+
 Netlist and placement
 ---------------------
 
