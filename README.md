@@ -4,7 +4,7 @@ Matera-DCC is the translation and page-fill controller of the in-package DRAM ca
 one block for each eight-core cluster. It serves the cores' translation misses from a PTE cache and a page walker,
 allocates DRAM-cache frames from a free-frame queue, moves 4 KB pages through a SEC-DED-checked staging buffer,
 keeps the reverse map from frame to page with per-core residence bits, and evicts frames in the background with
-shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 61,000 cells after
+shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 63,000 cells after
 synthesis.
 
 ![Routed layout (R10), flip-flops coloured by unit](runs/layout.png)
@@ -56,8 +56,12 @@ hold at FF on 11 scan links into reverse-map slots (-1.2 ps), slew on 148 pins a
 memory command registers (89.4 ps), and the rtl check's register matching. Synthesis (commit 24e244b) and the
 clock tree (commit 5818079) have fixes for the last two since R10. R11, the run that carries them, was stopped in
 detailed routing (`runs/r11_rtl_match_and_port_clocks.rst`): its second global routing lost 90 ps of setup on a
-path that the repair before it had met, so a setup margin there is the next change. Known design weaknesses,
-among them the protocol-model findings PM-1 to PM-9, are listed in `doc/design_review.rst`.
+path that the repair before it had met, so a setup margin there is the next change. Known design weaknesses are listed in `doc/design_review.rst`.
+
+The protocol-model findings PM-1 to PM-9 are fixed in the RTL since R10 and R11, with a directed bench case for
+each (`runs/r12_protocol_fixes.rst`). The new netlist has 62,977 cells (60,890 before) and 54.9% starting
+utilization in the frozen outline. R12 carried it through the clock tree only (+2.2 ps setup at SS, -0.9 ps hold
+at FF), so the figures in the table above are R10's, on the RTL before the fixes.
 
 ## RTL freeze
 
