@@ -13,6 +13,9 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # TARGETS OF THE SPECIFICATION
 UTILIZATION = 0.54
+# The outline was fixed from the netlist at RTL freeze. RTL changes after freeze, each with a written reason, may
+# raise the starting utilization in that outline by up to 1.5 points before the outline must be derived again.
+UTILIZATION_RISE = 0.015
 ASPECT_RATIO = 1.4
 KEEPOUT_SIZE = 25.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
@@ -158,8 +161,9 @@ def main():
         if "start_utilization" not in values:
             fail_to_run(f"{floorplan_report} has no start_utilization")
         start = float(values["start_utilization"])
-        results.check("starting utilization", abs(start - UTILIZATION) <= 0.005,
-                      f"{start:.4f} of the core less the keep-out, from the synthesized netlist (target {UTILIZATION})")
+        results.check("starting utilization", UTILIZATION - 0.005 <= start <= UTILIZATION + UTILIZATION_RISE,
+                      f"{start:.4f} of the core less the keep-out, from the synthesized netlist "
+                      f"(target {UTILIZATION} at RTL freeze, at most {UTILIZATION + UTILIZATION_RISE:.3f} after it)")
 
     instances = [fields for fields in records["INST"]]
     macros = [fields for fields in instances if fields[2] == "macro"]
