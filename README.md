@@ -63,6 +63,11 @@ each (`runs/r12_protocol_fixes.rst`). The new netlist has 62,977 cells (60,890 b
 utilization in the frozen outline. R12 carried it through the clock tree only (+2.2 ps setup at SS, -0.9 ps hold
 at FF), so the figures in the table above are R10's, on the RTL before the fixes.
 
+R13, a `make signoff` at commit 45e35e0 with the ECO stage that adds hold buffers, reached global routing with no
+overflow and then stalled in detailed routing (7 violations after 4 h), so the block after the protocol fixes has
+no routed figures yet (`runs/r13_routed_eco_flow.rst`). At its global route, setup was -5.7 ps at SS and hold
+-36.7 ps at FF, on scan links between reverse-map slots whose gated clock subtrees differ by up to 89 ps.
+
 ## RTL freeze
 
 RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
