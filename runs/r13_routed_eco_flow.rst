@@ -59,8 +59,12 @@ Trial of a second repair round
 ------------------------------
 
 A trial at four threads repeats the repair once more on the rerouted nets (``repair_round 2`` in the trial's
-``flow/global_route.tcl``), on R13's clock tree. It had not finished at the hand-in and is not part of the flow. Its
-first round spent the same thousands of hold iterations without gain.
+``flow/global_route.tcl``), on R13's clock tree. Its first round gave R13's figures exactly. The second round found 32
+setup and 460 hold endpoints, added 474 hold buffers, moved cells on only 2,270 nets and ended with hold met at every
+corner (+19.5 ps SS, +9.7 ps FF), 20 slew pins, and setup -108.8 ps at SS on one endpoint: the port input
+``miss_req_vpn[94]`` to ``u_miss.g_port[2].vpn_q[22]``, where hold repair had put a buffer on each side of the port
+buffer and the port's 47.6 fF wire gives 394 ps of slew. The trial is not part of the flow yet; the port path needs
+hold buffers kept off port inputs with setup margin checked after legalization.
 
 What failed or went unchecked
 -----------------------------
