@@ -4844,6 +4844,12 @@ localparam int WRITES_MAX = 256;
         rv12_case();
         case_end();
       end
+
+      if (want("lock_table")) begin
+        case_begin("lock_table", 20000);
+        lock_table_case();
+        case_end();
+      end
     endtask
 
     // PM-2: core 0's miss on A allocates with its fill held at the memory stop. INV_COMMAND 1 on A, issued at
@@ -5296,6 +5302,75 @@ localparam int WRITES_MAX = 256;
         end
       end
       wait_quiet(8000);
+    endtask
+
+    // The PTE lock taken while the table holds five other locks: four fills wait at the memory stop's command port
+    // and a forced eviction waits for a late acknowledgment. The lock must show in COMMAND_STATUS from the moment it
+    // is taken, hold misses on its PTE, and be freed by its release.
+    static task lock_table_case();
+      logic [38:0] held [4];
+      logic [38:0] fills [4];
+      logic [38:0] target;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      int          starts;
+      int          shootdowns;
+      int          waited;
+      model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+      restart(8, 2, 4, 1'b1);
+      clear_counts();
+      notices_on = 1'b0;
+      set_tlb_size(64);
+      for (int i = 0; i < 4; i++) held[i] = add_page(3, 36'h9_7000 + 36'(i * 'h13), 1'b1);
+      for (int i = 0; i < 4; i++) fills[i] = add_page(3, 36'h9_7100 + 36'(i * 'h13), 1'b1);
+      target = add_page(3, 36'h9_7200, 1'b1);
+      leaf = key_leaf(target);
+
+      // every frame held by a core or being filled
+      for (int c = 0; c < 4; c++) miss_start(c, held[c], 1'b0, 1'b0);
+      for (int c = 0; c < 4; c++) miss_wait(c, 3000);
+      wait_still(100, 5000);
+      starts = fill_starts;
+      shootdowns = shootdowns_seen;
+      stop_cmd_ready_pct = 0;
+      ack_min = 3000;
+      ack_max = 3000;
+      for (int c = 4; c < 8; c++) miss_start(c, fills[c - 4], 1'b0, 1'b0);
+      waited = 0;
+      while ((fill_starts < starts + 4 || shootdowns_seen == shootdowns) && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+      ack_min = 2;
+      ack_max = 10;
+      if (fill_starts < starts + 4 || shootdowns_seen == shootdowns) begin
+        fail($sformatf("lock table: setup: %0d fills held and %0d shootdowns within 3000 cycles", fill_starts - starts,
+                       shootdowns_seen - shootdowns));
+        stop_cmd_ready_pct = 100;
+        wait_quiet(10000);
+        return;
+      end
+
+      // Command 3 takes its lock at once, but runs its PTE read only after the eviction ahead of it.
+      pte = pt_read(leaf);
+      lock_pte(target, leaf);
+      core_cycles(60);
+      miss_start(0, target, 1'b0, 1'b0);
+      core_cycles(100);
+      reg_expect(REG_COMMAND_STATUS, 32'hF, 32'h5, "lock table: lock taken behind the eviction");
+      stop_cmd_ready_pct = 100;
+      for (int c = 4; c < 8; c++) miss_wait(c, 3000);
+      wait_lock("lock table", status);
+      if (!status[1]) fail($sformatf("lock table: COMMAND_STATUS reads %08h, and the PTE named no frame", status));
+      if (pt_read(leaf) != pte) fail($sformatf("lock table: PTE reads %016h under the lock, was %016h", pt_read(leaf), pte));
+      core_cycles(200);
+      if (!(dir_pending[0] || dir_busy[0]))
+        fail($sformatf("lock table: the miss on the locked PTE was answered at cycle %0d", dir_rsp_cycle[0]));
+      release_pte(target, "lock table");
+      miss_wait(0, 3000);
+      if (dir_fault[0] || dir_nc[0]) fail("lock table: the miss after the release was not answered with a frame");
+      wait_quiet(10000);
     endtask
 
     static task test_stress();
