@@ -234,6 +234,9 @@ localparam int WRITES_MAX = 256;
   int          shootdowns_seen;
   int          shootdowns_of [logic [19:0]];
   logic [7:0]  shootdown_mask_of [logic [19:0]];
+  longint      shootdown_cycle_of [logic [19:0]];
+  longint      notice_accept_cycle [8];
+  logic [19:0] notice_accept_frame [8];
 
   // CORE MODELS
   bit          tlb_valid [8][TLB_MAX];
@@ -997,6 +1000,7 @@ localparam int WRITES_MAX = 256;
       shootdowns_seen++;
       shootdowns_of[frame] = shootdowns_of.exists(frame) ? shootdowns_of[frame] + 1 : 1;
       shootdown_mask_of[frame] = mask;
+      shootdown_cycle_of[frame] = cycle;
       frame_live[frame] = 1'b0;
     endfunction
 
@@ -1040,6 +1044,10 @@ localparam int WRITES_MAX = 256;
       tag = req_tag[core];
       if (req_evict_valid[core] && trace_frame == int'(req_evict_frame[core]))
         $display("cycle %0d: trace: core %0d notice for frame %0h accepted", cycle, core, req_evict_frame[core]);
+      if (req_evict_valid[core]) begin
+        notice_accept_cycle[core] = cycle;
+        notice_accept_frame[core] = req_evict_frame[core];
+      end
       inf_valid[core][tag] = 1'b1;
       inf_key[core][tag] = req_key[core];
       inf_write[core][tag] = req_write[core];
@@ -2345,6 +2353,7 @@ localparam int WRITES_MAX = 256;
       shootdowns_seen = 0;
       shootdowns_of.delete();
       shootdown_mask_of.delete();
+      shootdown_cycle_of.delete();
       fills_of.delete();
       reads_commanded.delete();
       walk_reads_of.delete();
@@ -4592,9 +4601,13 @@ localparam int WRITES_MAX = 256;
         restart(4, 1, 2, 1'b1);
         set_tlb_size(8);
         count = 0;
+        late = 0;
         for (int trial = 0; trial < 10; trial++) begin
           v = add_page(0, 36'h9_1000 + 36'(trial * 'h11), 1'b1);
           busy_keys[5][0] = add_page(5, 36'h9_2000 + 36'(trial * 'h11), 1'b1);
+          busy_keys[7][0] = add_page(7, 36'h9_2800 + 36'(trial * 'h11), 1'b1);
+          busy_keys[4][0] = add_page(4, 36'h9_3800 + 36'(trial * 'h11), 1'b1);
+          notice_accept_cycle[0] = -1;
           miss(0, v, 1'b1);
           frame = frame_of(v);
           tlb_drop_key(0, v, 1'b1);
@@ -4602,7 +4615,7 @@ localparam int WRITES_MAX = 256;
           fork
             reg_write(REG_INV_COMMAND, 32'd3);
             begin
-              core_cycles(25 * trial);
+              core_cycles(24 + 2 * trial);
               miss_start(0, fillers[0], 1'b0, 1'b0);
             end
           join
@@ -4612,19 +4625,37 @@ localparam int WRITES_MAX = 256;
           release_pte(v, "case 4 clear during eviction");
           miss_wait(0, 3000);
           tlb_drop_key(0, fillers[0], 1'b0);
-          miss(5, busy_keys[5][0], 1'b0);
+
+          // Cores 5 and 7 empty the queue and core 4 takes the frame that the hand pushes first, so that the hand
+          // pushes F, which the command left invalid, ahead of the refill of V.
+          miss_start(5, busy_keys[5][0], 1'b0, 1'b0);
+          miss_start(7, busy_keys[7][0], 1'b0, 1'b0);
+          miss_wait(5, 3000);
+          miss_wait(7, 3000);
+          miss(4, busy_keys[4][0], 1'b0);
           miss_start(0, v, 1'b0, 1'b0);
           if (trial % 2 == 1) miss_start(6, v, 1'b0, 1'b0);
           miss_wait(0, 3000);
           miss_wait(6, 3000);
-          if (dir_pfn[0] == frame) count++;
+          if (dir_pfn[0] == frame) begin
+            count++;
+            if (notice_accept_cycle[0] >= 0 && notice_accept_frame[0] == frame[19:0] &&
+                shootdown_cycle_of.exists(frame[19:0]) && shootdown_cycle_of[frame[19:0]] >= notice_accept_cycle[0])
+              late++;
+          end
           if (trial % 2 == 1) forget(6, v, fillers[6]);
           core_cycles(30);
           change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
           tlb_drop_key(5, busy_keys[5][0], 1'b1);
           miss(5, fillers[5], 1'b0);
+          tlb_drop_key(7, busy_keys[7][0], 1'b1);
+          miss(7, fillers[7], 1'b0);
+          tlb_drop_key(4, busy_keys[4][0], 1'b1);
+          miss(4, fillers[4], 1'b0);
         end
-        $display("case 4: %0d of 10 refills landed in the frame whose clear was in flight", count);
+        $display("case 4: %0d of 10 refills landed in the noticed frame, %0d of them after a notice taken before the frame's shootdown",
+                 count, late);
+        if (late < 3) fail($sformatf("case 4: only %0d of 10 refills met a notice that was in the block at the shootdown", late));
         wait_quiet(10000);
         case_end();
       end
