@@ -310,3 +310,21 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
      - low
      - Corrected.
      - none; documents
+
+Mutants without a port test
+---------------------------
+
+The mutant check (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3a63535) caught 28 of 30
+mutants over all modules and 20 of 20 in control logic. The mutant that inverts the free condition of lock-table
+entry 5 for ``lock_kept`` is caught by ``+test=forced +case=lock_table``, which takes the PTE lock while four fills
+and a forced eviction hold the first five entries. The two survivors cannot change any port, so we wrote no test for
+them. The check's equivalence proof did not finish for either, so they still count as survivors.
+
+* ``fault_q`` of walk 14 stuck at 1 in ``fault_vector``. The walker takes a fault source only while the leaf queue
+  is empty. A walk that ends without a fault enters WALK_DONE in the cycle that its leaf response enters the queue,
+  and leaves it in the cycle that the response leaves the queue at stage 5, so such a walk is never in WALK_DONE
+  with the queue empty. In the twelve bench runs walk 14 spends up to 4,460 cycles in WALK_DONE without a fault, and
+  a monitor in a scratch copy of the RTL never saw any walk in that state with the queue empty.
+* ``slot_replay[2]`` stuck at 1 as the hold value of the idle step. The bit then rises one cycle after fill slot 2
+  goes idle, and the accept that starts the slot's next fill clears it as before. The bit is read only through
+  ``done_pick``, which names slot 2 only while that slot is in its done step.
