@@ -234,6 +234,9 @@ localparam int WRITES_MAX = 256;
   int          shootdowns_seen;
   int          shootdowns_of [logic [19:0]];
   logic [7:0]  shootdown_mask_of [logic [19:0]];
+  longint      shootdown_cycle_of [logic [19:0]];
+  longint      notice_accept_cycle [8];
+  logic [19:0] notice_accept_frame [8];
 
   // CORE MODELS
   bit          tlb_valid [8][TLB_MAX];
@@ -997,6 +1000,7 @@ localparam int WRITES_MAX = 256;
       shootdowns_seen++;
       shootdowns_of[frame] = shootdowns_of.exists(frame) ? shootdowns_of[frame] + 1 : 1;
       shootdown_mask_of[frame] = mask;
+      shootdown_cycle_of[frame] = cycle;
       frame_live[frame] = 1'b0;
     endfunction
 
@@ -1040,6 +1044,10 @@ localparam int WRITES_MAX = 256;
       tag = req_tag[core];
       if (req_evict_valid[core] && trace_frame == int'(req_evict_frame[core]))
         $display("cycle %0d: trace: core %0d notice for frame %0h accepted", cycle, core, req_evict_frame[core]);
+      if (req_evict_valid[core]) begin
+        notice_accept_cycle[core] = cycle;
+        notice_accept_frame[core] = req_evict_frame[core];
+      end
       inf_valid[core][tag] = 1'b1;
       inf_key[core][tag] = req_key[core];
       inf_write[core][tag] = req_write[core];
@@ -2345,6 +2353,7 @@ localparam int WRITES_MAX = 256;
       shootdowns_seen = 0;
       shootdowns_of.delete();
       shootdown_mask_of.delete();
+      shootdown_cycle_of.delete();
       fills_of.delete();
       reads_commanded.delete();
       walk_reads_of.delete();
@@ -4592,9 +4601,13 @@ localparam int WRITES_MAX = 256;
         restart(4, 1, 2, 1'b1);
         set_tlb_size(8);
         count = 0;
+        late = 0;
         for (int trial = 0; trial < 10; trial++) begin
           v = add_page(0, 36'h9_1000 + 36'(trial * 'h11), 1'b1);
           busy_keys[5][0] = add_page(5, 36'h9_2000 + 36'(trial * 'h11), 1'b1);
+          busy_keys[7][0] = add_page(7, 36'h9_2800 + 36'(trial * 'h11), 1'b1);
+          busy_keys[4][0] = add_page(4, 36'h9_3800 + 36'(trial * 'h11), 1'b1);
+          notice_accept_cycle[0] = -1;
           miss(0, v, 1'b1);
           frame = frame_of(v);
           tlb_drop_key(0, v, 1'b1);
@@ -4602,7 +4615,7 @@ localparam int WRITES_MAX = 256;
           fork
             reg_write(REG_INV_COMMAND, 32'd3);
             begin
-              core_cycles(25 * trial);
+              core_cycles(24 + 2 * trial);
               miss_start(0, fillers[0], 1'b0, 1'b0);
             end
           join
@@ -4612,19 +4625,37 @@ localparam int WRITES_MAX = 256;
           release_pte(v, "case 4 clear during eviction");
           miss_wait(0, 3000);
           tlb_drop_key(0, fillers[0], 1'b0);
-          miss(5, busy_keys[5][0], 1'b0);
+
+          // Cores 5 and 7 empty the queue and core 4 takes the frame that the hand pushes first, so that the hand
+          // pushes F, which the command left invalid, ahead of the refill of V.
+          miss_start(5, busy_keys[5][0], 1'b0, 1'b0);
+          miss_start(7, busy_keys[7][0], 1'b0, 1'b0);
+          miss_wait(5, 3000);
+          miss_wait(7, 3000);
+          miss(4, busy_keys[4][0], 1'b0);
           miss_start(0, v, 1'b0, 1'b0);
           if (trial % 2 == 1) miss_start(6, v, 1'b0, 1'b0);
           miss_wait(0, 3000);
           miss_wait(6, 3000);
-          if (dir_pfn[0] == frame) count++;
+          if (dir_pfn[0] == frame) begin
+            count++;
+            if (notice_accept_cycle[0] >= 0 && notice_accept_frame[0] == frame[19:0] &&
+                shootdown_cycle_of.exists(frame[19:0]) && shootdown_cycle_of[frame[19:0]] >= notice_accept_cycle[0])
+              late++;
+          end
           if (trial % 2 == 1) forget(6, v, fillers[6]);
           core_cycles(30);
           change_cached_pte(v, leaf_pte(leaf_page[key_leaf(v)], 1'b1, 1'b0), release_cycle);
           tlb_drop_key(5, busy_keys[5][0], 1'b1);
           miss(5, fillers[5], 1'b0);
+          tlb_drop_key(7, busy_keys[7][0], 1'b1);
+          miss(7, fillers[7], 1'b0);
+          tlb_drop_key(4, busy_keys[4][0], 1'b1);
+          miss(4, fillers[4], 1'b0);
         end
-        $display("case 4: %0d of 10 refills landed in the frame whose clear was in flight", count);
+        $display("case 4: %0d of 10 refills landed in the noticed frame, %0d of them after a notice taken before the frame's shootdown",
+                 count, late);
+        if (late < 3) fail($sformatf("case 4: only %0d of 10 refills met a notice that was in the block at the shootdown", late));
         wait_quiet(10000);
         case_end();
       end
@@ -4842,6 +4873,12 @@ localparam int WRITES_MAX = 256;
       if (want("rv12")) begin
         case_begin("rv12", 20000);
         rv12_case();
+        case_end();
+      end
+
+      if (want("lock_table")) begin
+        case_begin("lock_table", 20000);
+        lock_table_case();
         case_end();
       end
     endtask
@@ -5296,6 +5333,75 @@ localparam int WRITES_MAX = 256;
         end
       end
       wait_quiet(8000);
+    endtask
+
+    // The PTE lock taken while the table holds five other locks: four fills wait at the memory stop's command port
+    // and a forced eviction waits for a late acknowledgment. The lock must show in COMMAND_STATUS from the moment it
+    // is taken, hold misses on its PTE, and be freed by its release.
+    static task lock_table_case();
+      logic [38:0] held [4];
+      logic [38:0] fills [4];
+      logic [38:0] target;
+      logic [44:0] leaf;
+      logic [63:0] pte;
+      logic [31:0] status;
+      int          starts;
+      int          shootdowns;
+      int          waited;
+      model_speed(100, 2, 4, 100, 0, 100, 8, 2, 10);
+      restart(8, 2, 4, 1'b1);
+      clear_counts();
+      notices_on = 1'b0;
+      set_tlb_size(64);
+      for (int i = 0; i < 4; i++) held[i] = add_page(3, 36'h9_7000 + 36'(i * 'h13), 1'b1);
+      for (int i = 0; i < 4; i++) fills[i] = add_page(3, 36'h9_7100 + 36'(i * 'h13), 1'b1);
+      target = add_page(3, 36'h9_7200, 1'b1);
+      leaf = key_leaf(target);
+
+      // every frame held by a core or being filled
+      for (int c = 0; c < 4; c++) miss_start(c, held[c], 1'b0, 1'b0);
+      for (int c = 0; c < 4; c++) miss_wait(c, 3000);
+      wait_still(100, 5000);
+      starts = fill_starts;
+      shootdowns = shootdowns_seen;
+      stop_cmd_ready_pct = 0;
+      ack_min = 3000;
+      ack_max = 3000;
+      for (int c = 4; c < 8; c++) miss_start(c, fills[c - 4], 1'b0, 1'b0);
+      waited = 0;
+      while ((fill_starts < starts + 4 || shootdowns_seen == shootdowns) && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+      ack_min = 2;
+      ack_max = 10;
+      if (fill_starts < starts + 4 || shootdowns_seen == shootdowns) begin
+        fail($sformatf("lock table: setup: %0d fills held and %0d shootdowns within 3000 cycles", fill_starts - starts,
+                       shootdowns_seen - shootdowns));
+        stop_cmd_ready_pct = 100;
+        wait_quiet(10000);
+        return;
+      end
+
+      // Command 3 takes its lock at once, but runs its PTE read only after the eviction ahead of it.
+      pte = pt_read(leaf);
+      lock_pte(target, leaf);
+      core_cycles(60);
+      miss_start(0, target, 1'b0, 1'b0);
+      core_cycles(100);
+      reg_expect(REG_COMMAND_STATUS, 32'hF, 32'h5, "lock table: lock taken behind the eviction");
+      stop_cmd_ready_pct = 100;
+      for (int c = 4; c < 8; c++) miss_wait(c, 3000);
+      wait_lock("lock table", status);
+      if (!status[1]) fail($sformatf("lock table: COMMAND_STATUS reads %08h, and the PTE named no frame", status));
+      if (pt_read(leaf) != pte) fail($sformatf("lock table: PTE reads %016h under the lock, was %016h", pt_read(leaf), pte));
+      core_cycles(200);
+      if (!(dir_pending[0] || dir_busy[0]))
+        fail($sformatf("lock table: the miss on the locked PTE was answered at cycle %0d", dir_rsp_cycle[0]));
+      release_pte(target, "lock table");
+      miss_wait(0, 3000);
+      if (dir_fault[0] || dir_nc[0]) fail("lock table: the miss after the release was not answered with a frame");
+      wait_quiet(10000);
     endtask
 
     static task test_stress();
