@@ -43,27 +43,56 @@ report_corners $reports/global_route_pre_repair.txt
 # that the repair was timed on. Routing the whole netlist again took back 90 ps of setup that the repair had met
 # (R11), and moved hold as far.
 set cells_before [llength [$block getInsts]]
-global_route -start_incremental
 
-# Electrical repair first, on the routed wire lengths: 148 pins were over the slew limit after detailed routing
-# in R10, where only the placement estimates had been repaired.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+# Port nets take no repair buffer. Their port buffers sit beside the pins and are sized to the wire; a hold buffer
+# on the port side of one drove the 47.6 fF port wire at 394 ps and cost that input 108.8 ps of setup (trial on
+# R13's clock tree). Hold on an input path is repaired behind the port buffer.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets kept from repair: $port_nets"
 
-# Setup, then hold. Hold repair keeps the setup margin, so no hold buffer gives back what setup repair gained.
-repair_timing -setup -setup_margin $route_setup_margin -max_passes 50 -verbose
-# A cap of 3% ended the hold repair on R11's tree with -21.7 ps left at FF (RSZ-0060), so the cap is 5%.
-set hold_buffer_percent 5.0
-set capped [catch {repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
-  -max_buffer_percent $hold_buffer_percent -verbose} message]
-if {$capped && ![string match *RSZ-0060* $message]} {
-  error $message
+# A hold repair that stops improving is ended after this many iterations: in R13 it stayed at the same TNS for
+# about 2,850 iterations on an endpoint that it never buffered. What it leaves goes to the routed ECO.
+set hold_iterations 600
+
+proc repair_round {round} {
+  global block reports route_slew_margin route_cap_margin route_setup_margin route_hold_margin hold_iterations
+  global_route -start_incremental
+
+  # Electrical repair first, on the routed wire lengths: 148 pins were over the slew limit after detailed routing
+  # in R10, where only the placement estimates had been repaired.
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+
+  # Setup, then hold. Hold repair keeps the setup margin, so no hold buffer gives back what setup repair gained.
+  repair_timing -setup -setup_margin $route_setup_margin -max_passes 50 -verbose
+  # A cap of 3% ended the hold repair on R11's tree with -21.7 ps left at FF (RSZ-0060), so the cap is 5%.
+  set hold_buffer_percent 5.0
+  set capped [catch {repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+    -max_buffer_percent $hold_buffer_percent -max_iterations $hold_iterations -verbose} message]
+  if {$capped && ![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  report_corners $reports/global_route_round_${round}_repaired.txt
+
+  # Every cell is legalized, not only the new and resized ones. With the others locked, new cells moved up to 19 um
+  # and setup fell from +10.3 to -113.7 ps once their nets were routed (trial on R11's clock tree).
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -verbose
+  estimate_from_routes
+  report_corners $reports/global_route_round_${round}.txt
 }
 
-# Every cell is legalized, not only the new and resized ones. With the others locked, new cells moved up to 19 um
-# and setup fell from +10.3 to -113.7 ps once their nets were routed (trial on R11's clock tree).
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -verbose
+# Two rounds. Legalization after the first repair moved cells, and routing their nets again took the repair's own
+# figures (+10.3 ps setup, -10.7 ps FF hold) to -5.7 and -36.7 ps (R13). The second round repairs on those routes
+# and changes far fewer nets (2,270 against 31,639 in the trial on R13's clock tree), so little moves after it.
+repair_round 1
+repair_round 2
 global_connect
 check_supply
 

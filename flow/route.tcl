@@ -8,7 +8,11 @@ set top_signal_layer [lindex $signal_layers 1]
 set_routing_layers -signal M2-$top_signal_layer -clock [join $clock_layers -]
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The router stops after a fixed number of iterations, and the ECO stage routes the nets of any violation left
+# again. R13 stayed at 7 then 3 violations for over four hours from the 37th iteration; R10 ended clean at the
+# 43rd. A report every four iterations shows where the last violations sit.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iter \
+  -drc_report_iter_step 4 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so the check finds nothing to repair and no diode is placed.
