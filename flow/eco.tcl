@@ -585,7 +585,9 @@ if {[dict size $changed] || [dict size $routed_again]} {
   for {set router_runs 1} {$router_runs <= $attempts} {incr router_runs} {
     set route_log $reports/eco_route_$router_runs.log
     file delete $reports/eco_route_drc.rpt
-    set command [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+    # Each router run is limited like the routing stage's, and a run that leaves violations gives their nets to
+    # the next.
+    set command [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 24 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} {
       set left [marker_nets $reports/eco_route_drc.rpt]
       if {[dict size $left] == 0 || $router_runs == $attempts} {
