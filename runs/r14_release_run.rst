@@ -1,0 +1,58 @@
+R14: the protocol-fix netlist routed with two repair rounds on the global routes
+================================================================================
+
+R14 is ``make signoff THREADS=8`` from a clean clone at commit ada1854, on a new machine with an empty build folder.
+Commit c88c068, which changes only ``flow/route.tcl`` and ``flow/eco.tcl`` (the router's iteration limit), was
+pulled into the clone while the global-route stage ran, before the routing stage began, so synthesis to global
+route were built from ada1854 and routing, ECO and finish from c88c068; the earlier stages' inputs are the same
+in both commits, so a clean run at c88c068 repeats them. A four-thread global-route trial ran beside it on its clock
+tree. This machine is slower than R13's: the clock-tree stage took 1,411 s against 462 s, on the same inputs and
+with the same result.
+
+Stages and times
+----------------
+
+======================  ========  ==============================================================
+stage                   time      result
+======================  ========  ==============================================================
+synthesis               197 s     62,977 cells, as R12 and R13
+placement               1,020 s   as R13 (floorplan, grid, scan, global and detailed placement)
+clock tree              1,411 s   SS setup -0.0 ps, SS / FF hold +6.4 / -0.9 ps, 5,554 hold buffers, as R13
+global route            2,639 s   0 overflow, SS setup +10.3 ps, SS / FF hold +19.2 / +3.9 ps, 1 slew pin
+detailed route          RUNNING
+======================  ========  ==============================================================
+
+Global route
+------------
+
+The stage now repairs twice (``repair_round`` in ``flow/global_route.tcl``): each round repairs on the global routes,
+legalizes every cell and routes again only the nets that changed. Port nets take no repair buffer. From
+``reports/global_route_round_*.txt``:
+
+=========================================  ===========  ===========  ===========  ===========
+point in the stage                         SS setup     SS hold      FF hold      FF hold TNS
+=========================================  ===========  ===========  ===========  ===========
+first global route, before repair          -26.2        -14.8        -22.9        -1,698.8
+round 1, repair's own last figure          +10.3        +5.0         -10.7        -44.3
+round 1, after legalization and rerouting  -16.4        -27.0        -45.2        -513.5
+round 2, repair's own last figure          +10.3        +19.2        +3.9         0
+round 2, after legalization and rerouting  +10.3        +19.2        +3.9         0
+=========================================  ===========  ===========  ===========  ===========
+
+Round 1 added 1,780 hold buffers and its legalization rerouted 31,452 nets; round 2 added 12 hold buffers and
+rerouted 2,716 nets, which left its figures unchanged. The stage added 3,364 cells in all. One pin is over the slew
+limit at SS: ``_083313_/Y``, an INVx1 that drives the output port ``miss_rsp_tag[3]`` at 473 ps, left because its
+net is a port net, which the repair may not buffer; the ECO stage sizes drivers on slew misses. The hold repair still
+runs on for about 2,500 iterations at one figure in round 1 (``-max_iterations`` bounds only setup repair).
+
+.. image:: r14_global_route.png
+
+Trial: clock nets on M4 to M7
+-----------------------------
+
+R13's FF hold misses were scan links between reverse-map slots whose gated subtrees differed by up to 89 ps at
+global route, while the clock tree is estimated on M5 and clock nets could route from M2. A trial at four threads
+ran the same global-route stage on R14's clock tree with ``clock_layers {M4 M7}``. Round 1 ended at -8.9 ps setup
+and -35.1 ps FF hold after rerouting (R14: -16.4 and -45.2), round 2 at +10.3 ps setup, +13.7 ps SS hold and
+-2.7 ps FF hold (TNS -2.7 ps), against R14's +3.9 ps. The two rounds matter more than the clock layers, and the
+clock layers stay M2 to M7.
