@@ -68,6 +68,11 @@ overflow and then stalled in detailed routing (7 violations after 4 h), so the b
 no routed figures yet (`runs/r13_routed_eco_flow.rst`). At its global route, setup was -5.7 ps at SS and hold
 -36.7 ps at FF, on scan links between reverse-map slots whose gated clock subtrees differ by up to 89 ps.
 
+R14, a `make signoff` at commit ada1854 (routing stages at c88c068), repairs twice on the global routes and keeps
+port nets from repair buffers. Its global route met setup (+10.3 ps at SS) and hold at SS and FF (+19.2 / +3.9 ps)
+with no overflow and one slew pin (`runs/r14_release_run.rst`). The router now stops after 24 iterations and the
+ECO stage routes the nets of any violation left again.
+
 ## RTL freeze
 
 RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
