@@ -56,3 +56,41 @@ ran the same global-route stage on R14's clock tree with ``clock_layers {M4 M7}`
 and -35.1 ps FF hold after rerouting (R14: -16.4 and -45.2), round 2 at +10.3 ps setup, +13.7 ps SS hold and
 -2.7 ps FF hold (TNS -2.7 ps), against R14's +3.9 ps. The two rounds matter more than the clock layers, and the
 clock layers stay M2 to M7.
+
+Detailed route
+--------------
+
+The router's iterations at eight threads, from ``logs/route.log``:
+
+=========  ==========  ==========
+iteration  time        violations
+=========  ==========  ==========
+0          28 min 43   47,840
+1          20 min 10   16,827
+2          16 min 12   n/r
+3          14 min 39   6,720
+4          11 min 54   4,880
+5          8 min 29    3,951
+6          8 min 24    3,324
+7          9 min 28    3,028
+=========  ==========  ==========
+
+The violations fall slowly after the fourth iteration. The report of the fourth (``reports/route_drc.rpt-4.rpt``)
+places them: 2,093 of the 4,880 lie in the 15 by 20 um window at x 0 to 15 um, y 40 to 60 um, on the west edge,
+and most of the rest in the windows beside it and at x 105 to 120 um, y 20 to 40 um. Both are reverse-map flop
+areas. Cell area in 10 um bins (``scripts/dump_instances.tcl`` on ``place.odb`` and ``global_route.odb``, summed by
+bin) shows the cause:
+
+=====================================  ==============  ==============
+bins of 10 x 10 um                     placement       global route
+=====================================  ==============  ==============
+over 85% cell area                     0               12
+over 90%                               0               9
+highest                                under 80%       97.5% (x 10 to 20, y 60 to 70 um)
+=====================================  ==============  ==============
+
+The clock tree and hold repair put their buffers beside the reverse-map flops that they serve: in the west window
+(x 5 to 16 um, y 42 to 56 um) 114 clock buffers and 159 hold buffers sit among 231 reverse-map flops, at 94% cell
+area, and at x 100 to 110 um, y 20 to 70 um, 539 clock buffers among 845 reverse-map flops. Each reverse-map slot is
+behind its own clock gate, so its flops get a leaf buffer of their own, and its scan links to other slots take hold
+buffers. The placement leaves no room for either.
