@@ -67,7 +67,7 @@ iteration  time        violations
 =========  ==========  ==========
 0          28 min 43   47,840
 1          20 min 10   16,827
-2          16 min 12   n/r
+2          16 min 12   17,086
 3          14 min 39   6,720
 4          11 min 54   4,880
 5          8 min 29    3,951
