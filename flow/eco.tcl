@@ -587,7 +587,7 @@ if {[dict size $changed] || [dict size $routed_again]} {
     file delete $reports/eco_route_drc.rpt
     # Each router run is limited like the routing stage's, and a run that leaves violations gives their nets to
     # the next.
-    set command [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 24 -verbose 1]
+    set command [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1]
     if {![catch {tee -file $route_log $command} message]} {
       set left [marker_nets $reports/eco_route_drc.rpt]
       if {[dict size $left] == 0 || $router_runs == $attempts} {

@@ -10,9 +10,8 @@ set_routing_layers -signal M2-$top_signal_layer -clock [join $clock_layers -]
 # DETAILED ROUTE
 # The router stops after a fixed number of iterations, and the ECO stage routes the nets of any violation left
 # again. R13 stayed at 7 then 3 violations for over four hours from the 37th iteration; R10 ended clean at the
-# 43rd, after 7,515 s. The limit is 24 iterations here, since the last ones fix few violations at great cost. A
-# report every four iterations shows where the last violations sit.
-set route_end_iter 24
+# 43rd, after 7,515 s. The limit (route_end_iter in settings.tcl) is 24 iterations, since the last ones fix few
+# violations at great cost. A report every four iterations shows where the last violations sit.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iter \
   -drc_report_iter_step 4 -verbose 1
 

@@ -52,4 +52,4 @@ set route_setup_margin 10                             ;# ps, repair on the globa
 set route_hold_margin 10                              ;# ps
 set route_slew_margin 20                              ;# percent of the Liberty limit
 set route_cap_margin 20                               ;# percent
-set route_end_iter 36                                  ;# detailed-router iterations; the ECO routes what is left
+set route_end_iter 24                                  ;# detailed-router iterations a run; the ECO routes what is left
