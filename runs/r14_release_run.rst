@@ -94,3 +94,31 @@ The clock tree and hold repair put their buffers beside the reverse-map flops th
 area, and at x 100 to 110 um, y 20 to 70 um, 539 clock buffers among 845 reverse-map flops. Each reverse-map slot is
 behind its own clock gate, so its flops get a leaf buffer of their own, and its scan links to other slots take hold
 buffers. The placement leaves no room for either.
+
+Buffers by place
+----------------
+
+At global route the netlist holds 3,398 clock buffers and 8,855 hold buffers (cells named ``clkbuf*`` and
+``hold*`` in the dump of ``global_route.odb``). 2,535 hold buffers lie within 15 um of the west edge (miss and
+shootdown ports), 1,458 within 15 um of the east edge (memory and page-table ports) and 4,862 between. The
+10 um bins with the most hold buffers (141 to 220 each) are at those two edges.
+
+Trial: padding the reverse-map flops in global placement
+--------------------------------------------------------
+
+A trial set ``set_placement_padding -instances [get_cells u_rmap.*] -right 4`` (5,615 flops) around
+``global_placement`` only. Its clock-tree stage gave R14's figures exactly (-0.0 ps setup, +6.4 / -0.9 ps hold,
+5,554 hold buffers, 9,056 cells added), so the global placer did not take the padding, and the trial was stopped
+before global routing. Room for the clock and hold buffers of the reverse map has to come another way.
+
+What failed or went unchecked
+-----------------------------
+
+* Detailed routing converges slowly, from the reverse-map areas at up to 97% cell area. Whether the run ends, and
+  its ECO, finish, ``signoff run``, own checks and hand-off views, is not recorded here yet.
+* The hold repair on the global routes repeated one figure for about 2,500 iterations in round 1, since
+  ``-max_iterations`` bounds only setup repair.
+* The next changes that the reports justify: room for the reverse map's buffers at placement (a lower density
+  target over the reverse-map areas, or partial placement blockages where its flops land), fewer leaf buffers for
+  the gated slot subtrees, scan links stitched slot by slot so that fewer cross gated subtrees, and fewer hold
+  buffers at the port registers. None was run.

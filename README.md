@@ -71,7 +71,10 @@ no routed figures yet (`runs/r13_routed_eco_flow.rst`). At its global route, set
 R14, a `make signoff` at commit ada1854 (routing stages at c88c068), repairs twice on the global routes and keeps
 port nets from repair buffers. Its global route met setup (+10.3 ps at SS) and hold at SS and FF (+19.2 / +3.9 ps)
 with no overflow and one slew pin (`runs/r14_release_run.rst`). The router now stops after 24 iterations and the
-ECO stage routes the nets of any violation left again.
+ECO stage routes the nets of any violation left again. R14's detailed routing converges slowly (47,840 violations
+after the first iteration, 1,754 after the eleventh): the clock tree and hold repair raise the reverse-map areas
+from under 80% to up to 97% cell area in 10 um bins, and most violations lie there. The block after the protocol
+fixes therefore still has no signed-off figures, and the table above remains R10's.
 
 ## RTL freeze
 
