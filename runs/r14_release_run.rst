@@ -73,9 +73,15 @@ iteration  time        violations
 5          8 min 29    3,951
 6          8 min 24    3,324
 7          9 min 28    3,028
+8          13 min 13   2,685
+9          13 min 45   2,336
+10         17 min 35   1,754
+11         19 min 31   1,420
+12         22 min 20   1,229
 =========  ==========  ==========
 
-The violations fall slowly after the fourth iteration. The report of the fourth (``reports/route_drc.rpt-4.rpt``)
+Iterations 8 to 12 shared the machine with a four-to-six-thread trial and a CI run, which slowed them. The
+violations fall slowly after the fourth iteration. The report of the fourth (``reports/route_drc.rpt-4.rpt``)
 places them: 2,093 of the 4,880 lie in the 15 by 20 um window at x 0 to 15 um, y 40 to 60 um, on the west edge,
 and most of the rest in the windows beside it and at x 105 to 120 um, y 20 to 40 um. Both are reverse-map flop
 areas. Cell area in 10 um bins (``scripts/dump_instances.tcl`` on ``place.odb`` and ``global_route.odb``, summed by
