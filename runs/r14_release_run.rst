@@ -109,6 +109,14 @@ At global route the netlist holds 3,398 clock buffers and 8,855 hold buffers (ce
 shootdown ports), 1,458 within 15 um of the east edge (memory and page-table ports) and 4,862 between. The
 10 um bins with the most hold buffers (141 to 220 each) are at those two edges.
 
+The clock-tree stage's hold repair starts from -76.7 ps at FF (TNS -37.0 ns; SS -83.7 ps, TNS -29.3 ns,
+``reports/cts_pre_repair.txt``) and adds 5,554 of them. Its tightest endpoints after repair are scan inputs of
+reverse-map flops fed straight from another slot's ``QN`` (for example ``g_slot[230].value_q[0]`` to
+``g_slot[58].value_q[0]/SI``: launch clock 234.5 ps, capture 268.4 ps at FF, 30.6 ps of data delay). The chain
+order by clock leaf (``reports/cts_scan_chains.txt``) cut the links to a later leaf at SS from 3,773 to 263 over the
+eight chains, but it lengthened the chains from 50.3 mm to 89.6 mm of Manhattan distance in all (chain 1 from 5.0 to
+23.3 mm), in the same reverse-map areas where the router's violations lie.
+
 Trial: padding the reverse-map flops in global placement
 --------------------------------------------------------
 
@@ -126,5 +134,6 @@ What failed or went unchecked
   ``-max_iterations`` bounds only setup repair.
 * The next changes that the reports justify: room for the reverse map's buffers at placement (a lower density
   target over the reverse-map areas, or partial placement blockages where its flops land), fewer leaf buffers for
-  the gated slot subtrees, scan links stitched slot by slot so that fewer cross gated subtrees, and fewer hold
-  buffers at the port registers. None was run.
+  the gated slot subtrees, scan links stitched slot by slot so that fewer cross gated subtrees, a chain order that
+  weighs distance against clock order so that chains do not grow by 39 mm, and fewer hold buffers at the port
+  registers. None was run.
