@@ -115,7 +115,10 @@ reverse-map flops fed straight from another slot's ``QN`` (for example ``g_slot[
 ``g_slot[58].value_q[0]/SI``: launch clock 234.5 ps, capture 268.4 ps at FF, 30.6 ps of data delay). The chain
 order by clock leaf (``reports/cts_scan_chains.txt``) cut the links to a later leaf at SS from 3,773 to 263 over the
 eight chains, but it lengthened the chains from 50.3 mm to 89.6 mm of Manhattan distance in all (chain 1 from 5.0 to
-23.3 mm), in the same reverse-map areas where the router's violations lie.
+23.3 mm), in the same reverse-map areas where the router's violations lie. Two clock-tree trials from R14's
+placement with the weight on later leaves (``later_leaf_cost``, 1.0 um a ps in the flow) at 0.25 and at 0 gave
+chains of 88.5 and 88.6 mm, with 568 and 949 later links: the length comes from visiting the flops leaf by leaf,
+not from the clock-order weight.
 
 Trial: padding the reverse-map flops in global placement
 --------------------------------------------------------
@@ -135,5 +138,5 @@ What failed or went unchecked
 * The next changes that the reports justify: room for the reverse map's buffers at placement (a lower density
   target over the reverse-map areas, or partial placement blockages where its flops land), fewer leaf buffers for
   the gated slot subtrees, scan links stitched slot by slot so that fewer cross gated subtrees, a chain order that
-  weighs distance against clock order so that chains do not grow by 39 mm, and fewer hold buffers at the port
+  keeps a leaf's flops together without jumps across the block, so that chains do not grow by 39 mm, and fewer hold buffers at the port
   registers. None was run.
