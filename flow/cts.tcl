@@ -80,6 +80,76 @@ read_constraints
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# CLOCK BUFFER SIZES
+# The tree builder gives most of its buffers the root buffer's size, BUFx12, also on the gated subtrees of the
+# reverse-map slots, whose nets drive a few flops: in R14, 2,731 of the 3,398 clock buffers were BUFx12, 1,541 of
+# them on slot clocks, and in the most crowded 10 um bin 87 of them stood among 127 flops. Each buffer behind a clock
+# gate is set to the smallest of clock_buffers that keeps the slew at every pin that it drives within
+# clock_buffer_slew at SS. The buffers ahead of the gates stay as built: sized down as well on R14's tree, they took
+# the mean arrival at SS from 424.6 to 499.5 ps, while the gated registers were clocked 30 ps before the others
+# (median at SS, 420 against 450 ps), so that later gated subtrees narrow the spread.
+set clock_buffer_slew 50.0                            ;# ps at SS; sign-off's clock slew limit is 60 ps at TT
+
+proc sta_name {inst} {
+  return [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [sta_name $inst]/Y]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# True for a buffer whose input comes from a clock gate through buffers only.
+proc behind_gate {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    if {![is_buffer $inst]} {
+      return 0
+    }
+  }
+}
+
+set sized_clock_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![behind_gate $inst]} continue
+  set master [[$inst getMaster] getName]
+  set position [lsearch -exact $clock_buffers $master]
+  if {$position <= 0} continue
+  set cell [get_cells [sta_name $inst]]
+  foreach candidate [lrange $clock_buffers 0 [expr {$position - 1}]] {
+    replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+    if {[load_slew $inst] <= $clock_buffer_slew} {
+      dict incr sized_clock_buffers "$master $candidate"
+      set master ""
+      break
+    }
+  }
+  if {$master ne ""} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+}
+set file [open $reports/cts_clock_buffers.txt w]
+dict for {change count} $sized_clock_buffers {
+  puts $file "$change $count"
+}
+close $file
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own on the register tree. Its feed net is chosen by measured arrival so
 # that the SRAM is clocked 20 to 40 ps at SS ahead of the earliest register that drives its data and control
@@ -345,10 +415,10 @@ close $hung
 read_constraints
 check_constraints
 
-# SCAN CHAINS BY CLOCK LEAF
-# Flops that neighbour each other in a chain but hang on different leaves see the leaves' skew on their
-# scan hold path. Each chain keeps its flops and its last flop, so its scan output is untouched, but is
-# reordered so that the flops of one leaf net follow each other.
+# SCAN CHAINS BY CLOCK ARRIVAL
+# Flops that neighbour each other in a chain see the difference of their clock arrivals on their scan hold path.
+# Each chain keeps its flops and its last flop, so its scan output is untouched, but is reordered so that few
+# links run to a flop clocked later than the one before it.
 proc chain_flops {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -416,69 +486,59 @@ proc flop_arrival {flop} {
   return [arrival_ps "[string map {\\ {}} [$flop getName]]/CLK" ss]
 }
 
-# Nearest neighbour over the leaves' centroids, from the chain's first flop, and nearest neighbour again over
-# the flops within each leaf. A step to a leaf clocked later than the current one costs extra distance, so
-# that most links run from a later to an earlier clock and their scan hold needs no buffer.
-set later_leaf_cost 1.0                               ;# um of distance for each ps of later clock at SS
+# Nearest neighbour over the flops, from the chain's first flop. A step to a flop clocked later than the current one
+# at SS costs later_leaf_cost um of distance for each ps, so that most links run from a later to an earlier clock, or
+# between flops clocked alike, and their scan hold needs no buffer. R14 visited the flops leaf net by leaf net
+# instead, which lengthened the chains from 50.3 mm (placement order) to 89.6 mm, since a reverse-map slot's flops
+# lie far apart. Evaluated on the arrivals and locations of R14's clock-tree database, this order gives 43.7 mm, with
+# 185 links whose capturing flop is clocked more than 3 ps later at FF, against 606 by leaf and 4,032 in placement
+# order. Allowing 5 ps of later clock for free gave 31.0 mm but 660 such links.
+set later_leaf_cost 3.0                               ;# um of distance for each ps of later clock at SS
 
-proc order_by_leaf {flops first} {
+proc order_by_arrival {flops first} {
   global later_leaf_cost
-  set members {}
-  foreach flop $flops {
-    dict lappend members [[[$flop findITerm CLK] getNet] getName] $flop
-  }
-  set arrivals {}
-  set centres {}
-  dict for {leaf group} $members {
-    dict set arrivals $leaf [flop_arrival [lindex $group 0]]
-    set sum_x 0
-    set sum_y 0
-    foreach flop $group {
-      lassign [$flop getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    dict set centres $leaf [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-  }
-  lassign [$first getLocation] here_x here_y
-  set first_leaf [[[$first findITerm CLK] getNet] getName]
-  set here_arrival [dict get $arrivals $first_leaf]
   set penalty [expr {$later_leaf_cost * [ord::microns_to_dbu 1.0]}]
+  set xs {}
+  set ys {}
+  set arrivals {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend arrivals [flop_arrival $flop]
+  }
+  set index [lsearch -exact $flops $first]
+  if {$index < 0} {
+    error "the chain's first flop is not among its flops"
+  }
   set order {}
-  while {[dict size $centres]} {
-    set best ""
-    set best_distance 0
-    if {![llength $order]} {
-      set best $first_leaf
+  set remaining {}
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    if {$position != $index} {
+      lappend remaining $position
     }
-    dict for {leaf centre} $centres {
-      if {$best eq $first_leaf} break
-      set later [expr {max(0.0, [dict get $arrivals $leaf] - $here_arrival)}]
-      set distance [expr {abs([lindex $centre 0] - $here_x) + abs([lindex $centre 1] - $here_y) + $penalty * $later}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+  }
+  set here $index
+  lappend order [lindex $flops $index]
+  while {[llength $remaining]} {
+    set here_x [lindex $xs $here]
+    set here_y [lindex $ys $here]
+    set limit [lindex $arrivals $here]
+    set best_position 0
+    set best_cost -1
+    set position 0
+    foreach candidate $remaining {
+      set cost [expr {abs([lindex $xs $candidate] - $here_x) + abs([lindex $ys $candidate] - $here_y)
+                      + $penalty * max(0.0, [lindex $arrivals $candidate] - $limit)}]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best_cost $cost
+        set best_position $position
       }
+      incr position
     }
-    set group [dict get $members $best]
-    set here_arrival [dict get $arrivals $best]
-    dict unset centres $best
-    while {[llength $group]} {
-      set nearest 0
-      set nearest_distance -1
-      for {set index 0} {$index < [llength $group]} {incr index} {
-        lassign [[lindex $group $index] getLocation] x y
-        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
-        if {$nearest_distance < 0 || $distance < $nearest_distance} {
-          set nearest $index
-          set nearest_distance $distance
-        }
-      }
-      set flop [lindex $group $nearest]
-      lappend order $flop
-      lassign [$flop getLocation] here_x here_y
-      set group [lreplace $group $nearest $nearest]
-    }
+    set here [lindex $remaining $best_position]
+    set remaining [lreplace $remaining $best_position $best_position]
+    lappend order [lindex $flops $here]
   }
   return $order
 }
@@ -554,7 +614,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set last [lindex $flops end]
   set first [chain_start [lrange $flops 0 end-1] "scan_in\[$index\]" $mean]
-  set order [order_by_leaf [lrange $flops 0 end-1] $first]
+  set order [order_by_arrival [lrange $flops 0 end-1] $first]
   lappend order $last
   if {[llength $order] != [llength $flops]} {
     error "chain $index lost flops while reordering"

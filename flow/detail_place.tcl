@@ -136,7 +136,15 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
+# Room for the clock tree and hold repair. In R14 the clock and hold buffers added after placement (3,398 and 8,855)
+# took the reverse-map areas from under 80% to up to 97.5% cell area in 10 um bins, where the detailed router then
+# spent most of its iterations. Every scan flop is legalized here with flop_padding sites free on its right; the
+# padding is not set in later stages, so the clock tree and hold repair legalize their buffers into those sites
+# beside the flops that they serve.
+set scan_flop_masters [lsort -unique [lmap cell [get_lib_cells */SDF*] {get_name $cell}]]
+set_placement_padding -masters $scan_flop_masters -right $flop_padding
 detailed_placement
+set_placement_padding -masters $scan_flop_masters -right 0
 optimize_mirroring
 check_placement -verbose
 global_connect

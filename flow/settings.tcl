@@ -42,6 +42,7 @@ set setup_margin 0                                    ;# ps
 set scan_enable_fanout 24                             ;# loads of each buffer in the scan_en tree
 set port_buffer BUFx2_ASAP7_75t_R
 set driver_slew 60                                    ;# ps at SS, port buffers and clock-gate enable drivers
+set flop_padding 8                                     ;# sites left free beside each scan flop at placement
 set td_reweight_overflow 20                           ;# one timing-driven pass, at 20% overflow
 set unit_report_slack 100                             ;# ps, endpoints counted by unit below this slack
 
