@@ -82,13 +82,15 @@ sta::worst_slack_cmd max
 
 # CLOCK BUFFER SIZES
 # The tree builder gives most of its buffers the root buffer's size, BUFx12, also on the gated subtrees of the
-# reverse-map slots, whose nets drive a few flops: in R14, 2,731 of the 3,398 clock buffers were BUFx12, 1,541 of
-# them on slot clocks, and in the most crowded 10 um bin 87 of them stood among 127 flops. Each buffer behind a clock
-# gate is set to the smallest of clock_buffers that keeps the slew at every pin that it drives within
+# reverse-map slots, whose nets drive a few flops: in R14, 2,731 of the 3,398 clock buffers were BUFx12, 1,541 clock
+# buffers stood on slot clocks, and in the most crowded 10 um bin 87 of them stood among 127 flops. Each buffer behind
+# a clock gate is set to the smallest of clock_buffers that keeps the slew at every pin that it drives within
 # clock_buffer_slew at SS. The buffers ahead of the gates stay as built: sized down as well on R14's tree, they took
-# the mean arrival at SS from 424.6 to 499.5 ps, while the gated registers were clocked 30 ps before the others
-# (median at SS, 420 against 450 ps), so that later gated subtrees narrow the spread.
-set clock_buffer_slew 50.0                            ;# ps at SS; sign-off's clock slew limit is 60 ps at TT
+# the mean arrival at SS from 424.6 to 499.5 ps. The gated registers were clocked before the others (median at SS,
+# 420 against 450 ps), so later gated subtrees narrow the spread: sized behind the gates only on R14's tree (2,782
+# buffers smaller, 348 um2 less), the gated median went to 432 ps and the spread of all arrivals at FF (1st to 99th
+# percentile) from 51 to 47 ps.
+set clock_buffer_slew 35.0                            ;# ps at SS; sign-off's clock slew limit is 60 ps at TT
 
 proc sta_name {inst} {
   return [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
@@ -481,31 +483,37 @@ proc scan_source {port} {
   return $net
 }
 
-# Clock arrival at SS of a flop found in the database, whose name holds escaped brackets.
-proc flop_arrival {flop} {
-  return [arrival_ps "[string map {\\ {}} [$flop getName]]/CLK" ss]
+# Clock arrival of a flop found in the database, whose name holds escaped brackets, at SS unless a scene is named.
+proc flop_arrival {flop {scene ss}} {
+  return [arrival_ps "[string map {\\ {}} [$flop getName]]/CLK" $scene]
 }
 
-# Nearest neighbour over the flops, from the chain's first flop. A step to a flop clocked later than the current one
-# at SS costs later_leaf_cost um of distance for each ps, so that most links run from a later to an earlier clock, or
-# between flops clocked alike, and their scan hold needs no buffer. R14 visited the flops leaf net by leaf net
-# instead, which lengthened the chains from 50.3 mm (placement order) to 89.6 mm, since a reverse-map slot's flops
-# lie far apart. Evaluated on the arrivals and locations of R14's clock-tree database, this order gives 43.7 mm, with
-# 185 links whose capturing flop is clocked more than 3 ps later at FF, against 606 by leaf and 4,032 in placement
-# order. Allowing 5 ps of later clock for free gave 31.0 mm but 660 such links.
-set later_leaf_cost 3.0                               ;# um of distance for each ps of later clock at SS
+# Nearest neighbour over the flops, from the chain's first flop. A link between two flops of one leaf net never took
+# a hold buffer, while a link between leaves did in 12 to 19% of cases even where the two arrivals were within 2 ps at
+# FF, and in 64 to 69% where the capturing flop was clocked more than 2 ps later (R14's clock tree and trial V4). A step
+# to another leaf therefore costs leaf_change_cost um of distance, plus later_leaf_cost um for each ps that the next
+# flop is clocked later at FF. R14 visited the flops leaf net by leaf net, which lengthened the chains from 50.3 mm
+# (placement order) to 89.6 mm, since a reverse-map slot's flops lie far apart; nearest neighbour with only the
+# arrival cost (V2, V4) kept them short but doubled the scan inputs that took hold buffers (837 to 1,615 and 1,872).
+# Evaluated on R14's clock tree, this order gives 73.6 mm, 4,019 leaf changes and 86 links to a leaf clocked more
+# than 2 ps later at FF, against 89.6 mm, 3,583 and 799 by leaf.
+set leaf_change_cost 20.0                             ;# um of distance for a link to another leaf net
+set later_leaf_cost 10.0                              ;# um of distance for each ps of later clock at FF
 
-proc order_by_arrival {flops first} {
-  global later_leaf_cost
+proc order_by_leaf_and_arrival {flops first} {
+  global leaf_change_cost later_leaf_cost
+  set change [expr {$leaf_change_cost * [ord::microns_to_dbu 1.0]}]
   set penalty [expr {$later_leaf_cost * [ord::microns_to_dbu 1.0]}]
   set xs {}
   set ys {}
   set arrivals {}
+  set leaves {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
     lappend xs $x
     lappend ys $y
-    lappend arrivals [flop_arrival $flop]
+    lappend arrivals [flop_arrival $flop ff]
+    lappend leaves [[[$flop findITerm CLK] getNet] getName]
   }
   set index [lsearch -exact $flops $first]
   if {$index < 0} {
@@ -523,13 +531,16 @@ proc order_by_arrival {flops first} {
   while {[llength $remaining]} {
     set here_x [lindex $xs $here]
     set here_y [lindex $ys $here]
-    set limit [lindex $arrivals $here]
+    set here_arrival [lindex $arrivals $here]
+    set here_leaf [lindex $leaves $here]
     set best_position 0
     set best_cost -1
     set position 0
     foreach candidate $remaining {
-      set cost [expr {abs([lindex $xs $candidate] - $here_x) + abs([lindex $ys $candidate] - $here_y)
-                      + $penalty * max(0.0, [lindex $arrivals $candidate] - $limit)}]
+      set cost [expr {abs([lindex $xs $candidate] - $here_x) + abs([lindex $ys $candidate] - $here_y)}]
+      if {[lindex $leaves $candidate] ne $here_leaf} {
+        set cost [expr {$cost + $change + $penalty * max(0.0, [lindex $arrivals $candidate] - $here_arrival)}]
+      }
       if {$best_cost < 0 || $cost < $best_cost} {
         set best_cost $cost
         set best_position $position
@@ -568,16 +579,19 @@ proc chain_start {flops port mean} {
   return [expr {$best eq "" ? [lindex $flops 0] : $best}]
 }
 
-# Links whose capturing flop is clocked more than 5 ps after the launching one at SS.
+# Links to another leaf whose capturing flop is clocked more than 2 ps after the launching one at FF.
 proc later_links {flops} {
   set count 0
   set previous ""
+  set previous_leaf ""
   foreach flop $flops {
-    set arrival [flop_arrival $flop]
-    if {$previous ne "" && $arrival > $previous + 5.0} {
+    set arrival [flop_arrival $flop ff]
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous_leaf && $arrival > $previous + 2.0} {
       incr count
     }
     set previous $arrival
+    set previous_leaf $leaf
   }
   return $count
 }
@@ -614,7 +628,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set last [lindex $flops end]
   set first [chain_start [lrange $flops 0 end-1] "scan_in\[$index\]" $mean]
-  set order [order_by_arrival [lrange $flops 0 end-1] $first]
+  set order [order_by_leaf_and_arrival [lrange $flops 0 end-1] $first]
   lappend order $last
   if {[llength $order] != [llength $flops]} {
     error "chain $index lost flops while reordering"
@@ -685,7 +699,18 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
+# The tree builder puts each clock gate, and the first buffers of its subtree, in the middle of the flops that it
+# clocks, and the gates of a bank's reverse-map slots meet at a few points: with the padding at placement and the
+# smaller clock buffers, the densest bins were still at 93 to 97% cell area, with 16 to 27 um2 of clock gates each
+# (trial V2 on R14's placement). Clock gates and the clock buffers' cells are legalized with clock_cell_padding free
+# sites on each side, which spreads such a group over more rows. Padding by instance changed nothing (trial V5), so
+# it is set by cell, and logic buffers of those cells get it too. It is released before hold repair, whose buffers
+# may take those sites.
+set clock_cell_padding 4                              ;# sites on each side
+set clock_cell_masters [lsort -unique [concat $clock_buffers [lmap cell [get_lib_cells */ICGx*] {get_name $cell}]]]
+set_placement_padding -masters $clock_cell_masters -left $clock_cell_padding -right $clock_cell_padding
 detailed_placement
+set_placement_padding -masters $clock_cell_masters -left 0 -right 0
 estimate_parasitics -placement
 report_clock_skew -setup > $reports/cts_skew.txt
 report_clock_skew -hold >> $reports/cts_skew.txt
