@@ -66,7 +66,12 @@ proc repair_round {round} {
 
   # Electrical repair first, on the routed wire lengths: 148 pins were over the slew limit after detailed routing
   # in R10, where only the placement estimates had been repaired.
+  # scan_en is freed as in the placement and clock-tree stages, since the resizer leaves a constant net alone: with
+  # the clock gates spread by their padding, 50 test-enable pins of reverse-map clock gates were at up to 355 ps
+  # (trial V6 on R14's placement).
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
 
   # Setup, then hold. Hold repair keeps the setup margin, so no hold buffer gives back what setup repair gained.
   repair_timing -setup -setup_margin $route_setup_margin -max_passes 50 -verbose

@@ -50,21 +50,29 @@ V2      8 free sites; clock buffers behind clock gates sized for 50 ps at SS (co
 V3      V2 with the clock gates held FIRM through ``clock_tree_synthesis``. Stopped in hold repair.
 V4      V2 with chains weighted on FF arrival (10 um a ps) and clock buffers sized for 35 ps
 V5      V4 with clock gates and clock buffers legalized with 4 free sites on each side after the tree
+        (padding by instance)
+V6      V4 with chains ordered with a cost for each step to another leaf, and the clock gates' and clock
+        buffers' cells padded by 4 sites on each side in the legalization after the tree (commit 92d1ebd)
 ======  =============================================================================================
 
 Clock-tree stage (``reports/cts_*.txt``; hold TNS is SS and FF added, before repair):
 
-==========================  ===========  ===========  ===========  ===========  ===========
-figure                      R14          V2           V3           V4           V5
-==========================  ===========  ===========  ===========  ===========  ===========
-scan chains                 89.6 mm      44.1 mm      44.1 mm      51.6 mm      51.6 mm
-hold TNS before repair      -66.3 ns     -97.1 ns     -141.6 ns    -81.7 ns     -78.7 ns
-hold buffers                5,554        6,715        stopped      6,718        6,717
-SS setup after repair       -0.0         +2.8         stopped      +5.8         +5.8
-FF hold after repair        -0.9         -3.5         stopped      -0.3         -0.9
-bins over 85% / 90%         9 / 8        7 / 4        n/r          8 / 6        8 / 7
-densest 10 um bin           97.5%        97.2%        n/r          97.7%        97.0%
-==========================  ===========  ===========  ===========  ===========  ===========
+==========================  =========  =========  =========  =========  =========  =========
+figure                      R14        V2         V3         V4         V5         V6
+==========================  =========  =========  =========  =========  =========  =========
+scan chains                 89.6 mm    44.1 mm    44.1 mm    51.6 mm    51.6 mm    74.5 mm
+hold TNS before repair      -66.3 ns   -97.1 ns   -141.6 ns  -81.7 ns   -78.7 ns   -60.9 ns
+hold buffers                5,554      6,715      stopped    6,718      6,717      5,554
+scan inputs with hold bufs  837        1,615      n/r        1,872      n/r        1,268
+SS setup after repair       -0.0       +2.8       stopped    +5.8       +5.8       +2.8
+FF hold after repair        -0.9       -3.5       stopped    -0.3       -0.9       +0.4
+bins over 85% / 90%         9 / 8      7 / 4      n/r        8 / 6      8 / 7      6 / 0
+densest 10 um bin           97.5%      97.2%      n/r        97.7%      97.0%      88.4%
+==========================  =========  =========  =========  =========  =========  =========
+
+The hold-buffer counts of R14 and V6 are equal because each of the first five repair steps stopped at its cap
+(1.5% of the instances); V6 needed one step fewer than V2, V4 and V5. The clock-gate and clock-buffer padding moved
+cells by up to 22.5 um in V6's legalization and added 2 points of legalized wire length.
 
 Holding the gates in place (V3) left the subtrees long and unbalanced: hold TNS before repair doubled, and the
 trial was stopped. The padding at placement cost 0.4% of legalized wire length and moved no cell more than 9.5 um,
@@ -94,3 +102,43 @@ and 1,872 (V4). The flow now orders each chain by nearest neighbour with a cost 
 and 10 um for each ps of later clock at FF. Evaluated on R14's clock tree it gives 73.6 mm of chains, 4,019 leaf
 changes and 86 links to a later leaf, against R14's 89.6 mm, 3,583 and 799; costs of 10 and 40 um gave 63.5 mm
 with 4,709 changes and 84.0 mm with 3,629.
+
+V2 at global route and in detailed routing
+------------------------------------------
+
+V2's global-route stage (3,714 s at eight threads beside a clock-tree trial) ended with 0 overflow, no slew,
+capacitance or fanout violation, SS hold +18.4 ps, FF hold +3.1 ps and SS setup -47.2 ps on one endpoint, the
+known path from ``miss_req_valid[0]`` to its port's clock-gate enable (a hold buffer on the port net from the
+clock-tree stage, then a BUFx2 driving 36.1 fF at 238.8 ps). It added 6,365 cells, 4,476 of them hold buffers
+(13,031 in all, against R14's 8,855), and its densest bins were as R14's (9 over 85%, 97.4% at most). Its
+detailed routing gave 44,873 violations after the first iteration (R14: 47,840) and 21,050 at 90% of the second
+(R14: 16,827 at its end), so it was stopped: V2's changes did not help routing.
+
+V6 at global route
+------------------
+
+V6's global-route stage took 2,437 s at eight threads, alone on the machine but for a CI run. From
+``reports/global_route_*.txt``, beside R14's:
+
+=========================================  =====================  =====================
+point in the stage (SS setup, FF hold)     R14                    V6
+=========================================  =====================  =====================
+first global route, before repair          -26.2, -22.9           -37.9, -27.0
+round 1, after legalization and rerouting  -16.4, -45.2           +0.6, -33.1
+round 2, repair's own last figure          +10.3, +3.9            +10.6, -7.8
+round 2, after legalization and rerouting  +10.3, +3.9            -49.8 (1 endpoint), -5.8 (TNS -18.4)
+hold buffers in the netlist                8,855                  9,532                
+overflow                                   0                      0
+slew pins over the limit at SS             1                      50
+densest 10 um bin, bins over 85% / 90%     97.5%, 11 / 8          89.9%, 7 / 0
+=========================================  =====================  =====================
+
+SS hold is +9.0 ps. The setup miss is the path from ``miss_req_valid[0]`` to its port's clock-gate enable: two
+hold buffers on the port net from the clock-tree stage, then a BUFx2 that drives 36.9 fF at 244.7 ps into an INVx2
+ahead of the gate's enable; the gate is clocked 163 ps before the mean arrival that the input budget counts from.
+The 50 slew pins are the test-enable inputs of reverse-map clock gates in bank 1 (up to 355 ps): the global-route
+stage's electrical repair left the ``scan_en`` tree alone, since the functional constraints hold it constant, and
+the padding spread those gates further apart. The stage now frees ``scan_en`` for that repair as the placement and
+clock-tree stages do (not yet run).
+
+.. image:: r15_global_route.png

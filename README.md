@@ -76,6 +76,15 @@ after the first iteration, 1,754 after the eleventh): the clock tree and hold re
 from under 80% to up to 97% cell area in 10 um bins, and most violations lie there. The block after the protocol
 fixes therefore still has no signed-off figures, and the table above remains R10's.
 
+R15 (`runs/r15_room_for_the_tree.rst`) found why: the tree builder moves each clock gate to the middle of the flops
+that it clocks, and a reverse-map slot's nine flops lie up to 90 um apart, so a bank's slot gates and their
+subtrees' first buffers meet at a few points. Its trials, from R14's placement, leave room beside the scan flops,
+size the gated subtrees' clock buffers to their loads, pad the clock gates and clock buffers when they are
+legalized, and order each scan chain with a cost for each step to another clock leaf (links within a leaf never
+took a hold buffer). At global route the densest 10 um bin fell from 97.5% to 89.9% with no bin over 90%, with
+0 overflow, +9.0 ps hold at SS and -5.8 ps at FF, and one setup miss (-49.8 ps, the port-to-clock-gate path). Its
+detailed routing had not ended when these figures were recorded.
+
 ## RTL freeze
 
 RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
