@@ -142,3 +142,42 @@ the padding spread those gates further apart. The stage now frees ``scan_en`` fo
 clock-tree stages do (not yet run).
 
 .. image:: r15_global_route.png
+
+V6 in detailed routing
+----------------------
+
+V6's routing stage ran from its global route at twelve threads, alone on the machine (R14's at eight, beside
+trials and CI). Violations after each iteration, from ``logs/route.log``:
+
+=========  ==================  ==================
+iteration  R14 (8 threads)     V6 (12 threads)
+=========  ==================  ==================
+0          47,840 (28 min 43)  43,658 (14 min 55)
+1          16,827 (20 min 10)  12,380 (16 min 33)
+2          17,086 (16 min 12)  11,430 (11 min 29)
+3          6,720 (14 min 39)   2,863 (7 min 13)
+4          4,880 (11 min 54)   1,481 (4 min 51)
+5          3,951 (8 min 29)    1,025
+=========  ==================  ==================
+
+V6 reached after its fifth iteration what R14 reached after its thirteenth (1,041 after its fifteenth). The report of the fourth iteration
+(``reports/route_drc.rpt-4.rpt``) places 1,406 of the 1,481 violations in the west window at x 0 to 30 um,
+y 40 to 60 um (577 in the bin at x 10 to 20, y 40 to 50, which is at 90% cell area with 48.1 um2 of flops),
+and the east reverse-map window of R14 (x 100 to 120, y 20 to 40) is gone. The west reverse-map flops themselves
+fill about half of those bins; room for them at global placement is the next change there.
+
+What failed or went unchecked
+-----------------------------
+
+* R15's trials are stages run by hand from R14's global placement, not a ``make signoff`` from a clean checkout,
+  and V6 ran with the flow of commit 92d1ebd, before the global-route stage freed ``scan_en`` for its repair
+  (commit 2ef0d00, not run). No V6 stage after detailed routing (ECO, finish, ``signoff run``, own checks,
+  hand-off views) was run in this record.
+* The port-to-clock-gate setup path of ``miss_req_valid[0]`` misses by 49.8 ps at V6's global route, as it has in
+  R09, R10 and R13; R14 met it there (+10.3 ps). Its cause is structural: the port's clock gate is clocked 163 ps
+  before the mean arrival that the input budget counts from. Registering the port through a data enable instead of
+  the gate would give it that time back; no RTL change was made.
+* Hold repair at the clock tree stopped at its step cap in each of its first five steps in every trial, so its
+  buffer count (5,554 in R14 and V6) measures the cap, not the need.
+* V6's global route has 9,532 hold buffers against R14's 8,855, and 1,268 scan inputs took hold buffers at the
+  clock tree against R14's 837; the leaf cost was evaluated offline on R14's tree only.
