@@ -158,6 +158,10 @@ iteration  R14 (8 threads)     V6 (12 threads)
 3          6,720 (14 min 39)   2,863 (7 min 13)
 4          4,880 (11 min 54)   1,481 (4 min 51)
 5          3,951 (8 min 29)    1,025
+6          3,324 (8 min 24)    857 (3 min 18)
+7          3,028 (9 min 28)    776 (3 min 41)
+8          2,685 (13 min 13)   671 (6 min 00)
+9          2,336 (13 min 45)   520 (6 min 14)
 =========  ==================  ==================
 
 V6 reached after its fifth iteration what R14 reached after its thirteenth (1,041 after its fifteenth). The report of the fourth iteration
