@@ -1,5 +1,5 @@
 R15: room for the clock tree and hold repair, and where the reverse map's crowding comes from
-=========================================================================================
+=============================================================================================
 
 R15 is a set of trials on R14's global placement (``global_place.odb`` of R14, commit ada1854, whose inputs are
 unchanged since), each stage run by hand with ``openroad -no_init -exit flow/STAGE.tcl`` from a copy of the flow
@@ -86,14 +86,14 @@ Which scan links take hold buffers
 Each scan input was traced back through its hold buffers to the flop that drives it, and the two flops' clock
 arrivals at FF compared (R14's and V4's clock-tree databases):
 
-===============================  =====================  =====================
-link                             R14: links, buffered   V4: links, buffered
-===============================  =====================  =====================
-one leaf net                     12,968, none           8,002, none
-two leaves, within 2 ps          2,009, 12.3%           6,052, 13.0%
-two leaves, capture 2 ps earlier 775, 10.6%             1,263, 18.8%
-two leaves, capture 2 ps later   799, 63.5%             1,234, 68.9%
-===============================  =====================  =====================
+==================================  =====================  =====================
+link                                R14: links, buffered   V4: links, buffered
+==================================  =====================  =====================
+one leaf net                        12,968, none           8,002, none
+two leaves, within 2 ps             2,009, 12.3%           6,052, 13.0%
+two leaves, capture 2 ps earlier    775, 10.6%             1,263, 18.8%
+two leaves, capture 2 ps later      799, 63.5%             1,234, 68.9%
+==================================  =====================  =====================
 
 The order by arrival alone (V2, V4) made short chains of links between leaves whose predicted arrivals matched,
 but arrivals between leaves move by a few ps once the tree is legalized and repaired, and such links took hold
