@@ -21,7 +21,7 @@ R11    5818079     detailed route       -90.1     -106   -16.8  0         n/r   
 R12    868992a     clock tree           +2.2      0      -0.9   n/r       n/r    n/r     protocol fixes: 62,977 cells
 R13    45e35e0     detailed route       -5.7      -45    -36.7  0         n/r    n/r     GR reroute undid repair; DR stalled
 R14    c88c068     global route         +10.3     0      +3.9   0         n/r    n/r     two GR repair rounds; routing running
-R15    92d1ebd     detailed route       -49.8     -50    -5.8   0         n/r    n/r     gates crowd; DR 520 at iteration 9
+R15    92d1ebd     detailed route       -49.8     -50    -5.8   0         n/r    n/r     gates crowd; DR 369 at iteration 10
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and

@@ -162,6 +162,7 @@ iteration  R14 (8 threads)     V6 (12 threads)
 7          3,028 (9 min 28)    776 (3 min 41)
 8          2,685 (13 min 13)   671 (6 min 00)
 9          2,336 (13 min 45)   520 (6 min 14)
+10         1,754 (17 min 35)   369
 =========  ==================  ==================
 
 V6 reached after its fifth iteration what R14 reached after its thirteenth (1,041 after its fifteenth). The report of the fourth iteration

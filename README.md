@@ -83,7 +83,7 @@ size the gated subtrees' clock buffers to their loads, pad the clock gates and c
 legalized, and order each scan chain with a cost for each step to another clock leaf (links within a leaf never
 took a hold buffer). At global route the densest 10 um bin fell from 97.5% to 89.9% with no bin over 90%, with
 0 overflow, +9.0 ps hold at SS and -5.8 ps at FF, and one setup miss (-49.8 ps, the port-to-clock-gate path). Its
-detailed routing left 520 violations after its tenth iteration, where R14 had 2,336; most lie in one west-edge
+detailed routing left 369 violations after its eleventh iteration, where R14 had 1,754; most lie in one west-edge
 reverse-map window. It had not ended when these figures were recorded, and R15 is a set of trials from
 R14's placement, not a run from a clean checkout, so the table above remains R10's.
 
