@@ -145,9 +145,14 @@ module dcc_miss #(
     logic        write_q;
     logic [19:0] evict_frame_q;
 
+    // The port register samples the pins on every cycle that its port is ready, so that its clock gate is enabled
+    // from the registered ready and not from the late request input: with the enable from valid and ready, the path
+    // from miss_req_valid through the clock gate's enable setup missed by 49.8 ps at SS after global routing. The
+    // register is read only through the arbiter, which grants a full port only, and a full port is not ready, so
+    // the register holds the request that was taken.
     dcc_clock_gate u_port_gate (
       .clk         (core_clk),
-      .enable      (port_load[p]),
+      .enable      (miss_req_ready[p]),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
