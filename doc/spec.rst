@@ -381,8 +381,12 @@ qualify are held stable while they are sampled. Each reset pin passes a ``dcc_re
 
 Clock gating is by ``dcc_clock_gate`` (ICGx1) on every register group that loads under one enable: miss-table
 entries, walk state, residence slots, poison flags and the wide pipeline banks. Its test enable is ``scan_en``, so
-every gated flop shifts in scan mode. There are eight scan chains: seven on ``core_clk`` and one on ``fab_clk``. No
-chain ends on the first stage of a synchronizer.
+every gated flop shifts in scan mode. The miss port registers' gates open on the registered ``miss_req_ready``,
+not on the handshake, so that no request input reaches a clock-gate enable: from ``miss_req_valid[0]`` through the
+enable's setup, the handshake form missed by 49.8 ps at SS after global routing (run R15, trial V6), the only
+failing endpoint. Such a register samples the pins on each cycle that its port is ready and holds the miss that was
+taken, since a full port is not ready and the arbiter grants only full ports. There are eight scan chains: seven
+on ``core_clk`` and one on ``fab_clk``. No chain ends on the first stage of a synchronizer.
 
 Chains are stitched by location after global placement, in strips up and down the die. Once the clock tree exists,
 each chain is reordered so that the flops of one leaf net follow each other, with a nearest-neighbour path over the
