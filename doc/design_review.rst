@@ -79,7 +79,8 @@ fix that the specification now carries, and the test or run that covers it. Benc
      - high
      - Frames are allocated in hand order. A set whose entry holds another frame replaces the entry first.
        Partial fix: the rate with scattered frames is measured.
-     - ``+test=rates`` (``FIGURE scattered_hit_cycles``, 13,796 against 1,024 in order; recorded in R03)
+     - ``+test=rates`` (``FIGURE scattered_hit_cycles``, 14,158 against 1,024 in order in R16's function check;
+       13,796 in R03)
    * - DR-11
      - Macro pins face east or west only, so the planned bands cannot face their logic, and SRAM inputs need hold
        buffers with no HB cells on the list.

@@ -60,7 +60,7 @@ puts "port nets kept from repair: $port_nets"
 # about 2,850 iterations on an endpoint that it never buffered. What it leaves goes to the routed ECO.
 set hold_iterations 600
 
-proc repair_round {round} {
+proc repair_round {round {hold 1}} {
   global block reports route_slew_margin route_cap_margin route_setup_margin route_hold_margin hold_iterations
   global_route -start_incremental
 
@@ -76,11 +76,13 @@ proc repair_round {round} {
   # Setup, then hold. Hold repair keeps the setup margin, so no hold buffer gives back what setup repair gained.
   repair_timing -setup -setup_margin $route_setup_margin -max_passes 50 -verbose
   # A cap of 3% ended the hold repair on R11's tree with -21.7 ps left at FF (RSZ-0060), so the cap is 5%.
-  set hold_buffer_percent 5.0
-  set capped [catch {repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
-    -max_buffer_percent $hold_buffer_percent -max_iterations $hold_iterations -verbose} message]
-  if {$capped && ![string match *RSZ-0060* $message]} {
-    error $message
+  if {$hold} {
+    set hold_buffer_percent 5.0
+    set capped [catch {repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+      -max_buffer_percent $hold_buffer_percent -max_iterations $hold_iterations -verbose} message]
+    if {$capped && ![string match *RSZ-0060* $message]} {
+      error $message
+    }
   }
   report_corners $reports/global_route_round_${round}_repaired.txt
 
@@ -93,11 +95,18 @@ proc repair_round {round} {
   report_corners $reports/global_route_round_${round}.txt
 }
 
-# Two rounds. Legalization after the first repair moved cells, and routing their nets again took the repair's own
-# figures (+10.3 ps setup, -10.7 ps FF hold) to -5.7 and -36.7 ps (R13). The second round repairs on those routes
-# and changes far fewer nets (2,270 against 31,639 in the trial on R13's clock tree), so little moves after it.
+# Two rounds with hold repair. Legalization after the first repair moved cells, and routing their nets again took
+# the repair's own figures (+10.3 ps setup, -10.7 ps FF hold) to -5.7 and -36.7 ps (R13). The second round repairs
+# on those routes and changes far fewer nets (2,270 against 31,639 in the trial on R13's clock tree), so little
+# moves after it.
 repair_round 1
 repair_round 2
+# A third round repairs setup and slew only, on the second round's routes, and adds no hold buffer. In R16 the
+# hold buffers on the miss inputs of port 2 (from the clock-tree stage and the second round) took detoured routes
+# of 35 to 39 fF, and setup went from the repair's +10.4 ps to -191.1 ps once they were routed; a third round
+# without hold repair sized and buffered those nets, for -30.9 ps on one endpoint and hold unchanged (trial G1 on
+# R16's clock tree).
+repair_round 3 0
 global_connect
 check_supply
 
