@@ -87,6 +87,18 @@ detailed routing left 369 violations after its eleventh iteration, where R14 had
 reverse-map window. It had not ended when these figures were recorded, and R15 is a set of trials from
 R14's placement, not a run from a clean checkout, so the table above remains R10's.
 
+R16 (`runs/r16_port_gates_and_pin_hold.rst`), a `make signoff THREADS=8` from a clean checkout at commit ac1553e,
+carries one RTL change: the miss port registers' clock gates open on the registered ready, so that no request
+input reaches a clock-gate enable (that path missed setup in R10, R11, R14 and R15). Bench, coverage and mutants
+pass on it. Its global route had no overflow but ended at -191.1 ps of setup at SS on miss inputs of port 2, whose
+hold buffers took detoured routes along the crowded west edge, and -24.9 ps of hold at FF; a third repair round
+without hold buffers (commit 9407687, trial G1) brings that setup to -30.9 ps. After the clock tree, 3,526 hold
+buffers stand between the input pins and their registers (R14: 2,090): an input's minimum delay counts from the
+reference register's early latency and the register's hold from its own late latency, so an input register clocked
+at the mean needs about 40 ps of data path at FF. R16's detailed routing converges like R14's (3,244 violations
+after its eleventh iteration) and had not ended when it was recorded, so the block after the protocol fixes still
+has no routed, GDS or sign-off figures, and the table above remains R10's.
+
 ## RTL freeze
 
 RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
