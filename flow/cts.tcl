@@ -292,16 +292,31 @@ check_constraints
 # A register on a port path must be clocked within 62.5 ps of its clock's mean arrival. The memory command
 # registers were the latest sinks of the tree, 114 ps after the mean at SS (R09). Port registers on a leaf of the
 # register tree more than 40 ps from the mean at SS leave that leaf, and those of one leaf get a leaf buffer of
-# their own, fed like the SRAMs' from the tree net whose measured arrival suits them.
+# their own, fed like the SRAMs' from the tree net whose measured arrival suits them. Input port registers aim
+# input_lead ps ahead of the mean instead (see below).
 set port_window 40.0                                  ;# ps at SS
 set port_leaf_buffer BUFx4_ASAP7_75t_L
 set port_buffer_delay 35.0                            ;# ps at SS, first guess of the leaf buffer's stage
+set input_lead 35.0                                   ;# ps at SS, input port registers ahead of the mean
+set input_window 8.0                                  ;# ps at SS either side of that
 
 set port_flops [port_registers]
+set input_flops {}
+dict for {flop ports} $port_flops {
+  set input 1
+  foreach port $ports {
+    if {[get_property [get_ports $port] direction] ne "input"} {
+      set input 0
+    }
+  }
+  if {$input} {
+    dict set input_flops $flop 1
+  }
+}
 
-# Port registers outside the window, by leaf net; those behind a clock gate stay where they are.
+# Port registers outside their window, by leaf net and lead; those behind a clock gate stay where they are.
 proc late_port_leaves {} {
-  global port_flops port_window
+  global port_flops port_window input_flops input_lead input_window
   set leaves {}
   set gated 0
   set means {}
@@ -310,15 +325,19 @@ proc late_port_leaves {} {
     set mean [expr {[dict get $corner_means ss] * 1e12}]
     dict set means $name $mean
     dict for {pin corners} $pins {
+      set flop [get_full_name [$pin instance]]
+      if {![dict exists $port_flops $flop]} continue
+      set input [dict exists $input_flops $flop]
+      set lead [expr {$input ? $input_lead : 0.0}]
       set arrival [expr {[dict get $corners ss] * 1e12}]
-      if {abs($arrival - $mean) <= $port_window || ![dict exists $port_flops [get_full_name [$pin instance]]]} continue
+      if {abs($arrival - $mean + $lead) <= ($input ? $input_window : $port_window)} continue
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
       if {[buffered_from $net] eq ""} {
         incr gated
         continue
       }
-      dict lappend leaves [$net getName] [list $iterm $name $arrival]
+      dict lappend leaves [list [$net getName] $lead] [list $iterm $name $arrival]
     }
   }
   return [list $leaves $gated $means]
@@ -339,7 +358,8 @@ estimate_parasitics -placement
 lassign [late_port_leaves] port_leaves gated_port_flops port_means
 set port_buffers {}
 set port_count 0
-dict for {leaf_name entries} $port_leaves {
+dict for {key entries} $port_leaves {
+  lassign $key leaf_name lead
   set root [buffered_from [$block findNet $leaf_name]]
   set x 0
   set y 0
@@ -350,8 +370,9 @@ dict for {leaf_name entries} $port_leaves {
   }
   set x [expr {$x / [llength $entries]}]
   set y [expr {$y / [llength $entries]}]
-  set mean [dict get $port_means [lindex $entries 0 1]]
-  set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$mean - $port_buffer_delay}]]
+  set target [expr {[dict get $port_means [lindex $entries 0 1]] - $lead}]
+  set tolerance [expr {$lead > 0 ? $input_window : $port_window / 2}]
+  set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$target - $port_buffer_delay}]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_buffer] clkbuf_port_$port_count]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -363,8 +384,8 @@ dict for {leaf_name entries} $port_leaves {
     [lindex $entry 0] connect $leaf
   }
   incr port_count
-  dict set port_buffers [$buffer getName] [list $root $mean $leaf_name [llength $entries] \
-    [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]]
+  dict set port_buffers [$buffer getName] [list $root $target $leaf_name [llength $entries] \
+    [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}] $tolerance]
 }
 
 # Measured stage delays replace the guess, as for the SRAMs.
@@ -373,15 +394,15 @@ foreach round {1 2} {
   sta::worst_slack_cmd max
   set moves 0
   dict for {name entry} $port_buffers {
-    lassign $entry root mean
+    lassign $entry root target leaf_name count before tolerance
     set buffer [$block findInst $name]
     set input [$buffer findITerm A]
     set output_net [[$buffer findITerm Y] getNet]
     set arrival [leaf_mean $output_net]
-    if {abs($arrival - $mean) <= $port_window / 2} continue
+    if {abs($arrival - $target) <= $tolerance} continue
     set stage [expr {$arrival - [arrival_ps "[[[driver_of [$input getNet]] getInst] getName]/Y" ss]}]
     lassign [$buffer getLocation] x y
-    set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$mean - $stage}]]
+    set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$target - $stage}]]
     if {$parent ne [$input getNet]} {
       $input disconnect
       $input connect $parent
@@ -393,7 +414,7 @@ foreach round {1 2} {
 
 # A leaf buffer whose registers all left drives nothing now and is removed.
 set removed_leaves 0
-foreach leaf_name [dict keys $port_leaves] {
+foreach leaf_name [lsort -unique [lmap key [dict keys $port_leaves] {lindex $key 0}]] {
   set old_leaf [$block findNet $leaf_name]
   if {[llength [$old_leaf getITerms]] > 1} continue
   odb::dbInst_destroy [[driver_of $old_leaf] getInst]
@@ -406,12 +427,132 @@ sta::worst_slack_cmd max
 set hung [open $reports/cts_port_clocks.txt w]
 puts $hung "port registers [dict size $port_flops], outside the window behind clock gates $gated_port_flops"
 puts $hung "leaf buffers left without registers and removed $removed_leaves"
-puts $hung [format "%-18s %-34s %-34s %6s %10s %10s %10s" buffer feed_net old_leaf flops mean_ss before_ss after_ss]
+puts $hung [format "%-18s %-34s %-34s %6s %10s %10s %10s" buffer feed_net old_leaf flops target_ss before_ss after_ss]
 dict for {name entry} $port_buffers {
   lassign $entry root mean leaf_name count before
   set buffer [$block findInst $name]
   puts $hung [format "%-18s %-34s %-34s %6d %10.1f %10.1f %10.1f" $name [[[$buffer findITerm A] getNet] getName] \
     $leaf_name $count $mean $before [leaf_mean [[$buffer findITerm Y] getNet]]]
+}
+close $hung
+read_constraints
+check_constraints
+
+# INPUT PORT REGISTERS AHEAD OF THE MEAN
+# An input's minimum delay counts from the reference register's early latency, and its register's hold from its own
+# late latency. The two clock paths part at the clock port, so there is no reconvergence credit, and an input
+# register clocked at the mean needs some 45 ps of data path at FF: R16's tree had 3,526 hold buffers between the
+# input pins and their registers, three to six behind each pin, crowding the pin edges. Input port registers are
+# clocked input_lead ps at SS ahead of the mean instead, within the 62.5 ps that a port register may be from it.
+# Those behind a clock gate of their own move with the gate, which is fed from the net one or more buffers up its
+# own branch of the tree. Each round predicts every gate's arrival from the measured arrivals at those buffers, and
+# one timing update then measures them all. Feeding such gates from register-tree nets by predicted stage delay left
+# them between 70 ps before and 37 ps after the target at SS (trial C1), and with measured trials nearby nets of the
+# register tree were all later than the gates' own branch.
+set input_gate_share 0.75                             ;# of a gate's registers, at least
+set input_levels 3                                    ;# buffers up the gate's branch, at most
+
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend sinks "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sinks_mean {sinks scene} {
+  set arrivals [lmap pin $sinks {expr {[catch {arrival_ps $pin $scene} time] ? [continue] : $time}}]
+  if {[llength $arrivals] == 0} {
+    error "no clock reaches [lindex $sinks 0]"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The gate's clock net and the nets above it through buffers, with the SS arrival at each net's driver.
+proc branch_nets {gate levels} {
+  set branch {}
+  set net [[$gate findITerm CLK] getNet]
+  for {set level 0} {$level <= $levels} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    lappend branch [list $net [arrival_ps "[string map {\\ {}} [[$driver getInst] getName]]/Y" ss]]
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $branch
+}
+
+# Registers that the timer sees unclocked (a gate whose enable is tied) are left out.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set input_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  set sinks [lmap pin [gate_sinks $inst] {expr {[catch {arrival_ps $pin ss}] ? [continue] : $pin}}]
+  set inputs [llength [lmap pin $sinks {expr {[dict exists $input_flops [file dirname $pin]] ? 1 : [continue]}}]]
+  if {[llength $sinks] == 0 || $inputs < $input_gate_share * [llength $sinks]} continue
+  set root [buffered_from [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} continue
+  set branch [branch_nets $inst $input_levels]
+  if {[llength $branch] < 2} continue
+  dict set input_gates [$inst getName] [list $sinks $root $branch [sinks_mean $sinks ss] [sinks_mean $sinks ff] 0]
+}
+
+set input_means {}
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins corner_means
+  dict set input_means $name [dict map {scene value} $corner_means {expr {$value * 1e12}}]
+}
+
+# Each entry: registers, clock, branch, SS and FF arrival before, and the branch level that feeds the gate.
+foreach round {1 2 3} {
+  set moves 0
+  dict for {name entry} $input_gates {
+    lassign $entry sinks root branch before before_ff level
+    set target [expr {[dict get $input_means $root ss] - $input_lead}]
+    set arrival [sinks_mean $sinks ss]
+    if {abs($arrival - $target) <= $input_window} continue
+    set feed [lindex $branch $level 1]
+    set best $level
+    for {set other 0} {$other < [llength $branch]} {incr other} {
+      set guess [expr {$arrival + [lindex $branch $other 1] - $feed}]
+      set best_guess [expr {$arrival + [lindex $branch $best 1] - $feed}]
+      if {abs($guess - $target) < abs($best_guess - $target)} {
+        set best $other
+      }
+    }
+    if {$best == $level} continue
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $branch $best 0]
+    dict set input_gates $name [lreplace $entry 5 5 $best]
+    incr moves
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {$moves == 0} break
+}
+
+set hung [open $reports/cts_input_gates.txt w]
+puts $hung [format "%-42s %5s %8s %9s %9s %9s %9s %5s  %s" gate flops mean_ss before_ss after_ss before_ff after_ff level feed_net]
+dict for {name entry} $input_gates {
+  lassign $entry sinks root branch before before_ff level
+  set mean [dict get $input_means $root ss]
+  set mean_ff [dict get $input_means $root ff]
+  puts $hung [format "%-42s %5d %8.1f %9.1f %9.1f %9.1f %9.1f %5d  %s" $name [llength $sinks] $mean [expr {$before - $mean}] \
+    [expr {[sinks_mean $sinks ss] - $mean}] [expr {$before_ff - $mean_ff}] [expr {[sinks_mean $sinks ff] - $mean_ff}] $level \
+    [[lindex $branch $level 0] getName]]
 }
 close $hung
 read_constraints

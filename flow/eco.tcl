@@ -385,7 +385,10 @@ set routed_again {}
 # ROUTER VIOLATIONS LEFT BY THE ROUTING STAGE
 # The routing stage ends after a fixed number of router iterations (R13 stayed at 7 then 3 violations for over
 # four hours from the 37th). The nets that its report names lose their wires and are routed again here, on their
-# old guides, with every other wire kept.
+# old guides, with every other wire kept. That serves a few markers only: with 2,125 left (trial E1), routing the
+# named nets again gave 17,522 violations after the router's first iteration and 4,997 after its fourth. Above
+# reroute_net_limit named nets the wires stay, and the router repairs the markers where they are.
+set reroute_net_limit 200
 proc marker_nets {report} {
   global block
   set nets {}
@@ -428,18 +431,20 @@ set violation_nets [marker_nets $reports/route_drc.rpt]
 if {$stage_markers && [dict size $violation_nets] == 0} {
   error "the routing stage left $stage_markers violations but its report names no net"
 }
-dict for {name net} $violation_nets {
-  dict set routed_again $name $net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {[dict size $violation_nets] <= $reroute_net_limit} {
+  dict for {name net} $violation_nets {
+    dict set routed_again $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-set violation_net_count [dict size $violation_nets]
+set violation_net_count [dict size $routed_again]
 set edited_nets 0
 set split_pins {}
 set router_runs 0
 set markers 0
-if {[dict size $changed] || [dict size $routed_again]} {
+if {[dict size $changed] || [dict size $violation_nets]} {
   set placement {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -593,7 +598,11 @@ if {[dict size $changed] || [dict size $routed_again]} {
       if {[dict size $left] == 0 || $router_runs == $attempts} {
         break
       }
-      # Violations left: their nets lose their wires and the router runs again.
+      # Violations left: their nets lose their wires and the router runs again, or it runs again on the same
+      # wires where too many are named.
+      if {[dict size $left] > $reroute_net_limit} {
+        continue
+      }
       dict for {name net} $left {
         dict set routed_again $name $net
         if {[$net getWire] ne "NULL"} {
