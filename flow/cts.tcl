@@ -292,13 +292,11 @@ check_constraints
 # A register on a port path must be clocked within 62.5 ps of its clock's mean arrival. The memory command
 # registers were the latest sinks of the tree, 114 ps after the mean at SS (R09). Port registers on a leaf of the
 # register tree more than 40 ps from the mean at SS leave that leaf, and those of one leaf get a leaf buffer of
-# their own, fed like the SRAMs' from the tree net whose measured arrival suits them. Input port registers aim
-# input_lead ps ahead of the mean instead (see below).
+# their own, fed like the SRAMs' from the tree net whose measured arrival suits them. Input port registers are left
+# to the next step.
 set port_window 40.0                                  ;# ps at SS
 set port_leaf_buffer BUFx4_ASAP7_75t_L
 set port_buffer_delay 35.0                            ;# ps at SS, first guess of the leaf buffer's stage
-set input_lead 35.0                                   ;# ps at SS, input port registers ahead of the mean
-set input_window 8.0                                  ;# ps at SS either side of that
 
 set port_flops [port_registers]
 set input_flops {}
@@ -314,9 +312,9 @@ dict for {flop ports} $port_flops {
   }
 }
 
-# Port registers outside their window, by leaf net and lead; those behind a clock gate stay where they are.
+# Port registers outside the window, by leaf net; those behind a clock gate stay where they are.
 proc late_port_leaves {} {
-  global port_flops port_window input_flops input_lead input_window
+  global port_flops port_window input_flops
   set leaves {}
   set gated 0
   set means {}
@@ -325,19 +323,16 @@ proc late_port_leaves {} {
     set mean [expr {[dict get $corner_means ss] * 1e12}]
     dict set means $name $mean
     dict for {pin corners} $pins {
-      set flop [get_full_name [$pin instance]]
-      if {![dict exists $port_flops $flop]} continue
-      set input [dict exists $input_flops $flop]
-      set lead [expr {$input ? $input_lead : 0.0}]
       set arrival [expr {[dict get $corners ss] * 1e12}]
-      if {abs($arrival - $mean + $lead) <= ($input ? $input_window : $port_window)} continue
+      set flop [get_full_name [$pin instance]]
+      if {abs($arrival - $mean) <= $port_window || ![dict exists $port_flops $flop] || [dict exists $input_flops $flop]} continue
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
       if {[buffered_from $net] eq ""} {
         incr gated
         continue
       }
-      dict lappend leaves [list [$net getName] $lead] [list $iterm $name $arrival]
+      dict lappend leaves [$net getName] [list $iterm $name $arrival]
     }
   }
   return [list $leaves $gated $means]
@@ -358,8 +353,7 @@ estimate_parasitics -placement
 lassign [late_port_leaves] port_leaves gated_port_flops port_means
 set port_buffers {}
 set port_count 0
-dict for {key entries} $port_leaves {
-  lassign $key leaf_name lead
+dict for {leaf_name entries} $port_leaves {
   set root [buffered_from [$block findNet $leaf_name]]
   set x 0
   set y 0
@@ -370,9 +364,8 @@ dict for {key entries} $port_leaves {
   }
   set x [expr {$x / [llength $entries]}]
   set y [expr {$y / [llength $entries]}]
-  set target [expr {[dict get $port_means [lindex $entries 0 1]] - $lead}]
-  set tolerance [expr {$lead > 0 ? $input_window : $port_window / 2}]
-  set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$target - $port_buffer_delay}]]
+  set mean [dict get $port_means [lindex $entries 0 1]]
+  set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$mean - $port_buffer_delay}]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_leaf_buffer] clkbuf_port_$port_count]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -384,8 +377,8 @@ dict for {key entries} $port_leaves {
     [lindex $entry 0] connect $leaf
   }
   incr port_count
-  dict set port_buffers [$buffer getName] [list $root $target $leaf_name [llength $entries] \
-    [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}] $tolerance]
+  dict set port_buffers [$buffer getName] [list $root $mean $leaf_name [llength $entries] \
+    [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]]
 }
 
 # Measured stage delays replace the guess, as for the SRAMs.
@@ -394,15 +387,15 @@ foreach round {1 2} {
   sta::worst_slack_cmd max
   set moves 0
   dict for {name entry} $port_buffers {
-    lassign $entry root target leaf_name count before tolerance
+    lassign $entry root mean
     set buffer [$block findInst $name]
     set input [$buffer findITerm A]
     set output_net [[$buffer findITerm Y] getNet]
     set arrival [leaf_mean $output_net]
-    if {abs($arrival - $target) <= $tolerance} continue
+    if {abs($arrival - $mean) <= $port_window / 2} continue
     set stage [expr {$arrival - [arrival_ps "[[[driver_of [$input getNet]] getInst] getName]/Y" ss]}]
     lassign [$buffer getLocation] x y
-    set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$target - $stage}]]
+    set parent [feed_net [dict get $tree_nets $root] $x $y [expr {$mean - $stage}]]
     if {$parent ne [$input getNet]} {
       $input disconnect
       $input connect $parent
@@ -414,7 +407,7 @@ foreach round {1 2} {
 
 # A leaf buffer whose registers all left drives nothing now and is removed.
 set removed_leaves 0
-foreach leaf_name [lsort -unique [lmap key [dict keys $port_leaves] {lindex $key 0}]] {
+foreach leaf_name [dict keys $port_leaves] {
   set old_leaf [$block findNet $leaf_name]
   if {[llength [$old_leaf getITerms]] > 1} continue
   odb::dbInst_destroy [[driver_of $old_leaf] getInst]
@@ -427,7 +420,7 @@ sta::worst_slack_cmd max
 set hung [open $reports/cts_port_clocks.txt w]
 puts $hung "port registers [dict size $port_flops], outside the window behind clock gates $gated_port_flops"
 puts $hung "leaf buffers left without registers and removed $removed_leaves"
-puts $hung [format "%-18s %-34s %-34s %6s %10s %10s %10s" buffer feed_net old_leaf flops target_ss before_ss after_ss]
+puts $hung [format "%-18s %-34s %-34s %6s %10s %10s %10s" buffer feed_net old_leaf flops mean_ss before_ss after_ss]
 dict for {name entry} $port_buffers {
   lassign $entry root mean leaf_name count before
   set buffer [$block findInst $name]
@@ -444,13 +437,15 @@ check_constraints
 # register clocked at the mean needs some 45 ps of data path at FF: R16's tree had 3,526 hold buffers between the
 # input pins and their registers, three to six behind each pin, crowding the pin edges. Input port registers are
 # clocked input_lead ps at SS ahead of the mean instead, within the 62.5 ps that a port register may be from it.
-# Those behind a clock gate of their own move with the gate, which is fed from the net one or more buffers up its
-# own branch of the tree. Each round predicts every gate's arrival from the measured arrivals at those buffers, and
-# one timing update then measures them all. Feeding such gates from register-tree nets by predicted stage delay left
-# them between 70 ps before and 37 ps after the target at SS (trial C1), and with measured trials nearby nets of the
-# register tree were all later than the gates' own branch.
+# Each group (the registers behind a clock gate of their own, which move with the gate, or the free input registers
+# of one leaf net) is fed from the net one or more buffers up its own branch of the tree. Each round predicts every
+# group's arrival from the measured arrivals at those buffers, and one timing update then measures them all. Leaf
+# buffers fed from register-tree nets by a guessed stage delay missed the target by up to 70 ps for both kinds
+# (trial C1, and trial T1 on R16's placement).
+set input_lead 35.0                                   ;# ps at SS
+set input_window 8.0                                  ;# ps at SS either side of the target
 set input_gate_share 0.75                             ;# of a gate's registers, at least
-set input_levels 3                                    ;# buffers up the gate's branch, at most
+set input_levels 3                                    ;# buffers up the branch, at most
 
 proc gate_sinks {gate} {
   set sinks {}
@@ -479,10 +474,9 @@ proc sinks_mean {sinks scene} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# The gate's clock net and the nets above it through buffers, with the SS arrival at each net's driver.
-proc branch_nets {gate levels} {
+# A clock net and the nets above it through buffers, with the SS arrival at each net's driver.
+proc branch_nets {net levels} {
   set branch {}
-  set net [[$gate findITerm CLK] getNet]
   for {set level 0} {$level <= $levels} {incr level} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
@@ -496,17 +490,35 @@ proc branch_nets {gate levels} {
 # Registers that the timer sees unclocked (a gate whose enable is tied) are left out.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set input_gates {}
+set input_groups {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm GCLK] eq "NULL"} continue
   set sinks [lmap pin [gate_sinks $inst] {expr {[catch {arrival_ps $pin ss}] ? [continue] : $pin}}]
   set inputs [llength [lmap pin $sinks {expr {[dict exists $input_flops [file dirname $pin]] ? 1 : [continue]}}]]
   if {[llength $sinks] == 0 || $inputs < $input_gate_share * [llength $sinks]} continue
-  set root [buffered_from [[$inst findITerm CLK] getNet]]
-  if {$root eq ""} continue
-  set branch [branch_nets $inst $input_levels]
+  set net [[$inst findITerm CLK] getNet]
+  set root [buffered_from $net]
+  set branch [branch_nets $net $input_levels]
+  if {$root eq "" || [llength $branch] < 2} continue
+  dict set input_groups [$inst getName] [list [list [$inst findITerm CLK]] $sinks $root $branch]
+}
+set free_leaves {}
+dict for {flop found} $input_flops {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $flop]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $flop]
+  }
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+  set iterm [$inst findITerm CLK]
+  if {[buffered_from [$iterm getNet]] eq "" || [catch {arrival_ps $flop/CLK ss}]} continue
+  dict lappend free_leaves [[$iterm getNet] getName] [list $iterm $flop/CLK]
+}
+dict for {leaf entries} $free_leaves {
+  set net [$block findNet $leaf]
+  set branch [branch_nets $net $input_levels]
   if {[llength $branch] < 2} continue
-  dict set input_gates [$inst getName] [list $sinks $root $branch [sinks_mean $sinks ss] [sinks_mean $sinks ff] 0]
+  dict set input_groups $leaf [list [lmap entry $entries {lindex $entry 0}] [lmap entry $entries {lindex $entry 1}] \
+    [buffered_from $net] $branch]
 }
 
 set input_means {}
@@ -515,11 +527,15 @@ foreach clock [all_clocks] {
   dict set input_means $name [dict map {scene value} $corner_means {expr {$value * 1e12}}]
 }
 
-# Each entry: registers, clock, branch, SS and FF arrival before, and the branch level that feeds the gate.
+# Each entry: clock pins that move, registers, clock, branch, SS and FF arrival before, and the branch level used.
+dict for {name entry} $input_groups {
+  lassign $entry iterms sinks
+  dict set input_groups $name [concat $entry [list [sinks_mean $sinks ss] [sinks_mean $sinks ff] 0]]
+}
 foreach round {1 2 3} {
   set moves 0
-  dict for {name entry} $input_gates {
-    lassign $entry sinks root branch before before_ff level
+  dict for {name entry} $input_groups {
+    lassign $entry iterms sinks root branch before before_ff level
     set target [expr {[dict get $input_means $root ss] - $input_lead}]
     set arrival [sinks_mean $sinks ss]
     if {abs($arrival - $target) <= $input_window} continue
@@ -533,10 +549,11 @@ foreach round {1 2 3} {
       }
     }
     if {$best == $level} continue
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [lindex $branch $best 0]
-    dict set input_gates $name [lreplace $entry 5 5 $best]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [lindex $branch $best 0]
+    }
+    dict set input_groups $name [lreplace $entry 6 6 $best]
     incr moves
   }
   estimate_parasitics -placement
@@ -544,10 +561,23 @@ foreach round {1 2 3} {
   if {$moves == 0} break
 }
 
+# A leaf buffer whose registers all moved up drives nothing now and is removed.
+set removed_input_leaves 0
+foreach leaf [dict keys $free_leaves] {
+  set net [$block findNet $leaf]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
+  odb::dbInst_destroy [[driver_of $net] getInst]
+  odb::dbNet_destroy $net
+  incr removed_input_leaves
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 set hung [open $reports/cts_input_gates.txt w]
-puts $hung [format "%-42s %5s %8s %9s %9s %9s %9s %5s  %s" gate flops mean_ss before_ss after_ss before_ff after_ff level feed_net]
-dict for {name entry} $input_gates {
-  lassign $entry sinks root branch before before_ff level
+puts $hung "leaf buffers left without registers and removed $removed_input_leaves"
+puts $hung [format "%-42s %5s %8s %9s %9s %9s %9s %5s  %s" group flops mean_ss before_ss after_ss before_ff after_ff level feed_net]
+dict for {name entry} $input_groups {
+  lassign $entry iterms sinks root branch before before_ff level
   set mean [dict get $input_means $root ss]
   set mean_ff [dict get $input_means $root ff]
   puts $hung [format "%-42s %5d %8.1f %9.1f %9.1f %9.1f %9.1f %5d  %s" $name [llength $sinks] $mean [expr {$before - $mean}] \
