@@ -408,6 +408,15 @@ register tree that are more than 40 ps from the mean at SS therefore leave that 
 of their own, fed from the register-tree net whose measured arrival brings them nearest the mean, and a leaf buffer
 left with no register is removed.
 
+An input register is clocked 35 ps at SS (about 20 ps at FF) ahead of the mean instead. Its input's minimum delay
+of 0 counts from the early latency of the reference register at the mean, and its hold from its own late latency.
+The two clock paths part at the clock pin, so there is no reconvergence credit, and a register at the mean needs
+some 45 ps of data path at FF. At the mean, the inputs of run R16 took 3,526 hold buffers, three to six behind each
+pin. Input registers behind a clock gate of their own (the miss ports, the memory data and the AHB-Lite hold
+register) move with their gate, and the free input registers of one leaf net move together. Each such group is fed
+from its own branch of the built tree, one or more buffers above its place, chosen from the measured arrivals at
+those buffers and then measured again.
+
 Every top-level input enters a flip-flop and every output leaves one, so each port budget leaves the rest of the
 period to one wire and one register. Each input except the clocks has a BUFx2 at its pin, and so does each scan
 output, so that no port meets logic directly and hold can be repaired behind an input. With the 625 ps budget of
