@@ -561,6 +561,35 @@ foreach round {1 2 3} {
   if {$moves == 0} break
 }
 
+# A group fed from high up can land further ahead than its prediction, since the wire from that buffer is long.
+# One whose earliest register is more than input_limit ps ahead of the mean at SS or FF steps back down its branch.
+set input_limit 50.0                                  ;# ps, against the 62.5 ps port skew limit
+proc earliest {sinks scene} {
+  return [tcl::mathfunc::min {*}[lmap pin $sinks {expr {[catch {arrival_ps $pin $scene} time] ? [continue] : $time}}]]
+}
+set input_steps_back 0
+foreach round {1 2 3} {
+  set moves 0
+  dict for {name entry} $input_groups {
+    lassign $entry iterms sinks root branch before before_ff level
+    if {$level == 0} continue
+    set lead_ss [expr {[dict get $input_means $root ss] - [earliest $sinks ss]}]
+    set lead_ff [expr {[dict get $input_means $root ff] - [earliest $sinks ff]}]
+    if {$lead_ss <= $input_limit && $lead_ff <= $input_limit} continue
+    incr level -1
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [lindex $branch $level 0]
+    }
+    dict set input_groups $name [lreplace $entry 6 6 $level]
+    incr moves
+  }
+  incr input_steps_back $moves
+  if {$moves == 0} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 # A leaf buffer whose registers all moved up drives nothing now and is removed.
 set removed_input_leaves 0
 foreach leaf [dict keys $free_leaves] {
@@ -574,15 +603,15 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 set hung [open $reports/cts_input_gates.txt w]
-puts $hung "leaf buffers left without registers and removed $removed_input_leaves"
-puts $hung [format "%-42s %5s %8s %9s %9s %9s %9s %5s  %s" group flops mean_ss before_ss after_ss before_ff after_ff level feed_net]
+puts $hung "steps back down $input_steps_back, leaf buffers left without registers and removed $removed_input_leaves"
+puts $hung [format "%-42s %5s %8s %9s %9s %9s %9s %9s %5s  %s" group flops mean_ss before_ss after_ss before_ff after_ff earliest level feed_net]
 dict for {name entry} $input_groups {
   lassign $entry iterms sinks root branch before before_ff level
   set mean [dict get $input_means $root ss]
   set mean_ff [dict get $input_means $root ff]
-  puts $hung [format "%-42s %5d %8.1f %9.1f %9.1f %9.1f %9.1f %5d  %s" $name [llength $sinks] $mean [expr {$before - $mean}] \
-    [expr {[sinks_mean $sinks ss] - $mean}] [expr {$before_ff - $mean_ff}] [expr {[sinks_mean $sinks ff] - $mean_ff}] $level \
-    [[lindex $branch $level 0] getName]]
+  puts $hung [format "%-42s %5d %8.1f %9.1f %9.1f %9.1f %9.1f %9.1f %5d  %s" $name [llength $sinks] $mean [expr {$before - $mean}] \
+    [expr {[sinks_mean $sinks ss] - $mean}] [expr {$before_ff - $mean_ff}] [expr {[sinks_mean $sinks ff] - $mean_ff}] \
+    [expr {[earliest $sinks ss] - $mean}] $level [[lindex $branch $level 0] getName]]
 }
 close $hung
 read_constraints
