@@ -90,14 +90,20 @@ R14's placement, not a run from a clean checkout, so the table above remains R10
 R16 (`runs/r16_port_gates_and_pin_hold.rst`), a `make signoff THREADS=8` from a clean checkout at commit ac1553e,
 carries one RTL change: the miss port registers' clock gates open on the registered ready, so that no request
 input reaches a clock-gate enable (that path missed setup in R10, R11, R14 and R15). Bench, coverage and mutants
-pass on it. Its global route had no overflow but ended at -191.1 ps of setup at SS on miss inputs of port 2, whose
-hold buffers took detoured routes along the crowded west edge, and -24.9 ps of hold at FF; a third repair round
-without hold buffers (commit 9407687, trial G1) brings that setup to -30.9 ps. After the clock tree, 3,526 hold
-buffers stand between the input pins and their registers (R14: 2,090): an input's minimum delay counts from the
-reference register's early latency and the register's hold from its own late latency, so an input register clocked
-at the mean needs about 40 ps of data path at FF. R16's detailed routing converges like R14's (3,244 violations
-after its eleventh iteration) and had not ended when it was recorded, so the block after the protocol fixes still
-has no routed, GDS or sign-off figures, and the table above remains R10's.
+pass on it. Its global route had no overflow but ended at -191.1 ps of setup at SS, and its detailed routing
+converged like R14's (3,244 violations after its eleventh iteration). After its clock tree, 3,526 hold buffers
+stood between the input pins and their registers: an input's minimum delay counts from the reference register's
+early latency and the register's hold from its own late latency, so an input register at the mean needs about
+45 ps of data path at FF.
+
+R17 (`runs/r17_input_registers_ahead.rst`), a `make signoff THREADS=8` in a clean clone of commit 235a92e, clocks
+the input port registers about 30 ps at SS ahead of the mean. Its clock tree has 2,568 hold buffers behind the
+input pins and 5,576 in all (R16: 3,526 and 6,742), and its global route, with a third repair round for setup,
+ends with no overflow at +10.4 ps of setup at SS and -19.6 ps of hold at FF on a few endpoints. The global-route
+stage added hold buffers behind the pins again (3,368). R17's detailed routing had not ended when it was recorded,
+so the block after the protocol fixes still has no routed, GDS or sign-off figures, and the table above remains
+R10's. One group of R17's input registers was 93.1 ps ahead of the mean at SS, over the port skew limit; commit
+36d7d38 steps such a group back down its branch (on R16's tree, every group then ends within 48.1 ps).
 
 ## RTL freeze
 
