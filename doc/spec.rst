@@ -408,7 +408,7 @@ register tree that are more than 40 ps from the mean at SS therefore leave that 
 of their own, fed from the register-tree net whose measured arrival brings them nearest the mean, and a leaf buffer
 left with no register is removed.
 
-An input register is clocked 35 ps at SS (about 20 ps at FF) ahead of the mean instead. Its input's minimum delay
+An input register is clocked 25 ps at SS (about 14 ps at FF) ahead of the mean instead, and no earlier than 40 ps. Its input's minimum delay
 of 0 counts from the early latency of the reference register at the mean, and its hold from its own late latency.
 The two clock paths part at the clock pin, so there is no reconvergence credit, and a register at the mean needs
 some 45 ps of data path at FF. At the mean, the inputs of run R16 took 3,526 hold buffers, three to six behind each

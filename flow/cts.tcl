@@ -442,7 +442,7 @@ check_constraints
 # group's arrival from the measured arrivals at those buffers, and one timing update then measures them all. Leaf
 # buffers fed from register-tree nets by a guessed stage delay missed the target by up to 70 ps for both kinds
 # (trial C1, and trial T1 on R16's placement).
-set input_lead 35.0                                   ;# ps at SS
+set input_lead 25.0                                   ;# ps at SS
 set input_window 8.0                                  ;# ps at SS either side of the target
 set input_gate_share 0.75                             ;# of a gate's registers, at least
 set input_levels 3                                    ;# buffers up the branch, at most
@@ -563,7 +563,9 @@ foreach round {1 2 3} {
 
 # A group fed from high up can land further ahead than its prediction, since the wire from that buffer is long.
 # One whose earliest register is more than input_limit ps ahead of the mean at SS or FF steps back down its branch.
-set input_limit 50.0                                  ;# ps, against the 62.5 ps port skew limit
+# The limit leaves room for the drift to the global routes: with 50 ps and a lead of 35 ps, u_miss.port_full[7]
+# went from -60.7 ps at SS after this stage's legalization and repair to -69.9 ps on the global routes (trial T2).
+set input_limit 40.0                                  ;# ps, against the 62.5 ps port skew limit
 proc earliest {sinks scene} {
   return [tcl::mathfunc::min {*}[lmap pin $sinks {expr {[catch {arrival_ps $pin $scene} time] ? [continue] : $time}}]]
 }
