@@ -30,8 +30,8 @@ each pin, and they crowd the pin edges where detailed routing stalled.
 Fix
 ---
 
-Input port registers are clocked 35 ps at SS ahead of the mean (``input_lead``), within the 62.5 ps port skew
-limit. The registers behind a clock gate of their own move with the gate, and the free input registers of one leaf
+Input port registers are clocked 35 ps at SS ahead of the mean (``input_lead``, 25 ps from commit 0f36b4f), within
+the 62.5 ps port skew limit. The registers behind a clock gate of their own move with the gate, and the free input registers of one leaf
 net move together. Each group is fed from its own branch of the built tree, one or more buffers up, chosen by the
 measured arrivals at those buffers, and one timing update measures every group after each round. A group whose
 earliest register lands more than 50 ps ahead of the mean at SS or FF steps back down its branch.
@@ -120,7 +120,21 @@ T2 is commit 36d7d38's clock-tree stage (with the step back down) from R16's pla
 ``reports/cts_*.txt``: SS setup +1.5 ps, SS hold +0.5 ps, FF hold -0.4 ps (TNS -1.5 ps) after repair, 5,576 hold
 buffers (five capped steps, hold TNS before repair -60.0 ns), 2,567 of them behind the input pins. Four groups
 stepped back down; the 1,123 input registers in the groups end -13.2 ps from the mean at FF on average, the
-earliest 47.8 ps ahead at SS. Its global route was still running when this record was written.
+earliest 47.8 ps ahead at SS.
+
+T2's global route (3,135 s at four threads, beside R17's routing) ends with no overflow at +10.9 ps of setup at SS,
++12.9 ps of hold at SS and -4.4 ps of hold at FF on one endpoint, with 15 pins over the slew limit: the best
+global route of the block so far (round 2 after rerouting: -105.4 ps, which round 3 mends). It holds 9,579 hold
+buffers, 3,400 of them behind the input pins, so here too the stage gave back what the tree stage saved.
+
+On T2's global routes the input port registers are 31.6 ps at SS and 16.3 ps at FF ahead of the mean on average,
+but ``u_miss.port_full[7]`` is 69.9 ps ahead at SS, over the port skew limit. It was 60.7 ps ahead on the tree
+stage's final database, after the legalization and repair that follow the step, and about 50 ps when the step
+measured it; the inputs drift by up to 16 ps from the tree to the global routes. Commit 0f36b4f therefore aims at
+25 ps and steps a group back above 40 ps. No run has that setting yet.
+
+At the other end, the output registers ``sd_req_frame[14]`` and ``miss_rsp_valid[5]`` are 57.3 and 57.4 ps after
+the mean at SS on T2's global routes, 5 ps inside the limit.
 
 Detailed routing
 ----------------
@@ -133,10 +147,10 @@ iteration   0        1        2        3        4        5
 R14         47,840   16,827   17,086   6,720    4,880    3,951
 V6 (R15)    43,658   12,380   11,430   2,863    1,481    1,025
 R16         50,926   19,652   19,125   8,835    6,973    5,531
-R17         48,021
+R17         48,021   17,710
 ==========  =======  =======  =======  =======  =======  =======
 
-Iteration 0 took 24 minutes.
+Iterations 0 and 1 took 24 and 25 minutes.
 
 What failed or went unchecked
 -----------------------------

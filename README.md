@@ -103,7 +103,9 @@ ends with no overflow at +10.4 ps of setup at SS and -19.6 ps of hold at FF on a
 stage added hold buffers behind the pins again (3,368). R17's detailed routing had not ended when it was recorded,
 so the block after the protocol fixes still has no routed, GDS or sign-off figures, and the table above remains
 R10's. One group of R17's input registers was 93.1 ps ahead of the mean at SS, over the port skew limit; commit
-36d7d38 steps such a group back down its branch (on R16's tree, every group then ends within 48.1 ps).
+36d7d38 steps such a group back down its branch. Trial T2 of that commit from R16's placement ended its global
+route at +10.9 ps of setup at SS and -4.4 ps of hold at FF, but one input register drifted to 69.9 ps ahead of
+the mean, so commit 0f36b4f aims at 25 ps and allows 40 ps (not yet run).
 
 ## RTL freeze
 
