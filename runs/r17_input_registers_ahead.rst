@@ -133,6 +133,12 @@ stage's final database, after the legalization and repair that follow the step, 
 measured it; the inputs drift by up to 16 ps from the tree to the global routes. Commit 0f36b4f therefore aims at
 25 ps and steps a group back above 40 ps. No run has that setting yet.
 
+On T2's global routes every one of the 1,093 input paths into the miss, memory and page-table response registers
+has at least +22.4 ps of hold at FF (``report_checks -path_delay min -format end`` from those inputs, with
+``estimate_parasitics -global_routing``): 648 of them between +30 and +40 ps, 198 between +40 and +50 ps
+and 110 above +50 ps, against the stage's 10 ps margin. At about 11.5 ps a buffer, one or two hold buffers behind
+most input pins are surplus once the stage ends.
+
 At the other end, the output registers ``sd_req_frame[14]`` and ``miss_rsp_valid[5]`` are 57.3 and 57.4 ps after
 the mean at SS on T2's global routes, 5 ps inside the limit.
 
@@ -147,10 +153,10 @@ iteration   0        1        2        3        4        5
 R14         47,840   16,827   17,086   6,720    4,880    3,951
 V6 (R15)    43,658   12,380   11,430   2,863    1,481    1,025
 R16         50,926   19,652   19,125   8,835    6,973    5,531
-R17         48,021   17,710
+R17         48,021   17,710   16,488
 ==========  =======  =======  =======  =======  =======  =======
 
-Iterations 0 and 1 took 24 and 25 minutes.
+Iterations 0 to 2 took 24, 25 and 16 minutes.
 
 What failed or went unchecked
 -----------------------------
