@@ -153,10 +153,11 @@ iteration   0        1        2        3        4        5
 R14         47,840   16,827   17,086   6,720    4,880    3,951
 V6 (R15)    43,658   12,380   11,430   2,863    1,481    1,025
 R16         50,926   19,652   19,125   8,835    6,973    5,531
-R17         48,021   17,710   16,488
+R17         48,021   17,710   16,488   6,287    4,748    3,988
 ==========  =======  =======  =======  =======  =======  =======
 
-Iterations 0 to 2 took 24, 25 and 16 minutes.
+Iterations 0 to 5 took 24, 25, 16, 10, 6 and 6 minutes (T2 shared the machine until iteration 1). R17 converges
+better than R16 and about like R14, not like V6, and its routing was still running when this record was written.
 
 What failed or went unchecked
 -----------------------------
