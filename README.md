@@ -100,10 +100,9 @@ R17 (`runs/r17_input_registers_ahead.rst`), a `make signoff THREADS=8` in a clea
 the input port registers about 30 ps at SS ahead of the mean. Its clock tree has 2,568 hold buffers behind the
 input pins and 5,576 in all (R16: 3,526 and 6,742), and its global route, with a third repair round for setup,
 ends with no overflow at +10.4 ps of setup at SS and -19.6 ps of hold at FF on a few endpoints. The global-route
-stage added hold buffers behind the pins again (3,368) and left every input path 22 ps or more over its hold
-margin. R17's detailed routing (3,988 violations after its sixth iteration, R16 5,531) had not ended when it was
-recorded,
-so the block after the protocol fixes still has no routed, GDS or sign-off figures, and the table above remains
+stage added hold buffers behind the pins again (3,368); on trial T2's global routes every input path then has at
+least 12 ps of hold at FF beyond the stage's 10 ps margin. R17's detailed routing (3,988 violations after its sixth
+iteration, R16 5,531) had not ended when it was recorded, so the block after the protocol fixes still has no routed, GDS or sign-off figures, and the table above remains
 R10's. One group of R17's input registers was 93.1 ps ahead of the mean at SS, over the port skew limit; commit
 36d7d38 steps such a group back down its branch. Trial T2 of that commit from R16's placement ended its global
 route at +10.9 ps of setup at SS and -4.4 ps of hold at FF, but one input register drifted to 69.9 ps ahead of
