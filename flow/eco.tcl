@@ -44,6 +44,10 @@ check_wires
 # EXTRACTED TIMING
 # The routing stage extracted its database after saving it, because extraction drops the router's patches.
 read_spef $out/route.spef
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is read: read at
+# load, without parasitics, it chose a register that is early on the routed clock wires and input paths read short
+# at FF (see the global-route stage). So the SDC is read again on the extracted parasitics.
+read_constraints
 report_corners $reports/eco_start_slack.txt $scenes
 step_done timing
 
@@ -674,6 +678,7 @@ step_done checkpoint
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef $out/eco.spef
+read_constraints
 report_corners $reports/eco_slack.txt $scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 set violations {}

@@ -29,6 +29,8 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
+# The SDC is read again on the extracted clock tree, so that the port budgets count from its mean arrival.
+read_constraints
 report_corners $reports/final_slack.txt
 report_clock_skew -setup > $reports/final_skew.txt
 report_clock_skew -hold >> $reports/final_skew.txt

@@ -31,6 +31,13 @@ proc estimate_from_routes {} {
   if {$missing} {
     error "$missing pins have no global route"
   }
+  # The port budgets count from the register nearest the mean clock arrival, which the SDC chooses when it is
+  # read. Read at load, before any parasitics, it chose a register that is early on the routed clock wires, so
+  # every input path read short at FF: on R18's clock tree with placement estimates, hold at FF was -23.3 ps
+  # (TNS -7,333.8 ps) against the register chosen at load and -9.5 ps (TNS -336.9 ps) once the SDC was read
+  # again, and the stage's hold repair had added one or two buffers behind most input pins (R17: 2,568 to 3,368).
+  # So the SDC is read again on each new set of routes.
+  read_constraints
 }
 
 # GLOBAL ROUTE

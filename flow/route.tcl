@@ -41,4 +41,6 @@ write_db $out/route.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef $out/route.spef
+# The SDC is read again on the extracted clock tree, so that the port budgets count from its mean arrival.
+read_constraints
 report_corners $reports/route_slack.txt
