@@ -1,0 +1,99 @@
+R18: port budgets read against the routed clock tree
+====================================================
+
+R18 is ``make signoff THREADS=8`` in a clean clone, started at commit 91788ee and resumed at commit a5580ba from
+the global-route stage: the stages up to the clock tree ran at 91788ee, and a5580ba changes only the global-route,
+routing, ECO and finish stages, so the clock tree's stamps matched. Figures at the clock tree and global route are
+the flow's own (placement or global-route parasitics, SRAMs on their typical-only views): estimates.
+
+Cause of the surplus input hold buffers
+---------------------------------------
+
+The port budgets count from the register nearest the mean clock arrival, which the SDC chooses (``at_mean_arrival``)
+at the moment it is read. Every stage after the clock tree loaded its database and read the SDC before any
+parasitics existed, so the reference was chosen on arrivals without wires. On R18's clock-tree database
+(``cts.odb``, placement estimates, probe run by hand at four threads):
+
+==========================================  =================================  =================================
+reference chosen                            at load, before parasitics         SDC read again after them
+==========================================  =================================  =================================
+``core_clk`` reference register             ``u_miss.g_port[4].slot_q[0]``     ``u_miss.g_entry[9].writable_q``
+SS hold, WNS / TNS                          -18.7 / -841.1 ps                  -1.6 / -1.6 ps
+FF hold, WNS / TNS                          -23.3 / -7,333.8 ps                -9.5 / -336.9 ps
+==========================================  =================================  =================================
+
+The early reference made every input path read short at FF, and the global-route stage's hold repair added one or
+two buffers behind most input pins that sign-off, which reads the SDC after its extraction, does not need (R17:
+2,568 to 3,368 behind the pins at global route, and every input path at +22.4 ps or more at FF on T2's global
+routes against the 10 ps margin). The clock-tree stage already read the SDC again after its estimates, and the
+hand-off views read it after their SPEF.
+
+Fix (commit a5580ba): the global-route stage reads the SDC again after each estimate from the global routes, and
+the routing, ECO and finish stages after each extraction.
+
+Clock tree (commit 91788ee, input lead 25 ps, limit 40 ps)
+-----------------------------------------------------------
+
+From ``reports/cts_*.txt`` and the window probe on ``cts.odb``:
+
+==================================================  =============  =============
+figure                                              R17            R18
+==================================================  =============  =============
+input port registers, mean offset at SS / FF        -31.3 / -16.5  -20.8 / -11.8
+earliest input register at SS                       -93.1          -37.3
+groups stepped back down                            n/a            1
+hold TNS before repair, SS and FF                   -60.8 ns       -32.2 ns
+hold repair steps (each at its cap)                 5              4
+hold buffers                                        5,576          4,427
+SS setup, SS hold, FF hold after repair             +1.4, +0.5,    +3.2, -1.6,
+                                                    -0.4           -2.2
+cell area in the 20 um window at x 0-20, y 20-40    77%            78%
+==================================================  =============  =============
+
+Global route (commit a5580ba)
+-----------------------------
+
+From ``reports/global_route_*.txt`` (3,440 s at eight threads):
+
+============================================  =====================  =====================
+point in the stage (SS setup, FF hold)        R17                    R18
+============================================  =====================  =====================
+first global route, before repair             -37.3, -52.1           -47.6, -34.5
+  hold TNS at FF before repair                -7.8 ns                -3.6 ns
+round 1, repair's own last figure             +10.1, -33.5           +12.1, -10.1
+round 1, after legalization and rerouting     -0.3, -36.5            +1.4, -21.9
+round 2, repair's own last figure             +10.4, +10.0           +10.4, +3.9
+round 2, after legalization and rerouting     -241.7, +9.4           -22.3, +1.2
+round 3 (setup and slew), after rerouting     +10.4, -19.6           +10.4, -2.4
+============================================  =====================  =====================
+
+The first R18 global route, started at 91788ee before the fix and stopped after its first estimate, read FF hold
+at -49.1 ps (TNS -9,363.4 ps) where the fixed stage read -34.5 ps (TNS -3,641.4 ps) on the same routes.
+
+At the end: SS setup +10.4 ps, SS hold +8.5 ps, FF hold -2.4 ps on one endpoint (a scan link between reverse-map
+slots, ``u_rmap.g_bank[0].g_slot[212].value_q[5]`` to ``g_slot[189].value_q[0]``), one pin over the slew limit
+(``hold9568/A``, 333.3 ps against 320 ps), no overflow, 3,987 cells added by the stage.
+
+==================================================  =============  =============
+probe on ``global_route.odb``                       R17            R18
+==================================================  =============  =============
+hold buffers                                        9,630          8,318
+hold buffers behind the input pins                  3,368          2,110
+cell area, window x 0-20, y 20-40                   83%            85%
+cell area, window x 0-20, y 40-60                   n/r            88%
+==================================================  =============  =============
+
+With the SDC read again, the FF hold slack at the outputs of the 2,110 input-path hold buffers lies between
+0 and +30 ps for 1,922 of them (1,178 between +10 and +20 ps), so the surplus is gone: a greedy removal that keeps
+the 10 ps margin and 3 ps more at SS and FF would take 146 of them off, which was not done.
+
+The west windows did not thin out: the hold buffers there are on the scan links between reverse-map slots (the
+repair's worst endpoints all through the stage), not on input paths. The window at x 0-20, y 20-40 um holds 592
+hold buffers (240 after the clock tree), 477 flops, 289 clock buffers and 68 clock gates.
+
+Port registers on the global routes (probe, SDC read after the estimate): the first flops of scan chains 1 and 2
+(``u_rmap.g_bank[0].g_slot[132].value_q[0]`` and ``[6]``, behind ``scan_in[1]`` and ``scan_in[2]``) are 64.7 and
+64.8 ps after the mean at SS, over the 62.5 ps port skew limit (the clock-tree stage chose them 1.7 ps from the
+mean on its own estimates). The output registers ``pt_req_wdata`` and ``pt_req_tag`` are up to 55.9 ps ahead.
+
+.. image:: r18_global_route.png
