@@ -758,8 +758,8 @@ proc order_by_leaf_and_arrival {flops first} {
 
 # The flop behind the scan input is a port register, so it must be clocked near the mean arrival of its
 # clock's registers. The chain starts at the flop nearest the scan input pin among those within 10 ps of that
-# mean at SS. Flops behind a clock gate are taken only where no flop on the register tree qualifies: the clocks of
-# gated subtrees move most from here to the global routes. In R18 the first flops of chains 1 and 2, in one
+# mean at SS. Flops behind a clock gate are taken only where no flop on the register tree lies within twice that:
+# the clocks of gated subtrees move most from here to the global routes. In R18 the first flops of chains 1 and 2, in one
 # reverse-map slot, were chosen 1.7 ps from the mean and were 30.4 ps after it at the end of this stage and 64.7 ps
 # after it on the global routes (over the 62.5 ps port skew limit), while the register-tree starts moved by 15 ps
 # at most.
@@ -771,22 +771,25 @@ proc chain_start {flops port mean} {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set arrivals [lmap flop $flops {flop_arrival $flop}]
-  set ungated [lmap flop $flops arrival $arrivals {
-    expr {abs($arrival - $mean) <= $start_window && [buffered_from [[$flop findITerm CLK] getNet]] ne "" ? 1 : [continue]}
-  }]
-  set best ""
-  set best_distance 0
-  foreach flop $flops arrival $arrivals {
-    if {abs($arrival - $mean) > $start_window} continue
-    if {[llength $ungated] && [buffered_from [[$flop findITerm CLK] getNet]] eq ""} continue
-    lassign [$flop getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
+  set gated [lmap flop $flops {expr {[buffered_from [[$flop findITerm CLK] getNet]] eq ""}}]
+  # Register-tree flops within the window, then within twice the window, then any flop within the window.
+  foreach {window register_tree} [list $start_window 1 [expr {2 * $start_window}] 1 $start_window 0] {
+    set best ""
+    set best_distance 0
+    foreach flop $flops arrival $arrivals behind_gate $gated {
+      if {abs($arrival - $mean) > $window || ($register_tree && $behind_gate)} continue
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      return $best
     }
   }
-  return [expr {$best eq "" ? [lindex $flops 0] : $best}]
+  return [lindex $flops 0]
 }
 
 # Links to another leaf whose capturing flop is clocked more than 2 ps after the launching one at FF.
