@@ -97,3 +97,46 @@ Port registers on the global routes (probe, SDC read after the estimate): the fi
 mean on its own estimates). The output registers ``pt_req_wdata`` and ``pt_req_tag`` are up to 55.9 ps ahead.
 
 .. image:: r18_global_route.png
+
+Detailed routing
+----------------
+
+Violations after each iteration (eight threads; a four-thread trial beside it part of the time), from
+``logs/route.log``:
+
+==========  =======  =======  =======  =======  =======  =======  =======
+iteration   0        1        2        3        4        5        6
+==========  =======  =======  =======  =======  =======  =======  =======
+V6 (R15)    43,658   12,380   11,430   2,863    1,481    1,025    857
+R17         48,021   17,710   16,488   6,287    4,748    3,988    n/r
+R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999
+==========  =======  =======  =======  =======  =======  =======  =======
+
+Iterations 0 to 5 took 18, 21, 19, 13, 8 and 7 minutes. The report after the fifth iteration
+(``reports/route_drc.rpt-4.rpt``) puts 2,516 of its 3,236 violations in the 20 um window at x 0-20, y 20-40 um
+(1,040 in the 10 um bin at x 10-20, y 30-40) and 3,190 west of x 30 um; 1,428 are end-of-line keep-out and 759
+shorts, on M2 to M4. The window is reverse-map bank 0 beside the miss input pins. Of its 592 hold buffers on the
+global routes, 351 are on scan links (driven from a flop's QN) and 241 on input paths (``miss_req_vpn`` 115,
+``miss_req_evict_frame`` 101, ``miss_req_ctx`` 13, ``miss_req_tag`` 9, ``miss_req_write`` 3).
+
+Clock wires in the window
+-------------------------
+
+The wire capacitance of the 4,156 clock nets, estimated from placement (as the clock-tree stage times them) and
+from the global routes of the same database (probe on ``global_route.odb``): over all nets the global routes carry
+9 to 14% more, by group. But the nets with the largest growth are all reverse-map bank 0 slot subtrees, at two to
+three times their placement estimate (``clknet_0_u_rmap.g_bank[0].g_slot[62].slot_clk`` 6.7 to 20.8 fF,
+``g_slot[71]`` 9.0 to 23.5 fF): their global routes detour round the crowded window. Slot 132's first subtree
+buffer drives two leaf buffers 36 um apart (at y 23 and y 59 um), 8.1 fF estimated and 16.4 fF routed, and the
+slot's flops are clocked 38.5 ps later at SS on the global routes than the clock-tree stage timed them. Such drift
+turns scan links between slots into hold misses, whose buffers crowd the window further, and moved the first flops
+of chains 1 and 2 over the port skew limit (above).
+
+Trials
+------
+
+* T3 and T3b: the clock-tree stage of commits fbd1b96 and 453050f from R18's placement (four threads). With the
+  register tree preferred for the first flop of a chain (within 10 ps of the mean, then 20 ps, before a gated flop
+  within 10 ps), chains 0, 1, 2 and 4 start on register-tree flops (chain 1: ``res_clear_core[1]`` at 19.8 ps after
+  the mean, where R18 had a reverse-map slot flop); T3's tree otherwise equals R18's (4,428 hold buffers, SS setup
+  +3.2 ps, FF hold -2.2 ps). T3b was stopped after the chain order, which was its purpose. No global route of it.
