@@ -113,7 +113,7 @@ R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999
 ==========  =======  =======  =======  =======  =======  =======  =======
 
 Iterations 0 to 5 took 18, 21, 19, 13, 8 and 7 minutes. The report after the fifth iteration
-(``reports/route_drc.rpt-4.rpt``) puts 2,516 of its 3,236 violations in the 20 um window at x 0-20, y 20-40 um
+(``reports/route_drc.rpt-4.rpt``) puts 2,439 of its 3,236 violations in the 20 um window at x 0-20, y 20-40 um
 (1,040 in the 10 um bin at x 10-20, y 30-40) and 3,190 west of x 30 um; 1,428 are end-of-line keep-out and 759
 shorts, on M2 to M4. The window is reverse-map bank 0 beside the miss input pins. Of its 592 hold buffers on the
 global routes, 351 are on scan links (driven from a flop's QN) and 241 on input paths (``miss_req_vpn`` 115,
