@@ -108,6 +108,17 @@ R10's. One group of R17's input registers was 93.1 ps ahead of the mean at SS, o
 route at +10.9 ps of setup at SS and -4.4 ps of hold at FF, but one input register drifted to 69.9 ps ahead of
 the mean, so commit 0f36b4f aims at 25 ps and allows 40 ps (not yet run).
 
+R18 (`runs/r18_port_budget_reference.rst`), a `make signoff THREADS=8` in a clean clone (commit 91788ee to the
+clock tree, a5580ba from global routing), found why the global-route stage over-repaired the inputs: each stage
+read the SDC before its parasitics, so the port budgets counted from a reference register chosen on arrivals
+without wires, which was early on the routed tree. With the SDC read again after each estimate and extraction, the
+global route ends with no overflow at +10.4 ps of setup at SS, +8.5 ps of hold at SS and -2.4 ps at FF on one
+endpoint, with 8,318 hold buffers (R17: 9,630) and 2,110 behind the input pins (R17: 3,368). Its detailed routing
+converges better than R17's (1,999 violations after its seventh iteration) but had not ended when it was recorded;
+most violations lie in the west reverse-map window, where slot clock nets detour at two to three times their
+estimated wire and scan links between slots then need hold buffers. So the block after the protocol fixes still
+has no routed, GDS or sign-off figures, and the table above remains R10's.
+
 ## RTL freeze
 
 RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
