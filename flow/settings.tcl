@@ -48,7 +48,11 @@ set unit_report_slack 100                             ;# ps, endpoints counted b
 
 # ROUTING
 set signal_layers {M1 M7}
-set clock_layers {M2 M7}
+# Clock nets are routed on M4 to M7, whose wires have far less resistance than M2 and M3, so that the gated subtrees
+# in the crowded reverse-map windows stay near the clock-tree stage's estimate. Trial T5, R18's global-route stage
+# with M4-M7 from R18's clock tree: FF hold -2.4 to +4.3 ps, SS hold +8.5 to +12.9 ps, SS setup +10.4 to +10.7 ps,
+# hold buffers 8,318 to 7,864, and reverse-map slot 132's flops 40.1 ps after the mean at SS where they were 64.7.
+set clock_layers {M4 M7}
 set route_setup_margin 10                             ;# ps, repair on the global routes
 set route_hold_margin 10                              ;# ps
 set route_slew_margin 20                              ;# percent of the Liberty limit
