@@ -112,6 +112,9 @@ R17         48,021   17,710   16,488   6,287    4,748    3,988    n/r
 R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999
 ==========  =======  =======  =======  =======  =======  =======  =======
 
+R18 went on to 1,836, 1,620, 1,376, 969, 761 and 727 after iterations 7 to 12 (V6: 776, 671, 520, 369 after 7 to
+10).
+
 Iterations 0 to 5 took 18, 21, 19, 13, 8 and 7 minutes. The report after the fifth iteration
 (``reports/route_drc.rpt-4.rpt``) puts 2,439 of its 3,236 violations in the 20 um window at x 0-20, y 20-40 um
 (1,040 in the 10 um bin at x 10-20, y 30-40) and 3,190 west of x 30 um; 1,428 are end-of-line keep-out and 759
@@ -140,3 +143,29 @@ Trials
   within 10 ps), chains 0, 1, 2 and 4 start on register-tree flops (chain 1: ``res_clear_core[1]`` at 19.8 ps after
   the mean, where R18 had a reverse-map slot flop); T3's tree otherwise equals R18's (4,428 hold buffers, SS setup
   +3.2 ps, FF hold -2.2 ps). T3b was stopped after the chain order, which was its purpose. No global route of it.
+* T5: R18's global-route stage (commit a5580ba) from R18's clock tree with the clock nets routed on M4 to M7
+  instead of M2 to M7 (four threads, about 52 minutes, beside R18's routing). From its ``reports/global_route_*.txt``
+  and the probes:
+
+  ============================================  =====================  =====================
+  figure                                        R18 (M2-M7)            T5 (M4-M7)
+  ============================================  =====================  =====================
+  first global route, before repair             -47.6, -34.5           -37.1, -25.9
+    hold TNS at FF before repair                -3.6 ns                -1.1 ns
+  round 1, after legalization and rerouting     +1.4, -21.9            +10.7, -21.2
+  round 2, after legalization and rerouting     -22.3, +1.2            +10.7, +4.3
+  end: SS setup, SS hold, FF hold               +10.4, +8.5, -2.4      +10.7, +12.9, +4.3
+  cells added by the stage                      3,987                  3,516
+  hold buffers                                  8,318                  7,864
+  hold buffers in window x 0-20, y 20-40        592 (351 scan links)   557 (310 scan links)
+  cell area in that window                      85%                    84%
+  slot 132 flops after the mean at SS           64.7                   40.1
+  pins over the slew limit, overflow            1, 0                   1, 0
+  ============================================  =====================  =====================
+
+  The clock nets' wire capacitance is the same (11% over the placement estimate in all, 24 to 28 reverse-map bank 0
+  slot nets at two times or more), so the gain is the lower resistance of the upper layers. The worst hold path at
+  FF is an input, ``miss_req_evict_frame[4]`` into ``u_miss.g_port[0].pin_frame_q[4]`` (+4.3 ps). The port
+  registers furthest from the mean are the outputs ``pt_req_wdata`` and ``pt_req_tag``, 56.1 ps ahead at SS.
+  Commit cbbbc64 routes the clocks on M4 to M7. T5 was not routed in detail, so its effect on detailed routing is
+  not known.
