@@ -115,8 +115,8 @@ R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999
 R18 went on to 1,836, 1,620, 1,376, 969, 761 and 727 after iterations 7 to 12 (V6: 776, 671, 520, 369 after 7 to
 10).
 The report after iteration 12 (``reports/route_drc.rpt-12.rpt``) has all 727 violations within x 0-20, y 20-50 um,
-705 of them in the window above. Of the nets that its markers name, 558 are repair nets (hold and repair buffers'
-``netN``) and 303 are clock nets; 56 markers touch the supply rails.
+705 of them in the window above. Of the net names in its markers (one marker names two or more), 558 are repair
+nets (the hold and repair buffers' ``netN``), 303 clock nets and 56 the supply rails.
 
 Iterations 0 to 5 took 18, 21, 19, 13, 8 and 7 minutes. The report after the fifth iteration
 (``reports/route_drc.rpt-4.rpt``) puts 2,439 of its 3,236 violations in the 20 um window at x 0-20, y 20-40 um
