@@ -112,8 +112,8 @@ R17         48,021   17,710   16,488   6,287    4,748    3,988    n/r
 R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999
 ==========  =======  =======  =======  =======  =======  =======  =======
 
-R18 went on to 1,836, 1,620, 1,376, 969, 761 and 727 after iterations 7 to 12 (V6: 776, 671, 520, 369 after 7 to
-10).
+R18 went on to 1,836, 1,620, 1,376, 969, 761, 727, 664 and 566 after iterations 7 to 14 (V6: 776, 671, 520, 369
+after 7 to 10), and was still running when this record was written.
 The report after iteration 12 (``reports/route_drc.rpt-12.rpt``) has all 727 violations within x 0-20, y 20-50 um,
 705 of them in the window above. Of the net names in its markers (one marker names two or more), 558 are repair
 nets (the hold and repair buffers' ``netN``), 303 clock nets and 56 the supply rails.
@@ -170,5 +170,5 @@ Trials
   slot nets at two times or more), so the gain is the lower resistance of the upper layers. The worst hold path at
   FF is an input, ``miss_req_evict_frame[4]`` into ``u_miss.g_port[0].pin_frame_q[4]`` (+4.3 ps). The port
   registers furthest from the mean are the outputs ``pt_req_wdata`` and ``pt_req_tag``, 56.1 ps ahead at SS.
-  Commit cbbbc64 routes the clocks on M4 to M7. T5 was not routed in detail, so its effect on detailed routing is
-  not known.
+  Commit cbbbc64 routes the clocks on M4 to M7. T5's detailed routing (four threads, beside R18's) had 44,239
+  violations after its first iteration (R18: 45,460) when this record was written; nothing later of it was seen.

@@ -114,7 +114,7 @@ read the SDC before its parasitics, so the port budgets counted from a reference
 without wires, which was early on the routed tree. With the SDC read again after each estimate and extraction, the
 global route ends with no overflow at +10.4 ps of setup at SS, +8.5 ps of hold at SS and -2.4 ps at FF on one
 endpoint, with 8,318 hold buffers (R17: 9,630) and 2,110 behind the input pins (R17: 3,368). Its detailed routing
-converges better than R17's (727 violations after its thirteenth iteration) but had not ended when it was recorded;
+converges better than R17's (566 violations after its fifteenth iteration) but had not ended when it was recorded;
 most violations lie in the west reverse-map window, where slot clock nets detour at two to three times their
 estimated wire and scan links between slots then need hold buffers. Trial T5 of its global route with the clock
 nets on M4 to M7 met hold at every corner (+12.9 ps at SS, +4.3 ps at FF, +10.7 ps of setup) with 454 fewer hold
