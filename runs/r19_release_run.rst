@@ -1,0 +1,77 @@
+R19: the release run
+====================
+
+R19 is ``make signoff THREADS=12`` in a clean clone of commit f9ff788 with an empty ``build/``. It is the first
+run with the SDC read again after each estimate and extraction (commit a5580ba), the scan chains starting on
+register-tree flops (commits fbd1b96, 453050f) and the clock nets routed on M4 to M7 (commit cbbbc64, from R18's
+trial T5). Figures at the clock tree and global route are the flow's own (placement or global-route parasitics,
+SRAMs on their typical-only views): estimates.
+
+Stage times (``logs/runtime.txt``, twelve threads): cell list 30 s, synthesis 206 s, floorplan 19 s, power grid
+125 s, scan 22 s, global placement 917 s, detailed placement 299 s, clock tree 1,784 s, global route 3,397 s. The
+placement, clock-tree and global-route stages are mostly single-threaded repair and took as long as at eight
+threads (R18: 954, 230, 1,540 and 3,440 s).
+
+Clock tree
+----------
+
+From ``reports/cts_*.txt``:
+
+==================================================  =============  =============
+figure                                              R18            R19
+==================================================  =============  =============
+hold TNS before repair, SS and FF                   -32.2 ns       -32.1 ns
+hold repair steps (each at its cap)                 4              4
+hold buffers                                        4,427          4,428
+SS setup, SS hold, FF hold after repair             +3.2, -1.6,    +3.2, -0.5,
+                                                    -2.2           -2.2
+input clock-gate groups stepped back down           1              1
+==================================================  =============  =============
+
+The first flop of each scan chain (a port register) is now taken from the register tree. Chains 0 to 6 start
+between -7.8 and +19.8 ps of the ``core_clk`` mean (441.8 ps at SS), chain 7 at +14.5 ps of the ``fab_clk``
+mean (``reports/cts_scan_chains.txt``). Chain 1 starts on ``res_clear_core[1]`` and chain 2 on
+``res_set_frame[7]``, where R18 started both on reverse-map slot 132 behind its clock gate.
+
+Global route
+------------
+
+From ``reports/global_route_*.txt``:
+
+============================================  =====================  =====================
+point in the stage (SS setup, FF hold)        R18                    R19
+============================================  =====================  =====================
+first global route, before repair             -47.6, -34.5           -46.1, -29.0
+  hold TNS at FF before repair                -3.6 ns                -2.0 ns
+round 1, repair's own last figure             +12.1, -10.1           +11.0, -13.0
+round 1, after legalization and rerouting     +1.4, -21.9            +8.8, -19.4
+round 2, repair's own last figure             +10.4, +3.9            +11.0, +3.1
+round 2, after legalization and rerouting     -22.3, +1.2            +11.0, +3.1
+round 3 (setup and slew), after rerouting     +10.4, -2.4            +11.0, -3.6
+============================================  =====================  =====================
+
+At the end: SS setup +11.0 ps, SS hold +12.2 ps, FF hold -3.6 ps (TNS -4.0 ps), the worst endpoint a scan link
+between reverse-map slots with no cell on it (``u_rmap.g_bank[0].g_slot[38].value_q[2]`` to
+``g_slot[59].value_q[2]``, capture clocked 40.9 ps later at FF); no overflow, no slew, capacitance or fanout
+violation; 3,444 cells added by the stage; 922 mm of global routes.
+
+==================================================  =============  =============
+probe on ``global_route.odb``                       R18            R19
+==================================================  =============  =============
+hold buffers                                        8,318          7,785
+instances                                           n/r            79,962
+cell area, window x 0-20, y 20-40 (hold buffers)    85% (592)      84% (537)
+cell area, window x 0-20, y 40-60 (hold buffers)    88% (n/r)      87% (372)
+==================================================  =============  =============
+
+Port registers on the global routes (probe, SDC read after the estimate, 2,004 registers behind the data ports):
+none is more than 62.5 ps from its clock's mean arrival at SS. The output registers ``pt_req_wdata`` and
+``pt_req_tag`` are the earliest (-57.3 ps at SS, -31.7 ps at FF), and the latest is the last flop of scan chain 1
+(``u_rmap.g_bank[0].g_slot[155].value_q[7]``, ahead of ``scan_out[1]``, +39.6 ps at SS). In R18 the first flops of chains 1 and 2 were +64.7 ps.
+
+.. image:: r19_global_route.png
+
+Detailed routing
+----------------
+
+Running when this record was written.

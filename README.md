@@ -45,81 +45,32 @@ hierarchy is the block's own timing: there is one level.
 
 ## Status
 
-The block is routed to GDS and **not signed off**. R10, an uninterrupted `make signoff` from a clean checkout,
-reached GDS, the project's own checks passed and the hand-off views were built. Its `signoff` run ended SIGNOFF FAIL
-with 24 checks passed, only because the pending row for clock-pin slew had gone stale: that target is now met.
-With the pending rows rewritten from R10's figures, a second whole `signoff` run on the same build ended
-SIGNOFF OPEN (24 passed; open: rtl, slack, clocks, electrical, record). The record is `runs/r10_clean_full_pass.rst`.
+The block is **not signed off**. R10, an uninterrupted `make signoff` from a clean checkout, is the last run that
+reached GDS and a whole `signoff` run (SIGNOFF OPEN: 24 checks passed; open: rtl, slack, clocks, electrical,
+record; `runs/r10_clean_full_pass.rst`). Its open items stand on the rows of `signoff/pending` with their figures:
+setup on one port-to-clock-gate path (-13.6 ps), hold at FF on 11 scan links into reverse-map slots (-1.2 ps), slew
+on 148 pins after routing, port skew of the memory command registers (89.4 ps) and the rtl check's register
+matching. Known design weaknesses are listed in `doc/design_review.rst`.
 
-Open items, each on a row of `signoff/pending` with its figure: setup on one port-to-clock-gate path (-13.6 ps),
-hold at FF on 11 scan links into reverse-map slots (-1.2 ps), slew on 148 pins after routing, port skew of the
-memory command registers (89.4 ps), and the rtl check's register matching. Synthesis (commit 24e244b) and the
-clock tree (commit 5818079) have fixes for the last two since R10. R11, the run that carries them, was stopped in
-detailed routing (`runs/r11_rtl_match_and_port_clocks.rst`): its second global routing lost 90 ps of setup on a
-path that the repair before it had met, so a setup margin there is the next change. Known design weaknesses are listed in `doc/design_review.rst`.
+R10 is on the RTL before the protocol-model fixes PM-1 to PM-9 (`runs/r12_protocol_fixes.rst`: 62,977 cells after
+synthesis, 54.9% starting utilization in the frozen outline). Every run on the fixed RTL since then reached
+detailed routing and was stopped there, so the table above is still R10's. What each one found, with its record in
+`runs/` and its row in `runs/index.rst`:
 
-The protocol-model findings PM-1 to PM-9 are fixed in the RTL since R10 and R11, with a directed bench case for
-each (`runs/r12_protocol_fixes.rst`). The new netlist has 62,977 cells (60,890 before) and 54.9% starting
-utilization in the frozen outline. R12 carried it through the clock tree only (+2.2 ps setup at SS, -0.9 ps hold
-at FF), so the figures in the table above are R10's, on the RTL before the fixes.
+| run | commit | reached | what it found and what changed after it |
+|---|---|---|---|
+| R13 | 45e35e0 | detailed route | a full second global routing undid the repair before it; detailed routing stalled |
+| R14 | c88c068 | detailed route | two repair rounds on the global routes met timing (+10.3 ps setup, +3.9 ps hold at FF); routing slow where reverse-map slots crowd |
+| R15 | 92d1ebd | detailed route (trials from R14's placement) | clock gates and their first buffers meet at a few points; room beside the scan flops and scan order by clock leaf cut the densest bin from 97.5% to 89.9% |
+| R16 | ac1553e | detailed route | the miss port clock gates open on the registered ready (RTL); hold buffers behind the input pins |
+| R17 | 235a92e | detailed route | input port registers clocked ahead of the mean; one group drifted 93 ps ahead |
+| R18 | a5580ba | detailed route | the port budgets counted from a reference register chosen before parasitics; the SDC is now read again after each estimate and extraction |
+| R19 | f9ff788 | detailed route (running) | the first run with the clock nets on M4 to M7 and the scan chains starting on register-tree flops |
 
-R13, a `make signoff` at commit 45e35e0 with the ECO stage that adds hold buffers, reached global routing with no
-overflow and then stalled in detailed routing (7 violations after 4 h), so the block after the protocol fixes has
-no routed figures yet (`runs/r13_routed_eco_flow.rst`). At its global route, setup was -5.7 ps at SS and hold
--36.7 ps at FF, on scan links between reverse-map slots whose gated clock subtrees differ by up to 89 ps.
-
-R14, a `make signoff` at commit ada1854 (routing stages at c88c068), repairs twice on the global routes and keeps
-port nets from repair buffers. Its global route met setup (+10.3 ps at SS) and hold at SS and FF (+19.2 / +3.9 ps)
-with no overflow and one slew pin (`runs/r14_release_run.rst`). The router now stops after 24 iterations and the
-ECO stage routes the nets of any violation left again. R14's detailed routing converges slowly (47,840 violations
-after the first iteration, 1,754 after the eleventh): the clock tree and hold repair raise the reverse-map areas
-from under 80% to up to 97% cell area in 10 um bins, and most violations lie there. The block after the protocol
-fixes therefore still has no signed-off figures, and the table above remains R10's.
-
-R15 (`runs/r15_room_for_the_tree.rst`) found why: the tree builder moves each clock gate to the middle of the flops
-that it clocks, and a reverse-map slot's nine flops lie up to 90 um apart, so a bank's slot gates and their
-subtrees' first buffers meet at a few points. Its trials, from R14's placement, leave room beside the scan flops,
-size the gated subtrees' clock buffers to their loads, pad the clock gates and clock buffers when they are
-legalized, and order each scan chain with a cost for each step to another clock leaf (links within a leaf never
-took a hold buffer). At global route the densest 10 um bin fell from 97.5% to 89.9% with no bin over 90%, with
-0 overflow, +9.0 ps hold at SS and -5.8 ps at FF, and one setup miss (-49.8 ps, the port-to-clock-gate path). Its
-detailed routing left 369 violations after its eleventh iteration, where R14 had 1,754; most lie in one west-edge
-reverse-map window. It had not ended when these figures were recorded, and R15 is a set of trials from
-R14's placement, not a run from a clean checkout, so the table above remains R10's.
-
-R16 (`runs/r16_port_gates_and_pin_hold.rst`), a `make signoff THREADS=8` from a clean checkout at commit ac1553e,
-carries one RTL change: the miss port registers' clock gates open on the registered ready, so that no request
-input reaches a clock-gate enable (that path missed setup in R10, R11, R14 and R15). Bench, coverage and mutants
-pass on it. Its global route had no overflow but ended at -191.1 ps of setup at SS, and its detailed routing
-converged like R14's (3,244 violations after its eleventh iteration). After its clock tree, 3,526 hold buffers
-stood between the input pins and their registers: an input's minimum delay counts from the reference register's
-early latency and the register's hold from its own late latency, so an input register at the mean needs about
-45 ps of data path at FF.
-
-R17 (`runs/r17_input_registers_ahead.rst`), a `make signoff THREADS=8` in a clean clone of commit 235a92e, clocks
-the input port registers about 30 ps at SS ahead of the mean. Its clock tree has 2,568 hold buffers behind the
-input pins and 5,576 in all (R16: 3,526 and 6,742), and its global route, with a third repair round for setup,
-ends with no overflow at +10.4 ps of setup at SS and -19.6 ps of hold at FF on a few endpoints. The global-route
-stage added hold buffers behind the pins again (3,368); on trial T2's global routes every input path then has at
-least 12 ps of hold at FF beyond the stage's 10 ps margin. R17's detailed routing (3,988 violations after its sixth
-iteration, R16 5,531) had not ended when it was recorded, so the block after the protocol fixes still has no routed, GDS or sign-off figures, and the table above remains
-R10's. One group of R17's input registers was 93.1 ps ahead of the mean at SS, over the port skew limit; commit
-36d7d38 steps such a group back down its branch. Trial T2 of that commit from R16's placement ended its global
-route at +10.9 ps of setup at SS and -4.4 ps of hold at FF, but one input register drifted to 69.9 ps ahead of
-the mean, so commit 0f36b4f aims at 25 ps and allows 40 ps (not yet run).
-
-R18 (`runs/r18_port_budget_reference.rst`), a `make signoff THREADS=8` in a clean clone (commit 91788ee to the
-clock tree, a5580ba from global routing), found why the global-route stage over-repaired the inputs: each stage
-read the SDC before its parasitics, so the port budgets counted from a reference register chosen on arrivals
-without wires, which was early on the routed tree. With the SDC read again after each estimate and extraction, the
-global route ends with no overflow at +10.4 ps of setup at SS, +8.5 ps of hold at SS and -2.4 ps at FF on one
-endpoint, with 8,318 hold buffers (R17: 9,630) and 2,110 behind the input pins (R17: 3,368). Its detailed routing
-converges better than R17's (566 violations after its fifteenth iteration) but had not ended when it was recorded;
-most violations lie in the west reverse-map window, where slot clock nets detour at two to three times their
-estimated wire and scan links between slots then need hold buffers. Trial T5 of its global route with the clock
-nets on M4 to M7 met hold at every corner (+12.9 ps at SS, +4.3 ps at FF, +10.7 ps of setup) with 454 fewer hold
-buffers, and commit cbbbc64 adopts it (not yet routed in detail). So the block after the protocol fixes still has
-no routed, GDS or sign-off figures, and the table above remains R10's.
+R19 (`runs/r19_release_run.rst`), a `make signoff THREADS=12` in a clean clone of commit f9ff788, ended its global
+route with no overflow, no slew pin, +11.0 ps of setup at SS and +12.2 ps of hold at SS, and -3.6 ps of hold at FF
+on one scan link between reverse-map slots; every port register lay within 57.3 ps of its clock's mean arrival at
+SS (limit 62.5 ps). Its detailed routing had not ended when these figures were written.
 
 ## RTL freeze
 
