@@ -74,4 +74,35 @@ none is more than 62.5 ps from its clock's mean arrival at SS. The output regist
 Detailed routing
 ----------------
 
-Running when this record was written.
+Violations after each iteration (twelve threads, a trial of at most three threads beside it), from
+``logs/route.log``:
+
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+iteration   0        1        2        3        4        5        6        7        8        9        10
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999    1,836    1,620    1,376    969
+R19         43,137   14,571   13,353   4,131    2,277    1,816    1,432    1,267    1,065    897      688
+==========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+Iterations 0 to 3 took about 55 minutes and later ones about six minutes each. The report after the fifth iteration
+(``reports/route_drc.rpt-4.rpt``) still puts 1,613 of its 2,277 violations in the 20 um window at x 0-20,
+y 20-40 um, and 2,233 west of x 30 um (1,038 end-of-line keep-out, 477 shorts; M2 to M4 mostly).
+
+Clock buffers in the west window
+--------------------------------
+
+Probe on R19's ``cts.odb``: of the 289 clock buffers in the window at x 0-20, y 20-40 um, 267 stand behind clock
+gates, most of them on reverse-map slot clocks. The tree builder gives each of the 512 slot gates (nine flops
+each) a first buffer that drives two leaf buffers, which drive four or five flops each. Removing that first buffer,
+so that the gate drives its two leaf buffers (probe, placement estimates, no repair after it), removes 512 clock
+buffers and nets, keeps the slot flops' median arrival at SS (487.3 to 487.4 ps) and takes their worst clock slew
+from 48.0 to 51.3 ps at SS; hold TNS over all scenes went from -0.3 to -1.5 ns against the hold buffers already
+in place, which the stage's hold repair would meet again. Gates driving their flops with no buffer at all (ICGx3)
+gave 130.8 ps of clock slew, so that is not an option.
+
+Trial T6 put the first-buffer removal into the clock-tree stage (after the tree, before the buffer sizing) from
+R19's placement at three threads. It stopped twice with a segmentation fault in ``repair_design`` (in
+``dbNetwork::findFlatDbNet``), once with the edits made through odb and once through the timer's network edit
+commands, later in the stage after the scan chains are reordered. The same removal and ``repair_design`` on R19's
+finished ``cts.odb`` ran clean, so the fault comes from a step between the two that was not found; the removal is
+not in the flow.
