@@ -84,6 +84,7 @@ R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999    1,836
 R19         43,137   14,571   13,353   4,131    2,277    1,816    1,432    1,267    1,065    897      688
 ==========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
+R19 went on to 553, 451, 394 and 394 after iterations 11 to 14 (R18: 761, 727, 664, 566).
 Iterations 0 to 3 took about 55 minutes and later ones about six minutes each. The report after the fifth iteration
 (``reports/route_drc.rpt-4.rpt``) still puts 1,613 of its 2,277 violations in the 20 um window at x 0-20,
 y 20-40 um, and 2,233 west of x 30 um (1,038 end-of-line keep-out, 477 shorts; M2 to M4 mostly).
@@ -104,5 +105,7 @@ Trial T6 put the first-buffer removal into the clock-tree stage (after the tree,
 R19's placement at three threads. It stopped twice with a segmentation fault in ``repair_design`` (in
 ``dbNetwork::findFlatDbNet``), once with the edits made through odb and once through the timer's network edit
 commands, later in the stage after the scan chains are reordered. The same removal and ``repair_design`` on R19's
-finished ``cts.odb`` ran clean, so the fault comes from a step between the two that was not found; the removal is
-not in the flow.
+finished ``cts.odb`` ran clean, and so did ``repair_design`` on the trial's own database written just before it
+(``before_repair.odb``, loaded in a new session): the fault lies in the session's state, not in the netlist, most
+likely in what the resizer keeps of the buffers that the tree builder made. The removal is not in the flow; doing it
+in a session of its own between the tree and the rest of the stage is the next thing to try.
