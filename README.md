@@ -53,8 +53,9 @@ on 148 pins after routing, port skew of the memory command registers (89.4 ps) a
 matching. Known design weaknesses are listed in `doc/design_review.rst`.
 
 R10 is on the RTL before the protocol-model fixes PM-1 to PM-9 (`runs/r12_protocol_fixes.rst`: 62,977 cells after
-synthesis, 54.9% starting utilization in the frozen outline). Every run on the fixed RTL since then reached
-detailed routing and was stopped there, so the table above is still R10's. What each one found, with its record in
+synthesis, 54.9% starting utilization in the frozen outline; R12 itself went only to the clock tree). Every run
+on the fixed RTL since then, R13 to R19, reached detailed routing and was stopped there or had not ended it, so the
+table above is still R10's. What each one found, with its record in
 `runs/` and its row in `runs/index.rst`:
 
 | run | commit | reached | what it found and what changed after it |
