@@ -25,7 +25,7 @@ R15    92d1ebd     detailed route       -49.8     -50    -5.8   0         n/r   
 R16    ac1553e     detailed route       -191.1    -681   -24.9  0         n/r    n/r     pin hold buffers; DR 3,244 at it. 10
 R17    235a92e     detailed route       +10.4     0      -19.6  0         n/r    n/r     inputs ahead of mean; DR 3,988 at it. 5
 R18    a5580ba     detailed route       +10.4     0      -2.4   0         n/r    n/r     SDC on routes; DR 566 at it. 14
-R19    f9ff788     detailed route       +11.0     0      -3.6   0         n/r    n/r     release run; DR 394 at it. 14
+R19    f9ff788     detailed route       +11.0     0      -3.6   0         n/r    n/r     release run; DR 252 at it. 17
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and

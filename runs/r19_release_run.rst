@@ -84,7 +84,10 @@ R18         45,460   14,979   14,599   4,772    3,236    2,333    1,999    1,836
 R19         43,137   14,571   13,353   4,131    2,277    1,816    1,432    1,267    1,065    897      688
 ==========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
-R19 went on to 553, 451, 394 and 394 after iterations 11 to 14 (R18: 761, 727, 664, 566).
+R19 went on to 553, 451, 394, 394, 283, 252 and 252 after iterations 11 to 17 (R18: 761, 727, 664, 566 after
+11 to 14), and was still running (to iteration 24) at the end of the session, so it has no routed figure. The report
+after iteration 12 (``reports/route_drc.rpt-12.rpt``) puts 405 of its 451 violations in the 10 um bins at
+x 0-20, y 30-40 um (219 end-of-line keep-out, 99 shorts, M2 to M4 mostly).
 Iterations 0 to 3 took about 55 minutes and later ones about six minutes each. The report after the fifth iteration
 (``reports/route_drc.rpt-4.rpt``) still puts 1,613 of its 2,277 violations in the 20 um window at x 0-20,
 y 20-40 um, and 2,233 west of x 30 um (1,038 end-of-line keep-out, 477 shorts; M2 to M4 mostly).

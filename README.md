@@ -71,8 +71,8 @@ table above is still R10's. What each one found, with its record in
 R19 (`runs/r19_release_run.rst`), a `make signoff THREADS=12` in a clean clone of commit f9ff788, ended its global
 route with no overflow, no slew pin, +11.0 ps of setup at SS and +12.2 ps of hold at SS, and -3.6 ps of hold at FF
 on one scan link between reverse-map slots; every port register lay within 57.3 ps of its clock's mean arrival at
-SS (limit 62.5 ps). Its detailed routing converges faster than R18's (394 violations after the fifteenth
-iteration, R18 566), most of them still in the west reverse-map window, and had not ended when these figures were
+SS (limit 62.5 ps). Its detailed routing converges faster than R18's (252 violations after the eighteenth
+iteration; R18 566 after the fifteenth), most of them still in the west reverse-map window, and had not ended when these figures were
 written, so the release run has no routed, GDS or sign-off figures yet.
 
 ## RTL freeze
