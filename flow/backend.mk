@@ -3,8 +3,14 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl
 # The stream needs a Python with the klayout module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-$(STAMPS)/cts: $(OUT)/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/ports.tcl $(BACKEND_COMMON))
+# The tree is built in a session of its own, and the rest of the clock-tree stage edits it in another.
+$(STAMPS)/clock_tree: $(OUT)/place.odb FORCE
+	$(call stamp,$< flow/clock_tree.tcl flow/ports.tcl $(BACKEND_COMMON))
+$(OUT)/clock_tree.odb: $(STAMPS)/clock_tree
+	$(call run,clock_tree,$(call openroad_stage,clock_tree))
+
+$(STAMPS)/cts: $(OUT)/clock_tree.odb FORCE
+	$(call stamp,$< $(OUT)/clock_tree_srams.txt $(OUT)/clock_tree_cells.txt flow/cts.tcl flow/ports.tcl $(BACKEND_COMMON))
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(call openroad_stage,cts))
 
@@ -35,7 +41,8 @@ $(OUT)/final.gds: $(STAMPS)/finish
 	  $(KLAYOUT_PYTHON) flow/stream.py --platform $(PLATFORM) --def $(OUT)/final.def --out $@ && \
 	  echo "$$(git describe --always --dirty --abbrev=12) $$(git rev-parse HEAD)" > $(OUT)/final.commit)
 
-.PHONY: cts global-route route eco finish
+.PHONY: clock-tree cts global-route route eco finish
+clock-tree: $(OUT)/clock_tree.odb
 cts: $(OUT)/cts.odb
 global-route: $(OUT)/global_route.odb
 route: $(OUT)/route.odb

@@ -1,37 +1,30 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/ports.tcl
-load_design $out/place.odb
+load_design $out/clock_tree.odb
 
 set block [ord::get_db_block]
 set reports $out/reports
-set cells_before [llength [$block getInsts]]
 
 # SRAM CLOCK PINS
-# The tree builder puts macros on a tree of their own, balanced apart from the registers that talk to them.
-# Their clock pins are taken off the clock net here and hung on the register tree below, once it is built.
+# Written by the tree-building session (clock_tree.tcl), which took them off the clock net: instance, pin, port.
 set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![string match *clk [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is not on a clock port's net"
-    }
-    lappend sram_clock_pins [list $iterm [[lindex [$net getBTerms] 0] getName]]
-    $iterm disconnect
+set file [open $out/clock_tree_srams.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line name pin port
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [llength $line] != 3} {
+    error "clock_tree_srams.txt: cannot read '$line'"
   }
+  lappend sram_clock_pins [list [$inst findITerm $pin] $port]
 }
-
-# CLOCK TREE
-# LVT buffers from the approved list. load.tcl estimates the clock wires on M5.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-# No clock net gets the double-spacing rule. On the 1,388 root nets of the gated subtrees it kept global routing
-# from converging (R05 to R06), and without it global routing has no overflow. No dummy loads are added.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+close $file
+if {[llength $sram_clock_pins] == 0} {
+  error "clock_tree_srams.txt lists no SRAM clock pin"
+}
+set file [open $out/clock_tree_cells.txt]
+set cells_before [string trim [read $file]]
+close $file
 
 # REGISTER TREE NETS
 proc driver_of {net} {
@@ -72,6 +65,65 @@ foreach net [$block getNets] {
     dict lappend tree_nets $root [list $net [$driver getInst] [lrange [$driver getAvgXY] 1 2]]
   }
 }
+
+# FIRST LEVEL OF THE SMALL GATED SUBTREES
+# The tree builder gives each reverse-map slot gate (nine flops) a buffer that drives two leaf buffers, and 267 of
+# the 289 clock buffers in the crowded west window x 0-20, y 20-40 um stood behind clock gates (R19's tree). The
+# first buffer is removed where it drives at most two leaf buffers and at most gated_top_sinks registers, and the
+# gate drives the leaf buffers itself: on R19's tree (probe, placement estimates) the slot flops' median arrival at
+# SS went from 487.3 to 487.4 ps and the worst slew at a slot flop from 48.0 to 51.3 ps, for 512 clock buffers and
+# nets fewer. Driving the flops from the gate alone gave 130.8 ps of slew.
+set gated_top_sinks 16
+proc subtree_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      incr count [subtree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set gated_top_removed 0
+foreach gate [$block getInsts] {
+  set gclk [$gate findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+  set net [$gclk getNet]
+  set loads [input_iterms $net]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} continue
+  set top [[lindex $loads 0] getInst]
+  set below_net [[$top findITerm Y] getNet]
+  if {$below_net eq "NULL"} continue
+  set below [input_iterms $below_net]
+  if {[llength $below] == 0 || [llength $below] > 2} continue
+  set leaf_buffers 1
+  foreach iterm $below {
+    if {![is_buffer [$iterm getInst]]} {
+      set leaf_buffers 0
+    }
+  }
+  if {!$leaf_buffers || [subtree_sinks $below_net] > $gated_top_sinks} continue
+  foreach iterm $below {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $top
+  odb::dbNet_destroy $below_net
+  incr gated_top_removed
+}
+puts "gated subtrees' first buffers removed: $gated_top_removed"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that it exists.

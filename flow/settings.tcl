@@ -58,3 +58,8 @@ set route_hold_margin 10                              ;# ps
 set route_slew_margin 20                              ;# percent of the Liberty limit
 set route_cap_margin 20                               ;# percent
 set route_end_iter 24                                  ;# detailed-router iterations a run; the ECO routes what is left
+
+# CLOCK BUFFERS
+# LVT buffers from the approved list, for the tree (clock_tree.tcl) and its sizing behind the clock gates (cts.tcl).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L

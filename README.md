@@ -92,7 +92,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
 | `make signoff` | the whole block from a clean checkout: every stage to GDS, `signoff run signoff/dcc.toml`, the project's own checks (below) and the hand-off views; it takes hours |
-| `make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/` |
+| `make synth`, `make place`, `make clock-tree`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/` |
 | `make handoff` | the views for chip integration under `build/dcc/handoff/`: GDS, netlist with supply pins and fill, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC for both modes, the approved cell list, reports of cells by Vt, clock arrivals and port timing, and a manifest naming the commits |
 | `make handoff-tables RUN=name` | the tables of `doc/integration.rst` from a hand-off folder |
 | `make model` | the Murphi protocol models (outside CI) |
