@@ -1,5 +1,5 @@
-R19: the release run
-====================
+R19: planned as the release run
+===============================
 
 R19 is ``make signoff THREADS=12`` in a clean clone of commit f9ff788 with an empty ``build/``. It is the first
 run with the SDC read again after each estimate and extraction (commit a5580ba), the scan chains starting on
@@ -85,10 +85,15 @@ R19         43,137   14,571   13,353   4,131    2,277    1,816    1,432    1,267
 ==========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 R19 went on to 553, 451, 394, 394, 283, 252 and 252 after iterations 11 to 17 (R18: 761, 727, 664, 566 after
-11 to 14), and was still running (to iteration 24) at the end of the session, so it has no routed figure. The report
-after iteration 12 (``reports/route_drc.rpt-12.rpt``) puts 405 of its 451 violations in the 10 um bins at
-x 0-20, y 30-40 um (219 end-of-line keep-out, 99 shorts, M2 to M4 mostly).
-Iterations 0 to 3 took about 55 minutes and later ones about six minutes each. The report after the fifth iteration
+11 to 14). It was stopped there by the end of its first session, and resumed from its global-route checkpoint at
+the same commit in the next (the same ``make signoff THREADS=12`` in the same clone; the content-based stamps
+started it at the route stage). The resumed routing gave the same count after every iteration up to 17, and went on to 167
+and 129 after iterations 18 and 19. From iteration 13 on, most iterations ran on about one thread (cpu time close
+to elapsed time in the ``DRT-0267`` lines of ``logs/route.log``), on the few tiles left at x 0-20, y 30-40 um: 12,
+18, 19, 17, 10, 21 and 32 minutes for iterations 13 to 19 (iterations 0 to 3 took about 55 minutes, 4 to 12
+six to nine minutes each). At that rate the last iterations, the ECO, finish and sign-off run do not fit in what is
+left of a session, so R19 stops again in detailed routing at the end of its second session and is no longer the
+release run; see trial T6 below. The report after the fifth iteration
 (``reports/route_drc.rpt-4.rpt``) still puts 1,613 of its 2,277 violations in the 20 um window at x 0-20,
 y 20-40 um, and 2,233 west of x 30 um (1,038 end-of-line keep-out, 477 shorts; M2 to M4 mostly).
 
@@ -110,5 +115,55 @@ R19's placement at three threads. It stopped twice with a segmentation fault in 
 commands, later in the stage after the scan chains are reordered. The same removal and ``repair_design`` on R19's
 finished ``cts.odb`` ran clean, and so did ``repair_design`` on the trial's own database written just before it
 (``before_repair.odb``, loaded in a new session): the fault lies in the session's state, not in the netlist, most
-likely in what the resizer keeps of the buffers that the tree builder made. The removal is not in the flow; doing it
-in a session of its own between the tree and the rest of the stage is the next thing to try.
+likely in what the resizer keeps of the buffers that the tree builder made. The second form of the trial below does the
+removal in a session of its own.
+
+Trial T6, second form: the tree in a stage of its own
+-----------------------------------------------------
+
+The tree is built in a stage of its own (``flow/clock_tree.tcl``), which writes ``clock_tree.odb`` and beside it
+the SRAM clock pins that it took off the clock net. The clock-tree stage (``flow/cts.tcl``) loads that database in
+a new session and first removes, through odb, the first buffer of each gated subtree that drives at most two leaf
+buffers and 16 registers. From R19's placement (the same ``place.odb``), stages run by hand with R19's cell lists
+at three threads: tree 84 s, clock-tree stage 1,651 s, global route 2,840 s, no segmentation fault, 512 first
+buffers removed. Figures from the stages' reports, and probes on ``global_route.odb``:
+
+=================================================  ==================  =================
+figure                                             R19                 T6
+=================================================  ==================  =================
+clock tree: hold TNS before repair, all scenes     -32.1 ns            -67.2 ns
+clock tree: hold repair steps (each at its cap)    4                   5
+clock tree: hold buffers                           4,428               5,535
+clock tree: SS setup, SS hold, FF hold (ps)        +3.2, -0.5, -2.2    +3.1, -0.3, -1.0
+clock buffers sized down behind gates (to x4, x8)  1,390, 1,188        940, 1,124
+global route, before repair: SS setup, FF hold     -46.1, -29.0        -44.7, -21.7
+global route, end: SS setup, SS hold, FF hold      +11.0, +12.2, -3.6  +12.5, +9.4, +9.2
+cells added by the global-route stage              3,444               3,283
+hold buffers, instances (probe)                    7,785, 79,962       8,795, 80,395
+x 0-20, y 20-40: area (hold, clock buffers)        84% (537, 289)      81% (566, 190)
+x 0-20, y 40-60: area (hold buffers)               87% (372)           88% (507)
+port registers, worst against the mean at SS       -57.3 ps            -54.7 ps
+=================================================  ==================  =================
+
+At the end of T6's global route every scene meets setup and hold, and every port register lies within 62.5 ps of
+its clock's mean (2,004 registers, probe). The cost is hold buffers. By the sink that each chain of them ends on
+(probe on both databases), those ending on an input port buffer went from 1,189 to 2,021 and those into the SEC-DED
+decoders' inputs from 260 to 490, while those into reverse-map slots went only from 3,301 to 3,428. In the
+clock-tree stage's worst hold path (``reports/cts_hold.txt``, an input of ``pt_rsp_rdata``) the input's reference
+arrival fell by 13.7 ps (253.8 to 240.1 ps) and the capture register's by 5.3 ps; why the reference moved is not
+read yet.
+
+T6's detailed routing (``flow/route.tcl`` at twelve threads, beside R19's last iterations, which used about one
+thread) converged much faster than R19's; violations after each iteration:
+
+T6_ROUTE_TABLE
+
+The report after iteration 4 (``reports/route_drc.rpt-4.rpt``) puts 508 of its 834 violations in the window
+x 0-20, y 20-40 um (R19 1,613 of 2,277), 401 of them in the bin x 10-20, y 30-40 um; 377 end-of-line keep-out, 175
+shorts, M2 to M4 mostly. The window still holds the last violations, but far fewer.
+
+.. image:: t6_global_route.png
+
+The flow takes T6's form from commit 0d9e8f2 on, since at global route it met every scene that R19 missed and its
+routing had a quarter of R19's violations after iteration 6. T6 itself is a trial, run by hand: it has no ECO, GDS or
+sign-off figures, and the release run is the next ``make signoff`` of a commit with this flow.
