@@ -25,8 +25,8 @@ R15    92d1ebd     detailed route       -49.8     -50    -5.8   0         n/r   
 R16    ac1553e     detailed route       -191.1    -681   -24.9  0         n/r    n/r     pin hold buffers; DR 3,244 at it. 10
 R17    235a92e     detailed route       +10.4     0      -19.6  0         n/r    n/r     inputs ahead of mean; DR 3,988 at it. 5
 R18    a5580ba     detailed route       +10.4     0      -2.4   0         n/r    n/r     SDC on routes; DR 566 at it. 14
-R19    f9ff788     detailed route       +11.0     0      -3.6   0         n/r    n/r     DR 129 at it. 19, one thread; stopped
-T6     0d9e8f2     detailed route       +12.5     0      +9.2   0         n/r    n/r     tree in a stage; DR 323 at it. 6
+R19    f9ff788     detailed route       +11.0     0      -3.6   0         n/r    n/r     DR 100 at it. 20, one thread; stopped
+T6     0d9e8f2     detailed route       -15.3     -20    -12.3  0         0      n/r     tree in a stage; DR clean at it. 14
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
@@ -38,4 +38,5 @@ is ``place.png`` and the routed one ``layout.png``. R07's to R10's DRC column is
 tree, with routing at a00ce59 and the later stages at f08e2c2. From R08 on, slack and hold are
 sign-off's, and area is sign-off's standard-cell area. R11 and R13 were stopped in detailed routing, and their slack and hold
 are those of the last global route, as are R14's (its routing did not end), R15's (trial V6, from R14's
-global placement), R16's, R17's, R18's, R19's and T6's (their routing had not ended when they were recorded).
+global placement), R16's, R17's, R18's and R19's (their routing had not ended when they were recorded). T6's are after routing
+and extraction, ahead of its ECO stage, and its DRC column is the router's marker count.

@@ -87,13 +87,12 @@ R19         43,137   14,571   13,353   4,131    2,277    1,816    1,432    1,267
 R19 went on to 553, 451, 394, 394, 283, 252 and 252 after iterations 11 to 17 (R18: 761, 727, 664, 566 after
 11 to 14). It was stopped there by the end of its first session, and resumed from its global-route checkpoint at
 the same commit in the next (the same ``make signoff THREADS=12`` in the same clone; the content-based stamps
-started it at the route stage). The resumed routing gave the same count after every iteration up to 17, and went on to 167
-and 129 after iterations 18 and 19. From iteration 13 on, most iterations ran on about one thread (cpu time close
+started it at the route stage). The resumed routing gave the same count after every iteration up to 17, and went on to 167, 129
+and 100 after iterations 18 to 20. From iteration 13 on, most iterations ran on about one thread (cpu time close
 to elapsed time in the ``DRT-0267`` lines of ``logs/route.log``), on the few tiles left at x 0-20, y 30-40 um: 12,
 18, 19, 17, 10, 21 and 32 minutes for iterations 13 to 19 (iterations 0 to 3 took about 55 minutes, 4 to 12
 six to nine minutes each). At that rate the last iterations, the ECO, finish and sign-off run do not fit in what is
-left of a session, so R19 stops again in detailed routing at the end of its second session and is no longer the
-release run; see trial T6 below. The report after the fifth iteration
+left of a session, so R19 was stopped during iteration 21 and is no longer the release run; see trial T6 below. The report after the fifth iteration
 (``reports/route_drc.rpt-4.rpt``) still puts 1,613 of its 2,277 violations in the 20 um window at x 0-20,
 y 20-40 um, and 2,233 west of x 30 um (1,038 end-of-line keep-out, 477 shorts; M2 to M4 mostly).
 
@@ -154,16 +153,32 @@ arrival fell by 13.7 ps (253.8 to 240.1 ps) and the capture register's by 5.3 ps
 read yet.
 
 T6's detailed routing (``flow/route.tcl`` at twelve threads, beside R19's last iterations, which used about one
-thread) converged much faster than R19's; violations after each iteration:
+thread) converged much faster than R19's and ended with no violation after iteration 14 (``detailed_route`` 1 h 19 min in
+all; the stage, with extraction, from 13:59 to 15:26 by the clock). Violations after each iteration:
 
-T6_ROUTE_TABLE
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+iteration  0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+R19        43,137  14,571  13,353  4,131   2,277   1,816   1,432   1,267
+T6         40,499  13,033  11,568  2,341   834     520     323     216
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+=========  ======  ======  ======  ======  ======  ======  ======
+iteration  8       9       10      11      12      13      14
+=========  ======  ======  ======  ======  ======  ======  ======
+R19        1,065   897     688     553     451     394     394
+T6         175     116     62      19      10      10      0
+=========  ======  ======  ======  ======  ======  ======  ======
 
 The report after iteration 4 (``reports/route_drc.rpt-4.rpt``) puts 508 of its 834 violations in the window
 x 0-20, y 20-40 um (R19 1,613 of 2,277), 401 of them in the bin x 10-20, y 30-40 um; 377 end-of-line keep-out, 175
-shorts, M2 to M4 mostly. The window still holds the last violations, but far fewer.
+shorts, M2 to M4 mostly. The window held the last violations, but far fewer, and the router cleared them.
+
+After routing and extraction (``reports/route_slack.txt``, 0 router markers): SS setup -15.3 ps (TNS -20.3), SS
+hold -22.7 ps (TNS -86.0), FF hold -12.3 ps (TNS -44.1), before the ECO stage. ECO_RESULT
 
 .. image:: t6_global_route.png
 
 The flow takes T6's form from commit 0d9e8f2 on, since at global route it met every scene that R19 missed and its
-routing had a quarter of R19's violations after iteration 6. T6 itself is a trial, run by hand: it has no ECO, GDS or
+routing ended clean after iteration 14, where R19's still had 129 violations after iteration 19. T6 itself is a trial, run by hand: it has no ECO, GDS or
 sign-off figures, and the release run is the next ``make signoff`` of a commit with this flow.

@@ -66,19 +66,20 @@ table above is still R10's. What each one found, with its record in
 | R16 | ac1553e | detailed route | the miss port clock gates open on the registered ready (RTL); hold buffers behind the input pins |
 | R17 | 235a92e | detailed route | input port registers clocked ahead of the mean; one group drifted 93 ps ahead |
 | R18 | a5580ba | detailed route | the port budgets counted from a reference register chosen before parasitics; the SDC is now read again after each estimate and extraction |
-| R19 | f9ff788 | detailed route (stopped) | clock nets on M4 to M7 and scan chains starting on register-tree flops; routing at 129 violations after iteration 19, its last iterations on one thread in the west reverse-map window |
-| T6 | 0d9e8f2 | detailed route (trial from R19's placement) | the tree in a stage of its own, and the first buffer of each reverse-map slot's gated subtree removed in a new session: every scene met at global route, 323 routing violations after iteration 6 (R19 1,432) |
+| R19 | f9ff788 | detailed route (stopped) | clock nets on M4 to M7 and scan chains starting on register-tree flops; routing at 100 violations after iteration 20, its last iterations on one thread in the west reverse-map window |
+| T6 | 0d9e8f2 | detailed route (trial from R19's placement) | the tree in a stage of its own, and the first buffer of each reverse-map slot's gated subtree removed in a new session: every scene met at global route; detailed routing clean after iteration 14 (1 h 19 min) |
 
 R19 (`runs/r19_release_run.rst`), a `make signoff THREADS=12` in a clean clone of commit f9ff788, ended its global
 route with no overflow, no slew pin, +11.0 ps of setup and +12.2 ps of hold at SS, and -3.6 ps of hold at FF on one
 scan link between reverse-map slots; every port register lay within 57.3 ps of its clock's mean arrival at SS
-(limit 62.5 ps). Resumed from that checkpoint at the same commit, its detailed routing reached 129 violations after
-the twentieth iteration, but from the fourteenth on each iteration ran on about one thread for 10 to 32 minutes on
+(limit 62.5 ps). Resumed from that checkpoint at the same commit, its detailed routing reached 100 violations after
+the 21st iteration, but from the fourteenth on each iteration ran on about one thread for 10 to 32 minutes on
 the west reverse-map window, so it was stopped there and has no routed, GDS or sign-off figures. Trial T6, from
 R19's placement, builds the tree in a stage of its own and removes the first buffer of each small gated subtree in
 a new session (512 clock buffers): it met setup and hold at SS and FF at global route (+12.5 ps setup, +9.2 ps hold
 at FF) with every port register within 54.7 ps of the mean, at the cost of about 1,000 more hold buffers, and its
-routing had 323 violations after the seventh iteration against R19's 1,432. The flow has T6's form from commit
+detailed routing ended with no violation after the fifteenth iteration (1 h 19 min at twelve threads; R19 had
+1,432 violations after the seventh). The flow has T6's form from commit
 0d9e8f2; the release run is the next `make signoff` of a commit with it.
 
 ## RTL freeze
