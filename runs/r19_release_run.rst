@@ -175,7 +175,16 @@ x 0-20, y 20-40 um (R19 1,613 of 2,277), 401 of them in the bin x 10-20, y 30-40
 shorts, M2 to M4 mostly. The window held the last violations, but far fewer, and the router cleared them.
 
 After routing and extraction (``reports/route_slack.txt``, 0 router markers): SS setup -15.3 ps (TNS -20.3), SS
-hold -22.7 ps (TNS -86.0), FF hold -12.3 ps (TNS -44.1), before the ECO stage. ECO_RESULT
+hold -22.7 ps (TNS -86.0), FF hold -12.3 ps (TNS -44.1), before the ECO stage.
+
+The ECO stage (``flow/eco.tcl``, twelve threads) was started by hand on T6's routed database near the end of the
+session. Its timing steps, from ``reports/eco_*.txt``: 31 flavour swaps for setup (SS setup -15.3 to +14.6 ps),
+29 for hold (FF hold -12.3 to -6.2 ps), then 21 hold buffers in two rounds, to SS hold +3.0, TT hold +3.6 and FF
+hold +2.4 ps, the worst endpoints scan inputs of reverse-map slots. The slew repair took 104 pins over their
+limit after routing to 32 in three rounds; the 32 left are on one net of 85 loads whose driver ``wire5305`` is
+already at the largest buffer (BUFx16f to BUFx24), so electrical repair ahead of routing has to cover that net. Global
+routing then routed 50 nets again, and the first detailed-router iteration after it reported 7,070 violations
+(``reports/eco_route_1.log``); the router was still running at the end of the session, so T6 has no ECO'd, GDS or sign-off figures.
 
 .. image:: t6_global_route.png
 
