@@ -54,9 +54,9 @@ matching. Known design weaknesses are listed in `doc/design_review.rst`.
 
 R10 is on the RTL before the protocol-model fixes PM-1 to PM-9 (`runs/r12_protocol_fixes.rst`: 62,977 cells after
 synthesis, 54.9% starting utilization in the frozen outline; R12 itself went only to the clock tree). Every run
-on the fixed RTL since then, R13 to R19 and trial T6, reached detailed routing and was stopped there or had not ended it, so the
-table above is still R10's. What each one found, with its record in
-`runs/` and its row in `runs/index.rst`:
+on the fixed RTL since then, R13 to R19, reached detailed routing and was stopped there; trial T6 routed clean but
+was stopped in its ECO stage. So the table above is still R10's. What each one found, with its record in `runs/`
+and its row in `runs/index.rst`:
 
 | run | commit | reached | what it found and what changed after it |
 |---|---|---|---|
@@ -79,7 +79,9 @@ R19's placement, builds the tree in a stage of its own and removes the first buf
 a new session (512 clock buffers): it met setup and hold at SS and FF at global route (+12.5 ps setup, +9.2 ps hold
 at FF) with every port register within 54.7 ps of the mean, at the cost of about 1,000 more hold buffers, and its
 detailed routing ended with no violation after the fifteenth iteration (1 h 19 min at twelve threads; R19 had
-1,432 violations after the seventh). The flow has T6's form from commit
+1,432 violations after the seventh). Its ECO stage, started by hand, met setup and hold at SS, TT and FF by
+flavour swaps and 21 hold buffers (+14.6 ps setup, +2.4 ps hold at FF, before its reroute), but left 32 pins over
+their slew limit on one net whose driver is already the largest buffer, and was still rerouting at the stop. The flow has T6's form from commit
 0d9e8f2; the release run is the next `make signoff` of a commit with it.
 
 ## RTL freeze
