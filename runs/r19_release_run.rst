@@ -182,7 +182,10 @@ session. Its timing steps, from ``reports/eco_*.txt``: 31 flavour swaps for setu
 29 for hold (FF hold -12.3 to -6.2 ps), then 21 hold buffers in two rounds, to SS hold +3.0, TT hold +3.6 and FF
 hold +2.4 ps, the worst endpoints scan inputs of reverse-map slots. The slew repair took 104 pins over their
 limit after routing to 32 in three rounds; the 32 left are on one net of 85 loads whose driver ``wire5305`` is
-already at the largest buffer (BUFx16f to BUFx24), so electrical repair ahead of routing has to cover that net. Global
+already at the largest buffer (BUFx16f to BUFx24). That net is part of ``scan_en``'s distribution (probe on
+``route.odb``): the port's input buffer feeds a chain of five BUFx16f buffers, each driving 35 to 85 scan-enable
+pins of reverse-map slot flops as well as the next buffer, so ``scan_en`` needs a buffer tree with a fanout limit
+ahead of routing rather than larger drivers. Global
 routing then routed 50 nets again, and the first detailed-router iteration after it reported 7,070 violations
 (``reports/eco_route_1.log``); the router was still running at the end of the session, so T6 has no ECO'd, GDS or sign-off figures.
 
