@@ -186,8 +186,8 @@ already at the largest buffer (BUFx16f to BUFx24). That net is part of ``scan_en
 ``route.odb``): the port's input buffer feeds a chain of five BUFx16f buffers, each driving 35 to 85 scan-enable
 pins of reverse-map slot flops as well as the next buffer, so ``scan_en`` needs a buffer tree with a fanout limit
 ahead of routing rather than larger drivers. Global
-routing then routed 50 nets again, and the first detailed-router iteration after it reported 7,070 violations
-(``reports/eco_route_1.log``); the router was still running at the end of the session, so T6 has no ECO'd, GDS or sign-off figures.
+routing then routed 50 nets again, and the detailed router reported 7,070, 971, 645 and 256 violations after
+its iterations 0 to 3 (``reports/eco_route_1.log``); it was still running at the end of the session, so T6 has no ECO'd, GDS or sign-off figures.
 
 .. image:: t6_global_route.png
 
