@@ -26,11 +26,23 @@ $(OUT)/route.odb: $(STAMPS)/route
 
 # The ECO stage repairs the last misses against extracted parasitics on the routed database: threshold-voltage
 # swaps, larger drivers on slew misses and hold buffers. The nets of added or resized cells lose their wires and
-# are routed again, and the stage extracts its result into eco.spef.
+# are routed again, and the stage extracts its result into eco.spef. If that routing fails, the stage runs again
+# with the flavour swaps alone (ECO_PHYSICAL=0), which move no wire; the failed run's reports are kept under
+# reports/eco_physical and the summary says which form was written.
+# ECO_PHYSICAL=1 makes the edits that move cells (fanout splits, larger drivers, hold buffers); 0 keeps the swaps
+# alone. It is 0 for now: on T6's routed database (trials T6 and E1, with and without the fanout split) the router
+# routing the edits stopped both times in its fifth pass with DRT-1231 on the same scan-enable pin, a net that the
+# edits had not touched, after some 40 minutes at ten to twelve threads, and a second router run starts from the
+# same wires.
+ECO_PHYSICAL ?= 0
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL))
 $(OUT)/eco.odb: $(STAMPS)/eco
-	$(call run,eco,$(call openroad_stage,eco))
+	$(call run,eco,ECO_PHYSICAL=$(ECO_PHYSICAL) $(call openroad_stage,eco) || \
+	  { test $(ECO_PHYSICAL) = 1 && echo "ECO: the physical edits failed; swaps alone follow" && \
+	  rm -rf $(OUT)/reports/eco_physical && mkdir -p $(OUT)/reports/eco_physical && \
+	  { cp $(OUT)/reports/eco_* $(OUT)/reports/eco_physical/ 2>/dev/null; true; } && \
+	  ECO_PHYSICAL=0 $(call openroad_stage,eco); })
 
 # The GDS is streamed by KLayout from the final DEF, with the kit's cell layouts merged in. The commit that built
 # the final database is written beside it, for the hand-off manifest.

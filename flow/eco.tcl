@@ -268,110 +268,192 @@ proc driver_of {name} {
   return $inst
 }
 
-set slew_rounds 4
+# PHYSICAL EDITS
+# Fanout splits, larger drivers and hold buffers move cells, so their nets are routed again. Where that routing
+# fails (the make recipe runs the stage again with ECO_PHYSICAL=0), the stage keeps the flavour swaps alone, which
+# move no wire, and the misses that the edits would have repaired stay for sign-off to report.
+set physical [expr {![info exists ::env(ECO_PHYSICAL)] || $::env(ECO_PHYSICAL) ne "0"}]
+set split_nets {}
+set split_buffers 0
 set resized {}
 set slew_left {}
 set slew_start [llength [slew_violators]]
-set log [open $reports/eco_slew.txt w]
-for {set round 1} {$round <= $slew_rounds} {incr round} {
-  set drivers {}
-  set slew_left {}
-  set violators [slew_violators]
-  puts $log "round $round pins over the limit [llength $violators]"
-  foreach name $violators {
+set hold_buffers 0
+set hold_left {}
+if {$physical} {
+  # FANOUT SPLIT
+  # A net over its slew limit with more loads than one buffer of the scan-enable tree may drive is split before
+  # any driver is resized: its loads are halved along the longer side of their box until each group holds at most
+  # scan_enable_fanout, and each group gets a buffer of its own at its centre, driven by the old driver. In trial
+  # T6 the repair built scan_en's distribution at global route as a chain of five BUFx16f, each driving 35 to 85
+  # scan-enable pins of reverse-map slots plus the next; after routing the last was still over the limit at 32
+  # pins when sized to BUFx24.
+  set split_cell BUFx6f_ASAP7_75t_R
+  if {$split_cell in $dont_use} {
+    error "$split_cell is not approved"
+  }
+  proc load_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+      return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+      [load_groups [lrange $sorted $half end] $limit]]
+  }
+  set split_nets {}
+  foreach name [slew_violators] {
     set inst [driver_of $name]
-    if {$inst eq ""} {
-      lappend slew_left $name
-      continue
-    }
-    dict set drivers [$inst getName] $inst
-  }
-  set count 0
-  dict for {name inst} $drivers {
-    set bigger [larger [$inst getMaster]]
-    if {$bigger eq ""} {
-      lappend slew_left $name
-      continue
-    }
-    puts $log "round $round [$inst getName] [[$inst getMaster] getName] to $bigger"
-    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
-      error "[$inst getName] could not become a $bigger"
-    }
-    dict set resized $name $bigger
-    incr count
-  }
-  if {$count == 0} break
-}
-puts $log "pins over the limit after the repair [llength [slew_violators]]"
-foreach name $slew_left {
-  puts $log "left $name"
-}
-close $log
-step_done slew
-
-# HOLD BUFFERS
-# Scan links into the reverse-map slots hold only two flops, and a flavour swap gains too little on them, so
-# each endpoint still missing hold gets an RVT buffer ahead of its pin, one a round, where setup keeps room.
-# The flow's hold at FF read 10 ps worse than sign-off on R10, so the target is small.
-set hold_cell BUFx2_ASAP7_75t_R
-set hold_target 2.0                                   ;# ps, at every scene
-set buffer_setup_room 60.0                            ;# ps of setup slack at the endpoint
-set hold_rounds 6
-set hold_cap 400                                      ;# buffers at most
-if {$hold_cell in $dont_use} {
-  error "$hold_cell is not approved"
-}
-
-proc hold_endpoints {} {
-  global scenes hold_target top
-  set worst {}
-  foreach scene $scenes {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 5000 \
-                   -endpoint_path_count 1] {
-      set pin [$end pin]
-      if {[$pin instance] eq $top} continue
-      set name [get_full_name $pin]
-      set slack [sta::time_sta_ui [$end slack]]
-      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 1]} {
-        dict set worst $name [list $pin $slack]
+    if {$inst eq ""} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] - 1 > $scan_enable_fanout} {
+          dict set split_nets [$net getName] $net
+        }
       }
     }
   }
-  return $worst
-}
-
-set hold_buffers 0
-set hold_left {}
-set log [open $reports/eco_hold_buffers.txt w]
-for {set round 1} {$round <= $hold_rounds} {incr round} {
-  set chosen {}
-  set hold_left {}
-  dict for {name entry} [hold_endpoints] {
-    lassign $entry pin slack
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup < $buffer_setup_room || $hold_buffers >= $hold_cap} {
-      lappend hold_left "$name $slack"
-      continue
+  set split_buffers 0
+  set log [open $reports/eco_split.txt w]
+  dict for {name net} $split_nets {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend loads [list $pin $x $y]
     }
-    lappend chosen $pin $name $slack
+    set groups [load_groups $loads $scan_enable_fanout]
+    puts $log "$name loads [llength $loads] groups [llength $groups]"
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+      incr split_buffers
+      insert_buffer -buffer_cell $split_cell -load_pins $pins -buffer_name fanout_buffer_$split_buffers \
+        -net_name fanout_net_$split_buffers -location [list $x $y]
+      puts $log "fanout_buffer_$split_buffers [llength $group] loads at $x $y"
+    }
   }
-  foreach {pin name slack} $chosen {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
-    incr hold_buffers
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold_buffer_$hold_buffers \
-      -net_name hold_net_$hold_buffers -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts $log [format "round %d %s %.1f" $round $name $slack]
+  close $log
+
+  set slew_rounds 4
+  set resized {}
+  set slew_left {}
+  set slew_start [llength [slew_violators]]
+  set log [open $reports/eco_slew.txt w]
+  for {set round 1} {$round <= $slew_rounds} {incr round} {
+    set drivers {}
+    set slew_left {}
+    set violators [slew_violators]
+    puts $log "round $round pins over the limit [llength $violators]"
+    foreach name $violators {
+      set inst [driver_of $name]
+      if {$inst eq ""} {
+        lappend slew_left $name
+        continue
+      }
+      dict set drivers [$inst getName] $inst
+    }
+    set count 0
+    dict for {name inst} $drivers {
+      set bigger [larger [$inst getMaster]]
+      if {$bigger eq ""} {
+        lappend slew_left $name
+        continue
+      }
+      puts $log "round $round [$inst getName] [[$inst getMaster] getName] to $bigger"
+      if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+        error "[$inst getName] could not become a $bigger"
+      }
+      dict set resized $name $bigger
+      incr count
+    }
+    if {$count == 0} break
   }
-  puts $log [format "round %d added %d%s" $round [expr {[llength $chosen] / 3}] [slack_line]]
-  flush $log
-  if {[llength $chosen] == 0} break
+  puts $log "pins over the limit after the repair [llength [slew_violators]]"
+  foreach name $slew_left {
+    puts $log "left $name"
+  }
+  close $log
+  step_done slew
+
+  # HOLD BUFFERS
+  # Scan links into the reverse-map slots hold only two flops, and a flavour swap gains too little on them, so
+  # each endpoint still missing hold gets an RVT buffer ahead of its pin, one a round, where setup keeps room.
+  # The flow's hold at FF read 10 ps worse than sign-off on R10, so the target is small.
+  set hold_cell BUFx2_ASAP7_75t_R
+  set hold_target 2.0                                   ;# ps, at every scene
+  set buffer_setup_room 60.0                            ;# ps of setup slack at the endpoint
+  set hold_rounds 6
+  set hold_cap 400                                      ;# buffers at most
+  if {$hold_cell in $dont_use} {
+    error "$hold_cell is not approved"
+  }
+
+  proc hold_endpoints {} {
+    global scenes hold_target top
+    set worst {}
+    foreach scene $scenes {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 5000 \
+                     -endpoint_path_count 1] {
+        set pin [$end pin]
+        if {[$pin instance] eq $top} continue
+        set name [get_full_name $pin]
+        set slack [sta::time_sta_ui [$end slack]]
+        if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 1]} {
+          dict set worst $name [list $pin $slack]
+        }
+      }
+    }
+    return $worst
+  }
+
+  set hold_buffers 0
+  set hold_left {}
+  set log [open $reports/eco_hold_buffers.txt w]
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set chosen {}
+    set hold_left {}
+    dict for {name entry} [hold_endpoints] {
+      lassign $entry pin slack
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $buffer_setup_room || $hold_buffers >= $hold_cap} {
+        lappend hold_left "$name $slack"
+        continue
+      }
+      lappend chosen $pin $name $slack
+    }
+    foreach {pin name slack} $chosen {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      incr hold_buffers
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold_buffer_$hold_buffers \
+        -net_name hold_net_$hold_buffers -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts $log [format "round %d %s %.1f" $round $name $slack]
+    }
+    puts $log [format "round %d added %d%s" $round [expr {[llength $chosen] / 3}] [slack_line]]
+    flush $log
+    if {[llength $chosen] == 0} break
+  }
+  foreach item $hold_left {
+    puts $log "left $item"
+  }
+  close $log
+  step_done hold
 }
-foreach item $hold_left {
-  puts $log "left $item"
-}
-close $log
-step_done hold
 
 # LEGALIZATION
 # Every cell that was there and kept its size is locked, so that only added and resized cells move and no other
@@ -705,8 +787,10 @@ foreach inst [$block getInsts] {
   }
 }
 set file [open $reports/eco_summary.txt w]
+puts $file "physical edits $physical"
 puts $file "swaps $swaps"
 puts $file "slew pins at start $slew_start"
+puts $file "nets split [dict size $split_nets] with $split_buffers buffers"
 puts $file "resized [dict size $resized]"
 puts $file "slew pins left unrepaired [llength $slew_left]"
 puts $file "hold buffers $hold_buffers"
