@@ -517,7 +517,9 @@ set violation_nets [marker_nets $reports/route_drc.rpt]
 if {$stage_markers && [dict size $violation_nets] == 0} {
   error "the routing stage left $stage_markers violations but its report names no net"
 }
-if {[dict size $violation_nets] <= $reroute_net_limit} {
+# The swaps-only form (ECO_PHYSICAL=0) leaves them where they are, for sign-off's routing and DRC checks to judge,
+# since it runs no router.
+if {$physical && [dict size $violation_nets] <= $reroute_net_limit} {
   dict for {name net} $violation_nets {
     dict set routed_again $name $net
     if {[$net getWire] ne "NULL"} {
@@ -530,7 +532,7 @@ set edited_nets 0
 set split_pins {}
 set router_runs 0
 set markers 0
-if {[dict size $changed] || [dict size $violation_nets]} {
+if {[dict size $changed] || ($physical && [dict size $violation_nets])} {
   set placement {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
