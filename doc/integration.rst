@@ -6,9 +6,9 @@ x 207.36 um with ten SRAM macros, on ``core_clk`` (800 MHz) and ``fab_clk`` (400
 other. These notes give the chip team what it needs to place, clock, power and test the copies, and how it checks
 that the hand-off views match the block.
 
-The figures below come from run R10, whose views were rebuilt by ``make handoff`` at the commit of these notes from
-R10's final database (see Hand-off views). They will be replaced by the release run's figures. The tables under
-``doc/tables/`` are written by ``make handoff-tables`` from a hand-off folder and name their run.
+The figures below come from R20, the release run of release 1.0 (commit a805cf6, ``runs/r20_release.rst``), whose
+hand-off views ``make handoff`` built from its final database. The tables under ``doc/tables/`` are written by
+``make handoff-tables`` from a hand-off folder and name their run.
 
 Pins
 ----
@@ -40,7 +40,7 @@ clocks, resets             south                 4         asynchronous
 The port registers are the flip-flops in the fan-out of a data input or the fan-in of an output, with scan, clocks
 and resets left out, as the clock-tree stage of the flow finds them. A register that serves two interfaces is counted
 under each. The table gives their number behind each interface and their clock arrivals (midway between early and
-late) at each corner. In R10, 21 clock gates also take a port input on their enable.
+late) at each corner.
 
 .. include:: tables/clock_tree_interfaces.rst
 
@@ -117,19 +117,19 @@ each pad (``signoff/dcc_power.toml`` lists the points, written by ``make bump-so
 changes the block's drop and must be analysed again.
 
 ==========================================  ==========  ==========
-figure (R10, estimate)                      VDD         VSS
+figure (R20, estimate)                      VDD         VSS
 ==========================================  ==========  ==========
-static drop inside the block                0.96%       1.08%
-left of the chip's 2% for the levels above  1.04%       0.92%
+static drop inside the block                0.92%       1.08%
+left of the chip's 2% for the levels above  1.08%       0.92%
 ==========================================  ==========  ==========
 
-The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 74.5 mW
-(R10, estimate). The levels above the M9 straps (bumps, package and board) must stay within what is left.
+The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 75.0 mW
+(R20, estimate). The levels above the M9 straps (bumps, package and board) must stay within what is left.
 
 Scan
 ----
 
-The block is fully scanned with 16,315 scan flip-flops in eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7
+The block is fully scanned with 16,559 scan flip-flops in eight chains (R20). Chains 0 to 6 are on ``core_clk`` and chain 7
 on ``fab_clk``, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode the tester holds
 ``scan_en`` high, both clocks run at 100 MHz, and every port has a 4 ns budget. In functional operation the chip
 holds ``scan_en`` low. Every clock gate takes ``scan_en`` as its test enable, so every gated flip-flop shifts. The
@@ -138,13 +138,13 @@ kit's scan flip-flop has only an inverted output, so each chain inverts at every
 =====  ============  ======
 chain  clock         length
 =====  ============  ======
-0-6    ``core_clk``  2,318
-7      ``fab_clk``   89
+0-6    ``core_clk``  2,353 (chain 6: 2,354)
+7      ``fab_clk``   87
 =====  ============  ======
 
 No chain ends on the first stage of a synchronizer. The first flip-flop of each chain is a port register near the
 mean clock arrival, and each scan output is driven by a buffer at its pin. The shift simulation (``make scan-sim``)
-passed on all eight chains of R10's final netlist.
+passed on all eight chains of R20's final netlist.
 
 System rules
 ------------
@@ -179,17 +179,18 @@ What rests on estimates
 * The SRAMs have typical views only, which stand in at SS and FF. Every arc of the timing models that runs through a
   macro, and every slack of the block through one, is an estimate.
 * The static drop and the power take each SRAM as 3 mW, and the drop rests on the bump plan above.
-* R10 is not signed off. Its open items are setup on one port-to-clock-gate path (-13.6 ps at SS), hold at FF on 11
-  scan links (-1.2 ps), slew on 148 pins, the skew of the memory command registers (89.4 ps against 62.5 ps) and the
-  rtl check's register matching. The flow has fixes for the last two that no routed run has measured yet.
+* Release 1.0 (R20) is not signed off: its sign-off run ended SIGNOFF OPEN. Hold misses on one scan link at every
+  corner (-22.0 ps at SS, -5.2 ps at FF), 93 scan-enable pins are over the slew limit at SS (worst 413.7 ps), and 74
+  ``core_clk`` port registers lie more than 62.5 ps from the mean arrival at SS (worst 67.5 ps; met at TT and FF).
+  The hold miss is on a scan input (SI) and the slew on scan-enable pins, so both bear on shift; the port skew is
+  at most 5 ps over its limit, on the registers that ``doc/tables/clock_tree.rst`` counts.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final database of a run into ``build/dcc/handoff/``. The file
 ``manifest.txt`` there names the commit that wrote the views and the commit that built the database (recorded by
-the finish stage), and gives every file's checksum. R10's views in these notes were written at the commit of these
-notes from R10's final database, which commit 5ab3505 built.
+the finish stage), and gives every file's checksum. R20's views name commit a805cf6 as both.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +238,9 @@ notes from R10's final database, which commit 5ab3505 built.
 
 The approved list holds every kit cell with layouts in the three Vt flavours and Liberty at SS, TT and FF, except
 logic cells below x1 drive (183 cells in 48 families). Fillers, decaps and taps are kept whatever their size. The
-flow further keeps SLVT flip-flops, latches and clock gates out of the design. R10's routed database has 0 off-list
-instances and an SLVT share of 0.08% by instance (294 of 380,645 with fill and taps) against the 32% cap.
+flow further keeps SLVT flip-flops, latches and clock gates out of the design. R20's routed database has 0 off-list
+instances and an SLVT share of 0.09% by instance (346 of 379,977 with fill and taps; 0.07% of the logic cell area)
+against the 32% cap.
 
 Each timing model is written in a session that loads only its corner's libraries, because with several corners
 loaded the fast model gets the slow clock-to-output. The session reads the functional constraints without their
@@ -254,11 +256,12 @@ arrival at the pin. All count from the clock edge at the clock pin. The table is
 
 .. include:: tables/port_timing.rst
 
-In R10 the models' setup and hold lie 5 to 29 ps below the block's own at every interface and corner. The block's
+In R20 the models' setup lies 7.8 to 24.7 ps and their hold 4.9 to 23.2 ps below the block's own at every
+interface and corner. The block's
 figures carry the 5% derates of its constraints and the models carry none, which accounts for about that much on
-these paths, so a chip that times the models must apply its own derates. The models' earliest clock-to-output is 15
-to 81 ps later than the block's (81 ps on ``miss_*``, ``sd_*`` and ``pt_*`` at SS), and their latest is up to 62 ps
-later (AHB-Lite at SS). We have not found the cause. A model gives one clock-to-output for each edge of a pin, so hold
+these paths, so a chip that times the models must apply its own derates. The models' earliest clock-to-output is 31.7
+to 81.8 ps later than the block's (81.8 ps on ``pt_*`` at SS), and their latest lies from 38.9 ps earlier (memory at
+SS) to 63.7 ps later (AHB-Lite at SS). The cause was not found. A model gives one clock-to-output for each edge of a pin, so hold
 at the chip against these models is optimistic by that much. Until the models are corrected, the chip should time the block's outputs for hold with
 the flat netlist and SPEF, or with a hold margin of the earliest-output difference of that interface and corner.
 ``ahb_trans[0]`` has no arc in the models because the block does not read it (HTRANS[0] does not tell SEQ from

@@ -27,13 +27,14 @@ R17    235a92e     detailed route       +10.4     0      -19.6  0         n/r   
 R18    a5580ba     detailed route       +10.4     0      -2.4   0         n/r    n/r     SDC on routes; DR 566 at it. 14
 R19    f9ff788     detailed route       +11.0     0      -3.6   0         n/r    n/r     DR 100 at it. 20, one thread; stopped
 T6     0d9e8f2     detailed route       -15.3     -20    -12.3  0         0      n/r     tree in a stage; DR clean at it. 14
+R20    a805cf6     GDS, sign-off run    +24.0     0      -5.2   0         0      12,161  release 1.0; SIGNOFF OPEN
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
 placement parasitics.
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_bench_and_throughput.rst``, ``r04_clock_tree_first.rst``, ``r05_clock_tree_second.rst``, ``r06_clock_tree_third.rst``, ``r07_first_full_pass.rst``, ``r08_second_full_pass.rst``,
-``r09_global_route_repair.rst``, ``r10_clean_full_pass.rst``, ``r11_rtl_match_and_port_clocks.rst``, ``r12_protocol_fixes.rst``, ``r13_routed_eco_flow.rst``, ``r14_release_run.rst``, ``r15_room_for_the_tree.rst``, ``r16_port_gates_and_pin_hold.rst``, ``r17_input_registers_ahead.rst``, ``r18_port_budget_reference.rst``, ``r19_release_run.rst`` (with trial T6, run by hand from R19's placement). The placement picture
+``r09_global_route_repair.rst``, ``r10_clean_full_pass.rst``, ``r11_rtl_match_and_port_clocks.rst``, ``r12_protocol_fixes.rst``, ``r13_routed_eco_flow.rst``, ``r14_release_run.rst``, ``r15_room_for_the_tree.rst``, ``r16_port_gates_and_pin_hold.rst``, ``r17_input_registers_ahead.rst``, ``r18_port_budget_reference.rst``, ``r19_release_run.rst`` (with trial T6, run by hand from R19's placement), ``r20_release.rst`` (release 1.0, with trials E1 and E2 on T6's routed database). The placement picture
 is ``place.png`` and the routed one ``layout.png``. R07's to R10's DRC column is the router's marker count. R09 restarts from R08's clock
 tree, with routing at a00ce59 and the later stages at f08e2c2. From R08 on, slack and hold are
 sign-off's, and area is sign-off's standard-cell area. R11 and R13 were stopped in detailed routing, and their slack and hold
