@@ -64,30 +64,35 @@ uncertainty on both, with derates of 5% on cells and wires (10% on the SRAMs, wh
 chip's own clock jitter and the skew between its tree and the block's pin must fit inside those figures, or the
 block's margins must be taken from the chip's.
 
-The two clocks are asynchronous, and the chip need not balance one against the other. Inside the block only the
-request and acknowledge levels of the register crossing, the core domain's reset state and the interrupt level
-cross, each through a two-flop ``dcc_sync`` synchronizer, and the address and data buses that they qualify are held
-stable while they are sampled. The block's constraints bound every crossing to 1.25 ns of wire and logic with clock
-latency ignored, and have no hold check between the clocks. The chip's constraints for a block must do the same.
+The two clocks are asynchronous, and the chip need not balance one against the other. ``fab_clk`` may stop between
+AHB-Lite transfers, and the core domain goes on serving misses. Inside the block only the request and acknowledge levels
+of the register crossing, the core domain's reset state and the interrupt level cross, each through a two-flop
+``dcc_sync`` synchronizer, and the address and data buses that they qualify are held stable while they are sampled. The
+block's constraints bound every crossing to 1.25 ns of wire and logic with clock latency ignored, and have no hold check
+between the clocks. The chip's constraints for a block must do the same.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each passes a ``dcc_reset_sync`` of two plain
 flip-flops in its own domain, so its clock must run while the reset is low, and each domain sees its reset two of
-its clock's rising edges after the pin changes, in both directions. Each reset must be held low for at least four
-cycles of its own clock. Either domain can be reset alone.
+its clock's rising edges after the pin changes, in both directions. ``core_rst_n`` is held low for at least four
+``core_clk`` cycles and at least two ``fab_clk`` cycles, and ``fab_rst_n`` for at least four ``fab_clk`` cycles.
+Either domain can be reset alone.
 
 ==================  ===========================================  ===============================================
 event               ports in reset                               first cycles after
 ==================  ===========================================  ===============================================
 core domain reset   every ``miss_``, ``sd_``, ``pt_`` and        the tag memories are cleared in 256 cycles, then
-                    ``mem_`` valid, ready and credit output is   INIT_STATUS rises; misses are taken from the
-                    low, and inputs on those ports are ignored.  first cycle but answered only after that.
-                    AHB-Lite answers fabric registers, gives     Credits start at 128 inbound (held by the stop)
-                    ERROR for core registers, and ``fab_irq``    and 32 outbound (held by the block). Core
-                    falls.                                       registers answer ERROR until STATUS bit 0 is
-                                                                 set, up to three ``fab_clk`` cycles later.
+                    ``mem_`` valid, ready and credit output is   INIT_STATUS rises. ``miss_req_ready`` rises one
+                    low, and inputs on those ports are ignored.  cycle after the domain leaves reset, so a miss
+                    AHB-Lite answers fabric registers, gives     presented in the first cycle is taken at the end
+                    ERROR for core registers, and ``fab_irq``    of the second; misses are answered only after
+                    falls.                                       INIT_STATUS rises. Credits start at 128 inbound
+                                                                 (held by the stop) and 32 outbound (held by the
+                                                                 block). Core registers answer ERROR until STATUS
+                                                                 bit 0 is set, up to three ``fab_clk`` cycles
+                                                                 later.
 fabric reset        AHB-Lite answers nothing (``ahb_readyout``   an access in the first fabric cycle after the
                     high, ``ahb_resp`` OKAY) and IRQ_ENABLE      reset ends is taken normally. A core-register
                     clears. The core domain goes on serving      access that was crossing is abandoned, and the
@@ -159,13 +164,14 @@ These rules are not checked by the block. Breaking one corrupts data without any
   Matera-DCC interface describes.
 * Software clears the reverse-map region (``2 * FRAME_COUNT`` 64-bit words at RMAP_BASE) before it sets
   ``CONTROL.ENABLE``, and changes FRAME_COUNT and RMAP_BASE only while ENABLE is clear and the block is idle.
-* Software keeps the water marks at ``low < high < FRAME_COUNT`` and ``high`` at most 260.
+* Software keeps the water marks at ``low < high < FRAME_COUNT`` and ``high`` at most 256.
 * The memory stop orders every later read or write of a page behind earlier writes to that page, for DRAM-cache
   frames and for off-package pages alike. The block has no write response and relies on this order when it refills
   a page soon after writing it back.
 * The cores, the memory stop and the page-table path share the block's core-domain reset.
 * A core sends an eviction notice only for a TLB entry that it replaced, never for one that a shootdown removed, and
-  handles responses and shootdowns in arrival order.
+  handles responses and shootdowns in arrival order. It sends a notice for a frame ``F`` only while it holds no TLB
+  entry naming ``F``, and drops an unsent notice for ``F`` when a response naming ``F`` arrives.
 * A core keeps a miss stable while valid is high and ready is low, never has two misses to one ``{ctx, vpn}`` or two
   with one tag in flight, takes a response in every cycle, and acknowledges a shootdown only after it has handled
   every response that arrived before it.

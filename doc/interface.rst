@@ -8,10 +8,10 @@ Notation
 --------
 
 Indexed port groups carry one field for each of the eight cores, packed with core 0 in the low bits. For example
-``miss_req_vpn[36*c +: 36]`` is core ``c``'s VPN. A transfer on a valid/ready pair takes place in a ``core_clk``
-cycle in which both are high at the rising edge. Valid-only signals (responses, credits, shootdowns and their
-acknowledgments) transfer in every cycle in which valid is high. All ports except the AHB-Lite port and ``fab_irq``
-are sampled and driven on ``core_clk``.
+``miss_req_vpn[36*c +: 36]`` is core ``c``'s VPN. A transfer on a valid/ready pair takes place in a ``core_clk`` cycle
+in which both are high at the rising edge. The block keeps ``pt_req_*`` and ``mem_cmd_*`` stable while valid is high and
+ready is low. Valid-only signals (responses, credits, shootdowns and their acknowledgments) transfer in every cycle in
+which valid is high. All ports except the AHB-Lite port and ``fab_irq`` are sampled and driven on ``core_clk``.
 
 Addresses and formats
 ---------------------
@@ -114,6 +114,8 @@ Rules for a core:
   frames and drops the other notices. A notice is never sent on a later miss than the next one.
 * A core drops an unsent notice for ``F`` when a shootdown of ``F`` arrives, and a TLB entry that a shootdown removes
   gives no notice.
+* A core sends a notice for ``F`` only while it holds no TLB entry naming ``F``, and drops an unsent notice for ``F``
+  when a response naming ``F`` arrives.
 * A core handles responses and shootdowns in the order of the cycles in which they arrive. A response naming a frame
   always arrives at least one cycle before any shootdown naming that frame.
 * A notice is older than a response naming its frame if the miss carrying it was first presented (valid high) no
@@ -127,7 +129,7 @@ leaf PTE                           response
 =================================  =================================================================
 walk fails (P clear at any level,  ``fault=1``, ``nc=0``, ``pfn=0``
 or ``pt_rsp_err``)
-P, write miss, W clear             ``fault=1``
+P, write miss, W clear             ``fault=1``, ``nc=0``, ``pfn=0``
 P, NC                              ``nc=1``, ``pfn`` = PPN
 P, VC, PU clear                    ``pfn`` = frame
 P, VC clear, NC clear, PU clear    the block allocates a frame, fills it, and answers with the frame
@@ -238,9 +240,10 @@ any      1      one bit in error, corrected (position ``s``; ``s=0`` is check bi
 nonzero  0      uncorrectable: the lane is poisoned
 =======  =====  ====================================================================
 
-An uncorrectable lane keeps its data as received. On the way out, every lane is encoded again from its (corrected)
-data. A poisoned lane then has check bits 0 and 1
-inverted, which every SEC-DED decoder of this code reports as uncorrectable, whatever the data.
+A syndrome above 71 with ``p=1`` names no bit: the lane counts as corrected and its data is unchanged. An uncorrectable
+lane keeps its data as received. On the way out, every lane is encoded again from its (corrected) data. A poisoned lane
+then has check bits 0 and 1 inverted, which every SEC-DED decoder of this code reports as uncorrectable, whatever the
+data.
 
 AHB-Lite register port
 ----------------------
@@ -263,8 +266,8 @@ signal            dir  width  meaning
 
 The port is an AHB-Lite slave on ``fab_clk``. An access is one NONSEQ or SEQ transfer with ``ahb_sel`` and
 ``ahb_ready`` high. A fabric-domain register answers with no wait state. A core-domain register access crosses to
-``core_clk`` and inserts wait states until the core side has acted (typically 8 to 12 ``fab_clk`` cycles, and about 270
-for a ROOT_HI write or INV_COMMAND 2, which sweep the PTE cache in 520 ``core_clk`` cycles). An access with
+``core_clk`` and inserts wait states until the core side has acted (typically 6 wait states, about 135 for INV_COMMAND
+2, and 135 to about 260 for a ROOT_HI write, whose sweep takes 256 to 520 ``core_clk`` cycles). An access with
 ``ahb_size`` other than 2, to an unmapped offset, or to a core-domain register while the core domain is in reset gets
 the two-cycle ERROR response and changes nothing. After a core-domain reset ends, core registers answer ERROR
 until STATUS bit 0 is set, up to three ``fab_clk`` cycles later.
@@ -273,7 +276,7 @@ Registers
 ---------
 
 Offsets are bytes. Fields not listed read as zero and ignore writes. Every core-domain register resets with the core
-domain.
+domain, to zero unless the table gives another value.
 
 ========  ==============  ======  ======  ======================================================================
 offset    name            domain  access  fields
@@ -302,18 +305,22 @@ offset    name            domain  access  fields
                                           bit 31 writeback (page is a PPN)
 0x188     ECC_CORRECTED   core    RO      corrected lanes (saturating)
 0x18C     ECC_POISONED    core    RO      poisoned lanes (saturating)
-0x1C0     HITS            core    RO      misses answered from the PTE cache
+0x1C0     HITS            core    RO      miss-table entries answered from the PTE cache (merged misses count
+                                          once)
 0x1C4     WALKS           core    RO      walks started
-0x1C8     FILLS           core    RO      pages filled
+0x1C8     FILLS           core    RO      every page moved into a frame, also when the fill's final PTE write
+                                          then fails
 0x1CC     WRITEBACKS      core    RO      pages written back
-0x1D0     EVICTIONS       core    RO      frames evicted
+0x1D0     EVICTIONS       core    RO      frames freed by the evictor or by the PTE-lock command (an eviction
+                                          that a page-table error ends is not counted)
 0x1D4     SHOOTDOWNS      core    RO      shootdowns sent
 0x1D8     CLEARS_DROPPED  core    RO      residence clears dropped on a full queue
 ========  ==============  ======  ======  ======================================================================
 
-The event counters (0x1C0 to 0x1D8) are 32 bits, wrap, and are cleared by a write of any value. ECC_CORRECTED
-and ECC_POISONED saturate and are cleared only by the core-domain reset. ECC_LOG holds the first poisoned beat
-since IRQ_STATUS was last cleared.
+The event counters (0x1C0 to 0x1D8) are 32 bits, wrap, and are cleared by a write of any value. A write to any other
+RO register is answered OKAY and ignored. INV_COMMAND reads as zero. ECC_CORRECTED and ECC_POISONED saturate and are
+cleared only by the core-domain reset. ECC_LOG holds the first poisoned beat since IRQ_STATUS was last cleared. A
+poisoned beat in the ``core_clk`` cycle of an IRQ_STATUS clear is logged and sets the status again.
 
 Command registers:
 
@@ -333,9 +340,10 @@ Command registers:
 * INV_COMMAND 4 does what command 1 does, and also releases the PTE lock if its ``{slot, vpn}`` is the locked key.
   Bit 2 falls before the write completes, and the waiting misses walk the PTE again. Command 4 while bit 0 is set
   does only what command 1 does.
-* COMMAND_STATUS bit 1 and bit 3 are cleared by the next command 3. Bit 3 is set when a page-table error (on the
-  PTE read or on a write of the eviction) ends the command. The lock is then kept, the PTE is left as the error left
-  it, and software must release the lock with command 4 without changing the PTE.
+* COMMAND_STATUS bit 1 and bit 3 are cleared by the next command 3 that is taken, and an ignored command 3 leaves them.
+  Bit 3 is set when a page-table error (on the PTE read or on a write of the eviction) ends the command. The lock is
+  then kept, the PTE is left as the error left it, and software must release the lock with command 4 without changing
+  the PTE.
 * Software changes a cacheable leaf PTE (NC clear before or after the change) only under this lock, whether VC is
   set or not. An NC PTE that stays NC can be written directly and then invalidated with command 1 for each of its
   keys. The sequence under the lock is: command 3, poll COMMAND_STATUS until
@@ -357,8 +365,9 @@ the status by up to three ``fab_clk`` cycles.
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and must each be held low for at least four cycles of
-their own clock. Each domain sees its reset two of its clock's rising edges after the pin changes.
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. ``core_rst_n`` is held low for at least four
+``core_clk`` cycles and at least two ``fab_clk`` cycles, and ``fab_rst_n`` for at least four ``fab_clk`` cycles. Each
+domain sees its reset two of its clock's rising edges after the pin changes.
 
 =================  ================================================================================================
 event              behaviour
@@ -368,8 +377,9 @@ core domain reset  every ``miss_``, ``sd_``, ``pt_`` and ``mem_`` valid, ready a
                    stop and the page-table path are reset with the core domain, so credits start again at their
                    reset counts on both ends. The fabric domain goes on: an access to a fabric register is
                    answered, an access to a core register gets ERROR, and ``fab_irq`` falls. After the reset ends,
-                   the tag memories are cleared (256 cycles) and ``INIT_STATUS`` rises; misses are taken from the
-                   first cycle but answered only after that.
+                   the tag memories are cleared (256 cycles) and ``INIT_STATUS`` rises. ``miss_req_ready`` rises one
+                   cycle after the domain leaves reset, so a miss presented in the first cycle is taken at the end
+                   of the second; misses are answered only after ``INIT_STATUS`` rises.
 fabric domain      the AHB port answers nothing while in reset (``ahb_readyout`` high, ``ahb_resp`` OKAY).
 reset              ``IRQ_ENABLE`` clears. An access to a core register that was crossing is abandoned, and the core
                    side finishes or drops it by itself. The core domain goes on serving misses. An access in the

@@ -28,8 +28,10 @@ The block relies on these rules of the system. A test that breaks one is not a t
   fill that has just read it (PM-1), and a frame that was evicted and refilled since software read the PTE is not
   touched (PM-9).
 * A core sends at most one eviction notice on a miss and drops the others, and drops an unsent notice for a frame
-  when a shootdown of that frame arrives (PM-6, PM-8). The block voids a notice on its way when it takes that
-  core's acknowledgment of the frame or answers that core with the frame (PM-7).
+  when a shootdown of that frame arrives (PM-6, PM-8). A core sends a notice for a frame ``F`` only while it holds
+  no TLB entry naming ``F``, and drops an unsent notice for ``F`` when a response naming ``F`` arrives. The block
+  voids a notice on its way when it takes that core's acknowledgment of the frame or answers that core with the
+  frame (PM-7).
 * The memory stop orders every later read or write of a page behind earlier writes to that page, in memory and in
   the cache.
 * The cores, the memory stop and the page-table path are reset with the block's core domain.
@@ -252,8 +254,9 @@ A residence set ``{F, mask, dirty}`` reads ``F``'s bank for a tag check, then OR
 flip-flops. If the entry holds another frame, the entry is replaced first. Sets are never dropped: a full set queue
 stops the response stage. The four-entry set pool keeps a set until its tag check hits; a set that misses waits for
 the engine to bring its frame's entry in, then checks again. A clear ``{F, core}`` waits in an eight-entry queue for a
-cycle in which ``F``'s bank is free, then does the same tag check and clears the bit. A clear is dropped (and counted)
-when its queue is full, or when the entry holds another frame, which only leaves a bit set. A set cancels every older
+cycle in which ``F``'s bank is free, then does the same tag check and clears the bit. A clear is dropped when its
+queue is full, which CLEARS_DROPPED counts, or when the entry holds another frame, which is not counted; either only
+leaves a bit set. A set cancels every older
 clear for the same frame and core, queued or in its tag check, so a clear never undoes a later answer. A clear that
 arrives in the same cycle as such a set is older than it (the answer has not reached the core yet) and is cancelled
 too. A notice that is still in the miss unit when a shootdown of its frame is acknowledged was sent before the
