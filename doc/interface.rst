@@ -195,6 +195,11 @@ while the core domain is in reset.
 Tags 0 to 31 are walks (tag = miss-table entry). Tags 32 to 63 are the block's own accesses to PTEs and reverse-map
 entries.
 
+When a read or write of a reverse-map entry is answered with ``pt_rsp_err``, the block waits for the responses of the
+other accesses of that replacement and then sends its writes and reads again, with the same addresses and data. It
+goes on only after an attempt in which no access failed, so it can stop answering misses while the page-table path
+keeps failing these accesses.
+
 Memory port
 -----------
 

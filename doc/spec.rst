@@ -236,8 +236,7 @@ the tag sweep clears both banks in 256 cycles, then ``rmap_init_done`` rises; no
 served before.
 
 The queued state is kept in memory too (word 1 bit 57), because the hand must not push a frame a second time when it
-passes it again before it has been allocated. A fetch that fails marks the entry queued, which takes the frame out of
-service rather than reuse a frame whose page is unknown.
+passes it again before it has been allocated.
 
 Each bank has its own three-stage pipeline: stage A picks an access (tag sweep, then the engine, then a set, then a
 clear), stage B registers the tag check on the SRAM output together with the slot's nine flip-flops (read through a
@@ -249,6 +248,22 @@ an install, an update, a lookup). Its SRAM reads and writes, and its flip-flop r
 pipeline. The engine holds its slot from its read to its write, so sets and clears of that slot wait and the
 flip-flops that it writes back do not change under it. Page-table tags are 48 and 49 for the write-back of words 0 and
 1, 50 and 51 for the fetch.
+
+The engine writes the slot only after every page-table access of the replacement has been answered. It sends the two
+write-back writes and the two fetch reads back to back, and an install or an update over a live entry waits for the
+two write-back responses. If any response reports ``pt_rsp_err``, the engine drops what it fetched and starts the
+replacement again from its read of the slot. The slot still holds the old entry with its residence and dirty bits,
+because the engine has kept it, so the next attempt writes the same two words back. Writing them again is harmless
+whether or not the failed write took effect. An entry therefore leaves the cache only once memory holds it, and no
+residence bit, dirty bit, queued or freed state is lost. The entry brought in comes from a fetch without an error, so
+a lookup never reports a state that was not read.
+
+Nothing bounds the number of attempts while the page-table path keeps failing accesses to the reverse-map region. The
+engine then serves nothing else: lookups, installs and updates wait, residence sets that miss fill the set pool, and
+the full pool stops the response stage. We accept the stall, because the cached entry is the only copy of its frame's
+residence bits, and any other outcome could let the frame be reused while a core maps it. A failed fetch is repeated
+too, rather than taking the frame out of service, because a PTE-lock command whose lookup found the frame queued would
+end with the no-frame flag while cores still hold the frame.
 
 A residence set ``{F, mask, dirty}`` reads ``F``'s bank for a tag check, then ORs the mask (and dirty) into the
 flip-flops. If the entry holds another frame, the entry is replaced first. Sets are never dropped: a full set queue

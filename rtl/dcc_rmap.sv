@@ -123,7 +123,7 @@ module dcc_rmap (
     ENG_WB1,
     ENG_FETCH0,        // fetch the new entry
     ENG_FETCH1,
-    ENG_FETCH_WAIT,
+    ENG_RESPONSE_WAIT, // every page-table response in
     ENG_WRITE,         // write the slot; its flip-flop write follows down stages B and C
     ENG_WRITE_B,
     ENG_WRITE_C,
@@ -511,7 +511,7 @@ module dcc_rmap (
   logic [7:0]   engine_residence;
   logic         engine_dirty;
   logic [3:0]   tag_pending;          // tags 48 to 51 outstanding
-  logic         fetch_err;
+  logic         access_failed;        // an access of this replacement was answered with an error
 
   logic         engine_start;
   engine_op_t   start_op;
@@ -714,7 +714,7 @@ module dcc_rmap (
           if (pt_grant && ((engine_op == OP_LOOKUP) || (engine_op == OP_FETCH))) begin
             engine_step <= ENG_FETCH0;
           end else if (pt_grant) begin
-            engine_step <= ENG_WRITE;
+            engine_step <= ENG_RESPONSE_WAIT;
           end
         end
         ENG_FETCH0: begin
@@ -724,11 +724,15 @@ module dcc_rmap (
         end
         ENG_FETCH1: begin
           if (pt_grant) begin
-            engine_step <= ENG_FETCH_WAIT;
+            engine_step <= ENG_RESPONSE_WAIT;
           end
         end
-        ENG_FETCH_WAIT: begin
-          if (!tag_pending[2] && !tag_pending[3]) begin
+        ENG_RESPONSE_WAIT: begin
+          // A failed write-back or fetch starts the replacement again from the read of the slot, which
+          // still holds the old entry and its flip-flops because the engine has kept the slot.
+          if (!(|tag_pending) && access_failed) begin
+            engine_step <= ENG_READ;
+          end else if (!(|tag_pending)) begin
             engine_step <= ENG_WRITE;
           end
         end
@@ -754,9 +758,7 @@ module dcc_rmap (
     end
   end
 
-  // Engine registers: the op, the frame, the word and the flip-flop snapshot. A failed fetch
-  // marks the entry queued, which takes the frame out of service rather than reuse a frame
-  // whose page is unknown.
+  // Engine registers: the op, the frame, the word and the flip-flop snapshot.
   // The engine's read of the slot passed stage B with its SRAM read, so stage C holds the
   // residence and dirty bits of the slot in the cycle of the tag check.
   logic [8:0] snapshot;
@@ -775,7 +777,10 @@ module dcc_rmap (
     if (engine_step == ENG_CHECK) begin
       engine_residence <= snapshot[7:0];
       engine_dirty     <= snapshot[8];
-      fetch_err        <= 1'b0;
+      access_failed    <= 1'b0;
+    end
+    if (rsp_mine && pt_rsp_err_q) begin
+      access_failed <= 1'b1;
     end
     if (engine_step == ENG_FETCH0 && pt_grant) begin
       engine_word[127:111] <= {3'd0, 1'b1, 1'b0, 1'b0, engine_frame[19:9]};
@@ -784,7 +789,6 @@ module dcc_rmap (
       engine_word[W_VALID] <= pt_rsp_rdata_q[63];
       engine_word[110:84]  <= pt_rsp_rdata_q[62:36];
       engine_word[35:0]    <= pt_rsp_rdata_q[35:0];
-      fetch_err            <= fetch_err | pt_rsp_err_q;
     end
     if (rsp_mine && rsp_which == 2'd3) begin
       engine_word[W_QUEUED] <= pt_rsp_rdata_q[57];
@@ -792,11 +796,6 @@ module dcc_rmap (
       engine_word[80:36]    <= pt_rsp_rdata_q[44:0];
       engine_residence      <= pt_rsp_rdata_q[55:48];
       engine_dirty          <= pt_rsp_rdata_q[56];
-      fetch_err             <= fetch_err | pt_rsp_err_q;
-    end
-    if (engine_step == ENG_FETCH_WAIT && !tag_pending[2] && !tag_pending[3] && fetch_err) begin
-      engine_word[W_VALID]  <= 1'b0;
-      engine_word[W_QUEUED] <= 1'b1;
     end
   end
 
