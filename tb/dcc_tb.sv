@@ -159,9 +159,13 @@ module dcc_tb;
   localparam int OUTCOMES   = 6;
   localparam int TLB_MAX    = 64;
   localparam int POOL_MAX   = 512;
-localparam int WRITES_MAX = 256;
+  localparam int WRITES_MAX = 256;
   localparam int READS_MAX  = 64;
   localparam logic [44:0] RMAP_BASE = 45'h0_0C00_0000;
+  localparam int STARVATION_CYCLES = 36000;
+  // A miss waits at most for a full table of the largest accepted size (32 entries) and the other seven ports,
+  // each at a fill and a writeback of 128 cycles a page, plus a quarter.
+  localparam int MISS_LATENCY_LIMIT = 320 * (32 + 8);
 
   // RUN CONTROL
   string       test_name;
@@ -213,6 +217,11 @@ localparam int WRITES_MAX = 256;
   int stop_gap_pct;
   int stop_drain_pct;
   int stop_commit_max;
+  int stop_read_min;                  // first beat of a read this many cycles after its command (0: at once)
+  int stop_read_max;
+  int stop_credit_delay;              // outbound credit this many cycles after its beat (0: stop_drain_pct)
+  int rmap_writeback_err_pct;         // reverse-map write-backs (tags 48 and 49) failed and not performed
+  int rmap_writeback_errors;
   int ack_min;
   int ack_max;
   bit notices_on;
@@ -298,6 +307,7 @@ localparam int WRITES_MAX = 256;
   longint      ack_due [8];
   logic [7:0]  ack_driven;
   logic [7:0]  spurious_ack;
+  logic [7:0]  idle_ack;                   // these cores hold sd_ack high while no shootdown is outstanding
 
   longint      accepts_total;
   longint      responses_total;
@@ -305,6 +315,12 @@ localparam int WRITES_MAX = 256;
   longint      response_cycles [$];
   bit          record_accepts;
   bit          record_responses;
+  bit          latency_on;
+  int          inf_overtaken [8][8];      // misses taken later and answered while this one waits
+  longint      latency_max;
+  longint      latency_sum;
+  int          latency_count;
+  int          overtaken_max;
   longint      port_gaps;
   int          rsp_kind_count [3];
 
@@ -333,6 +349,10 @@ localparam int WRITES_MAX = 256;
   bit          perr_own_write;
   int          perr_own_min_tag;
   longint      perr_own_cycle;
+  bit          perr_final_on;              // the next final eviction write fails after it has been performed
+  logic [44:0] perr_final_addr;
+  logic [19:0] perr_final_frame;
+  longint      perr_final_cycle;
   logic [44:0] perr_addr;
   int          pt_reads;
   int          pt_writes;
@@ -376,6 +396,8 @@ localparam int WRITES_MAX = 256;
   int           wr_beat_queue [$];
 
   longint       rd_seq [READS_MAX];
+  longint       rd_due [READS_MAX];
+  longint       credit_due [$];
   logic [36:0]  rd_key [READS_MAX];
   int           rd_head;
   int           rd_count;
@@ -953,6 +975,19 @@ localparam int WRITES_MAX = 256;
                        problem));
       end
       rsp_kind_count[kind]++;
+      if (latency_on) begin
+        latency_max = cycle - inf_accept[core][tag] > latency_max ? cycle - inf_accept[core][tag] : latency_max;
+        latency_sum += cycle - inf_accept[core][tag];
+        latency_count++;
+        for (int c = 0; c < 8; c++) begin
+          for (int t = 0; t < 8; t++) begin
+            if (inf_valid[c][t] && inf_accept[c][t] < inf_accept[core][tag]) begin
+              inf_overtaken[c][t]++;
+              if (inf_overtaken[c][t] > overtaken_max) overtaken_max = inf_overtaken[c][t];
+            end
+          end
+        end
+      end
       inf_valid[core][tag] = 1'b0;
       inflight_key.delete({core[2:0], key});
       inflight_total--;
@@ -1054,6 +1089,7 @@ localparam int WRITES_MAX = 256;
       inf_strict[core][tag] = req_strict[core];
       inf_directed[core][tag] = req_directed[core];
       inf_accept[core][tag] = cycle;
+      inf_overtaken[core][tag] = 0;
       inf_count[core][tag] = 0;
       expect_from_tables(core, tag);
       inflight_key[{core[2:0], req_key[core]}] = 1'b1;
@@ -1178,7 +1214,9 @@ localparam int WRITES_MAX = 256;
     endfunction
 
     static function void pt_accept(int tag, logic [44:0] address, bit write, logic [63:0] data);
-      int latency;
+      int          latency;
+      bit          performed;
+      logic [63:0] old;
       if (pto_valid[tag]) fail($sformatf("page-table tag %0d reused while outstanding", tag));
       pto_valid[tag] = 1'b1;
       pto_write[tag] = write;
@@ -1193,8 +1231,24 @@ localparam int WRITES_MAX = 256;
         pto_err[tag] = 1'b1;
         note_eviction_error(tag, address);
       end
+
+      // The write takes effect and the PTE no longer names the frame, so the frame is not revived.
+      performed = 1'b0;
+      if (perr_final_on && write && tag == 42) begin
+        old = pt_read(address);
+        perr_final_on = 1'b0;
+        perr_final_addr = address;
+        perr_final_frame = old[31:12];
+        perr_final_cycle = cycle;
+        pto_err[tag] = 1'b1;
+        performed = 1'b1;
+      end
       if (write) begin
         pt_writes++;
+        if ((tag == 48 || tag == 49) && rmap_writeback_err_pct > 0 && chance(rmap_writeback_err_pct)) begin
+          pto_err[tag] = 1'b1;
+          rmap_writeback_errors++;
+        end
         if (in_rmap(address)) check_rmap_write(address, data);
         else if (leaf_page.exists(address)) begin
           check_leaf_write(address, data, tag);
@@ -1204,7 +1258,7 @@ localparam int WRITES_MAX = 256;
           log_cycle.push_back(cycle);
         end
         else fail($sformatf("page-table write to %0h, which is no cacheable leaf or reverse-map word", address));
-        if (!pto_err[tag]) pt_mem[address] = data;
+        if (!pto_err[tag] || performed) pt_mem[address] = data;
         pto_data[tag] = '0;
         if (hold_on[2] && hold_write && tag >= 32 && address == hold_addr[2]) begin
           pto_held[tag] = 1'b1;
@@ -1339,6 +1393,8 @@ localparam int WRITES_MAX = 256;
         end
         reads_commanded[key] = reads_commanded.exists(key) ? reads_commanded[key] + 1 : 1;
         rd_seq[(rd_head + rd_count) % READS_MAX] = stop_seq;
+        rd_due[(rd_head + rd_count) % READS_MAX] = stop_read_max == 0 ? cycle :
+          cycle + stop_read_min - 1 + rnd(stop_read_max - stop_read_min + 1);
         rd_key[(rd_head + rd_count) % READS_MAX] = key;
         rd_count++;
       end
@@ -1407,6 +1463,7 @@ localparam int WRITES_MAX = 256;
       content_t    id;
       stop_out_outstanding++;
       stop_out_buffer++;
+      if (stop_credit_delay > 0) credit_due.push_back(cycle + stop_credit_delay - 1);
       if (stop_out_outstanding > 32) fail("mem_out beat sent without an outbound credit");
       if (wr_beat_queue.size() == 0) begin
         fail("mem_out beat with no write command");
@@ -1595,7 +1652,14 @@ localparam int WRITES_MAX = 256;
       if (mem_cmd_valid && mem_cmd_ready) stop_command(mem_cmd_write, mem_cmd_cache, mem_cmd_page);
       if (mem_out_valid) stop_receive_beat(mem_out_data, mem_out_ecc);
       d_out_credit = 1'b0;
-      if (stop_out_buffer > 0 && chance(stop_drain_pct)) begin
+      if (stop_credit_delay > 0) begin
+        if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+          void'(credit_due.pop_front());
+          stop_out_buffer--;
+          stop_out_outstanding--;
+          d_out_credit = 1'b1;
+        end
+      end else if (stop_out_buffer > 0 && chance(stop_drain_pct)) begin
         stop_out_buffer--;
         stop_out_outstanding--;
         d_out_credit = 1'b1;
@@ -1604,9 +1668,9 @@ localparam int WRITES_MAX = 256;
       d_in_valid = 1'b0;
       d_in_data = '0;
       d_in_ecc = '0;
-      if (!rs_active && rd_count > 0) stop_start_read();
+      if (!rs_active && rd_count > 0 && rd_due[rd_head] <= cycle) stop_start_read();
       if (rd_count == 0) stop_no_read_cycles++;
-      else if (!rs_active) stop_ordered_cycles++;
+      else if (!rs_active && rd_due[rd_head] <= cycle) stop_ordered_cycles++;
       else if (stop_in_credits == 0) stop_no_credit_cycles++;
       if (stop_out_outstanding >= 32) stop_full_out_cycles++;
       if (rs_active && stop_in_credits > 0 && !chance(stop_gap_pct) && !(stop_hold_on && rs_key == stop_hold_key))
@@ -1714,6 +1778,7 @@ localparam int WRITES_MAX = 256;
       stop_in_credits = 128;
       stop_out_outstanding = 0;
       stop_out_buffer = 0;
+      credit_due.delete();
       for (int i = 0; i < 16; i++) inj_used[i] = 1'b0;
       stop_corrected_lanes = 0;
       stop_poisoned_lanes = 0;
@@ -1789,6 +1854,9 @@ localparam int WRITES_MAX = 256;
         end
       end
       ack_driven = d_sd_ack;
+      for (int c = 0; c < 8; c++) begin
+        if (idle_ack[c] && ack_due[c] < 0) d_sd_ack[c] = 1'b1;
+      end
 
       for (int c = 0; c < 8; c++) begin
         if (req_active[c] && miss_req_ready[c]) accept(c);
@@ -2164,6 +2232,16 @@ localparam int WRITES_MAX = 256;
       responses_total = 0;
       record_accepts = 1'b0;
       record_responses = 1'b0;
+      latency_on = 1'b0;
+      latency_max = 0;
+      latency_sum = 0;
+      latency_count = 0;
+      overtaken_max = 0;
+      stop_read_min = 0;
+      stop_read_max = 0;
+      stop_credit_delay = 0;
+      rmap_writeback_err_pct = 0;
+      rmap_writeback_errors = 0;
       port_gaps = 0;
       sd_wait_mask = '0;
       sd_frame = '0;
@@ -2171,6 +2249,8 @@ localparam int WRITES_MAX = 256;
       shootdowns_seen = 0;
       ack_driven = '0;
       spurious_ack = '0;
+      idle_ack = '0;
+      perr_final_on = 1'b0;
       perr_on = 1'b0;
       perr_own_on = 1'b0;
       perr_addr = '0;
@@ -2399,53 +2479,76 @@ localparam int WRITES_MAX = 256;
         fail($sformatf("%s: SHOOTDOWNS reads %0d, %0d shootdowns seen", what, shootdowns, shootdowns_seen));
     endtask
 
-    // WORKLOAD: SUSTAINED FILLS AND WRITEBACKS
-    static task test_workload();
-      longint idle [4];
-      int     start;
-      int     page_cycles;
-      int     fills;
-      int     waited;
-      longint first;
-      longint last;
-      watchdog_cycles = 60000;
-      model_speed(100, 2, 6, 100, 0, 100, 16, 1, 6);
+    // PAGE RATE AT THE STATED STOP LATENCIES
+    // Reads answered 120 cycles after the command and outbound credits returned 26 cycles after the beat, with
+    // eight cores writing to pages that mostly miss, so that every fill pairs with the writeback of a dirty frame.
+    static function void page_rate_setup(logic [35:0] vpn_base);
+      model_speed(100, 3, 3, 100, 0, 100, 16, 1, 6);
+      stop_read_min = 120;
+      stop_read_max = 120;
+      stop_credit_delay = 26;
       for (int c = 0; c < 8; c++) begin
-        for (int j = 0; j < 24; j++) pool_add(c, add_page(c, 36'h2_0000 + 36'(c * 'h1000 + j * 'h21), 1'b1), 1'b1);
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        for (int j = 0; j < 24; j++) pool_add(c, add_page(c, vpn_base + 36'(c * 'h1000 + j * 'h21), 1'b1), 1'b1);
       end
       set_tlb_size(2);
-      power_on();
-      sw_init(32, 4, 8, 1'b1, 8'hFF);
-      generators(-1);
+    endfunction
 
+    // Cycles a page, fills and writebacks together, over a window that starts skip pages after the first writeback.
+    static task page_rate(string what, int skip, int window, int limit, output real rate);
+      longint idle [4];
+      longint first;
+      longint last;
+      int     start;
+      int     fills;
+      int     writebacks;
+      int     waited;
+      rate = 0.0;
       waited = 0;
-      while (writebacks_seen == 0 && waited < 40000) begin
+      while (writebacks_seen == 0 && waited < limit) begin
         core_cycles(1);
         waited++;
       end
-      start = pages_done;
+      start = pages_done + skip;
+      while (pages_done < start && waited < limit) begin
+        core_cycles(1);
+        waited++;
+      end
       idle[0] = stop_no_read_cycles;
       idle[1] = stop_ordered_cycles;
       idle[2] = stop_no_credit_cycles;
       idle[3] = stop_full_out_cycles;
-      while (pages_done < start + 33 && waited < 50000) begin
+      fills = fills_seen;
+      writebacks = writebacks_seen;
+      while (pages_done < start + window + 1 && waited < limit) begin
         core_cycles(1);
         waited++;
       end
-      if (pages_done < start + 33) begin
-        fail($sformatf("workload: only %0d pages moved", pages_done));
+      if (pages_done < start + window + 1) begin
+        fail($sformatf("%s: only %0d pages moved in %0d cycles", what, pages_done, waited));
         return;
       end
       first = page_done_cycle[start];
-      last = page_done_cycle[start + 32];
-      page_cycles = int'((last - first + 31) / 32);
-      fills = fills_seen;
-      $display("workload: pages %0d to %0d of the run completed at cycles %0d and %0d", start + 1, start + 33, first,
-               last);
-      $display("FIGURE page_cycles %0d", page_cycles);
-      $display("workload: over the window the stop had no read to serve in %0d cycles, held a read behind a write in %0d, had no inbound credit in %0d; the block had no outbound credit in %0d",
-               stop_no_read_cycles - idle[0], stop_ordered_cycles - idle[1], stop_no_credit_cycles - idle[2],
+      last = page_done_cycle[start + window];
+      rate = real'(last - first) / real'(window);
+      $display("%s: pages %0d to %0d of the run (%0d fills, %0d writebacks) completed at cycles %0d and %0d, %0.1f cycles a page",
+               what, start + 1, start + window + 1, fills_seen - fills, writebacks_seen - writebacks, first, last, rate);
+      $display("%s: over the window the stop had no read to serve in %0d cycles, held a read behind a write in %0d, had no inbound credit in %0d; the block had no outbound credit in %0d",
+               what, stop_no_read_cycles - idle[0], stop_ordered_cycles - idle[1], stop_no_credit_cycles - idle[2],
                stop_full_out_cycles - idle[3]);
+    endtask
+
+    // WORKLOAD: SUSTAINED FILLS AND WRITEBACKS
+    static task test_workload();
+      real rate;
+      watchdog_cycles = 120000;
+      page_rate_setup(36'h2_0000);
+      power_on();
+      sw_init(40, 8, 24, 1'b1, 8'hFF);
+      generators(-1);
+      page_rate("workload", 32, 128, 80000, rate);
+      $display("FIGURE page_cycles %0d", int'($ceil(rate)));
 
       core_cycles(2000);
       stop_generators();
@@ -5404,6 +5507,381 @@ localparam int WRITES_MAX = 256;
       wait_quiet(10000);
     endtask
 
+    // DEFECT CASES AT THE PORTS
+    static task defects_start(int frame_count, int low, int high);
+      model_speed(100, 2, 8, 100, 0, 100, 16, 1, 8);
+      set_tlb_size(8);
+      notices_on = 1'b1;
+      idle_ack = '0;
+      perr_final_on = 1'b0;
+      restart(frame_count, low, high, 1'b1);
+      clear_counts();
+    endtask
+
+    // Every core holds sd_ack high while it has no shootdown outstanding. The holder's sd_ack is therefore high in
+    // the cycle of the pulse, which must not count, and its acknowledgment comes 2,000 cycles later.
+    static task sd_ack_pulse_case();
+      localparam int ACK_DELAY = 2000;
+      logic [38:0] key;
+      logic [44:0] leaf;
+      logic [35:0] frame;
+      logic [31:0] status;
+      longint      pulse_cycle;
+      longint      mark_cycle;
+      int          waited;
+      key = add_page(2, 36'h2_5A01, 1'b1);
+      leaf = key_leaf(key);
+      defects_start(64, 4, 16);
+      idle_ack = 8'hFF;
+      miss(2, key, 1'b0);
+      frame = frame_of(key);
+      if (frame == '1) begin
+        fail("the miss was not answered with a frame");
+        idle_ack = '0;
+        return;
+      end
+
+      ack_min = ACK_DELAY;
+      ack_max = ACK_DELAY;
+      lock_pte(key, leaf);
+      wait_lock("sd_ack_pulse", status);
+      if (status[1]) fail("the lock says the PTE named no frame");
+      if (!shootdowns_of.exists(frame[19:0]) || !shootdown_mask_of[frame[19:0]][2]) begin
+        fail($sformatf("no shootdown of frame %0h to core 2", frame));
+      end else begin
+        pulse_cycle = shootdown_cycle_of[frame[19:0]];
+        mark_cycle = -1;
+        foreach (log_addr[i]) begin
+          if (log_addr[i] == leaf && log_tag[i] == 41 && mark_cycle < 0) mark_cycle = log_cycle[i];
+        end
+        $display("sd_ack_pulse: shootdown of frame %0h at cycle %0d, acknowledged at %0d, PU write at %0d", frame,
+                 pulse_cycle, pulse_cycle + ACK_DELAY, mark_cycle);
+        if (mark_cycle < 0) fail($sformatf("the eviction of frame %0h wrote no PU", frame));
+        else if (mark_cycle <= pulse_cycle + ACK_DELAY)
+          fail($sformatf("PU written %0d cycles after the shootdown of frame %0h, before core 2's acknowledgment",
+                         mark_cycle - pulse_cycle, frame));
+      end
+
+      waited = 0;
+      while (sd_wait_mask != 0 && waited < ACK_DELAY + 100) begin
+        core_cycles(1);
+        waited++;
+      end
+      release_pte(key, "sd_ack_pulse");
+      idle_ack = '0;
+      ack_min = 1;
+      ack_max = 8;
+      wait_quiet(5000);
+    endtask
+
+    // A ROOT_HI write is abandoned in its wait states by a fabric reset of five cycles. The one access after the
+    // release must be answered by its own action.
+    static task fabric_reset_crossing_case();
+      int          delays [3];
+      int          delay;
+      bit          write_access;
+      bit          error;
+      logic [31:0] data;
+      logic [31:0] ignored;
+      delays = '{10, 35, 60};
+      defects_start(64, 4, 16);
+      for (int v = 0; v < 6; v++) begin
+        write_access = v % 2 == 0;
+        delay = delays[v / 2];
+        reg_write(REG_WATER_MARKS, {7'd0, 9'd16, 7'd0, 9'd4});
+        reg_write(REG_ROOT_LO, root_sw[0][31:0]);
+        reg_read(REG_RMAP_BASE_LO, ignored);
+        fork
+          ahb_transfer(1'b1, REG_ROOT_HI, {28'd0, root_sw[0][35:32]}, 3'd2, 1'b0, ignored, error);
+          begin
+            wait (ahb_sel);
+            @(posedge fab_clk);
+            repeat (delay) @(posedge fab_clk);
+            fab_rst_level = 1'b0;
+            repeat (5) @(posedge fab_clk);
+            fab_rst_level = 1'b1;
+          end
+        join
+        repeat (2) @(posedge fab_clk);
+        if (write_access) begin
+          ahb_transfer(1'b1, REG_WATER_MARKS, 32'h0014_0008, 3'd2, 1'b1, data, error);
+          @(negedge core_clk);
+          if (error) fail($sformatf("WATER_MARKS write %0d cycles into ROOT_HI answered ERROR", delay));
+          reg_read(REG_WATER_MARKS, data);
+          if (data != 32'h0014_0008)
+            fail($sformatf("WATER_MARKS reads %08h after the write of 00140008 (reset %0d cycles into ROOT_HI)",
+                           data, delay));
+        end else begin
+          ahb_transfer(1'b0, REG_FRAME_COUNT, '0, 3'd2, 1'b1, data, error);
+          @(negedge core_clk);
+          if (error || data != 32'd64)
+            fail($sformatf("FRAME_COUNT read gave %08h resp %0d, expected 00000040 (reset %0d cycles into ROOT_HI)",
+                           data, error, delay));
+        end
+        core_cycles(700);
+      end
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd16, 7'd0, 9'd4});
+      reg_expect(REG_FRAME_COUNT, '1, 32'd64, "fabric_reset_crossing: FRAME_COUNT at the end");
+    endtask
+
+    // The low mark is 0, which FRAME_COUNT 2 requires, so the evictor must still start.
+    static task low_mark_zero_case();
+      logic [38:0] key;
+      key = add_page(4, 36'h4_0C01, 1'b1);
+      defects_start(8, 0, 4);
+      miss_start(4, key, 1'b0, 1'b0);
+      miss_wait(4, 10000);
+      if (dir_busy[4] || dir_pending[4]) return;
+      if (dir_fault[4] || dir_nc[4]) fail("the miss was not answered with a frame");
+      wait_quiet(5000);
+    endtask
+
+    // The first final PTE write of an eviction is answered with pt_rsp_err after it has taken effect. The PTE then
+    // names the PPN, so a miss on the page must not be answered with the old frame.
+    static task final_write_error_case();
+      logic [38:0] keys [16];
+      logic [38:0] victim;
+      for (int k = 0; k < 16; k++) keys[k] = add_page(5, 36'h5_3000 + 36'(k * 'h105), 1'b1);
+      defects_start(8, 2, 4);
+      set_tlb_size(2);
+      perr_final_on = 1'b1;
+      for (int k = 0; k < 16 && perr_final_on; k++) miss(0, keys[k], 1'b1);
+      if (perr_final_on) begin
+        fail("no eviction wrote its final PTE");
+        perr_final_on = 1'b0;
+        return;
+      end
+      core_cycles(100);
+      victim = leaf_key[perr_final_addr];
+      $display("final_write_error: final PTE of %0d:%0h (frame %0h) failed at cycle %0d after it was written", victim[38:36],
+               victim[35:0], perr_final_frame, perr_final_cycle);
+      miss_start(1, victim, 1'b0, 1'b0);
+      miss_wait(1, 5000);
+      if (!dir_busy[1] && !dir_fault[1] && !dir_nc[1] && dir_pfn[1] == {16'd0, perr_final_frame} &&
+          !(frame_live.exists(perr_final_frame) && frame_live[perr_final_frame]))
+        fail($sformatf("miss on %0d:%0h answered with frame %0h, which its PTE no longer names",
+                       victim[38:36], victim[35:0], perr_final_frame));
+      wait_quiet(10000);
+    endtask
+
+    static task test_defects_a();
+      watchdog_cycles = cycle + 30000;
+      power_on();
+
+      if (want("sd_ack_pulse")) begin
+        case_begin("sd_ack_pulse", 20000);
+        sd_ack_pulse_case();
+        case_end();
+      end
+
+      if (want("fabric_reset_crossing")) begin
+        case_begin("fabric_reset_crossing", 20000);
+        fabric_reset_crossing_case();
+        case_end();
+      end
+
+      if (want("low_mark_zero")) begin
+        case_begin("low_mark_zero", 20000);
+        low_mark_zero_case();
+        case_end();
+      end
+
+      if (want("final_write_error")) begin
+        case_begin("final_write_error", 30000);
+        final_write_error_case();
+        case_end();
+      end
+    endtask
+
+    static task test_defects();
+      test_defects_a();
+      test_defects_b();
+    endtask
+
+    // A case of its own: the core domain is reset, or powered on for the first case, with fresh models.
+    static task defects_restart(int frame_count, int low, int high);
+      stop_generators();
+      for (int c = 0; c < 8; c++) begin
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        gen_max_inflight[c] = 8;
+      end
+      gen_idle_pct = 0;
+      gen_write_pct = -1;
+      notices_on = 1'b1;
+      latency_on = 1'b0;
+      rmap_writeback_err_pct = 0;
+      rmap_writeback_errors = 0;
+      stop_read_min = 0;
+      stop_read_max = 0;
+      stop_credit_delay = 0;
+      pt_stall_pct = 0;
+      pt_stall_length = 0;
+      sweep_on = 1'b0;
+      if (!core_rst_level) begin
+        power_on();
+        sw_init(frame_count, low, high, 1'b1, 8'hFF);
+      end else begin
+        restart(frame_count, low, high, 1'b1);
+      end
+      clear_counts();
+    endtask
+
+    static task test_defects_b();
+      real rate;
+
+      if (want("miss_starvation")) begin
+        case_begin("miss_starvation", 90000);
+        miss_starvation_case();
+        case_end();
+      end
+
+      if (want("rmap_writeback_error")) begin
+        case_begin("rmap_writeback_error", 160000);
+        rmap_writeback_error_case();
+        case_end();
+      end
+
+      if (want("page_rate_writebacks")) begin
+        case_begin("page_rate_writebacks", 60000);
+        defects_restart(40, 8, 24);
+        page_rate_setup(36'h5_0000);
+        generators(-1);
+        page_rate("page_rate_writebacks", 32, 96, 40000, rate);
+        if (rate > 128.0) fail($sformatf("fills with writebacks take %0.1f cycles a page, more than 128", rate));
+        stop_generators();
+        wait_quiet(30000);
+        case_end();
+      end
+    endtask
+
+    // MISS STARVATION
+    // Eight cores on 50 cacheable pages of two slots in 24 frames, so that nearly every fill needs an eviction and
+    // most evictions a writeback. A miss taken by a port waits at most for a full table and the other seven ports
+    // ahead of it, each miss costing at most a fill and a writeback (two pages at 128 cycles). The limit adds a
+    // quarter to that for evictions and shootdowns.
+    static task miss_starvation_case();
+      logic [38:0] keys [50];
+      bit          flagged [8][8];
+      longint      age;
+      string       kind;
+      for (int i = 0; i < 50; i++) keys[i] = add_page(i % 2, 36'h6_0000 + 36'(i * 'h35), 1'b1);
+      defects_restart(24, 3, 10);
+      for (int c = 0; c < 8; c++) begin
+        for (int i = 0; i < 50; i++) pool_add(c, keys[(i + 7 * c) % 50], 1'b0);
+      end
+      set_tlb_size(2);
+      model_speed(100, 1, 16, 100, 0, 100, 16, 1, 8);
+      stop_read_min = 4;
+      stop_read_max = 60;
+      gen_write_pct = 60;
+      gen_idle_pct = 70;
+      latency_on = 1'b1;
+      latency_max = 0;
+      latency_sum = 0;
+      latency_count = 0;
+      overtaken_max = 0;
+      for (int c = 0; c < 8; c++) begin
+        for (int t = 0; t < 8; t++) flagged[c][t] = 1'b0;
+      end
+      generators(-1);
+
+      for (int step = 0; step < STARVATION_CYCLES; step++) begin
+        core_cycles(1);
+        for (int c = 0; c < 8; c++) begin
+          for (int t = 0; t < 8; t++) begin
+            if (!inf_valid[c][t]) flagged[c][t] = 1'b0;
+            else if (!flagged[c][t]) begin
+              age = cycle - inf_accept[c][t];
+              if (age > MISS_LATENCY_LIMIT) begin
+                flagged[c][t] = 1'b1;
+                kind = inf_write[c][t] ? "write" : "read";
+                fail($sformatf("core %0d %s miss on %0d:%0h taken at cycle %0d is unanswered after %0d cycles, while %0d misses taken after it were answered",
+                               c, kind, inf_key[c][t][38:36], inf_key[c][t][35:0],
+                               inf_accept[c][t], age, inf_overtaken[c][t]));
+              end
+            end
+          end
+        end
+      end
+      stop_generators();
+      wait_quiet(60000);
+      latency_on = 1'b0;
+      $display("miss_starvation: %0d misses answered, mean latency %0d cycles, longest %0d (limit %0d), at most %0d misses taken later answered ahead of one",
+               latency_count, latency_count > 0 ? latency_sum / latency_count : 0, latency_max, MISS_LATENCY_LIMIT,
+               overtaken_max);
+      if (latency_max > MISS_LATENCY_LIMIT && errors == case_errors_start)
+        fail($sformatf("a miss was answered %0d cycles after it was taken", latency_max));
+      $display("miss_starvation: %0d fills, %0d writebacks, %0d shootdowns", fills_seen, writebacks_seen, shootdowns_seen);
+    endtask
+
+    // RESIDENCE BITS ACROSS A FAILED REVERSE-MAP WRITE-BACK
+    // 540 pages fill frames 0 to 539 in hand order, so that frames f and f+512 share a reverse-map cache entry.
+    // Every core is then answered with the two frames of each pair in turn, so that the entry is written back
+    // and fetched again each time while a fifth of the write-backs fail. Each frame's eviction by the PTE lock
+    // must then shoot down every core that holds it.
+    static task rmap_writeback_error_case();
+      logic [38:0] keys [540];
+      logic [38:0] key_of_frame [int];
+      logic [38:0] low_keys [$];
+      logic [38:0] high_keys [$];
+      logic [35:0] frame;
+      int          budget;
+      for (int i = 0; i < 540; i++) keys[i] = add_page(i % 8, 36'h7_0000 + 36'(i * 'h3), 1'b1);
+      defects_restart(1100, 8, 32);
+      model_speed(100, 2, 6, 100, 0, 100, 16, 1, 6);
+      set_tlb_size(2);
+      for (int i = 0; i < 540; i++) pool_add(i % 8, keys[i], 1'b0);
+      for (int c = 0; c < 8; c++) gen_budget[c] = pool_size[c];
+      for (int c = 0; c < 8; c++) gen_on[c] = 1'b1;
+      wait_quiet(120000);
+      foreach (keys[i]) begin
+        frame = frame_of(keys[i]);
+        if (frame != '1) key_of_frame[int'(frame)] = keys[i];
+      end
+      for (int f = 0; f < 28 && low_keys.size() < 12; f++) begin
+        if (key_of_frame.exists(f) && key_of_frame.exists(f + 512)) begin
+          low_keys.push_back(key_of_frame[f]);
+          high_keys.push_back(key_of_frame[f + 512]);
+        end
+      end
+      $display("rmap_writeback_error: %0d fills, %0d frame pairs that share a reverse-map entry", fills_seen,
+               low_keys.size());
+      if (low_keys.size() < 4) begin
+        fail("too few filled frame pairs that share a reverse-map entry");
+        return;
+      end
+
+      // the two frames of each pair in turn, one miss at a time on each core
+      set_tlb_size(64);
+      rmap_writeback_err_pct = 20;
+      for (int c = 0; c < 8; c++) begin
+        pool_size[c] = 0;
+        pool_cursor[c] = 0;
+        budget = 0;
+        for (int k = 0; k < low_keys.size(); k++) begin
+          int p;
+          p = (c + k) % low_keys.size();
+          pool_add(c, low_keys[p], 1'b0);
+          pool_add(c, high_keys[p], 1'b0);
+          budget += !tlb_index.exists({c[2:0], low_keys[p]}) + !tlb_index.exists({c[2:0], high_keys[p]});
+        end
+        gen_max_inflight[c] = 1;
+        gen_budget[c] = budget;
+        gen_on[c] = 1'b1;
+      end
+      wait_quiet(40000);
+      rmap_writeback_err_pct = 0;
+      $display("rmap_writeback_error: %0d reverse-map write-backs failed", rmap_writeback_errors);
+      if (rmap_writeback_errors == 0) fail("no reverse-map write-back was answered with an error");
+
+      for (int k = 0; k < low_keys.size(); k++) begin
+        evict_page(low_keys[k], 1'b1, "rmap_writeback_error");
+        evict_page(high_keys[k], 1'b1, "rmap_writeback_error");
+      end
+      wait_quiet(20000);
+    endtask
+
     static task test_stress();
       logic [38:0] key;
       logic [44:0] leaf;
@@ -5634,7 +6112,12 @@ localparam int WRITES_MAX = 256;
       "evict_race": Bench::test_evict_race();
       "stale": Bench::test_stale();
       "ptecache": Bench::test_ptecache();
-      "forced": Bench::test_forced();
+      // The defect cases share the forced run, since sign-off takes at most twelve runs.
+      "forced": begin
+        Bench::test_forced();
+        Bench::test_defects();
+      end
+      "defects": Bench::test_defects();
       "regs": Bench::test_regs_run();
       default: begin
         if (Bench::want(test_name)) begin
