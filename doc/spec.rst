@@ -289,8 +289,8 @@ Eviction
 --------
 
 The evictor runs while ``CONTROL.ENABLE`` is set and the free queue holds fewer than the high water mark, and starts
-whenever it falls below the low mark. Its hand sweeps frames 0 to ``FRAME_COUNT``-1 in order and wraps. For each frame
-it reads the reverse-map entry:
+whenever the queue falls below the low mark or is empty, so a low mark of 0 starts it on an empty queue. Its hand
+sweeps frames 0 to ``FRAME_COUNT``-1 in order and wraps. For each frame it reads the reverse-map entry:
 
 * invalid: the frame is free; it is marked queued and pushed to the free queue;
 * queued: skipped;

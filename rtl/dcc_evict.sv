@@ -140,10 +140,10 @@ module dcc_evict (
   back_step_t  back_step;
 
   // WATER MARKS
-  // The sweep starts below the low mark and runs until the high mark. The frame in the back end
-  // counts as free already, so the front end does not take a victim too many; the high mark is
-  // also checked in the cycle of a hand-over, ahead of the running flag. The command's frame is
-  // not pushed and does not count.
+  // The sweep starts below the low mark, or on an empty queue so that a low mark of 0 starts it, and
+  // runs until the high mark. The frame in the back end counts as free already, so the front end does
+  // not take a victim too many; the high mark is also checked in the cycle of a hand-over, ahead of
+  // the running flag. The command's frame is not pushed and does not count.
   logic       back_pending;
   logic [9:0] level_ahead;
   logic       below_high;
@@ -160,7 +160,7 @@ module dcc_evict (
       running <= 1'b0;
     end else if (!enable || !below_high) begin
       running <= 1'b0;
-    end else if (level_ahead < {1'b0, water_low}) begin
+    end else if (level_ahead < {1'b0, water_low} || level_ahead == 10'd0) begin
       running <= 1'b1;
     end
   end
