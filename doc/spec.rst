@@ -344,9 +344,11 @@ shootdown, and a walk after the command's invalidate would otherwise start a fil
 frame is not pushed because commands come at any rate, and pushes beyond the high water mark would fill the queue and
 stop the push. A page-table error in steps 2 or 3 sets the error flag and keeps the lock.
 
-A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on. The
-page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5
-for the PTE-lock command.
+A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on.
+After an error in step 6 the PTE-cache ways that name the frame are invalidated first, as in step 7, because the
+failed write may have cleared VC in the PTE. The PTE then names the frame with PU set, or names no frame, and the
+next eviction of the frame either completes or only frees it. The page-table tags are 40 (PTE read), 41 (PU write)
+and 42 (final write). Writebacks use mover id 4 for the sweep and 5 for the PTE-lock command.
 
 Page mover
 ----------

@@ -227,6 +227,7 @@ module dcc_evict (
   logic [63:0] back_pte;
   logic [2:0]  back_lock;
   logic        back_busy;
+  logic        back_failed;          // the final PTE write was answered with an error
 
   assign back_busy = back_step != BACK_IDLE;
 
@@ -581,16 +582,16 @@ module dcc_evict (
         end
         BACK_FINAL_WAIT: begin
           if (rsp_final) begin
-            if (pt_rsp_err_q) begin
-              back_step <= BACK_ABORT;
-            end else begin
-              back_step <= BACK_PTEC;
-            end
+            back_step <= BACK_PTEC;
           end
         end
         BACK_PTEC: begin
           if (ptec_evict_ready) begin
-            back_step <= BACK_QUEUE;
+            if (back_failed) begin
+              back_step <= BACK_ABORT;
+            end else begin
+              back_step <= BACK_QUEUE;
+            end
           end
         end
         BACK_QUEUE: begin
@@ -706,6 +707,16 @@ module dcc_evict (
     end
     if (step == EV_PTE_READ_WAIT && rsp_read) begin
       victim_pte <= pt_rsp_rdata_q;
+    end
+  end
+
+  // A failed final write may still have taken effect, so the PTE-cache ways that name the frame are
+  // invalidated before the frame is unlocked and left valid.
+  always_ff @(posedge core_clk) begin
+    if (hand_over) begin
+      back_failed <= 1'b0;
+    end else if (back_step == BACK_FINAL_WAIT && rsp_final) begin
+      back_failed <= pt_rsp_err_q;
     end
   end
 
