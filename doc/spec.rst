@@ -314,14 +314,17 @@ An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
 
 Two evictions overlap. The front end sweeps and takes a victim through steps 1 to 4, then hands it to the back end,
-which runs steps 5 to 7 while the front end sweeps on and takes the next victim up to step 4. The front end waits
-with its victim locked until the back end is free, so the evictor holds at most two locks and one writeback in the
-mover. Without the overlap the mover idles while the evictor sweeps and takes its next victim, which takes longer
-than a page when every frame holds residence bits. The sweep skips the frame that the back end holds, and the water
-marks count that frame as free already, so the front end does not evict one frame too many. The back end goes first
-at the shared page-table client, reverse-map update, free-queue push and unlock. A skipped frame costs
-five cycles, because a lookup that hits the reverse-map cache answers in the cycle after its tag check and the next
-lookup follows at once.
+which runs steps 5 to 7 while the front end sweeps on and takes the next victim up to step 4. The front end waits with
+its victim locked until the back end is free. While it waits, a dirty victim already asks ``dcc_mover`` for its
+writeback (step 5), so that the mover holds the next writeback when the current one ends. Otherwise the back end's
+steps 6 and 7 and the hand-over come between two writebacks, and with a 120-cycle read latency each of their cycles is
+lost at the mover. The evictor therefore holds at most two locks and two writebacks in the mover, whose done pulses
+come in command order. Without the overlap the mover idles while the evictor sweeps and takes its next victim, which
+takes longer than a page when every frame holds residence bits. The sweep skips the frame that the back end holds, and
+the water marks count that frame as free already, so the front end does not evict one frame too many. The back end
+goes first at the shared page-table client, reverse-map update, free-queue push and unlock. A skipped frame costs five
+cycles, because a lookup that hits the reverse-map cache answers in the cycle after its tag check and the next lookup
+follows at once.
 
 The PTE-lock command (INV_COMMAND 3) names a PTE by its key ``{slot, vpn}`` and word address ``a`` (LOCK_PTE).
 ``dcc_regs`` first invalidates the key as INV_COMMAND 1 does, and completes the write. The evictor then runs the

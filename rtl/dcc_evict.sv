@@ -323,11 +323,44 @@ module dcc_evict (
   assign shootdown_mask  = victim_residence;
 
   // MOVER AND PTE CACHE
-  assign evict_move_valid     = back_step == BACK_MOVE;
+  // A dirty victim that waits for the back end sends its writeback at once, so the mover has it when the
+  // back end's writeback ends. Done pulses come in command order, so the first one after both commands
+  // belongs to the back end while it waits in BACK_MOVE_WAIT.
+  logic back_move;
+  logic front_move;
+  logic front_move_sent;
+  logic front_move_done;
+  logic move_done_evict;
+  logic front_done_now;
+
+  assign back_move       = back_step == BACK_MOVE;
+  assign front_move      = (step == EV_HAND_OVER) & back_busy & ~back_move & victim_dirty & ~victim_reclaim
+                           & ~front_move_sent;
+  assign move_done_evict = move_done_valid & (move_done_id[2:1] == 2'b10);
+  assign front_done_now  = move_done_evict & front_move_sent & (back_step != BACK_MOVE_WAIT);
+
+  assign evict_move_valid     = back_move | front_move;
   assign evict_move_writeback = 1'b1;
-  assign evict_move_frame     = back_frame;
-  assign evict_move_ppn       = back_pte[47:12];
-  assign evict_move_id        = {2'b10, back_command};
+  assign evict_move_frame     = back_move ? back_frame : victim_frame;
+  assign evict_move_ppn       = back_move ? back_pte[47:12] : victim_ppn;
+  assign evict_move_id        = {2'b10, back_move ? back_command : victim_command};
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      front_move_sent <= 1'b0;
+      front_move_done <= 1'b0;
+    end else if (hand_over) begin
+      front_move_sent <= 1'b0;
+      front_move_done <= 1'b0;
+    end else begin
+      if (front_move && evict_move_ready) begin
+        front_move_sent <= 1'b1;
+      end
+      if (front_done_now) begin
+        front_move_done <= 1'b1;
+      end
+    end
+  end
 
   assign ptec_evict_valid = back_step == BACK_PTEC;
   assign ptec_evict_vpn   = back_vpn;
@@ -558,6 +591,10 @@ module dcc_evict (
           if (hand_over) begin
             if (victim_reclaim) begin
               back_step <= BACK_PTEC;
+            end else if (front_move_done || front_done_now) begin
+              back_step <= BACK_FINAL;
+            end else if (front_move_sent) begin
+              back_step <= BACK_MOVE_WAIT;
             end else if (victim_dirty) begin
               back_step <= BACK_MOVE;
             end else begin
@@ -571,7 +608,7 @@ module dcc_evict (
           end
         end
         BACK_MOVE_WAIT: begin
-          if (move_done_valid && move_done_id == evict_move_id) begin
+          if (move_done_evict) begin
             back_step <= BACK_FINAL;
           end
         end
