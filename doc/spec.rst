@@ -313,23 +313,26 @@ An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 6. write the final PTE (VC clear, PPN ``P``, PU clear);
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
 
-Two evictions overlap. The front end sweeps and takes a victim through steps 1 to 4, then hands it to the back end,
-which runs steps 5 to 7 while the front end sweeps on and takes the next victim up to step 4. The front end waits with
-its victim locked until the back end is free. While it waits, a dirty victim already asks ``dcc_mover`` for its
-writeback (step 5), so that the mover holds the next writeback when the current one ends. Otherwise the back end's
-steps 6 and 7 and the hand-over come between two writebacks, and with a 120-cycle read latency each of their cycles is
-lost at the mover. The evictor therefore holds at most two locks and two writebacks in the mover, whose done pulses
-come in command order. Without the overlap the mover idles while the evictor sweeps and takes its next victim, which
-takes longer than a page when every frame holds residence bits. The sweep skips the frame that the back end holds, and
-the water marks count that frame as free already, so the front end does not evict one frame too many. The back end
-goes first at the shared page-table client, reverse-map update, free-queue push and unlock. A skipped frame costs five
-cycles, because a lookup that hits the reverse-map cache answers in the cycle after its tag check and the next lookup
-follows at once.
+Evictions overlap in three stages. The front end sweeps and takes a victim through steps 1 to 4, then passes it to the
+waiting stage, which hands it to the back end once the back end is free. The back end runs steps 5 to 7. While a dirty
+victim waits and the back end is busy, the waiting stage already asks ``dcc_mover`` for its writeback (step 5), so
+that the mover holds the next writeback when the current one ends. Otherwise the back end's steps 6 and 7 and the
+hand-over come between two writebacks, and with a 120-cycle read latency each of their cycles is lost at the mover.
+The front end meanwhile sweeps on and takes the next victim up to step 4, and waits with it locked until the waiting
+stage is free. A forced eviction first passes every frame at five cycles each, so with 40 frames it reaches step 4
+about 250 cycles after its sweep starts, which with only two stages is late for a mover that finishes a fill and a
+writeback every 256 cycles. The evictor therefore holds at most three locks and two writebacks in the mover, whose
+done pulses come in command order. Without the overlap the mover idles while the evictor sweeps and takes its next
+victim, which takes longer than a page when every frame holds residence bits. The sweep skips the frames that the
+waiting stage and the back end hold, and the water marks count those frames as free already, so the front end does not
+evict one frame too many. The back end goes first at the shared page-table client, reverse-map update, free-queue push
+and unlock. A skipped frame costs five cycles, because a lookup that hits the reverse-map cache answers in the cycle
+after its tag check and the next lookup follows at once.
 
 The PTE-lock command (INV_COMMAND 3) names a PTE by its key ``{slot, vpn}`` and word address ``a`` (LOCK_PTE).
 ``dcc_regs`` first invalidates the key as INV_COMMAND 1 does, and completes the write. The evictor then runs the
 command, whether or not ``CONTROL.ENABLE`` is set. It asks for the lock of step 1 at once, and runs the steps after
-it between two frames of the sweep, once the back end is free:
+it between two frames of the sweep, once the waiting stage and the back end are free:
 
 1. lock ``{a, slot, vpn}`` with no frame; the request waits while ``a`` is locked by a fill or an eviction, and the
    lock marks walks of ``a`` stale;
@@ -372,7 +375,7 @@ Ordering unit
 -------------
 
 The lock table holds eight entries ``{frame, frame valid, PTE address, slot, vpn, owner}``. Fills hold at most four,
-the evictor two (the command's eviction among them) and the PTE-lock command one. It answers four queries in the same cycle: is a frame locked (stage 5
+the evictor three (the command's eviction among them) and the PTE-lock command one. It answers four queries in the same cycle: is a frame locked (stage 5
 and walk answers naming a frame), is a PTE address locked (walk responses, and leaf reads at issue), is a PTE
 address locked for a new lock request, and is a key held by the PTE-lock command (matched by INV_COMMAND 4). Each new lock is broadcast for one cycle
 ``{frame, address}``, in the first cycle in which the queries see it. The drain check ORs the busy signals of the

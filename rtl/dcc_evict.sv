@@ -92,9 +92,10 @@ module dcc_evict (
   output logic         event_eviction
 );
 
-  // The front end finds a victim and takes it through steps 1 to 4; the back end takes steps 5
-  // to 7. The next eviction's lookups, lock, drain and shootdown run while the back end writes
-  // the previous victim back, so the mover gets its next writeback while a page streams.
+  // The front end finds a victim and takes it through steps 1 to 4 and passes it to the waiting
+  // stage, which asks for its writeback while the back end is busy; the back end takes steps 5 to 7.
+  // The next eviction's lookups, lock, drain and shootdown run while the back end writes the
+  // previous victim back, so the mover gets its next writeback while a page streams.
   typedef enum logic [4:0] {
     EV_IDLE,
     EV_COMMAND_READ,    // command: read the locked PTE for the frame that it names
@@ -115,7 +116,7 @@ module dcc_evict (
     EV_PTE_READ_WAIT,
     EV_PTE_MARK,
     EV_PTE_MARK_WAIT,
-    EV_HAND_OVER,       // wait for the back end to take the victim
+    EV_HAND_OVER,       // wait for the waiting stage to take the victim
     EV_ABORT            // page-table error: unlock and leave the frame as it is
   } evict_step_t;
 
@@ -139,12 +140,24 @@ module dcc_evict (
   evict_step_t step;
   back_step_t  back_step;
 
+  // WAITING-STAGE VICTIM
+  logic        wait_valid;
+  logic [19:0] wait_frame;
+  logic [44:0] wait_addr;
+  logic [35:0] wait_vpn;
+  logic [63:0] wait_pte;             // final PTE, the PPN for the writeback in bits 47:12
+  logic [2:0]  wait_lock;
+  logic        wait_command;
+  logic        wait_dirty;
+  logic        wait_reclaim;
+
   // WATER MARKS
   // The sweep starts below the low mark, or on an empty queue so that a low mark of 0 starts it, and
-  // runs until the high mark. The frame in the back end counts as free already, so the front end does
-  // not take a victim too many; the high mark is also checked in the cycle of a hand-over, ahead of
-  // the running flag. The command's frame is not pushed and does not count.
+  // runs until the high mark. The frames in the waiting stage and the back end count as free already,
+  // so the front end does not take a victim too many; the high mark is also checked in the cycle of a
+  // pass, ahead of the running flag. The command's frame is not pushed and does not count.
   logic       back_pending;
+  logic       wait_pending;
   logic [9:0] level_ahead;
   logic       below_high;
   logic       running;
@@ -152,7 +165,8 @@ module dcc_evict (
 
   assign back_pending = (back_step != BACK_IDLE) & (back_step != BACK_UNLOCK) & (back_step != BACK_ABORT)
                         & ~back_command;
-  assign level_ahead  = {1'b0, free_level} + {9'd0, back_pending};
+  assign wait_pending = wait_valid & ~wait_command;
+  assign level_ahead  = {1'b0, free_level} + {9'd0, back_pending} + {9'd0, wait_pending};
   assign below_high   = level_ahead < {1'b0, water_high};
 
   always_ff @(posedge core_clk) begin
@@ -232,14 +246,14 @@ module dcc_evict (
   assign back_busy = back_step != BACK_IDLE;
 
   // LOOKUP DECISION
-  // The frame that the back end still holds is skipped like a queued one.
+  // The frames that the waiting stage and the back end still hold are skipped like queued ones.
   logic own_frame;
   logic take_victim;
   logic take_free;
   logic lookup_end;
   logic sweep_on;
 
-  assign own_frame   = back_busy & (victim_frame == back_frame);
+  assign own_frame   = (back_busy & (victim_frame == back_frame)) | (wait_valid & (victim_frame == wait_frame));
   assign take_victim = (rmap_state == STATE_VALID) & ~own_frame
                        & (victim_command | forced | (rmap_residence == 8'd0));
   assign take_free   = ~victim_command & (rmap_state == STATE_INVALID);
@@ -249,10 +263,12 @@ module dcc_evict (
   // command waits, which pass through EV_IDLE.
   assign sweep_on = ~victim_command & ~command_pending & sweep_go & ~sweep_wraps;
 
-  // HAND-OVER
+  // PASS AND HAND-OVER
+  logic pass;
   logic hand_over;
 
-  assign hand_over = (step == EV_HAND_OVER) & ~back_busy;
+  assign pass      = (step == EV_HAND_OVER) & ~wait_valid;
+  assign hand_over = wait_valid & ~back_busy;
 
   // PAGE-TABLE ACCESSES
   // Tag 40 reads the PTE (the command's, and at step 4), 41 writes it with PU added, 42 writes
@@ -323,41 +339,40 @@ module dcc_evict (
   assign shootdown_mask  = victim_residence;
 
   // MOVER AND PTE CACHE
-  // A dirty victim that waits for the back end sends its writeback at once, so the mover has it when the
-  // back end's writeback ends. Done pulses come in command order, so the first one after both commands
-  // belongs to the back end while it waits in BACK_MOVE_WAIT.
+  // A dirty victim in the waiting stage sends its writeback while the back end is busy, so the mover has
+  // it when the back end's writeback ends. Done pulses come in command order, so the first one after both
+  // commands belongs to the back end while it waits in BACK_MOVE_WAIT.
   logic back_move;
-  logic front_move;
-  logic front_move_sent;
-  logic front_move_done;
+  logic wait_move;
+  logic wait_move_sent;
+  logic wait_move_done;
   logic move_done_evict;
-  logic front_done_now;
+  logic wait_done_now;
 
   assign back_move       = back_step == BACK_MOVE;
-  assign front_move      = (step == EV_HAND_OVER) & back_busy & ~back_move & victim_dirty & ~victim_reclaim
-                           & ~front_move_sent;
+  assign wait_move       = wait_valid & back_busy & ~back_move & wait_dirty & ~wait_reclaim & ~wait_move_sent;
   assign move_done_evict = move_done_valid & (move_done_id[2:1] == 2'b10);
-  assign front_done_now  = move_done_evict & front_move_sent & (back_step != BACK_MOVE_WAIT);
+  assign wait_done_now   = move_done_evict & wait_move_sent & (back_step != BACK_MOVE_WAIT);
 
-  assign evict_move_valid     = back_move | front_move;
+  assign evict_move_valid     = back_move | wait_move;
   assign evict_move_writeback = 1'b1;
-  assign evict_move_frame     = back_move ? back_frame : victim_frame;
-  assign evict_move_ppn       = back_move ? back_pte[47:12] : victim_ppn;
-  assign evict_move_id        = {2'b10, back_move ? back_command : victim_command};
+  assign evict_move_frame     = back_move ? back_frame : wait_frame;
+  assign evict_move_ppn       = back_move ? back_pte[47:12] : wait_pte[47:12];
+  assign evict_move_id        = {2'b10, back_move ? back_command : wait_command};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      front_move_sent <= 1'b0;
-      front_move_done <= 1'b0;
+      wait_move_sent <= 1'b0;
+      wait_move_done <= 1'b0;
     end else if (hand_over) begin
-      front_move_sent <= 1'b0;
-      front_move_done <= 1'b0;
+      wait_move_sent <= 1'b0;
+      wait_move_done <= 1'b0;
     end else begin
-      if (front_move && evict_move_ready) begin
-        front_move_sent <= 1'b1;
+      if (wait_move && evict_move_ready) begin
+        wait_move_sent <= 1'b1;
       end
-      if (front_done_now) begin
-        front_move_done <= 1'b1;
+      if (wait_done_now) begin
+        wait_move_done <= 1'b1;
       end
     end
   end
@@ -375,8 +390,8 @@ module dcc_evict (
   logic back_finish;
 
   assign lookup_skip  = lookup_end & ~take_victim & ~take_free;
-  assign finish       = hand_over | front_unlock | front_push_grant | lookup_skip;
-  assign finish_found = hand_over | front_push_grant;
+  assign finish       = pass | front_unlock | front_push_grant | lookup_skip;
+  assign finish_found = pass | front_push_grant;
   assign back_finish  = back_unlock;
 
   // COMMAND PTE
@@ -541,7 +556,7 @@ module dcc_evict (
           end
         end
         EV_HAND_OVER: begin
-          if (hand_over) begin
+          if (pass) begin
             step <= EV_IDLE;
           end
         end
@@ -562,7 +577,7 @@ module dcc_evict (
         pte_lock_empty <= ~pt_rsp_err_q;
         pte_lock_error <= pt_rsp_err_q;
       end
-      if (victim_command && finish && !hand_over) begin
+      if (victim_command && finish && !pass) begin
         command_active <= 1'b0;
         if (lookup_skip) begin
           pte_lock_empty <= 1'b1;
@@ -589,13 +604,13 @@ module dcc_evict (
       case (back_step)
         BACK_IDLE: begin
           if (hand_over) begin
-            if (victim_reclaim) begin
+            if (wait_reclaim) begin
               back_step <= BACK_PTEC;
-            end else if (front_move_done || front_done_now) begin
+            end else if (wait_move_done || wait_done_now) begin
               back_step <= BACK_FINAL;
-            end else if (front_move_sent) begin
+            end else if (wait_move_sent) begin
               back_step <= BACK_MOVE_WAIT;
-            end else if (victim_dirty) begin
+            end else if (wait_dirty) begin
               back_step <= BACK_MOVE;
             end else begin
               back_step <= BACK_FINAL;
@@ -704,7 +719,7 @@ module dcc_evict (
   logic victim_load;
   logic victim_clk;
 
-  assign command_start = (step == EV_IDLE) & command_pending & command_locked & ~back_busy;
+  assign command_start = (step == EV_IDLE) & command_pending & command_locked & ~wait_valid & ~back_busy;
   assign victim_load   = lookup_end | command_start;
 
   dcc_clock_gate u_victim_gate (
@@ -757,8 +772,39 @@ module dcc_evict (
     end
   end
 
-  // BACK-END REGISTERS
+  // WAITING-STAGE REGISTERS
   // Final PTE: VC and PU clear, the PPN in bits 47:12.
+  logic wait_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      wait_valid <= 1'b0;
+    end else if (pass) begin
+      wait_valid <= 1'b1;
+    end else if (hand_over) begin
+      wait_valid <= 1'b0;
+    end
+  end
+
+  dcc_clock_gate u_wait_gate (
+    .clk         (core_clk),
+    .enable      (pass),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_frame   <= victim_frame;
+    wait_addr    <= victim_addr;
+    wait_vpn     <= victim_vpn;
+    wait_pte     <= (victim_pte & ~64'h0000_FFFF_FFFF_F018) | {16'd0, victim_ppn, 12'd0};
+    wait_lock    <= victim_lock;
+    wait_command <= victim_command;
+    wait_dirty   <= victim_dirty;
+    wait_reclaim <= victim_reclaim;
+  end
+
+  // BACK-END REGISTERS
   logic back_clk;
 
   dcc_clock_gate u_back_gate (
@@ -769,12 +815,12 @@ module dcc_evict (
   );
 
   always_ff @(posedge back_clk) begin
-    back_frame   <= victim_frame;
-    back_addr    <= victim_addr;
-    back_vpn     <= victim_vpn;
-    back_pte     <= (victim_pte & ~64'h0000_FFFF_FFFF_F018) | {16'd0, victim_ppn, 12'd0};
-    back_lock    <= victim_lock;
-    back_command <= victim_command;
+    back_frame   <= wait_frame;
+    back_addr    <= wait_addr;
+    back_vpn     <= wait_vpn;
+    back_pte     <= wait_pte;
+    back_lock    <= wait_lock;
+    back_command <= wait_command;
   end
 
 endmodule
