@@ -266,7 +266,7 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
      - A walk end that needs a frame with all four fill slots busy could hold stage 5, which the fills need for their
        PTE-cache fill.
      - high
-     - Such a walk end is replayed and waits for ``unlock_valid``.
+     - Such a walk end is replayed and waits for its turn at the allocator, which comes when the register is empty.
      - ``+test=ptecache +case=rv11``
    * - RV-12
      - With four frames or fewer, all being filled, the forced sweep stopped the hand for ever.

@@ -91,6 +91,13 @@ while its miss is in stages 1 and 2. A miss that can do neither (table full, or 
 new waiters) is dropped from stage 2, and its port register competes again from the next cycle. A port therefore
 takes a new miss at most every third cycle, which leaves eight ports well above one miss a cycle.
 
+Entries are admitted in order while the table is full. A port whose miss needs a new entry and gets none is marked
+waiting, and an 8x8 age matrix records which waiting ports were dropped before it. While any port waits, a free
+entry is allocated only to the miss of the oldest waiting port, and stage 1 grants that port ahead of the round robin
+(from a copy of the matrix result one cycle old, which keeps the matrix off the arbiter's path). A port stops
+waiting when its miss is merged or allocated, or when its miss matches an entry, because it then waits for that
+entry and not for a free one. A waiting port is therefore allocated an entry after at most seven other ports.
+
 An INV_COMMAND 1 key takes stage 1 in place of a miss in the cycle of the command, so the stage 2 comparators find the
 entries to mark stale. ROOT_HI writes and INV_COMMAND 2 mark entries one cycle after the command.
 
@@ -102,9 +109,10 @@ its waiters are answered. A miss that merges into a done entry in the cycle it i
 itself.
 
 A replay waits for ``unlock_valid`` unless a lock was released, or the entry was marked stale, since its lookup was
-taken. In that case it is looked up again at once, because the release it waits for may already have passed. A new
-entry's lookup goes straight to the lookup register, unless replays are waiting and the previous lookup was also a new
-entry, so replays are not starved.
+taken. In that case it is looked up again at once, because the release it waits for may already have passed. A replay
+that waits for the allocator (Allocation order) is parked instead and looked up again only when the walker wakes
+it. A new entry's lookup goes straight to the lookup register, unless replays are waiting and the previous lookup was
+also a new entry, so replays are not starved.
 
 Response selection picks the oldest done entry that has waiters (round robin over entries is used; the order is
 free). All its waiters are answered in one cycle. A write waiter on a page with W clear gets a fault. The response
@@ -152,9 +160,9 @@ costs no more than a replay. The lock table's own address queries compare all 45
 a lock held by software would otherwise wait on an unrelated PTE until the release, and the core that must send the
 release can be the one that waits.
 
-A walk end that needs a frame while no fill slot is free (the allocator's request register still holds the previous
-one) is replayed, and the replay waits for ``unlock_valid``. The walk end must not hold stage 5, because the fills
-that would free a slot need stages 3 to 5 for their PTE-cache fill.
+A walk end that needs a frame takes the allocator's request register only if the register is empty and no other
+entry waits for it. Otherwise it is replayed and waits its turn (Allocation order). The walk end must not hold
+stage 5, because the fills that would free a slot need stages 3 to 5 for their PTE-cache fill.
 
 Lookups wait while an INV_COMMAND 1 or 2 is open. INV_COMMAND 1 invalidates the key's way like an eviction's update,
 in the stage 3 to 5 slot of a fill, and INV_COMMAND 2 repeats the tag sweep that follows reset. ``inv_done`` is
@@ -206,6 +214,35 @@ The free-frame queue is a 256-entry ring in the 256x32 SRAM with a four-entry fl
 from the SRAM whenever it has room, so a fill never waits on the SRAM port. A push goes straight into the head only
 while the ring is empty and no refill read is in flight, so frames leave in the order they were pushed. A push waits
 (``free_push_ready`` low) in a cycle that refills the head. The queue level (up to 260) goes to the evictor.
+
+Allocation order
+----------------
+
+Walk ends that find the request register full, or find other entries waiting for it, wait in the order of their
+first wait. The walker keeps the waiting entry numbers in a ring of ``MISS_ENTRIES`` places, with a bit for each
+queued entry, so an entry is queued at most once:
+
+* A walk end that needs a frame takes the register when the register is empty and the ring is empty or has the walk
+  end's entry at its head. Any other walk end that needs a frame is replayed with ``replay_alloc``, and its entry
+  joins the ring unless it is in it already. The miss table parks such a replay, which does not retry on
+  ``unlock_valid``.
+* While the register is empty, the walker wakes the head entry once (``alloc_wake_valid``), and the miss table makes
+  it need a lookup. Only the head walks again, so the other waiting entries cost no page-table reads.
+* The head keeps its place through stale replays and walk starts. It leaves the ring when it takes the register, is
+  answered, or is replayed for a lock, because a lock held by the PTE-lock command must not stop every fill until
+  software releases it. A head that finds the register full is parked and woken again.
+
+The register is emptied only when a fill slot takes its entry, so each hand-over follows the completion of one fill,
+and a waiting walk end is handed over after at most ``MISS_ENTRIES - 1`` others. Under sustained load, when every
+entry waits for a fill, each freed entry also follows one fill completion. A miss that needs a frame therefore waits
+for at most ``MISS_ENTRIES + 8`` fill completions before its own fill starts:
+
+* 8 for its admission (seven older ports and its own, see Hit path),
+* ``MISS_ENTRIES - 1`` for the hand-overs ahead of its own,
+* one for a fill slot to take it from the register.
+
+The bound does not cover a miss whose PTE stays locked by the PTE-lock command or keeps PU after a page-table error,
+because such a miss waits for software.
 
 Reverse map and residence bits
 ------------------------------
@@ -523,6 +560,8 @@ signal                    width  meaning
                                  for each entry)
 ``replay_valid``          1      the entry must be looked up again
 ``replay_entry``          E
+``replay_alloc``          1      the replay waits for the allocator: the entry is parked until woken
+``alloc_wake_valid``      1      from the walker: the parked entry ``alloc_wake_entry`` (E) is looked up again
 ``fill_result_valid``     1      from ``dcc_alloc``: the fill of the entry is done
 ``fill_result_entry``     E
 ``fill_result_frame``     20

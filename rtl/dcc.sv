@@ -115,6 +115,9 @@ module dcc #(
   logic                          result_writable;
   logic                          replay_valid;
   logic [E-1:0]                  replay_entry;
+  logic                          replay_alloc;
+  logic                          alloc_wake_valid;
+  logic [E-1:0]                  alloc_wake_entry;
   logic                          fill_result_valid;
   logic [E-1:0]                  fill_result_entry;
   logic [19:0]                   fill_result_frame;
@@ -356,6 +359,9 @@ module dcc #(
     .result_writable      (result_writable),
     .replay_valid         (replay_valid),
     .replay_entry         (replay_entry),
+    .replay_alloc         (replay_alloc),
+    .alloc_wake_valid     (alloc_wake_valid),
+    .alloc_wake_entry     (alloc_wake_entry),
     .fill_result_valid    (fill_result_valid),
     .fill_result_entry    (fill_result_entry),
     .fill_result_frame    (fill_result_frame),
@@ -408,6 +414,9 @@ module dcc #(
     .result_hit          (result_hit),
     .replay_valid        (replay_valid),
     .replay_entry        (replay_entry),
+    .replay_alloc        (replay_alloc),
+    .alloc_wake_valid    (alloc_wake_valid),
+    .alloc_wake_entry    (alloc_wake_entry),
     .entry_stale         (entry_stale),
     .root_ppn            (root_ppn),
     .inv_key_valid       (inv_key_valid),

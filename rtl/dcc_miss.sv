@@ -39,6 +39,9 @@ module dcc_miss #(
   input  logic                    result_writable,
   input  logic                    replay_valid,
   input  logic [E-1:0]            replay_entry,
+  input  logic                    replay_alloc,         // parked until the walker wakes the entry
+  input  logic                    alloc_wake_valid,
+  input  logic [E-1:0]            alloc_wake_entry,
   input  logic                    fill_result_valid,
   input  logic [E-1:0]            fill_result_entry,
   input  logic [19:0]             fill_result_frame,
@@ -241,7 +244,11 @@ module dcc_miss #(
   end
 
   // ARBITRATION (STAGE 1)
-  // An INV_COMMAND key takes stage 1 in place of a miss, so the stage 2 comparators mark its entries stale.
+  // An INV_COMMAND key takes stage 1 in place of a miss, so the stage 2 comparators mark its entries stale. The
+  // oldest port waiting for an entry is granted first, from a copy of the admission order one cycle old.
+  logic [7:0]  arb_base;
+  logic [7:0]  arb_prefer;
+  logic        arb_preferred;
   logic [7:0]  arb_request;
   logic [7:0]  arb_grant;
   logic        s1_load;
@@ -251,7 +258,9 @@ module dcc_miss #(
   logic        win_write;
   logic [19:0] win_evict_frame;
 
-  assign arb_request = port_full & ~port_inflight & {8{~inv_key_valid}};
+  assign arb_base = port_full & ~port_inflight & {8{~inv_key_valid}};
+  assign arb_preferred = |(arb_base & arb_prefer);
+  assign arb_request = arb_preferred ? arb_prefer : arb_base;
   assign s1_load = (|arb_request) | inv_key_valid;
 
   dcc_round_robin #(
@@ -282,6 +291,8 @@ module dcc_miss #(
   logic        s1_valid;
   logic        s1_inv;
   logic [7:0]  s1_port;
+  logic        s1_first;      // the miss is from the oldest waiting port
+  logic [7:0]  admit_first_onehot;
   logic [2:0]  s1_slot [GROUPS];
   logic [35:0] s1_vpn [GROUPS];
   logic [2:0]  s1_tag;
@@ -294,10 +305,14 @@ module dcc_miss #(
       s1_valid <= 1'b0;
       s1_inv <= 1'b0;
       s1_port <= '0;
+      s1_first <= 1'b0;
+      arb_prefer <= '0;
     end else begin
       s1_valid <= s1_load;
       s1_inv <= inv_key_valid;
       s1_port <= arb_grant & arb_request;
+      s1_first <= |(arb_grant & arb_request & admit_first_onehot);
+      arb_prefer <= admit_first_onehot;
     end
   end
 
@@ -352,6 +367,8 @@ module dcc_miss #(
   logic                    s1_request;
   logic                    match_any;
   logic                    free_any;
+  logic                    admit_ok;
+  logic                    free_take;
   logic                    do_alloc;
   logic                    consume;
 
@@ -370,9 +387,11 @@ module dcc_miss #(
   assign s1_request = s1_valid & ~s1_inv;
   assign match_any = |key_match;
   assign merge_onehot = key_match & entry_accepting;
-  assign do_alloc = s1_request & ~match_any & free_any;
-  assign consume = s1_request & ((|merge_onehot) | (~match_any & free_any));
-  assign entry_take = {MISS_ENTRIES{s1_request}} & (merge_onehot | ({MISS_ENTRIES{~match_any}} & free_onehot));
+  assign free_take = free_any & admit_ok;
+  assign do_alloc = s1_request & ~match_any & free_take;
+  assign consume = s1_request & ((|merge_onehot) | (~match_any & free_take));
+  assign entry_take = {MISS_ENTRIES{s1_request}}
+                    & (merge_onehot | ({MISS_ENTRIES{~match_any & admit_ok}} & free_onehot));
   assign entry_alloc = {MISS_ENTRIES{do_alloc}} & free_onehot;
   assign inv_mark = {MISS_ENTRIES{s1_valid & s1_inv}} & key_match;
 
@@ -388,6 +407,52 @@ module dcc_miss #(
       port_full <= port_full_next;
       port_inflight <= (port_inflight | (arb_grant & arb_request)) & ~port_consume & ~port_release;
       miss_req_ready <= ~port_full_next;
+    end
+  end
+
+  // ADMISSION ORDER
+  // A port whose miss needs an entry and gets none waits in the order of its first such drop. While ports wait, a
+  // free entry is allocated only to the miss of the oldest waiting port, so a freed entry cannot go again and again
+  // to whichever port happens to be in stage 2. A port stops waiting when its miss is merged or allocated, or when
+  // it matches an entry, since it then waits for that entry and not for a free one.
+  logic [7:0] admit_waiting;
+  logic [7:0] admit_older [8];    // for each waiting port, the ports that wait longer
+  logic       admit_any;
+  logic       admit_push;
+  logic       admit_leave;
+  logic       admit_clk;
+
+  assign admit_any = |admit_waiting;
+  assign admit_ok = ~admit_any | s1_first;
+  assign admit_push = s1_request & ~match_any & ~free_take & ~(|(admit_waiting & s1_port));
+  assign admit_leave = s1_request & (consume | match_any);
+
+  for (genvar p = 0; p < 8; p++) begin : g_admit_first
+    assign admit_first_onehot[p] = admit_waiting[p] & ~(|(admit_older[p] & admit_waiting));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      admit_waiting <= '0;
+    end else begin
+      admit_waiting <= (admit_waiting | ({8{admit_push}} & s1_port)) & ~({8{admit_leave}} & s1_port);
+    end
+  end
+
+  dcc_clock_gate u_admit_gate (
+    .clk         (core_clk),
+    .enable      (admit_push),
+    .test_enable (scan_en),
+    .gated_clk   (admit_clk)
+  );
+
+  always_ff @(posedge admit_clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (s1_port[p]) begin
+        admit_older[p] <= admit_waiting;
+      end else begin
+        admit_older[p] <= admit_older[p] & ~s1_port;
+      end
     end
   end
 
@@ -481,12 +546,14 @@ module dcc_miss #(
   logic [MISS_ENTRIES-1:0] result_onehot;
   logic [MISS_ENTRIES-1:0] fill_onehot;
   logic [MISS_ENTRIES-1:0] replay_onehot;
+  logic [MISS_ENTRIES-1:0] wake_onehot;
   logic [MISS_ENTRIES-1:0] answer_onehot;
 
   assign result_onehot = {MISS_ENTRIES{result_valid}} & decode_entry(result_entry);
   assign fill_onehot = {MISS_ENTRIES{fill_result_valid & ~fill_result_replay}} & decode_entry(fill_result_entry);
-  assign replay_onehot = ({MISS_ENTRIES{replay_valid}} & decode_entry(replay_entry))
+  assign replay_onehot = ({MISS_ENTRIES{replay_valid & ~replay_alloc}} & decode_entry(replay_entry))
                        | ({MISS_ENTRIES{fill_result_valid & fill_result_replay}} & decode_entry(fill_result_entry));
+  assign wake_onehot = {MISS_ENTRIES{alloc_wake_valid}} & decode_entry(alloc_wake_entry);
 
   // MISS-TABLE ENTRIES
   for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_entry
@@ -599,7 +666,7 @@ module dcc_miss #(
           waiter_q <= waiter_q | s1_port;
         end
 
-        if ((replay_onehot[e] & retry_any) | (wait_unlock_q & unlock_valid)) begin
+        if ((replay_onehot[e] & retry_any) | (wait_unlock_q & unlock_valid) | wake_onehot[e]) begin
           need_q <= 1'b1;
         end else if (take_replay & replay_grant[e]) begin
           need_q <= 1'b0;

@@ -25,6 +25,9 @@ module dcc_walker #(
   output logic                    result_hit,
   output logic                    replay_valid,
   output logic [E-1:0]            replay_entry,
+  output logic                    replay_alloc,     // the replay waits for its turn at the allocator
+  output logic                    alloc_wake_valid,
+  output logic [E-1:0]            alloc_wake_entry,
   input  logic [MISS_ENTRIES-1:0] entry_stale,
 
   // COMMANDS FROM THE REGISTERS
@@ -485,8 +488,12 @@ module dcc_walker #(
   logic leaf_ok;
   logic leaf_nc;
   logic leaf_vc;
+  logic leaf_need;
   logic leaf_alloc;
   logic leaf_alloc_wait;
+  logic lock_replay;
+  logic order_any;
+  logic order_mine;
   logic answer_fault;
   logic walk_start;
   logic walk_end;
@@ -509,11 +516,15 @@ module dcc_walker #(
   assign leaf_ok = leaf_live & ~s5_err & pte_present & ~pte_pu & ~addr_locked;
   assign leaf_nc = leaf_ok & pte_nc;
   assign leaf_vc = leaf_ok & names_frame;
-  // A walk end that needs a frame while the allocator's request register is still full is replayed, and its
-  // replay waits for an unlock. It must not wait here: the fills that free a slot need stages 3 to 5.
-  assign leaf_alloc = leaf_ok & ~pte_nc & ~pte_vc & ~alloc_valid;
-  assign leaf_alloc_wait = leaf_ok & ~pte_nc & ~pte_vc & alloc_valid;
+  // A walk end that needs a frame takes the allocator's request register only if the register is empty and no
+  // older walk end waits for it. Otherwise it is replayed in its turn. It must not wait here: the fills that free a
+  // slot need stages 3 to 5.
+  assign leaf_need = leaf_ok & ~pte_nc & ~pte_vc;
+  assign leaf_alloc = leaf_need & ~alloc_valid & (~order_any | order_mine);
+  assign leaf_alloc_wait = leaf_need & ~leaf_alloc;
   assign answer_fault = leaf_fault | (s5_fault & ~stale_now);
+  assign lock_replay = (leaf_live & ~s5_err & pte_present & (pte_pu | addr_locked))
+                     | ((lookup_hit | leaf_vc) & names_frame & frame_locked);
 
   assign result_valid = s5_valid & (answer_fault
                                   | leaf_nc
@@ -527,10 +538,10 @@ module dcc_walker #(
 
   assign replay_valid = s5_valid & ((s5_lookup & stale_now)
                                   | ((s5_leaf | s5_fault) & stale_now)
-                                  | (leaf_live & ~s5_err & pte_present & (pte_pu | addr_locked))
-                                  | ((lookup_hit | leaf_vc) & names_frame & frame_locked)
+                                  | lock_replay
                                   | leaf_alloc_wait);
   assign replay_entry = s5_entry;
+  assign replay_alloc = leaf_alloc_wait;
 
   assign walk_start = s5_valid & s5_lookup & ~s5_hit & ~stale_now;
   assign walk_end = s5_valid & (s5_leaf | s5_fault);
@@ -574,6 +585,76 @@ module dcc_walker #(
     alloc_vpn <= s5_vpn;
     alloc_pte_addr <= s5_addr;
     alloc_pte <= s5_pte;
+  end
+
+  // ALLOCATION ORDER
+  // Walk ends that wait for the request register queue up in the order of their first wait. Only the entry at the
+  // head is looked up again, once the register is empty, and it keeps its place through stale replays. It leaves
+  // the head when it takes the register, is answered, or waits for a lock, because a lock held by software must not
+  // stop every fill.
+  logic [E-1:0]            order_ring [MISS_ENTRIES];
+  logic [E-1:0]            order_head;
+  logic [E-1:0]            order_tail;
+  logic [E:0]              order_count;
+  logic [MISS_ENTRIES-1:0] order_queued;
+  logic                    order_woken;    // the head's lookup was released
+  logic [E-1:0]            order_first;
+  logic                    order_push;
+  logic                    order_pop;
+  logic                    order_repark;
+
+  assign order_any = order_count != '0;
+  assign order_first = order_ring[order_head];
+  assign order_mine = order_any & (order_first == s5_entry);
+  assign order_push = s5_valid & leaf_alloc_wait & ~(|(order_queued & decode_entry(s5_entry)));
+  assign order_pop = s5_valid & order_mine & (leaf_alloc | result_valid | lock_replay);
+  assign order_repark = s5_valid & order_mine & leaf_alloc_wait;
+
+  assign alloc_wake_valid = order_any & ~order_woken & ~alloc_valid;
+  assign alloc_wake_entry = order_first;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+      order_queued <= '0;
+      order_woken <= 1'b0;
+    end else begin
+      if (order_push) begin
+        order_tail <= (order_tail == E'(MISS_ENTRIES - 1)) ? '0 : order_tail + E'(1);
+      end
+      if (order_pop) begin
+        order_head <= (order_head == E'(MISS_ENTRIES - 1)) ? '0 : order_head + E'(1);
+      end
+      order_count <= order_count + (E+1)'(order_push) - (E+1)'(order_pop);
+      order_queued <= (order_queued | ({MISS_ENTRIES{order_push}} & decode_entry(s5_entry)))
+                    & ~({MISS_ENTRIES{order_pop}} & decode_entry(order_first));
+
+      if (order_pop | order_repark) begin
+        order_woken <= 1'b0;
+      end else if (alloc_wake_valid) begin
+        order_woken <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < MISS_ENTRIES; i++) begin : g_order
+    logic         ring_clk;
+    logic [E-1:0] entry_q;
+
+    dcc_clock_gate u_ring_gate (
+      .clk         (core_clk),
+      .enable      (order_push & (order_tail == E'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      entry_q <= s5_entry;
+    end
+
+    assign order_ring[i] = entry_q;
   end
 
   // COMMANDS
