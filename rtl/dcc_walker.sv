@@ -639,19 +639,23 @@ module dcc_walker #(
     end
   end
 
+  // Ring places share one gate, opened by a push.
+  logic order_clk;
+
+  dcc_clock_gate u_order_gate (
+    .clk         (core_clk),
+    .enable      (order_push),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
   for (genvar i = 0; i < MISS_ENTRIES; i++) begin : g_order
-    logic         ring_clk;
     logic [E-1:0] entry_q;
 
-    dcc_clock_gate u_ring_gate (
-      .clk         (core_clk),
-      .enable      (order_push & (order_tail == E'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (ring_clk)
-    );
-
-    always_ff @(posedge ring_clk) begin
-      entry_q <= s5_entry;
+    always_ff @(posedge order_clk) begin
+      if (order_tail == E'(i)) begin
+        entry_q <= s5_entry;
+      end
     end
 
     assign order_ring[i] = entry_q;
