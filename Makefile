@@ -226,6 +226,9 @@ include flow/views.mk
 # FOUR-STATE RESET CHECK
 include tests/xcheck/xcheck.mk
 
+# TESTBENCH AT 32 ENTRIES
+include tests/bench32/bench32.mk
+
 # SCAN SHIFT SIMULATION
 include tests/scan/scan.mk
 
