@@ -419,8 +419,9 @@ address locked for a new lock request, and is a key held by the PTE-lock command
 walker, the miss table and the residence pipeline for the draining frame into a register, and the drain ends after two
 quiet samples in a row, so a one-cycle gap where an answer passes from one unit to the next is not taken as quiet.
 Every unit must still hand an answer on without a gap. The shootdown engine drives ``sd_req_valid`` for one cycle and
-collects ``sd_ack`` (registered at the port) into a mask until it equals the request mask. The acknowledgment register
-of the cycle after the request still holds the port value of the request cycle, so that cycle is not counted.
+collects ``sd_ack`` (registered at the port) into a mask until it equals the request mask. In the cycle after the
+pulse the acknowledgment register still holds the port value of the pulse cycle, so the register is counted only
+from the cycle after that, and ``shootdown_ack`` is gated the same way.
 
 Registers and crossing
 ----------------------

@@ -279,26 +279,31 @@ module dcc_order (
   end
 
   // SHOOTDOWN ENGINE
-  // The acknowledgment register still holds the port value of the request cycle in the first
-  // cycle after a request, which no core can have sent for it, so that cycle is skipped.
+  // sd_req_valid and the acknowledgment register load at the same edge, so in the cycle after the pulse the register
+  // still holds the port value of the pulse cycle. Counting starts one cycle later, because an acknowledgment in the
+  // pulse cycle is not for this request.
   logic [7:0] ack_q;
   logic [7:0] shoot_mask;
   logic [7:0] shoot_acked;
-  logic       shoot_first;
+  logic       shoot_pulse;                  // cycle of the sd_req_valid pulse
+  logic       shoot_after;                  // cycle after it
   logic       shoot_active;
+  logic       shoot_counting;
   logic [7:0] shoot_acked_next;
 
+  assign shoot_counting   = shoot_active & ~shoot_pulse & ~shoot_after;
   assign shoot_acked_next = shoot_acked | (ack_q & shoot_mask);
 
   // A taken acknowledgment voids that core's notices for the frame still on their way to the
   // clear queue, because they were sent before the shootdown and would clear a later set.
-  assign shootdown_ack = (shoot_active & ~shoot_first) ? (ack_q & shoot_mask & ~shoot_acked) : 8'd0;
+  assign shootdown_ack = shoot_counting ? (ack_q & shoot_mask & ~shoot_acked) : 8'd0;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ack_q           <= '0;
       sd_req_valid    <= '0;
-      shoot_first     <= 1'b0;
+      shoot_pulse     <= 1'b0;
+      shoot_after     <= 1'b0;
       shoot_active    <= 1'b0;
       shoot_acked     <= '0;
       shootdown_done  <= 1'b0;
@@ -308,11 +313,12 @@ module dcc_order (
       sd_req_valid    <= shootdown_valid ? shootdown_mask : 8'd0;
       event_shootdown <= shootdown_valid;
       shootdown_done  <= 1'b0;
-      shoot_first     <= shootdown_valid;
+      shoot_pulse     <= shootdown_valid;
+      shoot_after     <= shoot_pulse;
       if (shootdown_valid) begin
         shoot_active <= 1'b1;
         shoot_acked  <= '0;
-      end else if (shoot_active && !shoot_first) begin
+      end else if (shoot_counting) begin
         shoot_acked <= shoot_acked_next;
         if (shoot_acked_next == shoot_mask) begin
           shoot_active   <= 1'b0;
