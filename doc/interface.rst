@@ -388,7 +388,8 @@ core domain reset  every ``miss_``, ``sd_``, ``pt_`` and ``mem_`` valid, ready a
 fabric domain      the AHB port answers nothing while in reset (``ahb_readyout`` high, ``ahb_resp`` OKAY).
 reset              ``IRQ_ENABLE`` clears. An access to a core register that was crossing is abandoned, and the core
                    side finishes or drops it by itself. The core domain goes on serving misses. An access in the
-                   first fabric cycle after the reset ends is taken normally.
+                   first fabric cycle after the reset ends is taken normally. A core-register access then waits
+                   until the core side has finished the abandoned one.
 =================  ================================================================================================
 
 A core-domain reset writes nothing back. PTEs that name frames, PU bits of fills and evictions in progress,

@@ -431,9 +431,11 @@ raises a request level, held with its address, write data and direction stable, 
 two-flop synchronizer. ``dcc_regs`` acts on the request (a read or a write, and for commands the marking), then raises
 an acknowledgment level with the read data held stable, which crosses back the same way. The fabric side ends the
 transfer and lowers its request, and the core side lowers the acknowledgment. While the core domain is in reset, its
-reset state crosses to the fabric side, and an access gets ERROR. Each side treats the other's reset as an abort:
-the fabric side ends an access with ERROR when the core domain enters reset, and the core side acts on a request
-only after it has seen the request low once since its own reset.
+reset state crosses to the fabric side, and an access gets ERROR. Each side treats the other's reset as an abort.
+The fabric side ends an access with ERROR when the core domain enters reset. The core side acts on a request only
+after it has seen the request low since its own reset or since it took the previous request. A request that falls
+before it is acknowledged was abandoned by a fabric reset, so the core side completes its action and raises no
+acknowledgment. The fabric side's next request then waits until that action is done and is answered by its own.
 
 Clocking and resets
 -------------------

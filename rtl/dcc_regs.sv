@@ -83,8 +83,8 @@ module dcc_regs (
   localparam int COUNTERS = 7;
 
   // REQUEST SYNCHRONIZER
-  // The synchronizer resets high, so a request is taken only after a real low sample since the core reset. A
-  // request left high by an access that the reset abandoned is never acted on.
+  // The synchronizer resets high, and a request is taken only after a low sample since the core reset or since the
+  // previous request was taken. A request left high by an access that a core reset abandoned is never acted on.
   logic request_sync;
   logic armed_q;
 
@@ -107,8 +107,12 @@ module dcc_regs (
 
   state_t state_q;
   logic   start;
+  logic   abandoned;
 
-  assign start = (state_q == IDLE) && armed_q && request_sync;
+  // A request that falls before it is acknowledged was abandoned by a fabric reset. Its action completes, but no
+  // acknowledgment is raised, because the fabric side's next request would take it as its own.
+  assign start     = (state_q == IDLE) && armed_q && request_sync;
+  assign abandoned = armed_q || !request_sync;
 
   // Address, direction and data are stable while the request is high; they are captured under the synchronized
   // request and used only from these flops.
@@ -176,6 +180,8 @@ module dcc_regs (
     end else begin
       if (!request_sync) begin
         armed_q <= 1'b1;
+      end else if (start) begin
+        armed_q <= 1'b0;
       end
 
       case (state_q)
@@ -188,6 +194,8 @@ module dcc_regs (
         ACT: begin
           if (marking_command) begin
             state_q <= MARK;
+          end else if (abandoned) begin
+            state_q <= IDLE;
           end else begin
             state_q         <= ACKNOWLEDGE;
             reg_acknowledge <= 1'b1;
@@ -196,7 +204,9 @@ module dcc_regs (
 
         // inv_done is watched from the cycle of the command pulse on.
         MARK: begin
-          if (inv_done) begin
+          if (inv_done && abandoned) begin
+            state_q <= IDLE;
+          end else if (inv_done) begin
             state_q         <= ACKNOWLEDGE;
             reg_acknowledge <= 1'b1;
           end
