@@ -84,7 +84,7 @@ $(OUT)/scan.odb: $(STAMPS)/scan
 	$(call run,scan,$(call openroad_stage,scan))
 
 $(STAMPS)/global_place: $(OUT)/scan.odb FORCE
-	$(call stamp,$< flow/global_place.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/global_place.tcl flow/crossing.tcl $(FLOW_COMMON))
 $(OUT)/global_place.odb: $(STAMPS)/global_place
 	$(call run,global_place,$(call openroad_stage,global_place))
 

@@ -10,12 +10,12 @@ $(OUT)/clock_tree.odb: $(STAMPS)/clock_tree
 	$(call run,clock_tree,$(call openroad_stage,clock_tree))
 
 $(STAMPS)/cts: $(OUT)/clock_tree.odb FORCE
-	$(call stamp,$< $(OUT)/clock_tree_srams.txt $(OUT)/clock_tree_cells.txt flow/cts.tcl flow/ports.tcl $(BACKEND_COMMON))
+	$(call stamp,$< $(OUT)/clock_tree_srams.txt $(OUT)/clock_tree_cells.txt flow/cts.tcl flow/crossing.tcl flow/ports.tcl $(BACKEND_COMMON))
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(call openroad_stage,cts))
 
 $(STAMPS)/global_route: $(OUT)/cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/global_route.tcl flow/fanout.tcl $(BACKEND_COMMON))
 $(OUT)/global_route.odb: $(STAMPS)/global_route
 	$(call run,global_route,$(call openroad_stage,global_route))
 
@@ -36,7 +36,7 @@ $(OUT)/route.odb: $(STAMPS)/route
 # same wires.
 ECO_PHYSICAL ?= 0
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL))
+	$(call stamp,$< flow/eco.tcl flow/fanout.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL))
 $(OUT)/eco.odb: $(STAMPS)/eco
 	$(call run,eco,ECO_PHYSICAL=$(ECO_PHYSICAL) $(call openroad_stage,eco) || \
 	  { test $(ECO_PHYSICAL) = 1 && echo "ECO: the physical edits failed; swaps alone follow" && \

@@ -27,14 +27,7 @@ set cells_before [string trim [read $file]]
 close $file
 
 # REGISTER TREE NETS
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source $::env(FLOW_DIR)/crossing.tcl
 
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
@@ -673,8 +666,8 @@ check_constraints
 
 # SCAN CHAINS BY CLOCK ARRIVAL
 # Flops that neighbour each other in a chain see the difference of their clock arrivals on their scan hold path.
-# Each chain keeps its flops and its last flop, so its scan output is untouched, but is reordered so that few
-# links run to a flop clocked later than the one before it.
+# Each chain keeps its flops, but is reordered so that few links run to a flop clocked later than the one before
+# it.
 proc chain_flops {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -817,7 +810,10 @@ proc order_by_leaf_and_arrival {flops first} {
 # at most.
 set start_window 10.0                                 ;# ps
 
-proc chain_start {flops port mean} {
+# The flop before the scan output is a port register as well, and is chosen in the same way among the flops that
+# take no crossing. In R20 the last flop of chain 0, kept from placement, was 67.5 ps from the mean at SS on the
+# extracted tree, the worst of the port registers. Without a candidate, the chain keeps the given default.
+proc chain_start {flops port mean {default ""} {end 0}} {
   global start_window
   set box [[[ord::get_db_block] findBTerm $port] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -826,22 +822,20 @@ proc chain_start {flops port mean} {
   set gated [lmap flop $flops {expr {[buffered_from [[$flop findITerm CLK] getNet]] eq ""}}]
   # Register-tree flops within the window, then within twice the window, then any flop within the window.
   foreach {window register_tree} [list $start_window 1 [expr {2 * $start_window}] 1 $start_window 0] {
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach flop $flops arrival $arrivals behind_gate $gated {
       if {abs($arrival - $mean) > $window || ($register_tree && $behind_gate)} continue
       lassign [$flop getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $flop
-        set best_distance $distance
+      lappend candidates [list $flop [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    foreach candidate [lsort -integer -index 1 $candidates] {
+      set flop [lindex $candidate 0]
+      if {!$end || ![takes_crossing $flop]} {
+        return $flop
       }
     }
-    if {$best ne ""} {
-      return $best
-    }
   }
-  return [lindex $flops 0]
+  return [expr {$default eq "" ? [lindex $flops 0] : $default}]
 }
 
 # Links to another leaf whose capturing flop is clocked more than 2 ps after the launching one at FF.
@@ -891,9 +885,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set flops [lindex $chains $index]
   set arrivals [dict get $clock_arrivals [lindex $chain_clocks $index]]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set last [lindex $flops end]
-  set first [chain_start [lrange $flops 0 end-1] "scan_in\[$index\]" $mean]
-  set order [order_by_leaf_and_arrival [lrange $flops 0 end-1] $first]
+  set last [chain_start $flops "scan_out\[$index\]" $mean [lindex $flops end] 1]
+  set rest [lsearch -all -inline -exact -not $flops $last]
+  set first [chain_start $rest "scan_in\[$index\]" $mean]
+  set order [order_by_leaf_and_arrival $rest $first]
   lappend order $last
   if {[llength $order] != [llength $flops]} {
     error "chain $index lost flops while reordering"
@@ -907,11 +902,17 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous [[$flop findITerm QN] getNet]
     puts $chain_file "$index [[$flop getMaster] getName] [$flop getName]"
   }
+  # A new last flop takes the scan output, and buffers left behind on the old one's side are removed below.
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$last ne [lindex $flops end]} {
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
   puts $chain_report [format "chain %d length %d leaf changes %d -> %d later links %d -> %d length %.0f -> %.0f um" \
     $index [llength $order] $before [leaf_changes $order] [later_links $flops] [later_links $order] \
     [chain_length $flops] [chain_length $order]]
-  puts $chain_report [format "chain %d first %s at %.1f ps, mean %.1f ps" $index [[lindex $order 0] getName] \
-    [flop_arrival [lindex $order 0]] $mean]
+  puts $chain_report [format "chain %d first %s at %.1f ps, last %s at %.1f ps, mean %.1f ps" $index \
+    [[lindex $order 0] getName] [flop_arrival [lindex $order 0]] [$last getName] [flop_arrival $last] $mean]
 }
 close $chain_file
 

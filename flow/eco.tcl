@@ -88,6 +88,7 @@ global_route -start_incremental
 # swapped only where the other check leaves it room, since several cells of one path can change in one round.
 # Every cell is judged before any is swapped, so that timing is updated once a round.
 set top [sta::top_instance]
+source $::env(FLOW_DIR)/fanout.tcl
 
 proc path_cells {side scenes} {
   global top
@@ -292,19 +293,6 @@ if {$physical} {
   if {$split_cell in $dont_use} {
     error "$split_cell is not approved"
   }
-  proc load_groups {loads limit} {
-    if {[llength $loads] <= $limit} {
-      return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-      [load_groups [lrange $sorted $half end] $limit]]
-  }
   set split_nets {}
   foreach name [slew_violators] {
     set inst [driver_of $name]
@@ -321,31 +309,7 @@ if {$physical} {
   set split_buffers 0
   set log [open $reports/eco_split.txt w]
   dict for {name net} $split_nets {
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] ne "input"} continue
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      lappend loads [list $pin $x $y]
-    }
-    set groups [load_groups $loads $scan_enable_fanout]
-    puts $log "$name loads [llength $loads] groups [llength $groups]"
-    foreach group $groups {
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign $load pin x y
-        lappend pins $pin
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
-      set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
-      incr split_buffers
-      insert_buffer -buffer_cell $split_cell -load_pins $pins -buffer_name fanout_buffer_$split_buffers \
-        -net_name fanout_net_$split_buffers -location [list $x $y]
-      puts $log "fanout_buffer_$split_buffers [llength $group] loads at $x $y"
-    }
+    puts $log [join [split_fanout $net $scan_enable_fanout $split_cell fanout split_buffers] "\n"]
   }
   close $log
 

@@ -114,6 +114,127 @@ repair_round 2
 # without hold repair sized and buffered those nets, for -30.9 ps on one endpoint and hold unchanged (trial G1 on
 # R16's clock tree).
 repair_round 3 0
+
+# SCAN-ENABLE FANOUT
+# The repair builds scan_en's distribution as a chain of large buffers, each driving 35 to 85 scan-enable pins of
+# reverse-map slots and the next buffer, and after detailed routing those pins were over the slew limit (93 at SS
+# in R20). Each net of the distribution with more than scan_enable_fanout loads is split here, while its wires are
+# still global routes, so that the routed database needs no fanout repair.
+source $::env(FLOW_DIR)/fanout.tcl
+set split_cell BUFx6f_ASAP7_75t_R
+set scan_link_cell BUFx2_ASAP7_75t_R
+set dont_use [split [string trim [read [open $::env(CELLS)/dont_use.txt]]] "\n"]
+foreach cell [list $split_cell $scan_link_cell] {
+  if {$cell in $dont_use || [llength [get_lib_cells */$cell]] == 0} {
+    error "$cell is not approved"
+  }
+}
+proc scan_enable_nets {} {
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL" && ![dict exists $nets [[$output getNet] getName]]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+global_route -start_incremental
+set split_count 0
+set log [open $reports/global_route_scan_enable.txt w]
+dict for {name net} [scan_enable_nets] {
+  if {[llength [$net getITerms]] - 1 <= $scan_enable_fanout} continue
+  if {[$net isDoNotTouch]} {
+    error "scan_en net $name drives [expr {[llength [$net getITerms]] - 1}] loads but is kept from repair"
+  }
+  puts $log [join [split_fanout $net $scan_enable_fanout $split_cell scan_enable split_count] "\n"]
+}
+puts $log "buffers added $split_count"
+close $log
+
+# SCAN LINKS ACROSS DISTANT CLOCKS
+# A scan link whose capturing flop is clocked much later than its launching flop loses hold between the global
+# routes and extraction, as the clock wires of the two subtrees settle differently. In R20 the link from
+# u_walker.g_walk[14].fault_q into u_rmap.g_bank[1].g_slot[3].value_q[0]/SI, with the capture clock about 112 ps
+# after the launch at SS, met hold here and missed it by 22.0 ps at SS after routing, with no cell between the two
+# flops. Such links keep a larger margin, by an RVT buffer ahead of SI for each round in which they lack it. The
+# buffers cost the shift path little: it has 10 ns at 100 MHz, and the functional mode holds scan_en low.
+set scan_link_skew 40.0                               ;# ps at SS, capture clock after launch clock
+set scan_link_margin 30.0                             ;# ps of hold at SS and FF
+set scan_link_rounds 3
+proc clock_pin_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $times] != 1} {
+    return ""
+  }
+  return [expr {[dict get [lindex [dict values $times] 0] ss] * 1e12}]
+}
+proc distant_scan_links {} {
+  global scan_link_skew scan_link_margin
+  set top [sta::top_instance]
+  set links {}
+  foreach scene {ss ff} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $scan_link_margin \
+                   -group_path_count 20000 -endpoint_path_count 1] {
+      set pin [$end pin]
+      if {[$pin instance] eq $top || [get_property $pin lib_pin_name] ne "SI"} continue
+      set launch ""
+      foreach path_pin [lrange [[$end path] pins] 1 end] {
+        if {[$path_pin instance] eq $top} break
+        if {[string equal -nocase [get_property $path_pin lib_pin_name] clk]} {
+          set launch $path_pin
+          break
+        }
+      }
+      if {$launch eq ""} continue
+      set capture [get_pins -of_objects [$pin instance] -filter "lib_pin_name == CLK"]
+      set launch_time [clock_pin_arrival $launch]
+      set capture_time [clock_pin_arrival $capture]
+      if {$launch_time eq "" || $capture_time eq "" || $capture_time - $launch_time <= $scan_link_skew} continue
+      dict set links [get_full_name $pin] [list $pin [sta::time_sta_ui [$end slack]] \
+        [expr {$capture_time - $launch_time}]]
+    }
+  }
+  return $links
+}
+
+set scan_link_buffers 0
+set log [open $reports/global_route_scan_links.txt w]
+for {set round 1} {$round <= $scan_link_rounds} {incr round} {
+  if {$round > 1} {
+    global_route -start_incremental
+  }
+  set links [distant_scan_links]
+  dict for {name link} $links {
+    lassign $link pin slack skew
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    incr scan_link_buffers
+    insert_buffer -buffer_cell $scan_link_cell -load_pins $pin -buffer_name scan_link_buffer_$scan_link_buffers \
+      -net_name scan_link_net_$scan_link_buffers -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts $log [format "round %d %s hold %.1f ps, capture %.1f ps after launch" $round $name $slack $skew]
+  }
+  puts $log "round $round buffers [dict size $links]"
+  flush $log
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -verbose
+  estimate_from_routes
+  if {[dict size $links] == 0} break
+}
+puts $log "buffers added $scan_link_buffers"
+close $log
+report_corners $reports/global_route_scan_links_slack.txt
+
 global_connect
 check_supply
 
