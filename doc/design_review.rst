@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who got only the requirements and
-the plan. Each worked concrete cases through it and reported only faults that it could show. A second review of the
-plan added six cases (R2-1 to R2-6), and the protocol models added PM-1 to PM-9. The table keeps each finding, the
-fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and who got only the requirements and the
+plan. Each worked concrete cases through it and reported only faults that it could show. A second review of the plan
+added six cases (R2-1 to R2-6), the protocol models added PM-1 to PM-9, and directed cases at the ports of the
+laid-out design added PD-1 to PD-7. The table keeps each finding, the fix that the specification now carries, and the
+test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +299,8 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
    * - RV-17
      - An acknowledgment in the cycle of the shootdown pulse was not counted, and the interface did not say so.
      - medium
-     - Stated in the interface.
-     - existing bench core model (acknowledges later)
+     - Stated in the interface. The engine's skip was one cycle early until PD-1.
+     - ``+test=forced +case=sd_ack_pulse``
    * - RV-18
      - The two documents disagreed on COMMAND_STATUS bits and on the eviction condition.
      - low
@@ -311,6 +312,54 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
      - low
      - Corrected.
      - none; documents
+   * - PD-1
+     - A core that holds ``sd_ack`` high while it has nothing outstanding has its acknowledgment in the pulse cycle
+       counted, because the acknowledgment register lags the port by one cycle. The eviction writes PU and frees
+       the frame 2,000 cycles before the real acknowledgment.
+     - high
+     - The engine counts the register from the second cycle after the pulse, for the mask and for
+       ``shootdown_ack``.
+     - ``+test=forced +case=sd_ack_pulse``
+   * - PD-2
+     - After a fabric reset during a ROOT_HI write's wait states, the next core-register access is ended by the
+       abandoned access's acknowledgment: a write is lost, a read returns old data.
+     - high
+     - A request that falls before it is acknowledged was abandoned. The core side completes its action without an
+       acknowledgment, and the next request waits for it.
+     - ``+test=forced +case=fabric_reset_crossing``
+   * - PD-3
+     - Walk ends waiting for the allocator's request register, and ports waiting for a free miss-table entry, were
+       served in no order, so one miss waited 13,347 cycles while later misses were answered.
+     - high
+     - Walk ends wait in a ring in the order of their first wait, and waiting ports in an age matrix, so a miss
+       needing a frame waits for at most ``MISS_ENTRIES + 8`` fill completions (Allocation order).
+     - ``+test=forced +case=miss_starvation``
+   * - PD-4
+     - A low water mark of 0 never started the evictor, so with an empty queue no miss needing a frame was
+       answered.
+     - high
+     - The evictor also starts on an empty queue.
+     - ``+test=forced +case=low_mark_zero``
+   * - PD-5
+     - With a stop at the stated latencies (reads 120 cycles, credits 26 cycles), fills paired with writebacks took
+       139 cycles a page, because each writeback reached the mover only after the back end's last steps.
+     - high
+     - A waiting stage between the front end and the back end asks the mover for the next writeback while the back
+       end is busy.
+     - ``+test=workload`` (``page_cycles``), ``+test=forced +case=page_rate_writebacks``
+   * - PD-6
+     - A reverse-map write-back answered with ``pt_rsp_err`` was not looked at, and the cached entry was replaced,
+       losing residence bits, so a later eviction shot down fewer cores than held the frame.
+     - high
+     - The engine writes the slot only after every access of the replacement is answered, and starts again on an
+       error.
+     - ``+test=forced +case=rmap_writeback_error``
+   * - PD-7
+     - An eviction whose final PTE write failed after taking effect skipped the PTE-cache update, so misses were
+       answered with the freed frame.
+     - high
+     - The PTE-cache ways naming the frame are invalidated after a failed final write too.
+     - ``+test=forced +case=final_write_error``
 
 Mutants without a port test
 ---------------------------
