@@ -257,4 +257,4 @@ check-final-floorplan: $(OUT)/final.odb
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: test-model xcheck xcheck-bad signoff-function flow-ci picture
+ci: test-model xcheck xcheck-bad bench32 signoff-function flow-ci picture

@@ -95,11 +95,12 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
+| `make ci` | the test command: model tests, the four-state reset check, the testbench at 32 miss-table entries, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
 | `make signoff` | the whole block from a clean checkout: every stage to GDS, `signoff run signoff/dcc.toml`, the project's own checks (below) and the hand-off views; it takes hours |
 | `make synth`, `make place`, `make clock-tree`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/`; the ECO stage makes flavour swaps alone unless `ECO_PHYSICAL=1`, which adds its fanout split, larger drivers and hold buffers and routes them (falling back to the swaps if that routing fails) |
 | `make handoff` | the views for chip integration under `build/dcc/handoff/`: GDS, netlist with supply pins and fill, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC for both modes, the approved cell list, reports of cells by Vt, clock arrivals and port timing, and a manifest naming the commits |
 | `make handoff-tables RUN=name` | the tables of `doc/integration.rst` from a hand-off folder |
+| `make bench32` | every bench run of `design.json` on a copy of the testbench whose `dcc` has 32 miss-table entries (sign-off runs the design's own 16) |
 | `make model` | the Murphi protocol models (outside CI) |
 
 The project's own checks cover what `signoff` does not measure: `scripts/check_cells.py` (off-list instances, SLVT
