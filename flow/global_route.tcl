@@ -107,15 +107,11 @@ proc repair_round {round {hold 1}} {
 # on those routes and changes far fewer nets (2,270 against 31,639 in the trial on R13's clock tree), so little
 # moves after it.
 repair_round 1
-repair_round 2
-# A third round repairs setup and slew only, on the second round's routes, and adds no hold buffer. In R16 the
-# hold buffers on the miss inputs of port 2 (from the clock-tree stage and the second round) took detoured routes
-# of 35 to 39 fF, and setup went from the repair's +10.4 ps to -191.1 ps once they were routed; a third round
-# without hold repair sized and buffered those nets, for -30.9 ps on one endpoint and hold unchanged (trial G1 on
-# R16's clock tree).
-repair_round 3 0
 
 # SCAN-ENABLE FANOUT
+# Between the first and second repair rounds, so that the rounds after it repair what the new cells and the
+# legalization change: run after the third round in trial T7, these edits left 9 slew pins over the limit and
+# -1.2 ps of hold at FF that no round repaired.
 # The repair builds scan_en's distribution as a chain of large buffers, each driving 35 to 85 scan-enable pins of
 # reverse-map slots and the next buffer, and after detailed routing those pins were over the slew limit (93 at SS
 # in R20). Each net of the distribution with more than scan_enable_fanout loads is split here, while its wires are
@@ -170,7 +166,7 @@ close $log
 # buffers cost the shift path little: it has 10 ns at 100 MHz, and the functional mode holds scan_en low.
 set scan_link_skew 40.0                               ;# ps at SS, capture clock after launch clock
 set scan_link_margin 30.0                             ;# ps of hold at SS and FF
-set scan_link_rounds 3
+set scan_link_rounds 2
 proc clock_pin_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {[dict size $times] != 1} {
@@ -235,6 +231,14 @@ puts $log "buffers added $scan_link_buffers"
 close $log
 report_corners $reports/global_route_scan_links_slack.txt
 
+# SECOND AND THIRD ROUNDS
+repair_round 2
+# A third round repairs setup and slew only, on the second round's routes, and adds no hold buffer. In R16 the
+# hold buffers on the miss inputs of port 2 (from the clock-tree stage and the second round) took detoured routes
+# of 35 to 39 fF, and setup went from the repair's +10.4 ps to -191.1 ps once they were routed; a third round
+# without hold repair sized and buffered those nets, for -30.9 ps on one endpoint and hold unchanged (trial G1 on
+# R16's clock tree).
+repair_round 3 0
 global_connect
 check_supply
 
