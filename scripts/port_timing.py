@@ -8,6 +8,7 @@ from pathlib import Path
 CORNERS = ("SS", "TT", "FF")
 INTERFACES = ("miss", "shootdown", "page_table", "memory", "ahb")
 OUTPUT_LOAD = 10.0         # fF, the load of every output in the constraints
+ROUNDING = 0.05            # ps, the block's figures are reported to 0.1 ps
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;?\s*$')
 COMPLEX = re.compile(r'^\s*(\w+)\s*\((.*)\)\s*;\s*$')
@@ -164,6 +165,34 @@ def cell(value):
     return "none" if value is None else f"{value:.1f}"
 
 
+def combine(late, early):
+    """One port's figures as a chip times the two models: setup and the latest clock-to-output from the late model,
+    hold and the earliest from the early one. A constraint counts with the lower of the two, so that a timer that
+    reads either one for both sides is covered."""
+    entry = {"direction": late.get("direction", "")}
+    for key in ("setup", "hold"):
+        values = [model[key] for model in (late, early) if key in model]
+        if values:
+            entry[key] = min(values)
+    if "output" in late:
+        entry["output"] = late["output"]
+    if "output_min" in early:
+        entry["output_min"] = early["output_min"]
+    return entry
+
+
+def optimistic(model, block):
+    """The figures in which the model promises more than the block's own timing: (what, model, block)."""
+    interface, direction, latest, earliest = block
+    if direction == "input":
+        pairs = (("setup", model.get("setup"), latest, 1), ("hold", model.get("hold"), earliest, 1))
+    else:
+        pairs = (("latest output", model.get("output"), latest, 1),
+                 ("earliest output", model.get("output_min"), earliest, -1))
+    return [(what, value, own) for what, value, own, sign in pairs
+            if value is not None and own is not None and sign * (value - own) < -ROUNDING]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Worst port timing of the timing models beside the block's own.")
     parser.add_argument("--handoff", required=True, type=Path, help="folder of the hand-off views")
@@ -174,14 +203,26 @@ def main():
 
     rows = []
     notes = []
+    failures = []
     try:
         for corner in CORNERS:
-            model = model_figures(read_liberty(args.handoff / f"dcc_{corner}.lib"))
+            late = model_figures(read_liberty(args.handoff / f"dcc_{corner}.lib"))
+            early = model_figures(read_liberty(args.handoff / f"dcc_{corner}_min.lib"))
             block = read_block(args.handoff / "reports" / f"ports_{corner}.txt", corner)
-            missing = sorted(set(block) - set(model))
+            missing = sorted((set(block) - set(late)) | (set(block) - set(early)))
             if missing:
-                raise Unreadable(f"the {corner} model lacks {len(missing)} ports, for example {missing[:3]}")
+                raise Unreadable(f"the {corner} models lack {len(missing)} ports, for example {missing[:3]}")
+            model = {name: combine(late[name], early[name]) for name in block}
             for interface in INTERFACES:
+                found = {}
+                for name, entry in block.items():
+                    if entry[0] == interface:
+                        for what, value, own in optimistic(model[name], entry):
+                            found.setdefault(what, []).append((abs(value - own), name, value, own))
+                for what, ports in found.items():
+                    gap, name, value, own = max(ports)
+                    failures.append(f"FAIL {corner} {interface}: {what} optimistic in the models at {len(ports)} ports,"
+                                    f" by up to {gap:.1f} ps ({name}: {value:.1f} against {own:.1f})")
                 inputs = [name for name, entry in block.items() if entry[0] == interface and entry[1] == "input"]
                 outputs = [name for name, entry in block.items() if entry[0] == interface and entry[1] == "output"]
                 rows.append([interface, corner,
@@ -202,13 +243,14 @@ def main():
     header = ["interface", "corner", "setup model", "setup block", "hold model", "hold block",
               "output model", "output block", "earliest model", "earliest block"]
     widths = [max(len(header[column]), 10) for column in range(len(header))]
-    text = [f"worst port timing in ps, {args.run}: timing model beside the block's own timing; output is the latest"
-            f" and earliest the earliest clock-to-output at {OUTPUT_LOAD:g} fF"]
+    text = [f"worst port timing in ps, {args.run}: timing models beside the block's own timing; output is the latest"
+            f" clock-to-output of the late model and earliest the earliest of the early model, at {OUTPUT_LOAD:g} fF"]
     text.append("  ".join(title.ljust(width) for title, width in zip(header, widths)))
     for row in rows:
         text.append("  ".join((value if isinstance(value, str) else cell(value)).ljust(width)
                               for value, width in zip(row, widths)).rstrip())
     text += notes
+    text += failures or ["PASS no port is optimistic in the models against the block's own timing"]
     output = "\n".join(text) + "\n"
     print(output, end="")
     if args.report:
@@ -225,6 +267,9 @@ def main():
             lines.append("  ".join(value.ljust(width) for value, width in zip(values, columns)).rstrip())
         lines += [rule, ""]
         args.rst.write_text("\n".join(lines))
+    if failures:
+        print("\n".join(failures), file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":
