@@ -221,8 +221,11 @@ the finish stage), and gives every file's checksum. R20's views name commit a805
      - the functional and shift constraints as timed on the extracted tree; their port delays name internal register pins, so they serve only with the flat netlist
      - the port budgets under Pins
    * - ``dcc_SS.lib``, ``dcc_TT.lib``, ``dcc_FF.lib``
-     - timing models, one session a corner, from the functional constraints without driving cells
+     - late timing models, one session a corner, from the functional constraints without driving cells
      - ``reports/port_timing.txt`` and ``reports/clock_tree.txt``, the tables here
+   * - ``dcc_SS_min.lib``, ``dcc_TT_min.lib``, ``dcc_FF_min.lib``
+     - early timing models, from the same sessions
+     - ``reports/port_timing.txt``
    * - ``dcc_cells.txt``
      - the approved cell list, generated from the installed kit
      - every cell of ``dcc.v`` is on it
@@ -248,27 +251,40 @@ flow further keeps SLVT flip-flops, latches and clock gates out of the design. R
 instances and an SLVT share of 0.09% by instance (346 of 379,977 with fill and taps; 0.07% of the logic cell area)
 against the 32% cap.
 
-Each timing model is written in a session that loads only its corner's libraries, because with several corners
-loaded the fast model gets the slow clock-to-output. The session reads the functional constraints without their
-driving cells and stops if one remains, because ``write_timing_model`` adds a port's driver to every arc. The
-block's own figures beside the models come from a session of the same kind, with the same parasitics and
-constraints.
+Each corner has two timing models, written in a session that loads only that corner's libraries, because with
+several corners loaded the fast model gets the slow clock-to-output. The session reads the functional constraints
+without their driving cells and stops if one remains, because ``write_timing_model`` adds a port's driver to every
+arc. ``write_timing_model`` leaves the constraints' derates out and gives each output one clock-to-output, from
+the late arrival. We therefore keep only its arcs and load tables, and fill them with the block's own figures from
+the same session:
 
-The table gives, for each interface, the models' worst setup and hold at an input and their latest and earliest
-clock-to-output at 10 fF, beside the block's own. For an input, the block's figure is the data path from the pin
-plus the register's setup (or hold), less (or plus) the clock latency to that register. For an output it is the
-arrival at the pin. All count from the clock edge at the clock pin. The table is written by
-``scripts/port_timing.py`` from the Liberty views and the block's own port timing.
+* the late model (``dcc_SS.lib``) holds the latest clock-to-output at each load of a table, and the early model
+  (``dcc_SS_min.lib``) the earliest,
+* both hold the block's setup and hold at each input and its early and late clock tree paths,
+* the asynchronous resets keep the arcs that ``write_timing_model`` gives them, because the block bounds them by a
+  path delay and checks no setup or hold on them.
+
+The chip must read the late model as the block's maximum library and the early model as its minimum library (in
+OpenSTA ``read_liberty -max`` and ``read_liberty -min``, or ``define_scene -liberty_max`` and ``-liberty_min``).
+The figures carry the block's derates, so the chip must not derate the block's instance again. The session reads
+both models back and stops on any message. The block's own figures beside the models come from a session of the
+same kind, with the same parasitics and constraints.
+
+The table gives, for each interface, the models' worst setup and hold at an input, the late model's latest and the
+early model's earliest clock-to-output at 10 fF, beside the block's own. For an input, the block's figure is the
+data path from the pin plus the register's setup (or hold), less (or plus) the clock latency to that register. For
+an output it is the arrival at the pin. All count from the clock edge at the clock pin. The table is written by
+``scripts/port_timing.py`` from the Liberty views and the block's own port timing. The script fails the hand-off
+when a port is optimistic in the models, that is when its setup or hold lies below the block's, or its latest
+clock-to-output is earlier or its earliest later than the block's, by more than the 0.05 ps of rounding.
 
 .. include:: tables/port_timing.rst
 
-In R20 the models' setup lies 7.8 to 24.7 ps and their hold 4.9 to 23.2 ps below the block's own at every
-interface and corner. The block's
-figures carry the 5% derates of its constraints and the models carry none, which accounts for about that much on
-these paths, so a chip that times the models must apply its own derates. The models' earliest clock-to-output is 31.7
-to 81.8 ps later than the block's (81.8 ps on ``pt_*`` at SS), and their latest lies from 38.9 ps earlier (memory at
-SS) to 63.7 ps later (AHB-Lite at SS). The cause was not found. A model gives one clock-to-output for each edge of a pin, so hold
-at the chip against these models is optimistic by that much. Until the models are corrected, the chip should time the block's outputs for hold with
-the flat netlist and SPEF, or with a hold margin of the earliest-output difference of that interface and corner.
+R20's views were written by ``write_timing_model`` alone, and the table shows the optimism that the check now
+stops. The models' setup lies 7.8 to 24.7 ps and their hold 4.9 to 23.2 ps below the block's own, their earliest
+clock-to-output is 31.7 to 81.8 ps later than the block's (81.8 ps on ``pt_*`` at SS), and the memory outputs'
+latest is 38.9 ps earlier at SS. With R20's views the chip should time the block's ports with the flat netlist
+and SPEF.
+
 ``ahb_trans[0]`` has no arc in the models because the block does not read it (HTRANS[0] does not tell SEQ from
 NONSEQ for this slave).

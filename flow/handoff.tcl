@@ -142,3 +142,250 @@ proc report_port_timing {file} {
   puts $out "end"
   close $out
 }
+
+# TIMING MODELS
+# write_timing_model leaves the constraints' derates out, and it writes one clock-to-output arc for each pin pair,
+# from the late arrival. Its model was therefore early for setup at the inputs and at the memory outputs, and late
+# for hold at every output. The tables of its model are refilled with the block's own figures: the late model
+# carries the latest clock-to-output, the early model the earliest, and both the block's setup, hold and clock
+# tree paths. A chip times them as the maximum and minimum library of the block (read_liberty -max and -min).
+proc write_timing_models {late_file early_file library spef} {
+  set draft [file tempfile name]
+  close $draft
+  # The draft's library stays in the session under its own name, so that the models can be read back.
+  write_timing_model -library_name ${library}_draft -cell_name $::design_name $name
+  set lines [split [string trimright [read [set draft [open $name]]] "\n"] "\n"]
+  close $draft
+  file delete $name
+  if {![regexp {capacitive_load_unit \(1,fF\)} [join $lines]] || ![regexp {time_unit\s*:\s*"1ps"} [join $lines]]} {
+    error "the timing model is not in ps and fF"
+  }
+
+  set figures [dict merge [clock_tree_figures] [input_figures] [output_figures [output_table_loads $lines] $spef]]
+  foreach {file side suffix} [list $late_file max "" $early_file min _min] {
+    set out [open $file w]
+    puts $out [join [refill_model $lines $figures $side $library$suffix] "\n"]
+    close $out
+    check_model $file
+  }
+}
+
+# Every load at which an output table of the model is indexed, and the constraints' own.
+proc output_table_loads {lines} {
+  set loads {}
+  foreach port [get_ports -filter "direction == output"] {
+    lappend loads [format %.5f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
+  }
+  foreach line $lines {
+    if {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+      foreach load [split $index ,] {
+        lappend loads [format %.5f $load]
+      }
+    }
+  }
+  return [lsort -real -unique $loads]
+}
+
+# Early and late clock arrival at the register clock pins of each clock, in ps: {clock_tree PIN min|max rise|fall}.
+proc clock_tree_figures {} {
+  set figures {}
+  foreach clock [all_clocks] {
+    set pin [get_full_name [get_property $clock sources]]
+    set pins [all_registers -clock [get_name $clock] -clock_pins]
+    foreach side {min max} {
+      foreach rf {rise fall} {
+        set edge [sta::time_sta_ui [$clock time $rf]]
+        set arrivals [lmap register $pins {expr {[get_property $register arrival_${side}_$rf] - $edge}}]
+        dict set figures [list clock_tree $pin $side $rf] [list [tcl::mathfunc::$side {*}$arrivals]]
+      }
+    }
+  }
+  return $figures
+}
+
+# Setup (max) and hold (min) of each input against each capturing clock edge, for a rising and a falling input,
+# as port_figure counts them: {input PORT CLOCK rise|fall max|min rise|fall}. One search from all inputs keeps up
+# to 128 paths to each endpoint, because a search from a single port visits every endpoint of the block and took
+# about 2 s a port. An input that this leaves without a figure is searched on its own.
+proc input_figures {} {
+  set ports [get_ports -filter "direction == input"]
+  set figures {}
+  foreach rf {rise fall} {
+    add_input_figures figures [find_timing_paths -${rf}_from $ports -path_delay min_max -group_path_count 1000000 \
+      -endpoint_path_count 128 -unique_paths_to_endpoint] $rf
+  }
+  set found [lsort -unique [lmap key [dict keys $figures] {lindex $key 1}]]
+  set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+  foreach port $ports {
+    if {[get_name $port] in [concat $found $clock_ports]} continue
+    set endpoints [get_fanout -from $port -flat -endpoints_only]
+    if {![llength $endpoints]} continue
+    foreach rf {rise fall} {
+      add_input_figures figures [find_timing_paths -${rf}_from $port -to $endpoints -path_delay min_max \
+        -group_path_count 100000 -endpoint_path_count 1] $rf
+    }
+  }
+  return $figures
+}
+
+proc add_input_figures {name ends rf} {
+  upvar $name figures
+  foreach end $ends {
+    if {![$end is_check]} continue
+    set start [[[$end path] start_path] pin]
+    if {![sta::Pin_is_top_level_port $start]} continue
+    set edge [$end target_clk_edge]
+    set side [$end min_max]
+    set key [list input [get_full_name $start] [get_name [$edge clock]] [dict get {^ rise v fall} [$edge transition]] \
+      $side $rf]
+    set figure [port_figure $end $side input]
+    if {![dict exists $figures $key] || $figure > [lindex [dict get $figures $key] 0]} {
+      dict set figures $key [list $figure]
+    }
+  }
+}
+
+# Earliest and latest arrival at each output for each launching clock edge, in ps from that edge, with every output
+# loaded by each of the loads in turn: {output PORT CLOCK rise|fall min|max rise|fall} gives {load arrival ...}.
+# A load set after the SPEF is timed wrongly (the output net kept its old capacitance, or lost its wire), so the SPEF
+# is read again after each. The constraints' own load is put back afterwards.
+proc output_figures {loads spef} {
+  set ports [get_ports -filter "direction == output"]
+  set own [lmap port $ports {sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]}]
+  set figures {}
+  foreach load $loads {
+    set_load $load $ports
+    read_spef $spef
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port $ports {
+      set vertex [lindex [[sta::find_pin [get_name $port]] vertices] 0]
+      set latest {}
+      foreach rf {rise fall} {
+        foreach side {min max} {
+          set paths [$vertex path_iterator $rf $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {\(clock } [$path tag]]
+                || ![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+            set edge [dict get {^ rise v fall} $mark]
+            set arrival [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+            set key [list $clock $edge $side $rf]
+            if {[dict exists $latest $key]} {
+              set arrival [tcl::mathfunc::$side $arrival [dict get $latest $key]]
+            }
+            dict set latest $key $arrival
+          }
+          $paths finish
+        }
+      }
+      dict for {key arrival} $latest {
+        dict set figures [list output [get_name $port] {*}$key] $load $arrival
+      }
+    }
+  }
+  foreach port $ports load $own {
+    set_load $load $port
+  }
+  read_spef $spef
+  return $figures
+}
+
+# The model's lines with every delay and constraint table taken from the figures, for the late (max) or early
+# (min) side. Output tables are interpolated between their loads as the timer does, so each table is moved by the
+# shortfall at the constraints' load, where the block's figure must be met exactly or on the safe side.
+proc refill_model {lines figures side library} {
+  set pin ""
+  set result {}
+  foreach line $lines {
+    if {[regexp {^(\s*library \()[^)]*(\).*)$} $line -> head tail]} {
+      set line $head$library$tail
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} \
+                 $line -> table]} {
+      set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> text]} {
+      set index [lmap load [split $text ,] {format %.5f $load}]
+    } elseif {[regexp {^(\s*)values\((.*)\);\s*$} $line -> indent text]} {
+      if {[string match *_transition $table]} {
+        lappend result $line
+        continue
+      }
+      # The asynchronous resets are bounded by a path delay, with no setup or hold check in the block, so their
+      # arcs stay as written.
+      set key [model_key $pin $related $type $table $side]
+      if {$pin in $::async_inputs} {
+        lappend result $line
+        continue
+      }
+      if {![dict exists $figures $key]} {
+        error "the block has no figure for the model's $type arc of $pin from $related ($table)"
+      }
+      if {[lindex $key 0] eq "output"} {
+        set values [output_values [dict get $figures $key] $index $side]
+      } else {
+        set values [dict get $figures $key]
+      }
+      if {[llength $values] != [llength [split [string map {\" ""} $text] ,]]} {
+        error "the model's $type table of $pin ($table) is not a scalar or a load table"
+      }
+      set line "${indent}values(\"[join [lmap value $values {format %.5f $value}] {, }]\");"
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+proc model_key {pin related type table side} {
+  set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  switch $type {
+    min_clock_tree_path { return [list clock_tree $pin min $rf] }
+    max_clock_tree_path { return [list clock_tree $pin max $rf] }
+    setup_rising { return [list input $pin $related rise max $rf] }
+    setup_falling { return [list input $pin $related fall max $rf] }
+    hold_rising { return [list input $pin $related rise min $rf] }
+    hold_falling { return [list input $pin $related fall min $rf] }
+    rising_edge { return [list output $pin $related rise $side $rf] }
+    falling_edge { return [list output $pin $related fall $side $rf] }
+  }
+  error "the model's $type arc of $pin is not refilled"
+}
+
+# A table's values at its loads, moved by the shortfall of its interpolation at the constraints' load.
+proc output_values {arrivals index side} {
+  set values [lmap load $index {dict get $arrivals $load}]
+  set shift 0.0
+  dict for {load arrival} $arrivals {
+    set shortfall [expr {$arrival - [interpolate $index $values $load]}]
+    if {($side eq "max" && $shortfall > $shift) || ($side eq "min" && $shortfall < $shift)} {
+      set shift $shortfall
+    }
+  }
+  return [lmap value $values {expr {$value + $shift}}]
+}
+
+proc interpolate {index values load} {
+  set last [expr {[llength $index] - 1}]
+  for {set position 1} {$position < $last && $load > [lindex $index $position]} {incr position} {}
+  set low [lindex $index [expr {$position - 1}]]
+  set high [lindex $index $position]
+  set share [expr {($load - $low) / ($high - $low)}]
+  set first [lindex $values [expr {$position - 1}]]
+  return [expr {$first + $share * ([lindex $values $position] - $first)}]
+}
+
+# The model must read back without a message.
+proc check_model {file} {
+  utl::redirectStringBegin
+  set failed [catch {read_liberty $file} message]
+  set messages [utl::redirectStringEnd]
+  if {$failed || [string trim $messages] ne ""} {
+    puts $messages
+    error "$file does not read back cleanly $message"
+  }
+}

@@ -28,13 +28,14 @@ $(HANDOFF_MODES:%=$(STAMPS)/handoff_sdc_%): $(STAMPS)/handoff_sdc_%: $(OUT)/fina
 $(HANDOFF_MODES:%=$(HANDOFF)/dcc_%.sdc): $(HANDOFF)/dcc_%.sdc: $(STAMPS)/handoff_sdc_%
 	$(call run,handoff_sdc_$*,$(call views_stage,sdc,MODE=$* SDC=constraints/dcc_$*.sdc))
 
-# Each corner's timing model is written in a session that has only that corner's libraries, because with
-# several corners loaded the fast model gets the slow clock-to-output. The clock and port figures of the
-# block come from a session of the same kind.
+# Each corner's timing models, late and early, are written in a session that has only that corner's libraries,
+# because with several corners loaded the fast model gets the slow clock-to-output. The clock and port figures
+# of the block come from a session of the same kind.
 $(HANDOFF_CORNERS:%=$(STAMPS)/handoff_lib_%): $(STAMPS)/handoff_lib_%: $(OUT)/final.odb $(HANDOFF)/dcc.spef FORCE
 	$(call stamp,$(TIMED_COMMON) $(SDC),lib $*)
 $(HANDOFF_CORNERS:%=$(HANDOFF)/dcc_%.lib): $(HANDOFF)/dcc_%.lib: $(STAMPS)/handoff_lib_%
 	$(call run,handoff_lib_$*,$(call views_stage,lib,CORNER=$*))
+$(HANDOFF_CORNERS:%=$(HANDOFF)/dcc_%_min.lib): $(HANDOFF)/dcc_%_min.lib: $(HANDOFF)/dcc_%.lib ;
 
 $(HANDOFF_CORNERS:%=$(STAMPS)/handoff_timing_%): $(STAMPS)/handoff_timing_%: $(OUT)/final.odb $(HANDOFF)/dcc.spef FORCE
 	$(call stamp,$(TIMED_COMMON) $(SDC),timing $*)
@@ -60,7 +61,8 @@ $(HANDOFF)/reports/abstract.txt: $(HANDOFF)/dcc.lef $(HANDOFF)/dcc.v scripts/che
 
 # RUN names the run in the tables; the release run sets it.
 RUN ?= $(shell git describe --always --dirty --abbrev=12)
-TIMING_INPUTS := $(HANDOFF_CORNERS:%=$(HANDOFF)/dcc_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/reports/ports_%.txt) \
+TIMING_INPUTS := $(HANDOFF_CORNERS:%=$(HANDOFF)/dcc_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/dcc_%_min.lib) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF)/reports/ports_%.txt) \
   $(HANDOFF_CORNERS:%=$(HANDOFF)/reports/clocks_%.txt)
 
 $(HANDOFF)/reports/port_timing.txt: $(TIMING_INPUTS) scripts/port_timing.py
@@ -75,6 +77,7 @@ $(HANDOFF)/reports/clock_tree.txt: $(TIMING_INPUTS) scripts/clock_table.py
 # Every file of the hand-off with its checksum, the commit that wrote the views and the commit that built the
 # database they come from. The finish stage records the latter.
 HANDOFF_FILES := dcc.gds dcc.lef dcc.v dcc.spef $(HANDOFF_MODES:%=dcc_%.sdc) $(HANDOFF_CORNERS:%=dcc_%.lib) \
+  $(HANDOFF_CORNERS:%=dcc_%_min.lib) \
   dcc_cells.txt reports/cells.txt reports/vt.txt reports/abstract.txt reports/port_timing.txt reports/clock_tree.txt \
   $(HANDOFF_CORNERS:%=reports/clocks_%.txt) $(HANDOFF_CORNERS:%=reports/ports_%.txt)
 

@@ -89,7 +89,8 @@ switch $view {
     read_constraints
     check_constraints
     check_no_drivers
-    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $handoff/${design_name}_$corner.lib
+    write_timing_models $handoff/${design_name}_$corner.lib $handoff/${design_name}_${corner}_min.lib \
+      ${design_name}_$corner $handoff/$design_name.spef
   }
   timing {
     # Clock arrivals and port timing at one corner, from the same constraints as the timing model.
