@@ -94,25 +94,24 @@ proc port_figure {end side direction} {
   return [expr {$clock + $margin - ($arrival - $start)}]
 }
 
-# The worst path to every endpoint is taken in one search, which names most ports. A port whose paths all end where
-# another port is worse is searched on its own.
+# The inputs' figures are those of the timing models. For the outputs the worst path to every output is taken in
+# one search.
 proc report_port_timing {file} {
   set figures {}
-  foreach direction {input output} {
-    set ports [get_ports -filter "direction == $direction"]
-    foreach side {max min} {
-      if {$direction eq "input"} {
-        set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
-      } else {
-        set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
-      }
-      foreach end $ends {
-        set pin [expr {$direction eq "input" ? [[[$end path] start_path] pin] : [$end pin]}]
-        set name [get_full_name $pin]
-        set figure [port_figure $end $side $direction]
-        if {![dict exists $figures $name $side] || $figure > [dict get $figures $name $side]} {
-          dict set figures $name $side $figure
-        }
+  dict for {key value} [input_figures] {
+    lassign $key kind name clock edge side rf
+    set figure [lindex $value 0]
+    if {![dict exists $figures $name $side] || $figure > [dict get $figures $name $side]} {
+      dict set figures $name $side $figure
+    }
+  }
+  set ports [get_ports -filter "direction == output"]
+  foreach side {max min} {
+    foreach end [find_timing_paths -to $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+      set name [get_full_name [$end pin]]
+      set figure [port_figure $end $side output]
+      if {![dict exists $figures $name $side] || $figure > [dict get $figures $name $side]} {
+        dict set figures $name $side $figure
       }
     }
   }
@@ -170,20 +169,23 @@ proc write_timing_models {late_file early_file library spef} {
   }
 }
 
-# Every load at which an output table of the model is indexed, and the constraints' own.
+# The loads at which each output's tables are indexed in the model: {PORT {load ...}}.
 proc output_table_loads {lines} {
+  set outputs [lmap port [get_ports -filter "direction == output"] {get_name $port}]
   set loads {}
-  foreach port [get_ports -filter "direction == output"] {
-    lappend loads [format %.5f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
-  }
+  set pin ""
   foreach line $lines {
-    if {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {$pin in $outputs && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
       foreach load [split $index ,] {
-        lappend loads [format %.5f $load]
+        dict lappend loads $pin [format %.5f $load]
       }
     }
   }
-  return [lsort -real -unique $loads]
+  dict for {pin list} $loads {
+    dict set loads $pin [lsort -real -unique $list]
+  }
+  return $loads
 }
 
 # Early and late clock arrival at the register clock pins of each clock, in ps: {clock_tree PIN min|max rise|fall}.
@@ -204,83 +206,119 @@ proc clock_tree_figures {} {
 }
 
 # Setup (max) and hold (min) of each input against each capturing clock edge, for a rising and a falling input,
-# as port_figure counts them: {input PORT CLOCK rise|fall max|min rise|fall}. One search from all inputs keeps up
-# to 128 paths to each endpoint, because a search from a single port visits every endpoint of the block and took
-# about 2 s a port. An input that this leaves without a figure is searched on its own.
+# as port_figure counts them: {input PORT CLOCK rise|fall max|min rise|fall}. One search from all inputs finds most
+# of them. Where the paths of several ports meet, its path enumeration can leave out a port's worst path, so each
+# port's worst slack found is compared with the worst slack at the port itself. A port that differs, or that
+# reaches more than one capturing edge, is searched on its own, which takes about 2 s a port.
 proc input_figures {} {
-  set ports [get_ports -filter "direction == input"]
+  set skipped [concat [lmap clock [all_clocks] {get_name [get_property $clock sources]}] $::async_inputs]
+  set ports [lmap port [get_ports -filter "direction == input"] {
+    if {[get_name $port] in $skipped} continue
+    set port
+  }]
   set figures {}
+  set found {}
   foreach rf {rise fall} {
-    add_input_figures figures [find_timing_paths -${rf}_from $ports -path_delay min_max -group_path_count 1000000 \
-      -endpoint_path_count 128 -unique_paths_to_endpoint] $rf
+    add_input_figures figures found [find_timing_paths -${rf}_from $ports -path_delay min_max \
+      -group_path_count 1000000 -endpoint_path_count 128 -unique_paths_to_endpoint] $rf
   }
-  set found [lsort -unique [lmap key [dict keys $figures] {lindex $key 1}]]
-  set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+
+  set searched 0
   foreach port $ports {
-    if {[get_name $port] in [concat $found $clock_ports]} continue
-    set endpoints [get_fanout -from $port -flat -endpoints_only]
-    if {![llength $endpoints]} continue
+    set name [get_name $port]
+    set endpoints {}
     foreach rf {rise fall} {
-      add_input_figures figures [find_timing_paths -${rf}_from $port -to $endpoints -path_delay min_max \
+      set exact 1
+      foreach side {max min} {
+        set worst [get_property $port slack_${side}_$rf]
+        if {![string is double -strict $worst] || $worst > 1e20} continue
+        if {![dict exists $found [list $name $rf $side]]} {
+          set exact 0
+          continue
+        }
+        lassign [dict get $found [list $name $rf $side]] slack edges
+        if {$slack > $worst + 0.01 || [llength $edges] > 1} {
+          set exact 0
+        }
+      }
+      if {$exact} continue
+      if {![llength $endpoints]} {
+        set endpoints [get_fanout -from $port -flat -endpoints_only]
+      }
+      if {![llength $endpoints]} break
+      add_input_figures figures found [find_timing_paths -${rf}_from $port -to $endpoints -path_delay min_max \
         -group_path_count 100000 -endpoint_path_count 1] $rf
+      incr searched
     }
   }
+  puts "input figures: [llength $ports] inputs, $searched searched on their own"
   return $figures
 }
 
-proc add_input_figures {name ends rf} {
-  upvar $name figures
+# Each path's figure, the worst kept for its key, and for each port, transition and side the worst slack found
+# with the capturing edges seen: {PORT rise|fall max|min} gives {slack {CLOCK EDGE ...}}.
+proc add_input_figures {figures_name found_name ends rf} {
+  upvar $figures_name figures $found_name found
   foreach end $ends {
     if {![$end is_check]} continue
     set start [[[$end path] start_path] pin]
     if {![sta::Pin_is_top_level_port $start]} continue
+    set name [get_full_name $start]
     set edge [$end target_clk_edge]
     set side [$end min_max]
-    set key [list input [get_full_name $start] [get_name [$edge clock]] [dict get {^ rise v fall} [$edge transition]] \
-      $side $rf]
+    set capture [list [get_name [$edge clock]] [dict get {^ rise v fall} [$edge transition]]]
+    set key [list input $name {*}$capture $side $rf]
     set figure [port_figure $end $side input]
     if {![dict exists $figures $key] || $figure > [lindex [dict get $figures $key] 0]} {
       dict set figures $key [list $figure]
     }
+    set slack [sta::time_sta_ui [$end slack]]
+    set seen [list $name $rf $side]
+    if {[dict exists $found $seen]} {
+      lassign [dict get $found $seen] worst edges
+      set slack [expr {min($slack, $worst)}]
+      set capture [lsort -unique [list {*}$edges $capture]]
+    } else {
+      set capture [list $capture]
+    }
+    dict set found $seen [list $slack $capture]
   }
 }
 
-# Earliest and latest arrival at each output for each launching clock edge, in ps from that edge, with every output
-# loaded by each of the loads in turn: {output PORT CLOCK rise|fall min|max rise|fall} gives {load arrival ...}.
-# A load set after the SPEF is timed wrongly (the output net kept its old capacitance, or lost its wire), so the SPEF
-# is read again after each. The constraints' own load is put back afterwards.
-proc output_figures {loads spef} {
+# Earliest and latest arrival at each output for each launching clock edge, in ps from that edge, at each load of
+# the output's own tables and at the constraints' load: {output PORT CLOCK rise|fall min|max rise|fall} gives
+# {load arrival ...}. The arrival is that of the path the block times as worst for the output's transition, as
+# its own port timing takes it, so that crossings and exceptions that the block never times as worst are left out.
+# A load set after the SPEF is timed wrongly (the output net kept its old capacitance, or lost its wire), so the
+# SPEF is read again after each step. The constraints' own load is put back afterwards.
+proc output_figures {table_loads spef} {
   set ports [get_ports -filter "direction == output"]
-  set own [lmap port $ports {sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]}]
+  set own [lmap port $ports {format %.5f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]}]
+  set steps [tcl::mathfunc::max 0 {*}[lmap {pin loads} $table_loads {llength $loads}]]
   set figures {}
-  foreach load $loads {
-    set_load $load $ports
-    read_spef $spef
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
-    foreach port $ports {
-      set vertex [lindex [[sta::find_pin [get_name $port]] vertices] 0]
-      set latest {}
-      foreach rf {rise fall} {
-        foreach side {min max} {
-          set paths [$vertex path_iterator $rf $side]
-          while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {\(clock } [$path tag]]
-                || ![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
-            set edge [dict get {^ rise v fall} $mark]
-            set arrival [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-            set key [list $clock $edge $side $rf]
-            if {[dict exists $latest $key]} {
-              set arrival [tcl::mathfunc::$side $arrival [dict get $latest $key]]
-            }
-            dict set latest $key $arrival
-          }
-          $paths finish
-        }
+  for {set step -1} {$step < $steps} {incr step} {
+    set loads {}
+    foreach port $ports load $own {
+      set name [get_name $port]
+      if {$step >= 0 && [dict exists $table_loads $name] && $step < [llength [dict get $table_loads $name]]} {
+        set load [lindex [dict get $table_loads $name] $step]
       }
-      dict for {key arrival} $latest {
-        dict set figures [list output [get_name $port] {*}$key] $load $arrival
+      set_load $load $port
+      dict set loads $name $load
+    }
+    read_spef $spef
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -${rf}_to $ports -path_delay min_max -group_path_count 1000000 \
+                     -endpoint_path_count 1] {
+        set path [$end path]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} {
+          error "the tag of the path to [get_full_name [$end pin]] is not understood: [$path tag]"
+        }
+        set edge [dict get {^ rise v fall} $mark]
+        set name [get_full_name [$end pin]]
+        set arrival [expr {[sta::time_sta_ui [$end data_arrival_time]] \
+          - [sta::time_sta_ui [[sta::find_clock $clock] time $edge]]}]
+        dict set figures [list output $name $clock $edge [$end min_max] $rf] [dict get $loads $name] $arrival
       }
     }
   }
