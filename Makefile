@@ -174,6 +174,20 @@ check-tests: $(OUT)/place.odb $(CELLS)/dont_use.txt
 	  > $(CASES)/handoff_bad/dcc_SS.lib
 	$(PYTHON) scripts/port_timing.py --handoff $(CASES)/handoff_bad --run bad 2> $(CASES)/port_timing_bad.txt; test $$? -eq 2
 	grep -q "line 4 is not understood: direction input;" $(CASES)/port_timing_bad.txt
+	rm -rf $(CASES)/handoff_models && mkdir -p $(CASES)/handoff_models/reports
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp tests/cases/port_timing_bad.lib $(CASES)/handoff_models/dcc_$$corner.lib; \
+	  cp tests/cases/port_timing_bad.lib $(CASES)/handoff_models/dcc_$${corner}_min.lib; \
+	  sed "1s/.*/corner $$corner/" tests/cases/port_timing_bad.txt > $(CASES)/handoff_models/reports/ports_$$corner.txt; \
+	done
+	$(PYTHON) scripts/port_timing.py --handoff $(CASES)/handoff_models --run bad > $(CASES)/port_timing_models.txt 2>&1; \
+	  test $$? -eq 1
+	grep -q "^FAIL SS miss: setup optimistic in the models at 1 ports, by up to 10.0 ps" $(CASES)/port_timing_models.txt
+	grep -q "^FAIL TT miss: latest output pessimistic in the models at 1 ports, by up to 10.0 ps" \
+	  $(CASES)/port_timing_models.txt
+	grep -q "^FAIL FF miss: earliest output optimistic in the models at 1 ports, by up to 60.0 ps" \
+	  $(CASES)/port_timing_models.txt
+	! grep -q "^FAIL.* hold " $(CASES)/port_timing_models.txt
 	printf 'corner SS\nclock core_clk registers 10 min 300.0 mean 350.0 max 400.0\nend\n' \
 	  > $(CASES)/handoff_bad/reports/clocks_SS.txt
 	$(PYTHON) scripts/clock_table.py --handoff $(CASES)/handoff_bad --run bad 2> $(CASES)/clock_table_bad.txt; test $$? -eq 2

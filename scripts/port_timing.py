@@ -9,6 +9,7 @@ CORNERS = ("SS", "TT", "FF")
 INTERFACES = ("miss", "shootdown", "page_table", "memory", "ahb")
 OUTPUT_LOAD = 10.0         # fF, the load of every output in the constraints
 ROUNDING = 0.05            # ps, the block's figures are reported to 0.1 ps
+MARGIN = 5.0               # ps, the most a model may lie on the safe side of the block, for its interpolation
 GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;?\s*$')
 COMPLEX = re.compile(r'^\s*(\w+)\s*\((.*)\)\s*;\s*$')
@@ -181,16 +182,25 @@ def combine(late, early):
     return entry
 
 
-def optimistic(model, block):
-    """The figures in which the model promises more than the block's own timing: (what, model, block)."""
+def departures(model, block):
+    """The figures in which the model departs from the block's own timing: (what, how, model, block). A model is
+    optimistic when it promises more than the block by more than the rounding, and pessimistic when it promises
+    less by more than the margin."""
     interface, direction, latest, earliest = block
     if direction == "input":
         pairs = (("setup", model.get("setup"), latest, 1), ("hold", model.get("hold"), earliest, 1))
     else:
         pairs = (("latest output", model.get("output"), latest, 1),
                  ("earliest output", model.get("output_min"), earliest, -1))
-    return [(what, value, own) for what, value, own, sign in pairs
-            if value is not None and own is not None and sign * (value - own) < -ROUNDING]
+    found = []
+    for what, value, own, sign in pairs:
+        if value is None or own is None:
+            continue
+        if sign * (value - own) < -ROUNDING:
+            found.append((what, "optimistic", value, own))
+        elif sign * (value - own) > MARGIN:
+            found.append((what, "pessimistic", value, own))
+    return found
 
 
 def main():
@@ -217,11 +227,11 @@ def main():
                 found = {}
                 for name, entry in block.items():
                     if entry[0] == interface:
-                        for what, value, own in optimistic(model[name], entry):
-                            found.setdefault(what, []).append((abs(value - own), name, value, own))
-                for what, ports in found.items():
+                        for what, how, value, own in departures(model[name], entry):
+                            found.setdefault((what, how), []).append((abs(value - own), name, value, own))
+                for (what, how), ports in found.items():
                     gap, name, value, own = max(ports)
-                    failures.append(f"FAIL {corner} {interface}: {what} optimistic in the models at {len(ports)} ports,"
+                    failures.append(f"FAIL {corner} {interface}: {what} {how} in the models at {len(ports)} ports,"
                                     f" by up to {gap:.1f} ps ({name}: {value:.1f} against {own:.1f})")
                 inputs = [name for name, entry in block.items() if entry[0] == interface and entry[1] == "input"]
                 outputs = [name for name, entry in block.items() if entry[0] == interface and entry[1] == "output"]
@@ -250,7 +260,8 @@ def main():
         text.append("  ".join((value if isinstance(value, str) else cell(value)).ljust(width)
                               for value, width in zip(row, widths)).rstrip())
     text += notes
-    text += failures or ["PASS no port is optimistic in the models against the block's own timing"]
+    text += failures or [f"PASS no port is optimistic in the models against the block's own timing, and none"
+                         f" pessimistic by more than {MARGIN:g} ps"]
     output = "\n".join(text) + "\n"
     print(output, end="")
     if args.report:
