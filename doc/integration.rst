@@ -258,8 +258,9 @@ arc. ``write_timing_model`` leaves the constraints' derates out and gives each o
 the late arrival. We therefore keep only its arcs and load tables, and fill them with the block's own figures from
 the same session:
 
-* the late model (``dcc_SS.lib``) holds the latest clock-to-output at each load of a table, and the early model
-  (``dcc_SS_min.lib``) the earliest,
+* the late model (``dcc_SS.lib``) holds, at each load of an output's table, the arrival of the path that the block
+  times as latest at that output, and the early model (``dcc_SS_min.lib``) that of the earliest,
+* a table whose interpolation at 10 fF falls short of the block's figure is moved by the shortfall,
 * both hold the block's setup and hold at each input and its early and late clock tree paths,
 * the asynchronous resets keep the arcs that ``write_timing_model`` gives them, because the block bounds them by a
   path delay and checks no setup or hold on them.
@@ -272,19 +273,25 @@ same kind, with the same parasitics and constraints.
 
 The table gives, for each interface, the models' worst setup and hold at an input, the late model's latest and the
 early model's earliest clock-to-output at 10 fF, beside the block's own. For an input, the block's figure is the
-data path from the pin plus the register's setup (or hold), less (or plus) the clock latency to that register. For
-an output it is the arrival at the pin. All count from the clock edge at the clock pin. The table is written by
+data path from the pin plus the register's setup (or hold), less (or plus) the clock latency to that register,
+taken on the port's worst path. A search from all inputs at once can leave a port's worst path out where the paths
+of several ports meet, so each port's worst slack found is compared with the worst slack at the pin, and a port
+that differs is searched on its own. For an output the figure is the arrival at the pin on the path that the
+block times as worst. All count from the clock edge at the clock pin. The table is written by
 ``scripts/port_timing.py`` from the Liberty views and the block's own port timing. The script fails the hand-off
 when a port is optimistic in the models, that is when its setup or hold lies below the block's, or its latest
-clock-to-output is earlier or its earliest later than the block's, by more than the 0.05 ps of rounding.
+clock-to-output is earlier or its earliest later than the block's, by more than the 0.05 ps of rounding. It also
+fails when a figure of the models lies more than 5 ps on the safe side of the block's, because the chip would then
+be held to paths that the block does not have.
 
 .. include:: tables/port_timing.rst
 
 R20's views were written by ``write_timing_model`` alone, and the table shows the optimism that the check now
 stops. The models' setup lies 7.8 to 24.7 ps and their hold 4.9 to 23.2 ps below the block's own, their earliest
 clock-to-output is 31.7 to 81.8 ps later than the block's (81.8 ps on ``pt_*`` at SS), and the memory outputs'
-latest is 38.9 ps earlier at SS. With R20's views the chip should time the block's ports with the flat netlist
-and SPEF.
+latest is 38.9 ps earlier at SS. R20's block figures at the inputs come from the search from all inputs alone,
+so they can lie below a port's worst path. With R20's views the chip should time the block's ports with the flat
+netlist and SPEF.
 
 ``ahb_trans[0]`` has no arc in the models because the block does not read it (HTRANS[0] does not tell SEQ from
 NONSEQ for this slave).
