@@ -610,9 +610,23 @@ foreach round {1 2 3} {
 # One whose earliest register is more than input_limit ps ahead of the mean at SS or FF steps back down its branch.
 # The limit leaves room for the drift to the global routes: with 50 ps and a lead of 35 ps, u_miss.port_full[7]
 # went from -60.7 ps at SS after this stage's legalization and repair to -69.9 ps on the global routes (trial T2).
+# A group also steps back where its feed net is now over input_slew_limit at any sink: in R21, 19 groups of free
+# pt_rsp_* registers (62 flops) were fed from one register-tree net beside three SRAM leaf buffers, whose slew was
+# 391.7 ps at this stage and 683.8 ps on the global routes, and the staging SRAMs were clocked 230 ps late.
 set input_limit 40.0                                  ;# ps, against the 62.5 ps port skew limit
+set input_slew_limit 80.0                             ;# ps at SS, at the sinks of a feed net
 proc earliest {sinks scene} {
   return [tcl::mathfunc::min {*}[lmap pin $sinks {expr {[catch {arrival_ps $pin $scene} time] ? [continue] : $time}}]]
+}
+proc feed_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 set input_steps_back 0
 foreach round {1 2 3} {
@@ -622,7 +636,8 @@ foreach round {1 2 3} {
     if {$level == 0} continue
     set lead_ss [expr {[dict get $input_means $root ss] - [earliest $sinks ss]}]
     set lead_ff [expr {[dict get $input_means $root ff] - [earliest $sinks ff]}]
-    if {$lead_ss <= $input_limit && $lead_ff <= $input_limit} continue
+    if {$lead_ss <= $input_limit && $lead_ff <= $input_limit &&
+        [feed_slew [lindex $branch $level 0]] <= $input_slew_limit} continue
     incr level -1
     foreach iterm $iterms {
       $iterm disconnect
