@@ -22,8 +22,8 @@ named.
 |---|---|---|---|
 | core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | -13.6 ps, 1 endpoint (port to clock-gate enable) | +24.0 ps (met at SS, TT and FF) |
 | hold | met at SS, TT and FF (8 ps uncertainty) | -1.2 ps at FF (11 endpoints, 4.5 ps); met at SS and TT | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) |
-| page throughput (`page_cycles`) | at most 128 cycles a page | 128 | 128 |
-| hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | 1,024 |
+| page throughput (`page_cycles`) | at most 128 cycles a page, fills and writebacks, at a stop that answers reads 120 cycles after the command and returns credits 26 cycles after the beat | 128, with a stop of no read latency | 128, with a stop of no read latency; 139 at the stated latencies on its RTL (PD-5), 128 on the repaired RTL (bench of commit c98881c) |
+| hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | 1,024, only while the answered frames share no reverse-map entry (`+test=hits`); with frames that share entries 1,025 hits take 14,158 cycles (`+test=rates`, DR-10), a miss; 14,803 on the repaired RTL |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
 | cells | about 47,000 planned, at most 94,000 | 60,872 after synthesis, 71,873 placed (sign-off count) | 63,255 after synthesis, 74,498 placed (sign-off count) |
 | outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 53.96% | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) |
@@ -41,6 +41,7 @@ named.
 | RTL match | final netlist equal to the RTL (rtl check) | 5,265 next states differ, 147 RTL registers unpaired (synthesis fixed after R10) | pass |
 | static IR drop | at most 2% a rail | 0.96% VDD, 1.08% VSS (estimate) | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) |
 | mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 29 of 30 and 20 of 20; 97.3% lines, 95.9% branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches |
+| timing models | a timing model for chip integration, never optimistic against the block | not compared | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS (`doc/tables/port_timing.rst`); the views are now written from the block's own figures, not yet from a routed run |
 | power | on the sustained workload (`+test=workload`) | 74.5 mW (estimate) | 75.0 mW (estimate, SRAMs at 3 mW) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
@@ -48,6 +49,10 @@ so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is
 hierarchy is the block's own timing: there is one level.
 
 ## Status
+
+The RTL has changed since R20: the seven port defects PD-1 to PD-7 of `doc/design_review.rst` are repaired,
+each with a bench case that failed before its repair, and R21 lays out the repaired RTL. Until R21 is recorded,
+the figures below and in `signoff/pending` are R20's, on the RTL before the repairs.
 
 R20 ran every stage to GDS and a whole `signoff run`, which ended **SIGNOFF OPEN**: 25 checks passed, and slack,
 clocks, electrical and record are open. Its misses are on the rows of
