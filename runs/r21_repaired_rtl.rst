@@ -1,0 +1,58 @@
+R21: layout of the repaired RTL
+===============================
+
+R21 is ``make signoff THREADS=12`` in a clean clone of main, started at commit 4bb18f3, the first commit with all
+seven port repairs (PD-1 to PD-7 in ``doc/design_review.rst``) and the flow changes of trial T7. While its
+clock-tree stage ran, the clone was brought to commit 1d96bbe, which changes only ``flow/global_route.tcl`` (the
+scan_en split and the far scan links' buffers moved ahead of the second repair round), so the global-route stage and
+every later one ran from 1d96bbe. Figures up to global route are the flow's own, on placement or global-route
+parasitics with the SRAMs on their typical-only views, so they are estimates.
+
+Stage times (``logs/runtime.txt``, twelve threads): cell list 19 s, synthesis 123 s, floorplan 12 s, power grid 67 s,
+scan 11 s, global placement 582 s, detailed placement 109 s, clock tree 35 s, clock-tree stage 873 s, global route
+4,145 s.
+
+Synthesis to global route
+-------------------------
+
+Synthesis gave 64,634 cells (``reports/synth_stat.txt``; sign-off's size check counts 64,624, against 63,255 in R20),
+16,204 um2 with the macros. The evictor's waiting stage, the allocation-order ring and the age matrix of waiting ports
+are most of the 1,379 more cells.
+
+=================================================  ======================  ======================
+figure                                             R20                     R21
+=================================================  ======================  ======================
+clock-tree stage: hold TNS before repair           -67.2 ns                -112.6 ns
+clock-tree stage: SS setup, SS hold, FF hold       +3.1, -0.3, -1.0        +5.1, -7.4, -6.4
+clock-tree stage: pins over an electrical limit    not recorded            28 (all clock pins)
+global route: first-round hold buffers             not recorded            3,987 (at the cap)
+global route: scan_en nets split, buffers          none                    420, 912
+global route: far scan links buffered              none                    91, 75
+global route, end: SS setup, SS hold, FF hold      +12.5, +9.4, +9.2       +10.6, -1.3, -31.3
+global route, end: overflow, slew pins             0, 0                    0, 66
+cells added by the global-route stage              3,283                   7,979
+=================================================  ======================  ======================
+
+Every chain's first and last flops were within 12 ps of the mean arrival at the end of the clock-tree stage
+(``reports/cts_scan_chains.txt``), as in T7. The
+clock-tree stage fed 19 groups of free ``pt_rsp_*`` input registers from one register-tree net beside three staging
+SRAMs' leaf buffers, and that net was at 391.7 ps of slew there and 683.8 ps on the global routes. That is the cause
+of the 28 and 66 clock pins over the limit, of the staging SRAMs clocked about 230 ps late (FF hold -31.3 ps on
+their write enables), and of the 3,987 hold buffers of the first round behind the east pin edge. Commit 0e1892d
+limits the feed nets' slew, and trial T8 (``runs/t8_input_feed_slew.rst``) ran it from R21's tree.
+
+Detailed routing
+----------------
+
+Violations after each iteration (``logs/route.log``), twelve threads:
+
+=============  =======  =======  =======  =======  =======  =====  =====  =====  =====  =====  =====
+iteration      0        1        2        3        4        5      6      7      8      9      10
+=============  =======  =======  =======  =======  =======  =====  =====  =====  =====  =====  =====
+R20            40,513   12,014   11,686   2,346    1,094    683    367    271    216    192    154
+R21            48,433   16,386   15,654   4,109    2,312    1,572  1,289  1,166  1,113  1,051  895
+=============  =======  =======  =======  =======  =======  =====  =====  =====  =====  =====  =====
+
+R21 went on with 628, 505, 273 and 235 after iterations 11 to 14. At iteration 8, 1,058 of its 2,226 markers lay
+in one 20 um window at the east edge (x 140 to 148 um, y 60 to 80 um) and 610 in the window west of it, where the
+input pins of the page-table port and the first round's hold buffers are.
