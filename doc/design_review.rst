@@ -364,8 +364,8 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
 Mutants without a port test
 ---------------------------
 
-The mutant check (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3a63535) caught 28 of 30
-mutants over all modules and 20 of 20 in control logic. The mutant that inverts the free condition of lock-table
+The mutant check (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3a63535, and again on the
+RTL of commit c98881c with the port repairs) caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The mutant that inverts the free condition of lock-table
 entry 5 for ``lock_kept`` is caught by ``+test=forced +case=lock_table``, which takes the PTE lock while four fills
 and a forced eviction hold the first five entries. The two survivors cannot change any port, so we wrote no test for
 them. The check's equivalence proof did not finish for either, so they still count as survivors.

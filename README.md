@@ -51,8 +51,15 @@ hierarchy is the block's own timing: there is one level.
 ## Status
 
 The RTL has changed since R20: the seven port defects PD-1 to PD-7 of `doc/design_review.rst` are repaired,
-each with a bench case that failed before its repair, and R21 lays out the repaired RTL. Until R21 is recorded,
-the figures below and in `signoff/pending` are R20's, on the RTL before the repairs.
+each with a bench case that failed before its repair (the whole bench passes at 16 and at 32 miss-table entries,
+and the function sign-off passes on the RTL of commit c98881c: 97.6% lines, 96.6% branches, 28 of 30 and 20 of
+20 mutants, the same two survivors as before). R21 lays out the
+repaired RTL and has reached detailed routing (`runs/r21_repaired_rtl.rst`). Its clock-tree stage overloaded one
+feed net of the input registers (clock pins at up to 683.8 ps of slew on the global routes, FF hold -31.3 ps at
+the staging SRAMs). The flow now limits that net's slew (trial T8), and T8 showed the next miss: the scan_en split
+and the far scan links' buffers crowd the west reverse-map window, where one slot was clocked 163 ps late. Until a
+run of the repaired RTL is signed off, the sign-off figures below and in `signoff/pending` are R20's, on the RTL
+before the repairs.
 
 R20 ran every stage to GDS and a whole `signoff run`, which ended **SIGNOFF OPEN**: 25 checks passed, and slack,
 clocks, electrical and record are open. Its misses are on the rows of
@@ -84,11 +91,14 @@ The release goes on from R20's routed database and is not signed off. Known desi
 | R19 | f9ff788 | detailed route (stopped) | clock nets on M4 to M7 and scan chains starting on register-tree flops; routing at 100 violations after iteration 20, its last iterations on one thread in the west reverse-map window |
 | T6 | 0d9e8f2 | detailed route (trial from R19's placement) | the tree in a stage of its own, and the first buffer of each reverse-map slot's gated subtree removed in a new session: every scene met at global route; detailed routing clean after iteration 14 (1 h 19 min) |
 | R20 | a805cf6 | GDS, sign-off run, hand-off (release 1.0) | routing clean after iteration 21 (1 h 52 min); the ECO's swaps alone met setup (+24.0 ps); hold on one scan link, slew on `scan_en`'s pins and port skew left |
+| T7 | 4bb18f3 | global route (trial, R20's RTL) | chain ends near the mean clock; the scan_en split and far scan-link buffers after the third repair round left 9 slew pins and -1.2 ps of FF hold, so they moved ahead of the second |
+| R21 | 1d96bbe | detailed route (repaired RTL) | one clock feed net of the input registers at 391.7 ps of slew after the tree and 683.8 ps on the global routes; FF hold -31.3 ps at the staging SRAMs |
+| T8 | 0e1892d | global route (trial from R21's placement) | feed nets limited by slew: no pin over a limit after the tree; a reverse-map slot clocked 163 ps late after the second round, beside 912 scan_en and 256 scan-link buffers |
 
 ## RTL freeze
 
-RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5, the last one that changed `rtl/` or
-`design.json`. The outline is fixed from that netlist at 54% starting utilization and 1.4:1 (147.96 x 207.36 um
+RTL freeze was declared at commit 85c5b78, on the RTL of commit dea6ec5. The RTL changed after it for failing
+tests: the protocol-model fixes PM-1 to PM-9 and the port defects PD-1 to PD-7. The outline is fixed from that netlist at 54% starting utilization and 1.4:1 (147.96 x 207.36 um
 die, derivation in `doc/spec.rst`, Floorplan), and `frozen_die_width` in `flow/settings.tcl` holds it. A later RTL
 change needs a reason from a report, a review or a failing test.
 
