@@ -135,10 +135,10 @@ check-tests: $(OUT)/place.odb $(CELLS)/dont_use.txt
 	grep -q "^FAIL keep-out routing blockage M2" $(CASES)/floorplan_bad.txt
 	grep -q "^FAIL scan chain 3: .*ends at none" $(CASES)/floorplan_bad.txt
 	mkdir -p $(CASES)/crowded
-	sed 's/^start_utilization .*/start_utilization 0.5600/' $(OUT)/reports/floorplan.txt > $(CASES)/crowded/floorplan.txt
+	sed 's/^start_utilization .*/start_utilization 0.5700/' $(OUT)/reports/floorplan.txt > $(CASES)/crowded/floorplan.txt
 	$(PYTHON) scripts/check_floorplan.py --odb $(OUT)/place.odb --flow-reports $(CASES)/crowded \
 	  > $(CASES)/crowded.txt; test $$? -eq 1
-	grep -q "^FAIL starting utilization: 0.5600" $(CASES)/crowded.txt
+	grep -q "^FAIL starting utilization: 0.5700" $(CASES)/crowded.txt
 	head -c 1000 $(CASES)/floorplan_bad.txt > $(CASES)/truncated.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(CASES)/truncated.odb; test $$? -eq 2
 	$(FLOW_ENV) CASE=constraints CASE_ODB=$(OUT)/pdn.odb SDC=tests/cases/unmatched.sdc \
