@@ -114,7 +114,7 @@ repair_round 1
 # -1.2 ps of hold at FF that no round repaired.
 # The repair builds scan_en's distribution as a chain of large buffers, each driving 35 to 85 scan-enable pins of
 # reverse-map slots and the next buffer, and after detailed routing those pins were over the slew limit (93 at SS
-# in R20). Each net of the distribution with more than scan_enable_fanout loads is split here, while its wires are
+# in R20). A net of the distribution with more than scan_enable_fanout loads is split here, while its wires are
 # still global routes, so that the routed database needs no fanout repair.
 source $::env(FLOW_DIR)/fanout.tcl
 set split_cell BUFx6f_ASAP7_75t_R
@@ -144,11 +144,53 @@ proc scan_enable_nets {} {
   return $nets
 }
 
+# Only a net whose worst load is over scan_enable_slew at SS on the global routes is split: splitting every net
+# over scan_enable_fanout loads put 912 buffers on 420 nets into the reverse-map windows in trial T8, beside the
+# slots' clock buffers. The routed slews of R20 came out up to 60% over the global-route estimate.
+set scan_enable_slew 160.0                            ;# ps at SS, half the Liberty limit
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Only the new cells are legalized, with every other cell locked where it is, so that no clock buffer or gate of
+# the crowded reverse-map windows moves (trial T8: slot 102 clocked 163 ps late after a full legalization).
+proc legalize_new_cells {} {
+  global block cells_before_edit
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before_edit [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set cells_before_edit {}
+foreach inst [$block getInsts] {
+  dict set cells_before_edit [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+set split_nets {}
+dict for {name net} [scan_enable_nets] {
+  if {[llength [$net getITerms]] - 1 > $scan_enable_fanout && [worst_load_slew $net] > $scan_enable_slew} {
+    dict set split_nets $name $net
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 set split_count 0
 set log [open $reports/global_route_scan_enable.txt w]
-dict for {name net} [scan_enable_nets] {
-  if {[llength [$net getITerms]] - 1 <= $scan_enable_fanout} continue
+dict for {name net} $split_nets {
   if {[$net isDoNotTouch]} {
     error "scan_en net $name drives [expr {[llength [$net getITerms]] - 1}] loads but is kept from repair"
   }
@@ -221,8 +263,7 @@ for {set round 1} {$round <= $scan_link_rounds} {incr round} {
   }
   puts $log "round $round buffers [dict size $links]"
   flush $log
-  detailed_placement
-  check_placement -verbose
+  legalize_new_cells
   global_route -end_incremental -verbose
   estimate_from_routes
   if {[dict size $links] == 0} break

@@ -51,3 +51,27 @@ hold at the end of the global-route stage was +9.4 ps at SS and +9.2 ps at FF. N
 - split only the scan_en nets that are near the slew limit at global route (R20 had 93 slew pins after routing,
   from a handful of nets), in place of all 420;
 - lock the other cells while those edits are legalized, as the ECO does, so that no clock buffer moves.
+
+T9: the two next steps
+----------------------
+
+T9 ran the global-route stage of the working tree after commit fad927e on T8's clock-tree database, at three
+threads, with both steps above: only scan_en nets over 160 ps at SS are split, and the scan edits are legalized with
+every other cell locked.
+
+=================================================  ======================  ======================
+figure                                             T8                      T9
+=================================================  ======================  ======================
+scan_en nets split, buffers                        420, 912                5, 18
+far scan links buffered                            136, 120                136, 93
+round 2 after its repair: SS hold, FF hold         not recorded            +12.1, +9.2
+round 2 after legalization and routing again       -50.0, -30.2            -116.1, -53.8
+end of stage: slew pins                            5                       4
+=================================================  ======================  ======================
+
+So the scan edits were not the cause. The second round's own legalization, which moves every cell, and the routing
+of the nets it moved left one reverse-map slot's clock late in both trials (slot 102 in T8, slot 49 in T9). In T9 the
+slot's gate, an ICGx1, drives its two subtree buffers on a net at 382.3 ps of slew on the global routes
+(``reports/global_route_electrical.txt``), so the slot's flops are clocked about 212 ps after the mean at SS. The
+resizer does not repair clock nets. Next: find why the second round moves those slots' cells and reroutes their
+gated clock nets, and give a slot gate whose output net is long a stronger drive or its first buffer back.
