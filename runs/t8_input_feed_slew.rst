@@ -64,7 +64,7 @@ figure                                             T8                      T9
 =================================================  ======================  ======================
 scan_en nets split, buffers                        420, 912                5, 18
 far scan links buffered                            136, 120                136, 93
-round 2 after its repair: SS hold, FF hold         not recorded            +12.1, +9.2
+round 2 after its repair: SS hold, FF hold         +12.6, +10.0            +12.1, +9.2
 round 2 after legalization and routing again       -50.0, -30.2            -116.1, -53.8
 end of stage: slew pins                            5                       4
 =================================================  ======================  ======================
