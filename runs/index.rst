@@ -31,6 +31,7 @@ R20    a805cf6     GDS, sign-off run    +24.0     0      -5.2   0         0     
 T7     4bb18f3     global route trial   +16.0     0      -1.2   0         n/r    n/r     chain ends; scan edits after round 3
 R21    1d96bbe     detailed route       +10.6     0      -31.3  0         n/r    n/r     repaired RTL; CTS feed-net slew
 T8     0e1892d     global route trial   +11.2     0      -30.2  0         n/r    n/r     feed slew fixed; slot 102 late
+T9     31cb7ff     global route trial   +11.2     0      -53.8  0         n/r    n/r     18 scan_en buffers; slot 49 late
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
@@ -45,4 +46,4 @@ are those of the last global route, as are R14's (its routing did not end), R15'
 global placement), R16's, R17's, R18's and R19's (their routing had not ended when they were recorded). T6's are after routing
 and extraction, ahead of its ECO stage, and its DRC column is the router's marker count. T7's are the flow's own at the end
 of its global-route stage (R20's RTL). R21's are those of its
-global route (its routing had not ended when it was recorded), and T8's those of the end of its global-route stage.
+global route (its routing had not ended when it was recorded), and T8's and T9's those of the end of their global-route stages.

@@ -56,8 +56,10 @@ and the function sign-off passes on the RTL of commit c98881c: 97.6% lines, 96.6
 20 mutants, the same two survivors as before). R21 lays out the
 repaired RTL and has reached detailed routing (`runs/r21_repaired_rtl.rst`). Its clock-tree stage overloaded one
 feed net of the input registers (clock pins at up to 683.8 ps of slew on the global routes, FF hold -31.3 ps at
-the staging SRAMs). The flow now limits that net's slew (trial T8), and T8 showed the next miss: the scan_en split
-and the far scan links' buffers crowd the west reverse-map window, where one slot was clocked 163 ps late. Until a
+the staging SRAMs). The flow now limits that net's slew (trial T8), and splits only the scan_en nets near the slew
+limit (trial T9: 18 buffers in place of 912). Both trials showed the next miss: after the second global-route round's
+legalization one reverse-map slot's gate, an ICGx1, drove its subtree at up to 382 ps of slew, and the slot was
+clocked up to 212 ps late. Until a
 run of the repaired RTL is signed off, the sign-off figures below and in `signoff/pending` are R20's, on the RTL
 before the repairs.
 
@@ -94,6 +96,7 @@ The release goes on from R20's routed database and is not signed off. Known desi
 | T7 | 4bb18f3 | global route (trial, R20's RTL) | chain ends near the mean clock; the scan_en split and far scan-link buffers after the third repair round left 9 slew pins and -1.2 ps of FF hold, so they moved ahead of the second |
 | R21 | 1d96bbe | detailed route (repaired RTL) | one clock feed net of the input registers at 391.7 ps of slew after the tree and 683.8 ps on the global routes; FF hold -31.3 ps at the staging SRAMs |
 | T8 | 0e1892d | global route (trial from R21's placement) | feed nets limited by slew: no pin over a limit after the tree; a reverse-map slot clocked 163 ps late after the second round, beside 912 scan_en and 256 scan-link buffers |
+| T9 | 31cb7ff | global route (trial from T8's tree) | scan_en split only where near the slew limit, scan edits legalized with other cells locked; a slot gate still drove its subtree at 382 ps after the second round |
 
 ## RTL freeze
 
