@@ -10,7 +10,7 @@ parasitics with the SRAMs on their typical-only views, so they are estimates.
 
 Stage times (``logs/runtime.txt``, twelve threads): cell list 19 s, synthesis 123 s, floorplan 12 s, power grid 67 s,
 scan 11 s, global placement 582 s, detailed placement 109 s, clock tree 35 s, clock-tree stage 873 s, global route
-4,145 s.
+4,145 s, routing 7,283 s.
 
 Synthesis to global route
 -------------------------
@@ -53,6 +53,11 @@ R20            40,513   12,014   11,686   2,346    1,094    683    367    271   
 R21            48,433   16,386   15,654   4,109    2,312    1,572  1,289  1,166  1,113  1,051  895
 =============  =======  =======  =======  =======  =======  =====  =====  =====  =====  =====  =====
 
-R21 went on with 628, 505, 273 and 235 after iterations 11 to 14. At iteration 8, 1,058 of its 2,226 markers lay
+R21 went on with 628, 505, 273, 235, 234, 199, 199, 128, 76, 53, 53, 19 and 19 after iterations 11 to 23, and the
+stage ended after 7,283 s with 19 markers (``reports/route_summary.txt``). At iteration 8, 1,058 of its 2,226 markers lay
 in one 20 um window at the east edge (x 140 to 148 um, y 60 to 80 um) and 610 in the window west of it, where the
 input pins of the page-table port and the first round's hold buffers are.
+
+After routing and extraction (``reports/route_slack.txt``): SS setup -15.0 ps (TNS -33.9 ps), SS hold -59.1 ps
+(TNS -664.9 ps), FF hold -33.4 ps (TNS -726.2 ps). The ECO stage ran in its swaps-only form, which routes
+nothing, so the 19 markers stay for sign-off.
