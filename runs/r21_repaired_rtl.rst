@@ -61,3 +61,10 @@ input pins of the page-table port and the first round's hold buffers are.
 After routing and extraction (``reports/route_slack.txt``): SS setup -15.0 ps (TNS -33.9 ps), SS hold -59.1 ps
 (TNS -664.9 ps), FF hold -33.4 ps (TNS -726.2 ps). The ECO stage ran in its swaps-only form, which routes
 nothing, so the 19 markers stay for sign-off.
+
+ECO stage
+---------
+
+The swaps-only ECO (263 s, ``reports/eco_summary.txt``) made 44 setup and 179 hold swaps. On its own extraction:
+SS setup +28.1 ps, SS hold -4.4 ps, TT hold -15.4 ps (TNS -37.5 ps), FF hold -21.1 ps (TNS -101.6 ps), and 194 pins
+over the slew limit, the clock pins of the overloaded feed net among them.
