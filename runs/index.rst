@@ -29,7 +29,7 @@ R19    f9ff788     detailed route       +11.0     0      -3.6   0         n/r   
 T6     0d9e8f2     detailed route       -15.3     -20    -12.3  0         0      n/r     tree in a stage; DR clean at it. 14
 R20    a805cf6     GDS, sign-off run    +24.0     0      -5.2   0         0      12,161  release 1.0; SIGNOFF OPEN
 T7     4bb18f3     global route trial   +16.0     0      -1.2   0         n/r    n/r     chain ends; scan edits after round 3
-R21    1d96bbe     detailed route       -15.0     -34    -33.4  0         19     n/r     repaired RTL; CTS feed-net slew
+R21    1d96bbe     GDS, sign-off run    +28.1     0      -22.5  0         19     12,904  repaired RTL; SIGNOFF FAIL
 T8     0e1892d     global route trial   +11.2     0      -30.2  0         n/r    n/r     feed slew fixed; slot 102 late
 T9     31cb7ff     global route trial   +11.2     0      -53.8  0         n/r    n/r     18 scan_en buffers; slot 49 late
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
@@ -45,5 +45,5 @@ sign-off's, and area is sign-off's standard-cell area. R11 and R13 were stopped 
 are those of the last global route, as are R14's (its routing did not end), R15's (trial V6, from R14's
 global placement), R16's, R17's, R18's and R19's (their routing had not ended when they were recorded). T6's are after routing
 and extraction, ahead of its ECO stage, and its DRC column is the router's marker count. T7's are the flow's own at the end
-of its global-route stage (R20's RTL). R21's are after routing
-and extraction, ahead of its ECO stage, with the router's marker count, and T8's and T9's those of the end of their global-route stages.
+of its global-route stage (R20's RTL). R21's are sign-off's,
+with the router's marker count, and T8's and T9's those of the end of their global-route stages.

@@ -68,3 +68,25 @@ ECO stage
 The swaps-only ECO (263 s, ``reports/eco_summary.txt``) made 44 setup and 179 hold swaps. On its own extraction:
 SS setup +28.1 ps, SS hold -4.4 ps, TT hold -15.4 ps (TNS -37.5 ps), FF hold -21.1 ps (TNS -101.6 ps), and 194 pins
 over the slew limit, the clock pins of the overloaded feed net among them.
+
+Sign-off
+--------
+
+``signoff run signoff/dcc.toml -j 12`` on R21's GDS (``build/signoff/dcc/report.json``) ended **SIGNOFF FAIL**: 22
+passed; failed routing, drc, lvs and clocks; open slack, electrical and record; not applicable frozen, antenna,
+rebuilt, levels and faults. The bench, coverage (97.6% lines, 96.6% branches), mutants (28 of 30, 20 of 20),
+gatesim, equiv, rtl, structure, crossings, placement, grid, macros, power (76.9 mW, an estimate) and ir (1.16%,
+an estimate) passed.
+
+- routing, lvs and drc: the 19 router markers at the east pin edge, 6 of them shorts.
+- clocks: 69 clock pins over 60 ps at TT (worst ``pt_rsp_rdata_q[19]/CLK`` at 586.0 ps) on the overloaded feed
+  net, and port skew, 15 of 1,907 port registers over at SS (worst ``mem_cmd_page[1]``, 170 ps after the mean).
+- slack: setup +28.1 ps at SS; hold -4.4 ps at SS, -15.8 ps at TT, -22.5 ps at FF (23 endpoints).
+- electrical: 194 pins over the slew limit at SS, worst ``clkbuf_port_2/A`` at 679.6 ps.
+
+Figures: 64,624 cells after synthesis, 81,784 placed, cell area 12,904 um2 (65.1% of the core), 811 mm of wire,
+1,072,433 vias. The make was stopped after the sign-off run, before the project's own checks and the hand-off views.
+
+The run confirms the repaired RTL through synthesis and layout (gatesim, equiv and rtl pass). Most of its physical
+misses trace to the clock-tree stage's overloaded feed net, which T8 removes, and the hold misses on reverse-map
+scan links to the late slot clocks that T8 and T9 show next. The port skew of ``mem_cmd_page[1]`` was not traced.

@@ -53,15 +53,16 @@ hierarchy is the block's own timing: there is one level.
 The RTL has changed since R20: the seven port defects PD-1 to PD-7 of `doc/design_review.rst` are repaired,
 each with a bench case that failed before its repair (the whole bench passes at 16 and at 32 miss-table entries,
 and the function sign-off passes on the RTL of commit c98881c: 97.6% lines, 96.6% branches, 28 of 30 and 20 of
-20 mutants, the same two survivors as before). R21 lays out the
-repaired RTL and has reached detailed routing (`runs/r21_repaired_rtl.rst`). Its clock-tree stage overloaded one
-feed net of the input registers (clock pins at up to 683.8 ps of slew on the global routes, FF hold -31.3 ps at
-the staging SRAMs). The flow now limits that net's slew (trial T8), and splits only the scan_en nets near the slew
+20 mutants, the same two survivors as before). R21 laid out the
+repaired RTL to GDS and ran the whole `signoff run` (`runs/r21_repaired_rtl.rst`), which ended **SIGNOFF FAIL**:
+22 checks passed, bench, coverage, mutants, gatesim, equiv and rtl among them; failed routing, drc and lvs (19
+router markers at the east pin edge, 6 of them shorts) and clocks (clock pin slew up to 586 ps, port skew); open
+slack (setup +28.1 ps, hold -4.4 ps at SS, -15.8 ps at TT, -22.5 ps at FF) and electrical (194 slew pins). Its
+clock-tree stage had overloaded one feed net of the input registers, which drove most of these misses. The flow now limits that net's slew (trial T8), and splits only the scan_en nets near the slew
 limit (trial T9: 18 buffers in place of 912). Both trials showed the next miss: after the second global-route round's
 legalization one reverse-map slot's gate, an ICGx1, drove its subtree at up to 382 ps of slew, and the slot was
-clocked up to 212 ps late. Until a
-run of the repaired RTL is signed off, the sign-off figures below and in `signoff/pending` are R20's, on the RTL
-before the repairs.
+clocked up to 212 ps late. The targets
+table below gives R20's figures, on the RTL before the repairs; `signoff/pending` carries R21's misses.
 
 R20 ran every stage to GDS and a whole `signoff run`, which ended **SIGNOFF OPEN**: 25 checks passed, and slack,
 clocks, electrical and record are open. Its misses are on the rows of
@@ -94,7 +95,7 @@ The release goes on from R20's routed database and is not signed off. Known desi
 | T6 | 0d9e8f2 | detailed route (trial from R19's placement) | the tree in a stage of its own, and the first buffer of each reverse-map slot's gated subtree removed in a new session: every scene met at global route; detailed routing clean after iteration 14 (1 h 19 min) |
 | R20 | a805cf6 | GDS, sign-off run, hand-off (release 1.0) | routing clean after iteration 21 (1 h 52 min); the ECO's swaps alone met setup (+24.0 ps); hold on one scan link, slew on `scan_en`'s pins and port skew left |
 | T7 | 4bb18f3 | global route (trial, R20's RTL) | chain ends near the mean clock; the scan_en split and far scan-link buffers after the third repair round left 9 slew pins and -1.2 ps of FF hold, so they moved ahead of the second |
-| R21 | 1d96bbe | detailed route (repaired RTL) | one clock feed net of the input registers at 391.7 ps of slew after the tree and 683.8 ps on the global routes; FF hold -31.3 ps at the staging SRAMs |
+| R21 | 1d96bbe | GDS, sign-off run (repaired RTL) | SIGNOFF FAIL: one clock feed net of the input registers at 391.7 ps of slew after the tree and 683.8 ps on the global routes; 19 router markers left at the east pin edge; hold -22.5 ps at FF |
 | T8 | 0e1892d | global route (trial from R21's placement) | feed nets limited by slew: no pin over a limit after the tree; a reverse-map slot clocked 163 ps late after the second round, beside 912 scan_en and 256 scan-link buffers |
 | T9 | 31cb7ff | global route (trial from T8's tree) | scan_en split only where near the slew limit, scan edits legalized with other cells locked; a slot gate still drove its subtree at 382 ps after the second round |
 
