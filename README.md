@@ -4,7 +4,7 @@ Matera-DCC is the translation and page-fill controller of the in-package DRAM ca
 one block for each eight-core cluster. It serves the cores' translation misses from a PTE cache and a page walker,
 allocates DRAM-cache frames from a free-frame queue, moves 4 KB pages through a SEC-DED-checked staging buffer,
 keeps the reverse map from frame to page with per-core residence bits, and evicts frames in the background with
-shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 63,000 cells after
+shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 65,000 cells after
 synthesis.
 
 ![Routed layout of release 1.0 (R20, commit a805cf6), flip-flops coloured by unit](runs/layout.png)
