@@ -67,6 +67,25 @@ puts "port nets kept from repair: $port_nets"
 # about 2,850 iterations on an endpoint that it never buffered. What it leaves goes to the routed ECO.
 set hold_iterations 600
 
+# The cells that drive the clock tree's nets: its buffers and the clock gates, as placed by the tree builder.
+proc clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "no cell drives a clock net"
+  }
+  puts "clock cells kept in place: [llength $cells]"
+  return $cells
+}
+
 proc repair_round {round {hold 1}} {
   global block reports route_slew_margin route_cap_margin route_setup_margin route_hold_margin hold_iterations
   global_route -start_incremental
@@ -95,7 +114,18 @@ proc repair_round {round {hold 1}} {
 
   # Every cell is legalized, not only the new and resized ones. With the others locked, new cells moved up to 19 um
   # and setup fell from +10.3 to -113.7 ps once their nets were routed (trial on R11's clock tree).
+  # The clock buffers and gates are the exception: they stay where the tree put them, so that no net of the tree
+  # is routed again. A gate or buffer moved by half a micron had its net routed again in the crowded reverse-map
+  # window, and the second round then left slot gates (ICGx1) driving a detoured net: slot 102 of bank 0 clocked
+  # 163 ps late (trial T8), slot 49 at 382 ps of slew (trial T9).
+  set clock_cells [clock_cells]
+  foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   global_route -end_incremental -verbose
   estimate_from_routes
