@@ -32,6 +32,7 @@ T7     4bb18f3     global route trial   +16.0     0      -1.2   0         n/r   
 R21    1d96bbe     GDS, sign-off run    +28.1     0      -22.5  0         19     12,904  repaired RTL; SIGNOFF FAIL
 T8     0e1892d     global route trial   +11.2     0      -30.2  0         n/r    n/r     feed slew fixed; slot 102 late
 T9     31cb7ff     global route trial   +11.2     0      -53.8  0         n/r    n/r     18 scan_en buffers; slot 49 late
+R22    785e20d     GDS, sign-off run    +6.5      0      -9.0   0         1      12,489  clock cells kept; SIGNOFF FAIL
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
@@ -46,4 +47,5 @@ are those of the last global route, as are R14's (its routing did not end), R15'
 global placement), R16's, R17's, R18's and R19's (their routing had not ended when they were recorded). T6's are after routing
 and extraction, ahead of its ECO stage, and its DRC column is the router's marker count. T7's are the flow's own at the end
 of its global-route stage (R20's RTL). R21's are sign-off's,
-with the router's marker count, and T8's and T9's those of the end of their global-route stages.
+with the router's marker count, and T8's and T9's those of the end of their global-route stages. R22's are sign-off's after the swaps-only ECO,
+with the router's marker count (``r22_clock_cells_in_place.rst``).

@@ -13,7 +13,8 @@ scan-sim:
 	  --work $(SCAN_OUT)/$(notdir $(basename $(SCAN_NETLIST))) | tee $(SCAN_OUT)/$(notdir $(basename $(SCAN_NETLIST))).txt
 
 # The bad inputs are made from the placed netlist. Each run must end in SCAN FAIL with its own messages,
-# while the chains that carry no defect still pass.
+# while the chains that carry no defect still pass. The exchange of two links 1,000 flops apart in chain 2 closes a
+# loop of 1,000 flops, so the expected lengths count from the chain list.
 SCAN_BAD_NETLIST ?= $(OUT)/place.v
 SCAN_BAD_CHAINS ?= $(OUT)/scan_chains.txt
 SCAN_BAD := $(SCAN_OUT)/bad
@@ -25,8 +26,9 @@ scan-sim-bad: $(OUT)/place.odb
 	  > $(SCAN_BAD)/netlist.txt; test $$? -eq 1
 	grep -q "^  chain 3: broken link: SI of .* is driven by nothing" $(SCAN_BAD)/netlist.txt
 	grep -q "^  chain 3: X on scan_out\[3\]" $(SCAN_BAD)/netlist.txt
-	grep -q "^chain 2 core_clk length 1318 parity 0 .* FAIL" $(SCAN_BAD)/netlist.txt
-	grep -q "^  chain 2: length 1318 in the netlist, 2318 in the chain list" $(SCAN_BAD)/netlist.txt
+	n=$$(grep -c '^2 ' $(SCAN_BAD_CHAINS)); \
+	  grep -q "^chain 2 core_clk length $$((n - 1000)) parity [01] .* FAIL" $(SCAN_BAD)/netlist.txt && \
+	  grep -q "^  chain 2: length $$((n - 1000)) in the netlist, $$n in the chain list" $(SCAN_BAD)/netlist.txt
 	grep -q "^FAIL 2000 flops are on no chain" $(SCAN_BAD)/netlist.txt
 	grep -q "^  chain 0: .* is driven from port scan_in\[7\], not from scan_in\[0\]" $(SCAN_BAD)/netlist.txt
 	grep -q "^  chain 0: 40 flops are clocked by fab_clk, not by core_clk" $(SCAN_BAD)/netlist.txt
@@ -37,7 +39,8 @@ scan-sim-bad: $(OUT)/place.odb
 	tail -n 1 $(SCAN_BAD)/netlist.txt | grep -qx "SCAN FAIL"
 	$(SCAN_SIM) --netlist $(SCAN_BAD_NETLIST) --chains $(SCAN_BAD)/scan_chains_short.txt --work $(SCAN_BAD)/list \
 	  > $(SCAN_BAD)/list.txt; test $$? -eq 1
-	grep -q "^  chain 5: length 2318 in the netlist, 2317 in the chain list" $(SCAN_BAD)/list.txt
+	n=$$(grep -c '^5 ' $(SCAN_BAD_CHAINS)); \
+	  grep -q "^  chain 5: length $$n in the netlist, $$((n - 1)) in the chain list" $(SCAN_BAD)/list.txt
 	test "$$(grep -cE '^chain [0-7] .* PASS' $(SCAN_BAD)/list.txt)" -eq 7
 	tail -n 1 $(SCAN_BAD)/list.txt | grep -qx "SCAN FAIL"
 	head -c 200000 $(SCAN_BAD_NETLIST) > $(SCAN_BAD)/truncated.v

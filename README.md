@@ -14,35 +14,36 @@ synthesis.
 Release 1.0 is commit a805cf6 (tag `v1.0`). Its release run, R20 (`runs/r20_release.rst`), is a `make signoff
 THREADS=12` in a clean clone: every stage to GDS, the whole `signoff run`, the project's own checks and the hand-off
 views. The block is **not signed off**: the run ended SIGNOFF OPEN (25 checks passed; open: slack, clocks,
-electrical, record). R10 (commit 5ab3505) is the last whole run before the
-protocol-model fixes PM-1 to PM-9, and stands beside it for comparison. Figures are sign-off's unless a script is
-named.
+electrical, record). R22 (`runs/r22_clock_cells_in_place.rst`, commit 785e20d) is the same kind of run on the
+repaired RTL of the port defects PD-1 to PD-7, and ended SIGNOFF FAIL (22 passed; drc and lvs failed only on two
+stale pending rows, under which nothing failed; open: routing, slack, clocks, electrical, record). Figures are
+sign-off's unless a script is named.
 
-| target | limit | R10 (5ab3505) | R20, release 1.0 (a805cf6) |
+| target | limit | R20, release 1.0 (a805cf6) | R22, repaired RTL (785e20d) |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | -13.6 ps, 1 endpoint (port to clock-gate enable) | +24.0 ps (met at SS, TT and FF) |
-| hold | met at SS, TT and FF (8 ps uncertainty) | -1.2 ps at FF (11 endpoints, 4.5 ps); met at SS and TT | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) |
-| page throughput (`page_cycles`) | at most 128 cycles a page, fills and writebacks, at a stop that answers reads 120 cycles after the command and returns credits 26 cycles after the beat | 128, with a stop of no read latency | 128, with a stop of no read latency; 139 at the stated latencies on its RTL (PD-5), 128 on the repaired RTL (bench of commit c98881c) |
-| hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024 | 1,024, only while the answered frames share no reverse-map entry (`+test=hits`); with frames that share entries 1,025 hits take 14,158 cycles (`+test=rates`, DR-10), a miss; 14,803 on the repaired RTL |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +6.5 ps (met at SS, TT and FF) |
+| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | -1.3 ps at SS (2 endpoints), -0.9 ps at TT (1), -9.0 ps at FF (13 endpoints, 40.2 ps in all), after the swaps-only ECO |
+| page throughput (`page_cycles`) | at most 128 cycles a page, fills and writebacks, at a stop that answers reads 120 cycles after the command and returns credits 26 cycles after the beat | 128, with a stop of no read latency; 139 at the stated latencies on its RTL (PD-5) | 128 at the stated latencies |
+| hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024, only while the answered frames share no reverse-map entry (`+test=hits`); with frames that share entries 1,025 hits take 14,158 cycles (`+test=rates`, DR-10), a miss | 1,024 on the same terms; 14,803 cycles with frames that share entries, a miss (DR-10) |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
-| cells | about 47,000 planned, at most 94,000 | 60,872 after synthesis, 71,873 placed (sign-off count) | 63,255 after synthesis, 74,498 placed (sign-off count) |
-| outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 53.96% | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) |
-| keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, wire or pin there (`scripts/check_floorplan.py`) | placement and M1 to M4 blockages, no cell, row or wire there (`scripts/check_floorplan.py`) |
+| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 64,624 after synthesis, 77,014 placed (sign-off count) |
+| outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) | the same die, 55.66% starting utilization (`scripts/check_floorplan.py`) |
+| keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, row or wire there (`scripts/check_floorplan.py`) | the same (`scripts/check_floorplan.py`) |
 | pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | 1,818 pins, none misplaced |
 | layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | no signal wire above M7 |
-| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 756 mm; routing, drc and lvs pass | 0 router markers, 750 mm; routing, drc and lvs pass |
-| scan | full scan, eight chains, a shift simulation through each | 16,315 scan flops, seven chains on `core_clk`, one on `fab_clk`; the shift simulation passes on all eight | 16,559 scan flops, seven chains on `core_clk` (2,353 to 2,354), one on `fab_clk` (87); the shift simulation passes on all eight |
-| off-list instances | 0 | 0 | 0 (`scripts/check_cells.py`) |
-| SLVT share | at most 32% | 0.08% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) |
-| slew | Liberty limits | 148 pins over 320 ps at SS, worst 379 ps | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | 1 router marker (M3 spacing against VDD), 764 mm; no DRC marker and no LVS short |
+| scan | full scan, eight chains, a shift simulation through each | 16,559 scan flops, seven chains on `core_clk` (2,353 to 2,354), one on `fab_clk` (87); the shift simulation passes on all eight | 16,910 scan flops, seven chains on `core_clk` (2,403 to 2,404), one on `fab_clk` (87); the shift simulation passes on all eight |
+| off-list instances | 0 | 0 (`scripts/check_cells.py`) | 0 (`scripts/check_cells.py`) |
+| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.17% (635 of 371,528 instances; no SLVT flop or clock gate) |
+| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | 55 pins over 320 ps at SS, worst 349.0 ps, reverse-map write data |
 | port buffers | a buffer at each port | pass | pass |
-| clock pin slew | at most 60 ps at TT | pass, worst 47.3 ps | pass, worst 51.8 ps |
-| port skew | port registers within 62.5 ps of the mean | 40 over, worst 89.4 ps | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF |
-| RTL match | final netlist equal to the RTL (rtl check) | 5,265 next states differ, 147 RTL registers unpaired (synthesis fixed after R10) | pass |
-| static IR drop | at most 2% a rail | 0.96% VDD, 1.08% VSS (estimate) | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) |
-| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 29 of 30 and 20 of 20; 97.3% lines, 95.9% branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches |
-| timing models | a timing model for chip integration, never optimistic against the block | not compared | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS (`doc/tables/port_timing.rst`); the views are now written from the block's own figures, not yet from a routed run |
-| power | on the sustained workload (`+test=workload`) | 74.5 mW (estimate) | 75.0 mW (estimate, SRAMs at 3 mW) |
+| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 13 pins over, worst 62.5 ps (`pt_rsp_*` input registers on one branch net) |
+| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | 7 of 1,908 over at SS, worst 67.8 ps (miss ports 0 to 3); met at TT and FF |
+| RTL match | final netlist equal to the RTL (rtl check) | pass | pass |
+| static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 1.02% VDD, 1.09% VSS (estimate, SRAMs at 3 mW) |
+| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.6% lines, 96.6% branches |
+| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | see `doc/tables/port_timing.rst` (R22's views) |
+| power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.3 mW (estimate, SRAMs at 3 mW) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
 so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is flat, so flat timing across a
@@ -50,36 +51,30 @@ hierarchy is the block's own timing: there is one level.
 
 ## Status
 
-The RTL has changed since R20: the seven port defects PD-1 to PD-7 of `doc/design_review.rst` are repaired,
-each with a bench case that failed before its repair (the whole bench passes at 16 and at 32 miss-table entries,
-and the function sign-off passes on the RTL of commit c98881c: 97.6% lines, 96.6% branches, 28 of 30 and 20 of
-20 mutants, the same two survivors as before). R21 laid out the
-repaired RTL to GDS and ran the whole `signoff run` (`runs/r21_repaired_rtl.rst`), which ended **SIGNOFF FAIL**:
-22 checks passed, bench, coverage, mutants, gatesim, equiv and rtl among them; failed routing, drc and lvs (19
-router markers at the east pin edge, 6 of them shorts) and clocks (clock pin slew up to 586 ps, port skew); open
-slack (setup +28.1 ps, hold -4.4 ps at SS, -15.8 ps at TT, -22.5 ps at FF) and electrical (194 slew pins). Its
-clock-tree stage had overloaded one feed net of the input registers, which drove most of these misses. The flow now limits that net's slew (trial T8), and splits only the scan_en nets near the slew
-limit (trial T9: 18 buffers in place of 912). Both trials showed the next miss: after the second global-route round's
-legalization one reverse-map slot's gate, an ICGx1, drove its subtree at up to 382 ps of slew, and the slot was
-clocked up to 212 ps late. The targets
-table below gives R20's figures, on the RTL before the repairs; `signoff/pending` carries R21's misses.
+The RTL has changed since R20: the seven port defects PD-1 to PD-7 of `doc/design_review.rst` are repaired, each
+with a bench case that failed before its repair; the whole bench passes at 16 and at 32 miss-table entries. R21 laid
+the repaired RTL out and ended SIGNOFF FAIL on an overloaded clock feed net and 19 router markers
+(`runs/r21_repaired_rtl.rst`). Trials T8 and T9 found the next causes, and R22 (`runs/r22_clock_cells_in_place.rst`,
+commit 785e20d) ran with their repairs: feed nets limited by slew at the clock-tree stage, scan_en split only near
+the slew limit, and the clock buffers and gates kept in place in the global-route rounds' legalization. R22's global
+route ended with hold met at SS and FF (+11.8 and +10.0 ps), no slew pin and no overflow, detailed routing took 3,922 s
+and left one marker, and the whole `signoff run` ended **SIGNOFF FAIL** with 22 checks passed (bench, coverage,
+mutants, gatesim, equiv, rtl, structure, crossings, power and ir among them). Its misses, on the rows of
+`signoff/pending`:
 
-R20 ran every stage to GDS and a whole `signoff run`, which ended **SIGNOFF OPEN**: 25 checks passed, and slack,
-clocks, electrical and record are open. Its misses are on the rows of
-`signoff/pending`, with their causes:
-
-- hold: one scan link, `u_walker.g_walk[14].fault_q` into `u_rmap.g_bank[1].g_slot[3].value_q[0]/SI` with no cell
-  between, -22.0 ps at SS, -9.5 ps at TT and -5.2 ps at FF (three endpoints at FF). The ECO stage ran in its
-  swaps-only form: its hold buffers and fanout split need the router on the routed database, which stopped with
-  `DRT-1231` in its fifth pass in trials T6 and E1 (`runs/r20_release.rst`).
-- slew: 93 pins over 320 ps at SS (worst 413.7 ps), the scan-enable pins on `scan_en`'s distribution, a chain of
-  BUFx16f each driving 35 to 85 loads; the ECO's fanout split removes them (trial E1) once its edits can be routed.
-- port skew: 74 of 1,910 `core_clk` port registers more than 62.5 ps from the mean arrival at SS, worst 67.5 ps on
-  `u_rmap.g_bank[0].g_slot[64].value_q[8]`, the last flop of scan chain 0 ahead of `scan_out[0]`, and the
-  `pt_req_*` output registers about 63 ps early; met at TT and FF. At global route all were within 54.7 ps.
+- drc and lvs: failed only because `signoff/pending` still carried R21's rows for them; R22 has no DRC marker and
+  no LVS short, and the rows are gone.
+- routing: one M3 spacing marker between `net2672` and VDD at (17.82, 40.77) um, which the swaps-only ECO does not
+  route again.
+- hold: -1.3 ps at SS (2 endpoints), -0.9 ps at TT, -9.0 ps at FF (13 endpoints), and slew: 55 pins over 320 ps at
+  SS (worst 349.0 ps). The make's ECO stage runs in its swaps-only form by default; its physical form adds hold
+  buffers and larger drivers and routes them.
+- clock pin slew: 13 `pt_rsp_*` input registers at up to 62.5 ps at TT, on one register-tree branch net.
+- port skew: 7 registers of miss ports 0 to 3 up to 67.8 ps before the mean at SS, on two branch nets; met at TT and
+  FF.
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
 
-The release goes on from R20's routed database and is not signed off. Known design weaknesses are listed in
+The release stays 1.0 (R20, the RTL before the port repairs). Known design weaknesses are listed in
 `doc/design_review.rst`. Runs since the protocol-model fixes, with their records in `runs/` and their rows in
 `runs/index.rst`:
 
@@ -98,6 +93,7 @@ The release goes on from R20's routed database and is not signed off. Known desi
 | R21 | 1d96bbe | GDS, sign-off run (repaired RTL) | SIGNOFF FAIL: one clock feed net of the input registers at 391.7 ps of slew after the tree and 683.8 ps on the global routes; 19 router markers left at the east pin edge; hold -22.5 ps at FF |
 | T8 | 0e1892d | global route (trial from R21's placement) | feed nets limited by slew: no pin over a limit after the tree; a reverse-map slot clocked 163 ps late after the second round, beside 912 scan_en and 256 scan-link buffers |
 | T9 | 31cb7ff | global route (trial from T8's tree) | scan_en split only where near the slew limit, scan edits legalized with other cells locked; a slot gate still drove its subtree at 382 ps after the second round |
+| R22 | 785e20d | GDS, sign-off run, own checks, hand-off (repaired RTL) | clock cells kept in place at global route: hold met there at SS and FF; routing 3,922 s to one marker; SIGNOFF FAIL, 22 passed, on small hold, slew, clock-slew and port-skew misses and two stale pending rows |
 
 ## RTL freeze
 
