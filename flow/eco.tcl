@@ -82,6 +82,191 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-[lindex $signal_layers 1] 0.10
 global_route -start_incremental
 
+# CLOCK FLAVOUR SWAPS
+# Two clock figures are judged on the routed tree only: the slew at each clock pin at TT, at most 60 ps, and each
+# port register's clock arrival at SS, within 62.5 ps of its clock's mean arrival over all its registers
+# (specification, Clocking). A flavour swap of a clock buffer moves no pin or wire, and it comes ahead of the data swaps and the hold
+# repair, so that they time the final tree. In R22 the pt_rsp_* input registers on one register-tree branch net were at
+# up to 62.5 ps of slew at TT, and the registers of miss ports 0 to 3 on two other branch nets up to 67.8 ps before
+# the mean at SS. A probe of R22's final database with sign-off's SS parasitics put the second kind 10.2 ps later once
+# the two nets' BUFx12 were RVT in place of LVT.
+# The ECO's own extraction read these clock pins 2.7 ps under sign-off's (59.8 against 62.5 ps), hence the margin of
+# the slew target. A clock net with a pin over clock_slew_target at TT gets a faster driver (RVT to LVT, LVT to SLVT). A port register
+# more than port_early_target before the mean at SS gets a slower driver on its clock net (SLVT to LVT, LVT to RVT),
+# unless the driver is a clock gate, a slower driver would lift a pin of its net over the slew target, or the driver
+# was sped up above. Each driver changes once.
+source $::env(FLOW_DIR)/ports.tcl
+set clock_slew_target 55.0                            ;# ps at TT, 5 ps under the limit
+set port_early_target 57.5                            ;# ps at SS, 5 ps inside the limit
+proc clock_latency_ps {pin scene} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $times] != 1} {
+    return ""
+  }
+  set corners [lindex [dict values $times] 0]
+  if {![dict exists $corners $scene]} {
+    error "no $scene latency at [get_full_name $pin]"
+  }
+  return [expr {[dict get $corners $scene] * 1e12}]
+}
+proc clock_net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set inst [$driver instance]
+  if {![string match BUF* [get_property $inst ref_name]]} {
+    return ""
+  }
+  return $inst
+}
+# The worst slew of a pin, rise or fall, in one scene, in ps.
+proc scene_slew_ps {pin scene} {
+  set scenes [list [sta::find_scene $scene]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set text [string trim [$vertex slew_scenes_string $edge $scenes max 0 3]]
+      if {![string is double -strict $text]} {
+        error "slew of [get_full_name $pin] at $scene is not a number: $text"
+      }
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
+}
+proc worst_sink_slew {inst scene} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] \
+                 -filter "direction == input"] {
+    set worst [expr {max($worst, [scene_slew_ps $pin $scene])}]
+  }
+  return $worst
+}
+proc port_clock_pins {} {
+  set pins {}
+  dict for {name ports} [port_registers] {
+    set cell [get_cells $name]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $pin] != 1} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    dict lappend pins [get_name $clocks] $pin
+  }
+  return $pins
+}
+set log [open $reports/eco_clock_swaps.txt w]
+set sped {}
+# Slew: the TT scene's slews, at every register's and clock gate's clock pin.
+set slow_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[scene_slew_ps $pin tt] <= $clock_slew_target} continue
+  set driver [clock_net_driver $pin]
+  if {$driver ne ""} {
+    dict set slow_nets [get_full_name $driver] $driver
+  }
+}
+dict for {name driver} $slow_nets {
+  set master [get_property $driver ref_name]
+  set faster [twin $master [dict get {R L L SL SL ""} [regsub {.*_} $master {}]]]
+  if {$faster eq ""} {
+    puts $log "slew $name $master has no faster approved twin"
+    continue
+  }
+  set before [worst_sink_slew $driver tt]
+  replace_cell $driver [lindex [get_lib_cells */$faster] 0]
+  dict set sped $name 1
+  puts $log [format "slew %s %s to %s, worst pin %.1f ps" $name $master $faster $before]
+}
+# Port skew at SS, against each clock's mean over all its registers, clock gates and SRAMs left out.
+proc clock_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {![dict exists $corners ss]} continue
+      set sum [expr {$sum + [dict get $corners ss]}]
+      incr count
+    }
+    if {$count} {
+      dict set means $clock [expr {$sum / $count * 1e12}]
+    }
+  }
+  return $means
+}
+set means [clock_means]
+set slowed 0
+dict for {clock pins} [port_clock_pins] {
+  if {![dict exists $means $clock]} {
+    error "no mean clock arrival for $clock"
+  }
+  set mean [dict get $means $clock]
+  set arrivals {}
+  foreach pin $pins {
+    set latency [clock_latency_ps $pin ss]
+    if {$latency ne ""} {
+      dict set arrivals [get_full_name $pin] [list $pin $latency]
+    }
+  }
+  puts $log [format "clock %s port registers %d, mean over all registers %.1f ps at SS" $clock [dict size $arrivals] \
+    $mean]
+  set drivers {}
+  dict for {name item} $arrivals {
+    lassign $item pin latency
+    if {$latency >= $mean - $port_early_target} continue
+    set driver [clock_net_driver $pin]
+    if {$driver eq ""} {
+      puts $log [format "early %s %.1f ps: no buffer drives its clock" $name [expr {$latency - $mean}]]
+      continue
+    }
+    dict set drivers [get_full_name $driver] $driver
+    puts $log [format "early %s %.1f ps, clock from %s" $name [expr {$latency - $mean}] [get_full_name $driver]]
+  }
+  dict for {name driver} $drivers {
+    set master [get_property $driver ref_name]
+    set slower [twin $master [dict get {SL L L R R ""} [regsub {.*_} $master {}]]]
+    if {$slower eq "" || [dict exists $sped $name]} {
+      puts $log "early $name $master left: no slower twin, or sped up for slew"
+      continue
+    }
+    replace_cell $driver [lindex [get_lib_cells */$slower] 0]
+    if {[worst_sink_slew $driver tt] > $clock_slew_target} {
+      replace_cell $driver [lindex [get_lib_cells */$master] 0]
+      puts $log "early $name $master left: $slower lifts a pin over the slew target"
+      continue
+    }
+    incr slowed
+    puts $log "early $name $master to $slower"
+  }
+}
+# The figures after the swaps.
+set means [clock_means]
+dict for {clock pins} [port_clock_pins] {
+  set values {}
+  foreach pin $pins {
+    set latency [clock_latency_ps $pin ss]
+    if {$latency ne ""} {
+      lappend values $latency
+    }
+  }
+  set mean [dict get $means $clock]
+  puts $log [format "after: clock %s port registers %d, mean %.1f, earliest %.1f, latest %.1f ps at SS" $clock \
+    [llength $values] $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+}
+set worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set worst [expr {max($worst, [scene_slew_ps $pin tt])}]
+}
+puts $log [format "after: sped %d, slowed %d, worst clock pin slew %.1f ps at TT" [dict size $sped] $slowed $worst]
+close $log
+step_done clock_swaps
+
 # A path's pins run from its endpoint back through the data path to the launching register's clock pin, and on
 # through the clock tree. Only the data path's cells are swapped: not the capturing register, and not the clock
 # tree, whose slower buffers made hold worse in a trial (SS -85.5 to -100.8 ps on R07's database). A cell is
