@@ -112,3 +112,14 @@ final netlist, and the four-state reset check and its bad case passed. The scan 
 expectations: it still looked for the chain lengths of the RTL before the port repairs (1,318 and 2,318 flops; the
 chains now hold 2,403), while the simulation did report every planted defect. The expected lengths now count from
 the chain list (``tests/scan/scan.mk``).
+
+Hand-off
+--------
+
+``make handoff`` built every view from R22's final database (``build/dcc/handoff/manifest.txt``: views and database
+both at 785e20d): GDS, abstract LEF (``scripts/check_abstract.py`` passed), netlist, SPEF, SDC for both modes, and the
+late and early Liberty models at SS, TT and FF, each corner in a session of its own. ``scripts/port_timing.py``
+passed at every interface and corner: every figure of the models lies within 0.1 ps of the block's own, on the safe
+side (``doc/tables/port_timing.rst``, written by ``make handoff-tables RUN=R22``); ``ahb_trans[0]`` has no arc, since
+the block does not read it. The clock table (``doc/tables/clock_tree.rst``) gives 16,823 register clock pins on
+``core_clk`` with a mean of 437.4 ps at SS by the hand-off's own measure.

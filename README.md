@@ -42,7 +42,7 @@ sign-off's unless a script is named.
 | RTL match | final netlist equal to the RTL (rtl check) | pass | pass |
 | static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 1.02% VDD, 1.09% VSS (estimate, SRAMs at 3 mW) |
 | mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.6% lines, 96.6% branches |
-| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | see `doc/tables/port_timing.rst` (R22's views) |
+| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met: every figure of the late and early models within 0.1 ps of the block's own at every interface and corner, on the safe side (`scripts/port_timing.py` on R22's routed views, `doc/tables/port_timing.rst`) |
 | power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.3 mW (estimate, SRAMs at 3 mW) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
@@ -73,6 +73,11 @@ mutants, gatesim, equiv, rtl, structure, crossings, power and ir among them). It
 - port skew: 7 registers of miss ports 0 to 3 up to 67.8 ps before the mean at SS, on two branch nets; met at TT and
   FF.
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
+
+R22's own checks passed (cells, floorplan, the scan shift simulation of all eight chains, the four-state reset
+check), except that the scan simulation's bad case still expected the chain lengths of the RTL before the repairs;
+its expectations now count from the chain list. R22's hand-off views are built, and its timing models pass
+`scripts/port_timing.py` at every interface and corner.
 
 The release stays 1.0 (R20, the RTL before the port repairs). Known design weaknesses are listed in
 `doc/design_review.rst`. Runs since the protocol-model fixes, with their records in `runs/` and their rows in
