@@ -47,7 +47,8 @@ cells added by the global-route stage                 7,979                  3,5
 
 (``reports/global_route_*.txt`` of each run; R21's second round ran beside 912 scan_en buffers.) The second round's legalization and reroute now
 change no slack, and the stage ends with no slew, capacitance or fanout violation and no overflow (32.0% of the
-routing resources used). The picture is ``r22_global_route.png``.
+routing resources used). The picture is ``r22_global_route.png``; the routed layout is ``r22_layout.png``
+(flip-flops coloured by unit, from ``build/dcc/final.odb`` by ``scripts/layout_picture.py``).
 
 Detailed routing
 ----------------
