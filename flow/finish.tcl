@@ -14,6 +14,10 @@ set reports $out/reports
 # outputs keep last_setup_room of setup at SS. The capturing register and the clock tree are left alone.
 read_spef $out/eco.spef
 read_constraints
+# A cell swap marks its nets for the global router, which must be set up for incremental work first, or its callback
+# stops the session (as in the ECO stage). The swaps move no wire, so nothing is routed again.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock [join $clock_layers -]
+global_route -start_incremental
 set last_hold_target 4.0                              ;# ps, at SS and FF
 set last_setup_room 100.0                             ;# ps at SS
 set dont_use [split [string trim [read [open $::env(CELLS)/dont_use.txt]]] "\n"]
@@ -78,7 +82,8 @@ dict for {name inst} $drivers {
 }
 # Hold: the cells of each path under the target.
 set top [sta::top_instance]
-set chosen {}
+# Every path is read before any slack is asked for, since a timing update drops the paths found.
+set candidates {}
 foreach scene {ss ff} {
   foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $last_hold_target -group_path_count 1000 \
                  -endpoint_path_count 1] {
@@ -86,16 +91,20 @@ foreach scene {ss ff} {
     foreach pin [lrange [[$end path] pins] 1 end] {
       set inst [$pin instance]
       if {$inst eq $top} break
-      set master [get_property $inst ref_name]
-      if {[string match *_ASAP7_75t_L $master] && ![string match ICG* $master] &&
-          [output_setup_room $inst] >= $last_setup_room} {
-        dict set chosen [get_full_name $inst] $inst
-      }
+      dict set candidates [get_full_name $inst] $inst
       if {[string equal -nocase [get_property $pin lib_pin_name] clk]} break
     }
   }
 }
-dict for {name inst} $chosen {
+set chosen {}
+dict for {name inst} $candidates {
+  set master [get_property $inst ref_name]
+  if {[string match *_ASAP7_75t_L $master] && ![string match ICG* $master] &&
+      [output_setup_room $inst] >= $last_setup_room} {
+    lappend chosen $name $inst
+  }
+}
+foreach {name inst} $chosen {
   set master [get_property $inst ref_name]
   set slower [flavour_twin $master R]
   if {$slower eq ""} continue
