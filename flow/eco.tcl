@@ -91,7 +91,8 @@ global_route -start_incremental
 # the mean at SS. A probe of R22's final database with sign-off's SS parasitics put the second kind 10.2 ps later once
 # the two nets' BUFx12 were RVT in place of LVT.
 # The ECO's own extraction read these clock pins 2.7 ps under sign-off's (59.8 against 62.5 ps), hence the margin of
-# the slew target. A clock net with a pin over clock_slew_target at TT gets a faster driver (RVT to LVT, LVT to SLVT). A port register
+# the slew target. The slower drivers served (R23: earliest port register -57.8 ps at sign-off); the faster ones did
+# not bring the far pins of the two branch nets under the limit (62.5 to 61.4 ps), whose slew comes from the wire. A clock net with a pin over clock_slew_target at TT gets a faster driver (RVT to LVT, LVT to SLVT). A port register
 # more than port_early_target before the mean at SS gets a slower driver on its clock net (SLVT to LVT, LVT to RVT),
 # unless the driver is a clock gate, a slower driver would lift a pin of its net over the slew target, or the driver
 # was sped up above. Each driver changes once.
