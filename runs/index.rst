@@ -33,6 +33,8 @@ R21    1d96bbe     GDS, sign-off run    +28.1     0      -22.5  0         19    
 T8     0e1892d     global route trial   +11.2     0      -30.2  0         n/r    n/r     feed slew fixed; slot 102 late
 T9     31cb7ff     global route trial   +11.2     0      -53.8  0         n/r    n/r     18 scan_en buffers; slot 49 late
 R22    785e20d     GDS, sign-off run    +6.5      0      -9.0   0         1      12,489  clock cells kept; SIGNOFF FAIL
+R23    e3f0053     GDS, sign-off run    +6.4      0      -0.8   0         0      12,497  physical ECO, clock swaps
+R24    43fe4b1     GDS, sign-off run    +6.4      0      +1.9   0         0      12,497  last swaps; SIGNOFF FAIL
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
@@ -48,4 +50,5 @@ global placement), R16's, R17's, R18's and R19's (their routing had not ended wh
 and extraction, ahead of its ECO stage, and its DRC column is the router's marker count. T7's are the flow's own at the end
 of its global-route stage (R20's RTL). R21's are sign-off's,
 with the router's marker count, and T8's and T9's those of the end of their global-route stages. R22's are sign-off's after the swaps-only ECO,
-with the router's marker count (``r22_clock_cells_in_place.rst``).
+with the router's marker count (``r22_clock_cells_in_place.rst``), and R23's and R24's are sign-off's
+(``r23_physical_eco.rst``).

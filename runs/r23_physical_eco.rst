@@ -58,3 +58,22 @@ remain at SS. On R23's ECO database one driver (``place2667``, BUFx5 to SLVT) to
 limit, and 121 cells went to RVT for 102 hold endpoints under 4 ps: SS hold +2.5 to +5.9 ps, FF hold +0.5 to
 +0.6 ps, setup unchanged at +6.4 ps. The FF endpoints left near zero are scan links whose launching register
 feeds functional paths with less than 100 ps of setup at SS.
+
+R24: sign-off
+-------------
+
+``signoff run signoff/dcc.toml -j 12`` on R24's GDS (``build/signoff/dcc/report.json``) ended **SIGNOFF FAIL** with 24
+passed. slack passed (setup +6.4 ps at SS, +281.7 ps at TT, +344.8 ps at FF; hold +5.9 ps at SS, +7.1 ps at TT,
++1.9 ps at FF, in both modes), electrical passed (worst slew 314.6 ps at SS against 320 ps), routing, drc and lvs
+passed on the design, and port skew passed at every corner (57.8 ps at SS). routing, slack and electrical failed
+only on the pending rows of R22 under which nothing failed any more (``signoff/pending`` was rewritten from this
+report afterwards). Left:
+
+- clocks: the same 10 clock pins over 60 ps at TT as in R23 (worst ``u_mover.in_valid_q/CLK`` at 62.7 ps), which
+  the finish stage's swaps do not touch.
+- record.
+
+Figures: 64,624 cells after synthesis, 77,108 placed, cell area 12,497 um2 (63.7%), 765 mm of wire, 1,004,067 vias,
+power 75.3 mW and IR drop 1.02% VDD and 1.09% VSS (estimates), coverage 97.6% lines and 96.6% branches, mutants 28 of
+30 and 20 of 20. The hand-off views were not built from R24; R22's are the latest. The routed picture is
+``r24_layout.png``.

@@ -7,7 +7,7 @@ keeps the reverse map from frame to page with per-core residence bits, and evict
 shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 65,000 cells after
 synthesis.
 
-![Routed layout of release 1.0 (R20, commit a805cf6), flip-flops coloured by unit](runs/layout.png)
+![Routed layout of R24 (commit 43fe4b1, the repaired RTL), flip-flops coloured by unit](runs/r24_layout.png)
 
 ## Targets and measured results
 
@@ -15,30 +15,33 @@ Release 1.0 is commit a805cf6 (tag `v1.0`). Its release run, R20 (`runs/r20_rele
 THREADS=12` in a clean clone: every stage to GDS, the whole `signoff run`, the project's own checks and the hand-off
 views. The block is **not signed off**: the run ended SIGNOFF OPEN (25 checks passed; open: slack, clocks,
 electrical, record). R22 (`runs/r22_clock_cells_in_place.rst`, commit 785e20d) is the same kind of run on the
-repaired RTL of the port defects PD-1 to PD-7, and ended SIGNOFF FAIL (22 passed; drc and lvs failed only on two
-stale pending rows, under which nothing failed; open: routing, slack, clocks, electrical, record). Figures are
-sign-off's unless a script is named.
+repaired RTL of the port defects PD-1 to PD-7. R23 and R24 (`runs/r23_physical_eco.rst`) go on from R22's routed
+database with the ECO's physical form and clock swaps (R23, commit e3f0053) and last flavour swaps in the finish
+stage (R24, commit 43fe4b1). R24's sign-off run ended SIGNOFF FAIL with 24 checks passed: setup, hold, slew, port
+skew, routing, DRC and LVS all pass, and its only misses are 10 clock pins up to 62.7 ps at TT (limit 60 ps) and the
+record; routing, slack and electrical failed only on R22's pending rows under which nothing failed any more, since
+rewritten. Figures are sign-off's unless a script is named.
 
-| target | limit | R20, release 1.0 (a805cf6) | R22, repaired RTL (785e20d) |
+| target | limit | R20, release 1.0 (a805cf6) | R24, repaired RTL (43fe4b1, from R22 and R23) |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +6.5 ps (met at SS, TT and FF) |
-| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | -1.3 ps at SS (2 endpoints), -0.9 ps at TT (1), -9.0 ps at FF (13 endpoints, 40.2 ps in all), after the swaps-only ECO |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +6.4 ps (met at SS, TT and FF) |
+| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | met: +5.9 ps at SS, +7.1 ps at TT, +1.9 ps at FF |
 | page throughput (`page_cycles`) | at most 128 cycles a page, fills and writebacks, at a stop that answers reads 120 cycles after the command and returns credits 26 cycles after the beat | 128, with a stop of no read latency; 139 at the stated latencies on its RTL (PD-5) | 128 at the stated latencies |
 | hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024, only while the answered frames share no reverse-map entry (`+test=hits`); with frames that share entries 1,025 hits take 14,158 cycles (`+test=rates`, DR-10), a miss | 1,024 on the same terms; 14,803 cycles with frames that share entries, a miss (DR-10) |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
-| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 64,624 after synthesis, 77,014 placed (sign-off count) |
+| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 64,624 after synthesis, 77,108 placed (sign-off count) |
 | outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) | the same die, 55.66% starting utilization (`scripts/check_floorplan.py`) |
 | keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, row or wire there (`scripts/check_floorplan.py`) | the same (`scripts/check_floorplan.py`) |
 | pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | 1,818 pins, none misplaced |
 | layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | no signal wire above M7 |
-| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | 1 router marker (M3 spacing against VDD), 764 mm; no DRC marker and no LVS short |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | 0 router markers, 765 mm; routing, drc and lvs pass |
 | scan | full scan, eight chains, a shift simulation through each | 16,559 scan flops, seven chains on `core_clk` (2,353 to 2,354), one on `fab_clk` (87); the shift simulation passes on all eight | 16,910 scan flops, seven chains on `core_clk` (2,403 to 2,404), one on `fab_clk` (87); the shift simulation passes on all eight |
 | off-list instances | 0 | 0 (`scripts/check_cells.py`) | 0 (`scripts/check_cells.py`) |
-| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.17% (635 of 371,528 instances; no SLVT flop or clock gate) |
-| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | 55 pins over 320 ps at SS, worst 349.0 ps, reverse-map write data |
+| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.18% (659 of 371,375 instances; no SLVT flop or clock gate) |
+| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | pass, worst 314.6 ps at SS |
 | port buffers | a buffer at each port | pass | pass |
-| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 13 pins over, worst 62.5 ps (`pt_rsp_*` input registers on one branch net) |
-| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | 7 of 1,908 over at SS, worst 67.8 ps (miss ports 0 to 3); met at TT and FF |
+| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 10 pins over, worst 62.7 ps, on two register-tree branch nets whose far registers see the wire's slew (a miss) |
+| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | pass, worst 57.8 ps at SS (miss port 2) |
 | RTL match | final netlist equal to the RTL (rtl check) | pass | pass |
 | static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 1.02% VDD, 1.09% VSS (estimate, SRAMs at 3 mW) |
 | mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.6% lines, 96.6% branches |
@@ -57,31 +60,25 @@ the repaired RTL out and ended SIGNOFF FAIL on an overloaded clock feed net and 
 (`runs/r21_repaired_rtl.rst`). Trials T8 and T9 found the next causes, and R22 (`runs/r22_clock_cells_in_place.rst`,
 commit 785e20d) ran with their repairs: feed nets limited by slew at the clock-tree stage, scan_en split only near
 the slew limit, and the clock buffers and gates kept in place in the global-route rounds' legalization. R22's global
-route ended with hold met at SS and FF (+11.8 and +10.0 ps), no slew pin and no overflow, detailed routing took 3,922 s
-and left one marker, and the whole `signoff run` ended **SIGNOFF FAIL** with 22 checks passed (bench, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, power and ir among them). Its misses, on the rows of
-`signoff/pending`:
+route ended with hold met at SS and FF, no slew pin and no overflow, and detailed routing took 3,922 s to one marker.
+Its swaps-only ECO left hold at -9.0 ps at FF, 55 slew pins, 13 clock pins over 60 ps at TT and 7 port registers up
+to 67.8 ps early; its hand-off views were built, and their timing models pass `scripts/port_timing.py`.
 
-- drc and lvs: failed only because `signoff/pending` still carried R21's rows for them; R22 has no DRC marker and
-  no LVS short, and the rows are gone.
-- routing: one M3 spacing marker between `net2672` and VDD at (17.82, 40.77) um, which the swaps-only ECO does not
-  route again.
-- hold: -1.3 ps at SS (2 endpoints), -0.9 ps at TT, -9.0 ps at FF (13 endpoints), and slew: 55 pins over 320 ps at
-  SS (worst 349.0 ps). The make's ECO stage runs in its swaps-only form by default; its physical form adds hold
-  buffers and larger drivers and routes them.
-- clock pin slew: 13 `pt_rsp_*` input registers at up to 62.5 ps at TT, on one register-tree branch net.
-- port skew: 7 registers of miss ports 0 to 3 up to 67.8 ps before the mean at SS, on two branch nets; met at TT and
-  FF.
+R23 (`runs/r23_physical_eco.rst`) ran the ECO's physical form from R22's routed database, with new clock flavour
+swaps: 86 hold buffers, two fanout splits and 598 nets routed again to no marker, and port skew met (57.8 ps at SS).
+R24 added last flavour swaps to the finish stage on R23's ECO database, and its `signoff run` ended **SIGNOFF FAIL**
+with 24 checks passed: bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, routing, drc, lvs, slack
+(setup +6.4 ps, hold +1.9 ps at FF), electrical, power and ir among them. routing, slack and electrical failed only
+on R22's pending rows under which nothing failed any more. What is left, on the rows of `signoff/pending`:
+
+- clock pin slew: 10 clock pins over 60 ps at TT (worst `u_mover.in_valid_q` at 62.7 ps), on two register-tree
+  branch nets that drive far registers directly. Their slew comes from the wire: the ECO's faster drivers took the
+  worst pin of one net only from 62.5 to 61.4 ps. The repair is a leaf buffer for those registers.
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
 
-R22's own checks passed (cells, floorplan, the scan shift simulation of all eight chains, the four-state reset
-check), except that the scan simulation's bad case still expected the chain lengths of the RTL before the repairs;
-its expectations now count from the chain list. R22's hand-off views are built, and its timing models pass
-`scripts/port_timing.py` at every interface and corner.
-
-The release stays 1.0 (R20, the RTL before the port repairs). Known design weaknesses are listed in
-`doc/design_review.rst`. Runs since the protocol-model fixes, with their records in `runs/` and their rows in
-`runs/index.rst`:
+R24's hand-off views were not built; R22's are the latest (`doc/integration.rst`). The release stays 1.0 (R20, the
+RTL before the port repairs). Known design weaknesses are listed in `doc/design_review.rst`. Runs since the
+protocol-model fixes, with their records in `runs/` and their rows in `runs/index.rst`:
 
 | run | commit | reached | what it found and what changed after it |
 |---|---|---|---|
@@ -99,6 +96,8 @@ The release stays 1.0 (R20, the RTL before the port repairs). Known design weakn
 | T8 | 0e1892d | global route (trial from R21's placement) | feed nets limited by slew: no pin over a limit after the tree; a reverse-map slot clocked 163 ps late after the second round, beside 912 scan_en and 256 scan-link buffers |
 | T9 | 31cb7ff | global route (trial from T8's tree) | scan_en split only where near the slew limit, scan edits legalized with other cells locked; a slot gate still drove its subtree at 382 ps after the second round |
 | R22 | 785e20d | GDS, sign-off run, own checks, hand-off (repaired RTL) | clock cells kept in place at global route: hold met there at SS and FF; routing 3,922 s to one marker; SIGNOFF FAIL, 22 passed, on small hold, slew, clock-slew and port-skew misses and two stale pending rows |
+| R23 | e3f0053 | GDS, sign-off run (from R22's routed database) | the ECO's physical form with clock swaps: 598 nets routed clean, port skew met; hold -0.8 ps at FF, 13 slew pins, 10 clock pins over 60 ps at TT left |
+| R24 | 43fe4b1 | GDS, sign-off run, own checks (from R23's ECO database) | last flavour swaps in the finish stage: hold and slew met; SIGNOFF FAIL with 24 passed, the 10 wire-limited clock pins and the record left |
 
 ## RTL freeze
 
