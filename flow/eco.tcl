@@ -411,22 +411,6 @@ proc larger {master} {
   return $best
 }
 
-proc slew_violators {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::redirectStringEnd]
-  set pins {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] ||
-        [regexp {^-+$} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-      error "unparsed line in the slew report: $line"
-    }
-    lappend pins $name
-  }
-  return $pins
-}
 
 # The instance that drives a pin's net; empty for a port or a macro. The report prints names without the
 # escapes that the database keeps before brackets.

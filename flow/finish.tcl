@@ -47,16 +47,8 @@ puts $log "start[format { ss setup %.1f ss hold %.1f ff hold %.1f} [sta::time_st
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]] slew violations [sta::max_slew_violation_count]"
 # Slew: the driver of each pin over its limit.
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set text [utl::redirectStringEnd]
 set drivers {}
-foreach line [split $text "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} continue
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-    error "unparsed line in the slew report: $line"
-  }
+foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 0} {
     puts $log "slew $name: not a pin of a cell, left"

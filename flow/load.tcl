@@ -64,6 +64,25 @@ proc check_constraints {} {
   }
 }
 
+# SLEW VIOLATIONS
+# The pins over their slew limit, by name, from report_check_types; a line that is not understood stops the stage.
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] ||
+        [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "unparsed line in the slew report: $line"
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
 # SUPPLY
 # Every supply pin must be on its net, and with legal placement every net's shapes must reach the grid.
 proc check_supply {{legal 1}} {
