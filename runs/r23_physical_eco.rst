@@ -77,3 +77,13 @@ Figures: 64,624 cells after synthesis, 77,108 placed, cell area 12,497 um2 (63.7
 power 75.3 mW and IR drop 1.02% VDD and 1.09% VSS (estimates), coverage 97.6% lines and 96.6% branches, mutants 28 of
 30 and 20 of 20. The hand-off views were not built from R24; R22's are the latest. The routed picture is
 ``r24_layout.png``.
+
+R24: own checks
+---------------
+
+``make -k own-checks`` in R24's clone (the sign-off run's make had stopped on its verdict before them): all passed.
+``scripts/check_cells.py``: 0 off-list instances, SLVT 0.18% (659 of 371,375 instances), no SLVT flop or clock
+gate. ``scripts/check_floorplan.py`` on the final database: starting utilization 55.66%, placed 64.95%, keep-out,
+pins, macros and the eight chains. The scan shift simulation passed on all eight chains of the final netlist, its
+bad case failed every planted defect with its own message (with the expected lengths now counted from the chain
+list), and the four-state reset check and its bad case passed.

@@ -76,7 +76,8 @@ on R22's pending rows under which nothing failed any more. What is left, on the 
   worst pin of one net only from 62.5 to 61.4 ps. The repair is a leaf buffer for those registers.
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
 
-R24's hand-off views were not built; R22's are the latest (`doc/integration.rst`). The release stays 1.0 (R20, the
+R24's own checks all passed (cells, floorplan, the scan shift simulation of all eight chains and its bad case, the
+four-state reset check and its bad case). R24's hand-off views were not built; R22's are the latest (`doc/integration.rst`). The release stays 1.0 (R20, the
 RTL before the port repairs). Known design weaknesses are listed in `doc/design_review.rst`. Runs since the
 protocol-model fixes, with their records in `runs/` and their rows in `runs/index.rst`:
 
