@@ -30,11 +30,11 @@ $(OUT)/route.odb: $(STAMPS)/route
 # with the flavour swaps alone (ECO_PHYSICAL=0), which move no wire; the failed run's reports are kept under
 # reports/eco_physical and the summary says which form was written.
 # ECO_PHYSICAL=1 makes the edits that move cells (fanout splits, larger drivers, hold buffers); 0 keeps the swaps
-# alone. It is 0 for now: on T6's routed database (trials T6 and E1, with and without the fanout split) the router
-# routing the edits stopped both times in its fifth pass with DRT-1231 on the same scan-enable pin, a net that the
-# edits had not touched, after some 40 minutes at ten to twelve threads, and a second router run starts from the
-# same wires.
-ECO_PHYSICAL ?= 0
+# alone. It is 1: in R23 the edits (86 hold buffers, two fanout splits) and 598 nets routed clean in one router run of
+# 1,430 s at twelve threads. On T6's routed database (trials T6 and E1) the router had stopped with DRT-1231 on a
+# scan-enable pin that the edits had not touched; the stage now removes that pin's net's wires and runs the router
+# again, and the fallback above remains.
+ECO_PHYSICAL ?= 1
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/fanout.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL))
 $(OUT)/eco.odb: $(STAMPS)/eco
