@@ -67,9 +67,10 @@ to 67.8 ps early; its hand-off views were built, and their timing models pass `s
 R23 (`runs/r23_physical_eco.rst`) ran the ECO's physical form from R22's routed database, with new clock flavour
 swaps: 86 hold buffers, two fanout splits and 598 nets routed again to no marker, and port skew met (57.8 ps at SS).
 R24 added last flavour swaps to the finish stage on R23's ECO database, and its `signoff run` ended **SIGNOFF FAIL**
-with 24 checks passed: bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, routing, drc, lvs, slack
-(setup +6.4 ps, hold +1.9 ps at FF), electrical, power and ir among them. routing, slack and electrical failed only
-on R22's pending rows under which nothing failed any more. What is left, on the rows of `signoff/pending`:
+with 24 checks passed, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, drc, lvs, power and ir
+among them. routing, slack and electrical failed only on R22's pending rows, under which nothing failed any more:
+each of their measured items passed (no router marker; setup +6.4 ps, hold +1.9 ps at FF; no pin over its slew
+limit). The rows are rewritten from R24's report. What is left, on the rows of `signoff/pending`:
 
 - clock pin slew: 10 clock pins over 60 ps at TT (worst `u_mover.in_valid_q` at 62.7 ps), on two register-tree
   branch nets that drive far registers directly. Their slew comes from the wire: the ECO's faster drivers took the
@@ -77,8 +78,8 @@ on R22's pending rows under which nothing failed any more. What is left, on the 
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
 
 R24's own checks all passed (cells, floorplan, the scan shift simulation of all eight chains and its bad case, the
-four-state reset check and its bad case). R24's hand-off views were not built; R22's are the latest (`doc/integration.rst`). The release stays 1.0 (R20, the
-RTL before the port repairs). Known design weaknesses are listed in `doc/design_review.rst`. Runs since the
+four-state reset check and its bad case). R24's hand-off views were not built; R22's are the latest (`doc/integration.rst`). The release stays 1.0 (R20,
+the RTL before the port repairs). Known design weaknesses are listed in `doc/design_review.rst`. Runs since the
 protocol-model fixes, with their records in `runs/` and their rows in `runs/index.rst`:
 
 | run | commit | reached | what it found and what changed after it |
