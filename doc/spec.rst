@@ -94,7 +94,10 @@ takes a new miss at most every third cycle, which leaves eight ports well above 
 Entries are admitted in order while the table is full. A port whose miss needs a new entry and gets none is marked
 waiting, and an 8x8 age matrix records which waiting ports were dropped before it. While any port waits, a free
 entry is allocated only to the miss of the oldest waiting port, and stage 1 grants that port ahead of the round robin
-(from a copy of the matrix result one cycle old, which keeps the matrix off the arbiter's path). A port stops
+(from a copy of the matrix result one cycle old, which keeps the matrix off the arbiter's path). The round-robin
+pointer moves only on its own grants, so in the two cycles in which the oldest port's miss is in stages 1 and 2 the
+round robin goes on from where it stood, and every other port with a miss is granted within eight of its grants,
+dropped if its miss needs an entry, and marked waiting. A port stops
 waiting when its miss is merged or allocated, or when its miss matches an entry, because it then waits for that
 entry and not for a free one. A waiting port is therefore allocated an entry after at most seven other ports.
 
@@ -242,7 +245,10 @@ for at most ``MISS_ENTRIES + 8`` fill completions before its own fill starts:
 * one for a fill slot to take it from the register.
 
 The bound does not cover a miss whose PTE stays locked by the PTE-lock command or keeps PU after a page-table error,
-because such a miss waits for software.
+because such a miss waits for software. It also does not cover a miss whose fill gives up at step 1 or 2 of
+Allocation: because its entry was marked stale by an INV_COMMAND or a ROOT write, or because a lock was broadcast on
+its PTE address (bits 19:0 compared). Its entry is replayed and joins the ring again at its end, so the bound counts
+again from the give-up.
 
 Reverse map and residence bits
 ------------------------------
@@ -338,14 +344,15 @@ sweeps frames 0 to ``FRAME_COUNT``-1 in order and wraps. For each frame it reads
 
 An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 
-1. lock ``{F, a}``; the lock marks walks of ``a`` stale, and from the start of the drain no done miss-table entry
-   naming ``F`` takes new waiters;
+1. lock ``{F, a}``; the request waits while ``F`` is locked or a fill holds ``a``. The lock marks walks of ``a``
+   stale, and from the start of the drain no done miss-table entry naming ``F`` takes new waiters;
 2. drain: wait until no answer naming ``F`` is in walker stages 5 and 6, in a done entry, or in the residence-set
    queue or pipeline;
 3. read ``F``'s residence and dirty bits; if any residence bit is set, send one shootdown to those cores and wait for
    every acknowledgment;
-4. read the PTE; if it has VC set and names ``F``, or has PU set and VC clear with PPN ``P`` (a fill whose final
-   write failed), write it with PU added, and otherwise skip steps 4 to 6 and only free the frame;
+4. read the PTE; if it has VC set and names ``F``, or has PU set and VC clear with PPN ``P`` (a fill of ``P`` whose
+   final write failed; no fill of ``a`` runs, by step 1), write it with PU added, and otherwise skip steps 4 to 6 and
+   only free the frame;
 5. if dirty, ask ``dcc_mover`` to write ``F`` back to ``P`` and wait until its last beat has been sent;
 6. write the final PTE (VC clear, PPN ``P``, PU clear);
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
@@ -389,9 +396,13 @@ stop the push. A page-table error in steps 2 or 3 sets the error flag and keeps 
 
 A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on.
 After an error in step 6 the PTE-cache ways that name the frame are invalidated first, as in step 7, because the
-failed write may have cleared VC in the PTE. The PTE then names the frame with PU set, or names no frame, and the
-next eviction of the frame either completes or only frees it. The page-table tags are 40 (PTE read), 41 (PU write)
-and 42 (final write). Writebacks use mover id 4 for the sweep and 5 for the PTE-lock command.
+failed write may have cleared VC in the PTE. The PTE then names the frame with PU set, or names no frame with PU
+clear. In the second case the frame stays valid for ``P`` while a miss on ``P`` can start a fill into another frame,
+and that fill's PU write leaves the PTE as a failed fill of the frame itself would. Because an eviction's lock waits
+while a fill holds ``a``, the frame's next eviction reads the PTE before such a fill locks ``a`` or after it unlocks:
+it completes if the PTE names the frame, or holds PU without a frame after a failed final write, and otherwise only
+frees the frame. The frame was written back at step 5 and no answer has named it since, so freeing it loses no store.
+The page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5 for the PTE-lock command.
 
 Page mover
 ----------
@@ -414,7 +425,9 @@ Ordering unit
 The lock table holds eight entries ``{frame, frame valid, PTE address, slot, vpn, owner}``. Fills hold at most four,
 the evictor three (the command's eviction among them) and the PTE-lock command one. It answers four queries in the same cycle: is a frame locked (stage 5
 and walk answers naming a frame), is a PTE address locked (walk responses, and leaf reads at issue), is a PTE
-address locked for a new lock request, and is a key held by the PTE-lock command (matched by INV_COMMAND 4). Each new lock is broadcast for one cycle
+address locked for a new lock request, and is a key held by the PTE-lock command (matched by INV_COMMAND 4). A fill's
+lock request waits while its frame is locked, an eviction's while its frame is locked or a fill holds its PTE
+address, and the command's while its PTE address is locked; each entry records whether a fill holds it. Each new lock is broadcast for one cycle
 ``{frame, address}``, in the first cycle in which the queries see it. The drain check ORs the busy signals of the
 walker, the miss table and the residence pipeline for the draining frame into a register, and the drain ends after two
 quiet samples in a row, so a one-cycle gap where an answer passes from one unit to the next is not taken as quiet.

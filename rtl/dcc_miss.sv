@@ -245,7 +245,9 @@ module dcc_miss #(
 
   // ARBITRATION (STAGE 1)
   // An INV_COMMAND key takes stage 1 in place of a miss, so the stage 2 comparators mark its entries stale. The
-  // oldest port waiting for an entry is granted first, from a copy of the admission order one cycle old.
+  // oldest port waiting for an entry is granted first, from a copy of the admission order one cycle old. The
+  // round-robin pointer moves only on its own grants, so the two cycles in which the preferred port is in flight go
+  // on round the ring, and a port further round is granted, takes its drop and starts its wait.
   logic [7:0]  arb_base;
   logic [7:0]  arb_prefer;
   logic        arb_preferred;
@@ -269,7 +271,7 @@ module dcc_miss #(
     .core_clk   (core_clk),
     .core_reset (core_reset),
     .request    (arb_request),
-    .advance    (1'b1),
+    .advance    (~arb_preferred),
     .grant      (arb_grant)
   );
 

@@ -76,6 +76,7 @@ module dcc_order (
   logic [LOCKS-1:0] lock_valid;
   logic [LOCKS-1:0] lock_frame_valid;
   logic [LOCKS-1:0] lock_kept;              // the PTE-lock command's, freed by its release
+  logic [LOCKS-1:0] lock_fill;              // a fill's
   logic [19:0]      lock_frame [LOCKS];
   logic [44:0]      lock_addr [LOCKS];
   logic [2:0]       lock_slot [LOCKS];
@@ -96,7 +97,8 @@ module dcc_order (
       addr_match[i]          = lock_valid[i] & (lock_addr[i] == addr_query);
       leaf_match[i]          = lock_valid[i] & (lock_addr[i] == leaf_query);
       alloc_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == alloc_lock_frame);
-      evict_conflict[i]      = lock_valid[i] & lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame);
+      evict_conflict[i]      = lock_valid[i] & ((lock_frame_valid[i] & (lock_frame[i] == evict_lock_frame))
+                                                | (lock_fill[i] & (lock_addr[i] == evict_lock_addr)));
       command_conflict[i]    = lock_valid[i] & (lock_addr[i] == command_lock_addr);
       release_match[i]       = lock_valid[i] & lock_kept[i] & (lock_slot[i] == release_slot)
                                & (lock_vpn[i] == release_vpn);
@@ -126,7 +128,10 @@ module dcc_order (
   // GRANT, COMMAND FIRST, THEN EVICTOR
   // Timing: a requester's frame or address reaches its ready through eight compares in the cycle.
   // An eviction or a fill waits while its frame is locked, and the PTE-lock command while its
-  // address is. A fill never asks while its PTE address is locked: it gives up on a lock broadcast
+  // address is. An eviction also waits while a fill holds its PTE address: a frame can stay valid
+  // for a page whose PTE no longer names it, and a fill of that page into another frame then marks
+  // the PTE with PU as the frame's own failed fill would, so the eviction reads the PTE only between
+  // fills of it. A fill never asks while its PTE address is locked: it gives up on a lock broadcast
   // since its walk, and holds its request in the cycle of a broadcast. The eviction that the
   // command starts locks the address a second time: a page with VC set is never allocated, and
   // the command waits for fills. One entry is granted in a cycle.
@@ -174,16 +179,19 @@ module dcc_order (
       lock_valid       <= '0;
       lock_frame_valid <= '0;
       lock_kept        <= '0;
+      lock_fill        <= '0;
     end else begin
       for (int i = 0; i < LOCKS; i++) begin
         if (grant && free_index == 3'(i)) begin
           lock_valid[i]       <= 1'b1;
           lock_frame_valid[i] <= ~command_grant;
           lock_kept[i]        <= command_grant;
+          lock_fill[i]        <= alloc_grant & ~command_grant & ~evict_grant;
         end else if (entry_free[i]) begin
           lock_valid[i]       <= 1'b0;
           lock_frame_valid[i] <= 1'b0;
           lock_kept[i]        <= 1'b0;
+          lock_fill[i]        <= 1'b0;
         end
       end
     end
