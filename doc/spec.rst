@@ -245,10 +245,10 @@ for at most ``MISS_ENTRIES + 8`` fill completions before its own fill starts:
 * one for a fill slot to take it from the register.
 
 The bound does not cover a miss whose PTE stays locked by the PTE-lock command or keeps PU after a page-table error,
-because such a miss waits for software. It also does not cover a miss whose fill gives up at step 1 or 2 of
-Allocation: because its entry was marked stale by an INV_COMMAND or a ROOT write, or because a lock was broadcast on
-its PTE address (bits 19:0 compared). Its entry is replayed and joins the ring again at its end, so the bound counts
-again from the give-up.
+because such a miss waits for software. Nor does it cover a miss whose fill gives up at step 1 or 2 of Allocation,
+which happens when an INV_COMMAND or a ROOT write marks its entry stale, or when a lock is broadcast on a PTE address
+that matches its own in bits 19:0. The entry is then replayed and joins the ring again at its end, so the bound
+counts again from the give-up.
 
 Reverse map and residence bits
 ------------------------------
