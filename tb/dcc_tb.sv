@@ -357,6 +357,7 @@ module dcc_tb;
   int          pt_reads;
   int          pt_writes;
   int          walk_reads;
+  int          walk_tag_top;               // highest walk tag seen, one below the miss-table entries
   int          fill_starts;
   int          evict_starts;
   logic [19:0] evict_last_frame;
@@ -365,6 +366,7 @@ module dcc_tb;
   int          walk_reads_of [logic [44:0]];
   longint      walk_read_cycle [logic [44:0]];
   longint      evict_final_cycle [logic [44:0]];
+  longint      evict_read_cycle [logic [44:0]];    // latest PTE read of an eviction (tag 40)
   logic [44:0] log_addr [$];               // leaf writes of the block, in order
   int          log_tag [$];
   logic [63:0] log_data [$];
@@ -1267,8 +1269,10 @@ module dcc_tb;
         end
       end else begin
         pt_reads++;
+        if (tag == 40) evict_read_cycle[address] = cycle;
         if (tag < 32) begin
           walk_reads++;
+          if (tag > walk_tag_top) walk_tag_top = tag;
           walk_reads_of[address] = walk_reads_of.exists(address) ? walk_reads_of[address] + 1 : 1;
           walk_read_cycle[address] = cycle;
         end
@@ -2258,6 +2262,7 @@ module dcc_tb;
       pt_reads = 0;
       pt_writes = 0;
       walk_reads = 0;
+      walk_tag_top = -1;
       fill_starts = 0;
       evict_starts = 0;
       fill_tags_used = '0;
@@ -2439,6 +2444,7 @@ module dcc_tb;
       walk_reads_of.delete();
       walk_read_cycle.delete();
       evict_final_cycle.delete();
+      evict_read_cycle.delete();
       log_addr.delete();
       log_tag.delete();
       log_data.delete();
@@ -5664,6 +5670,133 @@ module dcc_tb;
       wait_quiet(10000);
     endtask
 
+    // FILL OF A PAGE WHOSE OLD FRAME STAYS VALID
+    // The final PTE write of frame F's eviction fails after it has taken effect, so F stays valid for page P while
+    // P's PTE names no frame. A write miss on P then fills another frame. The fill is held at the memory stop after
+    // its PU write while the evictor sweeps every frame, and the answers to the block's later writes of P's PTE are
+    // held until the fill's final write has been made, so that an eviction's final write can only come after it.
+    // No eviction may write P's PTE between the fill's PU write and its final write, and the store made through the
+    // fill's answer must reach memory.
+    static task final_error_refill_case();
+      logic [38:0] keys [16];
+      logic [38:0] victim;
+      logic [44:0] leaf;
+      logic [35:0] page;
+      logic [19:0] frame;
+      logic [19:0] refill;
+      logic [63:0] pte;
+      content_t    content;
+      bit          incomplete;
+      longint      mark_cycle;
+      longint      final_cycle;
+      int          first_log;
+      int          waited;
+      for (int k = 0; k < 16; k++) keys[k] = add_page(3, 36'hC_1000 + 36'(k * 'h10B), 1'b1);
+      defects_start(8, 2, 4);
+      set_tlb_size(2);
+
+      // failed final write on frame F
+      perr_final_on = 1'b1;
+      for (int k = 0; k < 16 && perr_final_on; k++) miss(0, keys[k], 1'b0);
+      if (perr_final_on) begin
+        fail("no eviction wrote its final PTE");
+        perr_final_on = 1'b0;
+        return;
+      end
+      wait_quiet(5000);
+      leaf = perr_final_addr;
+      victim = leaf_key[leaf];
+      page = leaf_page[leaf];
+      frame = perr_final_frame;
+      pte = pt_read(leaf);
+      if (pte[4:3] != 2'b00) begin
+        fail($sformatf("PTE of %0d:%0h reads %016h after the failed final write, expected VC and PU clear",
+                       victim[38:36], victim[35:0], pte));
+        return;
+      end
+
+      // new fill of P, held after its PU write
+      first_log = log_addr.size();
+      stop_hold_key = {1'b0, page};
+      stop_hold_on = 1'b1;
+      miss_start(1, victim, 1'b1, 1'b0);
+      mark_cycle = -1;
+      waited = 0;
+      while (mark_cycle < 0 && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+        for (int i = first_log; i < log_addr.size(); i++) begin
+          if (log_addr[i] == leaf && log_tag[i] >= 32 && log_tag[i] < 36) mark_cycle = log_cycle[i];
+        end
+      end
+      if (mark_cycle < 0) begin
+        fail($sformatf("the write miss on %0d:%0h started no fill", victim[38:36], victim[35:0]));
+        stop_hold_on = 1'b0;
+        return;
+      end
+      hold_on[2] = 1'b1;
+      hold_addr[2] = leaf;
+      hold_hits[2] = 0;
+      hold_write = 1'b1;
+
+      // sweep of every frame while the fill waits
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd8, 7'd0, 9'd8});
+      core_cycles(1500);
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd4, 7'd0, 9'd2});
+
+      // memory stop released, then the answers of the PTE writes
+      stop_hold_on = 1'b0;
+      final_cycle = -1;
+      waited = 0;
+      while (final_cycle < 0 && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+        for (int i = first_log; i < log_addr.size(); i++) begin
+          if (log_addr[i] == leaf && log_tag[i] >= 36 && log_tag[i] < 40) final_cycle = log_cycle[i];
+        end
+      end
+      core_cycles(100);
+      pt_release(2);
+      hold_write = 1'b0;
+      miss_wait(1, 3000);
+      if (dir_busy[1] || dir_pending[1]) return;
+      core_cycles(300);
+
+      // eviction writes inside the fill
+      $display("final_error_refill: frame %0h keeps page %0h of %0d:%0h; fill PU write at cycle %0d, final write at %0d, eviction PTE read at %0d",
+               frame, page, victim[38:36], victim[35:0], mark_cycle, final_cycle,
+               evict_read_cycle.exists(leaf) ? evict_read_cycle[leaf] : -1);
+      if (final_cycle < 0) fail($sformatf("the fill of page %0h wrote no final PTE", page));
+      for (int i = first_log; i < log_addr.size(); i++) begin
+        if (log_addr[i] == leaf && (log_tag[i] == 41 || log_tag[i] == 42) && log_cycle[i] >= mark_cycle &&
+            (final_cycle < 0 || log_cycle[i] <= final_cycle))
+          fail($sformatf("eviction writes %016h (tag %0d) to the PTE of page %0h at cycle %0d, between the fill's PU write at %0d and its final write at %0d",
+                         log_data[i], log_tag[i], page, log_cycle[i], mark_cycle, final_cycle));
+      end
+      if (!evict_read_cycle.exists(leaf) || evict_read_cycle[leaf] < mark_cycle)
+        fail($sformatf("no eviction read the PTE of page %0h after the fill's PU write, so frame %0h was not evicted",
+                       page, frame));
+      if (dir_fault[1] || dir_nc[1]) begin
+        fail($sformatf("the write miss on %0d:%0h was not answered with a frame", victim[38:36], victim[35:0]));
+        wait_quiet(10000);
+        return;
+      end
+
+      // P's PTE and memory against core 1's store
+      refill = dir_pfn[1][19:0];
+      if (frame_live.exists(refill) && frame_live[refill] && frame_page[refill] == page &&
+          frame_of(victim) != {16'd0, refill})
+        fail($sformatf("PTE of page %0h reads %016h while frame %0h holds the page with core 1's store", page,
+                       pt_read(leaf), refill));
+      wait_quiet(10000);
+      evict_page(victim, 1'b1, "PTE lock of the page");
+      wait_quiet(10000);
+      content = latest_content({1'b0, page}, incomplete);
+      if (content[18:0] != page_version[page])
+        fail($sformatf("memory holds version %0d of page %0h, core 1 stored version %0d through frame %0h",
+                       content[18:0], page, page_version[page], refill));
+    endtask
+
     static task test_defects_a();
       watchdog_cycles = cycle + 30000;
       power_on();
@@ -5689,6 +5822,12 @@ module dcc_tb;
       if (want("final_write_error")) begin
         case_begin("final_write_error", 30000);
         final_write_error_case();
+        case_end();
+      end
+
+      if (want("final_error_refill")) begin
+        case_begin("final_error_refill", 40000);
+        final_error_refill_case();
         case_end();
       end
     endtask
@@ -5751,6 +5890,12 @@ module dcc_tb;
         if (rate > 128.0) fail($sformatf("fills with writebacks take %0.1f cycles a page, more than 128", rate));
         stop_generators();
         wait_quiet(30000);
+        case_end();
+      end
+
+      if (want("allocation_bound")) begin
+        case_begin("allocation_bound", 60000);
+        allocation_bound_case();
         case_end();
       end
     endtask
@@ -5880,6 +6025,77 @@ module dcc_tb;
         evict_page(high_keys[k], 1'b1, "rmap_writeback_error");
       end
       wait_quiet(20000);
+    endtask
+
+    // ALLOCATION BOUND
+    // Eight cores present a miss in every cycle they can, each from its own random sequence over 96 cacheable pages,
+    // with four frames behind them, so that the table stays full and admission goes by the age of the waiting ports.
+    // A miss that needs a frame may see at most MISS_ENTRIES + 8 fill completions (final PTE writes, tags 36 to 39)
+    // between its acceptance at the port and its own fill's PU write. Walk tags are miss-table entry numbers, so the
+    // table size comes from the highest walk tag seen, which the full table reaches in its first cycles. No page-table
+    // error and no software command comes during the run, since the bound does not cover them. The case sets its own
+    // seed, so that it runs alike alone and after the other cases.
+    static task allocation_bound_case();
+      localparam int RUN_CYCLES = 20000;
+      localparam int BOUND_SEED = 8;
+      logic [38:0] keys [96];
+      longint      final_cycles [$];
+      longint      measured [8][8];
+      int          next_log;
+      int          starts;
+      int          misses;
+      int          completions;
+      int          longest;
+      int          entries;
+      for (int i = 0; i < 96; i++) keys[i] = add_page(i % 8, 36'hD_0000 + 36'(i * 'h47), 1'b1);
+      defects_restart(4, 1, 2);
+      void'($urandom(BOUND_SEED));
+      for (int c = 0; c < 8; c++) begin
+        for (int i = 0; i < POOL_MAX; i++) pool_add(c, keys[rnd(96)], 1'b0);
+      end
+      set_tlb_size(2);
+      model_speed(100, 2, 8, 100, 0, 100, 16, 1, 20);
+      gen_write_pct = 30;
+      for (int c = 0; c < 8; c++) begin
+        for (int t = 0; t < 8; t++) measured[c][t] = -1;
+      end
+      starts = 0;
+      misses = 0;
+      longest = -1;
+      next_log = log_addr.size();
+      generators(-1);
+
+      // fill completions seen by each miss whose fill starts
+      for (int step = 0; step < RUN_CYCLES; step++) begin
+        core_cycles(1);
+        for (; next_log < log_addr.size(); next_log++) begin
+          if (log_tag[next_log] >= 36 && log_tag[next_log] < 40) final_cycles.push_back(log_cycle[next_log]);
+          if (log_tag[next_log] < 32 || log_tag[next_log] >= 36) continue;
+          starts++;
+          for (int c = 0; c < 8; c++) begin
+            for (int t = 0; t < 8; t++) begin
+              if (!inf_valid[c][t] || measured[c][t] == inf_accept[c][t] || key_leaf(inf_key[c][t]) != log_addr[next_log])
+                continue;
+              measured[c][t] = inf_accept[c][t];
+              misses++;
+              completions = 0;
+              foreach (final_cycles[i]) completions += final_cycles[i] > inf_accept[c][t];
+              if (completions > longest) longest = completions;
+              entries = walk_tag_top + 1;
+              if (completions > entries + 8)
+                fail($sformatf("core %0d miss on %0d:%0h taken at cycle %0d saw %0d fill completions before its fill started at cycle %0d, bound %0d",
+                               c, inf_key[c][t][38:36], inf_key[c][t][35:0], inf_accept[c][t], completions,
+                               log_cycle[next_log], entries + 8));
+            end
+          end
+        end
+      end
+      stop_generators();
+      wait_quiet(30000);
+      entries = walk_tag_top + 1;
+      $display("allocation_bound: %0d fills started for %0d misses, at most %0d fill completions before a fill started (bound %0d at %0d entries)",
+               starts, misses, longest, entries + 8, entries);
+      if (misses < 50) fail($sformatf("only %0d misses waited for a fill, too few to measure the bound", misses));
     endtask
 
     static task test_stress();
