@@ -344,8 +344,8 @@ sweeps frames 0 to ``FRAME_COUNT``-1 in order and wraps. For each frame it reads
 
 An eviction of frame ``F`` (page ``P``, leaf address ``a``):
 
-1. lock ``{F, a}``; the request waits while ``F`` is locked or a fill holds ``a``. The lock marks walks of ``a``
-   stale, and from the start of the drain no done miss-table entry naming ``F`` takes new waiters;
+1. lock ``{F, a}``; the request waits while ``F`` is locked or a fill holds ``a`` (address bits 19:0 compared).
+   The lock marks walks of ``a`` stale, and from the start of the drain no done miss-table entry naming ``F`` takes new waiters;
 2. drain: wait until no answer naming ``F`` is in walker stages 5 and 6, in a done entry, or in the residence-set
    queue or pipeline;
 3. read ``F``'s residence and dirty bits; if any residence bit is set, send one shootdown to those cores and wait for
@@ -427,7 +427,8 @@ the evictor three (the command's eviction among them) and the PTE-lock command o
 and walk answers naming a frame), is a PTE address locked (walk responses, and leaf reads at issue), is a PTE
 address locked for a new lock request, and is a key held by the PTE-lock command (matched by INV_COMMAND 4). A fill's
 lock request waits while its frame is locked, an eviction's while its frame is locked or a fill holds its PTE
-address, and the command's while its PTE address is locked; each entry records whether a fill holds it. Each new lock is broadcast for one cycle
+address, and the command's while its PTE address is locked. Each entry records whether a fill holds it, and the
+eviction's address check compares bits 19:0 only, since a false match only delays the eviction. Each new lock is broadcast for one cycle
 ``{frame, address}``, in the first cycle in which the queries see it. The drain check ORs the busy signals of the
 walker, the miss table and the residence pipeline for the draining frame into a register, and the drain ends after two
 quiet samples in a row, so a one-cycle gap where an answer passes from one unit to the next is not taken as quiet.
