@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who got only the requirements and the
 plan. Each worked concrete cases through it and reported only faults that it could show. A second review of the plan
 added six cases (R2-1 to R2-6), the protocol models added PM-1 to PM-9, and directed cases at the ports of the
-laid-out design added PD-1 to PD-7. The table keeps each finding, the fix that the specification now carries, and the
+laid-out design added PD-1 to PD-9. The table keeps each finding, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -360,6 +360,23 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
      - high
      - The PTE-cache ways naming the frame are invalidated after a failed final write too.
      - ``+test=forced +case=final_write_error``
+   * - PD-8
+     - After an eviction's final PTE write failed and took effect, its frame stayed valid for the page while the PTE
+       named no frame. A fill of the page into another frame then wrote PU, and the frame's next eviction took that
+       PU for its own failed fill and wrote its final PTE over the fill's, so the stores made through the new frame
+       were lost at its eviction.
+     - high
+     - An eviction's lock request also waits while a fill holds its PTE address, so step 4 reads the PTE only
+       between fills of the page (Eviction, Ordering unit).
+     - ``+test=forced +case=final_error_refill``
+   * - PD-9
+     - The miss arbiter's pointer moved also on the grant of the oldest waiting port, so the ports just after it
+       took every other grant, a port further round was never dropped and did not start its wait, and misses
+       waited for up to 27 fill completions (bound 24 at 16 entries).
+     - medium
+     - The pointer moves only on round-robin grants (Hit path). A fill that gives up after a stale mark or a lock
+       broadcast is named among the bound's exceptions (Allocation order).
+     - ``+test=forced +case=allocation_bound``
 
 Mutants without a port test
 ---------------------------
