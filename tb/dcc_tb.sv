@@ -5893,11 +5893,107 @@ module dcc_tb;
         case_end();
       end
 
+      if (want("lock_slot")) begin
+        case_begin("lock_slot", 20000);
+        lock_slot_case();
+        case_end();
+      end
+
       if (want("allocation_bound")) begin
         case_begin("allocation_bound", 60000);
         allocation_bound_case();
         case_end();
       end
+    endtask
+
+    // LOCK KEY IN THE SECOND TABLE ENTRY
+    // Command 4 frees the PTE lock only when its slot and vpn both equal the locked key. A fill held at the memory
+    // stop keeps entry 0, and the table takes its lowest free entry, so the lock of slot 2's key lands in entry 1.
+    // Releases of the keys that differ from it in one slot bit must leave the lock and the miss waiting on it.
+    static task lock_slot_case();
+      logic [38:0] filler;
+      logic [38:0] target;
+      logic [38:0] other;
+      logic [44:0] filler_leaf;
+      logic [44:0] leaf;
+      logic [35:0] page;
+      logic [31:0] status;
+      int          starts;
+      int          evictions;
+      int          first_log;
+      int          waited;
+      filler = add_page(0, 36'hE_1000, 1'b1);
+      target = add_page(2, 36'hE_2000, 1'b1);
+      filler_leaf = key_leaf(filler);
+      leaf = key_leaf(target);
+      page = leaf_page[filler_leaf];
+      defects_restart(64, 4, 16);
+      model_speed(100, 2, 8, 100, 0, 100, 16, 1, 8);
+
+      // fill held after its lock
+      starts = fill_starts;
+      evictions = evict_starts;
+      first_log = log_addr.size();
+      stop_hold_key = {1'b0, page};
+      stop_hold_on = 1'b1;
+      miss_start(0, filler, 1'b0, 1'b0);
+      waited = 0;
+      while (!reads_commanded.exists({1'b0, page}) && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!reads_commanded.exists({1'b0, page}) || fill_starts != starts + 1) begin
+        fail($sformatf("setup: %0d fills started and page %0h %s read within 3000 cycles", fill_starts - starts, page,
+                       reads_commanded.exists({1'b0, page}) ? "was" : "was not"));
+        stop_hold_on = 1'b0;
+        wait_quiet(10000);
+        return;
+      end
+
+      // command lock beside it
+      lock_pte(target, leaf);
+      wait_lock("lock_slot", status);
+      if (!status[1]) fail($sformatf("COMMAND_STATUS reads %08h, bit 1 clear, though the PTE named no frame", status));
+      for (int i = first_log; i < log_addr.size(); i++) begin
+        if (log_addr[i] == filler_leaf && log_tag[i] >= 36 && log_tag[i] < 40)
+          fail($sformatf("setup: the held fill wrote its final PTE at cycle %0d, so entry 0 may have been free",
+                         log_cycle[i]));
+      end
+      if (fill_starts != starts + 1 || evict_starts != evictions || shootdowns_seen != 0 || !status[2])
+        fail($sformatf("setup: %0d fills, %0d evictions and %0d shootdowns beside the PTE lock, COMMAND_STATUS %08h",
+                       fill_starts - starts, evict_starts - evictions, shootdowns_seen, status));
+      if (errors != case_errors_start) begin
+        stop_hold_on = 1'b0;
+        wait_quiet(10000);
+        return;
+      end
+
+      // table left with the command's entry
+      stop_hold_on = 1'b0;
+      miss_wait(0, 3000);
+      if (dir_fault[0] || dir_nc[0]) fail("the held fill's miss was not answered with a frame");
+      miss_start(1, target, 1'b0, 1'b0);
+      core_cycles(200);
+
+      // releases one slot bit away
+      for (int b = 0; b < 3 && status[2]; b++) begin
+        other = target ^ (39'd1 << (36 + b));
+        set_inv_key(other);
+        reg_write(REG_INV_COMMAND, 32'd4);
+        reg_read(REG_COMMAND_STATUS, status);
+        if (!status[2])
+          fail($sformatf("command 4 on key %0d:%0h freed the lock of key %0d:%0h (COMMAND_STATUS %08h)", other[38:36],
+                         other[35:0], target[38:36], target[35:0], status));
+      end
+      core_cycles(100);
+      if (!(dir_pending[1] || dir_busy[1]))
+        fail($sformatf("the miss on the locked PTE was answered at cycle %0d", dir_rsp_cycle[1]));
+
+      // release of the key
+      release_pte(target, "lock_slot");
+      miss_wait(1, 3000);
+      if (dir_fault[1] || dir_nc[1]) fail("the miss after the release was not answered with a frame");
+      wait_quiet(10000);
     endtask
 
     // MISS STARVATION
