@@ -384,7 +384,11 @@ Mutants without a port test
 The mutant check (``signoff run --only lock,design,bench,coverage,mutants`` at commit 3a63535, and again on the
 RTL of commit c98881c with the port repairs) caught 28 of 30 mutants over all modules and 20 of 20 in control logic. The mutant that inverts the free condition of lock-table
 entry 5 for ``lock_kept`` is caught by ``+test=forced +case=lock_table``, which takes the PTE lock while four fills
-and a forced eviction hold the first five entries. The two survivors cannot change any port, so we wrote no test for
+and a forced eviction hold the first five entries. On the RTL of PD-8 and PD-9 (commit 19a579f) the check drew a
+mutant that inverts bit 1 of the slot stored in lock-table entry 1, and it survived the bench (27 of 30 caught).
+``+test=forced +case=lock_slot`` takes the PTE lock in entry 1 with a key of slot 2 while a held fill keeps entry 0,
+and releases it with keys one slot bit away and then with its own, so the check catches 28 of 30 again. The two
+survivors cannot change any port, so we wrote no test for
 them. The check's equivalence proof did not finish for either, so they still count as survivors.
 
 * ``fault_q`` of walk 14 stuck at 1 in ``fault_vector``. The walker takes a fault source only while the leaf queue
