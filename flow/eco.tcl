@@ -451,6 +451,9 @@ set slew_left {}
 set slew_start [llength [slew_violators]]
 set hold_buffers 0
 set hold_left {}
+set clones 0
+set clone_nets {}
+set clone_moved {}
 if {$physical} {
   # FANOUT SPLIT
   # A net over its slew limit with more loads than one buffer of the scan-enable tree may drive is split before
@@ -587,15 +590,94 @@ if {$physical} {
   }
   close $log
   step_done hold
+
+  # CLOCK LEAF CLONES
+  # A clock net with a pin still over the slew target at TT once its driver is faster is limited by its wire: in
+  # R23 an SLVT driver moved the far pins of two register-tree nets only from 62.5 to 61.4 ps at sign-off, and one
+  # of them ran 33 um from its driver to the nearest of its loads. Its loads are halved along the longer side of
+  # their box. The half farther from the driver gets a copy of the driver at its centre, fed from the driver's own
+  # input net, so that those registers gain no buffer stage, and the driver moves to the centre of the other half.
+  # A driver of fewer than four loads only moves to their centre.
+  set clone_drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[scene_slew_ps $pin tt] <= $clock_slew_target} continue
+    set driver [clock_net_driver $pin]
+    if {$driver ne ""} {
+      dict set clone_drivers [get_full_name $driver] $driver
+    }
+  }
+  set clones 0
+  set log [open $reports/eco_clock_clones.txt w]
+  dict for {name driver} $clone_drivers {
+    set source_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set clock_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+    set loads {}
+    foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend loads [list $pin $x $y]
+    }
+    if {[llength $source_net] != 1 || [llength $loads] == 0} {
+      puts $log [format "%s %.1f ps left: %d loads" $name [worst_sink_slew $driver tt] [llength $loads]]
+      continue
+    }
+    set db_driver [sta::sta_to_db_inst $driver]
+    lassign [$db_driver getLocation] driver_x driver_y
+    set centres {}
+    set limit [expr {[llength $loads] < 4 ? [llength $loads] : ([llength $loads] + 1) / 2}]
+    foreach group [load_groups $loads $limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      lappend centres [list $group $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    lassign [lsort -integer -index 3 $centres] near far
+    lassign $near - near_x near_y
+    set before [worst_sink_slew $driver tt]
+    $db_driver setLocation $near_x $near_y
+    $db_driver setPlacementStatus PLACED
+    dict set clone_moved [$db_driver getName] $db_driver
+    if {$far eq ""} {
+      puts $log [format "%s %.1f ps: moved to its %d loads at %.1f %.1f" $name $before [llength $loads] \
+        [ord::dbu_to_microns $near_x] [ord::dbu_to_microns $near_y]]
+      continue
+    }
+    lassign $far group x y
+    incr clones
+    set master [get_property $driver ref_name]
+    set clone [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_clone_buffer_$clones]
+    set net [odb::dbNet_create $block clock_clone_net_$clones]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [sta::sta_to_db_net $source_net]
+    [$clone findITerm Y] connect $net
+    set old_net [sta::sta_to_db_net $clock_net]
+    dict set clone_nets [$old_net getName] $old_net
+    foreach load $group {
+      set iterm [sta::sta_to_db_pin [lindex $load 0]]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts $log [format "%s %s %.1f ps: moved to %.1f %.1f, clock_clone_buffer_%d takes %d of %d loads at %.1f %.1f" \
+      $name $master $before [ord::dbu_to_microns $near_x] [ord::dbu_to_microns $near_y] $clones [llength $group] \
+      [llength $loads] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  close $log
+  step_done clock_clones
 }
 
 # LEGALIZATION
-# Every cell that was there and kept its size is locked, so that only added and resized cells move and no other
-# wire loses its pin.
+# Every cell that was there and kept its size and place is locked, so that only added, resized and moved cells
+# move and no other wire loses its pin.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict exists $resized $name]} {
+  if {![dict exists $masters_before $name] || [dict exists $resized $name] || [dict exists $clone_moved $name]} {
     dict set changed $name $inst
   }
 }
@@ -702,6 +784,9 @@ if {[dict size $changed] || ($physical && [dict size $violation_nets])} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set routed_again [$net getName] $net
     }
+  }
+  dict for {name net} $clone_nets {
+    dict set routed_again $name $net
   }
   set edited_nets [expr {[dict size $routed_again] - $violation_net_count}]
 
@@ -931,6 +1016,7 @@ puts $file "resized [dict size $resized]"
 puts $file "slew pins left unrepaired [llength $slew_left]"
 puts $file "hold buffers $hold_buffers"
 puts $file "hold endpoints left [llength $hold_left]"
+puts $file "clock leaf clones $clones, clock drivers moved [dict size $clone_moved]"
 puts $file "cells added $cells_added"
 puts $file "nets of added or resized cells $edited_nets"
 puts $file "pins joined across a router window [dict size $split_pins]"
