@@ -788,15 +788,6 @@ if {[dict size $changed] || ($physical && [dict size $violation_nets])} {
   dict for {name net} $clone_nets {
     dict set routed_again $name $net
   }
-  # Every edited net loses its wires too, so that no old wire stays on a pin that has moved to another net. In
-  # R25 and in a trial from R22's routed database, the router stopped with DRT-1231 on a scan-enable pin that a
-  # fanout split had moved, and after the pin's net lost its wires it stayed at about 850 violations (R25, iterations
-  # 4 to 12 of its second run) and 570 (the trial).
-  dict for {name net} $routed_again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   set edited_nets [expr {[dict size $routed_again] - $violation_net_count}]
 
   # PINS JOINED ACROSS A ROUTER WINDOW
