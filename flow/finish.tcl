@@ -121,6 +121,22 @@ check_supply
 check_constraints
 check_antennas -report_file $reports/final_antenna.txt
 
+# NET NAMES
+# A net keeps a port's name when the port moves to a buffer of its own (the scan outputs at the clock-tree stage),
+# and the netlist writer then joins it to the port, which gets two drivers (R25: scan_out[1] and scan_out[2], after
+# a repair buffer on each). Such a net is renamed.
+set block [ord::get_db_block]
+set ports {}
+foreach bterm [$block getBTerms] {
+  dict set ports [$bterm getName] $bterm
+}
+foreach net [$block getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  if {[dict exists $ports $name] && [[dict get $ports $name] getNet] ne $net} {
+    $net rename [string trimright [regsub -all {[][]} $name _] _]_internal
+  }
+}
+
 # FINAL VIEWS
 # Written ahead of extraction, which drops the router's patches.
 write_db $out/final.odb
