@@ -35,6 +35,7 @@ T9     31cb7ff     global route trial   +11.2     0      -53.8  0         n/r   
 R22    785e20d     GDS, sign-off run    +6.5      0      -9.0   0         1      12,489  clock cells kept; SIGNOFF FAIL
 R23    e3f0053     GDS, sign-off run    +6.4      0      -0.8   0         0      12,497  physical ECO, clock swaps
 R24    43fe4b1     GDS, sign-off run    +6.4      0      +1.9   0         0      12,497  last swaps; SIGNOFF FAIL
+R25    19a579f     GDS, sign-off run    +6.1      0      -1.5   0         0      12,520  PD-8/PD-9; swaps-only ECO; FAIL
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
@@ -51,4 +52,4 @@ and extraction, ahead of its ECO stage, and its DRC column is the router's marke
 of its global-route stage (R20's RTL). R21's are sign-off's,
 with the router's marker count, and T8's and T9's those of the end of their global-route stages. R22's are sign-off's after the swaps-only ECO,
 with the router's marker count (``r22_clock_cells_in_place.rst``), and R23's and R24's are sign-off's
-(``r23_physical_eco.rst``).
+(``r23_physical_eco.rst``). R25's are sign-off's after its swaps-only ECO and finish at 6e285d6 (``r25_pd8_pd9.rst``).
