@@ -34,10 +34,7 @@ module dcc_alloc #(
   output logic                            alloc_unlock_valid,
   output logic [2:0]                      alloc_unlock_index,
   input  logic                            lock_event_valid,
-  // Only the low 20 address bits are compared, because a false match costs no more than a replay.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [44:0]                     lock_event_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // PAGE-TABLE CLIENT, TAGS 32 TO 39
   output logic                            alloc_pt_req_valid,
@@ -159,11 +156,11 @@ module dcc_alloc #(
   logic             request_event;
   logic             request_lost;
 
-  assign request_event = lock_event_valid & (lock_event_addr[19:0] == alloc_pte_addr[19:0]);
+  assign request_event = lock_event_valid & (lock_event_addr == alloc_pte_addr);
 
   always_comb begin
     for (int i = 0; i < FILLS; i++) begin
-      slot_event[i]   = lock_event_valid & (lock_event_addr[19:0] == slot_addr[i][19:0]);
+      slot_event[i]   = lock_event_valid & (lock_event_addr == slot_addr[i]);
       slot_stale[i]   = |(entry_stale & (MISS_ENTRIES'(1) << slot_entry[i]));
       slot_give_up[i] = slot_lost[i] | slot_stale[i];
     end

@@ -405,8 +405,8 @@ module dcc_evict (
 
   // STEP 4 CHECK
   // The PTE is written only if it names the frame with VC set, or holds its page with PU set and
-  // VC clear after a fill whose final write failed. Any other PTE has changed since the frame was
-  // filled, so the eviction only frees the frame.
+  // VC clear after a failed fill, of this frame or another. Any other PTE has changed since the
+  // frame was filled, so the eviction only frees the frame.
   logic pte_names_victim;
 
   assign pte_names_victim = (pt_rsp_rdata_q[3] & (pt_rsp_rdata_q[31:12] == victim_frame))
@@ -744,8 +744,13 @@ module dcc_evict (
     if (command_read_end) begin
       victim_frame <= pt_rsp_rdata_q[31:12];
     end
+    // A PTE with VC clear names no frame, so no answer has named the victim since it was filled or last
+    // written back. Its data is then either unread or older than the page, and is never written back.
     if (step == EV_PTE_READ_WAIT && rsp_read) begin
       victim_reclaim <= ~pte_names_victim;
+      if (!pt_rsp_rdata_q[3]) begin
+        victim_dirty <= 1'b0;
+      end
     end
     if (lookup_end && !take_victim && !take_free && sweep_on) begin
       victim_frame <= hand_wrapped;

@@ -44,10 +44,7 @@ module dcc_walker #(
 
   // LOCKS AND DRAIN
   input  logic                    lock_event_valid,
-  // Only the low 20 address bits are compared, because a false match costs no more than a replay.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [44:0]             lock_event_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [MISS_ENTRIES-1:0] walk_stale,
   output logic [19:0]             frame_query,
   input  logic                    frame_locked,
@@ -902,7 +899,7 @@ module dcc_walker #(
 
   // WALKS, ONE FOR EACH MISS-TABLE ENTRY
   logic                    lock_q;
-  logic [19:0]             lock_addr_q;
+  logic [44:0]             lock_addr_q;
   logic [MISS_ENTRIES-1:0] start_onehot;
   logic [MISS_ENTRIES-1:0] end_onehot;
 
@@ -915,7 +912,7 @@ module dcc_walker #(
   end
 
   always_ff @(posedge core_clk) begin
-    lock_addr_q <= lock_event_addr[19:0];
+    lock_addr_q <= lock_event_addr;
   end
 
   assign start_onehot = {MISS_ENTRIES{walk_start}} & decode_entry(s5_entry);
@@ -983,7 +980,7 @@ module dcc_walker #(
     assign walk_fault[e] = fault_q;
     assign walk_ppn[e] = ppn_q;
     assign walk_stale[e] = (lock_q & (state_q != WALK_IDLE) & (level_q == 2'd3)
-                            & ({ppn_q[10:0], vpn_q[8:0]} == lock_addr_q))
+                            & ({ppn_q, vpn_q[8:0]} == lock_addr_q))
                          | issue_stale[e];
   end
 
