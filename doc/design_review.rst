@@ -374,8 +374,8 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
        took every other grant, a port further round was never dropped and did not start its wait, and misses
        waited for up to 27 fill completions (bound 24 at 16 entries).
      - medium
-     - The pointer moves only on round-robin grants (Hit path). A fill that gives up after a stale mark or a lock
-       broadcast is named among the bound's exceptions (Allocation order).
+     - The pointer moves only on round-robin grants (Hit path). A fill that gives up after a software command marks
+       its entry stale is named among the bound's exceptions (Allocation order).
      - ``+test=forced +case=allocation_bound``
 
 Mutants without a port test

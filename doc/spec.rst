@@ -158,10 +158,10 @@ A stale walk answers nothing and fills nothing: its entry replays. A walk become
 write matches its key or slot, when a lock is taken on its leaf PTE address, or when its leaf read is issued while
 the lock table holds that address. The last case covers a leaf read issued after a lock's broadcast and before its
 PU write: the read returns the old PTE unmarked, and by the time it answers the lock can be gone and the frame
-free (PM-2). The broadcast of a new lock marks walks on a match of address bits 19:0 only, since a false match
-costs no more than a replay. The lock table's own address queries compare all 45 bits, because a walk that waits on
-a lock held by software would otherwise wait on an unrelated PTE until the release, and the core that must send the
-release can be the one that waits.
+free (PM-2). The broadcast of a new lock and the lock table's address queries compare all 45 address bits. A walk
+marked stale by a false match would replay and lose its place in the allocation order, and a walk that waits on a
+lock held by software would wait on an unrelated PTE until the release, where the core that must send the release
+can be the one that waits.
 
 A walk end that needs a frame takes the allocator's request register only if the register is empty and no other
 entry waits for it. Otherwise it is replayed and waits its turn (Allocation order). The walk end must not hold
@@ -245,10 +245,9 @@ for at most ``MISS_ENTRIES + 8`` fill completions before its own fill starts:
 * one for a fill slot to take it from the register.
 
 The bound does not cover a miss whose PTE stays locked by the PTE-lock command or keeps PU after a page-table error,
-because such a miss waits for software. Nor does it cover a miss whose fill gives up at step 1 or 2 of Allocation,
-which happens when an INV_COMMAND or a ROOT write marks its entry stale, or when a lock is broadcast on a PTE address
-that matches its own in bits 19:0. The entry is then replayed and joins the ring again at its end, so the bound
-counts again from the give-up.
+because such a miss waits for software. Nor does it cover a miss whose fill gives up at step 1 or 2 of Allocation
+after an INV_COMMAND or a ROOT write marks its entry stale. The entry is then replayed and joins the ring again at its
+end, so the bound counts again from the give-up.
 
 Reverse map and residence bits
 ------------------------------
@@ -350,9 +349,9 @@ An eviction of frame ``F`` (page ``P``, leaf address ``a``):
    queue or pipeline;
 3. read ``F``'s residence and dirty bits; if any residence bit is set, send one shootdown to those cores and wait for
    every acknowledgment;
-4. read the PTE; if it has VC set and names ``F``, or has PU set and VC clear with PPN ``P`` (a fill of ``P`` whose
-   final write failed; no fill of ``a`` runs, by step 1), write it with PU added, and otherwise skip steps 4 to 6 and
-   only free the frame;
+4. read the PTE; if it has VC set and names ``F``, or has PU set and VC clear with PPN ``P`` (a failed fill of ``P``,
+   into ``F`` or another frame; no fill of ``a`` runs, by step 1), write it with PU added, and otherwise skip steps 4
+   to 6 and only free the frame. A PTE with VC clear names no frame, so ``F`` is then taken as clean;
 5. if dirty, ask ``dcc_mover`` to write ``F`` back to ``P`` and wait until its last beat has been sent;
 6. write the final PTE (VC clear, PPN ``P``, PU clear);
 7. invalidate matching PTE-cache ways, mark the reverse-map entry queued, push ``F`` to the free queue, unlock.
@@ -397,11 +396,13 @@ stop the push. A page-table error in steps 2 or 3 sets the error flag and keeps 
 A page-table error in steps 4 to 6 ends the eviction: the frame is unlocked and left valid, and the hand moves on.
 After an error in step 6 the PTE-cache ways that name the frame are invalidated first, as in step 7, because the
 failed write may have cleared VC in the PTE. The PTE then names the frame with PU set, or names no frame with PU
-clear. In the second case the frame stays valid for ``P`` while a miss on ``P`` can start a fill into another frame,
-and that fill's PU write leaves the PTE as a failed fill of the frame itself would. Because an eviction's lock waits
-while a fill holds ``a``, the frame's next eviction reads the PTE before such a fill locks ``a`` or after it unlocks:
-it completes if the PTE names the frame, or holds PU without a frame after a failed final write, and otherwise only
-frees the frame. The frame was written back at step 5 and no answer has named it since, so freeing it loses no store.
+clear. In the second case the frame stays valid for ``P``, dirty bit included, while a miss on ``P`` can fill ``P``
+into another frame. Because an eviction's lock waits while a fill holds ``a``, the frame's next eviction reads the PTE
+before such a fill locks ``a`` or after it unlocks. It completes if the PTE names the frame. If the PTE holds PU with
+VC clear, left by this frame's failed final write or by a later fill of ``P`` that failed after its PU write, the
+eviction clears PU at step 6 but writes no data back at step 5, because the page in memory can be newer than the
+frame. Any other PTE only frees the frame. The frame was written back at step 5 and no answer has named it since, so
+no store is lost.
 The page-table tags are 40 (PTE read), 41 (PU write) and 42 (final write). Writebacks use mover id 4 for the sweep and 5 for the PTE-lock command.
 
 Page mover
@@ -623,8 +624,8 @@ signal                      width  meaning
 ``ptec_fill_valid/ready``   1      from ``dcc_alloc``: fill ``{slot, vpn}`` with ``ptec_fill_pte``
 ``ptec_fill_entry``         E      the fill's entry, whose stale flag the walker checks at the tag write
 ``entry_stale``             ENT    to ``dcc_alloc`` as well: a fill whose entry is stale gives up
-``lock_event_valid``        1      to ``dcc_alloc`` as well: a fill that sees a lock on its
-                                   ``lock_event_addr`` (bits 19:0) gives up
+``lock_event_valid``        1      to ``dcc_alloc`` as well: a fill that sees a lock on its PTE
+                                   address (``lock_event_addr``, all 45 bits) gives up
 ``ptec_evict_valid/ready``  1      from ``dcc_evict``: invalidate ways of ``ptec_evict_vpn`` naming
                                    ``ptec_evict_frame``
 ==========================  =====  ================================================================
