@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who got only the requirements and the
 plan. Each worked concrete cases through it and reported only faults that it could show. A second review of the plan
 added six cases (R2-1 to R2-6), the protocol models added PM-1 to PM-9, and directed cases at the ports of the
-laid-out design added PD-1 to PD-9. The table keeps each finding, the fix that the specification now carries, and the
+laid-out design added PD-1 to PD-11. The table keeps each finding, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -377,6 +377,23 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
      - The pointer moves only on round-robin grants (Hit path). A fill that gives up after a software command marks
        its entry stale is named among the bound's exceptions (Allocation order).
      - ``+test=forced +case=allocation_bound``
+   * - PD-10
+     - An eviction wrote its page back, and its final PTE write failed after taking effect, so the frame stayed
+       valid and dirty while the PTE named no frame. The page was then filled into another frame, stored through it
+       and evicted. A later fill of the page had its PU write fail after taking effect, leaving PU set with VC clear.
+       The old frame's next eviction took that PTE for its own failed fill and wrote its old data back over the
+       page, so the stores made through the other frame were lost.
+     - high
+     - See Eviction, step 4.
+     - ``+test=forced +case=orphan_writeback``
+   * - PD-11
+     - Lock broadcasts were compared with the PTE addresses of waiting fills and walks in bits 19:0 only. A fill
+       whose PTE address matched a locked one in those bits gave up and joined the allocation order again at its
+       end. With eight leaf PTE addresses equal in bits 19:0, misses saw up to 57 fill completions before their
+       fills started at 16 entries (bound 24), and 55 at 32 entries (bound 40).
+     - medium
+     - See Allocation order.
+     - ``+test=forced +case=matched_lock_bound``
 
 Mutants without a port test
 ---------------------------

@@ -353,6 +353,12 @@ module dcc_tb;
   logic [44:0] perr_final_addr;
   logic [19:0] perr_final_frame;
   longint      perr_final_cycle;
+  bit          perr_done_on;               // the next write of this word in the tag range fails after taking effect
+  logic [44:0] perr_done_addr;
+  int          perr_done_tag_low;
+  int          perr_done_tag_high;
+  logic [63:0] perr_done_old;              // the word before the failed write
+  longint      perr_done_cycle;
   logic [44:0] perr_addr;
   int          pt_reads;
   int          pt_writes;
@@ -1169,6 +1175,13 @@ module dcc_tb;
         end
         return;
       end
+
+      // A failed fill leaves PU with VC clear, and names no frame. The eviction that takes a frame back writes PU
+      // again and then clears it.
+      if (old[4] && !old[3] && data == old) begin
+        if (tag != 41) fail($sformatf("PU written again to the PTE of page %0h with tag %0d, not 41", page, tag));
+        return;
+      end
       filled = old | 64'h08;
       filled[4] = 1'b0;
       filled[47:12] = {16'd0, data[31:12]};
@@ -1183,7 +1196,7 @@ module dcc_tb;
       end
       filled = old & ~64'h18;
       filled[47:12] = page;
-      if (old[4] && old[3] && data == filled) begin
+      if (old[4] && data == filled) begin
         if (tag != 42) fail($sformatf("eviction writes the final PTE of page %0h with tag %0d, not 42", page, tag));
         evict_final_cycle[address] = cycle;
         return;
@@ -1242,6 +1255,16 @@ module dcc_tb;
         perr_final_addr = address;
         perr_final_frame = old[31:12];
         perr_final_cycle = cycle;
+        pto_err[tag] = 1'b1;
+        performed = 1'b1;
+      end
+
+      // one chosen write, performed and failed
+      if (perr_done_on && write && address == perr_done_addr && tag >= perr_done_tag_low &&
+          tag <= perr_done_tag_high) begin
+        perr_done_on = 1'b0;
+        perr_done_old = pt_read(address);
+        perr_done_cycle = cycle;
         pto_err[tag] = 1'b1;
         performed = 1'b1;
       end
@@ -1759,6 +1782,7 @@ module dcc_tb;
       hold_write = 1'b0;
       perr_on = 1'b0;
       perr_own_on = 1'b0;
+      perr_done_on = 1'b0;
 
       rd_count = 0;
       rs_active = 1'b0;
@@ -2255,6 +2279,7 @@ module dcc_tb;
       spurious_ack = '0;
       idle_ack = '0;
       perr_final_on = 1'b0;
+      perr_done_on = 1'b0;
       perr_on = 1'b0;
       perr_own_on = 1'b0;
       perr_addr = '0;
@@ -5797,6 +5822,157 @@ module dcc_tb;
                        content[18:0], page, page_version[page], refill));
     endtask
 
+    // ORPHAN FRAME OVER A LATER STORE
+    // Frame X holds page P, dirty. Its eviction writes P back, and its final PTE write takes effect but is answered
+    // with pt_rsp_err, so X stays valid and dirty while P's PTE names no frame. P is then filled into frame Y, core 1
+    // stores through Y, and the PTE-lock command evicts Y with its writeback. The next fill of P has its PU write
+    // performed and answered with pt_rsp_err, which leaves PU set, VC clear and PPN P in the PTE, as a failed fill of
+    // X itself would. A sweep of every frame then evicts X. It must clear PU, and must not write X's data back over
+    // the store made through Y.
+    static task orphan_writeback_case();
+      logic [38:0] fillers [16];
+      logic [38:0] orphan;
+      logic [44:0] leaf;
+      logic [35:0] page;
+      logic [19:0] frame;
+      logic [19:0] refill;
+      logic [63:0] pte;
+      logic [18:0] stored;
+      content_t    content;
+      bit          incomplete;
+      longint      final_fail_cycle;
+      longint      mark_fail_cycle;
+      int          fills_after;
+      int          writebacks;
+      int          waited;
+      orphan = add_page(6, 36'hF_1000, 1'b1);
+      for (int k = 0; k < 16; k++) fillers[k] = add_page(6, 36'hF_1100 + 36'(k * 'h10B), 1'b1);
+      leaf = key_leaf(orphan);
+      page = leaf_page[leaf];
+      defects_start(8, 2, 4);
+      set_tlb_size(2);
+
+      // P filled into X and stored through it
+      miss(0, orphan, 1'b1);
+      if (dir_busy[0] || dir_fault[0] || dir_nc[0]) begin
+        fail($sformatf("the write miss on %0d:%0h was not answered with a frame", orphan[38:36], orphan[35:0]));
+        wait_quiet(5000);
+        return;
+      end
+      frame = dir_pfn[0][19:0];
+
+      // eviction of X, final write performed and failed
+      perr_done_addr = leaf;
+      perr_done_tag_low = 42;
+      perr_done_tag_high = 42;
+      perr_done_on = 1'b1;
+      for (int k = 0; k < 16 && perr_done_on; k++) miss(0, fillers[k], 1'b0);
+      if (perr_done_on) begin
+        fail($sformatf("setup: no eviction of frame %0h wrote the final PTE of page %0h", frame, page));
+        perr_done_on = 1'b0;
+        wait_quiet(5000);
+        return;
+      end
+      final_fail_cycle = perr_done_cycle;
+      wait_quiet(5000);
+      wait_still(200, 5000);
+      pte = pt_read(leaf);
+      if (!perr_done_old[3] || perr_done_old[31:12] != frame || pte[4:3] != 2'b00 || writebacks_of[page] != 1) begin
+        fail($sformatf("setup: final write over %016h leaves %016h after %0d writebacks of page %0h, frame %0h expected",
+                       perr_done_old, pte, writebacks_of[page], page, frame));
+        wait_quiet(5000);
+        return;
+      end
+      fills_after = fill_frames_in_order.size();
+
+      // P filled into Y, stored through it, and evicted by the PTE lock
+      miss(1, orphan, 1'b1);
+      if (dir_busy[1] || dir_fault[1] || dir_nc[1]) begin
+        fail($sformatf("the write miss on %0d:%0h after the failed final write was not answered with a frame",
+                       orphan[38:36], orphan[35:0]));
+        wait_quiet(5000);
+        return;
+      end
+      refill = dir_pfn[1][19:0];
+      stored = page_version[page];
+      evict_page(orphan, 1'b1, "orphan_writeback");
+      wait_quiet(5000);
+      content = latest_content({1'b0, page}, incomplete);
+      if (refill == frame || writebacks_of[page] != 2 || content[18:0] != stored) begin
+        fail($sformatf("setup: page %0h refilled into frame %0h (orphan %0h), %0d writebacks, memory holds version %0d of %0d",
+                       page, refill, frame, writebacks_of[page], content[18:0], stored));
+        wait_quiet(5000);
+        return;
+      end
+
+      // next fill of P, PU write performed and failed
+      allow_fault_through(leaf, cycle + 3000);
+      perr_done_tag_low = 32;
+      perr_done_tag_high = 35;
+      perr_done_on = 1'b1;
+      miss_start(2, orphan, 1'b0, 1'b0);
+      miss_wait(2, 5000);
+      if (perr_done_on) begin
+        fail($sformatf("setup: the miss on %0d:%0h started no fill", orphan[38:36], orphan[35:0]));
+        perr_done_on = 1'b0;
+        wait_quiet(5000);
+        return;
+      end
+      mark_fail_cycle = perr_done_cycle;
+      writebacks = writebacks_of[page];
+      wait_quiet(5000);
+      pte = pt_read(leaf);
+      if (!dir_fault[2])
+        fail($sformatf("the miss whose fill's PU write failed was answered pfn=%0h nc=%0d", dir_pfn[2], dir_nc[2]));
+      if (pte != (leaf_pte(page, 1'b1, 1'b0) | 64'h10))
+        fail($sformatf("setup: PTE of page %0h reads %016h after the failed PU write, expected PU with VC clear", page,
+                       pte));
+      for (int f = fills_after; f < fill_frames_in_order.size(); f++) begin
+        if (fill_frames_in_order[f] == int'(frame))
+          fail($sformatf("setup: frame %0h was taken back and refilled before the failed fill", frame));
+      end
+      if (errors != case_errors_start) begin
+        wait_quiet(5000);
+        return;
+      end
+
+      // sweep of every frame
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd8, 7'd0, 9'd8});
+      waited = 0;
+      while ((evict_final_cycle.exists(leaf) ? evict_final_cycle[leaf] : -1) < mark_fail_cycle && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+      core_cycles(300);
+      reg_write(REG_WATER_MARKS, {7'd0, 9'd4, 7'd0, 9'd2});
+      wait_quiet(10000);
+      wait_still(200, 5000);
+
+      // P's PTE and memory against core 1's store
+      pte = pt_read(leaf);
+      content = latest_content({1'b0, page}, incomplete);
+      $display("orphan_writeback: frame %0h kept page %0h after its final write failed at cycle %0d; PU write of its refill failed at cycle %0d, final write of X's eviction at %0d, %0d writebacks of the page after it",
+               frame, page, final_fail_cycle, mark_fail_cycle,
+               evict_final_cycle.exists(leaf) ? evict_final_cycle[leaf] : -1, writebacks_of[page] - writebacks);
+      if (!evict_final_cycle.exists(leaf) || evict_final_cycle[leaf] < mark_fail_cycle)
+        fail($sformatf("no eviction cleared the PU that the failed fill left in the PTE of page %0h", page));
+      if (pte[4] || pte[3])
+        fail($sformatf("PTE of page %0h reads %016h after the sweep, expected PU and VC clear", page, pte));
+      if (writebacks_of[page] != writebacks)
+        fail($sformatf("frame %0h was written back over page %0h after the failed fill at cycle %0d (%0d writebacks)",
+                       frame, page, mark_fail_cycle, writebacks_of[page] - writebacks));
+      if (content[18:0] != stored)
+        fail($sformatf("memory holds version %0d of page %0h, core 1 stored version %0d through frame %0h",
+                       content[18:0], page, stored, refill));
+
+      // later miss on P
+      miss(3, orphan, 1'b0);
+      if (dir_busy[3] || dir_fault[3] || dir_nc[3])
+        fail($sformatf("the miss on %0d:%0h after the sweep was not answered with a frame", orphan[38:36],
+                       orphan[35:0]));
+      wait_quiet(5000);
+    endtask
+
     static task test_defects_a();
       watchdog_cycles = cycle + 30000;
       power_on();
@@ -5828,6 +6004,12 @@ module dcc_tb;
       if (want("final_error_refill")) begin
         case_begin("final_error_refill", 40000);
         final_error_refill_case();
+        case_end();
+      end
+
+      if (want("orphan_writeback")) begin
+        case_begin("orphan_writeback", 20000);
+        orphan_writeback_case();
         case_end();
       end
     endtask
@@ -5902,6 +6084,12 @@ module dcc_tb;
       if (want("allocation_bound")) begin
         case_begin("allocation_bound", 60000);
         allocation_bound_case();
+        case_end();
+      end
+
+      if (want("matched_lock_bound")) begin
+        case_begin("matched_lock_bound", 80000);
+        matched_lock_bound_case();
         case_end();
       end
     endtask
@@ -6192,6 +6380,140 @@ module dcc_tb;
       $display("allocation_bound: %0d fills started for %0d misses, at most %0d fill completions before a fill started (bound %0d at %0d entries)",
                starts, misses, longest, entries + 8, entries);
       if (misses < 50) fail($sformatf("only %0d misses waited for a fill, too few to measure the bound", misses));
+    endtask
+
+    // ALLOCATION BOUND UNDER MATCHING LOCK ADDRESSES
+    // Each slot maps one page through its own leaf table at the same offset, and the eight leaf tables lie 2,048 pages
+    // apart, so the eight leaf PTE addresses are equal in bits 19:0 and differ above. A lock on one of them is then
+    // broadcast with the low address of all eight, and that false match must cost no place in the allocation order.
+    // Eight cores miss on the eight pages and 24 others in ten frames, in 60% of the cycles they can, with each
+    // matched page in 3 of 48 draws. Every miss that needs a frame is held to MISS_ENTRIES + 8 fill completions,
+    // counted as in the allocation bound case. The case sets its own seeds and runs two of them, because a single
+    // run can stay within the bound by chance.
+    static task matched_lock_bound_case();
+      localparam int RUN_CYCLES = 12000;
+      int          seeds [2];
+      logic [38:0] matched [8];
+      logic [38:0] others [24];
+      logic [35:0] leaf_table;
+      logic [44:0] leaf;
+      bit          is_matched [logic [38:0]];
+      longint      final_cycles [$];
+      longint      measured [8][8];
+      string       over [$];
+      int          over_count [$];
+      int          draw;
+      int          next_log;
+      int          starts;
+      int          misses;
+      int          matched_misses;
+      int          completions;
+      int          longest;
+      int          longest_matched;
+      int          entries;
+      seeds = '{5, 16};
+
+      // matched leaf tables, each behind fresh tables from a root index no other page uses
+      leaf_table = next_table + 2;
+      for (int s = 0; s < 8; s++) begin
+        next_table = leaf_table + 36'(2048 * s) - 2;
+        matched[s] = add_page(s, {9'h1A5, 18'd0, 9'h0C3}, 1'b1);
+        is_matched[matched[s]] = 1'b1;
+        leaf = key_leaf(matched[s]);
+        if (leaf[44:9] != leaf_table + 36'(2048 * s)) begin
+          fail($sformatf("setup: leaf PTE of %0d:%0h lies at %0h, not in table %0h", s, matched[s][35:0], leaf,
+                         leaf_table + 36'(2048 * s)));
+          return;
+        end
+      end
+      next_table = leaf_table + 36'(2048 * 8);
+      for (int i = 0; i < 24; i++) others[i] = add_page(i % 8, 36'hF_4000 + 36'(i * 'h35), 1'b1);
+
+      // The 32 pages seldom wait all at once in the run, so the table size is first taken from the walk tags of 32
+      // misses that wait together while CONTROL.ENABLE is clear.
+      defects_restart(10, 2, 4);
+      reg_write(REG_CONTROL, 32'd0);
+      for (int c = 0; c < 8; c++) begin
+        pool_add(c, matched[c], 1'b0);
+        for (int j = 0; j < 3; j++) pool_add(c, others[3 * c + j], 1'b0);
+      end
+      generators(4);
+      core_cycles(400);
+      stop_generators();
+      entries = walk_tag_top + 1;
+
+      foreach (seeds[run]) begin
+        defects_restart(10, 2, 4);
+        void'($urandom(seeds[run]));
+
+        // each matched page in 3 of 48 draws
+        for (int c = 0; c < 8; c++) begin
+          for (int i = 0; i < POOL_MAX; i++) begin
+            draw = rnd(48);
+            pool_add(c, draw < 24 ? matched[draw / 3] : others[draw - 24], 1'b0);
+          end
+        end
+        set_tlb_size(2);
+        model_speed(100, 2, 8, 100, 0, 100, 16, 1, 20);
+        gen_write_pct = 30;
+        gen_idle_pct = 40;
+        for (int c = 0; c < 8; c++) begin
+          for (int t = 0; t < 8; t++) measured[c][t] = -1;
+        end
+        final_cycles.delete();
+        starts = 0;
+        misses = 0;
+        matched_misses = 0;
+        longest = -1;
+        longest_matched = -1;
+        next_log = log_addr.size();
+        generators(-1);
+
+        // fill completions seen by each miss whose fill starts
+        for (int step = 0; step < RUN_CYCLES; step++) begin
+          core_cycles(1);
+          for (; next_log < log_addr.size(); next_log++) begin
+            if (log_tag[next_log] >= 36 && log_tag[next_log] < 40) final_cycles.push_back(log_cycle[next_log]);
+            if (log_tag[next_log] < 32 || log_tag[next_log] >= 36) continue;
+            starts++;
+            for (int c = 0; c < 8; c++) begin
+              for (int t = 0; t < 8; t++) begin
+                if (!inf_valid[c][t] || measured[c][t] == inf_accept[c][t] ||
+                    key_leaf(inf_key[c][t]) != log_addr[next_log])
+                  continue;
+                measured[c][t] = inf_accept[c][t];
+                misses++;
+                completions = 0;
+                foreach (final_cycles[i]) completions += final_cycles[i] > inf_accept[c][t];
+                if (completions > longest) longest = completions;
+                if (is_matched.exists(inf_key[c][t])) begin
+                  matched_misses++;
+                  if (completions > longest_matched) longest_matched = completions;
+                end
+                over.push_back($sformatf("seed %0d: core %0d miss on %0d:%0h taken at cycle %0d saw %0d fill completions before its fill started at cycle %0d",
+                                         seeds[run], c, inf_key[c][t][38:36], inf_key[c][t][35:0], inf_accept[c][t],
+                                         completions, log_cycle[next_log]));
+                over_count.push_back(completions);
+              end
+            end
+          end
+        end
+        stop_generators();
+        wait_quiet(30000);
+
+        // bound at the table size
+        if (walk_tag_top + 1 > entries) entries = walk_tag_top + 1;
+        $display("matched_lock_bound: seed %0d, %0d fills started for %0d misses (%0d on matched pages), at most %0d fill completions before a fill started (%0d on a matched page), bound %0d at %0d entries",
+                 seeds[run], starts, misses, matched_misses, longest, longest_matched, entries + 8, entries);
+        foreach (over[i]) begin
+          if (over_count[i] > entries + 8) fail($sformatf("%s, bound %0d", over[i], entries + 8));
+        end
+        over.delete();
+        over_count.delete();
+        if (matched_misses < 40)
+          fail($sformatf("seed %0d: only %0d misses on matched pages waited for a fill, too few to measure the bound",
+                         seeds[run], matched_misses));
+      end
     endtask
 
     static task test_stress();
