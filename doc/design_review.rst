@@ -384,7 +384,8 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
        The old frame's next eviction took that PTE for its own failed fill and wrote its old data back over the
        page, so the stores made through the other frame were lost.
      - high
-     - See Eviction, step 4.
+     - A PTE with VC clear names no frame, so step 4 takes the victim as clean and only PU is cleared (Eviction,
+       step 4 and the step-6 error outcome).
      - ``+test=forced +case=orphan_writeback``
    * - PD-11
      - Lock broadcasts were compared with the PTE addresses of waiting fills and walks in bits 19:0 only. A fill
@@ -392,7 +393,8 @@ findings, RV-1 to RV-19, are below with the amendment that the specification now
        end. With eight leaf PTE addresses equal in bits 19:0, misses saw up to 57 fill completions before their
        fills started at 16 entries (bound 24), and 55 at 32 entries (bound 40).
      - medium
-     - See Allocation order.
+     - Lock broadcasts are compared in all 45 bits by waiting fills and walks (Walker and PTE cache), and the
+       bound's exceptions are the software commands only (Allocation order).
      - ``+test=forced +case=matched_lock_bound``
 
 Mutants without a port test
@@ -416,3 +418,15 @@ them. The check's equivalence proof did not finish for either, so they still cou
 * ``slot_replay[2]`` stuck at 1 as the hold value of the idle step. The bit then rises one cycle after fill slot 2
   goes idle, and the accept that starts the slot's next fill clears it as before. The bit is read only through
   ``done_pick``, which names slot 2 only while that slot is in its done step.
+
+Cases close to their limits
+---------------------------
+
+The allocation bound is measured by the bench, not proven, and the repaired RTL runs close to it at 16 entries.
+
+* ``allocation_bound`` sees at most 23 fill completions before a fill starts, against a bound of 24.
+* ``matched_lock_bound`` runs seeds 5 and 16 for 12,000 cycles each. Over 24 seeds of that length the RTL before
+  PD-11 broke the bound in 23 seeds at 16 entries and in 16 seeds at 32 entries, and the repaired RTL stayed within
+  it in all, at worst 23 of 24 and 28 of 40. Seeds 5 and 16 break it on the old RTL at both sizes.
+* ``orphan_writeback`` drives its sequence directly and does not reseed. It gave the same result for ``+seed=1`` to
+  12 at both sizes.
