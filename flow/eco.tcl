@@ -747,6 +747,7 @@ set violation_net_count [dict size $routed_again]
 set edited_nets 0
 set split_pins {}
 set router_runs 0
+set full_reroute 0
 set markers 0
 if {[dict size $changed] || ($physical && [dict size $violation_nets])} {
   set placement {}
@@ -891,23 +892,33 @@ if {[dict size $changed] || ($physical && [dict size $violation_nets])} {
   step_done global_route
 
   # DETAILED ROUTE
-  # The router can stop with DRT-1231 (a pin without access point) on a net that keeps its wires. Such a net
-  # loses its wires too and the router runs again on its old guides.
+  # The router can stop with DRT-1231 (a pin without access point) on a pin whose net it did not touch: in R25
+  # the first run stopped so in its third iteration, twice, on a scan-enable pin beside two split buffers. Giving
+  # that net alone to the next run left it stuck at 813 to 854 violations. So after such a stop, or a run that
+  # leaves more violations than reroute_net_limit nets, every net loses its wires and the next run routes the
+  # whole block again on the guides that the incremental global route kept and updated. Fewer violations left go
+  # to the next run by their nets.
+  proc destroy_all_wires {} {
+    global block routed_again
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      dict set routed_again [$net getName] $net
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set attempts 3
   for {set router_runs 1} {$router_runs <= $attempts} {incr router_runs} {
     set route_log $reports/eco_route_$router_runs.log
     file delete $reports/eco_route_drc.rpt
-    # Each router run is limited like the routing stage's, and a run that leaves violations gives their nets to
-    # the next.
     set command [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1]
     if {![catch {tee -file $route_log $command} message]} {
       set left [marker_nets $reports/eco_route_drc.rpt]
       if {[dict size $left] == 0 || $router_runs == $attempts} {
         break
       }
-      # Violations left: their nets lose their wires and the router runs again, or it runs again on the same
-      # wires where too many are named.
-      if {[dict size $left] > $reroute_net_limit} {
+      if {[dict size $left] > $reroute_net_limit && !$full_reroute} {
+        destroy_all_wires
+        set full_reroute $router_runs
         continue
       }
       dict for {name net} $left {
@@ -927,7 +938,14 @@ if {[dict size $changed] || ($physical && [dict size $violation_nets])} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names $name, which is not a connected pin"
       }
-      set net [$iterm getNet]
+    }
+    if {!$full_reroute} {
+      destroy_all_wires
+      set full_reroute $router_runs
+      continue
+    }
+    foreach {line name} $pins {
+      set net [[$block findITerm $name] getNet]
       dict set routed_again [$net getName] $net
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -1023,6 +1041,7 @@ puts $file "pins joined across a router window [dict size $split_pins]"
 puts $file "routing stage violations $stage_markers on [dict size $violation_nets] nets"
 puts $file "nets routed again [dict size $routed_again]"
 puts $file "detailed route runs $router_runs"
+puts $file "whole block routed again after run $full_reroute"
 puts $file "router violations $markers"
 puts $file "violations after the ECO $violations"
 puts $file "cells by flavour $flavours"
