@@ -29,16 +29,17 @@ $(OUT)/route.odb: $(STAMPS)/route
 # are routed again, and the stage extracts its result into eco.spef. If that routing fails, the stage runs again
 # with the flavour swaps alone (ECO_PHYSICAL=0), which move no wire; the failed run's reports are kept under
 # reports/eco_physical and the summary says which form was written.
-# ECO_PHYSICAL=1 makes the edits that move cells (fanout splits, larger drivers, hold buffers); 0 keeps the swaps
-# alone. It is 1: in R23 the edits (86 hold buffers, two fanout splits) and 598 nets routed clean in one router run of
-# 1,430 s at twelve threads. On T6's routed database (trials T6 and E1) the router had stopped with DRT-1231 on a
-# scan-enable pin that the edits had not touched; the stage now removes that pin's net's wires and runs the router
-# again, and the fallback above remains.
-ECO_PHYSICAL ?= 1
+# ECO_PHYSICAL=1 makes the edits that move cells (fanout splits, larger drivers, hold buffers, clock leaf clones);
+# 0 keeps the swaps alone. It is 0. In R26 the physical form routed its edits to four markers, but its 84 clock leaf
+# clones and 93 moved clock drivers lengthened the nets of the reverse-map slot gates that feed them, and hold fell
+# to -262 ps at SS. The sign-off runs of R25 and R26 took the swaps alone. The clones are therefore off unless
+# ECO_CLOCK_CLONES=1.
+ECO_PHYSICAL ?= 0
+ECO_CLOCK_CLONES ?= 0
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/fanout.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL))
+	$(call stamp,$< flow/eco.tcl flow/fanout.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL) ECO_CLOCK_CLONES=$(ECO_CLOCK_CLONES))
 $(OUT)/eco.odb: $(STAMPS)/eco
-	$(call run,eco,ECO_PHYSICAL=$(ECO_PHYSICAL) $(call openroad_stage,eco) || \
+	$(call run,eco,ECO_PHYSICAL=$(ECO_PHYSICAL) ECO_CLOCK_CLONES=$(ECO_CLOCK_CLONES) $(call openroad_stage,eco) || \
 	  { test $(ECO_PHYSICAL) = 1 && echo "ECO: the physical edits failed; swaps alone follow" && \
 	  rm -rf $(OUT)/reports/eco_physical && mkdir -p $(OUT)/reports/eco_physical && \
 	  { cp $(OUT)/reports/eco_* $(OUT)/reports/eco_physical/ 2>/dev/null; true; } && \

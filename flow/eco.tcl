@@ -598,8 +598,16 @@ if {$physical} {
   # their box. The half farther from the driver gets a copy of the driver at its centre, fed from the driver's own
   # input net, so that those registers gain no buffer stage, and the driver moves to the centre of the other half.
   # A driver of fewer than four loads only moves to their centre.
+  # The clones are off (ECO_CLOCK_CLONES=1 turns them on). In R26 they split 84 nets and moved 93 drivers, most of
+  # them leaf buffers of reverse-map slot gates. Each gate's ICGx1 then drove its copies over up to 57 um, its
+  # registers were clocked up to 153 ps later at FF, and hold fell to -262 ps at SS.
+  set clock_leaf_clones [expr {[info exists ::env(ECO_CLOCK_CLONES)] && $::env(ECO_CLOCK_CLONES) eq "1"}]
   set clone_drivers {}
-  foreach pin [get_pins -hierarchical */CLK] {
+  set clock_pins {}
+  if {$clock_leaf_clones} {
+    set clock_pins [get_pins -hierarchical */CLK]
+  }
+  foreach pin $clock_pins {
     if {[scene_slew_ps $pin tt] <= $clock_slew_target} continue
     set driver [clock_net_driver $pin]
     if {$driver ne ""} {

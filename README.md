@@ -124,7 +124,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset check, the testbench at 32 miss-table entries, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
 | `make signoff` | the whole block from a clean checkout: every stage to GDS, `signoff run signoff/dcc.toml`, the project's own checks (below) and the hand-off views; it takes hours |
-| `make synth`, `make place`, `make clock-tree`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/`; the ECO stage makes its clock and data flavour swaps, fanout splits, larger drivers, hold buffers and clock leaf clones and routes them (`ECO_PHYSICAL=1`, the default since R23), falling back to the swaps alone if that routing fails; `ECO_PHYSICAL=0` keeps the swaps alone |
+| `make synth`, `make place`, `make clock-tree`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/`; the ECO stage makes its clock and data flavour swaps alone by default (`ECO_PHYSICAL=0`, as R25 and R26 ran it); `ECO_PHYSICAL=1` adds fanout splits, larger drivers, hold buffers and clock leaf clones and routes them, falling back to the swaps alone if that routing fails (R26 ran it at commit d3c61b9, `runs/r26_pd10_pd11.rst`) |
 | `make handoff` | the views for chip integration under `build/dcc/handoff/`: GDS, netlist with supply pins and fill, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC for both modes, the approved cell list, reports of cells by Vt, clock arrivals and port timing, and a manifest naming the commits |
 | `make handoff-tables RUN=name` | the tables of `doc/integration.rst` from a hand-off folder |
 | `make bench32` | every bench run of `design.json` on a copy of the testbench whose `dcc` has 32 miss-table entries (sign-off runs the design's own 16) |
