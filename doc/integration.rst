@@ -6,8 +6,8 @@ x 207.36 um with ten SRAM macros, on ``core_clk`` (800 MHz) and ``fab_clk`` (400
 other. These notes give the chip team what it needs to place, clock, power and test the copies, and how it checks
 that the hand-off views match the block.
 
-The figures below come from R25 (commits 19a579f and 6e285d6, ``runs/r25_pd8_pd9.rst``), the layout of the RTL with
-the port repairs PD-1 to PD-9, whose hand-off views ``make handoff`` built from its final database. Release 1.0 (R20, commit
+The figures below come from R26 (commits ce70546 and d3c61b9, ``runs/r26_pd10_pd11.rst``), the layout of the RTL with
+the port repairs PD-1 to PD-11, whose hand-off views ``make handoff`` built from its final database. Release 1.0 (R20, commit
 a805cf6) has the RTL before those repairs, and its views are not to be used. The tables under ``doc/tables/`` are written by
 ``make handoff-tables`` from a hand-off folder and name their run.
 
@@ -123,19 +123,19 @@ each pad (``signoff/dcc_power.toml`` lists the points, written by ``make bump-so
 changes the block's drop and must be analysed again.
 
 ==========================================  ==========  ==========
-figure (R25, estimate)                      VDD         VSS
+figure (R26, estimate)                      VDD         VSS
 ==========================================  ==========  ==========
-static drop inside the block                0.95%       1.08%
-left of the chip's 2% for the levels above  1.05%       0.92%
+static drop inside the block                0.93%       1.09%
+left of the chip's 2% for the levels above  1.07%       0.91%
 ==========================================  ==========  ==========
 
-The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 75.6 mW
-(R25, estimate). The levels above the M9 straps (bumps, package and board) must stay within what is left.
+The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 75.4 mW
+(R26, estimate). The levels above the M9 straps (bumps, package and board) must stay within what is left.
 
 Scan
 ----
 
-The block is fully scanned with 16,918 scan flip-flops in eight chains (R25). Chains 0 to 6 are on ``core_clk`` and chain 7
+The block is fully scanned with 16,968 scan flip-flops in eight chains (R26). Chains 0 to 6 are on ``core_clk`` and chain 7
 on ``fab_clk``, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode the tester holds
 ``scan_en`` high, both clocks run at 100 MHz, and every port has a 4 ns budget. In functional operation the chip
 holds ``scan_en`` low. Every clock gate takes ``scan_en`` as its test enable, so every gated flip-flop shifts. The
@@ -144,13 +144,13 @@ kit's scan flip-flop has only an inverted output, so each chain inverts at every
 =====  ============  ======
 chain  clock         length
 =====  ============  ======
-0-6    ``core_clk``  2,403 (chains 3 and 6: 2,404)
+0-6    ``core_clk``  2,411 (chains 1, 3, 5 and 6: 2,412)
 7      ``fab_clk``   87
 =====  ============  ======
 
 No chain ends on the first stage of a synchronizer. The first flip-flop of each chain is a port register near the
 mean clock arrival, and each scan output is driven by a buffer at its pin. The shift simulation (``make scan-sim``)
-passed on all eight chains of R25's final netlist.
+passed on all eight chains of R26's final netlist.
 
 System rules
 ------------
@@ -186,16 +186,18 @@ What rests on estimates
 * The SRAMs have typical views only, which stand in at SS and FF. Every arc of the timing models that runs through a
   macro, and every slack of the block through one, is an estimate.
 * The static drop and the power take each SRAM as 3 mW, and the drop rests on the bump plan above.
-* R25 is not signed off: its sign-off run ended SIGNOFF FAIL. Hold misses by 1.5 ps at FF (two scan-link endpoints
-  into reverse-map slot 231), 36 pins are over the slew limit at FF (worst 334.2 ps), and 40 clock pins are over
-  60 ps at TT (worst 91.6 ps, on reverse-map slot clock nets). Setup, port skew, routing, DRC and LVS pass.
+* R26 is not signed off: its sign-off run ended SIGNOFF FAIL. Hold misses by up to 22.2 ps on scan links into
+  reverse-map slots (3 endpoints at SS and TT, 2 at FF), 40 pins are over the slew limit at SS (worst 354.7 ps),
+  180 clock pins are over 60 ps at TT (worst 133.0 ps, on reverse-map slot clock nets), 26 port registers are
+  more than 62.5 ps from the mean clock at SS (worst 65.3 ps), and one router marker is left (M3 spacing to
+  VSS). Setup, DRC and LVS pass.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final database of a run into ``build/dcc/handoff/``. The file
 ``manifest.txt`` there names the commit that wrote the views and the commit that built the database (recorded by
-the finish stage), and gives every file's checksum. R25's views name commit 6e285d6 as both.
+the finish stage), and gives every file's checksum. R26's views name commit d3c61b9 as both.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +248,8 @@ the finish stage), and gives every file's checksum. R25's views name commit 6e28
 
 The approved list holds every kit cell with layouts in the three Vt flavours and Liberty at SS, TT and FF, except
 logic cells below x1 drive (183 cells in 48 families). Fillers, decaps and taps are kept whatever their size. The
-flow further keeps SLVT flip-flops, latches and clock gates out of the design. R25's routed database has 0 off-list
-instances and an SLVT share of 0.14% by instance (514 of 370,702 with fill and taps) against the 32% cap.
+flow further keeps SLVT flip-flops, latches and clock gates out of the design. R26's routed database has 0 off-list
+instances and an SLVT share of 0.22% by instance (799 of 367,125 with fill and taps) against the 32% cap.
 
 Each corner has two timing models, written in a session that loads only that corner's libraries, because with
 several corners loaded the fast model gets the slow clock-to-output. The session reads the functional constraints
@@ -284,7 +286,7 @@ be held to paths that the block does not have.
 
 .. include:: tables/port_timing.rst
 
-In R25's views every figure of the models equals the block's own within 0.1 ps, and the check passes at every
+In R26's views every figure of the models equals the block's own within 0.1 ps, and the check passes at every
 interface and corner. R20's views were written by ``write_timing_model`` alone and were optimistic: their earliest
 clock-to-output was up to 81.8 ps later than the block's (``pt_*`` at SS), and the memory outputs' latest was
 38.9 ps earlier at SS.

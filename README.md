@@ -4,49 +4,48 @@ Matera-DCC is the translation and page-fill controller of the in-package DRAM ca
 one block for each eight-core cluster. It serves the cores' translation misses from a PTE cache and a page walker,
 allocates DRAM-cache frames from a free-frame queue, moves 4 KB pages through a SEC-DED-checked staging buffer,
 keeps the reverse map from frame to page with per-core residence bits, and evicts frames in the background with
-shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 65,000 cells after
+shootdowns. The block is flat, in ASAP7 at an 800 MHz core clock, with 10 SRAM macros and about 66,000 cells after
 synthesis.
 
-![Routed layout of R25 (the RTL with PD-1 to PD-9 repaired), flip-flops coloured by unit](runs/r25_layout.png)
+![Routed layout of R26 (the RTL with PD-1 to PD-11 repaired), flip-flops coloured by unit](runs/r26_layout.png)
 
 ## Targets and measured results
 
 Release 1.0 is commit a805cf6 (tag `v1.0`). Its release run, R20 (`runs/r20_release.rst`), is a `make signoff
 THREADS=12` in a clean clone: every stage to GDS, the whole `signoff run`, the project's own checks and the hand-off
 views. The block is **not signed off**: the run ended SIGNOFF OPEN (25 checks passed; open: slack, clocks,
-electrical, record). R25 (`runs/r25_pd8_pd9.rst`) is the layout of the current RTL, with the port defects PD-1 to
-PD-9 repaired: every stage to GDS from a clean clone (commit 19a579f through routing, 6e285d6 for the ECO in its
+electrical, record). R26 (`runs/r26_pd10_pd11.rst`) is the layout of the current RTL, with the port defects PD-1 to
+PD-11 repaired: every stage to GDS from a clean clone (commit ce70546 through routing, d3c61b9 for the ECO in its
 swaps-only form, the finish stage and sign-off), the own checks and the hand-off views. Its sign-off run ended
-SIGNOFF FAIL with 25 checks passed: routing, DRC, LVS, setup and port skew pass, and its misses are hold at FF
-(-1.5 ps, two scan-link endpoints), 36 pins over the slew limit at FF and 40 clock pins over 60 ps at TT, all left
-because the ECO's physical form did not finish routing. R24 (`runs/r23_physical_eco.rst`), on the RTL before PD-8
-and PD-9, had only the clock-pin miss left (10 pins, 62.7 ps). Figures are sign-off's unless a script is named.
+SIGNOFF FAIL with 24 checks passed: setup, DRC and LVS pass, and its misses are hold (-22.2 ps at SS), 40 pins over
+the slew limit, 180 clock pins over 60 ps at TT, port skew at SS (65.3 ps), and one router marker. R24
+(`runs/r23_physical_eco.rst`), on the RTL before PD-8 to PD-11, had only a clock-pin miss left (10 pins, 62.7 ps). Figures are sign-off's unless a script is named.
 
-| target | limit | R20, release 1.0 (a805cf6) | R25, current RTL (19a579f to 6e285d6) |
+| target | limit | R20, release 1.0 (a805cf6) | R26, current RTL (ce70546 to d3c61b9) |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +6.1 ps (met at SS, TT and FF) |
-| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | -1.5 ps at FF (2 scan-link endpoints, 1.8 ps in all), a miss; +6.2 ps at SS, +5.8 ps at TT |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +3.5 ps (met at SS, TT and FF) |
+| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | -22.2 ps at SS, -12.4 ps at TT, -13.4 ps at FF, on scan links into reverse-map slots (3, 3 and 2 endpoints), a miss |
 | page throughput (`page_cycles`) | at most 128 cycles a page, fills and writebacks, at a stop that answers reads 120 cycles after the command and returns credits 26 cycles after the beat | 128, with a stop of no read latency; 139 at the stated latencies on its RTL (PD-5) | 128 at the stated latencies |
 | hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024, only while the answered frames share no reverse-map entry (`+test=hits`); with frames that share entries 1,025 hits take 14,158 cycles (`+test=rates`, DR-10), a miss | 1,024 on the same terms; 14,792 cycles with frames that share entries, a miss (DR-10) |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
-| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 65,373 after synthesis (sign-off count), 60,006 without buffers and ties |
-| outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) | the same die, 55.92% starting utilization (`scripts/check_floorplan.py`) |
+| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 66,286 after synthesis and 78,012 placed (sign-off count), 60,826 without buffers and ties |
+| outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) | the same die, 56.36% starting utilization (`scripts/check_floorplan.py`) |
 | keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, row or wire there (`scripts/check_floorplan.py`) | the same (`scripts/check_floorplan.py`) |
 | pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | 1,818 pins, none misplaced |
 | layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | no signal wire above M7 |
-| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | 0 router markers, 777 mm; routing, drc and lvs pass |
-| scan | full scan, eight chains, a shift simulation through each | 16,559 scan flops, seven chains on `core_clk` (2,353 to 2,354), one on `fab_clk` (87); the shift simulation passes on all eight | 16,918 scan flops, seven chains on `core_clk` (2,404 to 2,405), one on `fab_clk` (87); the shift simulation passes on all eight |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | one router marker (M3 spacing to VSS), a miss; 813 mm; drc and lvs pass |
+| scan | full scan, eight chains, a shift simulation through each | 16,559 scan flops, seven chains on `core_clk` (2,353 to 2,354), one on `fab_clk` (87); the shift simulation passes on all eight | 16,968 scan flops, seven chains on `core_clk` (2,411 to 2,412), one on `fab_clk` (87); the shift simulation passes on all eight |
 | off-list instances | 0 | 0 (`scripts/check_cells.py`) | 0 (`scripts/check_cells.py`) |
-| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.14% (514 of 370,702 instances; no SLVT flop or clock gate) |
-| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | 36 pins over 320 ps at FF, worst 334.2 ps (a miss); none at SS or TT |
+| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.22% (799 of 367,125 instances; no SLVT flop or clock gate) |
+| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | 40 pins over 320 ps at SS, 27 at TT, 30 at FF, worst 354.7 ps (a miss) |
 | port buffers | a buffer at each port | pass | pass |
-| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 40 pins over, worst 91.6 ps, mostly on the gated clock nets of reverse-map slots in bank 1 (a miss) |
-| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | pass, worst 60.1 ps at SS |
+| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 180 pins over, worst 133.0 ps, on the gated clock nets of reverse-map slots in bank 1 (a miss) |
+| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | 65.3 ps at SS, 26 of 1,911 over (a miss); met at TT and FF |
 | RTL match | final netlist equal to the RTL (rtl check) | pass | pass |
-| static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.95% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) |
-| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.6% lines, 96.8% branches |
-| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met: every figure of the late and early models equals the block's own at every interface and corner (`scripts/port_timing.py` on R25's views, `doc/tables/port_timing.rst`) |
-| power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.6 mW (estimate, SRAMs at 3 mW) |
+| static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.93% VDD, 1.09% VSS (estimate, SRAMs at 3 mW) |
+| mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.9% lines, 97.1% branches |
+| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met: every figure of the late and early models is within 0.1 ps of the block's own at every interface and corner (`scripts/port_timing.py` on R26's views, `doc/tables/port_timing.rst`) |
+| power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.4 mW (estimate, SRAMs at 3 mW) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
 so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is flat, so flat timing across a
@@ -54,38 +53,36 @@ hierarchy is the block's own timing: there is one level.
 
 ## Status
 
-The RTL has changed since R20: the port defects PD-1 to PD-9 of `doc/design_review.rst` are repaired, each with a
-bench case that failed before its repair, and the whole bench passes at 16 and at 32 miss-table entries. PD-8 (an
-eviction's lock now waits while a fill holds its PTE address) and PD-9 (the miss arbiter's pointer moves only on
-round-robin grants) are the latest, with the bench cases `final_error_refill` and `allocation_bound`; `lock_slot`
-catches a lock-table mutant that survived on that RTL. R21 to R24 laid out the RTL of PD-1 to PD-7
-(`runs/r21_repaired_rtl.rst`, `runs/r22_clock_cells_in_place.rst`, `runs/r23_physical_eco.rst`). R24's sign-off
-left only 10 wire-limited clock pins (62.7 ps at TT) and the record.
+The RTL has changed since R20: the port defects PD-1 to PD-11 of `doc/design_review.rst` are repaired, each with a
+bench case that failed before its repair, and the whole bench passes at 16 and at 32 miss-table entries. PD-10 (an
+eviction that reads a PTE with VC clear takes its frame as clean, so a frame left valid by a failed final write is
+never written back over its page) and PD-11 (lock broadcasts are compared in all 45 address bits by waiting fills
+and walks, so a false match costs no place in the allocation order) are the latest, with the bench cases
+`orphan_writeback` and `matched_lock_bound`. R21 to R25 laid out the RTL of PD-1 to PD-9; R24's sign-off left only
+10 wire-limited clock pins (62.7 ps at TT) and the record.
 
-R25 (`runs/r25_pd8_pd9.rst`) laid out the current RTL from a clean clone. Synthesis gave 65,383 cells (55.92%
-starting utilization in the fixed outline), global route ended with setup +10.6 ps, hold +14.6 ps at SS and +10.0
-ps at FF and no overflow, and detailed routing took 3,301 s to no marker. The ECO stage's physical form, with new
-clock leaf clones for wire-limited clock nets (`flow/eco.tcl`, CLOCK LEAF CLONES), did not finish: its router stopped
-with `DRT-1231` on a scan-enable pin that a fanout split had moved, and its second run stayed above 800 violations,
-twice. The ECO therefore ran in its swaps-only form. The finish stage now renames a net that kept a port's name,
-which had given `scan_out[1]` and `scan_out[2]` two drivers in the netlist. Its `signoff run` ended **SIGNOFF FAIL**
-with 25 checks passed; what is left:
+R26 (`runs/r26_pd10_pd11.rst`) laid out the current RTL from a clean clone. Synthesis gave 66,296 cells (56.36%
+starting utilization in the fixed outline), global route ended with setup +10.3 ps, hold +12.1 ps at SS and +9.5 ps
+at FF and no overflow, and detailed routing took 3,441 s to one marker. Its `signoff run`, after the ECO in its
+swaps-only form, ended **SIGNOFF FAIL** with 24 checks passed; what is left stands in `signoff/pending`:
 
-- hold: -1.5 ps at FF on two scan links into reverse-map slot 231 of bank 1, whose clock arrives 67 ps after the
-  launching register's (slack fails).
-- slew: 36 pins over 320 ps at FF, worst 334.2 ps, on the nets that the ECO's fanout splits and larger drivers
-  repair (electrical fails).
-- clock pin slew: 40 clock pins over 60 ps at TT, worst 91.6 ps, mostly on reverse-map slot clock nets of bank 1
-  (pending row `dcc:clocks:slew/*`). The clock leaf clones aim at these; they were not routed in R25, so their effect
-  is not known beyond a probe on R22's database with placement parasitics (62.2 ps to under 50 ps).
+- hold: -22.2 ps at SS, -12.4 ps at TT and -13.4 ps at FF on scan links into reverse-map slots (slack fails).
+- slew: 40, 27 and 30 pins over 320 ps at SS, TT and FF, worst 354.7 ps (electrical fails).
+- clock pin slew: 180 clock pins over 60 ps at TT, worst 133.0 ps, on reverse-map slot clock nets of bank 1 (R25:
+  40 pins, 91.6 ps); port skew 65.3 ps at SS against 62.5 ps (clocks fails).
+- routing: one router marker, an M3 spacing to VSS at x 109.4 um (routing fails).
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
 
-All three design misses wait on the ECO's physical form routing clean. The next step is the cause of `DRT-1231` on the
-split scan-enable pins, or a scan-enable split ahead of detailed routing, and then the ECO again from R25's routed
-database. R25's own checks all passed (cells, floorplan, scan shift of all eight chains and its bad case, four-state
-reset check and its bad case). R25's hand-off views were built, and their timing models pass `scripts/port_timing.py` (`doc/integration.rst`). The release stays 1.0 (R20, the RTL before the port repairs). Known
-design weaknesses are listed in `doc/design_review.rst`. Runs since the protocol-model fixes, with their records in
-`runs/` and their rows in `runs/index.rst`:
+The ECO's physical form ran from R26's routed database as well (commit d3c61b9). Its router took its edits to four
+markers, all on M3 against VDD and VSS shapes at x 109.4 to 109.6 um, and a new fallback (every net routed again on its guides
+after a `DRT-1231` stop) was not needed there. But its clock leaf clones moved the leaf buffers of reverse-map slot
+gates apart, each gate's ICGx1 then drove them over up to 57 um, and hold fell to -262 ps at SS. The swaps-only form
+is now the default and the clones are off unless `ECO_CLOCK_CLONES=1` (commit 23efea1). The slot clock nets need a
+repair before routing, since each slot's nine registers lie far apart. R26's own checks all passed (cells,
+floorplan, scan shift of all eight chains and its bad case, four-state reset check and its bad case), and its
+hand-off views pass `scripts/port_timing.py` (`doc/integration.rst`). The release stays 1.0 (R20, the RTL before
+the port repairs). Known design weaknesses are listed in `doc/design_review.rst`. Runs since the protocol-model
+fixes, with their records in `runs/` and their rows in `runs/index.rst`:
 
 | run | commit | reached | what it found and what changed after it |
 |---|---|---|---|
@@ -106,6 +103,7 @@ design weaknesses are listed in `doc/design_review.rst`. Runs since the protocol
 | R23 | e3f0053 | GDS, sign-off run (from R22's routed database) | the ECO's physical form with clock swaps: 598 nets routed clean, port skew met; hold -0.8 ps at FF, 13 slew pins, 10 clock pins over 60 ps at TT left |
 | R24 | 43fe4b1 | GDS, sign-off run, own checks (from R23's ECO database) | last flavour swaps in the finish stage: hold and slew met; SIGNOFF FAIL with 24 passed, the 10 wire-limited clock pins and the record left |
 | R25 | 19a579f, 6e285d6 | GDS, sign-off run, own checks, hand-off (PD-8 and PD-9) | the ECO's physical form stopped on DRT-1231 twice; with the swaps-only ECO SIGNOFF FAIL, 25 passed: hold -1.5 ps at FF, 36 slew pins at FF, 40 clock pins up to 91.6 ps at TT |
+| R26 | ce70546, d3c61b9 | GDS, sign-off run, own checks, hand-off (PD-10 and PD-11) | SIGNOFF FAIL, 24 passed, after the swaps-only ECO: hold -22.2 ps, 40 slew pins, 180 clock pins up to 133.0 ps at TT, port skew 65.3 ps, one marker; the physical ECO's clock leaf clones broke hold (-262 ps) and are off since |
 
 ## RTL freeze
 
