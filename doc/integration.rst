@@ -186,11 +186,11 @@ What rests on estimates
 * The SRAMs have typical views only, which stand in at SS and FF. Every arc of the timing models that runs through a
   macro, and every slack of the block through one, is an estimate.
 * The static drop and the power take each SRAM as 3 mW, and the drop rests on the bump plan above.
-* R26 is not signed off: its sign-off run ended SIGNOFF FAIL. Hold misses by up to 22.2 ps on scan links into
-  reverse-map slots (3 endpoints at SS and TT, 2 at FF), 40 pins are over the slew limit at SS (worst 354.7 ps),
-  180 clock pins are over 60 ps at TT (worst 133.0 ps, on reverse-map slot clock nets), 26 port registers are
-  more than 62.5 ps from the mean clock at SS (worst 65.3 ps), and one router marker is left (M3 spacing to
-  VSS). Setup, DRC and LVS pass.
+* R26 is not signed off. After its physical ECO, 185 clock pins are over 60 ps at TT (worst 136.6 ps, on
+  reverse-map slot clock nets) and 28 port registers are more than 62.5 ps from the mean clock at SS (worst
+  65.5 ps). Setup, hold, slew, routing, DRC and LVS pass. The hand-off views below were built from R26's
+  swaps-only database (commit d3c61b9), which still missed hold by up to 22.2 ps on scan links, 40 slew pins and
+  one router marker; the views of the final database were not finished.
 
 Hand-off views
 --------------

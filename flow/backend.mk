@@ -29,12 +29,13 @@ $(OUT)/route.odb: $(STAMPS)/route
 # are routed again, and the stage extracts its result into eco.spef. If that routing fails, the stage runs again
 # with the flavour swaps alone (ECO_PHYSICAL=0), which move no wire; the failed run's reports are kept under
 # reports/eco_physical and the summary says which form was written.
-# ECO_PHYSICAL=1 makes the edits that move cells (fanout splits, larger drivers, hold buffers, clock leaf clones);
-# 0 keeps the swaps alone. It is 0. In R26 the physical form routed its edits to four markers, but its 84 clock leaf
-# clones and 93 moved clock drivers lengthened the nets of the reverse-map slot gates that feed them, and hold fell
-# to -262 ps at SS. The sign-off runs of R25 and R26 took the swaps alone. The clones are therefore off unless
-# ECO_CLOCK_CLONES=1.
-ECO_PHYSICAL ?= 0
+# ECO_PHYSICAL=1 makes the edits that move cells (fanout splits, larger drivers, hold buffers), and 0 keeps the
+# swaps alone. It is 1: from R26's routed database the edits (68 hold buffers, two splits, 13 larger cells) and the
+# routing stage's one marker routed clean in one router run of 2,548 s at twelve threads.
+# ECO_CLOCK_CLONES=1 adds the clock leaf clones, which are off. In R26 they split 84 nets and moved 93 clock drivers,
+# most of them leaf buffers of reverse-map slot gates, and each gate's ICGx1 then drove them over up to 57 um: hold
+# fell to -262 ps at SS.
+ECO_PHYSICAL ?= 1
 ECO_CLOCK_CLONES ?= 0
 $(STAMPS)/eco: $(OUT)/route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/fanout.tcl $(BACKEND_COMMON),ECO_PHYSICAL=$(ECO_PHYSICAL) ECO_CLOCK_CLONES=$(ECO_CLOCK_CLONES))

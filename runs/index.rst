@@ -36,7 +36,7 @@ R22    785e20d     GDS, sign-off run    +6.5      0      -9.0   0         1     
 R23    e3f0053     GDS, sign-off run    +6.4      0      -0.8   0         0      12,497  physical ECO, clock swaps
 R24    43fe4b1     GDS, sign-off run    +6.4      0      +1.9   0         0      12,497  last swaps; SIGNOFF FAIL
 R25    19a579f     GDS, sign-off run    +6.1      0      -1.5   0         0      12,520  PD-8/PD-9; swaps-only ECO; FAIL
-R26    ce70546     GDS, sign-off run    +3.5      0      -13.4  0         1      12,659  PD-10/11; clones broke hold
+R26    23efea1     GDS, sign-off run    +4.1      0      +2.6   0         0      12,665  PD-10/11; physical ECO, no clones
 =====  ==========  ===================  ========  =====  =====  ========  =====  ======  ==================================
 
 n/a: not applicable at that stage. n/r: not run yet (no clock tree or routing). R02's slack uses ideal clocks and
@@ -54,4 +54,5 @@ of its global-route stage (R20's RTL). R21's are sign-off's,
 with the router's marker count, and T8's and T9's those of the end of their global-route stages. R22's are sign-off's after the swaps-only ECO,
 with the router's marker count (``r22_clock_cells_in_place.rst``), and R23's and R24's are sign-off's
 (``r23_physical_eco.rst``). R25's are sign-off's after its swaps-only ECO and finish at 6e285d6 (``r25_pd8_pd9.rst``).
-R26's are sign-off's after its swaps-only ECO and finish at d3c61b9 (``r26_pd10_pd11.rst``).
+R26's are sign-off's after its physical ECO without clock leaf clones and finish at 23efea1, from routing at ce70546
+(``r26_pd10_pd11.rst``).

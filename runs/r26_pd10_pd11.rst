@@ -6,8 +6,10 @@ PD-11 (lock broadcasts compared in all 45 address bits by waiting fills and walk
 is ``make signoff THREADS=12 ECO_PHYSICAL=0`` in a clean clone of main with an empty build folder, started at
 commit ce70546. During routing the clone was brought to commit 8334c93 (bench cases, documents and the floorplan
 check) and, before the ECO stage, to d3c61b9 (the ECO router's fallback below). Every stage through routing is from
-ce70546's flow files. Figures up to global route are the flow's own, with the SRAMs on their typical-only views, so
-they are estimates.
+ce70546's flow files. A second folder seeded with its checkpoints through routing then ran the ECO's physical form,
+first with clock leaf clones (d3c61b9) and then without (23efea1), and the finish stage and ``signoff run`` on the
+second. That is R26's result. Figures up to global route are the flow's own, with the SRAMs on their typical-only
+views, so they are estimates.
 
 Synthesis gave 66,296 cells against 65,383 before the repairs, and the starting utilization of the fixed outline
 rose from 55.92% to 56.36%. The floorplan check's allowance over the 54% of RTL freeze went from 2 to 2.5 points
@@ -61,10 +63,9 @@ open:
 - record: ``runs/signoff.csv`` is written only from a run with no miss.
 
 Figures: 66,286 cells after synthesis and 78,012 placed (sign-off counts), cell area 12,659 um2, 813 mm of wire.
-Each miss stands in ``signoff/pending`` with these figures.
 
-ECO in its physical form
-------------------------
+ECO in its physical form with clock leaf clones
+-----------------------------------------------
 
 A second folder seeded with R26's checkpoints through routing ran the ECO's physical form (``make
 build/dcc/final.gds THREADS=8 ECO_PHYSICAL=1`` at commit d3c61b9). Its clock swaps sped 101 clock drivers; it added
@@ -86,11 +87,46 @@ resized 13 cells (reverse-map slot gates to ICGx2 and four inverters), gave 84 c
   placed at (131.7, 66.2) and (120.9, 38.7) um, so the slot's ICGx1 drove four buffers over 57 um.
 
 The clock leaf clones therefore suit a net whose driver has a strong source next to it, not the leaf buffers behind
-a slot's gate. Commit 23efea1 makes the swaps-only form the default again and turns the clones off unless
-``ECO_CLOCK_CLONES=1``. The physical form's database was not taken to sign-off.
+a slot's gate. Commit 23efea1 turns the clones off unless ``ECO_CLOCK_CLONES=1``. This database was not taken to
+sign-off.
+
+ECO in its physical form without clones, and sign-off
+-----------------------------------------------------
+
+The same folder then ran ``make build/dcc/final.gds THREADS=12 ECO_PHYSICAL=1`` at commit 23efea1, from R26's
+``route.odb`` again. The edits were those above less the clones and the moves: 130 hold swaps, 101 faster clock
+drivers, 68 hold buffers, two splits with four buffers and 13 larger cells, 72 cells added. With the routing stage's
+marker, 671 nets were routed again, and the router went from 10,897 violations after iteration 0 to none after
+iteration 21, in one run of 2,548 s. After extraction the stage's own timing was SS setup +4.1 ps and hold -5.4,
++3.2 and +0.1 ps at SS, TT and FF, with 5 slew pins. The finish stage's swaps then gave hold +4.7 ps at SS and
++2.0 ps at FF, and no slew pin.
+
+``signoff run signoff/dcc.toml -j 12`` on that database (``build/signoff/dcc/report.json`` of the second folder,
+at commit bddc025, whose flow files are 23efea1's) ended **SIGNOFF FAIL** with 24 passed. Routing, slack and electrical
+failed only on their pending rows, which nothing failed under any more, and now pass: no router marker, no hold or setup miss at SS, TT or FF, and no slew pin over its limit; their pending
+rows from the swaps-only sign-off were removed. Setup is +4.1 ps at SS and hold +4.7, +4.3 and +2.6 ps at SS, TT
+and FF. What is left:
+
+- clocks: 185 clock pins over 60 ps at TT, worst ``u_rmap.g_bank[1].g_slot[232].value_q[7]/CLK`` at 136.6 ps, and
+  port skew 65.5 ps at SS against 62.5 ps (28 of 1,911 port registers, worst ``pt_req_wdata[16]``); met at TT
+  and FF. Both stand in ``signoff/pending``.
+- record: ``runs/signoff.csv`` is written only from a run with no miss.
+
+Figures: 78,084 placed cells, cell area 12,665 um2, 814 mm of wire, power 75.5 mW and IR drop 0.93% VDD and 1.11%
+VSS (estimates, SRAMs at 3 mW).
 
 Own checks and hand-off
 -----------------------
+
+``make -k own-checks handoff THREADS=4 ECO_PHYSICAL=1`` ran beside the sign-off. The own checks passed:
+``scripts/check_cells.py`` (0 off-list instances, SLVT 0.19%, 699 of 367,005 instances, no SLVT flop or clock gate),
+``scripts/check_floorplan.py`` on the final database (starting utilization 56.36% against at most 56.5%, placed
+65.52%), the scan shift simulation of all eight chains and its bad case, and the four-state reset check and its bad
+case. Its hand-off views were still being written when this record was made, so the tables of
+``doc/integration.rst`` come from the swaps-only database's views below.
+
+Own checks and hand-off of the swaps-only database
+--------------------------------------------------
 
 ``make -k own-checks`` (in ``make signoff``) passed: ``scripts/check_cells.py`` (0 off-list instances, SLVT 0.22%,
 799 of 367,125 instances, no SLVT flop or clock gate), ``scripts/check_floorplan.py`` on the final database
@@ -104,10 +140,8 @@ every interface and corner. The tables of ``doc/integration.rst`` come from them
 What is open
 ------------
 
-The clock-pin slew miss grew from 40 to 180 pins on this placement, and the repair that the ECO held for it does
+The clock-pin slew miss grew from 40 to 185 pins on this placement, and the repair that the ECO held for it does
 the damage described above. The slot clock nets must be made compact before routing instead: each slot's nine
 registers are placed by their bit's logic (R25's slot 247 of bank 1 spread them over 37 by 50 um), so a slot
 gate's leaf buffers reach far registers over long, detoured wires (130 um of wire on one of that slot's leaf nets,
-which has three loads). The hold and
-slew misses need the physical ECO without clones, whose router left four M3 markers against VDD and VSS at x
-109.5 um, and the routing stage's own marker sits there too.
+which has three loads). Port skew at SS (65.5 ps) is the other miss.

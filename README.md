@@ -15,37 +15,38 @@ Release 1.0 is commit a805cf6 (tag `v1.0`). Its release run, R20 (`runs/r20_rele
 THREADS=12` in a clean clone: every stage to GDS, the whole `signoff run`, the project's own checks and the hand-off
 views. The block is **not signed off**: the run ended SIGNOFF OPEN (25 checks passed; open: slack, clocks,
 electrical, record). R26 (`runs/r26_pd10_pd11.rst`) is the layout of the current RTL, with the port defects PD-1 to
-PD-11 repaired: every stage to GDS from a clean clone (commit ce70546 through routing, d3c61b9 for the ECO in its
-swaps-only form, the finish stage and sign-off), the own checks and the hand-off views. Its sign-off run ended
-SIGNOFF FAIL with 24 checks passed: setup, DRC and LVS pass, and its misses are hold (-22.2 ps at SS), 40 pins over
-the slew limit, 180 clock pins over 60 ps at TT, port skew at SS (65.3 ps), and one router marker. R24
+PD-11 repaired: every stage through routing from a clean clone at commit ce70546, then the ECO in its physical form
+without clock leaf clones, the finish stage and sign-off at commit 23efea1, and the own checks. Its sign-off run
+ended SIGNOFF FAIL with 24 checks passed, where routing, slack and electrical failed only on pending rows that
+nothing failed under any more (since removed): setup, hold, slew, routing, DRC and LVS pass, and its misses are 185
+clock pins over 60 ps at TT and port skew at SS (65.5 ps). R24
 (`runs/r23_physical_eco.rst`), on the RTL before PD-8 to PD-11, had only a clock-pin miss left (10 pins, 62.7 ps). Figures are sign-off's unless a script is named.
 
-| target | limit | R20, release 1.0 (a805cf6) | R26, current RTL (ce70546 to d3c61b9) |
+| target | limit | R20, release 1.0 (a805cf6) | R26, current RTL (ce70546 to 23efea1) |
 |---|---|---|---|
-| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +3.5 ps (met at SS, TT and FF) |
-| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | -22.2 ps at SS, -12.4 ps at TT, -13.4 ps at FF, on scan links into reverse-map slots (3, 3 and 2 endpoints), a miss |
+| core clock setup | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | +24.0 ps (met at SS, TT and FF) | +4.1 ps (met at SS, TT and FF) |
+| hold | met at SS, TT and FF (8 ps uncertainty) | -22.0 ps at SS, -9.5 ps at TT, -5.2 ps at FF, on one scan link (3 endpoints at FF, 6.7 ps in all) | +4.7 ps at SS, +4.3 ps at TT, +2.6 ps at FF (met) |
 | page throughput (`page_cycles`) | at most 128 cycles a page, fills and writebacks, at a stop that answers reads 120 cycles after the command and returns credits 26 cycles after the beat | 128, with a stop of no read latency; 139 at the stated latencies on its RTL (PD-5) | 128 at the stated latencies |
 | hit stream (`hit_cycles`) | at most 1,024 cycles for 1,025 responses | 1,024, only while the answered frames share no reverse-map entry (`+test=hits`); with frames that share entries 1,025 hits take 14,158 cycles (`+test=rates`, DR-10), a miss | 1,024 on the same terms; 14,792 cycles with frames that share entries, a miss (DR-10) |
 | hit latency (`hit_latency`) | at most 8 cycles | 7 | 7 |
-| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 66,286 after synthesis and 78,012 placed (sign-off count), 60,826 without buffers and ties |
+| cells | about 47,000 planned, at most 94,000 | 63,255 after synthesis, 74,498 placed (sign-off count) | 66,286 after synthesis and 78,084 placed (sign-off count), 60,826 without buffers and ties |
 | outline | 1.4:1 rectangle, 54% starting utilization, fixed at RTL freeze | 147.96 x 207.36 um die, 54.93% starting utilization (`scripts/check_floorplan.py`) | the same die, 56.36% starting utilization (`scripts/check_floorplan.py`) |
 | keep-out | 25 um square at the north-east corner, M1 to M4 blocked | placement and M1 to M4 blockages, no cell, row or wire there (`scripts/check_floorplan.py`) | the same (`scripts/check_floorplan.py`) |
 | pin edges | miss and shootdown west, memory and page table east, AHB, clocks and scan south | 1,818 pins, none misplaced | 1,818 pins, none misplaced |
 | layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7 | no signal wire above M7 |
-| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | one router marker (M3 spacing to VSS), a miss; 813 mm; drc and lvs pass |
+| routing, DRC, LVS | no marker, no class of error beyond a stock block's | 0 router markers, 750 mm; routing, drc and lvs pass | 0 router markers, 814 mm; routing, drc and lvs pass |
 | scan | full scan, eight chains, a shift simulation through each | 16,559 scan flops, seven chains on `core_clk` (2,353 to 2,354), one on `fab_clk` (87); the shift simulation passes on all eight | 16,968 scan flops, seven chains on `core_clk` (2,411 to 2,412), one on `fab_clk` (87); the shift simulation passes on all eight |
 | off-list instances | 0 | 0 (`scripts/check_cells.py`) | 0 (`scripts/check_cells.py`) |
-| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.22% (799 of 367,125 instances; no SLVT flop or clock gate) |
-| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | 40 pins over 320 ps at SS, 27 at TT, 30 at FF, worst 354.7 ps (a miss) |
+| SLVT share | at most 32% | 0.09% (346 of 379,977 instances; no SLVT flop or clock gate) | 0.19% (699 of 367,005 instances; no SLVT flop or clock gate) |
+| slew | Liberty limits | 93 pins over 320 ps at SS, worst 413.7 ps, all on `scan_en`'s distribution | pass, worst 318.5 ps at SS |
 | port buffers | a buffer at each port | pass | pass |
-| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 180 pins over, worst 133.0 ps, on the gated clock nets of reverse-map slots in bank 1 (a miss) |
-| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | 65.3 ps at SS, 26 of 1,911 over (a miss); met at TT and FF |
+| clock pin slew | at most 60 ps at TT | pass, worst 51.8 ps | 185 pins over, worst 136.6 ps, on the gated clock nets of reverse-map slots in bank 1 (a miss) |
+| port skew | port registers within 62.5 ps of the mean | 74 of 1,910 over at SS, worst 67.5 ps (the last flop of scan chain 0); met at TT and FF | 65.5 ps at SS, 28 of 1,911 over (a miss); met at TT and FF |
 | RTL match | final netlist equal to the RTL (rtl check) | pass | pass |
-| static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.93% VDD, 1.09% VSS (estimate, SRAMs at 3 mW) |
+| static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.93% VDD, 1.11% VSS (estimate, SRAMs at 3 mW) |
 | mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.9% lines, 97.1% branches |
-| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met: every figure of the late and early models is within 0.1 ps of the block's own at every interface and corner (`scripts/port_timing.py` on R26's views, `doc/tables/port_timing.rst`) |
-| power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.4 mW (estimate, SRAMs at 3 mW) |
+| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met on the views of R26's swaps-only database (d3c61b9): every figure of the late and early models is within 0.1 ps of the block's own at every interface and corner (`scripts/port_timing.py`, `doc/tables/port_timing.rst`) |
+| power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.5 mW (estimate, SRAMs at 3 mW) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
 so are the power and IR-drop figures, which take each SRAM as 3 mW. The block is flat, so flat timing across a
@@ -63,26 +64,27 @@ and walks, so a false match costs no place in the allocation order) are the late
 
 R26 (`runs/r26_pd10_pd11.rst`) laid out the current RTL from a clean clone. Synthesis gave 66,296 cells (56.36%
 starting utilization in the fixed outline), global route ended with setup +10.3 ps, hold +12.1 ps at SS and +9.5 ps
-at FF and no overflow, and detailed routing took 3,441 s to one marker. Its `signoff run`, after the ECO in its
-swaps-only form, ended **SIGNOFF FAIL** with 24 checks passed; what is left stands in `signoff/pending`:
+at FF and no overflow, and detailed routing took 3,441 s to one marker. After the ECO in its swaps-only form,
+`signoff run` failed on hold (-22.2 ps at SS), 40 slew pins, clock pins, port skew and that marker. The ECO's
+physical form with clock leaf clones then routed its edits to four markers, but the clones moved the leaf buffers of
+reverse-map slot gates apart, each gate's ICGx1 drove them over up to 57 um, and hold fell to -262 ps at SS. The
+clones are off since commit 23efea1 (`ECO_CLOCK_CLONES=1` turns them on), and the physical form without them is the
+default. It routed 68 hold buffers, two fanout splits, 13 larger cells and the routing stage's marker clean in one
+router run, and its `signoff run` ended **SIGNOFF FAIL** with 24 checks passed, of which the failures of routing,
+slack and electrical were only pending rows that nothing failed under any more (since removed). What is left stands
+in `signoff/pending`:
 
-- hold: -22.2 ps at SS, -12.4 ps at TT and -13.4 ps at FF on scan links into reverse-map slots (slack fails).
-- slew: 40, 27 and 30 pins over 320 ps at SS, TT and FF, worst 354.7 ps (electrical fails).
-- clock pin slew: 180 clock pins over 60 ps at TT, worst 133.0 ps, on reverse-map slot clock nets of bank 1 (R25:
-  40 pins, 91.6 ps); port skew 65.3 ps at SS against 62.5 ps (clocks fails).
-- routing: one router marker, an M3 spacing to VSS at x 109.4 um (routing fails).
+- clock pin slew: 185 clock pins over 60 ps at TT, worst 136.6 ps, on reverse-map slot clock nets of bank 1 (R25:
+  40 pins, 91.6 ps). Each slot's nine registers lie far apart, so the slot clock nets need a repair before routing.
+- port skew: 65.5 ps at SS against 62.5 ps, 28 of 1,911 port registers (met at TT and FF).
 - record: `runs/signoff.csv` is written with `--record` only from a run with no miss.
 
-The ECO's physical form ran from R26's routed database as well (commit d3c61b9). Its router took its edits to four
-markers, all on M3 against VDD and VSS shapes at x 109.4 to 109.6 um, and a new fallback (every net routed again on its guides
-after a `DRT-1231` stop) was not needed there. But its clock leaf clones moved the leaf buffers of reverse-map slot
-gates apart, each gate's ICGx1 then drove them over up to 57 um, and hold fell to -262 ps at SS. The swaps-only form
-is now the default and the clones are off unless `ECO_CLOCK_CLONES=1` (commit 23efea1). The slot clock nets need a
-repair before routing, since each slot's nine registers lie far apart. R26's own checks all passed (cells,
-floorplan, scan shift of all eight chains and its bad case, four-state reset check and its bad case), and its
-hand-off views pass `scripts/port_timing.py` (`doc/integration.rst`). The release stays 1.0 (R20, the RTL before
-the port repairs). Known design weaknesses are listed in `doc/design_review.rst`. Runs since the protocol-model
-fixes, with their records in `runs/` and their rows in `runs/index.rst`:
+Setup (+4.1 ps), hold (+2.6 ps at FF), slew, routing, DRC and LVS pass. R26's own checks all passed on both
+databases (cells, floorplan, scan shift of all eight chains and its bad case, four-state reset check and its bad
+case). The hand-off views of the swaps-only database pass `scripts/port_timing.py` (`doc/integration.rst`); those of
+the final database were not finished. The release stays 1.0 (R20, the RTL before the port repairs). Known design
+weaknesses are listed in `doc/design_review.rst`. Runs since the protocol-model fixes, with their records in
+`runs/` and their rows in `runs/index.rst`:
 
 | run | commit | reached | what it found and what changed after it |
 |---|---|---|---|
@@ -103,7 +105,7 @@ fixes, with their records in `runs/` and their rows in `runs/index.rst`:
 | R23 | e3f0053 | GDS, sign-off run (from R22's routed database) | the ECO's physical form with clock swaps: 598 nets routed clean, port skew met; hold -0.8 ps at FF, 13 slew pins, 10 clock pins over 60 ps at TT left |
 | R24 | 43fe4b1 | GDS, sign-off run, own checks (from R23's ECO database) | last flavour swaps in the finish stage: hold and slew met; SIGNOFF FAIL with 24 passed, the 10 wire-limited clock pins and the record left |
 | R25 | 19a579f, 6e285d6 | GDS, sign-off run, own checks, hand-off (PD-8 and PD-9) | the ECO's physical form stopped on DRT-1231 twice; with the swaps-only ECO SIGNOFF FAIL, 25 passed: hold -1.5 ps at FF, 36 slew pins at FF, 40 clock pins up to 91.6 ps at TT |
-| R26 | ce70546, d3c61b9 | GDS, sign-off run, own checks, hand-off (PD-10 and PD-11) | SIGNOFF FAIL, 24 passed, after the swaps-only ECO: hold -22.2 ps, 40 slew pins, 180 clock pins up to 133.0 ps at TT, port skew 65.3 ps, one marker; the physical ECO's clock leaf clones broke hold (-262 ps) and are off since |
+| R26 | ce70546, 23efea1 | GDS, sign-off run, own checks (PD-10 and PD-11) | the swaps-only ECO left hold, slew and one marker; the physical ECO's clock leaf clones broke hold (-262 ps) and are off since; the physical ECO without them routed clean and met setup, hold and slew; SIGNOFF FAIL on 185 clock pins up to 136.6 ps at TT and port skew 65.5 ps |
 
 ## RTL freeze
 
@@ -122,7 +124,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 
 |---|---|
 | `make ci` | the test command: model tests, the four-state reset check, the testbench at 32 miss-table entries, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its floorplan, cell, scan and bump-source checks, `signoff run --early` on the placed database, and the layout picture |
 | `make signoff` | the whole block from a clean checkout: every stage to GDS, `signoff run signoff/dcc.toml`, the project's own checks (below) and the hand-off views; it takes hours |
-| `make synth`, `make place`, `make clock-tree`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/`; the ECO stage makes its clock and data flavour swaps alone by default (`ECO_PHYSICAL=0`, as R25 and R26 ran it); `ECO_PHYSICAL=1` adds fanout splits, larger drivers, hold buffers and clock leaf clones and routes them, falling back to the swaps alone if that routing fails (R26 ran it at commit d3c61b9, `runs/r26_pd10_pd11.rst`) |
+| `make synth`, `make place`, `make clock-tree`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow stages, each with its checkpoint under `build/dcc/`; the ECO stage makes its clock and data flavour swaps, fanout splits, larger drivers and hold buffers and routes them (`ECO_PHYSICAL=1`, the default), falling back to the swaps alone if that routing fails; `ECO_PHYSICAL=0` keeps the swaps alone, and `ECO_CLOCK_CLONES=1` adds the clock leaf clones, off since R26 (they ran at commit d3c61b9, `runs/r26_pd10_pd11.rst`) |
 | `make handoff` | the views for chip integration under `build/dcc/handoff/`: GDS, netlist with supply pins and fill, abstract LEF, Liberty at SS, TT and FF, SPEF, SDC for both modes, the approved cell list, reports of cells by Vt, clock arrivals and port timing, and a manifest naming the commits |
 | `make handoff-tables RUN=name` | the tables of `doc/integration.rst` from a hand-off folder |
 | `make bench32` | every bench run of `design.json` on a copy of the testbench whose `dcc` has 32 miss-table entries (sign-off runs the design's own 16) |
