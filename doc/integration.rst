@@ -6,7 +6,7 @@ x 207.36 um with ten SRAM macros, on ``core_clk`` (800 MHz) and ``fab_clk`` (400
 other. These notes give the chip team what it needs to place, clock, power and test the copies, and how it checks
 that the hand-off views match the block.
 
-The figures below come from R26 (commits ce70546 and d3c61b9, ``runs/r26_pd10_pd11.rst``), the layout of the RTL with
+The figures below come from R26 (commits ce70546 and 23efea1, ``runs/r26_pd10_pd11.rst``), the layout of the RTL with
 the port repairs PD-1 to PD-11, whose hand-off views ``make handoff`` built from its final database. Release 1.0 (R20, commit
 a805cf6) has the RTL before those repairs, and its views are not to be used. The tables under ``doc/tables/`` are written by
 ``make handoff-tables`` from a hand-off folder and name their run.
@@ -125,11 +125,11 @@ changes the block's drop and must be analysed again.
 ==========================================  ==========  ==========
 figure (R26, estimate)                      VDD         VSS
 ==========================================  ==========  ==========
-static drop inside the block                0.93%       1.09%
-left of the chip's 2% for the levels above  1.07%       0.91%
+static drop inside the block                0.93%       1.11%
+left of the chip's 2% for the levels above  1.07%       0.89%
 ==========================================  ==========  ==========
 
-The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 75.4 mW
+The drop is an estimate: it takes each SRAM as 3 mW, and the block's power on the sustained workload is 75.5 mW
 (R26, estimate). The levels above the M9 straps (bumps, package and board) must stay within what is left.
 
 Scan
@@ -188,16 +188,14 @@ What rests on estimates
 * The static drop and the power take each SRAM as 3 mW, and the drop rests on the bump plan above.
 * R26 is not signed off. After its physical ECO, 185 clock pins are over 60 ps at TT (worst 136.6 ps, on
   reverse-map slot clock nets) and 28 port registers are more than 62.5 ps from the mean clock at SS (worst
-  65.5 ps). Setup, hold, slew, routing, DRC and LVS pass. The hand-off views below were built from R26's
-  swaps-only database (commit d3c61b9), which still missed hold by up to 22.2 ps on scan links, 40 slew pins and
-  one router marker; the views of the final database were not finished.
+  65.5 ps). Setup, hold, slew, routing, DRC and LVS pass.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final database of a run into ``build/dcc/handoff/``. The file
 ``manifest.txt`` there names the commit that wrote the views and the commit that built the database (recorded by
-the finish stage), and gives every file's checksum. R26's views name commit d3c61b9 as both.
+the finish stage), and gives every file's checksum. R26's views name commit bddc025 for the views and 23efea1 for the database, whose flow files are the same.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +247,7 @@ the finish stage), and gives every file's checksum. R26's views name commit d3c6
 The approved list holds every kit cell with layouts in the three Vt flavours and Liberty at SS, TT and FF, except
 logic cells below x1 drive (183 cells in 48 families). Fillers, decaps and taps are kept whatever their size. The
 flow further keeps SLVT flip-flops, latches and clock gates out of the design. R26's routed database has 0 off-list
-instances and an SLVT share of 0.22% by instance (799 of 367,125 with fill and taps) against the 32% cap.
+instances and an SLVT share of 0.19% by instance (699 of 367,005 with fill and taps) against the 32% cap.
 
 Each corner has two timing models, written in a session that loads only that corner's libraries, because with
 several corners loaded the fast model gets the slow clock-to-output. The session reads the functional constraints

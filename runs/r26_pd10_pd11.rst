@@ -122,8 +122,9 @@ Own checks and hand-off
 ``scripts/check_cells.py`` (0 off-list instances, SLVT 0.19%, 699 of 367,005 instances, no SLVT flop or clock gate),
 ``scripts/check_floorplan.py`` on the final database (starting utilization 56.36% against at most 56.5%, placed
 65.52%), the scan shift simulation of all eight chains and its bad case, and the four-state reset check and its bad
-case. Its hand-off views were still being written when this record was made, so the tables of
-``doc/integration.rst`` come from the swaps-only database's views below.
+case. ``make handoff`` built the views (manifest: views from bddc025, database from 23efea1), and
+``scripts/port_timing.py`` passed, every figure of the models within 0.1 ps of the block's own at every interface
+and corner. The tables of ``doc/integration.rst`` come from them.
 
 Own checks and hand-off of the swaps-only database
 --------------------------------------------------
@@ -134,8 +135,7 @@ Own checks and hand-off of the swaps-only database
 eight chains), the scan shift simulation of all eight chains of the final netlist and its bad case, and the
 four-state reset check and its bad case. ``make handoff`` built the views (manifest: views and database both from
 d3c61b9), and ``scripts/port_timing.py`` passed: every figure of the models is within 0.1 ps of the block's own at
-every interface and corner. The tables of ``doc/integration.rst`` come from them. The routed picture is
-``r26_layout.png``.
+every interface and corner. The routed picture of R26 (``r26_layout.png``) is the same for both databases.
 
 What is open
 ------------

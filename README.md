@@ -16,7 +16,7 @@ THREADS=12` in a clean clone: every stage to GDS, the whole `signoff run`, the p
 views. The block is **not signed off**: the run ended SIGNOFF OPEN (25 checks passed; open: slack, clocks,
 electrical, record). R26 (`runs/r26_pd10_pd11.rst`) is the layout of the current RTL, with the port defects PD-1 to
 PD-11 repaired: every stage through routing from a clean clone at commit ce70546, then the ECO in its physical form
-without clock leaf clones, the finish stage and sign-off at commit 23efea1, and the own checks. Its sign-off run
+without clock leaf clones, the finish stage and sign-off at commit 23efea1, the own checks and the hand-off views. Its sign-off run
 ended SIGNOFF FAIL with 24 checks passed, where routing, slack and electrical failed only on pending rows that
 nothing failed under any more (since removed): setup, hold, slew, routing, DRC and LVS pass, and its misses are 185
 clock pins over 60 ps at TT and port skew at SS (65.5 ps). R24
@@ -45,7 +45,7 @@ clock pins over 60 ps at TT and port skew at SS (65.5 ps). R24
 | RTL match | final netlist equal to the RTL (rtl check) | pass | pass |
 | static IR drop | at most 2% a rail | 0.92% VDD, 1.08% VSS (estimate, SRAMs at 3 mW) | 0.93% VDD, 1.11% VSS (estimate, SRAMs at 3 mW) |
 | mutants, coverage | 26 of 30 and 14 of 20 caught, 90% lines and branches | 28 of 30 and 20 of 20; 97.4% lines, 96.4% branches | 28 of 30 and 20 of 20; 97.9% lines, 97.1% branches |
-| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met on the views of R26's swaps-only database (d3c61b9): every figure of the late and early models is within 0.1 ps of the block's own at every interface and corner (`scripts/port_timing.py`, `doc/tables/port_timing.rst`) |
+| timing models | a timing model for chip integration, never optimistic against the block | optimistic, a miss: earliest clock-to-output up to 81.8 ps later than the block's, latest memory output 38.9 ps earlier at SS | met: every figure of the late and early models is within 0.1 ps of the block's own at every interface and corner (`scripts/port_timing.py` on R26's views, `doc/tables/port_timing.rst`) |
 | power | on the sustained workload (`+test=workload`) | 75.0 mW (estimate, SRAMs at 3 mW) | 75.5 mW (estimate, SRAMs at 3 mW) |
 
 The SRAMs have typical-only timing views from the kit, so every slack that runs through a macro is an estimate, and
@@ -81,8 +81,7 @@ in `signoff/pending`:
 
 Setup (+4.1 ps), hold (+2.6 ps at FF), slew, routing, DRC and LVS pass. R26's own checks all passed on both
 databases (cells, floorplan, scan shift of all eight chains and its bad case, four-state reset check and its bad
-case). The hand-off views of the swaps-only database pass `scripts/port_timing.py` (`doc/integration.rst`); those of
-the final database were not finished. The release stays 1.0 (R20, the RTL before the port repairs). Known design
+case). Its hand-off views, built from the final database, pass `scripts/port_timing.py` (`doc/integration.rst`). The release stays 1.0 (R20, the RTL before the port repairs). Known design
 weaknesses are listed in `doc/design_review.rst`. Runs since the protocol-model fixes, with their records in
 `runs/` and their rows in `runs/index.rst`:
 
